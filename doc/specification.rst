@@ -1,0 +1,1051 @@
+=========================
+Gangkhar-EC specification
+=========================
+
+The design
+==========
+
+Gangkhar-EC cancels the near-end echo of a 32-line full-duplex copper node.
+Every line carries 1.56 Mb/s in both directions over kilometres of industrial
+and trackside pair cable, as 16-level trellis-coded PAM at 520.8 kBd. For every
+symbol a line sends one 12-bit precoder output, which is our echo reference, and
+receives one 14-bit sample. The echo of the line's own transmission sits on top
+of the far-end signal, and we remove it with a 128-tap adaptive filter per line.
+
+Per line and per sample we do three things:
+
+1. Filter. The reference history is convolved with the line's 128 coefficients
+   to give the echo estimate ``y(n)``.
+2. Cancel. When the received sample ``d(n)`` arrives, the cancelled sample
+   ``e(n) = d(n) - y(n)`` leaves the block, together with an update flag that is
+   set when ``|e(n)|`` exceeds the line's bound.
+3. Adapt. A flagged sample starts an order-2 set-membership affine-projection
+   (SM-AP) step, which moves the coefficients just far enough for the error to
+   reach the bound. The step is applied at the start of the line's next filter
+   pass, so the update from sample ``n`` enters the pass for sample ``n+1``.
+
+The core clock runs at 133.33 MHz (7.5 ns), exactly 256 times the symbol rate,
+so every line has 256 cycles per sample. The work is split over two levels:
+
+``ec_partition``
+  One partition serves eight lines and is placed four times (``u_part0`` to
+  ``u_part3`` from west to east). It holds the filters and coefficient updates
+  of its lines. Four tap lanes each retire one tap a cycle, so a 128-tap pass
+  takes 32 cycles. Two two-port 256x32 banks hold the coefficients (two 16-bit
+  values per word) and two hold the reference history (two 12-bit samples per
+  word). The partition also forms the cancelled sample and the update flag.
+
+``gangkhar_ec``
+  The top holds one order-2 projection solver shared by all 32 lines, one noise
+  estimator per line that sets the bounds, the bus pipelines between the
+  partitions and the ports, and the register port. Two single-port 64x64 RAMs
+  hold the correlation terms and the noise state.
+
+The number of tap lanes is the parameter ``LANES`` of ``ec_partition``. It is 4
+in this design, and 2 to 4 are accepted, with ``32*LANES`` taps per line.
+
+Line schedule
+=============
+
+Line ``l`` belongs to partition ``l mod 4`` and is slot ``l div 4`` (0 to 7)
+there. The host sends references round-robin, one every 8 cycles, and the
+received sample of a line 128 cycles after its reference. Partition ``p`` then
+sees one reference every 32 cycles, in slot order, which is exactly the length
+of one pass. A block mapping (lines 0 to 7 on one partition) does not work,
+because the eighth line would finish its pass 70 cycles after its received
+sample was due.
+
+For the reference of line ``l`` sampled at top edge ``F`` (``F = 8l + 256n`` at
+the nominal schedule), one sample runs as follows. Edges are rising edges of
+``core_clk`` counted at the top ports, and the latencies are those of the
+table in `Fixed latencies`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Edge
+     - Event
+   * - ``F``
+     - The reference is sampled by the top's input register.
+   * - ``F+2``
+     - The reference is in the partition's input register.
+   * - ``S >= F+4``
+     - The pass reads the slot's update-store entry and its first RAM words
+       (tap ``t = 0``). It starts at ``F+4``, or on the cycle after the
+       previous pass's last read if that is later.
+   * - ``S+1`` to ``S+31``
+     - The pass reads taps 1 to 31 of every lane. The window message leaves
+       the partition early in the pass.
+   * - ``S+44``
+     - ``y(n)`` is held for the slot and is fresh.
+   * - ``R = F+128``
+     - The received sample is sampled at the top.
+   * - ``R+7``
+     - The cancelled sample is seen at the top ports.
+   * - ``R+UPD_LAT``
+     - The solver's update message for this sample is in the slot's update
+       store.
+   * - ``F+256``
+     - The next reference of the line arrives, and its pass applies the step.
+
+Back-to-back passes
+-------------------
+
+A pass holds the banks' read ports for exactly 32 cycles, and its pipeline tail
+overlaps the next pass. Every tap carries its own slot and update bit down the
+lane pipeline, so a tail never mixes with the pass behind it. Each partition
+accepts one waiting reference: if a reference arrives while the previous pass
+is still reading, its pass starts on the cycle after the last read. The pass
+start is therefore ``S = max(F+4, S_prev+32)``, where ``S_prev`` is the start
+of the previous pass of the same partition. At the nominal schedule every pass
+starts at ``F+4`` and the passes follow each other without a gap.
+
+Reference windows
+-----------------
+
+The first reference that a partition accepts after initialization, with slot
+``s0`` at partition edge ``A0``, fixes a grid of 32-edge windows. Window ``k``
+covers partition edges ``A0+32k`` to ``A0+32k+31`` and expects slot
+``(s0+k) mod 8``. A reference that arrives at partition edge ``A`` in window
+``k`` is accepted only if all of the following hold:
+
+* its slot is the one that window ``k`` expects,
+* no reference has been accepted in window ``k`` yet,
+* no accepted reference is still waiting, which means that every earlier pass
+  start satisfies ``S <= A``.
+
+Any other reference is dropped and sets the partition's ``ref_error``. A window
+without a reference is legal and affects only its own line, whose history,
+pointer and sequence bit simply do not advance. The grid allows the host up to
+31 edges of phase error per reference while the passes stay in slot order.
+
+Three examples on one partition, with the previous reference accepted at the
+start of window ``k``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Next reference
+     - Outcome
+   * - At the start of window ``k+1``, next slot
+     - Accepted, pass starts two edges later.
+   * - One edge into window ``k`` (31 edges early)
+     - Dropped, ``ref_error`` set, because window ``k`` is taken.
+   * - At the end of window ``k+1``, next slot
+     - Accepted, with a later pass start.
+
+Arming and sequence bits
+------------------------
+
+After initialization no slot is armed, and a slot is armed by its first
+accepted reference. A received sample for a slot that is not armed is
+discarded without an error, so the host can start its lines in any order.
+
+Every slot keeps a sequence bit that toggles on each accepted reference and is
+0 after initialization, so the first accepted reference of a slot carries 1.
+The sequence bit of the sample that produced ``y`` travels with the error
+message and comes back with the update message. The pass uses it to apply a
+step only to the sample that follows the one that produced it.
+
+The partition
+=============
+
+Banks and addresses
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 34 30
+
+   * - Instance
+     - Lanes
+     - Address
+     - Field of lane ``j``
+   * - ``u_hist0``
+     - 0 and 1
+     - ``{slot[2:0], (p - t) mod 32}``
+     - bits 11:0 of its half
+   * - ``u_hist1``
+     - 2 and 3
+     - ``{slot[2:0], (p - t) mod 32}``
+     - bits 11:0 of its half
+   * - ``u_coef0``
+     - 0 and 1
+     - ``{slot[2:0], t[4:0]}``
+     - its whole half
+   * - ``u_coef1``
+     - 2 and 3
+     - ``{slot[2:0], t[4:0]}``
+     - its whole half
+
+Every bank is an ``RM_IHPSG13_2P_256x32_c2_bm_bist`` behind the wrapper
+``ec_ram_2p256x32``. Lane ``2b`` uses bits 15:0 of bank ``b`` and lane ``2b+1``
+bits 31:16, so each lane sits under its own half of the macro's pin edge. The
+upper 4 bits of every history half are written 0. Port A reads every cycle of a
+pass and port B writes back. A slot's passes are eight windows apart, so the
+two ports never address the same word in one cycle.
+
+``p`` is a 5-bit history pointer per slot. It is 0 after initialization, the
+accepted reference uses ``p = ptr[slot]``, and ``ptr[slot]`` then becomes
+``p+1``. Tap ``t`` runs from 0 to 31 within a pass.
+
+History as a delay line
+-----------------------
+
+Lane ``j`` owns taps ``k = 32j + t``. Before the pass for ``x(n)``, the history
+word at address ``p`` holds ``x(n-32(j+1))`` in lane ``j``'s field. The pass
+reads it at ``t = 0``, moves every field up one lane, puts ``x(n)`` into lane
+0 and writes the word back through port B. The old lane 3 field, ``x(n-128)``,
+leaves the line. All four lanes read one address in both history banks on
+every cycle, so no lane needs a crossbar.
+
+For example, after the shift the word at ``p`` holds ``x(n)``, ``x(n-32)``,
+``x(n-64)`` and ``x(n-96)`` in lanes 0 to 3, and the word at ``p-5`` (written
+five passes ago) holds ``x(n-5)``, ``x(n-37)``, ``x(n-69)`` and ``x(n-101)``,
+which are exactly the samples of taps 5, 37, 69 and 101.
+
+The update of tap ``k`` needs ``x(n-1-k)`` and ``x(n-2-k)``, which the lane
+reads one and two cycles after ``x(n-k)``. For ``t = 30`` and ``t = 31`` these
+lie beyond the lane's own samples and are taken from lane ``j+1``'s fields read
+at ``t = 0`` and ``t = 1``. Lane 3 takes them from ``x(n-128)`` and from
+``x(n-129)``. The RAM holds 128 samples a line and a pass needs 130, so an
+8-entry register file ``X129[slot]`` keeps the last sample that left each
+slot. The pass reads ``X129[slot]`` into a register at ``t = 0`` and only then
+writes ``x(n-128)`` into the entry, and both lane 3 and the window message take
+``x(n-129)`` from that register.
+
+Lanes
+-----
+
+On every cycle a lane reads ``w_k`` and its samples, forms the updated
+coefficient ``w_k'`` with two 16x12 products, multiplies ``w_k' * x(n-k)``
+(16x12) and accumulates over its 32 taps, then writes ``w_k'`` back. The SRAM
+read data goes straight into a register at the pin edge, with no logic in
+front of it, because the macro's clock-to-output takes most of the cycle.
+
+A tap whose update bit is clear is filtered with the coefficient as read, and
+port B does not write its half (the write mask is clear). Each lane's update
+registers sit behind one clock gate (``ec_clock_gate``). Its enable is the OR
+of the update bits in flight in that lane, so the tail of an updating pass is
+never cut off by a pass behind it that does not update.
+
+Sum, error former and update store
+----------------------------------
+
+The four lane sums are added, rounded to ``y`` and held per slot until the
+slot's next pass replaces them. On a received sample the error former forms
+the 16-bit cancelled sample, compares ``|e|`` with the slot's bound and sends
+the result on the partition's ``can`` bus with the slot, the sequence bit and
+the bound it used.
+
+The update store keeps per slot an enable, a sequence bit, ``g0``, ``g1``, the
+shift ``R`` and the bound, all zero after initialization. The solver sends an
+update message for every error message, with its enable equal to the update
+flag, and the message overwrites the whole entry of its slot. At pass start the
+pass reads its slot's entry and clears the enable. The step is applied when the
+enable is set and the entry's sequence bit equals that of the slot's previous
+accepted reference (the complement of the new reference's bit). A set enable
+with the other sequence bit is a late step, which is dropped and sets the
+sticky ``late_step``. The bound is never cleared, and the error former always
+uses the latest one.
+
+Status
+------
+
+Each partition drives ``status_init_done`` (a level) and the sticky bits
+``status_ref_error``, ``status_rx_error`` and ``status_late_step``. A one-cycle
+``status_clear`` pulse clears the sticky bits but not ``status_init_done``. The
+top registers all four partitions' status through the same number of stages.
+
+The top
+=======
+
+Solver
+------
+
+The solver serves one line every 8 cycles on average and takes two kinds of
+message. A window message (slot, ``x0 = x(n)``, ``x1 = x(n-1)``,
+``x128 = x(n-128)``, ``x129 = x(n-129)``) updates the line's sliding-window
+correlation terms in ``u_corr_ram``. An error message (line, ``e``, flag,
+bound, sequence bit) produces the step for that line. Both are specified bit
+for bit in `Solver arithmetic`_.
+
+The RAM is single-port, so the solver takes its requests in a fixed order:
+error messages first, then window messages (one holding register per
+partition), then reads from the register port. Error messages wait in a
+4-entry queue. One that arrives with the queue full is dropped and sets the
+sticky ``overrun`` in STATUS, and its line then gets no update message for
+that sample. The solver's pipeline may take up to 60 cycles.
+
+Noise estimators
+----------------
+
+For every error message the line's noise estimator updates a running mean of
+``|e|`` with a shift-only rate, and sets the next bound to a register-set
+multiple of it. The state sits in ``u_noise_ram``. A register can instead fix
+every bound to one value, and the power virus fixes it at zero, so every line
+updates on every sample.
+
+When the fixed bound is released (``CONTROL[0]`` goes from 1 to 0), all 32
+restart bits are set, and each line's next error message starts its mean from
+zero. While the bound was fixed the mean followed the unadapted error, and a
+bound of three times that error would hold every step off after the release.
+
+Register port
+-------------
+
+The register port runs on ``reg_clk`` with a four-phase request/acknowledge
+handshake. The register file is in the ``core_clk`` domain, behind two-flop
+synchronizers (``ec_sync``). The handshake, the register map and the outcome of
+every collision are given in the interface specification.
+
+Bus pipelines
+-------------
+
+``ref``, ``upd`` and the window messages run in the north channel, ``rx`` and
+``can`` in the south channel. Every partition is reached through the same
+number of stages, so the latencies below hold for all four. Every message
+carries its slot (or line) and sequence bit, and no rule depends on a fixed
+latency except those listed in `Fixed latencies`_.
+
+Number formats
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Quantity
+     - Format
+   * - reference ``x``
+     - 12-bit two's complement, -2048 to 2047
+   * - received sample ``d``
+     - 14-bit two's complement
+   * - cancelled sample ``e``
+     - 16-bit two's complement, saturated
+   * - coefficient ``w``
+     - 16-bit two's complement, Q2.14 (real value ``w/2^14``)
+   * - step mantissas ``g0``, ``g1``
+     - 16-bit two's complement
+   * - step shift ``R``
+     - 5-bit unsigned, 0 to 31
+   * - bound
+     - 16-bit unsigned
+   * - ``r00``, ``r11``
+     - 30-bit unsigned, at most ``128*2048^2 = 2^29``
+   * - ``r01``
+     - 31-bit two's complement
+   * - filter accumulator
+     - 35-bit two's complement
+   * - ``y``
+     - 21-bit two's complement
+   * - noise mean ``M``
+     - 24-bit unsigned, 16 integer and 8 fraction bits
+
+Every shift written ``>>>`` is arithmetic, which rounds toward minus infinity.
+``sat16(v)`` clamps ``v`` to -32768 to 32767.
+
+Datapath arithmetic
+===================
+
+Coefficient update
+------------------
+
+A tap is updated only when its pass applies a step. With the step ``g0``,
+``g1``, ``R`` of the previous sample::
+
+   P     = g0*x(n-1-k) + g1*x(n-2-k)
+   delta = (P + (R > 0 ? 2^(R-1) : 0)) >>> R
+   w'    = sat16(w + delta)
+
+``P`` fits 28 bits, since ``|g| <= 32767`` and ``|x| <= 2048`` give
+``|P| < 2^27``. The shift rounds half up. When no step is applied,
+``w' = w`` and the word half is not written.
+
+Filter and y
+------------
+
+::
+
+   acc = sum over the 128 taps of w'_k * x(n-k)
+   y   = (acc + 2^13) >>> 14
+
+The accumulator is exact (``|acc| <= 128 * 2^15 * 2^11 = 2^33``), and ``y``
+is rounded half up and never saturates.
+
+Error and flag
+--------------
+
+::
+
+   e    = sat16(sext(d) - y[s])
+   flag = |e| > bound[s]
+
+``|e|`` is taken as a 17-bit unsigned number, so ``e = -32768`` gives 32768.
+With a bound of zero every nonzero error is flagged.
+
+Window sums
+-----------
+
+The correlation terms of line ``l`` are kept in two words of ``u_corr_ram``,
+``corr[2l] = {3'b0, r01[30:0], r00[29:0]}`` and
+``corr[2l+1] = {34'b0, r11[29:0]}``, and a window message updates them as::
+
+   r11' = r00
+   r00' = r00 + x0^2  - x128^2
+   r01' = r01 + x0*x1 - x128*x129
+
+After the window message of sample ``n``, ``r00`` is the sum of ``x(n-k)^2``,
+``r11`` the sum of ``x(n-1-k)^2`` and ``r01`` the sum of ``x(n-k)*x(n-1-k)``,
+each over ``k = 0`` to 127. The arithmetic is exact and never saturates. These
+sums are integrators that never forget a starting value, which is why
+initialization clears both top RAMs and why the register port cannot write
+them.
+
+The window message of a pass always reaches the sums before the error message
+of the same sample, because the error cannot leave the partition before
+``Y_READY``, some 40 cycles after the window message.
+
+Solver arithmetic
+-----------------
+
+For an error message of line ``l`` with error ``e``, flag, bound and sequence
+bit, the solver reads the line's terms and forms::
+
+   d    = 2^(16 + DELTA_CFG[2:0])
+   s    = flag ? (e > 0 ? e - bound : e + bound) : 0        (17-bit signed)
+   a    = r00 + d
+   c    = r11 + d
+   b    = r01
+   det  = a*c - b*b                                        (62-bit)
+   N0   = s*c                                              (48-bit signed)
+   N1   = -(s*b)                                           (48-bit signed)
+   L    = floor(log2(det))
+   Dm   = L >= 15 ? det >> (L-15) : det << (15-L)          (16 bits, MSB set)
+   K    = floor(log2(max(|N0|, |N1|)))
+   |Nn| = K >= 14 ? |N| >> (K-14) : |N| << (14-K)          (sign kept apart)
+   |G|  = floor(|Nn| * 2^15 / Dm)                          (15 quotient bits)
+   g    = sign(N) * |G|
+   R    = clamp(L - K, 0, 31)
+
+When the flag is clear, ``s = 0`` and the solver sends ``g0 = g1 = 0``,
+``R = 0`` with the enable clear. The update message carries the slot, the
+sequence bit of the error message, ``enable = flag``, ``g0``, ``g1``, ``R`` and
+the next bound from the noise estimator.
+
+The quotient is formed by restoring division, one quotient bit per step. We
+chose it over other shift-and-add reciprocal schemes, such as the CORDIC-based
+one in Huajun and Jin, "Direct Exponential Function Computer in Neural Network
+Application Based on Evolvable Hardware", section "Direct CORDIC in
+exponential function", because it gives the exact floor in 15 steps and the
+model reproduces it bit for bit.
+
+Why the step has this form
+--------------------------
+
+The step of order-2 SM-AP solves the 2x2 system of the two latest regressors,
+regularized by ``d``::
+
+   [a b] [G0]   [s]
+   [b c] [G1] = [0]     so   G0 = s*c/det,  G1 = -s*b/det
+
+``s = e - bound*sign(e)`` uses exactly the bound the flag was decided on, so
+``s`` has the sign of ``e`` and ``|s| < |e|``. The mantissas are scaled so
+that ``g_i / 2^R`` is ``2^14 * N_i / det``, and the lane's shift by ``R``
+restores the Q2.14 scale of the coefficients. As a check on the scales::
+
+   G ~ (N / 2^(K-14)) * 2^15 / (det / 2^(L-15)) = 2^14 * 2^(L-K) * N/det
+
+and the lane's shift by ``R = L-K`` leaves ``2^14 * N/det``.
+
+det at full width
+-----------------
+
+For a strongly correlated reference the two products ``a*c`` and ``b*b`` are
+nearly equal. Take a constant reference ``x = A`` on every tap. Then
+``r00 = r11 = r01 = r = 128*A^2`` and::
+
+   det = (r + d)^2 - r^2 = d*(2r + d)
+
+At full scale (``r ~ 2^29``, ``d = 2^16``) both products are about ``2^58``
+and ``det`` is about ``2^46``, so the top 12 bits cancel. If ``a``, ``b`` and
+``c`` were normalized to 16-bit mantissas first, ``det`` would keep only a
+few meaningful bits, and none at all for a smaller ``d``. We therefore form
+``det`` exactly from 31-bit terms and 62-bit products, and normalize only the
+result. An alternating reference (``x = +-A``) gives ``r01 = -r`` and the same
+cancellation.
+
+Lower bound on the regularization
+---------------------------------
+
+With the constant reference both regressors are equal, so every tap moves by
+``A * (g0 + g1)``, and::
+
+   g0 + g1 = s*(c - b)/det = s/(2r + d)        g0 = s*(r + d)/det
+
+The useful part of the step, ``g0 + g1``, is ``(r + d)/d`` times smaller than
+``g0``. The normalization keeps the larger mantissa at 14 to 15 significant
+bits (``|G| >= 2^13``), and each mantissa is truncated to an integer. The sum
+of the two mantissas therefore keeps about ``14 - log2((r + d)/d)`` bits. For
+it to keep at least one bit at full scale we need ``2^13 * d >= r``, and with
+``r <= 2^29`` this gives::
+
+   d >= 2^29 / 2^13 = 2^16
+
+So ``d = 2^16`` is the smallest regularization at which a full-scale constant
+reference still moves the taps. Truncation is monotone in each mantissa, so
+the rounded sum can vanish but never takes the wrong sign. ``DELTA_CFG`` raises
+``d`` by up to ``2^7`` where more precision on correlated references is worth
+slower adaptation on weak ones. On a white reference of ordinary level
+(``r01 ~ 0``) ``d`` is small against ``r00`` and hardly changes the step.
+
+Range of the step and of R
+--------------------------
+
+``[r00 r01; r01 r11]`` is a Gram matrix, so adding ``d`` makes every
+eigenvalue of ``[a b; b c]`` at least ``d``. Hence ``det >= d^2 >= 2^32``, and
+the real step obeys::
+
+   |G_i| <= sqrt(G0^2 + G1^2) <= |s|/d <= 2^15/2^16 = 0.5
+
+because ``|s| <= |e| <= 2^15``. Three facts follow for every flagged step:
+
+* ``2^K <= max|N| <= det/2 < 2^L``, so ``K <= L-1`` and ``R >= 1``. The clamp
+  at 0 never acts, and the rounding constant ``2^(R-1)`` always exists.
+* ``L >= 32`` and ``K >= 16`` (``|N0| >= |s|*d``), so both normalizations shift
+  right. The left-shift branches only complete the definition.
+* ``R`` can exceed 31 (up to about 43). Any ``R >= 28`` already gives
+  ``delta = 0`` because ``|P| < 2^27``, so the clamp at 31 changes no
+  coefficient.
+
+Noise estimator
+---------------
+
+Line ``l`` keeps ``noise[l] = {24'b0, bound[15:0], M[23:0]}`` in
+``u_noise_ram`` (words 0 to 31). For every error message, flagged or not::
+
+   M_old      = restart[l] ? 0 : M           (restart[l] is then cleared)
+   A          = |e|                          (17-bit)
+   M'         = M_old + (((A << 8) - M_old) >>> k)
+   bound_next = CONTROL[0] ? BOUND_FIXED : min(65535, (M' * mult) >> 10)
+
+``k = NOISE_CFG[3:0]``, with 0 taken as 1, and ``mult = NOISE_CFG[13:8]`` in
+Q4.2. ``{bound_next, M'}`` is written back, and ``bound_next`` goes to the
+partition in the update message. ``M'`` always lies between ``M_old`` and
+``A << 8``, so it fits its 24 bits and never goes negative. At reset
+(``k = 4``, ``mult = 3.0``) the mean has a time constant of 16 samples and the
+bound is three times the mean of ``|e|``.
+
+Fixed latencies
+===============
+
+An input is sampled at edge ``E`` when the top's input register captures it
+at ``E``. The RTL meets these values exactly, and the model uses them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``REF_TO_PART``
+     - 2
+     - A reference sampled at ``F`` is in the partition's input register from
+       ``F+2`` (top input register, one bus stage, partition input register).
+   * - ``PASS_START``
+     - ``F+4`` at the earliest
+     - First RAM read (``t = 0``) of the pass, and the edge at which it reads
+       and clears its slot's update-store entry. ``S = max(F+4, S_prev+32)``.
+   * - ``Y_READY``
+     - ``S+44``
+     - From this edge on the slot's ``y`` is fresh. The RTL may be earlier,
+       never later.
+   * - ``RX_AT_PART``
+     - ``R+2``
+     - A received sample sampled at ``R`` is in the partition's input register
+       from ``R+2``, and the error former decides on the state at that edge.
+   * - ``RX_TO_CAN``
+     - 7
+     - ``can_valid`` is high in the cycle after edge ``R+6``, so it is sampled
+       at ``R+7``.
+   * - ``UPD_LAT``
+     - at most 64
+     - The update message for the sample received at ``R`` is written into
+       the update store at ``R+UPD_LAT``. A pass that reads the store at
+       ``R+UPD_LAT+1`` or later sees it, one that reads at ``R+UPD_LAT`` or
+       earlier does not.
+
+``UPD_LAT`` is whatever the top's pipeline needs, with no padding registers.
+Its value is the constant ``UPD_LAT`` in the RTL package ``ec_pkg``, and the
+model and testbench read it from there. It holds exactly while error messages
+arrive at least two cycles apart, which the nominal schedule (8 cycles) always
+gives. A burst of closer messages waits in the queue and lands later.
+
+A step lands in time when ``R + UPD_LAT < S_next``. At the nominal schedule
+``R = F+128`` and ``S_next >= F+260``, so a received sample may come up to
+``131 - UPD_LAT`` edges after its nominal edge (at least 67) and still have its
+step applied.
+
+The received-to-cancelled latency is built from fixed stages:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Stage
+   * - ``R``
+     - top input register
+   * - ``R+1``
+     - south bus stage
+   * - ``R+2``
+     - partition input register
+   * - ``R+3``, ``R+4``
+     - two error-former stages, the second driving the partition's ``can``
+       pins
+   * - ``R+5``
+     - south bus stage
+   * - ``R+6``
+     - top output register, seen by the receiver at ``R+7``
+
+This gives 7 cycles against the 10 allowed. The path crosses half the strip
+twice, so the two bus stages cannot be removed.
+
+Initialization and resets
+=========================
+
+Initialization
+--------------
+
+``core_rst_n`` and ``reg_rst_n`` are active low and asserted asynchronously.
+Each is released through a two-flop synchronizer (``ec_reset_sync``) in the
+top, and the synchronized core reset reaches every partition through two more
+register stages, the same for all four, so all partitions leave reset on one
+edge.
+
+After the core reset is released, every partition writes zero to all 256 words
+of its four banks (256 cycles) and clears its registers: windows, arming,
+sequence bits, pointers, ``X129``, ``y``, the update store and the sticky
+bits. At the same time the top writes zero to all 64 words of ``u_corr_ram``
+and ``u_noise_ram`` and clears the restart bits and its queue. STATUS.ready
+is set when every partition and the top are done. Until then ``ref_valid`` and
+``rx_valid`` are ignored and the register port does not acknowledge.
+
+Resets and their minimum length
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Reset
+     - Minimum low time
+     - Effect
+   * - ``core_rst_n`` alone
+     - 4 ``core_clk`` cycles (30 ns)
+     - Every core-domain register returns to its reset value, initialization
+       runs again, and samples in flight are lost. The register port keeps
+       its state and follows the handshake rules of the interface
+       specification.
+   * - ``reg_rst_n`` alone
+     - 4 ``reg_clk`` cycles (160 ns)
+     - The port side of the handshake returns to idle and ``reg_ack`` falls.
+       Traffic, the registers and the core side are untouched. The core
+       finishes or abandons the access it sees.
+   * - both
+     - the longer of the two
+     - Both effects, as at power-up.
+
+The clocks must run during a reset, because the release goes through the
+synchronizers.
+
+The core reset is asserted asynchronously at the synchronizer and reaches every
+partition within the two distribution stages, and the stages delay assertion
+and release alike. A 4-cycle pulse therefore holds every partition and the top
+in reset for at least 4 cycles, clears every valid bit, state machine and
+sticky bit, and leaves data registers without reset harmless because nothing
+reads them until new valid data arrives. The handshake needs nothing more from
+the core reset, because the port side never takes a new request before it has
+seen the core's acknowledge return to 0.
+
+The register reset must give the core side time to see the request level fall
+and to finish or abandon its access before the port side can accept the next
+request, since the address and data hold registers take no reset. The core
+side sees the level within three of its cycles through ``ec_sync``, and 160 ns
+is more than 20 core cycles, so the hold registers never change under an
+access. The core side abandons an access that it has not yet performed as soon
+as it sees the request level low, including a RAM read still waiting for a
+solver slot.
+
+Protocol errors
+===============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - Condition
+     - Action
+     - Status bit
+   * - Reference in a window that already has one, or with a slot the window
+       does not expect, or while an accepted reference still waits
+     - dropped
+     - ``ref_error`` of the partition
+   * - Received sample for an armed slot without a fresh ``y``
+     - dropped, no ``can``
+     - ``rx_error`` of the partition
+   * - Step whose sequence bit is not the previous sample's
+     - dropped at pass start
+     - ``late_step`` of the partition
+   * - Error message with the solver queue full
+     - dropped, no update message
+     - ``overrun``
+   * - Received sample for a slot that is not armed
+     - discarded
+     - none
+   * - Missing reference
+     - its line does not advance
+     - none
+   * - ``ref_valid`` or ``rx_valid`` before STATUS.ready
+     - ignored
+     - none
+
+A line whose reference is missing but whose received sample arrives finds
+``y`` stale (the previous sample used it), so that sample is dropped with
+``rx_error``. Every sticky bit is cleared by writing STATUS_CLEAR.
+
+Clocks and modes
+================
+
+``core_clk`` enters at the middle of the south edge and is carried by a trunk
+along the strip to the four partition clock pins and the channel registers.
+``reg_clk`` serves the register port at the west end and is asynchronous to
+``core_clk``. The only crossings are the handshake's request and acknowledge
+levels and the reset synchronizers, each through two flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 14 14 22
+
+   * - Mode
+     - ``core_clk``
+     - ``reg_clk``
+     - ``test_mode``
+     - ``scan_en``
+     - Purpose
+   * - ``func``
+     - 7.5 ns
+     - 40 ns
+     - 0
+     - 0
+     - operation
+   * - ``shift``
+     - 40 ns
+     - 40 ns
+     - 1
+     - 1
+     - scan load and unload
+   * - ``capture``
+     - 7.5 ns
+     - 40 ns
+     - 1
+     - 0
+     - at-speed capture
+
+Timing is closed in every mode at the slow corner (1.08 V, 125 C) with 225 ps
+setup and 50 ps hold uncertainty and 5% OCV, and hold also at the fast corner.
+
+Test
+====
+
+The design is full scan. There are 20 chains, each of one clock domain and at
+most 1,600 flops:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Chains
+     - Contents
+   * - ``4p+c`` (0 to 15)
+     - chain ``c`` (0 to 3) of ``u_part<p>``
+   * - 16 to 18
+     - top registers on ``core_clk``
+   * - 19
+     - top registers on ``reg_clk``
+
+Scan is inserted after synthesis. In the RTL a partition's ``scan_out`` is tied
+to 0, and the top ties ``scan_out[19:16]`` to 0 until insertion. In test modes
+``test_mode`` holds the synchronized resets inactive, so the scan chains alone
+set the state, and every clock gate takes ``scan_en`` on its test enable so
+that shift reaches every flop. The SRAMs are not scanned. Their BIST pins are
+tied off, and ``A_DLY`` and ``B_DLY`` are tied high in the wrappers.
+
+Floorplan
+=========
+
+Partition
+---------
+
+The partition is 2.5:1 with its long edges north and south. We size it from
+the estimated cell area, with utilization defined as the standard-cell area
+(fill and decap excluded) over the core area less the macro footprints, on the
+final layout. The macros take a third of the core, so the sign-off figure
+``utilisation_pct``, which counts them, says little about how crowded the
+logic is. On the same layout it reads about 69% where ours reads 53%. The
+floorplan check prints both and holds ours to 53%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - Item
+     - Derivation
+     - um2
+   * - Scan flops
+     - 2,400 x 64
+     - 153,600
+   * - Other cells
+     - 16,600 x 11
+     - 182,600
+   * - Synthesized cells
+     -
+     - 336,000
+   * - After clock tree, setup and hold repair
+     - x 1.20
+     - 403,000
+   * - Free core area at 53%
+     - 403,000 / 0.53
+     - 761,000
+   * - Four banks
+     - 4 x 702.83 x 136.97
+     - 385,000
+   * - Core
+     - 1,695 x 678 um
+     - 1,149,000
+
+The 20% growth covers the clock tree and repair. Hold into the SRAM inputs
+alone needs about 0.7 ns of delay on some 180 pins. The outline is recomputed
+from the routed cell area of the first full pass at RTL freeze and then fixed.
+
+The history banks sit at the north-west and north-east corners in R0, with
+their pins facing south. The coefficient banks sit at the south-west and
+south-east corners in MX, with their pins facing north. This leaves two
+channels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 28 48
+
+   * - Channel
+     - Size
+     - Contents
+   * - East-west
+     - 678 - 2 x 136.97 = 404 um high
+     - lanes 0 to 3 from west to east, each under its own data pins
+   * - Centre, north-south
+     - 1,695 - 2 x 702.83 = 289 um wide
+     - pass control, adder tree, error former, update store
+
+North pins sit at the north end of the centre channel and south pins at its
+south end. Only Metal5 is free above the SRAMs and it runs horizontally, so no
+signal crosses a macro row vertically, and all north-south traffic uses the
+centre channel. A routing-only strip is kept along every pin edge.
+
+Strip
+-----
+
+``u_part0`` and ``u_part1``, the centre column, then ``u_part2`` and
+``u_part3`` are placed in a row, all R0, with a north and a south channel of
+60 um along the whole strip for the top's buses and pipeline registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Item
+     - Derivation
+     - Size
+   * - Strip length
+     - 4 x 1,695 + 840 um
+     - 7,620 um
+   * - Strip height
+     - 678 + 2 x 60 um
+     - 798 um
+   * - Far partition pins to centre
+     - 1,695 + 420 + 1,695 / 2 um
+     - about 3.0 mm
+   * - Near partition pins to centre
+     - 420 + 1,695 / 2 um
+     - about 1.3 mm
+
+The centre column, 840 um wide, holds ``u_corr_ram`` (784.48 x 64.36 um) near
+its north edge in R0 and ``u_noise_ram`` near its south edge in MX, with the
+solver, noise estimators and registers between them. The column spans both
+channels. Beside each RAM there are only (840 - 784.48) / 2 = 28 um, about 58
+Metal2 and 58 Metal4 tracks on each side, for signals that pass the RAM row
+vertically. The window holding registers and their selection therefore sit
+north of ``u_corr_ram``, so that one message-wide path crosses instead of
+four.
+
+The north channel is the tight one. Per partition it carries ``ref`` (16
+signals), the window message (52), the update message (59) and status (5).
+Between ``u_part1`` and the centre column it carries those of both western
+partitions. With the reference and update buses shared by the two partitions
+of each half (one valid per partition), that is about 190 signals, against
+about 285 horizontal tracks on Metal3 and Metal5 in 60 um, or two thirds of
+them. With separate buses it would be 264, which is too many. The south
+channel carries ``rx`` (18) and ``can`` (38) per partition, about 112 at the
+same place, plus the test and reset pins.
+
+Partition port budgets
+----------------------
+
+Every partition input goes straight into a register at the pin, and every
+output comes straight from a register, so the top owns the wire across the
+strip. The partition's own constraints use these budgets on ``core_clk``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Budget
+   * - Input delay
+     - 4.0 ns max, 0.0 ns min
+   * - Output delay
+     - 4.0 ns max, 0.0 ns min
+   * - Driver and load
+     - ``sg13g2_buf_4``, 20 fF
+   * - ``status_clear``, ``test_mode``, ``scan_en``
+     - as the other inputs
+   * - ``scan_in``, ``scan_out``
+     - 20 ns in ``shift`` only (40 ns period)
+
+The partition keeps 7.5 - 4.0 - 0.225 = 3.275 ns for its own pin-to-register
+and register-to-pin paths, which need well under 1 ns. The top's side of a bus
+stage is a register's clock-to-output plus up to about 3 mm of buffered wire.
+From the slow Liberty tables and the kit's layer resistance and capacitance,
+we estimate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part of the path (slow corner)
+     - Estimate
+   * - Scan flop clock-to-output (``sg13g2_sdfrbpq_1``)
+     - 0.5 ns
+   * - One ``sg13g2_buf_4`` and 0.5 mm of Metal4 or Metal5
+     - 0.3 ns
+   * - 3 mm of buffered wire
+     - 1.8 ns
+   * - Top side of the longest stage
+     - 2.3 ns
+
+That fits in the 4.0 ns with 1.7 ns to spare, and even within 3.275 ns, so
+either split of the period leaves margin on both sides. The flat timing run
+across both levels checks the real sum, including the clock skew between a
+top bus register and a partition port register.
+
+The top's ports have their own budgets, given in the interface specification.
+
+Power grid and IR drop
+======================
+
+The partitions have Metal1 rails, horizontal Metal5 straps with extra straps
+over each SRAM pin edge and its clock buffers, and vertical TopMetal1 straps.
+Their supply pins are on TopMetal1. The top has horizontal TopMetal2 straps
+joined to the partitions' TopMetal1, and its own TopMetal1, Metal5 and Metal1
+grid in the channels and the centre column. Six VDD and six VSS taps on
+TopMetal2 sit on the strip's centerline, alternating, at a pitch of one
+twelfth of the strip (635 um), starting half a pitch from the west end. Where
+two parallel TopMetal2 lines run side by side for over 50 um and one is wider
+than 5 um, they are kept 5 um apart (TM2.bR), in straps and rings too.
+
+The static drops of the two levels add, so the limit is shared out. Each level
+is judged at virus power, and the targets apply at 1.25 times virus power:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Place
+     - Partition
+     - Top
+     - Sum
+     - x 1.25
+   * - Every rail
+     - 1.0%
+     - 0.6%
+     - 1.6%
+     - 2.0%
+   * - Clock buffers and SRAM supply pins
+     - 0.75%
+     - 0.45%
+     - 1.2%
+     - 1.5%
+
+The top's 0.45% holds at its own clock buffers and SRAMs and also at every
+partition supply pin, because a partition's clock buffers and SRAMs sit behind
+the top's drop at those pins. With the top's per-rail 0.6% there, the sum at a
+partition clock buffer would be 1.35%, or 1.69% at 1.25 times virus power. The
+sign-off IR figure of the top is its worst rail, so the drop at the partition
+supply pins is measured by our own script on the top's per-pin voltages.
+
+The virus is one testbench run (``+test=virus``): every line updates every
+sample (bound fixed at zero), with full-scale random reference and echo.
+
+Budgets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Budget
+     - Plan
+     - Limit
+   * - Partition cells
+     - 19,000
+     - 38,000
+   * - Top cells of its own
+     - 13,000
+     - 26,000
+   * - Whole block (4 x 19,000 + 13,000)
+     - 89,000
+     -
+   * - Received to cancelled, at the top ports
+     - 7 cycles
+     - 10 cycles
+   * - Partition utilization (our definition)
+     - 53%
+     - 53%
+   * - Cancelled samples (32 lines at 520.8 kBd)
+     - 16.67 per us
+     - 16.66 per us
+
+The block holds 18 SRAMs (four per partition and two in the top).
+
+Known risks
+===========
+
+Every lane reads and rewrites a coefficient bank on every cycle, so the
+multipliers crowd the banks' pin edges. The same edge is where the virus hot
+spots form, where the extra Metal5 straps take tracks from the lanes, and where
+the lane clock buffers cluster. The first floorplan keeps a routing-only strip
+along every pin edge and is judged on the congestion map at global route.
+
+The SRAM read leaves about 1.35 ns at the slow corner for the register behind
+it (5.29 ns clock-to-output with 5% OCV, scan flop setup and uncertainty), so
+the clock skew to those registers matters.
+
+The received-to-cancelled path crosses half the strip twice, so its bus stages
+are fixed and the testbench checks its latency on every run.
+
+The north channel beside the near partitions uses about two thirds of its
+horizontal tracks, and only 28 um beside each top RAM is free for vertical
+signals.
