@@ -1,0 +1,117 @@
+# Gangkhar-EC top level. The mode file sets $mode (func, shift, capture or
+# flow) and sources this one.
+
+if {![info exists drivers]} {
+    set drivers 1
+}
+
+# Clocks
+if {$mode eq "shift"} {
+    set core_period 40.0
+} else {
+    set core_period 7.5
+}
+set reg_period 40.0
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name reg_clk -period $reg_period [get_ports reg_clk]
+set_clock_uncertainty -setup 0.225 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Test mode pins
+switch $mode {
+    func {
+        # Functional mode: test_mode and scan_en are tied low on the board.
+        set_case_analysis 0 [get_ports test_mode]
+        set_case_analysis 0 [get_ports scan_en]
+    }
+    shift {
+        # Scan shift: the tester holds test_mode and scan_en high.
+        set_case_analysis 1 [get_ports test_mode]
+        set_case_analysis 1 [get_ports scan_en]
+    }
+    capture {
+        # Scan capture: test_mode stays high while scan_en drops for the capture edge.
+        set_case_analysis 1 [get_ports test_mode]
+        set_case_analysis 0 [get_ports scan_en]
+    }
+}
+
+# Drivers and loads
+if {$drivers} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
+set_load 0.020 [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival core_clk]
+set reg_clock [at_mean_arrival reg_clk]
+
+# Reference samples, north side
+set ref_ports [get_ports {ref_valid ref_line[*] ref_data[*]}]
+set_input_delay {*}$core_clock -max 3.0 $ref_ports
+set_input_delay {*}$core_clock -min 0.0 $ref_ports
+
+# Received and cancelled samples, south side
+set rx_ports [get_ports {rx_valid rx_line[*] rx_data[*]}]
+set_input_delay {*}$core_clock -max 3.4 $rx_ports
+set_input_delay {*}$core_clock -min 0.0 $rx_ports
+
+set can_ports [get_ports {can_valid can_line[*] can_data[*] can_update}]
+set_output_delay {*}$core_clock -max 3.0 $can_ports
+set_output_delay {*}$core_clock -min 0.0 $can_ports
+
+# Register port, west end
+set reg_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$reg_clock -max 20.0 $reg_inputs
+set_input_delay {*}$reg_clock -min 0.0 $reg_inputs
+
+set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$reg_clock -max 20.0 $reg_outputs
+set_output_delay {*}$reg_clock -min 0.0 $reg_outputs
+
+# Scan and test controls, west end. Chain 19 runs on reg_clk and the other
+# chains on core_clk. Every scan port gets half the period of its clock, which
+# is the 20 ns budget in shift.
+set core_scan_inputs {test_mode scan_en}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 19} {incr chain} {
+    lappend core_scan_inputs "scan_in\[$chain\]"
+    lappend core_scan_outputs "scan_out\[$chain\]"
+}
+
+set_input_delay {*}$core_clock -max [expr {$core_period / 2}] [get_ports $core_scan_inputs]
+set_input_delay {*}$core_clock -min 0.0 [get_ports $core_scan_inputs]
+set_output_delay {*}$core_clock -max [expr {$core_period / 2}] [get_ports $core_scan_outputs]
+set_output_delay {*}$core_clock -min 0.0 [get_ports $core_scan_outputs]
+
+set_input_delay {*}$reg_clock -max [expr {$reg_period / 2}] [get_ports {scan_in[19]}]
+set_input_delay {*}$reg_clock -min 0.0 [get_ports {scan_in[19]}]
+set_output_delay {*}$reg_clock -max [expr {$reg_period / 2}] [get_ports {scan_out[19]}]
+set_output_delay {*}$reg_clock -min 0.0 [get_ports {scan_out[19]}]
+
+# Asynchronous resets
+# Each raw reset clears only the two flops of its ec_reset_sync, so we bound
+# its assertion to one core_clk period and drop the removal check, which a
+# reset that is released through a synchronizer does not need.
+set_max_delay 7.5 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
+
+if {$mode eq "flow"} {
+    # The layout leaves test_mode and scan_en free so that shift paths get
+    # hold repair. Both are static for a whole test session in every mode
+    # that sign-off times, so their paths into the reg_clk domain are not timed.
+    set_false_path -from [get_ports {test_mode scan_en}] -to [get_clocks reg_clk]
+}
