@@ -1,0 +1,606 @@
+=======================
+Gangkhar-EC interface
+=======================
+
+Gangkhar-EC takes references from the transmit precoders on its north side and
+received samples from the receive path on its south side, and returns the
+cancelled samples to the south. Software reaches it through a 16-bit register
+port at the west end. All sample ports are synchronous to ``core_clk`` and the
+register port to ``reg_clk``. Edges are rising edges of ``core_clk`` counted at
+the top ports, and the latency constants (``RX_TO_CAN``, ``PASS_START``,
+``Y_READY``, ``UPD_LAT``) are those of the specification.
+
+Top ports
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 7 15 14 38
+
+   * - Port
+     - Dir
+     - Width
+     - Side
+     - Budget
+     - Meaning
+   * - ``ref_valid``
+     - in
+     - 1
+     - north, centre
+     - 3.0 ns
+     - a reference is presented
+   * - ``ref_line``
+     - in
+     - 5
+     - north, centre
+     - 3.0 ns
+     - its line, 0 to 31
+   * - ``ref_data``
+     - in
+     - 12
+     - north, centre
+     - 3.0 ns
+     - reference sample, two's complement
+   * - ``rx_valid``
+     - in
+     - 1
+     - south, centre
+     - 3.4 ns
+     - a received sample is presented
+   * - ``rx_line``
+     - in
+     - 5
+     - south, centre
+     - 3.4 ns
+     - its line
+   * - ``rx_data``
+     - in
+     - 14
+     - south, centre
+     - 3.4 ns
+     - received sample, two's complement
+   * - ``can_valid``
+     - out
+     - 1
+     - south, centre
+     - 3.0 ns
+     - a cancelled sample is presented
+   * - ``can_line``
+     - out
+     - 5
+     - south, centre
+     - 3.0 ns
+     - its line
+   * - ``can_data``
+     - out
+     - 16
+     - south, centre
+     - 3.0 ns
+     - cancelled sample ``e``, saturated
+   * - ``can_update``
+     - out
+     - 1
+     - south, centre
+     - 3.0 ns
+     - ``|e|`` exceeded the line's bound
+   * - ``reg_req``
+     - in
+     - 1
+     - west end
+     - 20 ns
+     - register request
+   * - ``reg_we``
+     - in
+     - 1
+     - west end
+     - 20 ns
+     - 1 for a write
+   * - ``reg_addr``
+     - in
+     - 8
+     - west end
+     - 20 ns
+     - register address
+   * - ``reg_wdata``
+     - in
+     - 16
+     - west end
+     - 20 ns
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - west end
+     - 20 ns
+     - register acknowledge
+   * - ``reg_rdata``
+     - out
+     - 16
+     - west end
+     - 20 ns
+     - read data, valid while ``reg_ack`` is high
+   * - ``core_clk``
+     - in
+     - 1
+     - south, centre
+     -
+     - 133.33 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - south, centre
+     -
+     - core reset, active low
+   * - ``reg_clk``
+     - in
+     - 1
+     - west end
+     -
+     - 25 MHz, asynchronous to ``core_clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - west end
+     -
+     - register port reset, active low
+   * - ``test_mode``
+     - in
+     - 1
+     - west end
+     -
+     - 1 in ``shift`` and ``capture``
+   * - ``scan_en``
+     - in
+     - 1
+     - west end
+     - 20 ns in ``shift``
+     - 1 while shifting
+   * - ``scan_in``
+     - in
+     - 20
+     - west end
+     - 20 ns in ``shift``
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 20
+     - west end
+     - 20 ns in ``shift``
+     - chain outputs
+
+The sample budgets are external delays on ``core_clk`` (7.5 ns) and the
+register and scan budgets on ``reg_clk`` and the shift clock (40 ns). Every
+budget uses an ``sg13g2_buf_4`` driver and a 20 fF load. Chain ``4p+c`` runs
+through chain ``c`` of ``u_part<p>``, chains 16 to 18 hold top registers on
+``core_clk`` and chain 19 those on ``reg_clk``.
+
+Partition ports
+===============
+
+``ec_partition`` has the parameter ``LANES`` (4, with 2 to 4 accepted). Its
+ports carry a 3-bit slot instead of a line, where line ``l`` is slot
+``l div 4`` of partition ``l mod 4``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 7 14 49
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Meaning
+   * - ``ref_valid``, ``ref_slot``, ``ref_data``
+     - in
+     - 1, 3, 12
+     - north
+     - reference
+   * - ``win_valid``, ``win_slot``
+     - out
+     - 1, 3
+     - north
+     - window message, once per pass
+   * - ``win_x0``, ``win_x1``, ``win_x128``, ``win_x129``
+     - out
+     - 12 each
+     - north
+     - ``x(n)``, ``x(n-1)``, ``x(n-128)``, ``x(n-129)``
+   * - ``upd_valid``, ``upd_slot``, ``upd_seq``, ``upd_enable``
+     - in
+     - 1, 3, 1, 1
+     - north
+     - update message header
+   * - ``upd_g0``, ``upd_g1``, ``upd_shift``, ``upd_bound``
+     - in
+     - 16, 16, 5, 16
+     - north
+     - step mantissas, shift ``R`` and next bound
+   * - ``status_init_done``
+     - out
+     - 1
+     - north
+     - initialization done (level)
+   * - ``status_ref_error``, ``status_rx_error``, ``status_late_step``
+     - out
+     - 1 each
+     - north
+     - sticky error bits
+   * - ``status_clear``
+     - in
+     - 1
+     - north
+     - one-cycle pulse clearing the sticky bits
+   * - ``rx_valid``, ``rx_slot``, ``rx_data``
+     - in
+     - 1, 3, 14
+     - south
+     - received sample
+   * - ``can_valid``, ``can_slot``, ``can_seq``
+     - out
+     - 1, 3, 1
+     - south
+     - error message header, with the sequence bit of the sample
+   * - ``can_data``, ``can_update``, ``can_bound``
+     - out
+     - 16, 1, 16
+     - south
+     - ``e``, update flag and the bound it was compared with
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1 each
+     - south
+     - clock and the top's synchronized reset
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1 each
+     - south
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - south
+     - chain ends
+
+All north pins sit at the north end of the partition's centre channel and all
+south pins at its south end. Every input is registered at the pin and every
+output comes straight from a register. The budgets are in the specification.
+
+Sample transfers
+================
+
+Every sample transfer is a single-cycle valid with its fields. At most one
+reference and one received sample can be presented per edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Transfer
+     - Timing
+   * - Reference
+     - ``ref_valid`` is high for the cycle before edge ``F``, with ``ref_line``
+       and ``ref_data``, and is sampled at ``F``. The nominal schedule is
+       line ``l`` at ``F = 8l + 256n``.
+   * - Received sample
+     - ``rx_valid`` is high for the cycle before edge ``R``, with ``rx_line``
+       and ``rx_data``. Nominally ``R = F + 128`` for the same line.
+   * - Cancelled sample
+     - ``can_valid`` is high for exactly one cycle, after edge
+       ``R + RX_TO_CAN - 1``, and is sampled at ``R + RX_TO_CAN``. Its
+       ``can_line``, ``can_data`` and ``can_update`` are valid in that cycle.
+       Cancelled samples leave in the order of their received samples.
+
+When ``can_valid`` is low the other ``can`` outputs carry no meaning, and
+``can_valid`` is low from reset onward until a cancelled sample is due. A
+received sample that is dropped or discarded produces no cancelled sample.
+Before STATUS.ready, ``ref_valid`` and ``rx_valid`` are ignored.
+
+Inside the strip the partition ports use the same single-cycle valids. The
+reference reaches the partition's input register at ``F + 2`` and the received
+sample at ``R + 2``. The partition drives ``can_*`` from the second register
+after its ``rx`` input register, two edges later. The window message leaves
+once per pass, early enough to reach the top before the pass's ``Y_READY``.
+The update message is written into the update store at ``R + UPD_LAT``. The
+top forwards ``can_data`` as ``e``, ``can_update`` as the flag and
+``4*slot + p`` as the line of partition ``p``, and passes the same message to
+the solver.
+
+Register port
+=============
+
+Handshake
+---------
+
+The port is a four-phase request/acknowledge handshake on ``reg_clk``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Phase
+     - Master
+     - Block
+   * - 1
+     - raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``
+       stable
+     - performs the access in the core domain
+   * - 2
+     -
+     - raises ``reg_ack``, with ``reg_rdata`` valid for a read
+   * - 3
+     - drops ``reg_req``
+     -
+   * - 4
+     -
+     - drops ``reg_ack``
+
+The master holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` from raising
+``reg_req`` until it sees ``reg_ack``, and raises ``reg_req`` again only after
+``reg_ack`` has fallen. ``reg_rdata`` stays valid while ``reg_ack`` is high and
+has no meaning after a write. The number of cycles per access is not fixed.
+
+Inside, the port side (on ``reg_clk``) accepts ``reg_req`` in its idle state
+only when the synchronized core acknowledge is 0. It captures the address, data
+and direction into hold registers that take no reset and raises a request
+level to the core. When the synchronized core acknowledge is 1, it captures the
+core's read data, drops the request level and raises ``reg_ack``. ``reg_ack``
+falls once ``reg_req`` has fallen and the synchronized acknowledge is back at
+0. The core side performs a request only when it is out of reset and
+initialization is done, raises its acknowledge level after the access with the
+read data in a hold register that takes no reset, and drops the acknowledge
+when the request level falls. Both levels cross through ``ec_sync``.
+
+Register map
+============
+
+Registers are 16 bits wide in the ``core_clk`` domain, at 8-bit addresses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 10 56
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ID
+     - RO
+     - 0xEC01
+     - [15:0] block identifier
+   * - 0x01
+     - CONTROL
+     - RW
+     - 0x0000
+     - [0] bound_fixed: every bound is BOUND_FIXED
+   * - 0x02
+     - BOUND_FIXED
+     - RW
+     - 0x0000
+     - [15:0] fixed bound
+   * - 0x03
+     - NOISE_CFG
+     - RW
+     - 0x0C04
+     - [3:0] k, rate shift of the noise mean (0 acts as 1). [13:8] mult,
+       bound multiple in Q4.2 (3.0 at reset)
+   * - 0x04
+     - DELTA_CFG
+     - RW
+     - 0x0000
+     - [2:0] regularization exponent above 16, ``d = 2^(16+n)``
+   * - 0x08
+     - STATUS
+     - RO
+     -
+     - [0] ready. [1] overrun. [7:4] ref_error of partitions 3 to 0.
+       [11:8] rx_error. [15:12] late_step
+   * - 0x09
+     - STATUS_CLEAR
+     - WO
+     -
+     - [0] 1 clears every sticky bit of the top and the partitions
+   * - 0x0A
+     - INIT_DONE
+     - RO
+     -
+     - [3:0] partitions 3 to 0 done. [4] top done
+   * - 0x10
+     - RAM_ADDR
+     - RW
+     - 0x0000
+     - [5:0] word. [8] RAM, 0 for ``u_corr_ram`` and 1 for ``u_noise_ram``
+   * - 0x11
+     - RAM_DATA0
+     - RO
+     -
+     - fetches the whole addressed word into the holding register and
+       returns bits 15:0
+   * - 0x12
+     - RAM_DATA1
+     - RO
+     -
+     - bits 31:16 of the holding register
+   * - 0x13
+     - RAM_DATA2
+     - RO
+     -
+     - bits 47:32 of the holding register
+   * - 0x14
+     - RAM_DATA3
+     - RO
+     -
+     - bits 63:48 of the holding register
+
+Bit ``p`` of each STATUS group belongs to ``u_part<p>``. Bits outside the
+listed fields read 0 and ignore writes, and so do all other addresses. A write
+to a read-only register is ignored, and STATUS_CLEAR reads 0. The RAMs are
+never written from the port.
+
+The RAM words hold, for line ``l``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Word
+     - Contents
+   * - ``u_corr_ram[2l]``
+     - [29:0] ``r00``, [60:30] ``r01``, [63:61] zero
+   * - ``u_corr_ram[2l+1]``
+     - [29:0] ``r11``, [63:30] zero
+   * - ``u_noise_ram[l]``
+     - [23:0] ``M``, [39:24] bound, [63:40] zero
+
+Words 32 to 63 of ``u_noise_ram`` stay zero.
+
+A write to CONTROL, BOUND_FIXED, NOISE_CFG or DELTA_CFG applies to every error
+message that the solver starts after the write is performed. A line's sample
+is compared with the bound that its previous error message set, so a new fixed
+bound (for example 0 to 300) reaches each line's flag one sample after its
+step. STATUS shows a partition's sticky bit a fixed number of cycles after the
+event, the same for every partition.
+
+Where requests meet
+===================
+
+Solver and register port on a RAM
+---------------------------------
+
+Each top RAM is single-port. Error messages take it first, then window
+messages, then register reads. A RAM_DATA0 read therefore waits for a cycle in
+which neither message needs that RAM, and at the nominal schedule such a cycle
+comes within a few cycles. The word fetched is the RAM content at that cycle,
+with every solver write before it and none after.
+
+All four parts of one fetch come from the holding register, so RAM_DATA0 to
+RAM_DATA3 read in any order after one RAM_DATA0 give one consistent word, even
+while the solver rewrites it. ``r00`` and ``r01`` of a line share a word and so
+always belong to the same sample. ``r11`` is in the next word and needs its own
+fetch, which may see a later sample. RAM_DATA1 to RAM_DATA3 before the first
+RAM_DATA0 after reset return an undefined value.
+
+Sample ports
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Case
+     - Outcome
+   * - Reference while the previous pass of its partition is still reading
+       and no other reference waits
+     - accepted, its pass starts on the cycle after the last read
+   * - Reference while an accepted reference of its partition still waits
+     - dropped, ``ref_error`` set
+   * - Second reference in one window of its partition
+     - dropped, ``ref_error`` set
+   * - Reference with a slot that its window does not expect (out of turn)
+     - dropped, ``ref_error`` set, and the window stays open for the expected
+       slot
+   * - No reference in a window
+     - legal, only that line skips a sample
+   * - Received sample with a fresh ``y``
+     - cancelled sample after ``RX_TO_CAN``
+   * - Received sample for an armed slot without a fresh ``y``
+     - dropped, no cancelled sample, ``rx_error`` set
+   * - Received sample for a slot that is not armed
+     - discarded, no error
+   * - Received sample that reaches the partition after its slot's next pass
+       has started and before that pass's ``Y_READY``
+     - the order is free: it may meet the old ``y`` or the new one, or find
+       none. The host must not send one there.
+   * - Update message written at ``R + UPD_LAT`` and the slot's next pass
+       start ``S``
+     - applied if ``S > R + UPD_LAT``. Otherwise the pass does not see it,
+       and the step waits in the store
+   * - Step still in the store when a later pass of its slot starts
+     - dropped, ``late_step`` set
+   * - Error message while the solver queue holds 4
+     - dropped, no update message for that sample, ``overrun`` set
+
+The last two rows are the late-update case. For example, a received sample
+that comes so late that ``R + UPD_LAT >= S_next`` is still cancelled, but its
+step misses the next pass and is dropped by the pass after it.
+
+Every window message must be served before the same partition sends its next
+one, 32 cycles later, because the window sums never recover from a lost one.
+At the nominal schedule the solver serves it within a few cycles. The host must
+therefore keep received samples to the schedule, one every 8 cycles on
+average. A run of received samples two cycles apart or closer would hold the
+RAM for error messages alone, and the outcome for the window sums is then not
+specified.
+
+Registers against status and configuration
+-------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Case
+     - Outcome
+   * - STATUS_CLEAR in the same cycle as a new error reaches the sticky bit
+     - the order is free, so the bit may end set or clear
+   * - Configuration write while an error message of some line is in the
+       solver
+     - the order is free for that message, and fixed for every later one
+   * - CONTROL[0] written from 1 to 0 (fixed bound released)
+     - all 32 restart bits are set, and each line's next error message starts
+       its noise mean from zero, so the next bounds are small and steps resume
+   * - CONTROL[0] written from 0 to 1
+     - the next error message of each line sets its bound to BOUND_FIXED, and
+       the mean keeps following ``|e|``
+
+Register access during reset or initialization
+-----------------------------------------------
+
+No new access is performed while the core is in reset or initializing. A
+request raised then is captured by the port side and performed once, right
+after initialization ends, and is then acknowledged. A STATUS read issued at
+any time after a core reset is therefore acknowledged only when the block is
+ready, and reads ready as 1. An access raised in the first ``reg_clk`` cycle
+after ``reg_rst_n`` is released alone is taken at once, provided the core's
+acknowledge of any interrupted access has returned to 0.
+
+Reset during a transfer
+-----------------------
+
+A transfer in flight when either reset is asserted is performed with its own
+address and data or not at all. The master never sees ``reg_ack`` for a
+transfer that was not performed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Phase at the reset
+     - ``core_rst_n`` asserted
+     - ``reg_rst_n`` asserted
+   * - 1, before the core's acknowledge has reached the first ``reg_clk``
+       synchronizer flop
+     - the request waits and is performed once after initialization, then
+       acknowledged. A write performed before the reset is cleared with the
+       register and performed again.
+     - the port side returns to idle, no ``reg_ack`` is given, and the core
+       finishes or abandons the access. The master repeats it.
+   * - 1, with the core's acknowledge already in the first synchronizer flop
+     - the transfer completes its four phases with the data read before the
+       reset, and is not repeated. A write's register is at its reset value.
+     - as above
+   * - 2
+     - the transfer completes
+     - ``reg_ack`` falls, and the transfer was performed
+   * - 3
+     - the transfer completes
+     - ``reg_ack`` falls, and the transfer is complete
+   * - 4
+     - no effect on the port
+     - no effect on the core
+
+When both resets are asserted together, the port side returns to idle and the
+core is reset, so a transfer in phase 1 is performed before the resets or not
+at all, and never after them. After a core reset every register is at its
+reset value, so software writes its configuration again.
