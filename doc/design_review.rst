@@ -1,0 +1,207 @@
+=============
+Design review
+=============
+
+Before design work the plan was reviewed by reviewers who had no part in it
+and had only the requirements and the plan. Each finding below was shown with
+a concrete failing case, and the plan was corrected for every one. DR-13 to
+DR-17 come from a second review of the interface rules that were settled
+afterwards. A finding is closed when the test or run that covers it has
+passed, or stands as a listed miss.
+
+Bench runs are the testbench's ``+test=`` runs. The floorplan check is the CI
+script that holds the placed design to the floorplan and scan targets, and the
+first full pass is the first run of the flow to a routed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 7 28 28 20 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR-01
+     - high
+     - At the nominal rate a partition's next reference comes 32 cycles after
+       the last, while that pass is still reading or draining. Dropping it as
+       an error loses every other slot, 16 of the 32 lines.
+     - Passes run back to back with one waiting reference per partition, and
+       the pipeline tail carries its slot. Only a reference while one waits,
+       or out of turn, is an error. Slots not yet armed discard ``rx``
+       silently.
+     - ``virus`` (16.67 cancelled samples per us), ``traffic`` (sticky bits
+       clear, one ``can`` per line every 256 cycles), ``protocol`` (a
+       reference 31 cycles early sets ``ref_error``)
+     - planned
+   * - DR-02
+     - high
+     - The window sums in ``u_corr_ram`` are exact integrators. Power-up
+       contents (``r01 = 2^29`` with zero history gives ``det < 0``) or the
+       state left by a mid-traffic reset stay forever, and the top RAMs start
+       unknown in four-state simulation.
+     - Initialization after ``core_rst_n`` writes zero to all 64 words of
+       both top RAMs and to the partition banks, and the sample ports stay
+       closed until every level is done. The register port cannot write
+       correlation words.
+     - ``reset_core``, ``reset_both`` (reset at minimum length in mid-traffic,
+       then a fresh case bit-exact), ``correlated`` (``r00`` and ``r01`` read
+       back), the four-state reset simulation, and the bench on the netlists
+     - planned
+   * - DR-03
+     - high
+     - A reset on one side of the register handshake while the other side
+       still sees the old request or acknowledge. The master gets ``reg_ack``
+       with read data cleared to 0, or the core writes 0x0000 to address
+       0x00 without a request.
+     - The handshake's data registers take no reset, and each side's reset
+       idles only its own state machine. A transfer in flight is performed
+       with its own data or not at all, and is never acknowledged unless
+       performed.
+     - ``reset_core``, ``reset_reg``, ``reset_both`` (each reset at minimum
+       length in every ``reg_clk`` cycle of a read and of a write)
+     - planned
+   * - DR-04
+     - high
+     - The ``x(n-129)`` register file is overwritten with ``x(n-128)`` before
+       lane 3 and the window message read it, so ``r01`` drifts by about
+       1.4e6 per sample and ``det`` turns negative after some 380 samples.
+     - The pass reads the slot's entry into a register at ``t = 0`` before
+       writing the new one, and both users take it from that register.
+     - ``correlated`` (``r01`` read back against the model), ``traffic``
+     - planned
+   * - DR-05
+     - medium
+     - History addressed ``{slot, t}`` makes every pass read and shift word 0
+       only, so taps beyond the first of each lane see zero. An impulse on
+       line 0 never reaches tap 1.
+     - History address ``{slot, (p - t) mod 32}`` with a 5-bit pointer per
+       slot. The coefficient address stays ``{slot, t}``.
+     - ``impulse`` (every line over 130 samples)
+     - planned
+   * - DR-06
+     - medium
+     - A constant reference (2047) gives ``r00 = r11 = r01``, and normalizing
+       before forming ``det`` cancels it to 0. With ``det`` exact, ``g0`` and
+       ``g1`` are about ``r00/d`` times their sum, so 16-bit rounding swamps
+       the step when ``d`` is small.
+     - ``det`` at full width (62-bit products) before normalizing, and
+       ``d >= 2^16``, derived in the specification.
+     - ``correlated`` (constant and alternating references against a 128-tap
+       echo, bit-exact)
+     - planned
+   * - DR-07
+     - medium
+     - The update store is tagged by slot only and never consumed. After a
+       dropped ``rx`` the last step is applied again on every pass, and a late
+       ``rx`` applies step ``n`` to the regressors of ``n+1``.
+     - Every error gives an update message with its enable equal to the
+       flag. A step carries the sample's sequence bit, is cleared on read,
+       is applied only to the next sample, and is dropped and counted when
+       late.
+     - ``protocol`` (one dropped ``rx``, one 60 cycles late, one late enough
+       to set ``late_step``)
+     - planned
+   * - DR-08
+     - medium
+     - The error former and the solver use different bounds. A fixed bound
+       changed from 0 to 300 in mid-traffic, or a mean updated before the
+       step, gives ``s = e - bound*sign(e)`` of the wrong sign.
+     - The step uses exactly the bound that the flag was decided on, carried
+       in the error message.
+     - ``bounds`` (fixed bound 0 to 300 in mid-traffic)
+     - planned
+   * - DR-09
+     - medium
+     - One clock gate per lane enabled by the current slot cuts off the last
+       taps of an updating pass, or leaves a stale increment that the next
+       slot filters with.
+     - Every tap carries its own update bit, the gate enable is the OR of the
+       bits in flight, and a tap with its bit clear is filtered with the
+       coefficient as read and not written.
+     - ``neighbours`` (updating and idle slots side by side, bit-exact)
+     - planned
+   * - DR-10
+     - medium
+     - The partition has no status path, so initialization done and the
+       sticky protocol errors never reach the register port, and the
+       first-access-after-reset test cannot be judged.
+     - ``status_*`` outputs and a ``status_clear`` input on every partition,
+       with equal stages to the top's registers.
+     - ``protocol`` (error forced in ``u_part2``, read and cleared),
+       ``reset_core``, ``reset_both`` (INIT_DONE after each reset)
+     - planned
+   * - DR-11
+     - high
+     - The outline allowed 10% growth for the tree and repair. The kit shows
+       15 to 20%, and hold into the SRAM inputs needs about 0.7 ns on some
+       180 pins. At +20% a 1,650 x 660 um outline ends at 57%, frozen.
+     - Estimate at +20% (1,695 x 678 um), and fix the outline at RTL freeze
+       from the routed area of the first full pass.
+     - first full pass (routed against synthesized cell area), floorplan
+       check
+     - planned
+   * - DR-12
+     - medium
+     - The plan's utilization (cells over the core less the macros) differs
+       from the sign-off ``utilisation_pct`` (cells and macros over the core),
+       69% against 53% on one layout.
+     - The definition is stated once in the specification. Our check prints
+       both figures and holds its own to 53%.
+     - floorplan check
+     - planned
+   * - DR-13
+     - high
+     - The top's IR share covered its own clock buffers and SRAMs but not the
+       partitions' supply pins. A partition's clock buffer sees the top's drop
+       at its supply pin plus its own, 0.6% + 0.75% at virus power, or 1.69%
+       at 1.25 times virus power, over the 1.5% target.
+     - The top holds 0.45% at every partition supply pin as well. The
+       sign-off figure covers only the worst rail, so our own IR script
+       reads the drop at those pins.
+     - IR script in the first full pass (not built yet)
+     - planned
+   * - DR-14
+     - high
+     - The core is reset just after it has acknowledged a transfer, while the
+       acknowledge is crossing to ``reg_clk``. The plan both forbade any
+       acknowledge during core reset and required the transfer to be
+       performed once. No design meets both, because the port either
+       acknowledges during the reset or repeats the request after it.
+     - An acknowledge that has reached the first ``reg_clk`` synchronizer
+       flop when the reset is asserted completes its four phases and is not
+       repeated. A request not acknowledged by then waits for the end of
+       initialization and is performed once.
+     - ``reset_core``, ``reset_both``
+     - planned
+   * - DR-15
+     - high
+     - Turn order was defined only relative to the last accepted reference.
+       One idle line (line 9) then puts the next reference of its partition
+       out of turn, and every later one, so all eight lines stop.
+     - 32-edge reference windows, anchored at the first accepted reference
+       after initialization, each expecting one slot. A window without a
+       reference affects only its own line.
+     - ``protocol`` (line 9 idle for several frames)
+     - planned
+   * - DR-16
+     - medium
+     - While the bound was fixed high no steps were taken, and the noise mean
+       followed the unadapted error. On release the bound is three times
+       that error, no sample is flagged, and adaptation never resumes.
+     - Releasing the fixed bound sets a restart bit for every line, and each
+       line's next error message starts its mean from zero.
+     - ``bounds`` (bound fixed high over a one-tap echo, then released)
+     - planned
+   * - DR-17
+     - medium
+     - A 64-bit RAM word read 16 bits at a time through four register reads
+       is rewritten by the solver between them, so the parts of ``r00`` come
+       from different samples and the value read is no window sum.
+     - Reading RAM_DATA0 fetches the whole word into a holding register in
+       an idle solver slot, and RAM_DATA1 to RAM_DATA3 return that register.
+     - ``regport`` (``r00`` read during traffic and checked as a true window
+       sum)
+     - planned
