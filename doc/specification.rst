@@ -882,6 +882,9 @@ Strip
      - 420 + 1,695 / 2 um
      - about 1.3 mm
 
+The partitions' boundary margins add a few micrometres to each outline, so the
+layout comes out slightly larger than these figures.
+
 The centre column, 840 um wide, holds ``u_corr_ram`` (784.48 x 64.36 um) near
 its north edge in R0 and ``u_noise_ram`` near its south edge in MX, with the
 solver, noise estimators and registers between them. The column spans both
@@ -961,8 +964,9 @@ over each SRAM pin edge and its clock buffers, and vertical TopMetal1 straps.
 Their supply pins are on TopMetal1. The top has horizontal TopMetal2 straps
 joined to the partitions' TopMetal1, and its own TopMetal1, Metal5 and Metal1
 grid in the channels and the centre column. Six VDD and six VSS taps on
-TopMetal2 sit on the strip's centerline, alternating, at a pitch of one
-twelfth of the strip (635 um), starting half a pitch from the west end. Where
+TopMetal2 sit on the strip's centerline, alternating and starting with VDD,
+at a pitch of one twelfth of the strip length (about 640 um), the first half a
+pitch from the west end. Where
 two parallel TopMetal2 lines run side by side for over 50 um and one is wider
 than 5 um, they are kept 5 um apart (TM2.bR), in straps and rings too.
 
