@@ -3,7 +3,7 @@ Design review
 =============
 
 Before design work the plan was reviewed by reviewers who had no part in it
-and had only the requirements and the plan. Each finding below was shown with
+and saw only the block's targets and the plan. Each finding below was shown with
 a concrete failing case, and the plan was corrected for every one. DR-13 to
 DR-17 come from a second review of the interface rules that were settled
 afterwards. A finding is closed when the test or run that covers it has
