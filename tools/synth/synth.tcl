@@ -1,21 +1,19 @@
 # Synthesis of one level: gatesyn tools/synth/synth.tcl TOP OUT_DIR SDC FILE_LIST
 lassign $argv top out_dir sdc_file file_list
 
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set corner slow_1p08V_125C
-set rams {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
-
-# Libraries, standard cells first since they set the units
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
-foreach ram $rams {
-    read_liberty $kit/sg13g2_sram/lib/${ram}_$corner.lib
-}
+# Views as sign-off reads them: standard cells and the single-port RAM from
+# the layout platform, the two-port RAM from the kit
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit_ram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set corner slow_1p08V_125C
+
+read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
+read_liberty $kit_ram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$corner.lib
+read_liberty $platform/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_$corner.lib
 read_lef -tech $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-foreach ram $rams {
-    read_lef $kit/sg13g2_sram/lef/$ram.lef
-}
+read_lef $kit_ram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+read_lef $platform/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 
 # Scan flops are swapped in after the floorplan and delay cells are left to
 # hold repair. The rest are latches, tri-state drivers, the clock gate that
@@ -26,6 +24,9 @@ set_dont_use -quiet {
     sg13g2_lgcp_1 sg13g2_antennanp sg13g2_fill* sg13g2_decap*
     sg13g2_dfrbp_2 sg13g2_IOPad*
 }
+
+# The library bars the clock gate that the RTL wrapper instantiates
+unset_dont_use sg13g2_slgcp_1
 
 # Sources
 set files {}
