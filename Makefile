@@ -1,0 +1,130 @@
+# Gangkhar-EC: synthesis, layout, checks and sign-off of both levels
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := ci
+.DELETE_ON_ERROR:
+
+BUILD := build
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+
+# Source lists, in the order of the sign-off design files
+json_list = $(shell python3 -c 'import functools, json, sys; print(" ".join(functools.reduce(lambda value, key: value[key], sys.argv[2:], json.load(open(sys.argv[1])))))' $(1) $(2))
+
+PARTITION_RTL := $(call json_list,designs/ec_partition.json,files)
+TOP_RTL := $(call json_list,designs/gangkhar_ec.json,files)
+
+# A stage runs again only when its inputs change by name or content, never
+# because of a file's date, so a build folder that is restored from elsewhere
+# is taken as it is. $(call once,NAME,INPUTS,OUTPUTS,COMMAND)
+define once
+@mkdir -p $(BUILD)/stamps
+@sum=$$(sha256sum $(2) | sha256sum | cut -c1-16); \
+stamp=$(BUILD)/stamps/$(1); \
+if [ "$$(cat $$stamp 2>/dev/null)" = "$$sum" ] && ls $(3) > /dev/null 2>&1; then \
+    echo "$(1) is up to date"; \
+else \
+    rm -f $$stamp; \
+    echo "$(1)"; \
+    $(4); \
+    echo $$sum > $$stamp; \
+fi
+endef
+
+# $(call synthesize,TOP,OUT_DIR,SDC,FILES)
+synthesize = rm -rf $(2) && mkdir -p $(2) && printf '%s\n' $(4) > $(2)/files.f && \
+    { $(SYNTH_RUN) $(1) $(2) $(3) $(2)/files.f > $(2)/synth.log 2>&1 || { tail -30 $(2)/synth.log; exit 1; }; } && \
+    grep -E '^(cells|registers|area|worst slack)' $(2)/results.txt
+
+# Lint
+.PHONY: lint lint-partition lint-top
+lint: lint-partition lint-top
+
+lint-partition:
+	@mkdir -p $(BUILD)/lint/ec_partition
+	@printf '%s\n' $(PARTITION_RTL) > $(BUILD)/lint/ec_partition/files.f
+	$(call LINT_RUN,ec_partition,$(BUILD)/lint/ec_partition/files.f,$(BUILD)/lint/ec_partition)
+
+lint-top:
+	@mkdir -p $(BUILD)/lint/gangkhar_ec
+	@printf '%s\n' $(TOP_RTL) > $(BUILD)/lint/gangkhar_ec/files.f
+	$(call LINT_RUN,gangkhar_ec,$(BUILD)/lint/gangkhar_ec/files.f,$(BUILD)/lint/gangkhar_ec)
+
+# Synthesis
+SYNTH_PARTITION_DIR := $(BUILD)/synth/ec_partition
+SYNTH_TOP_DIR := $(BUILD)/synth/gangkhar_ec
+
+.PHONY: synth synth-partition synth-top
+synth: synth-partition synth-top
+
+synth-partition:
+	$(call once,synth-partition,designs/ec_partition.json $(PARTITION_RTL) constraints/ec_partition.sdc constraints/ec_partition_flow.sdc $(SYNTH_INPUTS),$(SYNTH_PARTITION_DIR)/netlist.v,$(call synthesize,ec_partition,$(SYNTH_PARTITION_DIR),constraints/ec_partition_flow.sdc,$(PARTITION_RTL)))
+
+synth-top:
+	$(call once,synth-top,designs/gangkhar_ec.json $(TOP_RTL) constraints/gangkhar_ec.sdc constraints/gangkhar_ec_flow.sdc $(SYNTH_INPUTS),$(SYNTH_TOP_DIR)/netlist.v,$(call synthesize,gangkhar_ec,$(SYNTH_TOP_DIR),constraints/gangkhar_ec_flow.sdc,$(TOP_RTL)))
+
+# Layout of each level, from flow/*.mk
+include $(wildcard flow/*.mk)
+PARTITION_PLACE_TARGET ?= partition-place
+PARTITION_PLACED_NETLIST ?= $(BUILD)/partition/place.v
+PARTITION_PLACED_DEF ?= $(BUILD)/partition/place.def
+FLOORPLAN_CHECK_TARGET ?= floorplan-check
+
+# Equivalence with the RTL
+.PHONY: eqcheck eqcheck-partition eqcheck-top eqcheck-placed
+eqcheck: eqcheck-partition eqcheck-top eqcheck-placed
+
+eqcheck-partition: synth-partition
+	$(call once,eqcheck-partition,$(SYNTH_PARTITION_DIR)/netlist.v $(SYNTH_PARTITION_DIR)/files.f $(PARTITION_RTL) $(EQUIV_INPUTS),,$(EQUIV_RUN) ec_partition $(SYNTH_PARTITION_DIR)/files.f $(SYNTH_PARTITION_DIR)/netlist.v $(SYNTH_PARTITION_DIR)/stages $(BUILD)/equiv/ec_partition)
+
+eqcheck-top: synth-top
+	$(call once,eqcheck-top,$(SYNTH_TOP_DIR)/netlist.v $(SYNTH_TOP_DIR)/files.f $(TOP_RTL) $(EQUIV_INPUTS),,$(EQUIV_RUN) gangkhar_ec $(SYNTH_TOP_DIR)/files.f $(SYNTH_TOP_DIR)/netlist.v $(SYNTH_TOP_DIR)/stages $(BUILD)/equiv/gangkhar_ec)
+
+eqcheck-placed: $(PARTITION_PLACE_TARGET)
+	$(call once,eqcheck-placed,$(PARTITION_PLACED_NETLIST) $(SYNTH_PARTITION_DIR)/files.f $(PARTITION_RTL) $(EQUIV_INPUTS),,$(EQUIV_RUN) ec_partition $(SYNTH_PARTITION_DIR)/files.f $(PARTITION_PLACED_NETLIST) $(SYNTH_PARTITION_DIR)/stages $(BUILD)/equiv/ec_partition_placed scan)
+
+# Sign-off checks that need only the sources
+.PHONY: signoff-design bench
+signoff-design:
+	signoff run signoff/gangkhar_ec.toml --only lock,design --out $(BUILD)/signoff/gangkhar_ec.design
+	signoff run signoff/ec_partition.toml --only lock,design --out $(BUILD)/signoff/ec_partition.design
+
+bench:
+	signoff run signoff/gangkhar_ec.toml --only bench --out $(BUILD)/signoff/gangkhar_ec.bench
+
+# Constraints and taps before routing: the partition on its placed layout,
+# the top on its synthesized netlist
+.PHONY: early early-partition early-top
+early: early-partition early-top
+
+early-partition: $(PARTITION_PLACE_TARGET)
+	signoff run signoff/ec_partition.toml --early $(PARTITION_PLACED_DEF) --out $(BUILD)/signoff/ec_partition.early
+
+early-top: synth-top
+	signoff run signoff/gangkhar_ec.toml --early $(SYNTH_TOP_DIR)/netlist.v --out $(BUILD)/signoff/gangkhar_ec.early
+
+# Full sign-off of every level from a clean checkout
+.PHONY: signoff
+signoff:
+	@echo "make signoff needs both levels routed to GDS and the partition's views;"
+	@echo "the routing, GDS and view targets are not in flow/*.mk yet"
+	@exit 1
+
+# Continuous integration: every step runs, and each one's result is kept
+CI_STEPS = lint signoff-design bench synth-partition synth-top $(PARTITION_PLACE_TARGET) \
+           eqcheck early $(FLOORPLAN_CHECK_TARGET)
+
+.PHONY: ci
+ci:
+	@mkdir -p $(BUILD)/ci
+	@: > $(BUILD)/ci/results.txt
+	@for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then result=passed; else result=failed; fi; \
+	    echo "$$step $$result $$(( $$(date +%s) - start )) s" >> $(BUILD)/ci/results.txt; \
+	done
+	@cat $(BUILD)/ci/results.txt
+	@! grep -q ' failed ' $(BUILD)/ci/results.txt

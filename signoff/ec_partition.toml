@@ -1,0 +1,28 @@
+include = "signoff/ec_partition.limits.toml"
+design = "designs/ec_partition.json"
+
+[files]
+synth = "build/synth/ec_partition/netlist.v"
+def = "build/partition/final.def"
+gds = "build/partition/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ec_partition_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ec_partition_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/ec_partition_capture.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops are swapped in after the floorplan and stitched after a first placement; the RTL ties scan_out low."
