@@ -66,8 +66,14 @@ set outputs [get_ports {win_* status_init_done status_ref_error status_rx_error 
 set_output_delay {*}$core_clock -max 4.0 $outputs
 set_output_delay {*}$core_clock -min 0.0 $outputs
 
-# Scan chains get half the period, which is 20 ns in shift
-set_input_delay {*}$core_clock -max [expr {$core_period / 2}] [get_ports {scan_in[*]}]
+# Scan chains get half the period in shift (20 ns) and the same 4.0 ns as
+# the other ports in the remaining modes
+if {$mode eq "shift"} {
+    set scan_delay [expr {$core_period / 2}]
+} else {
+    set scan_delay 4.0
+}
+set_input_delay {*}$core_clock -max $scan_delay [get_ports {scan_in[*]}]
 set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_clock -max [expr {$core_period / 2}] [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -max $scan_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
