@@ -1,0 +1,490 @@
+#!/usr/bin/env python3
+"""Write the testbench's case files into tests/cases/ from the model."""
+
+import sys
+from pathlib import Path
+
+if __package__ in (None, ""):
+    sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+    __package__ = "model"
+
+from model import casefile, ecmodel, signals
+from model.checks import Checker
+from model.ecmodel import (ADDR_BOUND_FIXED, ADDR_CONTROL, ADDR_ID, ADDR_INIT_DONE, ADDR_NOISE_CFG, ADDR_RAM_ADDR,
+                           ADDR_RAM_DATA0, ADDR_STATUS, ADDR_STATUS_CLEAR, KIND_READ, KIND_REF, KIND_RX, KIND_WRITE,
+                           LINES, PARTITIONS, STATUS_DEFINED, StimEvent)
+
+FRAME = 256
+LINE_SPACING = 8
+RX_DELAY = 128
+ALL_LINES = range(LINES)
+UPD_LAT_RANGE = (16, 24, 32, 40, 48, 56, 64)
+FAR_DB = 20
+NOISE_DB = 40
+CONVERGENCE_LINES = (0, 9, 18, 27)
+CONVERGENCE_SAMPLES = 2000
+CONVERGENCE_FILE = casefile.CASES / "convergence" / "echo.txt"
+
+# traffic in flight after the last ref or rx of a frame, as the model's gap rule counts it
+REF_BUSY = ecmodel.PASS_OFFSET + ecmodel.PASS_EDGES + ecmodel.Y_READY
+RX_BUSY = ecmodel.UPD_LAT_MAX + ecmodel.ERROR_AT_SOLVER
+
+
+class CaseFailure(Exception):
+    pass
+
+
+class CaseBuilder:
+    def __init__(self, name, line_signals):
+        self.name = name
+        self.signals = line_signals
+        self.events = []
+        self.previous_base = None
+        self.busy_until = 0
+        self.last_access = None
+        self.accesses_since_frame = False
+        self.marks = {}
+        self.intents = []
+        self.echo = {line: [] for line in ALL_LINES}
+
+    # Register accesses
+
+    def access(self, kind, address, data=0, mask=0xFFFF):
+        if self.previous_base is None and self.last_access is None:
+            edge = 0
+        else:
+            edge = self.busy_until + 16
+            if self.last_access is not None:
+                edge = max(edge, self.last_access + ecmodel.REGISTER_SPACING)
+        event = StimEvent(edge, kind, address, mask if kind == KIND_READ else 0, data if kind == KIND_WRITE else None)
+        self.events.append(event)
+        self.last_access = edge
+        self.accesses_since_frame = True
+        return event
+
+    def write(self, address, data):
+        return self.access(KIND_WRITE, address, data)
+
+    def read(self, address, mask=0xFFFF):
+        return self.access(KIND_READ, address, mask=mask)
+
+    def read_status(self):
+        return self.read(ADDR_STATUS, STATUS_DEFINED)
+
+    def read_ram_word(self, ram, index):
+        self.write(ADDR_RAM_ADDR, (ram << 8) | index)
+        return [self.read(ADDR_RAM_DATA0 + part) for part in range(4)]
+
+    # Traffic
+
+    def next_base(self):
+        if self.previous_base is None and self.last_access is None:
+            return 0
+        if not self.accesses_since_frame:
+            return self.previous_base + FRAME
+        earliest = max(self.busy_until + ecmodel.TRAFFIC_GAP, self.last_access + ecmodel.REGISTER_SPACING)
+        return -(-earliest // FRAME) * FRAME
+
+    def frame(self, lines=ALL_LINES, skip_ref=(), skip_rx=(), ref_shift=None, rx_shift=None, extra_rx=(),
+              extra_ref=()):
+        base = self.next_base()
+        ref_shift = ref_shift or {}
+        rx_shift = rx_shift or {}
+        received = {}
+        for line in lines:
+            x, d, echo = self.signals[line].step()
+            received[line] = d
+            self.echo[line].append(echo)
+            if line not in skip_ref:
+                self.add(base + LINE_SPACING * line + ref_shift.get(line, 0), KIND_REF, line, x & 0xFFF)
+            if line not in skip_rx:
+                self.add(base + RX_DELAY + LINE_SPACING * line + rx_shift.get(line, 0), KIND_RX, line, d & 0x3FFF)
+        for line, offset in extra_rx:
+            self.add(base + offset, KIND_RX, line, received[line] & 0x3FFF)
+        for line, offset, x in extra_ref:
+            self.add(base + offset, KIND_REF, line, x & 0xFFF)
+        self.previous_base = base
+        self.accesses_since_frame = False
+        return base
+
+    def frames(self, count, **edits):
+        return [self.frame(**edits) for _ in range(count)]
+
+    def add(self, edge, kind, line, data):
+        self.events.append(StimEvent(edge, kind, line, 0, data))
+        busy = REF_BUSY if kind == KIND_REF else RX_BUSY
+        self.busy_until = max(self.busy_until, edge + busy)
+
+    def mark(self, name):
+        self.marks[name] = self.next_base()
+
+    def intent(self, text, test):
+        self.intents.append((text, test))
+
+    def end_edge(self):
+        last = max([self.busy_until] + [event.edge + ecmodel.REGISTER_SPACING for event in self.events
+                                        if event.kind in (KIND_WRITE, KIND_READ)])
+        return last + 16
+
+    def ordered(self):
+        return sorted(self.events, key=lambda event: event.edge)
+
+
+def simulate(events, upd_lat, checker=None):
+    return ecmodel.run(events, upd_lat=upd_lat, checker=checker)
+
+
+def build(builder, upd_lat, out_dir=casefile.CASES, write=True):
+    events = builder.ordered()
+    checker = Checker()
+    result = simulate(events, upd_lat, checker)
+    checker.require("window", "delay", "det")
+
+    reads = [event for event in events if event.kind == KIND_READ]
+    for event, access in zip(reads, result.reads()):
+        if access.value is None:
+            raise CaseFailure(f"{builder.name}: read of 0x{event.a:02X} at edge {event.edge} has no defined value")
+        event.c = access.value & event.b
+
+    hazards = result.hazards()
+    if hazards:
+        raise CaseFailure(f"{builder.name}: " + "; ".join(hazards[:5]))
+
+    for other in sorted(set(UPD_LAT_RANGE) - {upd_lat}):
+        variant = simulate(events, other)
+        same_cans = [(c.rx_edge, c.line, c.update, c.data) for c in variant.cans] == \
+                    [(c.rx_edge, c.line, c.update, c.data) for c in result.cans]
+        same_reads = [a.value for a in variant.reads()] == [a.value for a in result.reads()]
+        if not (same_cans and same_reads) or variant.hazards():
+            raise CaseFailure(f"{builder.name}: result changes with UPD_LAT = {other}")
+
+    for text, test in builder.intents:
+        if not test(result):
+            raise CaseFailure(f"{builder.name}: {text}")
+
+    end = builder.end_edge()
+    if write:
+        casefile.write_stim(out_dir / f"{builder.name}.stim.hex", events, end)
+        casefile.write_exp(out_dir / f"{builder.name}.exp.hex", result.cans)
+    flags = sum(can.update for can in result.cans)
+    print(f"{builder.name:12s} edges {end:6d}  events {len(events):5d}  cans {len(result.cans):5d}  "
+          f"updates {flags:5d}  reads {len(reads):3d}  checks {sum(checker.counts.values())}")
+    return result
+
+
+# Line signals
+
+def echo_line(line, scale=1.0):
+    rng = signals.generator("echo", line)
+    loss = rng.uniform(10.0, 20.0)
+    path = signals.decaying_path(rng, loss)
+    reference = signals.pam_reference(signals.generator("echo-reference", line), scale)
+    return signals.LineSignal(signals.generator("echo-far", line), reference, path, FAR_DB, NOISE_DB,
+                              reference_power=signals.PAM_POWER * scale * scale)
+
+
+def echo_lines(scale=1.0):
+    return {line: echo_line(line, scale) for line in ALL_LINES}
+
+
+def errors_between(result, start, stop=None, skip_first=False):
+    """Error records with rx edges in [start, stop), optionally without each line's first."""
+    chosen = []
+    seen = set()
+    for error in result.errors:
+        if error.rx_edge < start or (stop is not None and error.rx_edge >= stop):
+            continue
+        if skip_first and error.line not in seen:
+            seen.add(error.line)
+            continue
+        chosen.append(error)
+    return chosen
+
+
+def status_reads(result):
+    return [access.value for access in result.reads() if access.address == ADDR_STATUS]
+
+
+# Cases
+
+def virus():
+    lines = {line: signals.LineSignal(signals.generator("virus", line),
+                                      signals.uniform_reference(signals.generator("virus-reference", line)),
+                                      received=signals.uniform_received(signals.generator("virus-received", line)))
+             for line in ALL_LINES}
+    case = CaseBuilder("virus", lines)
+    case.write(ADDR_CONTROL, 1)
+    case.write(ADDR_BOUND_FIXED, 0)
+    case.frames(24)
+    case.read_status()
+    case.intent("every line updates every sample",
+                lambda result: all(can.update for can in result.cans) and len(result.cans) == 24 * LINES)
+    case.intent("no protocol error", lambda result: status_reads(result) == [0x0001])
+    return case
+
+
+def traffic():
+    case = CaseBuilder("traffic", echo_lines())
+    case.frames(48)
+    case.read_status()
+    case.read(ADDR_INIT_DONE, 0x001F)
+    case.read(ADDR_ID)
+    case.read(ADDR_NOISE_CFG, ecmodel.REGISTER_FIELDS[ADDR_NOISE_CFG])
+    for index in (0, 1, 42, 43):
+        case.read_ram_word(0, index)
+    case.read_ram_word(1, 21)
+    case.intent("one can per line and frame", lambda result: len(result.cans) == 48 * LINES)
+    case.intent("no protocol error at the full rate", lambda result: status_reads(result) == [0x0001])
+    return case
+
+
+def impulse():
+    lines = {}
+    for line in ALL_LINES:
+        rng = signals.generator("impulse", line)
+        reference = signals.scripted_reference(
+            (x for x, _ in zip(signals.pam_reference(signals.generator("impulse-reference", line)), range(40))),
+            iter([signals.FULL_SCALE] + [0] * 129))
+        lines[line] = signals.LineSignal(rng, reference, signals.decaying_path(rng, 12.0), noise_db=NOISE_DB)
+    case = CaseBuilder("impulse", lines)
+    case.write(ADDR_CONTROL, 1)
+    case.write(ADDR_BOUND_FIXED, 0)
+    case.frames(40)
+    case.write(ADDR_BOUND_FIXED, 0xFFFF)
+    case.mark("impulse")
+    case.frames(130)
+
+    def quiet_after_first(result):
+        later = errors_between(result, case.marks["impulse"], skip_first=True)
+        return len(later) == 129 * LINES and not any(error.flag for error in later)
+
+    def coefficients_nonzero(result):
+        return all(any(partition.coefficients[slot]) for partition in result.partitions for slot in range(8))
+
+    case.intent("only the first sample after the gap updates", quiet_after_first)
+    case.intent("every line has nonzero coefficients", coefficients_nonzero)
+    return case
+
+
+def correlated_kind(line):
+    return (line + line // PARTITIONS) % 3
+
+
+def correlated():
+    lines = {}
+    for line in ALL_LINES:
+        rng = signals.generator("correlated", line)
+        kind = correlated_kind(line)
+        if kind == 0:
+            reference = signals.constant_reference()
+        elif kind == 1:
+            reference = signals.alternating_reference()
+        else:
+            reference = signals.pam_reference(signals.generator("correlated-reference", line))
+        lines[line] = signals.LineSignal(rng, reference, signals.decaying_path(rng, 12.0), noise_db=NOISE_DB,
+                                         reference_power=signals.FULL_SCALE ** 2 if kind < 2 else signals.PAM_POWER)
+    case = CaseBuilder("correlated", lines)
+    case.write(ADDR_CONTROL, 1)
+    case.write(ADDR_BOUND_FIXED, 0)
+    case.frames(160)
+    case.read_status()
+    for line in (0, 1, 2, 27):
+        case.read_ram_word(0, 2 * line)
+        case.read_ram_word(0, 2 * line + 1)
+    case.read_ram_word(1, 1)
+    case.intent("no coefficient saturates", lambda result: not any(record.saturated for record in result.passes))
+    case.intent("no protocol error", lambda result: status_reads(result) == [0x0001])
+    return case
+
+
+def neighbour_updates(line):
+    return (line // PARTITIONS + line % PARTITIONS) % 2 == 0
+
+
+def neighbours():
+    lines = {}
+    for line in ALL_LINES:
+        rng = signals.generator("neighbours", line)
+        reference = signals.pam_reference(signals.generator("neighbours-reference", line))
+        if neighbour_updates(line):
+            lines[line] = signals.LineSignal(rng, reference, signals.decaying_path(rng, 10.0), noise_db=NOISE_DB)
+        else:
+            lines[line] = signals.LineSignal(rng, reference, received=signals.constant_reference(0))
+    case = CaseBuilder("neighbours", lines)
+    case.write(ADDR_CONTROL, 1)
+    case.write(ADDR_BOUND_FIXED, 0)
+    case.frames(32)
+    case.read_status()
+
+    def alternating(result):
+        for line in ALL_LINES:
+            updates = [can.update for can in result.cans if can.line == line]
+            if len(updates) != 32:
+                return False
+            if neighbour_updates(line) and sum(updates) < 30:
+                return False
+            if not neighbour_updates(line) and any(updates):
+                return False
+        return True
+
+    case.intent("echo lines update at least 30 of 32 samples and quiet lines never", alternating)
+    return case
+
+
+def protocol():
+    case = CaseBuilder("protocol", echo_lines())
+    case.write(ADDR_CONTROL, 1)
+    case.write(ADDR_BOUND_FIXED, 0)
+
+    # arming, with an rx for line 31 before its slot is armed
+    case.frame(extra_rx=[(31, 4)])
+    case.frames(2)
+    case.read_status()
+    case.read(ADDR_INIT_DONE, 0x001F)
+    case.read(ADDR_ID)
+
+    # reference 31 edges early
+    case.frame(ref_shift={5: -31}, skip_rx={5})
+    case.frames(2)
+    case.read_status()
+    case.write(ADDR_STATUS_CLEAR, 1)
+    case.read_status()
+
+    # idle line
+    idle = [line for line in ALL_LINES if line != 9]
+    case.frames(4, lines=idle)
+    case.frames(2)
+    case.read_status()
+
+    # dropped, late and too late rx
+    case.frame(skip_rx={2}, rx_shift={12: 60, 23: 124})
+    case.frame(skip_rx={23})
+    case.frames(2)
+    case.read_status()
+    case.write(ADDR_STATUS_CLEAR, 1)
+    case.read_status()
+
+    # second rx for one sample
+    case.frame(extra_rx=[(13, RX_DELAY + LINE_SPACING * 13 + 20)])
+    case.frames(1)
+    case.read_status()
+    case.write(ADDR_STATUS_CLEAR, 1)
+    case.read_status()
+
+    # out-of-turn reference in u_part2
+    case.frame(extra_ref=[(10, LINE_SPACING * 2 + 4, 0x123)])
+    case.frames(1)
+    case.read_status()
+    case.write(ADDR_STATUS_CLEAR, 1)
+    case.read_status()
+
+    expected = [0x0001, 0x0021, 0x0001, 0x0001, 0x8001, 0x0001, 0x0201, 0x0001, 0x0041, 0x0001]
+    case.intent(f"STATUS reads {[hex(v) for v in expected]}", lambda result: status_reads(result) == expected)
+    case.intent("the unarmed rx is discarded silently", lambda result: [line for _, line in result.discarded] == [31])
+    return case
+
+
+def bounds():
+    lines = {}
+    for line in ALL_LINES:
+        rng = signals.generator("bounds", line)
+        reference = signals.pam_reference(signals.generator("bounds-reference", line))
+        path = signals.single_tap_path((5 * line + 3) % 120, 10.0)
+        lines[line] = signals.LineSignal(rng, reference, path, FAR_DB, NOISE_DB)
+    case = CaseBuilder("bounds", lines)
+    case.write(ADDR_CONTROL, 1)
+    case.write(ADDR_BOUND_FIXED, 0)
+    case.frames(24)
+    case.write(ADDR_BOUND_FIXED, 300)
+    case.mark("raised")
+    case.frames(24)
+    case.write(ADDR_BOUND_FIXED, 0xFFFF)
+    case.mark("high")
+    case.frames(84)
+    case.write(ADDR_CONTROL, 0)
+    case.mark("released")
+    case.frames(24)
+    case.read_status()
+    case.read_ram_word(1, 7)
+
+    def bound_change(result):
+        raised = errors_between(result, case.marks["raised"], case.marks["high"])
+        later = errors_between(result, case.marks["raised"], case.marks["high"], skip_first=True)
+        first = [error for error in raised if error not in later]
+        return all(error.bound == 0 for error in first) and all(error.bound == 300 for error in later)
+
+    def held(result):
+        errors = errors_between(result, case.marks["high"], case.marks["released"], skip_first=True)
+        return not any(error.flag for error in errors)
+
+    def resumed(result):
+        errors = errors_between(result, case.marks["released"])
+        return all(any(error.flag for error in errors if error.line == line) for line in ALL_LINES)
+
+    case.intent("the first rx after the change compares with 0, later ones with 300", bound_change)
+    case.intent("no update while the bound is fixed high", held)
+    case.intent("every line updates again after the release", resumed)
+    return case
+
+
+def post_reset():
+    case = CaseBuilder("post_reset", echo_lines(scale=0.1))
+    case.frames(24)
+    case.read_status()
+    for index in (0, 1, 26, 27):
+        case.read_ram_word(0, index)
+    return case
+
+
+CASES = (virus, traffic, impulse, correlated, neighbours, protocol, bounds, post_reset)
+
+
+# Convergence data
+
+def convergence_rows():
+    rows = []
+    for line in CONVERGENCE_LINES:
+        signal = echo_line(line)
+        for index in range(CONVERGENCE_SAMPLES):
+            x, d, echo = signal.step()
+            rows.append((line, index, x, d, echo))
+    return rows
+
+
+def write_convergence(path=CONVERGENCE_FILE):
+    path.parent.mkdir(parents=True, exist_ok=True)
+    text = [casefile.HEADER,
+            f"// lines {' '.join(map(str, CONVERGENCE_LINES))}, {CONVERGENCE_SAMPLES} samples each, "
+            f"far end {FAR_DB} dB and noise {NOISE_DB} dB below the echo",
+            "// line sample x d echo"]
+    text += [" ".join(map(str, row)) for row in convergence_rows()]
+    path.write_text("\n".join(text) + "\n")
+
+
+def check_traffic_prefix(traffic_result, rows):
+    """The traffic case must be the start of the convergence run, line for line."""
+    for line in CONVERGENCE_LINES:
+        expected = [row[3] for row in rows if row[0] == line][:48]
+        stim = [event.c for event in traffic_result.stim if event.kind == KIND_RX and event.a == line]
+        if [ecmodel.signed(value, 14) for value in stim] != expected:
+            raise CaseFailure(f"traffic line {line} is not the start of the convergence data")
+
+
+def main():
+    upd_lat = ecmodel.load_upd_lat()
+    casefile.CASES.mkdir(parents=True, exist_ok=True)
+    print(f"UPD_LAT {upd_lat}")
+    results = {}
+    for make in CASES:
+        case = make()
+        results[case.name] = build(case, upd_lat)
+    write_convergence()
+    check_traffic_prefix(results["traffic"], convergence_rows())
+    print(f"convergence data in {CONVERGENCE_FILE.relative_to(casefile.CASES.parent.parent)}")
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except CaseFailure as failure:
+        sys.exit(f"error: {failure}")
