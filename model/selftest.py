@@ -1,0 +1,118 @@
+"""Self-test of the model: its invariants on real runs, each check on a wrong input, and the case files."""
+
+import sys
+
+from . import casefile, checks, ecmodel, gen_cases
+from .__main__ import case_paths, replay
+from .checks import CheckFailure, Checker
+
+failures = []
+
+
+def report(name, passed, detail=""):
+    print(f"{'ok  ' if passed else 'FAIL'} {name}{': ' + detail if detail else ''}")
+    if not passed:
+        failures.append(name)
+
+
+def must_fail(name, action):
+    try:
+        action()
+    except CheckFailure as failure:
+        report(f"{name} fails on a wrong input", True, str(failure))
+        return
+    report(f"{name} fails on a wrong input", False, "the check passed")
+
+
+def invariants_on_cases():
+    upd_lat = ecmodel.load_upd_lat(warn=False)
+    checker = Checker()
+    for make in (gen_cases.virus, gen_cases.protocol, gen_cases.correlated):
+        ecmodel.run(make().ordered(), upd_lat=upd_lat, checker=checker)
+    checker.require()
+    report("invariants hold on virus, protocol and correlated", True,
+           ", ".join(f"{name} {count}" for name, count in checker.counts.items()))
+    return checker
+
+
+def wrong_inputs():
+    samples = [(37 * k) % 4096 - 2048 for k in range(200)]
+    r00, r01, r11 = checks.direct_window_sums(samples)
+    must_fail("window sums", lambda: checks.check_window_sums(0, r00, r01 + 1, r11, samples))
+
+    delayed = list(reversed(checks.padded(samples, ecmodel.TAPS + 2)))
+    delayed[128], delayed[129] = delayed[129], delayed[128]
+    must_fail("delay line", lambda: checks.check_delay_line(0, delayed, samples))
+
+    # r01 beyond the Cauchy-Schwarz limit cannot come from a window and gives det < 0
+    bad = ecmodel.solver_step(100, 1, 0, 0, 1 << 20, 0, 0)
+    must_fail("det > 0", lambda: checks.check_determinant(0, bad.det))
+
+    # the step formed with a bound other than the one the flag was decided on
+    wrong = ecmodel.solver_step(100, 1, 300, r00, r01, r11, 0)
+    must_fail("step sign", lambda: checks.check_step_sign(0, 100, 1, 0, wrong.s))
+
+    step = ecmodel.solver_step(-700, 1, 200, r00, r01, r11, 0)
+    checks.check_step_precision(0, step.s, r00, r01, r11, 0, step.g0, step.g1, step.shift)
+    must_fail("step precision, mantissa", lambda: checks.check_step_precision(
+        0, step.s, r00, r01, r11, 0, step.g0 + 2, step.g1, step.shift))
+    must_fail("step precision, shift", lambda: checks.check_step_precision(
+        0, step.s, r00, r01, r11, 0, step.g0, step.g1, step.shift + 1))
+
+
+def broken_history():
+    """A pass that overwrites X129 before reading it must be caught by the invariants."""
+    original = ecmodel.Partition.delay_line
+
+    def overwrite_first(self, slot, x, pointer):
+        self.x129[slot] = self.history[slot][pointer][ecmodel.LANES - 1]
+        return original(self, slot, x, pointer)
+
+    class WindowOnly(Checker):
+        def delay_line(self, line, delayed, samples):
+            pass
+
+    case = gen_cases.CaseBuilder("history", gen_cases.echo_lines())
+    case.frames(140, lines=range(4))
+    events = case.ordered()
+    ecmodel.Partition.delay_line = overwrite_first
+    try:
+        must_fail("delay line check on a model with the X129 hazard",
+                  lambda: ecmodel.run(events, upd_lat=48, checker=Checker()))
+        must_fail("window sums check on a model with the X129 hazard",
+                  lambda: ecmodel.run(events, upd_lat=48, checker=WindowOnly()))
+    finally:
+        ecmodel.Partition.delay_line = original
+
+
+def case_files():
+    paths = case_paths([])
+    expected = {make.__name__ for make in gen_cases.CASES}
+    found = {path.name.replace(".stim.hex", "") for path in paths}
+    report("every case file is present", expected <= found, ", ".join(sorted(expected - found)))
+    upd_lat = ecmodel.load_upd_lat(warn=False)
+    for path in paths:
+        problems, _, _ = replay(path, upd_lat)
+        report(f"case {path.name} matches the model", not problems, "; ".join(problems[:3]))
+
+    # a wrong exp word must be reported
+    events = casefile.read_stim(casefile.CASES / "neighbours.stim.hex")
+    result = ecmodel.run(events, upd_lat=upd_lat)
+    words = casefile.read_exp(casefile.CASES / "neighbours.exp.hex")
+    line, update, data = words[5]
+    words[5] = (line, update, (data + 1) & 0xFFFF)
+    problems = casefile.compare_cans(words, result.cans)
+    report("a wrong exp word is reported", len(problems) == 1, problems[0] if problems else "no difference found")
+
+
+def main():
+    wrong_inputs()
+    broken_history()
+    invariants_on_cases()
+    case_files()
+    print(f"{len(failures)} failed" if failures else "all passed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
