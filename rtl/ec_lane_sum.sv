@@ -1,0 +1,83 @@
+// Adds the lane sums of a finished pass and rounds them to y
+
+module ec_lane_sum #(
+    parameter int LANES = 4
+) (
+    input  logic               clk,
+    input  logic               rst_n,
+
+    input  logic               tag_valid,
+    input  logic [4:0]         tag_tap,
+    input  logic [2:0]         tag_slot,
+    input  logic               tag_seq,
+    input  logic signed [32:0] lane_sum [LANES],
+
+    output logic               y_valid,
+    output logic [2:0]         y_slot,
+    output logic               y_seq,
+    output logic signed [20:0] y
+);
+
+    // Capture the lane sums at the centre
+    logic               captured_valid;
+    logic [2:0]         captured_slot;
+    logic               captured_seq;
+    logic signed [32:0] captured [4];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            captured_valid <= 1'b0;
+        end else begin
+            captured_valid <= tag_valid && tag_tap == 5'd31;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        captured_slot <= tag_slot;
+        captured_seq  <= tag_seq;
+        for (int j = 0; j < 4; j++) begin
+            captured[j] <= (j < LANES) ? lane_sum[j % LANES] : 33'sd0;
+        end
+    end
+
+    // Pairs
+    logic               pair_valid;
+    logic [2:0]         pair_slot;
+    logic               pair_seq;
+    logic signed [33:0] pair [2];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pair_valid <= 1'b0;
+        end else begin
+            pair_valid <= captured_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        pair_slot <= captured_slot;
+        pair_seq  <= captured_seq;
+        pair[0]   <= 34'(captured[0]) + 34'(captured[1]);
+        pair[1]   <= 34'(captured[2]) + 34'(captured[3]);
+    end
+
+    // Total, rounded
+    logic signed [20:0] rounded;
+
+    assign rounded = 21'((35'(pair[0]) + 35'(pair[1]) + 35'sd8192) >>> 14);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            y_valid <= 1'b0;
+        end else begin
+            y_valid <= pair_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        y_slot <= pair_slot;
+        y_seq  <= pair_seq;
+        y      <= rounded;
+    end
+
+endmodule
