@@ -1,0 +1,111 @@
+# Settings of the top-level layout (gangkhar_ec)
+
+# Inputs and outputs
+set repo_dir [file normalize [file join [file dirname [info script]] .. ..]]
+set build_dir $repo_dir/build/top
+set abstract_dir $build_dir/abstract
+file mkdir $build_dir/reports
+set threads 4
+
+# Kit
+set pdk_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $pdk_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $pdk_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+
+# SRAMs: the partition's banks and the top's two
+set partition_sram RM_IHPSG13_2P_256x32_c2_bm_bist
+set top_sram RM_IHPSG13_1P_64x64_c2_bm_bist
+set sram_lef [list $pdk_dir/sg13g2_sram/lef/$partition_sram.lef $pdk_dir/sg13g2_sram/lef/$top_sram.lef]
+
+# Liberty by corner: standard cells, then SRAMs
+set cell_lib(slow) $pdk_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib(typ) $pdk_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set cell_lib(fast) $pdk_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach {corner suffix} {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} {
+  set sram_libs($corner) {}
+  foreach sram [list $partition_sram $top_sram] {
+    lappend sram_libs($corner) $pdk_dir/sg13g2_sram/lib/${sram}_$suffix.lib
+  }
+}
+
+# Partition abstract
+set partition_cell ec_partition
+set partition_lef $abstract_dir/ec_partition.lef
+foreach corner {slow typ fast} {
+  set partition_lib($corner) $abstract_dir/ec_partition_$corner.lib
+}
+
+# Floorplan
+# The strip is four partitions and the centre column between two channels. The
+# partition outline is its die (core plus margins), which is a whole number of sites
+# wide, so abutting partitions stay on the top's tracks. The channels are a whole
+# number of rows, so the partitions' south edges sit on a row boundary.
+set partition_width 1704.96
+set partition_height 684.18
+set centre_width 840.0
+set channel_rows 16
+set channel_height [expr {$channel_rows * $row_height}]
+set die_width [expr {4 * $partition_width + $centre_width}]
+set die_height [expr {$partition_height + 2 * $channel_height}]
+set centre_x0 [expr {2 * $partition_width}]
+set centre_x1 [expr {$centre_x0 + $centre_width}]
+set partition_halo 4.0
+set sram_halo 8.0
+
+# Ports (edge:from-to in microns)
+set centre_mid [expr {$die_width / 2}]
+set north_port_region [format "top:%.2f-%.2f" [expr {$centre_mid - 200}] [expr {$centre_mid + 200}]]
+set south_port_region [format "bottom:%.2f-%.2f" [expr {$centre_mid - 300}] [expr {$centre_mid + 300}]]
+set west_north_region [format "left:%.2f-%.2f" [expr {$die_height - $channel_height + 2}] [expr {$die_height - 2}]]
+set west_south_region [format "left:2.00-%.2f" [expr {$channel_height - 2}]]
+
+# Routing
+set signal_layers Metal2-TopMetal1
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+
+# Power grid
+# TopMetal2 straps go in VDD/VSS pairs at a 40 um pitch with 10 um gaps, placed so
+# that one pair straddles the centreline. TM2.bR asks for 5 um beside lines wider than
+# 5 um, so the gap keeps twice that. Strap offsets count to the strap's centre.
+set tm2_width 10.0
+set tm2_gap 10.0
+set tm2_pitch [expr {2 * ($tm2_width + $tm2_gap)}]
+set centre_y [expr {$die_height / 2}]
+set tm2_offset [expr {fmod($centre_y + ($tm2_gap + $tm2_width) / 2, $tm2_pitch)}]
+set tm1_width 4.0
+set tm1_pitch 60.0
+set tm1_offset 15.0
+
+# Metal5 runs along the rows, so its straps sit midway between two rails and repeat
+# every eight rows. Over a rail of the other net they would block its vias up to
+# TopMetal1.
+set m5_width 2.0
+set m5_pitch [expr {8 * $row_height}]
+set m5_spacing [expr {4 * $row_height - $m5_width}]
+set m5_offset [expr {$row_height / 2}]
+set sram_m5_width 2.0
+set sram_m5_pitch 12.0
+set tap_count 12
+set tap_pitch [expr {$die_width / $tap_count}]
+set tap_size $tm2_width
+
+# Scan
+# Chains 16 to 18 take the top's core_clk flops, chain 19 its reg_clk flops.
+set scan_twins {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_chains {16 core_clk 17 core_clk 18 core_clk 19 reg_clk}
+set scan_chain_limit 1600
+set scan_band_width 100.0
+
+# Placement
+set place_density 0.55
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
