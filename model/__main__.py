@@ -35,11 +35,22 @@ def replay(stim_path, upd_lat=None, trace=None):
     return problems, result, checker
 
 
+def print_state(result):
+    top = result.top
+    print(f"STATUS 0x{result.status():04X}")
+    print("line      r00         r01         r11        mean   bound  taps != 0  largest tap")
+    for line in range(ecmodel.LINES):
+        weights = result.partitions[line % ecmodel.PARTITIONS].coefficients[line // ecmodel.PARTITIONS]
+        print(f"{line:4d} {top.r00[line]:11d} {top.r01[line]:11d} {top.r11[line]:11d} {top.mean[line]:9d} "
+              f"{top.bound[line]:6d} {sum(1 for w in weights if w):10d} {max(weights, key=abs):12d}")
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m model")
     parser.add_argument("cases", nargs="*", help="case names or stim files (default: every case in tests/cases)")
     parser.add_argument("--upd-lat", type=int, help="update latency in edges (default: from rtl/ec_pkg.sv)")
     parser.add_argument("--trace", action="store_true", help="print every pass, error, step and register access")
+    parser.add_argument("--state", action="store_true", help="print each line's final solver and filter state")
     args = parser.parse_args(argv)
 
     paths = case_paths(args.cases)
@@ -52,6 +63,8 @@ def main(argv=None):
     for path in paths:
         problems, result, checker = replay(path, upd_lat, trace)
         name = path.name.replace(".stim.hex", "")
+        if args.state:
+            print_state(result)
         if problems:
             failed += 1
             print(f"FAIL {name}")

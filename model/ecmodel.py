@@ -588,6 +588,7 @@ class Model:
         top.r11[line] = top.r00[line]
         top.r00[line] += x0 * x0 - x128 * x128
         top.r01[line] += x0 * x1 - x128 * x129
+        self.log(edge, f"window line {line} r00 {top.r00[line]} r01 {top.r01[line]} r11 {top.r11[line]}")
         if self.checker:
             self.checker.window(line, top.r00[line], top.r01[line], top.r11[line], self.accepted[line])
 
