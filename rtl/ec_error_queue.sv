@@ -1,0 +1,62 @@
+// Error messages waiting for the correlation RAM. A message that finds the
+// queue empty and the RAM free is taken straight from the input, so it sees
+// no extra latency. Otherwise it waits in one of four entries, and a message
+// that finds all four taken is dropped and reported.
+module ec_error_queue
+  import ec_pkg::*;
+(
+  input  logic           clk,
+  input  logic           rst_n,
+  input  logic           in_valid,
+  input  error_message_t in_message,
+  input  logic           pop,
+  output logic           head_valid,
+  output error_message_t head_message,
+  output logic           overflow
+);
+
+  localparam int DEPTH = 4;
+
+  error_message_t entry [DEPTH];
+  logic [1:0] read_pointer;
+  logic [1:0] write_pointer;
+  logic [2:0] count;
+  logic queued;
+  logic take;
+  logic bypass;
+  logic full;
+  logic push;
+
+  assign queued = count != 3'd0;
+  assign full = count == 3'(DEPTH);
+  assign head_valid = queued | in_valid;
+  assign head_message = queued ? entry[read_pointer] : in_message;
+
+  assign take = pop & queued;
+  assign bypass = pop & ~queued;
+  assign push = in_valid & ~bypass & (~full | take);
+  assign overflow = in_valid & ~bypass & full & ~take;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer <= 2'd0;
+      write_pointer <= 2'd0;
+      count <= 3'd0;
+    end else begin
+      if (take) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+      if (push) begin
+        write_pointer <= write_pointer + 2'd1;
+      end
+      count <= count + 3'(push) - 3'(take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry[write_pointer] <= in_message;
+    end
+  end
+
+endmodule

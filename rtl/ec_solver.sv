@@ -1,0 +1,451 @@
+// Order-2 set-membership projection solver shared by all 32 lines. Error
+// messages take the correlation RAM for two cycles (words 2l and 2l+1) and
+// then run through a fixed pipeline (det, normalization, division, signs)
+// that ends in the update message, while the noise estimator runs beside it
+// on the same message. Window messages update the correlation terms in cycles
+// that no error can claim, and register reads of either RAM take what is left.
+module ec_solver
+  import ec_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        rx_accepted,
+  input  logic                        err_valid,
+  input  error_message_t              err_message,
+  input  logic [PARTITIONS-1:0]       win_valid,
+  input  logic [PARTITIONS-1:0][2:0]  win_slot,
+  input  logic [PARTITIONS-1:0][11:0] win_x0,
+  input  logic [PARTITIONS-1:0][11:0] win_x1,
+  input  logic [PARTITIONS-1:0][11:0] win_x128,
+  input  logic [PARTITIONS-1:0][11:0] win_x129,
+  input  logic                        bound_fixed_enable,
+  input  logic [15:0]                 bound_fixed,
+  input  logic [3:0]                  noise_rate,
+  input  logic [5:0]                  noise_mult,
+  input  logic [2:0]                  delta_exponent,
+  input  logic                        restart_all,
+  input  logic                        ram_request,
+  input  logic                        ram_select,
+  input  logic [5:0]                  ram_word,
+  output logic                        ram_data_valid,
+  output logic [63:0]                 ram_data,
+  output logic                        upd_valid,
+  output logic [4:0]                  upd_line,
+  output logic                        upd_seq,
+  output logic                        upd_enable,
+  output logic [15:0]                 upd_g0,
+  output logic [15:0]                 upd_g1,
+  output logic [4:0]                  upd_shift,
+  output logic [15:0]                 upd_bound,
+  output logic                        init_done,
+  output logic                        overrun
+);
+
+  // RAM initialization
+  logic       init_active;
+  logic [5:0] init_address;
+
+  ec_top_init u_init (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .active  (init_active),
+    .address (init_address),
+    .done    (init_done)
+  );
+
+  // Intake
+  logic           head_valid;
+  error_message_t head;
+  logic           queue_overflow;
+  logic           error_start;
+
+  ec_error_queue u_queue (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .in_valid     (err_valid),
+    .in_message   (err_message),
+    .pop          (error_start),
+    .head_valid   (head_valid),
+    .head_message (head),
+    .overflow     (queue_overflow)
+  );
+
+  logic        window_pending;
+  logic        window_urgent;
+  logic [4:0]  window_line;
+  logic        window_busy;
+  logic        window_start;
+  logic        corr_write_valid;
+  logic [5:0]  corr_write_address;
+  logic [63:0] corr_write_data;
+  logic        window_overflow;
+  logic [63:0] corr_word;
+
+  ec_corr_update u_corr_update (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .win_valid     (win_valid),
+    .win_slot      (win_slot),
+    .win_x0        (win_x0),
+    .win_x1        (win_x1),
+    .win_x128      (win_x128),
+    .win_x129      (win_x129),
+    .start         (window_start),
+    .corr_word     (corr_word[60:0]),
+    .pending       (window_pending),
+    .urgent        (window_urgent),
+    .pending_line  (window_line),
+    .busy          (window_busy),
+    .write_valid   (corr_write_valid),
+    .write_address (corr_write_address),
+    .write_data    (corr_write_data),
+    .overflow      (window_overflow)
+  );
+
+  assign overrun = queue_overflow | window_overflow;
+
+  // Received samples in flight through the partitions. An error message
+  // reaches the solver five edges after its sample, so a window may start
+  // only where no sample of the last four edges can claim its four cycles.
+  logic [4:1] rx_age;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_age <= '0;
+    end else begin
+      rx_age <= {rx_age[3:1], rx_accepted};
+    end
+  end
+
+  // RAM schedule
+  logic service_second;
+  logic lookahead;
+  logic window_force;
+  logic read_busy;
+  logic register_read_start;
+  logic noise_pending;
+  logic noise_write_go;
+
+  assign lookahead = rx_age[2] | rx_age[3] | rx_age[4];
+  assign window_force = ~init_active & window_urgent & ~service_second & ~window_busy;
+  assign error_start = ~init_active & head_valid & ~service_second & ~window_busy & ~window_force;
+  assign window_start = window_force | (~init_active & window_pending & ~head_valid & ~service_second & ~window_busy & ~lookahead);
+  assign register_read_start = ~init_active & ram_request & ~read_busy & ~service_second & ~window_busy & ~head_valid & ~window_pending & ~(ram_select & noise_pending);
+  assign noise_write_go = noise_pending & ~error_start & ~init_active;
+
+  // Correlation RAM
+  logic        corr_en;
+  logic        corr_we;
+  logic [5:0]  corr_address;
+  logic [63:0] corr_din;
+  logic [63:0] corr_dout;
+  logic [4:0]  service_line;
+
+  assign corr_en = init_active | service_second | error_start | window_start | corr_write_valid | (register_read_start & ~ram_select);
+  assign corr_we = init_active | corr_write_valid;
+  assign corr_din = init_active ? 64'd0 : corr_write_data;
+
+  always_comb begin
+    if (init_active) begin
+      corr_address = init_address;
+    end else if (corr_write_valid) begin
+      corr_address = corr_write_address;
+    end else if (service_second) begin
+      corr_address = {service_line, 1'b1};
+    end else if (error_start) begin
+      corr_address = {head.line, 1'b0};
+    end else if (window_start) begin
+      corr_address = {window_line, 1'b0};
+    end else begin
+      corr_address = ram_word;
+    end
+  end
+
+  ec_ram_1p64x64 u_corr_ram (
+    .clk  (clk),
+    .en   (corr_en),
+    .we   (corr_we),
+    .addr (corr_address),
+    .din  (corr_din),
+    .dout (corr_dout)
+  );
+
+  // Noise RAM
+  logic        noise_en;
+  logic        noise_we;
+  logic [5:0]  noise_address;
+  logic [63:0] noise_din;
+  logic [63:0] noise_dout;
+  logic [4:0]  noise_write_line;
+  logic [63:0] noise_write_data;
+
+  assign noise_en = init_active | error_start | noise_write_go | (register_read_start & ram_select);
+  assign noise_we = init_active | noise_write_go;
+  assign noise_din = init_active ? 64'd0 : noise_write_data;
+
+  always_comb begin
+    if (init_active) begin
+      noise_address = init_address;
+    end else if (error_start) begin
+      noise_address = {1'b0, head.line};
+    end else if (noise_write_go) begin
+      noise_address = {1'b0, noise_write_line};
+    end else begin
+      noise_address = ram_word;
+    end
+  end
+
+  ec_ram_1p64x64 u_noise_ram (
+    .clk  (clk),
+    .en   (noise_en),
+    .we   (noise_we),
+    .addr (noise_address),
+    .din  (noise_din),
+    .dout (noise_dout)
+  );
+
+  // Read data goes straight into these registers
+  logic [63:0] noise_word;
+
+  always_ff @(posedge clk) begin
+    corr_word <= corr_dout;
+    noise_word <= noise_dout;
+  end
+
+  // Register reads
+  logic read_stage1;
+  logic read_stage2;
+  logic read_select1;
+  logic read_select2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_stage1 <= 1'b0;
+      read_stage2 <= 1'b0;
+    end else begin
+      read_stage1 <= register_read_start;
+      read_stage2 <= read_stage1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_select1 <= ram_select;
+    read_select2 <= read_select1;
+  end
+
+  assign read_busy = read_stage1 | read_stage2;
+  assign ram_data_valid = read_stage2;
+  assign ram_data = read_select2 ? noise_word : corr_word;
+
+  // Step size s = e - bound * sign(e), with the bound the flag was decided on
+  logic [16:0] error_ext;
+  logic [16:0] error_mag;
+  logic [16:0] step_mag;
+
+  assign error_ext = {head.error[15], head.error};
+  assign error_mag = head.error[15] ? 17'd0 - error_ext : error_ext;
+  assign step_mag = head.flag ? error_mag - {1'b0, head.bound} : 17'd0;
+
+  step_sign_check: assert property (@(posedge clk) disable iff (!rst_n)
+    !(error_start && head.flag) || ((error_mag > {1'b0, head.bound}) && (step_mag != 17'd0) && (step_mag <= error_mag) && ((step_mag < error_mag) || (head.bound == 16'd0))));
+
+  // Service stages 1 and 2
+  logic        service_valid1;
+  logic        service_valid2;
+  logic [16:0] step_mag1;
+  logic [16:0] step_mag2;
+  logic        step_neg1;
+  logic        step_neg2;
+  logic [16:0] error_mag1;
+  logic [16:0] error_mag2;
+
+  localparam int TAG_LAST = 13;
+
+  logic [4:0] tag_line [1:TAG_LAST];
+  logic       tag_seq [1:TAG_LAST];
+  logic       tag_flag [1:TAG_LAST];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      service_valid1 <= 1'b0;
+      service_valid2 <= 1'b0;
+    end else begin
+      service_valid1 <= error_start;
+      service_valid2 <= service_valid1;
+    end
+  end
+
+  assign service_second = service_valid1;
+  assign service_line = tag_line[1];
+
+  always_ff @(posedge clk) begin
+    step_mag1 <= step_mag;
+    step_neg1 <= head.error[15];
+    error_mag1 <= error_mag;
+    step_mag2 <= step_mag1;
+    step_neg2 <= step_neg1;
+    error_mag2 <= error_mag1;
+    tag_line[1] <= head.line;
+    tag_seq[1] <= head.seq;
+    tag_flag[1] <= head.flag;
+    for (int k = 2; k <= TAG_LAST; k++) begin
+      tag_line[k] <= tag_line[k-1];
+      tag_seq[k] <= tag_seq[k-1];
+      tag_flag[k] <= tag_flag[k-1];
+    end
+  end
+
+  // Noise estimator and its write-back
+  logic        noise_valid;
+  logic [4:0]  noise_line;
+  logic [23:0] noise_mean;
+  logic [15:0] noise_bound;
+
+  ec_noise u_noise (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .valid_in           (service_valid2),
+    .line_in            (tag_line[2]),
+    .error_mag          (error_mag2),
+    .mean_word          (noise_word[23:0]),
+    .restart_all        (restart_all),
+    .rate               (noise_rate),
+    .mult               (noise_mult),
+    .bound_fixed_enable (bound_fixed_enable),
+    .bound_fixed        (bound_fixed),
+    .valid_out          (noise_valid),
+    .line_out           (noise_line),
+    .mean_out           (noise_mean),
+    .bound_out          (noise_bound)
+  );
+
+  // A write that meets an error's read goes one cycle later. Errors start at
+  // least two cycles apart, so one pending write is enough.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      noise_pending <= 1'b0;
+    end else if (noise_valid) begin
+      noise_pending <= 1'b1;
+    end else if (noise_write_go) begin
+      noise_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (noise_valid) begin
+      noise_write_line <= noise_line;
+      noise_write_data <= {24'd0, noise_bound, noise_mean};
+    end
+  end
+
+  noise_write_check: assert property (@(posedge clk) disable iff (!rst_n) !(noise_valid && noise_pending) || noise_write_go);
+
+  // Bound of the update message, from the noise stage on
+  localparam int BOUND_FIRST = 5;
+
+  logic [15:0] bound_pipe [BOUND_FIRST:TAG_LAST];
+
+  always_ff @(posedge clk) begin
+    bound_pipe[BOUND_FIRST] <= noise_bound;
+    for (int k = BOUND_FIRST + 1; k <= TAG_LAST; k++) begin
+      bound_pipe[k] <= bound_pipe[k-1];
+    end
+  end
+
+  // Determinant and numerators
+  logic        det_valid;
+  logic [61:0] det;
+  logic [47:0] n0_mag;
+  logic [47:0] n1_mag;
+  logic        n0_neg;
+  logic        n1_neg;
+
+  ec_det u_det (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .valid_in       (service_valid2),
+    .corr_word      (corr_word[60:0]),
+    .delta_exponent (delta_exponent),
+    .step_mag       (step_mag2),
+    .step_neg       (step_neg2),
+    .valid_out      (det_valid),
+    .det            (det),
+    .n0_mag         (n0_mag),
+    .n1_mag         (n1_mag),
+    .n0_neg         (n0_neg),
+    .n1_neg         (n1_neg)
+  );
+
+  // Normalization
+  logic        norm_valid;
+  logic [15:0] divisor;
+  logic [14:0] dividend0;
+  logic [14:0] dividend1;
+  logic [4:0]  shift;
+  logic [1:0]  norm_signs;
+
+  ec_normalize #(
+    .SIDE (2)
+  ) u_normalize (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .valid_in  (det_valid),
+    .det       (det),
+    .n0_mag    (n0_mag),
+    .n1_mag    (n1_mag),
+    .side_in   ({n0_neg, n1_neg}),
+    .valid_out (norm_valid),
+    .divisor   (divisor),
+    .dividend0 (dividend0),
+    .dividend1 (dividend1),
+    .shift     (shift),
+    .side_out  (norm_signs)
+  );
+
+  // Division
+  logic        divide_valid;
+  logic [14:0] quotient0;
+  logic [14:0] quotient1;
+  logic [6:0]  divide_side;
+
+  ec_divider #(
+    .SIDE (7)
+  ) u_divider (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .valid_in  (norm_valid),
+    .divisor   (divisor),
+    .dividend0 (dividend0),
+    .dividend1 (dividend1),
+    .side_in   ({norm_signs, shift}),
+    .valid_out (divide_valid),
+    .quotient0 (quotient0),
+    .quotient1 (quotient1),
+    .side_out  (divide_side)
+  );
+
+  // Update message
+  ec_step u_step (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .valid_in   (divide_valid),
+    .line_in    (tag_line[TAG_LAST]),
+    .seq_in     (tag_seq[TAG_LAST]),
+    .flag_in    (tag_flag[TAG_LAST]),
+    .bound_in   (bound_pipe[TAG_LAST]),
+    .quotient0  (quotient0),
+    .quotient1  (quotient1),
+    .n0_neg     (divide_side[6]),
+    .n1_neg     (divide_side[5]),
+    .shift_in   (divide_side[4:0]),
+    .upd_valid  (upd_valid),
+    .upd_line   (upd_line),
+    .upd_seq    (upd_seq),
+    .upd_enable (upd_enable),
+    .upd_g0     (upd_g0),
+    .upd_g1     (upd_g1),
+    .upd_shift  (upd_shift),
+    .upd_bound  (upd_bound)
+  );
+
+endmodule
