@@ -109,6 +109,20 @@ set_output_delay {*}$reg_clock -min 0.0 [get_ports {scan_out[19]}]
 set_max_delay 7.5 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
+# Register port crossings
+# The request and acknowledge levels of the four-phase handshake each pass a
+# two-flop ec_sync. The held address, data and read data stay still while
+# the level that announces them is up, and are read only after it has passed
+# the synchronizer. We bound every such path to one core_clk period so that
+# the held words settle before they are used, and drop hold, which has no
+# meaning between unrelated clocks.
+set reg_to_core [get_cells {u_reg_port.request_level* u_reg_port.hold_write* u_reg_port.hold_address* u_reg_port.hold_wdata*}]
+set core_to_reg [get_cells {u_reg_core.ack_level* u_reg_core.read_hold*}]
+set_max_delay 7.5 -ignore_clock_latency -from $reg_to_core -to [get_clocks core_clk]
+set_false_path -hold -from $reg_to_core -to [get_clocks core_clk]
+set_max_delay 7.5 -ignore_clock_latency -from $core_to_reg -to [get_clocks reg_clk]
+set_false_path -hold -from $core_to_reg -to [get_clocks reg_clk]
+
 if {$mode eq "flow"} {
     # The layout leaves test_mode and scan_en free so that shift paths get
     # hold repair. Both are static for a whole test session in every mode
