@@ -382,9 +382,9 @@ Registers are 16 bits wide in the ``core_clk`` domain, at 8-bit addresses.
    * - 0x03
      - NOISE_CFG
      - RW
-     - 0x0C04
+     - 0x0604
      - [3:0] k, rate shift of the noise mean (0 acts as 1). [13:8] mult,
-       bound multiple in Q4.2 (3.0 at reset)
+       bound multiple in Q4.2 (1.5 at reset)
    * - 0x04
      - DELTA_CFG
      - RW
