@@ -1,0 +1,69 @@
+# ec_partition layout settings, by stage of the flow
+
+# Outline
+# The core is rounded to whole sites and rows, and the margins are whole
+# sites and rows too, because the rows snap to that grid from the die origin.
+# The outline is recomputed from the routed area of the first full pass at
+# RTL freeze.
+set core_width 1695.0
+set core_height 678.0
+set core_margin_x 4.8
+set core_margin_y 3.78
+set site_name CoreSite
+
+# Routing
+# Metal1 carries the cell pins and rails only.
+set signal_layers Metal2-Metal5
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Banks
+set bank_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set banks {
+  u_hist0 R0 north_west
+  u_hist1 R0 north_east
+  u_coef0 MX south_west
+  u_coef1 MX south_east
+}
+set bank_halo 2.4
+set pin_edge_strip 10.0
+
+# Ports
+set north_ports {ref_* win_* upd_* status_*}
+set south_ports {rx_* can_* core_clk core_rst_n test_mode scan_*}
+set port_layer_vertical Metal4
+set port_layer_horizontal Metal3
+set port_inset 20.0
+
+# Power grid
+# Metal5 straps over the rows are held to 1.4 um, because a wider strap
+# leaves no room for the via stacks of the rails beside it.
+set rail_width 0.44
+set strap_width_m5 1.4
+set strap_pitch_m5 75.6
+set strap_width_tm1 2.2
+set strap_pitch_tm1 75.6
+set strap_offset_tm1 13.6
+set bank_strap_width 2.2
+set bank_strap_pitch 30.0
+set bank_strap_offset 4.0
+set pin_edge_straps 2
+
+# Scan
+set scan_chains 4
+set scan_chain_limit 1600
+set scan_twins {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_buffer sg13g2_buf_1
+
+# Placement
+set place_density 0.62
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Targets
+set utilization_limit 53.0
