@@ -66,6 +66,23 @@ synth-partition:
 synth-top:
 	$(call once,synth-top,designs/gangkhar_ec.json $(TOP_RTL) constraints/gangkhar_ec.sdc constraints/gangkhar_ec_flow.sdc $(SYNTH_INPUTS),$(SYNTH_TOP_DIR)/netlist.v,$(call synthesize,gangkhar_ec,$(SYNTH_TOP_DIR),constraints/gangkhar_ec_flow.sdc,$(TOP_RTL)))
 
+# One testbench run in the simulator: make sim TEST=traffic SEED=1
+TEST ?= traffic
+SEED ?= 1
+BENCH_FILES := $(call json_list,designs/gangkhar_ec.json,bench files)
+SIM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+              $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+              $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+              $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+              $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+.PHONY: sim
+sim:
+	@mkdir -p $(BUILD)/sim
+	@printf '%s\n' $(TOP_RTL) $(BENCH_FILES) $(SIM_MODELS) > $(BUILD)/sim/files.f
+	$(call SIM_RUN,$(BUILD)/sim/files.f,gangkhar_ec_tb,$(SEED),+test=$(TEST)) 2>&1 | tee $(BUILD)/sim/$(TEST).log
+
 # Layout of each level, from flow/*.mk
 include $(wildcard flow/*.mk)
 PARTITION_PLACE_TARGET ?= partition-place
