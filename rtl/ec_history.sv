@@ -29,6 +29,7 @@ module ec_history #(
     input  logic [4:0]  pass_pointer,
     input  logic [11:0] pass_data,
 
+    output logic [11:0] field  [LANES],
     output logic [11:0] sample [LANES],
     output logic [11:0] tail_late,
 
@@ -48,8 +49,6 @@ module ec_history #(
             read_word[b] <= hist_rdata[b];
         end
     end
-
-    logic [11:0] field [LANES];
 
     always_comb begin
         for (int j = 0; j < LANES; j++) begin

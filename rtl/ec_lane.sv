@@ -1,6 +1,6 @@
 // One tap lane: 32 taps of every pass, one tap a cycle.
 // For an updating pass we form w' = sat16(w + round((g0*x1 + g1*x2) >> R))
-// over three stages, write w' back and filter with it. Otherwise the
+// over four stages, write w' back and filter with it. Otherwise the
 // coefficient goes to the filter as read and is not written. The update
 // registers run on their own gated clock, enabled while any tap in those
 // stages carries its update bit.
@@ -14,6 +14,7 @@ module ec_lane (
     input  logic [4:0]  tag_tap,
     input  logic        tag_apply,
 
+    input  logic [11:0] sample_raw,
     input  logic [11:0] sample,
     input  logic [11:0] neighbour_sample,
     output logic [11:0] sample_late,
@@ -29,20 +30,24 @@ module ec_lane (
     output logic signed [32:0] sum
 );
 
-    // Stage names follow the cycle after the history read: 3 is the newest
-    // sample, 5 to 7 the update, 8 the filter product, 9 the accumulator.
+    // Stages count cycles from the history read: 3 holds the newest sample,
+    // 4 to 7 the update, 8 to 10 the filter.
     localparam int FIRST = 3;
-    localparam int LAST  = 9;
+    localparam int LAST  = 10;
 
     // Local tags
-    logic       valid [FIRST:LAST];
-    logic [4:0] tap   [FIRST:LAST];
-    logic       apply [FIRST:LAST];
+    logic valid [FIRST:LAST];
+    logic apply [FIRST:LAST];
+    logic first [FIRST:LAST];
+    logic second_tap;
+    logic second_late;
+    logic penultimate_tap;
+    logic last_tap;
 
     always_comb begin
         valid[FIRST] = tag_valid;
-        tap[FIRST]   = tag_tap;
-        apply[FIRST] = tag_apply;
+        apply[FIRST] = tag_valid && tag_apply;
+        first[FIRST] = tag_tap == 5'd0;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -50,18 +55,22 @@ module ec_lane (
             for (int d = FIRST + 1; d <= LAST; d++) begin
                 valid[d] <= 1'b0;
                 apply[d] <= 1'b0;
+                first[d] <= 1'b0;
             end
+            second_tap      <= 1'b0;
+            second_late     <= 1'b0;
+            penultimate_tap <= 1'b0;
+            last_tap        <= 1'b0;
         end else begin
             for (int d = FIRST + 1; d <= LAST; d++) begin
                 valid[d] <= valid[d-1];
                 apply[d] <= valid[d-1] && apply[d-1];
+                first[d] <= first[d-1];
             end
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        for (int d = FIRST + 1; d <= LAST; d++) begin
-            tap[d] <= tap[d-1];
+            second_tap      <= tag_tap == 5'd1;
+            second_late     <= second_tap;
+            penultimate_tap <= tag_tap == 5'd30;
+            last_tap        <= tag_tap == 5'd31;
         end
     end
 
@@ -82,7 +91,7 @@ module ec_lane (
     logic update_clk;
     logic update_enable;
 
-    assign update_enable = apply[4] || apply[5] || apply[6];
+    assign update_enable = apply[3] || apply[4] || apply[5] || apply[6];
 
     ec_clock_gate u_update_gate (
         .clk         (clk),
@@ -98,58 +107,67 @@ module ec_lane (
     logic signed [11:0] beyond [2];
 
     always_ff @(posedge update_clk) begin
-        if (apply[4] && tap[4] == 5'd0) begin
+        if (apply[3] && first[3]) begin
             g0       <= step_g0;
             g1       <= step_g1;
             shift_u0 <= step_shift;
         end
-        if (apply[5] && tap[5] == 5'd0) begin
+        if (apply[5] && first[5]) begin
             beyond[0] <= neighbour_sample;
         end
-        if (apply[5] && tap[5] == 5'd1) begin
+        if (apply[5] && second_late) begin
             beyond[1] <= neighbour_sample;
         end
     end
 
-    // Update stage 5: two products
+    // Update stage 4: four partial products.
+    // x2 is taken from the raw bank field, because the tap-0 shift never
+    // reaches two taps ahead within a pass.
     logic signed [11:0] x1;
     logic signed [11:0] x2;
 
     always_comb begin
-        x1 = (tap[5] == 5'd31) ? beyond[0] : delayed[4];
-        case (tap[5])
-            5'd30:   x2 = beyond[0];
-            5'd31:   x2 = beyond[1];
-            default: x2 = delayed[FIRST];
-        endcase
-    end
-
-    logic signed [27:0] product0;
-    logic signed [27:0] product1;
-    logic        [4:0]  shift_u1;
-
-    always_ff @(posedge update_clk) begin
-        product0 <= g0 * x1;
-        product1 <= g1 * x2;
-        shift_u1 <= shift_u0;
-    end
-
-    // Update stage 6: sum, then shift by R-1 (or left by one for R = 0)
-    logic signed [28:0] step_sum;
-    logic signed [29:0] scaled;
-    logic signed [29:0] scaled_u2;
-
-    always_comb begin
-        step_sum = 29'(product0) + 29'(product1);
-        if (shift_u1 == 5'd0) begin
-            scaled = {step_sum, 1'b0};
+        x1 = last_tap ? beyond[0] : delayed[FIRST];
+        if (penultimate_tap) begin
+            x2 = beyond[0];
+        end else if (last_tap) begin
+            x2 = beyond[1];
         end else begin
-            scaled = 30'(step_sum) >>> (shift_u1 - 5'd1);
+            x2 = sample_raw;
         end
     end
 
+    logic signed [21:0] partial_low  [2];
+    logic signed [21:0] partial_high [2];
+    logic        [4:0]  shift_u1;
+
     always_ff @(posedge update_clk) begin
-        scaled_u2 <= scaled;
+        partial_low[0]  <= g0 * $signed({1'b0, x1[5:0]});
+        partial_high[0] <= g0 * $signed(x1[11:6]);
+        partial_low[1]  <= g1 * $signed({1'b0, x2[5:0]});
+        partial_high[1] <= g1 * $signed(x2[11:6]);
+        shift_u1        <= shift_u0;
+    end
+
+    // Update stage 5: sum of the products
+    logic signed [28:0] step_sum;
+    logic        [4:0]  shift_u2;
+
+    always_ff @(posedge update_clk) begin
+        step_sum <= 29'(partial_low[0]) + (29'(partial_high[0]) <<< 6)
+                  + 29'(partial_low[1]) + (29'(partial_high[1]) <<< 6);
+        shift_u2 <= shift_u1;
+    end
+
+    // Update stage 6: shift by R-1, or left by one for R = 0
+    logic signed [29:0] scaled;
+
+    always_ff @(posedge update_clk) begin
+        if (shift_u2 == 5'd0) begin
+            scaled <= {step_sum, 1'b0};
+        end else begin
+            scaled <= 30'(step_sum) >>> (shift_u2 - 5'd1);
+        end
     end
 
     // Update stage 7: round, add and saturate.
@@ -163,7 +181,7 @@ module ec_lane (
     end
 
     always_comb begin
-        updated = 30'(((31'(coef_read) <<< 1) + 31'(scaled_u2) + 31'sd1) >>> 1);
+        updated = 30'(((31'(coef_read) <<< 1) + 31'(scaled) + 31'sd1) >>> 1);
         if (!apply[7]) begin
             coef_next = coef_read;
         end else if (updated > 30'sd32767) begin
@@ -191,21 +209,26 @@ module ec_lane (
 
     assign coef_wdata = coef_used;
 
-    // Filter stage 8: product
+    // Filter stage 8: two partial products
+    logic signed [21:0] filter_low;
+    logic signed [21:0] filter_high;
+
+    always_ff @(posedge clk) begin
+        filter_low  <= coef_used * $signed({1'b0, delayed[8][5:0]});
+        filter_high <= coef_used * $signed(delayed[8][11:6]);
+    end
+
+    // Filter stage 9: product
     logic signed [27:0] filter_product;
 
     always_ff @(posedge clk) begin
-        filter_product <= coef_used * delayed[8];
+        filter_product <= 28'(filter_low) + (28'(filter_high) <<< 6);
     end
 
-    // Filter stage 9: accumulate over the lane's 32 taps
+    // Filter stage 10: accumulate over the lane's 32 taps
     always_ff @(posedge clk) begin
         if (valid[LAST]) begin
-            if (tap[LAST] == 5'd0) begin
-                sum <= 33'(filter_product);
-            end else begin
-                sum <= sum + 33'(filter_product);
-            end
+            sum <= (first[LAST] ? 33'sd0 : sum) + 33'(filter_product);
         end
     end
 

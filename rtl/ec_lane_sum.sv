@@ -18,29 +18,15 @@ module ec_lane_sum #(
     output logic signed [20:0] y
 );
 
-    // Capture the lane sums at the centre
-    logic               captured_valid;
-    logic [2:0]         captured_slot;
-    logic               captured_seq;
-    logic signed [32:0] captured [4];
+    logic signed [32:0] lane [4];
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            captured_valid <= 1'b0;
-        end else begin
-            captured_valid <= tag_valid && tag_tap == 5'd31;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        captured_slot <= tag_slot;
-        captured_seq  <= tag_seq;
+    always_comb begin
         for (int j = 0; j < 4; j++) begin
-            captured[j] <= (j < LANES) ? lane_sum[j % LANES] : 33'sd0;
+            lane[j] = (j < LANES) ? lane_sum[j % LANES] : 33'sd0;
         end
     end
 
-    // Pairs
+    // Pairs, placed beside their lanes
     logic               pair_valid;
     logic [2:0]         pair_slot;
     logic               pair_seq;
@@ -50,15 +36,15 @@ module ec_lane_sum #(
         if (!rst_n) begin
             pair_valid <= 1'b0;
         end else begin
-            pair_valid <= captured_valid;
+            pair_valid <= tag_valid && tag_tap == 5'd31;
         end
     end
 
     always_ff @(posedge clk) begin
-        pair_slot <= captured_slot;
-        pair_seq  <= captured_seq;
-        pair[0]   <= 34'(captured[0]) + 34'(captured[1]);
-        pair[1]   <= 34'(captured[2]) + 34'(captured[3]);
+        pair_slot <= tag_slot;
+        pair_seq  <= tag_seq;
+        pair[0]   <= 34'(lane[0]) + 34'(lane[1]);
+        pair[1]   <= 34'(lane[2]) + 34'(lane[3]);
     end
 
     // Total, rounded

@@ -53,7 +53,7 @@ module ec_partition #(
     output logic [15:0] can_bound
 );
 
-    localparam int STAGES = 11;
+    localparam int STAGES = 12;
 
     // Scan chains are stitched after synthesis, and test_mode acts in the top.
     assign scan_out = 4'd0;
@@ -167,6 +167,7 @@ module ec_partition #(
     logic        hist_wen;
     logic [7:0]  hist_waddr;
     logic [31:0] hist_wdata [2];
+    logic [11:0] field      [LANES];
     logic [11:0] sample     [LANES];
     logic [11:0] tail_late;
 
@@ -190,6 +191,7 @@ module ec_partition #(
         .pass_slot    (pass_slot),
         .pass_pointer (pass_pointer),
         .pass_data    (pass_data),
+        .field        (field),
         .sample       (sample),
         .tail_late    (tail_late),
         .win_valid    (win_valid),
@@ -223,6 +225,7 @@ module ec_partition #(
             .tag_valid        (tag_valid[3]),
             .tag_tap          (tag_tap[3]),
             .tag_apply        (tag_apply[3]),
+            .sample_raw       (field[j]),
             .sample           (sample[j]),
             .neighbour_sample (neighbour_sample),
             .sample_late      (sample_late[j]),
@@ -328,10 +331,10 @@ module ec_partition #(
     ) u_lane_sum (
         .clk       (core_clk),
         .rst_n     (core_rst_n),
-        .tag_valid (tag_valid[10]),
-        .tag_tap   (tag_tap[10]),
-        .tag_slot  (tag_slot[10]),
-        .tag_seq   (tag_seq[10]),
+        .tag_valid (tag_valid[11]),
+        .tag_tap   (tag_tap[11]),
+        .tag_slot  (tag_slot[11]),
+        .tag_seq   (tag_seq[11]),
         .lane_sum  (lane_sum),
         .y_valid   (y_valid),
         .y_slot    (y_slot),

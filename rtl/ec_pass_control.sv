@@ -6,7 +6,7 @@
 // pipeline tail of one pass can overlap the start of the next.
 
 module ec_pass_control #(
-    parameter int STAGES = 11
+    parameter int STAGES = 12
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -251,6 +251,9 @@ module ec_pass_control #(
             for (int d = 1; d < STAGES; d++) begin
                 tag_valid[d] <= 1'b0;
                 tag_apply[d] <= 1'b0;
+                tag_tap[d]   <= 5'd0;
+                tag_slot[d]  <= 3'd0;
+                tag_seq[d]   <= 1'b0;
             end
         end else begin
             tag_valid[1] <= tag_valid[0];
@@ -261,14 +264,11 @@ module ec_pass_control #(
                 tag_valid[d] <= tag_valid[d-1];
                 tag_apply[d] <= tag_apply[d-1];
             end
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        for (int d = 1; d < STAGES; d++) begin
-            tag_tap[d]  <= tag_tap[d-1];
-            tag_slot[d] <= tag_slot[d-1];
-            tag_seq[d]  <= tag_seq[d-1];
+            for (int d = 1; d < STAGES; d++) begin
+                tag_tap[d]  <= tag_tap[d-1];
+                tag_slot[d] <= tag_slot[d-1];
+                tag_seq[d]  <= tag_seq[d-1];
+            end
         end
     end
 
