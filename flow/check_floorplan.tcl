@@ -307,15 +307,28 @@ dict for {flop on_chain} $scan_flops {
 }
 verdict [expr {$unchained == 0}] "every scan flop on a chain ($unchained not)"
 
-set enabled 0
-foreach target [reached_from [[$block findBTerm scan_en] getNet] SCE] {
-  lassign $target kind iterm
-  if {$kind eq "pin" && [dict exists $scan_flops [[$iterm getInst] getName]]} {
-    incr enabled
+set clock_gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    incr clock_gates
   }
 }
-verdict [expr {$enabled == [dict size $scan_flops]}] \
-  "scan_en reaches $enabled of [dict size $scan_flops] scan flops"
+set enabled_flops 0
+set enabled_gates 0
+foreach target [reached_from [[$block findBTerm scan_en] getNet] SCE] {
+  lassign $target kind iterm
+  if {$kind ne "pin"} {
+    continue
+  }
+  set inst [$iterm getInst]
+  if {[dict exists $scan_flops [$inst getName]]} {
+    incr enabled_flops
+  } elseif {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    incr enabled_gates
+  }
+}
+verdict [expr {$enabled_flops == [dict size $scan_flops] && $enabled_gates == $clock_gates}] \
+  "scan_en reaches $enabled_flops of [dict size $scan_flops] scan flops and $enabled_gates of $clock_gates clock gates"
 
 # Every flop on core_clk, directly or through clock buffers and clock gates
 set clocked 0
