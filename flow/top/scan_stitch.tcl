@@ -48,10 +48,8 @@ proc first_stage {inst clock_flops} {
   set cell [sta::db_to_sta_inst $inst]
   set data [get_pins -of_objects $cell -filter "name == D"]
   foreach start [get_fanin -to $data -startpoints_only -flat] {
-    if {[get_property $start is_port]} {
-      continue
-    }
-    if {[dict exists $clock_flops [get_full_name [get_property $start instance]]]} {
+    if {[get_property $start is_register_clock]
+        && [dict exists $clock_flops [get_full_name [get_property $start instance]]]} {
       return 0
     }
   }

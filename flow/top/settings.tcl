@@ -44,7 +44,7 @@ foreach corner {slow typ fast} {
 # partition outline is its die (core plus margins), which is a whole number of sites
 # wide, so abutting partitions stay on the top's tracks. The channels are a whole
 # number of rows, so the partitions' south edges sit on a row boundary.
-set partition_width 1704.96
+set partition_width 1704.48
 set partition_height 684.18
 set centre_width 840.0
 set channel_rows 16
@@ -107,5 +107,8 @@ set scan_chain_limit 1600
 set scan_band_width 100.0
 
 # Placement
-set place_density 0.55
+# The solver fills most of the centre column. A lower target density spreads its
+# pipeline along the channels, where one stage then spans a millimetre or more
+# (0.55 gave -4.9 ns and 0.85 gave -0.9 ns of placed slack in func).
+set place_density 0.85
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}

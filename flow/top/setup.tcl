@@ -1,4 +1,4 @@
-# Libraries and helpers shared by the top's stages
+# Libraries and procedures shared by the top's stages
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 set_thread_count $threads
