@@ -61,6 +61,41 @@ if {$chain_length > $scan_chain_limit} {
   error "[llength $flops] flops need chains of $chain_length, over $scan_chain_limit"
 }
 
+# Removes a net that drives nothing, with every driver that is then unused
+proc remove_unused {net} {
+  if {[llength [$net getBTerms]]} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+  foreach driver $drivers {
+    set inputs {}
+    set used 0
+    foreach iterm [$driver getITerms] {
+      if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        set used 1
+      } else {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    if {!$used} {
+      odb::dbInst_destroy $driver
+      foreach input $inputs {
+        remove_unused $input
+      }
+    }
+  }
+}
+
 set dbu [$block getDbUnitsPerMicron]
 set bin_height [expr {round(20.0 * $dbu)}]
 set flops [lsort -integer -index 1 $flops]
@@ -96,24 +131,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     incr index
   }
 
-  # The RTL ties the scan outputs low; that driver is replaced by a buffer
-  # from the last flop.
-  set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-      $iterm disconnect
-      set used 0
-      foreach other [$driver getITerms] {
-        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
-          set used 1
-        }
-      }
-      if {!$used} {
-        odb::dbInst_destroy $driver
-      }
-    }
+  # The RTL ties the scan outputs low. The port gets a net of its own, driven
+  # by a buffer from the last flop, and the tie-off goes if nothing else uses it.
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set tie_net [$port getNet]
+  $port disconnect
+  remove_unused $tie_net
+  set port_net [odb::dbNet_create $block "scan_out\[$chain\]"]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
   }
+  $port connect $port_net
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
   [$buffer findITerm A] connect $previous
   [$buffer findITerm X] connect $port_net
