@@ -6,6 +6,9 @@ link_design ec_partition
 set_dont_use $dont_use_cells
 read_checked_sdc $::env(PART_SDC)
 
+# Synthesis buffers go, repair buffers again by placement
+remove_buffers
+
 # Outline on whole sites and rows
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
