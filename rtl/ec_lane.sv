@@ -35,20 +35,20 @@ module ec_lane (
     localparam int FIRST = 3;
     localparam int LAST  = 10;
 
-    // Local tags
-    logic valid [FIRST:LAST];
-    logic apply [FIRST:LAST];
-    logic first [FIRST:LAST];
+    // Local tags, from stage 4 on
+    logic apply_input;
+    logic first_input;
+
+    assign apply_input = tag_valid && tag_apply;
+    assign first_input = tag_tap == 5'd0;
+
+    logic valid [FIRST+1:LAST];
+    logic apply [FIRST+1:LAST];
+    logic first [FIRST+1:LAST];
     logic second_tap;
     logic second_late;
     logic penultimate_tap;
     logic last_tap;
-
-    always_comb begin
-        valid[FIRST] = tag_valid;
-        apply[FIRST] = tag_valid && tag_apply;
-        first[FIRST] = tag_tap == 5'd0;
-    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -62,7 +62,10 @@ module ec_lane (
             penultimate_tap <= 1'b0;
             last_tap        <= 1'b0;
         end else begin
-            for (int d = FIRST + 1; d <= LAST; d++) begin
+            valid[FIRST+1] <= tag_valid;
+            apply[FIRST+1] <= apply_input;
+            first[FIRST+1] <= first_input;
+            for (int d = FIRST + 2; d <= LAST; d++) begin
                 valid[d] <= valid[d-1];
                 apply[d] <= valid[d-1] && apply[d-1];
                 first[d] <= first[d-1];
@@ -75,12 +78,11 @@ module ec_lane (
     end
 
     // Sample delay line
-    logic signed [11:0] delayed [FIRST:8];
-
-    assign delayed[FIRST] = sample;
+    logic signed [11:0] delayed [FIRST+1:8];
 
     always_ff @(posedge clk) begin
-        for (int d = FIRST + 1; d <= 8; d++) begin
+        delayed[FIRST+1] <= sample;
+        for (int d = FIRST + 2; d <= 8; d++) begin
             delayed[d] <= delayed[d-1];
         end
     end
@@ -91,7 +93,7 @@ module ec_lane (
     logic update_clk;
     logic update_enable;
 
-    assign update_enable = apply[3] || apply[4] || apply[5] || apply[6];
+    assign update_enable = apply_input || apply[4] || apply[5] || apply[6];
 
     ec_clock_gate u_update_gate (
         .clk         (clk),
@@ -107,7 +109,7 @@ module ec_lane (
     logic signed [11:0] beyond [2];
 
     always_ff @(posedge update_clk) begin
-        if (apply[3] && first[3]) begin
+        if (apply_input && first_input) begin
             g0       <= step_g0;
             g1       <= step_g1;
             shift_u0 <= step_shift;
@@ -127,7 +129,7 @@ module ec_lane (
     logic signed [11:0] x2;
 
     always_comb begin
-        x1 = last_tap ? beyond[0] : delayed[FIRST];
+        x1 = last_tap ? beyond[0] : sample;
         if (penultimate_tap) begin
             x2 = beyond[0];
         end else if (last_tap) begin

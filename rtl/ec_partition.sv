@@ -96,11 +96,11 @@ module ec_partition #(
     logic [15:0] step_g0;
     logic [15:0] step_g1;
     logic [4:0]  step_shift;
-    logic        tag_valid [STAGES];
-    logic [4:0]  tag_tap   [STAGES];
-    logic [2:0]  tag_slot  [STAGES];
-    logic        tag_seq   [STAGES];
-    logic        tag_apply [STAGES];
+    logic        tag_valid [1:STAGES-1];
+    logic [4:0]  tag_tap   [1:STAGES-1];
+    logic [2:0]  tag_slot  [1:STAGES-1];
+    logic        tag_seq   [1:STAGES-1];
+    logic        tag_apply [1:STAGES-1];
 
     ec_pass_control #(
         .STAGES (STAGES)

@@ -39,11 +39,11 @@ module ec_pass_control #(
     output logic [15:0] step_g1,
     output logic [4:0]  step_shift,
 
-    output logic        tag_valid [STAGES],
-    output logic [4:0]  tag_tap   [STAGES],
-    output logic [2:0]  tag_slot  [STAGES],
-    output logic        tag_seq   [STAGES],
-    output logic        tag_apply [STAGES]
+    output logic        tag_valid [1:STAGES-1],
+    output logic [4:0]  tag_tap   [1:STAGES-1],
+    output logic [2:0]  tag_slot  [1:STAGES-1],
+    output logic        tag_seq   [1:STAGES-1],
+    output logic        tag_apply [1:STAGES-1]
 );
 
     // Reference input register
@@ -237,15 +237,7 @@ module ec_pass_control #(
         end
     end
 
-    // Tap tags
-    always_comb begin
-        tag_valid[0] = read_valid;
-        tag_tap[0]   = read_tap;
-        tag_slot[0]  = pass_slot;
-        tag_seq[0]   = pass_seq;
-        tag_apply[0] = 1'b0;
-    end
-
+    // Tap tags. Stage d holds the read made d-1 edges earlier.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int d = 1; d < STAGES; d++) begin
@@ -256,15 +248,18 @@ module ec_pass_control #(
                 tag_seq[d]   <= 1'b0;
             end
         end else begin
-            tag_valid[1] <= tag_valid[0];
+            tag_valid[1] <= read_valid;
             tag_apply[1] <= 1'b0;
+            tag_tap[1]   <= read_tap;
+            tag_slot[1]  <= pass_slot;
+            tag_seq[1]   <= pass_seq;
             tag_valid[2] <= tag_valid[1];
             tag_apply[2] <= tag_valid[1] && step_apply;
             for (int d = 3; d < STAGES; d++) begin
                 tag_valid[d] <= tag_valid[d-1];
                 tag_apply[d] <= tag_apply[d-1];
             end
-            for (int d = 1; d < STAGES; d++) begin
+            for (int d = 2; d < STAGES; d++) begin
                 tag_tap[d]  <= tag_tap[d-1];
                 tag_slot[d] <= tag_slot[d-1];
                 tag_seq[d]  <= tag_seq[d-1];
