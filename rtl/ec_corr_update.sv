@@ -1,8 +1,9 @@
 // Sliding-window update of r00, r01 and r11 for one line per window message.
 // Each partition's window message waits in its own holding register until
 // the scheduler grants the correlation RAM. The update then reads word 2l,
-// forms the square and cross differences meanwhile, and writes word 2l+1
-// (the old r00 as r11) two cycles after the read and word 2l one cycle later.
+// forms x0^2 - x128^2 as (x0 - x128)(x0 + x128) and both cross products
+// meanwhile, and writes word 2l+1 (the old r00 as r11) two cycles after the
+// read and word 2l one cycle later.
 module ec_corr_update
   import ec_pkg::*;
 (
@@ -107,8 +108,11 @@ module ec_corr_update
   logic signed [11:0] x1;
   logic signed [11:0] x128;
   logic signed [11:0] x129;
-  logic signed [24:0] square_delta;
-  logic signed [24:0] cross_delta;
+  logic signed [12:0] x_difference;
+  logic signed [12:0] x_sum;
+  logic signed [25:0] square_delta;
+  logic signed [23:0] cross0;
+  logic signed [23:0] cross128;
   logic [29:0] r00_next;
   logic [30:0] r01_next;
 
@@ -124,6 +128,10 @@ module ec_corr_update
     end
   end
 
+  assign x_difference = {x0[11], x0} - {x128[11], x128};
+  assign x_sum = {x0[11], x0} + {x128[11], x128};
+
+  // The window sums are exact, so each result fits its field
   always_ff @(posedge clk) begin
     stage1_line <= pending_line;
     x0 <= hold_x0[pick];
@@ -131,12 +139,12 @@ module ec_corr_update
     x128 <= hold_x128[pick];
     x129 <= hold_x129[pick];
     stage2_line <= stage1_line;
-    square_delta <= 25'(x0 * x0) - 25'(x128 * x128);
-    cross_delta <= 25'(x0 * x1) - 25'(x128 * x129);
+    square_delta <= x_difference * x_sum;
+    cross0 <= x0 * x1;
+    cross128 <= x128 * x129;
     stage3_line <= stage2_line;
-    // The window sums are exact, so each result fits its field
     r00_next <= corr_word[29:0] + 30'(square_delta);
-    r01_next <= corr_word[60:30] + 31'(cross_delta);
+    r01_next <= corr_word[60:30] + 31'(cross0) - 31'(cross128);
   end
 
   // RAM writes

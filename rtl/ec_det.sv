@@ -1,8 +1,9 @@
 // Determinant and numerators of the regularized 2x2 solve. The correlation
-// words arrive on consecutive cycles (r00 and r01, then r11), so a and b are
-// formed one cycle ahead of c. Each 31-bit product is split at bit 16 of its
-// second operand over two stages, and det = a*c - b*b is kept at full width
-// because a correlated reference cancels all but its low bits.
+// words arrive on consecutive cycles (r00 and r01, then r11), and messages
+// come at least two cycles apart, so one pair of split multipliers forms
+// b*b and s*b in the first cycle and a*c and s*c in the second. det = a*c -
+// b*b is kept at full width because a correlated reference cancels all but
+// its low bits.
 module ec_det (
   input  logic        clk,
   input  logic        rst_n,
@@ -20,91 +21,85 @@ module ec_det (
 );
 
   logic [30:0] delta;
+  logic [30:0] regularized;
   logic [30:0] b_word;
+  logic [30:0] b_mag;
 
   assign delta = 31'd1 << (5'd16 + 5'(delta_exponent));
+  assign regularized = {1'b0, corr_word[29:0]} + delta;
   assign b_word = corr_word[60:30];
+  assign b_mag = b_word[30] ? 31'd0 - b_word : b_word;
 
-  // Stage A: a and b from word 2l
+  // Multiplier operands: b and b with s from word 2l, then a and c with s
+  // from word 2l+1
   logic        a_valid;
-  logic [30:0] a_value;
-  logic [30:0] b_mag;
-  logic        b_neg;
-  logic [16:0] a_step_mag;
-  logic        a_step_neg;
-
-  always_ff @(posedge clk) begin
-    a_value <= {1'b0, corr_word[29:0]} + delta;
-    b_neg <= b_word[30];
-    b_mag <= b_word[30] ? 31'd0 - b_word : b_word;
-    a_step_mag <= step_mag;
-    a_step_neg <= step_neg;
-  end
-
-  // Stage C: c from word 2l+1
+  logic        b_valid;
   logic        c_valid;
-  logic [30:0] c_value;
-  logic [30:0] c_a;
-  logic [30:0] c_b;
-  logic        c_b_neg;
-  logic [16:0] c_step_mag;
-  logic        c_step_neg;
+  logic [30:0] operand_x;
+  logic [30:0] operand_y;
+  logic [16:0] operand_s;
+  logic [30:0] a_hold;
+  logic        s_neg;
+  logic        b_neg;
 
   always_ff @(posedge clk) begin
-    c_value <= {1'b0, corr_word[29:0]} + delta;
-    c_a <= a_value;
-    c_b <= b_mag;
-    c_b_neg <= b_neg;
-    c_step_mag <= a_step_mag;
-    c_step_neg <= a_step_neg;
+    if (valid_in) begin
+      operand_x <= b_mag;
+      operand_y <= b_mag;
+      operand_s <= step_mag;
+      a_hold <= regularized;
+      s_neg <= step_neg;
+      b_neg <= b_word[30];
+    end else begin
+      operand_x <= a_hold;
+      operand_y <= regularized;
+    end
   end
 
-  // Stage P: partial products
-  logic        p_valid;
-  logic [46:0] ac_low;
-  logic [45:0] ac_high;
-  logic [46:0] bb_low;
-  logic [45:0] bb_high;
-  logic [32:0] n0_low;
-  logic [31:0] n0_high;
-  logic [32:0] n1_low;
-  logic [31:0] n1_high;
-  logic        p_n0_neg;
-  logic        p_n1_neg;
+  // Products, split at bit 16 of the second operand
+  logic [46:0] square_low;
+  logic [45:0] square_high;
+  logic [32:0] step_low;
+  logic [31:0] step_high;
+  logic [61:0] square_sum;
+  logic [47:0] step_sum;
+  logic [61:0] bb;
 
   always_ff @(posedge clk) begin
-    ac_low <= c_a * c_value[15:0];
-    ac_high <= c_a * c_value[30:16];
-    bb_low <= c_b * c_b[15:0];
-    bb_high <= c_b * c_b[30:16];
-    n0_low <= c_step_mag * c_value[15:0];
-    n0_high <= c_step_mag * c_value[30:16];
-    n1_low <= c_step_mag * c_b[15:0];
-    n1_high <= c_step_mag * c_b[30:16];
-    p_n0_neg <= c_step_neg;
-    p_n1_neg <= ~(c_step_neg ^ c_b_neg);
+    square_low <= operand_x * operand_y[15:0];
+    square_high <= operand_x * operand_y[30:16];
+    step_low <= operand_s * operand_y[15:0];
+    step_high <= operand_s * operand_y[30:16];
   end
 
-  // Stage S: sums
+  assign square_sum = {square_high + 46'(square_low[46:16]), square_low[15:0]};
+  assign step_sum = {step_high + 32'(step_low[32:16]), step_low[15:0]};
+
+  // Sums: b*b and s*b first, then det and s*c
   always_ff @(posedge clk) begin
-    det <= 62'({ac_high, 16'd0}) + 62'(ac_low) - 62'({bb_high, 16'd0}) - 62'(bb_low);
-    n0_mag <= 48'({n0_high, 16'd0}) + 48'(n0_low);
-    n1_mag <= 48'({n1_high, 16'd0}) + 48'(n1_low);
-    n0_neg <= p_n0_neg;
-    n1_neg <= p_n1_neg;
+    if (b_valid) begin
+      bb <= square_sum;
+      n1_mag <= step_sum;
+      n0_neg <= s_neg;
+      n1_neg <= ~(s_neg ^ b_neg);
+    end
+    if (c_valid) begin
+      det <= square_sum - bb;
+      n0_mag <= step_sum;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       a_valid <= 1'b0;
+      b_valid <= 1'b0;
       c_valid <= 1'b0;
-      p_valid <= 1'b0;
       valid_out <= 1'b0;
     end else begin
       a_valid <= valid_in;
-      c_valid <= a_valid;
-      p_valid <= c_valid;
-      valid_out <= p_valid;
+      b_valid <= a_valid;
+      c_valid <= b_valid;
+      valid_out <= c_valid;
     end
   end
 

@@ -1,7 +1,9 @@
 // Restoring division of two 15-bit numerators by one normalized 16-bit
 // divisor, giving floor(n * 2^15 / d) for each. Every numerator is below the
-// divisor, so the remainder fits 16 bits and the quotient 15 bits. Three
-// quotient bits are formed per stage over five stages.
+// divisor, so the remainder fits 16 bits and the quotient 15 bits. Messages
+// come at least two cycles apart, so the second numerator follows the first
+// through the same eight stages one cycle later (one quotient bit in the
+// first stage, two in each of the others).
 module ec_divider #(
   parameter int SIDE = 1
 ) (
@@ -18,8 +20,7 @@ module ec_divider #(
   output logic [SIDE-1:0] side_out
 );
 
-  localparam int BITS_PER_STAGE = 3;
-  localparam int STAGES = 5;
+  localparam int STAGES = 8;
 
   // One quotient bit: {bit, new remainder}
   function automatic logic [16:0] divide_step(input logic [15:0] remainder, input logic [15:0] divisor_value);
@@ -34,50 +35,67 @@ module ec_divider #(
     end
   endfunction
 
+  // Second numerator, one cycle behind the first
+  logic            second_valid;
+  logic [15:0]     second_divisor;
+  logic [14:0]     second_dividend;
+  logic [SIDE-1:0] second_side;
+
+  always_ff @(posedge clk) begin
+    if (valid_in) begin
+      second_divisor <= divisor;
+      second_dividend <= dividend1;
+      second_side <= side_in;
+    end
+  end
+
   logic [STAGES:0]           stage_valid;
+  logic [STAGES:0]           stage_second;
   logic [STAGES-1:0][15:0]   stage_divisor;
-  logic [STAGES-1:0][15:0]   stage_remainder0;
-  logic [STAGES-1:0][15:0]   stage_remainder1;
-  logic [STAGES:0][14:0]     stage_quotient0;
-  logic [STAGES:0][14:0]     stage_quotient1;
+  logic [STAGES-1:0][15:0]   stage_remainder;
+  // Stage s adds its quotient bits below those of the stages before it, so
+  // after stage s the quotient has (s+1)^2 bits, kept at [(s+1)^2-1 : s^2].
+  logic [STAGES*STAGES-1:0]  quotient_bits;
   logic [STAGES:0][SIDE-1:0] stage_side;
 
-  assign stage_valid[0] = valid_in;
-  assign stage_divisor[0] = divisor;
-  assign stage_remainder0[0] = {1'b0, dividend0};
-  assign stage_remainder1[0] = {1'b0, dividend1};
-  assign stage_quotient0[0] = 15'd0;
-  assign stage_quotient1[0] = 15'd0;
-  assign stage_side[0] = side_in;
+  assign stage_valid[0] = valid_in | second_valid;
+  assign stage_second[0] = second_valid;
+  assign stage_divisor[0] = second_valid ? second_divisor : divisor;
+  assign stage_remainder[0] = {1'b0, second_valid ? second_dividend : dividend0};
+  assign stage_side[0] = second_side;
 
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
-    logic [15:0]               remainder0;
-    logic [15:0]               remainder1;
-    logic [BITS_PER_STAGE-1:0] bits0;
-    logic [BITS_PER_STAGE-1:0] bits1;
-    logic [16:0]               step0;
-    logic [16:0]               step1;
+    localparam int BITS = (s == 0) ? 1 : 2;
+
+    logic [15:0]     remainder;
+    logic [BITS-1:0] bits;
+    logic [16:0]     step;
 
     always_comb begin
-      remainder0 = stage_remainder0[s];
-      remainder1 = stage_remainder1[s];
-      bits0 = '0;
-      bits1 = '0;
-      step0 = '0;
-      step1 = '0;
-      for (int b = BITS_PER_STAGE - 1; b >= 0; b--) begin
-        step0 = divide_step(remainder0, stage_divisor[s]);
-        step1 = divide_step(remainder1, stage_divisor[s]);
-        bits0[b] = step0[16];
-        bits1[b] = step1[16];
-        remainder0 = step0[15:0];
-        remainder1 = step1[15:0];
+      remainder = stage_remainder[s];
+      bits = '0;
+      step = '0;
+      for (int b = BITS - 1; b >= 0; b--) begin
+        step = divide_step(remainder, stage_divisor[s]);
+        bits[b] = step[16];
+        remainder = step[15:0];
+      end
+    end
+
+    localparam int DONE = s * s;
+    localparam int WIDTH = 2 * s + 1;
+
+    if (s == 0) begin : g_first
+      always_ff @(posedge clk) begin
+        quotient_bits[0] <= bits[0];
+      end
+    end else begin : g_next
+      always_ff @(posedge clk) begin
+        quotient_bits[DONE +: WIDTH] <= {quotient_bits[(s-1)*(s-1) +: WIDTH - BITS], bits};
       end
     end
 
     always_ff @(posedge clk) begin
-      stage_quotient0[s+1] <= {stage_quotient0[s][14-BITS_PER_STAGE:0], bits0};
-      stage_quotient1[s+1] <= {stage_quotient1[s][14-BITS_PER_STAGE:0], bits1};
       stage_side[s+1] <= stage_side[s];
     end
 
@@ -85,23 +103,43 @@ module ec_divider #(
     if (s < STAGES - 1) begin : g_carry
       always_ff @(posedge clk) begin
         stage_divisor[s+1] <= stage_divisor[s];
-        stage_remainder0[s+1] <= remainder0;
-        stage_remainder1[s+1] <= remainder1;
+        stage_remainder[s+1] <= remainder;
       end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         stage_valid[s+1] <= 1'b0;
+        stage_second[s+1] <= 1'b0;
       end else begin
         stage_valid[s+1] <= stage_valid[s];
+        stage_second[s+1] <= stage_second[s];
       end
     end
   end
 
-  assign valid_out = stage_valid[STAGES];
-  assign quotient0 = stage_quotient0[STAGES];
-  assign quotient1 = stage_quotient1[STAGES];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_valid <= 1'b0;
+    end else begin
+      second_valid <= valid_in;
+    end
+  end
+
+  // First quotient, held until the second leaves
+  logic [14:0] first_quotient;
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[STAGES] && !stage_second[STAGES]) begin
+      first_quotient <= quotient_bits[(STAGES-1)*(STAGES-1) +: 15];
+    end
+  end
+
+  assign valid_out = stage_valid[STAGES] & stage_second[STAGES];
+  assign quotient0 = first_quotient;
+  assign quotient1 = quotient_bits[(STAGES-1)*(STAGES-1) +: 15];
   assign side_out = stage_side[STAGES];
+
+  one_numerator_check: assert property (@(posedge clk) disable iff (!rst_n) !(valid_in && second_valid));
 
 endmodule

@@ -50,24 +50,31 @@ module ec_noise (
   end
 
   // Mean update
-  logic [3:0]         rate_used;
-  logic [23:0]        step;
+  logic [3:0]  rate_used;
+  logic        step_valid;
+  logic [4:0]  step_line;
+  logic [23:0] step_mean;
+  logic [23:0] step;
 
   assign rate_used = (rate == 4'd0) ? 4'd1 : rate;
-  assign step = 24'(difference >>> rate_used);
 
   always_ff @(posedge clk) begin
-    line_out <= difference_line;
-    mean_out <= difference_mean + step;
+    step_line <= difference_line;
+    step_mean <= difference_mean;
+    step <= 24'(difference >>> rate_used);
+    line_out <= step_line;
+    mean_out <= step_mean + step;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       difference_valid <= 1'b0;
+      step_valid <= 1'b0;
       valid_out <= 1'b0;
     end else begin
       difference_valid <= valid_in;
-      valid_out <= difference_valid;
+      step_valid <= difference_valid;
+      valid_out <= step_valid;
     end
   end
 

@@ -1,7 +1,7 @@
 // Normalizes det to a 16-bit divisor and both numerators to 15 bits with one
-// shared shift. The first stage finds the leading ones of det and of the
-// larger numerator (the OR of both has the same leading one), and the second
-// takes the windows below them and forms the step shift R = L - K.
+// shared shift, a byte at a time. The coarse step finds the highest nonzero
+// byte and keeps a window just wide enough below it, and the fine step finds
+// the leading one in that byte and forms the step shift R = L - K.
 module ec_normalize #(
   parameter int SIDE = 2
 ) (
@@ -20,59 +20,71 @@ module ec_normalize #(
   output logic [SIDE-1:0] side_out
 );
 
-  // Leading ones
-  logic [47:0] n_either;
-  logic [5:0]  det_lead;
-  logic [5:0]  n_lead;
+  function automatic logic [2:0] leading_one(input logic [7:0] value);
+    leading_one = 3'd0;
+    for (int i = 0; i < 8; i++) begin
+      if (value[i]) begin
+        leading_one = 3'(i);
+      end
+    end
+  endfunction
 
+  // Coarse: windows of {det, 15'b0} and {n, 14'b0} from bit 8c up
+  logic [78:0]     det_padded;
+  logic [61:0]     n0_padded;
+  logic [61:0]     n1_padded;
+  logic [47:0]     n_either;
+  logic [2:0]      det_byte;
+  logic [2:0]      n_byte;
+  logic            window_valid;
+  logic [22:0]     det_window;
+  logic [21:0]     n0_window;
+  logic [21:0]     n1_window;
+  logic [2:0]      det_coarse;
+  logic [2:0]      n_coarse;
+  logic [SIDE-1:0] window_side;
+
+  assign det_padded = {2'b00, det, 15'd0};
+  assign n0_padded = {n0_mag, 14'd0};
+  assign n1_padded = {n1_mag, 14'd0};
   assign n_either = n0_mag | n1_mag;
 
   always_comb begin
-    det_lead = 6'd0;
-    for (int i = 0; i < 62; i++) begin
-      if (det[i]) begin
-        det_lead = 6'(i);
+    det_byte = 3'd0;
+    for (int i = 0; i < 8; i++) begin
+      if (det_padded[8*i+15 +: 8] != 8'd0) begin
+        det_byte = 3'(i);
       end
     end
   end
 
   always_comb begin
-    n_lead = 6'd0;
-    for (int i = 0; i < 48; i++) begin
-      if (n_either[i]) begin
-        n_lead = 6'(i);
+    n_byte = 3'd0;
+    for (int i = 0; i < 6; i++) begin
+      if (n_either[8*i +: 8] != 8'd0) begin
+        n_byte = 3'(i);
       end
     end
   end
 
-  logic            lead_valid;
-  logic [61:0]     lead_det;
-  logic [47:0]     lead_n0;
-  logic [47:0]     lead_n1;
-  logic [5:0]      lead_l;
-  logic [5:0]      lead_k;
-  logic [SIDE-1:0] lead_side;
-
   always_ff @(posedge clk) begin
-    lead_det <= det;
-    lead_n0 <= n0_mag;
-    lead_n1 <= n1_mag;
-    lead_l <= det_lead;
-    lead_k <= n_lead;
-    lead_side <= side_in;
+    det_window <= det_padded[{1'b0, det_byte, 3'd0} +: 23];
+    n0_window <= n0_padded[{n_byte, 3'd0} +: 22];
+    n1_window <= n1_padded[{n_byte, 3'd0} +: 22];
+    det_coarse <= det_byte;
+    n_coarse <= n_byte;
+    window_side <= side_in;
   end
 
-  // Windows below the leading ones
-  logic [15:0]       det_shifted;
-  logic [14:0]       n0_shifted;
-  logic [14:0]       n1_shifted;
+  // Fine: leading one within the top byte of each window
+  logic [2:0]        det_fine;
+  logic [2:0]        n_fine;
   logic signed [6:0] shift_raw;
   logic [4:0]        shift_clamped;
 
-  assign det_shifted = 16'({lead_det, 15'd0} >> lead_l);
-  assign n0_shifted = 15'({lead_n0, 14'd0} >> lead_k);
-  assign n1_shifted = 15'({lead_n1, 14'd0} >> lead_k);
-  assign shift_raw = signed'({1'b0, lead_l}) - signed'({1'b0, lead_k});
+  assign det_fine = leading_one(det_window[22:15]);
+  assign n_fine = leading_one(n0_window[21:14] | n1_window[21:14]);
+  assign shift_raw = signed'({1'b0, det_coarse, det_fine}) - signed'({1'b0, n_coarse, n_fine});
 
   always_comb begin
     if (shift_raw < 7'sd0) begin
@@ -85,20 +97,20 @@ module ec_normalize #(
   end
 
   always_ff @(posedge clk) begin
-    divisor <= det_shifted;
-    dividend0 <= n0_shifted;
-    dividend1 <= n1_shifted;
+    divisor <= det_window[{2'b00, det_fine} +: 16];
+    dividend0 <= n0_window[{2'b00, n_fine} +: 15];
+    dividend1 <= n1_window[{2'b00, n_fine} +: 15];
     shift <= shift_clamped;
-    side_out <= lead_side;
+    side_out <= window_side;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lead_valid <= 1'b0;
+      window_valid <= 1'b0;
       valid_out <= 1'b0;
     end else begin
-      lead_valid <= valid_in;
-      valid_out <= lead_valid;
+      window_valid <= valid_in;
+      valid_out <= window_valid;
     end
   end
 

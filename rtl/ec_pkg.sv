@@ -10,7 +10,7 @@ package ec_pkg;
   // A received sample sampled at edge R gives its update message in the
   // partition's input register at R+UPD_LAT-1, and the partition writes its
   // update store from there at R+UPD_LAT.
-  localparam int UPD_LAT = 22;
+  localparam int UPD_LAT = 26;
 
   // Register map
   localparam logic [7:0] ADDR_ID = 8'h00;

@@ -177,11 +177,11 @@ module ec_solver
   logic [63:0] noise_din;
   logic [63:0] noise_dout;
   logic [4:0]  noise_write_line;
-  logic [63:0] noise_write_data;
+  logic [39:0] noise_write_data;
 
   assign noise_en = init_active | error_start | noise_write_go | (register_read_start & ram_select);
   assign noise_we = init_active | noise_write_go;
-  assign noise_din = init_active ? 64'd0 : noise_write_data;
+  assign noise_din = init_active ? 64'd0 : {24'd0, noise_write_data};
 
   always_comb begin
     if (init_active) begin
@@ -259,7 +259,7 @@ module ec_solver
   logic [16:0] error_mag1;
   logic [16:0] error_mag2;
 
-  localparam int TAG_LAST = 13;
+  localparam int TAG_LAST = 17;
 
   logic [4:0] tag_line [1:TAG_LAST];
   logic       tag_seq [1:TAG_LAST];
@@ -334,14 +334,14 @@ module ec_solver
   always_ff @(posedge clk) begin
     if (noise_valid) begin
       noise_write_line <= noise_line;
-      noise_write_data <= {24'd0, noise_bound, noise_mean};
+      noise_write_data <= {noise_bound, noise_mean};
     end
   end
 
   noise_write_check: assert property (@(posedge clk) disable iff (!rst_n) !(noise_valid && noise_pending) || noise_write_go);
 
   // Bound of the update message, from the noise stage on
-  localparam int BOUND_FIRST = 5;
+  localparam int BOUND_FIRST = 6;
 
   logic [15:0] bound_pipe [BOUND_FIRST:TAG_LAST];
 
