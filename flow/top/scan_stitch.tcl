@@ -44,8 +44,8 @@ proc output_net {block inst} {
 # A flop whose data input sees no register of its own clock is the first stage of a
 # synchronizer, or an input register. Ending a chain there puts a metastable node on
 # a scan output.
-proc first_stage {inst clock_flops} {
-  set cell [sta::db_to_sta_inst $inst]
+proc first_stage {name clock_flops} {
+  set cell [lindex [dict get $clock_flops $name] 1]
   set data [get_pins -of_objects $cell -filter "name == D"]
   foreach start [get_fanin -to $data -startpoints_only -flat] {
     if {[get_property $start is_register_clock]
@@ -70,7 +70,7 @@ foreach clock [dict keys $chains_of] {
   foreach cell [all_registers -clock [get_clocks $clock] -edge_triggered -cells] {
     set inst [sta::sta_to_db_inst $cell]
     if {[[$inst getMaster] getName] in $scan_masters} {
-      dict set clock_flops [get_full_name $cell] $inst
+      dict set clock_flops [get_full_name $cell] [list $inst $cell]
     }
   }
   set count [dict size $clock_flops]
@@ -81,9 +81,9 @@ foreach clock [dict keys $chains_of] {
 
   # West to east, then along the snake
   set by_x {}
-  dict for {name inst} $clock_flops {
-    lassign [$inst getLocation] x y
-    lappend by_x [list $x $y $inst]
+  dict for {name flop} $clock_flops {
+    lassign [[lindex $flop 0] getLocation] x y
+    lappend by_x [list $x $y $name]
   }
   set by_x [lsort -integer -index 0 $by_x]
 
@@ -92,8 +92,8 @@ foreach clock [dict keys $chains_of] {
     set by_x [lrange $by_x $per_chain end]
     set keyed {}
     foreach member $members {
-      lassign $member x y inst
-      lappend keyed [list [expr {$x / $band}] $x $y $inst]
+      lassign $member x y name
+      lappend keyed [list [expr {$x / $band}] $x $y $name]
     }
     set ordered {}
     foreach item [lsort -command scan_order $keyed] {
@@ -121,7 +121,8 @@ foreach clock [dict keys $chains_of] {
 
     # Wiring
     set previous [port_net $block "scan_in\[$chain\]"]
-    foreach inst $ordered {
+    foreach name $ordered {
+      set inst [lindex [dict get $clock_flops $name] 0]
       [$inst findITerm SCD] connect $previous
       set previous [output_net $block $inst]
     }
@@ -138,10 +139,10 @@ foreach clock [dict keys $chains_of] {
     $out_term connect $previous
 
     puts $report "chain $chain $clock [llength $ordered]"
-    foreach inst $ordered {
-      puts $report "  [$inst getName]"
+    foreach name $ordered {
+      puts $report "  $name"
     }
-    puts "scan: chain $chain on $clock, [llength $ordered] flops, ends on [[lindex $ordered end] getName]"
+    puts "scan: chain $chain on $clock, [llength $ordered] flops, ends on [lindex $ordered end]"
   }
 }
 close $report
