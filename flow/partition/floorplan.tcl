@@ -6,7 +6,7 @@ link_design ec_partition
 set_dont_use $dont_use_cells
 read_checked_sdc $::env(PART_SDC)
 
-# Synthesis buffers go, repair buffers again by placement
+# Drop the synthesis buffers
 remove_buffers
 
 # Outline on whole sites and rows

@@ -7,7 +7,6 @@ set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 # Swap every flop for its scan twin
-# The banks are not scanned.
 # The kit's scan flops carry two more pins than the plain ones, so odb cannot
 # change the master in place. Each flop is rebuilt under its own name with the
 # same connections, and its scan enable goes to scan_en.
