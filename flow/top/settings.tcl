@@ -108,7 +108,6 @@ set scan_band_width 100.0
 
 # Placement
 # The solver fills most of the centre column. A lower target density spreads its
-# pipeline along the channels, where one stage then spans a millimetre or more
-# (0.55 gave -4.9 ns and 0.85 gave -0.9 ns of placed slack in func).
+# pipeline along the channels, where one stage then spans a millimetre or more.
 set place_density 0.85
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
