@@ -105,10 +105,12 @@ module ec_error_former (
     end
 
     always_ff @(posedge clk) begin
-        error_slot  <= rx_slot_q;
-        error_seq   <= slot_seq[rx_slot_q];
-        difference  <= 22'(rx_data_q) - 22'(slot_y[rx_slot_q]);
-        error_bound <= bound;
+        if (use_sample) begin
+            error_slot  <= rx_slot_q;
+            error_seq   <= slot_seq[rx_slot_q];
+            difference  <= 22'(rx_data_q) - 22'(slot_y[rx_slot_q]);
+            error_bound <= bound;
+        end
     end
 
     // Stage 2: saturate and compare
@@ -126,20 +128,25 @@ module ec_error_former (
         magnitude = error[15] ? 17'(-17'(error)) : 17'(error);
     end
 
+    // Outputs hold their last message, and zero after reset.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            can_valid <= 1'b0;
+            can_valid  <= 1'b0;
+            can_slot   <= 3'd0;
+            can_seq    <= 1'b0;
+            can_data   <= 16'd0;
+            can_update <= 1'b0;
+            can_bound  <= 16'd0;
         end else begin
             can_valid <= error_valid;
+            if (error_valid) begin
+                can_slot   <= error_slot;
+                can_seq    <= error_seq;
+                can_data   <= error;
+                can_update <= magnitude > 17'(error_bound);
+                can_bound  <= error_bound;
+            end
         end
-    end
-
-    always_ff @(posedge clk) begin
-        can_slot   <= error_slot;
-        can_seq    <= error_seq;
-        can_data   <= error;
-        can_update <= magnitude > 17'(error_bound);
-        can_bound  <= error_bound;
     end
 
 endmodule

@@ -117,21 +117,29 @@ module ec_history #(
         hist_waddr = init_active ? init_addr : {pass_slot, pass_pointer};
     end
 
-    // Window message
+    // Window message, held until the next one and zero after reset
+    logic window_edge;
+
+    assign window_edge = tag3_valid && tag3_tap == 5'd1;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             win_valid <= 1'b0;
+            win_slot  <= 3'd0;
+            win_x0    <= 12'd0;
+            win_x1    <= 12'd0;
+            win_x128  <= 12'd0;
+            win_x129  <= 12'd0;
         end else begin
-            win_valid <= tag3_valid && tag3_tap == 5'd1;
+            win_valid <= window_edge;
+            if (window_edge) begin
+                win_slot <= tag3_slot;
+                win_x0   <= pass_data;
+                win_x1   <= sample[0];
+                win_x128 <= tail[1];
+                win_x129 <= tail[0];
+            end
         end
-    end
-
-    always_ff @(posedge clk) begin
-        win_slot <= tag3_slot;
-        win_x0   <= pass_data;
-        win_x1   <= sample[0];
-        win_x128 <= tail[1];
-        win_x129 <= tail[0];
     end
 
 endmodule

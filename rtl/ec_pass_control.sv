@@ -190,8 +190,14 @@ module ec_pass_control #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (start_waiting) begin
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pass_slot    <= 3'd0;
+            pass_seq     <= 1'b0;
+            pass_pointer <= 5'd0;
+            pass_data    <= 12'd0;
+            read_line    <= 5'd0;
+        end else if (start_waiting) begin
             pass_slot    <= wait_slot;
             pass_seq     <= wait_seq;
             pass_pointer <= wait_pointer;
@@ -203,7 +209,7 @@ module ec_pass_control #(
             pass_pointer <= slot_pointer[ref_slot_q];
             pass_data    <= ref_data_q;
             read_line    <= slot_pointer[ref_slot_q];
-        end else begin
+        end else if (read_valid) begin
             read_line    <= read_line - 5'd1;
         end
     end
