@@ -3,8 +3,8 @@
 PART_DIR := $(BUILD)/partition
 PART_NETLIST := $(SYNTH_PARTITION_DIR)/netlist.v
 PART_FLOW_SDC := constraints/ec_partition_flow.sdc
-PART_SDC_INPUTS := constraints/ec_partition.sdc constraints/ec_partition_flow.sdc \
-                   constraints/ec_partition_func.sdc constraints/ec_partition_capture.sdc
+PART_SDC_INPUTS := constraints/ec_partition.sdc constraints/ec_partition_flow.sdc
+PART_MODE_SDC := constraints/ec_partition_func.sdc constraints/ec_partition_capture.sdc
 PART_COMMON := flow/partition/settings.tcl flow/partition/setup.tcl flow/partition/views.tcl tools/tools.mk
 OPENROAD ?= openroad
 
@@ -37,7 +37,7 @@ partition-place: partition-scan
 
 # Placed timing at the slow corner, one session per mode
 partition-timing: partition-place
-	$(call once,partition-timing,$(PART_DIR)/4_place.odb $(PART_SDC_INPUTS) $(PART_COMMON) flow/partition/timing.tcl,$(PART_DIR)/reports/4_place_capture.summary,\
+	$(call once,partition-timing,$(PART_DIR)/4_place.odb $(PART_SDC_INPUTS) $(PART_MODE_SDC) $(PART_COMMON) flow/partition/timing.tcl,$(PART_DIR)/reports/4_place_capture.summary,\
 	for mode in func capture; do \
 	    $(call part_stage,flow/partition/timing.tcl,$(PART_DIR)/4_place_$$mode.log,PART_STAGE=4_place PART_MODE=$$mode PART_SDC=$(abspath constraints/ec_partition_$$mode.sdc)); \
 	done; \
