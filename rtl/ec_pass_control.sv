@@ -156,10 +156,8 @@ module ec_pass_control #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             wait_valid <= 1'b0;
-        end else if (accept && !read_free) begin
-            wait_valid <= 1'b1;
-        end else if (read_free) begin
-            wait_valid <= 1'b0;
+        end else begin
+            wait_valid <= !read_free && (wait_valid || accept);
         end
     end
 
