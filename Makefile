@@ -104,9 +104,13 @@ eqcheck-placed: $(PARTITION_PLACE_TARGET)
 	$(call once,eqcheck-placed,$(PARTITION_PLACED_NETLIST) $(SYNTH_PARTITION_DIR)/files.f $(PARTITION_RTL) $(EQUIV_INPUTS),,$(EQUIV_RUN) ec_partition $(SYNTH_PARTITION_DIR)/files.f $(PARTITION_PLACED_NETLIST) $(SYNTH_PARTITION_DIR)/stages $(BUILD)/equiv/ec_partition_placed scan)
 
 # Sign-off checks that need only the sources
-.PHONY: signoff-design bench
-signoff-design:
+.PHONY: signoff-design signoff-design-top signoff-design-partition bench
+signoff-design: signoff-design-top signoff-design-partition
+
+signoff-design-top:
 	signoff run signoff/gangkhar_ec.toml --only lock,design --out $(BUILD)/signoff/gangkhar_ec.design
+
+signoff-design-partition:
 	signoff run signoff/ec_partition.toml --only lock,design --out $(BUILD)/signoff/ec_partition.design
 
 bench:
@@ -131,8 +135,9 @@ signoff:
 	@exit 1
 
 # Continuous integration: every step runs, and each one's result is kept
-CI_STEPS = lint signoff-design bench synth-partition synth-top $(PARTITION_PLACE_TARGET) \
-           eqcheck early $(FLOORPLAN_CHECK_TARGET)
+CI_STEPS = lint signoff-design-top signoff-design-partition bench synth-partition synth-top \
+           $(PARTITION_PLACE_TARGET) eqcheck-placed eqcheck-partition eqcheck-top \
+           early-partition early-top $(FLOORPLAN_CHECK_TARGET)
 
 .PHONY: ci
 ci:
