@@ -50,3 +50,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops are swapped in after the floorplan and stitched after a first placement; the RTL ties scan_out low."
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "The partition keeps test_mode in its port list for the integration; the resets that test mode holds off are synchronized in the top."
