@@ -124,8 +124,9 @@ set_max_delay 7.5 -ignore_clock_latency -from $core_to_reg -to [get_clocks reg_c
 set_false_path -hold -from $core_to_reg -to [get_clocks reg_clk]
 
 if {$mode eq "flow"} {
-    # The layout leaves test_mode and scan_en free so that shift paths get
-    # hold repair. Both are static for a whole test session in every mode
-    # that sign-off times, so their paths into the reg_clk domain are not timed.
-    set_false_path -from [get_ports {test_mode scan_en}] -to [get_clocks reg_clk]
+    # The layout leaves test_mode and scan_en free, so that both arms of the
+    # scan muxes are timed and shift paths get hold repair. Both are static
+    # in every mode that sign-off times, so into the reg_clk domain we give
+    # them half a reg_clk period rather than the edge pair of two clocks.
+    set_max_delay 20.0 -from [get_ports {test_mode scan_en}] -to [get_clocks reg_clk]
 }
