@@ -29,7 +29,7 @@ package ec_pkg;
 
   localparam logic [15:0] ID_VALUE = 16'hEC01;
   localparam logic [3:0] NOISE_RATE_RESET = 4'd4;
-  localparam logic [5:0] NOISE_MULT_RESET = 6'd12;
+  localparam logic [5:0] NOISE_MULT_RESET = 6'd6;
 
   // Error message as it leaves the merged can stage
   typedef struct packed {

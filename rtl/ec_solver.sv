@@ -130,7 +130,11 @@ module ec_solver
   assign window_force = ~init_active & window_urgent & ~service_second & ~window_busy;
   assign error_start = ~init_active & head_valid & ~service_second & ~window_busy & ~window_force;
   assign window_start = window_force | (~init_active & window_pending & ~head_valid & ~service_second & ~window_busy & ~lookahead);
-  assign register_read_start = ~init_active & ram_request & ~read_busy & ~service_second & ~window_busy & ~head_valid & ~window_pending & ~(ram_select & noise_pending);
+
+  // A register read takes one cycle that no error or window claims. A window
+  // that waits for an error to pass leaves such cycles, so it does not block
+  // the read.
+  assign register_read_start = ~init_active & ram_request & ~read_busy & ~service_second & ~window_busy & ~head_valid & ~window_start & ~(ram_select & noise_pending);
   assign noise_write_go = noise_pending & ~error_start & ~init_active;
 
   // Correlation RAM
