@@ -52,9 +52,12 @@ module ec_noise (
   // Mean update
   logic [3:0]  rate_used;
   logic        step_valid;
+  logic        mean_valid;
   logic [4:0]  step_line;
+  logic [4:0]  mean_line;
   logic [23:0] step_mean;
   logic [23:0] step;
+  logic [23:0] mean;
 
   assign rate_used = (rate == 4'd0) ? 4'd1 : rate;
 
@@ -62,28 +65,35 @@ module ec_noise (
     step_line <= difference_line;
     step_mean <= difference_mean;
     step <= 24'(difference >>> rate_used);
-    line_out <= step_line;
-    mean_out <= step_mean + step;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      difference_valid <= 1'b0;
-      step_valid <= 1'b0;
-      valid_out <= 1'b0;
-    end else begin
-      difference_valid <= valid_in;
-      step_valid <= difference_valid;
-      valid_out <= step_valid;
-    end
+    mean_line <= step_line;
+    mean <= step_mean + step;
   end
 
   // Bound from the new mean
   logic [19:0] scaled;
   logic [15:0] bound_estimate;
 
-  assign scaled = 20'((30'(mean_out) * 30'(mult)) >> 10);
+  assign scaled = 20'((30'(mean) * 30'(mult)) >> 10);
   assign bound_estimate = (scaled[19:16] != 4'd0) ? 16'hFFFF : scaled[15:0];
-  assign bound_out = bound_fixed_enable ? bound_fixed : bound_estimate;
+
+  always_ff @(posedge clk) begin
+    line_out <= mean_line;
+    mean_out <= mean;
+    bound_out <= bound_fixed_enable ? bound_fixed : bound_estimate;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      difference_valid <= 1'b0;
+      step_valid <= 1'b0;
+      mean_valid <= 1'b0;
+      valid_out <= 1'b0;
+    end else begin
+      difference_valid <= valid_in;
+      step_valid <= difference_valid;
+      mean_valid <= step_valid;
+      valid_out <= mean_valid;
+    end
+  end
 
 endmodule

@@ -31,8 +31,8 @@ module ec_normalize #(
 
   // Coarse: windows of {det, 15'b0} and {n, 14'b0} from bit 8c up
   logic [78:0]     det_padded;
-  logic [61:0]     n0_padded;
-  logic [61:0]     n1_padded;
+  logic [77:0]     n0_padded;
+  logic [77:0]     n1_padded;
   logic [47:0]     n_either;
   logic [2:0]      det_byte;
   logic [2:0]      n_byte;
@@ -45,8 +45,8 @@ module ec_normalize #(
   logic [SIDE-1:0] window_side;
 
   assign det_padded = {2'b00, det, 15'd0};
-  assign n0_padded = {n0_mag, 14'd0};
-  assign n1_padded = {n1_mag, 14'd0};
+  assign n0_padded = {16'd0, n0_mag, 14'd0};
+  assign n1_padded = {16'd0, n1_mag, 14'd0};
   assign n_either = n0_mag | n1_mag;
 
   always_comb begin
@@ -69,8 +69,8 @@ module ec_normalize #(
 
   always_ff @(posedge clk) begin
     det_window <= det_padded[{1'b0, det_byte, 3'd0} +: 23];
-    n0_window <= n0_padded[{n_byte, 3'd0} +: 22];
-    n1_window <= n1_padded[{n_byte, 3'd0} +: 22];
+    n0_window <= n0_padded[{1'b0, n_byte, 3'd0} +: 22];
+    n1_window <= n1_padded[{1'b0, n_byte, 3'd0} +: 22];
     det_coarse <= det_byte;
     n_coarse <= n_byte;
     window_side <= side_in;

@@ -125,6 +125,7 @@ module ec_solver
   logic register_read_start;
   logic noise_pending;
   logic noise_write_go;
+  logic noise_valid;
 
   assign lookahead = rx_age[2] | rx_age[3] | rx_age[4];
   assign window_force = ~init_active & window_urgent & ~service_second & ~window_busy;
@@ -134,8 +135,8 @@ module ec_solver
   // A register read takes one cycle that no error or window claims. A window
   // that waits for an error to pass leaves such cycles, so it does not block
   // the read.
-  assign register_read_start = ~init_active & ram_request & ~read_busy & ~service_second & ~window_busy & ~head_valid & ~window_start & ~(ram_select & noise_pending);
-  assign noise_write_go = noise_pending & ~error_start & ~init_active;
+  assign register_read_start = ~init_active & ram_request & ~read_busy & ~service_second & ~window_busy & ~head_valid & ~window_start & ~(ram_select & (noise_valid | noise_pending));
+  assign noise_write_go = (noise_valid | noise_pending) & ~error_start & ~init_active;
 
   // Correlation RAM
   logic        corr_en;
@@ -300,7 +301,6 @@ module ec_solver
   end
 
   // Noise estimator and its write-back
-  logic        noise_valid;
   logic [4:0]  noise_line;
   logic [23:0] noise_mean;
   logic [15:0] noise_bound;
@@ -323,29 +323,24 @@ module ec_solver
     .bound_out          (noise_bound)
   );
 
-  // A write that meets an error's read goes one cycle later. Errors start at
-  // least two cycles apart, so one pending write is enough.
+  // The estimator holds its result until the next message, at least two
+  // cycles later. A write that meets an error's read waits one cycle, so
+  // one pending flag is enough.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       noise_pending <= 1'b0;
-    end else if (noise_valid) begin
-      noise_pending <= 1'b1;
-    end else if (noise_write_go) begin
-      noise_pending <= 1'b0;
+    end else begin
+      noise_pending <= (noise_valid | noise_pending) & ~noise_write_go;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (noise_valid) begin
-      noise_write_line <= noise_line;
-      noise_write_data <= {noise_bound, noise_mean};
-    end
-  end
+  assign noise_write_line = noise_line;
+  assign noise_write_data = {noise_bound, noise_mean};
 
-  noise_write_check: assert property (@(posedge clk) disable iff (!rst_n) !(noise_valid && noise_pending) || noise_write_go);
+  noise_write_check: assert property (@(posedge clk) disable iff (!rst_n) !(noise_valid && noise_pending));
 
   // Bound of the update message, from the noise stage on
-  localparam int BOUND_FIRST = 6;
+  localparam int BOUND_FIRST = 7;
 
   logic [15:0] bound_pipe [BOUND_FIRST:TAG_LAST];
 
