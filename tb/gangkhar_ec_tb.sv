@@ -385,6 +385,8 @@ module gangkhar_ec_tb;
       last_transfer_cycles++;
       if (reg_ack === 1'b0)
         break;
+      if (!write && reg_rdata !== last_rdata)
+        fail($sformatf("reg_rdata changed from %04h to %04h while reg_ack was high", last_rdata, reg_rdata));
       waited++;
       if (waited > ACK_TIMEOUT)
         fail($sformatf("reg_ack stays high after reg_req fell (address %02h)", address));
@@ -958,8 +960,12 @@ module gangkhar_ec_tb;
   endtask
 
   // Own traffic for the snapshot and status checks
-  localparam int OWN_FRAMES = 136;
+  localparam int OWN_FRAMES = 140;
   localparam int ERROR_FRAME = 133;
+  localparam int LATE_FRAME = 134;
+  localparam int BURST_FRAME = 139;
+  localparam int BURST_LINES = 16;
+  localparam int BURST_OFFSET = 184;
   localparam int SNAPSHOT_LINES [4] = '{5, 10, 19, 28};
 
   int line_sample [LINES][MAX_FRAMES + 1];
@@ -973,11 +979,17 @@ module gangkhar_ec_tb;
     traffic_count++;
   endtask
 
-  // Lines arrive round-robin, each received sample 128 edges after its reference.
+  function automatic int rx_edge(input int line, input int frame);
+    return 256 * frame + 8 * line + 128;
+  endfunction
+
+  // Nominal round-robin traffic, with protocol errors on lines 0 to 3 (one per partition) and a final burst.
   task automatic build_own_traffic();
-    int edge_number;
-    int rx_target;
+    int frame;
+    int offset;
+    int line;
     int rx_frame;
+    bit skip;
 
     traffic_count = 0;
     access_count = 0;
@@ -988,22 +1000,41 @@ module gangkhar_ec_tb;
         line_sample[l][n] = int'($urandom_range(4095)) - 2048;
     end
 
-    for (int frame = 0; frame <= OWN_FRAMES; frame++)
-      for (int slot = 0; slot < LINES; slot++) begin
-        edge_number = 256 * frame + 8 * slot;
-        if (frame < OWN_FRAMES)
-          add_traffic(edge_number, KIND_REF, slot, line_sample[slot][frame + 1] & 12'hFFF, CAN_FROM_EXP);
-        rx_target = (slot + 16) % LINES;
-        rx_frame = slot >= 16 ? frame : frame - 1;
-        if (rx_frame >= 0 && rx_frame < OWN_FRAMES)
-          add_traffic(edge_number, KIND_RX, rx_target, int'($urandom_range(16383)), CAN_REQUIRED);
+    for (int edge_number = 0; edge_number < 256 * (OWN_FRAMES + 1); edge_number++) begin
+      frame = edge_number / 256;
+      offset = edge_number % 256;
 
-        // A second reference in its partition's window, and a second sample with no fresh estimate
-        if (frame == ERROR_FRAME && slot < 4)
-          add_traffic(edge_number + 1, KIND_REF, slot, int'($urandom_range(4095)), CAN_FROM_EXP);
-        if (frame == ERROR_FRAME && slot >= 16 && slot < 20)
-          add_traffic(edge_number + 1, KIND_RX, rx_target, int'($urandom_range(16383)), CAN_FORBIDDEN);
+      if (offset % 8 == 0 && frame < OWN_FRAMES)
+        add_traffic(edge_number, KIND_REF, offset / 8, line_sample[offset / 8][frame + 1] & 12'hFFF, CAN_FROM_EXP);
+
+      if (offset % 8 == 0) begin
+        line = (offset / 8 + 16) % LINES;
+        rx_frame = offset >= 128 ? frame : frame - 1;
+        skip = rx_frame < 0 || rx_frame >= OWN_FRAMES;
+        skip |= line < 4 && (rx_frame == LATE_FRAME || rx_frame == LATE_FRAME + 1);
+        skip |= line < BURST_LINES && rx_frame == BURST_FRAME;
+        if (!skip)
+          add_traffic(edge_number, KIND_RX, line, int'($urandom_range(16383)), CAN_REQUIRED);
       end
+
+      for (int p = 0; p < 4; p++) begin
+        // Second reference in one window
+        if (edge_number == 256 * ERROR_FRAME + 8 * p + 1)
+          add_traffic(edge_number, KIND_REF, p, int'($urandom_range(4095)), CAN_FROM_EXP);
+
+        // Second received sample, with no fresh estimate
+        if (edge_number == rx_edge(p, ERROR_FRAME) + 1)
+          add_traffic(edge_number, KIND_RX, p, int'($urandom_range(16383)), CAN_FORBIDDEN);
+
+        // Received sample just before the next reference, so its step misses that pass and the one after drops it
+        if (edge_number == 256 * LATE_FRAME + 8 * p + 246)
+          add_traffic(edge_number, KIND_RX, p, 14'h2000, CAN_REQUIRED);
+      end
+
+      // Burst of received samples on consecutive edges, to overrun the solver queue
+      if (frame == BURST_FRAME && offset >= BURST_OFFSET && offset < BURST_OFFSET + BURST_LINES)
+        add_traffic(edge_number, KIND_RX, offset - BURST_OFFSET, int'($urandom_range(16383)), CAN_REQUIRED);
+    end
     last_event_edge = traffic_edge[traffic_count - 1];
   endtask
 
@@ -1088,13 +1119,16 @@ module gangkhar_ec_tb;
       fail($sformatf("line %0d r11 = %0d is no window sum", line, word[29:0]));
 
     read_ram_word({1'b1, 2'b00, 6'(line)}, word, fetch_cycle);
-    if (word[63:40] !== '0)
-      fail($sformatf("noise word of line %0d has nonzero upper bits %h", line, word[63:40]));
+    if (word[63:24] !== '0)
+      fail($sformatf("noise word of line %0d holds %h above its mean, expected a zero bound", line, word[63:24]));
   endtask
 
   task automatic run_regport();
     check_register_map();
 
+    // Every sample requests an update, so every late step is a real one
+    reg_write(ADDR_CONTROL, 16'h0001);
+    reg_write(ADDR_BOUND_FIXED, 16'h0000);
     build_own_traffic();
     start_replay(1'b0);
     snapshot(SNAPSHOT_LINES[0], 3);
@@ -1102,16 +1136,19 @@ module gangkhar_ec_tb;
     snapshot(SNAPSHOT_LINES[2], 128);
     snapshot(SNAPSHOT_LINES[3], 131);
 
-    // Sticky status from the error frame, then its clear
-    wait_cycle(base + 256 * (ERROR_FRAME + 1) + 160);
-    reg_expect(ADDR_STATUS, 16'h0FF1, 16'hFFFF, "STATUS after protocol errors in every partition");
+    // Sticky bits of every partition, then the clear
+    wait_cycle(base + 256 * (LATE_FRAME + 2) + 160);
+    reg_expect(ADDR_STATUS, 16'hFFF1, 16'hFFFF, "STATUS after protocol errors in every partition");
     reg_write(ADDR_STATUS_CLEAR, 16'hFFFE);
-    reg_expect(ADDR_STATUS, 16'h0FF1, 16'hFFFF, "STATUS after a clear without bit 0");
+    reg_expect(ADDR_STATUS, 16'hFFF1, 16'hFFFF, "STATUS after a clear without bit 0");
     reg_write(ADDR_STATUS_CLEAR, 16'h0001);
     reg_expect(ADDR_STATUS, STATUS_READY, 16'hFFFF, "STATUS after STATUS_CLEAR");
+
     finish_replay();
     if (can_count == 0)
       fail("no cans in the register port traffic");
+    reg_expect(ADDR_STATUS, 16'h0003, 16'hFFFF, "STATUS after a burst of received samples");
+    reg_write(ADDR_STATUS_CLEAR, 16'h0001);
     expect_clean_status("after the register port traffic");
   endtask
 
