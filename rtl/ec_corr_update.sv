@@ -27,8 +27,9 @@ module ec_corr_update
   output logic                             overflow
 );
 
-  // A window that has waited this long takes the RAM ahead of errors, which
-  // keeps it clear of the partition's next window 32 cycles later.
+  // A window that has waited 16 cycles (top age bit set) takes the RAM
+  // ahead of errors, so it is served before its partition's next window
+  // arrives 32 cycles later. Errors then wait in their queue.
   localparam int AGE_BITS = 5;
 
   logic [PARTITIONS-1:0] hold_valid;
