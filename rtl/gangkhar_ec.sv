@@ -403,9 +403,7 @@ module gangkhar_ec
 
   assign unused_scan_in = &scan_in[19:16];
 
-  ec_partition #(
-    .LANES (4)
-  ) u_part0 (
+  ec_partition u_part0 (
     .core_clk         (core_clk),
     .core_rst_n       (part_rst_n[0]),
     .test_mode        (test_mode),
@@ -445,9 +443,7 @@ module gangkhar_ec
     .can_bound        (part_can_bound[0])
   );
 
-  ec_partition #(
-    .LANES (4)
-  ) u_part1 (
+  ec_partition u_part1 (
     .core_clk         (core_clk),
     .core_rst_n       (part_rst_n[1]),
     .test_mode        (test_mode),
@@ -487,9 +483,7 @@ module gangkhar_ec
     .can_bound        (part_can_bound[1])
   );
 
-  ec_partition #(
-    .LANES (4)
-  ) u_part2 (
+  ec_partition u_part2 (
     .core_clk         (core_clk),
     .core_rst_n       (part_rst_n[2]),
     .test_mode        (test_mode),
@@ -529,9 +523,7 @@ module gangkhar_ec
     .can_bound        (part_can_bound[2])
   );
 
-  ec_partition #(
-    .LANES (4)
-  ) u_part3 (
+  ec_partition u_part3 (
     .core_clk         (core_clk),
     .core_rst_n       (part_rst_n[3]),
     .test_mode        (test_mode),
