@@ -535,8 +535,41 @@ Line ``l`` keeps ``noise[l] = {24'b0, bound[15:0], M[23:0]}`` in
 Q4.2. ``{bound_next, M'}`` is written back, and ``bound_next`` goes to the
 partition in the update message. ``M'`` always lies between ``M_old`` and
 ``A << 8``, so it fits its 24 bits and never goes negative. At reset
-(``k = 4``, ``mult = 3.0``) the mean has a time constant of 16 samples and the
-bound is three times the mean of ``|e|``.
+(``k = 4``, ``mult = 1.5``) the mean has a time constant of 16 samples and the
+bound is one and a half times the mean of ``|e|``. We first had a multiple of
+3.0, which lets the canceller update only on outliers: in the model it reached
+5 dB of echo return loss enhancement after 2,000 samples, against 25 dB with
+1.5 (see Convergence below).
+
+Convergence
+-----------
+
+The model is run on a synthetic echo set-up (``python3 -m model.convergence``,
+data in ``tests/cases/convergence``): a 128-tap echo path with an
+exponentially decaying random impulse response, 12.7 to 18.1 dB below the
+reference, a 16-level PAM reference and far-end signal, the far end 20 dB and
+white noise 40 dB below the echo. The echo return loss enhancement (ERLE) is
+the echo power over the residual echo power, over the last 200 of 2,000
+samples of each line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Bound
+     - Mean ERLE
+     - Updates per line
+   * - Estimated, NOISE_CFG at reset
+     - 25.3 dB
+     - 472 to 494 of 2,000
+   * - Fixed at zero
+     - 20.0 dB
+     - about 1,970 of 2,000
+
+The set-membership bound saves three quarters of the updates and still
+converges further, because updates driven by the far-end signal alone are
+skipped. These figures come from the model only. The ``traffic`` testbench run
+checks the RTL bit-exactly against the first 48 samples of the same data.
 
 Fixed latencies
 ===============
