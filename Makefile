@@ -116,6 +116,10 @@ signoff-design-partition:
 bench:
 	signoff run signoff/gangkhar_ec.toml --only bench --out $(BUILD)/signoff/gangkhar_ec.bench
 
+.PHONY: mutants
+mutants:
+	signoff run signoff/gangkhar_ec.toml --only mutants -j $(THREADS) --out $(BUILD)/signoff/gangkhar_ec.mutants
+
 # Constraints and taps before routing: the partition on its placed layout,
 # the top on its synthesized netlist
 .PHONY: early early-partition early-top
@@ -135,7 +139,7 @@ signoff:
 	@exit 1
 
 # Continuous integration: every step runs, and each one's result is kept
-CI_STEPS = lint signoff-design-top signoff-design-partition bench synth-partition synth-top \
+CI_STEPS = lint signoff-design-top signoff-design-partition bench mutants synth-partition synth-top \
            $(PARTITION_PLACE_TARGET) eqcheck-placed eqcheck-partition eqcheck-top \
            early-partition early-top $(FLOORPLAN_CHECK_TARGET)
 
