@@ -9,6 +9,10 @@ gds = "build/partition/final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The top's RAM, which the bench simulates around the partition
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
 # Port budgets of the partition, derived from the top's bus stages in the
 # specification: every input is registered at the pin and every output comes
 # from a register
