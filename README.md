@@ -17,11 +17,11 @@ ports and registers in [doc/interface.rst](doc/interface.rst).
 | Target | Limit | Measured |
 |---|---|---|
 | Clock (slow corner, every mode) | 7.5 ns | not yet measured |
-| Received sample to cancelled sample | at most 10 cycles | not yet measured |
+| Received sample to cancelled sample | at most 10 cycles | 7 cycles (testbench on the RTL) |
 | Partition utilization | at most 53% | not yet measured |
 | Static IR drop at 1.25 times virus power | 2% per rail, 1.5% at clock buffers and SRAMs | not yet measured |
-| Partition cells (synthesis) | planned 19,000 | not yet measured |
-| Top cells (synthesis) | planned 13,000 | not yet measured |
+| Partition cells (synthesis, slow corner) | planned 19,000, at most 57,000 | 21,180 (3,217 registers) |
+| Top cells without the partitions (synthesis) | planned 13,000, at most 39,000 | 20,195 (3,312 registers) |
 
 The design is not signed off.
 
@@ -38,6 +38,8 @@ each step, and their versions, is in [tools/README.rst](tools/README.rst).
 | `make synth-partition`, `make synth-top` | synthesis of each level |
 | `make eqcheck` | equivalence of the synthesized and placed netlists with the RTL |
 | `make bench` | the sign-off testbench check |
+| `make mutants` | the sign-off mutant check |
+| `make sim TEST=traffic` | one testbench run in the simulator |
 | `make early` | sign-off's constraint checks on the placed partition and the synthesized top |
 | `make signoff` | every level to GDS, then the full sign-off |
 
