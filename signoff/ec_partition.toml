@@ -1,10 +1,14 @@
 include = "signoff/ec_partition.limits.toml"
 design = "designs/ec_partition.json"
 
+# The routed layout; -D layout=build/... judges an earlier stage instead
+[vars]
+layout = "build/partition/final"
+
 [files]
 synth = "build/synth/ec_partition/netlist.v"
-def = "build/partition/final.def"
-gds = "build/partition/final.gds"
+def = "${layout}.def"
+gds = "${layout}.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

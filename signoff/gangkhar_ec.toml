@@ -1,10 +1,14 @@
 include = "signoff/gangkhar_ec.limits.toml"
 design = "designs/gangkhar_ec.json"
 
+# The routed layout; -D layout=build/... judges an earlier stage instead
+[vars]
+layout = "build/top/final"
+
 [files]
 synth = "build/synth/gangkhar_ec/netlist.v"
-def = "build/top/final.def"
-gds = "build/top/final.gds"
+def = "${layout}.def"
+gds = "${layout}.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
