@@ -113,12 +113,15 @@ signoff-design-top:
 signoff-design-partition:
 	signoff run signoff/ec_partition.toml --only lock,design --out $(BUILD)/signoff/ec_partition.design
 
+BENCH_INPUTS = designs/gangkhar_ec.json $(TOP_RTL) $(BENCH_FILES) $(shell find tests/cases -type f) \
+               signoff/gangkhar_ec.toml signoff/gangkhar_ec.limits.toml
+
 bench:
-	signoff run signoff/gangkhar_ec.toml --only bench --out $(BUILD)/signoff/gangkhar_ec.bench
+	$(call once,bench,$(BENCH_INPUTS),,signoff run signoff/gangkhar_ec.toml --only bench --out $(BUILD)/signoff/gangkhar_ec.bench)
 
 .PHONY: mutants
 mutants:
-	signoff run signoff/gangkhar_ec.toml --only mutants -j $(THREADS) --out $(BUILD)/signoff/gangkhar_ec.mutants
+	$(call once,mutants,$(BENCH_INPUTS),,signoff run signoff/gangkhar_ec.toml --only mutants -j $(THREADS) --out $(BUILD)/signoff/gangkhar_ec.mutants)
 
 # Constraints and taps before routing: the partition on its placed layout,
 # the top on its synthesized netlist
@@ -126,10 +129,10 @@ mutants:
 early: early-partition early-top
 
 early-partition: $(PARTITION_PLACE_TARGET)
-	signoff run signoff/ec_partition.toml --early $(PARTITION_PLACED_DEF) --out $(BUILD)/signoff/ec_partition.early
+	$(call once,early-partition,$(PARTITION_PLACED_DEF) constraints/ec_partition*.sdc signoff/ec_partition.toml signoff/ec_partition.limits.toml,,signoff run signoff/ec_partition.toml --early $(PARTITION_PLACED_DEF) --out $(BUILD)/signoff/ec_partition.early)
 
 early-top: synth-top
-	signoff run signoff/gangkhar_ec.toml --early $(SYNTH_TOP_DIR)/netlist.v --out $(BUILD)/signoff/gangkhar_ec.early
+	$(call once,early-top,$(SYNTH_TOP_DIR)/netlist.v constraints/gangkhar_ec*.sdc signoff/gangkhar_ec.toml signoff/gangkhar_ec.limits.toml,,signoff run signoff/gangkhar_ec.toml --early $(SYNTH_TOP_DIR)/netlist.v --out $(BUILD)/signoff/gangkhar_ec.early)
 
 # Full sign-off of every level from a clean checkout
 .PHONY: signoff
