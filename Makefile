@@ -22,7 +22,7 @@ TOP_RTL := $(call json_list,designs/gangkhar_ec.json,files)
 # is taken as it is. $(call once,NAME,INPUTS,OUTPUTS,COMMAND)
 define once
 @mkdir -p $(BUILD)/stamps
-@sum=$$(sha256sum $(2) | sha256sum | cut -c1-16); \
+@sum=$$(sha256sum $(sort $(2)) | sha256sum | cut -c1-16); \
 stamp=$(BUILD)/stamps/$(1); \
 if [ "$$(cat $$stamp 2>/dev/null)" = "$$sum" ] && ls $(3) > /dev/null 2>&1; then \
     echo "$(1) is up to date"; \
