@@ -1,10 +1,6 @@
 # Gangkhar-EC top level. The mode file sets $mode (func, shift, capture or
 # flow) and sources this one.
 
-if {![info exists drivers]} {
-    set drivers 1
-}
-
 # Clocks
 if {$mode eq "shift"} {
     set core_period 40.0
@@ -48,9 +44,7 @@ switch $mode {
 }
 
 # Drivers and loads
-if {$drivers} {
-    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-}
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_inputs]
 set_load 0.020 [all_outputs]
 
