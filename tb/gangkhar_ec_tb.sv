@@ -830,6 +830,7 @@ module gangkhar_ec_tb;
 
   // Resets land just after each edge of reg_clk, where the synchronizers hold a change in flight.
   task automatic handshake_sweep(input int kind);
+    watchdog_cycle = cycle + 200000;
     measure_transfer();
     for (int step = 0; step <= 2 * sweep_cycles + 2; step++)
       for (int write = 0; write < 2; write++)
@@ -910,6 +911,8 @@ module gangkhar_ec_tb;
     logic [7:0] address;
     bit near;
 
+    watchdog_cycle = cycle + 200000;
+
     // Reset values
     reg_expect(ADDR_ID, ID_VALUE, 16'hFFFF, "reset value");
     check_registers(8'hFF, "reset value");
@@ -961,14 +964,20 @@ module gangkhar_ec_tb;
 
   // Own traffic for the snapshot and status checks
   localparam int OWN_FRAMES = 140;
-  localparam int ERROR_FRAME = 133;
-  localparam int LATE_FRAME = 134;
+  localparam int WINDOW_FRAME = 106;
+  localparam int TURN_FRAME = 110;
+  localparam int RX_ERROR_FRAME = 114;
+  localparam int LATE_FRAME = 118;
   localparam int BURST_FRAME = 139;
   localparam int BURST_LINES = 16;
   localparam int BURST_OFFSET = 184;
+  localparam int SWEEP_FIRST_FRAME = 50;
+  localparam int SWEEP_FRAMES = 24;
   localparam int SNAPSHOT_LINES [4] = '{5, 10, 19, 28};
+  localparam int SWEEP_LINES [2] = '{13, 22};
 
   int line_sample [LINES][MAX_FRAMES + 1];
+  int ref_edge [LINES][MAX_FRAMES];
 
   task automatic add_traffic(input int edge_number, input int kind, input int line, input int data, input int rule);
     traffic_edge[traffic_count] = edge_number;
@@ -983,7 +992,46 @@ module gangkhar_ec_tb;
     return 256 * frame + 8 * line + 128;
   endfunction
 
-  // Nominal round-robin traffic, with protocol errors on lines 0 to 3 (one per partition) and a final burst.
+  function automatic bit nominal_frame(input int frame);
+    return frame == 0 || frame == WINDOW_FRAME || frame == TURN_FRAME || frame == RX_ERROR_FRAME;
+  endfunction
+
+  // Pass starts follow S = max(F+4, S_prev+32) in each partition. A pass delayed by a late
+  // reference keeps the passes after it delayed as long as references come at the nominal rate.
+  int late_rx_edge [4];
+
+  function automatic bit edge_taken(input int edge_number, input int count);
+    for (int p = 0; p < count; p++)
+      if (late_rx_edge[p] == edge_number)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic plan_late_samples();
+    int pass_start;
+    int next_start;
+    int candidate;
+
+    for (int p = 0; p < 4; p++) begin
+      pass_start = -1000;
+      next_start = 0;
+      for (int n = 0; n <= LATE_FRAME + 1; n++)
+        for (int slot = 0; slot < 8; slot++) begin
+          pass_start = ref_edge[p + 4 * slot][n] + 4 > pass_start + 32 ? ref_edge[p + 4 * slot][n] + 4 : pass_start + 32;
+          if (n == LATE_FRAME + 1 && slot == 0)
+            next_start = pass_start;
+        end
+
+      // Just before the next pass, off the nominal received-sample edges
+      candidate = next_start - 3;
+      while (candidate % 8 == 0 || edge_taken(candidate, p))
+        candidate--;
+      late_rx_edge[p] = candidate;
+    end
+  endtask
+
+  // References come up to 23 edges late within their window, so passes overlap and references wait.
+  // A delay of (line mod 8) plus a multiple of 8 keeps every reference on an edge of its own.
   task automatic build_own_traffic();
     int frame;
     int offset;
@@ -998,14 +1046,25 @@ module gangkhar_ec_tb;
       line_sample[l][0] = 0;
       for (int n = 1; n <= OWN_FRAMES; n++)
         line_sample[l][n] = int'($urandom_range(4095)) - 2048;
+      for (int n = 0; n < OWN_FRAMES; n++)
+        ref_edge[l][n] = 256 * n + 8 * l + (nominal_frame(n) ? 0 : l % 8 + 8 * int'($urandom_range(2)));
     end
+    for (int p = 0; p < 4; p++)
+      ref_edge[p][TURN_FRAME] += 12;
+    plan_late_samples();
 
     for (int edge_number = 0; edge_number < 256 * (OWN_FRAMES + 1); edge_number++) begin
       frame = edge_number / 256;
       offset = edge_number % 256;
 
-      if (offset % 8 == 0 && frame < OWN_FRAMES)
-        add_traffic(edge_number, KIND_REF, offset / 8, line_sample[offset / 8][frame + 1] & 12'hFFF, CAN_FROM_EXP);
+      // A late reference of the last slots falls into the next frame
+      for (int l = 0; l < LINES; l++)
+        for (int f = frame - 1; f <= frame; f++) begin
+          if (f < 0 || f >= OWN_FRAMES || edge_number != ref_edge[l][f])
+            continue;
+
+          add_traffic(edge_number, KIND_REF, l, line_sample[l][f + 1] & 12'hFFF, CAN_FROM_EXP);
+        end
 
       if (offset % 8 == 0) begin
         line = (offset / 8 + 16) % LINES;
@@ -1018,16 +1077,20 @@ module gangkhar_ec_tb;
       end
 
       for (int p = 0; p < 4; p++) begin
-        // Second reference in one window
-        if (edge_number == 256 * ERROR_FRAME + 8 * p + 1)
+        // Second reference at the end of a window, after the first has started its pass
+        if (edge_number == 256 * WINDOW_FRAME + 8 * p + 29)
           add_traffic(edge_number, KIND_REF, p, int'($urandom_range(4095)), CAN_FROM_EXP);
 
+        // Out of turn: the slot-2 line takes the start of the slot-0 window, whose own reference then comes late
+        if (edge_number == 256 * TURN_FRAME + 8 * p)
+          add_traffic(edge_number, KIND_REF, p + 8, int'($urandom_range(4095)), CAN_FROM_EXP);
+
         // Second received sample, with no fresh estimate
-        if (edge_number == rx_edge(p, ERROR_FRAME) + 1)
+        if (edge_number == rx_edge(p, RX_ERROR_FRAME) + 1)
           add_traffic(edge_number, KIND_RX, p, int'($urandom_range(16383)), CAN_FORBIDDEN);
 
         // Received sample just before the next reference, so its step misses that pass and the one after drops it
-        if (edge_number == 256 * LATE_FRAME + 8 * p + 246)
+        if (edge_number == late_rx_edge[p])
           add_traffic(edge_number, KIND_RX, p, 14'h2000, CAN_REQUIRED);
       end
 
@@ -1058,16 +1121,15 @@ module gangkhar_ec_tb;
 
   // References of a line sampled up to a given edge
   function automatic int refs_sampled(input int line, input int edge_number);
-    int relative;
-    relative = edge_number - base - 8 * line;
-    if (relative < 0)
-      return 0;
-    return relative / 256 + 1 > OWN_FRAMES ? OWN_FRAMES : relative / 256 + 1;
+    int count = 0;
+    for (int n = 0; n < OWN_FRAMES; n++)
+      if (base + ref_edge[line][n] <= edge_number)
+        count++;
+    return count;
   endfunction
 
-  task automatic read_ram_word(input logic [8:0] ram_address, output logic [63:0] word, output int fetch_cycle);
+  task automatic fetch_ram_word(output logic [63:0] word, output int fetch_cycle);
     logic [15:0] data;
-    reg_write(ADDR_RAM_ADDR, 16'(ram_address));
     reg_transfer(1'b0, ADDR_RAM_DATA0, 16'($urandom), 1'b0);
     if (!last_finished)
       fail("RAM_DATA0 read was cut off");
@@ -1080,20 +1142,11 @@ module gangkhar_ec_tb;
   endtask
 
   // The four parts of a word must come from one fetch, so together they form one window sum.
-  task automatic snapshot(input int line, input int frame);
-    logic [63:0] word;
-    int fetch_cycle;
-    int n_low;
-    int n_high;
-    int found;
+  task automatic check_corr_word(input int line, input logic [63:0] word, input int n_low, input int n_high);
     longint r00;
     longint r01;
+    int found;
 
-    // Fetch shortly before the line's next reference, so the word changes while it is read out
-    wait_cycle(base + 256 * frame + 8 * line - 140);
-    n_low = refs_sampled(line, cycle) - 1;
-    read_ram_word({1'b0, 2'b00, 6'(2 * line)}, word, fetch_cycle);
-    n_high = refs_sampled(line, fetch_cycle);
     if (word[63:61] !== 3'b000)
       fail($sformatf("correlation word of line %0d has %b above r01", line, word[63:61]));
     r00 = longint'(word[29:0]);
@@ -1105,22 +1158,61 @@ module gangkhar_ec_tb;
     if (found < 0)
       fail($sformatf("line %0d snapshot r00 = %0d, r01 = %0d is no window sum of samples %0d to %0d",
                      line, r00, r01, n_low, n_high));
-    $display("snapshot: line %0d r00 = %0d r01 = %0d at sample %0d", line, r00, r01, found);
+  endtask
 
-    read_ram_word({1'b0, 2'b00, 6'(2 * line + 1)}, word, fetch_cycle);
-    n_high = refs_sampled(line, fetch_cycle);
+  task automatic snapshot(input int line, input int frame);
+    logic [63:0] word;
+    int fetch_cycle;
+    int n_low;
+    int found;
+
+    // Fetch shortly before the line's next reference, so the word changes while it is read out
+    wait_cycle(base + ref_edge[line][frame] - 140);
+    n_low = refs_sampled(line, cycle) - 1;
+    reg_write(ADDR_RAM_ADDR, 16'(2 * line));
+    fetch_ram_word(word, fetch_cycle);
+    check_corr_word(line, word, n_low, refs_sampled(line, fetch_cycle));
+
+    reg_write(ADDR_RAM_ADDR, 16'(2 * line + 1));
+    fetch_ram_word(word, fetch_cycle);
     if (word[63:30] !== '0)
       fail($sformatf("r11 word of line %0d has nonzero upper bits %h", line, word[63:30]));
     found = -1;
-    for (int n = n_low < 1 ? 0 : n_low - 1; n <= n_high; n++)
+    for (int n = n_low < 1 ? 0 : n_low - 1; n <= refs_sampled(line, fetch_cycle); n++)
       if (window_r00(line, n) == longint'(word[29:0]))
         found = n;
     if (found < 0)
       fail($sformatf("line %0d r11 = %0d is no window sum", line, word[29:0]));
 
-    read_ram_word({1'b1, 2'b00, 6'(line)}, word, fetch_cycle);
+    reg_write(ADDR_RAM_ADDR, 16'h0100 | 16'(line));
+    fetch_ram_word(word, fetch_cycle);
     if (word[63:24] !== '0)
       fail($sformatf("noise word of line %0d holds %h above its mean, expected a zero bound", line, word[63:24]));
+  endtask
+
+  // One fetch a frame, stepped across the moment the solver rewrites the word
+  task automatic fetch_sweep(input int line, input int first_frame);
+    logic [63:0] word;
+    int fetch_cycle;
+    int n_low;
+    int frame;
+
+    reg_write(ADDR_RAM_ADDR, 16'(2 * line));
+    for (int k = 0; k < SWEEP_FRAMES; k++) begin
+      frame = first_frame + k;
+      wait_cycle(base + ref_edge[line][frame] - 30 + 3 * k);
+      n_low = refs_sampled(line, cycle) - 1;
+      fetch_ram_word(word, fetch_cycle);
+      check_corr_word(line, word, n_low, refs_sampled(line, fetch_cycle));
+    end
+  endtask
+
+  task automatic expect_sticky(input logic [15:0] expected, input string what);
+    reg_expect(ADDR_STATUS, expected, 16'hFFFF, what);
+    reg_write(ADDR_STATUS_CLEAR, 16'hFFFE);
+    reg_expect(ADDR_STATUS, expected, 16'hFFFF, {what, ", after a clear without bit 0"});
+    reg_write(ADDR_STATUS_CLEAR, 16'h0001);
+    reg_expect(ADDR_STATUS, STATUS_READY, 16'hFFFF, {what, ", after STATUS_CLEAR"});
   endtask
 
   task automatic run_regport();
@@ -1133,22 +1225,26 @@ module gangkhar_ec_tb;
     start_replay(1'b0);
     snapshot(SNAPSHOT_LINES[0], 3);
     snapshot(SNAPSHOT_LINES[1], 40);
+    fetch_sweep(SWEEP_LINES[0], SWEEP_FIRST_FRAME);
+    fetch_sweep(SWEEP_LINES[1], SWEEP_FIRST_FRAME + SWEEP_FRAMES + 2);
+
+    // Each sticky group alone, in every partition
+    wait_cycle(base + 256 * (WINDOW_FRAME + 1) + 160);
+    expect_sticky(16'h00F1, "STATUS after a second reference in one window");
+    wait_cycle(base + 256 * (TURN_FRAME + 1) + 160);
+    expect_sticky(16'h00F1, "STATUS after an out-of-turn reference");
+    wait_cycle(base + 256 * (RX_ERROR_FRAME + 1) + 160);
+    expect_sticky(16'h0F01, "STATUS after a second received sample");
+    wait_cycle(base + 256 * (LATE_FRAME + 2) + 160);
+    expect_sticky(16'hF001, "STATUS after late steps");
+
     snapshot(SNAPSHOT_LINES[2], 128);
     snapshot(SNAPSHOT_LINES[3], 131);
-
-    // Sticky bits of every partition, then the clear
-    wait_cycle(base + 256 * (LATE_FRAME + 2) + 160);
-    reg_expect(ADDR_STATUS, 16'hFFF1, 16'hFFFF, "STATUS after protocol errors in every partition");
-    reg_write(ADDR_STATUS_CLEAR, 16'hFFFE);
-    reg_expect(ADDR_STATUS, 16'hFFF1, 16'hFFFF, "STATUS after a clear without bit 0");
-    reg_write(ADDR_STATUS_CLEAR, 16'h0001);
-    reg_expect(ADDR_STATUS, STATUS_READY, 16'hFFFF, "STATUS after STATUS_CLEAR");
 
     finish_replay();
     if (can_count == 0)
       fail("no cans in the register port traffic");
-    reg_expect(ADDR_STATUS, 16'h0003, 16'hFFFF, "STATUS after a burst of received samples");
-    reg_write(ADDR_STATUS_CLEAR, 16'h0001);
+    expect_sticky(16'h0003, "STATUS after a burst of received samples");
     expect_clean_status("after the register port traffic");
   endtask
 
