@@ -96,6 +96,15 @@ set_input_delay {*}$reg_clock -min 0.0 [get_ports {scan_in[19]}]
 set_output_delay {*}$reg_clock -max [expr {$reg_period / 2}] [get_ports {scan_out[19]}]
 set_output_delay {*}$reg_clock -min 0.0 [get_ports {scan_out[19]}]
 
+# Scan data moves only while scan_en is high, in shift mode, where the ports
+# keep the budget above. In the other modes the tester neither drives scan_in
+# nor strobes scan_out, and the chains to the far partitions run 7.6 mm, so
+# these port paths are false there.
+if {$mode ne "shift"} {
+    set_false_path -from [get_ports {scan_in[*]}]
+    set_false_path -to [get_ports {scan_out[*]}]
+}
+
 # Asynchronous resets
 # Each raw reset clears only the two flops of its ec_reset_sync, so we bound
 # its assertion to one core_clk period and drop the removal check, which a
