@@ -53,6 +53,15 @@ set_thread_count 4
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# At the top we aim core_clk 1.0 ns tighter than its period. At the real
+# period the tool maps the solver's multipliers with small, slow adders that
+# leave no room for the wires and the 5% derates of placement (placed WNS
+# -0.50 ns against -0.12 ns with the margin). The partition meets its placed
+# timing without it.
+if {$top eq "gangkhar_ec"} {
+    set_clock_uncertainty -setup 1.225 [get_clocks core_clk]
+}
+
 file mkdir $out_dir
 synthesize -stages $out_dir/stages
 
