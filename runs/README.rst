@@ -1,0 +1,75 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner
+(1.08 V, 125 C) with 5% derates and 225 ps setup uncertainty, func mode
+unless noted (capture gave the same figures). Before the clock tree, clocks
+are ideal and hold is not repaired, so the hold column is left empty there.
+Area is the standard-cell area without fill, over the core less the macros
+for the partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 22 10 10 8 10 8 10
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - 001
+     - ec_partition
+     - placement
+     - +0.790
+     - 0
+     -
+     - 0 (trial)
+     -
+     - 399,916 um2 (52.5%)
+   * - 002
+     - gangkhar_ec
+     - placement
+     - -2.788
+     - -28.1
+     -
+     - 3% of the die (trial)
+     -
+     - 20,147 cells
+   * - 003
+     - gangkhar_ec
+     - placement
+     - -0.501
+     - -8.158
+     -
+     -
+     -
+     - 20,195 cells
+   * - 004
+     - gangkhar_ec
+     - placement
+     - -0.096
+     - -0.223
+     -
+     -
+     -
+     - 20,444 cells
+   * - 004
+     - ec_partition
+     - placement
+     - +0.730
+     - 0
+     -
+     -
+     -
+     - 52.5%
+
+The records: `001-partition-placement.rst`_, `002-top-scan-budgets.rst`_,
+`003-top-synthesis-margin.rst`_.
+
+.. _001-partition-placement.rst: 001-partition-placement.rst
+.. _002-top-scan-budgets.rst: 002-top-scan-budgets.rst
+.. _003-top-synthesis-margin.rst: 003-top-synthesis-margin.rst
