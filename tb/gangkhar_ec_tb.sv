@@ -968,12 +968,13 @@ module gangkhar_ec_tb;
   localparam int TURN_FRAME = 110;
   localparam int RX_ERROR_FRAME = 114;
   localparam int LATE_FRAME = 118;
+  localparam int BOUNDARY_FRAME = 124;
   localparam int BURST_FRAME = 139;
   localparam int BURST_LINES = 16;
   localparam int BURST_OFFSET = 184;
   localparam int SWEEP_FIRST_FRAME = 50;
   localparam int SWEEP_FRAMES = 24;
-  localparam int SNAPSHOT_LINES [4] = '{5, 10, 19, 28};
+  localparam int SNAPSHOT_LINES [4] = '{5, 10, 21, 30};
   localparam int SWEEP_LINES [2] = '{13, 22};
 
   int line_sample [LINES][MAX_FRAMES + 1];
@@ -993,7 +994,8 @@ module gangkhar_ec_tb;
   endfunction
 
   function automatic bit nominal_frame(input int frame);
-    return frame == 0 || frame == WINDOW_FRAME || frame == TURN_FRAME || frame == RX_ERROR_FRAME;
+    return frame == 0 || frame == WINDOW_FRAME || frame == TURN_FRAME - 1 || frame == TURN_FRAME ||
+           frame == RX_ERROR_FRAME || frame == BOUNDARY_FRAME;
   endfunction
 
   // Pass starts follow S = max(F+4, S_prev+32) in each partition. A pass delayed by a late
@@ -1030,13 +1032,16 @@ module gangkhar_ec_tb;
     end
   endtask
 
+  bit edge_used [256 * (OWN_FRAMES + 1)];
+
   // References come up to 23 edges late within their window, so passes overlap and references wait.
-  // A delay of (line mod 8) plus a multiple of 8 keeps every reference on an edge of its own.
+  // A late reference never lands on a multiple of 8, where a nominal one may sit.
   task automatic build_own_traffic();
     int frame;
     int offset;
     int line;
     int rx_frame;
+    int delay;
     bit skip;
 
     traffic_count = 0;
@@ -1046,11 +1051,31 @@ module gangkhar_ec_tb;
       line_sample[l][0] = 0;
       for (int n = 1; n <= OWN_FRAMES; n++)
         line_sample[l][n] = int'($urandom_range(4095)) - 2048;
-      for (int n = 0; n < OWN_FRAMES; n++)
-        ref_edge[l][n] = 256 * n + 8 * l + (nominal_frame(n) ? 0 : l % 8 + 8 * int'($urandom_range(2)));
     end
-    for (int p = 0; p < 4; p++)
+    foreach (edge_used[i])
+      edge_used[i] = 1'b0;
+    for (int n = 0; n < OWN_FRAMES; n++)
+      for (int l = 0; l < LINES; l++) begin
+        ref_edge[l][n] = 256 * n + 8 * l;
+        if (!nominal_frame(n))
+          do
+            delay = int'($urandom_range(23));
+          while ((delay % 8 == 0 && delay != 0) || edge_used[ref_edge[l][n] + delay]);
+        else
+          delay = 0;
+        ref_edge[l][n] += delay;
+        edge_used[ref_edge[l][n]] = 1'b1;
+      end
+
+    // Slot 0 comes late after an out-of-turn reference. At the boundaries, slot 3 takes the last
+    // edge of its window and slot 6 the last edge of the window before its own. Slot 4 is left out,
+    // because the pass of slot 3 would still be waiting when its reference arrived.
+    for (int p = 0; p < 4; p++) begin
       ref_edge[p][TURN_FRAME] += 12;
+      ref_edge[p + 12][BOUNDARY_FRAME] += 31;
+      ref_edge[p + 16][BOUNDARY_FRAME] = -1;
+      ref_edge[p + 24][BOUNDARY_FRAME] -= 1;
+    end
     plan_late_samples();
 
     for (int edge_number = 0; edge_number < 256 * (OWN_FRAMES + 1); edge_number++) begin
@@ -1072,6 +1097,8 @@ module gangkhar_ec_tb;
         skip = rx_frame < 0 || rx_frame >= OWN_FRAMES;
         skip |= line < 4 && (rx_frame == LATE_FRAME || rx_frame == LATE_FRAME + 1);
         skip |= line < BURST_LINES && rx_frame == BURST_FRAME;
+        skip |= line >= 16 && line < 20 && rx_frame == BOUNDARY_FRAME;
+        skip |= line >= 24 && line < 28 && rx_frame == BOUNDARY_FRAME;
         if (!skip)
           add_traffic(edge_number, KIND_RX, line, int'($urandom_range(16383)), CAN_REQUIRED);
       end
@@ -1237,6 +1264,8 @@ module gangkhar_ec_tb;
     expect_sticky(16'h0F01, "STATUS after a second received sample");
     wait_cycle(base + 256 * (LATE_FRAME + 2) + 160);
     expect_sticky(16'hF001, "STATUS after late steps");
+    wait_cycle(base + 256 * (BOUNDARY_FRAME + 1) + 160);
+    expect_sticky(16'h00F1, "STATUS after references at window boundaries");
 
     snapshot(SNAPSHOT_LINES[2], 128);
     snapshot(SNAPSHOT_LINES[3], 131);
