@@ -2,13 +2,15 @@
 
 TOP_DIR := $(BUILD)/top
 TOP_PARTITION_DB ?= $(BUILD)/partition/4_place.odb
+TOP_PARTITION_TARGET ?= $(PARTITION_PLACE_TARGET)
 TOP_VIEWS_SDC ?= constraints/ec_partition_views.sdc
 TOP_NETLIST ?= $(SYNTH_TOP_DIR)/netlist.v
 TOP_FLOW_SDC ?= constraints/gangkhar_ec_flow.sdc
 TOP_COMMON := flow/top/settings.tcl flow/top/setup.tcl flow/top.mk
 TOP_ENV = TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_FLOW_SDC)
-TOP_LEFS = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-           $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
+TOP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+TOP_LEFS = $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef \
+           $(TOP_PLATFORM)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
            $(TOP_DIR)/abstract/ec_partition.lef
 OPENROAD ?= openroad
 
@@ -37,7 +39,7 @@ top: top-timing top-picture top-tm2-check
 
 # Partition LEF and one Liberty view a corner, from its latest database
 top-abstract:
-	@$(MAKE) --no-print-directory $(PARTITION_PLACE_TARGET)
+	$(if $(TOP_PARTITION_TARGET),@$(MAKE) --no-print-directory $(TOP_PARTITION_TARGET))
 	$(call once,top-abstract,$(TOP_PARTITION_DB) $(TOP_VIEWS_SDC) constraints/ec_partition.sdc flow/top/abstract_lef.tcl flow/top/abstract_timing.tcl $(TOP_COMMON),$(TOP_DIR)/abstract/ec_partition.lef,$(top_abstract))
 
 top-floorplan: synth-top top-abstract

@@ -7,7 +7,7 @@ set wide 5.0
 set run_length 50.0
 set min_space 5.0
 
-read_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 foreach lef [expr {[info exists ::env(LEFS)] ? $::env(LEFS) : {}}] {
   read_lef $lef
 }

@@ -8,10 +8,13 @@ file mkdir $build_dir/reports
 set threads 4
 
 # Kit
+# The layout reads the flow platform's technology LEF, cells and top RAM, which are
+# the views that sign-off reads. The kit's own technology LEF names its via rules
+# differently (viaTop1Array), so a DEF written with it can't be read back there.
 set pdk_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set tech_lef $pdk_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $pdk_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set site CoreSite
 set site_width 0.48
 set row_height 3.78
@@ -19,17 +22,16 @@ set row_height 3.78
 # SRAMs: the partition's banks and the top's two
 set partition_sram RM_IHPSG13_2P_256x32_c2_bm_bist
 set top_sram RM_IHPSG13_1P_64x64_c2_bm_bist
-set sram_lef [list $pdk_dir/sg13g2_sram/lef/$partition_sram.lef $pdk_dir/sg13g2_sram/lef/$top_sram.lef]
+set sram_lef [list $platform_dir/lef/$top_sram.lef]
 
 # Liberty by corner: standard cells, then SRAMs
-set cell_lib(slow) $pdk_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set cell_lib(typ) $pdk_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-set cell_lib(fast) $pdk_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+# The platform has no two-port RAM, so the partition's banks come from the kit.
+foreach {corner suffix} {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} {
+  set cell_lib($corner) $platform_dir/lib/sg13g2_stdcell_$suffix.lib
+}
 foreach {corner suffix} {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} {
-  set sram_libs($corner) {}
-  foreach sram [list $partition_sram $top_sram] {
-    lappend sram_libs($corner) $pdk_dir/sg13g2_sram/lib/${sram}_$suffix.lib
-  }
+  set sram_libs($corner) [list $pdk_dir/sg13g2_sram/lib/${partition_sram}_$suffix.lib \
+    $platform_dir/lib/${top_sram}_$suffix.lib]
 }
 
 # Partition abstract
