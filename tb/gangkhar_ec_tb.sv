@@ -969,6 +969,7 @@ module gangkhar_ec_tb;
   localparam int RX_ERROR_FRAME = 114;
   localparam int LATE_FRAME = 118;
   localparam int BOUNDARY_FRAME = 124;
+  localparam int EQUAL_FRAME = 126;
   localparam int BURST_FRAME = 139;
   localparam int BURST_LINES = 16;
   localparam int BURST_OFFSET = 184;
@@ -995,7 +996,7 @@ module gangkhar_ec_tb;
 
   function automatic bit nominal_frame(input int frame);
     return frame == 0 || frame == WINDOW_FRAME || frame == TURN_FRAME - 1 || frame == TURN_FRAME ||
-           frame == RX_ERROR_FRAME || frame == BOUNDARY_FRAME;
+           frame == RX_ERROR_FRAME || frame == BOUNDARY_FRAME || frame == EQUAL_FRAME;
   endfunction
 
   // Pass starts follow S = max(F+4, S_prev+32) in each partition. A pass delayed by a late
@@ -1069,8 +1070,10 @@ module gangkhar_ec_tb;
 
     // Slot 0 comes late after an out-of-turn reference. At the boundaries, slot 3 takes the last
     // edge of its window and slot 6 the last edge of the window before its own. Slot 4 is left out,
-    // because the pass of slot 3 would still be waiting when its reference arrived.
+    // because the pass of slot 3 would still be waiting when its reference arrived. Later, slot 1
+    // comes 30 edges late, so slot 2 arrives on the very edge on which the pass of slot 1 starts.
     for (int p = 0; p < 4; p++) begin
+      ref_edge[p + 4][EQUAL_FRAME] += 30;
       ref_edge[p][TURN_FRAME] += 12;
       ref_edge[p + 12][BOUNDARY_FRAME] += 31;
       ref_edge[p + 16][BOUNDARY_FRAME] = -1;
@@ -1266,6 +1269,8 @@ module gangkhar_ec_tb;
     expect_sticky(16'hF001, "STATUS after late steps");
     wait_cycle(base + 256 * (BOUNDARY_FRAME + 1) + 160);
     expect_sticky(16'h00F1, "STATUS after references at window boundaries");
+    wait_cycle(base + 256 * (EQUAL_FRAME + 1) + 160);
+    reg_expect(ADDR_STATUS, STATUS_READY, 16'hFFFF, "STATUS after a reference on the edge its predecessor's pass starts");
 
     snapshot(SNAPSHOT_LINES[2], 128);
     snapshot(SNAPSHOT_LINES[3], 131);
