@@ -8,11 +8,25 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 set_thread_count 4
 
-# Kit views at the slow corner
+# Kit views
+# Placement times the slow corner alone. From the clock tree on, the stages
+# load the fast corner as well (PART_CORNERS), so that hold is repaired where
+# it binds.
 source $flow_dir/views.tcl
-set corner slow_1p08V_125C
-read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
-read_liberty $kit_dir/sg13g2_sram/lib/${bank_master}_$corner.lib
+set corners slow
+if {[info exists ::env(PART_CORNERS)]} {
+  set corners $::env(PART_CORNERS)
+}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_liberty -corner $corner $cell_liberty($corner)
+    read_liberty -corner $corner $bank_liberty($corner)
+  }
+} else {
+  read_liberty $cell_liberty($corners)
+  read_liberty $bank_liberty($corners)
+}
 
 proc load_stage {name} {
   read_db $::build_dir/$name.odb
