@@ -12,8 +12,10 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# Metal5 straps lie between two rails, so that they never block the via
-# stacks from the rails up to TopMetal1. The TopMetal1 straps are the supply
+# Metal5 straps lie midway between two rails, so that they never block the via
+# stacks from the rails up to TopMetal1. Offsets count to a strap's centre:
+# one that counts to its edge leaves 0.18 um to the rail vias' Metal5 pads,
+# under the 0.21 um that Metal5 needs. The TopMetal1 straps are the supply
 # pins that the top joins from TopMetal2.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -23,7 +25,7 @@ set core_y1 [expr {double([[$block getCoreArea] yMin]) / $dbu}]
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer Metal5 -width $strap_width_m5 -pitch $strap_pitch_m5 \
-  -offset [expr {($row_height - $strap_width_m5) / 2}]
+  -offset [expr {$row_height / 2}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width_tm1 -pitch $strap_pitch_tm1 \
   -offset $strap_offset_tm1
 
@@ -54,7 +56,7 @@ foreach inst [bank_instances] {
 foreach first [dict keys $bands] {
   add_pdn_stripe -grid core -layer Metal5 -width $strap_width_m5 \
     -pitch [expr {2 * $row_height}] -number_of_straps $pin_edge_straps \
-    -offset [expr {$first * $row_height + ($row_height - $strap_width_m5) / 2}]
+    -offset [expr {$first * $row_height + $row_height / 2}]
 }
 
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
