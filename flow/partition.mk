@@ -56,6 +56,46 @@ partition-picture: partition-place
 
 partition: partition-place partition-timing partition-congestion partition-picture floorplan-check
 
+# Clock tree to GDS. These stages time the slow and fast corners together.
+PART_LATE_CORNERS := PART_CORNERS="slow fast"
+
+.PHONY: partition-cts partition-global-route partition-route partition-final partition-gds
+.PHONY: partition-routed partition-routed-timing partition-routed-picture
+
+partition-cts: partition-place
+	$(call once,partition-cts,$(PART_DIR)/4_place.odb $(PART_SDC_INPUTS) $(PART_COMMON) flow/partition/cts.tcl,$(PART_DIR)/5_cts.odb,$(call part_stage,flow/partition/cts.tcl,$(PART_DIR)/5_cts.log,$(PART_LATE_CORNERS)))
+
+partition-global-route: partition-cts
+	$(call once,partition-global-route,$(PART_DIR)/5_cts.odb $(PART_SDC_INPUTS) $(PART_COMMON) flow/partition/global_route.tcl,$(PART_DIR)/6_global_route.odb,$(call part_stage,flow/partition/global_route.tcl,$(PART_DIR)/6_global_route.log,$(PART_LATE_CORNERS)))
+
+partition-route: partition-global-route
+	$(call once,partition-route,$(PART_DIR)/6_global_route.odb $(PART_SDC_INPUTS) $(PART_COMMON) flow/partition/detail_route.tcl,$(PART_DIR)/7_route.odb,$(call part_stage,flow/partition/detail_route.tcl,$(PART_DIR)/7_route.log,$(PART_LATE_CORNERS)))
+
+partition-final: partition-route
+	$(call once,partition-final,$(PART_DIR)/7_route.odb $(PART_COMMON) flow/partition/finish.tcl,$(PART_DIR)/final.odb $(PART_DIR)/final.def $(PART_DIR)/final.v,$(call part_stage,flow/partition/finish.tcl,$(PART_DIR)/final.log,$(PART_LATE_CORNERS)))
+
+partition-gds: partition-final
+	$(call once,partition-gds,$(PART_DIR)/final.def flow/partition/gds.py,$(PART_DIR)/final.gds,\
+	PART_DEF=$(abspath $(PART_DIR)/final.def) PART_GDS=$(abspath $(PART_DIR)/final.gds) \
+	    klayout -b -r flow/partition/gds.py > $(PART_DIR)/gds.log 2>&1 || { tail -20 $(PART_DIR)/gds.log; exit 1; }; \
+	grep '^gds:' $(PART_DIR)/gds.log)
+
+# Routed timing at the slow corner, one session per mode, on extracted wires
+partition-routed-timing: partition-final
+	$(call once,partition-routed-timing,$(PART_DIR)/final.odb $(PART_SDC_INPUTS) $(PART_MODE_SDC) $(PART_COMMON) flow/partition/timing.tcl,$(PART_DIR)/reports/final_capture.summary,\
+	for mode in func capture; do \
+	    $(call part_stage,flow/partition/timing.tcl,$(PART_DIR)/final_$$mode.log,$(PART_LATE_CORNERS) PART_STAGE=final PART_MODE=$$mode PART_SDC=$(abspath constraints/ec_partition_$$mode.sdc)); \
+	done; \
+	cat $(PART_DIR)/reports/final_*.summary)
+
+partition-routed-picture: partition-final
+	$(call once,partition-routed-picture,$(PART_DIR)/final.def flow/partition/picture.tcl flow/partition/views.tcl,$(PART_DIR)/final.png,\
+	PART_DEF=$(abspath $(PART_DIR)/final.def) PART_PICTURE=$(abspath $(PART_DIR)/final.png) \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/partition/picture.tcl > $(PART_DIR)/final_picture.log 2>&1 \
+	    || { tail -5 $(PART_DIR)/final_picture.log; exit 1; })
+
+partition-routed: partition-gds partition-routed-timing partition-routed-picture
+
 # Floorplan and scan targets, held on the placed DEF
 floorplan-check: partition-place
 	PART_DEF=$(abspath $(PART_DIR)/4_place.def) $(OPENROAD) -exit flow/check_floorplan.tcl \

@@ -67,3 +67,21 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # Targets
 set utilization_limit 53.0
+
+# Clock tree
+# The kit's Liberty limits every net to a fanout of 8, clock nets included,
+# so the leaf clusters stay at 8 sinks.
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set cts_leaf_buffer sg13g2_buf_2
+set hold_margin 0.03
+set bank_hold_margin 0.1
+set recovery_setup_margin 0.15
+
+# Routing
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set router_threads 6
+
+# Fill
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,11 +1,26 @@
-# Placed timing of one mode at the slow corner
+# Timing of one mode at one stage: setup and hold over the loaded corners
 source [file dirname [info script]]/setup.tcl
 load_stage $::env(PART_STAGE)
 set mode $::env(PART_MODE)
+
+# Behind the tree the clocks are propagated, and routed wires are extracted
+set block [ord::get_db_block]
+set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
 read_checked_sdc $::env(PART_SDC)
 check_constrained
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  extract_parasitics -for_timing -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
-estimate_parasitics -placement
 set prefix $report_dir/$::env(PART_STAGE)_$mode
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 3 > $prefix.setup.rpt
@@ -13,7 +28,8 @@ report_checks -path_delay min -group_path_count 5 -digits 3 > $prefix.hold.rpt
 
 set wns [worst_slack -max]
 set tns [total_negative_slack -max]
-set figures [format "mode %s: worst slack %.3f ns, TNS %.3f ns" $mode $wns $tns]
+set hold [worst_slack -min]
+set figures [format "mode %s: worst slack %.3f ns, TNS %.3f ns, hold %.3f ns" $mode $wns $tns $hold]
 puts $figures
 set channel [open $prefix.summary w]
 puts $channel $figures

@@ -1,0 +1,59 @@
+# Partition clock tree and timing repair
+source [file dirname [info script]]/setup.tcl
+load_stage 4_place
+read_checked_sdc $::env(PART_SDC)
+
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+estimate_parasitics -placement
+
+# Tree from the south clock pin through the lane gates
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
+  -sink_clustering_buffer $cts_leaf_buffer
+
+# Propagated clocks, and port budgets from the tree's arrivals
+set ::clock_tree_built 1
+read_checked_sdc $::env(PART_SDC)
+estimate_parasitics -placement
+report_clock_skew -digits 3
+report_clock_skew -hold -digits 3
+
+# Area recovery, then setup and hold at both corners
+repair_design
+repair_timing -recover_power 100 -setup_margin $recovery_setup_margin
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+
+# Extra hold at the banks
+# The bank inputs need more hold margin than the registers, because their
+# fast-corner hold times are long and move with the read edge. Their clock
+# pins get the difference as uncertainty for one more round of hold repair,
+# and the SDC is read again afterwards.
+set bank_clock_pins {}
+foreach inst [bank_instances] {
+  foreach pin {A_CLK B_CLK} {
+    lappend bank_clock_pins [get_pins [$inst getName]/$pin]
+  }
+}
+set_clock_uncertainty -hold [expr {0.05 + $bank_hold_margin - $hold_margin}] $bank_clock_pins
+repair_timing -hold -hold_margin $hold_margin
+read_checked_sdc $::env(PART_SDC)
+detailed_placement
+check_placement -verbose
+
+# Flow checks
+check_banks
+check_supplies
+check_constrained
+
+# Reports
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_cts_drv.rpt
+report_utilization
+
+save_stage 5_cts
