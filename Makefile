@@ -119,6 +119,10 @@ BENCH_INPUTS = designs/gangkhar_ec.json $(TOP_RTL) $(BENCH_FILES) $(shell find t
 bench:
 	$(call once,bench,$(BENCH_INPUTS),,signoff run signoff/gangkhar_ec.toml --only bench --out $(BUILD)/signoff/gangkhar_ec.bench)
 
+.PHONY: coverage
+coverage:
+	$(call once,coverage,$(BENCH_INPUTS),,signoff run signoff/gangkhar_ec.toml --only coverage --out $(BUILD)/signoff/gangkhar_ec.coverage)
+
 .PHONY: mutants
 mutants:
 	$(call once,mutants,$(BENCH_INPUTS),,signoff run signoff/gangkhar_ec.toml --only mutants -j $(THREADS) --out $(BUILD)/signoff/gangkhar_ec.mutants)
@@ -142,7 +146,7 @@ signoff:
 	@exit 1
 
 # Continuous integration: every step runs, and each one's result is kept
-CI_STEPS = lint signoff-design-top signoff-design-partition bench mutants synth-partition synth-top \
+CI_STEPS = lint signoff-design-top signoff-design-partition bench coverage mutants synth-partition synth-top \
            $(PARTITION_PLACE_TARGET) eqcheck-placed eqcheck-partition eqcheck-top \
            early-partition early-top $(FLOORPLAN_CHECK_TARGET)
 
