@@ -1,0 +1,73 @@
+# Flat timing of the strip: the top's netlist linked with the partition's
+# netlist for all four instances, one mode and one corner a session
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set report $::env(REPORT)
+set partitions {u_part0 u_part1 u_part2 u_part3}
+
+if {[catch {
+  foreach lib $::env(LIBERTY) {
+    read_liberty $lib
+  }
+  read_verilog $::env(TOP_NETLIST)
+  read_verilog $::env(PARTITION_NETLIST)
+  link_design gangkhar_ec
+
+  foreach instance $partitions {
+    if {[get_cells -quiet $instance] eq ""} {
+      error "no partition instance $instance in $::env(TOP_NETLIST)"
+    }
+  }
+
+  # Parasitics go in before the constraints, because the port budgets count
+  # from the mean clock arrival, which needs the wire loads.
+  read_spef $::env(TOP_SPEF)
+  foreach instance $partitions {
+    read_spef -path $instance $::env(PARTITION_SPEF)
+  }
+
+  set ::clock_tree_built $::env(CLOCK_TREE)
+  read_sdc $::env(SDC)
+
+  # Flat figures
+  set setup_wns [worst_slack -max]
+  set setup_tns [total_negative_slack -max]
+  set hold_wns [worst_slack -min]
+  set hold_tns [total_negative_slack -min]
+
+  report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $report
+  report_checks -path_delay min -group_path_count 10 -digits 3 >> $report
+  set annotation [file rootname $report].annotation
+  report_parasitic_annotation -report_unannotated > $annotation
+  set channel [open $annotation]
+  set found [regexp {Found (\d+) unannotated drivers} [read $channel] -> unannotated]
+  close $channel
+  if {!$found} {
+    error "no annotation count in $annotation"
+  }
+} message]} {
+  puts "FAIL flat $mode $corner: $message"
+  exit 1
+}
+
+set clocks [expr {$::env(CLOCK_TREE) ? "propagated clocks" : "ideal clocks"}]
+puts [format "flat %-7s %-4s setup WNS %7.3f TNS %9.3f ns, hold WNS %7.3f TNS %9.3f ns (%s, %s, %d drivers unannotated)" \
+  $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $::env(PARASITICS) $clocks $unannotated]
+
+set failed 0
+if {$setup_wns < 0} {
+  puts [format "pending: flat_setup_%s_%s   WNS %.3f ns, TNS %.3f ns across both levels" $mode $corner $setup_wns $setup_tns]
+  set failed 1
+}
+if {$hold_wns < 0} {
+  puts [format "pending: flat_hold_%s_%s   WNS %.3f ns, TNS %.3f ns across both levels" $mode $corner $hold_wns $hold_tns]
+  set failed 1
+}
+
+# Extracted parasitics must cover every driver. The placement estimates leave
+# out some repair buffers' nets, which the count above shows.
+if {$::env(REQUIRE_ANNOTATED) && $unannotated > 0} {
+  puts "pending: flat_parasitics_${mode}_$corner   $unannotated drivers without parasitics, see $annotation"
+  set failed 1
+}
+exit $failed
