@@ -8,10 +8,11 @@ module gangkhar_ec_tb;
   localparam real REG_FIRST_EDGE_NS = 21.7;
   localparam int RX_TO_CAN = 7;
   localparam int LATENCY_LIMIT = 10;
-  localparam int INIT_CYCLES = 256;
+  // Two synchronizer flops, two distribution stages and one cycle per bank word
+  localparam int INIT_CYCLES = 260;
   localparam int ACK_GRACE = 3;
   localparam int ACK_TIMEOUT = 400;
-  localparam int GARBAGE_CYCLES = 200;
+  localparam int JUNK_CYCLES = 200;
   localparam int STIM_DEPTH = 65536;
   localparam int EXP_DEPTH = 32768;
   localparam int RING = 64;
@@ -137,13 +138,12 @@ module gangkhar_ec_tb;
   int watchdog_cycle = 100000;
 
   // Reset bookkeeping
-  real core_reset_time = 0.0;
   real core_release_time = 1.0e30;
   int reg_edges_since_core_reset = 0;
   bit core_monitor_on = 1'b0;
   bit reg_monitor_on = 1'b0;
-  int garbage_until = 0;
-  bit garbage_on = 1'b0;
+  int junk_until = 0;
+  bit junk_on = 1'b0;
 
   // Received samples in flight
   int ring_edge [RING];
@@ -281,7 +281,7 @@ module gangkhar_ec_tb;
     rx_data = 14'($urandom);
 
     // Junk traffic while in reset or initializing
-    if (garbage_on && (!core_rst_n || next_edge < garbage_until)) begin
+    if (junk_on && (!core_rst_n || next_edge < junk_until)) begin
       ref_valid = 1'($urandom);
       rx_valid = 1'($urandom);
     end
@@ -479,19 +479,18 @@ module gangkhar_ec_tb;
   // Resets
   task automatic assert_core_reset();
     core_rst_n = 1'b0;
-    core_reset_time = $realtime;
     core_release_time = 1.0e30;
     reg_edges_since_core_reset = 0;
     replay_on = 1'b0;
     exp_on = 1'b0;
-    garbage_on = 1'b1;
+    junk_on = 1'b1;
     clear_ring();
   endtask
 
   task automatic release_core_reset();
     core_rst_n = 1'b1;
     core_release_time = $realtime;
-    garbage_until = cycle + GARBAGE_CYCLES;
+    junk_until = cycle + JUNK_CYCLES;
     shadow_reset();
   endtask
 
@@ -502,7 +501,7 @@ module gangkhar_ec_tb;
     idle_register_inputs();
   endtask
 
-  // Both resets are held for exactly their minimum of four cycles of their own clock.
+  // Each reset is held for exactly its minimum, four cycles of its own clock, and both together for the longer.
   task automatic pulse_reset(input int kind);
     case (kind)
       RESET_CORE: begin
@@ -518,9 +517,8 @@ module gangkhar_ec_tb;
       default: begin
         assert_core_reset();
         assert_reg_reset();
-        #(4.0 * period_ns);
+        #(4.0 * REG_PERIOD_NS);
         release_core_reset();
-        #(4.0 * REG_PERIOD_NS - 4.0 * period_ns);
         reg_rst_n = 1'b1;
       end
     endcase
@@ -541,6 +539,8 @@ module gangkhar_ec_tb;
     reg_monitor_on = 1'b1;
   endtask
 
+  real shortest_init = 1.0e9;
+
   // The port holds the first access until initialization is done, so that read is the poll.
   task automatic wait_ready(input bit at_once);
     logic [15:0] data;
@@ -551,6 +551,8 @@ module gangkhar_ec_tb;
       fail($sformatf("first access after reset read INIT_DONE = %04h, expected %04h", last_rdata, INIT_ALL_DONE));
     if (last_ack_time < core_release_time + INIT_CYCLES * period_ns)
       fail("first access after reset acknowledged before initialization could finish");
+    if ((last_ack_time - core_release_time) / period_ns < shortest_init)
+      shortest_init = (last_ack_time - core_release_time) / period_ns;
     for (int poll = 0; poll < 8; poll++) begin
       reg_read(ADDR_STATUS, data);
       if (data[0] === 1'b1) begin
@@ -805,10 +807,11 @@ module gangkhar_ec_tb;
       if (now_value !== 16'h0000)
         fail($sformatf("%s: register reads %04h after both resets", what, now_value));
     end else begin
-      reg_transfer(1'b0, target, 16'($urandom), 1'b1);
-      if (!last_finished)
-        fail({what, ": access after the reset did not complete"});
-      now_value = last_rdata;
+      // A different register first, so a stale acknowledge of the cut-off transfer shows
+      reg_transfer(1'b0, ADDR_ID, 16'($urandom), 1'b1);
+      if (!last_finished || last_rdata !== ID_VALUE)
+        fail($sformatf("%s: first access after the reset read ID = %04h", what, last_rdata));
+      reg_read(target, now_value);
       if (write && acked && now_value !== new_value)
         fail($sformatf("%s: write acknowledged but register reads %04h, expected %04h", what, now_value, new_value));
       if (write && now_value !== new_value && now_value !== old_value)
@@ -872,6 +875,27 @@ module gangkhar_ec_tb;
     port_busy = 1'b0;
   endtask
 
+  localparam int MID_RESETS = 8;
+
+  // Nominal round-robin traffic on every line, each received sample giving a can
+  task automatic build_plain_traffic(input int frames);
+    int line;
+    int rx_frame;
+
+    traffic_count = 0;
+    access_count = 0;
+    exp_count = 0;
+    for (int edge_number = 0; edge_number < 256 * (frames + 1); edge_number += 8) begin
+      if (edge_number / 256 < frames)
+        add_traffic(edge_number, KIND_REF, (edge_number % 256) / 8, int'($urandom_range(4095)), CAN_FROM_EXP);
+      line = ((edge_number % 256) / 8 + 16) % LINES;
+      rx_frame = edge_number % 256 >= 128 ? edge_number / 256 : edge_number / 256 - 1;
+      if (rx_frame >= 0 && rx_frame < frames)
+        add_traffic(edge_number, KIND_RX, line, int'($urandom_range(16383)), CAN_REQUIRED);
+    end
+    last_event_edge = traffic_edge[traffic_count - 1];
+  endtask
+
   task automatic run_reset_test(input int kind);
     if (kind == RESET_REG) begin
       load_case("traffic");
@@ -886,6 +910,20 @@ module gangkhar_ec_tb;
     end
 
     handshake_sweep(kind);
+
+    // Resets at several points of a pass, each followed by traffic that must find every line fresh
+    for (int k = 0; k < MID_RESETS; k++) begin
+      build_plain_traffic(3);
+      start_replay(1'b0);
+      wait_cycle(base + 300 + 61 * k);
+      #((0.13 + 0.11 * k) * period_ns);
+      pulse_reset(kind);
+      wait_ready(1'b1);
+    end
+    build_plain_traffic(3);
+    start_replay(1'b0);
+    finish_replay();
+    expect_clean_status("after traffic between resets");
 
     // Reset in mid-traffic, then a fresh case from the state it leaves
     load_case("traffic");
@@ -968,6 +1006,7 @@ module gangkhar_ec_tb;
   localparam int TURN_FRAME = 110;
   localparam int RX_ERROR_FRAME = 114;
   localparam int LATE_FRAME = 118;
+  localparam int SKIP_FRAME = 122;
   localparam int BOUNDARY_FRAME = 124;
   localparam int EQUAL_FRAME = 126;
   localparam int BURST_FRAME = 139;
@@ -1100,6 +1139,7 @@ module gangkhar_ec_tb;
         skip = rx_frame < 0 || rx_frame >= OWN_FRAMES;
         skip |= line < 4 && (rx_frame == LATE_FRAME || rx_frame == LATE_FRAME + 1);
         skip |= line < BURST_LINES && rx_frame == BURST_FRAME;
+        skip |= line >= 4 && line < 8 && rx_frame == SKIP_FRAME;
         skip |= line >= 16 && line < 20 && rx_frame == BOUNDARY_FRAME;
         skip |= line >= 24 && line < 28 && rx_frame == BOUNDARY_FRAME;
         if (!skip)
@@ -1267,6 +1307,8 @@ module gangkhar_ec_tb;
     expect_sticky(16'h0F01, "STATUS after a second received sample");
     wait_cycle(base + 256 * (LATE_FRAME + 2) + 160);
     expect_sticky(16'hF001, "STATUS after late steps");
+    wait_cycle(base + 256 * (SKIP_FRAME + 1) + 200);
+    reg_expect(ADDR_STATUS, STATUS_READY, 16'hFFFF, "STATUS after a line skipped one received sample");
     wait_cycle(base + 256 * (BOUNDARY_FRAME + 1) + 160);
     expect_sticky(16'h00F1, "STATUS after references at window boundaries");
     wait_cycle(base + 256 * (EQUAL_FRAME + 1) + 160);
@@ -1312,6 +1354,7 @@ module gangkhar_ec_tb;
         fail({"unknown test ", test_name});
     endcase
 
+    $display("first access after a core reset acknowledged %.1f core cycles after the release at the earliest", shortest_init);
     $display("FIGURE rx_to_can_cycles %0d", max_latency);
     if (max_latency > LATENCY_LIMIT)
       fail($sformatf("rx to can latency %0d above %0d", max_latency, LATENCY_LIMIT));
