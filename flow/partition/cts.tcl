@@ -13,6 +13,55 @@ estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
   -sink_clustering_buffer $cts_leaf_buffer
 
+# Early bank clocks
+# Each bank clock pin moves up its branch of the tree to the net that arrives
+# about bank_clock_advance before its leaf. The banks' input hold times reach
+# 1 ns at the slow corner, while their inputs have over 4 ns of setup slack
+# and their read data gains from the earlier edge, so an early bank clock
+# saves most of the hold buffers on some 330 bank inputs.
+proc clock_driver_input {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {[[$driver getMaster] isBlock] || [llength [$driver getITerms]] > 4} {
+        return ""
+      }
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          return $input
+        }
+      }
+    }
+  }
+  return ""
+}
+
+set ::clock_tree_built 1
+read_checked_sdc $::env(PART_SDC)
+estimate_parasitics -placement
+foreach inst [bank_instances] {
+  foreach pin {A_CLK B_CLK} {
+    set iterm [$inst findITerm $pin]
+    set leaf [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+    set target [expr {$leaf - $bank_clock_advance}]
+    set best [$iterm getNet]
+    set best_error [expr {abs($leaf - $target)}]
+    set input [clock_driver_input $best]
+    while {$input ne ""} {
+      set arrival [get_property [get_pins [[$input getInst] getName]/[[$input getMTerm] getName]] arrival_max_rise]
+      if {abs($arrival - $target) < $best_error} {
+        set best [$input getNet]
+        set best_error [expr {abs($arrival - $target)}]
+      }
+      set input [clock_driver_input [$input getNet]]
+    }
+    $iterm disconnect
+    $iterm connect $best
+    puts [format "bank clock: %s/%s from %.3f ns to %s" [$inst getName] $pin $leaf [$best getName]]
+  }
+}
+detailed_placement
+
 # Propagated clocks, and port budgets from the tree's arrivals
 set ::clock_tree_built 1
 read_checked_sdc $::env(PART_SDC)

@@ -61,6 +61,9 @@ set scan_twins {
 set scan_buffer sg13g2_buf_1
 
 # Placement
+set port_buffer sg13g2_buf_1
+set tie_cells {sg13g2_tielo L_LO sg13g2_tiehi L_HI}
+set tie_fanout 8
 set place_density 0.62
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
@@ -76,6 +79,7 @@ set cts_max_skew 0.15
 set cts_leaf_buffer sg13g2_buf_2
 set hold_margin 0.03
 set bank_hold_margin 0.1
+set bank_clock_advance 0.65
 set recovery_setup_margin 0.15
 
 # Routing
