@@ -165,7 +165,7 @@ checks-scan: checks-placed
 	    cat $(CHECKS_BUILD)/scan/gangkhar_ec.lengths; grep -E 'FAIL|ERROR|rror' $(CHECKS_BUILD)/scan/gangkhar_ec.log | head -5; \
 	    echo "pending: scan_shift_top   a chain of the top does not shift, see $(CHECKS_BUILD)/scan/gangkhar_ec.log"; failed=1; \
 	fi; \
-	echo "scan: $(CHECK_STAGE) netlists"; \
+	echo "scan: $(CHECK_PARTITION_NETLIST) and $(CHECK_TOP_NETLIST)"; \
 	exit $$failed
 
 # The partition netlist with one flop's scan enable tied low, where it must fail
