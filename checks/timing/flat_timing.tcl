@@ -34,6 +34,8 @@ if {[catch {
   set setup_tns [total_negative_slack -max]
   set hold_wns [worst_slack -min]
   set hold_tns [total_negative_slack -min]
+  set setup_end [get_full_name [[lindex [find_timing_paths -path_delay max -sort_by_slack] 0] pin]]
+  set hold_end [get_full_name [[lindex [find_timing_paths -path_delay min -sort_by_slack] 0] pin]]
 
   report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $report
   report_checks -path_delay min -group_path_count 10 -digits 3 >> $report
@@ -56,11 +58,13 @@ puts [format "flat %-7s %-4s setup WNS %7.3f TNS %9.3f ns, hold WNS %7.3f TNS %9
 
 set failed 0
 if {$setup_wns < 0} {
-  puts [format "pending: flat_setup_%s_%s   WNS %.3f ns, TNS %.3f ns across both levels" $mode $corner $setup_wns $setup_tns]
+  puts [format "pending: flat_setup_%s_%s   WNS %.3f ns at %s, TNS %.3f ns across both levels" \
+    $mode $corner $setup_wns $setup_end $setup_tns]
   set failed 1
 }
 if {$hold_wns < 0} {
-  puts [format "pending: flat_hold_%s_%s   WNS %.3f ns, TNS %.3f ns across both levels" $mode $corner $hold_wns $hold_tns]
+  puts [format "pending: flat_hold_%s_%s   WNS %.3f ns at %s, TNS %.3f ns across both levels" \
+    $mode $corner $hold_wns $hold_end $hold_tns]
   set failed 1
 }
 
