@@ -157,13 +157,13 @@ checks-scan: checks-placed
 	    echo "scan ec_partition: $$(cat $(CHECKS_BUILD)/scan/ec_partition.lengths), each seen at its scan_out after exactly its length"; \
 	else \
 	    cat $(CHECKS_BUILD)/scan/ec_partition.lengths; grep -E 'FAIL|ERROR|rror' $(CHECKS_BUILD)/scan/ec_partition.log | head -5; \
-	    echo "pending: scan_shift_partition   a chain of the partition does not shift, see $(CHECKS_BUILD)/scan/ec_partition.log"; failed=1; \
+	    echo "pending: scan_shift_partition   a partition chain does not shift, or the run failed, see $(CHECKS_BUILD)/scan/ec_partition.log"; failed=1; \
 	fi; \
 	if $(call scan_shift,gangkhar_ec,gangkhar_ec,top_scan_tb,$(CHECK_TOP_NETLIST) $(CHECK_PARTITION_NETLIST),$(CHECK_SCAN_TOP_FILES)); then \
 	    echo "scan gangkhar_ec: $$(cat $(CHECKS_BUILD)/scan/gangkhar_ec.lengths), each seen at its scan_out after exactly its length"; \
 	else \
 	    cat $(CHECKS_BUILD)/scan/gangkhar_ec.lengths; grep -E 'FAIL|ERROR|rror' $(CHECKS_BUILD)/scan/gangkhar_ec.log | head -5; \
-	    echo "pending: scan_shift_top   a chain of the top does not shift, see $(CHECKS_BUILD)/scan/gangkhar_ec.log"; failed=1; \
+	    echo "pending: scan_shift_top   a top chain does not shift, or the run failed, see $(CHECKS_BUILD)/scan/gangkhar_ec.log"; failed=1; \
 	fi; \
 	echo "scan: $(CHECK_PARTITION_NETLIST) and $(CHECK_TOP_NETLIST)"; \
 	exit $$failed
@@ -197,7 +197,7 @@ checks-xreset:
 	    if [ $$version = netlist ]; then files="$(CHECK_XRESET_NETLIST_FILES)"; fi; \
 	    if $(call xreset,$$version,$$files) | sed "s/^/xreset $$version: /"; then :; else \
 	        grep -m5 -E 'FAIL|ERROR|rror' $(CHECKS_BUILD)/xreset/$$version.log; \
-	        echo "pending: xreset_$$version   a control output is unknown after reset, see $(CHECKS_BUILD)/xreset/$$version.log"; \
+	        echo "pending: xreset_$$version   a control output is unknown after reset, or the run failed, see $(CHECKS_BUILD)/xreset/$$version.log"; \
 	        failed=1; \
 	    fi; \
 	done; \
@@ -268,7 +268,11 @@ checks-figures-fails: checks-placed
 
 # TopMetal2 wide-line spacing of the top, from flow/top
 checks-tm2:
-	@DEF=$(CHECK_TOP_DEF) LEFS="$(TOP_LEFS)" $(CHECK_TIMEOUT) $(PNR) flow/top/check_tm2_spacing.tcl > $(CHECKS_BUILD)/tm2.log 2>&1; \
-	status=$$?; grep '^TM2' $(CHECKS_BUILD)/tm2.log | tail -3; \
-	if [ $$status -ne 0 ]; then echo "pending: tm2_spacing   TM2.bR on $(CHECK_TOP_DEF), see $(CHECKS_BUILD)/tm2.log"; fi; \
-	exit $$status
+	@if DEF=$(CHECK_TOP_DEF) LEFS="$(TOP_LEFS)" $(CHECK_TIMEOUT) $(PNR) flow/top/check_tm2_spacing.tcl \
+	    > $(CHECKS_BUILD)/tm2.log 2>&1; then \
+	    grep '^TM2' $(CHECKS_BUILD)/tm2.log | tail -3; \
+	else \
+	    grep '^TM2' $(CHECKS_BUILD)/tm2.log | tail -3 || tail -3 $(CHECKS_BUILD)/tm2.log; \
+	    echo "pending: tm2_spacing   TM2.bR fails or can't run on $(CHECK_TOP_DEF), see $(CHECKS_BUILD)/tm2.log"; \
+	    exit 1; \
+	fi
