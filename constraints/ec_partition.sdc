@@ -1,8 +1,11 @@
-# Gangkhar-EC partition. The mode file sets $mode (func, shift, capture or
-# flow) and sources this one.
+# Gangkhar-EC partition. The mode file sets $mode (func, shift, capture, flow
+# or views) and sources this one.
 
 if {![info exists drivers]} {
     set drivers 1
+}
+if {![info exists derates]} {
+    set derates 1
 }
 
 # Clock
@@ -21,12 +24,18 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # On-chip variation
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late 1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late 1.05 -net_delay
+# The timing views leave it out, because the top derates the partition's
+# arcs as it does its own cells.
+if {$derates} {
+    set_timing_derate -early 0.95 -cell_delay
+    set_timing_derate -late 1.05 -cell_delay
+    set_timing_derate -early 0.95 -net_delay
+    set_timing_derate -late 1.05 -net_delay
+}
 
 # Test mode pins
+# The flow and the timing views hold neither pin, so that scan and test arcs
+# stay timed.
 switch $mode {
     func {
         # Functional mode: the top ties test_mode and scan_en low.

@@ -1,3 +1,4 @@
-set mode func
+set mode views
 set drivers 0
+set derates 0
 source [file join [file dirname [info script]] ec_partition.sdc]

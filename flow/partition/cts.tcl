@@ -15,7 +15,8 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_
 
 # Early bank clocks
 # Each bank clock pin moves up its branch of the tree to the net that arrives
-# about bank_clock_advance before its leaf. The banks' input hold times reach
+# closest to bank_clock_advance before its leaf and still has room under the
+# fanout limit. The banks' input hold times reach
 # 1 ns at the slow corner, while their inputs have over 4 ns of setup slack
 # and their read data gains from the earlier edge, so an early bank clock
 # saves most of the hold buffers on some 330 bank inputs.
@@ -49,7 +50,8 @@ foreach inst [bank_instances] {
     set input [clock_driver_input $best]
     while {$input ne ""} {
       set arrival [get_property [get_pins [[$input getInst] getName]/[[$input getMTerm] getName]] arrival_max_rise]
-      if {abs($arrival - $target) < $best_error} {
+      set loads [expr {[llength [[$input getNet] getITerms]] - 1}]
+      if {abs($arrival - $target) < $best_error && $loads < $cts_cluster_size} {
         set best [$input getNet]
         set best_error [expr {abs($arrival - $target)}]
       }

@@ -1,6 +1,7 @@
 # Partition fill and final database
 source [file dirname [info script]]/setup.tcl
 load_stage 7_route
+write_verilog $build_dir/final.v
 
 # Decap cells are left out, because they break the kit's Metal1 spacing rule
 # (M1.b) beside some cells.
@@ -24,4 +25,8 @@ report_utilization
 
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
-write_verilog $build_dir/final.v
+
+# Parasitics for the hand-off, after the database is written, because the
+# extraction drops the router's patches
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $build_dir/final.spef
