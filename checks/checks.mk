@@ -5,13 +5,13 @@ CHECKS_BUILD := $(BUILD)/checks
 SIGNOFF_OUT := $(BUILD)/signoff
 CHECK_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 CHECK_TIMEOUT := timeout 1200
+CHECK_MODES := func shift capture
+CHECK_CORNERS := slow fast
 
 # The simulator starts a thread for every CPU it may use, so its runs are held
 # to four CPUs.
 CHECK_CPU_LIST ?= 0-3
 CHECK_SIM_CPUS := taskset -c $(CHECK_CPU_LIST)
-CHECK_MODES := func shift capture
-CHECK_CORNERS := slow fast
 
 # Views by corner, as sign-off reads them
 CHECK_LEFS := $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef
