@@ -1,21 +1,38 @@
 # Partition Liberty for one corner (CORNER = slow, typ or fast)
 source [file join [file dirname [info script]] settings.tcl]
+
+# Source database and output folder
+# The routed database wins once it exists. ABSTRACT_DIR sends the views to
+# another folder, such as the hand-off.
+set partition_db $::env(PARTITION_DB)
+set routed_db [file join $repo_dir build partition final.odb]
+if {[file exists $routed_db]} {
+  set partition_db $routed_db
+}
+puts "views from $partition_db"
+
+if {[info exists ::env(ABSTRACT_DIR)]} {
+  set abstract_dir [file normalize $::env(ABSTRACT_DIR)]
+  set partition_lef $abstract_dir/ec_partition.lef
+  foreach corner {slow typ fast} {
+    set partition_lib($corner) $abstract_dir/ec_partition_$corner.lib
+  }
+}
 set corner $::env(CORNER)
 
 # One corner per session, because with several loaded every view takes the slow
-# corner's clock-to-output.
-read_db $::env(PARTITION_DB)
-read_liberty $cell_lib($corner)
+# corner's clock-to-output. The cells are timed with the platform's Liberty, as
+# in the partition's own sign-off.
+read_db $partition_db
+set view_cell_lib(slow) $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set view_cell_lib(typ) $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set view_cell_lib(fast) $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty $view_cell_lib($corner)
 foreach lib $sram_libs($corner) {
   read_liberty $lib
 }
 
-# The SDC carries no set_driving_cell, or the clock port's driver would be counted
-# into every arc.
-read_sdc $::env(PARTITION_ABSTRACT_SDC)
-source $platform_dir/setRC.tcl
-
-# Parasitics from what the database holds
+# A routed database has its tree, so its clocks are propagated
 set block [ord::get_db_block]
 set routed 0
 set placed 0
@@ -31,9 +48,16 @@ foreach inst [$block getInsts] {
     break
   }
 }
+set ::clock_tree_built $routed
+
+# The SDC carries no set_driving_cell, or the clock port's driver would be counted
+# into every arc, and no derates, which the top applies itself.
+read_sdc $::env(PARTITION_ABSTRACT_SDC)
+source $platform_dir/setRC.tcl
+
+# Parasitics from what the database holds
 if {$routed} {
-  set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 } elseif {$placed} {
   estimate_parasitics -placement
 }
