@@ -72,7 +72,7 @@ partition-route: partition-global-route
 	$(call once,partition-route,$(PART_DIR)/6_global_route.odb $(PART_SDC_INPUTS) $(PART_COMMON) flow/partition/detail_route.tcl,$(PART_DIR)/7_route.odb,$(call part_stage,flow/partition/detail_route.tcl,$(PART_DIR)/7_route.log,$(PART_LATE_CORNERS)))
 
 partition-final: partition-route
-	$(call once,partition-final,$(PART_DIR)/7_route.odb $(PART_COMMON) flow/partition/finish.tcl,$(PART_DIR)/final.odb $(PART_DIR)/final.def $(PART_DIR)/final.v,$(call part_stage,flow/partition/finish.tcl,$(PART_DIR)/final.log,$(PART_LATE_CORNERS)))
+	$(call once,partition-final,$(PART_DIR)/7_route.odb $(PART_COMMON) flow/partition/finish.tcl,$(PART_DIR)/final.odb $(PART_DIR)/final.def $(PART_DIR)/final.v $(PART_DIR)/final.spef,$(call part_stage,flow/partition/finish.tcl,$(PART_DIR)/final.log,$(PART_LATE_CORNERS)))
 
 partition-gds: partition-final
 	$(call once,partition-gds,$(PART_DIR)/final.def flow/partition/gds.py,$(PART_DIR)/final.gds,\
@@ -95,6 +95,31 @@ partition-routed-picture: partition-final
 	    || { tail -5 $(PART_DIR)/final_picture.log; exit 1; })
 
 partition-routed: partition-gds partition-routed-timing partition-routed-picture
+
+# Hand-off views: GDS, LEF, Liberty per corner, netlist, parasitics and SDC per mode
+HANDOFF_DIR := $(BUILD)/handoff/ec_partition
+HANDOFF_INPUTS := $(PART_DIR)/final.odb $(PART_DIR)/final.gds $(PART_DIR)/final.v $(PART_DIR)/final.spef \
+    constraints/ec_partition_views.sdc $(PART_SDC_INPUTS) $(PART_MODE_SDC) constraints/ec_partition_shift.sdc \
+    flow/top/abstract_lef.tcl flow/top/abstract_timing.tcl flow/top/settings.tcl flow/partition/handoff_sdc.tcl
+
+.PHONY: partition-handoff
+partition-handoff: partition-gds
+	$(call once,partition-handoff,$(HANDOFF_INPUTS),$(HANDOFF_DIR)/ec_partition.gds $(HANDOFF_DIR)/ec_partition_fast.lib,\
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR) && \
+	{ ABSTRACT_DIR=$(abspath $(HANDOFF_DIR)) PARTITION_DB=$(abspath $(PART_DIR)/final.odb) \
+	    $(PNR) flow/top/abstract_lef.tcl > $(HANDOFF_DIR)/lef.log 2>&1 || { tail -20 $(HANDOFF_DIR)/lef.log; exit 1; }; } && \
+	for corner in slow typ fast; do \
+	    CORNER=$$corner ABSTRACT_DIR=$(abspath $(HANDOFF_DIR)) PARTITION_DB=$(abspath $(PART_DIR)/final.odb) \
+	    PARTITION_ABSTRACT_SDC=$(abspath constraints/ec_partition_views.sdc) \
+	    $(PNR) flow/top/abstract_timing.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
+	done && \
+	for mode in func shift capture; do \
+	    $(call part_stage,flow/partition/handoff_sdc.tcl,$(HANDOFF_DIR)/sdc_$$mode.log,PART_SDC=$(abspath constraints/ec_partition_$$mode.sdc) PART_HANDOFF_SDC=$(abspath $(HANDOFF_DIR))/ec_partition_$$mode.sdc); \
+	done && \
+	cp $(PART_DIR)/final.gds $(HANDOFF_DIR)/ec_partition.gds && \
+	cp $(PART_DIR)/final.v $(HANDOFF_DIR)/ec_partition.v && \
+	cp $(PART_DIR)/final.spef $(HANDOFF_DIR)/ec_partition.spef && \
+	rm -f $(HANDOFF_DIR)/*.log && ls $(HANDOFF_DIR))
 
 # Floorplan and scan targets, held on the placed DEF
 floorplan-check: partition-place
