@@ -89,9 +89,15 @@ checks:
 
 # Each check on a bad input, where it must fail
 checks-fails:
-	@for demo in $(CHECK_DEMOS); do \
-	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$demo; then echo "$$demo: shown"; else echo "$$demo: NOT SHOWN"; exit 1; fi; \
-	done
+	@missing=0; \
+	for demo in $(CHECK_DEMOS); do \
+	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$demo; then \
+	        echo "$$demo: failed as it must"; \
+	    else \
+	        echo "$$demo: NOT SHOWN"; missing=1; \
+	    fi; \
+	done; \
+	exit $$missing
 
 # Placement estimates of both levels, for the checks before sign-off
 checks-placed:
@@ -220,13 +226,20 @@ ir_budget = python3 checks/ir/ir_budget.py --partition-ir $(1) --partition-def $
 checks-ir:
 	@$(call ir_budget,$(CHECK_PARTITION_IR),$(CHECK_TOP_IR))
 
-# The same with 30 mV more drop at one partition bank, where it must fail
+# A hand-made pair of levels in tests/cases/ir_budget, which passes as it is,
+# with 30 mV more drop at the partition bank, where it must fail
+CHECK_IR_CASE := tests/cases/ir_budget
+
 checks-ir-fails:
 	@rm -rf $(CHECKS_BUILD)/ir_bad && mkdir -p $(CHECKS_BUILD)/ir_bad
-	@cp -r $(CHECK_PARTITION_IR) $(CHECKS_BUILD)/ir_bad/partition
+	@cp -r $(CHECK_IR_CASE)/partition $(CHECK_IR_CASE)/top $(CHECKS_BUILD)/ir_bad/
 	@awk -F, -v OFS=, '$$1 == "u_coef0.u_mem" { $$6 = sprintf("%.6f", $$6 - 0.03) } { print }' \
-	    $(CHECK_PARTITION_IR)/VDD.voltage.csv > $(CHECKS_BUILD)/ir_bad/partition/VDD.voltage.csv
-	@if $(call ir_budget,$(CHECKS_BUILD)/ir_bad/partition,$(CHECK_TOP_IR)) > $(CHECKS_BUILD)/ir_bad/result.txt; then \
+	    $(CHECK_IR_CASE)/partition/VDD.voltage.csv > $(CHECKS_BUILD)/ir_bad/partition/VDD.voltage.csv
+	@python3 checks/ir/ir_budget.py --partition-ir $(CHECK_IR_CASE)/partition --partition-def $(CHECK_IR_CASE)/partition.def \
+	    --top-ir $(CHECK_IR_CASE)/top --top-def $(CHECK_IR_CASE)/top.def > $(CHECKS_BUILD)/ir_bad/good.txt \
+	    || { cat $(CHECKS_BUILD)/ir_bad/good.txt; echo "the IR check failed the unchanged case"; exit 1; }
+	@if python3 checks/ir/ir_budget.py --partition-ir $(CHECKS_BUILD)/ir_bad/partition --partition-def $(CHECK_IR_CASE)/partition.def \
+	    --top-ir $(CHECKS_BUILD)/ir_bad/top --top-def $(CHECK_IR_CASE)/top.def > $(CHECKS_BUILD)/ir_bad/result.txt; then \
 	    cat $(CHECKS_BUILD)/ir_bad/result.txt; echo "the IR check passed 30 mV more at a bank"; exit 1; \
 	fi
 	@grep -E '^FAIL' $(CHECKS_BUILD)/ir_bad/result.txt
