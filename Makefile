@@ -91,17 +91,17 @@ PARTITION_PLACED_DEF ?= $(BUILD)/partition/place.def
 FLOORPLAN_CHECK_TARGET ?= floorplan-check
 
 # Equivalence with the RTL
-.PHONY: eqcheck eqcheck-partition eqcheck-top eqcheck-placed
-eqcheck: eqcheck-partition eqcheck-top eqcheck-placed
+.PHONY: equiv equiv-partition equiv-top equiv-placed
+equiv: equiv-partition equiv-top equiv-placed
 
-eqcheck-partition: synth-partition
-	$(call once,eqcheck-partition,$(SYNTH_PARTITION_DIR)/netlist.v $(SYNTH_PARTITION_DIR)/files.f $(PARTITION_RTL) $(EQUIV_INPUTS),,$(EQUIV_RUN) ec_partition $(SYNTH_PARTITION_DIR)/files.f $(SYNTH_PARTITION_DIR)/netlist.v $(SYNTH_PARTITION_DIR)/stages $(BUILD)/equiv/ec_partition)
+equiv-partition: synth-partition
+	$(call once,equiv-partition,$(SYNTH_PARTITION_DIR)/netlist.v $(SYNTH_PARTITION_DIR)/files.f $(PARTITION_RTL) $(EQUIV_INPUTS),,$(EQUIV_RUN) ec_partition $(SYNTH_PARTITION_DIR)/files.f $(SYNTH_PARTITION_DIR)/netlist.v $(SYNTH_PARTITION_DIR)/stages $(BUILD)/equiv/ec_partition)
 
-eqcheck-top: synth-top
-	$(call once,eqcheck-top,$(SYNTH_TOP_DIR)/netlist.v $(SYNTH_TOP_DIR)/files.f $(TOP_RTL) $(EQUIV_INPUTS),,$(EQUIV_RUN) gangkhar_ec $(SYNTH_TOP_DIR)/files.f $(SYNTH_TOP_DIR)/netlist.v $(SYNTH_TOP_DIR)/stages $(BUILD)/equiv/gangkhar_ec)
+equiv-top: synth-top
+	$(call once,equiv-top,$(SYNTH_TOP_DIR)/netlist.v $(SYNTH_TOP_DIR)/files.f $(TOP_RTL) $(EQUIV_INPUTS),,$(EQUIV_RUN) gangkhar_ec $(SYNTH_TOP_DIR)/files.f $(SYNTH_TOP_DIR)/netlist.v $(SYNTH_TOP_DIR)/stages $(BUILD)/equiv/gangkhar_ec)
 
-eqcheck-placed: $(PARTITION_PLACE_TARGET)
-	$(call once,eqcheck-placed,$(PARTITION_PLACED_NETLIST) $(SYNTH_PARTITION_DIR)/files.f $(PARTITION_RTL) $(EQUIV_INPUTS),,$(EQUIV_RUN) ec_partition $(SYNTH_PARTITION_DIR)/files.f $(PARTITION_PLACED_NETLIST) $(SYNTH_PARTITION_DIR)/stages $(BUILD)/equiv/ec_partition_placed scan)
+equiv-placed: $(PARTITION_PLACE_TARGET)
+	$(call once,equiv-placed,$(PARTITION_PLACED_NETLIST) $(SYNTH_PARTITION_DIR)/files.f $(PARTITION_RTL) $(EQUIV_INPUTS),,$(EQUIV_RUN) ec_partition $(SYNTH_PARTITION_DIR)/files.f $(PARTITION_PLACED_NETLIST) $(SYNTH_PARTITION_DIR)/stages $(BUILD)/equiv/ec_partition_placed scan)
 
 # Sign-off checks that need only the sources
 .PHONY: signoff-design signoff-design-top signoff-design-partition bench
@@ -147,7 +147,7 @@ signoff:
 
 # Continuous integration: every step runs, and each one's result is kept
 CI_STEPS = lint signoff-design-top signoff-design-partition bench coverage mutants synth-partition synth-top \
-           $(PARTITION_PLACE_TARGET) eqcheck-placed eqcheck-partition eqcheck-top \
+           $(PARTITION_PLACE_TARGET) equiv-placed equiv-partition equiv-top \
            early-partition early-top $(FLOORPLAN_CHECK_TARGET)
 
 .PHONY: ci

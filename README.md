@@ -36,7 +36,7 @@ each step, and their versions, is in [tools/README.rst](tools/README.rst).
 | `make ci` | everything that CI runs (the test command) |
 | `make lint` | RTL lint of both levels |
 | `make synth-partition`, `make synth-top` | synthesis of each level |
-| `make eqcheck` | equivalence of the synthesized and placed netlists with the RTL |
+| `make equiv` | equivalence of the synthesized and placed netlists with the RTL |
 | `make bench` | the sign-off testbench check |
 | `make mutants` | the sign-off mutant check |
 | `make sim TEST=traffic` | one testbench run in the simulator |
