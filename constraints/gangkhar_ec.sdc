@@ -129,7 +129,8 @@ set_false_path -hold -from $core_to_reg -to [get_clocks reg_clk]
 if {$mode eq "flow"} {
     # The layout leaves test_mode and scan_en free, so that both arms of the
     # scan muxes are timed and shift paths get hold repair. Both are static
-    # in every mode that sign-off times, so into the reg_clk domain we give
-    # them half a reg_clk period rather than the edge pair of two clocks.
-    set_max_delay 20.0 -from [get_ports {test_mode scan_en}] -to [get_clocks reg_clk]
+    # in every mode that sign-off times, and both run the length of the
+    # strip, so we give them the 20 ns that they have in shift into either
+    # clock rather than half a core_clk period.
+    set_max_delay 20.0 -from [get_ports {test_mode scan_en}] -to [get_clocks {core_clk reg_clk}]
 }
