@@ -1,4 +1,5 @@
-# Top level (gangkhar_ec): partition abstract, strip floorplan, grid, scan, placement
+# Top level (gangkhar_ec): partition abstract, strip floorplan, grid, scan, placement,
+# clock tree, routing, GDS and hand-off views
 
 TOP_DIR := $(BUILD)/top
 TOP_PARTITION_DB ?= $(BUILD)/partition/4_place.odb
@@ -27,15 +28,24 @@ top_abstract = mkdir -p $(TOP_DIR)/abstract && \
             { tail -30 $(TOP_DIR)/abstract/$$corner.log; exit 1; }; \
     done
 
+# $(call top_timing,STAGE) reports each mode at each corner that the stage times
 top_timing = for mode in func capture shift; do \
-        MODE=$$mode STAGE=5_place $(PNR) flow/top/report_timing.tcl > $(TOP_DIR)/timing_$$mode.log 2>&1 || \
-            { tail -30 $(TOP_DIR)/timing_$$mode.log; exit 1; }; \
-        grep '^5_place' $(TOP_DIR)/timing_$$mode.log; \
+        MODE=$$mode STAGE=$(1) $(TOP_ENV) $(PNR) flow/top/report_timing.tcl > $(TOP_DIR)/timing_$(1)_$$mode.log 2>&1 || \
+            { tail -30 $(TOP_DIR)/timing_$(1)_$$mode.log; exit 1; }; \
+        grep '^$(1)' $(TOP_DIR)/timing_$(1)_$$mode.log; \
     done
 
-.PHONY: top top-abstract top-floorplan top-power top-scan top-place top-timing top-picture \
-        top-tm2-check top-tm2-check-fails
-top: top-timing top-picture top-tm2-check
+TOP_PARTITION_GDS ?= $(BUILD)/partition/final.gds
+TOP_GDS_FILES = $(TOP_PLATFORM)/gds/sg13g2_stdcell.gds $(TOP_PLATFORM)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds \
+                $(TOP_PARTITION_GDS)
+TOP_HANDOFF_DIR := $(BUILD)/handoff/gangkhar_ec
+TOP_ROUTE_CPUS ?= 0-5
+KLAYOUT ?= klayout
+
+.PHONY: top top-abstract top-floorplan top-power top-scan top-place top-place-timing top-cts \
+        top-global-route top-route top-final top-gds top-timing top-picture top-tm2-check \
+        top-tm2-check-fails top-handoff
+top: top-gds top-timing top-picture top-tm2-check
 
 # Partition LEF and one Liberty view a corner, from its latest database
 top-abstract:
@@ -55,17 +65,55 @@ top-place: top-scan
 	$(call once,top-place,$(TOP_DIR)/4_scan.odb flow/top/place.tcl $(TOP_COMMON),$(TOP_DIR)/5_place.odb,$(call top_stage,place,5_place))
 
 # Slow-corner timing of the placed strip in each mode
-top-timing: top-place
-	@$(top_timing)
+top-place-timing: top-place
+	@$(call top_timing,5_place)
 
-top-picture: top-place
-	STAGE=5_place QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/top/picture.tcl > $(TOP_DIR)/picture.log 2>&1
-	@echo "picture: $(TOP_DIR)/5_place.png"
+# Designed trunk, leaf trees, balance and repair
+top-cts: top-place
+	$(call once,top-cts,$(TOP_DIR)/5_place.odb $(TOP_DIR)/abstract/ec_partition_slow.lib $(TOP_DIR)/abstract/ec_partition_fast.lib $(TOP_FLOW_SDC) constraints/gangkhar_ec.sdc flow/top/cts.tcl $(TOP_COMMON),$(TOP_DIR)/6_cts.odb,$(call top_stage,cts,6_cts))
+
+# Edge antenna cells, global route and repair on its wires
+top-global-route: top-cts
+	$(call once,top-global-route,$(TOP_DIR)/6_cts.odb flow/top/global_route.tcl $(TOP_COMMON),$(TOP_DIR)/7_global_route.odb,$(call top_stage,global_route,7_global_route))
+
+# The router runs on six threads, held to six cores.
+top-route: top-global-route
+	$(call once,top-route,$(TOP_DIR)/7_global_route.odb flow/top/route.tcl $(TOP_COMMON),$(TOP_DIR)/8_route.odb,\
+	mkdir -p $(TOP_DIR) && { $(TOP_ENV) taskset -c $(TOP_ROUTE_CPUS) $(PNR) flow/top/route.tcl > $(TOP_DIR)/8_route.log 2>&1 || \
+	    { tail -30 $(TOP_DIR)/8_route.log; exit 1; }; })
+
+top-final: top-route
+	$(call once,top-final,$(TOP_DIR)/8_route.odb flow/top/final.tcl $(TOP_COMMON),$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v,$(call top_stage,final,final))
+
+top-gds: top-final
+	$(call once,top-gds,$(TOP_DIR)/final.def $(TOP_LEFS) $(TOP_GDS_FILES) flow/top/merge_gds.py,$(TOP_DIR)/final.gds,\
+	$(KLAYOUT) -zz -r flow/top/merge_gds.py -rd def_file=$(TOP_DIR)/final.def \
+	    -rd lefs="$(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_LEFS)" -rd gds="$(TOP_GDS_FILES)" \
+	    -rd map_file=$(TOP_PLATFORM)/sg13g2.map -rd out=$(TOP_DIR)/final.gds > $(TOP_DIR)/gds.log 2>&1 || \
+	    { tail -20 $(TOP_DIR)/gds.log; exit 1; })
+
+# Timing of the routed strip in each mode at both corners, on extracted wires
+top-timing: top-final
+	@$(call top_timing,final)
+
+top-picture: top-final
+	STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/top/picture.tcl > $(TOP_DIR)/picture.log 2>&1
+	@echo "picture: $(TOP_DIR)/final.png"
+
+# Hand-off views: GDS, netlist, parasitics and the constraints of every mode
+top-handoff: top-gds
+	rm -rf $(TOP_HANDOFF_DIR) && mkdir -p $(TOP_HANDOFF_DIR)
+	cp $(TOP_DIR)/final.gds $(TOP_HANDOFF_DIR)/gangkhar_ec.gds
+	cp $(TOP_DIR)/final.v $(TOP_HANDOFF_DIR)/gangkhar_ec.v
+	cp $(TOP_DIR)/final.spef $(TOP_HANDOFF_DIR)/gangkhar_ec.spef
+	cp constraints/gangkhar_ec.sdc constraints/gangkhar_ec_func.sdc constraints/gangkhar_ec_capture.sdc \
+	    constraints/gangkhar_ec_shift.sdc $(TOP_HANDOFF_DIR)/
+	@ls $(TOP_HANDOFF_DIR)
 
 # TopMetal2 wide-line spacing on the latest layout, and a run on a bad input that
 # must fail
-top-tm2-check: top-place
-	DEF=$(TOP_DIR)/5_place.def LEFS="$(TOP_LEFS)" $(PNR) flow/top/check_tm2_spacing.tcl | grep '^TM2'
+top-tm2-check: top-final
+	DEF=$(TOP_DIR)/final.def LEFS="$(TOP_LEFS)" $(PNR) flow/top/check_tm2_spacing.tcl | grep '^TM2'
 
 top-tm2-check-fails:
 	@mkdir -p $(TOP_DIR)

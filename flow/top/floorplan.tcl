@@ -42,9 +42,9 @@ if {[llength $partitions] != 4} {
   error "expected four $partition_cell instances, found [llength $partitions]"
 }
 foreach inst $partitions x [list 0 $partition_width $centre_x1 [expr {$centre_x1 + $partition_width}]] {
-  place_macro -macro_name [$inst getName] -location [list $x $channel_height] -orientation R0 -exact
+  place_macro -macro_name [$inst getName] -location [list $x $south_channel_height] -orientation R0 -exact
   $inst setPlacementStatus FIRM
-  puts [format "%s at (%.2f, %.2f) R0" [$inst getName] $x $channel_height]
+  puts [format "%s at (%.2f, %.2f) R0" [$inst getName] $x $south_channel_height]
 }
 
 # SRAMs in the centre column
@@ -55,8 +55,8 @@ set sram_master [[ord::get_db] findMaster $top_sram]
 set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
 set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
 set sram_x [expr {$site_width * floor(($centre_x0 + ($centre_width - $sram_width) / 2) / $site_width)}]
-set corr_y [expr {$channel_height + $partition_height - $sram_halo - $sram_height}]
-set noise_y [expr {$channel_height + $sram_halo}]
+set corr_y [expr {$south_channel_height + $partition_height - $sram_halo - $sram_height}]
+set noise_y [expr {$south_channel_height + $sram_halo}]
 set corr_y [expr {0.42 * floor($corr_y / 0.42)}]
 set noise_y [expr {0.42 * ceil($noise_y / 0.42)}]
 foreach {name orient y} [list u_corr_ram R0 $corr_y u_noise_ram MX $noise_y] {
@@ -93,16 +93,6 @@ foreach inst $partitions {
   odb::dbBlockage_create $block [expr {max(0, [$box xMin] - $halo)}] [expr {[$box yMin] - $halo}] \
     [expr {min([[$block getDieArea] xMax], [$box xMax] + $halo)}] [expr {[$box yMax] + $halo}]
 }
-
-# Ports
-# Samples enter and leave at the middle of the strip, next to the solver. The register
-# port and the test pins enter at the west end, in the two channel mouths, since
-# u_part0 fills the rest of that edge.
-set_io_pin_constraint -pin_names [port_names {ref_*}] -region $north_port_region
-set_io_pin_constraint -pin_names [port_names {rx_* can_* core_clk core_rst_n}] -region $south_port_region
-set_io_pin_constraint -pin_names [port_names {reg_*}] -region $west_north_region
-set_io_pin_constraint -pin_names [port_names {scan_* test_mode}] -region $west_south_region
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 # Scan flops
 source [file join $flow_dir scan_swap.tcl]

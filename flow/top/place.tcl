@@ -6,6 +6,7 @@ global_placement -timing_driven -density $place_density
 
 estimate_parasitics -placement
 repair_design
+mend_crossings
 
 detailed_placement
 check_placement

@@ -3,12 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 load_stage 2_floorplan
 
 # Supply nets
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VDD -pin_pattern {^VDD!$}
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -pin_pattern {^VSS!$}
-global_connect
+connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Top grid
@@ -77,6 +72,31 @@ for {set tap 0} {$tap < $tap_count} {incr tap} {
   $pin setPlacementStatus FIRM
   puts [format "tap %2d %s at (%.2f, %.2f)" $tap $net_name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
+
+# Ports
+# Samples enter and leave at the middle of the strip, next to the solver. The register
+# port and the test pins enter at the west end, in the two channel mouths, since
+# u_part0 fills the rest of that edge. Pins keep clear of the TopMetal1 straps,
+# whose via stacks down to the edge rails land on Metal4.
+set excludes {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1"} {
+        set x0 [expr {double([$box xMin]) / $dbu - 1.0}]
+        set x1 [expr {double([$box xMax]) / $dbu + 1.0}]
+        foreach edge {top bottom} {
+          lappend excludes -exclude [format "%s:%.2f-%.2f" $edge $x0 $x1]
+        }
+      }
+    }
+  }
+}
+set_io_pin_constraint -pin_names [port_names {ref_*}] -region $north_port_region
+set_io_pin_constraint -pin_names [port_names {rx_* can_* core_clk core_rst_n}] -region $south_port_region
+set_io_pin_constraint -pin_names [port_names {reg_*}] -region $west_north_region
+set_io_pin_constraint -pin_names [port_names {scan_* test_mode}] -region $west_south_region
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$excludes
 
 # Checks
 foreach net_name {VDD VSS} {

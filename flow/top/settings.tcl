@@ -46,13 +46,33 @@ foreach corner {slow typ fast} {
 # partition outline is its die (core plus margins), which is a whole number of sites
 # wide, so abutting partitions stay on the top's tracks. The channels are a whole
 # number of rows, so the partitions' south edges sit on a row boundary.
+#
+# North channel. Every partition has its own ref, window, update and status bus of
+# 132 signals, so between u_part1's pins and the centre column the channel carries
+# 264 of them, and as many on the east side. Horizontal tracks are Metal3 and Metal5
+# at 0.42 um, 4.8 a micron. The Metal5 straps take 2 x 2 um in every 30.24 um and the
+# cells keep about 30% of Metal3 for their pins, which leaves about 3.7 tracks a
+# micron. Sixteen rows (60.48 um) give about 225 tracks for 264 signals, and the
+# trial route overflowed up to 228% at u_part1's pins. At 32 rows (120.96 um) there
+# are about 450 tracks, so the buses take 58% of them and the pins' own turns fit.
+# The south channel carries rx and can (56 a partition, 112 at u_part1) and keeps
+# 16 rows.
+#
+# Centre column. The top's cells take about 0.37 mm2 placed and 0.43 mm2 after the
+# tree and repair. Between the two RAM rows an 840 um column has 840 x 523 um, or
+# 0.44 mm2, so at that width the solver spilt into the north channel above
+# u_corr_ram and its nets crossed the RAM on TopMetal1 alone. At 1,200 um the same
+# band has 0.63 mm2, about 68% full, and each RAM keeps 208 um free at either side
+# for the signals that pass its row.
 set partition_width 1704.48
 set partition_height 684.18
-set centre_width 840.0
-set channel_rows 16
-set channel_height [expr {$channel_rows * $row_height}]
+set centre_width 1200.0
+set north_channel_rows 32
+set south_channel_rows 16
+set north_channel_height [expr {$north_channel_rows * $row_height}]
+set south_channel_height [expr {$south_channel_rows * $row_height}]
 set die_width [expr {4 * $partition_width + $centre_width}]
-set die_height [expr {$partition_height + 2 * $channel_height}]
+set die_height [expr {$partition_height + $north_channel_height + $south_channel_height}]
 set centre_x0 [expr {2 * $partition_width}]
 set centre_x1 [expr {$centre_x0 + $centre_width}]
 set partition_halo 4.0
@@ -62,11 +82,19 @@ set sram_halo 8.0
 set centre_mid [expr {$die_width / 2}]
 set north_port_region [format "top:%.2f-%.2f" [expr {$centre_mid - 200}] [expr {$centre_mid + 200}]]
 set south_port_region [format "bottom:%.2f-%.2f" [expr {$centre_mid - 300}] [expr {$centre_mid + 300}]]
-set west_north_region [format "left:%.2f-%.2f" [expr {$die_height - $channel_height + 2}] [expr {$die_height - 2}]]
-set west_south_region [format "left:2.00-%.2f" [expr {$channel_height - 2}]]
+set west_north_region [format "left:%.2f-%.2f" [expr {$die_height - $north_channel_height + 2}] [expr {$die_height - 2}]]
+set west_south_region [format "left:2.00-%.2f" [expr {$south_channel_height - 2}]]
 
 # Routing
+# The global router keeps part of each layer for the pins and vias that it does
+# not model. Metal2 and Metal3 lose the most to the cells' own pins. The channels
+# hold few cells, so Metal3 keeps 70% there, which the bus crossing needs.
 set signal_layers Metal2-TopMetal1
+set layer_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+set diode_cell sg13g2_antennanp
+set antenna_margin 30
+set route_threads 6
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
 
@@ -109,7 +137,39 @@ set scan_chain_limit 1600
 set scan_band_width 100.0
 
 # Placement
-# The solver fills most of the centre column. A lower target density spreads its
-# pipeline along the channels, where one stage then spans a millimetre or more.
-set place_density 0.85
+# The solver fills most of the centre column, which has room for it at 0.7. A lower
+# target density spreads its pipeline along the channels, where one stage then spans
+# a millimetre or more.
+set place_density 0.70
+set crossing_buffer sg13g2_buf_4
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+
+# Clock tree
+# core_clk runs from its port at the middle of the south edge along two spines, one
+# in each channel, and up a riser in the centre column. Spine buffers stand every
+# trunk_pitch along the spines, which keeps each wire short enough for a sharp edge
+# at the slow corner. Each partition clock pin has a driver of its own beside it. The
+# top's registers hang on tap nets, one a spine buffer and a half of the centre
+# column, and the tree builder makes the leaves below each tap. Taps that the
+# spines reach early get delay cells until every tap and every partition's own
+# registers (pin arrival plus the latency in its Liberty view) meet.
+set trunk_cell sg13g2_buf_16
+set tap_cell sg13g2_buf_8
+set balance_cells {
+  sg13g2_dlygate4sd3_1 0.56
+  sg13g2_dlygate4sd2_1 0.29
+  sg13g2_dlygate4sd1_1 0.20
+  sg13g2_buf_2 0.10
+}
+set trunk_pitch 600.0
+set riser_levels {150 400 655}
+set balance_tolerance 0.04
+set balance_rounds 8
+set cts_cluster_size 8
+set cts_max_skew 0.10
+
+# Timing repair after the tree
+# Stages from the tree on time the slow and the fast corner together. Hold into the
+# SRAM inputs wants 0.1 ns of margin.
+set hold_margin 0.1
+set routed_hold_margin 0.05

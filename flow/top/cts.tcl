@@ -1,0 +1,332 @@
+# Clock trunk, tap trees, balance, timing repair and legal placement
+set stage_corners {slow fast}
+source [file join [file dirname [info script]] setup.tcl]
+load_stage 5_place
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc to_dbu {microns} {
+  return [expr {round($microns * $::dbu)}]
+}
+
+# A placed buffer whose input joins input_net; returns the buffer
+proc add_buffer {master_name name x y input_net} {
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create $::block $master $name]
+  set x [expr {$::site_width * round($x / $::site_width)}]
+  set y [expr {$::row_height * round($y / $::row_height)}]
+  $inst setLocation [to_dbu $x] [to_dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set output_net [odb::dbNet_create $::block ${name}_out]
+  $output_net setSigType CLOCK
+  [$inst findITerm X] connect $output_net
+  return $inst
+}
+
+proc output_net {inst} {
+  return [[$inst findITerm X] getNet]
+}
+
+# Latency inside the partition, from its slow Liberty view at the pin's slew
+proc partition_latency {slew} {
+  set file [open $::partition_lib(slow)]
+  set text [read $file]
+  close $file
+  if {![regexp {pin\("core_clk"\).*?max_clock_tree_path;.*?\((\w+)\).*?values\("([^"]+)"\)} $text -> template values]} {
+    error "no max_clock_tree_path on core_clk in $::partition_lib(slow)"
+  }
+  set values [split [string map {" " ""} $values] ,]
+  if {[llength $values] == 1} {
+    return [lindex $values 0]
+  }
+  if {![regexp "lu_table_template\\($template\\).*?index_1\\(\"(\[^\"\]+)\"\\)" $text -> index]} {
+    error "no index for $template in $::partition_lib(slow)"
+  }
+  set index [split [string map {" " ""} $index] ,]
+  for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < $slew} {incr i} {}
+  set x0 [lindex $index [expr {$i - 1}]]
+  set x1 [lindex $index $i]
+  set y0 [lindex $values [expr {$i - 1}]]
+  set y1 [lindex $values $i]
+  return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+}
+
+# Sinks of core_clk
+set clock_term [$block findBTerm core_clk]
+set clock_net [$clock_term getNet]
+set partition_pins {}
+set register_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] getName] eq $partition_cell} {
+    lappend partition_pins $iterm
+  } else {
+    lappend register_pins $iterm
+  }
+}
+puts "core_clk: [llength $partition_pins] partition pins, [llength $register_pins] register and RAM pins"
+foreach iterm [concat $partition_pins $register_pins] {
+  $iterm disconnect
+}
+
+# Spine geometry
+set centre_x [expr {$die_width / 2}]
+set south_y [expr {$south_channel_height / 2}]
+set north_y [expr {$die_height - $north_channel_height / 2}]
+set column_y0 $south_channel_height
+set column_y1 [expr {$die_height - $north_channel_height}]
+
+proc region_of {x y} {
+  if {$y < $::column_y0} {
+    return south
+  } elseif {$y > $::column_y1} {
+    return north
+  }
+  return column
+}
+
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+}
+
+# Each spine ends at its farthest sink. Partition pins count on the south spine.
+foreach spine {south_west south_east north_west north_east} {
+  set reach($spine) 0.0
+}
+foreach iterm [concat $partition_pins $register_pins] {
+  lassign [pin_location $iterm] x y
+  set region [expr {$iterm in $partition_pins ? "south" : [region_of $x $y]}]
+  if {$region eq "column"} {
+    continue
+  }
+  set spine ${region}_[expr {$x < $centre_x ? "west" : "east"}]
+  set reach($spine) [expr {max($reach($spine), abs($x - $centre_x))}]
+}
+
+# Root, south spine and riser
+lassign [$clock_term getFirstPinLocation] found port_x port_y
+set root [add_buffer $trunk_cell clock_root [expr {double($port_x) / $dbu}] [expr {$south_y - $row_height}] $clock_net]
+set trunk_cells [list $root]
+set nodes {}
+foreach side {west east} sign {-1 1} {
+  set driver $root
+  set steps [expr {int(round($reach(south_$side) / $trunk_pitch))}]
+  for {set step 1} {$step <= $steps} {incr step} {
+    set x [expr {$centre_x + $sign * $step * $trunk_pitch}]
+    set x [expr {min(max($x, $site_width), $die_width - 4 * $site_width)}]
+    set inst [add_buffer $trunk_cell clock_south_${side}_$step $x $south_y [output_net $driver]]
+    lappend trunk_cells $inst
+    lappend nodes [list south $x $south_y $inst]
+    set driver $inst
+  }
+}
+lappend nodes [list south $centre_x $south_y $root]
+
+set driver $root
+set level 0
+foreach riser_y $riser_levels {
+  set inst [add_buffer $trunk_cell clock_riser_$level $centre_x $riser_y [output_net $driver]]
+  lappend trunk_cells $inst
+  lappend nodes [list column $centre_x $riser_y $inst]
+  set driver $inst
+  incr level
+}
+
+# North spine from the top of the riser
+set north_root [add_buffer $trunk_cell clock_north_root $centre_x $north_y [output_net $driver]]
+lappend trunk_cells $north_root
+lappend nodes [list north $centre_x $north_y $north_root]
+foreach side {west east} sign {-1 1} {
+  set driver $north_root
+  set steps [expr {int(round($reach(north_$side) / $trunk_pitch))}]
+  for {set step 1} {$step <= $steps} {incr step} {
+    set x [expr {$centre_x + $sign * $step * $trunk_pitch}]
+    set x [expr {min(max($x, $site_width), $die_width - 4 * $site_width)}]
+    set inst [add_buffer $trunk_cell clock_north_${side}_$step $x $north_y [output_net $driver]]
+    lappend trunk_cells $inst
+    lappend nodes [list north $x $north_y $inst]
+    set driver $inst
+  }
+}
+
+# Partition pin drivers
+# Each pin gets its own buffer, fed from the nearest south spine buffer.
+set pin_drivers {}
+set driver_pins {}
+foreach iterm $partition_pins {
+  lassign [pin_location $iterm] pin_x pin_y
+  set best {}
+  foreach node $nodes {
+    lassign $node region x y inst
+    if {$region eq "south" && (![llength $best] || abs($x - $pin_x) < [lindex $best 0])} {
+      set best [list [expr {abs($x - $pin_x)}] $inst]
+    }
+  }
+  set name clock_[[$iterm getInst] getName]
+  set inst [add_buffer $tap_cell $name $pin_x [expr {$south_channel_height - 3 * $row_height}] [output_net [lindex $best 1]]]
+  $iterm connect [output_net $inst]
+  lappend pin_drivers $inst
+  dict set driver_pins [$inst getName] [[$iterm getInst] getName]/core_clk
+}
+
+# Register taps
+# A register joins the nearest spine buffer of its own channel. The centre column
+# between the channels joins its riser level, split into west and east halves.
+set taps {}
+foreach iterm $register_pins {
+  lassign [pin_location $iterm] x y
+  set region [region_of $x $y]
+  set best {}
+  foreach node $nodes {
+    lassign $node node_region node_x node_y node_inst
+    if {$node_region ne $region} {
+      continue
+    }
+    set distance [expr {abs($node_x - $x) + abs($node_y - $y)}]
+    if {![llength $best] || $distance < [lindex $best 0]} {
+      set best [list $distance $node_inst]
+    }
+  }
+  set key [[lindex $best 1] getName]
+  if {$region eq "column"} {
+    append key [expr {$x < $centre_x ? "_west" : "_east"}]
+  }
+  dict lappend taps $key $iterm
+}
+
+set tap_nets {}
+set tap_cells {}
+set tap_sinks {}
+dict for {key pins} $taps {
+  regsub {_(west|east)$} $key {} node_name
+  set node [$block findInst $node_name]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $pins]
+  set tap_x [expr {$sum_x / $count / $dbu}]
+  set tap_y [expr {$sum_y / $count / $dbu}]
+  set inst [add_buffer $tap_cell clock_tap_$key $tap_x $tap_y [output_net $node]]
+  set sink_names {}
+  foreach iterm $pins {
+    $iterm connect [output_net $inst]
+    lappend sink_names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  dict set tap_sinks [$inst getName] $sink_names
+  lappend tap_cells $inst
+  lappend tap_nets [[output_net $inst] getName]
+  puts [format "tap %-28s %4d sinks at (%.0f, %.0f)" $key $count $tap_x $tap_y]
+}
+
+# Legal places for the trunk before the tree is built under it
+connect_supplies
+detailed_placement
+
+# Leaves below the taps and the reg_clk tree
+# reg_clk clocks some fifty registers of the register port, enough for a tree of
+# its own.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets [concat $tap_nets reg_clk] \
+  -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+detailed_placement
+
+# Balance
+# The mean arrival of each tap's leaves, and each partition pin's arrival plus the
+# latency inside the partition, are brought up to the latest of them with delay
+# cells ahead of the tap or pin driver. Each round puts one cell on every early
+# branch, the largest whose slow-corner delay fits the shortfall.
+proc branch_arrivals {} {
+  set result {}
+  foreach inst $::tap_cells {
+    set sum 0.0
+    set sinks [dict get $::tap_sinks [$inst getName]]
+    foreach name $sinks {
+      set sum [expr {$sum + [get_property [get_pins $name] arrival_max_rise]}]
+    }
+    lappend result [list $inst [expr {$sum / [llength $sinks]}]]
+  }
+  foreach inst $::pin_drivers {
+    set pin [get_pins [dict get $::driver_pins [$inst getName]]]
+    set latency [partition_latency [get_property $pin slew_max_rise]]
+    lappend result [list $inst [expr {[get_property $pin arrival_max_rise] + $latency}]]
+  }
+  return $result
+}
+
+set delay_cells {}
+for {set round 1} {$round <= $balance_rounds} {incr round} {
+  estimate_parasitics -placement
+  set table [branch_arrivals]
+  set arrivals [lmap row $table {lindex $row 1}]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set earliest [tcl::mathfunc::min {*}$arrivals]
+  puts [format "balance round %d: branches arrive from %.3f to %.3f ns" $round $earliest $latest]
+  if {$latest - $earliest <= $balance_tolerance} {
+    break
+  }
+
+  foreach row $table {
+    lassign $row inst arrival
+    set shortfall [expr {$latest - $arrival}]
+    if {$shortfall <= $balance_tolerance} {
+      continue
+    }
+    set cell {}
+    foreach {master delay} $balance_cells {
+      if {$delay <= $shortfall + $balance_tolerance / 2 + 0.001} {
+        set cell $master
+        break
+      }
+    }
+    if {$cell eq {}} {
+      continue
+    }
+    set input [$inst findITerm A]
+    lassign [pin_location $input] x y
+    set name [$inst getName]_delay_$round
+    set delay_inst [add_buffer $cell $name $x $y [$input getNet]]
+    $input disconnect
+    $input connect [output_net $delay_inst]
+    lappend delay_cells $delay_inst
+  }
+  connect_supplies
+  detailed_placement
+}
+
+# Repair keeps the trunk, taps and delay cells as they stand.
+foreach inst [concat $trunk_cells $pin_drivers $tap_cells $delay_cells] {
+  set_dont_touch [get_cells [$inst getName]]
+}
+foreach inst [concat $trunk_cells $pin_drivers] {
+  set_dont_touch [get_nets [[output_net $inst] getName]]
+}
+
+# Timing with the tree
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+estimate_parasitics -placement
+report_clock_skew -digits 3
+report_clock_latency -digits 3 > $build_dir/reports/6_cts_latency.rpt
+
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+mend_crossings
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/6_cts_drv.rpt
+report_design_area
+save_stage 6_cts
