@@ -823,6 +823,39 @@ module gangkhar_ec_tb;
     check_registers(target, what);
   endtask
 
+  // A fetch waits for a free solver cycle, so the reset can land while the core still holds it.
+  task automatic sweep_fetch_step(input int kind, input int step);
+    real delay;
+    string what;
+
+    delay = step * REG_PERIOD_NS / 2.0 + 2.3 + (step % 4) * 1.9;
+    what = $sformatf("%s reset %0.2f ns after a RAM_DATA0 read was raised",
+                     kind == RESET_CORE ? "core" : kind == RESET_REG ? "reg" : "both", delay);
+    fork
+      reg_transfer(1'b0, ADDR_RAM_DATA0, 16'($urandom), 1'b0);
+      begin
+        @(negedge reg_clk);
+        #(delay);
+        pulse_reset(kind);
+      end
+    join
+
+    // Without traffic every RAM word is still zero
+    if (kind != RESET_REG && last_acked && last_rdata !== 16'h0000)
+      fail($sformatf("%s: acknowledged with %04h from a cleared RAM", what, last_rdata));
+    if (kind == RESET_CORE && !last_finished)
+      fail({what, ": transfer did not complete"});
+
+    if (kind == RESET_BOTH) begin
+      wait_ready(1'b1);
+    end else if (kind == RESET_REG) begin
+      reg_transfer(1'b0, ADDR_ID, 16'($urandom), 1'b1);
+      if (!last_finished || last_rdata !== ID_VALUE)
+        fail($sformatf("%s: first access after the reset read ID = %04h", what, last_rdata));
+    end
+    check_registers(8'hFF, what);
+  endtask
+
   task automatic measure_transfer();
     reg_transfer(1'b0, ADDR_ID, 16'($urandom), 1'b0);
     if (!last_finished || last_rdata !== ID_VALUE)
@@ -835,9 +868,12 @@ module gangkhar_ec_tb;
   task automatic handshake_sweep(input int kind);
     watchdog_cycle = cycle + 200000;
     measure_transfer();
-    for (int step = 0; step <= 2 * sweep_cycles + 2; step++)
+    for (int step = 0; step <= 2 * sweep_cycles + 2; step++) begin
       for (int write = 0; write < 2; write++)
         sweep_step(kind, write[0], step);
+      if (step % 2 == 0)
+        sweep_fetch_step(kind, step);
+    end
   endtask
 
   // Wait until the case has no register access due soon, then take the port.
@@ -857,12 +893,18 @@ module gangkhar_ec_tb;
     claim_port_between_accesses();
     measure_transfer();
     port_busy = 1'b0;
-    for (int step = 0; step <= 2 * sweep_cycles + 2; step++)
+    for (int step = 0; step <= 2 * sweep_cycles + 2; step++) begin
       for (int write = 0; write < 2; write++) begin
         claim_port_between_accesses();
         sweep_step(RESET_REG, write[0], step);
         port_busy = 1'b0;
       end
+      if (step % 2 == 0) begin
+        claim_port_between_accesses();
+        sweep_fetch_step(RESET_REG, step);
+        port_busy = 1'b0;
+      end
+    end
 
     // Reset with no transfer in flight
     claim_port_between_accesses();
