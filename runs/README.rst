@@ -66,10 +66,52 @@ for the partition.
      -
      -
      - 52.5%
+   * - 006
+     - ec_partition
+     - detailed route
+     - +0.292
+     - 0
+     - +0.038
+     - 0
+     - 440
+     - 404,038 um2 (53.0%)
+   * - 007
+     - ec_partition
+     - clock tree
+     - +0.291
+     - 0
+     - +0.038
+     -
+     -
+     - 52.2%
+   * - 008
+     - ec_partition
+     - GDS, sign-off subsets
+     - +0.399
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 397,730 um2 (52.2%)
+   * - 009
+     - ec_partition
+     - whole sign-off
+     - +0.384
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 399,425 um2 (52.4%)
 
 The records: `001-partition-placement.rst`_, `002-top-scan-budgets.rst`_,
-`003-top-synthesis-margin.rst`_.
+`003-top-synthesis-margin.rst`_, `006-partition-first-route.rst`_,
+`007-partition-area.rst`_, `008-partition-quick-signoff.rst`_,
+`009-partition-signoff.rst`_.
 
 .. _001-partition-placement.rst: 001-partition-placement.rst
 .. _002-top-scan-budgets.rst: 002-top-scan-budgets.rst
 .. _003-top-synthesis-margin.rst: 003-top-synthesis-margin.rst
+.. _006-partition-first-route.rst: 006-partition-first-route.rst
+.. _007-partition-area.rst: 007-partition-area.rst
+.. _008-partition-quick-signoff.rst: 008-partition-quick-signoff.rst
+.. _009-partition-signoff.rst: 009-partition-signoff.rst
