@@ -94,6 +94,17 @@ partition-routed-picture: partition-final
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/partition/picture.tcl > $(PART_DIR)/final_picture.log 2>&1 \
 	    || { tail -5 $(PART_DIR)/final_picture.log; exit 1; })
 
+# Equivalence of the routed netlist with the RTL, scan held off
+.PHONY: equiv-routed
+equiv-routed: partition-final
+	$(call once,equiv-routed,$(PART_DIR)/final.v $(SYNTH_PARTITION_DIR)/files.f $(PARTITION_RTL) $(EQUIV_INPUTS),,$(EQUIV_RUN) ec_partition $(SYNTH_PARTITION_DIR)/files.f $(PART_DIR)/final.v $(SYNTH_PARTITION_DIR)/stages $(BUILD)/equiv/ec_partition_routed scan)
+
+# The README's copy of the routed picture, at a smaller size
+.PHONY: partition-doc-picture
+partition-doc-picture: partition-routed-picture
+	mkdir -p doc/images
+	convert $(PART_DIR)/final.png -resize 1400x -colors 128 doc/images/ec_partition_routed.png
+
 partition-routed: partition-gds partition-routed-timing partition-routed-picture
 
 # Hand-off views: GDS, LEF, Liberty per corner, netlist, parasitics and SDC per mode
@@ -124,6 +135,12 @@ partition-handoff: partition-gds
 # Floorplan and scan targets, held on the placed DEF
 floorplan-check: partition-place
 	PART_DEF=$(abspath $(PART_DIR)/4_place.def) $(OPENROAD) -exit flow/check_floorplan.tcl \
+	    2>&1 | grep -E '^(pass|FAIL|info|floorplan check)'
+
+# The same targets on the final layout, fill excluded
+.PHONY: floorplan-check-final
+floorplan-check-final: partition-final
+	PART_DEF=$(abspath $(PART_DIR)/final.def) $(OPENROAD) -exit flow/check_floorplan.tcl \
 	    2>&1 | grep -E '^(pass|FAIL|info|floorplan check)'
 
 # The same check on a copy whose history bank u_hist0 is turned to MX (FS in
