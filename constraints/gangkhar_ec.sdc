@@ -133,4 +133,9 @@ if {$mode eq "flow"} {
     # strip, so we give them the 20 ns that they have in shift into either
     # clock rather than half a core_clk period.
     set_max_delay 20.0 -from [get_ports {test_mode scan_en}] -to [get_clocks {core_clk reg_clk}]
+
+    # The library allows 2.5 ns edges, which let repair hang a 2 mm bus wire
+    # on a drive-1 cell, whose delay then moves by a tenth with the wire's
+    # capacitance. The layout keeps data edges within 0.6 ns instead.
+    set_max_transition 0.6 [current_design]
 }
