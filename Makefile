@@ -138,12 +138,26 @@ early-partition: $(PARTITION_PLACE_TARGET)
 early-top: synth-top
 	$(call once,early-top,$(SYNTH_TOP_DIR)/netlist.v constraints/gangkhar_ec*.sdc signoff/gangkhar_ec.toml signoff/gangkhar_ec.limits.toml,,signoff run signoff/gangkhar_ec.toml --early $(SYNTH_TOP_DIR)/netlist.v --out $(BUILD)/signoff/gangkhar_ec.early)
 
-# Full sign-off of every level from a clean checkout
-.PHONY: signoff
+# Full sign-off of every level from a clean checkout: each level is built to its
+# GDS, then the sign-off command runs on the partition and on the top, one whole
+# run at a time on the machine. SIGNOFF_CHECKS lists the project's own checks of
+# the final layouts, which run after both and fail the target like a level does.
+SIGNOFF_LOCK ?= /tmp/signoff_full.lock
+SIGNOFF_CHECKS += top-tm2-check top-tm2-check-fails
+
+.PHONY: signoff signoff-partition signoff-top
 signoff:
-	@echo "make signoff needs both levels routed to GDS and the partition's views;"
-	@echo "the routing, GDS and view targets are not in flow/*.mk yet"
-	@exit 1
+	@status=0; \
+	for step in signoff-partition signoff-top $(SIGNOFF_CHECKS); do \
+	    if ! $(MAKE) --no-print-directory $$step; then echo "$$step failed"; status=1; fi; \
+	done; \
+	exit $$status
+
+signoff-partition: partition-gds
+	flock $(SIGNOFF_LOCK) signoff run signoff/ec_partition.toml
+
+signoff-top: top-gds
+	flock $(SIGNOFF_LOCK) signoff run signoff/gangkhar_ec.toml
 
 # Continuous integration: every step runs, and each one's result is kept
 CI_STEPS = lint signoff-design-top signoff-design-partition bench coverage mutants synth-partition synth-top \

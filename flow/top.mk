@@ -2,8 +2,8 @@
 # clock tree, routing, GDS and hand-off views
 
 TOP_DIR := $(BUILD)/top
-TOP_PARTITION_DB ?= $(BUILD)/partition/4_place.odb
-TOP_PARTITION_TARGET ?= $(PARTITION_PLACE_TARGET)
+TOP_PARTITION_DB ?= $(BUILD)/partition/final.odb
+TOP_PARTITION_TARGET ?= partition-final
 TOP_VIEWS_SDC ?= constraints/ec_partition_views.sdc
 TOP_NETLIST ?= $(SYNTH_TOP_DIR)/netlist.v
 TOP_FLOW_SDC ?= constraints/gangkhar_ec_flow.sdc
@@ -36,6 +36,7 @@ top_timing = for mode in func capture shift; do \
     done
 
 TOP_PARTITION_GDS ?= $(BUILD)/partition/final.gds
+TOP_PARTITION_GDS_TARGET ?= partition-gds
 TOP_GDS_FILES = $(TOP_PLATFORM)/gds/sg13g2_stdcell.gds $(TOP_PLATFORM)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds \
                 $(TOP_PARTITION_GDS)
 TOP_HANDOFF_DIR := $(BUILD)/handoff/gangkhar_ec
@@ -86,6 +87,7 @@ top-final: top-route
 	$(call once,top-final,$(TOP_DIR)/8_route.odb flow/top/final.tcl $(TOP_COMMON),$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v,$(call top_stage,final,final))
 
 top-gds: top-final
+	$(if $(TOP_PARTITION_GDS_TARGET),@$(MAKE) --no-print-directory $(TOP_PARTITION_GDS_TARGET))
 	$(call once,top-gds,$(TOP_DIR)/final.def $(TOP_LEFS) $(TOP_GDS_FILES) flow/top/merge_gds.py,$(TOP_DIR)/final.gds,\
 	$(KLAYOUT) -zz -r flow/top/merge_gds.py -rd def_file=$(TOP_DIR)/final.def \
 	    -rd lefs="$(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_LEFS)" -rd gds="$(TOP_GDS_FILES)" \

@@ -236,6 +236,65 @@ estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [concat $tap_nets reg_clk] \
   -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Fanout of the clock nets
+# The tree builder leaves a small tap as it is, and may hang up to a dozen
+# branches on a tap, over the kit's fanout limit of 8. The loads of such a net are
+# split into groups of eight by place, each behind a buffer of its own.
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set loads [clock_loads $net]
+  if {[llength $loads] <= $cts_cluster_size} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  set clock_net [expr {$driver ne "NULL" && [string match clock_* [[$driver getInst] getName]]}]
+  foreach iterm $loads {
+    if {[[$iterm getMTerm] getName] in {CLK A_CLK} || [string match clkbuf_* [[$iterm getInst] getName]]} {
+      set clock_net 1
+    }
+  }
+  if {!$clock_net} {
+    continue
+  }
+  set placed {}
+  foreach iterm $loads {
+    lassign [pin_location $iterm] x y
+    lappend placed [list $x $y [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  set placed [lsort -real -index 0 $placed]
+  for {set first 0} {$first < [llength $placed]} {incr first $cts_cluster_size} {
+    set group [lrange $placed $first [expr {$first + $cts_cluster_size - 1}]]
+    set sum_x 0.0
+    set sum_y 0.0
+    set pins {}
+    foreach item $group {
+      lassign $item x y name
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend pins [get_pins $name]
+    }
+    set count [llength $group]
+    insert_buffer -buffer_cell $tap_cell -load_pins $pins \
+      -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
+      -buffer_name clock_split -net_name clock_split
+    incr split
+  }
+}
+puts "clock nets over a fanout of $cts_cluster_size: $split buffers added"
 detailed_placement
 
 # Balance
@@ -317,7 +376,7 @@ report_clock_skew -digits 3
 report_clock_latency -digits 3 > $build_dir/reports/6_cts_latency.rpt
 
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 mend_crossings
 detailed_placement

@@ -15,7 +15,7 @@ write_verilog $build_dir/final.v
 
 # Parasitics for the hand-off views, after the database is written
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 write_spef $build_dir/final.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

@@ -65,7 +65,7 @@ global_route -congestion_report_file $build_dir/reports/7_congestion.rpt -verbos
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 mend_crossings
 detailed_placement

@@ -14,7 +14,7 @@ set_routing_layers -signal $signal_layers
 
 # Parasitics as far as the stage has come
 if {$stage in {8_route final}} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 } elseif {$stage eq "7_global_route"} {
   estimate_parasitics -global_routing
 } else {

@@ -142,6 +142,7 @@ set scan_band_width 100.0
 # a millimetre or more.
 set place_density 0.70
 set crossing_buffer sg13g2_buf_4
+set edge_buffer sg13g2_buf_8
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 
 # Clock tree
@@ -173,3 +174,8 @@ set cts_max_skew 0.10
 # SRAM inputs wants 0.1 ns of margin.
 set hold_margin 0.1
 set routed_hold_margin 0.05
+
+# Sign-off times the slow corner with 12% more wire capacitance than the flow's
+# extraction, which costs the 3 mm sample paths about 0.1 ns, so setup repair
+# keeps that much in hand.
+set setup_margin 0.15
