@@ -96,6 +96,15 @@ scheme = "qualified"
 from = ["u_reg_port.hold_write", "u_reg_port.hold_address", "u_reg_port.hold_wdata", "u_reg_core.read_hold"]
 reason = "held still while the request or acknowledge level is up, and read only after that level has passed its synchronizer"
 
+# The scan muxes of the partitions' chains sit inside their abstracts, where the
+# search cannot see scan_en hold them on their data inputs
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+modes = ["func", "capture"]
+reason = "scan_en is low in func and capture, so every partition chain ignores its scan_in pin there; the chains shift only in shift mode"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
