@@ -42,9 +42,9 @@ module ec_lane (
     assign apply_input = tag_valid && tag_apply;
     assign first_input = tag_tap == 5'd0;
 
-    logic valid [FIRST+1:LAST];
-    logic apply [FIRST+1:LAST];
-    logic first [FIRST+1:LAST];
+    logic [LAST:FIRST+1] valid;
+    logic [LAST:FIRST+1] apply;
+    logic [LAST:FIRST+1] first;
     logic second_tap;
     logic second_late;
     logic penultimate_tap;
@@ -78,7 +78,7 @@ module ec_lane (
     end
 
     // Sample delay line
-    logic signed [11:0] delayed [FIRST+1:8];
+    logic [8:FIRST+1][11:0] delayed;
 
     always_ff @(posedge clk) begin
         delayed[FIRST+1] <= sample;

@@ -96,11 +96,11 @@ module ec_partition #(
     logic [15:0] step_g0;
     logic [15:0] step_g1;
     logic [4:0]  step_shift;
-    logic        tag_valid [1:STAGES-1];
-    logic [4:0]  tag_tap   [1:STAGES-1];
-    logic [2:0]  tag_slot  [1:STAGES-1];
-    logic        tag_seq   [1:STAGES-1];
-    logic        tag_apply [1:STAGES-1];
+    logic [STAGES-1:1]       tag_valid;
+    logic [STAGES-1:1][4:0]  tag_tap;
+    logic [STAGES-1:1][2:0]  tag_slot;
+    logic [STAGES-1:1]       tag_seq;
+    logic [STAGES-1:1]       tag_apply;
 
     ec_pass_control #(
         .STAGES (STAGES)

@@ -39,11 +39,11 @@ module ec_pass_control #(
     output logic [15:0] step_g1,
     output logic [4:0]  step_shift,
 
-    output logic        tag_valid [1:STAGES-1],
-    output logic [4:0]  tag_tap   [1:STAGES-1],
-    output logic [2:0]  tag_slot  [1:STAGES-1],
-    output logic        tag_seq   [1:STAGES-1],
-    output logic        tag_apply [1:STAGES-1]
+    output logic [STAGES-1:1]       tag_valid,
+    output logic [STAGES-1:1][4:0]  tag_tap,
+    output logic [STAGES-1:1][2:0]  tag_slot,
+    output logic [STAGES-1:1]       tag_seq,
+    output logic [STAGES-1:1]       tag_apply
 );
 
     // Reference input register

@@ -266,9 +266,9 @@ module ec_solver
 
   localparam int TAG_LAST = 17;
 
-  logic [4:0] tag_line [1:TAG_LAST];
-  logic       tag_seq [1:TAG_LAST];
-  logic       tag_flag [1:TAG_LAST];
+  logic [TAG_LAST:1][4:0] tag_line;
+  logic [TAG_LAST:1]      tag_seq;
+  logic [TAG_LAST:1]      tag_flag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -342,7 +342,7 @@ module ec_solver
   // Bound of the update message, from the noise stage on
   localparam int BOUND_FIRST = 7;
 
-  logic [15:0] bound_pipe [BOUND_FIRST:TAG_LAST];
+  logic [TAG_LAST:BOUND_FIRST][15:0] bound_pipe;
 
   always_ff @(posedge clk) begin
     bound_pipe[BOUND_FIRST] <= noise_bound;
