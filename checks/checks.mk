@@ -30,17 +30,19 @@ check_liberty = $(call check_cells,$(1)) $(call check_sram,$(1),$(CHECK_PARTITIO
 # Sign-off leaves each level's layout, netlist and parasitics under its own
 # folder. Until both levels have them, the checks take the placed databases
 # with placement estimates, and say so.
+CHECK_SIGNOFF_ec_partition ?= $(SIGNOFF_OUT)/ec_partition
+CHECK_SIGNOFF_gangkhar_ec ?= $(SIGNOFF_OUT)/gangkhar_ec
 CHECK_FINAL_FILES := $(foreach level,ec_partition gangkhar_ec,\
-    $(SIGNOFF_OUT)/$(level)/layout/final.v $(SIGNOFF_OUT)/$(level)/layout/final.def \
-    $(foreach corner,$(CHECK_CORNERS),$(SIGNOFF_OUT)/$(level)/parasitics/$(CHECK_CORNER_$(corner)).spef))
+    $(CHECK_SIGNOFF_$(level))/layout/final.v $(CHECK_SIGNOFF_$(level))/layout/final.def \
+    $(foreach corner,$(CHECK_CORNERS),$(CHECK_SIGNOFF_$(level))/parasitics/$(CHECK_CORNER_$(corner)).spef))
 CHECK_STAGE ?= $(if $(strip $(foreach file,$(CHECK_FINAL_FILES),$(if $(wildcard $(file)),,$(file)))),placed,final)
 
 ifeq ($(CHECK_STAGE),final)
-CHECK_PARTITION_NETLIST ?= $(SIGNOFF_OUT)/ec_partition/layout/final.v
-CHECK_TOP_NETLIST ?= $(SIGNOFF_OUT)/gangkhar_ec/layout/final.v
-CHECK_PARTITION_DEF ?= $(SIGNOFF_OUT)/ec_partition/layout/final.def
-CHECK_TOP_DEF ?= $(SIGNOFF_OUT)/gangkhar_ec/layout/final.def
-check_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(CHECK_CORNER_$(2)).spef
+CHECK_PARTITION_NETLIST ?= $(CHECK_SIGNOFF_ec_partition)/layout/final.v
+CHECK_TOP_NETLIST ?= $(CHECK_SIGNOFF_gangkhar_ec)/layout/final.v
+CHECK_PARTITION_DEF ?= $(CHECK_SIGNOFF_ec_partition)/layout/final.def
+CHECK_TOP_DEF ?= $(CHECK_SIGNOFF_gangkhar_ec)/layout/final.def
+check_spef = $(CHECK_SIGNOFF_$(1))/parasitics/$(CHECK_CORNER_$(2)).spef
 CHECK_CLOCK_TREE := 1
 CHECK_PARASITICS := extracted by sign-off
 CHECK_REQUIRE_ANNOTATED := 1
@@ -58,9 +60,9 @@ CHECK_PARASITICS := placement estimates
 CHECK_REQUIRE_ANNOTATED := 0
 endif
 
-CHECK_PARTITION_IR ?= $(SIGNOFF_OUT)/ec_partition/ir
-CHECK_TOP_IR ?= $(SIGNOFF_OUT)/gangkhar_ec/ir
-CHECK_BENCH_LOGS ?= $(SIGNOFF_OUT)/gangkhar_ec/bench $(SIGNOFF_OUT)/gangkhar_ec.bench/bench
+CHECK_PARTITION_IR ?= $(CHECK_SIGNOFF_ec_partition)/ir
+CHECK_TOP_IR ?= $(CHECK_SIGNOFF_gangkhar_ec)/ir
+CHECK_BENCH_LOGS ?= $(CHECK_SIGNOFF_gangkhar_ec)/bench $(SIGNOFF_OUT)/gangkhar_ec.bench/bench
 CHECK_TOP_LEFS = $(CHECK_LEFS) $(KIT)/sg13g2_sram/lef/$(CHECK_TOP_SRAM).lef $(BUILD)/top/abstract/ec_partition.lef
 CHECK_PARTITION_LEFS = $(CHECK_LEFS) $(KIT)/sg13g2_sram/lef/$(CHECK_PARTITION_SRAM).lef
 

@@ -42,10 +42,30 @@ if {[catch {
   set annotation [file rootname $report].annotation
   report_parasitic_annotation -report_unannotated > $annotation
   set channel [open $annotation]
-  set found [regexp {Found (\d+) unannotated drivers} [read $channel] -> unannotated]
+  set text [read $channel]
   close $channel
-  if {!$found} {
+  if {![regexp {Found (\d+) unannotated drivers} $text -> listed]} {
     error "no annotation count in $annotation"
+  }
+
+  # Unannotated drivers that load nothing
+  # Extraction writes no net without a load (unused RAM outputs, a spare
+  # leaf of the tree), so only drivers with loads count.
+  set unannotated 0
+  foreach line [split $text "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    if {$net eq ""} {
+      continue
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $loads] || [llength $outputs]} {
+      incr unannotated
+    }
   }
 } message]} {
   puts "FAIL flat $mode $corner: $message"
@@ -53,7 +73,7 @@ if {[catch {
 }
 
 set clocks [expr {$::env(CLOCK_TREE) ? "propagated clocks" : "ideal clocks"}]
-puts [format "flat %-7s %-4s setup WNS %7.3f TNS %9.3f ns, hold WNS %7.3f TNS %9.3f ns (%s, %s, %d drivers unannotated)" \
+puts [format "flat %-7s %-4s setup WNS %7.3f TNS %9.3f ns, hold WNS %7.3f TNS %9.3f ns (%s, %s, %d loaded nets unannotated)" \
   $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $::env(PARASITICS) $clocks $unannotated]
 
 set failed 0
@@ -71,7 +91,7 @@ if {$hold_wns < 0} {
 # Extracted parasitics must cover every driver. The placement estimates leave
 # out some repair buffers' nets, which the count above shows.
 if {$::env(REQUIRE_ANNOTATED) && $unannotated > 0} {
-  puts "pending: flat_parasitics_${mode}_$corner   $unannotated drivers without parasitics, see $annotation"
+  puts "pending: flat_parasitics_${mode}_$corner   $unannotated loaded nets without parasitics, see $annotation"
   set failed 1
 }
 exit $failed
