@@ -11,6 +11,7 @@ import sys
 CLOCK_CELL = re.compile(r"^sg13g2_(buf|inv|clkbuf|clkinv|slgcp|lgcp)_")
 CLOCK_INPUTS = {"A", "CLK"}
 SRAM_CELL = re.compile(r"^RM_IHPSG13_")
+NO_LOAD_CELL = re.compile(r"^sg13g2_(fill|decap)")
 
 
 class CheckError(Exception):
@@ -129,6 +130,9 @@ class Level:
             raise CheckError(f"{self.name}: {net} is no supply net of the layout")
         result = []
         for voltage, inst, terminal, x, y in voltages(self.folder, net):
+            # Fill and decap cells draw no current of their own, as sign-off also takes it
+            if NO_LOAD_CELL.match(self.masters.get(inst, "")):
+                continue
             drop = voltage if use == "GROUND" else self.supply - voltage
             result.append((drop, inst, terminal, x, y))
         return result
