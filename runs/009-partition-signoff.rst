@@ -46,7 +46,15 @@ numbers the ascending unpacked arrays ``valid``, ``apply`` and ``first``
 from 0 while the netlist keeps their indices 4 to 10. The routed netlist is
 proved equal to the RTL by ``make equiv-routed``. Both stand in
 signoff/pending with their figures. The record check failed only because
-runs/signoff.csv had no row yet, so we ran again with ``--record``.
+runs/signoff.csv had no row yet. The run with ``--record`` on the same
+layout gave the same figures and ended::
+
+   SIGNOFF OPEN ec_partition (not signed off): 26 passed; open: gatesim, rtl;
+   not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Global routing had no overflow. Its tightest spot was the lane channel west
+of the centre, at (605, 389) um, filled to 75% of what detailed routing can
+take, and the picture shows no crowding at the bank pin edges.
 
 Not checked here: IR at 1.25 times virus power and at the clock buffer and
 SRAM supply pins, which the project's own IR script judges from the
