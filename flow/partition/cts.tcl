@@ -16,10 +16,10 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_
 # Early bank clocks
 # Each bank clock pin moves up its branch of the tree to the net that arrives
 # closest to bank_clock_advance before its leaf and still has room under the
-# fanout limit. The banks' input hold times reach
-# 1 ns at the slow corner, while their inputs have over 4 ns of setup slack
-# and their read data gains from the earlier edge, so an early bank clock
-# saves most of the hold buffers on some 330 bank inputs.
+# fanout limit. The bank input hold times reach 1 ns at the slow corner,
+# while those inputs have over 4 ns of setup slack and the read data gains
+# from the earlier edge, so an early bank clock saves most of the hold
+# buffers on some 330 bank inputs.
 proc clock_driver_input {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -37,6 +37,7 @@ proc clock_driver_input {net} {
   return ""
 }
 
+# The arrivals are read with the constraints of a built tree, as in sign-off
 set ::clock_tree_built 1
 read_checked_sdc $::env(PART_SDC)
 estimate_parasitics -placement
@@ -78,10 +79,10 @@ repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 
 # Extra hold at the banks
-# The bank inputs need more hold margin than the registers, because their
-# fast-corner hold times are long and move with the read edge. Their clock
-# pins get the difference as uncertainty for one more round of hold repair,
-# and the SDC is read again afterwards.
+# The bank inputs keep more hold margin than the registers, because routing
+# took 0.08 ns of it there on the first pass. Their clock pins get the
+# difference as uncertainty for one more round of hold repair, and the SDC
+# is read again afterwards.
 set bank_clock_pins {}
 foreach inst [bank_instances] {
   foreach pin {A_CLK B_CLK} {

@@ -77,10 +77,12 @@ set utilization_limit 53.0
 set cts_cluster_size 8
 set cts_max_skew 0.15
 set cts_leaf_buffer sg13g2_buf_2
+set bank_clock_advance 0.65
+
+# Timing repair
+set recovery_setup_margin 0.15
 set hold_margin 0.03
 set bank_hold_margin 0.1
-set bank_clock_advance 0.65
-set recovery_setup_margin 0.15
 
 # Routing
 set antenna_cell sg13g2_antennanp
