@@ -1,6 +1,9 @@
-// One register stage of the synchronized reset on its way to a partition
+// One register stage of the synchronized reset on its way to a partition.
+// The stage clears at once from the raw board reset, like the synchronizer
+// ahead of it, and is released one edge after its input.
 module ec_reset_stage (
   input  logic clk,
+  input  logic raw_rst_n,
   input  logic rst_n_in,
   input  logic test_mode,
   output logic rst_n_out
@@ -8,11 +11,11 @@ module ec_reset_stage (
 
   logic stage;
 
-  always_ff @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
+  always_ff @(posedge clk or negedge raw_rst_n) begin
+    if (!raw_rst_n) begin
       stage <= 1'b0;
     end else begin
-      stage <= 1'b1;
+      stage <= rst_n_in;
     end
   end
 

@@ -48,10 +48,12 @@ module gangkhar_ec
   );
 
   // Two stages to every partition and to the top's own logic, so that all
-  // of them leave reset on the same edge
+  // of them leave reset on the same edge. Every stage clears from the raw
+  // reset, so a stage that powers up low cannot hold stale state behind it.
   for (genvar p = 0; p <= PARTITIONS; p++) begin : g_reset
     ec_reset_stage u_stage1 (
       .clk       (core_clk),
+      .raw_rst_n (core_rst_n),
       .rst_n_in  (core_sync_n),
       .test_mode (test_mode),
       .rst_n_out (reset_stage_n[p])
@@ -59,6 +61,7 @@ module gangkhar_ec
 
     ec_reset_stage u_stage2 (
       .clk       (core_clk),
+      .raw_rst_n (core_rst_n),
       .rst_n_in  (reset_stage_n[p]),
       .test_mode (test_mode),
       .rst_n_out (reset_out_n[p])
