@@ -57,8 +57,8 @@ module gangkhar_ec_tb;
   // Design under test
   logic core_clk = 1'b0;
   logic reg_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic reg_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic reg_rst_n = 1'b1;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [19:0] scan_in = '0;
@@ -524,7 +524,10 @@ module gangkhar_ec_tb;
     endcase
   endtask
 
+  // Both resets fall before the first clock edge, so that every register with an
+  // asynchronous reset is cleared from whatever state it powered up in.
   task automatic power_on();
+    #(period_ns / 8.0);
     clear_ring();
     clear_can_counts();
     shadow_reset();
