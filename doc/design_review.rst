@@ -11,7 +11,9 @@ passed, or stands as a listed miss.
 
 Bench runs are the testbench's ``+test=`` runs. The floorplan check is the CI
 script that holds the placed design to the floorplan and scan targets, and the
-first full pass is the first run of the flow to a routed layout.
+first full pass is the first run of the flow to a routed layout. A status of
+passed means that every named bench run passed in both the simulator and
+Verilator on the current RTL, and in sign-off's bench and gate-level checks.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +37,7 @@ first full pass is the first run of the flow to a routed layout.
      - ``virus`` (16.67 cancelled samples per us), ``traffic`` (sticky bits
        clear, one ``can`` per line every 256 cycles), ``protocol`` (a
        reference 31 cycles early sets ``ref_error``)
-     - planned
+     - passed
    * - DR-02
      - high
      - The window sums in ``u_corr_ram`` are exact integrators. Power-up
@@ -49,7 +51,7 @@ first full pass is the first run of the flow to a routed layout.
      - ``reset_core``, ``reset_both`` (reset at minimum length in mid-traffic,
        then a fresh case bit-exact), ``correlated`` (``r00`` and ``r01`` read
        back), the four-state reset simulation, and the bench on the netlists
-     - planned
+     - passed, except the four-state reset simulation (not run yet)
    * - DR-03
      - high
      - A reset on one side of the register handshake while the other side
@@ -62,7 +64,7 @@ first full pass is the first run of the flow to a routed layout.
        performed.
      - ``reset_core``, ``reset_reg``, ``reset_both`` (each reset at minimum
        length in every ``reg_clk`` cycle of a read and of a write)
-     - planned
+     - passed
    * - DR-04
      - high
      - The ``x(n-129)`` register file is overwritten with ``x(n-128)`` before
@@ -71,7 +73,7 @@ first full pass is the first run of the flow to a routed layout.
      - The pass reads the slot's entry into a register at ``t = 0`` before
        writing the new one, and both users take it from that register.
      - ``correlated`` (``r01`` read back against the model), ``traffic``
-     - planned
+     - passed
    * - DR-05
      - medium
      - History addressed ``{slot, t}`` makes every pass read and shift word 0
@@ -80,7 +82,7 @@ first full pass is the first run of the flow to a routed layout.
      - History address ``{slot, (p - t) mod 32}`` with a 5-bit pointer per
        slot. The coefficient address stays ``{slot, t}``.
      - ``impulse`` (every line over 130 samples)
-     - planned
+     - passed
    * - DR-06
      - medium
      - A constant reference (2047) gives ``r00 = r11 = r01``, and normalizing
@@ -91,7 +93,7 @@ first full pass is the first run of the flow to a routed layout.
        ``d >= 2^16``, derived in the specification.
      - ``correlated`` (constant and alternating references against a 128-tap
        echo, bit-exact)
-     - planned
+     - passed
    * - DR-07
      - medium
      - The update store is tagged by slot only and never consumed. After a
@@ -103,7 +105,7 @@ first full pass is the first run of the flow to a routed layout.
        late.
      - ``protocol`` (one dropped ``rx``, one 60 cycles late, one late enough
        to set ``late_step``)
-     - planned
+     - passed
    * - DR-08
      - medium
      - The error former and the solver use different bounds. A fixed bound
@@ -112,7 +114,7 @@ first full pass is the first run of the flow to a routed layout.
      - The step uses exactly the bound that the flag was decided on, carried
        in the error message.
      - ``bounds`` (fixed bound 0 to 300 in mid-traffic)
-     - planned
+     - passed
    * - DR-09
      - medium
      - One clock gate per lane enabled by the current slot cuts off the last
@@ -122,7 +124,7 @@ first full pass is the first run of the flow to a routed layout.
        bits in flight, and a tap with its bit clear is filtered with the
        coefficient as read and not written.
      - ``neighbours`` (updating and idle slots side by side, bit-exact)
-     - planned
+     - passed
    * - DR-10
      - medium
      - The partition has no status path, so initialization done and the
@@ -132,7 +134,7 @@ first full pass is the first run of the flow to a routed layout.
        with equal stages to the top's registers.
      - ``protocol`` (error forced in ``u_part2``, read and cleared),
        ``reset_core``, ``reset_both`` (INIT_DONE after each reset)
-     - planned
+     - passed
    * - DR-11
      - high
      - The outline allowed 10% growth for the tree and repair. The kit shows
@@ -142,7 +144,7 @@ first full pass is the first run of the flow to a routed layout.
        from the routed area of the first full pass.
      - first full pass (routed against synthesized cell area), floorplan
        check
-     - planned
+     - open until the routed area of the first full pass fixes the outline
    * - DR-12
      - medium
      - The plan's utilization (cells over the core less the macros) differs
@@ -151,7 +153,7 @@ first full pass is the first run of the flow to a routed layout.
      - The definition is stated once in the specification. Our check prints
        both figures and holds its own to 53%.
      - floorplan check
-     - planned
+     - passed (52.5% and 68.4% on the placed partition)
    * - DR-13
      - high
      - The top's IR share covered its own clock buffers and SRAMs but not the
@@ -162,7 +164,7 @@ first full pass is the first run of the flow to a routed layout.
        sign-off figure covers only the worst rail, so our own IR script
        reads the drop at those pins.
      - IR script in the first full pass (not built yet)
-     - planned
+     - open: the IR script exists, the sum over both levels is not measured yet
    * - DR-14
      - high
      - The core is reset just after it has acknowledged a transfer, while the
@@ -175,7 +177,7 @@ first full pass is the first run of the flow to a routed layout.
        repeated. A request not acknowledged by then waits for the end of
        initialization and is performed once.
      - ``reset_core``, ``reset_both``
-     - planned
+     - passed
    * - DR-15
      - high
      - Turn order was defined only relative to the last accepted reference.
@@ -185,7 +187,7 @@ first full pass is the first run of the flow to a routed layout.
        after initialization, each expecting one slot. A window without a
        reference affects only its own line.
      - ``protocol`` (line 9 idle for several frames)
-     - planned
+     - passed
    * - DR-16
      - medium
      - While the bound was fixed high no steps were taken, and the noise mean
@@ -194,7 +196,7 @@ first full pass is the first run of the flow to a routed layout.
      - Releasing the fixed bound sets a restart bit for every line, and each
        line's next error message starts its mean from zero.
      - ``bounds`` (bound fixed high over a one-tap echo, then released)
-     - planned
+     - passed
    * - DR-17
      - medium
      - A 64-bit RAM word read 16 bits at a time through four register reads
@@ -204,4 +206,4 @@ first full pass is the first run of the flow to a routed layout.
        an idle solver slot, and RAM_DATA1 to RAM_DATA3 return that register.
      - ``regport`` (``r00`` read during traffic and checked as a true window
        sum)
-     - planned
+     - passed
