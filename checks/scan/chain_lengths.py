@@ -50,6 +50,7 @@ class Module:
         self.directions = {}
         self.drivers = {}
         self.instances = {}
+        self.linked = False
 
 
 class Parser:
@@ -184,7 +185,7 @@ class Tracer:
 
     def drivers(self, module):
         """Each net bit's driving instance pin, found once per module."""
-        if "instance pins" not in module.__dict__:
+        if not module.linked:
             for name, (cell, pins) in module.instances.items():
                 for pin, bits in pins.items():
                     if self.is_output(cell, pin, len(bits)):
@@ -192,7 +193,7 @@ class Tracer:
                         for bit, index in zip(bits, indices):
                             if bit is not None:
                                 module.drivers[bit] = ("instance", name, pin, index)
-            module.__dict__["instance pins"] = True
+            module.linked = True
         return module.drivers
 
     def is_output(self, cell, pin, width):
