@@ -188,7 +188,7 @@ class Tracer:
         if not module.linked:
             for name, (cell, pins) in module.instances.items():
                 for pin, bits in pins.items():
-                    if self.is_output(cell, pin, len(bits)):
+                    if self.is_output(cell, pin):
                         indices = self.port_indices(cell, pin, len(bits))
                         for bit, index in zip(bits, indices):
                             if bit is not None:
@@ -196,7 +196,7 @@ class Tracer:
             module.linked = True
         return module.drivers
 
-    def is_output(self, cell, pin, width):
+    def is_output(self, cell, pin):
         if cell in self.modules:
             return self.modules[cell].directions.get(pin) == "output"
         if cell not in self.outputs:
@@ -206,7 +206,7 @@ class Tracer:
     def port_indices(self, cell, pin, width):
         if cell in self.modules and pin in self.modules[cell].widths:
             return self.modules[cell].widths[pin]
-        return [None] * width if width > 1 else [None]
+        return [None] * max(width, 1)
 
     def chain(self, module_name, chain):
         """(flops, inversions) from scan_in[chain] to scan_out[chain] of a module."""
