@@ -102,11 +102,57 @@ for the partition.
      - 0
      - 0
      - 399,425 um2 (52.4%)
+   * - 010
+     - gangkhar_ec
+     - global route, 16-row channels, 840 um column
+     - -0.045
+     - -0.146
+     -
+     - 28,953 edges (228%)
+     -
+     - 20,444 cells
+   * - 010
+     - gangkhar_ec
+     - global route, 32-row north channel, 1,200 um column
+     - +0.250
+     - 0
+     -
+     - 2 edges
+     -
+     - 20,444 cells
+   * - 011
+     - gangkhar_ec
+     - detailed route, first
+     - +0.782
+     - 0
+     - +0.015
+     - 3 edges
+     - 0
+     -
+   * - 011
+     - gangkhar_ec
+     - detailed route, port buffers
+     - -0.078
+     - -0.078
+     - +0.033
+     - 3 edges
+     - 0
+     - 424,530 um2
+   * - 011
+     - gangkhar_ec
+     - detailed route, edge buffers
+     - +0.205
+     - 0
+     - +0.091
+     - 3 edges
+     - 0
+     - 462,706 um2
 
 The records: `001-partition-placement.rst`_, `002-top-scan-budgets.rst`_,
 `003-top-synthesis-margin.rst`_, `006-partition-first-route.rst`_,
 `007-partition-area.rst`_, `008-partition-quick-signoff.rst`_,
-`009-partition-signoff.rst`_.
+`009-partition-signoff.rst`_, `010-top-north-channel.rst`_,
+`011-top-routed-timing.rst`_.
 
 .. _001-partition-placement.rst: 001-partition-placement.rst
 .. _002-top-scan-budgets.rst: 002-top-scan-budgets.rst
@@ -115,3 +161,5 @@ The records: `001-partition-placement.rst`_, `002-top-scan-budgets.rst`_,
 .. _007-partition-area.rst: 007-partition-area.rst
 .. _008-partition-quick-signoff.rst: 008-partition-quick-signoff.rst
 .. _009-partition-signoff.rst: 009-partition-signoff.rst
+.. _010-top-north-channel.rst: 010-top-north-channel.rst
+.. _011-top-routed-timing.rst: 011-top-routed-timing.rst
