@@ -37,15 +37,14 @@ top_timing = for mode in func capture shift; do \
 
 TOP_PARTITION_GDS ?= $(BUILD)/partition/final.gds
 TOP_PARTITION_GDS_TARGET ?= partition-gds
-TOP_GDS_FILES = $(TOP_PLATFORM)/gds/sg13g2_stdcell.gds $(TOP_PLATFORM)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds \
-                $(TOP_PARTITION_GDS)
+TOP_GDS_FILES = $(TOP_PLATFORM)/gds/sg13g2_stdcell.gds $(TOP_PLATFORM)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds
 TOP_HANDOFF_DIR := $(BUILD)/handoff/gangkhar_ec
 TOP_ROUTE_CPUS ?= 0-5
 KLAYOUT ?= klayout
 
 .PHONY: top top-abstract top-floorplan top-power top-scan top-place top-place-timing top-cts \
         top-global-route top-route top-final top-gds top-timing top-picture top-tm2-check \
-        top-tm2-check-fails top-handoff
+        top-tm2-check-fails top-handoff top-doc-picture
 top: top-gds top-timing top-picture top-tm2-check
 
 # Partition LEF and one Liberty view a corner, from its latest database
@@ -88,9 +87,10 @@ top-final: top-route
 
 top-gds: top-final
 	$(if $(TOP_PARTITION_GDS_TARGET),@$(MAKE) --no-print-directory $(TOP_PARTITION_GDS_TARGET))
-	$(call once,top-gds,$(TOP_DIR)/final.def $(TOP_LEFS) $(TOP_GDS_FILES) flow/top/merge_gds.py,$(TOP_DIR)/final.gds,\
+	$(call once,top-gds,$(TOP_DIR)/final.def $(TOP_LEFS) $(TOP_GDS_FILES) $(TOP_PARTITION_GDS) flow/top/merge_gds.py,$(TOP_DIR)/final.gds,\
 	$(KLAYOUT) -zz -r flow/top/merge_gds.py -rd def_file=$(TOP_DIR)/final.def \
 	    -rd lefs="$(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_LEFS)" -rd gds="$(TOP_GDS_FILES)" \
+	    -rd block_gds="$(TOP_PARTITION_GDS)" \
 	    -rd map_file=$(TOP_PLATFORM)/sg13g2.map -rd out=$(TOP_DIR)/final.gds > $(TOP_DIR)/gds.log 2>&1 || \
 	    { tail -20 $(TOP_DIR)/gds.log; exit 1; })
 
@@ -101,6 +101,11 @@ top-timing: top-final
 top-picture: top-final
 	STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/top/picture.tcl > $(TOP_DIR)/picture.log 2>&1
 	@echo "picture: $(TOP_DIR)/final.png"
+
+# The documents' copy of the routed picture, at a smaller size
+top-doc-picture: top-picture
+	mkdir -p doc/images
+	convert $(TOP_DIR)/final.png -resize 1600x -colors 128 doc/images/gangkhar_ec_routed.png
 
 # Hand-off views: GDS, netlist, parasitics and the constraints of every mode
 top-handoff: top-gds

@@ -1,17 +1,28 @@
 # GDS of the routed strip: the DEF streamed through the platform's layer map, with
 # every cell taken from the kit's, the RAMs' and the partition's GDS
-# klayout -zz -r merge_gds.py -rd def_file=D -rd lefs="L ..." -rd gds="G ..." -rd map_file=M -rd out=O
+# klayout -zz -r merge_gds.py -rd def_file=D -rd lefs="L ..." -rd gds="G ..." \
+#   -rd block_gds="B ..." -rd map_file=M -rd out=O
 import os
 import pya
 
 lef_files = [os.path.abspath(path) for path in lefs.split()]
-gds_files = gds.split()
 
 # Cell layouts
+# A hardened block brings its own copies of the kit's cells. They are renamed
+# under the block's name, so the block and the top share no cell, and the
+# block's subtree can be taken out whole where sign-off reads it as a black box.
 cell_layouts = []
-for path in gds_files:
+for path in gds.split():
     layout = pya.Layout()
     layout.read(path)
+    cell_layouts.append(layout)
+for path in block_gds.split():
+    layout = pya.Layout()
+    layout.read(path)
+    top_name = layout.top_cell().name
+    for cell in layout.each_cell():
+        if cell.name != top_name:
+            cell.name = top_name + "_" + cell.name
     cell_layouts.append(layout)
 
 # The DEF, with FOREIGN cells taken from those layouts

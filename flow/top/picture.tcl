@@ -1,4 +1,4 @@
-# Picture of the placed strip, drawn from the DEF by the open tools
+# Picture of the strip at one stage, drawn from its DEF by the open tools
 source [file join [file dirname [info script]] settings.tcl]
 set stage $::env(STAGE)
 

@@ -2,8 +2,11 @@
 
 # Inputs and outputs
 set repo_dir [file normalize [file join [file dirname [info script]] .. ..]]
+set abstract_dir $repo_dir/build/top/abstract
 set build_dir $repo_dir/build/top
-set abstract_dir $build_dir/abstract
+if {[info exists ::env(TOP_BUILD_DIR)]} {
+  set build_dir [file normalize $::env(TOP_BUILD_DIR)]
+}
 file mkdir $build_dir/reports
 set threads 4
 
