@@ -20,7 +20,9 @@ REPO = Path(__file__).resolve().parent.parent
 LINES = 32
 PARTITIONS = 4
 SLOTS = 8
-LANES = 4
+
+# Tap lanes per partition, as set in ec_partition
+LANES = 3
 TAPS = 32 * LANES
 HISTORY_WORDS = 32
 WINDOW_EDGES = 32
@@ -279,7 +281,7 @@ class Partition:
         self.seq = [0] * SLOTS
         self.pointer = [0] * SLOTS
         self.history = [[[0] * LANES for _ in range(HISTORY_WORDS)] for _ in range(SLOTS)]
-        self.x129 = [0] * SLOTS
+        self.departed = [0] * SLOTS
         self.coefficients = [[0] * TAPS for _ in range(SLOTS)]
         self.store = [StoreEntry() for _ in range(SLOTS)]
         self.y = [0] * SLOTS
@@ -310,16 +312,16 @@ class Partition:
     def delay_line(self, slot, x, pointer):
         words = self.history[slot]
         word = words[pointer]
-        x128 = word[LANES - 1]
-        x129 = self.x129[slot]
+        oldest = word[LANES - 1]
+        beyond = self.departed[slot]
         words[pointer] = [x] + word[:LANES - 1]
-        self.x129[slot] = x128
+        self.departed[slot] = oldest
         samples = [0] * (TAPS + 2)
         for lane in range(LANES):
             for t in range(32):
                 samples[32 * lane + t] = words[(pointer - t) % HISTORY_WORDS][lane]
-        samples[TAPS] = x128
-        samples[TAPS + 1] = x129
+        samples[TAPS] = oldest
+        samples[TAPS + 1] = beyond
         return samples
 
     def run_pass(self, slot, samples, apply):
@@ -583,11 +585,11 @@ class Model:
 
     # Top side
 
-    def window(self, edge, line, x0, x1, x128, x129):
+    def window(self, edge, line, x0, x1, oldest, beyond):
         top = self.top
         top.r11[line] = top.r00[line]
-        top.r00[line] += x0 * x0 - x128 * x128
-        top.r01[line] += x0 * x1 - x128 * x129
+        top.r00[line] += x0 * x0 - oldest * oldest
+        top.r01[line] += x0 * x1 - oldest * beyond
         self.log(edge, f"window line {line} r00 {top.r00[line]} r01 {top.r01[line]} r11 {top.r11[line]}")
         if self.checker:
             self.checker.window(line, top.r00[line], top.r01[line], top.r11[line], self.accepted[line])

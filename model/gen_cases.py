@@ -244,7 +244,7 @@ def impulse():
         rng = signals.generator("impulse", line)
         reference = signals.scripted_reference(
             (x for x, _ in zip(signals.pam_reference(signals.generator("impulse-reference", line)), range(40))),
-            iter([signals.FULL_SCALE] + [0] * 129))
+            iter([signals.FULL_SCALE] + [0] * (ecmodel.TAPS + 1)))
         lines[line] = signals.LineSignal(rng, reference, signals.decaying_path(rng, 12.0), noise_db=NOISE_DB)
     case = CaseBuilder("impulse", lines)
     case.write(ADDR_CONTROL, 1)
@@ -252,11 +252,11 @@ def impulse():
     case.frames(40)
     case.write(ADDR_BOUND_FIXED, 0xFFFF)
     case.mark("impulse")
-    case.frames(130)
+    case.frames(ecmodel.TAPS + 2)
 
     def quiet_after_first(result):
         later = errors_between(result, case.marks["impulse"], skip_first=True)
-        return len(later) == 129 * LINES and not any(error.flag for error in later)
+        return len(later) == (ecmodel.TAPS + 1) * LINES and not any(error.flag for error in later)
 
     def coefficients_nonzero(result):
         return all(any(partition.coefficients[slot]) for partition in result.partitions for slot in range(8))
@@ -389,7 +389,7 @@ def bounds():
     for line in ALL_LINES:
         rng = signals.generator("bounds", line)
         reference = signals.pam_reference(signals.generator("bounds-reference", line))
-        path = signals.single_tap_path((5 * line + 3) % 120, 10.0)
+        path = signals.single_tap_path((5 * line + 3) % ecmodel.TAPS, 10.0)
         lines[line] = signals.LineSignal(rng, reference, path, FAR_DB, NOISE_DB)
     case = CaseBuilder("bounds", lines)
     case.write(ADDR_CONTROL, 1)

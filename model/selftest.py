@@ -41,7 +41,7 @@ def wrong_inputs():
     must_fail("window sums", lambda: checks.check_window_sums(0, r00, r01 + 1, r11, samples))
 
     delayed = list(reversed(checks.padded(samples, ecmodel.TAPS + 2)))
-    delayed[128], delayed[129] = delayed[129], delayed[128]
+    delayed[ecmodel.TAPS], delayed[ecmodel.TAPS + 1] = delayed[ecmodel.TAPS + 1], delayed[ecmodel.TAPS]
     must_fail("delay line", lambda: checks.check_delay_line(0, delayed, samples))
 
     # r01 beyond the Cauchy-Schwarz limit cannot come from a window and gives det < 0
@@ -61,11 +61,11 @@ def wrong_inputs():
 
 
 def broken_history():
-    """A pass that overwrites X129 before reading it must be caught by the invariants."""
+    """A pass that overwrites the departed sample before reading it must be caught by the invariants."""
     original = ecmodel.Partition.delay_line
 
     def overwrite_first(self, slot, x, pointer):
-        self.x129[slot] = self.history[slot][pointer][ecmodel.LANES - 1]
+        self.departed[slot] = self.history[slot][pointer][ecmodel.LANES - 1]
         return original(self, slot, x, pointer)
 
     class WindowOnly(Checker):
@@ -73,13 +73,13 @@ def broken_history():
             pass
 
     case = gen_cases.CaseBuilder("history", gen_cases.echo_lines())
-    case.frames(140, lines=range(4))
+    case.frames(ecmodel.TAPS + 12, lines=range(4))
     events = case.ordered()
     ecmodel.Partition.delay_line = overwrite_first
     try:
-        must_fail("delay line check on a model with the X129 hazard",
+        must_fail("delay line check on a model that overwrites the departed sample",
                   lambda: ecmodel.run(events, upd_lat=48, checker=Checker()))
-        must_fail("window sums check on a model with the X129 hazard",
+        must_fail("window sums check on a model that overwrites the departed sample",
                   lambda: ecmodel.run(events, upd_lat=48, checker=WindowOnly()))
     finally:
         ecmodel.Partition.delay_line = original

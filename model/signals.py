@@ -3,6 +3,8 @@
 import math
 import random
 
+from .ecmodel import TAPS
+
 FULL_SCALE = 2047
 RX_LIMIT = 8191
 PAM_LEVELS = [round(level * FULL_SCALE / 15) for level in range(-15, 16, 2)]
@@ -44,7 +46,7 @@ def scripted_reference(first, then):
 
 # Echo paths
 
-def decaying_path(rng, loss_db, taps=128, decay_taps=24.0):
+def decaying_path(rng, loss_db, taps=TAPS, decay_taps=24.0):
     raw = [rng.gauss(0.0, 1.0) * math.exp(-k / decay_taps) for k in range(taps)]
     gain = math.sqrt(10 ** (-loss_db / 10) / sum(h * h for h in raw))
     return [h * gain for h in raw]

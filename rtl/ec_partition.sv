@@ -6,7 +6,7 @@
 // received sample.
 
 module ec_partition #(
-    parameter int LANES = 4
+    parameter int LANES = 3
 ) (
     input  logic        core_clk,
     input  logic        core_rst_n,
