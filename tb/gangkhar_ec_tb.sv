@@ -18,6 +18,8 @@ module gangkhar_ec_tb;
   localparam int RING = 64;
   localparam int LINES = 32;
   localparam int MAX_FRAMES = 160;
+  localparam int LANES = 3;
+  localparam int TAPS = 32 * LANES;
 
   // Register map
   localparam logic [7:0] ADDR_ID = 8'h00;
@@ -1057,7 +1059,7 @@ module gangkhar_ec_tb;
   localparam int BURST_FRAME = 139;
   localparam int BURST_LINES = 16;
   localparam int BURST_OFFSET = 184;
-  localparam int SWEEP_FIRST_FRAME = 50;
+  localparam int SWEEP_FIRST_FRAME = 44;
   localparam int SWEEP_FRAMES = 24;
   localparam int SNAPSHOT_LINES [4] = '{5, 10, 21, 30};
   localparam int SWEEP_LINES [2] = '{13, 22};
@@ -1222,14 +1224,14 @@ module gangkhar_ec_tb;
 
   function automatic longint window_r00(input int line, input int n);
     longint sum = 0;
-    for (int i = 0; i < 128; i++)
+    for (int i = 0; i < TAPS; i++)
       sum += longint'(sample_at(line, n - i)) * sample_at(line, n - i);
     return sum;
   endfunction
 
   function automatic longint window_r01(input int line, input int n);
     longint sum = 0;
-    for (int i = 0; i < 128; i++)
+    for (int i = 0; i < TAPS; i++)
       sum += longint'(sample_at(line, n - i)) * sample_at(line, n - i - 1);
     return sum;
   endfunction
@@ -1280,6 +1282,10 @@ module gangkhar_ec_tb;
     int fetch_cycle;
     int n_low;
     int found;
+
+    if (cycle > base + ref_edge[line][frame] - 140)
+      fail($sformatf("snapshot of line %0d at frame %0d starts %0d edges late", line, frame,
+                     cycle - (base + ref_edge[line][frame] - 140)));
 
     // Fetch shortly before the line's next reference, so the word changes while it is read out
     wait_cycle(base + ref_edge[line][frame] - 140);
@@ -1343,6 +1349,10 @@ module gangkhar_ec_tb;
     fetch_sweep(SWEEP_LINES[0], SWEEP_FIRST_FRAME);
     fetch_sweep(SWEEP_LINES[1], SWEEP_FIRST_FRAME + SWEEP_FRAMES + 2);
 
+    // Window just full, then the first samples leaving it
+    snapshot(SNAPSHOT_LINES[2], TAPS);
+    snapshot(SNAPSHOT_LINES[3], TAPS + 4);
+
     // Each sticky group alone, in every partition
     wait_cycle(base + 256 * (WINDOW_FRAME + 1) + 160);
     expect_sticky(16'h00F1, "STATUS after a second reference in one window");
@@ -1358,9 +1368,6 @@ module gangkhar_ec_tb;
     expect_sticky(16'h00F1, "STATUS after references at window boundaries");
     wait_cycle(base + 256 * (EQUAL_FRAME + 1) + 160);
     reg_expect(ADDR_STATUS, STATUS_READY, 16'hFFFF, "STATUS after a reference on the edge its predecessor's pass starts");
-
-    snapshot(SNAPSHOT_LINES[2], 128);
-    snapshot(SNAPSHOT_LINES[3], 131);
 
     finish_replay();
     if (can_count == 0)
