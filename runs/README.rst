@@ -147,12 +147,21 @@ for the partition.
      - 3 edges
      - 0
      - 462,706 um2
+   * - 012
+     - ec_partition
+     - whole sign-off
+     - +0.401
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 400,674 um2 (52.6%)
 
 The records: `001-partition-placement.rst`_, `002-top-scan-budgets.rst`_,
 `003-top-synthesis-margin.rst`_, `006-partition-first-route.rst`_,
 `007-partition-area.rst`_, `008-partition-quick-signoff.rst`_,
 `009-partition-signoff.rst`_, `010-top-north-channel.rst`_,
-`011-top-routed-timing.rst`_.
+`011-top-routed-timing.rst`_, `012-partition-signoff-packed-tags.rst`_.
 
 .. _001-partition-placement.rst: 001-partition-placement.rst
 .. _002-top-scan-budgets.rst: 002-top-scan-budgets.rst
@@ -163,3 +172,4 @@ The records: `001-partition-placement.rst`_, `002-top-scan-budgets.rst`_,
 .. _009-partition-signoff.rst: 009-partition-signoff.rst
 .. _010-top-north-channel.rst: 010-top-north-channel.rst
 .. _011-top-routed-timing.rst: 011-top-routed-timing.rst
+.. _012-partition-signoff-packed-tags.rst: 012-partition-signoff-packed-tags.rst
