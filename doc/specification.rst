@@ -10,11 +10,11 @@ Every line carries 1.56 Mb/s in both directions over kilometres of industrial
 and trackside pair cable, as 16-level trellis-coded PAM at 520.8 kBd. For every
 symbol a line sends one 12-bit precoder output, which is our echo reference, and
 receives one 14-bit sample. The echo of the line's own transmission sits on top
-of the far-end signal, and we remove it with a 128-tap adaptive filter per line.
+of the far-end signal, and we remove it with a 96-tap adaptive filter per line.
 
 Per line and per sample we do three things:
 
-1. Filter. The reference history is convolved with the line's 128 coefficients
+1. Filter. The reference history is convolved with the line's 96 coefficients
    to give the echo estimate ``y(n)``.
 2. Cancel. When the received sample ``d(n)`` arrives, the cancelled sample
    ``e(n) = d(n) - y(n)`` leaves the block, together with an update flag that is
@@ -30,7 +30,7 @@ so every line has 256 cycles per sample. The work is split over two levels:
 ``ec_partition``
   One partition serves eight lines and is placed four times (``u_part0`` to
   ``u_part3`` from west to east). It holds the filters and coefficient updates
-  of its lines. Four tap lanes each retire one tap a cycle, so a 128-tap pass
+  of its lines. Three tap lanes each retire one tap a cycle, so a 96-tap pass
   takes 32 cycles. Two two-port 256x32 banks hold the coefficients (two 16-bit
   values per word) and two hold the reference history (two 12-bit samples per
   word). The partition also forms the cancelled sample and the update flag.
@@ -41,8 +41,9 @@ so every line has 256 cycles per sample. The work is split over two levels:
   partitions and the ports, and the register port. Two single-port 64x64 RAMs
   hold the correlation terms and the noise state.
 
-The number of tap lanes is the parameter ``LANES`` of ``ec_partition``. It is 4
-in this design, and 2 to 4 are accepted, with ``32*LANES`` taps per line.
+The number of tap lanes is the parameter ``LANES`` of ``ec_partition``. It is 3
+in this design, and 2 to 4 are accepted, with ``32*LANES`` taps per line. The
+choice is explained in `Lane count`_.
 
 Line schedule
 =============
@@ -168,7 +169,7 @@ Banks and addresses
      - ``{slot[2:0], (p - t) mod 32}``
      - bits 11:0 of its half
    * - ``u_hist1``
-     - 2 and 3
+     - 2
      - ``{slot[2:0], (p - t) mod 32}``
      - bits 11:0 of its half
    * - ``u_coef0``
@@ -176,7 +177,7 @@ Banks and addresses
      - ``{slot[2:0], t[4:0]}``
      - its whole half
    * - ``u_coef1``
-     - 2 and 3
+     - 2
      - ``{slot[2:0], t[4:0]}``
      - its whole half
 
@@ -186,6 +187,11 @@ bits 31:16, so each lane sits under its own half of the macro's pin edge. The
 upper 4 bits of every history half are written 0. Port A reads every cycle of a
 pass and port B writes back. A slot's passes are eight windows apart, so the
 two ports never address the same word in one cycle.
+
+With three lanes, bits 31:16 of ``u_hist1`` and ``u_coef1`` belong to no lane,
+and no lane uses what is read from them. They hold zero, because initialization
+clears every word, the history write-back puts zero there and the coefficient
+write mask never enables them.
 
 ``p`` is a 5-bit history pointer per slot. It is 0 after initialization, the
 accepted reference uses ``p = ptr[slot]``, and ``ptr[slot]`` then becomes
@@ -197,24 +203,25 @@ History as a delay line
 Lane ``j`` owns taps ``k = 32j + t``. Before the pass for ``x(n)``, the history
 word at address ``p`` holds ``x(n-32(j+1))`` in lane ``j``'s field. The pass
 reads it at ``t = 0``, moves every field up one lane, puts ``x(n)`` into lane
-0 and writes the word back through port B. The old lane 3 field, ``x(n-128)``,
-leaves the line. All four lanes read one address in both history banks on
+0 and writes the word back through port B. The old lane 2 field, ``x(n-96)``,
+leaves the line. All three lanes read one address in both history banks on
 every cycle, so no lane needs a crossbar.
 
-For example, after the shift the word at ``p`` holds ``x(n)``, ``x(n-32)``,
-``x(n-64)`` and ``x(n-96)`` in lanes 0 to 3, and the word at ``p-5`` (written
-five passes ago) holds ``x(n-5)``, ``x(n-37)``, ``x(n-69)`` and ``x(n-101)``,
-which are exactly the samples of taps 5, 37, 69 and 101.
+For example, after the shift the word at ``p`` holds ``x(n)``, ``x(n-32)`` and
+``x(n-64)`` in lanes 0 to 2, and the word at ``p-5`` (written five passes ago)
+holds ``x(n-5)``, ``x(n-37)`` and ``x(n-69)``, which are the samples of taps 5,
+37 and 69.
 
 The update of tap ``k`` needs ``x(n-1-k)`` and ``x(n-2-k)``, which the lane
 reads one and two cycles after ``x(n-k)``. For ``t = 30`` and ``t = 31`` these
 lie beyond the lane's own samples and are taken from lane ``j+1``'s fields read
-at ``t = 0`` and ``t = 1``. Lane 3 takes them from ``x(n-128)`` and from
-``x(n-129)``. The RAM holds 128 samples a line and a pass needs 130, so an
-8-entry register file ``X129[slot]`` keeps the last sample that left each
-slot. The pass reads ``X129[slot]`` into a register at ``t = 0`` and only then
-writes ``x(n-128)`` into the entry, and both lane 3 and the window message take
-``x(n-129)`` from that register.
+at ``t = 0`` and ``t = 1``. Lane 2 takes them from ``x(n-96)`` and from
+``x(n-97)``. The RAM holds 96 samples a line and a pass needs 98, so an 8-entry
+register file ``X129[slot]`` keeps the last sample that left each slot. The
+pass reads ``X129[slot]`` into a register at ``t = 0`` and only then writes
+``x(n-96)`` into the entry, and both lane 2 and the window message take
+``x(n-97)`` from that register. The names ``X129``, ``x128`` and ``x129`` date
+from the first sizing at 128 taps and are kept for every value of ``LANES``.
 
 Lanes
 -----
@@ -234,7 +241,7 @@ never cut off by a pass behind it that does not update.
 Sum, error former and update store
 ----------------------------------
 
-The four lane sums are added, rounded to ``y`` and held per slot until the
+The three lane sums are added, rounded to ``y`` and held per slot until the
 slot's next pass replaces them. On a received sample the error former forms
 the 16-bit cancelled sample, compares ``|e|`` with the slot's bound and sends
 the result on the partition's ``can`` bus with the slot, the sequence bit and
@@ -267,7 +274,7 @@ Solver
 
 The solver serves one line every 8 cycles on average and takes two kinds of
 message. A window message (slot, ``x0 = x(n)``, ``x1 = x(n-1)``,
-``x128 = x(n-128)``, ``x129 = x(n-129)``) updates the line's sliding-window
+``x128 = x(n-96)``, ``x129 = x(n-97)``) updates the line's sliding-window
 correlation terms in ``u_corr_ram``. An error message (line, ``e``, flag,
 bound, sequence bit) produces the step for that line. Both are specified bit
 for bit in `Solver arithmetic`_.
@@ -334,7 +341,7 @@ Number formats
    * - bound
      - 16-bit unsigned
    * - ``r00``, ``r11``
-     - 30-bit unsigned, at most ``128*2048^2 = 2^29``
+     - 30-bit unsigned, at most ``96*2048^2 = 3*2^27``
    * - ``r01``
      - 31-bit two's complement
    * - filter accumulator
@@ -369,10 +376,10 @@ Filter and y
 
 ::
 
-   acc = sum over the 128 taps of w'_k * x(n-k)
+   acc = sum over the 96 taps of w'_k * x(n-k)
    y   = (acc + 2^13) >>> 14
 
-The accumulator is exact (``|acc| <= 128 * 2^15 * 2^11 = 2^33``), and ``y``
+The accumulator is exact (``|acc| <= 96 * 2^15 * 2^11 = 3*2^31``), and ``y``
 is rounded half up and never saturates.
 
 Error and flag
@@ -399,7 +406,7 @@ The correlation terms of line ``l`` are kept in two words of ``u_corr_ram``,
 
 After the window message of sample ``n``, ``r00`` is the sum of ``x(n-k)^2``,
 ``r11`` the sum of ``x(n-1-k)^2`` and ``r01`` the sum of ``x(n-k)*x(n-1-k)``,
-each over ``k = 0`` to 127. The arithmetic is exact and never saturates. These
+each over ``k = 0`` to 95. The arithmetic is exact and never saturates. These
 sums are integrators that never forget a starting value, which is why
 initialization clears both top RAMs and why the register port cannot write
 them.
@@ -465,17 +472,17 @@ det at full width
 
 For a strongly correlated reference the two products ``a*c`` and ``b*b`` are
 nearly equal. Take a constant reference ``x = A`` on every tap. Then
-``r00 = r11 = r01 = r = 128*A^2`` and::
+``r00 = r11 = r01 = r = 96*A^2`` and::
 
    det = (r + d)^2 - r^2 = d*(2r + d)
 
-At full scale (``r ~ 2^29``, ``d = 2^16``) both products are about ``2^58``
-and ``det`` is about ``2^46``, so the top 12 bits cancel. If ``a``, ``b`` and
-``c`` were normalized to 16-bit mantissas first, ``det`` would keep only a
-few meaningful bits, and none at all for a smaller ``d``. We therefore form
-``det`` exactly from 31-bit terms and 62-bit products, and normalize only the
-result. An alternating reference (``x = +-A``) gives ``r01 = -r`` and the same
-cancellation.
+At full scale (``A = 2047``, so ``r`` is about ``2^28.6``) and ``d = 2^16``,
+both products are about ``2^57.2`` and ``det`` is about ``2^45.6``, so the top
+11 bits cancel. If ``a``, ``b`` and ``c`` were normalized to 16-bit mantissas
+first, ``det`` would keep only a few meaningful bits, and none at all for a
+smaller ``d``. We therefore form ``det`` exactly from 31-bit terms and 62-bit
+products, and normalize only the result. An alternating reference
+(``x = +-A``) gives ``r01 = -r`` and the same cancellation.
 
 Lower bound on the regularization
 ---------------------------------
@@ -490,16 +497,21 @@ The useful part of the step, ``g0 + g1``, is ``(r + d)/d`` times smaller than
 bits (``|G| >= 2^13``), and each mantissa is truncated to an integer. The sum
 of the two mantissas therefore keeps about ``14 - log2((r + d)/d)`` bits. For
 it to keep at least one bit at full scale we need ``2^13 * d >= r``, and with
-``r <= 2^29`` this gives::
+``r <= 96*2048^2 = 3*2^27`` this gives::
 
-   d >= 2^29 / 2^13 = 2^16
+   d >= 3*2^27 / 2^13 = 3*2^14 = 49,152
 
-So ``d = 2^16`` is the smallest regularization at which a full-scale constant
-reference still moves the taps. Truncation is monotone in each mantissa, so
-the rounded sum can vanish but never takes the wrong sign. ``DELTA_CFG`` raises
-``d`` by up to ``2^7`` where more precision on correlated references is worth
-slower adaptation on weak ones. On a white reference of ordinary level
-(``r01 ~ 0``) ``d`` is small against ``r00`` and hardly changes the step.
+``d`` is a power of two, so ``d = 2^16`` is the smallest regularization at
+which a full-scale constant reference still moves the taps, with a third to
+spare, and ``2^15`` falls short. For example, with ``A = 2047`` and ``s = 100``
+the mantissas are 12,800 and -12,798 at ``d = 2^16``, and every coefficient
+grows by 4 (in units of ``2^-14``). At ``2^15`` they would be 12,799 and
+-12,799, and no coefficient would move. Truncation is monotone in each
+mantissa, so the rounded sum can vanish but never takes the wrong sign.
+``DELTA_CFG`` raises ``d`` by up to ``2^7`` where more precision on correlated
+references is worth slower adaptation on weak ones. On a white reference of
+ordinary level (``r01 ~ 0``) ``d`` is small against ``r00`` and hardly changes
+the step.
 
 Range of the step and of R
 --------------------------
@@ -516,9 +528,11 @@ because ``|s| <= |e| <= 2^15``. Three facts follow for every flagged step:
   at 0 never acts, and the rounding constant ``2^(R-1)`` always exists.
 * ``L >= 32`` and ``K >= 16`` (``|N0| >= |s|*d``), so both normalizations shift
   right. The left-shift branches only complete the definition.
-* ``R`` can exceed 31 (up to about 43). Any ``R >= 28`` already gives
-  ``delta = 0`` because ``|P| < 2^27``, so the clamp at 31 changes no
-  coefficient.
+* ``R <= 29``. Since ``det <= a*c`` and ``max|N| >= |N0| = |s|*c >= c``
+  (a flagged step has ``|s| >= 1``), the ratio ``det/max|N|`` is at most
+  ``a``, which stays below ``3*2^27 + 2^23 < 2^29`` even at the largest ``d``,
+  and ``L - K`` is less than ``log2(det/max|N|) + 1``. The clamp at 31 never
+  acts. From ``R = 28`` on ``delta = 0`` anyway, because ``|P| < 2^27``.
 
 Noise estimator
 ---------------
@@ -537,20 +551,20 @@ partition in the update message. ``M'`` always lies between ``M_old`` and
 ``A << 8``, so it fits its 24 bits and never goes negative. At reset
 (``k = 4``, ``mult = 1.5``) the mean has a time constant of 16 samples and the
 bound is one and a half times the mean of ``|e|``. We first had a multiple of
-3.0, which lets the canceller update only on outliers: in the model it reached
-5 dB of echo return loss enhancement after 2,000 samples, against 25 dB with
-1.5 (see Convergence below).
+3.0, which lets the canceller update only on outliers. On the convergence data
+below, with NOISE_CFG set to 0x0C04, the model reached only about 6 dB of echo
+return loss enhancement.
 
 Convergence
 -----------
 
-The model is run on a synthetic echo set-up (``python3 -m model.convergence``,
-data in ``tests/cases/convergence``): a 128-tap echo path with an
-exponentially decaying random impulse response, 12.7 to 18.1 dB below the
-reference, a 16-level PAM reference and far-end signal, the far end 20 dB and
-white noise 40 dB below the echo. The echo return loss enhancement (ERLE) is
-the echo power over the residual echo power, over the last 200 of 2,000
-samples of each line.
+We run the model on synthetic echo data for lines 0, 9, 18 and 27 with
+``python3 -m model.convergence``, which reads ``tests/cases/convergence``. Each
+line has a 96-tap echo path with an exponentially decaying random impulse
+response, 12.7 to 18.1 dB below the reference. The reference and the far-end
+signal are 16-level PAM, with the far end 20 dB and white noise 40 dB below the
+echo. The echo return loss enhancement (ERLE) is taken over the last 200 of
+2,000 samples of each line.
 
 .. list-table::
    :header-rows: 1
@@ -560,11 +574,11 @@ samples of each line.
      - Mean ERLE
      - Updates per line
    * - Estimated, NOISE_CFG at reset
-     - 25.3 dB
-     - 472 to 494 of 2,000
+     - 29.0 dB
+     - 474 to 491 of 2,000
    * - Fixed at zero
-     - 20.0 dB
-     - about 1,970 of 2,000
+     - 19.9 dB
+     - 1,961 to 1,991 of 2,000
 
 The set-membership bound saves three quarters of the updates and still
 converges further, because updates driven by the far-end signal alone are
@@ -861,8 +875,10 @@ floorplan check prints both and holds ours to 53%.
      - 1,149,000
 
 The 20% growth covers the clock tree and repair. Hold into the SRAM inputs
-alone needs about 0.7 ns of delay on some 180 pins. The outline is recomputed
-from the routed cell area of the first full pass at RTL freeze and then fixed.
+alone needs about 0.7 ns of delay on some 180 pins. This estimate was made for
+four lanes, and the partition keeps the outline at three lanes, with fewer
+cells (see `Lane count`_). The outline is recomputed from the routed cell area
+of the first full pass at RTL freeze and then fixed.
 
 The history banks sit at the north-west and north-east corners in R0, with
 their pins facing south. The coefficient banks sit at the south-west and
@@ -878,10 +894,15 @@ channels:
      - Contents
    * - East-west
      - 678 - 2 x 136.97 = 404 um high
-     - lanes 0 to 3 from west to east, each under its own data pins
+     - lanes 0 and 1 under the western banks, lane 2 under the eastern ones
    * - Centre, north-south
      - 1,695 - 2 x 702.83 = 289 um wide
      - pass control, adder tree, error former, update store
+
+Every lane sits under its own data pins. Bits 15:0 lie in the west half of a
+bank in both orientations, so lane 2 is next to the centre channel, and the
+east end of the lane channel, under bits 31:16 of ``u_hist1`` and ``u_coef1``,
+holds no lane.
 
 North pins sit at the north end of the centre channel and south pins at its
 south end. Only Metal5 is free above the SRAMs and it runs horizontally, so no
@@ -1065,7 +1086,42 @@ Budgets
      - 16.67 per us
      - 16.66 per us
 
-The block holds 18 SRAMs (four per partition and two in the top).
+Lane count
+----------
+
+Most of the block's size follows from ``LANES``, and the block should come to
+about 89,000 cells with four partitions and the top. Synthesis of the current
+RTL gave these counts, with the top at 20,444 cells of its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 32 32
+
+   * - ``LANES``
+     - Taps per line
+     - Partition cells
+     - Block cells (4 partitions and the top)
+   * - 4
+     - 128
+     - 21,180
+     - 105,164
+   * - 3
+     - 96
+     - 17,106
+     - 88,868
+   * - 2
+     - 64
+     - 12,956
+     - 72,268
+
+Three lanes come nearest, so the design has ``LANES = 3``. A pass still takes
+32 cycles, because every lane keeps its 32 taps. The partition comes out below
+its planned cells and the top above, and both stay within their limits.
+
+The floorplan keeps four banks per partition, so the block holds 18 SRAMs
+(four per partition and two in the top). Lane 2 uses the low half of
+``u_hist1`` and ``u_coef1``, and the east half of the lane channel holds lane 2
+only.
 
 Known risks
 ===========
