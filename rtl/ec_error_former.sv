@@ -51,7 +51,7 @@ module ec_error_former (
 
     // Per-slot y
     logic signed [20:0] slot_y     [8];
-    logic               slot_seq   [8];
+    logic [7:0]         slot_seq;
     logic [7:0]         slot_fresh;
 
     logic use_sample;

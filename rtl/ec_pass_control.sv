@@ -65,7 +65,7 @@ module ec_pass_control #(
     end
 
     // Per-slot state
-    logic       slot_seq     [8];
+    logic [7:0] slot_seq;
     logic [4:0] slot_pointer [8];
 
     // Window and read state

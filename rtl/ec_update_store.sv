@@ -58,7 +58,7 @@ module ec_update_store (
 
     // Entries
     logic [7:0]  entry_enable;
-    logic        entry_seq   [8];
+    logic [7:0]  entry_seq;
     logic [15:0] entry_g0    [8];
     logic [15:0] entry_g1    [8];
     logic [4:0]  entry_shift [8];
