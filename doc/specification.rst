@@ -913,8 +913,12 @@ Strip
 -----
 
 ``u_part0`` and ``u_part1``, the centre column, then ``u_part2`` and
-``u_part3`` are placed in a row, all R0, with a north and a south channel of
-60 um along the whole strip for the top's buses and pipeline registers.
+``u_part3`` are placed in a row, all R0, between a north and a south channel
+that run the whole strip and carry the top's buses and pipeline registers. A
+partition's outline is its core, rounded to whole sites and rows, plus margins
+of whole sites and rows, so abutting partitions stay on the top's tracks. The
+channels are whole numbers of 3.78 um rows, which puts the partitions' south
+edges on a row boundary.
 
 .. list-table::
    :header-rows: 1
@@ -923,40 +927,62 @@ Strip
    * - Item
      - Derivation
      - Size
+   * - Partition outline
+     - (1,694.88 + 2 x 4.8) x (676.62 + 2 x 3.78) um
+     - 1,704.48 x 684.18 um
+   * - North channel
+     - 32 rows
+     - 120.96 um
+   * - South channel
+     - 16 rows
+     - 60.48 um
+   * - Centre column
+     -
+     - 1,200 um
    * - Strip length
-     - 4 x 1,695 + 840 um
-     - 7,620 um
+     - 4 x 1,704.48 + 1,200 um
+     - 8,017.92 um
    * - Strip height
-     - 678 + 2 x 60 um
-     - 798 um
+     - 684.18 + 120.96 + 60.48 um
+     - 865.62 um
    * - Far partition pins to centre
-     - 1,695 + 420 + 1,695 / 2 um
-     - about 3.0 mm
+     - 1.5 x 1,704.48 + 600 um
+     - about 3.2 mm
    * - Near partition pins to centre
-     - 420 + 1,695 / 2 um
-     - about 1.3 mm
+     - 1,704.48 / 2 + 600 um
+     - about 1.5 mm
 
-The partitions' boundary margins add a few micrometres to each outline, so the
-layout comes out slightly larger than these figures.
+The centre column holds ``u_corr_ram`` (784.48 x 64.36 um) against the north
+channel in R0 and ``u_noise_ram`` against the south channel in MX, so that both
+pin edges face the solver, noise estimators and registers between them. The
+column has no rows across the band of each RAM and its halo, because the
+slivers beside a RAM are too narrow for the straps of both supplies.
 
-The centre column, 840 um wide, holds ``u_corr_ram`` (784.48 x 64.36 um) near
-its north edge in R0 and ``u_noise_ram`` near its south edge in MX, with the
-solver, noise estimators and registers between them. The column spans both
-channels. Beside each RAM there are only (840 - 784.48) / 2 = 28 um, about 58
-Metal2 and 58 Metal4 tracks on each side, for signals that pass the RAM row
-vertically. The window holding registers and their selection therefore sit
-north of ``u_corr_ram``, so that one message-wide path crosses instead of
-four.
+The first floorplan had 60 um channels and an 840 um column, and the trial
+global route of that strip overflowed by up to 228% in the north channel at
+``u_part1``'s north pins. The channel and column trials are recorded with the
+runs (top global route, north channel and centre column). The new sizes come
+from the bus count and from the top's cell area.
 
-The north channel is the tight one. Per partition it carries ``ref`` (16
-signals), the window message (52), the update message (59) and status (5).
-Between ``u_part1`` and the centre column it carries those of both western
-partitions. With the reference and update buses shared by the two partitions
-of each half (one valid per partition), that is about 190 signals, against
-about 285 horizontal tracks on Metal3 and Metal5 in 60 um, or two thirds of
-them. With separate buses it would be 264, which is too many. The south
-channel carries ``rx`` (18) and ``can`` (38) per partition, about 112 at the
-same place, plus the test and reset pins.
+The north channel carries every partition's own reference (16 signals),
+window (52), update (59) and status (5) buses, 132 signals in all. Between
+``u_part1``'s pins and the centre column it carries those of both western
+partitions, 264 signals, and as many on the east side. Horizontal tracks are
+Metal3 and Metal5 at a 0.42 um pitch, 4.8 a micron for the pair. The Metal5
+straps take 2 x 2 um in every 30.24 um and the cells keep about 30% of Metal3
+for their pins, which leaves about 3.7 tracks a micron. In 16 rows (60.48 um)
+that is about 225 tracks for 264 signals. In 32 rows there are about 450, so
+the buses take 58% of them and the pins' own turns fit. The south channel
+carries ``rx`` (18) and ``can`` (38) per partition, 112 signals beside
+``u_part1``, plus the test and reset pins, and keeps 16 rows.
+
+The top's own cells take about 0.37 mm2 placed and 0.43 mm2 after the tree and
+repair. Between the two RAM bands (684.18 - 2 x (64.36 + 2 x 8) = 523 um) an
+840 um column has 0.44 mm2, so the placer put solver logic above
+``u_corr_ram`` and its nets crossed the RAM on TopMetal1. At 1,200 um the same
+band has 0.63 mm2 and is about 68% full, and each RAM keeps
+(1,200 - 784.48) / 2 = 208 um free at either side for the signals that pass
+its row.
 
 Partition port budgets
 ----------------------
@@ -984,7 +1010,7 @@ strip. The partition's own constraints use these budgets on ``core_clk``:
 
 The partition keeps 7.5 - 4.0 - 0.225 = 3.275 ns for its own pin-to-register
 and register-to-pin paths, which need well under 1 ns. The top's side of a bus
-stage is a register's clock-to-output plus up to about 3 mm of buffered wire.
+stage is a register's clock-to-output plus up to about 3.2 mm of buffered wire.
 From the slow Liberty tables and the kit's layer resistance and capacitance,
 we estimate:
 
@@ -998,12 +1024,12 @@ we estimate:
      - 0.5 ns
    * - One ``sg13g2_buf_4`` and 0.5 mm of Metal4 or Metal5
      - 0.3 ns
-   * - 3 mm of buffered wire
-     - 1.8 ns
+   * - 3.2 mm of buffered wire
+     - 1.9 ns
    * - Top side of the longest stage
-     - 2.3 ns
+     - 2.4 ns
 
-That fits in the 4.0 ns with 1.7 ns to spare, and even within 3.275 ns, so
+That fits in the 4.0 ns with 1.6 ns to spare, and even within 3.275 ns, so
 either split of the period leaves margin on both sides. The flat timing run
 across both levels checks the real sum, including the clock skew between a
 top bus register and a partition port register.
@@ -1019,10 +1045,10 @@ Their supply pins are on TopMetal1. The top has horizontal TopMetal2 straps
 joined to the partitions' TopMetal1, and its own TopMetal1, Metal5 and Metal1
 grid in the channels and the centre column. Six VDD and six VSS taps on
 TopMetal2 sit on the strip's centerline, alternating and starting with VDD,
-at a pitch of one twelfth of the strip length (about 640 um), the first half a
-pitch from the west end. Where
-two parallel TopMetal2 lines run side by side for over 50 um and one is wider
-than 5 um, they are kept 5 um apart (TM2.bR), in straps and rings too.
+at a pitch of one twelfth of the strip length (668.16 um), the first half a
+pitch from the west end. Where two parallel TopMetal2 lines run side by side
+for over 50 um and one is wider than 5 um, they are kept 5 um apart (TM2.bR),
+in straps and rings too.
 
 The static drops of the two levels add, so the limit is shared out. Each level
 is judged at virus power, and the targets apply at 1.25 times virus power:
@@ -1139,6 +1165,6 @@ the clock skew to those registers matters.
 The received-to-cancelled path crosses half the strip twice, so its bus stages
 are fixed and the testbench checks its latency on every run.
 
-The north channel beside the near partitions uses about two thirds of its
-horizontal tracks, and only 28 um beside each top RAM is free for vertical
-signals.
+The north channel beside the near partitions carries the most signals on the
+top. It was widened to 32 rows for them, and most of the overflow of the first
+route after the clock tree was still at ``u_part1``'s pins.
