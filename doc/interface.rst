@@ -177,7 +177,7 @@ through chain ``c`` of ``u_part<p>``, chains 16 to 18 hold top registers on
 Partition ports
 ===============
 
-``ec_partition`` has the parameter ``LANES`` (4, with 2 to 4 accepted). Its
+``ec_partition`` has the parameter ``LANES`` (3, with 2 to 4 accepted). Its
 ports carry a 3-bit slot instead of a line, where line ``l`` is slot
 ``l div 4`` of partition ``l mod 4``.
 
@@ -204,7 +204,7 @@ ports carry a 3-bit slot instead of a line, where line ``l`` is slot
      - out
      - 12 each
      - north
-     - ``x(n)``, ``x(n-1)``, ``x(n-128)``, ``x(n-129)``
+     - ``x(n)``, ``x(n-1)``, ``x(n-96)``, ``x(n-97)``
    * - ``upd_valid``, ``upd_slot``, ``upd_seq``, ``upd_enable``
      - in
      - 1, 3, 1, 1
@@ -261,8 +261,10 @@ ports carry a 3-bit slot instead of a line, where line ``l`` is slot
      - south
      - chain ends
 
-All north pins sit at the north end of the partition's centre channel and all
-south pins at its south end. Every input is registered at the pin and every
+The window message carries the two samples that leave the line's window,
+which at other values of ``LANES`` are ``x(n-32*LANES)`` and
+``x(n-32*LANES-1)``. All north pins sit at the north end of the partition's
+centre channel and all south pins at its south end. Every input is registered at the pin and every
 output comes straight from a register. The budgets are in the specification.
 
 Sample transfers
