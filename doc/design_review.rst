@@ -15,6 +15,15 @@ first full pass is the first run of the flow to a routed layout. A status of
 passed means that every named bench run passed in both the simulator and
 Verilator on the current RTL, and in sign-off's bench and gate-level checks.
 
+The findings were worked on the plan at four lanes (128 taps), with 60 um
+channels and an 840 um centre column, and the failing cases keep those
+figures. The design has since moved to three lanes and to the strip given in
+the specification's floorplan. The window edge samples are then ``x(n-96)``
+and ``x(n-97)`` in place of ``x(n-128)`` and ``x(n-129)``, and every fix
+carries over as it stands. These two changes have had no review of their own.
+At three lanes every bench run passes on the RTL in both simulators, while the
+gate-level and sign-off runs behind the statuses were made at four lanes.
+
 .. list-table::
    :header-rows: 1
    :widths: 7 7 28 28 20 10
@@ -81,7 +90,7 @@ Verilator on the current RTL, and in sign-off's bench and gate-level checks.
        line 0 never reaches tap 1.
      - History address ``{slot, (p - t) mod 32}`` with a 5-bit pointer per
        slot. The coefficient address stays ``{slot, t}``.
-     - ``impulse`` (every line over 130 samples)
+     - ``impulse`` (every line over 98 samples)
      - passed
    * - DR-06
      - medium
@@ -91,7 +100,7 @@ Verilator on the current RTL, and in sign-off's bench and gate-level checks.
        the step when ``d`` is small.
      - ``det`` at full width (62-bit products) before normalizing, and
        ``d >= 2^16``, derived in the specification.
-     - ``correlated`` (constant and alternating references against a 128-tap
+     - ``correlated`` (constant and alternating references against a 96-tap
        echo, bit-exact)
      - passed
    * - DR-07
