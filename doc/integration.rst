@@ -2,7 +2,7 @@
 Gangkhar-EC integration
 =======================
 
-Gangkhar-EC is a 7.6 x 0.8 mm strip placed between the transmit precoders to
+Gangkhar-EC is an 8.02 x 0.87 mm strip placed between the transmit precoders to
 the north and the receive path to the south. The sample ports sit at the
 middle of the long edges, the register port and the test pins at the west end,
 and the supply taps on TopMetal2 along the centerline. This page collects what
