@@ -1141,13 +1141,12 @@ RTL gave these counts, with the top at 20,444 cells of its own:
      - 72,268
 
 Three lanes come nearest, so the design has ``LANES = 3``. A pass still takes
-32 cycles, because every lane keeps its 32 taps. The partition comes out below
-its planned cells and the top above, and both stay within their limits.
+32 cycles, because every lane keeps its 32 taps. The partition comes out
+smaller than planned and the top larger, and both stay within their limits.
 
 The floorplan keeps four banks per partition, so the block holds 18 SRAMs
-(four per partition and two in the top). Lane 2 uses the low half of
-``u_hist1`` and ``u_coef1``, and the east half of the lane channel holds lane 2
-only.
+(four per partition and two in the top). The east half of each partition's
+lane channel then holds lane 2 only, as shown under `Floorplan`_.
 
 Known risks
 ===========
