@@ -15,8 +15,8 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_
 
 # Early bank clocks
 # Each bank clock pin moves up its branch of the tree to the net that arrives
-# closest to bank_clock_advance before its leaf and still has room under the
-# fanout limit. The bank input hold times reach 1 ns at the slow corner,
+# closest to bank_clock_advance before the mean register clock and still has
+# room under the fanout limit. The bank input hold times reach 1 ns at the slow corner,
 # while those inputs have over 4 ns of setup slack and the read data gains
 # from the earlier edge, so an early bank clock saves most of the hold
 # buffers on some 330 bank inputs.
@@ -41,11 +41,19 @@ proc clock_driver_input {net} {
 set ::clock_tree_built 1
 read_checked_sdc $::env(PART_SDC)
 estimate_parasitics -placement
+set arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {![get_property [get_property $pin instance] is_macro]} {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set target [expr {$register_mean - $bank_clock_advance}]
+puts [format "bank clock: registers at %.3f ns on average, banks aimed at %.3f ns" $register_mean $target]
 foreach inst [bank_instances] {
   foreach pin {A_CLK B_CLK} {
     set iterm [$inst findITerm $pin]
     set leaf [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
-    set target [expr {$leaf - $bank_clock_advance}]
     set best [$iterm getNet]
     set best_error [expr {abs($leaf - $target)}]
     set input [clock_driver_input $best]
