@@ -356,9 +356,9 @@ def protocol():
     case.frames(2)
     case.read_status()
 
-    # dropped, late and too late rx
-    case.frame(skip_rx={2}, rx_shift={12: 60, 23: 124})
-    case.frame(skip_rx={23})
+    # dropped, late and too late rx, the last in u_part0 and u_part3
+    case.frame(skip_rx={2, 4}, rx_shift={12: 60, 20: 124, 23: 124})
+    case.frame(skip_rx={20, 23})
     case.frames(2)
     case.read_status()
     case.write(ADDR_STATUS_CLEAR, 1)
@@ -378,7 +378,7 @@ def protocol():
     case.write(ADDR_STATUS_CLEAR, 1)
     case.read_status()
 
-    expected = [0x0001, 0x0021, 0x0001, 0x0001, 0x8001, 0x0001, 0x0201, 0x0001, 0x0041, 0x0001]
+    expected = [0x0001, 0x0021, 0x0001, 0x0001, 0x9001, 0x0001, 0x0201, 0x0001, 0x0041, 0x0001]
     case.intent(f"STATUS reads {[hex(v) for v in expected]}", lambda result: status_reads(result) == expected)
     case.intent("the unarmed rx is discarded silently", lambda result: [line for _, line in result.discarded] == [31])
     return case
