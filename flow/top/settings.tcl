@@ -102,16 +102,23 @@ set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
 
 # Power grid
-# TopMetal2 straps go in VDD/VSS pairs at a 40 um pitch with 10 um gaps, placed so
-# that one pair straddles the centreline. TM2.bR asks for 5 um beside lines wider than
-# 5 um, so the gap keeps twice that. Strap offsets count to the strap's centre.
-set tm2_width 10.0
-set tm2_gap 10.0
+# TopMetal2 straps go in VDD/VSS pairs, placed so that one pair straddles the
+# centreline. TM2.bR asks for 5 um beside lines wider than 5 um, and the 6 um gap
+# leaves 1 um over that. Strap offsets count to the strap's centre.
+#
+# The six taps of each net are the only feeds, 1,336 um apart, so the straps carry
+# every partition's current along the strip. With 10 um straps and 10 um gaps, and
+# TopMetal1 every 60 um, the drop at virus power reached 0.58% at the clock buffers
+# of the north channel, over the 0.45% that the top keeps for clock buffers and SRAM
+# pins. With 16 um straps (36% of the strip for each net) and TopMetal1 every 30 um
+# it is 0.33%.
+set tm2_width 16.0
+set tm2_gap 6.0
 set tm2_pitch [expr {2 * ($tm2_width + $tm2_gap)}]
 set centre_y [expr {$die_height / 2}]
 set tm2_offset [expr {fmod($centre_y + ($tm2_gap + $tm2_width) / 2, $tm2_pitch)}]
 set tm1_width 4.0
-set tm1_pitch 60.0
+set tm1_pitch 30.0
 set tm1_offset 15.0
 
 # Metal5 runs along the rows, so its straps sit midway between two rails and repeat
