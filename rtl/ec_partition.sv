@@ -1,7 +1,7 @@
 // Echo canceller partition: eight lines, one 32*LANES-tap pass per reference.
 // The pass control starts a pass per accepted reference and tags every read,
 // the history unit feeds each lane its samples from the delay line, and the
-// lanes update and filter four taps a cycle against two coefficient banks.
+// lanes update and filter one tap each a cycle against two coefficient banks.
 // The lane sums become y per slot, which the error former subtracts from the
 // received sample.
 
