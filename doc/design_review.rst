@@ -112,8 +112,8 @@ gate-level and sign-off runs behind the statuses were made at four lanes.
        flag. A step carries the sample's sequence bit, is cleared on read,
        is applied only to the next sample, and is dropped and counted when
        late.
-     - ``protocol`` (one dropped ``rx``, one 60 cycles late, one late enough
-       to set ``late_step``)
+     - ``protocol`` (dropped ``rx`` on two lines, one 60 cycles late, and two
+       late enough to set ``late_step``)
      - passed
    * - DR-08
      - medium
