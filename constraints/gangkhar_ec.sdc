@@ -100,7 +100,12 @@ set_output_delay {*}$reg_clock -min 0.0 [get_ports {scan_out[19]}]
 # keep the budget above. In the other modes the tester neither drives scan_in
 # nor strobes scan_out, and the chains to the far partitions run 7.6 mm, so
 # these port paths are false there.
-if {$mode ne "shift"} {
+if {$mode eq "flow"} {
+    # The layout drops only their setup, so that hold repair sees the scan
+    # ports as shift mode times them.
+    set_false_path -setup -from [get_ports {scan_in[*]}]
+    set_false_path -setup -to [get_ports {scan_out[*]}]
+} elseif {$mode ne "shift"} {
     set_false_path -from [get_ports {scan_in[*]}]
     set_false_path -to [get_ports {scan_out[*]}]
 }
