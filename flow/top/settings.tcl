@@ -183,7 +183,7 @@ set cts_max_skew 0.10
 # Stages from the tree on time the slow and the fast corner together. Hold into the
 # SRAM inputs wants 0.1 ns of margin.
 set hold_margin 0.1
-set routed_hold_margin 0.05
+set routed_hold_margin 0.08
 
 # Sign-off times the slow corner with 12% more wire capacitance than the flow's
 # extraction, which costs the 3 mm sample paths about 0.1 ns, so setup repair
