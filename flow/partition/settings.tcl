@@ -81,7 +81,7 @@ set bank_clock_advance 0.65
 
 # Timing repair
 set recovery_setup_margin 0.15
-set hold_margin 0.03
+set hold_margin 0.05
 set bank_hold_margin 0.1
 
 # Routing
