@@ -79,7 +79,10 @@ set die_height [expr {$partition_height + $north_channel_height + $south_channel
 set centre_x0 [expr {2 * $partition_width}]
 set centre_x1 [expr {$centre_x0 + $centre_width}]
 set partition_halo 4.0
-set sram_halo 8.0
+# The top RAMs' halo is a routing strip along their pin edges. At 8 um the global
+# route still overflowed two gcell edges there, under u_corr_ram's pins, and at
+# 12 um it has none.
+set sram_halo 12.0
 
 # Ports (edge:from-to in microns)
 set centre_mid [expr {$die_width / 2}]
