@@ -156,12 +156,22 @@ for the partition.
      - 0
      - 0
      - 400,674 um2 (52.6%)
+   * - 013
+     - ec_partition
+     - whole sign-off, PASS
+     - +0.435
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - 330,087 um2 (43.3%)
 
 The records: `001-partition-placement.rst`_, `002-top-scan-budgets.rst`_,
 `003-top-synthesis-margin.rst`_, `006-partition-first-route.rst`_,
 `007-partition-area.rst`_, `008-partition-quick-signoff.rst`_,
 `009-partition-signoff.rst`_, `010-top-north-channel.rst`_,
-`011-top-routed-timing.rst`_, `012-partition-signoff-packed-tags.rst`_.
+`011-top-routed-timing.rst`_, `012-partition-signoff-packed-tags.rst`_,
+`013-partition-three-lanes.rst`_.
 
 .. _001-partition-placement.rst: 001-partition-placement.rst
 .. _002-top-scan-budgets.rst: 002-top-scan-budgets.rst
@@ -173,3 +183,4 @@ The records: `001-partition-placement.rst`_, `002-top-scan-budgets.rst`_,
 .. _010-top-north-channel.rst: 010-top-north-channel.rst
 .. _011-top-routed-timing.rst: 011-top-routed-timing.rst
 .. _012-partition-signoff-packed-tags.rst: 012-partition-signoff-packed-tags.rst
+.. _013-partition-three-lanes.rst: 013-partition-three-lanes.rst

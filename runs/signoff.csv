@@ -1,15 +1,15 @@
 name,figure,value
 ec_partition,bench_cancelled_msps,16.67
 ec_partition,bench_rx_to_can_cycles,7
-ec_partition,cell_area_um2,330036
+ec_partition,cell_area_um2,330087
 ec_partition,core_area_um2,1.14679e+06
 ec_partition,die_area_um2,1.16617e+06
 ec_partition,excepted_endpoints,0
 ec_partition,exceptions,6
-ec_partition,hold_slack_ns,0.012528
+ec_partition,hold_slack_ns,0.023985
 ec_partition,period_ns,7.5
-ec_partition,power_mw,35.9163
-ec_partition,setup_slack_ns,0.436745
+ec_partition,power_mw,35.9155
+ec_partition,setup_slack_ns,0.43455
 ec_partition,synth_cells,17102
 ec_partition,timed_endpoints,20859
-ec_partition,wire_length_um,835663
+ec_partition,wire_length_um,835704
