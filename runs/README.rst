@@ -165,13 +165,22 @@ for the partition.
      - 0
      - 0
      - 330,087 um2 (43.3%)
+   * - 014
+     - gangkhar_ec
+     - whole sign-off, PASS
+     - +0.175
+     - 0
+     - +0.118
+     - 1 edge
+     - 0
+     - 464,508 um2
 
 The records: `001-partition-placement.rst`_, `002-top-scan-budgets.rst`_,
 `003-top-synthesis-margin.rst`_, `006-partition-first-route.rst`_,
 `007-partition-area.rst`_, `008-partition-quick-signoff.rst`_,
 `009-partition-signoff.rst`_, `010-top-north-channel.rst`_,
 `011-top-routed-timing.rst`_, `012-partition-signoff-packed-tags.rst`_,
-`013-partition-three-lanes.rst`_.
+`013-partition-three-lanes.rst`_, `014-top-signoff.rst`_.
 
 .. _001-partition-placement.rst: 001-partition-placement.rst
 .. _002-top-scan-budgets.rst: 002-top-scan-budgets.rst
@@ -184,3 +193,4 @@ The records: `001-partition-placement.rst`_, `002-top-scan-budgets.rst`_,
 .. _011-top-routed-timing.rst: 011-top-routed-timing.rst
 .. _012-partition-signoff-packed-tags.rst: 012-partition-signoff-packed-tags.rst
 .. _013-partition-three-lanes.rst: 013-partition-three-lanes.rst
+.. _014-top-signoff.rst: 014-top-signoff.rst
