@@ -85,6 +85,7 @@ sim:
 
 # Layout of each level, from flow/*.mk
 include $(wildcard flow/*.mk)
+include checks/checks.mk
 PARTITION_PLACE_TARGET ?= partition-place
 PARTITION_PLACED_NETLIST ?= $(BUILD)/partition/place.v
 PARTITION_PLACED_DEF ?= $(BUILD)/partition/place.def
@@ -143,7 +144,7 @@ early-top: synth-top
 # run at a time on the machine. SIGNOFF_CHECKS lists the project's own checks of
 # the final layouts, which run after both and fail the target like a level does.
 SIGNOFF_LOCK ?= /tmp/signoff_full.lock
-SIGNOFF_CHECKS += top-tm2-check top-tm2-check-fails
+SIGNOFF_CHECKS += checks checks-fails
 
 .PHONY: signoff signoff-partition signoff-top
 signoff:
