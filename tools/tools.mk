@@ -12,7 +12,7 @@ SYNTH_INPUTS = tools/synth/synth.tcl tools/tools.mk
 PNR = laypnr -no_init -no_splash -threads $(THREADS) -exit
 
 # Simulation in four states: $(call SIM_RUN,FILE_LIST,TOP,SEED,PLUSARGS)
-SIM_RUN = poppy sim -nospecify -f $(1) --top $(2) --seed $(3) $(4)
+SIM_RUN = poppy sim -nospecify --threads $(THREADS) -f $(1) --top $(2) --seed $(3) $(4)
 
 # Equivalence with the RTL: $(EQUIV_RUN) TOP FILE_LIST NETLIST STAGES WORK_DIR [scan]
 EQUIV_RUN = tools/eqcheck/run.sh
