@@ -1,29 +1,61 @@
 # Gangkhar-EC
 
 Gangkhar-EC is the echo canceller of a 32-line full-duplex copper node. Each
-line runs a 128-tap filter on its 12-bit transmit reference and subtracts the
+line runs a 96-tap filter on its 12-bit transmit reference and subtracts the
 estimated echo from the 14-bit received sample, and an order-2 set-membership
 affine-projection update adapts the taps whenever the error leaves that
 line's bound. It is built in IHP SG13G2 at 133.33 MHz as one partition
-(`ec_partition`, eight lines, four SRAM banks) placed four times in a strip,
-with the shared projection solver, the noise estimators and the register port
-in the top level (`gangkhar_ec`).
+(`ec_partition`, eight lines, three tap lanes, four SRAM banks) placed four
+times in a strip, with the shared projection solver, the noise estimators and
+the register port in the top level (`gangkhar_ec`): 18 SRAMs in all.
+
+![The routed strip: u_part0 to u_part3 with the solver column in the centre](doc/images/gangkhar_ec_routed.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
-ports and registers in [doc/interface.rst](doc/interface.rst).
+ports and registers in [doc/interface.rst](doc/interface.rst), the review
+findings and their tests in [doc/design_review.rst](doc/design_review.rst),
+and the run records in [runs/README.rst](runs/README.rst).
 
 ## Targets and results
 
-| Target | Limit | Measured |
-|---|---|---|
-| Clock (slow corner, every mode) | 7.5 ns | not yet measured |
-| Received sample to cancelled sample | at most 10 cycles | 7 cycles (testbench on the RTL) |
-| Partition utilization | at most 53% | not yet measured |
-| Static IR drop at 1.25 times virus power | 2% per rail, 1.5% at clock buffers and SRAMs | not yet measured |
-| Partition cells (synthesis, slow corner) | planned 19,000, at most 57,000 | 21,180 (3,217 registers) |
-| Top cells without the partitions (synthesis) | planned 13,000, at most 39,000 | 20,195 (3,312 registers) |
+Both levels give SIGNOFF PASS in a whole sign-off run, and the project's own
+checks pass (`make checks`: 6 passed, 0 failed). The figures below come from
+those runs, recorded at commit c241594 (partition run 013, top
+run 014 in [runs/](runs/README.rst)).
 
-The design is not signed off.
+| Target | Limit | Partition | Top |
+|---|---|---|---|
+| Setup slack at the slow corner (1.08 V, 125 C), func and capture | 0 or more at 7.5 ns | +0.435 ns | +0.175 ns |
+| Setup slack, shift (40 ns) | 0 or more | +17.797 ns | +2.806 ns |
+| Hold slack, worst corner and mode | 0 or more | +0.024 ns (fast) | +0.118 ns (fast) |
+| Flat timing of the top with four partition netlists | 0 or more | | setup +0.175 ns, hold +0.087 ns |
+| Received sample to cancelled sample, at the top ports | at most 10 cycles | | 7 cycles (every bench run) |
+| Cancelled samples, virus workload | at least 16.66 per us | | 16.67 per us |
+| Partition utilization (cells over the core less the banks) | at most 53% | 43.3% (62.4% counting the banks) | |
+| Static IR drop at virus power (sign-off) | 1.0% partition, 0.6% top | 0.069% | 0.320% |
+| Static IR drop at 1.25 times virus power, both levels added | 2% per rail, 1.5% at clock buffers and SRAMs, 0.45% at partition supply pins | | 0.47% VDD, 0.44% VSS; 0.39%; 0.22% |
+| DRC, LVS, router markers, antennas | none | 0, 0, 0, 0 | 0, 0, 0, 0 |
+| Cells after synthesis | planned 19,000 and 13,000 | 17,102 | 20,348 (88,756 with four partitions) |
+| Virus power (typical corner) | | 35.9 mW | 182.5 mW with the partitions |
+| Line coverage, branch coverage, mutants caught | 90%, 90%, 85% and 70% | | 99.6%, 99.1%, 93% and 80% |
+
+The top's DRC runs the kit's main rules, as sign-off does at a release of
+this size, because its extra rules had not finished after 45 minutes on the
+6.9 mm2 strip. The partition is checked with the extra rules as well.
+
+The RTL is not frozen yet. At three lanes the partition's outline, which was
+sized for four, is 43% used, so it is still to be recomputed from this routed
+area at 53% and fixed in the floorplan scripts; the strip then shortens.
+
+## What the project needs
+
+- The sign-off command `signoff`, which judges every level; nothing in this
+  repository repeats or wraps its checks.
+- The synthesis, layout, simulation and equivalence tools listed with their
+  versions in [tools/README.rst](tools/README.rst), the IHP SG13G2 kit in
+  `PDK_ROOT` and the OpenROAD flow platform for IHP in `FLOW_HOME`.
+- OpenROAD and KLayout for pictures, the GDS merge and the own checks, and
+  Python 3 for the model.
 
 ## Building
 
@@ -41,7 +73,9 @@ each step, and their versions, is in [tools/README.rst](tools/README.rst).
 | `make mutants` | the sign-off mutant check |
 | `make sim TEST=traffic` | one testbench run in the simulator |
 | `make early` | sign-off's constraint checks on the placed partition and the synthesized top |
-| `make signoff` | every level to GDS, then the full sign-off |
+| `make signoff` | every level to GDS, the full sign-off of both levels, then the own checks |
+| `make checks` | the project's own checks on the latest layouts ([checks/README.rst](checks/README.rst)) |
+| `python3 -m model.convergence` | the model's convergence figure (ERLE) |
 
 Build products go to `build/`. A stage runs again only when the content of
 its inputs changes.
