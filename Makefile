@@ -144,7 +144,17 @@ early-top: synth-top
 # run at a time on the machine. SIGNOFF_CHECKS lists the project's own checks of
 # the final layouts, which run after both and fail the target like a level does.
 SIGNOFF_LOCK ?= /tmp/signoff_full.lock
-SIGNOFF_CHECKS += checks checks-fails
+SIGNOFF_CHECKS += checks checks-fails ir-maps
+
+# Virus IR maps of both levels for the hand-off, from sign-off's pin voltages
+IR_MAP_DIR := $(BUILD)/ir_maps
+.PHONY: ir-maps
+ir-maps:
+	@mkdir -p $(IR_MAP_DIR)
+	@for net in VDD VSS; do \
+	    python3 checks/ir/ir_map.py $(BUILD)/signoff/ec_partition/ir $$net $(IR_MAP_DIR)/ec_partition_$$net.png --width 850 --tile 10 && \
+	    python3 checks/ir/ir_map.py $(BUILD)/signoff/gangkhar_ec/ir $$net $(IR_MAP_DIR)/gangkhar_ec_$$net.png --width 1600 --tile 20; \
+	done
 
 .PHONY: signoff signoff-partition signoff-top
 signoff:

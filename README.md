@@ -47,6 +47,16 @@ The RTL is not frozen yet. At three lanes the partition's outline, which was
 sized for four, is 43% used, so it is still to be recomputed from this routed
 area at 53% and fixed in the floorplan scripts; the strip then shortens.
 
+Virus IR maps (worst static drop in 10 um tiles for the partition and 20 um
+tiles for the top, colour scale from zero to the level's worst drop, grey
+where no cell pin lies) are drawn from the sign-off runs above by
+`make ir-maps` (`checks/ir/ir_map.py`), and copied to doc/images:
+[partition VDD](doc/images/ec_partition_VDD.png) (worst 0.65 mV),
+[partition VSS](doc/images/ec_partition_VSS.png) (0.83 mV),
+[top VDD](doc/images/gangkhar_ec_VDD.png) (3.84 mV) and
+[top VSS](doc/images/gangkhar_ec_VSS.png) (3.44 mV). In the top's maps the
+partitions are grey, since their own drop is in their maps.
+
 ## What the project needs
 
 - The sign-off command `signoff`, which judges every level; nothing in this
