@@ -146,6 +146,11 @@ early-top: synth-top
 SIGNOFF_LOCK ?= /tmp/signoff_full.lock
 SIGNOFF_CHECKS += checks checks-fails ir-maps
 
+# Hand-off views of both levels (GDS, LEF, Liberty per corner, netlist,
+# parasitics, SDC per mode) under build/handoff, and the IR maps beside them
+.PHONY: handoff
+handoff: partition-handoff top-handoff ir-maps
+
 # Virus IR maps of both levels for the hand-off, from sign-off's pin voltages
 IR_MAP_DIR := $(BUILD)/ir_maps
 .PHONY: ir-maps

@@ -84,6 +84,7 @@ each step, and their versions, is in [tools/README.rst](tools/README.rst).
 | `make sim TEST=traffic` | one testbench run in the simulator |
 | `make early` | sign-off's constraint checks on the placed partition and the synthesized top |
 | `make signoff` | every level to GDS, the full sign-off of both levels, then the own checks |
+| `make handoff` | the hand-off views of both levels under `build/handoff`, and the IR maps |
 | `make checks` | the project's own checks on the latest layouts ([checks/README.rst](checks/README.rst)) |
 | `python3 -m model.convergence` | the model's convergence figure (ERLE) |
 
