@@ -3,10 +3,11 @@
 # Outline
 # The core is rounded to whole sites and rows, and the margins are whole
 # sites and rows too, because the rows snap to that grid from the die origin.
-# The outline is recomputed from the routed area of the first full pass at
-# RTL freeze.
-set core_width 1695.0
-set core_height 678.0
+# The outline was fixed at RTL freeze, at 53% of the core less the banks and
+# 2.5:1, from the cell area routed in a first smaller outline (331,787 um2). It
+# is 3,313 sites by 169 rows.
+set core_width 1590.24
+set core_height 638.82
 set core_margin_x 4.8
 set core_margin_y 3.78
 set site_name CoreSite

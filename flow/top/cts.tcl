@@ -375,6 +375,16 @@ estimate_parasitics -placement
 report_clock_skew -digits 3
 report_clock_latency -digits 3 > $build_dir/reports/6_cts_latency.rpt
 
+# Input port nets
+# The repair can hand a port buffer's loads back to the port net, which leaves
+# register pins on the port, so the nets from the data and reset ports stay as
+# placed.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "INPUT" && ![string match *clk [$bterm getName]]} {
+    [$bterm getNet] setDoNotTouch 1
+  }
+}
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -64,11 +64,13 @@ foreach corner {slow typ fast} {
 # Centre column. The top's cells take about 0.37 mm2 placed and 0.43 mm2 after the
 # tree and repair. Between the two RAM rows an 840 um column has 840 x 523 um, or
 # 0.44 mm2, so at that width the solver spilt into the north channel above
-# u_corr_ram and its nets crossed the RAM on TopMetal1 alone. At 1,200 um the same
-# band has 0.63 mm2, about 68% full, and each RAM keeps 208 um free at either side
-# for the signals that pass its row.
-set partition_width 1704.48
-set partition_height 684.18
+# u_corr_ram and its nets crossed the RAM on TopMetal1 alone. With the outline
+# fixed at RTL freeze, a 1,200 um column has 1,200 x 470 um (0.56 mm2) between the
+# RAM bands and their 12 um halos. The routed strip places 0.28 mm2 of the top's
+# cells there and the rest along the channels. Each RAM keeps 208 um free at either
+# side for the signals that pass its row.
+set partition_width 1599.84
+set partition_height 646.38
 set centre_width 1200.0
 set north_channel_rows 32
 set south_channel_rows 16
@@ -109,7 +111,7 @@ set pin_layer_vertical Metal4
 # centreline. TM2.bR asks for 5 um beside lines wider than 5 um, and the 6 um gap
 # leaves 1 um over that. Strap offsets count to the strap's centre.
 #
-# The six taps of each net are the only feeds, 1,336 um apart, so the straps carry
+# The six taps of each net are the only feeds, 1,267 um apart, so the straps carry
 # every partition's current along the strip. With 10 um straps and 10 um gaps, and
 # TopMetal1 every 60 um, the drop at virus power reached 0.58% at the clock buffers
 # of the north channel, over the 0.45% that the top keeps for clock buffers and SRAM
