@@ -153,7 +153,7 @@ gate-level and sign-off runs behind the statuses were made at four lanes.
        from the routed area of the first full pass.
      - first full pass (routed against synthesized cell area), floorplan
        check
-     - open until the routed area of the first full pass fixes the outline
+     - fixed at RTL freeze, a 1,590.24 x 638.82 um core at 52.4% (run 015)
    * - DR-12
      - medium
      - The plan's utilization (cells over the core less the macros) differs

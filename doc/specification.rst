@@ -837,48 +837,49 @@ Floorplan
 Partition
 ---------
 
-The partition is 2.5:1 with its long edges north and south. We size it from
-the estimated cell area, with utilization defined as the standard-cell area
-(fill and decap excluded) over the core area less the macro footprints, on the
-final layout. The macros take a third of the core, so the sign-off figure
-``utilisation_pct``, which counts them, says little about how crowded the
-logic is. On the same layout it reads about 69% where ours reads 53%. The
-floorplan check prints both and holds ours to 53%.
+The partition is 2.5:1 with its long edges north and south. Utilization is
+the standard-cell area (fill and decap excluded) over the core area less the
+macro footprints, on the final layout, and it must not exceed 53%. The macros
+take over a third of the core, so the sign-off figure ``utilisation_pct``,
+which counts them, says little about how crowded the logic is. On the frozen
+layout it reads about 70% where ours reads 52.4%. The floorplan check prints
+both and holds ours to 53%.
+
+The outline was fixed at RTL freeze from the routed cell area. We solve for a
+2.5:1 core that holds that area at 53% beside the four banks (4 x 702.83 x
+136.97 = 385,067 um2), then round the width up to whole 0.48 um sites and the
+height up to whole 3.78 um rows. The first step used the area routed in the
+outline that had been estimated for four lanes (1,694.88 x 676.62 um). The
+smaller core needed more repair, so we repeated the step once from its own
+routed area:
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 30 24
+   :widths: 34 33 33
 
    * - Item
-     - Derivation
-     - um2
-   * - Scan flops
-     - 2,400 x 64
-     - 153,600
-   * - Other cells
-     - 16,600 x 11
-     - 182,600
-   * - Synthesized cells
-     -
-     - 336,000
-   * - After clock tree, setup and hold repair
-     - x 1.20
-     - 403,000
-   * - Free core area at 53%
-     - 403,000 / 0.53
-     - 761,000
-   * - Four banks
-     - 4 x 702.83 x 136.97
-     - 385,000
-   * - Core
-     - 1,695 x 678 um
-     - 1,149,000
+     - First step
+     - Second step
+   * - Routed cell area
+     - 330,087 um2
+     - 331,787 um2
+   * - Core at 53%
+     - 330,087 / 0.53 + 385,067 = 1,007,871 um2
+     - 331,787 / 0.53 + 385,067 = 1,011,079 um2
+   * - Core at 2.5:1
+     - 1,587.35 x 634.94 um
+     - 1,589.87 x 635.95 um
+   * - Rounded up
+     - 3,307 sites by 168 rows, 1,587.36 x 635.04 um
+     - 3,313 sites by 169 rows, 1,590.24 x 638.82 um
+   * - Routed utilization
+     - 53.3%, over the target
+     - 52.4%
 
-The 20% growth covers the clock tree and repair. Hold into the SRAM inputs
-alone needs about 0.7 ns of delay on some 180 pins. This estimate was made for
-four lanes, and the partition keeps the outline at three lanes, with fewer
-cells (see `Lane count`_). The outline is recomputed from the routed cell area
-of the first full pass at RTL freeze and then fixed.
+The second outline is the frozen one. Its aspect is 2.49:1, because the
+height rounds up by most of a row. At 168 rows the same area needs 3,317 sites
+to reach exactly 53.0%, which leaves the repair nothing to vary by, so we keep
+the extra row.
 
 The history banks sit at the north-west and north-east corners in R0, with
 their pins facing south. The coefficient banks sit at the south-west and
@@ -893,16 +894,23 @@ channels:
      - Size
      - Contents
    * - East-west
-     - 678 - 2 x 136.97 = 404 um high
-     - lanes 0 and 1 under the western banks, lane 2 under the eastern ones
+     - 638.82 - 2 x 136.97 = 365 um high
+     - lanes 0 and 1 under the western banks, lane 2 under the eastern ones,
+       then pass control, adder tree, error former and update store
    * - Centre, north-south
-     - 1,695 - 2 x 702.83 = 289 um wide
-     - pass control, adder tree, error former, update store
+     - 1,590.24 - 2 x 702.83 = 185 um wide
+     - the ports, the history window and lane cells
 
 Every lane sits under its own data pins. Bits 15:0 lie in the west half of a
 bank in both orientations, so lane 2 is next to the centre channel, and the
 east end of the lane channel, under bits 31:16 of ``u_hist1`` and ``u_coef1``,
 holds no lane.
+
+The banks' 10 um pin strips leave the lane channel 345 um of free rows.
+Pass control, adder tree, error former and update store take 74,600 um2, which
+is 65% of the centre channel, but the placer puts most of them east of it, at
+the end of the lane channel that holds no lane. On the frozen layout only
+10,000 um2 of them stay in the centre channel.
 
 North pins sit at the north end of the centre channel and south pins at its
 south end. Only Metal5 is free above the SRAMs and it runs horizontally, so no
