@@ -936,8 +936,8 @@ edges on a row boundary.
      - Derivation
      - Size
    * - Partition outline
-     - (1,694.88 + 2 x 4.8) x (676.62 + 2 x 3.78) um
-     - 1,704.48 x 684.18 um
+     - (1,590.24 + 2 x 4.8) x (638.82 + 2 x 3.78) um
+     - 1,599.84 x 646.38 um
    * - North channel
      - 32 rows
      - 120.96 um
@@ -948,17 +948,17 @@ edges on a row boundary.
      -
      - 1,200 um
    * - Strip length
-     - 4 x 1,704.48 + 1,200 um
-     - 8,017.92 um
+     - 4 x 1,599.84 + 1,200 um
+     - 7,599.36 um
    * - Strip height
-     - 684.18 + 120.96 + 60.48 um
-     - 865.62 um
+     - 646.38 + 120.96 + 60.48 um
+     - 827.82 um
    * - Far partition pins to centre
-     - 1.5 x 1,704.48 + 600 um
-     - about 3.2 mm
+     - 1.5 x 1,599.84 + 600 um
+     - about 3.0 mm
    * - Near partition pins to centre
-     - 1,704.48 / 2 + 600 um
-     - about 1.5 mm
+     - 1,599.84 / 2 + 600 um
+     - about 1.4 mm
 
 The centre column holds ``u_corr_ram`` (784.48 x 64.36 um) against the north
 channel in R0 and ``u_noise_ram`` against the south channel in MX, so that both
@@ -985,10 +985,13 @@ carries ``rx`` (18) and ``can`` (38) per partition, 112 signals beside
 ``u_part1``, plus the test and reset pins, and keeps 16 rows.
 
 The top's own cells take about 0.37 mm2 placed and 0.43 mm2 after the tree and
-repair. Between the two RAM bands (684.18 - 2 x (64.36 + 2 x 8) = 523 um) an
-840 um column has 0.44 mm2, so the placer put solver logic above
-``u_corr_ram`` and its nets crossed the RAM on TopMetal1. At 1,200 um the same
-band has 0.63 mm2 and is about 68% full, and each RAM keeps
+repair. With the four-lane partition, between the two RAM bands
+(684.18 - 2 x (64.36 + 2 x 8) = 523 um) an 840 um column had 0.44 mm2, so the
+placer put solver logic above ``u_corr_ram`` and its nets crossed the RAM on
+TopMetal1. At 1,200 um the same band had 0.63 mm2 and was about 68% full. With
+the frozen partition and 12 um RAM halos the band is
+646.38 - 2 x (64.36 + 2 x 12) = 470 um high (0.56 mm2), and the routed top
+places 0.28 mm2 of its cells there and the rest along the channels, and each RAM keeps
 (1,200 - 784.48) / 2 = 208 um free at either side for the signals that pass
 its row.
 
