@@ -128,6 +128,12 @@ The drop at clock buffers and SRAM supply pins is not a separate figure of
 sign-off. The worst drop of both rails is at a clock buffer, so the top's
 0.45% for those pins holds too.
 
-Not checked: the kit's extra DRC rules, which the whole run leaves out at
-this size (a separate run with them had not ended when this was written),
-the density rules, and flat timing across the partitions.
+The project's own checks passed on this layout. Flat timing across both
+levels read +0.175 ns setup and +0.087 ns hold, and the drop at 1.25 times
+virus power, both levels added, was 0.47% (VDD) and 0.44% (VSS) on a rail and
+0.39% at the top's clock and SRAM pins.
+
+A separate run of the kit's extra DRC rules on the same GDS had finished
+three of its six decks after 75 minutes, with no marker (extra1, extra2 and
+extra4). The other three were still running and were stopped. Not checked:
+those three decks, and the density rules.
