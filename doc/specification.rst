@@ -845,6 +845,11 @@ which counts them, says little about how crowded the logic is. On the frozen
 layout it reads about 70% where ours reads 52.4%. The floorplan check prints
 both and holds ours to 53%.
 
+The RTL is frozen at three lanes, from the first full pass to sign-off of
+both levels (run 015 in the run records). A later change to the RTL needs a
+reason from a report, a review finding or a failing test, and is then made as
+an ECO with its own sign-off configuration.
+
 The outline was fixed at RTL freeze from the routed cell area. We solve for a
 2.5:1 core that holds that area at 53% beside the four banks (4 x 702.83 x
 136.97 = 385,067 um2), then round the width up to whole 0.48 um sites and the

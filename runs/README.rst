@@ -174,13 +174,32 @@ for the partition.
      - 1 edge
      - 0
      - 464,508 um2
+   * - 015
+     - ec_partition
+     - whole sign-off at the frozen outline, PASS
+     - +0.406
+     - 0
+     - +0.023
+     - 0
+     - 0
+     - 330,850 um2 (52.4%)
+   * - 015
+     - gangkhar_ec
+     - whole sign-off at the frozen outline, PASS
+     - +0.506
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - 470,949 um2
 
 The records: `001-partition-placement.rst`_, `002-top-scan-budgets.rst`_,
 `003-top-synthesis-margin.rst`_, `006-partition-first-route.rst`_,
 `007-partition-area.rst`_, `008-partition-quick-signoff.rst`_,
 `009-partition-signoff.rst`_, `010-top-north-channel.rst`_,
 `011-top-routed-timing.rst`_, `012-partition-signoff-packed-tags.rst`_,
-`013-partition-three-lanes.rst`_, `014-top-signoff.rst`_.
+`013-partition-three-lanes.rst`_, `014-top-signoff.rst`_,
+`015-rtl-freeze-outline.rst`_.
 
 .. _001-partition-placement.rst: 001-partition-placement.rst
 .. _002-top-scan-budgets.rst: 002-top-scan-budgets.rst
@@ -194,3 +213,4 @@ The records: `001-partition-placement.rst`_, `002-top-scan-budgets.rst`_,
 .. _012-partition-signoff-packed-tags.rst: 012-partition-signoff-packed-tags.rst
 .. _013-partition-three-lanes.rst: 013-partition-three-lanes.rst
 .. _014-top-signoff.rst: 014-top-signoff.rst
+.. _015-rtl-freeze-outline.rst: 015-rtl-freeze-outline.rst

@@ -1,14 +1,16 @@
-015: partition outline at RTL freeze, attempt
-==============================================
+015: partition outline at RTL freeze
+====================================
 
 The RTL is frozen at three tap lanes. The partition's outline had been
 estimated for four lanes (a 1,694.88 x 676.62 um core), and the routed design
 of run 013 used only 43.3% of it by our definition: 330,087 um2 of standard
 cells over the core less the four banks (385,067 um2). We recomputed the
 outline from that routed area at 53% and 2.5:1 and rebuilt both levels from
-the same synthesized netlists in a separate checkout. The partition passes
-its whole sign-off with the new outline. The top fails one item with the
-settings alone, so the new outline is not in the floorplan settings yet.
+the same synthesized netlists, first in a separate checkout. The partition
+passed its whole sign-off with the new outline at once. The top failed one
+item with the settings alone, and passed once its clock-tree stage held the
+input port nets, so the outline was fixed in the settings together with that
+change (commit 2afcfd5).
 
 Derivation
 ----------
@@ -67,8 +69,8 @@ show this. The fix we tried marks the nets of every input
 port other than the clocks as do-not-touch in the clock-tree stage, just
 before ``repair_design``, so that the repair can't rebuffer them. With that
 change the port drives its single buffer through to the final layout, and the
-top's whole sign-off passed. It is a change to the top's clock-tree script,
-which is not part of this outline change, so nothing was landed here.
+top's whole sign-off passed. The change went into the top's clock-tree script
+with the outline.
 
 Results
 -------
@@ -184,7 +186,10 @@ levels added at 1.25 times virus power was 0.51% on VDD and 0.41% on VSS
 (0.44% at the top's clock buffers and SRAM pins, 0.21% at the partition
 supply pins).
 
-Every sign-off run here was made in the separate checkout, where the lock
-check found nothing to compare against and stood as not applicable. The first
-outline was routed but not signed off, and its figures marked (flow) are the
-router's own timing.
+The sign-off runs in the table were made in the separate checkout, where the
+lock check found nothing to compare against and stood as not applicable. After
+the change landed, ``make signoff`` rebuilt both levels in the project's own
+tree from the committed files and repeated both whole runs, with the lock
+compared: both gave SIGNOFF PASS with the figures above, within the record
+check's 2%. The first outline was routed but not signed off, and its figures
+marked (flow) are the router's own timing.

@@ -20,41 +20,45 @@ and the run records in [runs/README.rst](runs/README.rst).
 
 Both levels give SIGNOFF PASS in a whole sign-off run, and the project's own
 checks pass (`make checks`: 6 passed, 0 failed). The figures below come from
-those runs, recorded at commit c241594 (partition run 013, top
-run 014 in [runs/](runs/README.rst)).
+`make signoff` on commit 2afcfd5 (the frozen outline; run 015 in
+[runs/](runs/README.rst)), which rebuilt both levels from the committed files.
 
 | Target | Limit | Partition | Top |
 |---|---|---|---|
-| Setup slack at the slow corner (1.08 V, 125 C), func and capture | 0 or more at 7.5 ns | +0.435 ns | +0.175 ns |
-| Setup slack, shift (40 ns) | 0 or more | +17.797 ns | +2.806 ns |
-| Hold slack, worst corner and mode | 0 or more | +0.024 ns (fast) | +0.118 ns (fast) |
-| Flat timing of the top with four partition netlists | 0 or more | | setup +0.175 ns, hold +0.087 ns |
+| Setup slack at the slow corner (1.08 V, 125 C), func and capture | 0 or more at 7.5 ns | +0.406 ns | +0.506 ns |
+| Setup slack, shift (40 ns) | 0 or more | +18.348 ns | +2.596 ns |
+| Hold slack, worst corner and mode | 0 or more | +0.023 ns (fast) | +0.120 ns (fast) |
+| Flat timing of the top with four partition netlists | 0 or more | | setup +0.405 ns, hold +0.091 ns |
 | Received sample to cancelled sample, at the top ports | at most 10 cycles | | 7 cycles (every bench run) |
 | Cancelled samples, virus workload | at least 16.66 per us | | 16.67 per us |
-| Partition utilization (cells over the core less the banks) | at most 53% | 43.3% (62.4% counting the banks) | |
-| Static IR drop at virus power (sign-off) | 1.0% partition, 0.6% top | 0.069% | 0.320% |
-| Static IR drop at 1.25 times virus power, both levels added | 2% per rail, 1.5% at clock buffers and SRAMs, 0.45% at partition supply pins | | 0.47% VDD, 0.44% VSS; 0.39%; 0.22% |
+| Partition utilization (cells over the core less the banks) | at most 53% | 52.4% (70.5% counting the banks) | |
+| Static IR drop at virus power (sign-off) | 1.0% partition, 0.6% top | 0.066% | 0.356% |
+| Static IR drop at 1.25 times virus power, both levels added | 2% per rail | | 0.51% VDD, 0.41% VSS |
+| The same at clock buffers and SRAM supply pins | 1.5% | 0.33% | 0.44% |
+| Top's drop at the partition supply pins, virus power | 0.45% | | 0.21% VDD, 0.18% VSS |
 | DRC, LVS, router markers, antennas | none | 0, 0, 0, 0 | 0, 0, 0, 0 |
 | Cells after synthesis | planned 19,000 and 13,000 | 17,102 | 20,348 (88,756 with four partitions) |
-| Virus power (typical corner) | | 35.9 mW | 182.5 mW with the partitions |
-| Line coverage, branch coverage, mutants caught | 90%, 90%, 85% and 70% | | 99.6%, 99.1%, 93% and 80% |
+| Virus power (typical corner) | | 36.0 mW | 185.3 mW with the partitions |
+| Line coverage, branch coverage, mutants caught (of 30 and of 20 in control) | 90%, 90%, 85%, 70% | | 99.6%, 99.1%, 93%, 80% |
+| Partition outline, strip | 2.5:1 | 1,599.84 x 646.38 um | 7,599.36 x 827.82 um |
 
 The top's DRC runs the kit's main rules, as sign-off does at a release of
 this size, because its extra rules had not finished after 45 minutes on the
-6.9 mm2 strip. The partition is checked with the extra rules as well.
+strip. The partition is checked with the extra rules as well.
 
-The RTL is not frozen yet. At three lanes the partition's outline, which was
-sized for four, is 43% used, so it is still to be recomputed from this routed
-area at 53% and fixed in the floorplan scripts; the strip then shortens.
+The RTL is frozen at three tap lanes. The partition outline was recomputed
+from the routed cell area of the first full pass at 53% and 2.5:1 and is fixed
+in `flow/partition/settings.tcl`; the derivation is in the specification
+(Floorplan) and in [runs/015-rtl-freeze-outline.rst](runs/015-rtl-freeze-outline.rst).
 
 Virus IR maps (worst static drop in 10 um tiles for the partition and 20 um
 tiles for the top, colour scale from zero to the level's worst drop, grey
 where no cell pin lies) are drawn from the sign-off runs above by
 `make ir-maps` (`checks/ir/ir_map.py`), and copied to doc/images:
-[partition VDD](doc/images/ec_partition_VDD.png) (worst 0.65 mV),
-[partition VSS](doc/images/ec_partition_VSS.png) (0.83 mV),
-[top VDD](doc/images/gangkhar_ec_VDD.png) (3.84 mV) and
-[top VSS](doc/images/gangkhar_ec_VSS.png) (3.44 mV). In the top's maps the
+[partition VDD](doc/images/ec_partition_VDD.png) (worst 0.60 mV),
+[partition VSS](doc/images/ec_partition_VSS.png) (0.79 mV),
+[top VDD](doc/images/gangkhar_ec_VDD.png) (4.28 mV) and
+[top VSS](doc/images/gangkhar_ec_VSS.png) (3.12 mV). In the top's maps the
 partitions are grey, since their own drop is in their maps.
 
 ## What the project needs
