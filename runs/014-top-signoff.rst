@@ -134,6 +134,6 @@ virus power, both levels added, was 0.47% (VDD) and 0.44% (VSS) on a rail and
 0.39% at the top's clock and SRAM pins.
 
 A separate run of the kit's extra DRC rules on the same GDS had finished
-three of its six decks after 75 minutes, with no marker (extra1, extra2 and
-extra4). The other three were still running and were stopped. Not checked:
-those three decks, and the density rules.
+four of its six decks after 80 minutes, with no marker (extra1, extra2, extra4
+and extra5). The other two were still running and were stopped. Not checked:
+those two decks, and the density rules.
