@@ -1061,10 +1061,17 @@ Their supply pins are on TopMetal1. The top has horizontal TopMetal2 straps
 joined to the partitions' TopMetal1, and its own TopMetal1, Metal5 and Metal1
 grid in the channels and the centre column. Six VDD and six VSS taps on
 TopMetal2 sit on the strip's centerline, alternating and starting with VDD,
-at a pitch of one twelfth of the strip length (668.16 um), the first half a
+at a pitch of one twelfth of the strip length (633.28 um), the first half a
 pitch from the west end. Where two parallel TopMetal2 lines run side by side
 for over 50 um and one is wider than 5 um, they are kept 5 um apart (TM2.bR),
 in straps and rings too.
+
+The taps are the only feeds, so the top's TopMetal2 straps carry every
+partition's current along the strip. They are 16 um wide in VDD and VSS pairs
+with 6 um gaps (one pair straddles the centerline), and the top's TopMetal1
+straps repeat every 30 um. With 10 um straps, 10 um gaps and TopMetal1 every
+60 um the drop at virus power reached 0.58% at the clock buffers of the north
+channel, over the top's 0.45% share for clock buffers and SRAM pins.
 
 The static drops of the two levels add, so the limit is shared out. Each level
 is judged at virus power, and the targets apply at 1.25 times virus power:
