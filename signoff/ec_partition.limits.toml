@@ -23,3 +23,9 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.225]
+
+# Outline fixed at RTL freeze: 1,599.84 x 646.38 um, 53% utilization beside the banks
+[[goal]]
+figure = "die_area_um2"
+min = 1034000
+max = 1034200
