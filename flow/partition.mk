@@ -5,7 +5,7 @@ PART_NETLIST := $(SYNTH_PARTITION_DIR)/netlist.v
 PART_FLOW_SDC := constraints/ec_partition_flow.sdc
 PART_SDC_INPUTS := constraints/ec_partition.sdc constraints/ec_partition_flow.sdc
 PART_MODE_SDC := constraints/ec_partition_func.sdc constraints/ec_partition_capture.sdc
-PART_COMMON := flow/partition/settings.tcl flow/partition/setup.tcl flow/partition/views.tcl tools/tools.mk
+PART_COMMON := flow/partition/settings.tcl flow/partition/setup.tcl flow/partition/views.tcl flow/common/routed.tcl tools/tools.mk
 OPENROAD ?= openroad
 
 PARTITION_PLACE_TARGET := partition-place
@@ -37,7 +37,7 @@ partition-place: partition-scan
 
 # Placed timing at the slow corner, one session per mode
 partition-timing: partition-place
-	$(call once,partition-timing,$(PART_DIR)/4_place.odb $(PART_SDC_INPUTS) $(PART_MODE_SDC) $(PART_COMMON) flow/partition/timing.tcl,$(PART_DIR)/reports/4_place_capture.summary,\
+	$(call once,partition-timing,$(PART_DIR)/4_place.odb $(PART_SDC_INPUTS) $(PART_MODE_SDC) $(PART_COMMON) flow/partition/timing.tcl,$(PART_DIR)/reports/4_place_capture_slow.summary,\
 	for mode in func capture; do \
 	    $(call part_stage,flow/partition/timing.tcl,$(PART_DIR)/4_place_$$mode.log,PART_STAGE=4_place PART_MODE=$$mode PART_SDC=$(abspath constraints/ec_partition_$$mode.sdc)); \
 	done; \
@@ -59,7 +59,8 @@ partition: partition-place partition-timing partition-congestion partition-pictu
 # Clock tree to GDS. These stages time the slow and fast corners together.
 PART_LATE_CORNERS := PART_CORNERS="slow fast"
 
-.PHONY: partition-cts partition-global-route partition-route partition-final partition-gds
+.PHONY: partition-cts partition-global-route partition-route partition-route-parasitics partition-eco
+.PHONY: partition-final partition-final-parasitics partition-gds
 .PHONY: partition-routed partition-routed-timing partition-routed-picture
 
 partition-cts: partition-place
@@ -71,8 +72,26 @@ partition-global-route: partition-cts
 partition-route: partition-global-route
 	$(call once,partition-route,$(PART_DIR)/6_global_route.odb $(PART_SDC_INPUTS) $(PART_COMMON) flow/partition/detail_route.tcl,$(PART_DIR)/7_route.odb,$(call part_stage,flow/partition/detail_route.tcl,$(PART_DIR)/7_route.log,$(PART_LATE_CORNERS)))
 
-partition-final: partition-route
-	$(call once,partition-final,$(PART_DIR)/7_route.odb $(PART_COMMON) flow/partition/finish.tcl,$(PART_DIR)/final.odb $(PART_DIR)/final.def $(PART_DIR)/final.v $(PART_DIR)/final.spef,$(call part_stage,flow/partition/finish.tcl,$(PART_DIR)/final.log,$(PART_LATE_CORNERS)))
+# Parasitics of a routed stage at each corner, extracted in OpenROAD as at sign-off
+# $(call part_parasitics,STAGE)
+part_parasitics = mkdir -p $(PART_DIR) && \
+    PART_BUILD=$(abspath $(PART_DIR)) PART_STAGE=$(1) \
+    $(OPENROAD) -no_init -threads $(THREADS) -exit flow/partition/parasitics.tcl > $(PART_DIR)/$(1)_parasitics.log 2>&1 || \
+    { tail -25 $(PART_DIR)/$(1)_parasitics.log; exit 1; }
+PART_PARASITICS_INPUTS := $(PART_COMMON) flow/partition/parasitics.tcl
+
+partition-route-parasitics: partition-route
+	$(call once,partition-route-parasitics,$(PART_DIR)/7_route.def $(PART_PARASITICS_INPUTS),$(PART_DIR)/parasitics/7_route_fast.spef,$(call part_parasitics,7_route))
+
+# Repair on the routed wires
+partition-eco: partition-route-parasitics
+	$(call once,partition-eco,$(PART_DIR)/7_route.odb $(PART_DIR)/parasitics/7_route_slow.spef $(PART_DIR)/parasitics/7_route_fast.spef $(PART_SDC_INPUTS) $(PART_COMMON) flow/partition/eco.tcl,$(PART_DIR)/8_eco.odb,$(call part_stage,flow/partition/eco.tcl,$(PART_DIR)/8_eco.log,$(PART_LATE_CORNERS)))
+
+partition-final: partition-eco
+	$(call once,partition-final,$(PART_DIR)/8_eco.odb $(PART_COMMON) flow/partition/finish.tcl,$(PART_DIR)/final.odb $(PART_DIR)/final.def $(PART_DIR)/final.v,$(call part_stage,flow/partition/finish.tcl,$(PART_DIR)/final.log,$(PART_LATE_CORNERS)))
+
+partition-final-parasitics: partition-final
+	$(call once,partition-final-parasitics,$(PART_DIR)/final.def $(PART_PARASITICS_INPUTS),$(PART_DIR)/parasitics/final_fast.spef,$(call part_parasitics,final))
 
 partition-gds: partition-final
 	$(call once,partition-gds,$(PART_DIR)/final.def flow/partition/gds.py,$(PART_DIR)/final.gds,\
@@ -80,11 +99,15 @@ partition-gds: partition-final
 	    klayout -b -r flow/partition/gds.py > $(PART_DIR)/gds.log 2>&1 || { tail -20 $(PART_DIR)/gds.log; exit 1; }; \
 	grep '^gds:' $(PART_DIR)/gds.log)
 
-# Routed timing at the slow corner, one session per mode, on extracted wires
-partition-routed-timing: partition-final
-	$(call once,partition-routed-timing,$(PART_DIR)/final.odb $(PART_SDC_INPUTS) $(PART_MODE_SDC) $(PART_COMMON) flow/partition/timing.tcl,$(PART_DIR)/reports/final_capture.summary,\
-	for mode in func capture; do \
-	    $(call part_stage,flow/partition/timing.tcl,$(PART_DIR)/final_$$mode.log,$(PART_LATE_CORNERS) PART_STAGE=final PART_MODE=$$mode PART_SDC=$(abspath constraints/ec_partition_$$mode.sdc)); \
+PART_CORNER_SPEF = $(foreach corner,slow typ fast,$(PART_DIR)/parasitics/final_$(corner).spef)
+
+# Routed timing, one session for each mode and corner, on the extracted wires
+partition-routed-timing: partition-final-parasitics
+	$(call once,partition-routed-timing,$(PART_DIR)/final.odb $(PART_CORNER_SPEF) $(PART_SDC_INPUTS) $(PART_MODE_SDC) constraints/ec_partition_shift.sdc $(PART_COMMON) flow/partition/timing.tcl,$(PART_DIR)/reports/final_shift_fast.summary,\
+	for mode in func capture shift; do \
+	    for corner in slow typ fast; do \
+	        $(call part_stage,flow/partition/timing.tcl,$(PART_DIR)/final_$${mode}_$$corner.log,PART_CORNERS=$$corner PART_STAGE=final PART_MODE=$$mode PART_SDC=$(abspath constraints/ec_partition_$$mode.sdc)); \
+	    done; \
 	done; \
 	cat $(PART_DIR)/reports/final_*.summary)
 
@@ -109,12 +132,12 @@ partition-routed: partition-gds partition-routed-timing partition-routed-picture
 
 # Hand-off views: GDS, LEF, Liberty per corner, netlist, parasitics and SDC per mode
 HANDOFF_DIR := $(BUILD)/handoff/ec_partition
-HANDOFF_INPUTS := $(PART_DIR)/final.odb $(PART_DIR)/final.gds $(PART_DIR)/final.v $(PART_DIR)/final.spef \
+HANDOFF_INPUTS := $(PART_DIR)/final.odb $(PART_DIR)/final.gds $(PART_DIR)/final.v $(PART_CORNER_SPEF) \
     constraints/ec_partition_views.sdc $(PART_SDC_INPUTS) $(PART_MODE_SDC) constraints/ec_partition_shift.sdc \
     flow/top/abstract_lef.tcl flow/top/abstract_timing.tcl flow/top/settings.tcl flow/partition/handoff_sdc.tcl
 
 .PHONY: partition-handoff
-partition-handoff: partition-gds
+partition-handoff: partition-gds partition-final-parasitics
 	$(call once,partition-handoff,$(HANDOFF_INPUTS),$(HANDOFF_DIR)/ec_partition.gds $(HANDOFF_DIR)/ec_partition_fast.lib,\
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR) && \
 	{ ABSTRACT_DIR=$(abspath $(HANDOFF_DIR)) PARTITION_DB=$(abspath $(PART_DIR)/final.odb) \
@@ -129,7 +152,7 @@ partition-handoff: partition-gds
 	done && \
 	cp $(PART_DIR)/final.gds $(HANDOFF_DIR)/ec_partition.gds && \
 	cp $(PART_DIR)/final.v $(HANDOFF_DIR)/ec_partition.v && \
-	cp $(PART_DIR)/final.spef $(HANDOFF_DIR)/ec_partition.spef && \
+	for corner in slow typ fast; do cp $(PART_DIR)/parasitics/final_$$corner.spef $(HANDOFF_DIR)/ec_partition_$$corner.spef; done && \
 	rm -f $(HANDOFF_DIR)/*.log && ls $(HANDOFF_DIR))
 
 # Floorplan and scan targets, held on the placed DEF

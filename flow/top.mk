@@ -3,7 +3,8 @@
 
 TOP_DIR := $(BUILD)/top
 TOP_PARTITION_DB ?= $(BUILD)/partition/final.odb
-TOP_PARTITION_TARGET ?= partition-final
+TOP_PARTITION_TARGET ?= partition-final-parasitics
+TOP_PARTITION_SPEF ?= $(foreach corner,slow typ fast,$(BUILD)/partition/parasitics/final_$(corner).spef)
 TOP_VIEWS_SDC ?= constraints/ec_partition_views.sdc
 TOP_NETLIST ?= $(SYNTH_TOP_DIR)/netlist.v
 TOP_FLOW_SDC ?= constraints/gangkhar_ec_flow.sdc
@@ -43,14 +44,14 @@ TOP_ROUTE_CPUS ?= 0-5
 KLAYOUT ?= klayout
 
 .PHONY: top top-abstract top-floorplan top-power top-scan top-place top-place-timing top-cts \
-        top-global-route top-route top-final top-gds top-timing top-picture top-tm2-check \
+        top-global-route top-route top-route-parasitics top-eco top-final top-final-parasitics top-gds top-timing top-picture top-tm2-check \
         top-tm2-check-fails top-handoff top-doc-picture
 top: top-gds top-timing top-picture top-tm2-check
 
 # Partition LEF and one Liberty view a corner, from its latest database
 top-abstract:
 	$(if $(TOP_PARTITION_TARGET),@$(MAKE) --no-print-directory $(TOP_PARTITION_TARGET))
-	$(call once,top-abstract,$(TOP_PARTITION_DB) $(TOP_VIEWS_SDC) constraints/ec_partition.sdc flow/top/abstract_lef.tcl flow/top/abstract_timing.tcl $(TOP_COMMON),$(TOP_DIR)/abstract/ec_partition.lef,$(top_abstract))
+	$(call once,top-abstract,$(TOP_PARTITION_DB) $(TOP_PARTITION_SPEF) $(TOP_VIEWS_SDC) constraints/ec_partition.sdc flow/top/abstract_lef.tcl flow/top/abstract_timing.tcl $(TOP_COMMON),$(TOP_DIR)/abstract/ec_partition.lef,$(top_abstract))
 
 top-floorplan: synth-top top-abstract
 	$(call once,top-floorplan,$(TOP_NETLIST) $(TOP_FLOW_SDC) constraints/gangkhar_ec.sdc $(TOP_DIR)/abstract/ec_partition.lef $(TOP_DIR)/abstract/ec_partition_slow.lib flow/top/floorplan.tcl flow/top/scan_swap.tcl $(TOP_COMMON),$(TOP_DIR)/2_floorplan.odb,$(call top_stage,floorplan,2_floorplan))
@@ -82,8 +83,26 @@ top-route: top-global-route
 	mkdir -p $(TOP_DIR) && { $(TOP_ENV) taskset -c $(TOP_ROUTE_CPUS) $(PNR) flow/top/route.tcl > $(TOP_DIR)/8_route.log 2>&1 || \
 	    { tail -30 $(TOP_DIR)/8_route.log; exit 1; }; })
 
-top-final: top-route
-	$(call once,top-final,$(TOP_DIR)/8_route.odb flow/top/final.tcl $(TOP_COMMON),$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v,$(call top_stage,final,final))
+# Parasitics of a routed stage at each corner, extracted in OpenROAD as at sign-off
+# $(call top_parasitics,STAGE)
+top_parasitics = mkdir -p $(TOP_DIR) && { STAGE=$(1) $(OPENROAD) -no_init -threads $(THREADS) -exit flow/top/parasitics.tcl \
+    > $(TOP_DIR)/$(1)_parasitics.log 2>&1 || { tail -30 $(TOP_DIR)/$(1)_parasitics.log; exit 1; }; }
+TOP_PARASITICS_INPUTS := flow/top/parasitics.tcl flow/common/routed.tcl $(TOP_COMMON) $(TOP_LEFS)
+
+top-route-parasitics: top-route
+	$(call once,top-route-parasitics,$(TOP_DIR)/8_route.def $(TOP_PARASITICS_INPUTS),$(TOP_DIR)/parasitics/8_route_fast.spef,$(call top_parasitics,8_route))
+
+# Repair on the routed wires
+top-eco: top-route-parasitics
+	$(call once,top-eco,$(TOP_DIR)/8_route.odb $(TOP_DIR)/parasitics/8_route_slow.spef $(TOP_DIR)/parasitics/8_route_fast.spef $(TOP_FLOW_SDC) constraints/gangkhar_ec.sdc flow/top/eco.tcl flow/common/routed.tcl $(TOP_COMMON),$(TOP_DIR)/9_eco.odb,\
+	mkdir -p $(TOP_DIR) && { $(TOP_ENV) taskset -c $(TOP_ROUTE_CPUS) $(PNR) flow/top/eco.tcl > $(TOP_DIR)/9_eco.log 2>&1 || \
+	    { tail -30 $(TOP_DIR)/9_eco.log; exit 1; }; })
+
+top-final: top-eco
+	$(call once,top-final,$(TOP_DIR)/9_eco.odb flow/top/final.tcl $(TOP_COMMON),$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v,$(call top_stage,final,final))
+
+top-final-parasitics: top-final
+	$(call once,top-final-parasitics,$(TOP_DIR)/final.def $(TOP_PARASITICS_INPUTS),$(TOP_DIR)/parasitics/final_fast.spef,$(call top_parasitics,final))
 
 top-gds: top-final
 	$(if $(TOP_PARTITION_GDS_TARGET),@$(MAKE) --no-print-directory $(TOP_PARTITION_GDS_TARGET))
@@ -94,9 +113,16 @@ top-gds: top-final
 	    -rd map_file=$(TOP_PLATFORM)/sg13g2.map -rd out=$(TOP_DIR)/final.gds > $(TOP_DIR)/gds.log 2>&1 || \
 	    { tail -20 $(TOP_DIR)/gds.log; exit 1; })
 
-# Timing of the routed strip in each mode at both corners, on extracted wires
-top-timing: top-final
-	@$(call top_timing,final)
+# Timing of the routed strip, one session for each mode and corner, on the
+# extracted wires
+top-timing: top-final-parasitics
+	@for corner in slow typ fast; do \
+	    for mode in func capture shift; do \
+	        MODE=$$mode STAGE=final CORNER=$$corner $(TOP_ENV) $(PNR) flow/top/report_timing.tcl > $(TOP_DIR)/timing_final_$${mode}_$$corner.log 2>&1 || \
+	            { tail -30 $(TOP_DIR)/timing_final_$${mode}_$$corner.log; exit 1; }; \
+	        grep '^final' $(TOP_DIR)/timing_final_$${mode}_$$corner.log; \
+	    done; \
+	done
 
 top-picture: top-final
 	STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/top/picture.tcl > $(TOP_DIR)/picture.log 2>&1
@@ -108,11 +134,11 @@ top-doc-picture: top-picture
 	convert $(TOP_DIR)/final.png -resize 1600x -colors 128 doc/images/gangkhar_ec_routed.png
 
 # Hand-off views: GDS, netlist, parasitics and the constraints of every mode
-top-handoff: top-gds
+top-handoff: top-gds top-final-parasitics
 	rm -rf $(TOP_HANDOFF_DIR) && mkdir -p $(TOP_HANDOFF_DIR)
 	cp $(TOP_DIR)/final.gds $(TOP_HANDOFF_DIR)/gangkhar_ec.gds
 	cp $(TOP_DIR)/final.v $(TOP_HANDOFF_DIR)/gangkhar_ec.v
-	cp $(TOP_DIR)/final.spef $(TOP_HANDOFF_DIR)/gangkhar_ec.spef
+	for corner in slow typ fast; do cp $(TOP_DIR)/parasitics/final_$$corner.spef $(TOP_HANDOFF_DIR)/gangkhar_ec_$$corner.spef; done
 	cp constraints/gangkhar_ec.sdc constraints/gangkhar_ec_func.sdc constraints/gangkhar_ec_capture.sdc \
 	    constraints/gangkhar_ec_shift.sdc $(TOP_HANDOFF_DIR)/
 	@ls $(TOP_HANDOFF_DIR)

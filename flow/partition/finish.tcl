@@ -1,6 +1,6 @@
 # Partition fill and final database
 source [file dirname [info script]]/setup.tcl
-load_stage 7_route
+load_stage 8_eco
 write_verilog $build_dir/final.v
 
 # Decap cells are left out, because they break the kit's Metal1 spacing rule
@@ -25,8 +25,3 @@ report_utilization
 
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
-
-# Parasitics for the hand-off, after the database is written, because the
-# extraction drops the router's patches
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $build_dir/final.spef

@@ -92,3 +92,11 @@ set router_threads 6
 
 # Fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Extraction
+# Sign-off's RC corners scale the extracted capacitance by about 12%: up at
+# the slow corner and down at the fast one. The flow's routed timing and its
+# repair after routing use the same three sets of parasitics.
+set rc_scale(slow) 1.12
+set rc_scale(typ) 1.00
+set rc_scale(fast) 0.88

@@ -39,6 +39,17 @@ proc save_stage {name} {
   write_def $::build_dir/$name.def
 }
 
+# Parasitics of a routed stage, written by parasitics.tcl
+proc read_corner_parasitics {stage} {
+  if {[llength $::corners] > 1} {
+    foreach corner $::corners {
+      read_spef -corner $corner $::build_dir/parasitics/${stage}_$corner.spef
+    }
+  } else {
+    read_spef $::build_dir/parasitics/${stage}_$::corners.spef
+  }
+}
+
 # Constraints
 # Every pattern of an object query in the SDC must find something, because a
 # pattern that matches nothing silently drops its part of the constraint.

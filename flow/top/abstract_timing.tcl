@@ -50,17 +50,18 @@ foreach inst [$block getInsts] {
 }
 set ::clock_tree_built $routed
 
-# The SDC carries no set_driving_cell, or the clock port's driver would be counted
-# into every arc, and no derates, which the top applies itself.
-read_sdc $::env(PARTITION_ABSTRACT_SDC)
+# Parasitics from what the database holds: a routed partition's own
+# extraction at this corner, the one that its sign-off reads
 source $platform_dir/setRC.tcl
-
-# Parasitics from what the database holds
 if {$routed} {
-  extract_parasitics -for_timing -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  read_spef [file dirname $partition_db]/parasitics/final_$corner.spef
 } elseif {$placed} {
   estimate_parasitics -placement
 }
+
+# The SDC carries no set_driving_cell, or the clock port's driver would be counted
+# into every arc, and no derates, which the top applies itself.
+read_sdc $::env(PARTITION_ABSTRACT_SDC)
 
 file mkdir $abstract_dir
 write_timing_model -library_name ${partition_cell}_$corner \

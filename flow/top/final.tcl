@@ -1,7 +1,7 @@
-# Fill, supplies and the final database, netlist and parasitics
+# Fill, supplies and the final database and netlist
 set stage_corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
-load_stage 8_route
+load_stage 9_eco
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 
@@ -12,10 +12,3 @@ check_placement
 
 save_stage final
 write_verilog $build_dir/final.v
-
-# Parasitics for the hand-off views, after the database is written
-set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
-write_spef $build_dir/final.spef
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3

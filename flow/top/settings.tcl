@@ -190,7 +190,15 @@ set cts_max_skew 0.10
 set hold_margin 0.1
 set routed_hold_margin 0.08
 
-# Sign-off times the slow corner with 12% more wire capacitance than the flow's
-# extraction, which costs the 3 mm sample paths about 0.1 ns, so setup repair
-# keeps that much in hand.
+# Setup repair before routing keeps 0.15 ns in hand for the extracted wires of
+# the 3 mm sample paths. The repair after routing reads the extracted corners
+# and keeps none.
 set setup_margin 0.15
+
+# Extraction
+# Sign-off's RC corners scale the extracted capacitance by about 12%: up at
+# the slow corner and down at the fast one. The flow's routed timing and its
+# repair after routing use the same three sets of parasitics.
+set rc_scale(slow) 1.12
+set rc_scale(typ) 1.00
+set rc_scale(fast) 0.88
