@@ -66,6 +66,18 @@ synth-partition:
 synth-top:
 	$(call once,synth-top,designs/gangkhar_ec.json $(TOP_RTL) constraints/gangkhar_ec.sdc constraints/gangkhar_ec_flow.sdc $(SYNTH_INPUTS),$(SYNTH_TOP_DIR)/netlist.v,$(call synthesize,gangkhar_ec,$(SYNTH_TOP_DIR),constraints/gangkhar_ec_flow.sdc,$(TOP_RTL)))
 
+# Standard cells of each level by unit, from its synthesized netlist. The sum
+# must equal the standard cells of the level's cell report.
+.PHONY: synth-unit-cells
+synth-unit-cells: synth-partition synth-top
+	for dir in $(SYNTH_PARTITION_DIR) $(SYNTH_TOP_DIR); do \
+	    level=$$(basename $$dir); \
+	    total=$$(awk '$$3 ~ /^sg13g2_/ {sum += $$1} END {print sum}' $$dir/cells.txt); \
+	    python3 flow/unit_cells.py $$level $$dir/netlist.v --total $$total > $$dir/units.txt; \
+	    python3 flow/unit_cells.py $$level $$dir/netlist.v --rst "Standard cells of $$level by unit" > $$dir/units.rst; \
+	    cat $$dir/units.txt; \
+	done
+
 # One testbench run in the simulator: make sim TEST=traffic SEED=1
 TEST ?= traffic
 SEED ?= 1
@@ -174,6 +186,17 @@ signoff-partition: partition-gds
 
 signoff-top: top-gds
 	flock $(SIGNOFF_LOCK) signoff run signoff/gangkhar_ec.toml
+
+# The kit's extra DRC rules on the strip, which the whole run leaves out above
+# 10,000 cells. Each extra deck runs on one core, so this takes over an hour:
+# run it beside other work. The configuration is the top's with the extra
+# rules turned on and four times the time-outs.
+.PHONY: signoff-top-extra
+signoff-top-extra: top-gds
+	@mkdir -p $(BUILD)/signoff_cfg
+	sed -e 's/^extra_rules = false/extra_rules = true/' -e 's/^\(include = .*\)$$/\1\npatience = 4/' \
+	    signoff/gangkhar_ec.toml > $(BUILD)/signoff_cfg/gangkhar_ec_extra.toml
+	signoff run $(BUILD)/signoff_cfg/gangkhar_ec_extra.toml --only drc --out $(BUILD)/signoff/gangkhar_ec.extra
 
 # Continuous integration: every step runs, and each one's result is kept
 CI_STEPS = lint signoff-design-top signoff-design-partition bench coverage mutants synth-partition synth-top \

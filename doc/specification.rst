@@ -1171,6 +1171,147 @@ The floorplan keeps four banks per partition, so the block holds 18 SRAMs
 (four per partition and two in the top). The east half of each partition's
 lane channel then holds lane 2 only, as shown under `Floorplan`_.
 
+The comparison above was synthesized before the RTL freeze. The frozen RTL
+gives 17,102 standard cells in the partition and 20,348 in the top, without
+the SRAMs and, at the top, without the four partition blocks. The two tables
+below share out exactly these cells, which are all the standard cells of each
+level's mapped netlist (buffers, tie cells and clock gates included). They
+are written by::
+
+   make synth-unit-cells
+
+which reads each level's synthesized netlist and writes the table to
+``build/synth/<level>/units.txt``. The netlist is flat, but every register
+keeps its instance path (``u_solver.u_det.*``), and a register or clock gate
+counts in the unit of that path. A logic cell counts in the unit of the
+registers that its output reaches before the next register. Where it reaches
+registers of two or more units, the unit with the most of them takes it
+(122 cells in the partition and 106 in the top). Logic that drives only
+reset pins counts with the resets, and logic that drives only SRAM pins
+(addresses, write data, masks and enables) has a row of its own. The two
+synchronizers of the register handshake count with the resets. The tie cells
+and the buffers that hold the scan outputs until the chains are stitched are
+outside any unit.
+
+.. list-table:: Standard cells of ec_partition by unit
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Unit
+     - Cells
+     - Share
+   * - Pass control
+     - 1,006
+     - 5.9%
+   * - History
+     - 738
+     - 4.3%
+   * - Lane 0
+     - 4,023
+     - 23.5%
+   * - Lane 1
+     - 3,984
+     - 23.3%
+   * - Lane 2
+     - 3,978
+     - 23.3%
+   * - Lane sum
+     - 454
+     - 2.7%
+   * - Error former
+     - 1,337
+     - 7.8%
+   * - Update store
+     - 1,399
+     - 8.2%
+   * - Status
+     - 8
+     - 0.0%
+   * - Bank init
+     - 39
+     - 0.2%
+   * - SRAM inputs
+     - 127
+     - 0.7%
+   * - Wrappers
+     - 3
+     - 0.0%
+   * - Outside any unit
+     - 6
+     - 0.0%
+   * - Total
+     - 17,102
+     - 100.0%
+
+The three lanes carry 70% of the partition. Logic that all three lanes share
+(about 50 cells) counts in lane 0, so lane 0 comes out a little larger than
+the other two. ``Wrappers`` holds the three lane clock gates.
+
+.. list-table:: Standard cells of gangkhar_ec by unit
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Unit
+     - Cells
+     - Share
+   * - Solver: correlation update
+     - 3,706
+     - 18.2%
+   * - Solver: det
+     - 8,557
+     - 42.1%
+   * - Solver: normalize
+     - 875
+     - 4.3%
+   * - Solver: divider
+     - 2,328
+     - 11.4%
+   * - Solver: step
+     - 195
+     - 1.0%
+   * - Solver: error queue
+     - 559
+     - 2.7%
+   * - Solver: pipeline and control
+     - 846
+     - 4.2%
+   * - Noise estimators
+     - 1,416
+     - 7.0%
+   * - Register port
+     - 153
+     - 0.8%
+   * - Register core and file
+     - 557
+     - 2.7%
+   * - Bus pipelines
+     - 882
+     - 4.3%
+   * - Resets and synchronizers
+     - 33
+     - 0.2%
+   * - SRAM inputs
+     - 213
+     - 1.0%
+   * - Top initialization
+     - 22
+     - 0.1%
+   * - Outside any unit
+     - 6
+     - 0.0%
+   * - Total
+     - 20,348
+     - 100.0%
+
+The top is above the plan's 13,000 because of the solver, whose seven rows
+come to 17,066 cells (84% of the top). ``det`` alone takes 8,557 cells. Its
+multipliers form ``a*c`` and ``b*b`` exactly from 31-bit terms, as explained
+in `det at full width`_, and also the numerators ``s*c`` and ``s*b``. The
+correlation update adds 3,706 with its three window products and a holding
+register for each partition, and the divider adds 2,328 for its eight
+stages, which both numerators pass one cycle apart. Everything outside the solver comes to
+3,282 cells, about a quarter of the plan.
+
 Known risks
 ===========
 
