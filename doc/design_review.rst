@@ -15,14 +15,17 @@ first full pass is the first run of the flow to a routed layout. A status of
 passed means that every named bench run passed in both the simulator and
 Verilator on the current RTL, and in sign-off's bench and gate-level checks.
 
-The findings were worked on the plan at four lanes (128 taps), with 60 um
-channels and an 840 um centre column, and the failing cases keep those
-figures. The design has since moved to three lanes and to the strip given in
-the specification's floorplan. The window edge samples are then ``x(n-96)``
-and ``x(n-97)`` in place of ``x(n-128)`` and ``x(n-129)``, and every fix
-carries over as it stands. These two changes have had no review of their own.
-At three lanes every bench run passes on the RTL in both simulators, while the
-gate-level and sign-off runs behind the statuses were made at four lanes.
+The findings DR-01 to DR-17 were worked on the plan at four lanes (128 taps),
+with 60 um channels and an 840 um centre column, and their failing cases keep
+those figures. The window edge samples are now ``x(n-96)`` and ``x(n-97)`` in
+place of ``x(n-128)`` and ``x(n-129)``, and every fix carries over as it
+stands. The move to three lanes and the resized partition and strip had a
+third review of its own, with the same rules, given only the block's targets
+and the specification. Its findings are DR-18 to DR-23. It worked lane 2 alone
+in the east bank pair, the window edge samples, the number ranges at 96-sample
+sums, the received-to-cancelled path across the shortened strip and the
+channel and column track counts, and found no fault in the first four beyond
+those listed.
 
 .. list-table::
    :header-rows: 1
@@ -172,8 +175,9 @@ gate-level and sign-off runs behind the statuses were made at four lanes.
      - The top holds 0.45% at every partition supply pin as well. The
        sign-off figure covers only the worst rail, so our own IR script
        reads the drop at those pins.
-     - IR script in the first full pass (not built yet)
-     - open: the IR script exists, the sum over both levels is not measured yet
+     - IR script of the own checks (drop at the partition supply pins and
+       the sum over both levels)
+     - passed
    * - DR-14
      - high
      - The core is reset just after it has acknowledged a transfer, while the
@@ -215,4 +219,62 @@ gate-level and sign-off runs behind the statuses were made at four lanes.
        an idle solver slot, and RAM_DATA1 to RAM_DATA3 return that register.
      - ``regport`` (``r00`` read during traffic and checked as a true window
        sum)
+     - passed
+   * - DR-18
+     - high
+     - The specification allowed the host 31 edges of phase error per
+       reference. A reference 31 edges late is accepted, but its pass starts
+       one edge into the next window, so the next reference on time is
+       dropped with ``ref_error`` and its line's sample with ``rx_error``. A
+       late first reference moves the whole grid, and every later reference
+       that is less late is dropped.
+     - The specification and the interface require one fixed phase per
+       partition and allow a reference up to 30 edges after the start of its
+       window. No RTL change, because the precoders keep a fixed schedule.
+     - ``ref_phase`` (a reference 30 and then 31 edges late, and a late first
+       reference)
+     - open: bench run not written yet
+   * - DR-19
+     - medium
+     - The solver was allowed 60 cycles, but with the bus and pin stages on
+       either side that puts the update at ``R+68`` or ``R+69``, over the
+       stated ``UPD_LAT`` of at most 64.
+     - The solver may take at most 55 cycles. The frozen RTL has
+       ``UPD_LAT = 26``.
+     - ``ref_phase`` checks the update latency against 64
+     - open: bench run not written yet
+   * - DR-20
+     - medium
+     - The channel track counts left out the register port (43 signals) and
+       the west end's test and reset pins, and did not say which track grid
+       they assume.
+     - The counts now name the floorplan's 0.42 um tracks and include both
+       groups: 307 signals in 450 tracks north (68%) and 140 in 225 south
+       (62%).
+     - top global route (no overflow) and detailed route (no violation)
+     - passed
+   * - DR-21
+     - low
+     - Taps "on the centerline" would land in the 6 um gap between the VDD
+       and VSS straps or short one net's tap to the other's strap.
+     - The taps sit 11 um north (VDD) and 11 um south (VSS) of the
+       centerline, on their own straps, and the IR analysis feeds them there.
+     - the grid stage stops if a tap misses its strap, and sign-off's grid
+       and IR checks
+     - passed
+   * - DR-22
+     - low
+     - The frozen partition outline is 2.475:1, not 2.5:1.
+     - The specification gives the core (2.49:1) and the outline (2.475:1).
+       The outline is locked at RTL freeze and keeps its area, and the
+       floorplan check holds the core to 2.5:1 within 2%.
+     - floorplan check
+     - passed
+   * - DR-23
+     - low
+     - The reason against a block mapping quoted 70 cycles, which the
+       schedule does not give.
+     - The figure is now 86 cycles, from the eighth line's ``y`` against its
+       received sample at the partition.
+     - document only
      - passed

@@ -282,7 +282,12 @@ reference and one received sample can be presented per edge.
    * - Reference
      - ``ref_valid`` is high for the cycle before edge ``F``, with ``ref_line``
        and ``ref_data``, and is sampled at ``F``. The nominal schedule is
-       line ``l`` at ``F = 8l + 256n``.
+       line ``l`` at ``F = 8l + 256n``. The host keeps the references of
+       each partition at one fixed phase, the one set by the first reference
+       after STATUS.ready. Any reference may come up to 30 edges after its
+       edge on that phase. A reference that comes earlier than its edge, or
+       31 edges or more after it, can cause the next reference of its
+       partition to be dropped with ``ref_error``.
    * - Received sample
      - ``rx_valid`` is high for the cycle before edge ``R``, with ``rx_line``
        and ``rx_data``. Nominally ``R = F + 128`` for the same line.

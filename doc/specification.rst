@@ -53,8 +53,8 @@ there. The host sends references round-robin, one every 8 cycles, and the
 received sample of a line 128 cycles after its reference. Partition ``p`` then
 sees one reference every 32 cycles, in slot order, which is exactly the length
 of one pass. A block mapping (lines 0 to 7 on one partition) does not work,
-because the eighth line would finish its pass 70 cycles after its received
-sample was due.
+because the eighth line's ``y`` would be ready 86 cycles after its received
+sample reached the partition.
 
 For the reference of line ``l`` sampled at top edge ``F`` (``F = 8l + 256n`` at
 the nominal schedule), one sample runs as follows. Edges are rising edges of
@@ -118,10 +118,21 @@ covers partition edges ``A0+32k`` to ``A0+32k+31`` and expects slot
 
 Any other reference is dropped and sets the partition's ``ref_error``. A window
 without a reference is legal and affects only its own line, whose history,
-pointer and sequence bit simply do not advance. The grid allows the host up to
-31 edges of phase error per reference while the passes stay in slot order.
+pointer and sequence bit simply do not advance.
 
-Three examples on one partition, with the previous reference accepted at the
+The grid serves a host that keeps one fixed schedule, as the transmit
+precoders do. A reference may come up to 30 edges after the start of its
+window. One that comes 31 edges late is accepted, but its pass starts at
+``A+2``, one edge into the next window, so the next reference, if it comes at
+the start of its window, still finds a reference waiting and is dropped. The
+first accepted reference fixes the grid, so a late first reference moves
+every window with it: a later reference that is less late than the first one
+falls into the window before its own and is dropped. After such a drop the
+line's received sample finds no ``y`` and is dropped with ``rx_error``. The
+host must therefore keep each partition's references at one fixed phase,
+which the interface states.
+
+Five examples on one partition, with the previous reference accepted at the
 start of window ``k``:
 
 .. list-table::
@@ -136,6 +147,11 @@ start of window ``k``:
      - Dropped, ``ref_error`` set, because window ``k`` is taken.
    * - At the end of window ``k+1``, next slot
      - Accepted, with a later pass start.
+   * - 30 edges into window ``k+1``, then at the start of window ``k+2``
+     - Both accepted. The pass of ``k+1`` starts at the end of its window.
+   * - 31 edges into window ``k+1``, then at the start of window ``k+2``
+     - The first is accepted, the second dropped with ``ref_error``, because
+       the first one's pass has not started yet.
 
 Arming and sequence bits
 ------------------------
@@ -284,7 +300,10 @@ error messages first, then window messages (one holding register per
 partition), then reads from the register port. Error messages wait in a
 4-entry queue. One that arrives with the queue full is dropped and sets the
 sticky ``overrun`` in STATUS, and its line then gets no update message for
-that sample. The solver's pipeline may take up to 60 cycles.
+that sample. The solver's pipeline may take at most 55 cycles from the
+register that takes the error message to its output register, because the
+bus and pin stages on either side add up to nine more and ``UPD_LAT`` must
+stay within 64.
 
 Noise estimators
 ----------------
@@ -881,8 +900,10 @@ routed area:
      - 53.3%, over the target
      - 52.4%
 
-The second outline is the frozen one. Its aspect is 2.49:1, because the
-height rounds up by most of a row. At 168 rows the same area needs 3,317 sites
+The second outline is the frozen one. Its core is 2.49:1 and its outline,
+with the margins, 2.475:1, because the height rounds up by most of a row and
+the margins add more to the height in proportion. The floorplan check holds
+the core to 2.5:1 within 2%. At 168 rows the same area needs 3,317 sites
 to reach exactly 53.0%, which leaves the repair nothing to vary by, so we keep
 the extra row.
 
@@ -981,13 +1002,18 @@ The north channel carries every partition's own reference (16 signals),
 window (52), update (59) and status (5) buses, 132 signals in all. Between
 ``u_part1``'s pins and the centre column it carries those of both western
 partitions, 264 signals, and as many on the east side. Horizontal tracks are
-Metal3 and Metal5 at a 0.42 um pitch, 4.8 a micron for the pair. The Metal5
+Metal3 and Metal5 on the floorplan's own tracks at a 0.42 um pitch, 4.8 a
+micron for the pair. The Metal5
 straps take 2 x 2 um in every 30.24 um and the cells keep about 30% of Metal3
 for their pins, which leaves about 3.7 tracks a micron. In 16 rows (60.48 um)
-that is about 225 tracks for 264 signals. In 32 rows there are about 450, so
-the buses take 58% of them and the pins' own turns fit. The south channel
-carries ``rx`` (18) and ``can`` (38) per partition, 112 signals beside
-``u_part1``, plus the test and reset pins, and keeps 16 rows.
+that is about 225 tracks for 264 signals. In 32 rows there are about 450.
+The register port's 43 signals run from the west end to the centre column in
+the north channel too, so beside ``u_part1`` it carries 307 signals, 68% of
+its tracks, and the pins' own turns fit. The south channel carries ``rx`` (18)
+and ``can`` (38) per partition, 112 signals beside ``u_part1``, and the test
+and reset pins of the west end (the scan ends of ``u_part2``, ``u_part3`` and
+the top's chains, ``test_mode``, ``scan_en`` and the resets, about 28), 140
+signals in 16 rows, or 62% of its 225 tracks.
 
 The top's own cells take about 0.37 mm2 placed and 0.43 mm2 after the tree and
 repair. With the four-lane partition, between the two RAM bands
@@ -1060,9 +1086,12 @@ over each SRAM pin edge and its clock buffers, and vertical TopMetal1 straps.
 Their supply pins are on TopMetal1. The top has horizontal TopMetal2 straps
 joined to the partitions' TopMetal1, and its own TopMetal1, Metal5 and Metal1
 grid in the channels and the centre column. Six VDD and six VSS taps on
-TopMetal2 sit on the strip's centerline, alternating and starting with VDD,
-at a pitch of one twelfth of the strip length (633.28 um), the first half a
-pitch from the west end. Where two parallel TopMetal2 lines run side by side
+TopMetal2 sit along the strip's centerline, alternating and starting with
+VDD, at a pitch of one twelfth of the strip length (633.28 um), the first half
+a pitch from the west end. Each tap is a 16 um square on its own net's strap
+of the pair that straddles the centerline, so VDD taps are centred 11 um
+north of the centerline and VSS taps 11 um south of it. The IR analysis feeds
+the grid at exactly these squares. Where two parallel TopMetal2 lines run side by side
 for over 50 um and one is wider than 5 um, they are kept 5 um apart (TM2.bR),
 in straps and rings too.
 
