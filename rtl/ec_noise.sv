@@ -76,10 +76,14 @@ module ec_noise (
   assign scaled = 20'((30'(mean) * 30'(mult)) >> 10);
   assign bound_estimate = (scaled[19:16] != 4'd0) ? 16'hFFFF : scaled[15:0];
 
+  // The result holds until the next message, because the solver's write-back
+  // can wait one cycle behind an error's RAM read.
   always_ff @(posedge clk) begin
-    line_out <= mean_line;
-    mean_out <= mean;
-    bound_out <= bound_fixed_enable ? bound_fixed : bound_estimate;
+    if (mean_valid) begin
+      line_out <= mean_line;
+      mean_out <= mean;
+      bound_out <= bound_fixed_enable ? bound_fixed : bound_estimate;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
