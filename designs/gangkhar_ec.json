@@ -74,6 +74,7 @@
       "+test=neighbours",
       "+test=protocol",
       "+test=bounds",
+      "+test=deadline",
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_both",

@@ -24,6 +24,8 @@ NOISE_DB = 40
 CONVERGENCE_LINES = (0, 9, 18, 27)
 CONVERGENCE_SAMPLES = 2000
 CONVERGENCE_FILE = casefile.CASES / "convergence" / "echo.txt"
+WINDOW_LAST = ecmodel.WINDOW_EDGES - 1
+DEADLINE_DELAYS = (0, 3, 5, 6)
 
 # traffic in flight after the last ref or rx of a frame, as the model's gap rule counts it
 REF_BUSY = ecmodel.PASS_OFFSET + ecmodel.PASS_EDGES + ecmodel.Y_READY
@@ -46,6 +48,7 @@ class CaseBuilder:
         self.marks = {}
         self.intents = []
         self.echo = {line: [] for line in ALL_LINES}
+        self.exact_latency = False
 
     # Register accesses
 
@@ -150,12 +153,16 @@ def build(builder, upd_lat, out_dir=casefile.CASES, write=True):
     if hazards:
         raise CaseFailure(f"{builder.name}: " + "; ".join(hazards[:5]))
 
-    for other in sorted(set(UPD_LAT_RANGE) - {upd_lat}):
+    # A case that tests the update deadline must sit on it, so one edge more of UPD_LAT has to change its cans
+    others = [upd_lat + 1] if builder.exact_latency else sorted(set(UPD_LAT_RANGE) - {upd_lat})
+    for other in others:
         variant = simulate(events, other)
         same_cans = [(c.rx_edge, c.line, c.update, c.data) for c in variant.cans] == \
                     [(c.rx_edge, c.line, c.update, c.data) for c in result.cans]
         same_reads = [a.value for a in variant.reads()] == [a.value for a in result.reads()]
-        if not (same_cans and same_reads) or variant.hazards():
+        if builder.exact_latency and same_cans:
+            raise CaseFailure(f"{builder.name}: result does not change with UPD_LAT = {other}")
+        if not builder.exact_latency and (not (same_cans and same_reads) or variant.hazards()):
             raise CaseFailure(f"{builder.name}: result changes with UPD_LAT = {other}")
 
     for text, test in builder.intents:
@@ -378,9 +385,20 @@ def protocol():
     case.write(ADDR_STATUS_CLEAR, 1)
     case.read_status()
 
-    expected = [0x0001, 0x0021, 0x0001, 0x0001, 0x9001, 0x0001, 0x0201, 0x0001, 0x0041, 0x0001]
+    # Slot 3 takes the last edge of its window, so its pass starts one edge after slot 4's reference
+    # arrives on the first edge of the next window. Slot 3 is then still waiting, so slot 4 is dropped
+    # in every partition (specification, Reference windows), and its received samples find no fresh y.
+    case.frame(ref_shift={line: WINDOW_LAST for line in range(12, 16)})
+    case.frames(2)
+    case.read_status()
+    case.write(ADDR_STATUS_CLEAR, 1)
+    case.read_status()
+
+    expected = [0x0001, 0x0021, 0x0001, 0x0001, 0x9001, 0x0001, 0x0201, 0x0001, 0x0041, 0x0001, 0x0FF1, 0x0001]
     case.intent(f"STATUS reads {[hex(v) for v in expected]}", lambda result: status_reads(result) == expected)
     case.intent("the unarmed rx is discarded silently", lambda result: [line for _, line in result.discarded] == [31])
+    case.intent("slot 4 is dropped one edge before the pass of slot 3 starts",
+                lambda result: [line for _, line in result.refs_dropped][-4:] == [16, 17, 18, 19])
     return case
 
 
@@ -427,6 +445,60 @@ def bounds():
     return case
 
 
+def deadline():
+    # The received sample of each line comes UPD_LAT + 1 edges before the next pass of that line
+    # reads the store, the last edge at which its step is still applied (specification, Fixed
+    # latencies). Each partition runs its references a few edges late, so the error messages reach
+    # the solver on four phases of the 8-edge grid, the closest two edges apart.
+    upd_lat = ecmodel.load_upd_lat(warn=False)
+    delay = {line: DEADLINE_DELAYS[line % PARTITIONS] for line in ALL_LINES}
+    in_time = {line: FRAME + delay[line] + ecmodel.PASS_OFFSET - upd_lat - 1 - RX_DELAY for line in ALL_LINES}
+    part0_lines = [line for line in ALL_LINES if line % PARTITIONS == 0]
+    too_late = {**in_time, **{line: in_time[line] + 1 for line in part0_lines}}
+    other_lines = [line for line in ALL_LINES if line not in part0_lines]
+    in_time_edges = set()
+    late_edges = set()
+
+    def received(base, shifts, lines):
+        return {base + RX_DELAY + LINE_SPACING * line + shifts[line] for line in lines}
+
+    case = CaseBuilder("deadline", echo_lines())
+    case.exact_latency = True
+    case.write(ADDR_CONTROL, 1)
+    case.write(ADDR_BOUND_FIXED, 0)
+    case.frames(4, ref_shift=delay)
+    for base in case.frames(12, ref_shift=delay, rx_shift=in_time):
+        in_time_edges |= received(base, in_time, ALL_LINES)
+
+    # One edge later in u_part0, the step lands on the edge of the read, so it waits and the pass after drops it
+    base = case.frame(ref_shift=delay, rx_shift=too_late)
+    late_edges |= received(base, too_late, part0_lines)
+    in_time_edges |= received(base, too_late, other_lines)
+    base = case.frame(ref_shift=delay, rx_shift=in_time, skip_rx=part0_lines)
+    in_time_edges |= received(base, in_time, other_lines)
+    for base in case.frames(4, ref_shift=delay, rx_shift=in_time):
+        in_time_edges |= received(base, in_time, ALL_LINES)
+    case.frame(ref_shift=delay, skip_rx=ALL_LINES)
+    case.read_status()
+    case.write(ADDR_STATUS_CLEAR, 1)
+    case.read_status()
+
+    # An error of exactly zero raises no flag and sends no step
+    def applied_last(result):
+        steps = [error for error in result.errors if error.rx_edge in in_time_edges]
+        return len(steps) == len(in_time_edges) and \
+            all(error.applied_at == error.rx_edge + upd_lat + 1 for error in steps if error.flag)
+
+    def dropped_late(result):
+        steps = [error for error in result.errors if error.rx_edge in late_edges]
+        return len(steps) == len(late_edges) and all(error.flag and error.late_at for error in steps)
+
+    case.intent("every step in time is applied by the pass one edge after it lands", applied_last)
+    case.intent("every step on its pass's edge is dropped as late", dropped_late)
+    case.intent("late_step of u_part0 alone", lambda result: status_reads(result) == [0x1001, 0x0001])
+    return case
+
+
 def post_reset():
     case = CaseBuilder("post_reset", echo_lines(scale=0.1))
     case.frames(24)
@@ -436,7 +508,7 @@ def post_reset():
     return case
 
 
-CASES = (virus, traffic, impulse, correlated, neighbours, protocol, bounds, post_reset)
+CASES = (virus, traffic, impulse, correlated, neighbours, protocol, bounds, deadline, post_reset)
 
 
 # Convergence data

@@ -1388,7 +1388,7 @@ module gangkhar_ec_tb;
         report_throughput();
         expect_clean_status("after virus");
       end
-      "traffic", "impulse", "correlated", "neighbours", "bounds": begin
+      "traffic", "impulse", "correlated", "neighbours", "bounds", "deadline": begin
         run_case(test_name);
         expect_clean_status({"after ", test_name});
       end
