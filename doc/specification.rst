@@ -248,6 +248,13 @@ coefficient ``w_k'`` with two 16x12 products, multiplies ``w_k' * x(n-k)``
 read data goes straight into a register at the pin edge, with no logic in
 front of it, because the macro's clock-to-output takes most of the cycle.
 
+A pass takes its step (``g0``, ``g1``, ``R``) from the update store at its
+pass start and keeps it for all 32 taps, even if the entry changes during the
+pass. A pass that applies a step can't see its entry rewritten in its first
+cycles, because that step used the slot's only fresh ``y``, so the rule is not
+visible at the ports. It keeps the step registers still for the rest of the
+pass and makes the step depend only on the state at pass start.
+
 A tap whose update bit is clear is filtered with the coefficient as read, and
 port B does not write its half (the write mask is clear). Each lane's update
 registers sit behind one clock gate (``ec_clock_gate``). Its enable is the OR
@@ -297,7 +304,11 @@ for bit in `Solver arithmetic`_.
 
 The RAM is single-port, so the solver takes its requests in a fixed order:
 error messages first, then window messages (one holding register per
-partition), then reads from the register port. Error messages wait in a
+partition), then reads from the register port. A holding register takes the
+window fields only with ``win_valid``, since the fields carry no meaning while
+``win_valid`` is low. The partition holds them between messages, so loading
+them on every cycle would give the same result, but the top does not rely on
+it. Error messages wait in a
 4-entry queue. One that arrives with the queue full is dropped and sets the
 sticky ``overrun`` in STATUS, and its line then gets no update message for
 that sample. The solver's pipeline may take at most 55 cycles from the
@@ -567,7 +578,15 @@ Line ``l`` keeps ``noise[l] = {24'b0, bound[15:0], M[23:0]}`` in
 ``k = NOISE_CFG[3:0]``, with 0 taken as 1, and ``mult = NOISE_CFG[13:8]`` in
 Q4.2. ``{bound_next, M'}`` is written back, and ``bound_next`` goes to the
 partition in the update message. ``M'`` always lies between ``M_old`` and
-``A << 8``, so it fits its 24 bits and never goes negative. At reset
+``A << 8``, so it fits its 24 bits and never goes negative.
+
+The estimator holds ``{line, bound_next, M'}`` until its next result, at least
+two cycles later. The write-back waits one cycle when it meets an error
+message's read of the RAM, and then writes the held result. Both top RAMs keep
+the read enable low during a write, so the macro does not drive the written
+word to its output. Every reader registers the word on the edge after its
+read, so this is not seen at the ports. It saves the switching of the 64
+output bits on every write. At reset
 (``k = 4``, ``mult = 1.5``) the mean has a time constant of 16 samples and the
 bound is one and a half times the mean of ``|e|``. We first had a multiple of
 3.0, which lets the canceller update only on outliers. On the convergence data
@@ -733,7 +752,13 @@ partition within the two distribution stages, and the stages delay assertion
 and release alike. A 4-cycle pulse therefore holds every partition and the top
 in reset for at least 4 cycles, clears every valid bit, state machine and
 sticky bit, and leaves data registers without reset harmless because nothing
-reads them until new valid data arrives. The handshake needs nothing more from
+reads them until new valid data arrives. Every distribution stage also clears at
+once from the raw ``core_rst_n``, not only through the stage before it. A
+pulse that meets no clock edge, or ``test_mode`` falling while ``core_rst_n``
+is low, then leaves no stage holding a 1, so the top and the partitions still
+leave reset on one edge. Without this the top could leave reset one cycle
+ahead of the partitions and be reset again at the next edge, which is not
+seen at the ports. The handshake needs nothing more from
 the core reset, because the port side never takes a new request before it has
 seen the core's acknowledge return to 0.
 
