@@ -158,8 +158,9 @@ early-top: synth-top
 SIGNOFF_LOCK ?= /tmp/signoff_full.lock
 SIGNOFF_CHECKS += checks checks-fails ir-maps
 
-# Hand-off views of both levels (GDS, LEF, Liberty per corner, netlist,
-# parasitics, SDC per mode) under build/handoff, and the IR maps beside them
+# Hand-off views of both levels (GDS, LEF, Liberty per corner, netlists,
+# parasitics, SDC per mode and corner) under build/handoff, with the IR maps,
+# from flow/handoff.mk
 .PHONY: handoff
 handoff: partition-handoff top-handoff ir-maps
 

@@ -1,5 +1,12 @@
-# Gangkhar-EC top level. The mode file sets $mode (func, shift, capture or
-# flow) and sources this one.
+# Gangkhar-EC top level. The mode file sets $mode (func, shift, capture,
+# flow or views) and sources this one.
+
+if {![info exists drivers]} {
+    set drivers 1
+}
+if {![info exists derates]} {
+    set derates 1
+}
 
 # Clocks
 if {$mode eq "shift"} {
@@ -19,10 +26,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # On-chip variation
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late 1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late 1.05 -net_delay
+# The timing views leave it out, because the chip derates the strip's arcs
+# as it does its own cells.
+if {$derates} {
+    set_timing_derate -early 0.95 -cell_delay
+    set_timing_derate -late 1.05 -cell_delay
+    set_timing_derate -early 0.95 -net_delay
+    set_timing_derate -late 1.05 -net_delay
+}
 
 # Test mode pins
 switch $mode {
@@ -44,7 +55,11 @@ switch $mode {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The timing views carry no driver, or the clock ports' driver would be
+# counted into every arc.
+if {$drivers} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_inputs]
 set_load 0.020 [all_outputs]
 

@@ -130,31 +130,6 @@ partition-doc-picture: partition-routed-picture
 
 partition-routed: partition-gds partition-routed-timing partition-routed-picture
 
-# Hand-off views: GDS, LEF, Liberty per corner, netlist, parasitics and SDC per mode
-HANDOFF_DIR := $(BUILD)/handoff/ec_partition
-HANDOFF_INPUTS := $(PART_DIR)/final.odb $(PART_DIR)/final.gds $(PART_DIR)/final.v $(PART_CORNER_SPEF) \
-    constraints/ec_partition_views.sdc $(PART_SDC_INPUTS) $(PART_MODE_SDC) constraints/ec_partition_shift.sdc \
-    flow/top/abstract_lef.tcl flow/top/abstract_timing.tcl flow/top/settings.tcl flow/partition/handoff_sdc.tcl
-
-.PHONY: partition-handoff
-partition-handoff: partition-gds partition-final-parasitics
-	$(call once,partition-handoff,$(HANDOFF_INPUTS),$(HANDOFF_DIR)/ec_partition.gds $(HANDOFF_DIR)/ec_partition_fast.lib,\
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR) && \
-	{ ABSTRACT_DIR=$(abspath $(HANDOFF_DIR)) PARTITION_DB=$(abspath $(PART_DIR)/final.odb) \
-	    $(PNR) flow/top/abstract_lef.tcl > $(HANDOFF_DIR)/lef.log 2>&1 || { tail -20 $(HANDOFF_DIR)/lef.log; exit 1; }; } && \
-	for corner in slow typ fast; do \
-	    CORNER=$$corner ABSTRACT_DIR=$(abspath $(HANDOFF_DIR)) PARTITION_DB=$(abspath $(PART_DIR)/final.odb) \
-	    PARTITION_ABSTRACT_SDC=$(abspath constraints/ec_partition_views.sdc) \
-	    $(PNR) flow/top/abstract_timing.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
-	done && \
-	for mode in func shift capture; do \
-	    $(call part_stage,flow/partition/handoff_sdc.tcl,$(HANDOFF_DIR)/sdc_$$mode.log,PART_SDC=$(abspath constraints/ec_partition_$$mode.sdc) PART_HANDOFF_SDC=$(abspath $(HANDOFF_DIR))/ec_partition_$$mode.sdc); \
-	done && \
-	cp $(PART_DIR)/final.gds $(HANDOFF_DIR)/ec_partition.gds && \
-	cp $(PART_DIR)/final.v $(HANDOFF_DIR)/ec_partition.v && \
-	for corner in slow typ fast; do cp $(PART_DIR)/parasitics/final_$$corner.spef $(HANDOFF_DIR)/ec_partition_$$corner.spef; done && \
-	rm -f $(HANDOFF_DIR)/*.log && ls $(HANDOFF_DIR))
-
 # Floorplan and scan targets, held on the placed DEF
 floorplan-check: partition-place
 	PART_DEF=$(abspath $(PART_DIR)/4_place.def) $(OPENROAD) -exit flow/check_floorplan.tcl \

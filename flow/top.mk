@@ -39,13 +39,12 @@ top_timing = for mode in func capture shift; do \
 TOP_PARTITION_GDS ?= $(BUILD)/partition/final.gds
 TOP_PARTITION_GDS_TARGET ?= partition-gds
 TOP_GDS_FILES = $(TOP_PLATFORM)/gds/sg13g2_stdcell.gds $(TOP_PLATFORM)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds
-TOP_HANDOFF_DIR := $(BUILD)/handoff/gangkhar_ec
 TOP_ROUTE_CPUS ?= 0-5
 KLAYOUT ?= klayout
 
 .PHONY: top top-abstract top-floorplan top-power top-scan top-place top-place-timing top-cts \
         top-global-route top-route top-route-parasitics top-eco top-final top-final-parasitics top-gds top-timing top-picture top-tm2-check \
-        top-tm2-check-fails top-handoff top-doc-picture
+        top-tm2-check-fails top-doc-picture
 top: top-gds top-timing top-picture top-tm2-check
 
 # Partition LEF and one Liberty view a corner, from its latest database
@@ -132,16 +131,6 @@ top-picture: top-final
 top-doc-picture: top-picture
 	mkdir -p doc/images
 	convert $(TOP_DIR)/final.png -resize 1600x -colors 128 doc/images/gangkhar_ec_routed.png
-
-# Hand-off views: GDS, netlist, parasitics and the constraints of every mode
-top-handoff: top-gds top-final-parasitics
-	rm -rf $(TOP_HANDOFF_DIR) && mkdir -p $(TOP_HANDOFF_DIR)
-	cp $(TOP_DIR)/final.gds $(TOP_HANDOFF_DIR)/gangkhar_ec.gds
-	cp $(TOP_DIR)/final.v $(TOP_HANDOFF_DIR)/gangkhar_ec.v
-	for corner in slow typ fast; do cp $(TOP_DIR)/parasitics/final_$$corner.spef $(TOP_HANDOFF_DIR)/gangkhar_ec_$$corner.spef; done
-	cp constraints/gangkhar_ec.sdc constraints/gangkhar_ec_func.sdc constraints/gangkhar_ec_capture.sdc \
-	    constraints/gangkhar_ec_shift.sdc $(TOP_HANDOFF_DIR)/
-	@ls $(TOP_HANDOFF_DIR)
 
 # TopMetal2 wide-line spacing on the latest layout, and a run on a bad input that
 # must fail
