@@ -26,6 +26,10 @@ CONVERGENCE_SAMPLES = 2000
 CONVERGENCE_FILE = casefile.CASES / "convergence" / "echo.txt"
 WINDOW_LAST = ecmodel.WINDOW_EDGES - 1
 DEADLINE_DELAYS = (0, 3, 5, 6)
+FIRST_LATE = 10
+NOISE_FRAMES = 12
+NOISE_GAPS = range(2, 8)
+DEFERRED_GAP = 6
 
 # traffic in flight after the last ref or rx of a frame, as the model's gap rule counts it
 REF_BUSY = ecmodel.PASS_OFFSET + ecmodel.PASS_EDGES + ecmodel.Y_READY
@@ -135,6 +139,21 @@ class CaseBuilder:
 
 def simulate(events, upd_lat, checker=None):
     return ecmodel.run(events, upd_lat=upd_lat, checker=checker)
+
+
+class LostNoiseWrite(ecmodel.Model):
+    """The model with the noise write of chosen error messages lost, so the line keeps its old word."""
+
+    def __init__(self, upd_lat, lost_edges):
+        super().__init__(upd_lat)
+        self.lost_edges = lost_edges
+
+    def solve(self, edge, record):
+        top = self.top
+        kept = top.mean[record.line], top.bound[record.line]
+        super().solve(edge, record)
+        if record.rx_edge in self.lost_edges:
+            top.mean[record.line], top.bound[record.line] = kept
 
 
 def build(builder, upd_lat, out_dir=casefile.CASES, write=True):
@@ -388,17 +407,55 @@ def protocol():
     # Slot 3 takes the last edge of its window, so its pass starts one edge after slot 4's reference
     # arrives on the first edge of the next window. Slot 3 is then still waiting, so slot 4 is dropped
     # in every partition (specification, Reference windows), and its received samples find no fresh y.
+    case.mark("last_edge")
     case.frame(ref_shift={line: WINDOW_LAST for line in range(12, 16)})
     case.frames(2)
     case.read_status()
     case.write(ADDR_STATUS_CLEAR, 1)
     case.read_status()
 
-    expected = [0x0001, 0x0021, 0x0001, 0x0001, 0x9001, 0x0001, 0x0201, 0x0001, 0x0041, 0x0001, 0x0FF1, 0x0001]
+    # Slot 5 comes 30 edges late, so its pass starts on the edge at which slot 6 arrives on time, and
+    # both are accepted in every partition
+    case.mark("thirty")
+    case.frame(ref_shift={line: WINDOW_LAST - 1 for line in range(20, 24)})
+    case.frames(2)
+    case.read_status()
+
+    # Line 31 comes 31 edges late, so line 3 of the next frame still finds it waiting. Line 3 is
+    # dropped, and its received sample with it, in u_part3 alone.
+    case.mark("thirty_one")
+    case.frame(ref_shift={31: WINDOW_LAST})
+    case.frames(2)
+    case.read_status()
+    case.write(ADDR_STATUS_CLEAR, 1)
+    case.read_status()
+
+    def section(records, start, stop):
+        return [line for edge, line in records if case.marks[start] <= edge < case.marks.get(stop, 1 << 30)]
+
+    def dropped_from(result, start, stop=None):
+        return section(result.refs_dropped, start, stop)
+
+    def section_cans(result, start, stop=None):
+        return section([(can.rx_edge, can.line) for can in result.cans], start, stop)
+
+    def thirty_accepted(result):
+        return not dropped_from(result, "thirty", "thirty_one") and \
+            len(section_cans(result, "thirty", "thirty_one")) == 3 * LINES
+
+    def thirty_one_drops(result):
+        return dropped_from(result, "thirty_one") == [3] and section(result.rx_dropped, "thirty_one", None) == [3] and \
+            len(section_cans(result, "thirty_one")) == 3 * LINES - 1
+
+    expected = [0x0001, 0x0021, 0x0001, 0x0001, 0x9001, 0x0001, 0x0201, 0x0001, 0x0041, 0x0001, 0x0FF1, 0x0001,
+                0x0001, 0x0881, 0x0001]
     case.intent(f"STATUS reads {[hex(v) for v in expected]}", lambda result: status_reads(result) == expected)
     case.intent("the unarmed rx is discarded silently", lambda result: [line for _, line in result.discarded] == [31])
     case.intent("slot 4 is dropped one edge before the pass of slot 3 starts",
-                lambda result: [line for _, line in result.refs_dropped][-4:] == [16, 17, 18, 19])
+                lambda result: dropped_from(result, "last_edge")[:4] == [16, 17, 18, 19])
+    case.intent("slot 5 30 edges late and slot 6 on time are both accepted, and every line gives its cans",
+                thirty_accepted)
+    case.intent("after line 31 31 edges late, line 3 alone loses its reference and its sample", thirty_one_drops)
     return case
 
 
@@ -483,6 +540,19 @@ def deadline():
     case.write(ADDR_STATUS_CLEAR, 1)
     case.read_status()
 
+    # Noise write-back with estimated bounds. Each odd line comes 2 to 7 edges after the even line
+    # before it, rotating by frame, so error messages meet the solver at every spacing from 2 to 7.
+    # One followed by another DEFERRED_GAP edges later has its noise write wait one cycle behind the
+    # second one's RAM read.
+    case.write(ADDR_CONTROL, 0)
+    case.mark("estimated")
+    for index in range(NOISE_FRAMES):
+        case.frame(ref_shift=delay, rx_shift=pair_shifts(index))
+    case.read_status()
+    deferred = [2 * pair for pair in range(LINES // 2) if pair_gap(pair, NOISE_FRAMES - 1) == DEFERRED_GAP]
+    for line in [0] + deferred:
+        case.read_ram_word(1, line)
+
     # An error of exactly zero raises no flag and sends no step
     def applied_last(result):
         steps = [error for error in result.errors if error.rx_edge in in_time_edges]
@@ -493,18 +563,72 @@ def deadline():
         steps = [error for error in result.errors if error.rx_edge in late_edges]
         return len(steps) == len(late_edges) and all(error.flag and error.late_at for error in steps)
 
+    def message_edges(result):
+        return [error.rx_edge for error in errors_between(result, case.marks["estimated"])]
+
+    def every_gap(result):
+        edges = message_edges(result)
+        gaps = [after - before for before, after in zip(edges, edges[1:])]
+        return all(gaps.count(gap) >= LINES for gap in NOISE_GAPS)
+
+    def deferred_write_seen(result):
+        edges = message_edges(result)
+        lost = {before for before, after in zip(edges, edges[1:]) if after - before == DEFERRED_GAP}
+        variant = LostNoiseWrite(result.upd_lat, lost).run(case.ordered())
+        later = [(can.rx_edge, can.update, can.data) for can in result.cans if can.rx_edge > min(lost)]
+        return later != [(can.rx_edge, can.update, can.data) for can in variant.cans if can.rx_edge > min(lost)]
+
     case.intent("every step in time is applied by the pass one edge after it lands", applied_last)
     case.intent("every step on its pass's edge is dropped as late", dropped_late)
-    case.intent("late_step of u_part0 alone", lambda result: status_reads(result) == [0x1001, 0x0001])
+    case.intent("late_step of u_part0 alone, then no error with estimated bounds",
+                lambda result: status_reads(result) == [0x1001, 0x0001, 0x0001])
+    case.intent(f"error messages {NOISE_GAPS.start} to {NOISE_GAPS.stop - 1} edges apart, each spacing at least "
+                f"{LINES} times", every_gap)
+    case.intent(f"a lost noise write {DEFERRED_GAP} edges before the next message changes a later can",
+                deferred_write_seen)
     return case
+
+
+def pair_gap(pair, index):
+    return NOISE_GAPS[(pair + index) % len(NOISE_GAPS)]
+
+
+def pair_shifts(index):
+    return {2 * pair + 1: pair_gap(pair, index) - LINE_SPACING for pair in range(LINES // 2)}
 
 
 def post_reset():
     case = CaseBuilder("post_reset", echo_lines(scale=0.1))
-    case.frames(24)
+    part1_lines = [line for line in ALL_LINES if line % PARTITIONS == 1]
+
+    # The first reference of u_part1 after initialization comes 10 edges late and sets its grid. The
+    # references that follow on time fall into the window before their own and are dropped, and
+    # the later samples of line 1 find no fresh y.
+    case.frame(ref_shift={1: FIRST_LATE})
+    case.frames(2)
+    case.read_status()
+    case.write(ADDR_STATUS_CLEAR, 1)
+
+    # u_part1 keeps the phase of its first reference from here on
+    case.mark("shifted")
+    shifted = {line: FIRST_LATE for line in part1_lines}
+    case.frames(21, ref_shift=shifted, rx_shift=shifted)
     case.read_status()
     for index in (0, 1, 26, 27):
         case.read_ram_word(0, index)
+
+    def early_drops(result):
+        refs = result.refs_dropped
+        return all(edge < case.marks["shifted"] for edge, _ in refs) and len(refs) == 3 * len(part1_lines) - 1 and \
+            sorted({line for _, line in refs}) == part1_lines and [line for _, line in result.rx_dropped] == [1, 1]
+
+    def shifted_cans(result):
+        cans = [can.line for can in result.cans if can.rx_edge >= case.marks["shifted"]]
+        return len(cans) == 21 * LINES
+
+    case.intent("every on-time reference of u_part1 after its late first one is dropped", early_drops)
+    case.intent("u_part1 runs on the late phase once the host keeps to it", shifted_cans)
+    case.intent("STATUS reads 0x0221 and then 0x0001", lambda result: status_reads(result) == [0x0221, 0x0001])
     return case
 
 

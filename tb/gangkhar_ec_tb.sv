@@ -8,6 +8,7 @@ module gangkhar_ec_tb;
   localparam real REG_FIRST_EDGE_NS = 21.7;
   localparam int RX_TO_CAN = 7;
   localparam int LATENCY_LIMIT = 10;
+  localparam int UPD_LAT_LIMIT = 64;
   // Two synchronizer flops, two distribution stages and one cycle per bank word
   localparam int INIT_CYCLES = 260;
   localparam int ACK_GRACE = 3;
@@ -1379,6 +1380,8 @@ module gangkhar_ec_tb;
   // Runs
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    if (ec_pkg::UPD_LAT > UPD_LAT_LIMIT)
+      fail($sformatf("ec_pkg::UPD_LAT is %0d, above the update latency limit of %0d", ec_pkg::UPD_LAT, UPD_LAT_LIMIT));
     power_on();
     wait_ready(1'b1);
 
