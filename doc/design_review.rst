@@ -231,9 +231,10 @@ those listed.
      - The specification and the interface require one fixed phase per
        partition and allow a reference up to 30 edges after the start of its
        window. No RTL change, because the precoders keep a fixed schedule.
-     - ``ref_phase`` (a reference 30 and then 31 edges late, and a late first
-       reference)
-     - open: bench run not written yet
+     - ``protocol`` (a reference 30 and then 31 edges late, each followed by
+       one on time), ``reset_core`` and ``reset_both`` (a first reference
+       10 edges late after initialization)
+     - passed
    * - DR-19
      - medium
      - The solver was allowed 60 cycles, but with the bus and pin stages on
@@ -241,8 +242,9 @@ those listed.
        stated ``UPD_LAT`` of at most 64.
      - The solver may take at most 55 cycles. The frozen RTL has
        ``UPD_LAT = 26``.
-     - ``ref_phase`` checks the update latency against 64
-     - open: bench run not written yet
+     - every bench run checks ``UPD_LAT`` against 64, and ``deadline`` checks
+       that a step lands exactly ``UPD_LAT`` edges after its sample
+     - passed
    * - DR-20
      - medium
      - The channel track counts left out the register port (43 signals) and

@@ -285,9 +285,10 @@ reference and one received sample can be presented per edge.
        line ``l`` at ``F = 8l + 256n``. The host keeps the references of
        each partition at one fixed phase, the one set by the first reference
        after STATUS.ready. Any reference may come up to 30 edges after its
-       edge on that phase. A reference that comes earlier than its edge, or
-       31 edges or more after it, can cause the next reference of its
-       partition to be dropped with ``ref_error``.
+       edge on that phase. One that comes exactly 31 edges late is accepted,
+       but the next reference of its partition, if on time, is dropped with
+       ``ref_error``. One that comes before its edge, or 32 edges or more
+       after it, is dropped itself.
    * - Received sample
      - ``rx_valid`` is high for the cycle before edge ``R``, with ``rx_line``
        and ``rx_data``. Nominally ``R = F + 128`` for the same line.

@@ -127,8 +127,10 @@ window. One that comes 31 edges late is accepted, but its pass starts at
 the start of its window, still finds a reference waiting and is dropped. The
 first accepted reference fixes the grid, so a late first reference moves
 every window with it: a later reference that is less late than the first one
-falls into the window before its own and is dropped. After such a drop the
-line's received sample finds no ``y`` and is dropped with ``rx_error``. The
+falls into the window before its own and is dropped. A reference that comes
+before its window, or 32 edges or more after its start, falls into another
+window and is dropped itself. After such a drop the line's received sample
+finds no ``y`` and is dropped with ``rx_error``. The
 host must therefore keep each partition's references at one fixed phase,
 which the interface states.
 
@@ -148,7 +150,8 @@ start of window ``k``:
    * - At the end of window ``k+1``, next slot
      - Accepted, with a later pass start.
    * - 30 edges into window ``k+1``, then at the start of window ``k+2``
-     - Both accepted. The pass of ``k+1`` starts at the end of its window.
+     - Both accepted. The pass of ``k+1`` starts on the first edge of window
+       ``k+2``, the edge on which the next reference arrives.
    * - 31 edges into window ``k+1``, then at the start of window ``k+2``
      - The first is accepted, the second dropped with ``ref_error``, because
        the first one's pass has not started yet.
@@ -891,8 +894,12 @@ both and holds ours to 53%.
 
 The RTL is frozen at three lanes, from the first full pass to sign-off of
 both levels (run 015 in the run records). A later change to the RTL needs a
-reason from a report, a review finding or a failing test, and is then made as
-an ECO with its own sign-off configuration.
+reason from a report, a review finding or a failing test, and a run record.
+The outline stays as it is. Because every level rebuilds from the committed
+files in a few minutes, such a change is made in the RTL itself, and every
+level that it touches is rebuilt and signed off again. One change has been
+made since the freeze: the noise estimator holds its result for the
+write-back (run 017), which touches the top only.
 
 The outline was fixed at RTL freeze from the routed cell area. We solve for a
 2.5:1 core that holds that area at 53% beside the four banks (4 x 702.83 x
@@ -1226,7 +1233,7 @@ The floorplan keeps four banks per partition, so the block holds 18 SRAMs
 lane channel then holds lane 2 only, as shown under `Floorplan`_.
 
 The comparison above was synthesized before the RTL freeze. The frozen RTL
-gives 17,102 standard cells in the partition and 20,348 in the top, without
+gives 17,102 standard cells in the partition and 20,463 in the top, without
 the SRAMs and, at the top, without the four partition blocks. The two tables
 below share out exactly these cells, which are all the standard cells of each
 level's mapped netlist (buffers, tie cells and clock gates included). They
@@ -1309,34 +1316,34 @@ the other two. ``Wrappers`` holds the three lane clock gates.
      - Cells
      - Share
    * - Solver: correlation update
-     - 3,706
+     - 3,717
      - 18.2%
    * - Solver: det
-     - 8,557
-     - 42.1%
+     - 8,566
+     - 41.9%
    * - Solver: normalize
-     - 875
-     - 4.3%
+     - 865
+     - 4.2%
    * - Solver: divider
-     - 2,328
-     - 11.4%
+     - 2,315
+     - 11.3%
    * - Solver: step
-     - 195
+     - 197
      - 1.0%
    * - Solver: error queue
-     - 559
+     - 562
      - 2.7%
    * - Solver: pipeline and control
-     - 846
+     - 861
      - 4.2%
    * - Noise estimators
-     - 1,416
-     - 7.0%
+     - 1,511
+     - 7.4%
    * - Register port
      - 153
-     - 0.8%
+     - 0.7%
    * - Register core and file
-     - 557
+     - 558
      - 2.7%
    * - Bus pipelines
      - 882
@@ -1345,26 +1352,28 @@ the other two. ``Wrappers`` holds the three lane clock gates.
      - 33
      - 0.2%
    * - SRAM inputs
-     - 213
-     - 1.0%
+     - 216
+     - 1.1%
    * - Top initialization
-     - 22
+     - 21
      - 0.1%
    * - Outside any unit
      - 6
      - 0.0%
    * - Total
-     - 20,348
+     - 20,463
      - 100.0%
 
 The top is above the plan's 13,000 because of the solver, whose seven rows
-come to 17,066 cells (84% of the top). ``det`` alone takes 8,557 cells. Its
+come to 17,083 cells (83% of the top). ``det`` alone takes 8,566 cells. Its
 multipliers form ``a*c`` and ``b*b`` exactly from 31-bit terms, as explained
 in `det at full width`_, and also the numerators ``s*c`` and ``s*b``. The
-correlation update adds 3,706 with its three window products and a holding
-register for each partition, and the divider adds 2,328 for its eight
-stages, which both numerators pass one cycle apart. Everything outside the solver comes to
-3,282 cells, about a quarter of the plan.
+correlation update adds 3,717 with its three window products and a holding
+register for each partition, and the divider adds 2,315 for its eight
+stages, which both numerators pass one cycle apart. Everything outside the
+solver comes to 3,380 cells, about a quarter of the plan. The top's count
+includes the noise estimator's held result, which was added after the freeze
+to mend the write-back (run 017).
 
 Known risks
 ===========
