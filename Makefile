@@ -199,6 +199,19 @@ signoff-top-extra: top-gds
 	    signoff/gangkhar_ec.toml > $(BUILD)/signoff_cfg/gangkhar_ec_extra.toml
 	signoff run $(BUILD)/signoff_cfg/gangkhar_ec_extra.toml --only drc --out $(BUILD)/signoff/gangkhar_ec.extra
 
+# Power of each level on the traffic run, beside sign-off's virus figure: the
+# configuration and limits are copies with the traffic run as the workload.
+.PHONY: signoff-traffic-power
+signoff-traffic-power: partition-gds top-gds
+	@mkdir -p $(BUILD)/signoff_cfg
+	for level in ec_partition gangkhar_ec; do \
+	    sed -e 's/^workload = .*/workload = "test=traffic"/' signoff/$$level.limits.toml \
+	        > $(BUILD)/signoff_cfg/$${level}_traffic.limits.toml && \
+	    sed -e "s|^include = .*|include = \"$(BUILD)/signoff_cfg/$${level}_traffic.limits.toml\"|" signoff/$$level.toml \
+	        > $(BUILD)/signoff_cfg/$${level}_traffic.toml && \
+	    signoff run $(BUILD)/signoff_cfg/$${level}_traffic.toml --only power --out $(BUILD)/signoff/$$level.traffic || exit 1; \
+	done
+
 # Continuous integration: every step runs, and each one's result is kept
 CI_STEPS = lint signoff-design-top signoff-design-partition bench coverage mutants synth-partition synth-top \
            $(PARTITION_PLACE_TARGET) equiv-placed equiv-partition equiv-top \

@@ -184,3 +184,22 @@ handoff-check: handoff
 	done; \
 	cat $$results; \
 	exit $$status
+
+# Clock insertion delay and spread of both levels at every corner, for the
+# integration notes
+.PHONY: handoff-clocks
+handoff-clocks: handoff
+	@: > $(BUILD)/handoff/clocks.txt
+	@for corner in $(HANDOFF_CORNERS); do \
+	    for level in ec_partition gangkhar_ec; do \
+	        dir=$(BUILD)/handoff/$$level; \
+	        if [ $$level = gangkhar_ec ]; then blocks="$(abspath $(HANDOFF_PART_DIR))/ec_partition.lef"; \
+	            liberty="$(abspath $(HANDOFF_PART_DIR))/ec_partition_$$corner.lib"; else blocks=; liberty=; fi; \
+	        CORNER=$$corner DESIGN=$$level NETLIST=$$dir/$$level.v SPEF=$$dir/$${level}_$$corner.spef \
+	        SDC=$$dir/$${level}_func_$$corner.sdc BLOCK_LEFS="$$blocks" BLOCK_LIBERTY="$$liberty" \
+	            $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/handoff/clock_latency.tcl \
+	            > $(BUILD)/handoff/clocks_$${level}_$$corner.log 2>&1 || { tail -5 $(BUILD)/handoff/clocks_$${level}_$$corner.log; exit 1; }; \
+	        grep '^clock' $(BUILD)/handoff/clocks_$${level}_$$corner.log | sed "s/^/$$level /" >> $(BUILD)/handoff/clocks.txt; \
+	    done; \
+	done
+	@cat $(BUILD)/handoff/clocks.txt
