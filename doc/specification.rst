@@ -97,7 +97,13 @@ A pass holds the banks' read ports for exactly 32 cycles, and its pipeline tail
 overlaps the next pass. Every tap carries its own slot and update bit down the
 lane pipeline, so a tail never mixes with the pass behind it. Each partition
 accepts one waiting reference: if a reference arrives while the previous pass
-is still reading, its pass starts on the cycle after the last read. The pass
+is still reading, its pass starts on the cycle after the last read. A reset
+clears every tag of the pass pipeline, its valid bit with the rest. Without
+that clear, a pass cut by a reset would leave valid bits in the later tag
+stages. They would carry tap 0 of slot 0 without an update bit and leave the
+pipeline within 11 cycles, long before initialization ends, so nothing would
+be seen at the ports. We clear them so that no unit sees a read in flight
+after a reset. The pass
 start is therefore ``S = max(F+4, S_prev+32)``, where ``S_prev`` is the start
 of the previous pass of the same partition. At the nominal schedule every pass
 starts at ``F+4`` and the passes follow each other without a gap.
@@ -252,11 +258,12 @@ read data goes straight into a register at the pin edge, with no logic in
 front of it, because the macro's clock-to-output takes most of the cycle.
 
 A pass takes its step (``g0``, ``g1``, ``R``) from the update store at its
-pass start and keeps it for all 32 taps, even if the entry changes during the
-pass. A pass that applies a step can't see its entry rewritten in its first
-cycles, because that step used the slot's only fresh ``y``, so the rule is not
-visible at the ports. It keeps the step registers still for the rest of the
-pass and makes the step depend only on the state at pass start.
+pass start ``S``, and the lanes load it when tap 0 reaches them three edges
+later. The entry could change in between only through a message for the same
+slot written at ``S`` or ``S+1``, and such a message would need a second fresh
+``y`` of the slot before this pass's ``Y_READY``, so it is never sent. The
+step registers load only at pass start all the same, so that the step depends
+only on the state at ``S`` and stays still for the rest of the pass.
 
 A tap whose update bit is clear is filtered with the coefficient as read, and
 port B does not write its half (the write mask is clear). Each lane's update
@@ -566,6 +573,13 @@ because ``|s| <= |e| <= 2^15``. Three facts follow for every flagged step:
   ``a``, which stays below ``3*2^27 + 2^23 < 2^29`` even at the largest ``d``,
   and ``L - K`` is less than ``log2(det/max|N|) + 1``. The clamp at 31 never
   acts. From ``R = 28`` on ``delta = 0`` anyway, because ``|P| < 2^27``.
+
+The lane's shift stage still has an arm for ``R = 0``, which doubles the
+product instead of shifting it, so that the lane forms the update for every
+5-bit ``R``. The solver never sends an enabled step with ``R = 0``, because
+every window message is served and the window sums stay a Gram matrix. The
+arm can't be reached from the ports, and we keep it so that the lane does not
+depend on the solver's range.
 
 Noise estimator
 ---------------
