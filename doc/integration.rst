@@ -2,12 +2,137 @@
 Gangkhar-EC integration
 =======================
 
-Gangkhar-EC is an 8.02 x 0.87 mm strip placed between the transmit precoders to
-the north and the receive path to the south. The sample ports sit at the
-middle of the long edges, the register port and the test pins at the west end,
-and the supply taps on TopMetal2 along the centerline. This page collects what
-the chip needs to hook it up. Port lists, the register map and the exact
-transfer rules are in the interface specification.
+Gangkhar-EC is a strip of 7,599.36 x 827.82 um placed between the transmit
+precoders to the north and the receive path to the south. The sample ports
+sit near the middle of the long edges, the register port and the test pins at
+the west end, and the supply taps on TopMetal2 along the centerline. This page
+collects what the chip needs to place, connect, time, power and test the
+strip. Port lists, the register map and the exact transfer rules are in the
+interface specification, and the design itself in the specification.
+
+Views
+=====
+
+``make handoff`` builds every view of both levels from the committed files,
+under ``build/handoff/gangkhar_ec`` and ``build/handoff/ec_partition``, and
+``make handoff-check`` reads each one back. Release 1.0's views come from
+run 018 in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - View
+     - Files (``LEVEL`` is gangkhar_ec or ec_partition)
+     - How it is read back
+   * - Layout
+     - ``LEVEL.gds``
+     - the same file as the one that sign-off's DRC and LVS passed
+   * - Netlist
+     - ``LEVEL.v``, and ``LEVEL_supply.v`` with supply pins
+     - ``LEVEL.v`` proven equal to the RTL by the equivalence check (the
+       partitions as black boxes at the top); ``LEVEL_supply.v`` linked, its
+       cells counted against the layout and every supply pin connected
+   * - Abstract
+     - ``LEVEL.lef``
+     - size and every pin held to the layout; the strip's six VDD and six VSS
+       taps present on TopMetal2
+   * - Timing views
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - the partition's views are the ones that the top's sign-off reads, and
+       each port arc agrees with the partition's routed timing within 5 ps
+       (largest difference 1.4 ps). The strip's views are parsed only.
+   * - Parasitics
+     - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - read in every timing session, with no loaded net left out
+   * - Constraints
+     - ``LEVEL_MODE_CORNER.sdc`` for the modes func, shift and capture
+     - netlist, parasitics and SDC timed in each mode and corner give
+       sign-off's worst setup and hold within 5 ps (largest difference
+       1.6 ps); no file sources another
+   * - Virus IR maps
+     - ``LEVEL_VDD.png``, ``LEVEL_VSS.png``
+     - drawn from sign-off's drop of the same layout
+
+The SDC is written once for each corner, because its port budgets count from
+the clock arrival of a port register, and that arrival differs by corner.
+The strip's Liberty is a func-mode model: ``scan_in`` has no arcs, and
+``write_timing_model`` leaves out exceptions given with ``-to`` or
+``-through``. Its arcs were not compared with the strip's own routed timing.
+
+Outline and pins
+================
+
+The strip's origin is its south-west corner. Every signal pin is a
+rectangle at the die edge, 0.20 um wide and 0.72 um deep, and the LEF gives
+each one under its port name (``PIN ref_data[3]``, with its ``LAYER`` and
+``RECT``). The positions below are pin centres in um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 46
+
+   * - Ports
+     - Edge
+     - Layer
+     - Position
+   * - ``ref_valid``, ``ref_line[4:0]``, ``ref_data[11:0]``
+     - north
+     - Metal4
+     - x from 3,603.36 to 3,998.88
+   * - ``rx_valid``, ``rx_line[4:0]``, ``rx_data[13:0]``
+     - south
+     - Metal4
+     - x from 3,534.24 to 4,026.72
+   * - ``can_valid``, ``can_line[4:0]``, ``can_update``, ``can_data[15:0]``
+     - south
+     - Metal4
+     - x from 3,500.64 to 3,533.28
+   * - ``core_clk``
+     - south
+     - Metal4
+     - x 3,694.56
+   * - ``core_rst_n``
+     - south
+     - Metal4
+     - x 3,499.68
+   * - register port (``reg_*``), ``reg_clk``, ``reg_rst_n``
+     - west
+     - Metal3
+     - y from 709.38 to 746.34
+   * - ``scan_in[19:0]``, ``scan_out[19:0]``, ``scan_en``, ``test_mode``
+     - west
+     - Metal3
+     - y from 2.10 to 58.38
+
+The precoders' references therefore enter north of the solver column, and
+the receive path's samples leave and enter south of it. The register port's
+master and the test controller sit at the west end.
+
+Supply
+======
+
+The strip is fed only through its twelve TopMetal2 taps, 16 um squares on
+the strap pair that straddles the centerline (y = 413.91 um). They alternate
+and start with VDD half a pitch from the west end, at a pitch of 633.28 um:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Net
+     - Tap centres (x at y)
+   * - VDD
+     - 316.64, 1,583.20, 2,849.76, 4,116.32, 5,382.88, 6,649.44 at y = 424.91
+   * - VSS
+     - 949.92, 2,216.48, 3,483.04, 4,749.60, 6,016.16, 7,282.72 at y = 402.91
+
+The chip's TopMetal2 must reach every tap. At 1.25 times virus power the
+strip itself, partitions included, takes 0.48% of VDD and 0.40% of VSS
+between its taps and its worst cell (run 018). Of the 2% allowed per rail,
+the chip's grid may therefore take the rest, 1.52% on VDD and 1.60% on
+VSS, at every tap. The strip's worst clock buffer or SRAM pin sees 0.42%,
+against 1.5%.
 
 Clocks
 ======
@@ -23,7 +148,7 @@ Clocks
    * - ``core_clk``
      - 133.33 MHz
      - 25 MHz
-     - middle of the south edge
+     - south edge, x 3,694.56 um
    * - ``reg_clk``
      - 25 MHz
      - 25 MHz
@@ -31,29 +156,78 @@ Clocks
 
 ``core_clk`` must be 256 times the line symbol rate, because every line gets
 exactly 256 cycles per sample. ``reg_clk`` is asynchronous to ``core_clk`` and
-may have any phase. The register port's master must run on ``reg_clk``. The
-block uses the rising edges only.
+may have any phase. The block uses the rising edges only.
 
-Resets
-======
+The insertion delay from each clock port to the clock pins of the registers
+is given below, as late arrivals with the 5% derates, from
+``make handoff-clocks`` (run 018). Registers inside the partitions add the
+partition's own tree (from its clock pin) to the strip's arrival at that pin.
+The banks' clocks are advanced on purpose by about 0.65 ns at the slow corner,
+as the specification explains, and are not counted in the partition rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Clock pins, ns
+     - slow
+     - typ
+     - fast
+   * - ``core_clk``, top registers
+     - 2.744 to 3.042
+     - 1.743 to 1.941
+     - 1.180 to 1.327
+   * - ``core_clk``, partition registers
+     - 2.005 to 3.058
+     - 1.278 to 1.918
+     - 0.865 to 1.273
+   * - ``reg_clk``, all 50 registers
+     - 1.284 to 1.315
+     - 0.845 to 0.866
+     - 0.592 to 0.606
+
+At the slow corner the strip's arrival at each partition's clock pin is
+1.363 to 1.480 ns, and the partition's own tree adds 0.642 to 1.578 ns, most
+of that spread from the lane clock gates' branches. The registers at the
+strip's sample ports sit within 0.076 ns of each other (2.835 to 2.910 ns),
+and those of ``reg_clk`` within 0.031 ns. The chip balances its ``core_clk``
+against these port registers, about 2.86 ns at the slow corner. Every path
+inside the strip is timed by sign-off with the real arrivals.
+
+Resets and power-up
+===================
 
 Both resets are active low and may be asserted at any time without a clock.
-Each is released inside the block through a two-flop synchronizer, so the chip
-need not synchronize the release. Both clocks must run while a reset is low,
-for at least the minimum low time given in the specification. ``core_rst_n`` and ``reg_rst_n`` are independent, and
+Each is released inside the block through a two-flop synchronizer, so the
+chip need not synchronize the release. Both clocks must run while a reset is
+low, for at least 4 cycles of its clock (30 ns for ``core_rst_n``, 160 ns
+for ``reg_rst_n``). ``core_rst_n`` and ``reg_rst_n`` are independent, and
 either may be pulsed alone in operation.
 
 After ``core_rst_n`` is released the block clears its memories. It accepts
 neither samples nor register accesses until STATUS.ready is set, about 2 us
 later (256 clear cycles plus the reset and status stages).
 
+1. Apply the supplies and start ``core_clk`` and ``reg_clk``, with
+   ``test_mode`` and ``scan_en`` low.
+2. Hold ``core_rst_n`` and ``reg_rst_n`` low for at least their minimum
+   lengths, then release them.
+3. Read STATUS. The read is acknowledged when initialization has finished,
+   and ready (bit 0) reads 1. A timeout of 10 us on this read is ample.
+4. Write NOISE_CFG, DELTA_CFG, BOUND_FIXED and CONTROL where the reset values
+   do not suit.
+5. Start the references and then the received samples on the nominal
+   schedule.
+6. Read STATUS from time to time, and write STATUS_CLEAR after handling an
+   error.
+
 Port timing
 ===========
 
-The budgets in the interface's port table are external delays at the block's
-pins, measured from the rising edge of the port's clock, with an
-``sg13g2_buf_4`` driving each input and a 20 fF load on each output. For the
-chip this means:
+The budgets in the interface's port table are external delays at the
+strip's pins, measured from the rising edge of the port's clock at the pin,
+with an ``sg13g2_buf_4`` driving each input and a 20 fF load on each output.
+For the chip this means:
 
 .. list-table::
    :header-rows: 1
@@ -62,8 +236,8 @@ chip this means:
    * - Ports
      - The chip must
    * - ``ref_*``
-     - deliver the inputs within 3.0 ns of the ``core_clk`` edge that launches
-       them
+     - deliver the inputs within 3.0 ns of the ``core_clk`` edge that
+       launches them
    * - ``rx_*``
      - deliver the inputs within 3.4 ns
    * - ``can_*``
@@ -81,20 +255,20 @@ after it, against the 10 allowed.
 Samples
 =======
 
-The transmit side sends one reference per line per symbol, round-robin in line
-order, one every 8 cycles (line ``l`` at cycle ``8l`` of each 256-cycle
+The transmit side sends one reference per line per symbol, round-robin in
+line order, one every 8 cycles (line ``l`` at cycle ``8l`` of each 256-cycle
 frame). The receive side sends each line's received sample 128 cycles after
 its reference. A line starts when its first reference arrives, and received
 samples sent before that are discarded without an error, so lines can be
 brought up in any order. A line can be left idle by sending neither its
 reference nor its received sample, and the other lines are not affected.
 
-A partition's first reference sets a grid of 32-cycle windows, and every
-later reference is accepted anywhere in its own window. References may thus
-lag the grid by up to 31 cycles, as long as those of one partition stay in
-slot order and at least two cycles apart. Received samples may come late by the margin given in the
-specification and still have their steps applied. A sample outside these rules
-sets a sticky error bit in STATUS and is dropped.
+A partition's first reference sets its grid of 32-cycle windows, so the
+references of each partition must keep one fixed phase. Any reference may
+come up to 30 cycles after its place on that phase. Received samples may come
+late by the margin given in the specification and still have their steps
+applied. A sample outside these rules sets a sticky error bit in STATUS and
+is dropped.
 
 Register port for software
 ==========================
@@ -105,10 +279,9 @@ the address, direction and write data, waits for ``reg_ack``, takes
 before the next access. The master should never abandon an access: an access
 issued during reset or initialization is simply acknowledged later.
 
-Things software should know:
-
 * After a core reset every register is at its reset value, so the
-  configuration (NOISE_CFG, DELTA_CFG, CONTROL, BOUND_FIXED) is written again.
+  configuration (NOISE_CFG, DELTA_CFG, CONTROL, BOUND_FIXED) is written
+  again.
 * After ``reg_rst_n`` alone, a write that was interrupted may or may not have
   been performed. Every register write can be repeated safely, so it is
   repeated.
@@ -117,27 +290,11 @@ Things software should know:
 * A RAM word is read by writing RAM_ADDR, then reading RAM_DATA0 (which
   fetches the word) and RAM_DATA1 to RAM_DATA3.
 
-For example, to read the correlation terms of line 5, write 0x000A to RAM_ADDR
-and read RAM_DATA0 to RAM_DATA3. ``r00`` is bits 29:0 of the assembled 64-bit
-word and ``r01`` bits 60:30, sign-extended. Writing 0x0105 to RAM_ADDR instead
-gives the noise word of line 5, with the mean in bits 23:0 (8 fraction bits)
-and the current bound in bits 39:24.
-
-Power-up sequence
-=================
-
-1. Apply the supplies and start ``core_clk`` and ``reg_clk``, with
-   ``test_mode`` and ``scan_en`` low.
-2. Hold ``core_rst_n`` and ``reg_rst_n`` low for at least their minimum
-   lengths, then release them.
-3. Read STATUS. The read is acknowledged when initialization has finished, and
-   ready (bit 0) reads 1. A timeout of 10 us on this read is ample.
-4. Write NOISE_CFG, DELTA_CFG, BOUND_FIXED and CONTROL where the reset values
-   do not suit.
-5. Start the references and then the received samples on the nominal
-   schedule.
-6. Read STATUS from time to time, and write STATUS_CLEAR after handling an
-   error.
+For example, to read the correlation terms of line 5, write 0x000A to
+RAM_ADDR and read RAM_DATA0 to RAM_DATA3. ``r00`` is bits 29:0 of the
+assembled 64-bit word and ``r01`` bits 60:30, sign-extended. Writing 0x0105
+to RAM_ADDR instead gives the noise word of line 5, with the mean in bits
+23:0 (8 fraction bits) and the current bound in bits 39:24.
 
 Test
 ====
@@ -155,19 +312,58 @@ Test
      - 1 while shifting, which also opens every clock gate. 0 in operation
        and in capture.
    * - ``scan_in[19:0]``, ``scan_out[19:0]``
-     - 20 chains of at most 1,600 flops each, one clock domain per chain.
-       Chains 0 to 18 are on ``core_clk`` and chain 19 on ``reg_clk``.
+     - 20 chains, each of one clock domain, listed below.
 
-Shift runs both clocks at 25 MHz, and capture runs them at their functional
-rates. The SRAMs are not scanned and their BIST pins are tied off inside the
-block, so the test program must treat their outputs as unknown in capture.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
 
-Supply
-======
+   * - Chains
+     - Clock
+     - Flops
+   * - ``4p`` to ``4p+3`` (``u_part<p>``)
+     - ``core_clk``
+     - 689, 689, 689 and 688 in every partition
+   * - 16 to 18
+     - ``core_clk``
+     - 1,087 each
+   * - 19
+     - ``reg_clk``
+     - 50
 
-The block is fed through six VDD and six VSS taps on TopMetal2, on the strip's
-centerline, alternating and starting with VDD half a pitch from the west end,
-at a pitch of one twelfth of the strip length. The chip's TopMetal2 must reach
-every tap. The static IR budget of the block is met only with all twelve taps
-connected, and it assumes that the chip's own grid holds the taps within the
-chip's share of the drop.
+Shift runs both clocks at 25 MHz with ``test_mode`` and ``scan_en`` high. A
+capture cycle drops ``scan_en`` with ``test_mode`` still high and pulses the
+clocks at their functional rates. The longest chain takes 1,087
+shift cycles to load. Every chain was shifted through in simulation on both
+routed netlists (the own checks). The SRAMs are not scanned and their BIST
+pins are tied off inside the block, so the test program must treat their
+outputs as unknown in capture. Sign-off times shift at 40 ns and capture at
+7.5 ns.
+
+Power
+=====
+
+Sign-off's power at the typical corner (1.2 V, 25 C), from a simulation of
+the final netlists with their parasitics (run 018):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Workload
+     - One partition
+     - Top alone
+     - Strip
+   * - Virus: every line updating every sample
+     - 36.1 mW
+     - 39.3 mW
+     - 183.6 mW
+   * - Traffic: the bench's traffic run
+     - 26.2 mW
+     - 37.3 mW
+     - 142.1 mW
+
+The top alone is the strip less its four partitions. The IR limits hold at
+1.25 times the virus figure. ``make signoff-traffic-power`` gives the traffic
+row. Activity comes from a run without cell delays, so glitch power is left
+out of both rows.

@@ -192,6 +192,51 @@ for the partition.
      - 0
      - 0
      - 470,949 um2
+   * - 016
+     - ec_partition
+     - whole sign-off after the routed repair, PASS
+     - +0.406
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 331,504 um2 (52.6%)
+   * - 016
+     - gangkhar_ec
+     - whole sign-off after the routed repair, record failed
+     - +0.414
+     - 0
+     - +0.126
+     - 0
+     - 0
+     - 464,994 um2
+   * - 017
+     - gangkhar_ec
+     - whole sign-off with the noise fix, PASS
+     - +0.612
+     - 0
+     - +0.133
+     - 0
+     - 0
+     - 469,064 um2
+   * - 018
+     - ec_partition
+     - release: fresh clone, whole and release sign-off, PASS
+     - +0.406
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 331,504 um2 (52.6%)
+   * - 018
+     - gangkhar_ec
+     - release: fresh clone, whole and release sign-off, PASS
+     - +0.612
+     - 0
+     - +0.133
+     - 0
+     - 0
+     - 469,064 um2
 
 The records: `001-partition-placement.rst`_, `002-top-scan-budgets.rst`_,
 `003-top-synthesis-margin.rst`_, `006-partition-first-route.rst`_,
@@ -199,7 +244,8 @@ The records: `001-partition-placement.rst`_, `002-top-scan-budgets.rst`_,
 `009-partition-signoff.rst`_, `010-top-north-channel.rst`_,
 `011-top-routed-timing.rst`_, `012-partition-signoff-packed-tags.rst`_,
 `013-partition-three-lanes.rst`_, `014-top-signoff.rst`_,
-`015-rtl-freeze-outline.rst`_.
+`015-rtl-freeze-outline.rst`_, `016-routed-timing-correlation.rst`_,
+`017-noise-write-back.rst`_, `018-release-1.0.rst`_.
 
 .. _001-partition-placement.rst: 001-partition-placement.rst
 .. _002-top-scan-budgets.rst: 002-top-scan-budgets.rst
@@ -214,3 +260,6 @@ The records: `001-partition-placement.rst`_, `002-top-scan-budgets.rst`_,
 .. _013-partition-three-lanes.rst: 013-partition-three-lanes.rst
 .. _014-top-signoff.rst: 014-top-signoff.rst
 .. _015-rtl-freeze-outline.rst: 015-rtl-freeze-outline.rst
+.. _016-routed-timing-correlation.rst: 016-routed-timing-correlation.rst
+.. _017-noise-write-back.rst: 017-noise-write-back.rst
+.. _018-release-1.0.rst: 018-release-1.0.rst
