@@ -10,9 +10,9 @@ synth = "build/synth/gangkhar_ec/netlist.v"
 def = "${layout}.def"
 gds = "${layout}.gds"
 
-# The strip is 6.9 mm2. The kit's extra rules run on one core a deck and took over
-# 45 minutes without an end on it, so the whole run checks the main rules alone,
-# as a release of over 10,000 cells does.
+# The strip is 6.3 mm2. The kit's extra rules run on one core a deck and take
+# about 50 minutes on it, so the whole run checks the main rules alone, as a
+# release of over 10,000 cells does. make signoff-top-extra runs them.
 [decks]
 extra_rules = false
 

@@ -24,7 +24,8 @@ both levels and passed the project's own checks (`make checks`: 6 passed,
 0 failed); `signoff run --release` passed at both levels on the same build,
 and `make handoff-check` read every hand-off view back. That is run 018 in
 [runs/](runs/README.rst), and every figure below comes from it. Later
-commits change only documents and run records.
+commits change only documents, run records and a comment in the top's
+sign-off configuration.
 
 | Target | Limit | Partition | Top |
 |---|---|---|---|
