@@ -27,6 +27,14 @@ sums, the received-to-cancelled path across the shortened strip and the
 channel and column track counts, and found no fault in the first four beyond
 those listed.
 
+The adaptation hold of release 1.1 had a fourth review, with the same rules,
+given the block's targets and the specification with the change. It worked a
+hold write at every phase of one line's update, the crossing from
+``reg_clk``, each reset, the test modes, every line held at once, and late,
+dropped and overrun samples, on the RTL with the change in simulation. Its
+findings are DR-24 to DR-31. It found no fault in the write phases once the
+read point was fixed, nor in the resets, the test modes or all lines held.
+
 .. list-table::
    :header-rows: 1
    :widths: 7 7 28 28 20 10
@@ -278,5 +286,80 @@ those listed.
        schedule does not give.
      - The figure is now 86 cycles, from the eighth line's ``y`` against its
        received sample at the partition.
+     - document only
+     - passed
+   * - DR-24
+     - high
+     - The hold bit was read when the solver took the error message. A window
+       message that has waited 16 cycles goes ahead of errors, and with legal
+       bursts 3 cycles apart a message waited up to 12 cycles. A write
+       requested after ``R+6`` (performed at ``R+14``) then held a sample
+       that the interface promised to the old value.
+     - The bit is read at the merged ``can`` stage, edge ``R+5``, and travels
+       with the error message through the queue. A write performed by
+       ``R+4`` holds the sample, one at ``R+5`` or later does not. The
+       solver's order and the exactness of ``UPD_LAT`` are stated with the
+       window exception.
+     - hold bench runs (write phases), equivalence of the ECO netlist with the
+       RTL
+     - open
+   * - DR-25
+     - medium
+     - A write whose handshake spans the line's read point matched neither
+       port-level row, and about 2 of 16 lines of a random mid-traffic write
+       fall there.
+     - A row says the order is free for that sample and fixed for every later
+       one, with the edges.
+     - hold bench runs (write phases)
+     - open
+   * - DR-26
+     - medium
+     - "While held, no coefficient changes" failed for a step decided before
+       the write, which a pass applies up to about 240 cycles later, and for
+       one that waits in the store while references stop.
+     - The promise now starts at the first held sample. At most one earlier
+       step is applied, in the next accepted pass, and software can take the
+       line as parked 200 cycles after ``reg_ack`` at the nominal schedule.
+     - hold bench runs (one line held and released, write phases)
+     - open
+   * - DR-27
+     - low
+     - The first row of the write-phase table had no lower bound: a write
+       long before ``R`` does not make the previous sample's step apply.
+     - The row starts at the previous sample's read point, and says "if
+       flagged".
+     - document only
+     - passed
+   * - DR-28
+     - low
+     - The interface said the mean follows ``|e|`` after CONTROL[0] changes,
+       and that steps resume after a restart, which a held line does not do.
+       ``can_update`` was said to be seen by software.
+     - Both rows name the held line's case, and ``can_update`` is described
+       as seen by the receive path.
+     - document only
+     - passed
+   * - DR-29
+     - low
+     - "Lines 0 to 15 are held a few cycles before lines 16 to 31": two
+       writes are one handshake apart, about 48 cycles.
+     - The specification gives the gap and says that no single sample divides
+       all 32 lines.
+     - hold bench run (every line held)
+     - open
+   * - DR-30
+     - low
+     - Text left stale by the change: the update store's enable, the note on
+       changes after the freeze, the integration notes' configuration list
+       after a core reset and power-up, and the chain flop counts.
+     - Each is updated.
+     - document only
+     - open
+   * - DR-31
+     - low
+     - The ID's new revision named a release that nothing else mentioned,
+       and the specification said post-freeze changes are made in the RTL.
+     - The release is named once, with the ECO method, in the
+       specification's section on changes after the freeze.
      - document only
      - passed

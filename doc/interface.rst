@@ -82,7 +82,8 @@ Top ports
      - 1
      - south, centre
      - 3.0 ns
-     - ``|e|`` exceeded the line's bound
+     - ``|e|`` exceeded the line's bound. A step follows unless the line
+       is held (ADAPT_HOLD0 and ADAPT_HOLD1)
    * - ``reg_req``
      - in
      - 1
@@ -375,8 +376,9 @@ Registers are 16 bits wide in the ``core_clk`` domain, at 8-bit addresses.
    * - 0x00
      - ID
      - RO
-     - 0xEC01
-     - [15:0] block identifier
+     - 0xEC02
+     - [15:8] block, 0xEC. [7:0] revision, 0x02 for release 1.1 (release 1.0
+       read 0x01)
    * - 0x01
      - CONTROL
      - RW
@@ -398,6 +400,17 @@ Registers are 16 bits wide in the ``core_clk`` domain, at 8-bit addresses.
      - RW
      - 0x0000
      - [2:0] regularization exponent above 16, ``d = 2^(16+n)``
+   * - 0x06
+     - ADAPT_HOLD0
+     - RW
+     - 0x0000
+     - [15:0] hold of lines 15 to 0, bit ``l`` for line ``l``. 1 stops the
+       line's adaptation
+   * - 0x07
+     - ADAPT_HOLD1
+     - RW
+     - 0x0000
+     - [15:0] hold of lines 31 to 16, bit ``l-16`` for line ``l``
    * - 0x08
      - STATUS
      - RO
@@ -467,7 +480,13 @@ A write to CONTROL, BOUND_FIXED, NOISE_CFG or DELTA_CFG applies to every error
 message that the solver starts after the write is performed. A line's sample
 is compared with the bound that its previous error message set, so a new fixed
 bound (for example 0 to 300) reaches each line's flag one sample after its
-step. STATUS shows a partition's sticky bit a fixed number of cycles after the
+step. A write to ADAPT_HOLD0 or ADAPT_HOLD1 applies to every sample whose
+line reads its bit after the write is performed. The bit of a sample received
+at ``R`` is read by the top's merged ``can`` stage at edge ``R+5``, so a write
+performed at edge ``R+4`` or earlier applies to it and one performed at
+``R+5`` or later does not. The core performs a write at least three
+``core_clk`` edges after ``reg_req`` rises (one ``reg_clk`` edge to raise the
+request level, two synchronizer flops, then the access). STATUS shows a partition's sticky bit a fixed number of cycles after the
 event, the same for every partition.
 
 Where requests meet
@@ -555,12 +574,32 @@ Registers against status and configuration
    * - Configuration write while an error message of some line is in the
        solver
      - the order is free for that message, and fixed for every later one
+   * - Hold write acknowledged before the line's sample is sampled at the
+       top port (edge ``R``)
+     - that sample and every later one are held (or adapt, for a clear)
+   * - Hold write whose ``reg_req`` rises after edge ``R+2`` of the line's
+       sample
+     - that sample follows the old value, every later one the new value
+   * - Hold write whose handshake spans edges ``R`` to ``R+2``
+     - the order is free for that sample, and fixed for every later one
+   * - Hold write while an error message of a line whose bit changes is in
+       the solver's queue or pipeline
+     - that message completes with the bit that it carries, and every later
+       message of the line uses the new value. A step never sees the bit
+       change half-way, so its enable and its noise update always agree
+   * - Hold set while the line's step waits in the update store, or while the
+       pass that applies it runs
+     - the step is applied, and the line's coefficients change once more.
+       From the next sample on, no step is sent
    * - CONTROL[0] written from 1 to 0 (fixed bound released)
      - all 32 restart bits are set, and each line's next error message starts
-       its noise mean from zero, so the next bounds are small and steps resume
+       its noise mean from zero, so the next bounds are small and steps resume.
+       A held line's mean stays at zero, and its steps resume only after the
+       hold is released
    * - CONTROL[0] written from 0 to 1
      - the next error message of each line sets its bound to BOUND_FIXED, and
-       the mean keeps following ``|e|``
+       the mean keeps following ``|e|``, except on a held line, whose mean
+       stays
 
 Register access during reset or initialization
 -----------------------------------------------

@@ -283,7 +283,8 @@ the bound it used.
 The update store keeps per slot an enable, a sequence bit, ``g0``, ``g1``, the
 shift ``R`` and the bound, all zero after initialization. The solver sends an
 update message for every error message, with its enable equal to the update
-flag, and the message overwrites the whole entry of its slot. At pass start the
+flag of a line that is not held (`Adaptation hold`_), and the message
+overwrites the whole entry of its slot. At pass start the
 pass reads its slot's entry and clears the enable. The step is applied when the
 enable is set and the entry's sequence bit equals that of the slot's previous
 accepted reference (the complement of the new reference's bit). A set enable
@@ -314,7 +315,12 @@ for bit in `Solver arithmetic`_.
 
 The RAM is single-port, so the solver takes its requests in a fixed order:
 error messages first, then window messages (one holding register per
-partition), then reads from the register port. A holding register takes the
+partition), then reads from the register port. The one exception is a window
+message that has waited 16 cycles, which takes the RAM ahead of any error for
+its four cycles, so that it is served before its partition's next window 32
+cycles later. Error messages then wait in the queue. With received samples 8
+cycles apart this never happens, and with legal bursts a few cycles apart an
+error can wait up to about 12 cycles. A holding register takes the
 window fields only with ``win_valid``, since the fields carry no meaning while
 ``win_valid`` is low. The partition holds them between messages, so loading
 them on every cycle would give the same result, but the top does not rely on
@@ -339,6 +345,93 @@ When the fixed bound is released (``CONTROL[0]`` goes from 1 to 0), all 32
 restart bits are set, and each line's next error message starts its mean from
 zero. While the bound was fixed the mean followed the unadapted error, and a
 bound of three times that error would hold every step off after the release.
+
+Adaptation hold
+---------------
+
+Software can stop the adaptation of any line and start it again later, for
+example while the line is under a loop test, while its cable is being
+re-patched, or to park it in a known state. Each line has a hold bit in the
+ADAPT_HOLD0 and ADAPT_HOLD1 registers, 0 (adapting) after a core reset. The
+hold was added in release 1.1 (register ID 0xEC02), as an ECO on the routed
+release 1.0 top (`Changes after the freeze`_).
+
+The bit is read once for every received sample, at the merged ``can`` stage
+of the top: the register there takes the line's bit at edge ``R+5`` for a
+sample received at ``R``, and the bit then travels with the error message.
+A hold write that the core performs (the register changes) at edge ``R+4`` or
+earlier holds that sample, and one performed at ``R+5`` or later does not.
+The queue in front of the solver does not move this point. One read decides
+both halves of the sample's adaptation:
+
+- the update message goes out with its enable, gains and shift at zero, as for
+  an error within its bound, so the partition's store holds no step for the
+  line's next pass;
+- the noise estimator keeps the line's mean, ``M' = M_old``, and sets the
+  bound from it as usual.
+
+From the first held sample on, the line therefore gets no step and its mean
+stays where it is. Its filter goes on with the taps that it holds, its
+cancelled samples keep coming, and the other 31 lines are not affected. The
+window messages go on as well and keep the correlation sums exact, so the line
+adapts correctly from its first step after the hold is released.
+
+A step decided before the write (its sample read the bit as 0) completes as
+usual, whether it is still in the solver, waits in the partition's store or is
+being applied by a running pass. After a hold is set, the line's coefficients
+therefore change at most once more, in its next accepted pass, and never after
+that. With references on schedule that pass has ended within 200 ``core_clk``
+cycles of the write, so software can take the line as parked 200 cycles
+(1.5 us) after ``reg_ack``. With the references of a line stopped, a step that
+waits in the store is applied by the first pass after they resume. For
+example, with references at ``F`` and ``F+256`` and the sample of ``F``
+received at ``R = F+128``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Hold set (write performed) at
+     - Last step applied
+   * - from ``R-251`` (the previous sample's ``R+5``) to ``R+4``
+     - the previous sample's step, if it was flagged, in the pass that starts
+       at ``F+4``
+   * - from ``R+5`` to ``R+UPD_LAT`` (step in the solver)
+     - this sample's step, if flagged, in the pass that starts at ``F+260``
+   * - from ``R+UPD_LAT`` to ``F+260`` (step in the store)
+     - the same
+   * - during the pass that starts at ``F+260``
+     - the same. The next sample (received at ``R+256``) is held
+
+Clearing the bit works the same way in reverse. The first sample that reads
+the bit as 0 gives a step if its flag is set, and the line's next pass applies
+it. A sample that read the bit as 1 never gives a step later.
+
+What the rest of the line does while it is held:
+
+- ``can_update`` still shows whether ``|e|`` exceeded the bound. It no longer
+  means that a step follows. The receive path can use it to see a held line
+  leave its bound.
+- The bound follows the kept mean, so ``BOUND_FIXED``, ``CONTROL[0]`` and
+  ``NOISE_CFG.mult`` still act on a held line.
+- A restart bit (set when ``CONTROL[0]`` goes from 1 to 0) is used by the
+  line's next error message, held or not. A held line's mean then becomes zero
+  and stays there, and so does its bound from the estimate, so ``can_update``
+  is set on every nonzero error until the hold is released and the mean grows
+  again.
+
+The two registers are written separately. Holding all 32 lines takes two
+writes, one full handshake apart (about 48 ``core_clk`` cycles with a master
+that answers within one ``reg_clk`` cycle), so no single sample divides all
+32 lines, and some of lines 16 to 31 take one step more than lines 0 to 15.
+With every line held the solver sends only update messages without a step, and
+the partitions filter with the coefficients that they hold.
+
+The hold bits are core-domain registers. ``core_rst_n`` clears them, so
+software writes them again with the rest of its configuration after a core
+reset. ``reg_rst_n`` alone leaves them as they are. In the test modes they are
+scan flops like the other top registers, so after a scan test the core is
+reset before operation resumes. The power virus runs with every bit at 0.
 
 Register port
 -------------
@@ -479,8 +572,9 @@ bit, the solver reads the line's terms and forms::
 
 When the flag is clear, ``s = 0`` and the solver sends ``g0 = g1 = 0``,
 ``R = 0`` with the enable clear. The update message carries the slot, the
-sequence bit of the error message, ``enable = flag``, ``g0``, ``g1``, ``R`` and
-the next bound from the noise estimator.
+sequence bit of the error message, ``enable = flag & ~hold[l]``, ``g0``,
+``g1``, ``R`` and the next bound from the noise estimator. When the line is
+held (`Adaptation hold`_), the gains and ``R`` are sent as zero as well.
 
 The quotient is formed by restoring division, one quotient bit per step. We
 chose it over other shift-and-add reciprocal schemes, such as the CORDIC-based
@@ -589,10 +683,11 @@ Line ``l`` keeps ``noise[l] = {24'b0, bound[15:0], M[23:0]}`` in
 
    M_old      = restart[l] ? 0 : M           (restart[l] is then cleared)
    A          = |e|                          (17-bit)
-   M'         = M_old + (((A << 8) - M_old) >>> k)
+   M'         = held ? M_old : M_old + (((A << 8) - M_old) >>> k)
    bound_next = CONTROL[0] ? BOUND_FIXED : min(65535, (M' * mult) >> 10)
 
-``k = NOISE_CFG[3:0]``, with 0 taken as 1, and ``mult = NOISE_CFG[13:8]`` in
+``held`` is the line's hold bit as the message carries it
+(`Adaptation hold`_). ``k = NOISE_CFG[3:0]``, with 0 taken as 1, and ``mult = NOISE_CFG[13:8]`` in
 Q4.2. ``{bound_next, M'}`` is written back, and ``bound_next`` goes to the
 partition in the update message. ``M'`` always lies between ``M_old`` and
 ``A << 8``, so it fits its 24 bits and never goes negative.
@@ -682,9 +777,11 @@ at ``E``. The RTL meets these values exactly, and the model uses them.
 
 ``UPD_LAT`` is whatever the top's pipeline needs, with no padding registers.
 Its value is the constant ``UPD_LAT`` in the RTL package ``ec_pkg``, and the
-model and testbench read it from there. It holds exactly while error messages
-arrive at least two cycles apart, which the nominal schedule (8 cycles) always
-gives. A burst of closer messages waits in the queue and lands later.
+model and testbench read it from there. It holds exactly while the solver
+takes every error message as it arrives, which the nominal schedule (8 cycles)
+always gives. A burst of close messages, or a window message that has waited
+16 cycles (`Solver`_), makes an error message wait in the queue, and its step
+then lands later.
 
 A step lands in time when ``R + UPD_LAT < S_next``. At the nominal schedule
 ``R = F+128`` and ``S_next >= F+260``, so a received sample may come up to
@@ -910,10 +1007,10 @@ The RTL is frozen at three lanes, from the first full pass to sign-off of
 both levels (run 015 in the run records). A later change to the RTL needs a
 reason from a report, a review finding or a failing test, and a run record.
 The outline stays as it is. Because every level rebuilds from the committed
-files in a few minutes, such a change is made in the RTL itself, and every
-level that it touches is rebuilt and signed off again. One change has been
-made since the freeze: the noise estimator holds its result for the
-write-back (run 017), which touches the top only.
+files in a few minutes, such a change before release is made in the RTL
+itself, and every level that it touches is rebuilt and signed off again.
+After release a change is made as an ECO. `Changes after the freeze`_ lists
+both kinds.
 
 The outline was fixed at RTL freeze from the routed cell area. We solve for a
 2.5:1 core that holds that area at 53% beside the four banks (4 x 702.83 x
@@ -1388,6 +1485,35 @@ stages, which both numerators pass one cycle apart. Everything outside the
 solver comes to 3,380 cells, about a quarter of the plan. The top's count
 includes the noise estimator's held result, which was added after the freeze
 to mend the write-back (run 017).
+
+Changes after the freeze
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Release
+     - Run
+     - Change
+   * - 1.0
+     - 017
+     - The noise estimator holds its result for the write-back. Made in the
+       RTL, and the top was rebuilt and signed off again.
+   * - 1.1
+     - 019
+     - The adaptation hold (`Adaptation hold`_), in the top alone, made as a
+       functional ECO on the routed release 1.0 top.
+
+The release 1.1 change leaves ``rtl/`` and ``tb/`` as released, so the flow
+still rebuilds the release 1.0 layouts from them. The change is a patch in
+``eco/`` that the build applies to a copy of each. The patch logic is
+synthesized on its own and placed into the routed release top by a script:
+its cells go into free sites beside the registers that they join, no release
+cell moves, its registers take nearby leaves of the clock tree and join a
+scan chain, and only the nets that it touches are routed again. The routed
+repair stage then closes timing. The partitions, their RTL and their layouts
+stay exactly as released. Run 019 in the run records has the figures.
 
 Known risks
 ===========
