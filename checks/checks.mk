@@ -62,7 +62,7 @@ endif
 
 CHECK_PARTITION_IR ?= $(CHECK_SIGNOFF_ec_partition)/ir
 CHECK_TOP_IR ?= $(CHECK_SIGNOFF_gangkhar_ec)/ir
-CHECK_BENCH_LOGS ?= $(CHECK_SIGNOFF_gangkhar_ec)/bench $(SIGNOFF_OUT)/gangkhar_ec.bench/bench
+CHECK_BENCH_LOGS ?= $(CHECK_SIGNOFF_gangkhar_ec)/bench $(CHECK_SIGNOFF_gangkhar_ec).bench/bench
 CHECK_TOP_LEFS = $(CHECK_LEFS) $(KIT)/sg13g2_sram/lef/$(CHECK_TOP_SRAM).lef $(BUILD)/top/abstract/ec_partition.lef
 CHECK_PARTITION_LEFS = $(CHECK_LEFS) $(KIT)/sg13g2_sram/lef/$(CHECK_PARTITION_SRAM).lef
 
@@ -188,7 +188,8 @@ checks-scan-fails: checks-placed
 	@grep -m3 -E 'SCAN FAIL|chain [0-9]+: scan_out' $(CHECKS_BUILD)/scan/bad_partition.log
 
 # Four-state reset check on the RTL and on the synthesized netlists
-CHECK_XRESET_RTL_FILES = $(TOP_RTL) $(SIM_MODELS) checks/xreset/xreset_tb.sv
+CHECK_TOP_RTL ?= $(TOP_RTL)
+CHECK_XRESET_RTL_FILES = $(CHECK_TOP_RTL) $(SIM_MODELS) checks/xreset/xreset_tb.sv
 CHECK_XRESET_NETLIST_FILES = $(SYNTH_TOP_DIR)/netlist.v $(SYNTH_PARTITION_DIR)/netlist.v $(SIM_MODELS) \
     checks/xreset/xreset_tb.sv
 
@@ -214,8 +215,8 @@ checks-xreset:
 # The RTL with can_valid reset to unknown, where it must fail
 checks-xreset-fails:
 	@mkdir -p $(CHECKS_BUILD)/xreset/bad
-	@sed 's/^\( *\)can_valid <= 1.b0;/\1can_valid <= 1'"'"'bx;/' rtl/gangkhar_ec.sv > $(CHECKS_BUILD)/xreset/bad/gangkhar_ec.sv
-	@if $(call xreset,bad,$(subst rtl/gangkhar_ec.sv,$(CHECKS_BUILD)/xreset/bad/gangkhar_ec.sv,$(CHECK_XRESET_RTL_FILES))); then \
+	@sed 's/^\( *\)can_valid <= 1.b0;/\1can_valid <= 1'"'"'bx;/' $(filter %/gangkhar_ec.sv,$(CHECK_TOP_RTL)) > $(CHECKS_BUILD)/xreset/bad/gangkhar_ec.sv
+	@if $(call xreset,bad,$(subst $(filter %/gangkhar_ec.sv,$(CHECK_TOP_RTL)),$(CHECKS_BUILD)/xreset/bad/gangkhar_ec.sv,$(CHECK_XRESET_RTL_FILES))); then \
 	    echo "the reset check passed an unknown can_valid"; exit 1; \
 	fi
 	@grep -m3 -E 'XRESET FAIL|can_valid' $(CHECKS_BUILD)/xreset/bad.log
