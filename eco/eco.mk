@@ -104,3 +104,22 @@ eco-base-check-fails:
 	    cat $(ECO_DIR)/base_bad/result.txt; echo "the base check passed a changed digest"; exit 1; \
 	fi
 	@grep '^FAIL' $(ECO_DIR)/base_bad/result.txt
+
+# Clock arrival, skew and worst paths of the new registers, and a picture of
+# the ECO's region (the centre column, new cells highlighted)
+ECO_REGION := 3150 0 3850 828
+
+.PHONY: eco-report eco-picture
+eco-report: eco-final-parasitics
+	@for corner in slow fast; do \
+	    TOP_BUILD_DIR=$(abspath $(ECO_TOP_DIR)) CORNER=$$corner MODE=func PATCH_CELLS=$(abspath $(ECO_PATCH_TCL)) $(TOP_ENV) \
+	        $(PNR) eco/hold_report.tcl > $(ECO_TOP_DIR)/registers_$$corner.log 2>&1 || { tail -20 $(ECO_TOP_DIR)/registers_$$corner.log; exit 1; }; \
+	    grep -E '^(register|eco_register)' $(ECO_TOP_DIR)/registers_$$corner.log > $(ECO_TOP_DIR)/registers_$$corner.txt; \
+	done
+	@wc -l $(ECO_TOP_DIR)/registers_slow.txt $(ECO_TOP_DIR)/registers_fast.txt
+
+eco-picture: eco-final
+	TOP_BUILD_DIR=$(abspath $(ECO_TOP_DIR)) PATCH_CELLS=$(abspath $(ECO_PATCH_TCL)) RELEASE_DEF=$(abspath $(TOP_DIR))/final.def \
+	    AREA="$(ECO_REGION)" OUT=$(abspath $(ECO_TOP_DIR))/eco_region.png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -gui -exit eco/hold_picture.tcl > $(ECO_TOP_DIR)/picture.log 2>&1
+	@grep '^picture' $(ECO_TOP_DIR)/picture.log

@@ -349,10 +349,13 @@ foreach inst $new_cells {
   $inst setPlacementStatus PLACED
 }
 
-# Clock leaf, reset and scan enable of the nearest release register
-# Each new register takes them from the release registers of its own group:
-# ec_regfile's, the merged can stage, the solver's queue entries and its tag
-# pipeline. Only the hold registers take a reset.
+# Clock leaf, reset and scan enable
+# Each new register joins the scan chain of the nearest release register of
+# its own group: ec_regfile's, the merged can stage, the solver's queue
+# entries or its tag pipeline. Its clock, scan enable and reset come from the
+# nearest release net of that signal that still has room under the library's
+# fanout limit of 8: a core_clk leaf of the tree, a branch of the scan_en
+# tree, and for the hold registers alone a branch of ec_regfile's reset.
 proc nearest {inst candidates} {
   lassign [centre $inst] x y
   set best {}
@@ -391,6 +394,77 @@ proc release_registers {pattern with_reset} {
   return $found
 }
 
+proc loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isClocked]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Nets of one signal's tree as {net x y}, x and y at their driver
+proc tree_nets {registers pin} {
+  set found {}
+  set seen {}
+  foreach inst $registers {
+    set net [pin_net $inst $pin]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    lappend found [list $net {*}[centre [driver_inst $net]]]
+  }
+  return $found
+}
+
+set fanout_limit 8
+proc attach {iterm tree} {
+  lassign [centre [$iterm getInst]] x y
+  set best {}
+  set best_distance 1e30
+  foreach entry $tree {
+    lassign $entry net cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$distance < $best_distance && [loads $net] < $::fanout_limit} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq {}} {
+    error "no net of its tree has room for [[$iterm getInst] getName]"
+  }
+  $iterm connect $best
+  return $best_distance
+}
+
+set core_registers {}
+foreach inst [release_registers * 0] {
+  if {![string match *reg_clk* [[pin_net $inst CLK] getName]]} {
+    lappend core_registers $inst
+  }
+}
+foreach inst [release_registers * 1] {
+  if {![string match *reg_clk* [[pin_net $inst CLK] getName]]} {
+    lappend core_registers $inst
+  }
+}
+set clock_tree [tree_nets $core_registers CLK]
+set scan_enable_tree [tree_nets $core_registers SCE]
+
+# The reset of ec_regfile, traced back through its buffers to the gate that
+# makes it, and every buffered copy of it
+set reset_net [pin_net [lindex [release_registers u_regfile.* 1] 0] RESET_B]
+while {[string match {sg13g2_buf_*} [[[driver_inst $reset_net] getMaster] getName]]} {
+  set reset_net [pin_net [driver_inst $reset_net] A]
+}
+set reset_tree {}
+foreach net [signal_copies $reset_net] {
+  lappend reset_tree [list $net {*}[centre [driver_inst $net]]]
+}
+puts "eco: [llength $clock_tree] core_clk leaves, [llength $scan_enable_tree] scan_en nets, [llength $reset_tree] nets of the reset of ec_regfile"
+
 set register_groups {
   u_regfile.adapt_hold* u_regfile.* 1
   can_stage* can_stage* 0
@@ -398,6 +472,7 @@ set register_groups {
   u_solver.tag_hold* u_solver.tag_* 0
 }
 set chain_heads {}
+set farthest_leaf 0
 foreach name $new_registers {
   set inst [$block findInst $name]
   set group {}
@@ -414,15 +489,15 @@ foreach name $new_registers {
   if {![info exists neighbours($release_pattern)]} {
     set neighbours($release_pattern) [release_registers $release_pattern $with_reset]
   }
-  set neighbour [nearest $inst $neighbours($release_pattern)]
-  foreach pin {CLK SCE} {
-    [$inst findITerm $pin] connect [pin_net $neighbour $pin]
-  }
+  set distance [attach [$inst findITerm CLK] $clock_tree]
+  set farthest_leaf [expr {max($farthest_leaf, $distance)}]
+  attach [$inst findITerm SCE] $scan_enable_tree
   if {$with_reset} {
-    [$inst findITerm RESET_B] connect [pin_net $neighbour RESET_B]
+    attach [$inst findITerm RESET_B] $reset_tree
   }
-  dict lappend chain_heads [$neighbour getName] $inst
+  dict lappend chain_heads [[nearest $inst $neighbours($release_pattern)] getName] $inst
 }
+puts [format "eco: farthest clock leaf driver %.1f um from its new register" [expr {$farthest_leaf / double($dbu)}]]
 foreach iterm [concat $clock_pins $reset_pins] {
   if {[$iterm getNet] eq "NULL"} {
     error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no clock or reset"

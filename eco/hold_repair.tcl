@@ -1,7 +1,7 @@
 # Repair of the hold ECO on its routed wires
-# Setup and hold are repaired on the extracted parasitics of the edited
-# layout, as in the flow's routed repair, but only the patch cells may change
-# size and only new buffers are added. Release cells keep their cell and
+# Fanout, slew and capacitance, then setup and hold, are repaired on the
+# extracted parasitics of the edited layout, as in the flow's routed repair,
+# but only the patch cells may change size and only new buffers are added. Release cells keep their cell and
 # place, and only the nets whose pins change are routed again.
 set stage_corners {slow fast}
 source [file join [file dirname [info script]] .. flow top setup.tcl]
@@ -41,7 +41,12 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-repair_timing -setup -setup_margin 0
+repair_design
+
+# The new paths are repaired to 0.3 ns of setup slack, which the release met
+# everywhere (0.61 ns at the slow corner), so no release path is a target.
+set eco_setup_margin 0.3
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $routed_hold_margin
 
 # New cells into free sites
