@@ -26,6 +26,11 @@ SIGNED_TOP_RTL = $(ECO_RTL_FILES)
 SIGNED_BENCH_FILES = $(ECO_BENCH_FILES)
 CHECK_SIGNOFF_gangkhar_ec := $(BUILD)/signoff/$(SIGNED_TOP)
 CHECK_TOP_RTL = $(SIGNED_TOP_RTL)
+HANDOFF_TOP_LAYOUT = $(ECO_TOP_DIR)
+HANDOFF_TOP_STAGES = eco-gds eco-final-parasitics
+HANDOFF_TOP_SIGNOFF = $(BUILD)/signoff/$(SIGNED_TOP)
+HANDOFF_TOP_EQUIV = equiv-eco
+HANDOFF_TOP_EQUIV_DIR = $(BUILD)/equiv/gangkhar_ec_eco
 
 # A stage runs again only when its inputs change by name or content, never
 # because of a file's date, so a build folder that is restored from elsewhere

@@ -7,10 +7,10 @@ HANDOFF_TOP_DIR = $(BUILD)/handoff/gangkhar_ec
 HANDOFF_CHECK_DIR = $(BUILD)/handoff/check
 HANDOFF_SCRIPTS := flow/handoff/views.tcl flow/handoff/sdc.tcl flow/handoff/netlist.tcl
 
-# Read-back slack may differ from sign-off's, and the partition's Liberty
-# arcs from its routed timing, by this much (ps). The views carry the layout,
-# parasitics and constraints that sign-off times, and the differences seen
-# are under 2 ps. 5 ps is a tenth of the hold uncertainty.
+# Read-back slack may differ from sign-off's, and each level's Liberty arcs
+# from its routed timing, by this much (ps). The views carry the layout,
+# parasitics and constraints that sign-off times. 5 ps is a tenth of the hold
+# uncertainty.
 HANDOFF_TOLERANCE ?= 5
 
 # $(call handoff_session,SCRIPT,LOG,ENVIRONMENT) runs one layout session and
@@ -58,36 +58,45 @@ partition-handoff: partition-gds partition-final-parasitics ir-maps
 	cp $(IR_MAP_DIR)/ec_partition_VDD.png $(IR_MAP_DIR)/ec_partition_VSS.png $(HANDOFF_PART_DIR)/ && \
 	rm -rf $(HANDOFF_PART_DIR)/logs && ls $(HANDOFF_PART_DIR))
 
+# The top whose views are handed off: its layout folder, the stages that make
+# it, its sign-off run and the proof of its routed netlist. The Makefile
+# points these at the release's hold ECO.
+HANDOFF_TOP_LAYOUT ?= $(TOP_DIR)
+HANDOFF_TOP_STAGES ?= top-gds top-final-parasitics
+HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/gangkhar_ec
+HANDOFF_TOP_EQUIV ?= equiv-routed-top
+HANDOFF_TOP_EQUIV_DIR ?= $(BUILD)/equiv/gangkhar_ec_routed
+
 # Strip: the same views, its LEF with the TopMetal2 taps and its Liberty from
 # constraints without drivers or derates. The strip's SDC and Liberty read the
 # partition's handed-off Liberty.
-HANDOFF_TOP_INPUTS = $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_DIR)/final.v \
-    $(foreach corner,$(HANDOFF_CORNERS),$(TOP_DIR)/parasitics/final_$(corner).spef \
+HANDOFF_TOP_INPUTS = $(HANDOFF_TOP_LAYOUT)/final.odb $(HANDOFF_TOP_LAYOUT)/final.gds $(HANDOFF_TOP_LAYOUT)/final.v \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_LAYOUT)/parasitics/final_$(corner).spef \
         $(HANDOFF_PART_DIR)/ec_partition_$(corner).lib) \
     constraints/gangkhar_ec.sdc constraints/gangkhar_ec_views.sdc \
     $(foreach mode,$(HANDOFF_MODES),constraints/gangkhar_ec_$(mode).sdc) \
     $(HANDOFF_SCRIPTS) flow/handoff/strip_lef.tcl flow/handoff/strip_timing.tcl \
     $(IR_MAP_DIR)/gangkhar_ec_VDD.png $(IR_MAP_DIR)/gangkhar_ec_VSS.png
 
-top-handoff: top-gds top-final-parasitics partition-handoff ir-maps
+top-handoff: $(HANDOFF_TOP_STAGES) partition-handoff ir-maps
 	$(call once,top-handoff,$(HANDOFF_TOP_INPUTS),$(HANDOFF_TOP_DIR)/gangkhar_ec.gds $(HANDOFF_TOP_DIR)/gangkhar_ec_capture_fast.sdc,\
 	rm -rf $(HANDOFF_TOP_DIR) && mkdir -p $(HANDOFF_TOP_DIR)/logs && \
 	$(call handoff_session,flow/handoff/strip_lef.tcl,$(HANDOFF_TOP_DIR)/logs/lef.log,\
-	    DATABASE=$(abspath $(TOP_DIR)/final.odb) OUT_LEF=$(abspath $(HANDOFF_TOP_DIR))/gangkhar_ec.lef) && \
+	    DATABASE=$(abspath $(HANDOFF_TOP_LAYOUT)/final.odb) OUT_LEF=$(abspath $(HANDOFF_TOP_DIR))/gangkhar_ec.lef) && \
 	for corner in $(HANDOFF_CORNERS); do \
 	    $(call handoff_session,flow/handoff/strip_timing.tcl,$(HANDOFF_TOP_DIR)/logs/lib_$$corner.log,\
-	        DATABASE=$(abspath $(TOP_DIR)/final.odb) CORNER=$$corner SPEF=$(abspath $(TOP_DIR))/parasitics/final_$$corner.spef \
+	        DATABASE=$(abspath $(HANDOFF_TOP_LAYOUT)/final.odb) CORNER=$$corner SPEF=$(abspath $(HANDOFF_TOP_LAYOUT))/parasitics/final_$$corner.spef \
 	        PARTITION_LIBERTY=$(abspath $(HANDOFF_PART_DIR))/ec_partition_$$corner.lib \
 	        VIEWS_SDC=$(abspath constraints/gangkhar_ec_views.sdc) OUT_LIBERTY=$(abspath $(HANDOFF_TOP_DIR))/gangkhar_ec_$$corner.lib); \
 	done && \
-	$(call handoff_sdc,gangkhar_ec,$(HANDOFF_TOP_DIR),$(TOP_DIR)/final.odb,$(TOP_DIR)/parasitics/final,\
+	$(call handoff_sdc,gangkhar_ec,$(HANDOFF_TOP_DIR),$(HANDOFF_TOP_LAYOUT)/final.odb,$(HANDOFF_TOP_LAYOUT)/parasitics/final,\
 	    PARTITION_LIBERTY=$(abspath $(HANDOFF_PART_DIR))/ec_partition_$$corner.lib) && \
 	$(call handoff_session,flow/handoff/netlist.tcl,$(HANDOFF_TOP_DIR)/logs/netlist.log,\
-	    DATABASE=$(abspath $(TOP_DIR)/final.odb) OUT_NETLIST=$(abspath $(HANDOFF_TOP_DIR))/gangkhar_ec_supply.v) && \
-	cp $(TOP_DIR)/final.gds $(HANDOFF_TOP_DIR)/gangkhar_ec.gds && \
-	cp $(TOP_DIR)/final.v $(HANDOFF_TOP_DIR)/gangkhar_ec.v && \
+	    DATABASE=$(abspath $(HANDOFF_TOP_LAYOUT)/final.odb) OUT_NETLIST=$(abspath $(HANDOFF_TOP_DIR))/gangkhar_ec_supply.v) && \
+	cp $(HANDOFF_TOP_LAYOUT)/final.gds $(HANDOFF_TOP_DIR)/gangkhar_ec.gds && \
+	cp $(HANDOFF_TOP_LAYOUT)/final.v $(HANDOFF_TOP_DIR)/gangkhar_ec.v && \
 	for corner in $(HANDOFF_CORNERS); do \
-	    cp $(TOP_DIR)/parasitics/final_$$corner.spef $(HANDOFF_TOP_DIR)/gangkhar_ec_$$corner.spef; \
+	    cp $(HANDOFF_TOP_LAYOUT)/parasitics/final_$$corner.spef $(HANDOFF_TOP_DIR)/gangkhar_ec_$$corner.spef; \
 	done && \
 	cp $(IR_MAP_DIR)/gangkhar_ec_VDD.png $(IR_MAP_DIR)/gangkhar_ec_VSS.png $(HANDOFF_TOP_DIR)/ && \
 	rm -rf $(HANDOFF_TOP_DIR)/logs && ls $(HANDOFF_TOP_DIR))
@@ -103,7 +112,24 @@ HANDOFF_CHECK = python3 flow/handoff/check.py
 HANDOFF_LEFS_gangkhar_ec = $(abspath $(HANDOFF_PART_DIR))/ec_partition.lef
 HANDOFF_LIBERTY_gangkhar_ec = $(abspath $(HANDOFF_PART_DIR))/ec_partition_$$corner.lib
 HANDOFF_LAYOUT_ec_partition = $(PART_DIR)/final.def
-HANDOFF_LAYOUT_gangkhar_ec = $(TOP_DIR)/final.def
+HANDOFF_LAYOUT_gangkhar_ec = $(HANDOFF_TOP_LAYOUT)/final.def
+HANDOFF_SIGNOFF_ec_partition = $(BUILD)/signoff/ec_partition
+HANDOFF_SIGNOFF_gangkhar_ec = $(HANDOFF_TOP_SIGNOFF)
+HANDOFF_DIR_ec_partition = $(HANDOFF_PART_DIR)
+HANDOFF_DIR_gangkhar_ec = $(HANDOFF_TOP_DIR)
+HANDOFF_ARCS_ec_partition = flow/handoff/arcs.tcl
+HANDOFF_ARCS_gangkhar_ec = flow/handoff/strip_arcs.tcl
+
+# A view may be pessimistic by more than the tolerance, never optimistic.
+# The partition's arcs keep 5 ps both ways. The strip's Liberty writer keeps
+# three load points (0.26, 180 and 300 fF) in the tables of the scan_out
+# arcs, whose drivers are drive-1 buffers, so at the 20 fF load the view is up
+# to 11.5 ps later than the layout. Its hold arcs of the register port inputs
+# come from the layout tool's timing, which puts them 9.4 ps above OpenROAD's
+# at the slow corner, one gate's slew apart. Both err on the safe side, and
+# the strip's pessimistic arcs are held to 15 ps.
+HANDOFF_PESSIMISM_ec_partition = $(HANDOFF_TOLERANCE)
+HANDOFF_PESSIMISM_gangkhar_ec = 15
 
 # $(call handoff_readback,LEVEL,DIR) times the level's views in every mode and
 # corner and holds each against sign-off's latest run
@@ -115,21 +141,34 @@ handoff_readback = for mode in $(HANDOFF_MODES); do \
             BLOCK_LEFS="$(HANDOFF_LEFS_$(1))" BLOCK_LIBERTY="$(HANDOFF_LIBERTY_$(1))" \
                 $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/handoff/timing.tcl > $$log 2>&1 || true; \
             $(HANDOFF_CHECK) timing --level $(1) --mode $$mode --corner $$corner --log $$log \
-                --report $(BUILD)/signoff/$(1)/report.json --layout $(HANDOFF_LAYOUT_$(1)) \
+                --report $(HANDOFF_SIGNOFF_$(1))/report.json --layout $(HANDOFF_LAYOUT_$(1)) \
                 --tolerance $(HANDOFF_TOLERANCE) >> $$results || status=1; \
         done; \
     done
 
 # $(call handoff_equiv,LEVEL,TARGET,WORK_DIR,NETLIST,PROVEN) proves a level's
-# routed netlist equal to the RTL and holds the handed-off copy to it
+# routed netlist equal to the RTL and holds the handed-off copy to it. A proof
+# that is up to date prints no verdict, and its stamp stands for exit 0.
 handoff_equiv = if $(MAKE) --no-print-directory $(2) > $(HANDOFF_CHECK_DIR)/$(2).log 2>&1; then \
-        verdict=$$(grep -h '^equivalence of' $(HANDOFF_CHECK_DIR)/$(2).log | tail -1); \
+        verdict=$$(grep -h '^equivalence of' $(HANDOFF_CHECK_DIR)/$(2).log | tail -1 || echo "proven before on the same inputs"); \
         printf '%-44s %s pass\n' "$(1) equivalence" "$$verdict" >> $$results; \
         $(HANDOFF_CHECK) same --view "$(1) netlist is the proven one" $(4) $(5) >> $$results || status=1; \
     else \
         printf '%-44s %s FAIL\n' "$(1) equivalence" "no proof, see $(HANDOFF_CHECK_DIR)/$(2).log" >> $$results; \
         status=1; \
     fi
+
+# $(call handoff_arcs,LEVEL,LIBERTY,ARCS) times the level's handed-off netlist
+# and parasitics at $$corner, writes each port's arcs to ARCS and holds
+# LIBERTY to them
+handoff_arcs = CORNER=$$corner DESIGN=$(1) NETLIST=$(abspath $(HANDOFF_DIR_$(1)))/$(1).v \
+        SPEF=$(abspath $(HANDOFF_DIR_$(1)))/$(1)_$$corner.spef \
+        BLOCK_LEFS="$(HANDOFF_LEFS_$(1))" BLOCK_LIBERTY="$(HANDOFF_LIBERTY_$(1))" \
+        VIEWS_SDC=$(abspath constraints/$(1)_views.sdc) OUT_ARCS=$(abspath $(3)) \
+        $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(HANDOFF_ARCS_$(1)) \
+        > $(patsubst %.txt,%.log,$(3)) 2>&1 || : > $(3); \
+    $(HANDOFF_CHECK) arcs --cell $(1) --corner $$corner --liberty $(2) --arcs $(3) --tolerance $(HANDOFF_TOLERANCE) \
+        --pessimism $(HANDOFF_PESSIMISM_$(1))
 
 # $(call handoff_abstract,LEVEL,DIR) holds the LEF and the netlist with
 # supply pins to the level's layout
@@ -149,16 +188,11 @@ handoff-check: handoff
 	$(call handoff_abstract,gangkhar_ec,$(HANDOFF_TOP_DIR)); \
 	$(call handoff_equiv,ec_partition,equiv-routed,$(BUILD)/equiv/ec_partition_routed,\
 	    $(HANDOFF_PART_DIR)/ec_partition.v,$(PART_DIR)/final.v); \
-	$(call handoff_equiv,gangkhar_ec,equiv-routed-top,$(BUILD)/equiv/gangkhar_ec_routed,\
-	    $(HANDOFF_TOP_DIR)/gangkhar_ec.v,$(TOP_DIR)/final.v); \
+	$(call handoff_equiv,gangkhar_ec,$(HANDOFF_TOP_EQUIV),$(HANDOFF_TOP_EQUIV_DIR),\
+	    $(HANDOFF_TOP_DIR)/gangkhar_ec.v,$(HANDOFF_TOP_LAYOUT)/final.v); \
 	for corner in $(HANDOFF_CORNERS); do \
-	    arcs=$(HANDOFF_CHECK_DIR)/arcs_$$corner.txt; \
-	    CORNER=$$corner NETLIST=$(abspath $(HANDOFF_PART_DIR))/ec_partition.v \
-	    SPEF=$(abspath $(HANDOFF_PART_DIR))/ec_partition_$$corner.spef OUT_ARCS=$(abspath $$arcs) \
-	        $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/handoff/arcs.tcl \
-	        > $(HANDOFF_CHECK_DIR)/arcs_$$corner.log 2>&1 || : > $$arcs; \
-	    $(HANDOFF_CHECK) arcs --corner $$corner --liberty $(HANDOFF_PART_DIR)/ec_partition_$$corner.lib \
-	        --arcs $$arcs --tolerance $(HANDOFF_TOLERANCE) >> $$results || status=1; \
+	    $(call handoff_arcs,ec_partition,$(HANDOFF_PART_DIR)/ec_partition_$$corner.lib,\
+	        $(HANDOFF_CHECK_DIR)/arcs_ec_partition_$$corner.txt) >> $$results || status=1; \
 	    $(HANDOFF_CHECK) same --view "ec_partition $$corner Liberty of the top" \
 	        $(HANDOFF_PART_DIR)/ec_partition_$$corner.lib $(TOP_DIR)/abstract/ec_partition_$$corner.lib \
 	        >> $$results || status=1; \
@@ -166,11 +200,13 @@ handoff-check: handoff
 	for corner in $(HANDOFF_CORNERS); do \
 	    $(HANDOFF_CHECK) liberty --cell gangkhar_ec --corner $$corner --liberty $(HANDOFF_TOP_DIR)/gangkhar_ec_$$corner.lib \
 	        >> $$results || status=1; \
+	    $(call handoff_arcs,gangkhar_ec,$(HANDOFF_TOP_DIR)/gangkhar_ec_$$corner.lib,\
+	        $(HANDOFF_CHECK_DIR)/arcs_gangkhar_ec_$$corner.txt) >> $$results || status=1; \
 	done; \
 	$(HANDOFF_CHECK) signed --view "ec_partition GDS" --file $(HANDOFF_PART_DIR)/ec_partition.gds \
 	    --source $(PART_DIR)/final.gds --report $(BUILD)/signoff/ec_partition/report.json >> $$results || status=1; \
 	$(HANDOFF_CHECK) signed --view "gangkhar_ec GDS" --file $(HANDOFF_TOP_DIR)/gangkhar_ec.gds \
-	    --source $(TOP_DIR)/final.gds --report $(BUILD)/signoff/gangkhar_ec/report.json >> $$results || status=1; \
+	    --source $(HANDOFF_TOP_LAYOUT)/final.gds --report $(HANDOFF_TOP_SIGNOFF)/report.json >> $$results || status=1; \
 	for level in ec_partition gangkhar_ec; do \
 	    for net in VDD VSS; do \
 	        $(HANDOFF_CHECK) picture --view "$$level $$net IR map" --file $(BUILD)/handoff/$$level/$${level}_$$net.png \
@@ -184,6 +220,39 @@ handoff-check: handoff
 	done; \
 	cat $$results; \
 	exit $$status
+
+# The arcs comparison of both levels on a copy of each Liberty whose setup
+# arcs of ref_valid are 20 ps later, and of the strip's with them 8 ps
+# earlier (optimistic), where it must fail. It runs at the fast
+# corner, where both levels' views agree with their routed timing within the
+# tolerance as handed off, so that the changed arc is what fails it.
+HANDOFF_FAILS_DIR = $(BUILD)/handoff/check_fails
+HANDOFF_FAILS_CORNER := fast
+
+.PHONY: handoff-arcs-fails
+handoff-arcs-fails: handoff
+	@rm -rf $(HANDOFF_FAILS_DIR) && mkdir -p $(HANDOFF_FAILS_DIR)
+	@corner=$(HANDOFF_FAILS_CORNER); \
+	$(foreach level,ec_partition gangkhar_ec,\
+	    awk -v pin=ref_valid -v kind=setup_rising -v shift=0.020 -f flow/handoff/late_arc.awk \
+	        $(HANDOFF_DIR_$(level))/$(level)_$$corner.lib > $(HANDOFF_FAILS_DIR)/$(level)_$$corner.lib; \
+	    if cmp -s $(HANDOFF_DIR_$(level))/$(level)_$$corner.lib $(HANDOFF_FAILS_DIR)/$(level)_$$corner.lib; then \
+	        echo "no $(level) arc was changed"; exit 1; \
+	    fi; \
+	    $(call handoff_arcs,$(level),$(HANDOFF_DIR_$(level))/$(level)_$$corner.lib,\
+	        $(HANDOFF_FAILS_DIR)/arcs_$(level)_$$corner.txt) || \
+	        { echo "the $(level) arcs check failed the Liberty as handed off"; exit 1; }; \
+	    if $(HANDOFF_CHECK) arcs --cell $(level) --corner $$corner --liberty $(HANDOFF_FAILS_DIR)/$(level)_$$corner.lib \
+	        --arcs $(HANDOFF_FAILS_DIR)/arcs_$(level)_$$corner.txt --tolerance $(HANDOFF_TOLERANCE); then \
+	        echo "the $(level) arcs check passed a setup arc 20 ps late"; exit 1; \
+	    fi;) \
+	awk -v pin=ref_valid -v kind=setup_rising -v shift=-0.008 -f flow/handoff/late_arc.awk \
+	    $(HANDOFF_TOP_DIR)/gangkhar_ec_$$corner.lib > $(HANDOFF_FAILS_DIR)/gangkhar_ec_early_$$corner.lib; \
+	if $(HANDOFF_CHECK) arcs --cell gangkhar_ec --corner $$corner --liberty $(HANDOFF_FAILS_DIR)/gangkhar_ec_early_$$corner.lib \
+	    --arcs $(HANDOFF_FAILS_DIR)/arcs_gangkhar_ec_$$corner.txt --tolerance $(HANDOFF_TOLERANCE) \
+	    --pessimism $(HANDOFF_PESSIMISM_gangkhar_ec); then \
+	    echo "the gangkhar_ec arcs check passed a setup arc 8 ps optimistic"; exit 1; \
+	fi
 
 # Clock insertion delay and spread of both levels at every corner, for the
 # integration notes

@@ -150,6 +150,8 @@ def interpolate(axis, values, point):
 
 
 def lookup(templates, table, point):
+    if table["template"] == "scalar":
+        return table["values"][0][0]
     variables, template_indexes = templates[table["template"]]
     indexes = dict(template_indexes, **table["overrides"])
     rows = table["values"]
@@ -207,51 +209,84 @@ def liberty_pins(path):
     return templates, pins
 
 
+ARC_KINDS = ("setup_rising", "hold_rising", "rising_edge")
+
+
+def read_arcs(path, clock):
+    """Routed figures by port and clock, from lines of port, direction, an
+    optional clock and two figures, or of port, direction and none."""
+    measured = {}
+    for line in read_text(path).splitlines():
+        port, direction, *figures = line.split()
+        if figures == ["none"]:
+            continue
+        related = figures.pop(0) if len(figures) == 3 else clock
+        measured[port, related] = (direction, figures)
+    return measured
+
+
 def arcs(args):
-    view = f"ec_partition {args.corner} Liberty arcs"
+    view = f"{args.cell} {args.corner} Liberty arcs"
     try:
         templates, pins = liberty_pins(args.liberty)
     except (OSError, IndexError, KeyError, ValueError) as error:
         return result(view, f"can't be read back: {error}", False)
-    measured = {}
-    for line in read_text(args.arcs).splitlines():
-        fields = line.split()
-        measured[fields[0]] = fields[1:]
+    try:
+        measured = read_arcs(args.arcs, args.clock)
+    except ValueError as error:
+        return result(view, f"can't read {args.arcs}: {error}", False)
     if not measured:
         return result(view, f"no routed arcs in {args.arcs}", False)
     worst = (0.0, "", "")
+    worst_optimistic = 0.0
     missing = []
     compared = 0
-    for port, fields in measured.items():
+
+    # A later clock-to-output or a larger setup or hold constraint than the
+    # layout's is pessimistic, and so is an earlier earliest output.
+    def note(gap, port, what, pessimistic):
+        nonlocal worst, worst_optimistic
+        if abs(gap) >= abs(worst[0]):
+            worst = (gap, port, what)
+        if not pessimistic:
+            worst_optimistic = max(worst_optimistic, abs(gap))
+
+    # Liberty arcs that no routed path reaches
+    for port, pin in pins.items():
+        related = {arc.get("related_pin") for arc in pin["timing"] if arc.get("timing_type") in ARC_KINDS}
+        for clock in sorted(related - {None}):
+            if (port, clock) not in measured:
+                missing.append(f"{port} has arcs to {clock} but no routed path")
+
+    for (port, clock), (direction, fields) in measured.items():
         pin = pins.get(port)
-        arcs_found = [arc for arc in pin["timing"] if arc.get("related_pin") == args.clock] if pin else []
-        if fields[1] == "none":
-            if arcs_found:
-                missing.append(f"{port} has arcs but no routed path")
-            continue
+        arcs_found = [arc for arc in pin["timing"] if arc.get("related_pin") == clock] if pin else []
         if not arcs_found:
-            missing.append(f"{port} has no arc to {args.clock}")
+            missing.append(f"{port} has no arc to {clock}")
             continue
-        if fields[0] == "input":
+        if direction == "input":
             point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0}
-            for kind, figure in (("setup_rising", float(fields[1])), ("hold_rising", float(fields[2]))):
+            for kind, field in zip(("setup_rising", "hold_rising"), fields):
                 chosen = [arc for arc in arcs_found if arc.get("timing_type") == kind]
+                if field == "none":
+                    if chosen:
+                        missing.append(f"{port} has a {kind} arc to {clock} but no routed path")
+                    continue
                 if not chosen:
-                    missing.append(f"{port} has no {kind} arc")
+                    missing.append(f"{port} has no {kind} arc to {clock}")
                     continue
                 model = max(lookup(templates, table, point)
                             for arc in chosen for name, table in arc["tables"].items()
                             if name.endswith("_constraint"))
                 compared += 1
-                gap = (model - figure) * 1000
-                if abs(gap) >= abs(worst[0]):
-                    worst = (gap, port, kind.split("_")[0])
+                gap = (model - float(field)) * 1000
+                note(gap, port, f"{kind.split('_')[0]}, {clock}", gap >= 0)
         else:
             chosen = [arc for arc in arcs_found if arc.get("timing_type") == "rising_edge"]
             late = [arc for arc in chosen if "sdf_cond" not in arc]
             early = [arc for arc in chosen if "sdf_cond" in arc] or late
             if not late:
-                missing.append(f"{port} has no rising_edge arc")
+                missing.append(f"{port} has no rising_edge arc to {clock}")
                 continue
             figures = {}
             for label, group, pick in (("latest", late, max), ("earliest", early, min)):
@@ -265,15 +300,18 @@ def arcs(args):
                         values.append(lookup(templates, table, {"input_net_transition": 0.0,
                                                                 "total_output_net_capacitance": load}))
                 figures[label] = pick(values)
-            for label, figure in (("latest", float(fields[1])), ("earliest", float(fields[2]))):
+            for label, field in zip(("latest", "earliest"), fields):
                 compared += 1
-                gap = (figures[label] - figure) * 1000
-                if abs(gap) >= abs(worst[0]):
-                    worst = (gap, port, f"clock to output, {label}")
+                gap = (figures[label] - float(field)) * 1000
+                note(gap, port, f"clock to output, {label}, {clock}", (gap >= 0) == (label == "latest"))
+    pessimism = args.tolerance if args.pessimism is None else args.pessimism
     figure = f"largest difference {worst[0]:+.1f} ps at {worst[1]} ({worst[2]}), {compared} arcs"
+    if pessimism != args.tolerance:
+        figure += f", largest optimistic {worst_optimistic:.1f} ps"
     if missing:
         figure += f", {len(missing)} missing: {'; '.join(missing[:3])}"
-    passed = compared > 0 and not missing and abs(worst[0]) <= args.tolerance
+    passed = (compared > 0 and not missing and worst_optimistic <= args.tolerance
+              and abs(worst[0]) <= max(args.tolerance, pessimism))
     return result(view, figure, passed)
 
 
@@ -434,13 +472,15 @@ def main():
     command.add_argument("--tolerance", type=float, required=True, help="ps")
     command.set_defaults(run=timing)
 
-    command = commands.add_parser("arcs", help="Liberty arcs against the routed partition")
+    command = commands.add_parser("arcs", help="Liberty arcs against the routed level")
+    command.add_argument("--cell", default="ec_partition")
     command.add_argument("--corner", required=True)
     command.add_argument("--liberty", required=True)
     command.add_argument("--arcs", required=True)
-    command.add_argument("--clock", default="core_clk")
+    command.add_argument("--clock", default="core_clk", help="where the routed figures name no clock")
     command.add_argument("--load", type=float, default=0.020, help="pF on every output")
     command.add_argument("--tolerance", type=float, required=True, help="ps")
+    command.add_argument("--pessimism", type=float, help="ps that a pessimistic arc may differ by; default the tolerance")
     command.set_defaults(run=arcs)
 
     command = commands.add_parser("lef", help="LEF pins and size against the layout")
