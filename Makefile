@@ -169,10 +169,12 @@ early-top: synth-eco eco-tb
 
 # Full sign-off of every level from a clean checkout: each level is built to its
 # GDS, then the sign-off command runs on the partition and on the top, one whole
-# run at a time on the machine. SIGNOFF_CHECKS lists the project's own checks of
-# the final layouts, which run after both and fail the target like a level does.
+# run at a time on the machine. The top is the hold ECO's, which rebuilds the
+# release 1.0 top first. SIGNOFF_CHECKS lists the project's own checks of the
+# final layouts, the release views under the ECO and the proof of the ECO's
+# netlist, which run after both and fail the target like a level does.
 SIGNOFF_LOCK ?= /tmp/signoff_full.lock
-SIGNOFF_CHECKS += checks checks-fails ir-maps
+SIGNOFF_CHECKS += checks checks-fails ir-maps eco-base-check eco-base-check-fails equiv-eco
 
 # Hand-off views of both levels (GDS, LEF, Liberty per corner, netlists,
 # parasitics, SDC per mode and corner) under build/handoff, with the IR maps,

@@ -1,10 +1,10 @@
 # Hold ECO on the routed release 1.0 top
 # The patch cells go into free sites beside the registers that they join. Every
 # release cell keeps its place: fillers leave for the duration, the rest stay
-# firm while the new cells are legalized. The new registers take the clock
-# leaf, reset and scan enable of their nearest release register of the same
-# kind and join its scan chain right behind it. Only nets whose pins change
-# lose their wires, and the router wires them again.
+# firm while the new cells are legalized. The new registers hang on nearby
+# clock leaves and join the scan chain of their nearest release register of
+# the same kind. Only nets whose pins change lose their wires, and the router
+# wires them again.
 set stage_corners {slow fast}
 source [file join [file dirname [info script]] .. flow top setup.tcl]
 source [file join [file dirname [info script]] .. flow common routed.tcl]
@@ -22,14 +22,6 @@ report_worst_slack -min -digits 3
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-
-proc must_find_inst {name} {
-  set inst [$::block findInst $name]
-  if {$inst eq "NULL"} {
-    error "no instance $name in the release layout"
-  }
-  return $inst
-}
 
 proc must_find_net {name} {
   set net [$::block findNet $name]
@@ -214,7 +206,7 @@ puts "eco: [llength $new_cells] cells, [llength $new_registers] of them register
 # Targets
 # Each new cell starts at the mean of the release cells that its ports name
 # and of the new cells that it drives or reads. A few rounds settle the chain.
-set anchor_of_net {}
+set anchor_of_inst {}
 foreach cell $patch_cells {
   lassign $cell name master_name pins
   foreach {pin net_name} $pins {
