@@ -24,7 +24,8 @@ def replay(stim_path, upd_lat=None, trace=None):
     """Run one case and return a list of problems (empty when the case matches the model)."""
     events = casefile.read_stim(stim_path)
     checker = Checker()
-    result = ecmodel.run(events, upd_lat=upd_lat, checker=checker, trace=trace)
+    result = ecmodel.run(events, upd_lat=upd_lat, checker=checker, trace=trace,
+                         revision=casefile.read_release(stim_path))
     exp_path = Path(str(stim_path).replace(".stim.hex", ".exp.hex"))
     problems = casefile.compare_cans(casefile.read_exp(exp_path), result.cans)
     for access in result.mismatches():

@@ -82,7 +82,7 @@ class Checker:
     def step(self, record, r00, r01, r11, delta_exponent, step):
         check_determinant(record.line, step.det)
         self.counts["det"] += 1
-        if not record.flag:
+        if not step.enable:
             return
         check_step_sign(record.line, record.e, record.flag, record.bound, step.s)
         self.counts["sign"] += 1

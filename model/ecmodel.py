@@ -46,6 +46,17 @@ UPD_LAT_MAX = 64
 WINDOW_AT_SOLVER = 8
 ERROR_AT_SOLVER = 8
 
+# Release 1.1 takes a line's hold bit into the merged can stage at rx edge +
+# HOLD_READ, so a hold write performed at an earlier edge holds that sample.
+# The bench raises a register access at its stim edge, and the core performs it
+# HOLD_WRITE_FIRST to HOLD_WRITE_LAST edges later, depending on the phase of
+# reg_clk (measured in simulation). Hold writes may land in traffic. A sample
+# whose hold bit depends on where in that window its write lands is reported
+# as a hazard.
+HOLD_READ = 5
+HOLD_WRITE_FIRST = 11
+HOLD_WRITE_LAST = 16
+
 # A slot's y counts as fresh from Y_READY after its pass start until a
 # received sample uses it. An older y that was never used stays fresh until the
 # new one replaces it. A received sample whose decision edge falls within
@@ -61,6 +72,8 @@ REGISTER_FIELDS = {
     0x02: 0xFFFF,
     0x03: 0x3F0F,
     0x04: 0x0007,
+    0x06: 0xFFFF,
+    0x07: 0xFFFF,
     0x10: 0x013F,
 }
 
@@ -75,12 +88,21 @@ ADDR_CONTROL = 0x01
 ADDR_BOUND_FIXED = 0x02
 ADDR_NOISE_CFG = 0x03
 ADDR_DELTA_CFG = 0x04
+ADDR_ADAPT_HOLD0 = 0x06
+ADDR_ADAPT_HOLD1 = 0x07
 ADDR_STATUS = 0x08
 ADDR_STATUS_CLEAR = 0x09
 ADDR_INIT_DONE = 0x0A
 ADDR_RAM_ADDR = 0x10
 ADDR_RAM_DATA0 = 0x11
-ID_VALUE = 0xEC01
+
+# Revisions, as ID[7:0] reads them. The model runs release 1.0 unless it is
+# asked for another one.
+RELEASE_1_0 = 0x01
+RELEASE_1_1 = 0x02
+RELEASES = {"1.0": RELEASE_1_0, "1.1": RELEASE_1_1}
+ID_BLOCK = 0xEC00
+HOLD_ADDRESSES = (ADDR_ADAPT_HOLD0, ADDR_ADAPT_HOLD1)
 NOISE_CFG_RESET = 0x0604
 STATUS_DEFINED = 0xFFF3
 
@@ -181,11 +203,11 @@ def solver_step(e, flag, bound, r00, r01, r11, delta_exponent):
     return Step(s=s, det=det, n0=n0, n1=n1, g0=mantissas[0], g1=mantissas[1], shift=shift, enable=1)
 
 
-def noise_update(mean, restart, magnitude, noise_cfg, control, bound_fixed):
+def noise_update(mean, restart, magnitude, noise_cfg, control, bound_fixed, held=0):
     old = 0 if restart else mean
     rate = noise_cfg & 0xF
     rate = rate if rate else 1
-    mean_next = old + (((magnitude << 8) - old) >> rate)
+    mean_next = old if held else old + (((magnitude << 8) - old) >> rate)
     if control & 1:
         bound_next = bound_fixed & 0xFFFF
     else:
@@ -244,6 +266,7 @@ class ErrorRecord:
     flag: int
     bound: int
     seq: int
+    held: int = 0
     step: Step = None
     bound_next: int = 0
     mean_next: int = 0
@@ -355,6 +378,8 @@ class Top:
         self.ram_addr = 0
         self.holding = None
         self.overrun = 0
+        self.hold = 0
+        self.hold_writes = []
 
     def corr_word(self, index):
         line = index >> 1
@@ -370,7 +395,9 @@ class Top:
 
 class Result:
     def __init__(self, model):
+        self.revision = model.revision
         self.upd_lat = model.upd_lat
+        self.hold_hazards = model.hold_hazards
         self.cans = model.cans
         self.registers = model.registers
         self.errors = model.errors
@@ -438,7 +465,9 @@ class Result:
             if after - before < 2:
                 found.append(f"error messages at edges {before} and {after} are closer than two edges")
 
-        # register accesses inside traffic gaps
+        found += self.hold_hazards
+
+        # register accesses inside traffic gaps, except hold accesses, which may land in traffic
         traffic = []
         for event in self.stim:
             if event.kind == KIND_REF:
@@ -446,8 +475,14 @@ class Result:
             elif event.kind == KIND_RX:
                 traffic.append((event.edge, event.edge + UPD_LAT_MAX + ERROR_AT_SOLVER))
         edges = sorted(event.edge for event in self.stim if event.kind != KIND_END)
+        access_edges = sorted(event.edge for event in self.stim if event.kind in (KIND_WRITE, KIND_READ))
         for event in self.stim:
             if event.kind not in (KIND_WRITE, KIND_READ):
+                continue
+            if self.revision >= RELEASE_1_1 and event.a in HOLD_ADDRESSES:
+                later = [edge for edge in access_edges if edge > event.edge]
+                if later and later[0] - event.edge < REGISTER_SPACING:
+                    found.append(f"hold access at edge {event.edge} leaves {later[0] - event.edge} edges to the next access")
                 continue
             if any(start <= event.edge < busy for start, busy in traffic):
                 found.append(f"register access at edge {event.edge} meets traffic in flight")
@@ -462,8 +497,10 @@ class Result:
 
 
 class Model:
-    def __init__(self, upd_lat=None, checker=None, trace=None):
+    def __init__(self, upd_lat=None, checker=None, trace=None, revision=RELEASE_1_0):
+        self.revision = revision
         self.upd_lat = load_upd_lat() if upd_lat is None else upd_lat
+        self.hold_hazards = []
         self.checker = checker
         self.trace = trace
         self.partitions = [Partition(index) for index in range(PARTITIONS)]
@@ -594,20 +631,43 @@ class Model:
         if self.checker:
             self.checker.window(line, top.r00[line], top.r01[line], top.r11[line], self.accepted[line])
 
+    def hold_bit(self, line, read, delay):
+        value = 0
+        for write_edge, address, data in self.top.hold_writes:
+            if write_edge + delay < read:
+                shift = 16 if address == ADDR_ADAPT_HOLD1 else 0
+                value = (value & ~(0xFFFF << shift)) | (data << shift)
+        return value >> line & 1
+
+    def held(self, record):
+        if self.revision < RELEASE_1_1:
+            return 0
+        read = record.rx_edge + HOLD_READ
+        early = self.hold_bit(record.line, read, HOLD_WRITE_FIRST)
+        late = self.hold_bit(record.line, read, HOLD_WRITE_LAST)
+        if early != late:
+            self.hold_hazards.append(f"hold bit of line {record.line} for rx at {record.rx_edge} depends on when its "
+                                     f"write is performed")
+        return early
+
     def solve(self, edge, record):
         top = self.top
         line = record.line
-        step = solver_step(record.e, record.flag, record.bound, top.r00[line], top.r01[line], top.r11[line], top.delta_cfg)
+        record.held = self.held(record)
+        flag = record.flag and not record.held
+        step = solver_step(record.e, flag, record.bound, top.r00[line], top.r01[line], top.r11[line], top.delta_cfg)
         if self.checker:
             self.checker.step(record, top.r00[line], top.r01[line], top.r11[line], top.delta_cfg, step)
-        mean, bound = noise_update(top.mean[line], top.restart[line], abs(record.e), top.noise_cfg, top.control, top.bound_fixed)
+        mean, bound = noise_update(top.mean[line], top.restart[line], abs(record.e), top.noise_cfg, top.control,
+                                   top.bound_fixed, record.held)
         top.restart[line] = 0
         top.mean[line] = mean
         top.bound[line] = bound
         record.step = step
         record.mean_next = mean
         record.bound_next = bound
-        self.log(edge, f"step line {line} s {step.s} g0 {step.g0} g1 {step.g1} shift {step.shift} bound {bound}")
+        self.log(edge, f"step line {line} s {step.s} g0 {step.g0} g1 {step.g1} shift {step.shift} bound {bound}"
+                       f"{' held' if record.held else ''}")
         self.schedule(record.rx_edge + self.upd_lat, PHASE_STORE, self.store_write, record)
 
     def register(self, edge, event):
@@ -629,6 +689,10 @@ class Model:
                 top.delta_cfg = data & REGISTER_FIELDS[address]
             elif address == ADDR_RAM_ADDR:
                 top.ram_addr = data & REGISTER_FIELDS[address]
+            elif address in HOLD_ADDRESSES and self.revision >= RELEASE_1_1:
+                shift = 16 if address == ADDR_ADAPT_HOLD1 else 0
+                top.hold = (top.hold & ~(0xFFFF << shift)) | (data << shift)
+                top.hold_writes.append((event.edge, address, data))
             elif address == ADDR_STATUS_CLEAR and data & 1:
                 top.overrun = 0
                 for partition in self.partitions:
@@ -641,7 +705,7 @@ class Model:
     def read_register(self, address):
         top = self.top
         if address == ADDR_ID:
-            return ID_VALUE
+            return ID_BLOCK | self.revision
         if address == ADDR_CONTROL:
             return top.control
         if address == ADDR_BOUND_FIXED:
@@ -650,6 +714,8 @@ class Model:
             return top.noise_cfg
         if address == ADDR_DELTA_CFG:
             return top.delta_cfg
+        if address in HOLD_ADDRESSES and self.revision >= RELEASE_1_1:
+            return top.hold >> (16 if address == ADDR_ADAPT_HOLD1 else 0) & 0xFFFF
         if address == ADDR_STATUS:
             return status_word(self.partitions, top)
         if address == ADDR_INIT_DONE:
@@ -666,5 +732,5 @@ class Model:
         return 0
 
 
-def run(events, upd_lat=None, checker=None, trace=None):
-    return Model(upd_lat, checker, trace).run(events)
+def run(events, upd_lat=None, checker=None, trace=None, revision=RELEASE_1_0):
+    return Model(upd_lat, checker, trace, revision).run(events)

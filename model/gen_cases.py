@@ -10,9 +10,10 @@ if __package__ in (None, ""):
 
 from model import casefile, ecmodel, signals
 from model.checks import Checker
-from model.ecmodel import (ADDR_BOUND_FIXED, ADDR_CONTROL, ADDR_ID, ADDR_INIT_DONE, ADDR_NOISE_CFG, ADDR_RAM_ADDR,
-                           ADDR_RAM_DATA0, ADDR_STATUS, ADDR_STATUS_CLEAR, KIND_READ, KIND_REF, KIND_RX, KIND_WRITE,
-                           LINES, PARTITIONS, STATUS_DEFINED, StimEvent)
+from model.ecmodel import (ADDR_ADAPT_HOLD0, ADDR_ADAPT_HOLD1, ADDR_BOUND_FIXED, ADDR_CONTROL, ADDR_ID,
+                           ADDR_INIT_DONE, ADDR_NOISE_CFG, ADDR_RAM_ADDR, ADDR_RAM_DATA0, ADDR_STATUS,
+                           ADDR_STATUS_CLEAR, KIND_READ, KIND_REF, KIND_RX, KIND_WRITE, LINES, PARTITIONS,
+                           RELEASE_1_0, RELEASE_1_1, STATUS_DEFINED, StimEvent)
 
 FRAME = 256
 LINE_SPACING = 8
@@ -53,6 +54,8 @@ class CaseBuilder:
         self.intents = []
         self.echo = {line: [] for line in ALL_LINES}
         self.exact_latency = False
+        self.revision = RELEASE_1_0
+        self.hold = 0
 
     # Register accesses
 
@@ -81,6 +84,22 @@ class CaseBuilder:
     def read_ram_word(self, ram, index):
         self.write(ADDR_RAM_ADDR, (ram << 8) | index)
         return [self.read(ADDR_RAM_DATA0 + part) for part in range(4)]
+
+    # Hold writes of release 1.1, in a gap or at a chosen edge in traffic
+
+    def write_hold(self, lines, held, edge=None):
+        for line in lines:
+            self.hold = self.hold | (1 << line) if held else self.hold & ~(1 << line)
+        for address, shift in ((ADDR_ADAPT_HOLD0, 0), (ADDR_ADAPT_HOLD1, 16)):
+            if not any(shift <= line < shift + 16 for line in lines):
+                continue
+            value = self.hold >> shift & 0xFFFF
+            if edge is None:
+                self.write(address, value)
+            else:
+                self.events.append(StimEvent(edge, KIND_WRITE, address, 0, value))
+                self.last_access = edge if self.last_access is None else max(self.last_access, edge)
+                edge += ecmodel.REGISTER_SPACING
 
     # Traffic
 
@@ -137,8 +156,8 @@ class CaseBuilder:
         return sorted(self.events, key=lambda event: event.edge)
 
 
-def simulate(events, upd_lat, checker=None):
-    return ecmodel.run(events, upd_lat=upd_lat, checker=checker)
+def simulate(events, upd_lat, checker=None, revision=RELEASE_1_0):
+    return ecmodel.run(events, upd_lat=upd_lat, checker=checker, revision=revision)
 
 
 class LostNoiseWrite(ecmodel.Model):
@@ -159,7 +178,7 @@ class LostNoiseWrite(ecmodel.Model):
 def build(builder, upd_lat, out_dir=casefile.CASES, write=True):
     events = builder.ordered()
     checker = Checker()
-    result = simulate(events, upd_lat, checker)
+    result = simulate(events, upd_lat, checker, builder.revision)
     checker.require("window", "delay", "det")
 
     reads = [event for event in events if event.kind == KIND_READ]
@@ -175,7 +194,7 @@ def build(builder, upd_lat, out_dir=casefile.CASES, write=True):
     # A case that tests the update deadline must sit on it, so one edge more of UPD_LAT has to change its cans
     others = [upd_lat + 1] if builder.exact_latency else sorted(set(UPD_LAT_RANGE) - {upd_lat})
     for other in others:
-        variant = simulate(events, other)
+        variant = simulate(events, other, revision=builder.revision)
         same_cans = [(c.rx_edge, c.line, c.update, c.data) for c in variant.cans] == \
                     [(c.rx_edge, c.line, c.update, c.data) for c in result.cans]
         same_reads = [a.value for a in variant.reads()] == [a.value for a in result.reads()]
@@ -190,8 +209,8 @@ def build(builder, upd_lat, out_dir=casefile.CASES, write=True):
 
     end = builder.end_edge()
     if write:
-        casefile.write_stim(out_dir / f"{builder.name}.stim.hex", events, end)
-        casefile.write_exp(out_dir / f"{builder.name}.exp.hex", result.cans)
+        casefile.write_stim(out_dir / f"{builder.name}.stim.hex", events, end, builder.revision)
+        casefile.write_exp(out_dir / f"{builder.name}.exp.hex", result.cans, builder.revision)
     flags = sum(can.update for can in result.cans)
     print(f"{builder.name:12s} edges {end:6d}  events {len(events):5d}  cans {len(result.cans):5d}  "
           f"updates {flags:5d}  reads {len(reads):3d}  checks {sum(checker.counts.values())}")
@@ -632,7 +651,340 @@ def post_reset():
     return case
 
 
+# Release 1.1 cases
+
+def rx_at(base, line):
+    return base + RX_DELAY + LINE_SPACING * line
+
+
+def can_words(result, lines=ALL_LINES):
+    return [(can.rx_edge, can.line, can.update, can.data) for can in result.cans if can.line in lines]
+
+
+def frame_of(bases, edge):
+    return max(index for index, base in enumerate(bases) if base <= edge)
+
+
+def applied_by_frame(result, bases, line):
+    return {frame_of(bases, record.ref_edge): record.applied for record in result.passes if record.line == line}
+
+
+def fetched_words(result):
+    """Every RAM word fetched through the register port, as (ram, index, word)."""
+    words = []
+    ram_addr = 0
+    parts = []
+    for access in result.registers:
+        if access.write and access.address == ADDR_RAM_ADDR:
+            ram_addr = access.value
+        elif not access.write and ADDR_RAM_DATA0 <= access.address <= ADDR_RAM_DATA0 + 3:
+            parts.append(access.value)
+            if len(parts) == 4:
+                word = sum(part << (16 * index) for index, part in enumerate(parts))
+                words.append((ram_addr >> 8 & 1, ram_addr & 0x3F, word))
+                parts = []
+    return words
+
+
+def without_hold_writes(events):
+    return [event for event in events if not (event.kind == KIND_WRITE and event.a in ecmodel.HOLD_ADDRESSES)]
+
+
+class FlippedHold(ecmodel.Model):
+    """Release 1.1 with the hold decision of one error message inverted."""
+
+    def __init__(self, upd_lat, line, rx_edge):
+        super().__init__(upd_lat, revision=RELEASE_1_1)
+        self.flipped = (line, rx_edge)
+
+    def held(self, record):
+        return super().held(record) ^ int((record.line, record.rx_edge) == self.flipped)
+
+
+HOLD_LEAD = 40
+
+# Line: first held sample and first free one, by frame
+HELD_FRAMES = {9: (16, 28), 22: (20, 32)}
+HOLD_CASE_FRAMES = 45
+NOISE_CHANGE_FRAME = 23
+
+
+def hold():
+    # Lines 9 and 22 are each held for twelve samples while every line adapts with estimated bounds.
+    # Midway NOISE_CFG raises the bound multiple, which acts on the held lines too.
+    case = CaseBuilder("hold", echo_lines())
+    case.revision = RELEASE_1_1
+    bases = []
+    for index in range(HOLD_CASE_FRAMES):
+        if index == NOISE_CHANGE_FRAME:
+            case.read(ADDR_ADAPT_HOLD0)
+            case.read(ADDR_ADAPT_HOLD1)
+            case.write(ADDR_NOISE_CFG, 0x0804)
+            case.read_ram_word(1, 9)
+        base = case.frame()
+        bases.append(base)
+        for line, (first, stop) in HELD_FRAMES.items():
+            if index in (first, stop):
+                case.write_hold([line], index == first, rx_at(base, line) - HOLD_LEAD)
+    case.read(ADDR_ADAPT_HOLD0)
+    case.read(ADDR_ADAPT_HOLD1)
+    case.read_status()
+    for line in HELD_FRAMES:
+        case.read_ram_word(1, line)
+
+    def line_errors(result, line, first, stop):
+        return [error for error in result.errors
+                if error.line == line and rx_at(bases[first], line) <= error.rx_edge < rx_at(bases[stop], line)]
+
+    def taps_stop(result):
+        for line, (first, stop) in HELD_FRAMES.items():
+            passes = [record for record in result.passes if record.line == line]
+            during = [record for record in passes if bases[first] + 256 <= record.ref_edge < bases[stop] + 256]
+            after = [record for record in passes if record.ref_edge >= bases[stop] + 256]
+            if len(during) != stop - first or any(record.applied for record in during) or \
+                    not any(record.applied for record in after):
+                return False
+        return True
+
+    def every_message_held(result):
+        return all([error.rx_edge for error in result.errors if error.line == line and error.held] ==
+                   [error.rx_edge for error in line_errors(result, line, first, stop)]
+                   and len(line_errors(result, line, first, stop)) == stop - first
+                   for line, (first, stop) in HELD_FRAMES.items())
+
+    def means_kept(result):
+        for line, (first, stop) in HELD_FRAMES.items():
+            errors = line_errors(result, line, first, stop)
+            if len({error.mean_next for error in errors}) != 1 or len({error.bound_next for error in errors}) != 2:
+                return False
+        return True
+
+    def neighbours_undisturbed(result):
+        variant = simulate(without_hold_writes(case.ordered()), result.upd_lat, revision=RELEASE_1_1)
+        others = [line for line in ALL_LINES if line not in HELD_FRAMES]
+        return can_words(variant, others) == can_words(result, others) and \
+            all(can_words(variant, [line]) != can_words(result, [line]) for line in HELD_FRAMES)
+
+    case.intent("lines 9 and 22 apply no step while held and adapt again after the clear", taps_stop)
+    case.intent("exactly the samples between set and clear are held", every_message_held)
+    case.intent("a held line keeps its mean, and its bound follows only the new multiple", means_kept)
+    case.intent("every other line gives the cans of a run without the hold", neighbours_undisturbed)
+    case.intent("ADAPT_HOLD reads 0x0200 and 0x0040 while held, then zero",
+                lambda result: [access.value for access in result.reads() if access.address in ecmodel.HOLD_ADDRESSES]
+                == [0x0200, 0x0040, 0x0000, 0x0000])
+    case.intent("no protocol error", lambda result: status_reads(result) == [0x0001])
+    return case
+
+
+NOISE_LINES = (0, 13, 22, 31)
+
+
+def hold_all():
+    lines = {line: signals.LineSignal(signals.generator("hold-all", line),
+                                      signals.uniform_reference(signals.generator("hold-all-reference", line)),
+                                      received=signals.uniform_received(signals.generator("hold-all-received", line)))
+             for line in ALL_LINES}
+    case = CaseBuilder("hold_all", lines)
+    case.revision = RELEASE_1_1
+    case.write(ADDR_CONTROL, 1)
+    case.write(ADDR_BOUND_FIXED, 0)
+    case.frames(8)
+    for line in NOISE_LINES:
+        case.read_ram_word(1, line)
+
+    # Every line held, every sample flagged
+    case.write_hold(ALL_LINES, True)
+    case.mark("held")
+    case.frames(8)
+    for line in NOISE_LINES:
+        case.read_ram_word(1, line)
+    case.read(ADDR_ADAPT_HOLD0)
+    case.read(ADDR_ADAPT_HOLD1)
+
+    # The fixed bound, and its release with the restart of every mean, still act on held lines
+    case.write(ADDR_BOUND_FIXED, 300)
+    case.mark("bound")
+    case.frames(4)
+    case.write(ADDR_CONTROL, 0)
+    case.mark("restart")
+    case.frames(4)
+    for line in NOISE_LINES:
+        case.read_ram_word(1, line)
+
+    # Both halves released in traffic, lines 0 to 15 first
+    case.mark("released")
+    base = case.frame()
+    case.write_hold(ALL_LINES, False, base + 64)
+    case.frames(7)
+    case.read_status()
+
+    def no_step(result):
+        passes = [record for record in result.passes
+                  if case.marks["held"] + 256 <= record.ref_edge < case.marks["released"] + 256]
+        return len(passes) == 16 * LINES and not any(record.applied for record in passes)
+
+    # The first sample after the restart still compares with the fixed bound
+    def all_flagged(result):
+        errors = errors_between(result, case.marks["held"], case.marks["bound"]) + \
+            errors_between(result, case.marks["restart"], case.marks["released"], skip_first=True)
+        return len(errors) == 11 * LINES and all(error.flag for error in errors)
+
+    def bound_acts(result):
+        errors = errors_between(result, case.marks["bound"], case.marks["restart"], skip_first=True)
+        return any(not error.flag for error in errors) and all(error.bound == 300 for error in errors)
+
+    def means(result):
+        words = [word for ram, _, word in fetched_words(result) if ram == 1]
+        count = len(NOISE_LINES)
+        before, during, restarted = words[:count], words[count:2 * count], words[2 * count:]
+        return before == during and all(word & 0xFFFFFF for word in before) and not any(restarted)
+
+    def resumed(result):
+        passes = [record for record in result.passes if record.ref_edge >= case.marks["released"] + 512]
+        return all(any(record.applied for record in passes if record.line == line) for line in ALL_LINES)
+
+    case.intent("no pass applies a step while every line is held", no_step)
+    case.intent("every sample is flagged while held with a zero bound, the bound of 300 aside", all_flagged)
+    case.intent("a fixed bound of 300 clears the flag of small errors on held lines", bound_acts)
+    case.intent("held means do not move, and the restart clears them", means)
+    case.intent("every line adapts again after the release", resumed)
+    case.intent("ADAPT_HOLD reads 0xFFFF twice",
+                lambda result: [access.value for access in result.reads() if access.address in ecmodel.HOLD_ADDRESSES]
+                == [0xFFFF, 0xFFFF])
+    case.intent("no protocol error", lambda result: status_reads(result) == [0x0001])
+    return case
+
+
+# Hold writes in each phase of one sample's update, as (phase, line, offset of the write from the rx edge).
+# The core performs a write 11 to 16 edges after its edge, so it lands before the read at R+5, in the
+# solver (up to R+UPD_LAT), in the update store (up to the next pass start at R+132) or during that pass.
+PARKED_EDGES = 200
+HOLD_PHASES = (("before", 3, -HOLD_LEAD), ("solver", 12, 2), ("store", 17, 60), ("pass", 30, 130))
+PHASE_SET_FRAME = 6
+PHASE_CLEAR_FRAME = 13
+
+
+def hold_phases():
+    case = CaseBuilder("hold_phases", echo_lines())
+    case.revision = RELEASE_1_1
+    case.write(ADDR_CONTROL, 1)
+    case.write(ADDR_BOUND_FIXED, 0)
+    bases = []
+    writes = []
+    while len(bases) < 21:
+        base = case.frame()
+        bases.append(base)
+        for held, first in ((True, PHASE_SET_FRAME), (False, PHASE_CLEAR_FRAME)):
+            index = len(bases) - 1 - first
+            if 0 <= index < len(HOLD_PHASES):
+                phase, line, offset = HOLD_PHASES[index]
+                case.write_hold([line], held, rx_at(base, line) + offset)
+                writes.append((phase, line, held, len(bases) - 1, rx_at(base, line) + offset))
+    case.read(ADDR_ADAPT_HOLD0)
+    case.read(ADDR_ADAPT_HOLD1)
+    case.read_status()
+
+    # The first held sample and the first free one, by frame, as the specification gives them
+    def held_samples(phase, frame):
+        return frame if phase == "before" else frame + 1
+
+    def outcomes(result):
+        for phase, line, _ in HOLD_PHASES:
+            set_frame = next(frame for name, _, held, frame, _ in writes if name == phase and held)
+            clear_frame = next(frame for name, _, held, frame, _ in writes if name == phase and not held)
+            first_held = held_samples(phase, set_frame)
+            first_free = held_samples(phase, clear_frame)
+            applied = applied_by_frame(result, bases, line)
+            for frame in range(1, len(bases)):
+                if applied[frame] != (not first_held <= frame - 1 < first_free):
+                    return False
+        return True
+
+    # At most one step is applied after a hold is set, by a pass that ends within PARKED_EDGES of the write
+    def parked(result):
+        for phase, line, held, _, edge in writes:
+            if not held:
+                continue
+            performed = edge + ecmodel.HOLD_WRITE_FIRST
+            cleared = next(other for name, _, still, _, other in writes if name == phase and not still)
+            later = [record.edge for record in result.passes
+                     if record.line == line and record.applied and performed <= record.edge < cleared]
+            if len(later) > 1 or any(start + ecmodel.PASS_EDGES > performed + PARKED_EDGES for start in later):
+                return False
+        return True
+
+    def each_decision_shows(result):
+        for _, line, _, frame, _ in writes:
+            for sample in (frame, frame + 1):
+                variant = FlippedHold(result.upd_lat, line, rx_at(bases[sample], line)).run(case.ordered())
+                if can_words(variant) == can_words(result):
+                    return False
+        return True
+
+    case.intent("each write's line applies its last and first steps as the specification gives", outcomes)
+    case.intent(f"at most one step follows a hold, applied within {PARKED_EDGES} edges of the write", parked)
+    case.intent("the hold decision of either sample next to each write shows in the cans", each_decision_shows)
+    case.intent("ADAPT_HOLD reads zero after every clear",
+                lambda result: [access.value for access in result.reads() if access.address in ecmodel.HOLD_ADDRESSES]
+                == [0x0000, 0x0000])
+    case.intent("no protocol error", lambda result: status_reads(result) == [0x0001])
+    return case
+
+
+# Hold writes at both ends of their timing window: a write raised at R-12 is performed at R-1 to R+4 and
+# holds (or frees) the sample received at R, one raised at R-6 is performed at R+5 to R+10 and leaves
+# that sample as it was. The received samples of the two lines move by -4 to 3 edges, so that the
+# writes of each kind meet all 16 phases of reg_clk against core_clk.
+EDGE_LINES = (5, 26)
+EDGE_OFFSETS = (ecmodel.HOLD_READ - 1 - ecmodel.HOLD_WRITE_LAST, ecmodel.HOLD_READ - ecmodel.HOLD_WRITE_FIRST)
+EDGE_SHIFTS = range(-4, 4)
+
+
+def hold_edges():
+    case = CaseBuilder("hold_edges", echo_lines())
+    case.revision = RELEASE_1_1
+    case.write(ADDR_CONTROL, 1)
+    case.write(ADDR_BOUND_FIXED, 0)
+    case.frames(4)
+    writes = []
+    held = False
+    for line in EDGE_LINES:
+        for index in range(2 * len(EDGE_SHIFTS)):
+            offset = EDGE_OFFSETS[index % 2]
+            shift = EDGE_SHIFTS[index // 2]
+            base = case.frame(rx_shift={line: shift})
+            received = rx_at(base, line) + shift
+            held = not held
+            case.write_hold([line], held, received + offset)
+            writes.append((line, received, offset, held))
+    case.frames(2)
+    case.read(ADDR_ADAPT_HOLD0)
+    case.read(ADDR_ADAPT_HOLD1)
+    case.read_status()
+
+    def decisions(result):
+        held_at = {(error.line, error.rx_edge): error.held for error in result.errors}
+        return all(held_at[(line, received)] == (held if offset == EDGE_OFFSETS[0] else not held)
+                   for line, received, offset, held in writes)
+
+    def phases(result):
+        residues = [{(received + offset) % 16 for _, received, offset, _ in writes if offset == kind}
+                    for kind in EDGE_OFFSETS]
+        return all(len(found) == 16 for found in residues)
+
+    def each_decision_shows(result):
+        return all(can_words(FlippedHold(result.upd_lat, line, received).run(case.ordered())) != can_words(result)
+                   for line, received, _, _ in writes)
+
+    case.intent("a write raised at R-12 decides the sample at R, one raised at R-6 the next one", decisions)
+    case.intent("the writes of each kind meet all 16 phases of the register clock", phases)
+    case.intent("the hold decision of each sample at a write shows in the cans", each_decision_shows)
+    case.intent("no protocol error", lambda result: status_reads(result) == [0x0001])
+    return case
+
+
 CASES = (virus, traffic, impulse, correlated, neighbours, protocol, bounds, deadline, post_reset)
+HOLD_CASES = (hold, hold_all, hold_phases, hold_edges)
 
 
 # Convergence data
@@ -671,7 +1023,7 @@ def main():
     casefile.CASES.mkdir(parents=True, exist_ok=True)
     print(f"UPD_LAT {upd_lat}")
     results = {}
-    for make in CASES:
+    for make in CASES + HOLD_CASES:
         case = make()
         results[case.name] = build(case, upd_lat)
     write_convergence()

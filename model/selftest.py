@@ -85,9 +85,37 @@ def broken_history():
         ecmodel.Partition.delay_line = original
 
 
+def hold_timing():
+    """A hold write must decide its sample only where the bench's write timing allows one answer."""
+    def run_with_write(offset, revision):
+        case = gen_cases.CaseBuilder("hold_timing", gen_cases.echo_lines())
+        case.frames(3)
+        base = case.frame()
+        case.write_hold([12], True, gen_cases.rx_at(base, 12) + offset)
+        case.frames(2)
+        case.read(ecmodel.ADDR_ADAPT_HOLD0)
+        case.read(ecmodel.ADDR_ID)
+        result = ecmodel.run(case.ordered(), upd_lat=48, revision=revision)
+        received = gen_cases.rx_at(base, 12)
+        return result, next(error.held for error in result.errors if error.line == 12 and error.rx_edge == received)
+
+    first, last = gen_cases.EDGE_OFFSETS
+    for offset in range(first - 2, last + 3):
+        result, held = run_with_write(offset, ecmodel.RELEASE_1_1)
+        hazard = any("hold bit" in text for text in result.hazards())
+        expected = "hazard reported" if first < offset < last else "sample held" if offset <= first else "sample free"
+        found = "hazard reported" if hazard else "sample held" if held else "sample free"
+        report(f"hold write raised at R{offset:+d}: {expected}", found == expected, found)
+
+    result, held = run_with_write(first, ecmodel.RELEASE_1_0)
+    reads = [access.value for access in result.reads()]
+    report("release 1.0 ignores the hold registers and reads ID 0xEC01", not held and reads == [0, 0xEC01],
+           ", ".join(f"0x{value:04X}" for value in reads))
+
+
 def case_files():
     paths = case_paths([])
-    expected = {make.__name__ for make in gen_cases.CASES}
+    expected = {make.__name__ for make in gen_cases.CASES + gen_cases.HOLD_CASES}
     found = {path.name.replace(".stim.hex", "") for path in paths}
     report("every case file is present", expected <= found, ", ".join(sorted(expected - found)))
     upd_lat = ecmodel.load_upd_lat(warn=False)
@@ -109,6 +137,7 @@ def main():
     wrong_inputs()
     broken_history()
     invariants_on_cases()
+    hold_timing()
     case_files()
     print(f"{len(failures)} failed" if failures else "all passed")
     return 1 if failures else 0

@@ -141,4 +141,4 @@ reason = "Scan flops are swapped in after the floorplan and stitched after a fir
 [[extra_bench]]
 top = "gangkhar_ec_tb"
 files = ["build/eco/tb/gangkhar_ec_tb.sv"]
-plusargs = ["+test=hold", "+test=hold_all", "+test=hold_phases", "+test=hold_resets"]
+plusargs = ["+test=hold", "+test=hold_all", "+test=hold_phases", "+test=hold_edges", "+test=hold_resets"]
