@@ -300,9 +300,10 @@ read point was fixed, nor in the resets, the test modes or all lines held.
        ``R+4`` holds the sample, one at ``R+5`` or later does not. The
        solver's order and the exactness of ``UPD_LAT`` are stated with the
        window exception.
-     - hold bench runs (write phases), equivalence of the ECO netlist with the
-       RTL
-     - open
+     - bench runs ``hold_edges``, which fails with the bit read one edge
+       later, and ``hold_phases``, and the equivalence of the ECO netlist with
+       the RTL
+     - passed
    * - DR-25
      - medium
      - A write whose handshake spans the line's read point matched neither
@@ -310,8 +311,9 @@ read point was fixed, nor in the resets, the test modes or all lines held.
        fall there.
      - A row says the order is free for that sample and fixed for every later
        one, with the edges.
-     - hold bench runs (write phases)
-     - open
+     - bench run ``hold_edges`` (the model reports writes inside that window
+       as a hazard, and the case places none there)
+     - passed
    * - DR-26
      - medium
      - "While held, no coefficient changes" failed for a step decided before
@@ -320,8 +322,8 @@ read point was fixed, nor in the resets, the test modes or all lines held.
      - The promise now starts at the first held sample. At most one earlier
        step is applied, in the next accepted pass, and software can take the
        line as parked 200 cycles after ``reg_ack`` at the nominal schedule.
-     - hold bench runs (one line held and released, write phases)
-     - open
+     - bench runs ``hold`` (one line held and released) and ``hold_phases``
+     - passed
    * - DR-27
      - low
      - The first row of the write-phase table had no lower bound: a write
@@ -345,16 +347,16 @@ read point was fixed, nor in the resets, the test modes or all lines held.
        writes are one handshake apart, about 48 cycles.
      - The specification gives the gap and says that no single sample divides
        all 32 lines.
-     - hold bench run (every line held)
-     - open
+     - bench run ``hold_all`` (every line held, released in two writes)
+     - passed
    * - DR-30
      - low
      - Text left stale by the change: the update store's enable, the note on
        changes after the freeze, the integration notes' configuration list
        after a core reset and power-up, and the chain flop counts.
-     - Each is updated.
+     - Each is updated, the chain counts from the scan check of run 019.
      - document only
-     - open
+     - passed
    * - DR-31
      - low
      - The ID's new revision named a release that nothing else mentioned,

@@ -10,13 +10,46 @@ collects what the chip needs to place, connect, time, power and test the
 strip. Port lists, the register map and the exact transfer rules are in the
 interface specification, and the design itself in the specification.
 
+Release 1.1
+===========
+
+Release 1.1 adds a per-line adaptation hold, made as an ECO on the routed
+release 1.0 top. For the chip it changes only what software sees and the
+views:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Release 1.1 against release 1.0
+   * - Register map
+     - ADAPT_HOLD0 (0x06, lines 15 to 0) and ADAPT_HOLD1 (0x07, lines 31 to
+       16) are new, read/write and 0 after a core reset. Both addresses read
+       0 and ignored writes before.
+   * - ID
+     - 0xEC02, so that software can tell the releases apart (0xEC01 before)
+   * - ``can_update``
+     - unchanged in meaning (``|e|`` above the bound). On a held line no step
+       follows it.
+   * - Views
+     - every view of the strip is new, from the ECO's layout. The
+       partition's views are the same files as release 1.0's.
+   * - Pins, outline, supply taps
+     - unchanged: the same 152 pins at the same places, the same
+       7,599.36 x 827.82 um outline, the same twelve TopMetal2 taps
+   * - Port budgets, latency, clocks
+     - unchanged budgets, still 7 cycles from ``rx`` to ``can``, and the same
+       clock ports and tree, with the new registers on existing leaves
+
+
 Views
 =====
 
 ``make handoff`` builds every view of both levels from the committed files,
 under ``build/handoff/gangkhar_ec`` and ``build/handoff/ec_partition``, and
-``make handoff-check`` reads each one back. Release 1.0's views come from
-run 018 in the run records.
+``make handoff-check`` reads each one back. Release 1.1's views come from
+run 019 in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -39,9 +72,10 @@ run 018 in the run records.
        taps present on TopMetal2
    * - Timing views
      - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
-     - the partition's views are the ones that the top's sign-off reads, and
-       each port arc agrees with the partition's routed timing within 5 ps
-       (largest difference 1.4 ps). The strip's views are parsed only.
+     - each port arc held to the level's routed timing at each corner. The
+       partition's agree within 5 ps (largest difference 1.4 ps) and are the
+       ones that the top's sign-off reads. The strip's are never optimistic
+       by more than 1.4 ps, and pessimistic by up to 11.3 ps (below)
    * - Parasitics
      - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
      - read in every timing session, with no loaded net left out
@@ -57,8 +91,13 @@ run 018 in the run records.
 The SDC is written once for each corner, because its port budgets count from
 the clock arrival of a port register, and that arrival differs by corner.
 The strip's Liberty is a func-mode model: ``scan_in`` has no arcs, and
-``write_timing_model`` leaves out exceptions given with ``-to`` or
-``-through``. Its arcs were not compared with the strip's own routed timing.
+exceptions given with ``-to`` or ``-through`` are left out. Its 258 arcs a
+corner were compared with the strip's routed timing (run 019). The largest
+differences are +11.3 ps at the slow corner, -6.4 ps at typ and -3.7 ps at
+fast, all at ``scan_out`` and all on the safe side: the view's tables for the
+drive-1 buffers at those pins keep three load points, so at 20 fF it is
+later than the layout. The register port's hold arcs are up to 9.4 ps
+pessimistic as well. No arc is optimistic by more than 1.4 ps.
 
 Outline and pins
 ================
@@ -128,9 +167,9 @@ and start with VDD half a pitch from the west end, at a pitch of 633.28 um:
      - 949.92, 2,216.48, 3,483.04, 4,749.60, 6,016.16, 7,282.72 at y = 402.91
 
 The chip's TopMetal2 must reach every tap. At 1.25 times virus power the
-strip itself, partitions included, takes 0.48% of VDD and 0.40% of VSS
-between its taps and its worst cell (run 018). Of the 2% allowed per rail,
-the chip's grid may therefore take the rest, 1.52% on VDD and 1.60% on
+strip itself, partitions included, takes 0.49% of VDD and 0.40% of VSS
+between its taps and its worst cell (run 019). Of the 2% allowed per rail,
+the chip's grid may therefore take the rest, 1.51% on VDD and 1.60% on
 VSS, at every tap. The strip's worst clock buffer or SRAM pin sees 0.42%,
 against 1.5%.
 
@@ -160,7 +199,7 @@ may have any phase. The block uses the rising edges only.
 
 The insertion delay from each clock port to the clock pins of the registers
 is given below, as late arrivals with the 5% derates, from
-``make handoff-clocks`` (run 018). Registers inside the partitions add the
+``make handoff-clocks`` (run 019). Registers inside the partitions add the
 partition's own tree (from its clock pin) to the strip's arrival at that pin.
 The banks' clocks are advanced on purpose by about 0.65 ns at the slow corner,
 as the specification explains, and are not counted in the partition rows.
@@ -174,9 +213,9 @@ as the specification explains, and are not counted in the partition rows.
      - typ
      - fast
    * - ``core_clk``, top registers
-     - 2.744 to 3.042
-     - 1.743 to 1.941
-     - 1.180 to 1.327
+     - 2.744 to 3.055
+     - 1.743 to 1.949
+     - 1.181 to 1.333
    * - ``core_clk``, partition registers
      - 2.005 to 3.058
      - 1.278 to 1.918
@@ -187,7 +226,7 @@ as the specification explains, and are not counted in the partition rows.
      - 0.592 to 0.606
 
 At the slow corner the strip's arrival at each partition's clock pin is
-1.363 to 1.480 ns, and the partition's own tree adds 0.642 to 1.578 ns, most
+1.364 to 1.481 ns, and the partition's own tree adds 0.642 to 1.578 ns, most
 of that spread from the lane clock gates' branches. The registers at the
 strip's sample ports sit within 0.076 ns of each other (2.835 to 2.910 ns),
 and those of ``reg_clk`` within 0.031 ns. The chip balances its ``core_clk``
@@ -215,7 +254,8 @@ later (256 clear cycles plus the reset and status stages).
 3. Read STATUS. The read is acknowledged when initialization has finished,
    and ready (bit 0) reads 1. A timeout of 10 us on this read is ample.
 4. Write NOISE_CFG, DELTA_CFG, BOUND_FIXED and CONTROL where the reset values
-   do not suit.
+   do not suit, and ADAPT_HOLD0 and ADAPT_HOLD1 for lines that must not adapt
+   yet.
 5. Start the references and then the received samples on the nominal
    schedule.
 6. Read STATUS from time to time, and write STATUS_CLEAR after handling an
@@ -280,8 +320,9 @@ before the next access. The master should never abandon an access: an access
 issued during reset or initialization is simply acknowledged later.
 
 * After a core reset every register is at its reset value, so the
-  configuration (NOISE_CFG, DELTA_CFG, CONTROL, BOUND_FIXED) is written
-  again.
+  configuration (NOISE_CFG, DELTA_CFG, CONTROL, BOUND_FIXED, ADAPT_HOLD0 and
+  ADAPT_HOLD1) is written again. A line that software held is adapting again
+  until then.
 * After ``reg_rst_n`` alone, a write that was interrupted may or may not have
   been performed. Every register write can be repeated safely, so it is
   repeated.
@@ -289,6 +330,14 @@ issued during reset or initialization is simply acknowledged later.
   set.
 * A RAM word is read by writing RAM_ADDR, then reading RAM_DATA0 (which
   fetches the word) and RAM_DATA1 to RAM_DATA3.
+
+To park line 21 with the taps that it holds, set bit 5 of ADAPT_HOLD1 (line
+21 is bit ``21 - 16``), keeping the bits of the other lines. Its adaptation
+stops from the first sample whose error message reads the bit, its
+coefficients change at most once more, and 200 ``core_clk`` cycles after
+``reg_ack`` the line is parked while its references keep to the schedule.
+Clearing the bit lets it adapt again from the next sample. The exact edges
+are in the interface specification.
 
 For example, to read the correlation terms of line 5, write 0x000A to
 RAM_ADDR and read RAM_DATA0 to RAM_DATA3. ``r00`` is bits 29:0 of the
@@ -326,14 +375,15 @@ Test
      - 689, 689, 689 and 688 in every partition
    * - 16 to 18
      - ``core_clk``
-     - 1,087 each
+     - 1,126, 1,087 and 1,087 (chain 16 took the 39 registers of release
+       1.1)
    * - 19
      - ``reg_clk``
      - 50
 
 Shift runs both clocks at 25 MHz with ``test_mode`` and ``scan_en`` high. A
 capture cycle drops ``scan_en`` with ``test_mode`` still high and pulses the
-clocks at their functional rates. The longest chain takes 1,087
+clocks at their functional rates. The longest chain takes 1,126
 shift cycles to load. Every chain was shifted through in simulation on both
 routed netlists (the own checks). The SRAMs are not scanned and their BIST
 pins are tied off inside the block, so the test program must treat their
@@ -344,7 +394,7 @@ Power
 =====
 
 Sign-off's power at the typical corner (1.2 V, 25 C), from a simulation of
-the final netlists with their parasitics (run 018):
+the final netlists with their parasitics (run 019):
 
 .. list-table::
    :header-rows: 1
@@ -356,12 +406,12 @@ the final netlists with their parasitics (run 018):
      - Strip
    * - Virus: every line updating every sample
      - 36.1 mW
-     - 39.3 mW
-     - 183.6 mW
+     - 39.7 mW
+     - 184.0 mW
    * - Traffic: the bench's traffic run
      - 26.2 mW
-     - 37.3 mW
-     - 142.1 mW
+     - 37.7 mW
+     - 142.4 mW
 
 The top alone is the strip less its four partitions. The IR limits hold at
 1.25 times the virus figure. ``make signoff-traffic-power`` gives the traffic

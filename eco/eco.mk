@@ -123,3 +123,12 @@ eco-picture: eco-final
 	    AREA="$(ECO_REGION)" OUT=$(abspath $(ECO_TOP_DIR))/eco_region.png QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_init -gui -exit eco/hold_picture.tcl > $(ECO_TOP_DIR)/picture.log 2>&1
 	@grep '^picture' $(ECO_TOP_DIR)/picture.log
+
+# The documents' pictures of release 1.1: the routed strip and the ECO's region
+.PHONY: eco-doc-pictures
+eco-doc-pictures: eco-final eco-picture
+	TOP_BUILD_DIR=$(abspath $(ECO_TOP_DIR)) STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/top/picture.tcl \
+	    > $(ECO_TOP_DIR)/routed_picture.log 2>&1
+	mkdir -p doc/images
+	convert $(ECO_TOP_DIR)/final.png -resize 1600x -colors 128 doc/images/gangkhar_ec_routed.png
+	convert $(ECO_TOP_DIR)/eco_region.png -resize 1100x -colors 128 doc/images/gangkhar_ec_eco_region.png

@@ -237,6 +237,15 @@ for the partition.
      - 0
      - 0
      - 469,064 um2
+   * - 019
+     - gangkhar_ec
+     - release 1.1: hold ECO on the release layout, whole sign-off, PASS
+     - +0.314
+     - 0
+     - +0.137
+     - 0
+     - 0
+     - 474,780 um2
 
 The records: `001-partition-placement.rst`_, `002-top-scan-budgets.rst`_,
 `003-top-synthesis-margin.rst`_, `006-partition-first-route.rst`_,
@@ -245,7 +254,8 @@ The records: `001-partition-placement.rst`_, `002-top-scan-budgets.rst`_,
 `011-top-routed-timing.rst`_, `012-partition-signoff-packed-tags.rst`_,
 `013-partition-three-lanes.rst`_, `014-top-signoff.rst`_,
 `015-rtl-freeze-outline.rst`_, `016-routed-timing-correlation.rst`_,
-`017-noise-write-back.rst`_, `018-release-1.0.rst`_.
+`017-noise-write-back.rst`_, `018-release-1.0.rst`_,
+`019-release-1.1-hold-eco.rst`_.
 
 .. _001-partition-placement.rst: 001-partition-placement.rst
 .. _002-top-scan-budgets.rst: 002-top-scan-budgets.rst
@@ -263,3 +273,4 @@ The records: `001-partition-placement.rst`_, `002-top-scan-budgets.rst`_,
 .. _016-routed-timing-correlation.rst: 016-routed-timing-correlation.rst
 .. _017-noise-write-back.rst: 017-noise-write-back.rst
 .. _018-release-1.0.rst: 018-release-1.0.rst
+.. _019-release-1.1-hold-eco.rst: 019-release-1.1-hold-eco.rst

@@ -28,3 +28,18 @@ gangkhar_ec,setup_slack_ns,0.612321
 gangkhar_ec,synth_cells,20463
 gangkhar_ec,timed_endpoints,21806
 gangkhar_ec,wire_length_um,2.75592e+06
+gangkhar_ec_eco,bench_cancelled_msps,16.67
+gangkhar_ec_eco,bench_rx_to_can_cycles,7
+gangkhar_ec_eco,cell_area_um2,474778
+gangkhar_ec_eco,core_area_um2,6.2909e+06
+gangkhar_ec_eco,die_area_um2,6.2909e+06
+gangkhar_ec_eco,excepted_endpoints,824
+gangkhar_ec_eco,exceptions,14
+gangkhar_ec_eco,hold_slack_ns,0.13671
+gangkhar_ec_eco,max_delays_ns,7.5
+gangkhar_ec_eco,period_ns,7.5
+gangkhar_ec_eco,power_mw,183.987
+gangkhar_ec_eco,setup_slack_ns,0.314083
+gangkhar_ec_eco,synth_cells,20784
+gangkhar_ec_eco,timed_endpoints,22072
+gangkhar_ec_eco,wire_length_um,2.82159e+06
