@@ -1484,7 +1484,9 @@ register for each partition, and the divider adds 2,315 for its eight
 stages, which both numerators pass one cycle apart. Everything outside the
 solver comes to 3,380 cells, about a quarter of the plan. The top's count
 includes the noise estimator's held result, which was added after the freeze
-to mend the write-back (run 017).
+to mend the write-back (run 017). The table is release 1.0's. Release 1.1's
+adaptation hold adds 230 cells to the routed top as an ECO, and 363 with the
+repair's buffers. The new RTL synthesized whole comes to 20,784 cells.
 
 Changes after the freeze
 ========================
