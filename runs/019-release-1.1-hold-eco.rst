@@ -184,15 +184,40 @@ mutant drawn in the new logic, caught by regport.
 Sign-off
 --------
 
-::
+The first whole run in the project's tree wrote the record rows of
+``gangkhar_ec_eco``::
 
    SIGNOFF PASS gangkhar_ec_eco: 31 passed; not applicable: rebuilt, faults, record
    PASS  frozen       5 of 5 items passed
    PASS  goals        5 of 5 items passed
    goals cells_moved 0 (at most 0), cells_removed 0 (at most 0), cells_resized 0 (at most 0)
 
-That run wrote the record rows of ``gangkhar_ec_eco``. The release run from a
-fresh clone is in the README.
+We then cloned commit 002a380 into an empty folder with an empty build folder
+and ran, in order: ``make signoff``, which rebuilt both levels and the ECO
+from the committed files, ran the whole sign-off of each and then the own
+checks, the base digests and the ECO's proof (21 minutes); ``signoff run
+--release`` on both levels; and ``make handoff-check handoff-arcs-fails
+handoff-clocks``. Every step passed, and the ECO's DEF and netlist have the
+same checksums as in the project's tree::
+
+   SIGNOFF PASS ec_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS gangkhar_ec_eco: 31 passed; not applicable: lock, rebuilt, faults
+   own checks: 6 passed, 0 failed
+   equivalence of gangkhar_ec (build/eco/top/final.v): exit 0
+
+   signoff run signoff/ec_partition.toml --release
+   SIGNOFF PASS ec_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   signoff run signoff/gangkhar_ec_eco.toml --release
+   SIGNOFF PASS gangkhar_ec_eco: 31 passed; not applicable: lock, rebuilt, faults
+
+The lock is not applicable in a clone without the project's lock folder
+beside it, as in CI, and passed in the project's tree. At the release the
+extra bench does not count, and the main bench alone still reaches 99.4% of
+lines and 98.9% of branches and catches 29 of 30 mutants (18 of 20 in
+control). ``make handoff-check`` passed all 44 lines. The kit's extra DRC
+rules ran on the ECO's layout in a run of their own (``make
+signoff-top-extra``, 2,573 s) with no marker. CI (``.ci/run`` on a fresh
+clone with an empty HOME) gave 16 passed, 0 failed.
 
 Not checked
 -----------

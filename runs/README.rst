@@ -238,8 +238,18 @@ for the partition.
      - 0
      - 469,064 um2
    * - 019
+     - ec_partition
+     - release 1.1: fresh clone, whole and release sign-off, PASS (as released)
+     - +0.406
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 331,504 um2 (52.6%)
+   * - 019
      - gangkhar_ec
-     - release 1.1: hold ECO on the release layout, whole sign-off, PASS
+     - release 1.1: hold ECO on the release layout, fresh clone, whole and
+       release sign-off, PASS
      - +0.314
      - 0
      - +0.137
