@@ -98,8 +98,8 @@ sign-off on its top.
 
 ## What is closed and what is open
 
-Closed in this release: the adaptation hold and its review findings
-(DR-24 to DR-31); the comparison of the strip's Liberty with its routed
+Closed in this release are the adaptation hold with its review findings
+(DR-24 to DR-31), and the comparison of the strip's Liberty with its routed
 timing.
 
 Open, and listed here because nothing in sign-off fails on them:
