@@ -17,21 +17,6 @@ json_list = $(shell python3 -c 'import functools, json, sys; print(" ".join(func
 PARTITION_RTL := $(call json_list,designs/ec_partition.json,files)
 TOP_RTL := $(call json_list,designs/gangkhar_ec.json,files)
 
-# Release 1.1 delivers the top that the hold ECO (eco/) makes on the release
-# 1.0 layout. rtl/ and tb/ stay as released and rebuild that layout; the new
-# top's sources are patched copies under build/eco, and its sign-off
-# configuration is signoff/gangkhar_ec_eco.toml.
-SIGNED_TOP := gangkhar_ec_eco
-SIGNED_TOP_RTL = $(ECO_RTL_FILES)
-SIGNED_BENCH_FILES = $(ECO_BENCH_FILES)
-CHECK_SIGNOFF_gangkhar_ec := $(BUILD)/signoff/$(SIGNED_TOP)
-CHECK_TOP_RTL = $(SIGNED_TOP_RTL)
-HANDOFF_TOP_LAYOUT = $(ECO_TOP_DIR)
-HANDOFF_TOP_STAGES = eco-gds eco-final-parasitics
-HANDOFF_TOP_SIGNOFF = $(BUILD)/signoff/$(SIGNED_TOP)
-HANDOFF_TOP_EQUIV = equiv-eco
-HANDOFF_TOP_EQUIV_DIR = $(BUILD)/equiv/gangkhar_ec_eco
-
 # A stage runs again only when its inputs change by name or content, never
 # because of a file's date, so a build folder that is restored from elsewhere
 # is taken as it is. $(call once,NAME,INPUTS,OUTPUTS,COMMAND)
@@ -63,9 +48,9 @@ lint-partition:
 	@printf '%s\n' $(PARTITION_RTL) > $(BUILD)/lint/ec_partition/files.f
 	$(call LINT_RUN,ec_partition,$(BUILD)/lint/ec_partition/files.f,$(BUILD)/lint/ec_partition)
 
-lint-top: eco-rtl
+lint-top:
 	@mkdir -p $(BUILD)/lint/gangkhar_ec
-	@printf '%s\n' $(SIGNED_TOP_RTL) > $(BUILD)/lint/gangkhar_ec/files.f
+	@printf '%s\n' $(TOP_RTL) > $(BUILD)/lint/gangkhar_ec/files.f
 	$(call LINT_RUN,gangkhar_ec,$(BUILD)/lint/gangkhar_ec/files.f,$(BUILD)/lint/gangkhar_ec)
 
 # Synthesis
@@ -105,15 +90,14 @@ SIM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
               $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
 
 .PHONY: sim
-sim: eco-rtl eco-tb
+sim:
 	@mkdir -p $(BUILD)/sim
-	@printf '%s\n' $(SIGNED_TOP_RTL) $(SIGNED_BENCH_FILES) $(SIM_MODELS) > $(BUILD)/sim/files.f
+	@printf '%s\n' $(TOP_RTL) $(BENCH_FILES) $(SIM_MODELS) > $(BUILD)/sim/files.f
 	$(call SIM_RUN,$(BUILD)/sim/files.f,gangkhar_ec_tb,$(SEED),+test=$(TEST)) 2>&1 | tee $(BUILD)/sim/$(TEST).log
 
 # Layout of each level, from flow/*.mk
 include $(wildcard flow/*.mk)
 include checks/checks.mk
-include eco/eco.mk
 PARTITION_PLACE_TARGET ?= partition-place
 PARTITION_PLACED_NETLIST ?= $(BUILD)/partition/place.v
 PARTITION_PLACED_DEF ?= $(BUILD)/partition/place.def
@@ -136,25 +120,25 @@ equiv-placed: $(PARTITION_PLACE_TARGET)
 .PHONY: signoff-design signoff-design-top signoff-design-partition bench
 signoff-design: signoff-design-top signoff-design-partition
 
-signoff-design-top: eco-rtl eco-tb
-	signoff run signoff/$(SIGNED_TOP).toml --only lock,design --out $(BUILD)/signoff/$(SIGNED_TOP).design
+signoff-design-top:
+	signoff run signoff/gangkhar_ec.toml --only lock,design --out $(BUILD)/signoff/gangkhar_ec.design
 
 signoff-design-partition:
 	signoff run signoff/ec_partition.toml --only lock,design --out $(BUILD)/signoff/ec_partition.design
 
-BENCH_INPUTS = designs/$(SIGNED_TOP).json $(SIGNED_TOP_RTL) $(SIGNED_BENCH_FILES) $(shell find tests/cases -type f) \
-               signoff/$(SIGNED_TOP).toml signoff/gangkhar_ec.limits.toml
+BENCH_INPUTS = designs/gangkhar_ec.json $(TOP_RTL) $(BENCH_FILES) $(EXTRA_BENCH_FILES) $(shell find tests/cases -type f) \
+               signoff/gangkhar_ec.toml signoff/gangkhar_ec.limits.toml
 
-bench: eco-rtl eco-tb
-	$(call once,bench,$(BENCH_INPUTS),,signoff run signoff/$(SIGNED_TOP).toml --only bench --out $(BUILD)/signoff/$(SIGNED_TOP).bench)
+bench:
+	$(call once,bench,$(BENCH_INPUTS),,signoff run signoff/gangkhar_ec.toml --only bench --out $(BUILD)/signoff/gangkhar_ec.bench)
 
 .PHONY: coverage
-coverage: eco-rtl eco-tb
-	$(call once,coverage,$(BENCH_INPUTS),,signoff run signoff/$(SIGNED_TOP).toml --only coverage --out $(BUILD)/signoff/$(SIGNED_TOP).coverage)
+coverage:
+	$(call once,coverage,$(BENCH_INPUTS),,signoff run signoff/gangkhar_ec.toml --only coverage --out $(BUILD)/signoff/gangkhar_ec.coverage)
 
 .PHONY: mutants
-mutants: eco-rtl eco-tb
-	$(call once,mutants,$(BENCH_INPUTS),,signoff run signoff/$(SIGNED_TOP).toml --only mutants -j $(THREADS) --out $(BUILD)/signoff/$(SIGNED_TOP).mutants)
+mutants:
+	$(call once,mutants,$(BENCH_INPUTS),,signoff run signoff/gangkhar_ec.toml --only mutants -j $(THREADS) --out $(BUILD)/signoff/gangkhar_ec.mutants)
 
 # Constraints and taps before routing: the partition on its placed layout,
 # the top on its synthesized netlist
@@ -164,17 +148,15 @@ early: early-partition early-top
 early-partition: $(PARTITION_PLACE_TARGET)
 	$(call once,early-partition,$(PARTITION_PLACED_DEF) constraints/ec_partition*.sdc signoff/ec_partition.toml signoff/ec_partition.limits.toml,,signoff run signoff/ec_partition.toml --early $(PARTITION_PLACED_DEF) --out $(BUILD)/signoff/ec_partition.early)
 
-early-top: synth-eco eco-tb
-	$(call once,early-top,$(ECO_SYNTH_DIR)/netlist.v constraints/gangkhar_ec*.sdc signoff/$(SIGNED_TOP).toml signoff/gangkhar_ec.limits.toml,,signoff run signoff/$(SIGNED_TOP).toml --early $(ECO_SYNTH_DIR)/netlist.v --out $(BUILD)/signoff/$(SIGNED_TOP).early)
+early-top: synth-top
+	$(call once,early-top,$(SYNTH_TOP_DIR)/netlist.v constraints/gangkhar_ec*.sdc signoff/gangkhar_ec.toml signoff/gangkhar_ec.limits.toml,,signoff run signoff/gangkhar_ec.toml --early $(SYNTH_TOP_DIR)/netlist.v --out $(BUILD)/signoff/gangkhar_ec.early)
 
 # Full sign-off of every level from a clean checkout: each level is built to its
 # GDS, then the sign-off command runs on the partition and on the top, one whole
-# run at a time on the machine. The top is the hold ECO's, which rebuilds the
-# release 1.0 top first. SIGNOFF_CHECKS lists the project's own checks of the
-# final layouts, the release views under the ECO and the proof of the ECO's
-# netlist, which run after both and fail the target like a level does.
+# run at a time on the machine. SIGNOFF_CHECKS lists the project's own checks of
+# the final layouts, which run after both and fail the target like a level does.
 SIGNOFF_LOCK ?= /tmp/signoff_full.lock
-SIGNOFF_CHECKS += checks checks-fails ir-maps eco-base-check eco-base-check-fails equiv-eco
+SIGNOFF_CHECKS += checks checks-fails ir-maps
 
 # Hand-off views of both levels (GDS, LEF, Liberty per corner, netlists,
 # parasitics, SDC per mode and corner) under build/handoff, with the IR maps,
@@ -189,7 +171,7 @@ ir-maps:
 	@mkdir -p $(IR_MAP_DIR)
 	@for net in VDD VSS; do \
 	    python3 checks/ir/ir_map.py $(BUILD)/signoff/ec_partition/ir $$net $(IR_MAP_DIR)/ec_partition_$$net.png --width 850 --tile 10 && \
-	    python3 checks/ir/ir_map.py $(CHECK_SIGNOFF_gangkhar_ec)/ir $$net $(IR_MAP_DIR)/gangkhar_ec_$$net.png --width 1600 --tile 20; \
+	    python3 checks/ir/ir_map.py $(BUILD)/signoff/gangkhar_ec/ir $$net $(IR_MAP_DIR)/gangkhar_ec_$$net.png --width 1600 --tile 20; \
 	done
 
 .PHONY: signoff signoff-partition signoff-top
@@ -203,12 +185,7 @@ signoff:
 signoff-partition: partition-gds
 	flock $(SIGNOFF_LOCK) signoff run signoff/ec_partition.toml
 
-signoff-top: eco-gds eco-tb
-	flock $(SIGNOFF_LOCK) signoff run signoff/$(SIGNED_TOP).toml
-
-# The release 1.0 top, as the ECO finds it
-.PHONY: signoff-release-top
-signoff-release-top: top-gds
+signoff-top: top-gds
 	flock $(SIGNOFF_LOCK) signoff run signoff/gangkhar_ec.toml
 
 # The kit's extra DRC rules on the strip, which the whole run leaves out above
@@ -216,20 +193,19 @@ signoff-release-top: top-gds
 # run it beside other work. The configuration is the top's with the extra
 # rules turned on and four times the time-outs.
 .PHONY: signoff-top-extra
-signoff-top-extra: eco-gds eco-tb
+signoff-top-extra: top-gds
 	@mkdir -p $(BUILD)/signoff_cfg
 	sed -e 's/^extra_rules = false/extra_rules = true/' -e 's/^\(include = .*\)$$/\1\npatience = 4/' \
-	    signoff/$(SIGNED_TOP).toml > $(BUILD)/signoff_cfg/$(SIGNED_TOP)_extra.toml
-	signoff run $(BUILD)/signoff_cfg/$(SIGNED_TOP)_extra.toml --only drc --out $(BUILD)/signoff/$(SIGNED_TOP).extra
+	    signoff/gangkhar_ec.toml > $(BUILD)/signoff_cfg/gangkhar_ec_extra.toml
+	signoff run $(BUILD)/signoff_cfg/gangkhar_ec_extra.toml --only drc --out $(BUILD)/signoff/gangkhar_ec.extra
 
 # Power of each level on the traffic run, beside sign-off's virus figure: the
 # configuration and limits are copies with the traffic run as the workload.
 .PHONY: signoff-traffic-power
-signoff-traffic-power: partition-gds eco-gds eco-tb
+signoff-traffic-power: partition-gds top-gds
 	@mkdir -p $(BUILD)/signoff_cfg
-	for config in ec_partition:ec_partition gangkhar_ec:$(SIGNED_TOP); do \
-	    limits=$${config%%:*}; level=$${config##*:}; \
-	    sed -e 's/^workload = .*/workload = "test=traffic"/' signoff/$$limits.limits.toml \
+	for level in ec_partition gangkhar_ec; do \
+	    sed -e 's/^workload = .*/workload = "test=traffic"/' signoff/$$level.limits.toml \
 	        > $(BUILD)/signoff_cfg/$${level}_traffic.limits.toml && \
 	    sed -e "s|^include = .*|include = \"$(BUILD)/signoff_cfg/$${level}_traffic.limits.toml\"|" signoff/$$level.toml \
 	        > $(BUILD)/signoff_cfg/$${level}_traffic.toml && \

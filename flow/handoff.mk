@@ -59,8 +59,7 @@ partition-handoff: partition-gds partition-final-parasitics ir-maps
 	rm -rf $(HANDOFF_PART_DIR)/logs && ls $(HANDOFF_PART_DIR))
 
 # The top whose views are handed off: its layout folder, the stages that make
-# it, its sign-off run and the proof of its routed netlist. The Makefile
-# points these at the release's hold ECO.
+# it, its sign-off run and the proof of its routed netlist
 HANDOFF_TOP_LAYOUT ?= $(TOP_DIR)
 HANDOFF_TOP_STAGES ?= top-gds top-final-parasitics
 HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/gangkhar_ec

@@ -2,12 +2,13 @@
 // mean of |e| (16 integer and 8 fraction bits) moves towards each new |e| by
 // a shift-only rate, and the bound is that mean times a register-set factor
 // unless a fixed bound is selected. A line whose restart bit is set starts
-// again from a mean of zero.
+// again from a mean of zero, and a held line keeps its mean.
 module ec_noise (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        valid_in,
   input  logic [4:0]  line_in,
+  input  logic        hold_in,
   input  logic [16:0] error_mag,
   input  logic [23:0] mean_word,
   input  logic        restart_all,
@@ -46,7 +47,7 @@ module ec_noise (
   always_ff @(posedge clk) begin
     difference_line <= line_in;
     difference_mean <= mean_old;
-    difference <= signed'({1'b0, error_mag, 8'd0}) - signed'({2'b00, mean_old});
+    difference <= hold_in ? 26'sd0 : signed'({1'b0, error_mag, 8'd0}) - signed'({2'b00, mean_old});
   end
 
   // Mean update

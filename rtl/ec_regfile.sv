@@ -25,6 +25,7 @@ module ec_regfile
   output logic [3:0]  noise_rate,
   output logic [5:0]  noise_mult,
   output logic [2:0]  delta_exponent,
+  output logic [31:0] adapt_hold,
   output logic        restart_all,
   output logic        status_clear,
   output logic        ram_request,
@@ -50,6 +51,7 @@ module ec_regfile
       noise_rate <= NOISE_RATE_RESET;
       noise_mult <= NOISE_MULT_RESET;
       delta_exponent <= 3'd0;
+      adapt_hold <= 32'd0;
       ram_select <= 1'b0;
       ram_word <= 6'd0;
     end else if (write) begin
@@ -66,6 +68,12 @@ module ec_regfile
         end
         ADDR_DELTA_CFG: begin
           delta_exponent <= access_wdata[2:0];
+        end
+        ADDR_ADAPT_HOLD0: begin
+          adapt_hold[15:0] <= access_wdata;
+        end
+        ADDR_ADAPT_HOLD1: begin
+          adapt_hold[31:16] <= access_wdata;
         end
         ADDR_RAM_ADDR: begin
           ram_select <= access_wdata[8];
@@ -134,6 +142,12 @@ module ec_regfile
         end
         ADDR_DELTA_CFG: begin
           access_rdata = {13'd0, delta_exponent};
+        end
+        ADDR_ADAPT_HOLD0: begin
+          access_rdata = adapt_hold[15:0];
+        end
+        ADDR_ADAPT_HOLD1: begin
+          access_rdata = adapt_hold[31:16];
         end
         ADDR_STATUS: begin
           access_rdata = {part_late_step, part_rx_error, part_ref_error, 2'd0, overrun, ready};

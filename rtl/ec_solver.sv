@@ -266,6 +266,9 @@ module ec_solver
 
   localparam int TAG_LAST = 17;
 
+  // A held line's message gives no step and leaves its noise mean alone
+  logic [2:1] tag_hold;
+
   logic [TAG_LAST:1][4:0] tag_line;
   logic [TAG_LAST:1]      tag_seq;
   logic [TAG_LAST:1]      tag_flag;
@@ -292,7 +295,9 @@ module ec_solver
     error_mag2 <= error_mag1;
     tag_line[1] <= head.line;
     tag_seq[1] <= head.seq;
-    tag_flag[1] <= head.flag;
+    tag_flag[1] <= head.flag & ~head.held;
+    tag_hold[1] <= head.held;
+    tag_hold[2] <= tag_hold[1];
     for (int k = 2; k <= TAG_LAST; k++) begin
       tag_line[k] <= tag_line[k-1];
       tag_seq[k] <= tag_seq[k-1];
@@ -310,6 +315,7 @@ module ec_solver
     .rst_n              (rst_n),
     .valid_in           (service_valid2),
     .line_in            (tag_line[2]),
+    .hold_in            (tag_hold[2]),
     .error_mag          (error_mag2),
     .mean_word          (noise_word[23:0]),
     .restart_all        (restart_all),

@@ -242,6 +242,7 @@ module gangkhar_ec
   error_message_t              merge_message;
   logic                        can_stage_valid;
   error_message_t              can_stage;
+  logic [31:0]                 adapt_hold;
 
   // The partitions answer a fixed number of edges after their rx input, and
   // rx enters one partition per edge, so at most one can_valid is high.
@@ -257,6 +258,7 @@ module gangkhar_ec
         merge_message.bound = merge_message.bound | part_can_bound[p];
       end
     end
+    merge_message.held = adapt_hold[merge_message.line];
   end
 
   one_can_check: assert property (@(posedge core_clk) disable iff (!rst_n) (part_can_valid & (part_can_valid - 1'b1)) == '0);
@@ -391,6 +393,7 @@ module gangkhar_ec
     .noise_rate         (noise_rate),
     .noise_mult         (noise_mult),
     .delta_exponent     (delta_exponent),
+    .adapt_hold         (adapt_hold),
     .restart_all        (restart_all),
     .status_clear       (status_clear),
     .ram_request        (ram_request),

@@ -116,3 +116,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops are swapped in after the floorplan and stitched after a first placement; the RTL ties scan_out low."
+
+# The adaptation hold's runs, beside the bench's twelve
+[[extra_bench]]
+top = "gangkhar_ec_tb"
+files = ["tb/gangkhar_ec_tb.sv"]
+plusargs = ["+test=hold", "+test=hold_all", "+test=hold_phases", "+test=hold_edges", "+test=hold_resets"]

@@ -1,14 +1,0 @@
-# Fill, supplies and the final database and netlist of the hold ECO
-set stage_corners {slow fast}
-source [file join [file dirname [info script]] .. flow top setup.tcl]
-load_stage 2_repair
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-
-# Fill without decap cells, which break Metal1 spacing (M1.b) beside the rails
-filler_placement $fill_cells
-connect_supplies
-check_placement
-
-save_stage final
-write_verilog $build_dir/final.v
