@@ -376,9 +376,9 @@ Registers are 16 bits wide in the ``core_clk`` domain, at 8-bit addresses.
    * - 0x00
      - ID
      - RO
-     - 0xEC02
-     - [15:8] block, 0xEC. [7:0] revision, 0x02 for release 1.1 (release 1.0
-       read 0x01)
+     - 0xEC03
+     - [15:8] block, 0xEC. [7:0] revision, 0x03 for release 1.2 (release 1.0
+       read 0x01 and release 1.1 read 0x02)
    * - 0x01
      - CONTROL
      - RW
@@ -476,10 +476,17 @@ The RAM words hold, for line ``l``:
 
 Words 32 to 63 of ``u_noise_ram`` stay zero.
 
-A write to CONTROL, BOUND_FIXED, NOISE_CFG or DELTA_CFG applies to every error
-message that the solver starts after the write is performed. A line's sample
-is compared with the bound that its previous error message set, so a new fixed
-bound (for example 0 to 300) reaches each line's flag one sample after its
+The solver takes CONTROL, BOUND_FIXED, NOISE_CFG and DELTA_CFG, and the
+line's restart bit, once for each error message, at the edge at which it
+starts the message (its first correlation RAM read), and uses those values
+for the whole message. A write performed at edge ``W`` applies to every
+message started after ``W`` and to none started at ``W`` or before, so a
+message always sees each register's old value or its new one, never a mix.
+The message of a sample received at ``R`` starts at edge ``R+6`` when no
+other message or window holds the RAM, and later when it waits behind them.
+A line's sample is compared with the bound that its previous error
+message set, so a new fixed bound (for example 0 to 300) reaches each line's
+flag one sample after its
 step. A write to ADAPT_HOLD0 or ADAPT_HOLD1 applies to every sample whose
 line reads its bit after the write is performed. The bit of a sample received
 at ``R`` is read by the top's merged ``can`` stage at edge ``R+5``, so a write

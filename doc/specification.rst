@@ -346,6 +346,22 @@ restart bits are set, and each line's next error message starts its mean from
 zero. While the bound was fixed the mean followed the unadapted error, and a
 bound of three times that error would hold every step off after the release.
 
+Settings of a message
+---------------------
+
+``det`` reads ``d`` on two edges, one for ``r00 + d`` and one for
+``r11 + d``, and the noise estimator reads ``NOISE_CFG.k`` two edges before
+``NOISE_CFG.mult``, ``CONTROL[0]`` and ``BOUND_FIXED``. Up to release 1.1 each
+stage read the live register, so a write that landed between two of those
+edges gave a message that matched neither setting (for ``DELTA_CFG``, ``a``
+with the old ``d`` and ``c`` with the new one). From release 1.2 the solver
+takes the four registers and the line's restart bit once, at the edge at which
+it starts the message, and they travel down the pipeline with it. The restart
+pulse of a ``CONTROL`` write counts for a message that starts on the edge
+after the write, so that the message sees the restart together with the new
+``CONTROL[0]``. The hold bit already travels with the message from the merged
+``can`` stage. This costs 106 registers in the top.
+
 Adaptation hold
 ---------------
 
@@ -681,7 +697,7 @@ Noise estimator
 Line ``l`` keeps ``noise[l] = {24'b0, bound[15:0], M[23:0]}`` in
 ``u_noise_ram`` (words 0 to 31). For every error message, flagged or not::
 
-   M_old      = restart[l] ? 0 : M           (restart[l] is then cleared)
+   M_old      = restart[l] ? 0 : M           (restart[l] is cleared as the message starts)
    A          = |e|                          (17-bit)
    M'         = held ? M_old : M_old + (((A << 8) - M_old) >>> k)
    bound_next = CONTROL[0] ? BOUND_FIXED : min(65535, (M' * mult) >> 10)

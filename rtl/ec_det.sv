@@ -20,12 +20,16 @@ module ec_det (
   output logic        n1_neg
 );
 
+  logic [2:0]  delta_taken;
+  logic [2:0]  delta_used;
   logic [30:0] delta;
   logic [30:0] regularized;
   logic [30:0] b_word;
   logic [30:0] b_mag;
 
-  assign delta = 31'd1 << (5'd16 + 5'(delta_exponent));
+  // a and c of one message take the same d, the one that came with it
+  assign delta_used = valid_in ? delta_exponent : delta_taken;
+  assign delta = 31'd1 << (5'd16 + 5'(delta_used));
   assign regularized = {1'b0, corr_word[29:0]} + delta;
   assign b_word = corr_word[60:30];
   assign b_mag = b_word[30] ? 31'd0 - b_word : b_word;
@@ -48,6 +52,7 @@ module ec_det (
       operand_y <= b_mag;
       operand_s <= step_mag;
       a_hold <= regularized;
+      delta_taken <= delta_exponent;
       s_neg <= step_neg;
       b_neg <= b_word[30];
     end else begin

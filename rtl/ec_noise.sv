@@ -1,17 +1,18 @@
 // Per-line noise estimator that sets the bound of the next comparison. The
 // mean of |e| (16 integer and 8 fraction bits) moves towards each new |e| by
 // a shift-only rate, and the bound is that mean times a register-set factor
-// unless a fixed bound is selected. A line whose restart bit is set starts
-// again from a mean of zero, and a held line keeps its mean.
+// unless a fixed bound is selected. A restarted message starts again from a
+// mean of zero, and a held line keeps its mean. The settings come with the
+// message and move down the stages with it.
 module ec_noise (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        valid_in,
   input  logic [4:0]  line_in,
   input  logic        hold_in,
+  input  logic        restart_in,
   input  logic [16:0] error_mag,
   input  logic [23:0] mean_word,
-  input  logic        restart_all,
   input  logic [3:0]  rate,
   input  logic [5:0]  mult,
   input  logic        bound_fixed_enable,
@@ -22,30 +23,26 @@ module ec_noise (
   output logic [15:0] bound_out
 );
 
-  logic [31:0] restart;
   logic [23:0] mean_old;
 
-  assign mean_old = restart[line_in] ? 24'd0 : mean_word;
-
-  // Restart bits
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      restart <= '0;
-    end else if (restart_all) begin
-      restart <= '1;
-    end else if (valid_in) begin
-      restart[line_in] <= 1'b0;
-    end
-  end
+  assign mean_old = restart_in ? 24'd0 : mean_word;
 
   // Difference to the new sample
   logic               difference_valid;
   logic [4:0]         difference_line;
   logic [23:0]        difference_mean;
   logic signed [25:0] difference;
+  logic [3:0]         difference_rate;
+  logic [5:0]         difference_mult;
+  logic               difference_fixed_enable;
+  logic [15:0]        difference_fixed;
 
   always_ff @(posedge clk) begin
     difference_line <= line_in;
+    difference_rate <= rate;
+    difference_mult <= mult;
+    difference_fixed_enable <= bound_fixed_enable;
+    difference_fixed <= bound_fixed;
     difference_mean <= mean_old;
     difference <= hold_in ? 26'sd0 : signed'({1'b0, error_mag, 8'd0}) - signed'({2'b00, mean_old});
   end
@@ -59,22 +56,34 @@ module ec_noise (
   logic [23:0] step_mean;
   logic [23:0] step;
   logic [23:0] mean;
+  logic [5:0]  step_mult;
+  logic        step_fixed_enable;
+  logic [15:0] step_fixed;
+  logic [5:0]  mean_mult;
+  logic        mean_fixed_enable;
+  logic [15:0] mean_fixed;
 
-  assign rate_used = (rate == 4'd0) ? 4'd1 : rate;
+  assign rate_used = (difference_rate == 4'd0) ? 4'd1 : difference_rate;
 
   always_ff @(posedge clk) begin
     step_line <= difference_line;
     step_mean <= difference_mean;
     step <= 24'(difference >>> rate_used);
+    step_mult <= difference_mult;
+    step_fixed_enable <= difference_fixed_enable;
+    step_fixed <= difference_fixed;
     mean_line <= step_line;
     mean <= step_mean + step;
+    mean_mult <= step_mult;
+    mean_fixed_enable <= step_fixed_enable;
+    mean_fixed <= step_fixed;
   end
 
   // Bound from the new mean
   logic [19:0] scaled;
   logic [15:0] bound_estimate;
 
-  assign scaled = 20'((30'(mean) * 30'(mult)) >> 10);
+  assign scaled = 20'((30'(mean) * 30'(mean_mult)) >> 10);
   assign bound_estimate = (scaled[19:16] != 4'd0) ? 16'hFFFF : scaled[15:0];
 
   // The result holds until the next message, because the solver's write-back
@@ -83,7 +92,7 @@ module ec_noise (
     if (mean_valid) begin
       line_out <= mean_line;
       mean_out <= mean;
-      bound_out <= bound_fixed_enable ? bound_fixed : bound_estimate;
+      bound_out <= mean_fixed_enable ? mean_fixed : bound_estimate;
     end
   end
 

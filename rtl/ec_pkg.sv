@@ -29,7 +29,7 @@ package ec_pkg;
   localparam logic [7:0] ADDR_RAM_DATA2 = 8'h13;
   localparam logic [7:0] ADDR_RAM_DATA3 = 8'h14;
 
-  localparam logic [15:0] ID_VALUE = 16'hEC02;
+  localparam logic [15:0] ID_VALUE = 16'hEC03;
   localparam logic [3:0] NOISE_RATE_RESET = 4'd4;
   localparam logic [5:0] NOISE_MULT_RESET = 6'd6;
 

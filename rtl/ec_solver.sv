@@ -254,6 +254,24 @@ module ec_solver
   step_sign_check: assert property (@(posedge clk) disable iff (!rst_n)
     !(error_start && head.flag) || ((error_mag > {1'b0, head.bound}) && (step_mag != 17'd0) && (step_mag <= error_mag) && ((step_mag < error_mag) || (head.bound == 16'd0))));
 
+  // Restart bits. A line's next message after a restart starts its mean
+  // from zero. The pulse counts for a message that starts with it, so that
+  // the message sees the restart together with the CONTROL value that gave it.
+  logic [31:0] restart;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart <= '0;
+    end else begin
+      if (restart_all) begin
+        restart <= '1;
+      end
+      if (error_start) begin
+        restart[head.line] <= 1'b0;
+      end
+    end
+  end
+
   // Service stages 1 and 2
   logic        service_valid1;
   logic        service_valid2;
@@ -268,6 +286,16 @@ module ec_solver
 
   // A held line's message gives no step and leaves its noise mean alone
   logic [2:1] tag_hold;
+
+  // The settings registers and the line's restart bit are taken once, at the
+  // message's start, and travel with it. det and the estimator read them on
+  // several edges, and a write between those edges must not split a message.
+  logic [2:1][2:0]  tag_delta;
+  logic [2:1][3:0]  tag_rate;
+  logic [2:1][5:0]  tag_mult;
+  logic [2:1]       tag_fixed_enable;
+  logic [2:1][15:0] tag_fixed;
+  logic [2:1]       tag_restart;
 
   logic [TAG_LAST:1][4:0] tag_line;
   logic [TAG_LAST:1]      tag_seq;
@@ -298,6 +326,18 @@ module ec_solver
     tag_flag[1] <= head.flag & ~head.held;
     tag_hold[1] <= head.held;
     tag_hold[2] <= tag_hold[1];
+    tag_delta[1] <= delta_exponent;
+    tag_delta[2] <= tag_delta[1];
+    tag_rate[1] <= noise_rate;
+    tag_rate[2] <= tag_rate[1];
+    tag_mult[1] <= noise_mult;
+    tag_mult[2] <= tag_mult[1];
+    tag_fixed_enable[1] <= bound_fixed_enable;
+    tag_fixed_enable[2] <= tag_fixed_enable[1];
+    tag_fixed[1] <= bound_fixed;
+    tag_fixed[2] <= tag_fixed[1];
+    tag_restart[1] <= restart[head.line] | restart_all;
+    tag_restart[2] <= tag_restart[1];
     for (int k = 2; k <= TAG_LAST; k++) begin
       tag_line[k] <= tag_line[k-1];
       tag_seq[k] <= tag_seq[k-1];
@@ -316,13 +356,13 @@ module ec_solver
     .valid_in           (service_valid2),
     .line_in            (tag_line[2]),
     .hold_in            (tag_hold[2]),
+    .restart_in         (tag_restart[2]),
     .error_mag          (error_mag2),
     .mean_word          (noise_word[23:0]),
-    .restart_all        (restart_all),
-    .rate               (noise_rate),
-    .mult               (noise_mult),
-    .bound_fixed_enable (bound_fixed_enable),
-    .bound_fixed        (bound_fixed),
+    .rate               (tag_rate[2]),
+    .mult               (tag_mult[2]),
+    .bound_fixed_enable (tag_fixed_enable[2]),
+    .bound_fixed        (tag_fixed[2]),
     .valid_out          (noise_valid),
     .line_out           (noise_line),
     .mean_out           (noise_mean),
@@ -370,7 +410,7 @@ module ec_solver
     .rst_n          (rst_n),
     .valid_in       (service_valid2),
     .corr_word      (corr_word[60:0]),
-    .delta_exponent (delta_exponent),
+    .delta_exponent (tag_delta[2]),
     .step_mag       (step_mag2),
     .step_neg       (step_neg2),
     .valid_out      (det_valid),

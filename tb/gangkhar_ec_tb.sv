@@ -39,7 +39,7 @@ module gangkhar_ec_tb;
   localparam logic [7:0] ADDR_INIT_DONE = 8'h0A;
   localparam logic [7:0] ADDR_RAM_ADDR = 8'h10;
   localparam logic [7:0] ADDR_RAM_DATA0 = 8'h11;
-  localparam logic [15:0] ID_VALUE = 16'hEC02;
+  localparam logic [15:0] ID_VALUE = 16'hEC03;
   localparam logic [15:0] STATUS_READY = 16'h0001;
   localparam logic [15:0] INIT_ALL_DONE = 16'h001F;
 
