@@ -484,17 +484,18 @@ message started after ``W`` and to none started at ``W`` or before, so a
 message always sees each register's old value or its new one, never a mix.
 The message of a sample received at ``R`` starts at edge ``R+6`` when no
 other message or window holds the RAM, and later when it waits behind them.
-A line's sample is compared with the bound that its previous error
-message set, so a new fixed bound (for example 0 to 300) reaches each line's
-flag one sample after its
-step. A write to ADAPT_HOLD0 or ADAPT_HOLD1 applies to every sample whose
-line reads its bit after the write is performed. The bit of a sample received
-at ``R`` is read by the top's merged ``can`` stage at edge ``R+5``, so a write
-performed at edge ``R+4`` or earlier applies to it and one performed at
-``R+5`` or later does not. The core performs a write at least three
-``core_clk`` edges after ``reg_req`` rises (one ``reg_clk`` edge to raise the
-request level, two synchronizer flops, then the access). STATUS shows a partition's sticky bit a fixed number of cycles after the
-event, the same for every partition.
+A line's sample is compared with the bound that its previous error message
+set, so a new fixed bound (for example 0 to 300) reaches each line's flag one
+sample after its step. A write to ADAPT_HOLD0 or ADAPT_HOLD1 applies to every
+sample whose line reads its bit after the write is performed. The bit of a
+sample received at ``R`` is read by the top's merged ``can`` stage at edge
+``R+5``, so a write performed at edge ``R+4`` or earlier applies to it and one
+performed at ``R+5`` or later does not. The port registers ``reg_req`` on the
+first ``reg_clk`` edge after it rises and raises the request level on the
+next. The core takes the level through two synchronizer flops and performs the
+write on the third ``core_clk`` edge after the level rises. STATUS shows a
+partition's sticky bit a fixed number of cycles after the event, the same for
+every partition.
 
 Where requests meet
 ===================
@@ -580,7 +581,8 @@ Registers against status and configuration
      - the order is free, so the bit may end set or clear
    * - Configuration write while an error message of some line is in the
        solver
-     - the order is free for that message, and fixed for every later one
+     - that message completes with the settings that it took at its start,
+       and every message started after the write uses the new value
    * - Hold write acknowledged before the line's sample is sampled at the
        top port (edge ``R``)
      - that sample and every later one are held (or adapt, for a clear)

@@ -25,7 +25,7 @@ def replay(stim_path, upd_lat=None, trace=None):
     events = casefile.read_stim(stim_path)
     checker = Checker()
     result = ecmodel.run(events, upd_lat=upd_lat, checker=checker, trace=trace,
-                         revision=casefile.read_release(stim_path))
+                         revision=casefile.read_release(stim_path), aligned=casefile.read_aligned(stim_path))
     exp_path = Path(str(stim_path).replace(".stim.hex", ".exp.hex"))
     problems = casefile.compare_cans(casefile.read_exp(exp_path), result.cans)
     for access in result.mismatches():

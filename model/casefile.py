@@ -11,6 +11,9 @@ EXP_END = 0xFFFFFF
 # A case of a later release says so on its second line, and is replayed with that release's model
 RELEASE_PREFIX = "// model of release "
 
+# A case for a bench that starts its replay on a fixed phase of both clocks says so on its third line
+ALIGNED_LINE = "// replay on a fixed phase of core_clk and reg_clk"
+
 
 def data_lines(path):
     for text in Path(path).read_text().splitlines():
@@ -32,20 +35,29 @@ def read_stim(path):
     raise ValueError(f"{path}: no end word")
 
 
-def read_release(path):
+def header_lines(path):
     for text in Path(path).read_text().splitlines():
         if not text.startswith("//"):
-            break
+            return
+        yield text
+
+
+def read_release(path):
+    for text in header_lines(path):
         if text.startswith(RELEASE_PREFIX):
             return RELEASES[text[len(RELEASE_PREFIX):].strip()]
     return RELEASE_1_0
 
 
-def header(revision):
+def read_aligned(path):
+    return ALIGNED_LINE in header_lines(path)
+
+
+def header(revision, aligned=False):
     if revision == RELEASE_1_0:
         return [HEADER]
     name = next(name for name, value in RELEASES.items() if value == revision)
-    return [HEADER, RELEASE_PREFIX + name]
+    return [HEADER, RELEASE_PREFIX + name] + ([ALIGNED_LINE] if aligned else [])
 
 
 def read_exp(path):
@@ -66,16 +78,16 @@ def exp_word(line, update, data):
     return f"{(line << 19) | (update << 18) | (data & 0xFFFF):06X}"
 
 
-def write_stim(path, events, end_edge, revision=RELEASE_1_0):
-    lines = header(revision)
+def write_stim(path, events, end_edge, revision=RELEASE_1_0, aligned=False):
+    lines = header(revision, aligned)
     for event in events:
         lines.append(stim_word(event.edge, event.kind, event.a, event.b, event.c))
     lines.append(stim_word(end_edge, KIND_END))
     Path(path).write_text("\n".join(lines) + "\n")
 
 
-def write_exp(path, cans, revision=RELEASE_1_0):
-    lines = header(revision)
+def write_exp(path, cans, revision=RELEASE_1_0, aligned=False):
+    lines = header(revision, aligned)
     lines += [exp_word(can.line, can.update, can.data) for can in cans]
     lines.append(f"{EXP_END:06X}")
     Path(path).write_text("\n".join(lines) + "\n")

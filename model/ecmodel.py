@@ -57,6 +57,37 @@ HOLD_READ = 5
 HOLD_WRITE_FIRST = 11
 HOLD_WRITE_LAST = 16
 
+# Release 1.2 takes CONTROL, BOUND_FIXED, NOISE_CFG, DELTA_CFG and the line's
+# restart bit once for each error message, at the edge at which the solver
+# starts it, and a write performed at edge W reaches only messages started
+# after W. The message of a sample received at R starts at R + MESSAGE_START
+# unless it waits for the RAM. We take a window message to hold the RAM for
+# its four cycles at most WINDOW_REACH edges after its pass start (it lands by
+# start + 12, as the order rule in Result.hazards assumes), and an error
+# message to queue only behind one received fewer than QUEUE_SPACING edges
+# before it. A message that may wait starts up to START_SLACK edges late, and
+# a settings write that this could move across its start is a hazard.
+MESSAGE_START = 6
+WINDOW_REACH = 15
+QUEUE_SPACING = 8
+START_SLACK = 12
+
+# A case that the settings bench replays has its base on an edge at which
+# core_clk and reg_clk keep one fixed phase, with a rising reg_clk edge
+# ALIGNED_REG_RISE_PS after it. The bench raises reg_req on the first falling
+# reg_clk edge after the falling core_clk edge that follows the stim edge,
+# and the core performs the write on the third core_clk edge after the
+# second rising reg_clk edge after that (measured in simulation). This gives
+# one edge from HOLD_WRITE_FIRST to HOLD_WRITE_LAST for each phase. Such a
+# bench gives every access SETTINGS_SPACING edges (12 reg_clk cycles), so a
+# settings write may land in traffic.
+CORE_PERIOD_PS = 7500
+REG_PERIOD_PS = 40000
+ALIGNED_REG_RISE_PS = 17950
+REQUEST_TO_LEVEL_PS = 60000
+PERFORM_EDGES = 3
+SETTINGS_SPACING = 64
+
 # A slot's y counts as fresh from Y_READY after its pass start until a
 # received sample uses it. An older y that was never used stays fresh until the
 # new one replaces it. A received sample whose decision edge falls within
@@ -96,13 +127,15 @@ ADDR_INIT_DONE = 0x0A
 ADDR_RAM_ADDR = 0x10
 ADDR_RAM_DATA0 = 0x11
 
-# Revisions, as ID[7:0] reads them. The model runs release 1.0 unless it is
+# Revisions, as ID[7:0] reads them. The model runs release 1.2 unless it is
 # asked for another one.
 RELEASE_1_0 = 0x01
 RELEASE_1_1 = 0x02
-RELEASES = {"1.0": RELEASE_1_0, "1.1": RELEASE_1_1}
+RELEASE_1_2 = 0x03
+RELEASES = {"1.0": RELEASE_1_0, "1.1": RELEASE_1_1, "1.2": RELEASE_1_2}
 ID_BLOCK = 0xEC00
 HOLD_ADDRESSES = (ADDR_ADAPT_HOLD0, ADDR_ADAPT_HOLD1)
+SETTINGS_ADDRESSES = (ADDR_CONTROL, ADDR_BOUND_FIXED, ADDR_NOISE_CFG, ADDR_DELTA_CFG)
 NOISE_CFG_RESET = 0x0604
 STATUS_DEFINED = 0xFFF3
 
@@ -176,10 +209,12 @@ class Step:
     enable: int = 0
 
 
-def solver_step(e, flag, bound, r00, r01, r11, delta_exponent):
-    delta = 1 << (16 + (delta_exponent & 7))
-    a = r00 + delta
-    c = r11 + delta
+def solver_step(e, flag, bound, r00, r01, r11, delta_exponent, delta_exponent_c=None):
+    # A separate exponent for c gives the mixed step of a write between two reads of d
+    if delta_exponent_c is None:
+        delta_exponent_c = delta_exponent
+    a = r00 + (1 << (16 + (delta_exponent & 7)))
+    c = r11 + (1 << (16 + (delta_exponent_c & 7)))
     b = r01
     det = a * c - b * b
     if not flag:
@@ -214,6 +249,14 @@ def noise_update(mean, restart, magnitude, noise_cfg, control, bound_fixed, held
         multiplier = (noise_cfg >> 8) & 0x3F
         bound_next = min(65535, (mean_next * multiplier) >> 10)
     return mean_next, bound_next
+
+
+def aligned_write_edge(edge):
+    """Edge at which the core performs a write that an aligned replay raises at stim edge edge."""
+    after = edge * CORE_PERIOD_PS + CORE_PERIOD_PS // 2
+    falling = ALIGNED_REG_RISE_PS + REG_PERIOD_PS // 2
+    request = falling + -(-(after - falling) // REG_PERIOD_PS) * REG_PERIOD_PS
+    return (request + REQUEST_TO_LEVEL_PS) // CORE_PERIOD_PS + PERFORM_EDGES
 
 
 def status_word(partitions, top):
@@ -259,6 +302,16 @@ class RegisterAccess:
 
 
 @dataclass
+class MessageSettings:
+    control: int
+    bound_fixed: int
+    noise_cfg: int
+    delta_cfg: int
+    restart: int
+    delta_cfg_c: int | None = None
+
+
+@dataclass
 class ErrorRecord:
     rx_edge: int
     line: int
@@ -272,6 +325,8 @@ class ErrorRecord:
     mean_next: int = 0
     applied_at: int | None = None
     late_at: int | None = None
+    start: int | None = None
+    settings: MessageSettings = None
 
 
 @dataclass
@@ -396,8 +451,10 @@ class Top:
 class Result:
     def __init__(self, model):
         self.revision = model.revision
+        self.aligned = model.aligned
         self.upd_lat = model.upd_lat
         self.hold_hazards = model.hold_hazards
+        self.settings_writes = model.settings_writes
         self.cans = model.cans
         self.registers = model.registers
         self.errors = model.errors
@@ -466,6 +523,7 @@ class Result:
                 found.append(f"error messages at edges {before} and {after} are closer than two edges")
 
         found += self.hold_hazards
+        found += self.settings_hazards()
 
         # register accesses inside traffic gaps, except hold accesses, which may land in traffic
         traffic = []
@@ -484,6 +542,12 @@ class Result:
                 if later and later[0] - event.edge < REGISTER_SPACING:
                     found.append(f"hold access at edge {event.edge} leaves {later[0] - event.edge} edges to the next access")
                 continue
+            if self.timed_settings() and event.kind == KIND_WRITE and event.a in SETTINGS_ADDRESSES:
+                later = [edge for edge in access_edges if edge > event.edge]
+                if later and later[0] - event.edge < SETTINGS_SPACING:
+                    found.append(f"settings write at edge {event.edge} leaves {later[0] - event.edge} edges to the "
+                                 f"next access")
+                continue
             if any(start <= event.edge < busy for start, busy in traffic):
                 found.append(f"register access at edge {event.edge} meets traffic in flight")
             later = [edge for edge in edges if edge > event.edge]
@@ -495,12 +559,36 @@ class Result:
                 found.append(f"traffic gap around edge {event.edge} is {resume - quiet_from} edges")
         return found
 
+    def timed_settings(self):
+        return self.revision >= RELEASE_1_2 and self.aligned
+
+    def settings_hazards(self):
+        """Messages of release 1.2 whose settings depend on when a write is performed or when they start."""
+        found = []
+        if self.revision < RELEASE_1_2:
+            return found
+        pass_starts = [record.edge for record in self.passes]
+        for error in self.errors:
+            if error.start is None:
+                continue
+            waits = any(error.start - WINDOW_REACH <= start <= error.start - 2 for start in pass_starts) or \
+                any(0 < error.rx_edge - other.rx_edge < QUEUE_SPACING for other in self.errors)
+            latest = error.start + (START_SLACK if waits else 0)
+            for edge, address, first, last in self.settings_writes:
+                if last < error.start or first >= latest:
+                    continue
+                found.append(f"write of 0x{address:02X} at edge {edge} meets the start of the message of line "
+                             f"{error.line} from rx at {error.rx_edge}")
+        return found
+
 
 class Model:
-    def __init__(self, upd_lat=None, checker=None, trace=None, revision=RELEASE_1_0):
+    def __init__(self, upd_lat=None, checker=None, trace=None, revision=RELEASE_1_2, aligned=False):
         self.revision = revision
+        self.aligned = aligned
         self.upd_lat = load_upd_lat() if upd_lat is None else upd_lat
         self.hold_hazards = []
+        self.settings_writes = []
         self.checker = checker
         self.trace = trace
         self.partitions = [Partition(index) for index in range(PARTITIONS)]
@@ -533,6 +621,10 @@ class Model:
                 self.schedule(event.edge + REF_TO_PART, PHASE_REF, self.reference, event.edge, event.a, signed(event.c, 12))
             elif event.kind == KIND_RX:
                 self.schedule(event.edge + RX_AT_PART, PHASE_RX, self.receive, event.edge, event.a, signed(event.c, 14))
+            elif event.kind == KIND_WRITE and self.revision >= RELEASE_1_2 and event.a in SETTINGS_ADDRESSES:
+                first, last = self.performed(event.edge)
+                self.settings_writes.append((event.edge, event.a, first, last))
+                self.schedule(first, PHASE_REGISTER, self.register, event)
             elif event.kind in (KIND_WRITE, KIND_READ):
                 self.schedule(event.edge, PHASE_REGISTER, self.register, event)
         while self.queue:
@@ -612,7 +704,11 @@ class Model:
         record = ErrorRecord(rx_edge, line, e, flag, bound, partition.y_seq[slot])
         self.errors.append(record)
         self.log(edge, f"rx line {line} d {d} y {partition.y[slot]} e {e} bound {bound} flag {flag}")
-        self.schedule(rx_edge + ERROR_AT_SOLVER, PHASE_ERROR, self.solve, record)
+        if self.revision >= RELEASE_1_2:
+            record.start = rx_edge + MESSAGE_START
+            self.schedule(record.start, PHASE_ERROR, self.solve, record)
+        else:
+            self.schedule(rx_edge + ERROR_AT_SOLVER, PHASE_ERROR, self.solve, record)
 
     def store_write(self, edge, record):
         partition = self.partitions[record.line % PARTITIONS]
@@ -631,10 +727,17 @@ class Model:
         if self.checker:
             self.checker.window(line, top.r00[line], top.r01[line], top.r11[line], self.accepted[line])
 
-    def hold_bit(self, line, read, delay):
+    def performed(self, edge):
+        """First and last edge at which the core may perform a write raised at stim edge edge."""
+        if self.revision >= RELEASE_1_2 and self.aligned:
+            performed = aligned_write_edge(edge)
+            return performed, performed
+        return edge + HOLD_WRITE_FIRST, edge + HOLD_WRITE_LAST
+
+    def hold_bit(self, line, read, latest):
         value = 0
         for write_edge, address, data in self.top.hold_writes:
-            if write_edge + delay < read:
+            if self.performed(write_edge)[1 if latest else 0] < read:
                 shift = 16 if address == ADDR_ADAPT_HOLD1 else 0
                 value = (value & ~(0xFFFF << shift)) | (data << shift)
         return value >> line & 1
@@ -643,23 +746,30 @@ class Model:
         if self.revision < RELEASE_1_1:
             return 0
         read = record.rx_edge + HOLD_READ
-        early = self.hold_bit(record.line, read, HOLD_WRITE_FIRST)
-        late = self.hold_bit(record.line, read, HOLD_WRITE_LAST)
+        early = self.hold_bit(record.line, read, latest=False)
+        late = self.hold_bit(record.line, read, latest=True)
         if early != late:
             self.hold_hazards.append(f"hold bit of line {record.line} for rx at {record.rx_edge} depends on when its "
                                      f"write is performed")
         return early
+
+    def message_settings(self, record):
+        top = self.top
+        return MessageSettings(top.control, top.bound_fixed, top.noise_cfg, top.delta_cfg, top.restart[record.line])
 
     def solve(self, edge, record):
         top = self.top
         line = record.line
         record.held = self.held(record)
         flag = record.flag and not record.held
-        step = solver_step(record.e, flag, record.bound, top.r00[line], top.r01[line], top.r11[line], top.delta_cfg)
+        settings = self.message_settings(record)
+        record.settings = settings
+        step = solver_step(record.e, flag, record.bound, top.r00[line], top.r01[line], top.r11[line],
+                           settings.delta_cfg, settings.delta_cfg_c)
         if self.checker:
-            self.checker.step(record, top.r00[line], top.r01[line], top.r11[line], top.delta_cfg, step)
-        mean, bound = noise_update(top.mean[line], top.restart[line], abs(record.e), top.noise_cfg, top.control,
-                                   top.bound_fixed, record.held)
+            self.checker.step(record, top.r00[line], top.r01[line], top.r11[line], settings.delta_cfg, step)
+        mean, bound = noise_update(top.mean[line], settings.restart, abs(record.e), settings.noise_cfg,
+                                   settings.control, settings.bound_fixed, record.held)
         top.restart[line] = 0
         top.mean[line] = mean
         top.bound[line] = bound
@@ -732,5 +842,5 @@ class Model:
         return 0
 
 
-def run(events, upd_lat=None, checker=None, trace=None, revision=RELEASE_1_0):
-    return Model(upd_lat, checker, trace, revision).run(events)
+def run(events, upd_lat=None, checker=None, trace=None, revision=RELEASE_1_2, aligned=False):
+    return Model(upd_lat, checker, trace, revision, aligned).run(events)

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Write the testbench's case files into tests/cases/ from the model."""
 
+import itertools
 import sys
+from dataclasses import dataclass
 from pathlib import Path
 
 if __package__ in (None, ""):
@@ -10,10 +12,10 @@ if __package__ in (None, ""):
 
 from model import casefile, ecmodel, signals
 from model.checks import Checker
-from model.ecmodel import (ADDR_ADAPT_HOLD0, ADDR_ADAPT_HOLD1, ADDR_BOUND_FIXED, ADDR_CONTROL, ADDR_ID,
-                           ADDR_INIT_DONE, ADDR_NOISE_CFG, ADDR_RAM_ADDR, ADDR_RAM_DATA0, ADDR_STATUS,
+from model.ecmodel import (ADDR_ADAPT_HOLD0, ADDR_ADAPT_HOLD1, ADDR_BOUND_FIXED, ADDR_CONTROL, ADDR_DELTA_CFG,
+                           ADDR_ID, ADDR_INIT_DONE, ADDR_NOISE_CFG, ADDR_RAM_ADDR, ADDR_RAM_DATA0, ADDR_STATUS,
                            ADDR_STATUS_CLEAR, KIND_READ, KIND_REF, KIND_RX, KIND_WRITE, LINES, PARTITIONS,
-                           RELEASE_1_0, RELEASE_1_1, STATUS_DEFINED, StimEvent)
+                           RELEASE_1_0, RELEASE_1_1, RELEASE_1_2, STATUS_DEFINED, StimEvent)
 
 FRAME = 256
 LINE_SPACING = 8
@@ -42,7 +44,7 @@ class CaseFailure(Exception):
 
 
 class CaseBuilder:
-    def __init__(self, name, line_signals):
+    def __init__(self, name, line_signals, revision=RELEASE_1_2):
         self.name = name
         self.signals = line_signals
         self.events = []
@@ -54,7 +56,8 @@ class CaseBuilder:
         self.intents = []
         self.echo = {line: [] for line in ALL_LINES}
         self.exact_latency = False
-        self.revision = RELEASE_1_0
+        self.revision = revision
+        self.aligned = False
         self.hold = 0
 
     # Register accesses
@@ -156,15 +159,15 @@ class CaseBuilder:
         return sorted(self.events, key=lambda event: event.edge)
 
 
-def simulate(events, upd_lat, checker=None, revision=RELEASE_1_0):
-    return ecmodel.run(events, upd_lat=upd_lat, checker=checker, revision=revision)
+def simulate(events, upd_lat, checker=None, revision=RELEASE_1_2, aligned=False):
+    return ecmodel.run(events, upd_lat=upd_lat, checker=checker, revision=revision, aligned=aligned)
 
 
 class LostNoiseWrite(ecmodel.Model):
-    """The model with the noise write of chosen error messages lost, so the line keeps its old word."""
+    """Release 1.0 with the noise write of chosen error messages lost, so the line keeps its old word."""
 
     def __init__(self, upd_lat, lost_edges):
-        super().__init__(upd_lat)
+        super().__init__(upd_lat, revision=RELEASE_1_0)
         self.lost_edges = lost_edges
 
     def solve(self, edge, record):
@@ -178,7 +181,7 @@ class LostNoiseWrite(ecmodel.Model):
 def build(builder, upd_lat, out_dir=casefile.CASES, write=True):
     events = builder.ordered()
     checker = Checker()
-    result = simulate(events, upd_lat, checker, builder.revision)
+    result = simulate(events, upd_lat, checker, builder.revision, builder.aligned)
     checker.require("window", "delay", "det")
 
     reads = [event for event in events if event.kind == KIND_READ]
@@ -194,7 +197,7 @@ def build(builder, upd_lat, out_dir=casefile.CASES, write=True):
     # A case that tests the update deadline must sit on it, so one edge more of UPD_LAT has to change its cans
     others = [upd_lat + 1] if builder.exact_latency else sorted(set(UPD_LAT_RANGE) - {upd_lat})
     for other in others:
-        variant = simulate(events, other, revision=builder.revision)
+        variant = simulate(events, other, revision=builder.revision, aligned=builder.aligned)
         same_cans = [(c.rx_edge, c.line, c.update, c.data) for c in variant.cans] == \
                     [(c.rx_edge, c.line, c.update, c.data) for c in result.cans]
         same_reads = [a.value for a in variant.reads()] == [a.value for a in result.reads()]
@@ -209,8 +212,8 @@ def build(builder, upd_lat, out_dir=casefile.CASES, write=True):
 
     end = builder.end_edge()
     if write:
-        casefile.write_stim(out_dir / f"{builder.name}.stim.hex", events, end, builder.revision)
-        casefile.write_exp(out_dir / f"{builder.name}.exp.hex", result.cans, builder.revision)
+        casefile.write_stim(out_dir / f"{builder.name}.stim.hex", events, end, builder.revision, builder.aligned)
+        casefile.write_exp(out_dir / f"{builder.name}.exp.hex", result.cans, builder.revision, builder.aligned)
     flags = sum(can.update for can in result.cans)
     print(f"{builder.name:12s} edges {end:6d}  events {len(events):5d}  cans {len(result.cans):5d}  "
           f"updates {flags:5d}  reads {len(reads):3d}  checks {sum(checker.counts.values())}")
@@ -257,7 +260,7 @@ def virus():
                                       signals.uniform_reference(signals.generator("virus-reference", line)),
                                       received=signals.uniform_received(signals.generator("virus-received", line)))
              for line in ALL_LINES}
-    case = CaseBuilder("virus", lines)
+    case = CaseBuilder("virus", lines, RELEASE_1_0)
     case.write(ADDR_CONTROL, 1)
     case.write(ADDR_BOUND_FIXED, 0)
     case.frames(24)
@@ -269,7 +272,7 @@ def virus():
 
 
 def traffic():
-    case = CaseBuilder("traffic", echo_lines())
+    case = CaseBuilder("traffic", echo_lines(), RELEASE_1_0)
     case.frames(48)
     case.read_status()
     case.read(ADDR_INIT_DONE, 0x001F)
@@ -291,7 +294,7 @@ def impulse():
             (x for x, _ in zip(signals.pam_reference(signals.generator("impulse-reference", line)), range(40))),
             iter([signals.FULL_SCALE] + [0] * (ecmodel.TAPS + 1)))
         lines[line] = signals.LineSignal(rng, reference, signals.decaying_path(rng, 12.0), noise_db=NOISE_DB)
-    case = CaseBuilder("impulse", lines)
+    case = CaseBuilder("impulse", lines, RELEASE_1_0)
     case.write(ADDR_CONTROL, 1)
     case.write(ADDR_BOUND_FIXED, 0)
     case.frames(40)
@@ -328,7 +331,7 @@ def correlated():
             reference = signals.pam_reference(signals.generator("correlated-reference", line))
         lines[line] = signals.LineSignal(rng, reference, signals.decaying_path(rng, 12.0), noise_db=NOISE_DB,
                                          reference_power=signals.FULL_SCALE ** 2 if kind < 2 else signals.PAM_POWER)
-    case = CaseBuilder("correlated", lines)
+    case = CaseBuilder("correlated", lines, RELEASE_1_0)
     case.write(ADDR_CONTROL, 1)
     case.write(ADDR_BOUND_FIXED, 0)
     case.frames(160)
@@ -355,7 +358,7 @@ def neighbours():
             lines[line] = signals.LineSignal(rng, reference, signals.decaying_path(rng, 10.0), noise_db=NOISE_DB)
         else:
             lines[line] = signals.LineSignal(rng, reference, received=signals.constant_reference(0))
-    case = CaseBuilder("neighbours", lines)
+    case = CaseBuilder("neighbours", lines, RELEASE_1_0)
     case.write(ADDR_CONTROL, 1)
     case.write(ADDR_BOUND_FIXED, 0)
     case.frames(32)
@@ -377,7 +380,7 @@ def neighbours():
 
 
 def protocol():
-    case = CaseBuilder("protocol", echo_lines())
+    case = CaseBuilder("protocol", echo_lines(), RELEASE_1_0)
     case.write(ADDR_CONTROL, 1)
     case.write(ADDR_BOUND_FIXED, 0)
 
@@ -485,7 +488,7 @@ def bounds():
         reference = signals.pam_reference(signals.generator("bounds-reference", line))
         path = signals.single_tap_path((5 * line + 3) % ecmodel.TAPS, 10.0)
         lines[line] = signals.LineSignal(rng, reference, path, FAR_DB, NOISE_DB)
-    case = CaseBuilder("bounds", lines)
+    case = CaseBuilder("bounds", lines, RELEASE_1_0)
     case.write(ADDR_CONTROL, 1)
     case.write(ADDR_BOUND_FIXED, 0)
     case.frames(24)
@@ -538,7 +541,7 @@ def deadline():
     def received(base, shifts, lines):
         return {base + RX_DELAY + LINE_SPACING * line + shifts[line] for line in lines}
 
-    case = CaseBuilder("deadline", echo_lines())
+    case = CaseBuilder("deadline", echo_lines(), RELEASE_1_0)
     case.exact_latency = True
     case.write(ADDR_CONTROL, 1)
     case.write(ADDR_BOUND_FIXED, 0)
@@ -617,7 +620,7 @@ def pair_shifts(index):
 
 
 def post_reset():
-    case = CaseBuilder("post_reset", echo_lines(scale=0.1))
+    case = CaseBuilder("post_reset", echo_lines(scale=0.1), RELEASE_1_0)
     part1_lines = [line for line in ALL_LINES if line % PARTITIONS == 1]
 
     # The first reference of u_part1 after initialization comes 10 edges late and sets its grid. The
@@ -712,8 +715,7 @@ NOISE_CHANGE_FRAME = 23
 def hold():
     # Lines 9 and 22 are each held for twelve samples while every line adapts with estimated bounds.
     # Midway NOISE_CFG raises the bound multiple, which acts on the held lines too.
-    case = CaseBuilder("hold", echo_lines())
-    case.revision = RELEASE_1_1
+    case = CaseBuilder("hold", echo_lines(), RELEASE_1_1)
     bases = []
     for index in range(HOLD_CASE_FRAMES):
         if index == NOISE_CHANGE_FRAME:
@@ -784,8 +786,7 @@ def hold_all():
                                       signals.uniform_reference(signals.generator("hold-all-reference", line)),
                                       received=signals.uniform_received(signals.generator("hold-all-received", line)))
              for line in ALL_LINES}
-    case = CaseBuilder("hold_all", lines)
-    case.revision = RELEASE_1_1
+    case = CaseBuilder("hold_all", lines, RELEASE_1_1)
     case.write(ADDR_CONTROL, 1)
     case.write(ADDR_BOUND_FIXED, 0)
     case.frames(8)
@@ -865,8 +866,7 @@ PHASE_CLEAR_FRAME = 13
 
 
 def hold_phases():
-    case = CaseBuilder("hold_phases", echo_lines())
-    case.revision = RELEASE_1_1
+    case = CaseBuilder("hold_phases", echo_lines(), RELEASE_1_1)
     case.write(ADDR_CONTROL, 1)
     case.write(ADDR_BOUND_FIXED, 0)
     bases = []
@@ -941,8 +941,7 @@ EDGE_SHIFTS = range(-4, 4)
 
 
 def hold_edges():
-    case = CaseBuilder("hold_edges", echo_lines())
-    case.revision = RELEASE_1_1
+    case = CaseBuilder("hold_edges", echo_lines(), RELEASE_1_1)
     case.write(ADDR_CONTROL, 1)
     case.write(ADDR_BOUND_FIXED, 0)
     case.frames(4)
@@ -983,8 +982,303 @@ def hold_edges():
     return case
 
 
+# Release 1.2 cases
+
+# Three lines, one in each of three partitions, whose received samples come 80 to 88 edges apart and far
+# from every window message. Each tested message gets a settings write performed at a chosen offset from
+# its start, and its line's later samples show what the message took.
+SETTINGS_LINES = (0, 10, 21)
+DELTA_OFFSETS = range(-1, 4)
+SETTINGS_OFFSETS = range(-1, 6)
+RX_SHIFT_LIMIT = 4
+SETTINGS_RESET = {ADDR_CONTROL: 0, ADDR_BOUND_FIXED: 0, ADDR_NOISE_CFG: ecmodel.NOISE_CFG_RESET, ADDR_DELTA_CFG: 0}
+SETTINGS_QUIET = 2
+SETTINGS_ATTEMPTS = 8
+
+# Bounds well below the typical error, so that most samples are flagged under either value and a changed
+# bound shows in the next step
+LOUD_LOW = 6000
+SETTINGS_NOISE = (0x0104, 0x0201)
+SETTINGS_BOUNDS = (100, 1500)
+
+
+@dataclass
+class TimedWrite:
+    edge: int
+    address: int
+    old: int
+    new: int
+    line: int
+    rx_edge: int
+    offset: int
+
+
+def loud_received(rng):
+    while True:
+        yield rng.choice((-1, 1)) * rng.randint(LOUD_LOW, signals.RX_LIMIT)
+
+
+def settings_lines(correlated):
+    lines = {}
+    for line in SETTINGS_LINES:
+        if not correlated:
+            reference = signals.uniform_reference(signals.generator("settings-reference", line))
+        elif line == 10:
+            reference = signals.alternating_reference()
+        else:
+            reference = signals.constant_reference()
+        received = loud_received(signals.generator("settings-received", line))
+        lines[line] = signals.LineSignal(signals.generator("settings", line), reference, received=received)
+    return lines
+
+
+def place_write(nominal, offset, earliest):
+    """Stim edge and rx shift that put a write's performed edge at offset from the start of a message."""
+    target = nominal + ecmodel.MESSAGE_START + offset
+    choices = []
+    for edge in range(max(earliest, target - ecmodel.HOLD_WRITE_LAST - RX_SHIFT_LIMIT),
+                      target - ecmodel.HOLD_WRITE_FIRST + RX_SHIFT_LIMIT + 1):
+        shift = ecmodel.aligned_write_edge(edge) - offset - ecmodel.MESSAGE_START - nominal
+        if abs(shift) <= RX_SHIFT_LIMIT:
+            choices.append((abs(shift), edge, shift))
+    return min(choices)[1:] if choices else None
+
+
+def timed_writes(case, tests, shadow):
+    """Frames of the settings lines with one write of tests, as (address, value, offset), at each message that can
+    take one. A restart shows only through the noise mean, so a write of CONTROL from 1 to 0 goes to a line whose
+    restart bit is clear, and the next write of CONTROL waits until that line's next message has started."""
+    writes = []
+    pending = list(tests)
+    last_start = {line: None for line in SETTINGS_LINES}
+    restart_written = None
+    control_free = 0
+    while pending:
+        base = case.next_base()
+        shifts = {}
+        planned = []
+        for line in SETTINGS_LINES:
+            if not pending:
+                break
+            address, value, offset = pending[0]
+            restarts = address == ADDR_CONTROL and shadow[address] & 1 and not value & 1
+            if restarts and restart_written is not None and \
+                    (last_start[line] is None or last_start[line] <= restart_written):
+                continue
+            earliest = 0 if case.last_access is None else case.last_access + ecmodel.SETTINGS_SPACING
+            if address == ADDR_CONTROL:
+                earliest = max(earliest, control_free)
+            placed = place_write(rx_at(base, line), offset, earliest)
+            if placed is None:
+                continue
+            edge, shift = placed
+            shifts[line] = shift
+            received = rx_at(base, line) + shift
+            planned.append(TimedWrite(edge, address, shadow[address], value, line, received, offset))
+            case.last_access = edge
+            shadow[address] = value
+            if restarts:
+                restart_written = ecmodel.aligned_write_edge(edge)
+                control_free = rx_at(base + FRAME, line) + ecmodel.MESSAGE_START + 1
+            pending.pop(0)
+        case.frame(lines=SETTINGS_LINES, rx_shift=shifts)
+        for line in SETTINGS_LINES:
+            last_start[line] = rx_at(base, line) + shifts.get(line, 0) + ecmodel.MESSAGE_START
+        for write in planned:
+            case.events.append(StimEvent(write.edge, KIND_WRITE, write.address, 0, write.new))
+        writes += planned
+    return writes
+
+
+def split_fields(write):
+    """The settings of a message that a write changes, as (name, old value, new value)."""
+    if write.address == ADDR_DELTA_CFG:
+        return [("delta_cfg", write.old, write.new), ("delta_cfg_c", write.old, write.new)]
+    if write.address == ADDR_NOISE_CFG:
+        return [("rate", write.old & 0xF, write.new & 0xF), ("mult", write.old & 0x3F00, write.new & 0x3F00)]
+    if write.address == ADDR_CONTROL:
+        if write.old & 1 and not write.new & 1:
+            return [("control", write.old, write.new), ("restart", 0, 1)]
+        return [("control", write.old, write.new)]
+    return [("bound_fixed", write.old, write.new)]
+
+
+def field_value(settings, name):
+    if name == "delta_cfg_c":
+        return settings.delta_cfg if settings.delta_cfg_c is None else settings.delta_cfg_c
+    if name == "rate":
+        return settings.noise_cfg & 0xF
+    if name == "mult":
+        return settings.noise_cfg & 0x3F00
+    return getattr(settings, name)
+
+
+class AlteredSettings(ecmodel.Model):
+    """Release 1.2 with some settings of one message replaced, for example a mix of the old and new value. A
+    restart that moves onto the message is no longer left for the line's next message, and one that moves off
+    it is left for that message."""
+
+    def __init__(self, upd_lat, target, values):
+        super().__init__(upd_lat, aligned=True)
+        self.target = target
+        self.values = values
+        self.taken_early = None
+        self.left = None
+
+    def message_settings(self, record):
+        settings = super().message_settings(record)
+        if (record.line, record.rx_edge) != self.target:
+            return settings
+        restart = settings.restart
+        for name, value in self.values.items():
+            if name == "rate":
+                settings.noise_cfg = settings.noise_cfg & ~0xF | value
+            elif name == "mult":
+                settings.noise_cfg = settings.noise_cfg & ~0x3F00 | value
+            else:
+                setattr(settings, name, value)
+        if settings.restart and not restart:
+            self.taken_early = record.line
+        if restart and not settings.restart:
+            self.left = record.line
+        return settings
+
+    def solve(self, edge, record):
+        super().solve(edge, record)
+        if self.left == record.line:
+            self.top.restart[record.line] = 1
+            self.left = None
+
+    def register(self, edge, event):
+        super().register(edge, event)
+        if self.taken_early is not None and event.a == ADDR_CONTROL and self.top.restart[self.taken_early]:
+            self.top.restart[self.taken_early] = 0
+            self.taken_early = None
+
+
+def expected_side(write):
+    return 1 if write.offset < 0 else 0
+
+
+def message_of(result, write):
+    return next(error for error in result.errors if (error.line, error.rx_edge) == (write.line, write.rx_edge))
+
+
+def takes_one_side(result, writes):
+    for write in writes:
+        settings = message_of(result, write).settings
+        if any(field_value(settings, name) != values[expected_side(write)]
+               for name, *values in split_fields(write)):
+            return False
+    return True
+
+
+def outcome_shows(events, result, write):
+    """Whether every other value of the settings that a write changes, and every mix of old and new, changes the
+    cans when the write's message takes it."""
+    fields = split_fields(write)
+    for sides in itertools.product((0, 1), repeat=len(fields)):
+        if all(side == expected_side(write) for side in sides):
+            continue
+        values = {name: values[side] for (name, *values), side in zip(fields, sides)}
+        variant = AlteredSettings(result.upd_lat, (write.line, write.rx_edge), values).run(events)
+        if can_words(variant) == can_words(result):
+            return False
+    return True
+
+
+def shown_tests(case, writes, result):
+    events = case.ordered()
+    return {(write.address, write.new, write.offset) for write in writes if outcome_shows(events, result, write)}
+
+
+def covers_offsets(writes, address, offsets):
+    directions = {}
+    for write in writes:
+        if write.address == address:
+            directions.setdefault((write.old, write.new), set()).add(write.offset)
+    return len(directions) == 2 and all(found == set(offsets) for found in directions.values())
+
+
+def settings_writes(name, phases, correlated):
+    case = CaseBuilder(name, settings_lines(correlated))
+    case.aligned = True
+    shadow = dict(SETTINGS_RESET)
+    writes = []
+    for setup, tests in phases:
+        for address, value in setup:
+            case.write(address, value)
+            shadow[address] = value
+        case.frames(SETTINGS_QUIET, lines=SETTINGS_LINES)
+        writes += timed_writes(case, tests, shadow)
+    case.frames(SETTINGS_QUIET, lines=SETTINGS_LINES)
+    case.read_status()
+    return case, writes
+
+
+def settings_case(name, phases, correlated=False):
+    """A case with each phase's setup written in a gap and its tests, as pairs of writes that leave the register
+    as they found it, each performed at an offset from the start of a message. A test whose message shows no
+    difference at the ports is repeated at the end of its phase."""
+    upd_lat = ecmodel.load_upd_lat(warn=False)
+    repeats = [[] for _ in phases]
+    for _ in range(SETTINGS_ATTEMPTS):
+        case, writes = settings_writes(name, [(setup, tests + more) for (setup, tests), more in zip(phases, repeats)],
+                                       correlated)
+        result = simulate(case.ordered(), upd_lat, revision=case.revision, aligned=True)
+        shown = shown_tests(case, writes, result)
+        missing = False
+        for (_, tests), more in zip(phases, repeats):
+            for pair in zip(tests[::2], tests[1::2]):
+                if not set(pair) <= shown:
+                    more += pair
+                    missing = True
+        if not missing:
+            break
+    every_test = {test for _, tests in phases for test in tests}
+    case.intent("each tested message takes the old settings, or the new ones for a write performed the edge before "
+                "it starts", lambda result: takes_one_side(result, writes))
+    case.intent("at each offset, each way, a write whose message shows every other value and every mix at the ports",
+                lambda result: every_test <= shown_tests(case, writes, result))
+    case.intent("no protocol error", lambda result: status_reads(result) == [0x0001])
+    return case, writes
+
+
+def paired(address, values, offsets):
+    return [(address, value, offset) for offset in offsets for value in values]
+
+
+def delta_edges():
+    # d alternates between 2^23 and 2^16 on a constant or alternating full-scale reference, where a step
+    # with a and c from different values of d is far from either
+    tests = paired(ADDR_DELTA_CFG, (7, 0), DELTA_OFFSETS)
+    case, writes = settings_case("delta_edges", [([(ADDR_CONTROL, 1), (ADDR_BOUND_FIXED, 0)], tests)],
+                                 correlated=True)
+    case.intent(f"DELTA_CFG written both ways at offsets {DELTA_OFFSETS.start} to {DELTA_OFFSETS.stop - 1}",
+                lambda result: covers_offsets(writes, ADDR_DELTA_CFG, DELTA_OFFSETS))
+    case.intent("every tested message is flagged", lambda result: all(message_of(result, write).flag
+                                                                      for write in writes))
+    return case
+
+
+def settings_edges():
+    # NOISE_CFG with both k and mult changing under an estimated bound, then CONTROL released and fixed again,
+    # then BOUND_FIXED under a fixed bound
+    phases = [([(ADDR_NOISE_CFG, SETTINGS_NOISE[0]), (ADDR_BOUND_FIXED, SETTINGS_BOUNDS[0])],
+               paired(ADDR_NOISE_CFG, SETTINGS_NOISE[::-1], SETTINGS_OFFSETS)),
+              ([], paired(ADDR_CONTROL, (1, 0), SETTINGS_OFFSETS)),
+              ([(ADDR_CONTROL, 1)], paired(ADDR_BOUND_FIXED, SETTINGS_BOUNDS[::-1], SETTINGS_OFFSETS))]
+    case, writes = settings_case("settings_edges", phases)
+    for address in (ADDR_NOISE_CFG, ADDR_CONTROL, ADDR_BOUND_FIXED):
+        case.intent(f"0x{address:02X} written both ways at offsets {SETTINGS_OFFSETS.start} to "
+                    f"{SETTINGS_OFFSETS.stop - 1}",
+                    lambda result, address=address: covers_offsets(writes, address, SETTINGS_OFFSETS))
+    return case
+
+
 CASES = (virus, traffic, impulse, correlated, neighbours, protocol, bounds, deadline, post_reset)
 HOLD_CASES = (hold, hold_all, hold_phases, hold_edges)
+SETTINGS_CASES = (delta_edges, settings_edges)
 
 
 # Convergence data
@@ -1023,7 +1317,7 @@ def main():
     casefile.CASES.mkdir(parents=True, exist_ok=True)
     print(f"UPD_LAT {upd_lat}")
     results = {}
-    for make in CASES + HOLD_CASES:
+    for make in CASES + HOLD_CASES + SETTINGS_CASES:
         case = make()
         results[case.name] = build(case, upd_lat)
     write_convergence()

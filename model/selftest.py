@@ -113,9 +113,59 @@ def hold_timing():
            ", ".join(f"0x{value:04X}" for value in reads))
 
 
+def settings_timing():
+    """A settings write reaches a message only if performed before its start, and a replay whose write edges are
+    not pinned down reports the messages that it could split."""
+    phases = {ecmodel.aligned_write_edge(edge) - edge for edge in range(32)}
+    report("an aligned write is performed within the hold writes' window at every phase",
+           phases == set(range(ecmodel.HOLD_WRITE_FIRST, ecmodel.HOLD_WRITE_LAST + 1)), str(sorted(phases)))
+
+    # Line 12's message starts 10 edges after the pass of line 27
+    def run_with_write(offset, aligned=True, revision=ecmodel.RELEASE_1_2, lines=(12,), spacing=None):
+        case = gen_cases.CaseBuilder("settings_timing", gen_cases.echo_lines(), revision)
+        case.write(ecmodel.ADDR_CONTROL, 1)
+        case.frames(3, lines=lines)
+        base = case.next_base()
+        received = gen_cases.rx_at(base, 12)
+        edge, shift = gen_cases.place_write(received, offset, 0)
+        case.frame(lines=lines, rx_shift={12: shift})
+        case.events.append(ecmodel.StimEvent(edge, ecmodel.KIND_WRITE, ecmodel.ADDR_DELTA_CFG, 0, 7))
+        if spacing is not None:
+            case.events.append(ecmodel.StimEvent(edge + spacing, ecmodel.KIND_WRITE, ecmodel.ADDR_BOUND_FIXED, 0, 9))
+        case.frames(2, lines=lines)
+        result = ecmodel.run(case.ordered(), upd_lat=48, revision=revision, aligned=aligned)
+        message = next(error for error in result.errors if error.rx_edge == received + shift)
+        return result, message, edge
+
+    for offset in range(-3, 3):
+        result, message, _ = run_with_write(offset)
+        expected = 7 if offset < 0 else 0
+        report(f"aligned DELTA_CFG write performed at S{offset:+d}: message takes {expected}",
+               message.settings.delta_cfg == expected and not result.hazards(), "; ".join(result.hazards()[:1]))
+
+    # Without the phase the write is performed 11 to 16 edges after its stim edge
+    for offset in range(-6, 6):
+        result, message, edge = run_with_write(offset, aligned=False)
+        straddles = edge + ecmodel.HOLD_WRITE_FIRST < message.start <= edge + ecmodel.HOLD_WRITE_LAST
+        hazard = any("meets the start" in text for text in result.hazards())
+        report(f"write raised at S{edge - message.start:+d} in a replay of unknown phase: "
+               f"{'hazard' if straddles else 'no hazard'}", hazard == straddles)
+
+    result, _, _ = run_with_write(-1, spacing=ecmodel.SETTINGS_SPACING - 1)
+    report("an aligned write too close to the next access is a hazard",
+           any("edges to the next access" in text for text in result.hazards()), "; ".join(result.hazards()[:1]))
+    result, _, _ = run_with_write(1, lines=(12, 27))
+    report("a write just after the start of a message that may wait behind a window is a hazard",
+           any("meets the start" in text for text in result.hazards()), "; ".join(result.hazards()[:1]))
+    result, message, _ = run_with_write(-1, revision=ecmodel.RELEASE_1_1)
+    report("release 1.1 keeps its abstract timing and reports a write outside a traffic gap",
+           message.start is None and any("register access at edge" in text for text in result.hazards()),
+           "; ".join(result.hazards()[:1]))
+
+
 def case_files():
     paths = case_paths([])
-    expected = {make.__name__ for make in gen_cases.CASES + gen_cases.HOLD_CASES}
+    expected = {make.__name__ for make in gen_cases.CASES + gen_cases.HOLD_CASES + gen_cases.SETTINGS_CASES}
     found = {path.name.replace(".stim.hex", "") for path in paths}
     report("every case file is present", expected <= found, ", ".join(sorted(expected - found)))
     upd_lat = ecmodel.load_upd_lat(warn=False)
@@ -125,7 +175,8 @@ def case_files():
 
     # a wrong exp word must be reported
     events = casefile.read_stim(casefile.CASES / "neighbours.stim.hex")
-    result = ecmodel.run(events, upd_lat=upd_lat)
+    revision = casefile.read_release(casefile.CASES / "neighbours.stim.hex")
+    result = ecmodel.run(events, upd_lat=upd_lat, revision=revision)
     words = casefile.read_exp(casefile.CASES / "neighbours.exp.hex")
     line, update, data = words[5]
     words[5] = (line, update, (data + 1) & 0xFFFF)
@@ -138,6 +189,7 @@ def main():
     broken_history()
     invariants_on_cases()
     hold_timing()
+    settings_timing()
     case_files()
     print(f"{len(failures)} failed" if failures else "all passed")
     return 1 if failures else 0

@@ -122,3 +122,9 @@ reason = "Scan flops are swapped in after the floorplan and stitched after a fir
 top = "gangkhar_ec_tb"
 files = ["tb/gangkhar_ec_tb.sv"]
 plusargs = ["+test=hold", "+test=hold_all", "+test=hold_phases", "+test=hold_edges", "+test=hold_resets"]
+
+# Settings writes at each edge around the start of an error message
+[[extra_bench]]
+top = "gangkhar_ec_settings_tb"
+files = ["tb/gangkhar_ec_settings_tb.sv"]
+plusargs = ["+test=delta_edges", "+test=settings_edges"]
