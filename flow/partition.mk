@@ -5,6 +5,7 @@ PART_NETLIST := $(SYNTH_PARTITION_DIR)/netlist.v
 PART_FLOW_SDC := constraints/ec_partition_flow.sdc
 PART_SDC_INPUTS := constraints/ec_partition.sdc constraints/ec_partition_flow.sdc
 PART_MODE_SDC := constraints/ec_partition_func.sdc constraints/ec_partition_capture.sdc
+PART_SPARES := $(PART_DIR)/spares.txt
 PART_COMMON := flow/partition/settings.tcl flow/partition/setup.tcl flow/partition/views.tcl flow/common/routed.tcl tools/tools.mk
 OPENROAD ?= openroad
 
@@ -19,7 +20,7 @@ part_stage = mkdir -p $(PART_DIR) && \
     PART_SDC=$(abspath $(PART_FLOW_SDC)) $(3) \
     $(PNR) $(1) > $(2) 2>&1 || { tail -25 $(2); exit 1; }
 
-.PHONY: partition-floorplan partition-power partition-scan partition-place
+.PHONY: partition-floorplan partition-power partition-spare-flops partition-scan partition-place
 .PHONY: partition-timing partition-congestion partition-picture partition
 .PHONY: floorplan-check floorplan-check-fails
 
@@ -29,11 +30,14 @@ partition-floorplan: synth-partition
 partition-power: partition-floorplan
 	$(call once,partition-power,$(PART_DIR)/1_floorplan.odb $(PART_COMMON) flow/partition/power.tcl,$(PART_DIR)/2_power.odb,$(call part_stage,flow/partition/power.tcl,$(PART_DIR)/2_power.log))
 
-partition-scan: partition-power
-	$(call once,partition-scan,$(PART_DIR)/2_power.odb $(PART_COMMON) flow/partition/scan.tcl,$(PART_DIR)/3_scan.odb,$(call part_stage,flow/partition/scan.tcl,$(PART_DIR)/3_scan.log))
+partition-spare-flops: partition-power
+	$(call once,partition-spare-flops,$(PART_DIR)/2_power.odb $(PART_COMMON) flow/partition/spare_flops.tcl,$(PART_DIR)/2_spare_flops.odb,$(call part_stage,flow/partition/spare_flops.tcl,$(PART_DIR)/2_spare_flops.log))
+
+partition-scan: partition-spare-flops
+	$(call once,partition-scan,$(PART_DIR)/2_spare_flops.odb $(PART_COMMON) flow/partition/scan.tcl,$(PART_DIR)/3_scan.odb,$(call part_stage,flow/partition/scan.tcl,$(PART_DIR)/3_scan.log))
 
 partition-place: partition-scan
-	$(call once,partition-place,$(PART_DIR)/3_scan.odb $(PART_SDC_INPUTS) $(PART_COMMON) flow/partition/place.tcl,$(PART_DIR)/4_place.odb $(PART_DIR)/4_place.v,$(call part_stage,flow/partition/place.tcl,$(PART_DIR)/4_place.log))
+	$(call once,partition-place,$(PART_DIR)/3_scan.odb $(PART_SDC_INPUTS) $(PART_COMMON) flow/partition/place.tcl,$(PART_DIR)/4_place.odb $(PART_DIR)/4_place.v $(PART_SPARES),$(call part_stage,flow/partition/place.tcl,$(PART_DIR)/4_place.log))
 
 # Placed timing at the slow corner, one session per mode
 partition-timing: partition-place
@@ -64,13 +68,13 @@ PART_LATE_CORNERS := PART_CORNERS="slow fast"
 .PHONY: partition-routed partition-routed-timing partition-routed-picture
 
 partition-cts: partition-place
-	$(call once,partition-cts,$(PART_DIR)/4_place.odb $(PART_SDC_INPUTS) $(PART_COMMON) flow/partition/cts.tcl,$(PART_DIR)/5_cts.odb,$(call part_stage,flow/partition/cts.tcl,$(PART_DIR)/5_cts.log,$(PART_LATE_CORNERS)))
+	$(call once,partition-cts,$(PART_DIR)/4_place.odb $(PART_SPARES) $(PART_SDC_INPUTS) $(PART_COMMON) flow/partition/cts.tcl,$(PART_DIR)/5_cts.odb,$(call part_stage,flow/partition/cts.tcl,$(PART_DIR)/5_cts.log,$(PART_LATE_CORNERS)))
 
 partition-global-route: partition-cts
-	$(call once,partition-global-route,$(PART_DIR)/5_cts.odb $(PART_SDC_INPUTS) $(PART_COMMON) flow/partition/global_route.tcl,$(PART_DIR)/6_global_route.odb,$(call part_stage,flow/partition/global_route.tcl,$(PART_DIR)/6_global_route.log,$(PART_LATE_CORNERS)))
+	$(call once,partition-global-route,$(PART_DIR)/5_cts.odb $(PART_SPARES) $(PART_SDC_INPUTS) $(PART_COMMON) flow/partition/global_route.tcl,$(PART_DIR)/6_global_route.odb,$(call part_stage,flow/partition/global_route.tcl,$(PART_DIR)/6_global_route.log,$(PART_LATE_CORNERS)))
 
 partition-route: partition-global-route
-	$(call once,partition-route,$(PART_DIR)/6_global_route.odb $(PART_SDC_INPUTS) $(PART_COMMON) flow/partition/detail_route.tcl,$(PART_DIR)/7_route.odb,$(call part_stage,flow/partition/detail_route.tcl,$(PART_DIR)/7_route.log,$(PART_LATE_CORNERS)))
+	$(call once,partition-route,$(PART_DIR)/6_global_route.odb $(PART_SPARES) $(PART_SDC_INPUTS) $(PART_COMMON) flow/partition/detail_route.tcl,$(PART_DIR)/7_route.odb,$(call part_stage,flow/partition/detail_route.tcl,$(PART_DIR)/7_route.log,$(PART_LATE_CORNERS)))
 
 # Parasitics of a routed stage at each corner, extracted in OpenROAD as at sign-off
 # $(call part_parasitics,STAGE)
@@ -85,10 +89,10 @@ partition-route-parasitics: partition-route
 
 # Repair on the routed wires
 partition-eco: partition-route-parasitics
-	$(call once,partition-eco,$(PART_DIR)/7_route.odb $(PART_DIR)/parasitics/7_route_slow.spef $(PART_DIR)/parasitics/7_route_fast.spef $(PART_SDC_INPUTS) $(PART_COMMON) flow/partition/eco.tcl,$(PART_DIR)/8_eco.odb,$(call part_stage,flow/partition/eco.tcl,$(PART_DIR)/8_eco.log,$(PART_LATE_CORNERS)))
+	$(call once,partition-eco,$(PART_DIR)/7_route.odb $(PART_SPARES) $(PART_DIR)/parasitics/7_route_slow.spef $(PART_DIR)/parasitics/7_route_fast.spef $(PART_SDC_INPUTS) $(PART_COMMON) flow/partition/eco.tcl,$(PART_DIR)/8_eco.odb,$(call part_stage,flow/partition/eco.tcl,$(PART_DIR)/8_eco.log,$(PART_LATE_CORNERS)))
 
 partition-final: partition-eco
-	$(call once,partition-final,$(PART_DIR)/8_eco.odb $(PART_COMMON) flow/partition/finish.tcl,$(PART_DIR)/final.odb $(PART_DIR)/final.def $(PART_DIR)/final.v,$(call part_stage,flow/partition/finish.tcl,$(PART_DIR)/final.log,$(PART_LATE_CORNERS)))
+	$(call once,partition-final,$(PART_DIR)/8_eco.odb $(PART_SPARES) $(PART_COMMON) flow/partition/finish.tcl,$(PART_DIR)/final.odb $(PART_DIR)/final.def $(PART_DIR)/final.v,$(call part_stage,flow/partition/finish.tcl,$(PART_DIR)/final.log,$(PART_LATE_CORNERS)))
 
 partition-final-parasitics: partition-final
 	$(call once,partition-final-parasitics,$(PART_DIR)/final.def $(PART_PARASITICS_INPUTS),$(PART_DIR)/parasitics/final_fast.spef,$(call part_parasitics,final))

@@ -1,6 +1,7 @@
 # Partition clock tree and timing repair
 source [file dirname [info script]]/setup.tcl
 load_stage 4_place
+protect_spares
 read_checked_sdc $::env(PART_SDC)
 
 set_routing_layers -signal $signal_layers
@@ -15,8 +16,9 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_
 
 # Early bank clocks
 # Each bank clock pin moves up its branch of the tree to the net that arrives
-# closest to bank_clock_advance before the mean register clock and still has
-# room under the fanout limit. The bank input hold times reach 1 ns at the slow corner,
+# closest to bank_clock_advance before the mean register clock, still has
+# room under the fanout limit and is driven by a tree cell rather than the
+# clock port. The bank input hold times reach 1 ns at the slow corner,
 # while those inputs have over 4 ns of setup slack and the read data gains
 # from the earlier edge, so an early bank clock saves most of the hold
 # buffers on some 330 bank inputs.
@@ -30,6 +32,35 @@ proc clock_driver_input {net} {
       foreach input [$driver getITerms] {
         if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
           return $input
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# Clock pin of a register below a tree net, through buffers and inverters
+proc register_clock_below {net} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] in [dict values $::scan_twins]} {
+        foreach pin [get_pins -of_objects [get_nets [$current getName]]] {
+          if {[get_property [get_property $pin instance] ref_name] in [dict values $::scan_twins]} {
+            return $pin
+          }
+        }
+      }
+      if {[regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
         }
       }
     }
@@ -60,15 +91,45 @@ foreach inst [bank_instances] {
     while {$input ne ""} {
       set arrival [get_property [get_pins [[$input getInst] getName]/[[$input getMTerm] getName]] arrival_max_rise]
       set loads [expr {[llength [[$input getNet] getITerms]] - 1}]
-      if {abs($arrival - $target) < $best_error && $loads < $cts_cluster_size} {
+      set upper [clock_driver_input [$input getNet]]
+      if {abs($arrival - $target) < $best_error && $loads < $cts_cluster_size && $upper ne ""} {
         set best [$input getNet]
         set best_error [expr {abs($arrival - $target)}]
       }
-      set input [clock_driver_input [$input getNet]]
+      set input $upper
     }
+    if {$best eq [$iterm getNet]} {
+      puts [format "bank clock: %s/%s stays on its leaf at %.3f ns" [$inst getName] $pin $leaf]
+      continue
+    }
+
+    # The bank pin brings a long wire to a net of the tree's upper levels,
+    # whose driver the tree builder sized for one buffer. That slowed every
+    # register below it by up to 0.8 ns, so the driver is resized to give
+    # those registers their arrival from before the move.
+    set probe [register_clock_below $best]
+    set before [get_property $probe arrival_max_rise]
     $iterm disconnect
     $iterm connect $best
-    puts [format "bank clock: %s/%s from %.3f ns to %s" [$inst getName] $pin $leaf [$best getName]]
+    estimate_parasitics -placement
+    set driver [[clock_driver_input $best] getInst]
+    set family [regsub {_\d+$} [[$driver getMaster] getName] ""]
+    set best_size [[$driver getMaster] getName]
+    set best_shift [expr {abs([get_property $probe arrival_max_rise] - $before)}]
+    foreach size {1 2 4 8 16} {
+      if {[llength [get_lib_cells -quiet */${family}_$size]] == 0} {
+        continue
+      }
+      replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */${family}_$size] 0]
+      set shift [expr {abs([get_property $probe arrival_max_rise] - $before)}]
+      if {$shift < $best_shift} {
+        set best_size ${family}_$size
+        set best_shift $shift
+      }
+    }
+    replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */$best_size] 0]
+    puts [format "bank clock: %s/%s from %.3f ns to %s, its driver %s now %s" \
+      [$inst getName] $pin $leaf [$best getName] [$driver getName] $best_size]
   }
 }
 detailed_placement
@@ -115,5 +176,27 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_cts_drv.rpt
 report_utilization
+
+# Spare flop leaves
+foreach inst [spare_instances] {
+  if {[[$inst getMaster] getName] ni [spare_flop_masters]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  set sinks 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr sinks
+    } elseif {[$iterm isOutputSignal]} {
+      set driver [[$iterm getInst] getName]
+    }
+  }
+  puts "spare flop: [$inst getName] on [$net getName] from $driver, $sinks of $cts_cluster_size sinks"
+  if {$sinks > $cts_cluster_size} {
+    error "the clock net of [$inst getName] has $sinks sinks"
+  }
+}
+check_spares $build_dir/spares.txt
 
 save_stage 5_cts

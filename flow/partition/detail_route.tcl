@@ -1,6 +1,7 @@
 # Partition detailed route
 source [file dirname [info script]]/setup.tcl
 load_stage 6_global_route
+protect_spares
 set ::clock_tree_built 1
 read_checked_sdc $::env(PART_SDC)
 
@@ -14,4 +15,5 @@ check_placement -verbose
 if {[check_antennas -report_file $report_dir/7_route_antenna.rpt] != 0} {
   error "antenna violations after detailed route, see the report"
 }
+check_spares $build_dir/spares.txt
 save_stage 7_route

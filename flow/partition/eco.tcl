@@ -4,6 +4,7 @@
 # that the repair touches are routed again.
 source [file dirname [info script]]/setup.tcl
 load_stage 7_route
+protect_spares
 set ::clock_tree_built 1
 read_corner_parasitics 7_route
 read_checked_sdc $::env(PART_SDC)
@@ -37,5 +38,6 @@ if {[check_antennas -report_file $report_dir/8_eco_antenna.rpt] != 0} {
 }
 check_banks
 check_supplies
+check_spares $build_dir/spares.txt
 report_utilization
 save_stage 8_eco

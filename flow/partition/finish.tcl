@@ -1,6 +1,7 @@
 # Partition fill and final database
 source [file dirname [info script]]/setup.tcl
 load_stage 8_eco
+protect_spares
 write_verilog $build_dir/final.v
 
 # Decap cells are left out, because they break the kit's Metal1 spacing rule
@@ -21,6 +22,7 @@ close $channel
 if {$violations} {
   error "$violations routing violations in the final layout, see the report"
 }
+check_spares $build_dir/spares.txt
 report_utilization
 
 write_db $build_dir/final.odb

@@ -1,6 +1,7 @@
 # Partition global route and antenna repair
 source [file dirname [info script]]/setup.tcl
 load_stage 5_cts
+protect_spares
 set ::clock_tree_built 1
 read_checked_sdc $::env(PART_SDC)
 
@@ -24,5 +25,6 @@ if {[check_antennas -report_file $report_dir/6_global_route_antenna.rpt] != 0} {
 }
 
 check_supplies
+check_spares $build_dir/spares.txt
 report_utilization
 save_stage 6_global_route

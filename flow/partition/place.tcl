@@ -1,6 +1,7 @@
 # Partition placement
 source [file dirname [info script]]/setup.tcl
 load_stage 3_scan
+protect_spares
 read_checked_sdc $::env(PART_SDC)
 check_constrained
 
@@ -36,7 +37,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set net [[$inst findITerm [dict get $tie_cells $master]] getNet]
-  if {[llength [$net getBTerms]]} {
+  if {[llength [$net getBTerms]] || [$net isDoNotTouch]} {
     continue
   }
   foreach iterm [$net getITerms] {
@@ -95,9 +96,115 @@ foreach master [dict keys $tie_loads] {
   incr ties_after [dict size $kept]
 }
 puts "ties: $ties_before tie cells merged into $ties_after"
+
+# Spare gates
+# A group goes on each grid point and at the middle of each control module's
+# cells, and the detailed placement below legalizes it with the rest. A group
+# beside a spare flop first fills that flop's low tie net up to the fanout
+# limit, so it needs one tie cell of its own instead of two.
+set db [ord::get_db]
+lassign [spare_grid] points channel_bottom channel_top
+set spare_points {}
+foreach point $points {
+  lappend spare_points [lrange $point 2 3]
+}
+set keepout [expr {round(($pin_edge_strip + $bank_halo) * $dbu)}]
+foreach module $spare_control_modules {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match $module.* [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no cell of the control module $module"
+  }
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  foreach inst [bank_instances] {
+    set box [$inst getBBox]
+    if {$x > [$box xMin] - $keepout && $x < [$box xMax] + $keepout
+        && $y > [$box yMin] - $keepout && $y < [$box yMax] + $keepout} {
+      set y [expr {min(max($y, $channel_bottom), $channel_top)}]
+    }
+  }
+  lappend spare_points [list $x $y]
+}
+
+set spare_flop_places {}
+foreach inst [spare_instances] {
+  if {[[$inst getMaster] getName] in [spare_flop_masters]} {
+    lappend spare_flop_places [list $inst {*}[$inst getLocation]]
+  }
+}
+set group_width 0
+foreach {kind master} $spare_gates {
+  incr group_width [[$db findMaster $master] getWidth]
+}
+set tie_master [$db findMaster $spare_tie_low]
+set tie_output [dict get $tie_cells $spare_tie_low]
+set group 0
+foreach point $spare_points {
+  lassign $point x y
+  set name [format spare_g%02d $group]
+  set low_net ""
+  set loads 0
+  set next_x [expr {$x - $group_width / 2}]
+  foreach place $spare_flop_places {
+    lassign $place flop flop_x flop_y
+    if {abs($flop_x - $x) < round($spare_pitch_x * $dbu / 4)
+        && abs($flop_y - $y) < round($spare_pitch_y * $dbu / 4)} {
+      set low_net [[$flop findITerm D] getNet]
+      set loads [expr {[llength [$low_net getITerms]] - 1}]
+      unset_dont_touch [get_nets [$low_net getName]]
+      set next_x [[$flop getBBox] xMax]
+      set y $flop_y
+    }
+  }
+  set ties 0
+  foreach {kind master} $spare_gates {
+    set gate [odb::dbInst_create $block [$db findMaster $master] ${name}_$kind]
+    $gate setLocation $next_x $y
+    $gate setPlacementStatus PLACED
+    incr next_x [[$gate getMaster] getWidth]
+    foreach iterm [$gate getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {$low_net eq "" || $loads >= $tie_fanout} {
+        set low_net [odb::dbNet_create $block ${name}_low$ties]
+        set tie [odb::dbInst_create $block $tie_master ${name}_tie$ties]
+        [$tie findITerm $tie_output] connect $low_net
+        $tie setLocation $next_x $y
+        $tie setPlacementStatus PLACED
+        incr next_x [$tie_master getWidth]
+        set loads 0
+        incr ties
+      }
+      $iterm connect $low_net
+      incr loads
+    }
+  }
+  puts [format "spare gates: %s at (%.2f, %.2f) with %d tie cells" $name \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $ties]
+  incr group
+}
+global_connect
+protect_spares
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Spares stay where they were legalized, so that later stages cannot move them
+foreach inst [spare_instances] {
+  $inst setPlacementStatus FIRM
+}
 
 # Flow checks
 check_banks
@@ -112,6 +219,23 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $report_dir/4_place_setup.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/4_place_drv.rpt
 report_utilization
+
+# Spare count and area
+set spare_area 0.0
+set spare_counts {}
+foreach inst [spare_instances] {
+  set master [$inst getMaster]
+  dict incr spare_counts [$master getName]
+  set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+dict for {master count} $spare_counts {
+  puts "spares: $count $master"
+}
+puts [format "spares: %.1f um2 with ties (limit %.1f um2)" $spare_area $spare_area_limit]
+if {$spare_area > $spare_area_limit} {
+  error "the spare cells take more than $spare_area_limit um2"
+}
+write_spare_list $build_dir/spares.txt
 
 save_stage 4_place
 write_verilog $build_dir/4_place.v

@@ -1,6 +1,6 @@
 # Partition scan: scan flops, then chains stitched by location
 source [file dirname [info script]]/setup.tcl
-load_stage 2_power
+load_stage 2_spare_flops
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -9,7 +9,7 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 # Swap every flop for its scan twin
 # The kit's scan flops carry two more pins than the plain ones, so odb cannot
 # change the master in place. Each flop is rebuilt under its own name with the
-# same connections, and its scan enable goes to scan_en.
+# same connections and place, and its scan enable goes to scan_en.
 set scan_masters [dict values $scan_twins]
 set swapped 0
 foreach flop [all_registers -edge_triggered -cells] {
@@ -28,10 +28,19 @@ foreach flop [all_registers -edge_triggered -cells] {
       lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
     }
   }
+  set placed [$inst isPlaced]
+  set location [$inst getLocation]
+  set orient [$inst getOrient]
+  set status [$inst getPlacementStatus]
   odb::dbInst_destroy $inst
   set scan_flop [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master]] $name]
   foreach {pin net} $connections {
     [$scan_flop findITerm $pin] connect $net
+  }
+  if {$placed} {
+    $scan_flop setOrient $orient
+    $scan_flop setLocation {*}$location
+    $scan_flop setPlacementStatus $status
   }
   [$scan_flop findITerm SCE] connect $scan_enable
   incr swapped

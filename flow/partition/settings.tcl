@@ -61,6 +61,14 @@ set scan_twins {
 }
 set scan_buffer sg13g2_buf_1
 
+# Spare flops
+# They are plain flops of the design's own type, added before the scan swap,
+# one in each column of the spare grid below.
+set spare_flops 4
+set spare_flop_master sg13g2_dfrbpq_1
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+
 # Placement
 set port_buffer sg13g2_buf_1
 set tie_cells {sg13g2_tielo L_LO sg13g2_tiehi L_HI}
@@ -68,6 +76,26 @@ set tie_fanout 8
 set place_density 0.62
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Spare gates
+# A group holds one gate of each kind below. Groups stand on a regular grid
+# over the lane channel, four along the strip and two across it, and one more
+# beside each control module. Every input is on a spare tie net, and with the
+# fanout limit of 8 a group's 13 inputs need two tie cells. The count was
+# fixed from the first placement with spares, at about 1,180 um2 with ties.
+set spare_gates {
+  nand2 sg13g2_nand2_1
+  nor2 sg13g2_nor2_1
+  inv_a sg13g2_inv_1
+  inv_b sg13g2_inv_1
+  a21oi sg13g2_a21oi_1
+  mux2 sg13g2_mux2_1
+  buf sg13g2_buf_1
+}
+set spare_pitch_x 397.56
+set spare_pitch_y 113.4
+set spare_control_modules {u_pass_control u_update_store u_error_former u_status}
+set spare_area_limit 1200.0
 
 # Targets
 set utilization_limit 53.0

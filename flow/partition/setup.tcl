@@ -213,3 +213,139 @@ proc report_utilization {} {
     $cell_area $bank_area $core_area]
   return $logic_pct
 }
+
+# Spare cells
+# Spare gates, their tie cells and tie nets are named spare_*, and repair
+# must leave them alone. Spare flops stay free of dont_touch, because the
+# tree builder must connect their clock pins.
+proc spare_flop_masters {} {
+  return [list $::spare_flop_master [dict get $::scan_twins $::spare_flop_master]]
+}
+
+proc spare_instances {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc protect_spares {} {
+  set cells {}
+  foreach inst [spare_instances] {
+    if {[[$inst getMaster] getName] ni [spare_flop_masters]} {
+      lappend cells [$inst getName]
+    }
+  }
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string match spare_* [$net getName]]} {
+      lappend nets [$net getName]
+    }
+  }
+  if {[llength $cells]} {
+    set_dont_touch [get_cells $cells]
+  }
+  if {[llength $nets]} {
+    set_dont_touch [get_nets $nets]
+  }
+}
+
+# Grid points of the spare groups over the lane channel, which lies between
+# the banks' pin strips and runs the length of the core. It returns the
+# points, each as column, row, x and y in database units from west to east,
+# then the channel's southern and northern edges.
+proc spare_grid {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set margin [expr {round(($::pin_edge_strip + $::bank_halo) * $dbu)}]
+  set bottom [$core yMin]
+  set top [$core yMax]
+  foreach inst [bank_instances] {
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+      set top [expr {min($top, [$box yMin] - $margin)}]
+    } else {
+      set bottom [expr {max($bottom, [$box yMax] + $margin)}]
+    }
+  }
+  set pitch_x [expr {round($::spare_pitch_x * $dbu)}]
+  set pitch_y [expr {round($::spare_pitch_y * $dbu)}]
+  set columns [expr {[$core dx] / $pitch_x}]
+  set rows [expr {($top - $bottom) / $pitch_y}]
+  set x0 [expr {[$core xMin] + ([$core dx] - ($columns - 1) * $pitch_x) / 2}]
+  set y0 [expr {($bottom + $top) / 2 - ($rows - 1) * $pitch_y / 2}]
+  set points {}
+  for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $rows} {incr row} {
+      lappend points [list $column $row [expr {$x0 + $column * $pitch_x}] [expr {$y0 + $row * $pitch_y}]]
+    }
+  }
+  return [list $points $bottom $top]
+}
+
+# Name, master, place and orientation of every spare, for the later checks
+proc write_spare_list {path} {
+  set channel [open $path w]
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [spare_instances]] {
+    puts $channel [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  close $channel
+}
+
+# Every spare of the list is still there, of the same master, in the same
+# place, with its inputs on spare tie nets and its gate output unloaded.
+proc check_spares {path} {
+  set block [ord::get_db_block]
+  set channel [open $path]
+  set entries [split [string trim [read $channel]] \n]
+  close $channel
+  set tie_masters [list $::spare_tie_low $::spare_tie_high]
+  set faults {}
+  foreach entry $entries {
+    lassign $entry name master x y orient
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend faults "$name is gone"
+      continue
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      lappend faults "$name is now [[$inst getMaster] getName]"
+    }
+    if {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
+      lappend faults "$name has moved"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {$master in [spare_flop_masters]} {
+        if {$pin in {D RESET_B} && ($net eq "NULL" || ![string match spare_* [$net getName]])} {
+          lappend faults "$name/$pin is off its tie net"
+        }
+      } elseif {$master in $tie_masters} {
+        if {$net eq "NULL" || ![string match spare_* [$net getName]]} {
+          lappend faults "$name drives no spare tie net"
+        }
+      } elseif {[$iterm isInputSignal]} {
+        if {$net eq "NULL" || ![string match spare_* [$net getName]]} {
+          lappend faults "$name/$pin is off its tie net"
+        }
+      } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend faults "$name/$pin drives a load"
+      }
+    }
+  }
+  if {[llength [spare_instances]] != [llength $entries]} {
+    lappend faults "[llength [spare_instances]] spare cells against [llength $entries] listed"
+  }
+  if {[llength $faults]} {
+    error "spare cells changed: [join [lrange $faults 0 9] {; }]"
+  }
+  puts "spares: [llength $entries] cells in place and unchanged"
+}
