@@ -9,7 +9,7 @@ TOP_VIEWS_SDC ?= constraints/ec_partition_views.sdc
 TOP_NETLIST ?= $(SYNTH_TOP_DIR)/netlist.v
 TOP_FLOW_SDC ?= constraints/gangkhar_ec_flow.sdc
 TOP_COMMON := flow/top/settings.tcl flow/top/setup.tcl flow/top.mk
-TOP_ENV = TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_FLOW_SDC)
+TOP_ENV = TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_FLOW_SDC) TOP_BUILD_DIR=$(abspath $(TOP_DIR))
 TOP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_LEFS = $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef \
            $(TOP_PLATFORM)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
@@ -21,10 +21,10 @@ top_stage = mkdir -p $(TOP_DIR) && { $(TOP_ENV) $(PNR) flow/top/$(1).tcl > $(TOP
     { tail -30 $(TOP_DIR)/$(2).log; exit 1; }; }
 
 top_abstract = mkdir -p $(TOP_DIR)/abstract && \
-    { PARTITION_DB=$(TOP_PARTITION_DB) $(PNR) flow/top/abstract_lef.tcl > $(TOP_DIR)/abstract/lef.log 2>&1 || \
+    { TOP_BUILD_DIR=$(abspath $(TOP_DIR)) PARTITION_DB=$(TOP_PARTITION_DB) $(PNR) flow/top/abstract_lef.tcl > $(TOP_DIR)/abstract/lef.log 2>&1 || \
       { tail -30 $(TOP_DIR)/abstract/lef.log; exit 1; }; } && \
     for corner in slow typ fast; do \
-        CORNER=$$corner PARTITION_DB=$(TOP_PARTITION_DB) PARTITION_ABSTRACT_SDC=$(TOP_VIEWS_SDC) \
+        CORNER=$$corner TOP_BUILD_DIR=$(abspath $(TOP_DIR)) PARTITION_DB=$(TOP_PARTITION_DB) PARTITION_ABSTRACT_SDC=$(TOP_VIEWS_SDC) \
             $(PNR) flow/top/abstract_timing.tcl > $(TOP_DIR)/abstract/$$corner.log 2>&1 || \
             { tail -30 $(TOP_DIR)/abstract/$$corner.log; exit 1; }; \
     done
@@ -84,7 +84,7 @@ top-route: top-global-route
 
 # Parasitics of a routed stage at each corner, extracted in OpenROAD as at sign-off
 # $(call top_parasitics,STAGE)
-top_parasitics = mkdir -p $(TOP_DIR) && { STAGE=$(1) $(OPENROAD) -no_init -threads $(THREADS) -exit flow/top/parasitics.tcl \
+top_parasitics = mkdir -p $(TOP_DIR) && { STAGE=$(1) TOP_BUILD_DIR=$(abspath $(TOP_DIR)) $(OPENROAD) -no_init -threads $(THREADS) -exit flow/top/parasitics.tcl \
     > $(TOP_DIR)/$(1)_parasitics.log 2>&1 || { tail -30 $(TOP_DIR)/$(1)_parasitics.log; exit 1; }; }
 TOP_PARASITICS_INPUTS := flow/top/parasitics.tcl flow/common/routed.tcl $(TOP_COMMON) $(TOP_LEFS)
 
@@ -124,7 +124,7 @@ top-timing: top-final-parasitics
 	done
 
 top-picture: top-final
-	STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/top/picture.tcl > $(TOP_DIR)/picture.log 2>&1
+	STAGE=final TOP_BUILD_DIR=$(abspath $(TOP_DIR)) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/top/picture.tcl > $(TOP_DIR)/picture.log 2>&1
 	@echo "picture: $(TOP_DIR)/final.png"
 
 # The documents' copy of the routed picture, at a smaller size

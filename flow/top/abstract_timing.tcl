@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] settings.tcl]
 # The routed database wins once it exists. ABSTRACT_DIR sends the views to
 # another folder, such as the hand-off.
 set partition_db $::env(PARTITION_DB)
-set routed_db [file join $repo_dir build partition final.odb]
+set routed_db [file join [file dirname $build_dir] partition final.odb]
 if {[file exists $routed_db]} {
   set partition_db $routed_db
 }

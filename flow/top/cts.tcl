@@ -6,6 +6,17 @@ load_stage 5_place
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# The spare flops take their leaves like every other register, so they stay
+# open to the tree builder until the tree stands.
+protect_spares 0
+set spare_flops {}
+foreach inst [spare_instances] {
+  if {[is_flop $inst]} {
+    lappend spare_flops $inst
+  }
+}
+unset_dont_touch [get_cells [lmap inst $spare_flops {$inst getName}]]
+
 proc to_dbu {microns} {
   return [expr {round($microns * $::dbu)}]
 }
@@ -360,6 +371,26 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
   detailed_placement
 }
 
+# Leaves of the spare flops
+# A later fix that uses a spare flop keeps its leaf, so each leaf must stay
+# within the fanout limit.
+protect_spares
+set report [open $build_dir/reports/spare_flops.txt w]
+foreach inst $spare_flops {
+  set net [[$inst findITerm CLK] getNet]
+  set sinks [llength [clock_loads $net]]
+  set driver [[$net getFirstOutput] getInst]
+  lassign [pin_location [$inst findITerm CLK]] x y
+  set line [format "spare flop %s at (%.1f, %.1f): leaf %s from %s (%s), %d sinks" [$inst getName] $x $y \
+    [$net getName] [$driver getName] [[$driver getMaster] getName] $sinks]
+  puts $line
+  puts $report $line
+  if {$sinks > $cts_cluster_size} {
+    error "[$inst getName] hangs on a leaf of $sinks sinks, over $cts_cluster_size"
+  }
+}
+close $report
+
 # Repair keeps the trunk, taps and delay cells as they stand.
 foreach inst [concat $trunk_cells $pin_drivers $tap_cells $delay_cells] {
   set_dont_touch [get_cells [$inst getName]]
@@ -398,4 +429,5 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/6_cts_drv.rpt
 report_design_area
+check_spares 6_cts
 save_stage 6_cts

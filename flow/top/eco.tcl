@@ -14,6 +14,7 @@ foreach corner $stage_corners {
 }
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
+protect_spares
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -40,4 +41,5 @@ detailed_route -output_drc $build_dir/reports/9_eco_drc.rpt -verbose 1
 set_thread_count $threads
 check_antennas -report_file $build_dir/reports/9_eco_antennas.rpt
 connect_supplies
+check_spares 9_eco
 save_stage 9_eco

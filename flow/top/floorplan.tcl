@@ -94,7 +94,54 @@ foreach inst $partitions {
     [expr {min([[$block getDieArea] xMax], [$box xMax] + $halo)}] [expr {[$box yMax] + $halo}]
 }
 
+# Spare flops
+# They go in ahead of the scan swap, so that they become scan flops like every
+# other register and join the chains.
+if {![dict exists $scan_twins $spare_flop_master]} {
+  error "$spare_flop_master has no scan twin"
+}
+set clock_net [[$block findBTerm core_clk] getNet]
+set spare_flops {}
+for {set index 0} {$index < $spare_flop_count} {incr index} {
+  set name [format spare_f%02d $index]
+  set flop [odb::dbInst_create $block [[ord::get_db] findMaster $spare_flop_master] $name]
+  [$flop findITerm CLK] connect $clock_net
+  foreach {pin tie_master level} [list D $spare_tie_low low RESET_B $spare_tie_high high] {
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster $tie_master] ${name}_tie$level]
+    set net [odb::dbNet_create $block ${name}_$level]
+    [$tie findITerm [dict get $tie_cells $tie_master]] connect $net
+    [$flop findITerm $pin] connect $net
+  }
+  lappend spare_flops $name
+}
+
 # Scan flops
 source [file join $flow_dir scan_swap.tcl]
+
+# Spare flop places
+# Each flop stands between its two ties and stays there through both global
+# placements. Detailed placement then makes it legal.
+set points [spare_points $spare_flop_channel_pitch $spare_flop_column_pitch]
+if {[llength $points] != $spare_flop_count} {
+  error "the spare flop pitches give [llength $points] places for $spare_flop_count flops"
+}
+foreach name $spare_flops point $points {
+  lassign $point x y
+  set flop [$block findInst $name]
+  set tie_low [$block findInst ${name}_tielow]
+  set tie_high [$block findInst ${name}_tiehigh]
+  set flop_width [expr {double([[$flop getMaster] getWidth]) / $dbu}]
+  set tie_width [expr {double([[$tie_low getMaster] getWidth]) / $dbu}]
+  place_on_grid $flop $x $y
+  lassign [$flop getLocation] flop_x flop_y
+  set x [expr {double($flop_x) / $dbu}]
+  set y [expr {double($flop_y) / $dbu}]
+  place_on_grid $tie_low [expr {$x - $tie_width}] $y
+  place_on_grid $tie_high [expr {$x + $flop_width}] $y
+  foreach inst [list $flop $tie_low $tie_high] {
+    $inst setPlacementStatus FIRM
+  }
+  puts [format "spare flop %s (%s) at (%.1f, %.1f)" $name [[$flop getMaster] getName] $x $y]
+}
 
 save_stage 2_floorplan

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 load_stage 6_cts
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
+protect_spares
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -82,4 +83,5 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 report_design_area
+check_spares 7_global_route
 save_stage 7_global_route

@@ -1,4 +1,4 @@
-# Placement with the stitched chains: global, electrical repair, detailed
+# Placement with the stitched chains: global, electrical repair, spare gates, detailed
 source [file join [file dirname [info script]] setup.tcl]
 load_stage 4_scan
 
@@ -48,11 +48,105 @@ foreach inst [instances_of $partition_cell] {
 puts "partition outputs: $edge_buffers edge buffers"
 
 estimate_parasitics -placement
+protect_spares
 repair_design
 mend_crossings
 
+# Spare gate places
+# The regular pitch covers both channels and the centre column. A control
+# module gets its group at the register nearest the mean place of its registers,
+# which always stands in a row.
+set points [spare_points $spare_channel_pitch $spare_column_pitch]
+foreach module $spare_control_modules {
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {[string first $module. [$inst getName]] == 0 && [is_flop $inst]} {
+      lappend registers $inst
+    }
+  }
+  if {![llength $registers]} {
+    error "no registers under $module"
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $registers {
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set mean_x [expr {$sum_x / [llength $registers]}]
+  set mean_y [expr {$sum_y / [llength $registers]}]
+  set nearest {}
+  foreach inst $registers {
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $mean_x) + abs($y - $mean_y)}]
+    if {![llength $nearest] || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $x $y]
+    }
+  }
+  lappend points [list [expr {double([lindex $nearest 1]) / $dbu}] [expr {double([lindex $nearest 2]) / $dbu}]]
+}
+if {[llength $points] != $spare_group_count} {
+  error "the spare pitches and control modules give [llength $points] groups, planned $spare_group_count"
+}
+
+# Spare gate groups
+# Cells stand side by side from the group's point, each tie ahead of the cells it
+# drives. Detailed placement below makes them legal.
+set tie_master [[ord::get_db] findMaster $spare_tie_low]
+set tie_pin [dict get $tie_cells $spare_tie_low]
+set group 0
+foreach point $points {
+  lassign $point x y
+  set prefix [format spare_g%02d $group]
+  set ties 0
+  set loads $spare_tie_fanout
+  set net NULL
+  foreach {kind master_name} $spare_group {
+    set master [[ord::get_db] findMaster $master_name]
+    set inputs {}
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+        lappend inputs [$mterm getName]
+      }
+    }
+    if {$loads + [llength $inputs] > $spare_tie_fanout} {
+      set tie [odb::dbInst_create $block $tie_master ${prefix}_tie$ties]
+      place_on_grid $tie $x $y
+      set x [expr {$x + double([$tie_master getWidth]) / $dbu}]
+      set net [odb::dbNet_create $block ${prefix}_low$ties]
+      [$tie findITerm $tie_pin] connect $net
+      incr ties
+      set loads 0
+    }
+    set inst [odb::dbInst_create $block $master ${prefix}_$kind]
+    place_on_grid $inst $x $y
+    set x [expr {$x + double([$master getWidth]) / $dbu}]
+    foreach pin $inputs {
+      [$inst findITerm $pin] connect $net
+    }
+    incr loads [llength $inputs]
+  }
+  puts [format "spare group %s at (%.1f, %.1f), %d ties" $prefix [lindex $point 0] $y $ties]
+  incr group
+}
+
+# The spare flops and their ties join the legalization below.
+foreach inst [spare_instances] {
+  $inst setPlacementStatus PLACED
+}
+connect_supplies
+protect_spares
+
 detailed_placement
 check_placement
+
+# Spares stay where they stand from here on.
+foreach inst [spare_instances] {
+  $inst setPlacementStatus FIRM
+}
+write_spare_list $build_dir/spares.txt
+check_spares 5_place
 
 estimate_parasitics -placement
 report_design_area

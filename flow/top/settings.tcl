@@ -2,11 +2,11 @@
 
 # Inputs and outputs
 set repo_dir [file normalize [file join [file dirname [info script]] .. ..]]
-set abstract_dir $repo_dir/build/top/abstract
 set build_dir $repo_dir/build/top
 if {[info exists ::env(TOP_BUILD_DIR)]} {
   set build_dir [file normalize $::env(TOP_BUILD_DIR)]
 }
+set abstract_dir $build_dir/abstract
 file mkdir $build_dir/reports
 set threads 4
 
@@ -159,6 +159,46 @@ set place_density 0.70
 set crossing_buffer sg13g2_buf_4
 set edge_buffer sg13g2_buf_8
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+
+# Spare cells
+# Spares are the base of later metal-only fixes. Every instance is named spare_*,
+# and a later stage stops if one has gone, moved or changed size.
+#
+# A spare flop is the top's own plain flop, added before the scan swap so that it
+# is swapped and stitched like the others. Its clock pin is on core_clk, its D is
+# tied low and its reset high. Five stand along each channel and six in the centre
+# column, each held in place through both global placements. The channel pitch
+# keeps the end flops within the reach of the clock spines, so every spare flop
+# joins a tap that has registers of its own. At 1,200 um the end flops added two
+# spine buffers, and two flops got a tap of their own.
+set spare_flop_master sg13g2_dfrbpq_1
+set spare_flop_count 16
+set spare_flop_channel_pitch 1300.0
+set spare_flop_column_pitch {400.0 234.0}
+
+# Spare gates go in after placement and its repair, in groups on a regular pitch:
+# 9 groups along each channel, a grid of 4 x 3 over the centre column between the
+# RAM bands, and one more group beside the registers of each control module. That
+# is 35 groups of 7 gates (245 gates). Every input is tied low and every output
+# is left open. A group has 13 inputs, over the kit's fanout limit of 8 for one
+# net, so its cells share two tie cells, each taking whole cells.
+set spare_group {
+  nand2 sg13g2_nand2_1
+  nor2 sg13g2_nor2_1
+  inv0 sg13g2_inv_1
+  inv1 sg13g2_inv_1
+  a21oi sg13g2_a21oi_1
+  mux2 sg13g2_mux2_1
+  buf sg13g2_buf_1
+}
+set spare_group_count 35
+set spare_channel_pitch 800.0
+set spare_column_pitch {300.0 150.0}
+set spare_control_modules {u_reg_port u_reg_core u_regfile u_solver.u_queue u_solver.u_init}
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+set tie_cells {sg13g2_tielo L_LO sg13g2_tiehi L_HI}
+set spare_tie_fanout 8
 
 # Clock tree
 # core_clk runs from its port at the middle of the south edge along two spines, one
