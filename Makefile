@@ -99,6 +99,7 @@ sim:
 # Layout of each level, from flow/*.mk
 include $(wildcard flow/*.mk)
 include checks/checks.mk
+include eco/eco.mk
 PARTITION_PLACE_TARGET ?= partition-place
 PARTITION_PLACED_NETLIST ?= $(BUILD)/partition/place.v
 PARTITION_PLACED_DEF ?= $(BUILD)/partition/place.def

@@ -5,7 +5,7 @@ HANDOFF_MODES := func shift capture
 HANDOFF_PART_DIR = $(BUILD)/handoff/ec_partition
 HANDOFF_TOP_DIR = $(BUILD)/handoff/gangkhar_ec
 HANDOFF_CHECK_DIR = $(BUILD)/handoff/check
-HANDOFF_SCRIPTS := flow/handoff/views.tcl flow/handoff/sdc.tcl flow/handoff/netlist.tcl
+HANDOFF_SCRIPTS := flow/handoff/views.tcl flow/handoff/sdc.tcl flow/handoff/netlist.tcl flow/handoff/spares.tcl
 
 # Read-back slack may differ from sign-off's, and each level's Liberty arcs
 # from its routed timing, by this much (ps). The views carry the layout,
@@ -50,6 +50,8 @@ partition-handoff: partition-gds partition-final-parasitics ir-maps
 	$(call handoff_sdc,ec_partition,$(HANDOFF_PART_DIR),$(PART_DIR)/final.odb,$(PART_DIR)/parasitics/final) && \
 	$(call handoff_session,flow/handoff/netlist.tcl,$(HANDOFF_PART_DIR)/logs/netlist.log,\
 	    DATABASE=$(abspath $(PART_DIR)/final.odb) OUT_NETLIST=$(abspath $(HANDOFF_PART_DIR))/ec_partition_supply.v) && \
+	$(call handoff_session,flow/handoff/spares.tcl,$(HANDOFF_PART_DIR)/logs/spares.log,\
+	    DATABASE=$(abspath $(PART_DIR)/final.odb) LEVEL=ec_partition OUT_SPARES=$(abspath $(HANDOFF_PART_DIR))/ec_partition_spares.csv) && \
 	cp $(PART_DIR)/final.gds $(HANDOFF_PART_DIR)/ec_partition.gds && \
 	cp $(PART_DIR)/final.v $(HANDOFF_PART_DIR)/ec_partition.v && \
 	for corner in $(HANDOFF_CORNERS); do \
@@ -92,6 +94,8 @@ top-handoff: $(HANDOFF_TOP_STAGES) partition-handoff ir-maps
 	    PARTITION_LIBERTY=$(abspath $(HANDOFF_PART_DIR))/ec_partition_$$corner.lib) && \
 	$(call handoff_session,flow/handoff/netlist.tcl,$(HANDOFF_TOP_DIR)/logs/netlist.log,\
 	    DATABASE=$(abspath $(HANDOFF_TOP_LAYOUT)/final.odb) OUT_NETLIST=$(abspath $(HANDOFF_TOP_DIR))/gangkhar_ec_supply.v) && \
+	$(call handoff_session,flow/handoff/spares.tcl,$(HANDOFF_TOP_DIR)/logs/spares.log,\
+	    DATABASE=$(abspath $(HANDOFF_TOP_LAYOUT)/final.odb) LEVEL=gangkhar_ec OUT_SPARES=$(abspath $(HANDOFF_TOP_DIR))/gangkhar_ec_spares.csv) && \
 	cp $(HANDOFF_TOP_LAYOUT)/final.gds $(HANDOFF_TOP_DIR)/gangkhar_ec.gds && \
 	cp $(HANDOFF_TOP_LAYOUT)/final.v $(HANDOFF_TOP_DIR)/gangkhar_ec.v && \
 	for corner in $(HANDOFF_CORNERS); do \
@@ -185,6 +189,10 @@ handoff-check: handoff
 	$(call handoff_readback,gangkhar_ec,$(HANDOFF_TOP_DIR)); \
 	$(call handoff_abstract,ec_partition,$(HANDOFF_PART_DIR)); \
 	$(call handoff_abstract,gangkhar_ec,$(HANDOFF_TOP_DIR)); \
+	for level in ec_partition gangkhar_ec; do \
+	    $(HANDOFF_CHECK) spares --level $$level --spares $(BUILD)/handoff/$$level/$${level}_spares.csv \
+	        --layout $$([ $$level = ec_partition ] && echo $(PART_DIR) || echo $(HANDOFF_TOP_LAYOUT))/final.def >> $$results || status=1; \
+	done; \
 	$(call handoff_equiv,ec_partition,equiv-routed,$(BUILD)/equiv/ec_partition_routed,\
 	    $(HANDOFF_PART_DIR)/ec_partition.v,$(PART_DIR)/final.v); \
 	$(call handoff_equiv,gangkhar_ec,$(HANDOFF_TOP_EQUIV),$(HANDOFF_TOP_EQUIV_DIR),\
@@ -252,6 +260,21 @@ handoff-arcs-fails: handoff
 	    --pessimism $(HANDOFF_PESSIMISM_gangkhar_ec); then \
 	    echo "the gangkhar_ec arcs check passed a setup arc 8 ps optimistic"; exit 1; \
 	fi
+
+# The spare view read back against copies that must fail: one spare moved by
+# one site, and one spare left out
+.PHONY: handoff-spares-fails
+handoff-spares-fails: handoff
+	@mkdir -p $(HANDOFF_FAILS_DIR)
+	@spares=$(HANDOFF_PART_DIR)/ec_partition_spares.csv; \
+	awk -F, -v OFS=, 'NR == 2 {$$4 = sprintf("%.3f", $$4 + 0.48)} {print}' $$spares > $(HANDOFF_FAILS_DIR)/moved_spares.csv; \
+	awk 'NR != 2' $$spares > $(HANDOFF_FAILS_DIR)/missing_spares.csv; \
+	for copy in moved missing; do \
+	    if $(HANDOFF_CHECK) spares --level ec_partition --spares $(HANDOFF_FAILS_DIR)/$${copy}_spares.csv \
+	        --layout $(PART_DIR)/final.def; then \
+	        echo "the spare check passed the $$copy copy"; exit 1; \
+	    fi; \
+	done
 
 # Clock insertion delay and spread of both levels at every corner, for the
 # integration notes

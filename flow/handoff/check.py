@@ -2,6 +2,7 @@
 """Read-back figures of the hand-off views, one results line each."""
 
 import argparse
+import csv
 import bisect
 import hashlib
 import json
@@ -458,6 +459,90 @@ def same(args):
                   first == second)
 
 
+def def_components(path):
+    """Placed cells and the pins of every net, from a DEF."""
+    units = 1000.0
+    cells = {}
+    nets = {}
+    section = None
+    statement = []
+    with open(path) as lines:
+        for line in lines:
+            words = line.split()
+            if not words:
+                continue
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = float(words[3])
+            elif words[0] in ("COMPONENTS", "NETS", "SPECIALNETS") and section is None:
+                section = words[0]
+                continue
+            elif words[0] == "END" and len(words) > 1 and words[1] == section:
+                section = None
+                continue
+            if section not in ("COMPONENTS", "NETS"):
+                continue
+            statement += words
+            if statement[-1] != ";":
+                continue
+            if section == "COMPONENTS":
+                name, master = statement[1].replace("\\", ""), statement[2]
+                place = next((i for i, word in enumerate(statement) if word in ("PLACED", "FIXED")), None)
+                if place is not None:
+                    x, y = (float(statement[place + 2]) / units, float(statement[place + 3]) / units)
+                    cells[name] = (master, x, y, statement[place + 5])
+            else:
+                pins = []
+                for i, word in enumerate(statement):
+                    if word == "(" and i + 3 < len(statement) and statement[i + 3] == ")":
+                        pins.append((statement[i + 1].replace("\\", ""), statement[i + 2]))
+                nets[statement[1].replace("\\", "")] = pins
+            statement = []
+    return cells, nets
+
+
+def spares(args):
+    view = f"{args.level} spare cells"
+    try:
+        cells, nets = def_components(args.layout)
+        with open(args.spares) as source:
+            rows = list(csv.DictReader(source))
+    except (OSError, ValueError, IndexError, KeyError) as error:
+        return result(view, f"can't be read back: {error}", False)
+    problems = []
+    listed = {}
+    for row in rows:
+        listed[row["instance"]] = row
+        place = cells.get(row["instance"])
+        if row["level"] != args.level:
+            problems.append(f"{row['instance']} is listed for {row['level']}")
+        if place is None:
+            problems.append(f"{row['instance']} is not in the layout")
+        elif (place[0] != row["type"] or abs(place[1] - float(row["x_um"])) > 0.001
+              or abs(place[2] - float(row["y_um"])) > 0.001 or place[3] != row["orientation"]):
+            problems.append(f"{row['instance']} is {place} in the layout")
+    unlisted = sorted(name for name in cells if name.startswith("spare_") and name not in listed)
+    problems += [f"{name} is not listed" for name in unlisted]
+
+    # A spare is free while each of its functional inputs sits on a tie net
+    tied_inputs = 0
+    for net, pins in nets.items():
+        ties = [instance for instance, pin in pins if cells.get(instance, ("",))[0].startswith("sg13g2_tie")]
+        for instance, pin in pins:
+            if instance in listed and pin in ("A", "B", "A0", "A1", "A2", "B1", "S", "D", "RESET_B"):
+                if ties:
+                    tied_inputs += 1
+                else:
+                    problems.append(f"{instance}/{pin} is on {net}, which no tie drives")
+    kinds = {}
+    for row in rows:
+        kinds[row["type"]] = kinds.get(row["type"], 0) + 1
+    figure = (f"{len(rows)} spares ({', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items()))}), "
+              f"{tied_inputs} gate inputs on tie nets")
+    if problems:
+        figure += f", {len(problems)} problems: {'; '.join(problems[:3])}"
+    return result(view, figure, bool(rows) and not problems)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -513,6 +598,12 @@ def main():
     command.add_argument("--view", required=True)
     command.add_argument("--file", required=True)
     command.set_defaults(run=picture)
+
+    command = commands.add_parser("spares", help="spare-cell view against the layout")
+    command.add_argument("--level", required=True)
+    command.add_argument("--spares", required=True)
+    command.add_argument("--layout", required=True)
+    command.set_defaults(run=spares)
 
     command = commands.add_parser("same", help="two files byte for byte")
     command.add_argument("--view", required=True)
