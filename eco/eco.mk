@@ -27,7 +27,7 @@ ECO_PART_DIR := $(ECO_DIR)/partition
 eco-partition-edit: partition-final-parasitics
 	$(call once,eco-partition-edit,$(PART_DIR)/final.odb $(PART_CORNER_SPEF) $(PART_SDC_INPUTS) $(PART_COMMON) $(ECO_INPUTS),$(ECO_PART_DIR)/final.def,\
 	mkdir -p $(ECO_PART_DIR) && \
-	{ ECO_LEVEL=partition PART_BUILD=$(abspath $(ECO_PART_DIR)) BASE_DB=$(abspath $(PART_DIR))/final.odb \
+	{ ECO_LEVEL=partition PART_BUILD=$(abspath $(PART_DIR)) ECO_OUT=$(abspath $(ECO_PART_DIR)) BASE_DB=$(abspath $(PART_DIR))/final.odb \
 	    BASE_SPEF_DIR=$(abspath $(PART_DIR))/parasitics ECO_SDC=$(abspath $(PART_FLOW_SDC)) ECO_EDIT=$(abspath $(ECO_EDIT)) \
 	    $(PNR) eco/metal_edit.tcl > $(ECO_PART_DIR)/edit.log 2>&1 || { tail -30 $(ECO_PART_DIR)/edit.log; exit 1; }; } && \
 	grep '^eco:' $(ECO_PART_DIR)/edit.log)
@@ -48,9 +48,9 @@ ECO_TOP_DIR := $(ECO_DIR)/top
 eco-top-edit: top-final-parasitics
 	$(call once,eco-top-edit,$(TOP_DIR)/final.odb $(foreach corner,slow fast,$(TOP_DIR)/parasitics/final_$(corner).spef) $(TOP_FLOW_SDC) $(TOP_COMMON) $(ECO_INPUTS),$(ECO_TOP_DIR)/final.def,\
 	mkdir -p $(ECO_TOP_DIR) && \
-	{ ECO_LEVEL=top TOP_BUILD_DIR=$(abspath $(ECO_TOP_DIR)) BASE_DB=$(abspath $(TOP_DIR))/final.odb \
+	{ $(TOP_ENV) ECO_LEVEL=top ECO_OUT=$(abspath $(ECO_TOP_DIR)) BASE_DB=$(abspath $(TOP_DIR))/final.odb \
 	    BASE_SPEF_DIR=$(abspath $(TOP_DIR))/parasitics ECO_SDC=$(abspath $(TOP_FLOW_SDC)) ECO_EDIT=$(abspath $(ECO_EDIT)) \
-	    $(TOP_ENV) taskset -c $(TOP_ROUTE_CPUS) $(PNR) eco/metal_edit.tcl > $(ECO_TOP_DIR)/edit.log 2>&1 || \
+	    taskset -c $(TOP_ROUTE_CPUS) $(PNR) eco/metal_edit.tcl > $(ECO_TOP_DIR)/edit.log 2>&1 || \
 	    { tail -30 $(ECO_TOP_DIR)/edit.log; exit 1; }; } && \
 	grep '^eco:' $(ECO_TOP_DIR)/edit.log)
 

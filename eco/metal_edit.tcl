@@ -12,6 +12,11 @@ if {$level eq "partition"} {
   source $flow_root/top/setup.tcl
 }
 source $flow_root/common/routed.tcl
+set out_dir [file normalize $::env(ECO_OUT)]
+if {$out_dir eq [file dirname [file normalize $::env(BASE_DB)]]} {
+  error "the edit would overwrite its base in $out_dir"
+}
+file mkdir $out_dir/reports
 
 read_db $::env(BASE_DB)
 source $platform_dir/setRC.tcl
@@ -72,18 +77,18 @@ if {[cell_places] ne $base_places} {
 
 unroute_changed_nets $before
 global_route -end_incremental
-detailed_route -output_drc $build_dir/reports/edit_drc.rpt -verbose 1
-if {[check_antennas -report_file $build_dir/reports/edit_antennas.rpt] != 0} {
+detailed_route -output_drc $out_dir/reports/edit_drc.rpt -verbose 1
+if {[check_antennas -report_file $out_dir/reports/edit_antennas.rpt] != 0} {
   error "antenna violations after the edit, see the report"
 }
-detailed_route -check_only -output_drc $build_dir/reports/edit_check_drc.rpt
-set channel [open $build_dir/reports/edit_check_drc.rpt]
+detailed_route -check_only -output_drc $out_dir/reports/edit_check_drc.rpt
+set channel [open $out_dir/reports/edit_check_drc.rpt]
 set violations [regexp -all {violation type} [read $channel]]
 close $channel
 if {$violations} {
   error "$violations routing violations after the edit, see the report"
 }
 
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
+write_db $out_dir/final.odb
+write_def $out_dir/final.def
+write_verilog $out_dir/final.v
