@@ -151,3 +151,13 @@ floorplan-check-fails: partition-place
 	sed -E '/u_hist0/s/ N ;$$/ FS ;/' $(PART_DIR)/4_place.def > $(PART_DIR)/turned_bank.def
 	! PART_DEF=$(abspath $(PART_DIR)/turned_bank.def) $(OPENROAD) -exit flow/check_floorplan.tcl \
 	    2>&1 | grep -E '^(FAIL|floorplan check)'
+
+# The routed partition with its spare cells highlighted, and the documents' copy
+.PHONY: partition-spares-picture
+partition-spares-picture: partition-final
+	LEVEL=partition DEF=$(abspath $(PART_DIR)/final.def) OUT=$(abspath $(PART_DIR)/final_spares.png) WIDTH=1400 \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui -exit flow/common/spares_picture.tcl > $(PART_DIR)/spares_picture.log 2>&1 \
+	    || { tail -5 $(PART_DIR)/spares_picture.log; exit 1; }
+	grep '^picture:' $(PART_DIR)/spares_picture.log
+	mkdir -p doc/images
+	convert $(PART_DIR)/final_spares.png -resize 1400x -colors 128 doc/images/ec_partition_spares.png

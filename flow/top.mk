@@ -143,3 +143,17 @@ top-tm2-check-fails:
 	    grep '^TM2' $(TOP_DIR)/tm2_bad.log; echo "the spacing check passed straps 3 um apart"; exit 1; \
 	fi
 	@grep -E '^TM2.bR: .* [1-9][0-9]* violations' $(TOP_DIR)/tm2_bad.log
+
+# The routed strip with its spare cells highlighted, and the documents' copy
+.PHONY: top-spares-picture
+top-spares-picture: top-final
+	LEVEL=top TOP_BUILD_DIR=$(abspath $(TOP_DIR)) DEF=$(abspath $(TOP_DIR)/final.def) OUT=$(abspath $(TOP_DIR)/final_spares.png) \
+	WIDTH=4000 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui -exit flow/common/spares_picture.tcl > $(TOP_DIR)/spares_picture.log 2>&1 \
+	    || { tail -5 $(TOP_DIR)/spares_picture.log; exit 1; }
+	grep '^picture:' $(TOP_DIR)/spares_picture.log
+	mkdir -p doc/images
+	convert $(TOP_DIR)/final_spares.png -resize 1600x -colors 128 doc/images/gangkhar_ec_spares.png
+	LEVEL=top TOP_BUILD_DIR=$(abspath $(TOP_DIR)) DEF=$(abspath $(TOP_DIR)/final.def) OUT=$(abspath $(TOP_DIR)/final_spares_column.png) \
+	AREA="3150 0 4450 827.82" WIDTH=1600 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui -exit flow/common/spares_picture.tcl \
+	    > $(TOP_DIR)/spares_column_picture.log 2>&1 || { tail -5 $(TOP_DIR)/spares_column_picture.log; exit 1; }
+	convert $(TOP_DIR)/final_spares_column.png -colors 128 doc/images/gangkhar_ec_spares_column.png
