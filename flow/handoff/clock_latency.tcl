@@ -1,8 +1,8 @@
 # Clock insertion delay and skew of one level at one corner, from its
 # handed-off netlist, parasitics and func-mode SDC. The figures are late
-# arrivals, with derates, over the clock pins of each clock's registers
-# (clock gates included), of its SRAMs and of the partition blocks, whose own
-# latency comes from the partition's figures.
+# arrivals, with derates, over the clock pins of each clock's registers, of
+# its clock gates, of its SRAMs and of the partition blocks, whose own latency
+# comes from the partition's figures.
 source [file join [file dirname [info script]] views.tcl]
 set corner $::env(CORNER)
 foreach lef [concat $lefs $::env(BLOCK_LEFS)] {
@@ -17,7 +17,7 @@ read_spef $::env(SPEF)
 read_sdc $::env(SDC)
 
 foreach clock [lmap found [all_clocks] {get_full_name $found}] {
-  foreach group {registers rams blocks} {
+  foreach group {registers gates rams blocks} {
     set latest -1e9
     set earliest 1e9
     set count 0
@@ -26,7 +26,14 @@ foreach clock [lmap found [all_clocks] {get_full_name $found}] {
         continue
       }
       set master [get_property [get_cells -of_objects $pin] ref_name]
-      set kind [expr {$master eq "ec_partition" ? "blocks" : [string match RM_* $master] ? "rams" : "registers"}]
+      set kind registers
+      if {$master eq "ec_partition"} {
+        set kind blocks
+      } elseif {[string match RM_* $master]} {
+        set kind rams
+      } elseif {[string match *lgcp* $master]} {
+        set kind gates
+      }
       if {$kind ne $group} {
         continue
       }
