@@ -35,6 +35,14 @@ dropped and overrun samples, on the RTL with the change in simulation. Its
 findings are DR-24 to DR-31. It found no fault in the write phases once the
 read point was fixed, nor in the resets, the test modes or all lines held.
 
+Release 1.2 had two reviews, with the same rules. The first read an earlier
+plan, area recovery in the solver, with the specification, the solver's RTL,
+the model and release 1.1's testbench. That plan was withdrawn after DR-32 to
+DR-35, and DR-36 is a fault of the released RTL, fixed in release 1.2. The
+second read the spare-cell plan with the specification, the integration
+notes, the flow and check scripts, the sign-off configurations and release
+1.1's ECO. Its findings are DR-37 to DR-40.
+
 .. list-table::
    :header-rows: 1
    :widths: 7 7 28 28 20 10
@@ -364,4 +372,100 @@ read point was fixed, nor in the resets, the test modes or all lines held.
      - The release is named once, with the ECO method, in the
        specification's section on changes after the freeze.
      - document only
+     - passed
+   * - DR-32
+     - high
+     - With the solver taking a message every 4 edges, the ``deadline``
+       case's partition phases (0, 3, 5 and 6 edges) make a ``u_part0``
+       message wait 2 edges behind a ``u_part3`` one in every frame, so its
+       step lands after its pass and is dropped as a late step.
+     - Plan withdrawn. The intake of one message every 2 edges stays, since
+       the late-sample window of ``131 - UPD_LAT`` edges holds only while no
+       message waits.
+     - bench run ``deadline``
+     - passed
+   * - DR-33
+     - high
+     - ``det`` already shares its arrays over two cycles. One array for all
+       four products at a 4-edge intake keeps at least 961 of 1,488
+       partial-product bits, so the top would stay above 15,000 cells, not
+       13,000.
+     - Plan withdrawn. ``det`` stays at full width as the specification
+       derives it.
+     - none needed (no change)
+     - closed
+   * - DR-34
+     - medium
+     - A rebuilt solver breaks ``make signoff``, which held the top to release
+       1.0's digests, and release 1.1's RTL patch no longer applies.
+     - A release that rebuilds the top folds release 1.1's patches into
+       ``rtl/`` and ``tb/``, retires the ECO stages and digests, and the
+       specification's rule on changes after release says when a change is
+       an ECO and when a rebuild.
+     - release 1.2's fresh-clone ``make signoff``
+     - passed
+   * - DR-35
+     - medium
+     - A longer ``UPD_LAT`` under the unchanged ID 0xEC02: a host built to
+       release 1.1 sends a sample 80 edges late and loses its step on the new
+       part, with no way to tell the parts apart.
+     - Plan withdrawn. A release that changes behaviour at the ports gives a
+       new ID.
+     - bench run ``regport`` (ID 0xEC03)
+     - passed
+   * - DR-36
+     - medium
+     - ``ec_det`` formed ``a = r00 + d`` from the live DELTA_CFG at edge
+       ``S+2`` and ``c = r11 + d`` at ``S+3`` (``S`` is the message's first
+       correlation RAM read), and the noise estimator read ``k`` at ``S+3``
+       and ``mult``, CONTROL[0] and BOUND_FIXED at ``S+5``. A write performed
+       at ``S+2`` gave a step from a mixed ``d``, and writes at ``S`` to
+       ``S+4`` reached a message that had already started.
+     - The solver takes CONTROL, BOUND_FIXED, NOISE_CFG, DELTA_CFG and the
+       line's restart bit once, at ``S``, and carries them with the message.
+     - settings bench runs ``delta_edges`` and ``settings_edges``: writes
+       performed at every edge from ``S-1`` to ``S+3`` (DELTA_CFG) and
+       ``S-1`` to ``S+5`` (the others), both ways, compared with the model.
+       Both fail on release 1.1's RTL.
+     - passed
+   * - DR-37
+     - high
+     - A spare flop with its clock tied is an unclocked register pin: the
+       flow's constrained-endpoint check stops placement, and sign-off's
+       ``constrained`` check and CI's early runs fail in every mode.
+     - Spare flops hang on ``core_clk`` with the ungated registers, so the
+       tree builder puts each on a leaf of at most 8 sinks, which a later
+       metal-only fix needs anyway.
+     - the flow's constrained checks at both levels, and sign-off's
+       ``constrained`` in func, shift and capture (run 020)
+     - passed
+   * - DR-38
+     - high
+     - Spare flops placed after the scan stage are plain flops, which the
+       floorplan check allows only with scan, or scan flops on no chain,
+       without ``scan_en`` or clock. The specification says full scan.
+     - Spare flops are inserted before the scan stage as the design's own
+       flops, then swapped, stitched and checked with the others.
+     - the floorplan and scan check, and the scan shift simulation through
+       every chain (run 020)
+     - passed
+   * - DR-39
+     - high
+     - The partition's room under 53% was about 2,500 um2, routed repair
+       moved utilization by about 1,260 um2 between rebuilds of the same
+       netlist, and 160 gates, 10 flops and their ties come to about
+       2,430 um2. Repair gives each constant pin its own tie unless the tie
+       net is shared and protected.
+     - Partition spares capped at about 1,200 um2 with ties, on shared
+       dont_touch tie nets, counted from the first rebuilt placement. The
+       top takes the rest.
+     - the floorplan check's utilization on the routed partition, at or
+       below 53% (52.8% in run 020)
+     - passed
+   * - DR-40
+     - medium
+     - The plan kept release 1.1's function and so shipped DR-36's fault,
+       while fixing it changes behaviour at the ports and needs a new ID.
+     - Function is release 1.1's with the DR-36 fix, and the ID is 0xEC03.
+     - settings bench runs and bench run ``regport``
      - passed

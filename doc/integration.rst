@@ -10,46 +10,51 @@ collects what the chip needs to place, connect, time, power and test the
 strip. Port lists, the register map and the exact transfer rules are in the
 interface specification, and the design itself in the specification.
 
-Release 1.1
+Release 1.2
 ===========
 
-Release 1.1 adds a per-line adaptation hold, made as an ECO on the routed
-release 1.0 top. For the chip it changes only what software sees and the
-views:
+Release 1.2 rebuilds both levels from the RTL with spare cells in each, as
+the base for later metal-only fixes, and mends how the solver reads its
+settings. For the chip:
 
 .. list-table::
    :header-rows: 1
    :widths: 28 72
 
    * - Item
-     - Release 1.1 against release 1.0
-   * - Register map
-     - ADAPT_HOLD0 (0x06, lines 15 to 0) and ADAPT_HOLD1 (0x07, lines 31 to
-       16) are new, read/write and 0 after a core reset. Both addresses read
-       0 and ignored writes before.
+     - Release 1.2 against release 1.1
    * - ID
-     - 0xEC02, so that software can tell the releases apart (0xEC01 before)
-   * - ``can_update``
-     - unchanged in meaning (``|e|`` above the bound). On a held line no step
-       follows it.
+     - 0xEC03 (0xEC02 in release 1.1, 0xEC01 in release 1.0)
+   * - Settings writes
+     - CONTROL, BOUND_FIXED, NOISE_CFG and DELTA_CFG are taken once per error
+       message, at its start, so a write never splits a message. In release
+       1.1 a DELTA_CFG write could give one message a step from the old
+       ``d`` in one term and the new ``d`` in the other.
+   * - Register map
+     - unchanged, with release 1.1's ADAPT_HOLD0 and ADAPT_HOLD1
+   * - Spare cells
+     - 84 gates and 4 flops in each partition, 245 gates and 16 flops in the
+       strip, named ``spare_*``, with the view ``LEVEL_spares.csv`` (below)
    * - Views
-     - every view of the strip is new, from the ECO's layout. The
-       partition's views are the same files as release 1.0's.
+     - every view of both levels is new, from the rebuilt layouts
    * - Pins, outline, supply taps
-     - unchanged: the same 152 pins at the same places, the same
-       7,599.36 x 827.82 um outline, the same twelve TopMetal2 taps
+     - unchanged: the same 152 pins of the strip and the same partition
+       pins at the same places, the same 7,599.36 x 827.82 um outline, the
+       same twelve TopMetal2 taps
    * - Port budgets, latency, clocks
      - unchanged budgets, still 7 cycles from ``rx`` to ``can``, and the same
-       clock ports and tree, with the new registers on existing leaves
+       clock ports
 
+Release 1.1 added the per-line adaptation hold (ADAPT_HOLD0 and ADAPT_HOLD1)
+as an ECO on the routed release 1.0 top. Release 1.2 holds it in the RTL.
 
 Views
 =====
 
 ``make handoff`` builds every view of both levels from the committed files,
 under ``build/handoff/gangkhar_ec`` and ``build/handoff/ec_partition``, and
-``make handoff-check`` reads each one back. Release 1.1's views come from
-run 019 in the run records.
+``make handoff-check`` reads each one back. Release 1.2's views come from
+run 020 in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +80,7 @@ run 019 in the run records.
      - each port arc held to the level's routed timing at each corner. The
        partition's agree within 5 ps (largest difference 1.4 ps) and are the
        ones that the top's sign-off reads. The strip's are never optimistic
-       by more than 1.4 ps, and pessimistic by up to 11.3 ps (below)
+       by more than 2.1 ps, and pessimistic by up to 9.8 ps (below)
    * - Parasitics
      - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
      - read in every timing session, with no loaded net left out
@@ -83,21 +88,28 @@ run 019 in the run records.
      - ``LEVEL_MODE_CORNER.sdc`` for the modes func, shift and capture
      - netlist, parasitics and SDC timed in each mode and corner give
        sign-off's worst setup and hold within 5 ps (largest difference
-       1.6 ps); no file sources another
+       1.8 ps); no file sources another
    * - Virus IR maps
      - ``LEVEL_VDD.png``, ``LEVEL_VSS.png``
      - drawn from sign-off's drop of the same layout
+   * - Spare cells
+     - ``LEVEL_spares.csv``: level, instance, type, x and y of its origin in
+       um, orientation
+     - every spare of the layout listed with its type and place, none
+       listed that the layout lacks, and every functional input of each
+       spare on a tie net
 
 The SDC is written once for each corner, because its port budgets count from
 the clock arrival of a port register, and that arrival differs by corner.
 The strip's Liberty is a func-mode model: ``scan_in`` has no arcs, and
 exceptions given with ``-to`` or ``-through`` are left out. Its 258 arcs a
-corner were compared with the strip's routed timing (run 019). The largest
-differences are +11.3 ps at the slow corner, -6.4 ps at typ and -3.7 ps at
-fast, all at ``scan_out`` and all on the safe side: the view's tables for the
-drive-1 buffers at those pins keep three load points, so at 20 fF it is
-later than the layout. The register port's hold arcs are up to 9.4 ps
-pessimistic as well. No arc is optimistic by more than 1.4 ps.
+corner were compared with the strip's routed timing (run 020). The largest
+differences are +9.8 ps at the slow corner and +5.8 ps at typ, both on the
+register port's hold arcs, and -3.7 ps at fast on ``scan_out``, all on the
+safe side. The hold arcs come from the layout tool's timing, one gate's slew
+above OpenROAD's, and the view's tables for the drive-1 buffers at the
+``scan_out`` pins keep three load points, so at 20 fF it is later than the
+layout. No arc is optimistic by more than 2.1 ps.
 
 Outline and pins
 ================
@@ -167,10 +179,10 @@ and start with VDD half a pitch from the west end, at a pitch of 633.28 um:
      - 949.92, 2,216.48, 3,483.04, 4,749.60, 6,016.16, 7,282.72 at y = 402.91
 
 The chip's TopMetal2 must reach every tap. At 1.25 times virus power the
-strip itself, partitions included, takes 0.49% of VDD and 0.40% of VSS
-between its taps and its worst cell (run 019). Of the 2% allowed per rail,
-the chip's grid may therefore take the rest, 1.51% on VDD and 1.60% on
-VSS, at every tap. The strip's worst clock buffer or SRAM pin sees 0.42%,
+strip itself, partitions included, takes 0.51% of VDD and 0.44% of VSS
+between its taps and its worst cell (run 020). Of the 2% allowed per rail,
+the chip's grid may therefore take the rest, 1.49% on VDD and 1.56% on
+VSS, at every tap. The strip's worst clock buffer or SRAM pin sees 0.45%,
 against 1.5%.
 
 Clocks
@@ -199,10 +211,10 @@ may have any phase. The block uses the rising edges only.
 
 The insertion delay from each clock port to the clock pins of the registers
 is given below, as late arrivals with the 5% derates, from
-``make handoff-clocks`` (run 019). Registers inside the partitions add the
+``make handoff-clocks`` (run 020). Registers inside the partitions add the
 partition's own tree (from its clock pin) to the strip's arrival at that pin.
-The banks' clocks are advanced on purpose by about 0.65 ns at the slow corner,
-as the specification explains, and are not counted in the partition rows.
+The banks' clocks are advanced on purpose, as the specification explains, and
+are not counted in the partition rows.
 
 .. list-table::
    :header-rows: 1
@@ -213,25 +225,27 @@ as the specification explains, and are not counted in the partition rows.
      - typ
      - fast
    * - ``core_clk``, top registers
-     - 2.744 to 3.055
-     - 1.743 to 1.949
-     - 1.181 to 1.333
+     - 2.229 to 2.565
+     - 1.400 to 1.635
+     - 0.947 to 1.121
    * - ``core_clk``, partition registers
-     - 2.005 to 3.058
-     - 1.278 to 1.918
-     - 0.865 to 1.273
+     - 2.383 to 2.565
+     - 1.522 to 1.667
+     - 1.029 to 1.155
    * - ``reg_clk``, all 50 registers
-     - 1.284 to 1.315
-     - 0.845 to 0.866
-     - 0.592 to 0.606
+     - 1.317 to 1.385
+     - 0.842 to 0.907
+     - 0.571 to 0.631
 
 At the slow corner the strip's arrival at each partition's clock pin is
-1.364 to 1.481 ns, and the partition's own tree adds 0.642 to 1.578 ns, most
-of that spread from the lane clock gates' branches. The registers at the
-strip's sample ports sit within 0.076 ns of each other (2.835 to 2.910 ns),
-and those of ``reg_clk`` within 0.031 ns. The chip balances its ``core_clk``
-against these port registers, about 2.86 ns at the slow corner. Every path
-inside the strip is timed by sign-off with the real arrivals.
+1.360 to 1.400 ns, and the partition's own tree adds 1.023 to 1.165 ns to its
+registers and about 0.4 ns to its three lane clock gates and its banks.
+Release 1.1's partition tree added 1.276 to 1.578 ns to the registers, until
+the tree stage resized the drivers that the early bank clocks join
+(run 020). The registers at the strip's sample ports sit within 0.159 ns of
+their mean of 2.281 ns at the slow corner, and those of ``reg_clk`` within
+0.033 ns. The chip balances its ``core_clk`` against these port registers.
+Every path inside the strip is timed by sign-off with the real arrivals.
 
 Resets and power-up
 ===================
@@ -326,6 +340,9 @@ issued during reset or initialization is simply acknowledged later.
 * After ``reg_rst_n`` alone, a write that was interrupted may or may not have
   been performed. Every register write can be repeated safely, so it is
   repeated.
+* CONTROL, BOUND_FIXED, NOISE_CFG and DELTA_CFG may be written in traffic.
+  Each error message uses the values that stood when the solver started it,
+  so no step mixes an old setting with a new one (release 1.2 and later).
 * The sticky bits in STATUS stay set until STATUS_CLEAR is written with bit 0
   set.
 * A RAM word is read by writing RAM_ADDR, then reading RAM_DATA0 (which
@@ -372,18 +389,18 @@ Test
      - Flops
    * - ``4p`` to ``4p+3`` (``u_part<p>``)
      - ``core_clk``
-     - 689, 689, 689 and 688 in every partition
+     - 690, 690, 690 and 689 in every partition, the four spare flops
+       included
    * - 16 to 18
      - ``core_clk``
-     - 1,126, 1,087 and 1,087 (chain 16 took the 39 registers of release
-       1.1)
+     - 1,152, 1,152 and 1,150, the 16 spare flops included
    * - 19
      - ``reg_clk``
      - 50
 
 Shift runs both clocks at 25 MHz with ``test_mode`` and ``scan_en`` high. A
 capture cycle drops ``scan_en`` with ``test_mode`` still high and pulses the
-clocks at their functional rates. The longest chain takes 1,126
+clocks at their functional rates. The longest chain takes 1,152
 shift cycles to load. Every chain was shifted through in simulation on both
 routed netlists (the own checks). The SRAMs are not scanned and their BIST
 pins are tied off inside the block, so the test program must treat their
@@ -394,7 +411,7 @@ Power
 =====
 
 Sign-off's power at the typical corner (1.2 V, 25 C), from a simulation of
-the final netlists with their parasitics (run 019):
+the final netlists with their parasitics (run 020):
 
 .. list-table::
    :header-rows: 1
@@ -405,15 +422,16 @@ the final netlists with their parasitics (run 019):
      - Top alone
      - Strip
    * - Virus: every line updating every sample
-     - 36.1 mW
-     - 39.7 mW
-     - 184.0 mW
+     - 36.0 mW
+     - 41.0 mW
+     - 185.0 mW
    * - Traffic: the bench's traffic run
-     - 26.2 mW
-     - 37.7 mW
-     - 142.4 mW
+     - 26.1 mW
+     - 39.0 mW
+     - 143.6 mW
 
 The top alone is the strip less its four partitions. The IR limits hold at
 1.25 times the virus figure. ``make signoff-traffic-power`` gives the traffic
 row. Activity comes from a run without cell delays, so glitch power is left
-out of both rows.
+out of both rows. Leakage at the typical corner is 4.6 uW in each partition
+and 6.8 uW in the top's own cells, spares included.

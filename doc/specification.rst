@@ -360,7 +360,7 @@ it starts the message, and they travel down the pipeline with it. The restart
 pulse of a ``CONTROL`` write counts for a message that starts on the edge
 after the write, so that the message sees the restart together with the new
 ``CONTROL[0]``. The hold bit already travels with the message from the merged
-``can`` stage. This costs 106 registers in the top.
+``can`` stage. This costs 138 registers in the top.
 
 Adaptation hold
 ---------------
@@ -1005,6 +1005,79 @@ set the state, and every clock gate takes ``scan_en`` on its test enable so
 that shift reaches every flop. The SRAMs are not scanned. Their BIST pins are
 tied off, and ``A_DLY`` and ``B_DLY`` are tied high in the wrappers.
 
+Spare cells
+===========
+
+From release 1.2 both levels hold spare cells, so that a fix after tape-out
+can be made in metal alone. A spare does nothing until an ECO reconnects it.
+Every spare's name starts with ``spare_``, and the hand-off lists each one
+with its type and place.
+
+Spare gates come in groups of seven drive-1 cells: a two-input NAND and NOR
+(``sg13g2_nand2_1``, ``sg13g2_nor2_1``), two inverters (``sg13g2_inv_1``), an
+AND-OR-invert (``sg13g2_a21oi_1``), a 2:1 mux (``sg13g2_mux2_1``) and a buffer
+(``sg13g2_buf_1``). They go in after global placement and its repair, on a
+regular pitch over the standard-cell area and beside the registers of the
+control logic, found by module name, and the detailed placement then
+legalizes them. Every input is tied low and every output is left open. A
+group has 13 inputs and a tie cell may drive 8, so each group has two
+``sg13g2_tielo`` cells. The tie nets and the spares are dont_touch, so no
+repair splits, sizes or removes them, and every stage from placement on
+stops if a spare has gone, moved, changed size or lost its tie.
+
+Spare flops are the design's own flop (``sg13g2_dfrbpq_1``), added before
+the scan stage, so that they are swapped to ``sg13g2_sdfrbpq_1``, stitched
+into a chain and checked like every other flop, and full scan holds. Their
+clock pin is on ``core_clk`` with the ungated registers, so the tree builder
+puts each on a leaf of at most 8 sinks, and a later fix needs no new leaf. Their
+data input is tied low and their reset high (inactive). Flops rather than
+latches or gates alone were kept because none failed a check: sign-off's
+equivalence, RTL, structure and crossings checks and the project's
+equivalence, floorplan and scan checks passed on the placed levels with
+spares, and sign-off compares only the design's own registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - ``ec_partition``
+     - ``gangkhar_ec``
+   * - Gate groups
+     - 12 (84 gates): 8 on a grid of 397.56 x 113.4 um over the lane
+       channel, and one beside each of ``u_pass_control``,
+       ``u_update_store``, ``u_error_former`` and ``u_status``
+     - 35 (245 gates): 9 along each channel at 800 um, 12 on a grid of
+       300 x 150 um over the centre column, and one beside each of
+       ``u_reg_port``, ``u_reg_core``, ``u_regfile``, ``u_solver.u_queue``
+       and ``u_solver.u_init``
+   * - Flops
+     - 4, one in each column of the grid
+     - 16, five along each channel at 1,300 um and six in the centre column
+   * - Tie cells
+     - 24 ``sg13g2_tielo`` for the gates, and one ``sg13g2_tielo`` and one
+       ``sg13g2_tiehi`` for each flop (the flop's low net also takes the
+       nearest group's spare inputs up to 8)
+     - 70 ``sg13g2_tielo`` for the gates, and one ``sg13g2_tielo`` and one
+       ``sg13g2_tiehi`` for each flop
+   * - Area with ties
+     - 1,175.7 um2
+     - 3,851.9 um2
+
+The partition's spares are capped by its utilization. Its outline is locked,
+and the routed partition stood at 52.6% of the 53% target before spares. The
+cap of about 1,200 um2 leaves room for the spread that routed repair shows
+between rebuilds. That room came from the clock tree: an early bank clock
+moved onto an upper net of the tree whose driver the tree builder had sized
+for a single buffer, and the long wire to the bank slowed every register
+below that net by up to 0.8 ns. The tree stage now resizes that driver, so
+the flops' clock arrivals at the slow corner spread over 1.02 to 1.17 ns in
+place of 1.22 to 1.72 ns, and the hold repair needs far fewer buffers.
+
+Spare outputs are constant by design, since every input is tied. Sign-off's
+structure check does not report them as constant outputs, and it refuses an
+entry that matches no finding, so the configurations list none.
+
 Floorplan
 =========
 
@@ -1025,8 +1098,8 @@ reason from a report, a review finding or a failing test, and a run record.
 The outline stays as it is. Because every level rebuilds from the committed
 files in a few minutes, such a change before release is made in the RTL
 itself, and every level that it touches is rebuilt and signed off again.
-After release a change is made as an ECO. `Changes after the freeze`_ lists
-both kinds.
+After release a change is made as an ECO or as a rebuild, by the rule in
+`Changes after the freeze`_, which also lists both kinds.
 
 The outline was fixed at RTL freeze from the routed cell area. We solve for a
 2.5:1 core that holds that area at 53% beside the four banks (4 x 702.83 x
@@ -1501,8 +1574,9 @@ stages, which both numerators pass one cycle apart. Everything outside the
 solver comes to 3,380 cells, about a quarter of the plan. The top's count
 includes the noise estimator's held result, which was added after the freeze
 to mend the write-back (run 017). The table is release 1.0's. Release 1.1's
-adaptation hold adds 230 cells to the routed top as an ECO, and 363 with the
-repair's buffers. The new RTL synthesized whole comes to 20,784 cells.
+adaptation hold added 230 cells to the routed top as an ECO, and 363 with the
+repair's buffers. Release 1.2's top, with the hold and the settings taken once
+per message, synthesizes to 20,766 cells.
 
 Changes after the freeze
 ========================
@@ -1522,16 +1596,36 @@ Changes after the freeze
      - 019
      - The adaptation hold (`Adaptation hold`_), in the top alone, made as a
        functional ECO on the routed release 1.0 top.
+   * - 1.2
+     - 020
+     - Settings taken once per message (`Settings of a message`_) and spare
+       cells in both levels (`Spare cells`_). Both levels rebuilt from the
+       RTL.
 
-The release 1.1 change leaves ``rtl/`` and ``tb/`` as released, so the flow
-still rebuilds the release 1.0 layouts from them. The change is a patch in
-``eco/`` that the build applies to a copy of each. The patch logic is
-synthesized on its own and placed into the routed release top by a script:
-its cells go into free sites beside the registers that they join, no release
-cell moves, its registers take nearby leaves of the clock tree and join a
-scan chain, and only the nets that it touches are routed again. The routed
-repair stage then closes timing. The partitions, their RTL and their layouts
-stay exactly as released. Run 019 in the run records has the figures.
+A change after release is made as an ECO on the released database when the
+levels around it must keep what they have: the released views that
+integration already holds, or after tape-out the base layers. Before
+tape-out an ECO may add cells in free sites, as release 1.1 did. After
+tape-out it changes metal and vias alone and reconnects the spare cells of
+the base (`Spare cells`_). The ECO's RTL and bench changes are patches in
+``eco/`` that the build applies to copies, so that ``rtl/`` and ``tb/`` keep
+rebuilding the released database, and the ECO has its own sign-off
+configuration with a frozen check against that database.
+
+A change is made as a rebuild when it must reach more than an ECO can, or
+when the release is to become a new base, as release 1.2 is. The RTL and
+bench patches of earlier ECOs are then folded into ``rtl/`` and ``tb/``, the
+ECO stages and their release digests leave the main branch, and every level
+is built from synthesis and signed off again. Each earlier release stays
+buildable from its own commit.
+
+Release 1.1 was an ECO. It left ``rtl/`` and ``tb/`` as released and placed
+its patch logic into the routed release 1.0 top: its cells went into free
+sites beside the registers that they join, no release cell moved, its
+registers took nearby leaves of the clock tree and joined a scan chain, and
+only the nets that it touched were routed again. Run 019 in the run records
+has the figures. Release 1.2 folded that change into the RTL and rebuilt
+both levels.
 
 Known risks
 ===========
