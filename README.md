@@ -16,133 +16,155 @@ ports and registers in [doc/interface.rst](doc/interface.rst), the review
 findings and their tests in [doc/design_review.rst](doc/design_review.rst),
 and the run records in [runs/README.rst](runs/README.rst).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 002a380. It adds a per-line adaptation hold:
-software can stop the adaptation of any line through ADAPT_HOLD0 and
-ADAPT_HOLD1 (0x06 and 0x07), and the line's cancellation goes on with the taps
-that it holds until the bit is cleared. ID reads 0xEC02. The change is made in
-the top alone, as a functional ECO on the routed release 1.0 top: `rtl/` and
-`tb/` stay as released and rebuild the release layouts, the change is a patch
-in [eco/](eco/) on a copy of each, and the layout change is a scripted stage on
-the release database. No release cell moved, none was removed or resized, 363
-cells were added and 726 of 29,868 nets were routed again. The partitions'
-netlist and DEF are byte for byte the release's, and so is their GDS but for
-the dates that a GDS file records when it is written. The specification's
-adaptation hold section and the integration notes say what changed for
-software and the chip. Pins, outline and supply taps did not change.
+Release 1.2 is the base for later metal-only ECOs. Both levels are built
+again from their RTL with spare cells designed in: 84 gates and 4 flops in
+each partition and 245 gates and 16 flops in the strip, named `spare_*`, on
+shared tie nets that no repair may split, with the flops on `core_clk` leaves
+and in the scan chains. It also fixes how the solver reads its settings:
+CONTROL, BOUND_FIXED, NOISE_CFG and DELTA_CFG are now taken once per error
+message, at its start, so a write between two of the edges that read them no
+longer gives a step that matches neither setting. ID reads 0xEC03. The
+release 1.1 adaptation hold is part of the RTL now. Pins, outline, supply
+taps and the register map did not change.
 
-A fresh clone of it, with an empty build folder, gave SIGNOFF PASS at both
-levels in `make signoff`, with the own checks passing (6 of 6), the release
-views under the ECO equal to release 1.0's and the ECO's routed netlist
-proven equal to the new RTL. `signoff run --release` passed at both levels on
-the same build, and `make handoff-check` passed all 44 read-back lines. The
-ECO's layout came out the same, DEF for DEF, as in the project's own tree.
-That is run 019 in [runs/](runs/README.rst), and every figure below comes
-from it. Later commits change only documents and run records.
-
-![The ECO's region: the west half of the centre column, new cells in green](doc/images/gangkhar_ec_eco_region.png)
+Release 1.2 is commit bd97657. A fresh clone of it, with an empty build
+folder, gave SIGNOFF PASS at both levels in `make signoff` (17 minutes), with
+the own checks passing (6 of 6). `signoff run --release` passed at both levels
+on the same build, `make handoff-check` passed all 46 read-back lines, and
+both trial edits of `make eco-trial` passed their sign-off. The clone's
+layouts came out the same, DEF for DEF, as in the project's own tree. That is
+run 020 in [runs/](runs/README.rst), and every figure below comes from it.
+Later commits change only documents and run records.
 
 | Target | Limit | Partition | Top |
 |---|---|---|---|
-| Setup slack at the slow corner (1.08 V, 125 C), func and capture | 0 or more at 7.5 ns | +0.406 ns | +0.314 ns |
-| Setup slack, shift (40 ns) | 0 or more | +18.348 ns | +1.726 ns |
-| Hold slack, worst corner and mode | 0 or more | +0.100 ns (fast) | +0.137 ns (fast) |
-| Flat timing of the top with four partition netlists | 0 or more | | setup +0.315 ns, hold +0.103 ns |
+| Setup slack at the slow corner (1.08 V, 125 C), func and capture | 0 or more at 7.5 ns | +0.452 ns | +0.864 ns |
+| Setup slack, shift (40 ns) | 0 or more | +18.374 ns | +2.525 ns |
+| Hold slack, worst corner and mode | 0 or more | +0.078 ns (fast) | +0.122 ns (fast) |
+| Flat timing of the top with four partition netlists | 0 or more | | setup +0.469 ns, hold +0.091 ns |
 | Received sample to cancelled sample, at the top ports | at most 10 cycles | | 7 cycles (every bench run) |
 | Cancelled samples, virus workload | at least 16.66 per us | | 16.67 per us |
-| Partition utilization (cells over the core less the banks) | at most 53% | 52.6% (70.5% counting the banks) | |
+| Partition utilization (cells over the core less the banks) | at most 53% | 52.8% (70.7% counting the banks) | |
 | Partition outline (locked at RTL freeze) | 1,034,000 to 1,034,200 um2 | 1,599.84 x 646.38 um, 1,034,105 um2 | strip 7,599.36 x 827.82 um |
-| Static IR drop at virus power (sign-off) | 1.0% partition, 0.6% top | 0.067% | 0.339% |
-| Static IR drop at 1.25 times virus power, both levels added | 2% per rail | | 0.49% VDD, 0.40% VSS |
-| The same at clock buffers and SRAM supply pins | 1.5% | 0.33% | 0.42% |
+| Static IR drop at virus power (sign-off) | 1.0% partition, 0.6% top | 0.093% | 0.360% |
+| Static IR drop at 1.25 times virus power, both levels added | 2% per rail | | 0.51% VDD, 0.44% VSS |
+| The same at clock buffers and SRAM supply pins | 1.5% | 0.34% | 0.45% |
 | Top's drop at the partition supply pins, virus power | 0.45% | | 0.21% VDD, 0.18% VSS |
 | DRC, LVS, router markers, antennas | none | 0, 0, 0, 0 | 0, 0, 0, 0 |
-| ECO: release cells moved, removed, resized | none (the ECO's own targets) | | 0, 0, 0 |
-| Cells after synthesis | planned 19,000 and 13,000 | 17,102 | 20,784 for the new RTL synthesized whole (the layout keeps release 1.0's 20,463 and adds 363) |
-| Power at the typical corner, virus and traffic runs | | 36.1 and 26.2 mW | 184.0 and 142.4 mW for the strip (39.7 and 37.7 mW of its own) |
+| Spare cells with their ties | about 1,200 um2 in the partition | 84 gates, 4 flops, 1,175.7 um2 | 245 gates, 16 flops, 3,851.9 um2 |
+| Cells after synthesis | planned 19,000 and 13,000 | 17,102 | 20,766 |
+| Power at the typical corner, virus and traffic runs | | 36.0 and 26.1 mW | 185.0 and 143.6 mW for the strip (41.0 and 39.0 mW of its own) |
 | Line and branch coverage, mutants caught (of 30, and of 20 in control) | 90%, 90%, 85%, 70% | 99.1%, 98.6%, 28, 19 | 99.4%, 98.9%, 29, 18 |
 
-The partition's figures are release 1.0's, since its layout did not change.
 The top's whole sign-off runs the kit's main DRC rules, as a release of over
 10,000 cells does, and the extra rules run in a run of their own (`make
-signoff-top-extra`). They ran to the end on the ECO's layout with no marker
-(2,573 s).
+signoff-top-extra`). They ran to the end on the release layout with no
+marker (862 rules, 2,312 s).
 
-### What changed from release 1.0
+![The routed strip with its spare cells in green; the centre column below](doc/images/gangkhar_ec_spares.png)
 
-- The adaptation hold, with the specification, interface, model and
-  integration notes. A fourth design review worked it before the RTL and
-  found DR-24 to DR-31. The serious one moved the point where the hold bit is
-  read from the solver's take, which a queued message can reach up to 12
-  cycles late, to the merged `can` stage at a fixed edge.
-- Five new bench runs, as an extra bench of the same module, and the
-  register-map walk now includes the hold registers.
-- The ECO stage (`make eco-final`): the patch logic synthesized alone and put
-  into free sites with every release cell firm, clocks, resets and scan
-  enables from nearby tree branches with room under the fanout limit, scan
-  chain 16 extended to 1,126 flops, routing of the changed nets only, and a
-  repair of the new cells alone. Run 019 has the figures.
-- The strip's Liberty is now held to the strip's routed timing at each corner,
-  as the partition's is. A view may be pessimistic by more than 5 ps, never
-  optimistic. The strip's largest differences are +11.3, -6.4 and -3.7 ps
-  (slow, typ, fast), all pessimistic, and the largest optimistic one is
-  1.4 ps.
+![The centre column of the strip, between the two top RAMs, spare cells in green](doc/images/gangkhar_ec_spares_column.png)
 
-## Release 1.0
+### What changed from release 1.1
 
-Release 1.0 is commit 3e28fa5, signed off in run 018. It stays buildable from
-its commit. On this main, `rtl/`, `tb/` and the flow still rebuild its
-layouts exactly (`make eco-base-check`), and `make signoff-release-top` runs
-sign-off on its top.
+- The settings fix (DR-36 in the design review): the solver takes the four
+  settings registers and the line's restart bit at the start of each error
+  message and carries them down `det` and the noise estimator, 138 more
+  registers in the top. A new testbench file performs writes on known edges
+  from one edge before a message's start to the last edge that read each
+  register in release 1.1, and compares with the model's release 1.2. Both
+  of its runs fail on release 1.1's RTL.
+- Release 1.1's RTL and bench patches are folded into `rtl/` and `tb/`. The
+  bench differs from release 1.1's patched bench only in the ID. The hold ECO's
+  stages and the release 1.0 digests have left the main branch, and the
+  specification says when a change after release is an ECO and when a
+  rebuild.
+- Spare cells in both levels (the specification's spare-cell section), with
+  a spare-cell view in the hand-off. In the partition they fit under the 53%
+  target because the clock tree now resizes the driver of each upper tree net
+  that an early bank clock joins. That driver had been sized for one buffer,
+  and the bank's long wire slowed every register below it by up to 0.8 ns.
+  The registers' clock arrivals at the slow corner now spread over 1.02 to
+  1.17 ns in place of 1.22 to 1.72 ns, with 155 hold buffers in place of 183.
+- The first stage of a metal-only ECO (`eco/metal_edit.tcl`), proven by a
+  trial edit in each level that is not part of the release: one spare buffer
+  put in series on a register input, in metal and vias alone. Sign-off on
+  each edited layout passed `frozen` with the base layers kept, and
+  `routing`, `drc`, `lvs`, `equiv` and `slack` (run 020).
+- Every view of both levels is new, from the rebuilt layouts.
+
+## Earlier releases
+
+Each release builds from its own commit with `make signoff` in a clean
+checkout:
+
+| Release | Commit | Run | Change |
+|---|---|---|---|
+| 1.0 | 3e28fa5 | 018 | the design |
+| 1.1 | 002a380 | 019 | adaptation hold, as an ECO on the release 1.0 top |
+| 1.2 | bd97657 | 020 | settings once per message, spare cells, both levels rebuilt |
+
+For example, `git worktree add ../gangkhar-1.1 002a380 && make -C
+../gangkhar-1.1 signoff` rebuilds release 1.1 with its ECO and signs it off.
 
 ## What is closed and what is open
 
-Closed in this release are the adaptation hold with its review findings
-(DR-24 to DR-31), and the comparison of the strip's Liberty with its routed
-timing.
+Closed in this release are DR-32 to DR-40 of the design review, the
+settings fix and the spare cells with their trial edits.
 
 Open, and listed here because nothing in sign-off fails on them:
 
 - Three mutants survive at each level (the top's 22, 90 and 109, the
   partition's 22, 32 and 92). Each mutated line can't be reached from the
   ports by any traffic or reset, and the specification says why its logic is
-  there. At a release the extra bench does not count, and the mutant check
-  then catches 29 of 30 on the main bench alone. Both levels are above the
-  mutant bars.
+  there. Both levels are above the mutant bars.
+- The settings testbench tests messages that start on time. A message that
+  waits behind a window or another message takes its settings later, and
+  the model marks such cases as a hazard rather than testing them. No drawn
+  mutant fell in the new settings logic.
 - The hold's gains and shift of zero on a held message are not seen at the
   ports and are not tested. Hold writes against bursts of received samples
   closer than two cycles are not tested either.
+- Spare outputs are constant by design. Sign-off's structure check does not
+  report them, and refuses an entry that matches nothing, so the
+  configurations list none and the specification gives the reason.
+- Two of the partition's four spare flops and five of the strip's sixteen
+  sit on clock leaves that are full at 8 sinks. They are clocked, but a fix
+  that uses them can't add a load to their leaf.
+- The partition's utilization is 52.8%, 0.2 points below the target. A later
+  rebuild that moves routed repair by more than about 1,300 um2 would pass it.
 - The kit's density rules have not run at either level: the blocks carry
   filler cells and no metal fill.
-- The strip's Liberty is up to 11.3 ps pessimistic on its `scan_out` arcs and
-  9.4 ps on the register port's hold arcs (the integration notes say why).
+- The strip's Liberty is pessimistic on its `scan_out` arcs and the register
+  port's hold arcs, within the 15 ps that the hand-off allows (the integration
+  notes say why).
 - The flow reads the partition's `scan_out` budget in shift mode 78 ps more
   pessimistically than sign-off, with 18 ns of slack (run 016).
 - The GDS merge gives the partition's inner cells names of their own, because
   sign-off's LVS stopped on cells that shared names with the top's (run 014).
-- The top has 20,784 cells when its new RTL is synthesized whole, against the
-  plan's estimate of 13,000, because of the solver (the specification's
-  lane-count section). No logic was added or cut for size.
+- The top has 20,766 cells after synthesis, against the plan's estimate of
+  13,000, because of the solver (the specification's lane-count section). No
+  logic was added or cut for size.
 
 ## Hand-off
 
 `make handoff` writes the views of both levels to `build/handoff` (GDS,
 netlists with and without supply pins, LEF and Liberty at three corners,
-SPEF at three corners, the SDC of every mode and corner, and the virus IR
-maps), and `make handoff-check` reads each one back. The top's views come
-from the ECO's layout, the partition's from the release's. The integration
-notes
-are in [doc/integration.rst](doc/integration.rst): views, pins, supply taps,
-clocks, resets, test and power. None of the views is committed.
+SPEF at three corners, the SDC of every mode and corner, the virus IR maps
+and the spare-cell list), and `make handoff-check` reads each one back. The
+integration notes are in [doc/integration.rst](doc/integration.rst): views,
+pins, supply taps, clocks, resets, test and power. None of the views is
+committed.
 
 Virus IR maps (worst static drop in 10 um tiles for the partition and 20 um
 tiles for the top, colour scale from zero to the level's worst drop, grey
-where no cell pin lies), drawn by `make ir-maps` from run 019:
+where no cell pin lies), drawn by `make ir-maps` from run 020:
 [partition VDD](doc/images/ec_partition_VDD.png) (worst 0.60 mV),
-[partition VSS](doc/images/ec_partition_VSS.png) (0.80 mV),
-[top VDD](doc/images/gangkhar_ec_VDD.png) (4.07 mV) and
-[top VSS](doc/images/gangkhar_ec_VSS.png) (3.02 mV). In the top's maps the
+[partition VSS](doc/images/ec_partition_VSS.png) (1.12 mV),
+[top VDD](doc/images/gangkhar_ec_VDD.png) (4.32 mV) and
+[top VSS](doc/images/gangkhar_ec_VSS.png) (3.11 mV). In the top's maps the
 partitions are grey, since their own drop is in their maps.
 
 ## What the project needs
@@ -164,24 +186,22 @@ each step, and their versions, is in [tools/README.rst](tools/README.rst).
 | Command | What it does |
 |---|---|
 | `make ci` | everything that CI runs (the test command) |
-| `make lint` | RTL lint of both levels (the top with the hold) |
-| `make synth-partition`, `make synth-top` | synthesis of each level, as released |
-| `make eco-rtl`, `make eco-tb` | the RTL and the bench with the hold patch applied, under `build/eco` |
-| `make eco-final`, `make eco-gds` | the release 1.0 top, then the hold ECO on it, to the final layout and GDS |
-| `make eco-base-check` | the release views under the ECO held to release 1.0's digests |
-| `make equiv-eco` | the ECO's routed netlist proven equal to the new RTL |
-| `make eco-timing`, `make eco-report`, `make eco-picture` | the ECO layout's timing in every mode and corner, its new registers' clock and skew, and a picture of its region |
+| `make lint` | RTL lint of both levels |
+| `make synth-partition`, `make synth-top` | synthesis of each level |
+| `make partition-gds`, `make top-gds` | each level from synthesis to its final layout and GDS |
+| `make top-timing` | the strip's routed timing in every mode and corner |
 | `make equiv` | equivalence of the synthesized and placed netlists with the RTL |
-| `make bench` | the sign-off testbench check |
+| `make bench` | the sign-off testbench check, both benches |
 | `make mutants` | the sign-off mutant check |
-| `make sim TEST=traffic` | one testbench run in the simulator |
+| `make sim TEST=traffic` | one run of the main testbench in the simulator |
 | `make early` | sign-off's constraint checks on the placed partition and the synthesized top |
-| `make signoff` | every level to GDS, the full sign-off of the partition and of the ECO's top, then the own checks |
-| `make signoff-release-top` | sign-off of the release 1.0 top as it is rebuilt |
+| `make signoff` | every level to GDS, the full sign-off of the partition and of the top, then the own checks |
+| `make eco-trial` | the trial metal-only edit of each level and its sign-off (`frozen`, `routing`, `drc`, `lvs`, `equiv`, `slack`) |
 | `make handoff` | the hand-off views of both levels under `build/handoff`, and the IR maps |
 | `make handoff-check` | every hand-off view read back, and held to sign-off's figures |
-| `make handoff-arcs-fails` | the Liberty comparison of both levels on changed copies, where it must fail |
+| `make handoff-arcs-fails`, `make handoff-spares-fails` | the Liberty and spare-cell read-backs on changed copies, where they must fail |
 | `make signoff-top-extra` | the kit's extra DRC rules on the top's GDS (over half an hour) |
+| `make partition-spares-picture`, `make top-spares-picture` | the routed levels with their spare cells highlighted |
 | `make checks` | the project's own checks on the latest layouts ([checks/README.rst](checks/README.rst)) |
 | `python3 -m model.convergence` | the model's convergence figure (ERLE) |
 
