@@ -96,10 +96,21 @@ sim:
 	@printf '%s\n' $(TOP_RTL) $(BENCH_FILES) $(SIM_MODELS) > $(BUILD)/sim/files.f
 	$(call SIM_RUN,$(BUILD)/sim/files.f,gangkhar_ec_tb,$(SEED),+test=$(TEST)) 2>&1 | tee $(BUILD)/sim/$(TEST).log
 
+# The released top and its sign-off, from eco/release.mk
+TOP_SIGNOFF_NAME ?= gangkhar_ec
+TOP_SIGNOFF_STAGES ?= top-gds
+TOP_FUNCTION_SOURCES ?=
+TOP_FUNCTION_INPUTS ?=
+TOP_SYNTH_TARGET ?= synth-top
+TOP_SYNTH_NETLIST ?= $(SYNTH_TOP_DIR)/netlist.v
+TOP_FUNCTION_EQUIV ?=
+include eco/release.mk
+
 # Layout of each level, from flow/*.mk
 include $(wildcard flow/*.mk)
 include checks/checks.mk
 include eco/eco.mk
+include eco/hold_all.mk
 PARTITION_PLACE_TARGET ?= partition-place
 PARTITION_PLACED_NETLIST ?= $(BUILD)/partition/place.v
 PARTITION_PLACED_DEF ?= $(BUILD)/partition/place.def
@@ -122,25 +133,25 @@ equiv-placed: $(PARTITION_PLACE_TARGET)
 .PHONY: signoff-design signoff-design-top signoff-design-partition bench
 signoff-design: signoff-design-top signoff-design-partition
 
-signoff-design-top:
-	signoff run signoff/gangkhar_ec.toml --only lock,design --out $(BUILD)/signoff/gangkhar_ec.design
+signoff-design-top: $(TOP_FUNCTION_SOURCES)
+	signoff run signoff/$(TOP_SIGNOFF_NAME).toml --only lock,design --out $(BUILD)/signoff/$(TOP_SIGNOFF_NAME).design
 
 signoff-design-partition:
 	signoff run signoff/ec_partition.toml --only lock,design --out $(BUILD)/signoff/ec_partition.design
 
 BENCH_INPUTS = designs/gangkhar_ec.json $(TOP_RTL) $(BENCH_FILES) $(EXTRA_BENCH_FILES) $(shell find tests/cases -type f) \
-               signoff/gangkhar_ec.toml signoff/gangkhar_ec.limits.toml
+               signoff/$(TOP_SIGNOFF_NAME).toml signoff/gangkhar_ec.limits.toml $(TOP_FUNCTION_INPUTS)
 
-bench:
-	$(call once,bench,$(BENCH_INPUTS),,signoff run signoff/gangkhar_ec.toml --only bench --out $(BUILD)/signoff/gangkhar_ec.bench)
+bench: $(TOP_FUNCTION_SOURCES)
+	$(call once,bench,$(BENCH_INPUTS),,signoff run signoff/$(TOP_SIGNOFF_NAME).toml --only bench --out $(BUILD)/signoff/$(TOP_SIGNOFF_NAME).bench)
 
 .PHONY: coverage
-coverage:
-	$(call once,coverage,$(BENCH_INPUTS),,signoff run signoff/gangkhar_ec.toml --only coverage --out $(BUILD)/signoff/gangkhar_ec.coverage)
+coverage: $(TOP_FUNCTION_SOURCES)
+	$(call once,coverage,$(BENCH_INPUTS),,signoff run signoff/$(TOP_SIGNOFF_NAME).toml --only coverage --out $(BUILD)/signoff/$(TOP_SIGNOFF_NAME).coverage)
 
 .PHONY: mutants
-mutants:
-	$(call once,mutants,$(BENCH_INPUTS),,signoff run signoff/gangkhar_ec.toml --only mutants -j $(THREADS) --out $(BUILD)/signoff/gangkhar_ec.mutants)
+mutants: $(TOP_FUNCTION_SOURCES)
+	$(call once,mutants,$(BENCH_INPUTS),,signoff run signoff/$(TOP_SIGNOFF_NAME).toml --only mutants -j $(THREADS) --out $(BUILD)/signoff/$(TOP_SIGNOFF_NAME).mutants)
 
 # Constraints and taps before routing: the partition on its placed layout,
 # the top on its synthesized netlist
@@ -150,8 +161,8 @@ early: early-partition early-top
 early-partition: $(PARTITION_PLACE_TARGET)
 	$(call once,early-partition,$(PARTITION_PLACED_DEF) constraints/ec_partition*.sdc signoff/ec_partition.toml signoff/ec_partition.limits.toml,,signoff run signoff/ec_partition.toml --early $(PARTITION_PLACED_DEF) --out $(BUILD)/signoff/ec_partition.early)
 
-early-top: synth-top
-	$(call once,early-top,$(SYNTH_TOP_DIR)/netlist.v constraints/gangkhar_ec*.sdc signoff/gangkhar_ec.toml signoff/gangkhar_ec.limits.toml,,signoff run signoff/gangkhar_ec.toml --early $(SYNTH_TOP_DIR)/netlist.v --out $(BUILD)/signoff/gangkhar_ec.early)
+early-top: $(TOP_SYNTH_TARGET)
+	$(call once,early-top,$(TOP_SYNTH_NETLIST) constraints/gangkhar_ec*.sdc signoff/$(TOP_SIGNOFF_NAME).toml signoff/gangkhar_ec.limits.toml,,signoff run signoff/$(TOP_SIGNOFF_NAME).toml --early $(TOP_SYNTH_NETLIST) --out $(BUILD)/signoff/$(TOP_SIGNOFF_NAME).early)
 
 # Full sign-off of every level from a clean checkout: each level is built to its
 # GDS, then the sign-off command runs on the partition and on the top, one whole
@@ -173,7 +184,7 @@ ir-maps:
 	@mkdir -p $(IR_MAP_DIR)
 	@for net in VDD VSS; do \
 	    python3 checks/ir/ir_map.py $(BUILD)/signoff/ec_partition/ir $$net $(IR_MAP_DIR)/ec_partition_$$net.png --width 850 --tile 10 && \
-	    python3 checks/ir/ir_map.py $(BUILD)/signoff/gangkhar_ec/ir $$net $(IR_MAP_DIR)/gangkhar_ec_$$net.png --width 1600 --tile 20; \
+	    python3 checks/ir/ir_map.py $(BUILD)/signoff/$(TOP_SIGNOFF_NAME)/ir $$net $(IR_MAP_DIR)/gangkhar_ec_$$net.png --width 1600 --tile 20; \
 	done
 
 .PHONY: signoff signoff-partition signoff-top
@@ -187,36 +198,37 @@ signoff:
 signoff-partition: partition-gds
 	flock $(SIGNOFF_LOCK) signoff run signoff/ec_partition.toml
 
-signoff-top: top-gds
-	flock $(SIGNOFF_LOCK) signoff run signoff/gangkhar_ec.toml
+signoff-top: $(TOP_SIGNOFF_STAGES) $(TOP_FUNCTION_SOURCES) $(TOP_SYNTH_TARGET)
+	flock $(SIGNOFF_LOCK) signoff run signoff/$(TOP_SIGNOFF_NAME).toml
 
 # The kit's extra DRC rules on the strip, which the whole run leaves out above
 # 10,000 cells. Each extra deck runs on one core, so this takes over an hour:
 # run it beside other work. The configuration is the top's with the extra
 # rules turned on and four times the time-outs.
 .PHONY: signoff-top-extra
-signoff-top-extra: top-gds
+signoff-top-extra: $(TOP_SIGNOFF_STAGES)
 	@mkdir -p $(BUILD)/signoff_cfg
 	sed -e 's/^extra_rules = false/extra_rules = true/' -e 's/^\(include = .*\)$$/\1\npatience = 4/' \
-	    signoff/gangkhar_ec.toml > $(BUILD)/signoff_cfg/gangkhar_ec_extra.toml
-	signoff run $(BUILD)/signoff_cfg/gangkhar_ec_extra.toml --only drc --out $(BUILD)/signoff/gangkhar_ec.extra
+	    signoff/$(TOP_SIGNOFF_NAME).toml > $(BUILD)/signoff_cfg/$(TOP_SIGNOFF_NAME)_extra.toml
+	signoff run $(BUILD)/signoff_cfg/$(TOP_SIGNOFF_NAME)_extra.toml --only drc --out $(BUILD)/signoff/$(TOP_SIGNOFF_NAME).extra
 
 # Power of each level on the traffic run, beside sign-off's virus figure: the
 # configuration and limits are copies with the traffic run as the workload.
 .PHONY: signoff-traffic-power
-signoff-traffic-power: partition-gds top-gds
+signoff-traffic-power: partition-gds $(TOP_SIGNOFF_STAGES) $(TOP_FUNCTION_SOURCES)
 	@mkdir -p $(BUILD)/signoff_cfg
-	for level in ec_partition gangkhar_ec; do \
+	for config in ec_partition $(TOP_SIGNOFF_NAME); do \
+	    level=$${config%_hold_all}; \
 	    sed -e 's/^workload = .*/workload = "test=traffic"/' signoff/$$level.limits.toml \
 	        > $(BUILD)/signoff_cfg/$${level}_traffic.limits.toml && \
-	    sed -e "s|^include = .*|include = \"$(BUILD)/signoff_cfg/$${level}_traffic.limits.toml\"|" signoff/$$level.toml \
-	        > $(BUILD)/signoff_cfg/$${level}_traffic.toml && \
-	    signoff run $(BUILD)/signoff_cfg/$${level}_traffic.toml --only power --out $(BUILD)/signoff/$$level.traffic || exit 1; \
+	    sed -e "s|^include = .*|include = \"$(BUILD)/signoff_cfg/$${level}_traffic.limits.toml\"|" signoff/$$config.toml \
+	        > $(BUILD)/signoff_cfg/$${config}_traffic.toml && \
+	    signoff run $(BUILD)/signoff_cfg/$${config}_traffic.toml --only power --out $(BUILD)/signoff/$$config.traffic || exit 1; \
 	done
 
 # Continuous integration: every step runs, and each one's result is kept
 CI_STEPS = lint signoff-design-top signoff-design-partition bench coverage mutants synth-partition synth-top \
-           $(PARTITION_PLACE_TARGET) equiv-placed equiv-partition equiv-top \
+           $(PARTITION_PLACE_TARGET) equiv-placed equiv-partition equiv-top $(TOP_FUNCTION_EQUIV) \
            early-partition early-top $(FLOORPLAN_CHECK_TARGET)
 
 .PHONY: ci

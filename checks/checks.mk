@@ -190,7 +190,7 @@ checks-scan-fails: checks-placed
 # Four-state reset check on the RTL and on the synthesized netlists
 CHECK_TOP_RTL ?= $(TOP_RTL)
 CHECK_XRESET_RTL_FILES = $(CHECK_TOP_RTL) $(SIM_MODELS) checks/xreset/xreset_tb.sv
-CHECK_XRESET_NETLIST_FILES = $(SYNTH_TOP_DIR)/netlist.v $(SYNTH_PARTITION_DIR)/netlist.v $(SIM_MODELS) \
+CHECK_XRESET_NETLIST_FILES ?= $(SYNTH_TOP_DIR)/netlist.v $(SYNTH_PARTITION_DIR)/netlist.v $(SIM_MODELS) \
     checks/xreset/xreset_tb.sv
 
 # $(call xreset,NAME,FILES)
