@@ -262,7 +262,7 @@ handoff-arcs-fails: handoff
 	fi
 
 # The spare view read back against copies that must fail: one spare moved by
-# one site, and one spare left out
+# one site, one spare left out, and the strip's first used spare listed free
 .PHONY: handoff-spares-fails
 handoff-spares-fails: handoff
 	@mkdir -p $(HANDOFF_FAILS_DIR)
@@ -274,7 +274,16 @@ handoff-spares-fails: handoff
 	        --layout $(PART_DIR)/final.def; then \
 	        echo "the spare check passed the $$copy copy"; exit 1; \
 	    fi; \
-	done
+	done; \
+	awk -F, -v OFS=, '!done && $$7 == "used" {$$7 = "free"; done = 1} {print}' $(HANDOFF_TOP_DIR)/gangkhar_ec_spares.csv \
+	    > $(HANDOFF_FAILS_DIR)/relabeled_spares.csv; \
+	if cmp -s $(HANDOFF_FAILS_DIR)/relabeled_spares.csv $(HANDOFF_TOP_DIR)/gangkhar_ec_spares.csv; then \
+	    echo "the strip lists no used spare to relabel"; exit 1; \
+	fi; \
+	if $(HANDOFF_CHECK) spares --level gangkhar_ec --spares $(HANDOFF_FAILS_DIR)/relabeled_spares.csv \
+	    --layout $(HANDOFF_TOP_LAYOUT)/final.def; then \
+	    echo "the spare check passed the relabeled copy"; exit 1; \
+	fi
 
 # Clock insertion delay and spread of both levels at every corner, for the
 # integration notes

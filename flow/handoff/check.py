@@ -523,8 +523,10 @@ def spares(args):
     unlisted = sorted(name for name in cells if name.startswith("spare_") and name not in listed)
     problems += [f"{name} is not listed" for name in unlisted]
 
-    # A spare is free while each of its functional inputs sits on a tie net
+    # A spare is free while each of its functional inputs sits on a tie net,
+    # and used once one of them has left the ties
     tied_inputs = 0
+    untied = set()
     for net, pins in nets.items():
         ties = [instance for instance, pin in pins if cells.get(instance, ("",))[0].startswith("sg13g2_tie")]
         for instance, pin in pins:
@@ -532,12 +534,18 @@ def spares(args):
                 if ties:
                     tied_inputs += 1
                 else:
-                    problems.append(f"{instance}/{pin} is on {net}, which no tie drives")
+                    untied.add(instance)
+    for name, row in listed.items():
+        state = row.get("state")
+        expected = "tie" if row["type"].startswith("sg13g2_tie") else "used" if name in untied else "free"
+        if state != expected:
+            problems.append(f"{name} is listed {state}, and is {expected} in the layout")
     kinds = {}
     for row in rows:
         kinds[row["type"]] = kinds.get(row["type"], 0) + 1
+    used = sum(1 for row in rows if row.get("state") == "used")
     figure = (f"{len(rows)} spares ({', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items()))}), "
-              f"{tied_inputs} gate inputs on tie nets")
+              f"{used} used, {tied_inputs} gate inputs on tie nets")
     if problems:
         figure += f", {len(problems)} problems: {'; '.join(problems[:3])}"
     return result(view, figure, bool(rows) and not problems)
