@@ -43,6 +43,16 @@ second read the spare-cell plan with the specification, the integration
 notes, the flow and check scripts, the sign-off configurations and release
 1.1's ECO. Its findings are DR-37 to DR-40.
 
+Release 1.3, the hold of every line in one write made in metal alone on the
+routed release 1.2 top, had a review of its own with the same rules. It read
+the specification with the change, the interface, the integration notes, the
+register, reset and top RTL, the ECO and flow scripts, the top's constraints
+and sign-off configuration, and run 020. It worked the write rule at ``R+4``
+and ``R+5``, readback, each reset alone, scan shift and capture, a write
+during a RAM fetch, the register port's paths under the existing maximum
+delay, and the spare gates of each needed type near the register file, and
+found no fault in them. Its findings are DR-41 to DR-43.
+
 .. list-table::
    :header-rows: 1
    :widths: 7 7 28 28 20 10
@@ -469,3 +479,46 @@ notes, the flow and check scripts, the sign-off configurations and release
      - Function is release 1.1's with the DR-36 fix, and the ID is 0xEC03.
      - settings bench runs and bench run ``regport``
      - passed
+   * - DR-41
+     - medium
+     - A new register reset from a ``core_rst_n`` branch sits on the raw
+       port net, which reaches only the reset synchronizer and the stage
+       flops. The register file is reset by the synchronized reset ORed
+       with ``test_mode``. A spare flop on the raw net fails sign-off's
+       reset crossing scheme and the resets item of ``equiv`` and ``rtl``,
+       and ``test_mode`` does not hold it off in capture.
+     - The reset comes from a leaf of the synchronized core reset that
+       clears ADAPT_HOLD0 and ADAPT_HOLD1, with room under the fanout limit
+       of 8, chosen from a report of the leaves written before the edit.
+     - sign-off's ``crossings``, ``equiv`` and ``rtl`` on the edited top, and
+       the four-state reset check and the scan shift through every chain on
+       it (run 021)
+     - open
+   * - DR-42
+     - medium
+     - An ECO configuration that only replaces the layout and adds
+       ``[frozen]``, as release 1.2's trial edits did, keeps ``files.synth``
+       and the design's sources at release 1.2's. ``equiv`` then fails at
+       the read data's ID bits and at the hold bit's register, ``gatesim``
+       runs the new bench on the release 1.2 netlist, and ``bench`` runs it
+       on the unpatched RTL.
+     - A stage synthesizes the patched copy with the release's script and
+       settings. The ECO's configuration names that netlist as
+       ``files.synth`` and a design file that lists the patched copies, and
+       the project's routed equivalence run takes the same sources.
+     - the ECO's whole sign-off (run 021), and the new bench runs, each of
+       which fails on release 1.2's RTL
+     - open
+   * - DR-43
+     - medium
+     - An edit that may reconnect only spare cells and tie nets cannot make
+       the OR into the hold bit, nor the new ID and readback bits. Those
+       need the data pins of the merged ``can`` stage's hold register and of
+       the read data's bits 2 to 0 moved, and neither is a spare.
+     - The edit changes connections only, of spare cells, tie nets and the
+       data pins of the existing cells that the change passes through. No
+       cell is added, removed, moved or resized, and the frozen check with
+       ``base_layers`` judges the result.
+     - sign-off's ``frozen`` (base layers, ports, pins, pin order, outline)
+       against release 1.2's final layout (run 021)
+     - open

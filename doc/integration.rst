@@ -10,6 +10,85 @@ collects what the chip needs to place, connect, time, power and test the
 strip. Port lists, the register map and the exact transfer rules are in the
 interface specification, and the design itself in the specification.
 
+Release 1.3
+===========
+
+Release 1.3 adds a hold of every line in one register write. It is made in
+metal alone on release 1.2's routed top, with the spare cells that release
+1.2 placed, and the partition is release 1.2's. For the chip:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Release 1.3 against release 1.2
+   * - ID
+     - 0xEC04 (0xEC03 in release 1.2, 0xEC02 in release 1.1, 0xEC01 in
+       release 1.0)
+   * - Register map
+     - ADAPT_HOLD_ALL is new at 0x05 (read and write, 0 after a core reset,
+       kept through ``reg_rst_n`` alone). Bit 0 holds every line, and bits
+       15:1 read 0 and ignore writes. Every other register is unchanged
+   * - Adaptation hold
+     - a sample is held when its line's bit in ADAPT_HOLD0 or ADAPT_HOLD1 is
+       1 or ADAPT_HOLD_ALL[0] is 1. Both are read at the same edge, so the
+       write rule of the hold is unchanged, and a held sample behaves as in
+       release 1.2
+   * - Strip layout
+     - release 1.2's top with connections changed in metal and vias: one
+       spare flop and 20 spare gates now carry ADAPT_HOLD_ALL. No cell was
+       added, removed, moved or resized, fill included
+   * - Partition
+     - unchanged: its netlist, routed DEF, GDS, abstract and timing views
+       are release 1.2's
+   * - Pins, outline, supply taps
+     - unchanged: the same 152 pins of the strip and the same partition
+       pins at the same places, the same 7,599.36 x 827.82 um outline, the
+       same twelve TopMetal2 taps
+   * - Port budgets, latency, clocks
+     - unchanged budgets, still 7 cycles from ``rx`` to ``can``, and the same
+       clock ports
+   * - Views
+     - the strip's views (GDS, netlists, abstract, parasitics, constraints,
+       timing views and spare view) are written again from the edited top.
+       The strip's Liberty arcs come from its edited timing, and the
+       partition's views are release 1.2's. The spare view marks the used
+       spares
+
+To freeze the whole node in one write, write 1 to ADAPT_HOLD_ALL. Every
+sample whose ``R+5`` comes after the write is held, so one sample divides
+all 32 lines. Release 1.2 needed two writes for this, to ADAPT_HOLD0 and
+ADAPT_HOLD1, about 48 ``core_clk`` cycles apart. Each line's coefficients
+then change at most once more, and 200 ``core_clk`` cycles after ``reg_ack``
+the whole node is parked while its references keep to the schedule, as for
+one line below (`Register port for software`_). Write 0 to release it, and
+each line follows its own bit in ADAPT_HOLD0 and ADAPT_HOLD1 again. Those
+registers keep their contents while ADAPT_HOLD_ALL is 1. ADAPT_HOLD_ALL is 0
+after a core reset, so it is written again with the rest of the
+configuration.
+
+Run 021 in the run records has the figures of the edited strip:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Release 1.3
+   * - Spare gates used and left
+     - run 021
+   * - Spare flops used and left
+     - run 021
+   * - Setup and hold of the new paths, slow and fast corners
+     - run 021
+   * - Worst setup and hold of the strip, every mode
+     - run 021
+   * - Static IR drop of VDD and VSS at 1.25 times virus power
+     - run 021
+   * - Virus power of the strip
+     - run 021
+
 Release 1.2
 ===========
 
@@ -54,7 +133,8 @@ Views
 ``make handoff`` builds every view of both levels from the committed files,
 under ``build/handoff/gangkhar_ec`` and ``build/handoff/ec_partition``, and
 ``make handoff-check`` reads each one back. Release 1.2's views come from
-run 020 in the run records.
+run 020 in the run records. From release 1.3 the strip's views come from its
+edited top (run 021), and the partition's stay release 1.2's.
 
 .. list-table::
    :header-rows: 1
@@ -94,10 +174,11 @@ run 020 in the run records.
      - drawn from sign-off's drop of the same layout
    * - Spare cells
      - ``LEVEL_spares.csv``: level, instance, type, x and y of its origin in
-       um, orientation
+       um, orientation, state (free, used or tie)
      - every spare of the layout listed with its type and place, none
-       listed that the layout lacks, and every functional input of each
-       spare on a tie net
+       listed that the layout lacks, and each one's state as the layout
+       has it: free while every functional input is on a tie net, used
+       once one has left the ties
 
 The SDC is written once for each corner, because its port budgets count from
 the clock arrival of a port register, and that arrival differs by corner.
@@ -269,7 +350,7 @@ later (256 clear cycles plus the reset and status stages).
    and ready (bit 0) reads 1. A timeout of 10 us on this read is ample.
 4. Write NOISE_CFG, DELTA_CFG, BOUND_FIXED and CONTROL where the reset values
    do not suit, and ADAPT_HOLD0 and ADAPT_HOLD1 for lines that must not adapt
-   yet.
+   yet (or ADAPT_HOLD_ALL, for all of them).
 5. Start the references and then the received samples on the nominal
    schedule.
 6. Read STATUS from time to time, and write STATUS_CLEAR after handling an
@@ -334,8 +415,9 @@ before the next access. The master should never abandon an access: an access
 issued during reset or initialization is simply acknowledged later.
 
 * After a core reset every register is at its reset value, so the
-  configuration (NOISE_CFG, DELTA_CFG, CONTROL, BOUND_FIXED, ADAPT_HOLD0 and
-  ADAPT_HOLD1) is written again. A line that software held is adapting again
+  configuration (NOISE_CFG, DELTA_CFG, CONTROL, BOUND_FIXED, ADAPT_HOLD0,
+  ADAPT_HOLD1 and ADAPT_HOLD_ALL) is written again. A line that software held
+  is adapting again
   until then.
 * After ``reg_rst_n`` alone, a write that was interrupted may or may not have
   been performed. Every register write can be repeated safely, so it is
@@ -393,7 +475,8 @@ Test
        included
    * - 16 to 18
      - ``core_clk``
-     - 1,152, 1,152 and 1,150, the 16 spare flops included
+     - 1,152, 1,152 and 1,150, the 16 spare flops included (from release
+       1.3 one of them is ADAPT_HOLD_ALL)
    * - 19
      - ``reg_clk``
      - 50

@@ -83,7 +83,7 @@ Top ports
      - south, centre
      - 3.0 ns
      - ``|e|`` exceeded the line's bound. A step follows unless the line
-       is held (ADAPT_HOLD0 and ADAPT_HOLD1)
+       is held (ADAPT_HOLD0, ADAPT_HOLD1 and ADAPT_HOLD_ALL)
    * - ``reg_req``
      - in
      - 1
@@ -376,9 +376,9 @@ Registers are 16 bits wide in the ``core_clk`` domain, at 8-bit addresses.
    * - 0x00
      - ID
      - RO
-     - 0xEC03
-     - [15:8] block, 0xEC. [7:0] revision, 0x03 for release 1.2 (release 1.0
-       read 0x01 and release 1.1 read 0x02)
+     - 0xEC04
+     - [15:8] block, 0xEC. [7:0] revision, 0x04 for release 1.3 (release 1.0
+       read 0x01, release 1.1 read 0x02 and release 1.2 read 0x03)
    * - 0x01
      - CONTROL
      - RW
@@ -400,6 +400,12 @@ Registers are 16 bits wide in the ``core_clk`` domain, at 8-bit addresses.
      - RW
      - 0x0000
      - [2:0] regularization exponent above 16, ``d = 2^(16+n)``
+   * - 0x05
+     - ADAPT_HOLD_ALL
+     - RW
+     - 0x0000
+     - [0] hold of every line. 1 stops the adaptation of all 32 lines,
+       whatever ADAPT_HOLD0 and ADAPT_HOLD1 hold. From release 1.3
    * - 0x06
      - ADAPT_HOLD0
      - RW
@@ -486,16 +492,17 @@ The message of a sample received at ``R`` starts at edge ``R+6`` when no
 other message or window holds the RAM, and later when it waits behind them.
 A line's sample is compared with the bound that its previous error message
 set, so a new fixed bound (for example 0 to 300) reaches each line's flag one
-sample after its step. A write to ADAPT_HOLD0 or ADAPT_HOLD1 applies to every
-sample whose line reads its bit after the write is performed. The bit of a
-sample received at ``R`` is read by the top's merged ``can`` stage at edge
-``R+5``, so a write performed at edge ``R+4`` or earlier applies to it and one
-performed at ``R+5`` or later does not. The port registers ``reg_req`` on the
-first ``reg_clk`` edge after it rises and raises the request level on the
-next. The core takes the level through two synchronizer flops and performs the
-write on the third ``core_clk`` edge after the level rises. STATUS shows a
-partition's sticky bit a fixed number of cycles after the event, the same for
-every partition.
+sample after its step. A sample is held when its line's bit (in ADAPT_HOLD0
+or ADAPT_HOLD1) is 1 or ADAPT_HOLD_ALL[0] is 1. A write to any of the three
+applies to every sample that reads the hold after the write is performed. The
+top's merged ``can`` stage reads both the line's bit and ADAPT_HOLD_ALL[0]
+for a sample received at ``R`` at edge ``R+5``, so a write performed at edge
+``R+4`` or earlier applies to it and one performed at ``R+5`` or later does
+not. The port registers ``reg_req`` on the first ``reg_clk`` edge after it
+rises and raises the request level on the next. The core takes the level
+through two synchronizer flops and performs the write on the third
+``core_clk`` edge after the level rises. STATUS shows a partition's sticky
+bit a fixed number of cycles after the event, the same for every partition.
 
 Where requests meet
 ===================
@@ -583,9 +590,10 @@ Registers against status and configuration
        solver
      - that message completes with the settings that it took at its start,
        and every message started after the write uses the new value
-   * - Hold write acknowledged before the line's sample is sampled at the
-       top port (edge ``R``)
-     - that sample and every later one are held (or adapt, for a clear)
+   * - Hold write (ADAPT_HOLD0, ADAPT_HOLD1 or ADAPT_HOLD_ALL) acknowledged
+       before the line's sample is sampled at the top port (edge ``R``)
+     - that sample and every later one are held (for a clear, they adapt
+       unless the other hold register still holds the line)
    * - Hold write whose ``reg_req`` rises after edge ``R+2`` of the line's
        sample
      - that sample follows the old value, every later one the new value
@@ -600,6 +608,13 @@ Registers against status and configuration
        pass that applies it runs
      - the step is applied, and the line's coefficients change once more.
        From the next sample on, no step is sent
+   * - ADAPT_HOLD0 or ADAPT_HOLD1 written while ADAPT_HOLD_ALL[0] is 1
+     - every line stays held. The new bits are stored and apply from the
+       first sample that reads ADAPT_HOLD_ALL[0] as 0
+   * - ADAPT_HOLD_ALL[0] cleared while some lines' own bits are 1
+     - from the first sample that reads the 0, each line follows its own bit,
+       so those lines stay held without a gap. Setting a line's own bit
+       before clearing ADAPT_HOLD_ALL keeps it held through the release
    * - CONTROL[0] written from 1 to 0 (fixed bound released)
      - all 32 restart bits are set, and each line's next error message starts
        its noise mean from zero, so the next bounds are small and steps resume.

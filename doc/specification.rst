@@ -368,17 +368,22 @@ Adaptation hold
 Software can stop the adaptation of any line and start it again later, for
 example while the line is under a loop test, while its cable is being
 re-patched, or to park it in a known state. Each line has a hold bit in the
-ADAPT_HOLD0 and ADAPT_HOLD1 registers, 0 (adapting) after a core reset. The
-hold was added in release 1.1 (register ID 0xEC02), as an ECO on the routed
-release 1.0 top (`Changes after the freeze`_).
+ADAPT_HOLD0 and ADAPT_HOLD1 registers, and bit 0 of ADAPT_HOLD_ALL holds
+every line at once. All three are 0 (adapting) after a core reset. A sample
+is held when its line's bit or ADAPT_HOLD_ALL[0] is 1. The per-line hold was
+added in release 1.1 (register ID 0xEC02), as an ECO on the routed release
+1.0 top, and ADAPT_HOLD_ALL in release 1.3 (ID 0xEC04), as a metal-only ECO on
+the routed release 1.2 top (`Changes after the freeze`_).
 
-The bit is read once for every received sample, at the merged ``can`` stage
-of the top: the register there takes the line's bit at edge ``R+5`` for a
-sample received at ``R``, and the bit then travels with the error message.
-A hold write that the core performs (the register changes) at edge ``R+4`` or
-earlier holds that sample, and one performed at ``R+5`` or later does not.
-The queue in front of the solver does not move this point. One read decides
-both halves of the sample's adaptation:
+The hold is read once for every received sample, at the merged ``can`` stage
+of the top: the register there takes the line's bit ORed with
+ADAPT_HOLD_ALL[0] at edge ``R+5`` for a sample received at ``R``, and the
+result then travels with the error message. A hold write that the core
+performs (the register changes) at edge ``R+4`` or earlier holds that sample,
+and one performed at ``R+5`` or later does not. The rule is the same for all
+three registers, since they are read at the same edge. The queue in front of
+the solver does not move this point. One read decides both halves of the
+sample's adaptation:
 
 - the update message goes out with its enable, gains and shift at zero, as for
   an error within its bound, so the partition's store holds no step for the
@@ -436,15 +441,34 @@ What the rest of the line does while it is held:
   is set on every nonzero error until the hold is released and the mean grows
   again.
 
-The two registers are written separately. Holding all 32 lines takes two
-writes, one full handshake apart (about 48 ``core_clk`` cycles with a master
-that answers within one ``reg_clk`` cycle), so no single sample divides all
-32 lines, and some of lines 16 to 31 take one step more than lines 0 to 15.
-With every line held the solver sends only update messages without a step, and
-the partitions filter with the coefficients that they hold.
+One write of 1 to ADAPT_HOLD_ALL holds all 32 lines from one sample on.
+Every sample whose ``R+5`` comes after the edge at which the write is
+performed is held, whatever its line, so a single sample divides the lines.
+For example, with the write performed at edge ``W``, the sample of line 3
+received at ``W-5`` reads the hold at ``W`` and is not held, while the sample
+of line 4 received 8 cycles later, at ``W+3``, is held, as is every later
+sample of every line. Every line's coefficients then change at most once
+more, and the whole node is parked 200 ``core_clk`` cycles after ``reg_ack``.
+With every line held the solver sends only update messages without a step,
+and the partitions filter with the coefficients that they hold.
 
-The hold bits are core-domain registers. ``core_rst_n`` clears them, so
-software writes them again with the rest of its configuration after a core
+In release 1.2 the only way to hold every line was to write ADAPT_HOLD0 and
+ADAPT_HOLD1, two writes one full handshake apart (about 48 ``core_clk``
+cycles with a master that answers within one ``reg_clk`` cycle). No single
+sample divided all 32 lines then, and some of lines 16 to 31 took one step
+more than lines 0 to 15. ADAPT_HOLD0 and ADAPT_HOLD1 keep their contents
+while ADAPT_HOLD_ALL is 1, and writes to them are stored as usual. When
+ADAPT_HOLD_ALL returns to 0, each line follows its own bit again from the
+first sample that reads the 0.
+
+ADAPT_HOLD_ALL has an address of its own rather than a bit in CONTROL. A
+CONTROL write that clears bit 0 restarts the noise estimates (when
+``CONTROL[0]`` goes from 1 to 0, `Noise estimators`_), so a hold bit in
+CONTROL would force software into a read-modify-write of CONTROL, and a write
+with a stale bit 0 could restart every line's mean.
+
+The hold registers are core-domain registers. ``core_rst_n`` clears all three,
+so software writes them again with the rest of its configuration after a core
 reset. ``reg_rst_n`` alone leaves them as they are. In the test modes they are
 scan flops like the other top registers, so after a scan test the core is
 reset before operation resumes. The power virus runs with every bit at 0.
@@ -588,9 +612,9 @@ bit, the solver reads the line's terms and forms::
 
 When the flag is clear, ``s = 0`` and the solver sends ``g0 = g1 = 0``,
 ``R = 0`` with the enable clear. The update message carries the slot, the
-sequence bit of the error message, ``enable = flag & ~hold[l]``, ``g0``,
-``g1``, ``R`` and the next bound from the noise estimator. When the line is
-held (`Adaptation hold`_), the gains and ``R`` are sent as zero as well.
+sequence bit of the error message, ``enable = flag & ~held``, ``g0``,
+``g1``, ``R`` and the next bound from the noise estimator. When the message
+is held (`Adaptation hold`_), the gains and ``R`` are sent as zero as well.
 
 The quotient is formed by restoring division, one quotient bit per step. We
 chose it over other shift-and-add reciprocal schemes, such as the CORDIC-based
@@ -702,11 +726,12 @@ Line ``l`` keeps ``noise[l] = {24'b0, bound[15:0], M[23:0]}`` in
    M'         = held ? M_old : M_old + (((A << 8) - M_old) >>> k)
    bound_next = CONTROL[0] ? BOUND_FIXED : min(65535, (M' * mult) >> 10)
 
-``held`` is the line's hold bit as the message carries it
-(`Adaptation hold`_). ``k = NOISE_CFG[3:0]``, with 0 taken as 1, and ``mult = NOISE_CFG[13:8]`` in
-Q4.2. ``{bound_next, M'}`` is written back, and ``bound_next`` goes to the
-partition in the update message. ``M'`` always lies between ``M_old`` and
-``A << 8``, so it fits its 24 bits and never goes negative.
+``held`` is the hold that the message carries, the line's bit ORed with
+ADAPT_HOLD_ALL[0] (`Adaptation hold`_). ``k = NOISE_CFG[3:0]``, with 0 taken
+as 1, and ``mult = NOISE_CFG[13:8]`` in Q4.2. ``{bound_next, M'}`` is written
+back, and ``bound_next`` goes to the partition in the update message. ``M'``
+always lies between ``M_old`` and ``A << 8``, so it fits its 24 bits and never
+goes negative.
 
 The estimator holds ``{line, bound_next, M'}`` until its next result, at least
 two cycles later. The write-back waits one cycle when it meets an error
@@ -1011,7 +1036,8 @@ Spare cells
 From release 1.2 both levels hold spare cells, so that a fix after tape-out
 can be made in metal alone. A spare does nothing until an ECO reconnects it.
 Every spare's name starts with ``spare_``, and the hand-off lists each one
-with its type and place.
+with its type, place and state (free, used or tie). Release 1.3 uses one
+flop and 20 gates of the top's (`Changes after the freeze`_).
 
 Spare gates come in groups of seven drive-1 cells: a two-input NAND and NOR
 (``sg13g2_nand2_1``, ``sg13g2_nor2_1``), two inverters (``sg13g2_inv_1``), an
@@ -1576,7 +1602,8 @@ includes the noise estimator's held result, which was added after the freeze
 to mend the write-back (run 017). The table is release 1.0's. Release 1.1's
 adaptation hold added 230 cells to the routed top as an ECO, and 363 with the
 repair's buffers. Release 1.2's top, with the hold and the settings taken once
-per message, synthesizes to 20,766 cells.
+per message, synthesizes to 20,766 cells. Release 1.3 adds no cell, because it
+reconnects spare cells that the release 1.2 top already holds.
 
 Changes after the freeze
 ========================
@@ -1601,6 +1628,12 @@ Changes after the freeze
      - Settings taken once per message (`Settings of a message`_) and spare
        cells in both levels (`Spare cells`_). Both levels rebuilt from the
        RTL.
+   * - 1.3
+     - 021
+     - ADAPT_HOLD_ALL, the hold of every line in one write (`Adaptation
+       hold`_), ID 0xEC04. Made in the top alone, as a metal-only ECO on the
+       routed release 1.2 top with its spare cells. The partition is release
+       1.2's.
 
 A change after release is made as an ECO on the released database when the
 levels around it must keep what they have: the released views that
@@ -1626,6 +1659,42 @@ registers took nearby leaves of the clock tree and joined a scan chain, and
 only the nets that it touched were routed again. Run 019 in the run records
 has the figures. Release 1.2 folded that change into the RTL and rebuilt
 both levels.
+
+Release 1.3 is the first metal-only ECO. It works on release 1.2's routed top
+with the base layers taken as fixed, as after tape-out. ``rtl/``, ``tb/``,
+``model/`` and the flow stay release 1.2's, so ``make`` still builds the
+release 1.2 top, and a check holds the views under the edit (the partition's
+netlist, DEF and GDS, its abstracts and the top's netlist, DEF and GDS) to the
+digests of run 020. The RTL, bench and model changes are patches in
+``eco/hold_all``, applied to copies under ``build/eco/hold_all``. The edit
+changes connections alone: no cell is added, removed, moved or resized, fill
+included, and only the changed nets are routed again. Besides spare cells
+and their tie nets, it moves the data pins of the existing registers that the
+change passes through, the merged ``can`` stage's hold bit and bits 2 to 0 of
+the read data's hold register.
+
+The new register is a spare flop with its clock and scan connections as
+built. Its reset comes from a leaf of the synchronized core reset, the tree
+that clears ADAPT_HOLD0 and ADAPT_HOLD1, chosen among the leaves with room
+under the fanout limit of 8. The raw ``core_rst_n`` would not do, because it
+reaches only the reset synchronizers and stage flops and is not held off by
+``test_mode``. The logic takes 20 spare gates: the decode of address 0x05,
+built on the release's own decode of address bits 7 to 4, the load mux into
+the flop, the read decodes of 0x00 and 0x05 with the new values of read data
+bits 2 to 0, and an OR into the hold bit of the merged ``can`` stage. The
+flop stands about 250 um from that stage, so a spare buffer beside the flop
+drives that net. Terms that the release netlist already computes (the
+write strobe, the start of an access, the address decodes, RAM data valid and
+write data bit 0) are found in it by their function and used as they are. The
+flop's two tie cells stay in place with open outputs.
+
+The edited top has a sign-off configuration of its own. The patched RTL,
+synthesized whole with the release's script and settings, is the reference
+for sign-off's equivalence and for the project's own proof of the routed
+netlist, and the bench, RTL and gate-level checks run on the patched copies.
+The frozen check holds the base layers, ports, pins, pin order and outline to
+release 1.2's final layout, with goals of zero cells added, removed, resized
+and moved. The limits are the top's locked ones. Run 021 has the figures.
 
 Known risks
 ===========
