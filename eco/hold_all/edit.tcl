@@ -147,20 +147,6 @@ spare_gate sg13g2_buf_1 $flop_place [list A $hold_all X hold_all_south]
 spare_gate sg13g2_mux2_1 $held_place [list A0 [[pin_net $held_register D] getName] A1 hold_all_south S hold_all_south X hold_all_held]
 move_pin $held_register D hold_all_held
 
-# The flop's tie cells keep their places with open outputs, as the spare
-# gates have
-foreach tie [list ${flop}_low ${flop}_high] {
-  set net [$block findNet $tie]
-  if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
-    set driver [$net getFirstOutput]
-    [$driver getInst] setDoNotTouch 0
-    $net setDoNotTouch 0
-    $driver disconnect
-    odb::dbNet_destroy $net
-    puts "eco: tie net $tie removed"
-  }
-}
-
 # Used spares, and what is left of each type
 set channel [open $out_dir/used_spares.txt w]
 foreach name $used_spares {
