@@ -141,3 +141,9 @@ hold-all-picture: hold-all-edit
 	grep '^picture:' $(HOLD_ALL_TOP_DIR)/picture.log
 	mkdir -p doc/images
 	convert $(HOLD_ALL_TOP_DIR)/edit_region.png -colors 128 doc/images/gangkhar_ec_hold_all_region.png
+
+# Nets whose wiring the edit changed, with their length on each layer
+.PHONY: hold-all-rerouted
+hold-all-rerouted: hold-all-edit
+	python3 eco/hold_all/rerouted.py $(TOP_DIR)/final.def $(HOLD_ALL_TOP_DIR)/final.def > $(HOLD_ALL_TOP_DIR)/rerouted.txt
+	tail -1 $(HOLD_ALL_TOP_DIR)/rerouted.txt
