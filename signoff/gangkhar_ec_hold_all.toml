@@ -159,4 +159,5 @@ plusargs = ["+test=delta_edges", "+test=settings_edges"]
 [[extra_bench]]
 top = "gangkhar_ec_hold_all_tb"
 files = ["eco/hold_all/gangkhar_ec_hold_all_tb.sv"]
-plusargs = ["+test=hold_all_traffic"]
+plusargs = ["+test=hold_all_traffic", "+test=hold_all_edges", "+test=hold_all_lines", "+test=hold_all_registers",
+            "+test=queued_delta", "+test=queued_settings"]

@@ -1,0 +1,476 @@
+// Release 1.3: ADAPT_HOLD_ALL, and settings writes against error messages that wait in the solver's queue.
+`timescale 1ns/1ps
+
+module gangkhar_ec_hold_all_tb;
+
+  localparam real CORE_PERIOD_NS = 7.5;
+  localparam real REG_PERIOD_NS = 40.0;
+  localparam real REG_FIRST_EDGE_NS = 21.7;
+  // The cases are generated for a replay base 17.95 ns before a rising reg_clk
+  // edge. The clocks repeat their phase every 16 core cycles (120 ns).
+  localparam real BASE_TO_REG_RISE_NS = 17.95;
+  localparam int COMMON_CYCLES = 16;
+  localparam int RX_TO_CAN = 7;
+  localparam int RING = 64;
+  localparam int STIM_DEPTH = 4096;
+  localparam int EXP_DEPTH = 2048;
+  localparam int ACK_TIMEOUT = 100;
+  localparam int KIND_END = 0;
+  localparam int KIND_REF = 1;
+  localparam int KIND_RX = 2;
+  localparam int KIND_WRITE = 3;
+  localparam int KIND_READ = 4;
+  localparam real TIME_TOLERANCE_NS = 0.001;
+
+  // Register map
+  localparam logic [7:0] ADDR_ID = 8'h00;
+  localparam logic [7:0] ADDR_CONTROL = 8'h01;
+  localparam logic [7:0] ADDR_BOUND_FIXED = 8'h02;
+  localparam logic [7:0] ADDR_NOISE_CFG = 8'h03;
+  localparam logic [7:0] ADDR_DELTA_CFG = 8'h04;
+  localparam logic [7:0] ADDR_ADAPT_HOLD_ALL = 8'h05;
+  localparam logic [7:0] ADDR_ADAPT_HOLD0 = 8'h06;
+  localparam logic [7:0] ADDR_ADAPT_HOLD1 = 8'h07;
+  localparam logic [7:0] ADDR_STATUS = 8'h08;
+  localparam logic [7:0] ADDR_INIT_DONE = 8'h0A;
+  localparam logic [7:0] ADDR_RAM_ADDR = 8'h10;
+  localparam logic [15:0] ID_VALUE = 16'hEC04;
+  localparam logic [15:0] STATUS_READY = 16'h0001;
+  localparam logic [15:0] INIT_ALL_DONE = 16'h001F;
+
+  real period_ns = CORE_PERIOD_NS;
+  string test_name = "hold_all_traffic";
+
+  // Design under test
+  logic core_clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic reg_rst_n = 1'b1;
+  wire [19:0] scan_out;
+  logic ref_valid = 1'b0;
+  logic [4:0] ref_line = '0;
+  logic [11:0] ref_data = '0;
+  logic rx_valid = 1'b0;
+  logic [4:0] rx_line = '0;
+  logic [13:0] rx_data = '0;
+  wire can_valid;
+  wire [4:0] can_line;
+  wire [15:0] can_data;
+  wire can_update;
+  logic reg_req = 1'b0;
+  logic reg_we = 1'b0;
+  logic [7:0] reg_addr = '0;
+  logic [15:0] reg_wdata = '0;
+  wire reg_ack;
+  wire [15:0] reg_rdata;
+
+  gangkhar_ec dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(20'd0),
+    .scan_out(scan_out),
+    .ref_valid(ref_valid),
+    .ref_line(ref_line),
+    .ref_data(ref_data),
+    .rx_valid(rx_valid),
+    .rx_line(rx_line),
+    .rx_data(rx_data),
+    .can_valid(can_valid),
+    .can_line(can_line),
+    .can_data(can_data),
+    .can_update(can_update),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata)
+  );
+
+  // Clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #(REG_FIRST_EDGE_NS);
+    forever begin
+      reg_clk = 1'b1;
+      #(REG_PERIOD_NS / 2.0);
+      reg_clk = 1'b0;
+      #(REG_PERIOD_NS / 2.0);
+    end
+  end
+
+  // Failure and watchdog
+  int cycle = 0;
+  int watchdog_cycle = 20000;
+
+  task automatic fail(input string message);
+    $display("BENCH FAIL: %s (at %.3f ns, core edge %0d, test=%s)", message, $realtime, cycle, test_name);
+    $fatal(1, "testbench check failed");
+  endtask
+
+  // Case
+  logic [79:0] stim_mem [STIM_DEPTH];
+  logic [23:0] exp_mem [EXP_DEPTH];
+  int stim_count = 0;
+  int exp_count = 0;
+  int last_edge = 0;
+
+  task automatic load_case(input string name);
+    for (int i = 0; i < STIM_DEPTH; i++)
+      stim_mem[i] = '1;
+    for (int i = 0; i < EXP_DEPTH; i++)
+      exp_mem[i] = '1;
+    $readmemh({"tests/cases/", name, ".stim.hex"}, stim_mem);
+    $readmemh({"tests/cases/", name, ".exp.hex"}, exp_mem);
+    stim_count = 0;
+    exp_count = 0;
+    while (stim_count < STIM_DEPTH && stim_mem[stim_count][47:40] != 8'(KIND_END)) begin
+      if ($isunknown(stim_mem[stim_count]))
+        fail($sformatf("stim word %0d of %s is missing or unknown", stim_count, name));
+      if (stim_count > 0 && stim_mem[stim_count][79:48] < stim_mem[stim_count - 1][79:48])
+        fail($sformatf("stim word %0d of %s goes back in time", stim_count, name));
+      stim_count++;
+    end
+    while (exp_count < EXP_DEPTH && exp_mem[exp_count] !== 24'hFFFFFF) begin
+      if ($isunknown(exp_mem[exp_count]))
+        fail($sformatf("exp word %0d of %s is missing or unknown", exp_count, name));
+      exp_count++;
+    end
+    if (stim_count == 0 || stim_count >= STIM_DEPTH || exp_count >= EXP_DEPTH)
+      fail($sformatf("case %s has no end word", name));
+    last_edge = int'(stim_mem[stim_count - 1][79:48]);
+  endtask
+
+  // Traffic, driven on the falling edge before the edge that samples it
+  int base = 0;
+  bit replay_on = 1'b0;
+  int traffic_ptr = 0;
+  int ring_edge [RING];
+  int ring_line [RING];
+
+  always @(negedge core_clk) begin
+    logic [79:0] word;
+    ref_valid = 1'b0;
+    rx_valid = 1'b0;
+    ref_line = 5'($urandom);
+    ref_data = 12'($urandom);
+    rx_line = 5'($urandom);
+    rx_data = 14'($urandom);
+    while (replay_on && traffic_ptr < stim_count && int'(stim_mem[traffic_ptr][79:48]) <= cycle + 1 - base) begin
+      word = stim_mem[traffic_ptr];
+      if (word[47:40] <= 8'(KIND_RX) && int'(word[79:48]) < cycle + 1 - base)
+        fail($sformatf("stim word %0d at edge %0d was not driven in time", traffic_ptr, word[79:48]));
+      if (word[47:40] == 8'(KIND_REF)) begin
+        ref_valid = 1'b1;
+        ref_line = word[36:32];
+        ref_data = word[11:0];
+      end else if (word[47:40] == 8'(KIND_RX)) begin
+        rx_valid = 1'b1;
+        rx_line = word[36:32];
+        rx_data = word[13:0];
+        ring_edge[(cycle + 1) % RING] = cycle + 1;
+        ring_line[(cycle + 1) % RING] = int'(word[36:32]);
+      end
+      traffic_ptr++;
+    end
+  end
+
+  // Cancelled samples, each RX_TO_CAN edges after its received sample and in the order of the exp file
+  int exp_ptr = 0;
+  bit can_allowed = 1'b0;
+
+  always @(posedge core_clk) begin
+    int slot;
+    logic [23:0] expected;
+    cycle = cycle + 1;
+    if (cycle > watchdog_cycle)
+      fail("watchdog expired");
+    if (core_rst_n && $isunknown(can_valid))
+      fail("can_valid is unknown");
+    if (can_valid === 1'b1) begin
+      slot = (cycle - RX_TO_CAN) % RING;
+      if (!can_allowed)
+        fail($sformatf("can on line %0d outside the replay", can_line));
+      if (ring_edge[slot] != cycle - RX_TO_CAN || ring_line[slot] != int'(can_line))
+        fail($sformatf("can on line %0d without its received sample %0d edges before", can_line, RX_TO_CAN));
+      if (exp_ptr >= exp_count)
+        fail($sformatf("extra can on line %0d after all %0d expected", can_line, exp_count));
+      expected = exp_mem[exp_ptr];
+      if (int'(can_line) != int'(expected[23:19]) || can_update !== expected[18] || can_data !== expected[15:0])
+        fail($sformatf("can %0d: line %0d update %0d data %04h, expected line %0d update %0d data %04h",
+                       exp_ptr, can_line, can_update, can_data, expected[23:19], expected[18], expected[15:0]));
+      exp_ptr++;
+    end
+  end
+
+  // Register port master. A transfer raises reg_req on the next falling reg_clk
+  // edge, or at once for the first access after a reset.
+  real request_time = 0.0;
+  real ack_time = 0.0;
+  real ack_latency_ns = 0.0;
+  real reg_rise_time = 0.0;
+  logic [15:0] read_data;
+
+  function automatic bit apart(input real first, input real second);
+    return first > second + TIME_TOLERANCE_NS || first < second - TIME_TOLERANCE_NS;
+  endfunction
+
+  always @(posedge reg_ack)
+    ack_time = $realtime;
+
+  always @(posedge reg_clk)
+    reg_rise_time = $realtime;
+
+  task automatic transfer(input bit write, input logic [7:0] address, input logic [15:0] data, input bit at_once = 1'b0);
+    int waited;
+    if (reg_req !== 1'b0 || reg_ack !== 1'b0)
+      fail($sformatf("register port busy at the start of an access to %02h", address));
+    if (!at_once)
+      @(negedge reg_clk);
+    reg_req = 1'b1;
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    request_time = $realtime;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      if (++waited > ACK_TIMEOUT)
+        fail($sformatf("no reg_ack for an access to %02h", address));
+    end while (reg_ack !== 1'b1);
+    read_data = reg_rdata;
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+    reg_we = 1'($urandom);
+    reg_addr = 8'($urandom);
+    reg_wdata = 16'($urandom);
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      if (++waited > ACK_TIMEOUT)
+        fail($sformatf("reg_ack stays high after an access to %02h", address));
+    end while (reg_ack !== 1'b0);
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [15:0] expected, input string what,
+                                 input bit at_once = 1'b0);
+    transfer(1'b0, address, 16'($urandom), at_once);
+    if (read_data !== expected)
+      fail($sformatf("%s: register %02h reads %04h, expected %04h", what, address, read_data, expected));
+  endtask
+
+  task automatic wait_cycle(input int edge_number);
+    while (cycle < edge_number)
+      @(negedge core_clk);
+  endtask
+
+  // Resets, each for its minimum: four cycles of its own clock
+  task automatic core_reset();
+    core_rst_n = 1'b0;
+    #(4.0 * CORE_PERIOD_NS);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic reg_reset();
+    reg_rst_n = 1'b0;
+    #(4.0 * REG_PERIOD_NS);
+    reg_rst_n = 1'b1;
+  endtask
+
+  // The first access after a core reset waits for initialization
+  task automatic wait_ready(input bit at_once);
+    expect_register(ADDR_INIT_DONE, INIT_ALL_DONE, "first access after reset", at_once);
+    expect_register(ADDR_STATUS, STATUS_READY, "after initialization");
+  endtask
+
+  // The register domain alone is reset behind the first read of ADAPT_HOLD_ALL in traffic, and the access
+  // in the first reg_clk cycle after it must find every line still held.
+  bit reset_behind_read = 1'b0;
+  int resets_in_traffic = 0;
+
+  task automatic reset_in_traffic(input int next_access);
+    #(0.37 * REG_PERIOD_NS);
+    reg_reset();
+    expect_register(ADDR_ADAPT_HOLD_ALL, 16'h0001, "first access after reg_rst_n in traffic", 1'b1);
+    if (cycle >= next_access)
+      fail("the reset in traffic ran into the next access of the case");
+    resets_in_traffic++;
+  endtask
+
+  // Every access of the case must start at its edge and be acknowledged after
+  // as many reg_clk cycles as the access measured before the replay, because
+  // the case takes each write as performed at a fixed edge after its stim edge.
+  task automatic replay_accesses();
+    logic [79:0] word;
+    int next_access;
+    for (int i = 0; i < stim_count; i++) begin
+      word = stim_mem[i];
+      if (word[47:40] != 8'(KIND_WRITE) && word[47:40] != 8'(KIND_READ))
+        continue;
+      if (cycle > base + int'(word[79:48]))
+        fail($sformatf("access %0d at edge %0d found the port still busy at edge %0d", i, word[79:48], cycle - base));
+      wait_cycle(base + int'(word[79:48]));
+      transfer(word[47:40] == 8'(KIND_WRITE), word[39:32], word[15:0]);
+      if (apart(ack_time - request_time, ack_latency_ns))
+        fail($sformatf("access %0d at edge %0d acknowledged %.2f ns after reg_req, not %.2f ns", i, word[79:48],
+                       ack_time - request_time, ack_latency_ns));
+      if (word[47:40] != 8'(KIND_WRITE) && (read_data & word[31:16]) !== (word[15:0] & word[31:16]))
+        fail($sformatf("access %0d at edge %0d: register %02h reads %04h, expected %04h (mask %04h)", i,
+                       word[79:48], word[39:32], read_data, word[15:0], word[31:16]));
+      if (reset_behind_read && resets_in_traffic == 0 && word[47:40] == 8'(KIND_READ) &&
+          word[39:32] == ADDR_ADAPT_HOLD_ALL) begin
+        next_access = base + last_edge;
+        for (int k = i + 1; k < stim_count; k++)
+          if (stim_mem[k][47:40] == 8'(KIND_WRITE) || stim_mem[k][47:40] == 8'(KIND_READ)) begin
+            next_access = base + int'(stim_mem[k][79:48]);
+            break;
+          end
+        reset_in_traffic(next_access);
+      end
+    end
+  endtask
+
+  // Replay on the clocks' common phase, checked against the last rising reg_clk edge
+  task automatic run_case(input string name);
+    real base_time;
+    load_case(name);
+    for (int i = 0; i < RING; i++)
+      ring_edge[i] = -1;
+    traffic_ptr = 0;
+    exp_ptr = 0;
+    base = cycle + 2;
+    while ((base - 1) % COMMON_CYCLES != 0)
+      base++;
+    watchdog_cycle = base + last_edge + 1000;
+    can_allowed = 1'b1;
+    replay_on = 1'b1;
+    wait_cycle(base);
+    base_time = $realtime - period_ns / 2.0;
+    if (apart(reg_rise_time + REG_PERIOD_NS - base_time, BASE_TO_REG_RISE_NS))
+      fail($sformatf("reg_clk rises %.3f ns after the replay base, the cases need %.3f ns",
+                     reg_rise_time + REG_PERIOD_NS - base_time, BASE_TO_REG_RISE_NS));
+    $display("case %s: %0d stim words, %0d cans, replay from core edge %0d", name, stim_count, exp_count, base);
+    replay_accesses();
+
+    wait_cycle(base + last_edge + RX_TO_CAN + 8);
+    if (traffic_ptr != stim_count)
+      fail("the traffic was not all driven");
+    if (exp_ptr != exp_count)
+      fail($sformatf("%0d cans seen, %0d expected", exp_ptr, exp_count));
+    replay_on = 1'b0;
+    can_allowed = 1'b0;
+    watchdog_cycle = cycle + 20000;
+  endtask
+
+  // ADAPT_HOLD_ALL against the other registers and both resets alone
+  task automatic other_registers(input logic [15:0] hold0, input logic [15:0] hold1, input string what);
+    expect_register(ADDR_CONTROL, 16'h0000, what);
+    expect_register(ADDR_BOUND_FIXED, 16'h0000, what);
+    expect_register(ADDR_NOISE_CFG, 16'h0604, what);
+    expect_register(ADDR_DELTA_CFG, 16'h0000, what);
+    expect_register(ADDR_RAM_ADDR, 16'h0000, what);
+    expect_register(ADDR_ADAPT_HOLD0, hold0, what);
+    expect_register(ADDR_ADAPT_HOLD1, hold1, what);
+  endtask
+
+  task automatic run_registers();
+    logic [15:0] pattern;
+
+    // Reset value, and bit 0 alone read and written
+    expect_register(ADDR_ADAPT_HOLD_ALL, 16'h0000, "after power-on");
+    transfer(1'b1, ADDR_ADAPT_HOLD_ALL, 16'hFFFF);
+    expect_register(ADDR_ADAPT_HOLD_ALL, 16'h0001, "after writing FFFF");
+    other_registers(16'h0000, 16'h0000, "after writing FFFF to ADAPT_HOLD_ALL");
+    transfer(1'b1, ADDR_ADAPT_HOLD_ALL, 16'hFFFE);
+    expect_register(ADDR_ADAPT_HOLD_ALL, 16'h0000, "after writing FFFE");
+    for (int k = 0; k < 4; k++) begin
+      pattern = 16'($urandom);
+      transfer(1'b1, ADDR_ADAPT_HOLD_ALL, pattern);
+      expect_register(ADDR_ADAPT_HOLD_ALL, {15'd0, pattern[0]}, $sformatf("after writing %04h", pattern));
+    end
+
+    // The line bits keep their contents under ADAPT_HOLD_ALL, and it keeps its own under theirs
+    transfer(1'b1, ADDR_ADAPT_HOLD_ALL, 16'h0001);
+    transfer(1'b1, ADDR_ADAPT_HOLD0, 16'hA5C3);
+    transfer(1'b1, ADDR_ADAPT_HOLD1, 16'h3C5A);
+    expect_register(ADDR_ADAPT_HOLD_ALL, 16'h0001, "after writing both line registers");
+    transfer(1'b1, ADDR_ADAPT_HOLD_ALL, 16'h0000);
+    expect_register(ADDR_ADAPT_HOLD0, 16'hA5C3, "after clearing ADAPT_HOLD_ALL");
+    expect_register(ADDR_ADAPT_HOLD1, 16'h3C5A, "after clearing ADAPT_HOLD_ALL");
+    transfer(1'b1, ADDR_ADAPT_HOLD_ALL, 16'h0001);
+    transfer(1'b1, ADDR_ADAPT_HOLD0, 16'h0000);
+    transfer(1'b1, ADDR_ADAPT_HOLD1, 16'h0000);
+    expect_register(ADDR_ADAPT_HOLD_ALL, 16'h0001, "after clearing both line registers");
+
+    // A register-domain reset alone leaves it set
+    #(0.29 * REG_PERIOD_NS);
+    reg_reset();
+    expect_register(ADDR_ADAPT_HOLD_ALL, 16'h0001, "first access after reg_rst_n", 1'b1);
+    other_registers(16'h0000, 16'h0000, "after reg_rst_n with ADAPT_HOLD_ALL set");
+    transfer(1'b1, ADDR_ADAPT_HOLD_ALL, 16'h0000);
+
+    // Every line held in traffic across a register-domain reset
+    reset_behind_read = 1'b1;
+    run_case("hold_all_resets");
+    if (resets_in_traffic != 1)
+      fail("no reg_rst_n while every line was held");
+
+    // A core reset alone clears it, with the line bits
+    transfer(1'b1, ADDR_ADAPT_HOLD_ALL, 16'h0001);
+    transfer(1'b1, ADDR_ADAPT_HOLD0, 16'h0081);
+    transfer(1'b1, ADDR_ADAPT_HOLD1, 16'h8100);
+    @(negedge core_clk);
+    #(0.21 * CORE_PERIOD_NS);
+    core_reset();
+    expect_register(ADDR_ADAPT_HOLD_ALL, 16'h0000, "first access after core_rst_n", 1'b1);
+    expect_register(ADDR_STATUS, STATUS_READY, "after core_rst_n");
+    other_registers(16'h0000, 16'h0000, "after core_rst_n");
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    if (period_ns != CORE_PERIOD_NS)
+      fail($sformatf("core_clk period %.3f ns, the cases need %.3f ns", period_ns, CORE_PERIOD_NS));
+    for (int i = 0; i < RING; i++)
+      ring_edge[i] = -1;
+
+    // Both resets before the first clock edge
+    #(period_ns / 8.0);
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    #(8.0 * period_ns);
+    core_rst_n = 1'b1;
+    #(6.0 * REG_PERIOD_NS);
+    reg_rst_n = 1'b1;
+
+    wait_ready(1'b0);
+    ack_latency_ns = ack_time - request_time;
+
+    case (test_name)
+      "hold_all_traffic", "hold_all_edges", "hold_all_lines", "queued_delta", "queued_settings":
+        run_case(test_name);
+      "hold_all_registers":
+        run_registers();
+      default:
+        fail({"unknown test ", test_name});
+    endcase
+
+    // The revision last, so that an older release fails on its function first
+    expect_register(ADDR_ID, ID_VALUE, "revision");
+    expect_register(ADDR_STATUS, STATUS_READY, {"after ", test_name});
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
