@@ -507,11 +507,37 @@ bit a fixed number of cycles after the event, the same for every partition.
 Where requests meet
 ===================
 
+Error and window messages on the correlation RAM
+------------------------------------------------
+
+The start of an error message fixes the settings that it uses, so the edge at
+which a message that waits starts is given here. The error message of a
+sample received at ``R`` reaches the solver at ``R+6``, and messages start in
+the order in which their samples arrived. An error message holds the
+correlation RAM at its start ``S`` and at ``S+1``. A window message holds it
+for four edges from its start ``E`` (reads at ``E`` and ``E+1``, writes at
+``E+2`` and ``E+3``). The window of a pass that starts at edge ``P`` is ready
+at ``P+6`` and can start from ``P+7``. At each edge at which the RAM is free,
+one message starts, the first of these that applies:
+
+1. a window that has been ready for 16 edges without starting;
+2. the oldest error message that has arrived;
+3. a ready window, unless a sample was received at an edge ``R`` with
+   ``R+3`` to ``R+5`` covering this edge.
+
+Among windows of one kind the lowest partition goes first. The queue holds
+four error messages besides the one that starts. In effect a message starts
+at ``R+6`` unless one ahead of it still holds or waits for the RAM, and it
+then starts two edges after that one, or four edges after a window that has
+waited 16 edges. A window that has waited less never delays an error message.
+For example, a sample received three edges after three others, which arrived
+on consecutive edges, starts its message at ``R+9``.
+
 Solver and register port on a RAM
 ---------------------------------
 
-Each top RAM is single-port. Error messages take it first, then window
-messages, then register reads. A RAM_DATA0 read therefore waits for a cycle in
+Each top RAM is single-port. Error and window messages take it as the rule
+above gives, and register reads come after both. A RAM_DATA0 read therefore waits for a cycle in
 which neither message needs that RAM, and at the nominal schedule such a cycle
 comes within a few cycles. The word fetched is the RAM content at that cycle,
 with every solver write before it and none after.
