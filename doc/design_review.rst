@@ -493,7 +493,7 @@ found no fault in them. Its findings are DR-41 to DR-43.
      - sign-off's ``crossings``, ``equiv`` and ``rtl`` on the edited top, and
        the four-state reset check and the scan shift through every chain on
        it (run 021)
-     - open
+     - passed
    * - DR-42
      - medium
      - An ECO configuration that only replaces the layout and adds
@@ -508,7 +508,7 @@ found no fault in them. Its findings are DR-41 to DR-43.
        the project's routed equivalence run takes the same sources.
      - the ECO's whole sign-off (run 021), and the new bench runs, each of
        which fails on release 1.2's RTL
-     - open
+     - passed
    * - DR-43
      - medium
      - An edit that may reconnect only spare cells and tie nets cannot make
@@ -521,4 +521,4 @@ found no fault in them. Its findings are DR-41 to DR-43.
        ``base_layers`` judges the result.
      - sign-off's ``frozen`` (base layers, ports, pins, pin order, outline)
        against release 1.2's final layout (run 021)
-     - open
+     - passed

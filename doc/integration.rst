@@ -77,17 +77,19 @@ Run 021 in the run records has the figures of the edited strip:
    * - Figure
      - Release 1.3
    * - Spare gates used and left
-     - run 021
+     - 20 used (5 NAND2, 4 NOR2, 3 AOI21, 4 INV, 3 MUX2, 1 BUF), 225 left
    * - Spare flops used and left
-     - run 021
+     - 1 used (``spare_f13``, ADAPT_HOLD_ALL), 15 left
    * - Setup and hold of the new paths, slow and fast corners
-     - run 021
+     - setup +2.465 ns or more at the slow corner, hold +0.314 ns or more at
+       the fast corner
    * - Worst setup and hold of the strip, every mode
-     - run 021
+     - setup +0.771 ns (func and capture) and +1.906 ns (shift) at the slow
+       corner, hold +0.122 ns at the fast corner
    * - Static IR drop of VDD and VSS at 1.25 times virus power
-     - run 021
+     - 0.51% and 0.44%, both levels added (as in release 1.2)
    * - Virus power of the strip
-     - run 021
+     - 185.0 mW at the typical corner (as in release 1.2)
 
 Release 1.2
 ===========

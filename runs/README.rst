@@ -276,6 +276,26 @@ for the partition.
      - 0
      - 0
      - 488,923 um2
+   * - 021
+     - ec_partition
+     - release 1.3: release 1.2's partition, digests equal, fresh clone,
+       whole and release sign-off, PASS
+     - +0.452
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 332,982 um2 (52.8%)
+   * - 021
+     - gangkhar_ec
+     - release 1.3: metal-only ECO on the release 1.2 top, fresh clone,
+       whole and release sign-off, PASS
+     - +0.771
+     - 0
+     - +0.122
+     - 0
+     - 0
+     - 488,923 um2
 
 The records: `001-partition-placement.rst`_, `002-top-scan-budgets.rst`_,
 `003-top-synthesis-margin.rst`_, `006-partition-first-route.rst`_,
@@ -285,7 +305,8 @@ The records: `001-partition-placement.rst`_, `002-top-scan-budgets.rst`_,
 `013-partition-three-lanes.rst`_, `014-top-signoff.rst`_,
 `015-rtl-freeze-outline.rst`_, `016-routed-timing-correlation.rst`_,
 `017-noise-write-back.rst`_, `018-release-1.0.rst`_,
-`019-release-1.1-hold-eco.rst`_, `020-release-1.2-spares.rst`_.
+`019-release-1.1-hold-eco.rst`_, `020-release-1.2-spares.rst`_,
+`021-release-1.3-hold-all-eco.rst`_.
 
 .. _001-partition-placement.rst: 001-partition-placement.rst
 .. _002-top-scan-budgets.rst: 002-top-scan-budgets.rst
@@ -305,3 +326,4 @@ The records: `001-partition-placement.rst`_, `002-top-scan-budgets.rst`_,
 .. _018-release-1.0.rst: 018-release-1.0.rst
 .. _019-release-1.1-hold-eco.rst: 019-release-1.1-hold-eco.rst
 .. _020-release-1.2-spares.rst: 020-release-1.2-spares.rst
+.. _021-release-1.3-hold-all-eco.rst: 021-release-1.3-hold-all-eco.rst

@@ -16,32 +16,39 @@ ports and registers in [doc/interface.rst](doc/interface.rst), the review
 findings and their tests in [doc/design_review.rst](doc/design_review.rst),
 and the run records in [runs/README.rst](runs/README.rst).
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the base for later metal-only ECOs. Both levels are built
-again from their RTL with spare cells designed in: 84 gates and 4 flops in
-each partition and 245 gates and 16 flops in the strip, named `spare_*`, on
-shared tie nets that no repair may split, with the flops on `core_clk` leaves
-and in the scan chains. It also fixes how the solver reads its settings:
-CONTROL, BOUND_FIXED, NOISE_CFG and DELTA_CFG are now taken once per error
-message, at its start, so a write between two of the edges that read them no
-longer gives a step that matches neither setting. ID reads 0xEC03. The
-release 1.1 adaptation hold is part of the RTL now. Pins, outline, supply
-taps and the register map did not change.
+Release 1.3 adds ADAPT_HOLD_ALL at 0x05: writing 1 to its bit 0 holds every
+line from one sample on, where release 1.2 needed two writes about 48 cycles
+apart, so that no single sample divided the lines. A sample is held when its
+line's ADAPT_HOLD bit or ADAPT_HOLD_ALL[0] is 1, both read at the merged
+`can` stage at `R+5`, so the hold's write rule is unchanged. ID reads 0xEC04.
+Nothing else changes at the ports or in the register map.
 
-Release 1.2 is commit bd97657. A fresh clone of it, with an empty build
-folder, gave SIGNOFF PASS at both levels in `make signoff` (17 minutes), with
-the own checks passing (6 of 6). `signoff run --release` passed at both levels
-on the same build, `make handoff-check` passed all 46 read-back lines, and
-both trial edits of `make eco-trial` passed their sign-off. The clone's
-layouts came out the same, DEF for DEF, as in the project's own tree. That is
-run 020 in [runs/](runs/README.rst), and every figure below comes from it.
-Later commits change only documents and run records.
+The change is a metal-only ECO on release 1.2's routed top, with release
+1.2's base layers taken as fixed, as after tape-out. One spare flop is the
+register, with its reset on a leaf of the synchronized core reset, and 20
+spare gates carry the decode, the load, the readback, the new ID and the OR
+into the hold bit. No cell was added, removed, moved or resized, and 49 nets
+were routed again. The partition is release 1.2's, digest for digest.
+`rtl/`, `tb/`, `model/` and the flow stay release 1.2's, so `make` still
+builds release 1.2. The RTL, bench and model changes are patches in
+[eco/hold_all](eco/README.rst), applied to copies, and `make signoff`
+applies the edit to the rebuilt release 1.2 top and signs it off.
+
+Release 1.3 is commit 324fa2c. A fresh clone of it, with an empty build
+folder, gave SIGNOFF PASS for the partition and for the edited top in `make
+signoff` (18 minutes), which rebuilt release 1.2, held its views to run
+020's digests, applied the edit and ran the own checks (6 of 6 passing).
+`signoff run --release` passed at both levels on the same build, and `make
+handoff-check` passed all 46 read-back lines. The clone's edited layout came
+out the same, DEF for DEF, as in the project's own tree. That is run 021 in
+[runs/](runs/README.rst), and every figure below comes from it.
 
 | Target | Limit | Partition | Top |
 |---|---|---|---|
-| Setup slack at the slow corner (1.08 V, 125 C), func and capture | 0 or more at 7.5 ns | +0.452 ns | +0.864 ns |
-| Setup slack, shift (40 ns) | 0 or more | +18.374 ns | +2.525 ns |
+| Setup slack at the slow corner (1.08 V, 125 C), func and capture | 0 or more at 7.5 ns | +0.452 ns | +0.771 ns |
+| Setup slack, shift (40 ns) | 0 or more | +18.374 ns | +1.906 ns |
 | Hold slack, worst corner and mode | 0 or more | +0.078 ns (fast) | +0.122 ns (fast) |
 | Flat timing of the top with four partition netlists | 0 or more | | setup +0.469 ns, hold +0.091 ns |
 | Received sample to cancelled sample, at the top ports | at most 10 cycles | | 7 cycles (every bench run) |
@@ -53,47 +60,40 @@ Later commits change only documents and run records.
 | The same at clock buffers and SRAM supply pins | 1.5% | 0.34% | 0.45% |
 | Top's drop at the partition supply pins, virus power | 0.45% | | 0.21% VDD, 0.18% VSS |
 | DRC, LVS, router markers, antennas | none | 0, 0, 0, 0 | 0, 0, 0, 0 |
-| Spare cells with their ties | about 1,200 um2 in the partition | 84 gates, 4 flops, 1,175.7 um2 | 245 gates, 16 flops, 3,851.9 um2 |
-| Cells after synthesis | planned 19,000 and 13,000 | 17,102 | 20,766 |
-| Power at the typical corner, virus and traffic runs | | 36.0 and 26.1 mW | 185.0 and 143.6 mW for the strip (41.0 and 39.0 mW of its own) |
-| Line and branch coverage, mutants caught (of 30, and of 20 in control) | 90%, 90%, 85%, 70% | 99.1%, 98.6%, 28, 19 | 99.4%, 98.9%, 29, 18 |
+| Cells added, removed, resized and moved by the ECO | 0 | unchanged | 0, 0, 0, 0 (49 nets rerouted) |
+| Spare cells used, of those placed | | none of 84 gates and 4 flops | 20 of 245 gates, 1 of 16 flops |
+| Power at the typical corner, virus run | | 36.0 mW | 185.0 mW for the strip |
+| Line and branch coverage, mutants caught (of 30, and of 20 in control) | 90%, 90%, 85%, 70% | 99.1%, 98.6%, 28, 19 | 99.6%, 99.2%, 29, 18 |
 
-The top's whole sign-off runs the kit's main DRC rules, as a release of over
-10,000 cells does, and the extra rules run in a run of their own (`make
-signoff-top-extra`). They ran to the end on the release layout with no
-marker (862 rules, 2,312 s).
+The partition's figures are run 020's, since the partition is unchanged; it
+passed its own sign-off again in run 021. The kit's extra DRC rules ran on
+the edited top's GDS in a run of their own (`make signoff-top-extra`): 862
+rules, no marker, 1,910 s.
 
-![The routed strip with its spare cells in green; the centre column below](doc/images/gangkhar_ec_spares.png)
+![The edited region: used spares and their new nets in yellow, the registers whose data pins moved in cyan, free spares in green](doc/images/gangkhar_ec_hold_all_region.png)
 
-![The centre column of the strip, between the two top RAMs, spare cells in green](doc/images/gangkhar_ec_spares_column.png)
+### What changed from release 1.2
 
-### What changed from release 1.1
-
-- The settings fix (DR-36 in the design review): the solver takes the four
-  settings registers and the line's restart bit at the start of each error
-  message and carries them down `det` and the noise estimator, 138 more
-  registers in the top. A new testbench file performs writes on known edges
-  from one edge before a message's start to the last edge that read each
-  register in release 1.1, and compares with the model's release 1.2. Both
-  of its runs fail on release 1.1's RTL.
-- Release 1.1's RTL and bench patches are folded into `rtl/` and `tb/`. The
-  bench differs from release 1.1's patched bench only in the ID. The hold ECO's
-  stages and the release 1.0 digests have left the main branch, and the
-  specification says when a change after release is an ECO and when a
-  rebuild.
-- Spare cells in both levels (the specification's spare-cell section), with
-  a spare-cell view in the hand-off. In the partition they fit under the 53%
-  target because the clock tree now resizes the driver of each upper tree net
-  that an early bank clock joins. That driver had been sized for one buffer,
-  and the bank's long wire slowed every register below it by up to 0.8 ns.
-  The registers' clock arrivals at the slow corner now spread over 1.02 to
-  1.17 ns in place of 1.22 to 1.72 ns, with 155 hold buffers in place of 183.
-- The first stage of a metal-only ECO (`eco/metal_edit.tcl`), proven by a
-  trial edit in each level that is not part of the release: one spare buffer
-  put in series on a register input, in metal and vias alone. Sign-off on
-  each edited layout passed `frozen` with the base layers kept, and
-  `routing`, `drc`, `lvs`, `equiv` and `slack` (run 020).
-- Every view of both levels is new, from the rebuilt layouts.
+- ADAPT_HOLD_ALL and ID 0xEC04, in the specification's adaptation hold
+  section and the interface's register map, with a software note in the
+  integration notes on freezing the node in one write.
+- The edit (`eco/hold_all`): nets that the release netlist already computes
+  (the write strobe, the access start, address decodes, RAM data valid, write
+  data bit 0) are found by their function and used as they are. The spare
+  flop is chosen from a report of the synchronized core reset's leaves with
+  room under the fanout limit (DR-41). Sign-off judges the edited top against
+  the patched RTL, synthesized whole with the release's script (DR-42), and
+  its frozen check keeps base layers, ports, pins, pin order and outline
+  against release 1.2's final layout (DR-43).
+- A new testbench file with six runs, each compared with the model's release
+  1.3 and each failing on release 1.2's RTL. Two of them write the settings
+  against messages that wait behind a window or other messages, the case that
+  release 1.2 left untested. They found no fault. The edge at which such a
+  message starts is now in the interface.
+- The spare-cell view lists each spare as free, used or tie, and the
+  read-back holds that to the layout.
+- The strip's views are written again from the edited top. The partition's
+  are release 1.2's.
 
 ## Earlier releases
 
@@ -105,14 +105,16 @@ checkout:
 | 1.0 | 3e28fa5 | 018 | the design |
 | 1.1 | 002a380 | 019 | adaptation hold, as an ECO on the release 1.0 top |
 | 1.2 | bd97657 | 020 | settings once per message, spare cells, both levels rebuilt |
+| 1.3 | 324fa2c | 021 | hold of every line in one write, as a metal-only ECO on the release 1.2 top |
 
 For example, `git worktree add ../gangkhar-1.1 002a380 && make -C
 ../gangkhar-1.1 signoff` rebuilds release 1.1 with its ECO and signs it off.
 
 ## What is closed and what is open
 
-Closed in this release are DR-32 to DR-40 of the design review, the
-settings fix and the spare cells with their trial edits.
+Closed in this release are DR-41 to DR-43 of the design review, the hold
+of every line in one write, and release 1.2's untested case of a settings
+write against a message that waits for the correlation RAM.
 
 Open, and listed here because nothing in sign-off fails on them:
 
@@ -120,10 +122,14 @@ Open, and listed here because nothing in sign-off fails on them:
   partition's 22, 32 and 92). Each mutated line can't be reached from the
   ports by any traffic or reset, and the specification says why its logic is
   there. Both levels are above the mutant bars.
-- The settings testbench tests messages that start on time. A message that
-  waits behind a window or another message takes its settings later, and
-  the model marks such cases as a hazard rather than testing them. No drawn
-  mutant fell in the new settings logic.
+- Two mutants drawn in the settings capture survive, because no input can
+  show them: `ec_det`'s `delta_taken` loaded on every edge (its enable is
+  never high on two edges in a row) and `c_valid` without its reset (the
+  clocks run during reset). No drawn mutant fell on ADAPT_HOLD_ALL or its
+  OR; hand-made changes there each fail a new run (run 021).
+- The two queued-settings runs fail on release 1.2's RTL only at their ID
+  read, since that RTL already takes the settings of a waiting message as
+  the interface now states.
 - The hold's gains and shift of zero on a held message are not seen at the
   ports and are not tested. Hold writes against bursts of received samples
   closer than two cycles are not tested either.
@@ -132,7 +138,9 @@ Open, and listed here because nothing in sign-off fails on them:
   configurations list none and the specification gives the reason.
 - Two of the partition's four spare flops and five of the strip's sixteen
   sit on clock leaves that are full at 8 sinks. They are clocked, but a fix
-  that uses them can't add a load to their leaf.
+  that uses them can't add a load to their leaf. Release 1.3 used one of
+  these (`spare_f13`), which needed no new clock load. Its reset leaf is now
+  at 8 loads.
 - The partition's utilization is 52.8%, 0.2 points below the target. A later
   rebuild that moves routed repair by more than about 1,300 um2 would pass it.
 - The kit's density rules have not run at either level: the blocks carry
@@ -146,7 +154,9 @@ Open, and listed here because nothing in sign-off fails on them:
   sign-off's LVS stopped on cells that shared names with the top's (run 014).
 - The top has 20,766 cells after synthesis, against the plan's estimate of
   13,000, because of the solver (the specification's lane-count section). No
-  logic was added or cut for size.
+  logic was added or cut for size. The patched RTL of release 1.3
+  synthesizes to 20,873 cells; that netlist is the reference that the edited
+  layout is proven against, and is not laid out.
 
 ## Hand-off
 
@@ -160,7 +170,7 @@ committed.
 
 Virus IR maps (worst static drop in 10 um tiles for the partition and 20 um
 tiles for the top, colour scale from zero to the level's worst drop, grey
-where no cell pin lies), drawn by `make ir-maps` from run 020:
+where no cell pin lies), drawn by `make ir-maps` from run 021 (the same as run 020's):
 [partition VDD](doc/images/ec_partition_VDD.png) (worst 0.60 mV),
 [partition VSS](doc/images/ec_partition_VSS.png) (1.12 mV),
 [top VDD](doc/images/gangkhar_ec_VDD.png) (4.32 mV) and
@@ -195,8 +205,13 @@ each step, and their versions, is in [tools/README.rst](tools/README.rst).
 | `make mutants` | the sign-off mutant check |
 | `make sim TEST=traffic` | one run of the main testbench in the simulator |
 | `make early` | sign-off's constraint checks on the placed partition and the synthesized top |
-| `make signoff` | every level to GDS, the full sign-off of the partition and of the top, then the own checks |
-| `make eco-trial` | the trial metal-only edit of each level and its sign-off (`frozen`, `routing`, `drc`, `lvs`, `equiv`, `slack`) |
+| `make signoff` | every level to GDS, release 1.3's edit of the top, the full sign-off of the partition and of the edited top, then the own checks |
+| `make eco-trial` | release 1.2's trial metal-only edit of each level and its sign-off (`frozen`, `routing`, `drc`, `lvs`, `equiv`, `slack`) |
+| `make hold-all-src`, `make hold-all-synth` | release 1.3's patched copies of the RTL, bench and model, and the patched RTL synthesized |
+| `make hold-all-report`, `make hold-all-edit` | the nets and reset leaves that the edit uses, and the metal-only edit of the release 1.2 top |
+| `make hold-all-timing`, `make hold-all-paths`, `make hold-all-rerouted` | the edited top's timing in every mode and corner, its new paths, and the rewired nets by layer |
+| `make hold-all-base-check`, `make hold-all-equiv-routed` | release 1.2's views under the edit against run 020's digests, and the edited netlist proven against the patched RTL |
+| `make hold-all-cases`, `make hold-all-picture` | release 1.3's case files from the patched model, and the picture of the edited region |
 | `make handoff` | the hand-off views of both levels under `build/handoff`, and the IR maps |
 | `make handoff-check` | every hand-off view read back, and held to sign-off's figures |
 | `make handoff-arcs-fails`, `make handoff-spares-fails` | the Liberty and spare-cell read-backs on changed copies, where they must fail |
