@@ -71,6 +71,16 @@ release 1.2 top. The partition is release 1.2's.
    * - ``hold_all/paths.tcl``
      - setup and hold slack of the paths that the change adds, in each mode
        and corner
+   * - ``hold_all/rerouted.py``
+     - the nets whose wiring differs between the release and the edited
+       DEF, with their length on each layer
+   * - ``hold_all/picture.tcl``
+     - a picture of the edited region, used spares and their new nets in one
+       colour, the edited registers in another and free spares in a third
+   * - ``hold_all/bench.mk``
+     - ``make hold-all-cases``, which writes the new bench's case files with
+       the patched model, and ``make hold-all-replay``, which replays them
+       against it
    * - ``hold_all/release_digests.py``, ``hold_all/release-1.2.digests``
      - the release 1.2 views under the edit (partition netlist, DEF and GDS,
        its abstracts, and the top's netlist, DEF and GDS) and their check
