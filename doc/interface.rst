@@ -537,9 +537,9 @@ Solver and register port on a RAM
 ---------------------------------
 
 Each top RAM is single-port. Error and window messages take it as the rule
-above gives, and register reads come after both. A RAM_DATA0 read therefore waits for a cycle in
-which neither message needs that RAM, and at the nominal schedule such a cycle
-comes within a few cycles. The word fetched is the RAM content at that cycle,
+above gives, and register reads come after both. A RAM_DATA0 read therefore
+waits for a cycle in which neither message needs that RAM, and at the nominal
+schedule such a cycle comes within a few cycles. The word fetched is the RAM content at that cycle,
 with every solver write before it and none after.
 
 All four parts of one fetch come from the holding register, so RAM_DATA0 to
