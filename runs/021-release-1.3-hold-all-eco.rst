@@ -205,8 +205,20 @@ Sign-off compares the edited top with release 1.2's final layout::
 Release 1.2's views under the edit, rebuilt from ``rtl/`` and the flow, equal
 the digests taken from run 020 (``make hold-all-base-check``): the
 partition's netlist, DEF and GDS, its abstract and timing views at three
-corners, and the top's netlist, DEF and GDS. A copy with one digest changed
-fails.
+corners, and the top's netlist, DEF and GDS (GDS dates zeroed). A copy with
+one digest changed fails. The first 16 digits of each SHA-256::
+
+   b7968c6338a8c52e  build/partition/final.v
+   3a058c807d5e9271  build/partition/final.def
+   c07f927a11d3ddf5  build/partition/final.gds
+   068f932d22411235  build/top/abstract/ec_partition.lef
+   303ce2b968452392  build/top/abstract/ec_partition_slow.lib
+   1fe928ec2a90aa02  build/top/abstract/ec_partition_typ.lib
+   c8908268593a44bb  build/top/abstract/ec_partition_fast.lib
+   21495ff74f273d94  build/top/final.v
+   35f6824afac9b95d  build/top/final.def
+   bde65bbdd4d94de0  build/top/final.gds
+
 
 Timing
 ------
