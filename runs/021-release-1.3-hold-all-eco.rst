@@ -74,7 +74,16 @@ line, rate and mean stages, ``ec_det``'s ``valid_in``, ``c_valid`` and
 two that no input can show: ``delta_taken`` loaded on every edge (``valid_in``
 is never high on two edges in a row, and ``delta_taken`` is read only on the
 edge after it) and ``c_valid`` without its reset (the clocks run during
-reset). No draw fell on ADAPT_HOLD_ALL or on the OR. Five hand-made changes
+reset). No draw fell on ADAPT_HOLD_ALL or on the OR. Three further draws
+(seeds 5 to 7) were run afterwards as a probe. Seeds 5 and 7 meet both bars
+(28 and 30 of 30, 16 and 19 of 20), and seed 6 catches 25 of 30 over all
+modules, one under the bar, and 18 of 20. Its survivors are all in release
+1.0 to 1.2 logic: ``ec_det``'s determinant bit 58 stuck at 1 on its hold
+path, the lane sum's ``pair_valid`` and one reset stage without their reset,
+``test_mode`` stuck at 1 in the core reset synchronizer (the reset stages
+still clear from the raw reset, and release two edges early), and
+``step_shift``, ``read_valid`` and ``coef_wen`` in the partition's pass
+control and coefficient write. Five hand-made changes
 there (OR dropped, OR made AND, reset lost, readback stuck at 0, wrong write
 bit) each fail a new run.
 
