@@ -302,7 +302,12 @@ reference and one received sample can be presented per edge.
 When ``can_valid`` is low the other ``can`` outputs carry no meaning, and
 ``can_valid`` is low from reset onward until a cancelled sample is due. A
 received sample that is dropped or discarded produces no cancelled sample.
-Before STATUS.ready, ``ref_valid`` and ``rx_valid`` are ignored.
+Before STATUS.ready, ``ref_valid`` and ``rx_valid`` are ignored. After a
+core reset, counting the first ``core_clk`` edge after ``core_rst_n`` rises as
+edge 0, the first reference that the block takes is one sampled at edge 264.
+The delay is the two synchronizer flops, the two distribution stages, the
+256-word initialization of the banks and the path to the partition's
+reference register. A reference sampled at edge 263 is ignored.
 
 Inside the strip the partition ports use the same single-cycle valids. The
 reference reaches the partition's input register at ``F + 2`` and the received
