@@ -75,17 +75,46 @@ two that no input can show: ``delta_taken`` loaded on every edge (``valid_in``
 is never high on two edges in a row, and ``delta_taken`` is read only on the
 edge after it) and ``c_valid`` without its reset (the clocks run during
 reset). No draw fell on ADAPT_HOLD_ALL or on the OR. Three further draws
-(seeds 5 to 7) were run afterwards as a probe. Seeds 5 and 7 meet both bars
-(28 and 30 of 30, 16 and 19 of 20), and seed 6 catches 25 of 30 over all
-modules, one under the bar, and 18 of 20. Its survivors are all in release
-1.0 to 1.2 logic: ``ec_det``'s determinant bit 58 stuck at 1 on its hold
-path, the lane sum's ``pair_valid`` and one reset stage without their reset,
-``test_mode`` stuck at 1 in the core reset synchronizer (the reset stages
-still clear from the raw reset, and release two edges early), and
-``step_shift``, ``read_valid`` and ``coef_wen`` in the partition's pass
-control and coefficient write. Five hand-made changes
-there (OR dropped, OR made AND, reset lost, readback stuck at 0, wrong write
-bit) each fail a new run.
+(seeds 5 to 7) were run afterwards as a probe. Seeds 5 and 7 met both bars
+(28 and 30 of 30, 16 and 19 of 20), and seed 6 caught 25 of 30 over all
+modules, one under the bar, and 18 of 20. Their fourteen survivors lie in
+release 1.0 to 1.2 logic. Two of them can be seen at the ports:
+
+- seed 6's ``test_mode`` stuck at 1 in the core reset synchronizer. The reset
+  stages still clear from the raw reset, but the core leaves reset two edges
+  early, so a reference two edges before the first one that the block should
+  take is taken;
+- seed 7's bit 1 of a window's age inverted in ``ec_corr_update``. The age
+  counts 0, 3, 6, 5 and so on, so a window of partition 3 turns urgent after
+  14 edges in place of 16 and moves the start of the messages behind it. The
+  queued cases starved only a window of partition 0.
+
+A new bench file, ``tb/gangkhar_ec_exact_edges_tb.sv``, catches both.
+``ready_edge`` resets the core three times in traffic, at exactly the minimum
+length (core reset alone, both, core reset alone), and checks that a
+reference one edge before edge 264 after the release is ignored and one at
+edge 264 is taken. That edge was measured on the RTL and is now in the
+interface. ``urgent_window`` writes DELTA_CFG, CONTROL and BOUND_FIXED
+against messages behind a partition 3 window at its urgent edge::
+
+   seed 6 #26, ready_edge:      BENCH FAIL: after core_rst_n alone: register 08 reads 0041, expected 0001
+   seed 7 #112, urgent_window:  BENCH FAIL: can 99: line 9 update 1 data 0afa, expected line 9 update 1 data 0512
+
+With it seed 6 catches 26 of 30 and seed 7 20 of 20, and the default draw
+is unchanged. An extra bench does not count at a release, and by the
+design's own bench alone seed 6 stays at 25 of 30; the main bench already
+has the twelve runs that a bench may have. The other twelve survivors change
+no output for any legal input, for reasons that can be checked in the RTL:
+the normalizer reads ``det`` only in the cycle after it is written; the
+registers that lose their reset (a reset stage, ``pair_valid``,
+``mean_valid``, ``stage1_valid``, ``window_slot``) have inputs held at 0 for
+the four cycles of the shortest reset, or are read only once reloaded; the
+coefficient bank's extra write enable carries an all-zero byte mask; the
+step shift bit is inverted twice before a lane reads it; ``read_tap``
+counts only where ``read_valid`` gates every use; ``det_byte = 3`` needs
+``det < 2^32``, which the regularization rules out; an urgent window
+starts within 15 edges, so its age never wraps; and ``slot_seq`` written in
+every cycle differs only for a received sample that the interface forbids.
 
 The edit
 --------

@@ -130,12 +130,14 @@ Open, and listed here because nothing in sign-off fails on them:
 - The two queued-settings runs fail on release 1.2's RTL only at their ID
   read, since that RTL already takes the settings of a waiting message as
   the interface now states.
-- Six more mutant draws were run as a probe (`--seed` 2 to 7). Five meet
-  both bars. Seed 6 catches 25 of 30 over all modules, under the bar of 26,
-  with survivors in release 1.0 to 1.2 logic: a reset stage and the lane
-  sum's pair valid without their reset, the core reset synchronizer's
-  `test_mode` stuck high, a bit of `ec_det`'s held determinant, and three in
-  the partition's pass control and coefficient write (run 021).
+- Six more mutant draws were run as a probe (`--seed` 2 to 7). Seed 6
+  caught 25 of 30 over all modules, under the bar of 26. Two of the probe
+  survivors could be seen at the ports, and a new bench file of exact edges
+  (`tb/gangkhar_ec_exact_edges_tb.sv`) now catches both, which takes seed 6
+  to 26 of 30. An extra bench does not count at a release, and by the
+  design's own bench alone seed 6 stays at 25 of 30, because the main bench
+  already has its twelve runs. The other twelve survivors change no output
+  for any legal input (run 021 says why for each).
 - The hold's gains and shift of zero on a held message are not seen at the
   ports and are not tested. Hold writes against bursts of received samples
   closer than two cycles are not tested either.
