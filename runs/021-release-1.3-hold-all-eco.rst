@@ -101,7 +101,9 @@ against messages behind a partition 3 window at its urgent edge::
    seed 7 #112, urgent_window:  BENCH FAIL: can 99: line 9 update 1 data 0afa, expected line 9 update 1 data 0512
 
 With it seed 6 catches 26 of 30 and seed 7 20 of 20, and the default draw
-is unchanged. An extra bench does not count at a release, and by the
+is unchanged. These two runs test logic that release 1.2 already has, so
+they are not among the new runs that must fail on release 1.2's RTL, and
+they were not run on it. An extra bench does not count at a release, and by the
 design's own bench alone seed 6 stays at 25 of 30; the main bench already
 has the twelve runs that a bench may have. The other twelve survivors change
 no output for any legal input, for reasons that can be checked in the RTL:
@@ -386,11 +388,11 @@ In the project's tree the first whole run of the edited top failed
 were written with ``--record`` from the same layout, and the next run gave
 SIGNOFF PASS with all 31 checks.
 
-We then cloned commit 324fa2c into an empty folder with an empty build folder
+We then cloned commit e59e43b into an empty folder with an empty build folder
 and ran ``make signoff``. It rebuilt release 1.2 from the committed files,
 held its views to run 020's digests, applied the edit, signed off the
 partition and the edited top, proved the edited netlist against the patched
-RTL and ran the own checks (18 minutes). The clone's edited DEF and netlist
+RTL and ran the own checks (20 minutes, beside a CI run). The clone's edited DEF and netlist
 equal the project tree's byte for byte::
 
    SIGNOFF PASS ec_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
@@ -415,8 +417,11 @@ left out, a used one listed free) failed as they must::
 
 The kit's extra DRC rules
 ran on the edited GDS in a run of their own (``make signoff-top-extra``): 862
-rules, no marker, 1,910 s. ``.ci/run`` on a fresh clone with an empty HOME
-passed its 17 steps in 7 minutes.
+rules, no marker, 1,910 s. ``.ci/run`` on a fresh clone of the same commit with an
+empty HOME passed its 17 steps in 8 minutes.
+
+The same sequence had passed on commit 324fa2c, before the bench of exact
+edges was added. The layout is the same in both, DEF for DEF.
 
 Not run: the kit's density rules at either level.
 

@@ -36,9 +36,9 @@ builds release 1.2. The RTL, bench and model changes are patches in
 [eco/hold_all](eco/README.rst), applied to copies, and `make signoff`
 applies the edit to the rebuilt release 1.2 top and signs it off.
 
-Release 1.3 is commit 324fa2c. A fresh clone of it, with an empty build
+Release 1.3 is commit e59e43b. A fresh clone of it, with an empty build
 folder, gave SIGNOFF PASS for the partition and for the edited top in `make
-signoff` (18 minutes), which rebuilt release 1.2, held its views to run
+signoff` (20 minutes), which rebuilt release 1.2, held its views to run
 020's digests, applied the edit and ran the own checks (6 of 6 passing).
 `signoff run --release` passed at both levels on the same build, and `make
 handoff-check` passed all 46 read-back lines. The clone's edited layout came
@@ -90,6 +90,10 @@ rules, no marker, 1,910 s.
   against messages that wait behind a window or other messages, the case that
   release 1.2 left untested. They found no fault. The edge at which such a
   message starts is now in the interface.
+- A bench file of exact edges with two runs: the first reference taken after
+  a core reset in traffic, one edge either side of edge 264 (now in the
+  interface), and settings writes behind a partition 3 window at its urgent
+  edge. It answers two mutants that extra draws left alive.
 - The spare-cell view lists each spare as free, used or tie, and the
   read-back holds that to the layout.
 - The strip's views are written again from the edited top. The partition's
@@ -105,7 +109,7 @@ checkout:
 | 1.0 | 3e28fa5 | 018 | the design |
 | 1.1 | 002a380 | 019 | adaptation hold, as an ECO on the release 1.0 top |
 | 1.2 | bd97657 | 020 | settings once per message, spare cells, both levels rebuilt |
-| 1.3 | 324fa2c | 021 | hold of every line in one write, as a metal-only ECO on the release 1.2 top |
+| 1.3 | e59e43b | 021 | hold of every line in one write, as a metal-only ECO on the release 1.2 top |
 
 For example, `git worktree add ../gangkhar-1.1 002a380 && make -C
 ../gangkhar-1.1 signoff` rebuilds release 1.1 with its ECO and signs it off.
@@ -219,7 +223,7 @@ each step, and their versions, is in [tools/README.rst](tools/README.rst).
 | `make hold-all-report`, `make hold-all-edit` | the nets and reset leaves that the edit uses, and the metal-only edit of the release 1.2 top |
 | `make hold-all-timing`, `make hold-all-paths`, `make hold-all-rerouted` | the edited top's timing in every mode and corner, its new paths, and the rewired nets by layer |
 | `make hold-all-base-check`, `make hold-all-equiv-routed` | release 1.2's views under the edit against run 020's digests, and the edited netlist proven against the patched RTL |
-| `make hold-all-cases`, `make hold-all-picture` | release 1.3's case files from the patched model, and the picture of the edited region |
+| `make hold-all-cases`, `make hold-all-probe-cases`, `make hold-all-picture` | release 1.3's case files from the patched model, and the picture of the edited region |
 | `make handoff` | the hand-off views of both levels under `build/handoff`, and the IR maps |
 | `make handoff-check` | every hand-off view read back, and held to sign-off's figures |
 | `make handoff-arcs-fails`, `make handoff-spares-fails` | the Liberty and spare-cell read-backs on changed copies, where they must fail |
