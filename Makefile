@@ -82,7 +82,7 @@ synth-unit-cells: synth-partition synth-top
 TEST ?= traffic
 SEED ?= 1
 BENCH_FILES := $(call json_list,designs/gangkhar_ec.json,bench files)
-EXTRA_BENCH_FILES := tb/gangkhar_ec_settings_tb.sv
+EXTRA_BENCH_FILES := tb/gangkhar_ec_settings_tb.sv tb/gangkhar_ec_hold_all_tb.sv tb/gangkhar_ec_exact_edges_tb.sv
 SIM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
@@ -96,7 +96,7 @@ sim:
 	@printf '%s\n' $(TOP_RTL) $(BENCH_FILES) $(SIM_MODELS) > $(BUILD)/sim/files.f
 	$(call SIM_RUN,$(BUILD)/sim/files.f,gangkhar_ec_tb,$(SEED),+test=$(TEST)) 2>&1 | tee $(BUILD)/sim/$(TEST).log
 
-# The released top and its sign-off, from eco/release.mk
+# The top and its sign-off
 TOP_SIGNOFF_NAME ?= gangkhar_ec
 TOP_SIGNOFF_STAGES ?= top-gds
 TOP_FUNCTION_SOURCES ?=
@@ -104,13 +104,11 @@ TOP_FUNCTION_INPUTS ?=
 TOP_SYNTH_TARGET ?= synth-top
 TOP_SYNTH_NETLIST ?= $(SYNTH_TOP_DIR)/netlist.v
 TOP_FUNCTION_EQUIV ?=
-include eco/release.mk
 
 # Layout of each level, from flow/*.mk
 include $(wildcard flow/*.mk)
 include checks/checks.mk
 include eco/eco.mk
-include eco/hold_all.mk
 PARTITION_PLACE_TARGET ?= partition-place
 PARTITION_PLACED_NETLIST ?= $(BUILD)/partition/place.v
 PARTITION_PLACED_DEF ?= $(BUILD)/partition/place.def
@@ -242,3 +240,14 @@ ci:
 	done
 	@cat $(BUILD)/ci/results.txt
 	@! grep -q ' failed ' $(BUILD)/ci/results.txt
+
+# Release 1.3's case files, written again by their generators into the build
+# folder and compared with the committed ones
+HOLD_ALL_CASES := hold_all_traffic hold_all_edges hold_all_lines hold_all_resets queued_delta queued_settings
+.PHONY: cases-check
+cases-check:
+	rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
+	python3 -m model.gen_hold_all --out $(BUILD)/cases $(HOLD_ALL_CASES)
+	PYTHONPATH=. python3 model/gen_urgent_window.py --out $(BUILD)/cases
+	for file in $(BUILD)/cases/*.hex; do cmp $$file tests/cases/$$(basename $$file); done
+	@echo "$$(ls $(BUILD)/cases/*.hex | wc -l) case files written again, equal to tests/cases"

@@ -53,11 +53,11 @@ def read_aligned(path):
     return ALIGNED_LINE in header_lines(path)
 
 
-def header(revision, aligned=False):
+def header(revision, aligned=False, source=HEADER):
     if revision == RELEASE_1_0:
-        return [HEADER]
+        return [source]
     name = next(name for name, value in RELEASES.items() if value == revision)
-    return [HEADER, RELEASE_PREFIX + name] + ([ALIGNED_LINE] if aligned else [])
+    return [source, RELEASE_PREFIX + name] + ([ALIGNED_LINE] if aligned else [])
 
 
 def read_exp(path):
@@ -78,16 +78,16 @@ def exp_word(line, update, data):
     return f"{(line << 19) | (update << 18) | (data & 0xFFFF):06X}"
 
 
-def write_stim(path, events, end_edge, revision=RELEASE_1_0, aligned=False):
-    lines = header(revision, aligned)
+def write_stim(path, events, end_edge, revision=RELEASE_1_0, aligned=False, source=HEADER):
+    lines = header(revision, aligned, source)
     for event in events:
         lines.append(stim_word(event.edge, event.kind, event.a, event.b, event.c))
     lines.append(stim_word(end_edge, KIND_END))
     Path(path).write_text("\n".join(lines) + "\n")
 
 
-def write_exp(path, cans, revision=RELEASE_1_0, aligned=False):
-    lines = header(revision, aligned)
+def write_exp(path, cans, revision=RELEASE_1_0, aligned=False, source=HEADER):
+    lines = header(revision, aligned, source)
     lines += [exp_word(can.line, can.update, can.data) for can in cans]
     lines.append(f"{EXP_END:06X}")
     Path(path).write_text("\n".join(lines) + "\n")

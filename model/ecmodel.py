@@ -72,6 +72,25 @@ WINDOW_REACH = 15
 QUEUE_SPACING = 8
 START_SLACK = 12
 
+# Release 1.3 starts every message on its exact edge. The correlation RAM
+# serves one message at a time: an error message reads it at S and S + 1, and
+# a window message reads it at E and writes it at E + 2 and E + 3. Error
+# messages arrive at R + 6 and start in that order, each at the first edge at
+# which the RAM is free and no urgent window takes it. A window message is
+# held for the solver from its pass start + WINDOW_HELD and starts at the first
+# later edge at which the RAM is free, no error message arrives or waits, and
+# no sample received RX_CLAIM edges before may claim the RAM. It turns urgent
+# once it has been held WINDOW_URGENT edges without starting, and then takes
+# the first free edge ahead of waiting errors. Among windows of one kind the
+# lowest partition goes first. The queue holds ERROR_QUEUE messages besides
+# the one that starts.
+WINDOW_HELD = 6
+WINDOW_URGENT = 16
+RX_CLAIM = (3, 5)
+ERROR_EDGES = 2
+WINDOW_EDGES_HELD = 4
+ERROR_QUEUE = 4
+
 # A case that the settings bench replays has its base on an edge at which
 # core_clk and reg_clk keep one fixed phase, with a rising reg_clk edge
 # ALIGNED_REG_RISE_PS after it. The bench raises reg_req on the first falling
@@ -103,6 +122,7 @@ REGISTER_FIELDS = {
     0x02: 0xFFFF,
     0x03: 0x3F0F,
     0x04: 0x0007,
+    0x05: 0x0001,
     0x06: 0xFFFF,
     0x07: 0xFFFF,
     0x10: 0x013F,
@@ -119,6 +139,7 @@ ADDR_CONTROL = 0x01
 ADDR_BOUND_FIXED = 0x02
 ADDR_NOISE_CFG = 0x03
 ADDR_DELTA_CFG = 0x04
+ADDR_ADAPT_HOLD_ALL = 0x05
 ADDR_ADAPT_HOLD0 = 0x06
 ADDR_ADAPT_HOLD1 = 0x07
 ADDR_STATUS = 0x08
@@ -127,12 +148,13 @@ ADDR_INIT_DONE = 0x0A
 ADDR_RAM_ADDR = 0x10
 ADDR_RAM_DATA0 = 0x11
 
-# Revisions, as ID[7:0] reads them. The model runs release 1.2 unless it is
+# Revisions, as ID[7:0] reads them. The model runs release 1.3 unless it is
 # asked for another one.
 RELEASE_1_0 = 0x01
 RELEASE_1_1 = 0x02
 RELEASE_1_2 = 0x03
-RELEASES = {"1.0": RELEASE_1_0, "1.1": RELEASE_1_1, "1.2": RELEASE_1_2}
+RELEASE_1_3 = 0x04
+RELEASES = {"1.0": RELEASE_1_0, "1.1": RELEASE_1_1, "1.2": RELEASE_1_2, "1.3": RELEASE_1_3}
 ID_BLOCK = 0xEC00
 HOLD_ADDRESSES = (ADDR_ADAPT_HOLD0, ADDR_ADAPT_HOLD1)
 SETTINGS_ADDRESSES = (ADDR_CONTROL, ADDR_BOUND_FIXED, ADDR_NOISE_CFG, ADDR_DELTA_CFG)
@@ -327,6 +349,19 @@ class ErrorRecord:
     late_at: int | None = None
     start: int | None = None
     settings: MessageSettings = None
+    store_edge: int | None = None
+
+    @property
+    def arrival(self):
+        return self.rx_edge + MESSAGE_START
+
+
+@dataclass
+class WindowMessage:
+    held: int
+    line: int
+    samples: tuple
+    start: int | None = None
 
 
 @dataclass
@@ -434,6 +469,7 @@ class Top:
         self.holding = None
         self.overrun = 0
         self.hold = 0
+        self.hold_all = 0
         self.hold_writes = []
 
     def corr_word(self, index):
@@ -466,6 +502,8 @@ class Result:
         self.top = model.top
         self.stim = model.stim
         self.y_by_line = model.y_by_line
+        self.windows = model.windows_served
+        self.solver_hazards = model.solver_hazards
 
     def reads(self):
         return [access for access in self.registers if not access.write]
@@ -498,7 +536,7 @@ class Result:
 
         # solver order between an error and a window message of the same line
         for error in self.errors:
-            if error.applied_at is None:
+            if error.applied_at is None or self.revision >= RELEASE_1_3:
                 continue
             first = error.rx_edge + 3
             last = error.rx_edge + self.upd_lat - 1
@@ -509,21 +547,23 @@ class Result:
         # bound used by the error former against a store write of the same slot
         writes_by_line = {}
         for error in self.errors:
-            writes_by_line.setdefault(error.line, []).append(error.rx_edge + self.upd_lat)
+            writes_by_line.setdefault(error.line, []).append(error.store_edge)
         for can in self.cans:
             decision = can.rx_edge + RX_AT_PART
             for write in writes_by_line.get(can.line, []):
                 if abs(decision - write) <= 2:
                     found.append(f"rx of line {can.line} at edge {can.rx_edge} decides within 2 edges of a store write")
 
-        # error messages closer than two edges
+        # error messages closer than two edges, which release 1.3 starts on their exact edges
         edges = sorted(error.rx_edge for error in self.errors)
         for before, after in zip(edges, edges[1:]):
-            if after - before < 2:
+            if after - before < 2 and self.revision < RELEASE_1_3:
                 found.append(f"error messages at edges {before} and {after} are closer than two edges")
 
         found += self.hold_hazards
         found += self.settings_hazards()
+        found += self.solver_hazards
+        found += self.queue_hazards()
 
         # register accesses inside traffic gaps, except hold accesses, which may land in traffic
         traffic = []
@@ -537,9 +577,10 @@ class Result:
         for event in self.stim:
             if event.kind not in (KIND_WRITE, KIND_READ):
                 continue
-            if self.revision >= RELEASE_1_1 and event.a in HOLD_ADDRESSES:
+            if self.revision >= RELEASE_1_1 and event.a in hold_addresses(self.revision):
                 later = [edge for edge in access_edges if edge > event.edge]
-                if later and later[0] - event.edge < REGISTER_SPACING:
+                spacing = SETTINGS_SPACING if self.revision >= RELEASE_1_3 and self.aligned else REGISTER_SPACING
+                if later and later[0] - event.edge < spacing:
                     found.append(f"hold access at edge {event.edge} leaves {later[0] - event.edge} edges to the next access")
                 continue
             if self.timed_settings() and event.kind == KIND_WRITE and event.a in SETTINGS_ADDRESSES:
@@ -571,8 +612,11 @@ class Result:
         for error in self.errors:
             if error.start is None:
                 continue
-            waits = any(error.start - WINDOW_REACH <= start <= error.start - 2 for start in pass_starts) or \
-                any(0 < error.rx_edge - other.rx_edge < QUEUE_SPACING for other in self.errors)
+            if self.revision >= RELEASE_1_3:
+                waits = False
+            else:
+                waits = any(error.start - WINDOW_REACH <= start <= error.start - 2 for start in pass_starts) or \
+                    any(0 < error.rx_edge - other.rx_edge < QUEUE_SPACING for other in self.errors)
             latest = error.start + (START_SLACK if waits else 0)
             for edge, address, first, last in self.settings_writes:
                 if last < error.start or first >= latest:
@@ -581,9 +625,26 @@ class Result:
                              f"{error.line} from rx at {error.rx_edge}")
         return found
 
+    def queue_hazards(self):
+        """Error messages that the solver's queue would drop, which the model keeps."""
+        found = []
+        started = [error for error in self.errors if error.start is not None]
+        for error in started:
+            if self.revision < RELEASE_1_3 or error.start == error.arrival:
+                continue
+            waiting = sum(1 for other in started if other.arrival < error.arrival <= other.start)
+            taken = any(other.start == error.arrival and other.arrival < error.arrival for other in started)
+            if waiting >= ERROR_QUEUE and not taken:
+                found.append(f"error message of line {error.line} from rx at {error.rx_edge} finds the queue full")
+        return found
+
+
+def hold_addresses(revision):
+    return HOLD_ADDRESSES + ((ADDR_ADAPT_HOLD_ALL,) if revision >= RELEASE_1_3 else ())
+
 
 class Model:
-    def __init__(self, upd_lat=None, checker=None, trace=None, revision=RELEASE_1_2, aligned=False):
+    def __init__(self, upd_lat=None, checker=None, trace=None, revision=RELEASE_1_3, aligned=False):
         self.revision = revision
         self.aligned = aligned
         self.upd_lat = load_upd_lat() if upd_lat is None else upd_lat
@@ -605,6 +666,13 @@ class Model:
         self.accepted = [[] for _ in range(LINES)]
         self.y_by_line = [[] for _ in range(LINES)]
         self.stim = []
+        self.waiting = []
+        self.windows = [[] for _ in range(PARTITIONS)]
+        self.windows_served = []
+        self.solver_hazards = []
+        self.rx_edges = set()
+        self.ram_free = 0
+        self.wakes = set()
 
     def schedule(self, edge, phase, handler, *args):
         heapq.heappush(self.queue, (edge, phase, self.counter, handler, args))
@@ -616,6 +684,7 @@ class Model:
 
     def run(self, events):
         self.stim = list(events)
+        self.rx_edges = {event.edge for event in self.stim if event.kind == KIND_RX}
         for event in self.stim:
             if event.kind == KIND_REF:
                 self.schedule(event.edge + REF_TO_PART, PHASE_REF, self.reference, event.edge, event.a, signed(event.c, 12))
@@ -673,8 +742,12 @@ class Model:
         self.log(edge, f"pass line {line} seq {seq} x {x} applied {int(apply)} late {int(late)} y {y}")
 
         self.schedule(edge + Y_READY, PHASE_Y, self.y_ready, line, y, seq)
-        self.schedule(edge + WINDOW_AT_SOLVER, PHASE_WINDOW, self.window, line,
-                      samples[0], samples[1], samples[TAPS], samples[TAPS + 1])
+        window_samples = (samples[0], samples[1], samples[TAPS], samples[TAPS + 1])
+        if self.revision >= RELEASE_1_3:
+            self.windows[line % PARTITIONS].append(WindowMessage(edge + WINDOW_HELD, line, window_samples))
+            self.wake(edge + WINDOW_HELD + 1)
+        else:
+            self.schedule(edge + WINDOW_AT_SOLVER, PHASE_WINDOW, self.window, line, *window_samples)
 
     def y_ready(self, edge, line, y, seq):
         partition = self.partitions[line % PARTITIONS]
@@ -704,7 +777,10 @@ class Model:
         record = ErrorRecord(rx_edge, line, e, flag, bound, partition.y_seq[slot])
         self.errors.append(record)
         self.log(edge, f"rx line {line} d {d} y {partition.y[slot]} e {e} bound {bound} flag {flag}")
-        if self.revision >= RELEASE_1_2:
+        if self.revision >= RELEASE_1_3:
+            self.waiting.append(record)
+            self.wake(record.arrival)
+        elif self.revision >= RELEASE_1_2:
             record.start = rx_edge + MESSAGE_START
             self.schedule(record.start, PHASE_ERROR, self.solve, record)
         else:
@@ -717,6 +793,47 @@ class Model:
         partition.store[slot] = StoreEntry(step.enable, record.seq, step.g0, step.g1, step.shift, record.bound_next, record)
 
     # Top side
+
+    def wake(self, edge):
+        if edge not in self.wakes:
+            self.wakes.add(edge)
+            self.schedule(edge, PHASE_ERROR, self.arbitrate)
+
+    def arbitrate(self, edge):
+        """Release 1.3's correlation RAM at one edge: at most one error message or window starts."""
+        self.wakes.discard(edge)
+        for queue in self.windows:
+            if len(queue) > 1 and queue[1].held < edge:
+                self.solver_hazards.append(f"window message of line {queue[0].line} held from edge {queue[0].held} "
+                                           f"is still waiting when the next one of its partition arrives")
+                queue.pop(0)
+        if edge < self.ram_free:
+            self.wake(self.ram_free)
+            return
+        head = self.waiting[0] if self.waiting and self.waiting[0].arrival <= edge else None
+        ready = [queue[0] for queue in self.windows if queue and queue[0].held < edge]
+        urgent = [window for window in ready if window.held + WINDOW_URGENT < edge]
+        claimed = any(edge - RX_CLAIM[1] <= rx_edge <= edge - RX_CLAIM[0] for rx_edge in self.rx_edges)
+        if urgent:
+            self.start_window(edge, urgent[0])
+        elif head is not None:
+            self.waiting.pop(0)
+            head.start = edge
+            self.ram_free = edge + ERROR_EDGES
+            self.solve(edge, head)
+        elif ready and not claimed:
+            self.start_window(edge, ready[0])
+        errors_due = self.waiting and self.waiting[0].arrival <= edge + 1
+        windows_due = any(queue and queue[0].held <= edge for queue in self.windows)
+        if errors_due or windows_due:
+            self.wake(max(edge + 1, self.ram_free))
+
+    def start_window(self, edge, window):
+        self.windows[window.line % PARTITIONS].remove(window)
+        window.start = edge
+        self.windows_served.append(window)
+        self.ram_free = edge + WINDOW_EDGES_HELD
+        self.window(edge, window.line, *window.samples)
 
     def window(self, edge, line, x0, x1, oldest, beyond):
         top = self.top
@@ -736,11 +853,15 @@ class Model:
 
     def hold_bit(self, line, read, latest):
         value = 0
+        every = 0
         for write_edge, address, data in self.top.hold_writes:
             if self.performed(write_edge)[1 if latest else 0] < read:
+                if address == ADDR_ADAPT_HOLD_ALL:
+                    every = data & 1
+                    continue
                 shift = 16 if address == ADDR_ADAPT_HOLD1 else 0
                 value = (value & ~(0xFFFF << shift)) | (data << shift)
-        return value >> line & 1
+        return value >> line & 1 | every
 
     def held(self, record):
         if self.revision < RELEASE_1_1:
@@ -778,7 +899,10 @@ class Model:
         record.bound_next = bound
         self.log(edge, f"step line {line} s {step.s} g0 {step.g0} g1 {step.g1} shift {step.shift} bound {bound}"
                        f"{' held' if record.held else ''}")
-        self.schedule(record.rx_edge + self.upd_lat, PHASE_STORE, self.store_write, record)
+        record.store_edge = record.rx_edge + self.upd_lat
+        if self.revision >= RELEASE_1_3:
+            record.store_edge = record.start - MESSAGE_START + self.upd_lat
+        self.schedule(record.store_edge, PHASE_STORE, self.store_write, record)
 
     def register(self, edge, event):
         top = self.top
@@ -803,6 +927,9 @@ class Model:
                 shift = 16 if address == ADDR_ADAPT_HOLD1 else 0
                 top.hold = (top.hold & ~(0xFFFF << shift)) | (data << shift)
                 top.hold_writes.append((event.edge, address, data))
+            elif address == ADDR_ADAPT_HOLD_ALL and self.revision >= RELEASE_1_3:
+                top.hold_all = data & REGISTER_FIELDS[address]
+                top.hold_writes.append((event.edge, address, top.hold_all))
             elif address == ADDR_STATUS_CLEAR and data & 1:
                 top.overrun = 0
                 for partition in self.partitions:
@@ -826,6 +953,8 @@ class Model:
             return top.delta_cfg
         if address in HOLD_ADDRESSES and self.revision >= RELEASE_1_1:
             return top.hold >> (16 if address == ADDR_ADAPT_HOLD1 else 0) & 0xFFFF
+        if address == ADDR_ADAPT_HOLD_ALL and self.revision >= RELEASE_1_3:
+            return top.hold_all
         if address == ADDR_STATUS:
             return status_word(self.partitions, top)
         if address == ADDR_INIT_DONE:
@@ -842,5 +971,5 @@ class Model:
         return 0
 
 
-def run(events, upd_lat=None, checker=None, trace=None, revision=RELEASE_1_2, aligned=False):
+def run(events, upd_lat=None, checker=None, trace=None, revision=RELEASE_1_3, aligned=False):
     return Model(upd_lat, checker, trace, revision, aligned).run(events)

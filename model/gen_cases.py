@@ -15,7 +15,7 @@ from model.checks import Checker
 from model.ecmodel import (ADDR_ADAPT_HOLD0, ADDR_ADAPT_HOLD1, ADDR_BOUND_FIXED, ADDR_CONTROL, ADDR_DELTA_CFG,
                            ADDR_ID, ADDR_INIT_DONE, ADDR_NOISE_CFG, ADDR_RAM_ADDR, ADDR_RAM_DATA0, ADDR_STATUS,
                            ADDR_STATUS_CLEAR, KIND_READ, KIND_REF, KIND_RX, KIND_WRITE, LINES, PARTITIONS,
-                           RELEASE_1_0, RELEASE_1_1, RELEASE_1_2, STATUS_DEFINED, StimEvent)
+                           RELEASE_1_0, RELEASE_1_1, RELEASE_1_2, RELEASE_1_3, STATUS_DEFINED, StimEvent)
 
 FRAME = 256
 LINE_SPACING = 8
@@ -44,7 +44,7 @@ class CaseFailure(Exception):
 
 
 class CaseBuilder:
-    def __init__(self, name, line_signals, revision=RELEASE_1_2):
+    def __init__(self, name, line_signals, revision=RELEASE_1_3):
         self.name = name
         self.signals = line_signals
         self.events = []
@@ -159,7 +159,7 @@ class CaseBuilder:
         return sorted(self.events, key=lambda event: event.edge)
 
 
-def simulate(events, upd_lat, checker=None, revision=RELEASE_1_2, aligned=False):
+def simulate(events, upd_lat, checker=None, revision=RELEASE_1_3, aligned=False):
     return ecmodel.run(events, upd_lat=upd_lat, checker=checker, revision=revision, aligned=aligned)
 
 
@@ -178,7 +178,7 @@ class LostNoiseWrite(ecmodel.Model):
             top.mean[record.line], top.bound[record.line] = kept
 
 
-def build(builder, upd_lat, out_dir=casefile.CASES, write=True):
+def build(builder, upd_lat, out_dir=casefile.CASES, write=True, source=casefile.HEADER):
     events = builder.ordered()
     checker = Checker()
     result = simulate(events, upd_lat, checker, builder.revision, builder.aligned)
@@ -212,8 +212,8 @@ def build(builder, upd_lat, out_dir=casefile.CASES, write=True):
 
     end = builder.end_edge()
     if write:
-        casefile.write_stim(out_dir / f"{builder.name}.stim.hex", events, end, builder.revision, builder.aligned)
-        casefile.write_exp(out_dir / f"{builder.name}.exp.hex", result.cans, builder.revision, builder.aligned)
+        casefile.write_stim(out_dir / f"{builder.name}.stim.hex", events, end, builder.revision, builder.aligned, source)
+        casefile.write_exp(out_dir / f"{builder.name}.exp.hex", result.cans, builder.revision, builder.aligned, source)
     flags = sum(can.update for can in result.cans)
     print(f"{builder.name:12s} edges {end:6d}  events {len(events):5d}  cans {len(result.cans):5d}  "
           f"updates {flags:5d}  reads {len(reads):3d}  checks {sum(checker.counts.values())}")
@@ -1118,8 +1118,8 @@ class AlteredSettings(ecmodel.Model):
     restart that moves onto the message is no longer left for the line's next message, and one that moves off
     it is left for that message."""
 
-    def __init__(self, upd_lat, target, values):
-        super().__init__(upd_lat, aligned=True)
+    def __init__(self, upd_lat, target, values, revision):
+        super().__init__(upd_lat, revision=revision, aligned=True)
         self.target = target
         self.values = values
         self.taken_early = None
@@ -1181,7 +1181,7 @@ def outcome_shows(events, result, write):
         if all(side == expected_side(write) for side in sides):
             continue
         values = {name: values[side] for (name, *values), side in zip(fields, sides)}
-        variant = AlteredSettings(result.upd_lat, (write.line, write.rx_edge), values).run(events)
+        variant = AlteredSettings(result.upd_lat, (write.line, write.rx_edge), values, result.revision).run(events)
         if can_words(variant) == can_words(result):
             return False
     return True
@@ -1201,7 +1201,7 @@ def covers_offsets(writes, address, offsets):
 
 
 def settings_writes(name, phases, correlated):
-    case = CaseBuilder(name, settings_lines(correlated))
+    case = CaseBuilder(name, settings_lines(correlated), RELEASE_1_2)
     case.aligned = True
     shadow = dict(SETTINGS_RESET)
     writes = []

@@ -18,6 +18,7 @@ package ec_pkg;
   localparam logic [7:0] ADDR_BOUND_FIXED = 8'h02;
   localparam logic [7:0] ADDR_NOISE_CFG = 8'h03;
   localparam logic [7:0] ADDR_DELTA_CFG = 8'h04;
+  localparam logic [7:0] ADDR_ADAPT_HOLD_ALL = 8'h05;
   localparam logic [7:0] ADDR_ADAPT_HOLD0 = 8'h06;
   localparam logic [7:0] ADDR_ADAPT_HOLD1 = 8'h07;
   localparam logic [7:0] ADDR_STATUS = 8'h08;
@@ -29,12 +30,13 @@ package ec_pkg;
   localparam logic [7:0] ADDR_RAM_DATA2 = 8'h13;
   localparam logic [7:0] ADDR_RAM_DATA3 = 8'h14;
 
-  localparam logic [15:0] ID_VALUE = 16'hEC03;
+  localparam logic [15:0] ID_VALUE = 16'hEC04;
   localparam logic [3:0] NOISE_RATE_RESET = 4'd4;
   localparam logic [5:0] NOISE_MULT_RESET = 6'd6;
 
   // Error message as it leaves the merged can stage. held is the line's
-  // adaptation hold, read once as the message enters that stage.
+  // adaptation hold or the hold of every line, read once as the message
+  // enters that stage.
   typedef struct packed {
     logic        held;
     logic [4:0]  line;

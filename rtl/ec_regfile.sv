@@ -26,6 +26,7 @@ module ec_regfile
   output logic [5:0]  noise_mult,
   output logic [2:0]  delta_exponent,
   output logic [31:0] adapt_hold,
+  output logic        adapt_hold_all,
   output logic        restart_all,
   output logic        status_clear,
   output logic        ram_request,
@@ -52,6 +53,7 @@ module ec_regfile
       noise_mult <= NOISE_MULT_RESET;
       delta_exponent <= 3'd0;
       adapt_hold <= 32'd0;
+      adapt_hold_all <= 1'b0;
       ram_select <= 1'b0;
       ram_word <= 6'd0;
     end else if (write) begin
@@ -68,6 +70,9 @@ module ec_regfile
         end
         ADDR_DELTA_CFG: begin
           delta_exponent <= access_wdata[2:0];
+        end
+        ADDR_ADAPT_HOLD_ALL: begin
+          adapt_hold_all <= access_wdata[0];
         end
         ADDR_ADAPT_HOLD0: begin
           adapt_hold[15:0] <= access_wdata;
@@ -142,6 +147,9 @@ module ec_regfile
         end
         ADDR_DELTA_CFG: begin
           access_rdata = {13'd0, delta_exponent};
+        end
+        ADDR_ADAPT_HOLD_ALL: begin
+          access_rdata = {15'd0, adapt_hold_all};
         end
         ADDR_ADAPT_HOLD0: begin
           access_rdata = adapt_hold[15:0];

@@ -243,6 +243,7 @@ module gangkhar_ec
   logic                        can_stage_valid;
   error_message_t              can_stage;
   logic [31:0]                 adapt_hold;
+  logic                        adapt_hold_all;
 
   // The partitions answer a fixed number of edges after their rx input, and
   // rx enters one partition per edge, so at most one can_valid is high.
@@ -258,7 +259,7 @@ module gangkhar_ec
         merge_message.bound = merge_message.bound | part_can_bound[p];
       end
     end
-    merge_message.held = adapt_hold[merge_message.line];
+    merge_message.held = adapt_hold[merge_message.line] | adapt_hold_all;
   end
 
   one_can_check: assert property (@(posedge core_clk) disable iff (!rst_n) (part_can_valid & (part_can_valid - 1'b1)) == '0);
@@ -394,6 +395,7 @@ module gangkhar_ec
     .noise_mult         (noise_mult),
     .delta_exponent     (delta_exponent),
     .adapt_hold         (adapt_hold),
+    .adapt_hold_all     (adapt_hold_all),
     .restart_all        (restart_all),
     .status_clear       (status_clear),
     .ram_request        (ram_request),

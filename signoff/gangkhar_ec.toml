@@ -128,3 +128,19 @@ plusargs = ["+test=hold", "+test=hold_all", "+test=hold_phases", "+test=hold_edg
 top = "gangkhar_ec_settings_tb"
 files = ["tb/gangkhar_ec_settings_tb.sv"]
 plusargs = ["+test=delta_edges", "+test=settings_edges"]
+
+# The hold of every line in one write, and settings writes against messages
+# that wait behind a window or another message
+[[extra_bench]]
+top = "gangkhar_ec_hold_all_tb"
+files = ["tb/gangkhar_ec_hold_all_tb.sv"]
+plusargs = ["+test=hold_all_traffic", "+test=hold_all_edges", "+test=hold_all_lines", "+test=hold_all_registers",
+            "+test=queued_delta", "+test=queued_settings"]
+
+# The first reference taken after a reset in traffic, one edge either side,
+# and settings writes against an error message behind a partition 3 window
+# that has just turned urgent
+[[extra_bench]]
+top = "gangkhar_ec_exact_edges_tb"
+files = ["tb/gangkhar_ec_exact_edges_tb.sv"]
+plusargs = ["+test=ready_edge", "+test=urgent_window"]
