@@ -16,16 +16,16 @@ read_lef $kit_ram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 read_lef $platform/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 
 # Scan flops are swapped in after the floorplan and delay cells are left to
-# hold repair. The rest are latches, tri-state drivers, the clock gate that
-# the RTL does not use, physical cells and pads, and sg13g2_dfrbp_2, which
-# the layout platform bars as well.
+# hold repair. The rest are latches, tri-state drivers, the gate without a
+# test enable, physical cells and pads, and sg13g2_dfrbp_2, which the layout
+# platform bars as well.
 set_dont_use -quiet {
     sg13g2_sdf* sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_sighold
     sg13g2_lgcp_1 sg13g2_antennanp sg13g2_fill* sg13g2_decap*
     sg13g2_dfrbp_2 sg13g2_IOPad*
 }
 
-# The library bars the clock gate that the RTL wrapper instantiates
+# The library bars the clock gate that the RTL wrapper and the inference use
 unset_dont_use sg13g2_slgcp_1
 
 # Sources
@@ -61,6 +61,12 @@ read_sdc -read_dir /opt/signoff $sdc_file
 if {$top eq "gangkhar_ec"} {
     set_clock_uncertainty -setup 1.225 [get_clocks core_clk]
 }
+
+# Clock gates on registers that load under an enable, with the kit's gate
+# that has a test enable. A gate drives at most 8 registers, the library's
+# fanout limit, so it stands as a leaf of the tree. Registers behind the
+# RTL's own gates take no second one.
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 8 -not_behind_gates
 
 file mkdir $out_dir
 synthesize -stages $out_dir/stages
