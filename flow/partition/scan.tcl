@@ -6,6 +6,41 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
+# Removes a net that drives nothing, with every driver that is then unused
+proc remove_unused {net} {
+  if {[llength [$net getBTerms]]} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+  foreach driver $drivers {
+    set inputs {}
+    set used 0
+    foreach iterm [$driver getITerms] {
+      if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        set used 1
+      } else {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    if {!$used} {
+      odb::dbInst_destroy $driver
+      foreach input $inputs {
+        remove_unused $input
+      }
+    }
+  }
+}
+
 # Swap every flop for its scan twin
 # The kit's scan flops carry two more pins than the plain ones, so odb cannot
 # change the master in place. Each flop is rebuilt under its own name with the
@@ -45,8 +80,28 @@ foreach flop [all_registers -edge_triggered -cells] {
   [$scan_flop findITerm SCE] connect $scan_enable
   incr swapped
 }
-global_connect
 puts "scan: $swapped flops swapped"
+
+# Test enables of the inferred clock gates
+# Synthesis ties them low. In shift every gate must pass the clock, as the
+# RTL's own gates do, so each one joins scan_en and its tie-off goes.
+set gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_master} {
+    continue
+  }
+  set test_enable [$inst findITerm SCE]
+  set old_net [$test_enable getNet]
+  if {$old_net eq $scan_enable} {
+    continue
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  remove_unused $old_net
+  incr gates
+}
+global_connect
+puts "scan: $gates inferred clock gates take scan_en"
 
 # First placement, for the chain order only
 set_routing_layers -signal $signal_layers
@@ -67,41 +122,6 @@ foreach inst [$block getInsts] {
 set chain_length [expr {([llength $flops] + $scan_chains - 1) / $scan_chains}]
 if {$chain_length > $scan_chain_limit} {
   error "[llength $flops] flops need chains of $chain_length, over $scan_chain_limit"
-}
-
-# Removes a net that drives nothing, with every driver that is then unused
-proc remove_unused {net} {
-  if {[llength [$net getBTerms]]} {
-    return
-  }
-  set drivers {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      return
-    }
-    lappend drivers [$iterm getInst]
-  }
-  odb::dbNet_destroy $net
-  foreach driver $drivers {
-    set inputs {}
-    set used 0
-    foreach iterm [$driver getITerms] {
-      if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
-        continue
-      }
-      if {[$iterm isOutputSignal]} {
-        set used 1
-      } else {
-        lappend inputs [$iterm getNet]
-      }
-    }
-    if {!$used} {
-      odb::dbInst_destroy $driver
-      foreach input $inputs {
-        remove_unused $input
-      }
-    }
-  }
 }
 
 set dbu [$block getDbUnitsPerMicron]

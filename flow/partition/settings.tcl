@@ -60,6 +60,7 @@ set scan_twins {
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 set scan_buffer sg13g2_buf_1
+set clock_gate_master sg13g2_slgcp_1
 
 # Spare flops
 # They are plain flops of the design's own type, added before the scan swap,

@@ -35,3 +35,16 @@ if {[llength $plain]} {
   error "[llength $plain] flops have no scan twin, such as [lrange $plain 0 4]"
 }
 puts "scan: $swapped flops swapped to their scan twins"
+
+# Every clock gate of the top is the RTL's own, with its test enable on
+# scan_en, so that shift passes the clock to every register
+set loose {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [[$inst findITerm SCE] getNet] ne $scan_enable} {
+    lappend loose [$inst getName]
+  }
+}
+if {[llength $loose]} {
+  error "[llength $loose] clock gates have their test enable off scan_en, such as [lrange $loose 0 4]"
+}
+
