@@ -7,6 +7,7 @@
 module ec_error_former (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               scan_en,
 
     input  logic               rx_valid,
     input  logic [2:0]         rx_slot,
@@ -44,7 +45,18 @@ module ec_error_former (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // The gate takes rx_valid straight from the pin. Slot and data are read
+    // only under rx_valid_q, the bound lookup included.
+    logic rx_input_clk;
+
+    ec_clock_gate u_rx_gate (
+        .clk         (clk),
+        .enable      (rx_valid),
+        .test_enable (scan_en),
+        .gclk        (rx_input_clk)
+    );
+
+    always_ff @(posedge rx_input_clk) begin
         rx_slot_q <= rx_slot;
         rx_data_q <= rx_data;
     end

@@ -5,6 +5,7 @@ module ec_lane_sum #(
 ) (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               scan_en,
 
     input  logic               tag_valid,
     input  logic [4:0]         tag_tap,
@@ -31,16 +32,37 @@ module ec_lane_sum #(
     logic [2:0]         pair_slot;
     logic               pair_seq;
     logic signed [33:0] pair [2];
+    logic               pair_enable;
+
+    assign pair_enable = tag_valid && tag_tap == 5'd31;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pair_valid <= 1'b0;
         end else begin
-            pair_valid <= tag_valid && tag_tap == 5'd31;
+            pair_valid <= pair_enable;
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Clock gates for the pairs and the total
+    logic pair_clk;
+    logic total_clk;
+
+    ec_clock_gate u_pair_gate (
+        .clk         (clk),
+        .enable      (pair_enable),
+        .test_enable (scan_en),
+        .gclk        (pair_clk)
+    );
+
+    ec_clock_gate u_total_gate (
+        .clk         (clk),
+        .enable      (pair_valid),
+        .test_enable (scan_en),
+        .gclk        (total_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
         pair_slot <= tag_slot;
         pair_seq  <= tag_seq;
         pair[0]   <= 34'(lane[0]) + 34'(lane[1]);
@@ -60,7 +82,7 @@ module ec_lane_sum #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge total_clk) begin
         y_slot <= pair_slot;
         y_seq  <= pair_seq;
         y      <= rounded;

@@ -107,6 +107,7 @@ module ec_partition #(
     ) u_pass_control (
         .clk          (core_clk),
         .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
         .init_done    (init_done),
         .ref_valid    (ref_valid),
         .ref_slot     (ref_slot),
@@ -143,6 +144,7 @@ module ec_partition #(
     ec_update_store u_update_store (
         .clk         (core_clk),
         .rst_n       (core_rst_n),
+        .scan_en     (scan_en),
         .upd_valid   (upd_valid),
         .upd_slot    (upd_slot),
         .upd_seq     (upd_seq),
@@ -331,6 +333,7 @@ module ec_partition #(
     ) u_lane_sum (
         .clk       (core_clk),
         .rst_n     (core_rst_n),
+        .scan_en   (scan_en),
         .tag_valid (tag_valid[11]),
         .tag_tap   (tag_tap[11]),
         .tag_slot  (tag_slot[11]),
@@ -345,6 +348,7 @@ module ec_partition #(
     ec_error_former u_error_former (
         .clk        (core_clk),
         .rst_n      (core_rst_n),
+        .scan_en    (scan_en),
         .rx_valid   (rx_valid),
         .rx_slot    (rx_slot),
         .rx_data    (rx_data),

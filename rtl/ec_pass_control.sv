@@ -10,6 +10,7 @@ module ec_pass_control #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        init_done,
 
     input  logic        ref_valid,
@@ -59,7 +60,19 @@ module ec_pass_control #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    // The gate takes ref_valid straight from the pin, so slot and data clock
+    // only on the edge that takes a reference. Nothing reads them while
+    // ref_valid_q is clear.
+    logic ref_input_clk;
+
+    ec_clock_gate u_ref_gate (
+        .clk         (clk),
+        .enable      (ref_valid),
+        .test_enable (scan_en),
+        .gclk        (ref_input_clk)
+    );
+
+    always_ff @(posedge ref_input_clk) begin
         ref_slot_q <= ref_slot;
         ref_data_q <= ref_data;
     end

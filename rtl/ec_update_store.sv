@@ -6,6 +6,7 @@
 module ec_update_store (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic        upd_valid,
     input  logic [2:0]  upd_slot,
@@ -46,7 +47,18 @@ module ec_update_store (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // The gate takes upd_valid straight from the pin. Only the entries read
+    // these registers, and only under upd_valid_q.
+    logic message_clk;
+
+    ec_clock_gate u_message_gate (
+        .clk         (clk),
+        .enable      (upd_valid),
+        .test_enable (scan_en),
+        .gclk        (message_clk)
+    );
+
+    always_ff @(posedge message_clk) begin
         upd_slot_q   <= upd_slot;
         upd_seq_q    <= upd_seq;
         upd_enable_q <= upd_enable;
