@@ -167,7 +167,7 @@ early-top: $(TOP_SYNTH_TARGET)
 # run at a time on the machine. SIGNOFF_CHECKS lists the project's own checks of
 # the final layouts, which run after both and fail the target like a level does.
 SIGNOFF_LOCK ?= /tmp/signoff_full.lock
-SIGNOFF_CHECKS += checks checks-fails ir-maps
+SIGNOFF_CHECKS += signoff-traffic-partition signoff-traffic-top checks checks-fails ir-maps
 
 # Hand-off views of both levels (GDS, LEF, Liberty per corner, netlists,
 # parasitics, SDC per mode and corner) under build/handoff, with the IR maps,
@@ -210,19 +210,24 @@ signoff-top-extra: $(TOP_SIGNOFF_STAGES)
 	    signoff/$(TOP_SIGNOFF_NAME).toml > $(BUILD)/signoff_cfg/$(TOP_SIGNOFF_NAME)_extra.toml
 	signoff run $(BUILD)/signoff_cfg/$(TOP_SIGNOFF_NAME)_extra.toml --only drc --out $(BUILD)/signoff/$(TOP_SIGNOFF_NAME).extra
 
-# Power of each level on the traffic run, beside sign-off's virus figure: the
-# configuration and limits are copies with the traffic run as the workload.
-.PHONY: signoff-traffic-power
-signoff-traffic-power: partition-gds $(TOP_SIGNOFF_STAGES) $(TOP_FUNCTION_SOURCES)
+# Power of each level on the traffic run, with the traffic goals. Each
+# traffic configuration includes the locked limits with the traffic run as
+# the workload, and the top counts each partition at the partition's own
+# traffic run.
+TRAFFIC_LIMITS = $(BUILD)/signoff_cfg/$(1)_traffic.limits.toml
+
+.PHONY: signoff-traffic signoff-traffic-partition signoff-traffic-top
+signoff-traffic: signoff-traffic-partition signoff-traffic-top
+
+signoff-traffic-partition: partition-gds
 	@mkdir -p $(BUILD)/signoff_cfg
-	for config in ec_partition $(TOP_SIGNOFF_NAME); do \
-	    level=$${config%_hold_all}; \
-	    sed -e 's/^workload = .*/workload = "test=traffic"/' signoff/$$level.limits.toml \
-	        > $(BUILD)/signoff_cfg/$${level}_traffic.limits.toml && \
-	    sed -e "s|^include = .*|include = \"$(BUILD)/signoff_cfg/$${level}_traffic.limits.toml\"|" signoff/$$config.toml \
-	        > $(BUILD)/signoff_cfg/$${config}_traffic.toml && \
-	    signoff run $(BUILD)/signoff_cfg/$${config}_traffic.toml --only power --out $(BUILD)/signoff/$$config.traffic || exit 1; \
-	done
+	sed -e 's/^workload = .*/workload = "test=traffic"/' signoff/ec_partition.limits.toml > $(call TRAFFIC_LIMITS,ec_partition)
+	flock $(SIGNOFF_LOCK) signoff run signoff/ec_partition_traffic.toml --only power,goals
+
+signoff-traffic-top: $(TOP_SIGNOFF_STAGES) $(TOP_FUNCTION_SOURCES)
+	@mkdir -p $(BUILD)/signoff_cfg
+	sed -e 's/^workload = .*/workload = "test=traffic"/' signoff/gangkhar_ec.limits.toml > $(call TRAFFIC_LIMITS,gangkhar_ec)
+	flock $(SIGNOFF_LOCK) signoff run signoff/gangkhar_ec_traffic.toml --only power,goals
 
 # Continuous integration: every step runs, and each one's result is kept
 CI_STEPS = lint signoff-design-top signoff-design-partition bench coverage mutants synth-partition synth-top \

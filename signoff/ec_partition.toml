@@ -1,65 +1,12 @@
-include = "signoff/ec_partition.limits.toml"
-design = "designs/ec_partition.json"
+include = ["signoff/ec_partition.limits.toml", "signoff/ec_partition_common.toml"]
 
-# The routed layout; -D layout=build/... judges an earlier stage instead
-[vars]
-layout = "build/partition/final"
+# Power recovery of release 1.4 on the virus, against release 1.3's
+# partition (run 022): standard cells at least 20% lower, banks no higher
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 15.98
 
-[files]
-synth = "build/synth/ec_partition/netlist.v"
-def = "${layout}.def"
-gds = "${layout}.gds"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# The top's RAM, which the bench simulates around the partition
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-# Port budgets of the partition, derived from the top's bus stages in the
-# specification: every input is registered at the pin and every output comes
-# from a register
-[[timing.port]]
-name = "scan_in*"
-modes = ["shift"]
-input_ns = [0.0, 20.0]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["shift"]
-output_ns = [0.0, 20.0]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-[[timing.port]]
-name = "*"
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-[[mode]]
-name = "func"
-sdc = ["constraints/ec_partition_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ec_partition_shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/ec_partition_capture.sdc"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "Scan flops are swapped in after the floorplan and stitched after a first placement; the RTL ties scan_out low."
-
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "The partition keeps test_mode in its port list for the integration; the resets that test mode holds off are synchronized in the top."
+[[goal]]
+figure = "macro_power_mw"
+max = 16.02

@@ -1,0 +1,14 @@
+# The partition's power on the traffic run. The limits are the locked ones
+# with the traffic run as the workload, written by make into the build folder.
+include = ["build/signoff_cfg/ec_partition_traffic.limits.toml", "signoff/ec_partition_common.toml"]
+
+# Power recovery of release 1.4 on traffic, against release 1.3's partition
+# (run 022): standard cells at least 20% lower, banks no higher
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 14.44
+
+[[goal]]
+figure = "macro_power_mw"
+max = 8.10
