@@ -9,6 +9,7 @@ module ec_corr_update
 (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             scan_en,
   input  logic [PARTITIONS-1:0]            win_valid,
   input  logic [PARTITIONS-1:0][2:0]       win_slot,
   input  logic [PARTITIONS-1:0][11:0]      win_x0,
@@ -132,17 +133,48 @@ module ec_corr_update
   assign x_difference = {x0[11], x0} - {x128[11], x128};
   assign x_sum = {x0[11], x0} + {x128[11], x128};
 
-  // The window sums are exact, so each result fits its field
-  always_ff @(posedge clk) begin
+  logic stage1_clk;
+  logic stage2_clk;
+  logic stage3_clk;
+
+  ec_clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gclk        (stage1_clk)
+  );
+
+  ec_clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (stage1_valid),
+    .test_enable (scan_en),
+    .gclk        (stage2_clk)
+  );
+
+  ec_clock_gate u_stage3_gate (
+    .clk         (clk),
+    .enable      (stage2_valid),
+    .test_enable (scan_en),
+    .gclk        (stage3_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
     stage1_line <= pending_line;
     x0 <= hold_x0[pick];
     x1 <= hold_x1[pick];
     x128 <= hold_x128[pick];
     x129 <= hold_x129[pick];
+  end
+
+  always_ff @(posedge stage2_clk) begin
     stage2_line <= stage1_line;
     square_delta <= x_difference * x_sum;
     cross0 <= x0 * x1;
     cross128 <= x128 * x129;
+  end
+
+  // The window sums are exact, so each result fits its field
+  always_ff @(posedge stage3_clk) begin
     stage3_line <= stage2_line;
     r00_next <= corr_word[29:0] + 30'(square_delta);
     r01_next <= corr_word[60:30] + 31'(cross0) - 31'(cross128);

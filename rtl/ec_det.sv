@@ -7,6 +7,7 @@
 module ec_det (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        valid_in,
   input  logic [60:0] corr_word,
   input  logic [2:0]  delta_exponent,
@@ -46,15 +47,44 @@ module ec_det (
   logic        s_neg;
   logic        b_neg;
 
+  // The operand pair loads on both edges of a message, b with b and then a
+  // with c, and the products on the two edges after
+  logic operand_clk;
+  logic operand_enable;
+  logic product_clk;
+  logic product_enable;
+
+  assign operand_enable = valid_in | a_valid;
+  assign product_enable = a_valid | b_valid;
+
+  ec_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (operand_enable),
+    .test_enable (scan_en),
+    .gclk        (operand_clk)
+  );
+
+  ec_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (product_enable),
+    .test_enable (scan_en),
+    .gclk        (product_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (valid_in) begin
-      operand_x <= b_mag;
-      operand_y <= b_mag;
       operand_s <= step_mag;
       a_hold <= regularized;
       delta_taken <= delta_exponent;
       s_neg <= step_neg;
       b_neg <= b_word[30];
+    end
+  end
+
+  always_ff @(posedge operand_clk) begin
+    if (valid_in) begin
+      operand_x <= b_mag;
+      operand_y <= b_mag;
     end else begin
       operand_x <= a_hold;
       operand_y <= regularized;
@@ -70,7 +100,7 @@ module ec_det (
   logic [47:0] step_sum;
   logic [61:0] bb;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     square_low <= operand_x * operand_y[15:0];
     square_high <= operand_x * operand_y[30:16];
     step_low <= operand_s * operand_y[15:0];

@@ -9,11 +9,13 @@ module ec_divider #(
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic            valid_in,
   input  logic [15:0]     divisor,
   input  logic [14:0]     dividend0,
   input  logic [14:0]     dividend1,
   input  logic [SIDE-1:0] side_in,
+  output logic [7:0]      second_in_stage,
   output logic            valid_out,
   output logic [14:0]     quotient0,
   output logic [14:0]     quotient1,
@@ -85,23 +87,33 @@ module ec_divider #(
     localparam int DONE = s * s;
     localparam int WIDTH = 2 * s + 1;
 
+    // Open on both numerators' edges
+    logic stage_clk;
+
+    ec_clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (stage_valid[s]),
+      .test_enable (scan_en),
+      .gclk        (stage_clk)
+    );
+
     if (s == 0) begin : g_first
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk) begin
         quotient_bits[0] <= bits[0];
       end
     end else begin : g_next
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk) begin
         quotient_bits[DONE +: WIDTH] <= {quotient_bits[(s-1)*(s-1) +: WIDTH - BITS], bits};
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
       stage_side[s+1] <= stage_side[s];
     end
 
     // The last stage's remainder is not needed
     if (s < STAGES - 1) begin : g_carry
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk) begin
         stage_divisor[s+1] <= stage_divisor[s];
         stage_remainder[s+1] <= remainder;
       end
@@ -135,6 +147,7 @@ module ec_divider #(
     end
   end
 
+  assign second_in_stage = stage_second[STAGES-1:0];
   assign valid_out = stage_valid[STAGES] & stage_second[STAGES];
   assign quotient0 = first_quotient;
   assign quotient1 = quotient_bits[(STAGES-1)*(STAGES-1) +: 15];

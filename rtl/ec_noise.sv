@@ -7,6 +7,7 @@
 module ec_noise (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        valid_in,
   input  logic [4:0]  line_in,
   input  logic        hold_in,
@@ -37,7 +38,16 @@ module ec_noise (
   logic               difference_fixed_enable;
   logic [15:0]        difference_fixed;
 
-  always_ff @(posedge clk) begin
+  logic difference_clk;
+
+  ec_clock_gate u_difference_gate (
+    .clk         (clk),
+    .enable      (valid_in),
+    .test_enable (scan_en),
+    .gclk        (difference_clk)
+  );
+
+  always_ff @(posedge difference_clk) begin
     difference_line <= line_in;
     difference_rate <= rate;
     difference_mult <= mult;
@@ -65,13 +75,33 @@ module ec_noise (
 
   assign rate_used = (difference_rate == 4'd0) ? 4'd1 : difference_rate;
 
-  always_ff @(posedge clk) begin
+  logic step_clk;
+  logic mean_clk;
+
+  ec_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (difference_valid),
+    .test_enable (scan_en),
+    .gclk        (step_clk)
+  );
+
+  ec_clock_gate u_mean_gate (
+    .clk         (clk),
+    .enable      (step_valid),
+    .test_enable (scan_en),
+    .gclk        (mean_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
     step_line <= difference_line;
     step_mean <= difference_mean;
     step <= 24'(difference >>> rate_used);
     step_mult <= difference_mult;
     step_fixed_enable <= difference_fixed_enable;
     step_fixed <= difference_fixed;
+  end
+
+  always_ff @(posedge mean_clk) begin
     mean_line <= step_line;
     mean <= step_mean + step;
     mean_mult <= step_mult;

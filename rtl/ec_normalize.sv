@@ -7,11 +7,13 @@ module ec_normalize #(
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic            valid_in,
   input  logic [61:0]     det,
   input  logic [47:0]     n0_mag,
   input  logic [47:0]     n1_mag,
   input  logic [SIDE-1:0] side_in,
+  output logic            window_valid,
   output logic            valid_out,
   output logic [15:0]     divisor,
   output logic [14:0]     dividend0,
@@ -36,7 +38,6 @@ module ec_normalize #(
   logic [47:0]     n_either;
   logic [2:0]      det_byte;
   logic [2:0]      n_byte;
-  logic            window_valid;
   logic [22:0]     det_window;
   logic [21:0]     n0_window;
   logic [21:0]     n1_window;
@@ -67,7 +68,16 @@ module ec_normalize #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic coarse_clk;
+
+  ec_clock_gate u_coarse_gate (
+    .clk         (clk),
+    .enable      (valid_in),
+    .test_enable (scan_en),
+    .gclk        (coarse_clk)
+  );
+
+  always_ff @(posedge coarse_clk) begin
     det_window <= det_padded[{1'b0, det_byte, 3'd0} +: 23];
     n0_window <= n0_padded[{1'b0, n_byte, 3'd0} +: 22];
     n1_window <= n1_padded[{1'b0, n_byte, 3'd0} +: 22];
@@ -96,7 +106,16 @@ module ec_normalize #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic fine_clk;
+
+  ec_clock_gate u_fine_gate (
+    .clk         (clk),
+    .enable      (window_valid),
+    .test_enable (scan_en),
+    .gclk        (fine_clk)
+  );
+
+  always_ff @(posedge fine_clk) begin
     divisor <= det_window[{2'b00, det_fine} +: 16];
     dividend0 <= n0_window[{2'b00, n_fine} +: 15];
     dividend1 <= n1_window[{2'b00, n_fine} +: 15];

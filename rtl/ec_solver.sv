@@ -9,6 +9,7 @@ module ec_solver
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   input  logic                        rx_accepted,
   input  logic                        err_valid,
   input  error_message_t              err_message,
@@ -84,6 +85,7 @@ module ec_solver
   ec_corr_update u_corr_update (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .win_valid     (win_valid),
     .win_slot      (win_slot),
     .win_x0        (win_x0),
@@ -283,6 +285,7 @@ module ec_solver
   logic [16:0] error_mag2;
 
   localparam int TAG_LAST = 17;
+  localparam int BOUND_FIRST = 7;
 
   // A held line's message gives no step and leaves its noise mean alone
   logic [2:1] tag_hold;
@@ -314,31 +317,58 @@ module ec_solver
   assign service_second = service_valid1;
   assign service_line = tag_line[1];
 
-  always_ff @(posedge clk) begin
+  logic service1_clk;
+  logic service2_clk;
+
+  ec_clock_gate u_service1_gate (
+    .clk         (clk),
+    .enable      (error_start),
+    .test_enable (scan_en),
+    .gclk        (service1_clk)
+  );
+
+  ec_clock_gate u_service2_gate (
+    .clk         (clk),
+    .enable      (service_valid1),
+    .test_enable (scan_en),
+    .gclk        (service2_clk)
+  );
+
+  always_ff @(posedge service1_clk) begin
     step_mag1 <= step_mag;
     step_neg1 <= head.error[15];
     error_mag1 <= error_mag;
-    step_mag2 <= step_mag1;
-    step_neg2 <= step_neg1;
-    error_mag2 <= error_mag1;
     tag_line[1] <= head.line;
     tag_seq[1] <= head.seq;
     tag_flag[1] <= head.flag & ~head.held;
     tag_hold[1] <= head.held;
-    tag_hold[2] <= tag_hold[1];
     tag_delta[1] <= delta_exponent;
-    tag_delta[2] <= tag_delta[1];
     tag_rate[1] <= noise_rate;
-    tag_rate[2] <= tag_rate[1];
     tag_mult[1] <= noise_mult;
-    tag_mult[2] <= tag_mult[1];
     tag_fixed_enable[1] <= bound_fixed_enable;
-    tag_fixed_enable[2] <= tag_fixed_enable[1];
     tag_fixed[1] <= bound_fixed;
-    tag_fixed[2] <= tag_fixed[1];
     tag_restart[1] <= restart[head.line] | restart_all;
+  end
+
+  always_ff @(posedge service2_clk) begin
+    step_mag2 <= step_mag1;
+    step_neg2 <= step_neg1;
+    error_mag2 <= error_mag1;
+    tag_line[2] <= tag_line[1];
+    tag_seq[2] <= tag_seq[1];
+    tag_flag[2] <= tag_flag[1];
+    tag_hold[2] <= tag_hold[1];
+    tag_delta[2] <= tag_delta[1];
+    tag_rate[2] <= tag_rate[1];
+    tag_mult[2] <= tag_mult[1];
+    tag_fixed_enable[2] <= tag_fixed_enable[1];
+    tag_fixed[2] <= tag_fixed[1];
     tag_restart[2] <= tag_restart[1];
-    for (int k = 2; k <= TAG_LAST; k++) begin
+  end
+
+  // Seven bits a stage through det are too few to pay for a gate
+  for (genvar k = 3; k < BOUND_FIRST; k++) begin : g_tag_det
+    always_ff @(posedge clk) begin
       tag_line[k] <= tag_line[k-1];
       tag_seq[k] <= tag_seq[k-1];
       tag_flag[k] <= tag_flag[k-1];
@@ -353,6 +383,7 @@ module ec_solver
   ec_noise u_noise (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .valid_in           (service_valid2),
     .line_in            (tag_line[2]),
     .hold_in            (tag_hold[2]),
@@ -385,18 +416,6 @@ module ec_solver
 
   noise_write_check: assert property (@(posedge clk) disable iff (!rst_n) !(noise_valid && noise_pending));
 
-  // Bound of the update message, from the noise stage on
-  localparam int BOUND_FIRST = 7;
-
-  logic [TAG_LAST:BOUND_FIRST][15:0] bound_pipe;
-
-  always_ff @(posedge clk) begin
-    bound_pipe[BOUND_FIRST] <= noise_bound;
-    for (int k = BOUND_FIRST + 1; k <= TAG_LAST; k++) begin
-      bound_pipe[k] <= bound_pipe[k-1];
-    end
-  end
-
   // Determinant and numerators
   logic        det_valid;
   logic [61:0] det;
@@ -408,6 +427,7 @@ module ec_solver
   ec_det u_det (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .valid_in       (service_valid2),
     .corr_word      (corr_word[60:0]),
     .delta_exponent (tag_delta[2]),
@@ -422,6 +442,7 @@ module ec_solver
   );
 
   // Normalization
+  logic        norm_window_valid;
   logic        norm_valid;
   logic [15:0] divisor;
   logic [14:0] dividend0;
@@ -432,22 +453,25 @@ module ec_solver
   ec_normalize #(
     .SIDE (2)
   ) u_normalize (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .valid_in  (det_valid),
-    .det       (det),
-    .n0_mag    (n0_mag),
-    .n1_mag    (n1_mag),
-    .side_in   ({n0_neg, n1_neg}),
-    .valid_out (norm_valid),
-    .divisor   (divisor),
-    .dividend0 (dividend0),
-    .dividend1 (dividend1),
-    .shift     (shift),
-    .side_out  (norm_signs)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .valid_in     (det_valid),
+    .det          (det),
+    .n0_mag       (n0_mag),
+    .n1_mag       (n1_mag),
+    .side_in      ({n0_neg, n1_neg}),
+    .window_valid (norm_window_valid),
+    .valid_out    (norm_valid),
+    .divisor      (divisor),
+    .dividend0    (dividend0),
+    .dividend1    (dividend1),
+    .shift        (shift),
+    .side_out     (norm_signs)
   );
 
   // Division
+  logic [7:0]  divide_second;
   logic        divide_valid;
   logic [14:0] quotient0;
   logic [14:0] quotient1;
@@ -456,23 +480,64 @@ module ec_solver
   ec_divider #(
     .SIDE (7)
   ) u_divider (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .valid_in  (norm_valid),
-    .divisor   (divisor),
-    .dividend0 (dividend0),
-    .dividend1 (dividend1),
-    .side_in   ({norm_signs, shift}),
-    .valid_out (divide_valid),
-    .quotient0 (quotient0),
-    .quotient1 (quotient1),
-    .side_out  (divide_side)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .valid_in        (norm_valid),
+    .divisor         (divisor),
+    .dividend0       (dividend0),
+    .dividend1       (dividend1),
+    .side_in         ({norm_signs, shift}),
+    .second_in_stage (divide_second),
+    .valid_out       (divide_valid),
+    .quotient0       (quotient0),
+    .quotient1       (quotient1),
+    .side_out        (divide_side)
   );
+
+  // Tags and bound from stage 7 on. Stage k loads on the valid of stage k-1.
+  // In the divider a message takes two edges a stage, and the tags move with
+  // its second numerator.
+  logic [TAG_LAST:BOUND_FIRST][15:0] bound_pipe;
+  logic [TAG_LAST:BOUND_FIRST]       tag_load;
+
+  assign tag_load[BOUND_FIRST] = det_valid;
+  assign tag_load[BOUND_FIRST+1] = norm_window_valid;
+  assign tag_load[BOUND_FIRST+2] = norm_valid;
+  assign tag_load[TAG_LAST:BOUND_FIRST+3] = divide_second;
+
+  for (genvar k = BOUND_FIRST; k <= TAG_LAST; k++) begin : g_tag
+    logic tag_clk;
+
+    ec_clock_gate u_tag_gate (
+      .clk         (clk),
+      .enable      (tag_load[k]),
+      .test_enable (scan_en),
+      .gclk        (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      tag_line[k] <= tag_line[k-1];
+      tag_seq[k] <= tag_seq[k-1];
+      tag_flag[k] <= tag_flag[k-1];
+    end
+
+    if (k == BOUND_FIRST) begin : g_first
+      always_ff @(posedge tag_clk) begin
+        bound_pipe[k] <= noise_bound;
+      end
+    end else begin : g_next
+      always_ff @(posedge tag_clk) begin
+        bound_pipe[k] <= bound_pipe[k-1];
+      end
+    end
+  end
 
   // Update message
   ec_step u_step (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .valid_in   (divide_valid),
     .line_in    (tag_line[TAG_LAST]),
     .seq_in     (tag_seq[TAG_LAST]),

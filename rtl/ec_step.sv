@@ -2,6 +2,7 @@
 module ec_step (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        valid_in,
   input  logic [4:0]  line_in,
   input  logic        seq_in,
@@ -36,8 +37,17 @@ module ec_step (
     end
   end
 
+  logic message_clk;
+
+  ec_clock_gate u_message_gate (
+    .clk         (clk),
+    .enable      (valid_in),
+    .test_enable (scan_en),
+    .gclk        (message_clk)
+  );
+
   // A step that was not requested carries no gain and no shift
-  always_ff @(posedge clk) begin
+  always_ff @(posedge message_clk) begin
     upd_line <= line_in;
     upd_seq <= seq_in;
     upd_enable <= flag_in;

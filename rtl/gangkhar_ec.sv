@@ -136,9 +136,34 @@ module gangkhar_ec
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  logic ref_in_clk;
+  logic ref_in_enable;
+  logic rx_in_clk;
+  logic rx_in_enable;
+
+  assign ref_in_enable = ref_valid & ready;
+  assign rx_in_enable = rx_valid & ready;
+
+  ec_clock_gate u_ref_in_gate (
+    .clk         (core_clk),
+    .enable      (ref_in_enable),
+    .test_enable (scan_en),
+    .gclk        (ref_in_clk)
+  );
+
+  ec_clock_gate u_rx_in_gate (
+    .clk         (core_clk),
+    .enable      (rx_in_enable),
+    .test_enable (scan_en),
+    .gclk        (rx_in_clk)
+  );
+
+  always_ff @(posedge ref_in_clk) begin
     ref_in_line <= ref_line;
     ref_in_data <= ref_data;
+  end
+
+  always_ff @(posedge rx_in_clk) begin
     rx_in_line <= rx_line;
     rx_in_data <= rx_data;
   end
@@ -168,6 +193,17 @@ module gangkhar_ec
   logic [4:0]                  upd_shift;
   logic [15:0]                 upd_bound;
   logic                        status_clear;
+  logic [PARTITIONS-1:0]       ref_bus_load;
+  logic [PARTITIONS-1:0]       rx_bus_load;
+  logic [PARTITIONS-1:0]       upd_bus_load;
+
+  always_comb begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      ref_bus_load[p] = ref_in_valid & (ref_in_line[1:0] == 2'(p));
+      rx_bus_load[p] = rx_in_valid & (rx_in_line[1:0] == 2'(p));
+      upd_bus_load[p] = upd_valid & (upd_line[1:0] == 2'(p));
+    end
+  end
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -176,21 +212,53 @@ module gangkhar_ec
       upd_bus_valid <= '0;
       clear_bus <= '0;
     end else begin
+      ref_bus_valid <= ref_bus_load;
+      rx_bus_valid <= rx_bus_load;
+      upd_bus_valid <= upd_bus_load;
       for (int p = 0; p < PARTITIONS; p++) begin
-        ref_bus_valid[p] <= ref_in_valid & (ref_in_line[1:0] == 2'(p));
-        rx_bus_valid[p] <= rx_in_valid & (rx_in_line[1:0] == 2'(p));
-        upd_bus_valid[p] <= upd_valid & (upd_line[1:0] == 2'(p));
         clear_bus[p] <= status_clear;
       end
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    for (int p = 0; p < PARTITIONS; p++) begin
+  // Each copy of a bus loads only for its own partition
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_bus
+    logic ref_clk;
+    logic rx_clk;
+    logic upd_clk;
+
+    ec_clock_gate u_ref_gate (
+      .clk         (core_clk),
+      .enable      (ref_bus_load[p]),
+      .test_enable (scan_en),
+      .gclk        (ref_clk)
+    );
+
+    ec_clock_gate u_rx_gate (
+      .clk         (core_clk),
+      .enable      (rx_bus_load[p]),
+      .test_enable (scan_en),
+      .gclk        (rx_clk)
+    );
+
+    ec_clock_gate u_upd_gate (
+      .clk         (core_clk),
+      .enable      (upd_bus_load[p]),
+      .test_enable (scan_en),
+      .gclk        (upd_clk)
+    );
+
+    always_ff @(posedge ref_clk) begin
       ref_bus_slot[p] <= ref_in_line[4:2];
       ref_bus_data[p] <= ref_in_data;
+    end
+
+    always_ff @(posedge rx_clk) begin
       rx_bus_slot[p] <= rx_in_line[4:2];
       rx_bus_data[p] <= rx_in_data;
+    end
+
+    always_ff @(posedge upd_clk) begin
       upd_bus_slot[p] <= upd_line[4:2];
       upd_bus_seq[p] <= upd_seq;
       upd_bus_enable[p] <= upd_enable;
@@ -223,12 +291,23 @@ module gangkhar_ec
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    win_slot <= part_win_slot;
-    win_x0 <= part_win_x0;
-    win_x1 <= part_win_x1;
-    win_x128 <= part_win_x128;
-    win_x129 <= part_win_x129;
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_win
+    logic win_clk;
+
+    ec_clock_gate u_win_gate (
+      .clk         (core_clk),
+      .enable      (part_win_valid[p]),
+      .test_enable (scan_en),
+      .gclk        (win_clk)
+    );
+
+    always_ff @(posedge win_clk) begin
+      win_slot[p] <= part_win_slot[p];
+      win_x0[p] <= part_win_x0[p];
+      win_x1[p] <= part_win_x1[p];
+      win_x128[p] <= part_win_x128[p];
+      win_x129[p] <= part_win_x129[p];
+    end
   end
 
   // Cancelled samples, merged into one bus stage
@@ -268,20 +347,46 @@ module gangkhar_ec
     if (!rst_n) begin
       can_stage_valid <= 1'b0;
       can_valid <= 1'b0;
-      can_line <= 5'd0;
-      can_data <= 16'd0;
       can_update <= 1'b0;
     end else begin
       can_stage_valid <= merge_valid;
       can_valid <= can_stage_valid;
-      can_line <= can_stage.line;
-      can_data <= can_stage.error;
       can_update <= can_stage_valid & can_stage.flag;
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // The stage and the output data hold between samples, where the interface
+  // gives can_line and can_data no meaning. The output gate keeps them at
+  // their reset value until the first sample, so no unknown reaches a port.
+  logic can_stage_clk;
+  logic can_out_clk;
+
+  ec_clock_gate u_can_stage_gate (
+    .clk         (core_clk),
+    .enable      (merge_valid),
+    .test_enable (scan_en),
+    .gclk        (can_stage_clk)
+  );
+
+  ec_clock_gate u_can_out_gate (
+    .clk         (core_clk),
+    .enable      (can_stage_valid),
+    .test_enable (scan_en),
+    .gclk        (can_out_clk)
+  );
+
+  always_ff @(posedge can_stage_clk) begin
     can_stage <= merge_message;
+  end
+
+  always_ff @(posedge can_out_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      can_line <= 5'd0;
+      can_data <= 16'd0;
+    end else begin
+      can_line <= can_stage.line;
+      can_data <= can_stage.error;
+    end
   end
 
   // Solver
@@ -301,6 +406,7 @@ module gangkhar_ec
   ec_solver u_solver (
     .clk                (core_clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .rx_accepted        (rx_in_valid),
     .err_valid          (can_stage_valid),
     .err_message        (can_stage),
