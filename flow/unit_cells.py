@@ -70,7 +70,9 @@ SRAM_UNIT = "SRAM inputs"
 OUTSIDE = "Outside any unit"
 
 CELL_OUTPUTS = {"Y", "X", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
-SEQUENTIAL = re.compile(r"sg13g2_(df|sdf|dl|slgcp|lgcp)")
+# Latches are sg13g2_dlh* and sg13g2_dll*, while sg13g2_dlygate* are the
+# delay buffers that hold repair adds to a routed netlist
+SEQUENTIAL = re.compile(r"sg13g2_(df|sdf|dlh|dll|slgcp|lgcp)")
 REGISTER = re.compile(r"sg13g2_(df|sdf)")
 TIE = re.compile(r"sg13g2_tie")
 GATE = re.compile(r"sg13g2_(slgcp|lgcp)")
@@ -81,7 +83,7 @@ INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\((.*?)\)(?=\s*,|\s*$)", re.S)
 
 
-def read_netlist(path):
+def read_netlist(path, allow_assign=False):
     with open(path) as stream:
         text = stream.read()
     body = text[text.index(");", text.index("module ")) + 2:]
@@ -99,7 +101,7 @@ def read_netlist(path):
                 bits = [nets]
             connections.extend((pin, bit) for bit in bits if bit)
         cells.append((kind, name.lstrip("\\"), connections))
-    if re.search(r"^\s*assign\b", body, re.M):
+    if not allow_assign and re.search(r"^\s*assign\b", body, re.M):
         raise SystemExit(f"{path}: assign statements are not handled")
     inputs = set()
     for width, names in re.findall(r"^\s*input\s+(\[\d+:\d+\])?\s*([^;]+);", body, re.M):
