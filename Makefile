@@ -213,7 +213,8 @@ signoff-top-extra: $(TOP_SIGNOFF_STAGES)
 # Power of each level on the traffic run, with the traffic goals. Each
 # traffic configuration includes the locked limits with the traffic run as
 # the workload, and the top counts each partition at the partition's own
-# traffic run.
+# traffic run. Each run also takes the checks that measure the figures of the
+# locked goals: the die area of the partition, the bench figures of the top.
 TRAFFIC_LIMITS = $(BUILD)/signoff_cfg/$(1)_traffic.limits.toml
 
 .PHONY: signoff-traffic signoff-traffic-partition signoff-traffic-top
@@ -222,12 +223,12 @@ signoff-traffic: signoff-traffic-partition signoff-traffic-top
 signoff-traffic-partition: partition-gds
 	@mkdir -p $(BUILD)/signoff_cfg
 	sed -e 's/^workload = .*/workload = "test=traffic"/' signoff/ec_partition.limits.toml > $(call TRAFFIC_LIMITS,ec_partition)
-	flock $(SIGNOFF_LOCK) signoff run signoff/ec_partition_traffic.toml --only power,goals
+	flock $(SIGNOFF_LOCK) signoff run signoff/ec_partition_traffic.toml --only placement,power,goals
 
 signoff-traffic-top: $(TOP_SIGNOFF_STAGES) $(TOP_FUNCTION_SOURCES)
 	@mkdir -p $(BUILD)/signoff_cfg
 	sed -e 's/^workload = .*/workload = "test=traffic"/' signoff/gangkhar_ec.limits.toml > $(call TRAFFIC_LIMITS,gangkhar_ec)
-	flock $(SIGNOFF_LOCK) signoff run signoff/gangkhar_ec_traffic.toml --only power,goals
+	flock $(SIGNOFF_LOCK) signoff run signoff/gangkhar_ec_traffic.toml --only bench,power,goals
 
 # Continuous integration: every step runs, and each one's result is kept
 CI_STEPS = lint signoff-design-top signoff-design-partition bench coverage mutants synth-partition synth-top \
