@@ -180,7 +180,9 @@ edited top (run 021), and the partition's stay release 1.2's.
      - every spare of the layout listed with its type and place, none
        listed that the layout lacks, and each one's state as the layout
        has it: free while every functional input is on a tie net, used
-       once one has left the ties
+       once one has left the ties. A spare flop's reset is on the
+       synchronized reset from release 1.4, so only its data input counts.
+       Each free spare flop's clock net and reset net have at most 7 loads
 
 The SDC is written once for each corner, because its port budgets count from
 the clock arrival of a port register, and that arrival differs by corner.

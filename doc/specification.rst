@@ -1054,13 +1054,37 @@ stops if a spare has gone, moved, changed size or lost its tie.
 Spare flops are the design's own flop (``sg13g2_dfrbpq_1``), added before
 the scan stage, so that they are swapped to ``sg13g2_sdfrbpq_1``, stitched
 into a chain and checked like every other flop, and full scan holds. Their
-clock pin is on ``core_clk`` with the ungated registers, so the tree builder
-puts each on a leaf of at most 8 sinks, and a later fix needs no new leaf. Their
-data input is tied low and their reset high (inactive). Flops rather than
-latches or gates alone were kept because none failed a check: sign-off's
-equivalence, RTL, structure and crossings checks and the project's
-equivalence, floorplan and scan checks passed on the placed levels with
-spares, and sign-off compares only the design's own registers.
+clock pin is on ``core_clk`` with the ungated registers and their data input
+is tied low. Flops rather than latches or gates alone were kept because none
+failed a check: sign-off's equivalence, RTL, structure and crossings checks
+and the project's equivalence, floorplan and scan checks passed on the placed
+levels with spares, and sign-off compares only the design's own registers.
+
+A fix that uses a spare flop often needs one more register on the same
+clock and reset, so from release 1.4 each spare flop sits on a clock leaf and
+a reset net that both have room for one more load under the kit's fanout
+limit of 8. The clock tree stage sees to this before its timing repair:
+
+* A flop must be on a leaf of the ungated ``core_clk`` tree, driven by a tree
+  buffer, with at most 7 sinks. The tree builder fills leaves to 8, so a flop
+  on a full leaf is moved to the nearest ungated leaf that has at most 6
+  sinks. The flop itself stays on its fixed site.
+* The flop's reset leaves its tie for the nearest net of the synchronized
+  reset that drives reset pins of functional registers and has at most 6
+  loads. In the partition that is the buffered ``core_rst_n`` tree, which the
+  top already synchronizes. At the top it is the tree of ``rst_n``, after the
+  top's own reset stage and the OR with ``test_mode``. The top's raw
+  ``core_rst_n`` is never used, because it reaches only the reset
+  synchronizers and stage flops and ``test_mode`` does not hold it off in
+  capture.
+
+The tie-high cell stays in place with an open output, so the spare counts
+and types are release 1.2's. Repair may later buffer a long reset net, and
+the flop then sits on a new net of the same tree. Every later stage and the
+hand-off check stop if a spare flop's clock or reset net has more than 7
+loads. Near the ends of the top's channels the nearest ``rst_n`` net can be
+a millimetre or more away, so those reset nets are long and repair buffers
+them.
 
 .. list-table::
    :header-rows: 1
@@ -1083,9 +1107,10 @@ spares, and sign-off compares only the design's own registers.
    * - Tie cells
      - 24 ``sg13g2_tielo`` for the gates, and one ``sg13g2_tielo`` and one
        ``sg13g2_tiehi`` for each flop (the flop's low net also takes the
-       nearest group's spare inputs up to 8)
+       nearest group's spare inputs up to 8, and the tie-high's output is
+       open)
      - 70 ``sg13g2_tielo`` for the gates, and one ``sg13g2_tielo`` and one
-       ``sg13g2_tiehi`` for each flop
+       ``sg13g2_tiehi`` (output open) for each flop
    * - Area with ties
      - 1,175.7 um2
      - 3,851.9 um2

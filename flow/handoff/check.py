@@ -459,6 +459,10 @@ def same(args):
                   first == second)
 
 
+# The kit's Liberty limits every net to this fanout
+FANOUT_LIMIT = 8
+
+
 def def_components(path):
     """Placed cells and the pins of every net, from a DEF."""
     units = 1000.0
@@ -492,8 +496,9 @@ def def_components(path):
                     cells[name] = (master, x, y, statement[place + 5])
             else:
                 pins = []
-                for i, word in enumerate(statement):
-                    if word == "(" and i + 3 < len(statement) and statement[i + 3] == ")":
+                connections = statement[:statement.index("+")] if "+" in statement else statement
+                for i, word in enumerate(connections):
+                    if word == "(" and i + 3 < len(connections) and connections[i + 3] == ")":
                         pins.append((statement[i + 1].replace("\\", ""), statement[i + 2]))
                 nets[statement[1].replace("\\", "")] = pins
             statement = []
@@ -524,28 +529,50 @@ def spares(args):
     problems += [f"{name} is not listed" for name in unlisted]
 
     # A spare is free while each of its functional inputs sits on a tie net,
-    # and used once one of them has left the ties
+    # and used once one of them has left the ties. A spare flop's reset is on
+    # a leaf of the synchronized reset as built, so only its D counts.
     tied_inputs = 0
     untied = set()
+    leaves = {}
     for net, pins in nets.items():
         ties = [instance for instance, pin in pins if cells.get(instance, ("",))[0].startswith("sg13g2_tie")]
         for instance, pin in pins:
-            if instance in listed and pin in ("A", "B", "A0", "A1", "A2", "B1", "S", "D", "RESET_B"):
+            if instance in listed and pin in ("A", "B", "A0", "A1", "A2", "B1", "S", "D"):
                 if ties:
                     tied_inputs += 1
                 else:
                     untied.add(instance)
+            if instance in listed and pin in ("CLK", "RESET_B"):
+                leaves[(instance, pin)] = (net, len(pins) - 1, bool(ties))
     for name, row in listed.items():
         state = row.get("state")
         expected = "tie" if row["type"].startswith("sg13g2_tie") else "used" if name in untied else "free"
         if state != expected:
             problems.append(f"{name} is listed {state}, and is {expected} in the layout")
+
+    # Every free spare flop has room for one more load on its clock leaf and
+    # on its reset net, under the kit's fanout limit
+    flops = 0
+    for name, row in listed.items():
+        if ((name, "CLK") not in leaves and (name, "RESET_B") not in leaves) or row.get("state") != "free":
+            continue
+        flops += 1
+        for pin in ("CLK", "RESET_B"):
+            if (name, pin) not in leaves:
+                problems.append(f"{name}/{pin} is open")
+                continue
+            net, loads, tied = leaves[(name, pin)]
+            if tied:
+                problems.append(f"{name}/{pin} is still on a tie net")
+            elif loads > FANOUT_LIMIT - 1:
+                problems.append(f"{name}/{pin} is on {net} with {loads} loads")
     kinds = {}
     for row in rows:
         kinds[row["type"]] = kinds.get(row["type"], 0) + 1
     used = sum(1 for row in rows if row.get("state") == "used")
     figure = (f"{len(rows)} spares ({', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items()))}), "
-              f"{used} used, {tied_inputs} gate inputs on tie nets")
+              f"{used} used, {tied_inputs} gate inputs on tie nets, "
+              f"{flops} free flops checked for room on their clock and reset nets")
     if problems:
         figure += f", {len(problems)} problems: {'; '.join(problems[:3])}"
     return result(view, figure, bool(rows) and not problems)

@@ -1,6 +1,7 @@
 # Spare-cell view of a routed level: one line a spare with its type, place
 # and state. A spare is used once a metal-only change has moved one of its
-# inputs off the tie nets, and a tie is always listed as a tie.
+# inputs off the tie nets, and a tie is always listed as a tie. A spare flop's
+# reset is on a leaf of the synchronized reset as built, so only its D counts.
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -9,7 +10,7 @@ set def_orient {R0 N R180 S MX FS MY FN R90 W R270 E MXR90 FW MYR90 FE}
 set channel [open $::env(OUT_SPARES) w]
 puts $channel "level,instance,type,x_um,y_um,orientation,state"
 set tie_masters {sg13g2_tielo sg13g2_tiehi}
-set functional_pins {A B A0 A1 A2 B1 S D RESET_B}
+set functional_pins {A B A0 A1 A2 B1 S D}
 set count 0
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
   if {![string match spare_* [$inst getName]]} {

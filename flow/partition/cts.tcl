@@ -134,6 +134,54 @@ foreach inst [bank_instances] {
 }
 detailed_placement
 
+# Spare flop leaves
+# A spare flop on a clock leaf without room for one more sink moves to the
+# nearest ungated leaf that has it. Its reset leaves the tie for the nearest
+# leaf of the core_rst_n tree with room, and the tie cell stays in place with
+# an open output, so the spare cells keep their counts and types. Both moves
+# come ahead of the timing repair, which then sees the new loads.
+set most_loads [expr {$cts_cluster_size - 2}]
+set clock_leaves [clock_leaves]
+set reset_leaves [reset_leaves]
+puts "spare flop: [llength $clock_leaves] ungated clock leaves, [llength $reset_leaves] reset leaves"
+foreach inst [spare_instances] {
+  if {[[$inst getMaster] getName] ni [spare_flop_masters]} {
+    continue
+  }
+  set name [$inst getName]
+
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  set sinks [net_loads $net]
+  if {$sinks < $cts_cluster_size && $net in $clock_leaves} {
+    puts "spare flop: $name stays on clock leaf [$net getName], $sinks sinks"
+  } else {
+    lassign [nearest_leaf $iterm $clock_leaves $most_loads] leaf distance
+    if {$leaf eq ""} {
+      error "no ungated core_clk leaf has room for $name"
+    }
+    set before [net_loads $leaf]
+    $iterm disconnect
+    $iterm connect $leaf
+    puts [format "spare flop: %s moves from clock leaf %s (%d sinks) to %s, %.1f um away, %d sinks before and %d after" \
+      $name [$net getName] $sinks [$leaf getName] $distance $before [net_loads $leaf]]
+  }
+
+  set iterm [$inst findITerm RESET_B]
+  set tie [$iterm getNet]
+  lassign [nearest_leaf $iterm $reset_leaves $most_loads] leaf distance
+  if {$leaf eq ""} {
+    error "no core_rst_n leaf has room for $name"
+  }
+  set before [net_loads $leaf]
+  $tie setDoNotTouch 0
+  $iterm disconnect
+  $tie setDoNotTouch 1
+  $iterm connect $leaf
+  puts [format "spare flop: %s reset from %s to %s, %.1f um away, %d loads before and %d after" \
+    $name [$tie getName] [$leaf getName] $distance $before [net_loads $leaf]]
+}
+
 # Propagated clocks, and port budgets from the tree's arrivals
 set ::clock_tree_built 1
 read_checked_sdc $::env(PART_SDC)
@@ -177,26 +225,7 @@ report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_cts_drv.rpt
 report_utilization
 
-# Spare flop leaves
-foreach inst [spare_instances] {
-  if {[[$inst getMaster] getName] ni [spare_flop_masters]} {
-    continue
-  }
-  set net [[$inst findITerm CLK] getNet]
-  set sinks 0
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr sinks
-    } elseif {[$iterm isOutputSignal]} {
-      set driver [[$iterm getInst] getName]
-    }
-  }
-  puts "spare flop: [$inst getName] on [$net getName] from $driver, $sinks of $cts_cluster_size sinks"
-  if {$sinks > $cts_cluster_size} {
-    error "the clock net of [$inst getName] has $sinks sinks"
-  }
-}
+# Spares and the room on their leaves
 check_spares $build_dir/spares.txt
 
 save_stage 5_cts

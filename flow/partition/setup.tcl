@@ -297,7 +297,9 @@ proc write_spare_list {path} {
 }
 
 # Every spare of the list is still there, of the same master, in the same
-# place, with its inputs on spare tie nets and its gate output unloaded.
+# place, with its inputs on spare tie nets and its gate output unloaded. A
+# spare flop's reset is on the core reset tree instead, from the clock tree
+# stage on.
 proc check_spares {path} {
   set block [ord::get_db_block]
   set channel [open $path]
@@ -325,7 +327,7 @@ proc check_spares {path} {
       set pin [[$iterm getMTerm] getName]
       set net [$iterm getNet]
       if {$master in [spare_flop_masters]} {
-        if {$pin in {D RESET_B} && ($net eq "NULL" || ![string match spare_* [$net getName]])} {
+        if {$pin eq "D" && ($net eq "NULL" || ![string match spare_* [$net getName]])} {
           lappend faults "$name/$pin is off its tie net"
         }
       } elseif {$master in $tie_masters} {
@@ -348,4 +350,197 @@ proc check_spares {path} {
     error "spare cells changed: [join [lrange $faults 0 9] {; }]"
   }
   puts "spares: [llength $entries] cells in place and unchanged"
+  check_spare_leaves
+}
+
+# Spare flop leaves
+# A fix that uses a spare flop hangs the new register's neighbours on the
+# same clock and reset leaves, so each leaf keeps room for one more load under
+# the kit's fanout limit of 8, which the leaf clusters keep as well. The trees
+# are followed through buffers, delay cells and inverters. An inverter counts,
+# because repair may rebuffer a net with an inverter pair.
+set tree_cell_pattern {^sg13g2_(buf_\d+|dlygate\w+|inv_\d+)$}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+proc cell_pins {inst} {
+  set input ""
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && $input eq ""} {
+      set input $iterm
+    } elseif {[$iterm isOutputSignal] && $output eq ""} {
+      set output $iterm
+    }
+  }
+  return [list $input $output]
+}
+
+# The net at the top of a tree through its buffers, and the inversions on the way
+proc tree_source {net} {
+  set inversions 0
+  while {[set driver [net_driver $net]] ne ""} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp $::tree_cell_pattern $master]} {
+      break
+    }
+    set net [[lindex [cell_pins $inst] 0] getNet]
+    incr inversions [string match *_inv_* $master]
+  }
+  return [list $net $inversions]
+}
+
+# Every net of a tree below its root, each with its inversions from the root
+proc tree_nets {root} {
+  set found {}
+  set pending [list [list $root 0]]
+  while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry net inversions
+    lappend found $entry
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm isInputSignal] && [regexp $::tree_cell_pattern $master]} {
+        set output [[lindex [cell_pins $inst] 1] getNet]
+        if {$output ne "NULL"} {
+          lappend pending [list $output [expr {$inversions + [string match *_inv_* $master]}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc register_master {name} {
+  return [expr {[dict exists $::scan_twins $name] || $name in [dict values $::scan_twins]}]
+}
+
+# Clock leaves: nets of the ungated core_clk tree whose loads are all register
+# clock pins. The tree is followed through buffers alone, so a net below a
+# clock gate is never one of them.
+proc clock_leaves {} {
+  set leaves {}
+  foreach entry [tree_nets [[[ord::get_db_block] findBTerm core_clk] getNet]] {
+    lassign $entry net inversions
+    set registers 0
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [register_master [[[$iterm getInst] getMaster] getName]]} {
+        incr registers
+      } else {
+        incr others
+      }
+    }
+    if {$registers && !$others && $inversions % 2 == 0} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Reset leaves: nets of the core_rst_n tree that reach the reset pin of a
+# register other than a spare
+proc reset_leaves {} {
+  set leaves {}
+  foreach entry [tree_nets [[[ord::get_db_block] findBTerm core_rst_n] getNet]] {
+    lassign $entry net inversions
+    if {$inversions % 2} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "RESET_B" && ![string match spare_* [[$iterm getInst] getName]]} {
+        lappend leaves $net
+        break
+      }
+    }
+  }
+  return $leaves
+}
+
+# The net of leaves nearest to a pin, by Manhattan distance to the net's
+# nearest pin, among those with at most most_loads loads
+proc nearest_leaf {iterm leaves most_loads} {
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  foreach net $leaves {
+    if {[net_loads $net] > $most_loads || $net eq [$iterm getNet]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      lassign [$other getAvgXY] found other_x other_y
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  return [list $best [expr {double($best_distance) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
+}
+
+# Each spare flop's clock pin on an ungated core_clk leaf, and its reset on
+# the core_rst_n tree, both with room for one more load
+proc check_spare_leaves {} {
+  set block [ord::get_db_block]
+  set limit $::cts_cluster_size
+  set clock_root [[$block findBTerm core_clk] getNet]
+  set reset_root [[$block findBTerm core_rst_n] getNet]
+  set faults {}
+  foreach inst [spare_instances] {
+    if {[[$inst getMaster] getName] ni [spare_flop_masters]} {
+      continue
+    }
+    set name [$inst getName]
+    set clock [[$inst findITerm CLK] getNet]
+    set reset [[$inst findITerm RESET_B] getNet]
+    if {$clock eq "NULL" || $reset eq "NULL"} {
+      lappend faults "$name has an open clock or reset pin"
+      continue
+    }
+    set sinks [net_loads $clock]
+    set loads [net_loads $reset]
+    set clock_driver [net_driver $clock]
+    set driver_master [expr {$clock_driver eq "" ? "port" : [[[$clock_driver getInst] getMaster] getName]}]
+    puts [format "spare leaves: %s clock %s (%s) %d of %d sinks, reset %s %d of %d loads" $name \
+      [$clock getName] $driver_master $sinks $limit [$reset getName] $loads $limit]
+    lassign [tree_source $clock] source inversions
+    if {$source ne $clock_root || $inversions % 2 || ![regexp {^sg13g2_buf_\d+$} $driver_master]} {
+      lappend faults "$name is not on an ungated core_clk leaf"
+    }
+    if {$sinks > $limit - 1} {
+      lappend faults "$name is on a clock leaf of $sinks sinks"
+    }
+    lassign [tree_source $reset] source inversions
+    if {$source ne $reset_root || $inversions % 2} {
+      lappend faults "$name/RESET_B is off the core_rst_n tree"
+    }
+    if {$loads > $limit - 1} {
+      lappend faults "$name is on a reset net of $loads loads"
+    }
+  }
+  if {[llength $faults]} {
+    error "spare flop leaves without room for one more load: [join $faults {; }]"
+  }
 }

@@ -27,8 +27,9 @@ proc legal_site {x y width} {
 # One flop in each column of the spare grid, on alternate rows
 # The flops are fixed at their sites, so that the scan stitching orders them
 # by their final place and the tree builder finds them there. Each flop's
-# clock pin is on core_clk with the ungated registers, its data input tied
-# low and its reset tied inactive.
+# clock pin is on core_clk with the ungated registers and its data input is
+# tied low. Its reset is tied inactive until the clock tree stage moves it to
+# a leaf of the core_rst_n tree.
 lassign [spare_grid] points
 set columns [expr {[lindex $points end 0] + 1}]
 set rows [expr {[llength $points] / $columns}]

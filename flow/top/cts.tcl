@@ -372,24 +372,59 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
 }
 
 # Leaves of the spare flops
-# A later fix that uses a spare flop keeps its leaf, so each leaf must stay
-# within the fanout limit.
-protect_spares
+# A later fix that uses a spare flop hangs new registers on its leaves, so
+# each flop must sit on a clock leaf and a reset leaf with room for one more
+# load. A flop on a fuller clock leaf moves to the nearest ungated leaf that
+# has room. Its reset leaves the tie for the nearest leaf of the rst_n tree
+# with room, and the tie cell stays in place with an open output, so the spare
+# cells keep their counts and types. Both moves come ahead of the timing
+# repair, which then sees the new loads.
+set most_loads [expr {$cts_cluster_size - 2}]
+set clock_leaves [clock_leaves]
+set reset_leaves [reset_leaves [reset_root]]
+puts "spare flops: [llength $clock_leaves] ungated clock leaves, [llength $reset_leaves] reset leaves"
 set report [open $build_dir/reports/spare_flops.txt w]
 foreach inst $spare_flops {
-  set net [[$inst findITerm CLK] getNet]
-  set sinks [llength [clock_loads $net]]
-  set driver [[$net getFirstOutput] getInst]
+  set name [$inst getName]
   lassign [pin_location [$inst findITerm CLK]] x y
-  set line [format "spare flop %s at (%.1f, %.1f): leaf %s from %s (%s), %d sinks" [$inst getName] $x $y \
-    [$net getName] [$driver getName] [[$driver getMaster] getName] $sinks]
+
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  set sinks [llength [clock_loads $net]]
+  if {$sinks < $cts_cluster_size && $net in $clock_leaves} {
+    set line [format "spare flop %s at (%.1f, %.1f): stays on leaf %s, %d sinks" $name $x $y [$net getName] $sinks]
+  } else {
+    lassign [nearest_leaf $iterm $clock_leaves $most_loads] leaf distance
+    if {$leaf eq ""} {
+      error "no ungated core_clk leaf has room for $name"
+    }
+    set before [net_loads $leaf]
+    $iterm disconnect
+    $iterm connect $leaf
+    set line [format "spare flop %s at (%.1f, %.1f): moves from leaf %s (%d sinks) to %s, %.1f um away, %d sinks before and %d after" \
+      $name $x $y [$net getName] $sinks [$leaf getName] $distance $before [net_loads $leaf]]
+  }
   puts $line
   puts $report $line
-  if {$sinks > $cts_cluster_size} {
-    error "[$inst getName] hangs on a leaf of $sinks sinks, over $cts_cluster_size"
+
+  set iterm [$inst findITerm RESET_B]
+  set tie [$iterm getNet]
+  lassign [nearest_leaf $iterm $reset_leaves $most_loads] leaf distance
+  if {$leaf eq ""} {
+    error "no rst_n leaf has room for $name"
   }
+  set before [net_loads $leaf]
+  $tie setDoNotTouch 0
+  $iterm disconnect
+  $tie setDoNotTouch 1
+  $iterm connect $leaf
+  set line [format "spare flop %s at (%.1f, %.1f): reset from %s to %s, %.1f um away, %d loads before and %d after" \
+    $name $x $y [$tie getName] [$leaf getName] $distance $before [net_loads $leaf]]
+  puts $line
+  puts $report $line
 }
 close $report
+protect_spares
 
 # Repair keeps the trunk, taps and delay cells as they stand.
 foreach inst [concat $trunk_cells $pin_drivers $tap_cells $delay_cells] {

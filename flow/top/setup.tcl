@@ -300,7 +300,8 @@ proc check_spares {stage} {
     }
 
     # Ties drive only spares, gates read only ties and drive nothing, and a
-    # flop keeps its tied D and reset, its clock and its chain
+    # flop keeps its tied D, its clock and its chain. Its reset stays tied
+    # until the clock tree stage moves it to a leaf of the top's reset tree.
     if {[dict exists $::tie_cells $master_name]} {
       incr ties
       set net [[$inst findITerm [dict get $::tie_cells $master_name]] getNet]
@@ -311,7 +312,11 @@ proc check_spares {stage} {
       }
     } elseif {[is_flop $inst]} {
       incr flops
-      foreach {pin tie_master} [list D $::spare_tie_low RESET_B $::spare_tie_high] {
+      set tied [list D $::spare_tie_low]
+      if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+        lappend tied RESET_B $::spare_tie_high
+      }
+      foreach {pin tie_master} $tied {
         set driver [[$inst findITerm $pin] getNet]
         if {$driver ne "NULL"} {
           set driver [$driver getFirstOutput]
@@ -356,4 +361,224 @@ proc check_spares {stage} {
     error "$stage: [llength $problems] problems with the spare cells"
   }
   puts "spares: $gates gates, $flops flops and $ties ties as placed"
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    check_spare_leaves $stage
+  }
+}
+
+# Spare flop leaves
+# A fix that uses a spare flop hangs the new register's neighbours on the
+# same clock and reset leaves, so each leaf keeps room for one more load under
+# the kit's fanout limit of 8, which the leaf clusters keep as well. The trees
+# are followed through buffers, delay cells and inverters. An inverter counts,
+# because repair may rebuffer a net with an inverter pair.
+set tree_cell_pattern {^sg13g2_(buf_\d+|dlygate\w+|inv_\d+)$}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+proc cell_pins {inst} {
+  set input ""
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && $input eq ""} {
+      set input $iterm
+    } elseif {[$iterm isOutputSignal] && $output eq ""} {
+      set output $iterm
+    }
+  }
+  return [list $input $output]
+}
+
+# The net at the top of a tree through its buffers, and the inversions on the way
+proc tree_source {net} {
+  set inversions 0
+  while {[set driver [net_driver $net]] ne ""} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp $::tree_cell_pattern $master]} {
+      break
+    }
+    set net [[lindex [cell_pins $inst] 0] getNet]
+    incr inversions [string match *_inv_* $master]
+  }
+  return [list $net $inversions]
+}
+
+# Every net of a tree below its root, each with its inversions from the root
+proc tree_nets {root} {
+  set found {}
+  set pending [list [list $root 0]]
+  while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry net inversions
+    lappend found $entry
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm isInputSignal] && [regexp $::tree_cell_pattern $master]} {
+        set output [[lindex [cell_pins $inst] 1] getNet]
+        if {$output ne "NULL"} {
+          lappend pending [list $output [expr {$inversions + [string match *_inv_* $master]}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Root of the top's own synchronized reset (rst_n): the gate behind the last
+# reset stage, the one after the partitions' stages, which ORs in test_mode
+proc reset_root {} {
+  set stage ""
+  set last -1
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^g_reset\\?\[(\d+)\\?\]\.u_stage2\.} [$inst getName] -> index] && [is_flop $inst] && $index > $last} {
+      set stage $inst
+      set last $index
+    }
+  }
+  if {$stage eq ""} {
+    error "no reset stage g_reset\[*\].u_stage2 in the netlist"
+  }
+  set roots {}
+  foreach entry [tree_nets [[$stage findITerm Q] getNet]] {
+    foreach iterm [[lindex $entry 0] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && ![is_flop $inst] && ![regexp $::tree_cell_pattern [[$inst getMaster] getName]]} {
+        lappend roots [[lindex [cell_pins $inst] 1] getNet]
+      }
+    }
+  }
+  if {[llength $roots] != 1} {
+    error "[$stage getName] drives [llength $roots] gates, expected the one that forms rst_n"
+  }
+  return [lindex $roots 0]
+}
+
+# Clock leaves: nets of the ungated core_clk tree whose loads are all register
+# clock pins. The tree is followed through buffers alone, so a net below a
+# clock gate is never one of them.
+proc clock_leaves {} {
+  set leaves {}
+  foreach entry [tree_nets [[[ord::get_db_block] findBTerm core_clk] getNet]] {
+    lassign $entry net inversions
+    set registers 0
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [is_flop [$iterm getInst]]} {
+        incr registers
+      } else {
+        incr others
+      }
+    }
+    if {$registers && !$others && $inversions % 2 == 0} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Reset leaves: nets of the rst_n tree that reach the reset pin of a register
+# other than a spare
+proc reset_leaves {root} {
+  set leaves {}
+  foreach entry [tree_nets $root] {
+    lassign $entry net inversions
+    if {$inversions % 2} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "RESET_B" && ![string match spare_* [[$iterm getInst] getName]]} {
+        lappend leaves $net
+        break
+      }
+    }
+  }
+  return $leaves
+}
+
+# The net of leaves nearest to a pin, by Manhattan distance to the net's
+# nearest pin, among those with at most most_loads loads
+proc nearest_leaf {iterm leaves most_loads} {
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  foreach net $leaves {
+    if {[net_loads $net] > $most_loads || $net eq [$iterm getNet]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      lassign [$other getAvgXY] found other_x other_y
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  return [list $best [expr {double($best_distance) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
+}
+
+# Each spare flop's clock pin on an ungated core_clk leaf, and its reset on
+# the rst_n tree, both with room for one more load
+proc check_spare_leaves {stage} {
+  set block [ord::get_db_block]
+  set limit $::cts_cluster_size
+  set clock_root [[$block findBTerm core_clk] getNet]
+  set reset_root [reset_root]
+  set faults {}
+  foreach inst [spare_instances] {
+    if {![is_flop $inst]} {
+      continue
+    }
+    set name [$inst getName]
+    set clock [[$inst findITerm CLK] getNet]
+    set reset [[$inst findITerm RESET_B] getNet]
+    if {$clock eq "NULL" || $reset eq "NULL"} {
+      lappend faults "$name has an open clock or reset pin"
+      continue
+    }
+    set sinks [net_loads $clock]
+    set loads [net_loads $reset]
+    set clock_driver [net_driver $clock]
+    set driver_master [expr {$clock_driver eq "" ? "port" : [[[$clock_driver getInst] getMaster] getName]}]
+    puts [format "spare leaves: %s clock %s (%s) %d of %d sinks, reset %s %d of %d loads" $name \
+      [$clock getName] $driver_master $sinks $limit [$reset getName] $loads $limit]
+    lassign [tree_source $clock] source inversions
+    if {$source ne $clock_root || $inversions % 2 || ![regexp {^sg13g2_buf_\d+$} $driver_master]} {
+      lappend faults "$name is not on an ungated core_clk leaf"
+    }
+    if {$sinks > $limit - 1} {
+      lappend faults "$name is on a clock leaf of $sinks sinks"
+    }
+    lassign [tree_source $reset] source inversions
+    if {$source ne $reset_root || $inversions % 2} {
+      lappend faults "$name/RESET_B is off the rst_n tree"
+    }
+    if {$loads > $limit - 1} {
+      lappend faults "$name is on a reset net of $loads loads"
+    }
+  }
+  if {[llength $faults]} {
+    error "$stage: spare flop leaves without room for one more load: [join $faults {; }]"
+  }
 }
