@@ -275,10 +275,10 @@ handoff-spares-fails: handoff
 	        echo "the spare check passed the $$copy copy"; exit 1; \
 	    fi; \
 	done; \
-	awk -F, -v OFS=, '!done && $$7 == "used" {$$7 = "free"; done = 1} {print}' $(HANDOFF_TOP_DIR)/gangkhar_ec_spares.csv \
+	awk -F, -v OFS=, '!done && $$7 == "free" {$$7 = "used"; done = 1} {print}' $(HANDOFF_TOP_DIR)/gangkhar_ec_spares.csv \
 	    > $(HANDOFF_FAILS_DIR)/relabeled_spares.csv; \
 	if cmp -s $(HANDOFF_FAILS_DIR)/relabeled_spares.csv $(HANDOFF_TOP_DIR)/gangkhar_ec_spares.csv; then \
-	    echo "the strip lists no used spare to relabel"; exit 1; \
+	    echo "the strip lists no free spare to relabel"; exit 1; \
 	fi; \
 	if $(HANDOFF_CHECK) spares --level gangkhar_ec --spares $(HANDOFF_FAILS_DIR)/relabeled_spares.csv \
 	    --layout $(HANDOFF_TOP_LAYOUT)/final.def; then \
