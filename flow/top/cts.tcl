@@ -204,6 +204,9 @@ foreach iterm $register_pins {
   if {$region eq "column"} {
     append key [expr {$x < $centre_x ? "_west" : "_east"}]
   }
+  if {[[[$iterm getInst] getMaster] getName] eq $clock_gate_cell} {
+    set key gates_$key
+  }
   dict lappend taps $key $iterm
 }
 
@@ -212,6 +215,7 @@ set tap_cells {}
 set tap_sinks {}
 dict for {key pins} $taps {
   regsub {_(west|east)$} $key {} node_name
+  regsub {^gates_} $node_name {} node_name
   set node [$block findInst $node_name]
   set sum_x 0.0
   set sum_y 0.0
@@ -239,12 +243,25 @@ dict for {key pins} $taps {
 connect_supplies
 detailed_placement
 
+# Gated clocks
+# The clock gates of a spine node hang on a tap of their own, apart from the
+# node's registers, so that the gate and the tree below it take the place of
+# the register tap's levels and the balance below can weigh each gated branch
+# by its registers. Each gate's output gets its own tree.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $clock_gate_cell} {
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+puts "clock gates: [llength $gated_nets]"
+
 # Leaves below the taps and the reg_clk tree
 # reg_clk clocks some fifty registers of the register port, enough for a tree of
 # its own.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets [concat $tap_nets reg_clk] \
+clock_tree_synthesis -clk_nets [concat $tap_nets reg_clk $gated_nets] \
   -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
@@ -313,6 +330,39 @@ detailed_placement
 # latency inside the partition, are brought up to the latest of them with delay
 # cells ahead of the tap or pin driver. Each round puts one cell on every early
 # branch, the largest whose slow-corner delay fits the shortfall.
+# Register clock pins below a net, through the tree's buffers and the gates
+proc registers_below {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv)_\d+$} $master] || $master eq $::clock_gate_cell} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins [$inst getName]/CLK
+      }
+    }
+  }
+  return $pins
+}
+
+# A gate tap is weighed by the registers behind its gates
+foreach inst $tap_cells {
+  if {[string match clock_tap_gates_* [$inst getName]]} {
+    dict set tap_sinks [$inst getName] [registers_below [output_net $inst]]
+  }
+}
+
 proc branch_arrivals {} {
   set result {}
   foreach inst $::tap_cells {

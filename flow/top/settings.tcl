@@ -211,6 +211,7 @@ set spare_tie_fanout 8
 # registers (pin arrival plus the latency in its Liberty view) meet.
 set trunk_cell sg13g2_buf_16
 set tap_cell sg13g2_buf_8
+set clock_gate_cell sg13g2_slgcp_1
 set balance_cells {
   sg13g2_dlygate4sd3_1 0.56
   sg13g2_dlygate4sd2_1 0.29
