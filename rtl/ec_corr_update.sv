@@ -69,26 +69,56 @@ module ec_corr_update
   assign pending_line = {hold_slot[pick], pick};
   assign overflow = |(win_valid & hold_valid & ~taken);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      hold_valid <= '0;
-      hold_age <= '0;
-    end else begin
-      for (int p = 0; p < PARTITIONS; p++) begin
+  // Each partition's holding register has its own gates. The age counts
+  // only while a window waits and is still young, and its gate leaves out
+  // the grant, which comes through the RAM schedule. The age gate also
+  // opens in reset, so that a simulation that starts in reset clears it.
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_hold
+    logic hold_clk;
+    logic age_clk;
+    logic age_enable;
+
+    assign age_enable = win_valid[p] | (hold_valid[p] & ~hold_age[p][AGE_BITS-1]) | ~rst_n;
+
+    ec_clock_gate u_hold_gate (
+      .clk         (clk),
+      .enable      (win_valid[p]),
+      .test_enable (scan_en),
+      .gclk        (hold_clk)
+    );
+
+    ec_clock_gate u_age_gate (
+      .clk         (clk),
+      .enable      (age_enable),
+      .test_enable (scan_en),
+      .gclk        (age_clk)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        hold_valid[p] <= 1'b0;
+      end else begin
         if (win_valid[p]) begin
           hold_valid[p] <= 1'b1;
-          hold_age[p] <= '0;
         end else if (taken[p]) begin
           hold_valid[p] <= 1'b0;
-        end else if (hold_valid[p] && !hold_age[p][AGE_BITS-1]) begin
+        end
+      end
+    end
+
+    always_ff @(posedge age_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        hold_age[p] <= '0;
+      end else begin
+        if (win_valid[p]) begin
+          hold_age[p] <= '0;
+        end else if (!taken[p] && hold_valid[p] && !hold_age[p][AGE_BITS-1]) begin
           hold_age[p] <= hold_age[p] + 1'b1;
         end
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < PARTITIONS; p++) begin
+    always_ff @(posedge hold_clk) begin
       if (win_valid[p]) begin
         hold_slot[p] <= win_slot[p];
         hold_x0[p] <= win_x0[p];

@@ -71,7 +71,16 @@ module ec_det (
     .gclk        (product_clk)
   );
 
-  always_ff @(posedge clk) begin
+  logic message_clk;
+
+  ec_clock_gate u_message_gate (
+    .clk         (clk),
+    .enable      (valid_in),
+    .test_enable (scan_en),
+    .gclk        (message_clk)
+  );
+
+  always_ff @(posedge message_clk) begin
     if (valid_in) begin
       operand_s <= step_mag;
       a_hold <= regularized;
@@ -111,13 +120,33 @@ module ec_det (
   assign step_sum = {step_high + 32'(step_low[32:16]), step_low[15:0]};
 
   // Sums: b*b and s*b first, then det and s*c
-  always_ff @(posedge clk) begin
+  logic b_sum_clk;
+  logic c_sum_clk;
+
+  ec_clock_gate u_b_sum_gate (
+    .clk         (clk),
+    .enable      (b_valid),
+    .test_enable (scan_en),
+    .gclk        (b_sum_clk)
+  );
+
+  ec_clock_gate u_c_sum_gate (
+    .clk         (clk),
+    .enable      (c_valid),
+    .test_enable (scan_en),
+    .gclk        (c_sum_clk)
+  );
+
+  always_ff @(posedge b_sum_clk) begin
     if (b_valid) begin
       bb <= square_sum;
       n1_mag <= step_sum;
       n0_neg <= s_neg;
       n1_neg <= ~(s_neg ^ b_neg);
     end
+  end
+
+  always_ff @(posedge c_sum_clk) begin
     if (c_valid) begin
       det <= square_sum - bb;
       n0_mag <= step_sum;

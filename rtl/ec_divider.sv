@@ -43,7 +43,16 @@ module ec_divider #(
   logic [14:0]     second_dividend;
   logic [SIDE-1:0] second_side;
 
-  always_ff @(posedge clk) begin
+  logic second_clk;
+
+  ec_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (valid_in),
+    .test_enable (scan_en),
+    .gclk        (second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
     if (valid_in) begin
       second_divisor <= divisor;
       second_dividend <= dividend1;
@@ -140,8 +149,19 @@ module ec_divider #(
 
   // First quotient, held until the second leaves
   logic [14:0] first_quotient;
+  logic        first_clk;
+  logic        first_enable;
 
-  always_ff @(posedge clk) begin
+  assign first_enable = stage_valid[STAGES] & ~stage_second[STAGES];
+
+  ec_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (first_enable),
+    .test_enable (scan_en),
+    .gclk        (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
     if (stage_valid[STAGES] && !stage_second[STAGES]) begin
       first_quotient <= quotient_bits[(STAGES-1)*(STAGES-1) +: 15];
     end

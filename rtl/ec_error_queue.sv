@@ -7,6 +7,7 @@ module ec_error_queue
 (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           scan_en,
   input  logic           in_valid,
   input  error_message_t in_message,
   input  logic           pop,
@@ -53,9 +54,26 @@ module ec_error_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_pointer] <= in_message;
+  // One gate per entry. The push term passes through the solver's RAM
+  // schedule, so the gate opens on any message that finds the write pointer
+  // at its entry and the load condition stays in the entry's own mux.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clk;
+    logic entry_enable;
+
+    assign entry_enable = in_valid & (write_pointer == 2'(i));
+
+    ec_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (push && write_pointer == 2'(i)) begin
+        entry[i] <= in_message;
+      end
     end
   end
 

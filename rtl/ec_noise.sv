@@ -118,7 +118,16 @@ module ec_noise (
 
   // The result holds until the next message, because the solver's write-back
   // can wait one cycle behind an error's RAM read.
-  always_ff @(posedge clk) begin
+  logic result_clk;
+
+  ec_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (mean_valid),
+    .test_enable (scan_en),
+    .gclk        (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     if (mean_valid) begin
       line_out <= mean_line;
       mean_out <= mean;

@@ -5,6 +5,7 @@
 module ec_reg_core (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        ready,
   input  logic        request_level,
   output logic        ack_level,
@@ -65,7 +66,16 @@ module ec_reg_core (
   end
 
   // Held for the other domain while the acknowledge is up, so it takes no reset
-  always_ff @(posedge clk) begin
+  logic read_clk;
+
+  ec_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (access_done),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (access_done) begin
       read_hold <= access_rdata;
     end

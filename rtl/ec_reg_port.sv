@@ -5,6 +5,7 @@
 module ec_reg_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [7:0]  reg_addr,
@@ -80,12 +81,32 @@ module ec_reg_port (
   end
 
   // Handshake data registers
-  always_ff @(posedge clk) begin
+  logic accept_clk;
+  logic complete_clk;
+
+  ec_clock_gate u_accept_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gclk        (accept_clk)
+  );
+
+  ec_clock_gate u_complete_gate (
+    .clk         (clk),
+    .enable      (complete),
+    .test_enable (scan_en),
+    .gclk        (complete_clk)
+  );
+
+  always_ff @(posedge accept_clk) begin
     if (accept) begin
       hold_write <= reg_we;
       hold_address <= reg_addr;
       hold_wdata <= reg_wdata;
     end
+  end
+
+  always_ff @(posedge complete_clk) begin
     if (complete) begin
       reg_rdata <= core_read_data;
     end

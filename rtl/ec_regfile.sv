@@ -7,6 +7,7 @@ module ec_regfile
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        access_start,
   input  logic        access_write,
   input  logic [7:0]  access_address,
@@ -44,29 +45,84 @@ module ec_regfile
   assign write = access_start & access_write;
   assign fetch_start = access_start & ~access_write & (access_address == ADDR_RAM_DATA0);
 
-  // Writable registers
+  // Writable registers. Those of four bits or more sit behind a gate for
+  // their own address, and the few single bits and the delta stay on clk.
+  // Each gate also opens while rst_n is low. A simulation that starts with
+  // rst_n already low sees no reset edge, and the registers would then take
+  // their reset values only on a clock edge that the gate holds back.
+  logic bound_write;
+  logic noise_write;
+  logic hold_low_write;
+  logic hold_high_write;
+  logic ram_address_write;
+  logic bound_enable;
+  logic noise_enable;
+  logic hold_low_enable;
+  logic hold_high_enable;
+  logic ram_address_enable;
+
+  assign bound_write = write & (access_address == ADDR_BOUND_FIXED);
+  assign noise_write = write & (access_address == ADDR_NOISE_CFG);
+  assign hold_low_write = write & (access_address == ADDR_ADAPT_HOLD0);
+  assign hold_high_write = write & (access_address == ADDR_ADAPT_HOLD1);
+  assign ram_address_write = write & (access_address == ADDR_RAM_ADDR);
+
+  assign bound_enable = bound_write | ~rst_n;
+  assign noise_enable = noise_write | ~rst_n;
+  assign hold_low_enable = hold_low_write | ~rst_n;
+  assign hold_high_enable = hold_high_write | ~rst_n;
+  assign ram_address_enable = ram_address_write | ~rst_n;
+
+  logic bound_clk;
+  logic noise_clk;
+  logic hold_low_clk;
+  logic hold_high_clk;
+  logic ram_address_clk;
+
+  ec_clock_gate u_bound_gate (
+    .clk         (clk),
+    .enable      (bound_enable),
+    .test_enable (scan_en),
+    .gclk        (bound_clk)
+  );
+
+  ec_clock_gate u_noise_gate (
+    .clk         (clk),
+    .enable      (noise_enable),
+    .test_enable (scan_en),
+    .gclk        (noise_clk)
+  );
+
+  ec_clock_gate u_hold_low_gate (
+    .clk         (clk),
+    .enable      (hold_low_enable),
+    .test_enable (scan_en),
+    .gclk        (hold_low_clk)
+  );
+
+  ec_clock_gate u_hold_high_gate (
+    .clk         (clk),
+    .enable      (hold_high_enable),
+    .test_enable (scan_en),
+    .gclk        (hold_high_clk)
+  );
+
+  ec_clock_gate u_ram_address_gate (
+    .clk         (clk),
+    .enable      (ram_address_enable),
+    .test_enable (scan_en),
+    .gclk        (ram_address_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bound_fixed_enable <= 1'b0;
-      bound_fixed <= 16'd0;
-      noise_rate <= NOISE_RATE_RESET;
-      noise_mult <= NOISE_MULT_RESET;
       delta_exponent <= 3'd0;
-      adapt_hold <= 32'd0;
       adapt_hold_all <= 1'b0;
-      ram_select <= 1'b0;
-      ram_word <= 6'd0;
     end else if (write) begin
       case (access_address)
         ADDR_CONTROL: begin
           bound_fixed_enable <= access_wdata[0];
-        end
-        ADDR_BOUND_FIXED: begin
-          bound_fixed <= access_wdata;
-        end
-        ADDR_NOISE_CFG: begin
-          noise_rate <= access_wdata[3:0];
-          noise_mult <= access_wdata[13:8];
         end
         ADDR_DELTA_CFG: begin
           delta_exponent <= access_wdata[2:0];
@@ -74,19 +130,53 @@ module ec_regfile
         ADDR_ADAPT_HOLD_ALL: begin
           adapt_hold_all <= access_wdata[0];
         end
-        ADDR_ADAPT_HOLD0: begin
-          adapt_hold[15:0] <= access_wdata;
-        end
-        ADDR_ADAPT_HOLD1: begin
-          adapt_hold[31:16] <= access_wdata;
-        end
-        ADDR_RAM_ADDR: begin
-          ram_select <= access_wdata[8];
-          ram_word <= access_wdata[5:0];
-        end
         default: begin
         end
       endcase
+    end
+  end
+
+  always_ff @(posedge bound_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bound_fixed <= 16'd0;
+    end else if (bound_write) begin
+      bound_fixed <= access_wdata;
+    end
+  end
+
+  always_ff @(posedge noise_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      noise_rate <= NOISE_RATE_RESET;
+      noise_mult <= NOISE_MULT_RESET;
+    end else if (noise_write) begin
+      noise_rate <= access_wdata[3:0];
+      noise_mult <= access_wdata[13:8];
+    end
+  end
+
+  always_ff @(posedge hold_low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      adapt_hold[15:0] <= 16'd0;
+    end else if (hold_low_write) begin
+      adapt_hold[15:0] <= access_wdata;
+    end
+  end
+
+  always_ff @(posedge hold_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      adapt_hold[31:16] <= 16'd0;
+    end else if (hold_high_write) begin
+      adapt_hold[31:16] <= access_wdata;
+    end
+  end
+
+  always_ff @(posedge ram_address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ram_select <= 1'b0;
+      ram_word <= 6'd0;
+    end else if (ram_address_write) begin
+      ram_select <= access_wdata[8];
+      ram_word <= access_wdata[5:0];
     end
   end
 
@@ -108,16 +198,34 @@ module ec_regfile
   end
 
   // RAM word fetch
+  logic snapshot_clk;
+  logic snapshot_enable;
+
+  assign snapshot_enable = ram_data_valid | ~rst_n;
+
+  ec_clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (snapshot_enable),
+    .test_enable (scan_en),
+    .gclk        (snapshot_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ram_request <= 1'b0;
-      snapshot <= '0;
     end else begin
       if (fetch_start) begin
         ram_request <= 1'b1;
       end else if (ram_data_valid) begin
         ram_request <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge snapshot_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snapshot <= '0;
+    end else begin
       if (ram_data_valid) begin
         snapshot <= ram_data[63:16];
       end

@@ -49,6 +49,7 @@ module ec_solver
   ec_top_init u_init (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .active  (init_active),
     .address (init_address),
     .done    (init_done)
@@ -63,6 +64,7 @@ module ec_solver
   ec_error_queue u_queue (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .in_valid     (err_valid),
     .in_message   (err_message),
     .pop          (error_start),
@@ -259,9 +261,22 @@ module ec_solver
   // Restart bits. A line's next message after a restart starts its mean
   // from zero. The pulse counts for a message that starts with it, so that
   // the message sees the restart together with the CONTROL value that gave it.
+  // The gate opens on either writer and in reset, so that a simulation that
+  // starts in reset clears the bits.
   logic [31:0] restart;
+  logic        restart_clk;
+  logic        restart_enable;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign restart_enable = restart_all | error_start | ~rst_n;
+
+  ec_clock_gate u_restart_gate (
+    .clk         (clk),
+    .enable      (restart_enable),
+    .test_enable (scan_en),
+    .gclk        (restart_clk)
+  );
+
+  always_ff @(posedge restart_clk or negedge rst_n) begin
     if (!rst_n) begin
       restart <= '0;
     end else begin

@@ -368,9 +368,15 @@ module gangkhar_ec
     .gclk        (can_stage_clk)
   );
 
+  // The gate opens in reset too, so the outputs clear in a simulation that
+  // starts with rst_n already low.
+  logic can_out_enable;
+
+  assign can_out_enable = can_stage_valid | ~rst_n;
+
   ec_clock_gate u_can_out_gate (
     .clk         (core_clk),
-    .enable      (can_stage_valid),
+    .enable      (can_out_enable),
     .test_enable (scan_en),
     .gclk        (can_out_clk)
   );
@@ -453,6 +459,7 @@ module gangkhar_ec
   ec_reg_port u_reg_port (
     .clk            (reg_clk),
     .rst_n          (reg_sync_n),
+    .scan_en        (scan_en),
     .reg_req        (reg_req),
     .reg_we         (reg_we),
     .reg_addr       (reg_addr),
@@ -470,6 +477,7 @@ module gangkhar_ec
   ec_reg_core u_reg_core (
     .clk           (core_clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .ready         (ready),
     .request_level (request_level),
     .ack_level     (ack_level),
@@ -482,6 +490,7 @@ module gangkhar_ec
   ec_regfile u_regfile (
     .clk                (core_clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .access_start       (access_start),
     .access_write       (hold_write),
     .access_address     (hold_address),
