@@ -497,13 +497,31 @@ proc clock_leaves {} {
   return $leaves
 }
 
+# Parity of inversions from the root of rst_n to the register resets.
+# Synthesis may build rst_n's OR as a NOR with inverters behind it, so the
+# leaves are the nets of whichever parity reaches the registers.
+proc reset_parity {root} {
+  set count(0) 0
+  set count(1) 0
+  foreach entry [tree_nets $root] {
+    lassign $entry net inversions
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "RESET_B" && ![string match spare_* [[$iterm getInst] getName]]} {
+        incr count([expr {$inversions % 2}])
+      }
+    }
+  }
+  return [expr {$count(1) > $count(0)}]
+}
+
 # Reset leaves: nets of the rst_n tree that reach the reset pin of a register
 # other than a spare
 proc reset_leaves {root} {
+  set parity [reset_parity $root]
   set leaves {}
   foreach entry [tree_nets $root] {
     lassign $entry net inversions
-    if {$inversions % 2} {
+    if {$inversions % 2 != $parity} {
       continue
     }
     foreach iterm [$net getITerms] {
@@ -545,6 +563,7 @@ proc check_spare_leaves {stage} {
   set limit $::cts_cluster_size
   set clock_root [[$block findBTerm core_clk] getNet]
   set reset_root [reset_root]
+  set reset_parity [reset_parity $reset_root]
   set faults {}
   foreach inst [spare_instances] {
     if {![is_flop $inst]} {
@@ -571,7 +590,7 @@ proc check_spare_leaves {stage} {
       lappend faults "$name is on a clock leaf of $sinks sinks"
     }
     lassign [tree_source $reset] source inversions
-    if {$source ne $reset_root || $inversions % 2} {
+    if {$source ne $reset_root || $inversions % 2 != $reset_parity} {
       lappend faults "$name/RESET_B is off the rst_n tree"
     }
     if {$loads > $limit - 1} {
