@@ -67,8 +67,8 @@ CHECK_TOP_LEFS = $(CHECK_LEFS) $(KIT)/sg13g2_sram/lef/$(CHECK_TOP_SRAM).lef $(BU
 CHECK_PARTITION_LEFS = $(CHECK_LEFS) $(KIT)/sg13g2_sram/lef/$(CHECK_PARTITION_SRAM).lef
 
 CHECK_ITEMS := checks-flat-timing checks-scan checks-xreset checks-ir checks-figures checks-tm2
-CHECK_DEMOS := checks-flat-timing-fails checks-scan-fails checks-xreset-fails checks-ir-fails \
-    checks-figures-fails top-tm2-check-fails
+CHECK_DEMOS := checks-flat-timing-fails checks-scan-fails checks-scan-gate-fails checks-xreset-fails \
+    checks-xreset-gate-fails checks-ir-fails checks-figures-fails top-tm2-check-fails
 
 .PHONY: checks checks-fails checks-placed $(CHECK_ITEMS) $(CHECK_DEMOS)
 
@@ -158,55 +158,104 @@ scan_shift = python3 checks/scan/chain_lengths.py --top $(2) --netlist $(4) --li
         > $(CHECKS_BUILD)/scan/$(1).log 2>&1 && \
     grep -q '^SCAN PASS' $(CHECKS_BUILD)/scan/$(1).log
 
+# $(call scan_result,NAME) shows the chains and the clock gates that a passing run shifted through
+scan_result = echo "scan $(1): $$(head -1 $(CHECKS_BUILD)/scan/$(1).lengths), each seen at its scan_out after exactly its length"; \
+    sed -n '2,$$p' $(CHECKS_BUILD)/scan/$(1).lengths | sed 's/^/scan $(1): /'
+
 checks-scan: checks-placed
 	@mkdir -p $(CHECKS_BUILD)/scan
 	@failed=0; \
 	if $(call scan_shift,ec_partition,ec_partition,partition_scan_tb,$(CHECK_PARTITION_NETLIST),$(CHECK_SCAN_PARTITION_FILES)); then \
-	    echo "scan ec_partition: $$(cat $(CHECKS_BUILD)/scan/ec_partition.lengths), each seen at its scan_out after exactly its length"; \
+	    $(call scan_result,ec_partition); \
 	else \
 	    cat $(CHECKS_BUILD)/scan/ec_partition.lengths; grep -E 'FAIL|ERROR|rror' $(CHECKS_BUILD)/scan/ec_partition.log | head -5; \
 	    echo "pending: scan_shift_partition   a partition chain does not shift, or the run failed, see $(CHECKS_BUILD)/scan/ec_partition.log"; failed=1; \
 	fi; \
 	if $(call scan_shift,gangkhar_ec,gangkhar_ec,top_scan_tb,$(CHECK_TOP_NETLIST) $(CHECK_PARTITION_NETLIST),$(CHECK_SCAN_TOP_FILES)); then \
-	    echo "scan gangkhar_ec: $$(cat $(CHECKS_BUILD)/scan/gangkhar_ec.lengths), each seen at its scan_out after exactly its length"; \
+	    $(call scan_result,gangkhar_ec); \
 	else \
 	    cat $(CHECKS_BUILD)/scan/gangkhar_ec.lengths; grep -E 'FAIL|ERROR|rror' $(CHECKS_BUILD)/scan/gangkhar_ec.log | head -5; \
 	    echo "pending: scan_shift_top   a top chain does not shift, or the run failed, see $(CHECKS_BUILD)/scan/gangkhar_ec.log"; failed=1; \
 	fi; \
-	echo "scan: $(CHECK_PARTITION_NETLIST) and $(CHECK_TOP_NETLIST)"; \
+	echo "scan: $(CHECK_STAGE) netlists $(CHECK_PARTITION_NETLIST) and $(CHECK_TOP_NETLIST)"; \
 	exit $$failed
+
+# $(call tie_scan_enable,CONDITION,NETLIST,COPY) ties the SCE pin of the first
+# instance that meets an awk condition on its cell and name to 0, and fails if
+# none does
+CHECK_CLOCK_GATE_CELL := sg13g2_slgcp_1
+tie_scan_enable = awk -v gate=$(CHECK_CLOCK_GATE_CELL) '$$1 ~ /^[A-Za-z_]/ { cell = $$1; name = $$2 } \
+        !done && ($(1)) && /\.SCE\(/ { sub(/\.SCE\([^)]*\)/, ".SCE(1'"'"'b0)"); done = 1; print name > "/dev/stderr" } { print }' \
+        $(2) > $(3) 2> $(3).tied && \
+    { [ -s $(3).tied ] || { echo "no instance to tie in $(2)"; false; }; }
 
 # The partition netlist with one flop's scan enable tied low, where it must fail
 checks-scan-fails: checks-placed
 	@mkdir -p $(CHECKS_BUILD)/scan
-	@awk '!done && /\.SCE\(/ { sub(/\.SCE\([^)]*\)/, ".SCE(1'"'"'b0)"); done = 1 } { print }' \
-	    $(CHECK_PARTITION_NETLIST) > $(CHECKS_BUILD)/scan/bad_partition.v
+	@$(call tie_scan_enable,cell != gate,$(CHECK_PARTITION_NETLIST),$(CHECKS_BUILD)/scan/bad_partition.v)
 	@if $(call scan_shift,bad_partition,ec_partition,partition_scan_tb,$(CHECKS_BUILD)/scan/bad_partition.v,\
 	    $(CHECKS_BUILD)/scan/bad_partition.v $(SIM_MODELS) checks/scan/scan_shifter.sv checks/scan/partition_scan_tb.sv); then \
 	    echo "scan shift passed with a scan enable tied low"; exit 1; \
 	fi
+	@echo "flop $$(cat $(CHECKS_BUILD)/scan/bad_partition.v.tied) with SCE tied low"
 	@grep -m3 -E 'SCAN FAIL|chain [0-9]+: scan_out' $(CHECKS_BUILD)/scan/bad_partition.log
 
-# Four-state reset check on the RTL and on the synthesized netlists
+# Each level's netlist with the test enable of one clock gate tied low, so
+# that its registers stop in shift, where it must fail: in the partition a
+# gate that synthesis inferred (not an ec_clock_gate cell), at the top one of
+# the RTL's own gates
+checks-scan-gate-fails: checks-placed
+	@mkdir -p $(CHECKS_BUILD)/scan
+	@$(call tie_scan_enable,cell == gate && name !~ /u_cell/,$(CHECK_PARTITION_NETLIST),$(CHECKS_BUILD)/scan/bad_gate_partition.v)
+	@$(call tie_scan_enable,cell == gate,$(CHECK_TOP_NETLIST),$(CHECKS_BUILD)/scan/bad_gate_top.v)
+	@if $(call scan_shift,bad_gate_partition,ec_partition,partition_scan_tb,$(CHECKS_BUILD)/scan/bad_gate_partition.v,\
+	    $(CHECKS_BUILD)/scan/bad_gate_partition.v $(SIM_MODELS) checks/scan/scan_shifter.sv checks/scan/partition_scan_tb.sv); then \
+	    echo "partition scan shift passed with a clock gate's test enable tied low"; exit 1; \
+	fi
+	@if $(call scan_shift,bad_gate_top,gangkhar_ec,top_scan_tb,$(CHECKS_BUILD)/scan/bad_gate_top.v $(CHECK_PARTITION_NETLIST),\
+	    $(CHECKS_BUILD)/scan/bad_gate_top.v $(CHECK_PARTITION_NETLIST) $(SIM_MODELS) checks/scan/scan_shifter.sv checks/scan/top_scan_tb.sv); then \
+	    echo "top scan shift passed with a clock gate's test enable tied low"; exit 1; \
+	fi
+	@for level in partition top; do \
+	    echo "$$level: gate $$(cat $(CHECKS_BUILD)/scan/bad_gate_$$level.v.tied) with SCE tied low"; \
+	    sed -n '2,$$p' $(CHECKS_BUILD)/scan/bad_gate_$$level.lengths; \
+	    grep -m2 -E 'SCAN FAIL|chain [0-9]+: scan_out' $(CHECKS_BUILD)/scan/bad_gate_$$level.log; \
+	done
+
+# Four-state reset check on the RTL and on the synthesized netlists. Every
+# integrated clock gate cell of the library gets an enable probe by bind, and
+# the netlist run must find as many gates as the netlists hold.
 CHECK_TOP_RTL ?= $(TOP_RTL)
-CHECK_XRESET_RTL_FILES = $(CHECK_TOP_RTL) $(SIM_MODELS) checks/xreset/xreset_tb.sv
-CHECK_XRESET_NETLIST_FILES ?= $(SYNTH_TOP_DIR)/netlist.v $(SYNTH_PARTITION_DIR)/netlist.v $(SIM_MODELS) \
-    checks/xreset/xreset_tb.sv
+CHECK_XRESET_TOP_NETLIST ?= $(SYNTH_TOP_DIR)/netlist.v
+CHECK_XRESET_PARTITION_NETLIST ?= $(SYNTH_PARTITION_DIR)/netlist.v
+CHECK_XRESET_BENCH = checks/xreset/gate_probe.sv $(CHECKS_BUILD)/xreset/gate_probes.sv checks/xreset/xreset_tb.sv
+CHECK_XRESET_RTL_FILES = $(CHECK_TOP_RTL) $(SIM_MODELS) $(CHECK_XRESET_BENCH)
+CHECK_XRESET_NETLIST_FILES ?= $(CHECK_XRESET_TOP_NETLIST) $(CHECK_XRESET_PARTITION_NETLIST) $(SIM_MODELS) $(CHECK_XRESET_BENCH)
+
+# $(call xreset_gates,NAME,NETLISTS) writes the bind file and the netlists' gate counts
+xreset_gates = python3 checks/xreset/clock_gates.py --liberty $(call check_cells,slow) \
+        --bind $(CHECKS_BUILD)/xreset/gate_probes.sv --top gangkhar_ec --netlist $(2) \
+        --plusargs $(CHECKS_BUILD)/xreset/$(1).args > $(CHECKS_BUILD)/xreset/$(1).gates && \
+    { grep -h '^netlist gates' $(CHECKS_BUILD)/xreset/$(1).gates || true; } || \
+    { cat $(CHECKS_BUILD)/xreset/$(1).gates; false; }
 
 # $(call xreset,NAME,FILES)
 xreset = printf '%s\n' $(2) > $(CHECKS_BUILD)/xreset/$(1).f && \
-    $(CHECK_TIMEOUT) $(CHECK_SIM_CPUS) $(call SIM_RUN,$(CHECKS_BUILD)/xreset/$(1).f,xreset_tb,1,) > $(CHECKS_BUILD)/xreset/$(1).log 2>&1 && \
-    grep '^XRESET PASS' $(CHECKS_BUILD)/xreset/$(1).log
+    $(CHECK_TIMEOUT) $(CHECK_SIM_CPUS) $(call SIM_RUN,$(CHECKS_BUILD)/xreset/$(1).f,xreset_tb,1,$$(cat $(CHECKS_BUILD)/xreset/$(1).args)) \
+        > $(CHECKS_BUILD)/xreset/$(1).log 2>&1 && \
+    grep -E '^(gate enables checked|XRESET PASS)' $(CHECKS_BUILD)/xreset/$(1).log
 
 checks-xreset:
 	@mkdir -p $(CHECKS_BUILD)/xreset
 	@failed=0; \
 	for version in rtl netlist; do \
-	    files="$(CHECK_XRESET_RTL_FILES)"; \
-	    if [ $$version = netlist ]; then files="$(CHECK_XRESET_NETLIST_FILES)"; fi; \
-	    if $(call xreset,$$version,$$files) | sed "s/^/xreset $$version: /"; then :; else \
+	    files="$(CHECK_XRESET_RTL_FILES)"; netlists=""; \
+	    if [ $$version = netlist ]; then \
+	        files="$(CHECK_XRESET_NETLIST_FILES)"; netlists="$(CHECK_XRESET_TOP_NETLIST) $(CHECK_XRESET_PARTITION_NETLIST)"; \
+	    fi; \
+	    if { $(call xreset_gates,$$version,$$netlists) && $(call xreset,$$version,$$files); } | sed "s/^/xreset $$version: /"; then :; else \
 	        grep -m5 -E 'FAIL|ERROR|rror' $(CHECKS_BUILD)/xreset/$$version.log; \
-	        echo "pending: xreset_$$version   a control output is unknown after reset, or the run failed, see $(CHECKS_BUILD)/xreset/$$version.log"; \
+	        echo "pending: xreset_$$version   a control output or gate enable is unknown after reset, or the run failed, see $(CHECKS_BUILD)/xreset/$$version.log"; \
 	        failed=1; \
 	    fi; \
 	done; \
@@ -215,11 +264,28 @@ checks-xreset:
 # The RTL with can_valid reset to unknown, where it must fail
 checks-xreset-fails:
 	@mkdir -p $(CHECKS_BUILD)/xreset/bad
+	@$(call xreset_gates,bad,) > /dev/null
 	@sed 's/^\( *\)can_valid <= 1.b0;/\1can_valid <= 1'"'"'bx;/' $(filter %/gangkhar_ec.sv,$(CHECK_TOP_RTL)) > $(CHECKS_BUILD)/xreset/bad/gangkhar_ec.sv
 	@if $(call xreset,bad,$(subst $(filter %/gangkhar_ec.sv,$(CHECK_TOP_RTL)),$(CHECKS_BUILD)/xreset/bad/gangkhar_ec.sv,$(CHECK_XRESET_RTL_FILES))); then \
 	    echo "the reset check passed an unknown can_valid"; exit 1; \
 	fi
 	@grep -m3 -E 'XRESET FAIL|can_valid' $(CHECKS_BUILD)/xreset/bad.log
+
+# The RTL with no reset on the normalizer's window_valid, the enable of its
+# fine gate, which then starts unknown. It must fail on that gate's enable.
+CHECK_XRESET_GATE_FILE = $(filter %/ec_normalize.sv,$(CHECK_TOP_RTL))
+
+checks-xreset-gate-fails:
+	@mkdir -p $(CHECKS_BUILD)/xreset/bad_gate
+	@$(call xreset_gates,bad_gate,) > /dev/null
+	@sed '/^ *window_valid <= 1.b0;/d' $(CHECK_XRESET_GATE_FILE) > $(CHECKS_BUILD)/xreset/bad_gate/ec_normalize.sv
+	@! cmp -s $(CHECK_XRESET_GATE_FILE) $(CHECKS_BUILD)/xreset/bad_gate/ec_normalize.sv || \
+	    { echo "the reset line of window_valid was not found in $(CHECK_XRESET_GATE_FILE)"; exit 1; }
+	@if $(call xreset,bad_gate,$(subst $(CHECK_XRESET_GATE_FILE),$(CHECKS_BUILD)/xreset/bad_gate/ec_normalize.sv,$(CHECK_XRESET_RTL_FILES))); then \
+	    echo "the reset check passed an unknown gate enable"; exit 1; \
+	fi
+	@grep -m1 'gate enable .*u_fine_gate' $(CHECKS_BUILD)/xreset/bad_gate.log
+	@grep -m1 'XRESET FAIL' $(CHECKS_BUILD)/xreset/bad_gate.log
 
 # Static IR of both levels added up
 # $(call ir_budget,PARTITION_IR,TOP_IR)

@@ -2,11 +2,15 @@
 """Scan chain lengths of a structural netlist, traced from each scan_out back to its scan_in."""
 
 import argparse
+import collections
 import re
 import sys
 
 TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][A-Za-z0-9_$]*)|(\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+)|(\S)")
 PIN_DIRECTION = re.compile(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{[^{}]*?\bdirection\s*:\s*\"?(\w+)", re.S)
+PIN = re.compile(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)")
+TEST_PIN = re.compile(r"\bclock_gate_test_pin\s*:\s*\"?true")
+BUFFER = re.compile(r"_(buf|dlygate|inv|clkbuf|clkinv)")
 CELL = re.compile(r"\bcell\s*\(\s*\"?(\w+)\"?\s*\)")
 
 
@@ -15,8 +19,9 @@ class NetlistError(Exception):
 
 
 def read_directions(liberty_files):
-    """Output pin names of every Liberty cell."""
+    """Output pin names of every Liberty cell, and the test pin of every integrated clock gate."""
     outputs = {}
+    test_pins = {}
     for path in liberty_files:
         with open(path) as stream:
             text = stream.read()
@@ -27,7 +32,13 @@ def read_directions(liberty_files):
             for pin, direction in PIN_DIRECTION.findall(text, start, end):
                 if direction == "output":
                     pins.add(pin)
-    return outputs
+            if "clock_gating_integrated_cell" in text[start:end]:
+                pin_starts = [(match.start(), match.group(1)) for match in PIN.finditer(text, start, end)]
+                for index, (pin_start, pin) in enumerate(pin_starts):
+                    pin_end = pin_starts[index + 1][0] if index + 1 < len(pin_starts) else end
+                    if TEST_PIN.search(text, pin_start, pin_end):
+                        test_pins[cell] = pin
+    return outputs, test_pins
 
 
 def tokens(text):
@@ -178,9 +189,10 @@ class Parser:
 
 
 class Tracer:
-    def __init__(self, modules, outputs):
+    def __init__(self, modules, outputs, test_pins):
         self.modules = modules
         self.outputs = outputs
+        self.test_pins = test_pins
         self.cache = {}
 
     def drivers(self, module):
@@ -250,13 +262,55 @@ class Tracer:
                 flops += 1
                 inversions += pin == "Q_N"
                 bit = pins["SCD"][0]
-            elif set(pins) - {"A", pin} == set() and re.search(r"_(buf|dlygate|inv|clkbuf|clkinv)", cell):
+            elif set(pins) - {"A", pin} == set() and BUFFER.search(cell):
                 inversions += "inv" in cell
                 bit = pins["A"][0]
             else:
                 raise NetlistError(f"chain {chain} of {module.name} passes through {name} ({cell})")
             if bit is None:
                 raise NetlistError(f"chain {chain} of {module.name} is tied to a constant at {name}")
+
+    def source(self, module, bit):
+        """What drives a net bit, through buffers: an input port, a constant or another cell."""
+        drivers = self.drivers(module)
+        visited = set()
+        while True:
+            if bit is None:
+                return "a constant"
+            if bit in visited:
+                return "a loop"
+            visited.add(bit)
+            if module.directions.get(bit[0]) == "input":
+                return bit[0]
+            if bit not in drivers:
+                return "no driver"
+            driver = drivers[bit]
+            if driver[0] == "assign":
+                bit = driver[1]
+                continue
+            _, name, pin, _ = driver
+            cell, pins = module.instances[name]
+            if cell not in self.modules and set(pins) - {"A", pin} == set() and BUFFER.search(cell):
+                bit = pins["A"][0]
+                continue
+            return cell
+
+    def gates(self, module_name, copies=None):
+        """Instances of each module below and including this one, with the test enable sources of its own gates."""
+        if copies is None:
+            copies = {}
+        module = self.modules[module_name]
+        instances, sources = copies.get(module_name, (0, collections.Counter()))
+        if instances == 0:
+            for cell, pins in module.instances.values():
+                if cell in self.test_pins:
+                    test_pin = pins.get(self.test_pins[cell]) or [None]
+                    sources[self.source(module, test_pin[0])] += 1
+        copies[module_name] = (instances + 1, sources)
+        for cell, _ in module.instances.values():
+            if cell in self.modules:
+                self.gates(cell, copies)
+        return copies
 
 
 def main():
@@ -277,7 +331,7 @@ def main():
         top = modules[arguments.top]
         if "scan_out" not in top.widths or "scan_in" not in top.widths:
             raise NetlistError(f"{arguments.top} has no scan_in or scan_out bus")
-        tracer = Tracer(modules, read_directions(arguments.liberty))
+        tracer = Tracer(modules, *read_directions(arguments.liberty))
         chains = sorted(top.widths["scan_out"])
         lengths = []
         for chain in chains:
@@ -287,11 +341,16 @@ def main():
             if flops == 0:
                 raise NetlistError(f"chain {chain} of {arguments.top} holds no flop")
             lengths.append(flops)
+        gates = tracer.gates(arguments.top)
     except (NetlistError, OSError, ValueError, KeyError, IndexError) as error:
         print(f"FAIL chain lengths: {error}")
         return 1
 
     print(f"{len(lengths)} chains of {' '.join(str(flops) for flops in lengths)} flops")
+    for name, (instances, sources) in sorted(gates.items()):
+        listed = ", ".join(f"{count} on {source}" for source, count in sources.most_common()) or "none"
+        where = f"each of {instances} {name}" if instances > 1 else name
+        print(f"{sum(sources.values())} clock gates in {where}, test enables {listed}")
     if arguments.plusargs:
         with open(arguments.plusargs, "w") as stream:
             stream.write(f"+chains={len(lengths)}\n")

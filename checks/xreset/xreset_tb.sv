@@ -1,5 +1,6 @@
-// Four-state reset check: from an unknown start, every control output of the
-// top and of each partition must be known from the end of reset on
+// Four-state reset check: from an unknown start, every control output and
+// every clock gate enable of the top and of each partition must be known from
+// the end of reset on
 `timescale 1ns/1ps
 
 module xreset_tb;
@@ -9,6 +10,7 @@ module xreset_tb;
   localparam int RESET_CYCLES = 4;
   localparam int START_CYCLES = 8;
   localparam int CHECK_CYCLES = 1200;
+  localparam real DOMAIN_SPLIT = (CORE_PERIOD + REG_PERIOD) / 2;
 
   logic core_clk = 1'b0;
   logic reg_clk = 1'b0;
@@ -59,6 +61,86 @@ module xreset_tb;
                                   dut.u_part3.status_rx_error, dut.u_part3.status_late_step};
 
   int errors = 0;
+  int core_cycle = 0;
+  int reg_cycle = 0;
+  event core_sample;
+  event reg_sample;
+
+  // Clock gates, as their bound probes report them
+  localparam int TOP_LEVEL = 4;
+  int gates_found[5] = '{default: 0};
+  bit gates_checked[string];
+  int gate_errors = 0;
+
+  function automatic int gate_level(string gate);
+    for (int i = 0; i + 10 < gate.len(); i++) begin
+      if (gate.substr(i, i + 9) == "dut.u_part") begin
+        return gate.substr(i + 10, i + 10).atoi();
+      end
+    end
+    return TOP_LEVEL;
+  endfunction
+
+  function automatic void add_gate(string gate);
+    gates_found[gate_level(gate)]++;
+  endfunction
+
+  function automatic void check_gate(string gate, int cycle, logic enable);
+    gates_checked[gate] = 1'b1;
+    if ($isunknown(enable)) begin
+      gate_errors++;
+      if (errors + gate_errors <= 10) begin
+        $error("gate enable %0s: %b in cycle %0d after its reset", gate, enable, cycle);
+      end
+    end
+  endfunction
+
+  function automatic void gate_without_clock(string gate);
+    gate_errors++;
+    if (errors + gate_errors <= 10) begin
+      $error("gate %0s: its clock never fell, so its domain is unknown", gate);
+    end
+  endfunction
+
+  // Every gate must have been sampled, in the same number at each partition,
+  // and in the netlist run as many as the netlists hold
+  function automatic int count_gates();
+    int expected;
+    int total;
+    int problems;
+
+    problems = 0;
+    total = 0;
+    foreach (gates_found[level]) begin
+      total += gates_found[level];
+    end
+    if (gates_found[TOP_LEVEL] == 0 || gates_found[0] == 0) begin
+      $error("XRESET FAIL: no clock gate found at the top or in u_part0");
+      problems++;
+    end
+    for (int part = 1; part < 4; part++) begin
+      if (gates_found[part] != gates_found[0]) begin
+        $error("XRESET FAIL: u_part%0d holds %0d gates, u_part0 %0d", part, gates_found[part], gates_found[0]);
+        problems++;
+      end
+    end
+    if ($value$plusargs("top_gates=%d", expected) && expected != gates_found[TOP_LEVEL]) begin
+      $error("XRESET FAIL: %0d gates found at the top, the netlist holds %0d", gates_found[TOP_LEVEL], expected);
+      problems++;
+    end
+    if ($value$plusargs("partition_gates=%d", expected) && expected != gates_found[0]) begin
+      $error("XRESET FAIL: %0d gates found in u_part0, the netlist holds %0d", gates_found[0], expected);
+      problems++;
+    end
+    if (gates_checked.num() != total) begin
+      $error("XRESET FAIL: %0d of %0d gates were never sampled", total - gates_checked.num(), total);
+      problems++;
+    end
+    $display("gate enables checked: %0d at the top, %0d %0d %0d %0d in u_part0 to u_part3, %0d in all",
+             gates_found[TOP_LEVEL], gates_found[0], gates_found[1], gates_found[2], gates_found[3],
+             gates_checked.num());
+    return problems;
+  endfunction
 
   task automatic report_unknown(string name, int cycle, logic [6:0] value);
     errors++;
@@ -80,6 +162,8 @@ module xreset_tb;
                          partition_controls[part]);
         end
       end
+      core_cycle = cycle;
+      -> core_sample;
       @(negedge core_clk);
     end
   endtask
@@ -89,6 +173,8 @@ module xreset_tb;
       if ($isunknown(reg_ack)) begin
         report_unknown("reg_ack", cycle, reg_ack);
       end
+      reg_cycle = cycle;
+      -> reg_sample;
       @(negedge reg_clk);
     end
   endtask
@@ -123,10 +209,11 @@ module xreset_tb;
       end
     join
 
-    if (errors) begin
-      $fatal(1, "XRESET FAIL: %0d unknown control outputs", errors);
+    gate_errors += count_gates();
+    if (errors || gate_errors) begin
+      $fatal(1, "XRESET FAIL: %0d unknown control outputs, %0d unknown gate enables or gate faults", errors, gate_errors);
     end
-    $display("XRESET PASS: controls known for %0d core cycles after reset", CHECK_CYCLES);
+    $display("XRESET PASS: controls and gate enables known for %0d core cycles after reset", CHECK_CYCLES);
     $finish;
   end
 
