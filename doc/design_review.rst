@@ -53,6 +53,19 @@ during a RAM fetch, the register port's paths under the existing maximum
 delay, and the spare gates of each needed type near the register file, and
 found no fault in them. Its findings are DR-41 to DR-43.
 
+Release 1.4, power recovery by clock gating at both levels, had a review of
+its own with the same rules. It read the plan of the change with the
+specification, the interface, runs 020 and 021, the lane, partition, update
+store, solver, noise and register file RTL, the constraints, both clock tree
+stages, the sign-off configurations and the release 1.3 patches, and
+recomputed the bank and flop energies from the kit's Liberty. It worked the
+20% target against the banks' share of the partition's power, the timing of
+the gate enables at the slow corner, utilization, the bank enables, scan
+shift and capture with every gate opened by ``scan_en``, each reset alone,
+the register port's crossing, IR, the cell ceilings and the fold of release
+1.3, and found no fault in them. Its findings are DR-44 to DR-47. Their rows
+stay open until release 1.4's run has passed what covers them.
+
 .. list-table::
    :header-rows: 1
    :widths: 7 7 28 28 20 10
@@ -522,3 +535,84 @@ found no fault in them. Its findings are DR-41 to DR-43.
      - sign-off's ``frozen`` (base layers, ports, pins, pin order, outline)
        against release 1.2's final layout (run 021)
      - passed
+   * - DR-44
+     - high
+     - The plan gated each group on its load condition and removed its load
+       multiplexer. The update store's enable flag loads on a message for its
+       slot but is also cleared at pass start. Gated on the message alone it
+       misses the clear, so after a pass applies a step and the next sample
+       is dropped, the pass after that finds the flag still set and refuses
+       its step as late. With the clear ORed into the gate and the
+       multiplexer gone, every field of the entry loads the solver's last
+       message at pass start, with another line's bound, and the error former
+       compares against the wrong bound in traffic. The virus, with every
+       bound at 0, hides this. The error former's fresh flag, cleared when a
+       sample uses it, has the same trap.
+     - Registers share a gate only where they take a new value on exactly
+       the same condition, and only then lose their hold multiplexer. A
+       register with a second set or clear keeps its multiplexer under a gate
+       on the OR of its conditions, or stays ungated. Synthesis keeps the
+       two flags' next-value logic and leaves them ungated, and every RTL
+       gate at the top is enabled by the OR of every condition under which
+       its registers change.
+     - bench runs ``protocol``, ``traffic`` and ``bounds`` of the locked
+       testbench on the gated RTL and on the netlists (sign-off's ``bench``
+       and ``gatesim``), and the equivalence of each netlist with the gated
+       RTL (sign-off's ``equiv`` and the project's equivalence runs)
+     - open (release 1.4's run)
+   * - DR-45
+     - medium
+     - The plan classed the solver's registers as loading once a message.
+       ``det``'s operand registers take ``b`` on the message's first edge
+       and ``a`` and ``c`` on the next, and its products form on the two
+       edges after. Gated on the message's valid, the product stage loads
+       once, and ``det`` comes out as ``b*b - b*b = 0``, which fails the
+       positive-determinant assertion. In the divider the second numerator
+       follows the first by one edge through every stage, and a gate on the
+       first alone loses ``g1``.
+     - Stages shared over two edges are a class of their own, gated on the
+       stage's own valid bits for every edge on which it loads: ``det``'s
+       operands on ``valid_in`` or ``a_valid``, its products on ``a_valid``
+       or ``b_valid``, and each divider stage on both numerators' valid bits.
+     - bench runs ``virus``, ``correlated`` and ``deadline`` of the locked
+       testbench and ``det``'s assertions, on the RTL and on the netlists.
+       During the work a scratch copy with ``det``'s operand gate on
+       ``valid_in`` alone failed ``det_positive_check``, and one with the
+       divider gated on the first numerator alone failed the bench. Neither
+       copy is part of the build.
+     - open (release 1.4's run)
+   * - DR-46
+     - medium
+     - The power targets were to be goals in the project's configurations,
+       but the release run's workload is locked to the virus. The traffic
+       figures would have come from a copy of the same configuration run for
+       power alone, so no goal judged traffic, one bound could not hold the
+       targets of both workloads, and the top's traffic run counted each
+       partition at its virus figure.
+     - A traffic configuration of each level
+       (``signoff/ec_partition_traffic.toml``,
+       ``signoff/gangkhar_ec_traffic.toml``) with its own goals, whose power
+       and goals run in ``make signoff``. The top's traffic run counts each
+       partition at the partition's own traffic run.
+     - ``make signoff``'s traffic runs of both levels, with their goals
+     - open (release 1.4's run)
+   * - DR-47
+     - medium
+     - The plan wrote clock gates by hand in about ten modules, although
+       synthesis infers gates from the registers' existing enables with the
+       kit's integrated gate, and the team uses its own tools wherever they
+       serve. Gating enable-muxed registers by hand is also the route that
+       leads to DR-44.
+     - Registers with a load enable are gated by synthesis, with a minimum
+       group width of 4, their test enables moved to ``scan_en`` by the scan
+       stage, and an equivalence check that takes the gates as enables. RTL
+       gates (``ec_clock_gate``) cover the pipeline stages that have no
+       enable. At the top synthesis takes no enable, because every register
+       there is reset by a reset stage's flop ORed with ``test_mode``, so the
+       top's registers with an enable take RTL gates on the OR of every
+       condition, reset included, and keep their multiplexers.
+     - the synthesis log's gate count by kind in the release run's record,
+       the equivalence of each netlist, and the scan shift through every
+       chain
+     - open (release 1.4's run). The synthesis logs give 153 inferred gates
+       for 1,094 bits in the partition and none at the top

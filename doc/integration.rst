@@ -322,15 +322,25 @@ are not counted in the partition rows.
      - 0.842 to 0.907
      - 0.571 to 0.631
 
-At the slow corner the strip's arrival at each partition's clock pin is
-1.360 to 1.400 ns, and the partition's own tree adds 1.023 to 1.165 ns to its
-registers and about 0.4 ns to its three lane clock gates and its banks.
-Release 1.1's partition tree added 1.276 to 1.578 ns to the registers, until
-the tree stage resized the drivers that the early bank clocks join
-(run 020). The registers at the strip's sample ports sit within 0.159 ns of
-their mean of 2.281 ns at the slow corner, and those of ``reg_clk`` within
+In release 1.3, at the slow corner the strip's arrival at each partition's
+clock pin is 1.360 to 1.400 ns, and the partition's own tree adds 1.023 to
+1.165 ns to its registers and about 0.4 ns to its three lane clock gates and
+its banks. Release 1.1's partition tree added 1.276 to 1.578 ns to the
+registers, until the tree stage resized the drivers that the early bank clocks
+join (run 020). The registers at the strip's sample ports sit within 0.159 ns
+of their mean of 2.281 ns at the slow corner, and those of ``reg_clk`` within
 0.033 ns. The chip balances its ``core_clk`` against these port registers.
 Every path inside the strip is timed by sign-off with the real arrivals.
+
+From release 1.4 most registers of both levels take their clock through a
+clock gate, the kit's latch-based integrated gate, and the strip's tree is
+built through the gates. In a partition the tree builder treats each gate as
+a sink and builds a tree of its own below it. At the top the gates of each
+spine node hang on a tap of their own, every gate's output gets its own tree,
+and the balance weighs a gate tap by the registers behind its gates. The
+partition's bank read registers stay ungated, with their skew held. None of
+this changes what the chip connects, but the arrivals above are release
+1.3's, and the release run gives release 1.4's.
 
 Resets and power-up
 ===================
@@ -494,6 +504,12 @@ pins are tied off inside the block, so the test program must treat their
 outputs as unknown in capture. Sign-off times shift at 40 ns and capture at
 7.5 ns.
 
+Every clock gate of both levels, those that synthesis places included, takes
+``scan_en`` on its test enable. Shift therefore clocks every flop whatever
+the gates' enables hold. In capture ``scan_en`` is low and each gate follows
+its own enable, which comes from the loaded chains or the strip's inputs, so
+the test program needs no extra control for the gates.
+
 Power
 =====
 
@@ -518,7 +534,25 @@ the final netlists with their parasitics (run 020):
      - 143.6 mW
 
 The top alone is the strip less its four partitions. The IR limits hold at
-1.25 times the virus figure. ``make signoff-traffic-power`` gives the traffic
-row. Activity comes from a run without cell delays, so glitch power is left
-out of both rows. Leakage at the typical corner is 4.6 uW in each partition
-and 6.8 uW in the top's own cells, spares included.
+1.25 times the virus figure. Activity comes from a run without cell delays,
+so glitch power is left out of both rows. Leakage at the typical corner is
+4.6 uW in each partition and 6.8 uW in the top's own cells, spares included.
+
+These are release 1.3's figures. Release 1.4 stops the clock of registers
+that hold their value, with clock gates at both levels. Its target is the
+standard-cell power of each level at least 20% below release 1.3's in both
+workloads, with the partition's SRAM power no higher and the strip's power
+lower. The release run gives its figures.
+
+From release 1.4 ``make signoff`` runs both workloads at both levels. The
+release configurations run the virus, and the traffic configurations
+``signoff/ec_partition_traffic.toml`` and ``signoff/gangkhar_ec_traffic.toml``
+run sign-off's power on the bench's traffic run, each with its own power
+goals. The top's traffic run counts each partition at the power of the
+partition's own traffic run, so its strip figure is the strip's real traffic
+power. ``make signoff-traffic`` runs the two traffic configurations alone.
+
+One effect of the gating is seen at the ports. Between cancelled samples
+``can_line`` and ``can_data`` now hold the last sample, where release 1.3
+drove zero. The interface gives them no meaning while ``can_valid`` is low,
+so a receiver that follows ``can_valid`` sees no change.

@@ -269,7 +269,8 @@ A tap whose update bit is clear is filtered with the coefficient as read, and
 port B does not write its half (the write mask is clear). Each lane's update
 registers sit behind one clock gate (``ec_clock_gate``). Its enable is the OR
 of the update bits in flight in that lane, so the tail of an updating pass is
-never cut off by a pass behind it that does not update.
+never cut off by a pass behind it that does not update. From release 1.4
+most other registers of both levels are gated too (`Clock gates`_).
 
 Sum, error former and update store
 ----------------------------------
@@ -1004,6 +1005,17 @@ levels and the reset synchronizers, each through two flops.
 Timing is closed in every mode at the slow corner (1.08 V, 125 C) with 225 ps
 setup and 50 ps hold uncertainty and 5% OCV, and hold also at the fast corner.
 
+From release 1.4 most registers of both levels take their clock through a
+clock gate (`Clock gates`_). Each gate is a latch that is transparent while
+the clock is low, so the enable is held while the clock is high and the
+gated clock cannot glitch. The clock tree is built through the gates. In the
+partition the tree builder treats each gate as a sink and builds a tree of
+its own below it. At the top the gates of each spine node hang on a tap of
+their own, apart from the node's registers, every gate's output gets its own
+tree, and the balance weighs a gate tap by the registers behind its gates.
+The partition's bank read registers stay ungated, and their skew is held,
+because the read leaves them about 1.35 ns of the cycle.
+
 Test
 ====
 
@@ -1029,6 +1041,14 @@ to 0, and the top ties ``scan_out[19:16]`` to 0 until insertion. In test modes
 set the state, and every clock gate takes ``scan_en`` on its test enable so
 that shift reaches every flop. The SRAMs are not scanned. Their BIST pins are
 tied off, and ``A_DLY`` and ``B_DLY`` are tied high in the wrappers.
+
+This holds for the gates that synthesis places as well as for the RTL's own.
+Synthesis ties the test enables of its gates low, the scan stage moves each
+one to ``scan_en``, and the top's scan stage stops if any gate's test enable
+is elsewhere. With ``scan_en`` high in shift every gate passes the clock and
+every register shifts. In capture ``scan_en`` is low and each gate follows
+its functional enable, which the loaded chains and the inputs set, so the
+gates and their enables are tested like the rest of the logic.
 
 Spare cells
 ===========
@@ -1361,6 +1381,537 @@ top bus register and a partition port register.
 
 The top's ports have their own budgets, given in the interface specification.
 
+Power
+=====
+
+Power is sign-off's figure at the typical corner in ``func`` mode, from two
+runs of the testbench on the final netlists: the virus (``+test=virus``) and
+``traffic``. Run 022 measured release 1.3 on its own layouts, and release 1.4
+is judged against those figures.
+
+Where the power goes
+--------------------
+
+.. list-table:: Release 1.3 at the typical corner, in mW (run 022)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level and workload
+     - Standard cells
+     - SRAMs
+     - Level alone
+     - Strip
+   * - Partition, virus
+     - 19.98
+     - 16.02
+     - 36.00
+     -
+   * - Partition, traffic
+     - 18.05
+     - 8.10
+     - 26.15
+     -
+   * - Top, virus
+     - 37.00
+     - 4.05
+     - 41.05
+     - 185.04
+   * - Top, traffic
+     - 35.61
+     - 3.41
+     - 39.02
+     - 143.60
+
+Standard-cell power is sign-off's ``power_mw`` less its ``macro_power_mw``.
+The strip is the top's own power plus four partitions, each at its own
+figure for the same workload.
+
+The banks take 16.0 of a partition's 36.0 mW in the virus. Port A reads on
+every cycle of a pass and port B writes only the taps that update, so that
+share is set by the function, and release 1.4 adds or moves no bank access.
+Most of the standard-cell power goes into registers and the clock-tree cells
+that drive them: 18.7 of the partition's 20.0 mW and 30.4 of the top's
+37.0 mW. In the partition the three lanes take 9.1 mW and the update store,
+pass control, error former and history about 2 mW each. At the top the solver
+takes 19.4 mW and the bus pipelines 10.1 mW.
+
+A scan flop's clock pin draws the same energy on every edge, whether the
+register loads or not, and most registers hold their value on most edges.
+That is the power that the clock gates of release 1.4 recover.
+
+Register load classes
+---------------------
+
+Each register is classed by how often it takes a new value, as read from its
+load condition in the RTL. The activity of every register over 4,096 edges of
+steady operation, in the virus and in traffic, was held to its class's rate,
+and none loaded more often. The counts are bits of the synthesized release
+1.3 netlists (run 022).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Class
+     - Partition bits
+     - Top bits
+   * - Every edge of a pass
+     - 1,381 (471 behind the lanes' gates)
+     - 213
+   * - Both edges of a two-edge stage
+     - 0
+     - 564
+   * - Once per slot pass
+     - 623 (183 behind the lanes' gates)
+     - 0
+   * - Once per message
+     - 737
+     - 2,461
+   * - On register writes
+     - 4
+     - 221
+   * - Constant, test or initialization
+     - 10
+     - 30
+   * - All
+     - 2,755
+     - 3,489
+
+A register that loads on every edge in the RTL but holds data only under its
+valid bits is classed by those bits. There are 48 such bits in the partition
+(the ``ref``, ``rx`` and ``upd`` input registers), and at the top they are
+most of the solver's stages and the bus registers. These are the stages that
+take RTL gates below.
+
+In the partition a per-pass or per-message register loads on about one edge
+in 32 and a per-slot entry on one in 256. At the top a per-message stage
+loads on one edge in 8 and a two-edge stage on two in 8. These shares are the
+duty ``d`` of their gates below.
+
+Cost of a clock gate
+--------------------
+
+The energies come from the kit's typical Liberty at a clock slew of
+0.0966 ns. A register's share of its leaf buffer is measured, as run 022's
+power of the tree cells that drive sinks over the number of sinks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Energy per edge
+     - Partition
+     - Top
+   * - Scan flop clock pin (``sg13g2_sdfrbpq_1``), on every edge
+     - 0.0214 pJ
+     - 0.0214 pJ
+   * - A register's share of its leaf buffer
+     - 0.0086 pJ
+     - 0.0136 pJ
+   * - Saved per bit on each edge that its gate holds off (``e_bit``)
+     - 0.030 pJ
+     - 0.035 pJ
+   * - Clock gate (``sg13g2_slgcp_1``) clock pin and its load on the leaf,
+       on every edge (``e_gate``)
+     - 0.0217 pJ
+     - 0.0217 pJ
+   * - Clock gate output, on each enabled edge only (``e_gclk``)
+     - 0.0147 pJ
+     - 0.0147 pJ
+
+At 133.33 MHz one pJ an edge is 133.3 uW, so a bit whose gate never opens
+saves 4.0 uW in the partition and 4.7 uW at the top. A gate of ``N`` bits
+that is open on a share ``d`` of the edges pays for itself when::
+
+   N * (1 - d) * e_bit >= e_gate + d * e_gclk
+
+For a partition group at ``d = 1/4`` this needs
+``N >= (0.0217 + 0.0037) / (0.75 * 0.030) = 1.13``, so two bits. One bit is
+enough up to ``d = 1/8``, and two bits at ``d = 1/2``. Every class above has
+``d`` of 1/4 or less, so the minimum group width of 4 bits that synthesis
+uses leaves a factor of two in hand. Smaller sets stay ungated.
+
+Expected saving
+---------------
+
+Gating the per-pass, per-message, two-edge and register-write classes, with
+the bits already behind the lanes' gates left out, is expected to give the
+following (run 022):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 30 30
+
+   * - Level
+     - Saving
+     - Virus
+     - Traffic
+   * - Partition, standard cells
+     - about 4.4 mW
+     - 20.0 to about 15.6 mW (22%)
+     - 18.0 to about 13.6 mW (25%)
+   * - Top, standard cells
+     - about 12.8 mW
+     - 37.0 to about 24.2 mW (35%)
+     - 35.6 to about 22.8 mW (36%)
+   * - Strip
+     - about 30.5 mW
+     - 185.0 to about 154 mW
+     - 143.6 to about 113 mW
+
+The saving in mW is the same in both workloads, because passes and messages
+come at the schedule's rate whatever the data. The estimate leaves out two
+effects that add to it: registers that used to follow their inputs between
+messages stop toggling once gated, and synthesis removes the hold
+multiplexers of the partition's gated registers. The partition's margin over
+20% is small, so the leaf share that the new tree gives the gated groups
+decides it. Note also that the virus ends at edge 6,864, about 27 samples a
+line, so the taps of lanes 1 and 2 see only zero history and those lanes show
+almost no logic power. A logic saving therefore looks larger in the virus
+than in traffic.
+
+Release 1.4 must bring standard-cell power at least 20% below the release
+1.3 figure above, at each level and in both workloads. The partition's SRAM
+power must not rise, and the strip's power must fall in both workloads.
+These are goals in the project's own sign-off configurations rather than
+locked limits. The virus goals are in ``signoff/ec_partition.toml`` and
+``signoff/gangkhar_ec.toml``, and the traffic goals in
+``signoff/ec_partition_traffic.toml`` and ``signoff/gangkhar_ec_traffic.toml``
+(DR-46). Every other target stays as it was.
+
+Clock gates
+-----------
+
+Every gate is the kit's integrated gate ``sg13g2_slgcp_1``, a latch that is
+transparent while the clock is low followed by an AND, with ``scan_en`` on
+its test enable. The RTL places its own gates through the wrapper
+``ec_clock_gate``, and synthesis places the others. Registers that have a
+load enable in the RTL are gated by synthesis, with 4 to 8 registers a gate,
+so that each gate is one leaf of the tree under the fanout limit of 8.
+Pipeline stages that load on every edge in the RTL but hold data only under
+their valid bits take RTL gates, enabled by the stage's own valid bits on
+every edge on which it loads. The gates keep to these rules:
+
+* Registers share a gate only where they take a new value on exactly the
+  same condition, and only then do they lose their hold multiplexer.
+* A register with a second set or clear keeps its multiplexer, under a gate
+  whose enable is the OR of all its conditions, or it stays ungated. The
+  update store's enable flag (set by a message, cleared at pass start) and
+  the error former's fresh flag (cleared when a sample uses it) are such
+  registers, and both stay ungated with their next-value logic as written.
+  Gated on the message alone, the enable flag would miss its clear, and a
+  later pass would refuse a good step as late. Gated on the OR without its
+  multiplexer, every field of the entry would load the solver's last message
+  at pass start, with another line's bound (DR-44).
+* A stage that loads on two edges of a message is gated on both. ``det``
+  takes ``b`` into its operand registers on the message's first edge and
+  ``a`` and ``c`` on the next, and its products form on the two edges after.
+  The divider's second numerator follows the first by one edge through every
+  stage. Gated on the first edge alone, ``det`` would come out as
+  ``b*b - b*b = 0`` and ``g1`` would be lost (DR-45).
+* A gate's enable comes from a register or a short cone of logic. The gate
+  sits a sub-tree above its registers and sees the clock that much earlier,
+  and its enable must be settled before that earlier edge. The partition's
+  pin enables come from the top's bus registers, about 2.3 ns into the
+  cycle.
+* At the top, synthesis takes no enable. Every top register is reset by a
+  reset stage's flop ORed with ``test_mode``, and synthesis does not infer a
+  gate behind such a reset. That reset scheme is the design's test scheme and
+  stays, so the top's registers with a load enable take RTL gates as well.
+  Each of these gates is enabled by the OR of every condition under which its
+  registers change, reset included, and the registers keep their code and
+  hold multiplexers, so an enable wider than needed cannot change the
+  function.
+
+Reset is in those enables because of simulation. In silicon a gated register
+with an asynchronous reset clears without a clock, but a simulation that
+starts with the reset already low sees no falling edge and runs the reset
+branch only on a clock edge, so the gate must pass that edge.
+
+In a partition 1,935 of the 2,755 register bits sit behind 161 gates: 153
+from synthesis (1,094 bits), five RTL gates on input and sum stages (187 bits)
+and the three lanes' update gates (654 bits). Each of the five new stages is
+read only under its valid bit on the next edge, so what it holds between
+loads is never used.
+
+.. list-table:: RTL gates of ec_partition
+   :header-rows: 1
+   :widths: 18 20 30 32
+
+   * - Unit
+     - Gate
+     - Enable
+     - Registers (bits)
+   * - Pass control
+     - ``u_ref_gate``
+     - ``ref_valid`` (pin)
+     - ``ref_slot_q``, ``ref_data_q`` (15)
+   * - Update store
+     - ``u_message_gate``
+     - ``upd_valid`` (pin)
+     - ``upd_slot_q``, ``upd_seq_q``, ``upd_enable_q``, ``upd_g0_q``,
+       ``upd_g1_q``, ``upd_shift_q``, ``upd_bound_q`` (58)
+   * - Error former
+     - ``u_rx_gate``
+     - ``rx_valid`` (pin)
+     - ``rx_slot_q``, ``rx_data_q`` (17)
+   * - Lane sum
+     - ``u_pair_gate``
+     - ``tag_valid`` and ``tag_tap == 31``, the next value of ``pair_valid``
+     - ``pair_slot``, ``pair_seq``, ``pair[0]``, ``pair[1]`` (72)
+   * - Lane sum
+     - ``u_total_gate``
+     - ``pair_valid``
+     - ``y_slot``, ``y_seq``, ``y`` (25)
+   * - Each lane
+     - ``u_update_gate``
+     - OR of the update bits in flight
+     - the lane's update registers (218)
+
+.. list-table:: Registers of ec_partition gated by synthesis
+   :header-rows: 1
+   :widths: 16 12 48 24
+
+   * - Unit
+     - Bits with an enable
+     - Gated (bits)
+     - Left ungated (bits)
+   * - Update store
+     - 440
+     - per-slot entry fields, 8 x 54 (432)
+     - ``entry_enable`` (8)
+   * - Error former
+     - 263
+     - ``slot_y`` and ``slot_seq``, 8 x 22, the error stage (42), the ``can``
+       outputs (37), 255 in all
+     - ``slot_fresh`` (8)
+   * - Pass control
+     - 156
+     - step (38), wait (21), pass (21), per-slot armed bit, sequence bit
+       and pointer, 8 x 7, ``read_line`` (5), ``read_valid`` and
+       ``read_tap`` (6), window (5), 152 in all
+     - ``window_slot``, ``window_taken`` (4)
+   * - History
+     - 147
+     - ``X129`` file, 8 x 12, and the window message (51), 147 in all
+     -
+   * - Lanes
+     - 3 x 33
+     - each lane's sum (99)
+     -
+   * - Bank initialization
+     - 9
+     - 9
+     -
+   * - All
+     - 1,114
+     - 1,094 behind 153 gates, none with its multiplexer kept
+     - 20, in sets under 4 bits
+
+At the top 3,188 of the 3,490 register bits sit behind 81 RTL gates, 52 on
+pipeline stages and 29 on registers with a load enable.
+
+.. list-table:: RTL gates of gangkhar_ec on pipeline stages
+   :header-rows: 1
+   :widths: 16 24 32 28
+
+   * - Unit
+     - Gate
+     - Enable
+     - Registers (bits)
+   * - Inputs
+     - ``u_ref_in_gate``
+     - ``ref_valid`` and ``ready``
+     - ``ref_in_line``, ``ref_in_data`` (17)
+   * - Inputs
+     - ``u_rx_in_gate``
+     - ``rx_valid`` and ``ready``
+     - ``rx_in_line``, ``rx_in_data`` (19)
+   * - Bus stages
+     - ``g_bus[p].u_ref_gate``, one per partition
+     - ``ref_bus_load[p]``, which is ``ref_in_valid`` and
+       ``line[1:0] == p``
+     - ``ref_bus_slot[p]``, ``ref_bus_data[p]`` (15 each)
+   * - Bus stages
+     - ``g_bus[p].u_rx_gate``, one per partition
+     - ``rx_bus_load[p]``
+     - the ``rx`` bus stage of partition ``p`` (17 each)
+   * - Bus stages
+     - ``g_bus[p].u_upd_gate``, one per partition
+     - ``upd_bus_load[p]``
+     - the ``upd`` bus stage of partition ``p`` (58 each)
+   * - Bus stages
+     - ``g_win[p].u_win_gate``, one per partition
+     - ``part_win_valid[p]``
+     - ``win_slot``, ``win_x0``, ``win_x1``, ``win_x128``, ``win_x129`` of
+       partition ``p`` (51 each)
+   * - Outputs
+     - ``u_can_stage_gate``
+     - ``merge_valid``
+     - ``can_stage`` (40)
+   * - Outputs
+     - ``u_can_out_gate``
+     - ``can_stage_valid``, or reset
+     - ``can_line``, ``can_data`` (21)
+   * - Solver
+     - ``u_service1_gate``, ``u_service2_gate``
+     - ``error_start``, ``service_valid1``
+     - ``step_mag``, ``step_neg``, ``error_mag`` and the tag of stages 1
+       and 2 (74 each)
+   * - Solver
+     - ``g_tag[k].u_tag_gate``, k = 7 to 17
+     - ``tag_load[k]``: ``det``'s valid (7), the normalizer's
+       ``window_valid`` (8) and ``norm_valid`` (9), and the divider's
+       ``stage_second[0]`` to ``stage_second[7]`` (10 to 17)
+     - ``tag_line``, ``tag_seq``, ``tag_flag`` and ``bound_pipe`` of stage
+       ``k`` (23 each)
+   * - ``det``
+     - ``u_operand_gate``
+     - ``valid_in`` or ``a_valid``, both edges
+     - ``operand_x``, ``operand_y`` (62)
+   * - ``det``
+     - ``u_product_gate``
+     - ``a_valid`` or ``b_valid``, both edges
+     - ``square_low``, ``square_high``, ``step_low``, ``step_high`` (158)
+   * - Normalizer
+     - ``u_coarse_gate``, ``u_fine_gate``
+     - ``valid_in``, ``window_valid``
+     - ``windows``, ``coarse``, ``side`` (75), ``divisor``,
+       ``dividend0``, ``dividend1``, ``shift``, ``side_out`` (53)
+   * - Divider
+     - ``g_stage[s].u_stage_gate``, s = 0 to 7
+     - ``stage_valid[s]``, which at stage 0 is ``valid_in`` or
+       ``second_valid``, so both numerators' edges
+     - each stage's quotient slice, side, divisor and remainder (344 for the
+       eight)
+   * - Step
+     - ``u_message_gate``
+     - ``valid_in``
+     - the update message (60)
+   * - Noise estimators
+     - ``u_difference_gate``, ``u_step_gate``, ``u_mean_gate``
+     - ``valid_in``, ``difference_valid``, ``step_valid``
+     - the difference (82), step (76) and mean (52) stages
+   * - Correlation update
+     - ``u_stage1_gate``, ``u_stage2_gate``, ``u_stage3_gate``
+     - ``start``, ``stage1_valid``, ``stage2_valid``
+     - stages 1 to 3 (53, 79, 66)
+
+.. list-table:: RTL gates of gangkhar_ec on registers with a load enable
+   :header-rows: 1
+   :widths: 16 24 32 28
+
+   * - Unit
+     - Gate
+     - Enable
+     - Registers (bits)
+   * - Error queue
+     - ``g_entry[i].u_entry_gate``, i = 0 to 3
+     - ``in_valid`` and ``write_pointer == i``, from registers and wider
+       than the push
+     - ``entry[i]`` (40 each)
+   * - Correlation update
+     - ``g_hold[p].u_hold_gate``, one per partition
+     - ``win_valid[p]``
+     - ``hold_slot`` and ``hold_x*`` of partition ``p`` (51 each)
+   * - Correlation update
+     - ``g_hold[p].u_age_gate``, one per partition
+     - ``win_valid[p]``, or ``hold_valid[p]`` and not ``hold_age[p][4]``,
+       or reset
+     - ``hold_age[p]`` (5 each)
+   * - ``det``
+     - ``u_message_gate``
+     - ``valid_in``
+     - ``operand_s``, ``a_hold``, ``delta_taken``, ``s_neg``, ``b_neg`` (53)
+   * - ``det``
+     - ``u_b_sum_gate``, ``u_c_sum_gate``
+     - ``b_valid``, ``c_valid``
+     - ``bb``, ``n1_mag``, ``n0_neg``, ``n1_neg`` (112), ``det``,
+       ``n0_mag`` (110)
+   * - Divider
+     - ``u_second_gate``
+     - ``valid_in``
+     - ``second_divisor``, ``second_dividend``, ``second_side`` (38)
+   * - Divider
+     - ``u_first_gate``
+     - ``stage_valid[8]`` and not ``stage_second[8]``
+     - ``first_quotient`` (15)
+   * - Noise estimators
+     - ``u_result_gate``
+     - ``mean_valid``
+     - ``line_out``, ``mean_out``, ``bound_out`` (45)
+   * - Solver
+     - ``u_restart_gate``
+     - ``restart_all`` or ``error_start``, or reset
+     - ``restart`` (32)
+   * - Top initialization
+     - ``u_walk_gate``
+     - not ``done``, or reset
+     - ``address``, ``done`` (7)
+   * - Register file
+     - ``u_bound_gate``, ``u_noise_gate``, ``u_hold_low_gate``,
+       ``u_hold_high_gate``, ``u_ram_address_gate``
+     - a write to the register's address, or reset
+     - ``bound_fixed`` (16), ``noise_rate`` and ``noise_mult`` (10),
+       ``adapt_hold[15:0]`` (16), ``adapt_hold[31:16]`` (16),
+       ``ram_select`` and ``ram_word`` (7)
+   * - Register file
+     - ``u_snapshot_gate``
+     - ``ram_data_valid``, or reset
+     - ``snapshot`` (48)
+   * - Register core
+     - ``u_read_gate``
+     - ``access_done``
+     - ``read_hold`` (16)
+   * - Register port (``reg_clk``)
+     - ``u_accept_gate``, ``u_complete_gate``
+     - ``accept``, ``complete``
+     - ``hold_write``, ``hold_address``, ``hold_wdata`` (25), ``reg_rdata``
+       (16)
+
+The solver's ``restart`` bits are an example of the second rule. A release of
+the fixed bound sets them all and each line's error message clears its own,
+so their gate opens on either condition and their multiplexers stay.
+
+Registers left ungated
+----------------------
+
+These registers stay on the ungated tree in the partition:
+
+* The tag pipeline (``tag_tap``, ``tag_slot``, ``tag_seq``, 99 bits). It
+  loads on every edge, and passes run back to back, so its gate would never
+  close.
+* The history's sample and tail registers and the lanes' delayed,
+  coefficient-used and filter registers, which are busy on every edge of a
+  pass.
+* The bank read registers (the history's ``read_word`` and the lanes'
+  ``coef_read``). The read leaves them about 1.35 ns of the cycle at the slow
+  corner (`Known risks`_), so they stay on the ungated tree, where their skew
+  is held.
+* Every valid, flag and status bit that has a set and a clear of its own
+  (DR-44), and the 20 bits that synthesis leaves in sets under 4 bits.
+
+At the top they are the valid bits (about 70, each set and cleared on its
+own), the status bus, status and ready registers (33, levels that can change
+on any edge) and the RAM read registers ``corr_word`` and ``noise_word``
+(128), which load on every edge. The tag stages 3 to 6 through ``det``
+(7 bits each), the read selects (2), the reset synchronizers and stages, the
+``ec_sync`` synchronizers, ``rx_age``, the error queue's pointers and count,
+the handshake's state machines and the register file's single bits and
+pulses (``bound_fixed_enable``, ``delta_exponent``, ``adapt_hold_all``,
+``overrun``, ``ram_request``, ``restart_all``, ``status_clear``) stay
+ungated as well.
+
+The can outputs between samples
+-------------------------------
+
+The top's ``can`` stage and output registers are gated like the other
+stages. Between cancelled samples ``can_line`` and ``can_data`` therefore
+hold the last sample, where release 1.3 drove the merge's zero. The interface
+gives them no meaning while ``can_valid`` is low, so nothing at the ports
+changes that a receiver may use. Their gate also opens in reset, so they are
+zero until the first sample and no unknown reaches a port.
+
 Power grid and IR drop
 ======================
 
@@ -1629,6 +2180,7 @@ adaptation hold added 230 cells to the routed top as an ECO, and 363 with the
 repair's buffers. Release 1.2's top, with the hold and the settings taken once
 per message, synthesizes to 20,766 cells. Release 1.3 adds no cell, because it
 reconnects spare cells that the release 1.2 top already holds.
+Release 1.4 adds clock gates at both levels (`Clock gates`_).
 
 Changes after the freeze
 ========================
@@ -1659,6 +2211,14 @@ Changes after the freeze
        hold`_), ID 0xEC04. Made in the top alone, as a metal-only ECO on the
        routed release 1.2 top with its spare cells. The partition is release
        1.2's.
+   * - 1.4
+     - 022
+     - An all-layer revision of both levels. Release 1.3 is folded into the
+       sources, registers that hold are clock gated at both levels
+       (`Power`_), and every spare flop sits on a clock leaf and a reset net
+       with room for one more load (`Spare cells`_). The function is release
+       1.3's, and the ID stays 0xEC04, since it names the register map and
+       the function, not the layout.
 
 A change after release is made as an ECO on the released database when the
 levels around it must keep what they have: the released views that
@@ -1720,6 +2280,14 @@ netlist, and the bench, RTL and gate-level checks run on the patched copies.
 The frozen check holds the base layers, ports, pins, pin order and outline to
 release 1.2's final layout, with goals of zero cells added, removed, resized
 and moved. The limits are the top's locked ones. Run 021 has the figures.
+
+Release 1.4 is a rebuild of both levels. It folds release 1.3's RTL and model
+patches into ``rtl/`` and ``model/`` and its benches into ``tb/``, and the
+testbench was locked as release 1.3's before any power work, so every bench
+run judges release 1.3's function. The metal-only ECO stages and their
+configuration have left the main branch, and release 1.3 stays buildable
+from its own commit. Run 022 holds the release 1.3 power figures that
+release 1.4 is judged against, and the release run will hold release 1.4's.
 
 Known risks
 ===========
