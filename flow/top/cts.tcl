@@ -263,6 +263,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [concat $tap_nets reg_clk $gated_nets] \
   -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
+  -sink_clustering_buffer $cts_leaf_buffer \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Fanout of the clock nets

@@ -225,6 +225,12 @@ set balance_rounds 8
 set cts_cluster_size 8
 set cts_max_skew 0.10
 
+# Leaves of eight sinks take the smallest buffer, as in the partition. With
+# the tree builder's own choice they were sg13g2_buf_8, whose 457 cells took
+# 2.1 of the clock's 6.8 mW in the virus once the gates were in, and the
+# leaves are short enough for the small buffer to keep the clock slew limit.
+set cts_leaf_buffer sg13g2_buf_2
+
 # Timing repair after the tree
 # Stages from the tree on time the slow and the fast corner together. Hold into the
 # SRAM inputs wants 0.1 ns of margin.
