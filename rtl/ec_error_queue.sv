@@ -18,7 +18,7 @@ module ec_error_queue
 
   localparam int DEPTH = 4;
 
-  error_message_t entry [DEPTH];
+  error_message_t [DEPTH-1:0] entry;
   logic [1:0] read_pointer;
   logic [1:0] write_pointer;
   logic [2:0] count;
