@@ -161,3 +161,36 @@ partition-spares-picture: partition-final
 	grep '^picture:' $(PART_DIR)/spares_picture.log
 	mkdir -p doc/images
 	convert $(PART_DIR)/final_spares.png -resize 1400x -colors 128 doc/images/ec_partition_spares.png
+
+# Clock gates of the routed partition: the worst paths into their enables at
+# each mode and corner, the clock tree's figures, and a picture with every
+# gate boxed and the gated registers highlighted
+.PHONY: partition-gate-timing partition-clock-report partition-gates-picture partition-gates-doc-picture
+part_report = LEVEL=partition MODE=$(2) CORNER=$(3) PART_BUILD=$(abspath $(PART_DIR)) \
+    $(PNR) flow/common/$(1).tcl > $(PART_DIR)/$(1)_$(2)_$(3).log 2>&1 || { tail -20 $(PART_DIR)/$(1)_$(2)_$(3).log; exit 1; }
+
+partition-gate-timing: partition-final-parasitics
+	@for mode in func capture; do \
+	    for corner in slow fast; do \
+	        $(call part_report,gate_timing,$${mode},$${corner}); \
+	    done; \
+	done
+	@cat $(PART_DIR)/reports/gate_timing_{func,capture}_{slow,fast}.summary > $(PART_DIR)/gate_timing.txt
+	@cat $(PART_DIR)/gate_timing.txt
+
+partition-clock-report: partition-final-parasitics
+	@for corner in slow typ; do \
+	    $(call part_report,clock_tree,func,$${corner}); \
+	done
+	@{ cat $(PART_DIR)/reports/clock_tree_slow.txt; grep '^insertion' $(PART_DIR)/reports/clock_tree_typ.txt; } > $(PART_DIR)/clock_tree.txt
+	@cat $(PART_DIR)/clock_tree.txt
+
+partition-gates-picture: partition-final
+	LEVEL=partition DEF=$(abspath $(PART_DIR)/final.def) OUT=$(abspath $(PART_DIR)/gates.png) WIDTH=2800 BOX=10 \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui -exit flow/common/gates_picture.tcl > $(PART_DIR)/gates_picture.log 2>&1 \
+	    || { tail -5 $(PART_DIR)/gates_picture.log; exit 1; }
+	@grep '^picture:' $(PART_DIR)/gates_picture.log
+
+partition-gates-doc-picture: partition-gates-picture
+	mkdir -p doc/images
+	convert $(PART_DIR)/gates.png -resize 1400x -colors 128 doc/images/ec_partition_gates.png

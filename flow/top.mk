@@ -157,3 +157,36 @@ top-spares-picture: top-final
 	AREA="3150 0 4450 827.82" WIDTH=1600 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui -exit flow/common/spares_picture.tcl \
 	    > $(TOP_DIR)/spares_column_picture.log 2>&1 || { tail -5 $(TOP_DIR)/spares_column_picture.log; exit 1; }
 	convert $(TOP_DIR)/final_spares_column.png -colors 128 doc/images/gangkhar_ec_spares_column.png
+
+# Clock gates of the routed strip: the worst paths into their enables at each
+# mode and corner, the clock tree's figures, and a picture with every gate
+# boxed and the gated registers highlighted
+.PHONY: top-gate-timing top-clock-report top-gates-picture top-gates-doc-picture
+top_report = LEVEL=top MODE=$(2) CORNER=$(3) TOP_BUILD_DIR=$(abspath $(TOP_DIR)) \
+    $(PNR) flow/common/$(1).tcl > $(TOP_DIR)/$(1)_$(2)_$(3).log 2>&1 || { tail -20 $(TOP_DIR)/$(1)_$(2)_$(3).log; exit 1; }
+
+top-gate-timing: top-final-parasitics
+	@for mode in func capture; do \
+	    for corner in slow fast; do \
+	        $(call top_report,gate_timing,$${mode},$${corner}); \
+	    done; \
+	done
+	@cat $(TOP_DIR)/reports/gate_timing_{func,capture}_{slow,fast}.summary > $(TOP_DIR)/gate_timing.txt
+	@cat $(TOP_DIR)/gate_timing.txt
+
+top-clock-report: top-final-parasitics
+	@for corner in slow typ; do \
+	    $(call top_report,clock_tree,func,$${corner}); \
+	done
+	@{ cat $(TOP_DIR)/reports/clock_tree_slow.txt; grep '^insertion' $(TOP_DIR)/reports/clock_tree_typ.txt; } > $(TOP_DIR)/clock_tree.txt
+	@cat $(TOP_DIR)/clock_tree.txt
+
+top-gates-picture: top-final
+	LEVEL=top TOP_BUILD_DIR=$(abspath $(TOP_DIR)) DEF=$(abspath $(TOP_DIR)/final.def) OUT=$(abspath $(TOP_DIR)/gates.png) \
+	WIDTH=4000 BOX=10 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui -exit flow/common/gates_picture.tcl > $(TOP_DIR)/gates_picture.log 2>&1 \
+	    || { tail -5 $(TOP_DIR)/gates_picture.log; exit 1; }
+	@grep '^picture:' $(TOP_DIR)/gates_picture.log
+
+top-gates-doc-picture: top-gates-picture
+	mkdir -p doc/images
+	convert $(TOP_DIR)/gates.png -resize 1600x -colors 128 doc/images/gangkhar_ec_gates.png
