@@ -64,3 +64,14 @@ reason = "Scan flops are swapped in after the floorplan and stitched after a fir
 what = "unread_input"
 names = ["test_mode"]
 reason = "The partition keeps test_mode in its port list for the integration; the resets that test mode holds off are synchronized in the top."
+
+# Every RTL clock gate opens on exactly the edges its stage loads, counted
+# against the samples and messages that pass the ports. The deadline run
+# also puts a message one edge ahead of its slot's pass start.
+[[extra_bench]]
+top = "gangkhar_ec_gating_tb"
+files = ["rtl/ec_pkg.sv", "rtl/ec_sync.sv", "rtl/ec_reset_sync.sv", "rtl/ec_reset_stage.sv", "rtl/ec_ram_1p64x64.sv",
+         "rtl/ec_corr_update.sv", "rtl/ec_det.sv", "rtl/ec_divider.sv", "rtl/ec_error_queue.sv", "rtl/ec_noise.sv",
+         "rtl/ec_normalize.sv", "rtl/ec_reg_core.sv", "rtl/ec_reg_port.sv", "rtl/ec_regfile.sv", "rtl/ec_solver.sv",
+         "rtl/ec_step.sv", "rtl/ec_top_init.sv", "rtl/gangkhar_ec.sv", "tb/gangkhar_ec_tb.sv", "tb/gangkhar_ec_gating_tb.sv"]
+plusargs = ["+test=traffic", "+test=deadline"]

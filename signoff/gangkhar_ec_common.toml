@@ -132,3 +132,10 @@ plusargs = ["+test=hold_all_traffic", "+test=hold_all_edges", "+test=hold_all_li
 top = "gangkhar_ec_exact_edges_tb"
 files = ["tb/gangkhar_ec_exact_edges_tb.sv"]
 plusargs = ["+test=ready_edge", "+test=urgent_window"]
+
+# Every RTL clock gate opens on exactly the edges its stage loads, counted
+# against the samples and messages that pass the ports
+[[extra_bench]]
+top = "gangkhar_ec_gating_tb"
+files = ["tb/gangkhar_ec_tb.sv", "tb/gangkhar_ec_gating_tb.sv"]
+plusargs = ["+test=traffic", "+test=deadline"]

@@ -1,0 +1,386 @@
+// Clock gates against the events that load their registers, around the main bench
+`timescale 1ns/1ps
+
+module gangkhar_ec_gating_tb;
+
+  gangkhar_ec_tb bench ();
+
+  localparam int PARTITIONS = 4;
+  localparam int HISTORY = 8;
+  localparam int SETTLE_EDGES = 16;
+  localparam int PASS_EDGES = 32;
+  localparam int PASSES_IN_FLIGHT = 2;
+
+  // Gates by number
+  localparam int REF_IN = 0;
+  localparam int RX_IN = 1;
+  localparam int CAN_STAGE = 2;
+  localparam int CAN_OUT = 3;
+  localparam int BUS_REF = 4;
+  localparam int BUS_RX = 8;
+  localparam int BUS_UPD = 12;
+  localparam int WINDOW = 16;
+  localparam int HOLD = 20;
+  localparam int SERVICE1 = 24;
+  localparam int SERVICE2 = 25;
+  localparam int CORR_STAGE1 = 26;
+  localparam int CORR_STAGE2 = 27;
+  localparam int CORR_STAGE3 = 28;
+  localparam int NOISE_DIFFERENCE = 29;
+  localparam int NOISE_STEP = 30;
+  localparam int NOISE_MEAN = 31;
+  localparam int NOISE_RESULT = 32;
+  localparam int DET_OPERAND = 33;
+  localparam int DET_PRODUCT = 34;
+  localparam int DET_MESSAGE = 35;
+  localparam int DET_B_SUM = 36;
+  localparam int DET_C_SUM = 37;
+  localparam int NORM_COARSE = 38;
+  localparam int NORM_FINE = 39;
+  localparam int DIVIDER_STAGE = 40;
+  localparam int DIVIDER_STAGES = 8;
+  localparam int DIVIDER_SECOND = 48;
+  localparam int DIVIDER_FIRST = 49;
+  localparam int TAG = 50;
+  localparam int TAG_FIRST = 7;
+  localparam int TAG_LAST = 17;
+  localparam int STEP_MESSAGE = 61;
+  localparam int QUEUE_ENTRY = 62;
+  localparam int QUEUE_ENTRIES = 4;
+  localparam int PART_REF = 66;
+  localparam int PART_RX = 70;
+  localparam int PART_MESSAGE = 74;
+  localparam int PAIR = 78;
+  localparam int TOTAL = 82;
+  localparam int SNAPSHOT = 86;
+  localparam int GATES = 87;
+  localparam logic [7:0] ADDR_RAM_DATA0 = 8'h11;
+
+  // The mutant check simulates a flattened copy of the design, in which only
+  // the kit's cells keep their names. So every gate is watched through a probe
+  // bound into its gate cell, and found by the name that the probe reports.
+  bind sg13g2_slgcp_1 gangkhar_ec_gate_probe probe (.CLK(CLK), .GATE(GATE), .SCE(SCE));
+
+  string gate_name [GATES];
+  bit gate_found [GATES];
+  logic gate_open [GATES];
+
+  function automatic string plain_name(input string path);
+    string name;
+    int start;
+    name = "";
+    for (int i = 0; i < path.len(); i++)
+      if (path[i] != "\\" && path[i] != " ")
+        name = {name, string'(path[i])};
+    start = -1;
+    for (int i = 0; i + 5 <= name.len() && start < 0; i++)
+      if (name.substr(i, i + 4) == ".dut.")
+        start = i + 5;
+    if (start < 0)
+      return "";
+    for (int i = name.len() - 7; i >= start; i--)
+      if (name.substr(i, i + 6) == ".u_cell")
+        return name.substr(start, i - 1);
+    return "";
+  endfunction
+
+  function automatic int gate_number(input string path);
+    string name;
+    name = plain_name(path);
+    for (int g = 0; g < GATES; g++)
+      if (gate_name[g] == name)
+        return g;
+    return -1;
+  endfunction
+
+  initial begin
+    gate_name[REF_IN] = "u_ref_in_gate";
+    gate_name[RX_IN] = "u_rx_in_gate";
+    gate_name[CAN_STAGE] = "u_can_stage_gate";
+    gate_name[CAN_OUT] = "u_can_out_gate";
+    for (int p = 0; p < PARTITIONS; p++) begin
+      gate_name[BUS_REF + p] = $sformatf("g_bus[%0d].u_ref_gate", p);
+      gate_name[BUS_RX + p] = $sformatf("g_bus[%0d].u_rx_gate", p);
+      gate_name[BUS_UPD + p] = $sformatf("g_bus[%0d].u_upd_gate", p);
+      gate_name[WINDOW + p] = $sformatf("g_win[%0d].u_win_gate", p);
+      gate_name[HOLD + p] = $sformatf("u_solver.u_corr_update.g_hold[%0d].u_hold_gate", p);
+      gate_name[PART_REF + p] = $sformatf("u_part%0d.u_pass_control.u_ref_gate", p);
+      gate_name[PART_RX + p] = $sformatf("u_part%0d.u_error_former.u_rx_gate", p);
+      gate_name[PART_MESSAGE + p] = $sformatf("u_part%0d.u_update_store.u_message_gate", p);
+      gate_name[PAIR + p] = $sformatf("u_part%0d.u_lane_sum.u_pair_gate", p);
+      gate_name[TOTAL + p] = $sformatf("u_part%0d.u_lane_sum.u_total_gate", p);
+    end
+    gate_name[SERVICE1] = "u_solver.u_service1_gate";
+    gate_name[SERVICE2] = "u_solver.u_service2_gate";
+    gate_name[CORR_STAGE1] = "u_solver.u_corr_update.u_stage1_gate";
+    gate_name[CORR_STAGE2] = "u_solver.u_corr_update.u_stage2_gate";
+    gate_name[CORR_STAGE3] = "u_solver.u_corr_update.u_stage3_gate";
+    gate_name[NOISE_DIFFERENCE] = "u_solver.u_noise.u_difference_gate";
+    gate_name[NOISE_STEP] = "u_solver.u_noise.u_step_gate";
+    gate_name[NOISE_MEAN] = "u_solver.u_noise.u_mean_gate";
+    gate_name[NOISE_RESULT] = "u_solver.u_noise.u_result_gate";
+    gate_name[DET_OPERAND] = "u_solver.u_det.u_operand_gate";
+    gate_name[DET_PRODUCT] = "u_solver.u_det.u_product_gate";
+    gate_name[DET_MESSAGE] = "u_solver.u_det.u_message_gate";
+    gate_name[DET_B_SUM] = "u_solver.u_det.u_b_sum_gate";
+    gate_name[DET_C_SUM] = "u_solver.u_det.u_c_sum_gate";
+    gate_name[NORM_COARSE] = "u_solver.u_normalize.u_coarse_gate";
+    gate_name[NORM_FINE] = "u_solver.u_normalize.u_fine_gate";
+    for (int s = 0; s < DIVIDER_STAGES; s++)
+      gate_name[DIVIDER_STAGE + s] = $sformatf("u_solver.u_divider.g_stage[%0d].u_stage_gate", s);
+    gate_name[DIVIDER_SECOND] = "u_solver.u_divider.u_second_gate";
+    gate_name[DIVIDER_FIRST] = "u_solver.u_divider.u_first_gate";
+    for (int k = TAG_FIRST; k <= TAG_LAST; k++)
+      gate_name[TAG + k - TAG_FIRST] = $sformatf("u_solver.g_tag[%0d].u_tag_gate", k);
+    gate_name[STEP_MESSAGE] = "u_solver.u_step.u_message_gate";
+    for (int i = 0; i < QUEUE_ENTRIES; i++)
+      gate_name[QUEUE_ENTRY + i] = $sformatf("u_solver.u_queue.g_entry[%0d].u_entry_gate", i);
+    gate_name[SNAPSHOT] = "u_regfile.u_snapshot_gate";
+  end
+
+  // Failure
+  int edge_count = 0;
+
+  task automatic fail(input string message);
+    $display("BENCH FAIL: %s (gating, core edge %0d)", message, edge_count);
+    $fatal(1, "gating check failed");
+  endtask
+
+  // Port events at each rising edge, taken as the design takes them. The
+  // bench offers random references and samples only while the core is in
+  // reset or initializing, and the design must take none of them.
+  logic core_up;
+  logic ref_taken;
+  logic [1:0] ref_partition;
+  logic rx_taken;
+  logic [1:0] rx_partition;
+  logic can_seen;
+  logic [1:0] can_partition;
+
+  always @(posedge bench.core_clk) begin
+    core_up <= bench.core_rst_n;
+    ref_taken <= bench.ref_valid && bench.replay_on;
+    ref_partition <= bench.ref_line[1:0];
+    rx_taken <= bench.rx_valid && bench.replay_on;
+    rx_partition <= bench.rx_line[1:0];
+    can_seen <= bench.can_valid === 1'b1;
+    can_partition <= bench.can_line[1:0];
+  end
+
+  // Register port reads that fetch a RAM word, one new request each
+  int ram_reads = 0;
+  logic request_before = 1'b0;
+
+  always @(posedge bench.reg_clk) begin
+    if (checking && bench.reg_req === 1'b1 && !request_before && bench.reg_we === 1'b0 && bench.reg_addr == ADDR_RAM_DATA0)
+      ram_reads++;
+    request_before = bench.reg_req === 1'b1;
+  end
+
+  // Histories and counts, bit k of a history being k edges back
+  logic [HISTORY-1:0] opened [GATES];
+  logic [HISTORY-1:0] ref_history [PARTITIONS];
+  logic [HISTORY-1:0] rx_history [PARTITIONS];
+  logic [HISTORY-1:0] can_history;
+  int opens [GATES];
+  int refs [PARTITIONS];
+  int cans [PARTITIONS];
+  int messages = 0;
+  int last_pair [PARTITIONS];
+  int up_edges = 0;
+  bit checking = 1'b0;
+
+  initial begin
+    for (int g = 0; g < GATES; g++) begin
+      opened[g] = '0;
+      opens[g] = 0;
+    end
+    for (int p = 0; p < PARTITIONS; p++) begin
+      ref_history[p] = '0;
+      rx_history[p] = '0;
+      refs[p] = 0;
+      cans[p] = 0;
+      last_pair[p] = -PASS_EDGES;
+    end
+    can_history = '0;
+  end
+
+  // Everything sampled at a rising edge is settled by the falling edge that follows.
+  always @(negedge bench.core_clk) begin
+    edge_count++;
+    up_edges = core_up === 1'b1 ? up_edges + 1 : 0;
+    if (!checking && up_edges > SETTLE_EDGES) begin
+      for (int g = 0; g < GATES; g++)
+        if (!gate_found[g])
+          fail($sformatf("no clock gate %s in the design", gate_name[g]));
+      checking = 1'b1;
+    end
+    if (up_edges == 0)
+      checking = 1'b0;
+
+    for (int g = 0; g < GATES; g++)
+      opened[g] = {opened[g][HISTORY-2:0], gate_open[g] === 1'b1};
+    for (int p = 0; p < PARTITIONS; p++) begin
+      ref_history[p] = {ref_history[p][HISTORY-2:0], ref_taken === 1'b1 && ref_partition == 2'(p)};
+      rx_history[p] = {rx_history[p][HISTORY-2:0], rx_taken === 1'b1 && rx_partition == 2'(p)};
+    end
+    can_history = {can_history[HISTORY-2:0], can_seen === 1'b1};
+
+    if (checking)
+      check_edge();
+  end
+
+  task automatic check_edge();
+    for (int g = 0; g < GATES; g++)
+      if (opened[g][0])
+        opens[g]++;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (ref_history[p][0])
+        refs[p]++;
+      if (can_history[0] && can_partition == 2'(p))
+        cans[p]++;
+    end
+    if (opened[CAN_STAGE][0])
+      messages++;
+
+    // Input registers and bus stages, on the edges that take a sample
+    edge_rule(REF_IN, ref_history[0][0] | ref_history[1][0] | ref_history[2][0] | ref_history[3][0], "a reference taken at the port");
+    edge_rule(RX_IN, rx_history[0][0] | rx_history[1][0] | rx_history[2][0] | rx_history[3][0], "a received sample taken at the port");
+    for (int p = 0; p < PARTITIONS; p++) begin
+      edge_rule(BUS_REF + p, ref_history[p][1], $sformatf("a reference to partition %0d one edge before", p));
+      edge_rule(BUS_RX + p, rx_history[p][1], $sformatf("a received sample for partition %0d one edge before", p));
+      edge_rule(PART_REF + p, ref_history[p][2], "its reference two edges before");
+      edge_rule(PART_RX + p, rx_history[p][2], "its received sample two edges before");
+      edge_rule(PART_MESSAGE + p, opened[BUS_UPD + p][1], "its update bus stage one edge before");
+      edge_rule(TOTAL + p, opened[PAIR + p][1], "its pair stage one edge before");
+      edge_rule(HOLD + p, opened[WINDOW + p][1], "the window bus stage one edge before");
+    end
+
+    // Cancelled samples, two and one edges ahead of the port
+    if (opened[CAN_STAGE][2] != can_history[0])
+      fail($sformatf("%s opened %0d two edges before can_valid %0d", gate_name[CAN_STAGE], opened[CAN_STAGE][2], can_history[0]));
+    if (opened[CAN_OUT][1] != can_history[0])
+      fail($sformatf("%s opened %0d one edge before can_valid %0d", gate_name[CAN_OUT], opened[CAN_OUT][1], can_history[0]));
+
+    // One pass a reference, and passes at least a pass apart
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (opened[PAIR + p][0]) begin
+        if (edge_count - last_pair[p] < PASS_EDGES)
+          fail($sformatf("%s opened %0d edges after its last opening, less than a pass", gate_name[PAIR + p], edge_count - last_pair[p]));
+        last_pair[p] = edge_count;
+      end
+      behind(gate_name[PAIR + p], opens[PAIR + p], refs[p], PASSES_IN_FLIGHT, "references to its partition");
+      behind(gate_name[WINDOW + p], opens[WINDOW + p], refs[p], PASSES_IN_FLIGHT, "references to its partition");
+      behind(gate_name[BUS_UPD + p], opens[BUS_UPD + p], cans[p], cans[p], "cancelled samples of its partition");
+    end
+
+    // Window processing, one stage after another
+    behind(gate_name[CORR_STAGE1], opens[CORR_STAGE1], window_opens(), PARTITIONS + 1, "window messages");
+    edge_rule(CORR_STAGE2, opened[CORR_STAGE1][1], "the first window stage one edge before");
+    edge_rule(CORR_STAGE3, opened[CORR_STAGE2][1], "the second window stage one edge before");
+
+    // Error messages through the solver: once a message, or on both edges of a two-edge stage
+    edge_rule(SERVICE2, opened[SERVICE1][1], "the first service stage one edge before");
+    behind("the error queue's entry gates", queue_opens(), messages, 1, "merged cancelled samples");
+    behind(gate_name[SNAPSHOT], opens[SNAPSHOT], ram_reads, 1, "reads of RAM_DATA0");
+    for (int g = SERVICE1; g < GATES; g++)
+      if (per_message(g) > 0)
+        behind(gate_name[g], opens[g], per_message(g) * messages, per_message(g) * messages, "openings for the merged cancelled samples");
+  endtask
+
+  // A gate opens exactly on the edges where its stage takes data.
+  task automatic edge_rule(input int gate, input logic loads, input string cause);
+    if (opened[gate][0] && !loads)
+      fail($sformatf("%s is open on an edge without %s", gate_name[gate], cause));
+    if (!opened[gate][0] && loads)
+      fail($sformatf("%s is closed on an edge with %s", gate_name[gate], cause));
+  endtask
+
+  // A gate never opens more often than its cause allows, and falls at most so far behind.
+  task automatic behind(input string gate, input int count, input int allowed, input int lag, input string cause);
+    if (count > allowed)
+      fail($sformatf("%s opened %0d times for %0d %s", gate, count, allowed, cause));
+    if (allowed - count > lag)
+      fail($sformatf("%s opened %0d times, %0d behind %0d %s", gate, count, allowed - count, allowed, cause));
+  endtask
+
+  function automatic int window_opens();
+    return opens[WINDOW] + opens[WINDOW + 1] + opens[WINDOW + 2] + opens[WINDOW + 3];
+  endfunction
+
+  // One entry takes each message, so only the sum over the entries is fixed.
+  function automatic int queue_opens();
+    return opens[QUEUE_ENTRY] + opens[QUEUE_ENTRY + 1] + opens[QUEUE_ENTRY + 2] + opens[QUEUE_ENTRY + 3];
+  endfunction
+
+  // Openings of a solver gate for each error message
+  function automatic int per_message(input int gate);
+    if (gate == DET_OPERAND || gate == DET_PRODUCT || (gate >= DIVIDER_STAGE && gate < DIVIDER_STAGE + DIVIDER_STAGES))
+      return 2;
+    if (gate == SERVICE1 || gate == SERVICE2 || (gate >= NOISE_DIFFERENCE && gate <= NOISE_RESULT) || gate == DET_MESSAGE
+        || gate == DET_B_SUM || gate == DET_C_SUM || gate == NORM_COARSE || gate == NORM_FINE || gate == DIVIDER_SECOND
+        || gate == DIVIDER_FIRST || (gate >= TAG && gate <= TAG + TAG_LAST - TAG_FIRST) || gate == STEP_MESSAGE)
+      return 1;
+    return 0;
+  endfunction
+
+  // Totals once the run has drained: the bench's last reads leave every pass and message time to finish.
+  // A run that stopped in mid-replay has failed already, and its totals are left alone.
+  final begin
+    if (bench.replay_on)
+      $display("gating: totals not judged, the run stopped in mid-replay");
+    else
+      check_totals();
+  end
+
+  function automatic void check_totals();
+    bit good;
+    good = checking;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      good &= total_rule(gate_name[PAIR + p], opens[PAIR + p], refs[p], "references");
+      good &= total_rule(gate_name[WINDOW + p], opens[WINDOW + p], refs[p], "references");
+      good &= total_rule(gate_name[BUS_UPD + p], opens[BUS_UPD + p], cans[p], "cancelled samples");
+    end
+    good &= total_rule(gate_name[CORR_STAGE1], opens[CORR_STAGE1], window_opens(), "window messages");
+    good &= total_rule("the error queue's entry gates", queue_opens(), messages, "merged cancelled samples");
+    good &= total_rule(gate_name[SNAPSHOT], opens[SNAPSHOT], ram_reads, "reads of RAM_DATA0");
+    for (int g = SERVICE1; g < GATES; g++)
+      if (per_message(g) > 0)
+        good &= total_rule(gate_name[g], opens[g], per_message(g) * messages, "openings for the merged cancelled samples");
+    if (!checking)
+      $display("BENCH FAIL: the gating checks never started");
+    $display("gating: %0d references, %0d cancelled samples, %0d RAM word reads, %0d gates checked: %s",
+             refs[0] + refs[1] + refs[2] + refs[3], messages, ram_reads, GATES, good ? "pass" : "fail");
+  endfunction
+
+  function automatic bit total_rule(input string gate, input int count, input int expected, input string cause);
+    if (count == expected)
+      return 1'b1;
+    $display("BENCH FAIL: %s opened %0d times for %0d %s (gating)", gate, count, expected, cause);
+    return 1'b0;
+  endfunction
+
+endmodule
+
+// Reports the enable of one gate cell at each rising edge of its clock
+module gangkhar_ec_gate_probe (
+  input logic CLK,
+  input logic GATE,
+  input logic SCE
+);
+
+  int number = -1;
+
+  // After the names are filled in, well before the first clock edge
+  initial begin
+    #1;
+    number = gangkhar_ec_gating_tb.gate_number($sformatf("%m"));
+    if (number >= 0)
+      gangkhar_ec_gating_tb.gate_found[number] = 1'b1;
+  end
+
+  always @(posedge CLK)
+    if (number >= 0)
+      gangkhar_ec_gating_tb.gate_open[number] <= GATE | SCE;
+
+endmodule
