@@ -134,8 +134,10 @@ files = ["tb/gangkhar_ec_exact_edges_tb.sv"]
 plusargs = ["+test=ready_edge", "+test=urgent_window"]
 
 # Every RTL clock gate opens on exactly the edges its stage loads, counted
-# against the samples and messages that pass the ports
+# against the samples, messages and register transfers that pass the ports.
+# The register port run writes every settings register and makes error
+# messages wait behind each other and behind urgent windows.
 [[extra_bench]]
 top = "gangkhar_ec_gating_tb"
 files = ["tb/gangkhar_ec_tb.sv", "tb/gangkhar_ec_gating_tb.sv"]
-plusargs = ["+test=traffic", "+test=deadline"]
+plusargs = ["+test=traffic", "+test=deadline", "+test=regport"]

@@ -10,6 +10,15 @@ module gangkhar_ec_gating_tb;
   localparam int SETTLE_EDGES = 16;
   localparam int PASS_EDGES = 32;
   localparam int PASSES_IN_FLIGHT = 2;
+  localparam int LANES = 3;
+  localparam int LANE_HISTORY = 48;
+  localparam int FIRST_TAP_TO_PAIR = 39;
+  localparam int LAST_TAP_TO_PAIR = 8;
+  localparam int LAST_DRAIN_TO_PAIR = 5;
+  localparam int DRAIN_EDGES = 3;
+  localparam int AGE_RUN = 17;
+  localparam int INIT_EDGES = 264;
+  localparam int REG_RESET_EDGES = 4;
 
   // Gates by number
   localparam int REF_IN = 0;
@@ -53,8 +62,19 @@ module gangkhar_ec_gating_tb;
   localparam int PAIR = 78;
   localparam int TOTAL = 82;
   localparam int SNAPSHOT = 86;
-  localparam int GATES = 87;
+  localparam int LANE_UPDATE = 87;
+  localparam int AGE = 99;
+  localparam int RESTART = 103;
+  localparam int WALK = 104;
+  localparam int SETTINGS = 105;
+  localparam int SETTINGS_GATES = 5;
+  localparam int READ = 110;
+  localparam int ACCEPT = 111;
+  localparam int COMPLETE = 112;
+  localparam int GATES = 113;
+  localparam logic [7:0] ADDR_CONTROL = 8'h01;
   localparam logic [7:0] ADDR_RAM_DATA0 = 8'h11;
+  localparam logic [7:0] SETTINGS_ADDRESS [SETTINGS_GATES] = '{8'h02, 8'h03, 8'h06, 8'h07, 8'h10};
 
   // The mutant check simulates a flattened copy of the design, in which only
   // the kit's cells keep their names. So every gate is watched through a probe
@@ -64,6 +84,7 @@ module gangkhar_ec_gating_tb;
   string gate_name [GATES];
   bit gate_found [GATES];
   logic gate_open [GATES];
+  int opens [GATES];
 
   function automatic string plain_name(input string path);
     string name;
@@ -93,6 +114,13 @@ module gangkhar_ec_gating_tb;
     return -1;
   endfunction
 
+  // Every RTL gate of both levels is listed. Two rules are looser than the
+  // rest, because the ports do not show the event that ends the load. A lane's
+  // update gate is held to whole passes that apply a step, but whether a
+  // flagged sample's step is applied (late, held or after the run) is not
+  // counted, so only the upper bound on applied steps holds. An age gate is
+  // held to an unbroken run from its window's arrival of 17 edges at most,
+  // since the grant that ends the wait is not tied to one partition at a port.
   initial begin
     gate_name[REF_IN] = "u_ref_in_gate";
     gate_name[RX_IN] = "u_rx_in_gate";
@@ -136,6 +164,21 @@ module gangkhar_ec_gating_tb;
     for (int i = 0; i < QUEUE_ENTRIES; i++)
       gate_name[QUEUE_ENTRY + i] = $sformatf("u_solver.u_queue.g_entry[%0d].u_entry_gate", i);
     gate_name[SNAPSHOT] = "u_regfile.u_snapshot_gate";
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int j = 0; j < LANES; j++)
+        gate_name[LANE_UPDATE + LANES * p + j] = $sformatf("u_part%0d.g_lane[%0d].u_lane.u_update_gate", p, j);
+      gate_name[AGE + p] = $sformatf("u_solver.u_corr_update.g_hold[%0d].u_age_gate", p);
+    end
+    gate_name[RESTART] = "u_solver.u_restart_gate";
+    gate_name[WALK] = "u_solver.u_init.u_walk_gate";
+    gate_name[SETTINGS] = "u_regfile.u_bound_gate";
+    gate_name[SETTINGS + 1] = "u_regfile.u_noise_gate";
+    gate_name[SETTINGS + 2] = "u_regfile.u_hold_low_gate";
+    gate_name[SETTINGS + 3] = "u_regfile.u_hold_high_gate";
+    gate_name[SETTINGS + 4] = "u_regfile.u_ram_address_gate";
+    gate_name[READ] = "u_reg_core.u_read_gate";
+    gate_name[ACCEPT] = "u_reg_port.u_accept_gate";
+    gate_name[COMPLETE] = "u_reg_port.u_complete_gate";
   end
 
   // Failure
@@ -156,6 +199,10 @@ module gangkhar_ec_gating_tb;
   logic [1:0] rx_partition;
   logic can_seen;
   logic [1:0] can_partition;
+  logic can_flag;
+  logic transfer_open;
+  logic transfer_write;
+  logic [7:0] transfer_address;
 
   always @(posedge bench.core_clk) begin
     core_up <= bench.core_rst_n;
@@ -165,30 +212,138 @@ module gangkhar_ec_gating_tb;
     rx_partition <= bench.rx_line[1:0];
     can_seen <= bench.can_valid === 1'b1;
     can_partition <= bench.can_line[1:0];
+    can_flag <= bench.can_update === 1'b1;
+    transfer_open <= bench.reg_req === 1'b1 && bench.reg_ack !== 1'b1;
+    transfer_write <= bench.reg_we === 1'b1;
+    transfer_address <= bench.reg_addr;
   end
 
-  // Register port reads that fetch a RAM word, one new request each
+  bit checking = 1'b0;
+
+  // Register transfers as the master sees them. A transfer is performed in
+  // the core while reg_req is high and before reg_ack rises.
+  logic request_sampled = 1'b0;
+  logic [2:0] request_history = '0;
+  logic ack_before = 1'b0;
+  logic [7:0] request_address;
+  logic request_write;
+  logic [15:0] request_data;
+  int reg_up_edges = 0;
+  int requests = 0;
+  int transfers = 0;
   int ram_reads = 0;
-  logic request_before = 1'b0;
+  int writes_requested [SETTINGS_GATES];
+  int writes_done [SETTINGS_GATES];
+  bit control_set = 1'b0;
+  bit restart_pending = 1'b0;
+  bit restart_seen = 1'b0;
+  int restart_writes = 0;
+  int restart_alone = 0;
 
-  always @(posedge bench.reg_clk) begin
-    if (checking && bench.reg_req === 1'b1 && !request_before && bench.reg_we === 1'b0 && bench.reg_addr == ADDR_RAM_DATA0)
-      ram_reads++;
-    request_before = bench.reg_req === 1'b1;
+  initial
+    for (int s = 0; s < SETTINGS_GATES; s++) begin
+      writes_requested[s] = 0;
+      writes_done[s] = 0;
+    end
+
+  function automatic int settings_gate(input logic [7:0] address);
+    for (int s = 0; s < SETTINGS_GATES; s++)
+      if (SETTINGS_ADDRESS[s] == address)
+        return s;
+    return -1;
+  endfunction
+
+  always @(posedge bench.reg_clk)
+    request_sampled <= bench.reg_req === 1'b1;
+
+  always @(negedge bench.reg_clk) begin
+    reg_up_edges = bench.reg_rst_n === 1'b1 ? reg_up_edges + 1 : 0;
+    request_history = {request_history[1:0], request_sampled};
+    if (checking && reg_up_edges > 0)
+      check_register_edge(bench.reg_ack === 1'b1);
+    ack_before = bench.reg_ack === 1'b1;
   end
+
+  // The port takes reg_req at the first reg_clk edge after it rises and
+  // raises its request level at the next, together with the hold registers.
+  // reg_ack rises at the edge that captures the read data.
+  task automatic check_register_edge(input logic ack_now);
+    if (request_history[0] && !request_history[1])
+      note_request();
+    if (ack_now && !ack_before)
+      note_transfer();
+
+    if (gate_open[ACCEPT] === 1'b1) begin
+      opens[ACCEPT]++;
+      if (opens[ACCEPT] > requests)
+        fail($sformatf("%s opened %0d times for %0d requests", gate_name[ACCEPT], opens[ACCEPT], requests));
+    end
+    if (ack_now && !ack_before && opens[ACCEPT] != transfers)
+      fail($sformatf("%s opened %0d times for %0d acknowledged transfers", gate_name[ACCEPT], opens[ACCEPT], transfers));
+
+    // The port's own reset synchronizer holds a request raised with the reset's release for two more edges.
+    if (reg_up_edges > REG_RESET_EDGES && (gate_open[ACCEPT] === 1'b1) != (request_history[1] && !request_history[2]))
+      fail($sformatf("%s is %s on the second reg_clk edge after reg_req rose", gate_name[ACCEPT],
+                     gate_open[ACCEPT] === 1'b1 ? "open other than" : "closed"));
+    if ((gate_open[COMPLETE] === 1'b1) != (ack_now && !ack_before))
+      fail($sformatf("%s is %s on the reg_clk edge at which reg_ack rises", gate_name[COMPLETE],
+                     gate_open[COMPLETE] === 1'b1 ? "open other than" : "closed"));
+  endtask
+
+  task automatic note_request();
+    int s;
+    requests++;
+    request_address = bench.reg_addr;
+    request_write = bench.reg_we === 1'b1;
+    request_data = bench.reg_wdata;
+    s = settings_gate(request_address);
+    if (request_write && s >= 0)
+      writes_requested[s]++;
+    if (!request_write && request_address == ADDR_RAM_DATA0)
+      ram_reads++;
+    if (request_write && request_address == ADDR_CONTROL && control_set && !request_data[0]) begin
+      restart_writes++;
+      restart_pending = 1'b1;
+      restart_seen = 1'b0;
+    end
+  endtask
+
+  // Every access is performed by the time the master sees reg_ack.
+  task automatic note_transfer();
+    int s;
+    transfers++;
+    if (opens[READ] != transfers)
+      fail($sformatf("%s opened %0d times for %0d acknowledged transfers", gate_name[READ], opens[READ], transfers));
+    s = settings_gate(request_address);
+    if (request_write && s >= 0) begin
+      writes_done[s]++;
+      if (opens[SETTINGS + s] != writes_done[s])
+        fail($sformatf("%s opened %0d times for %0d acknowledged writes to %02h", gate_name[SETTINGS + s],
+                       opens[SETTINGS + s], writes_done[s], SETTINGS_ADDRESS[s]));
+    end
+    if (restart_pending && !restart_seen)
+      fail($sformatf("%s never opened for a write that cleared CONTROL[0]", gate_name[RESTART]));
+    restart_pending = 1'b0;
+    if (request_write && request_address == ADDR_CONTROL)
+      control_set = request_data[0];
+  endtask
 
   // Histories and counts, bit k of a history being k edges back
   logic [HISTORY-1:0] opened [GATES];
   logic [HISTORY-1:0] ref_history [PARTITIONS];
   logic [HISTORY-1:0] rx_history [PARTITIONS];
   logic [HISTORY-1:0] can_history;
-  int opens [GATES];
   int refs [PARTITIONS];
   int cans [PARTITIONS];
+  int flagged [PARTITIONS];
   int messages = 0;
   int last_pair [PARTITIONS];
   int up_edges = 0;
-  bit checking = 1'b0;
+  int checked_edges = 0;
+  logic [LANE_HISTORY-1:0] lane_opened [PARTITIONS][LANES];
+  logic [LANE_HISTORY-1:0] lane_allowed [PARTITIONS];
+  int updating_passes [PARTITIONS];
+  int age_run [PARTITIONS];
 
   initial begin
     for (int g = 0; g < GATES; g++) begin
@@ -200,7 +355,13 @@ module gangkhar_ec_gating_tb;
       rx_history[p] = '0;
       refs[p] = 0;
       cans[p] = 0;
+      flagged[p] = 0;
       last_pair[p] = -PASS_EDGES;
+      lane_allowed[p] = '0;
+      updating_passes[p] = 0;
+      age_run[p] = 0;
+      for (int j = 0; j < LANES; j++)
+        lane_opened[p][j] = '0;
     end
     can_history = '0;
   end
@@ -215,14 +376,22 @@ module gangkhar_ec_gating_tb;
           fail($sformatf("no clock gate %s in the design", gate_name[g]));
       checking = 1'b1;
     end
-    if (up_edges == 0)
+    if (up_edges == 0) begin
       checking = 1'b0;
+      checked_edges = 0;
+      control_set = 1'b0;
+    end
+    if (checking)
+      checked_edges++;
 
     for (int g = 0; g < GATES; g++)
       opened[g] = {opened[g][HISTORY-2:0], gate_open[g] === 1'b1};
     for (int p = 0; p < PARTITIONS; p++) begin
       ref_history[p] = {ref_history[p][HISTORY-2:0], ref_taken === 1'b1 && ref_partition == 2'(p)};
       rx_history[p] = {rx_history[p][HISTORY-2:0], rx_taken === 1'b1 && rx_partition == 2'(p)};
+      lane_allowed[p] = {lane_allowed[p][LANE_HISTORY-2:0], 1'b0};
+      for (int j = 0; j < LANES; j++)
+        lane_opened[p][j] = {lane_opened[p][j][LANE_HISTORY-2:0], gate_open[LANE_UPDATE + LANES * p + j] === 1'b1};
     end
     can_history = {can_history[HISTORY-2:0], can_seen === 1'b1};
 
@@ -232,13 +401,15 @@ module gangkhar_ec_gating_tb;
 
   task automatic check_edge();
     for (int g = 0; g < GATES; g++)
-      if (opened[g][0])
+      if (opened[g][0] && g != ACCEPT && g != COMPLETE)
         opens[g]++;
     for (int p = 0; p < PARTITIONS; p++) begin
       if (ref_history[p][0])
         refs[p]++;
       if (can_history[0] && can_partition == 2'(p))
         cans[p]++;
+      if (can_history[0] && can_partition == 2'(p) && can_flag)
+        flagged[p]++;
     end
     if (opened[CAN_STAGE][0])
       messages++;
@@ -269,8 +440,8 @@ module gangkhar_ec_gating_tb;
           fail($sformatf("%s opened %0d edges after its last opening, less than a pass", gate_name[PAIR + p], edge_count - last_pair[p]));
         last_pair[p] = edge_count;
       end
-      behind(gate_name[PAIR + p], opens[PAIR + p], refs[p], PASSES_IN_FLIGHT, "references to its partition");
-      behind(gate_name[WINDOW + p], opens[WINDOW + p], refs[p], PASSES_IN_FLIGHT, "references to its partition");
+      behind(gate_name[PAIR + p], opens[PAIR + p], refs[p], reference_lag(), "references to its partition");
+      behind(gate_name[WINDOW + p], opens[WINDOW + p], refs[p], reference_lag(), "references to its partition");
       behind(gate_name[BUS_UPD + p], opens[BUS_UPD + p], cans[p], cans[p], "cancelled samples of its partition");
     end
 
@@ -281,12 +452,111 @@ module gangkhar_ec_gating_tb;
 
     // Error messages through the solver: once a message, or on both edges of a two-edge stage
     edge_rule(SERVICE2, opened[SERVICE1][1], "the first service stage one edge before");
+    if (opened[SERVICE1][0] && opened[SERVICE1][1])
+      fail($sformatf("%s is open on two edges in a row, but a message holds the RAM for two edges", gate_name[SERVICE1]));
     behind("the error queue's entry gates", queue_opens(), messages, 1, "merged cancelled samples");
     behind(gate_name[SNAPSHOT], opens[SNAPSHOT], ram_reads, 1, "reads of RAM_DATA0");
     for (int g = SERVICE1; g < GATES; g++)
       if (per_message(g) > 0)
         behind(gate_name[g], opens[g], per_message(g) * messages, per_message(g) * messages, "openings for the merged cancelled samples");
+
+    // Restart bits, at each message start and on a write that clears CONTROL[0]
+    if (opened[SERVICE1][0] && !opened[RESTART][0])
+      fail($sformatf("%s is closed at the start of an error message", gate_name[RESTART]));
+    if (opened[RESTART][0] && !opened[SERVICE1][0]) begin
+      if (!restart_pending || restart_seen)
+        fail($sformatf("%s is open with neither an error message nor a write that clears CONTROL[0]", gate_name[RESTART]));
+      restart_alone++;
+    end
+    if (opened[RESTART][0] && restart_pending)
+      restart_seen = 1'b1;
+
+    // Initialization walk of the top RAMs, once after each core reset
+    if (opened[WALK][0] && !opened[WALK][1])
+      fail($sformatf("%s opened again after its walk", gate_name[WALK]));
+    if (opened[WALK][0] && up_edges > INIT_EDGES)
+      fail($sformatf("%s is open %0d edges after core_rst_n rose, after initialization", gate_name[WALK], up_edges - 1));
+
+    // Register writes and reads, each performed once inside its handshake
+    for (int s = 0; s < SETTINGS_GATES; s++)
+      if (opened[SETTINGS + s][0]) begin
+        if (!transfer_open || !transfer_write || transfer_address != SETTINGS_ADDRESS[s])
+          fail($sformatf("%s is open with no write to %02h in flight at the port", gate_name[SETTINGS + s], SETTINGS_ADDRESS[s]));
+        if (opens[SETTINGS + s] > writes_requested[s])
+          fail($sformatf("%s opened %0d times for %0d writes to %02h", gate_name[SETTINGS + s], opens[SETTINGS + s],
+                         writes_requested[s], SETTINGS_ADDRESS[s]));
+      end
+    if (opened[READ][0] && (!transfer_open || opens[READ] > requests))
+      fail($sformatf("%s opened %0d times for %0d requests, or with none in flight", gate_name[READ], opens[READ], requests));
+
+    // Waiting windows: the age counts from the window's own edge while it waits, 16 edges at most
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (opened[HOLD + p][0] && !opened[AGE + p][0])
+        fail($sformatf("%s is closed on the edge its window arrives", gate_name[AGE + p]));
+      if (opened[AGE + p][0] && !opened[HOLD + p][0] && age_run[p] == 0)
+        fail($sformatf("%s opened with no window arriving or waiting", gate_name[AGE + p]));
+      if (opened[AGE + p][0])
+        age_run[p] = opened[HOLD + p][0] ? 1 : age_run[p] + 1;
+      else
+        age_run[p] = 0;
+      if (age_run[p] > AGE_RUN)
+        fail($sformatf("%s is open for %0d edges in a row, beyond a window's arrival and 16 edges of waiting",
+                       gate_name[AGE + p], age_run[p]));
+    end
+
+    for (int p = 0; p < PARTITIONS; p++)
+      check_lanes(p);
   endtask
+
+  // Each lane's update gate opens on the 32 taps of a pass that applies a
+  // step and on the three edges that drain its update stages, or not at all.
+  // The pass ends with the pair gate, FIRST_TAP_TO_PAIR edges after its first tap.
+  task automatic check_lanes(input int p);
+    logic [LANE_HISTORY-1:0] pass_edges;
+    logic [LANE_HISTORY-1:0] own_taps;
+    bit updating;
+
+    pass_edges = '0;
+    own_taps = '0;
+    for (int k = LAST_DRAIN_TO_PAIR; k <= FIRST_TAP_TO_PAIR; k++)
+      pass_edges[k] = 1'b1;
+    for (int k = LAST_TAP_TO_PAIR; k <= FIRST_TAP_TO_PAIR - DRAIN_EDGES; k++)
+      own_taps[k] = 1'b1;
+
+    if (opened[PAIR + p][0] && checked_edges > LANE_HISTORY) begin
+      updating = (lane_opened[p][0] & pass_edges) == pass_edges;
+      for (int j = 0; j < LANES; j++) begin
+        if (updating && (lane_opened[p][j] & pass_edges) != pass_edges)
+          fail($sformatf("%s is closed on part of a pass that applies a step", gate_name[LANE_UPDATE + LANES * p + j]));
+        if (!updating && (lane_opened[p][j] & own_taps) != '0)
+          fail($sformatf("%s is open on some taps of a pass that applies no step", gate_name[LANE_UPDATE + LANES * p + j]));
+      end
+      if (updating) begin
+        lane_allowed[p] |= pass_edges;
+        updating_passes[p]++;
+      end
+      if (updating_passes[p] > flagged[p])
+        fail($sformatf("partition %0d applied %0d steps for %0d flagged cancelled samples", p, updating_passes[p], flagged[p]));
+    end
+
+    if (checked_edges > LANE_HISTORY)
+      for (int j = 0; j < LANES; j++)
+        if (lane_opened[p][j][LANE_HISTORY-1] && !lane_allowed[p][LANE_HISTORY-1])
+          fail($sformatf("%s opened %0d edges ago outside every pass that applies a step", gate_name[LANE_UPDATE + LANES * p + j],
+                         LANE_HISTORY - 1));
+  endtask
+
+  // The register port run sends references and received samples that the
+  // design drops (out of turn, a second one in a window, a full error queue),
+  // and no port shows which. There a gate may fall any distance behind the
+  // samples, and only the upper bounds and the rules per edge apply.
+  function automatic bit samples_dropped();
+    return bench.test_name == "regport" || bench.test_name == "protocol";
+  endfunction
+
+  function automatic int reference_lag();
+    return samples_dropped() ? 1 << 30 : PASSES_IN_FLIGHT;
+  endfunction
 
   // A gate opens exactly on the edges where its stage takes data.
   task automatic edge_rule(input int gate, input logic loads, input string cause);
@@ -337,24 +607,35 @@ module gangkhar_ec_gating_tb;
     bit good;
     good = checking;
     for (int p = 0; p < PARTITIONS; p++) begin
-      good &= total_rule(gate_name[PAIR + p], opens[PAIR + p], refs[p], "references");
-      good &= total_rule(gate_name[WINDOW + p], opens[WINDOW + p], refs[p], "references");
-      good &= total_rule(gate_name[BUS_UPD + p], opens[BUS_UPD + p], cans[p], "cancelled samples");
+      good &= total_rule(gate_name[PAIR + p], opens[PAIR + p], refs[p], samples_dropped(), "references");
+      good &= total_rule(gate_name[WINDOW + p], opens[WINDOW + p], refs[p], samples_dropped(), "references");
+      good &= total_rule(gate_name[BUS_UPD + p], opens[BUS_UPD + p], cans[p], samples_dropped(), "cancelled samples");
+      good &= total_rule($sformatf("partition %0d's lane update gates", p), updating_passes[p], flagged[p], 1'b1,
+                         "flagged cancelled samples (passes)");
     end
-    good &= total_rule(gate_name[CORR_STAGE1], opens[CORR_STAGE1], window_opens(), "window messages");
-    good &= total_rule("the error queue's entry gates", queue_opens(), messages, "merged cancelled samples");
-    good &= total_rule(gate_name[SNAPSHOT], opens[SNAPSHOT], ram_reads, "reads of RAM_DATA0");
+    good &= total_rule(gate_name[CORR_STAGE1], opens[CORR_STAGE1], window_opens(), 1'b0, "window messages");
+    good &= total_rule("the error queue's entry gates", queue_opens(), messages, 1'b0, "merged cancelled samples");
+    good &= total_rule(gate_name[SNAPSHOT], opens[SNAPSHOT], ram_reads, 1'b0, "reads of RAM_DATA0");
     for (int g = SERVICE1; g < GATES; g++)
       if (per_message(g) > 0)
-        good &= total_rule(gate_name[g], opens[g], per_message(g) * messages, "openings for the merged cancelled samples");
+        good &= total_rule(gate_name[g], opens[g], per_message(g) * messages, samples_dropped(),
+                           "openings for the merged cancelled samples");
+    for (int s = 0; s < SETTINGS_GATES; s++)
+      good &= total_rule(gate_name[SETTINGS + s], opens[SETTINGS + s], writes_done[s], 1'b0, "acknowledged writes");
+    good &= total_rule(gate_name[READ], opens[READ], transfers, 1'b0, "acknowledged transfers");
+    good &= total_rule(gate_name[RESTART], restart_alone, restart_writes, 1'b1, "writes that clear CONTROL[0] (without a message)");
     if (!checking)
       $display("BENCH FAIL: the gating checks never started");
-    $display("gating: %0d references, %0d cancelled samples, %0d RAM word reads, %0d gates checked: %s",
-             refs[0] + refs[1] + refs[2] + refs[3], messages, ram_reads, GATES, good ? "pass" : "fail");
+    $display("gating: %0d references, %0d cancelled samples, %0d RAM word reads, %0d register transfers, %0d gates checked: %s",
+             refs[0] + refs[1] + refs[2] + refs[3], messages, ram_reads, transfers, GATES, good ? "pass" : "fail");
+    $display("gating: steps applied by partition %0d %0d %0d %0d, flagged cancelled samples %0d %0d %0d %0d, restart writes %0d",
+             updating_passes[0], updating_passes[1], updating_passes[2], updating_passes[3],
+             flagged[0], flagged[1], flagged[2], flagged[3], restart_writes);
   endfunction
 
-  function automatic bit total_rule(input string gate, input int count, input int expected, input string cause);
-    if (count == expected)
+  // A count must equal its cause, or where the cause may be dropped, stay within it.
+  function automatic bit total_rule(input string gate, input int count, input int expected, input bit at_most, input string cause);
+    if (count == expected || (at_most && count < expected))
       return 1'b1;
     $display("BENCH FAIL: %s opened %0d times for %0d %s (gating)", gate, count, expected, cause);
     return 1'b0;
