@@ -228,6 +228,8 @@ signoff-traffic-partition: partition-gds
 signoff-traffic-top: $(TOP_SIGNOFF_STAGES) $(TOP_FUNCTION_SOURCES)
 	@mkdir -p $(BUILD)/signoff_cfg
 	sed -e 's/^workload = .*/workload = "test=traffic"/' signoff/gangkhar_ec.limits.toml > $(call TRAFFIC_LIMITS,gangkhar_ec)
+	python3 -c 'import json, sys; print("[power]\nmacro_mw.ec_partition = %.4f" % json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+	    $(BUILD)/signoff/ec_partition_traffic/report.json > $(BUILD)/signoff_cfg/gangkhar_ec_traffic.partition.toml
 	flock $(SIGNOFF_LOCK) signoff run signoff/gangkhar_ec_traffic.toml --only bench,power,goals
 
 # Continuous integration: every step runs, and each one's result is kept

@@ -1,15 +1,17 @@
 # The top's power on the traffic run. The limits are the locked ones with the
-# traffic run as the workload, written by make into the build folder.
-include = ["build/signoff_cfg/gangkhar_ec_traffic.limits.toml", "signoff/gangkhar_ec_common.toml"]
+# traffic run as the workload, and the second file holds the partition's
+# power from its own traffic run; make writes both into the build folder.
+include = ["build/signoff_cfg/gangkhar_ec_traffic.limits.toml", "build/signoff_cfg/gangkhar_ec_traffic.partition.toml",
+           "signoff/gangkhar_ec_common.toml"]
 
-# The hardened partition, placed four times, counted with the power of its
-# own traffic run
+# The hardened partition, placed four times. Sign-off does not take the
+# partition's power from the report of its traffic run, which checks power
+# alone, so each copy counts with that run's figure through power.macro_mw.
 [[macro]]
 name = "ec_partition"
 lef = "build/top/abstract/ec_partition.lef"
 gds = "build/partition/final.gds"
 lib = { slow = "build/top/abstract/ec_partition_slow.lib", typical = "build/top/abstract/ec_partition_typ.lib", fast = "build/top/abstract/ec_partition_fast.lib" }
-report = "build/signoff/ec_partition_traffic/report.json"
 
 # Power recovery of release 1.4 on traffic, against release 1.3's top (run
 # 022): the top's standard cells at least 20% lower, and the strip lower
