@@ -194,3 +194,9 @@ partition-gates-picture: partition-final
 partition-gates-doc-picture: partition-gates-picture
 	mkdir -p doc/images
 	convert $(PART_DIR)/gates.png -resize 1400x -colors 128 doc/images/ec_partition_gates.png
+
+# Setup slack of the bank read paths, at the slow corner
+.PHONY: partition-bank-read-timing
+partition-bank-read-timing: partition-final-parasitics
+	@$(call part_report,bank_read_timing,func,slow)
+	@grep '^bank read:' $(PART_DIR)/bank_read_timing_func_slow.log
