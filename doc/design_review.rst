@@ -64,7 +64,7 @@ the gate enables at the slow corner, utilization, the bank enables, scan
 shift and capture with every gate opened by ``scan_en``, each reset alone,
 the register port's crossing, IR, the cell ceilings and the fold of release
 1.3, and found no fault in them. Its findings are DR-44 to DR-47. Their rows
-stay open until release 1.4's run has passed what covers them.
+were closed by release 1.4's run (run 023).
 
 .. list-table::
    :header-rows: 1
@@ -559,7 +559,7 @@ stay open until release 1.4's run has passed what covers them.
        testbench on the gated RTL and on the netlists (sign-off's ``bench``
        and ``gatesim``), and the equivalence of each netlist with the gated
        RTL (sign-off's ``equiv`` and the project's equivalence runs)
-     - open (release 1.4's run)
+     - passed (run 023)
    * - DR-45
      - medium
      - The plan classed the solver's registers as loading once a message.
@@ -580,7 +580,7 @@ stay open until release 1.4's run has passed what covers them.
        ``valid_in`` alone failed ``det_positive_check``, and one with the
        divider gated on the first numerator alone failed the bench. Neither
        copy is part of the build.
-     - open (release 1.4's run)
+     - passed (run 023)
    * - DR-46
      - medium
      - The power targets were to be goals in the project's configurations,
@@ -595,7 +595,7 @@ stay open until release 1.4's run has passed what covers them.
        and goals run in ``make signoff``. The top's traffic run counts each
        partition at the partition's own traffic run.
      - ``make signoff``'s traffic runs of both levels, with their goals
-     - open (release 1.4's run)
+     - passed (run 023)
    * - DR-47
      - medium
      - The plan wrote clock gates by hand in about ten modules, although
@@ -614,5 +614,5 @@ stay open until release 1.4's run has passed what covers them.
      - the synthesis log's gate count by kind in the release run's record,
        the equivalence of each netlist, and the scan shift through every
        chain
-     - open (release 1.4's run). The synthesis logs give 153 inferred gates
-       for 1,094 bits in the partition and none at the top
+     - passed (run 023). The synthesis logs give 153 inferred gates for 1,094
+       bits in the partition and none at the top

@@ -10,6 +10,22 @@ collects what the chip needs to place, connect, time, power and test the
 strip. Port lists, the register map and the exact transfer rules are in the
 interface specification, and the design itself in the specification.
 
+Release 1.4
+===========
+
+Release 1.4 rebuilds both levels with clock gates, and the strip takes 27%
+less power in the virus and 35% less in traffic. The function, the ports,
+the register map and the ID (0xEC04) are release 1.3's, and so are the
+outline, the pins and the supply taps. For the chip:
+
+- The views are new at both levels: GDS, LEF, Liberty, netlists and SPEF.
+  The strip's Liberty carries the new clock insertion delay (see Clocks).
+- ``scan_en`` now also reaches the test enable of every clock gate. It must
+  be high for the whole of shift, as before, and low in functional mode.
+- Between cancelled samples ``can_line`` and ``can_data`` hold the last
+  sample (see Power).
+- The power figures below are release 1.4's, from run 023.
+
 Release 1.3
 ===========
 
@@ -296,7 +312,7 @@ may have any phase. The block uses the rising edges only.
 
 The insertion delay from each clock port to the clock pins of the registers
 is given below, as late arrivals with the 5% derates, from
-``make handoff-clocks`` (run 020). Registers inside the partitions add the
+``make handoff-clocks`` (run 023). Registers inside the partitions add the
 partition's own tree (from its clock pin) to the strip's arrival at that pin.
 The banks' clocks are advanced on purpose, as the specification explains, and
 are not counted in the partition rows.
@@ -310,27 +326,17 @@ are not counted in the partition rows.
      - typ
      - fast
    * - ``core_clk``, top registers
-     - 2.229 to 2.565
-     - 1.400 to 1.635
-     - 0.947 to 1.121
+     - 2.399 to 3.199
+     - 1.509 to 2.032
+     - 1.017 to 1.377
    * - ``core_clk``, partition registers
-     - 2.383 to 2.565
-     - 1.522 to 1.667
-     - 1.029 to 1.155
+     - 2.709 to 2.969
+     - 1.718 to 1.888
+     - 1.155 to 1.281
    * - ``reg_clk``, all 50 registers
-     - 1.317 to 1.385
-     - 0.842 to 0.907
-     - 0.571 to 0.631
-
-In release 1.3, at the slow corner the strip's arrival at each partition's
-clock pin is 1.360 to 1.400 ns, and the partition's own tree adds 1.023 to
-1.165 ns to its registers and about 0.4 ns to its three lane clock gates and
-its banks. Release 1.1's partition tree added 1.276 to 1.578 ns to the
-registers, until the tree stage resized the drivers that the early bank clocks
-join (run 020). The registers at the strip's sample ports sit within 0.159 ns
-of their mean of 2.281 ns at the slow corner, and those of ``reg_clk`` within
-0.033 ns. The chip balances its ``core_clk`` against these port registers.
-Every path inside the strip is timed by sign-off with the real arrivals.
+     - 1.313 to 2.090
+     - 0.831 to 1.333
+     - 0.558 to 0.907
 
 From release 1.4 most registers of both levels take their clock through a
 clock gate, the kit's latch-based integrated gate, and the strip's tree is
@@ -338,9 +344,21 @@ built through the gates. In a partition the tree builder treats each gate as
 a sink and builds a tree of its own below it. At the top the gates of each
 spine node hang on a tap of their own, every gate's output gets its own tree,
 and the balance weighs a gate tap by the registers behind its gates. The
-partition's bank read registers stay ungated, with their skew held. None of
-this changes what the chip connects, but the arrivals above are release
-1.3's, and the release run gives release 1.4's.
+gated registers arrive later than the ungated ones, which is why the top's
+rows are wider than in release 1.3 (2.229 to 2.565 ns at the slow corner).
+
+At the slow corner the strip's arrival at each partition's clock pin is
+1.632 to 1.678 ns, and the partition's own tree adds 1.077 to 1.291 ns to its
+registers, 0.285 to 0.929 ns to its clock gates and about 0.5 ns to its
+banks. The partition's bank read registers stay ungated, and their paths keep
+1.90 ns of setup slack or more. The registers at the strip's sample ports
+arrive at 2.555 to 3.012 ns, with a mean of 2.777 ns, at the slow corner.
+Those of ``reg_clk`` arrive at 1.313 ns (the nine ungated registers) and
+2.072 to 2.091 ns (the 41 behind the register port's two gates). The chip
+balances its ``core_clk`` against the sample port registers. The register
+port's budgets are 20 ns of a 40 ns period, so the 0.78 ns between its
+registers is well inside them. Every path inside the strip is timed by
+sign-off with the real arrivals.
 
 Resets and power-up
 ===================
@@ -514,7 +532,8 @@ Power
 =====
 
 Sign-off's power at the typical corner (1.2 V, 25 C), from a simulation of
-the final netlists with their parasitics (run 020):
+the final netlists with their parasitics (run 023, release 1.4; release
+1.3's in brackets, run 022):
 
 .. list-table::
    :header-rows: 1
@@ -525,24 +544,23 @@ the final netlists with their parasitics (run 020):
      - Top alone
      - Strip
    * - Virus: every line updating every sample
-     - 36.0 mW
-     - 41.0 mW
-     - 185.0 mW
+     - 29.6 mW (36.0)
+     - 16.1 mW (41.1)
+     - 134.5 mW (185.0)
    * - Traffic: the bench's traffic run
-     - 26.1 mW
-     - 39.0 mW
-     - 143.6 mW
+     - 19.6 mW (26.1)
+     - 14.4 mW (39.0)
+     - 92.8 mW (143.6)
 
 The top alone is the strip less its four partitions. The IR limits hold at
 1.25 times the virus figure. Activity comes from a run without cell delays,
 so glitch power is left out of both rows. Leakage at the typical corner is
-4.6 uW in each partition and 6.8 uW in the top's own cells, spares included.
+4.5 uW in each partition and 7.1 uW in the top's own cells, spares included.
 
-These are release 1.3's figures. Release 1.4 stops the clock of registers
-that hold their value, with clock gates at both levels. Its target is the
-standard-cell power of each level at least 20% below release 1.3's in both
-workloads, with the partition's SRAM power no higher and the strip's power
-lower. The release run gives its figures.
+Release 1.4 stops the clock of registers that hold their value, with clock
+gates at both levels. The standard-cell power fell by 32% (virus) and 36%
+(traffic) in each partition and by 67% and 69% in the top's own cells. The
+banks take 16.0 mW of a partition's 29.6 mW in the virus, as before.
 
 From release 1.4 ``make signoff`` runs both workloads at both levels. The
 release configurations run the virus, and the traffic configurations

@@ -2212,7 +2212,7 @@ Changes after the freeze
        routed release 1.2 top with its spare cells. The partition is release
        1.2's.
    * - 1.4
-     - 022
+     - 023
      - An all-layer revision of both levels. Release 1.3 is folded into the
        sources, registers that hold are clock gated at both levels
        (`Power`_), and every spare flop sits on a clock leaf and a reset net
@@ -2287,7 +2287,7 @@ testbench was locked as release 1.3's before any power work, so every bench
 run judges release 1.3's function. The metal-only ECO stages and their
 configuration have left the main branch, and release 1.3 stays buildable
 from its own commit. Run 022 holds the release 1.3 power figures that
-release 1.4 is judged against, and the release run will hold release 1.4's.
+release 1.4 is judged against, and run 023 holds release 1.4's.
 
 Known risks
 ===========

@@ -296,6 +296,36 @@ for the partition.
      - 0
      - 0
      - 488,923 um2
+   * - 022
+     - both
+     - release 1.3's power by level, workload, group and unit, and its
+       register load classes (no layout)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 023
+     - ec_partition
+     - release 1.4: clock gating, rebuilt from the RTL, whole and release
+       sign-off, PASS
+     - +0.360
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 320,365 um2 (50.8%)
+   * - 023
+     - gangkhar_ec
+     - release 1.4: clock gating, rebuilt from the RTL, whole and release
+       sign-off, PASS
+     - +0.671
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - 506,140 um2
 
 The records: `001-partition-placement.rst`_, `002-top-scan-budgets.rst`_,
 `003-top-synthesis-margin.rst`_, `006-partition-first-route.rst`_,
@@ -306,7 +336,8 @@ The records: `001-partition-placement.rst`_, `002-top-scan-budgets.rst`_,
 `015-rtl-freeze-outline.rst`_, `016-routed-timing-correlation.rst`_,
 `017-noise-write-back.rst`_, `018-release-1.0.rst`_,
 `019-release-1.1-hold-eco.rst`_, `020-release-1.2-spares.rst`_,
-`021-release-1.3-hold-all-eco.rst`_.
+`021-release-1.3-hold-all-eco.rst`_, `022-release-1.3-power-before.rst`_,
+`023-release-1.4-power-recovery.rst`_.
 
 .. _001-partition-placement.rst: 001-partition-placement.rst
 .. _002-top-scan-budgets.rst: 002-top-scan-budgets.rst
@@ -327,3 +358,5 @@ The records: `001-partition-placement.rst`_, `002-top-scan-budgets.rst`_,
 .. _019-release-1.1-hold-eco.rst: 019-release-1.1-hold-eco.rst
 .. _020-release-1.2-spares.rst: 020-release-1.2-spares.rst
 .. _021-release-1.3-hold-all-eco.rst: 021-release-1.3-hold-all-eco.rst
+.. _022-release-1.3-power-before.rst: 022-release-1.3-power-before.rst
+.. _023-release-1.4-power-recovery.rst: 023-release-1.4-power-recovery.rst

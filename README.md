@@ -16,93 +16,82 @@ ports and registers in [doc/interface.rst](doc/interface.rst), the review
 findings and their tests in [doc/design_review.rst](doc/design_review.rst),
 and the run records in [runs/README.rst](runs/README.rst).
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 adds ADAPT_HOLD_ALL at 0x05: writing 1 to its bit 0 holds every
-line from one sample on, where release 1.2 needed two writes about 48 cycles
-apart, so that no single sample divided the lines. A sample is held when its
-line's ADAPT_HOLD bit or ADAPT_HOLD_ALL[0] is 1, both read at the merged
-`can` stage at `R+5`, so the hold's write rule is unchanged. ID reads 0xEC04.
-Nothing else changes at the ports or in the register map.
+Release 1.4 recovers standard-cell power by clock gating and is an all-layer
+revision: release 1.3's RTL and model patches are folded into `rtl/` and
+`model/`, the testbench is release 1.3's, and both levels are rebuilt from
+the RTL. The function is release 1.3's at every port and register, and ID
+stays 0xEC04, since it names the register map and the function rather than
+the layout.
 
-The change is a metal-only ECO on release 1.2's routed top, with release
-1.2's base layers taken as fixed, as after tape-out. One spare flop is the
-register, with its reset on a leaf of the synchronized core reset, and 20
-spare gates carry the decode, the load, the readback, the new ID and the OR
-into the hold bit. No cell was added, removed, moved or resized, and 49 nets
-were routed again. The partition is release 1.2's, digest for digest.
-`rtl/`, `tb/`, `model/` and the flow stay release 1.2's, so `make` still
-builds release 1.2. The RTL, bench and model changes are patches in
-[eco/hold_all](eco/README.rst), applied to copies, and `make signoff`
-applies the edit to the rebuilt release 1.2 top and signs it off.
+Synthesis infers gates from the registers' enables in the partition. At the
+top it takes none, because every top register's reset passes an OR with
+`test_mode`, so the top's registers with enables take RTL gates on the OR of
+every condition under which they change, with their hold multiplexers kept.
+Pipeline stages that load on every edge take RTL gates on their own valid
+bits at both levels, on both edges of the two-edge stages in `det` and the
+divider. 70% of the partition's registers and 91% of the top's sit behind a
+gate, and every gate's test enable is on `scan_en`. The specification's power
+section lists every gated group and the registers left ungated.
 
-Release 1.3 is commit e59e43b. A fresh clone of it, with an empty build
-folder, gave SIGNOFF PASS for the partition and for the edited top in `make
-signoff` (20 minutes), which rebuilt release 1.2, held its views to run
-020's digests, applied the edit and ran the own checks (6 of 6 passing).
-`signoff run --release` passed at both levels on the same build, and `make
-handoff-check` passed all 46 read-back lines. The clone's edited layout came
-out the same, DEF for DEF, as in the project's own tree. That is run 021 in
-[runs/](runs/README.rst), and every figure below comes from it.
+Every figure below comes from run 023 in [runs/](runs/README.rst).
 
 | Target | Limit | Partition | Top |
 |---|---|---|---|
-| Setup slack at the slow corner (1.08 V, 125 C), func and capture | 0 or more at 7.5 ns | +0.452 ns | +0.771 ns |
-| Setup slack, shift (40 ns) | 0 or more | +18.374 ns | +1.906 ns |
-| Hold slack, worst corner and mode | 0 or more | +0.078 ns (fast) | +0.122 ns (fast) |
-| Flat timing of the top with four partition netlists | 0 or more | | setup +0.469 ns, hold +0.091 ns |
+| Standard-cell power, virus (run 022: 19.98 and 37.00 mW) | at least 20% lower | 13.56 mW, -32.1% | 12.24 mW, -66.9% |
+| Standard-cell power, traffic (run 022: 18.05 and 35.61 mW) | at least 20% lower | 11.51 mW, -36.2% | 11.07 mW, -68.9% |
+| Strip power, virus and traffic (run 022: 185.04 and 143.60 mW) | lower | | 134.45 and 92.81 mW |
+| Macro power, virus and traffic (run 022: 16.019 and 8.099 mW a partition) | not higher | 16.020 and 8.100 mW (see the open items) | top RAMs 3.90 and 3.29 mW (4.05 and 3.41) |
+| Setup slack at the slow corner (1.08 V, 125 C), func and capture | +0.25 ns or more at 7.5 ns | +0.360 ns | +0.671 ns |
+| Setup slack, shift (40 ns) | 0 or more | +18.436 ns | +2.590 ns |
+| Hold slack, worst corner and mode | 0 or more | +0.091 ns (fast) | +0.120 ns (fast) |
+| Flat timing of the top with four partition netlists | +0.25 ns setup, 0 hold | | setup +0.360 ns, hold +0.093 ns |
 | Received sample to cancelled sample, at the top ports | at most 10 cycles | | 7 cycles (every bench run) |
 | Cancelled samples, virus workload | at least 16.66 per us | | 16.67 per us |
-| Partition utilization (cells over the core less the banks) | at most 53% | 52.8% (70.7% counting the banks) | |
+| Partition utilization (cells over the core less the banks) | at most 53% | 50.8% (69.4% counting the banks) | |
 | Partition outline (locked at RTL freeze) | 1,034,000 to 1,034,200 um2 | 1,599.84 x 646.38 um, 1,034,105 um2 | strip 7,599.36 x 827.82 um |
-| Static IR drop at virus power (sign-off) | 1.0% partition, 0.6% top | 0.093% | 0.360% |
-| Static IR drop at 1.25 times virus power, both levels added | 2% per rail | | 0.51% VDD, 0.44% VSS |
-| The same at clock buffers and SRAM supply pins | 1.5% | 0.34% | 0.45% |
-| Top's drop at the partition supply pins, virus power | 0.45% | | 0.21% VDD, 0.18% VSS |
+| Static IR drop at virus power (sign-off) | 1.0% partition, 0.6% top | 0.069% | 0.175% |
+| Static IR drop at 1.25 times virus power, both levels added | 2% per rail | | 0.28% VDD, 0.26% VSS |
+| The same at clock buffers, clock gates and SRAM supply pins | 1.5% | 0.27% | 0.22% |
+| Top's drop at the partition supply pins, virus power | 0.45% | | 0.17% VDD, 0.14% VSS |
 | DRC, LVS, router markers, antennas | none | 0, 0, 0, 0 | 0, 0, 0, 0 |
-| Cells added, removed, resized and moved by the ECO | 0 | unchanged | 0, 0, 0, 0 (49 nets rerouted) |
-| Spare cells used, of those placed | | none of 84 gates and 4 flops | 20 of 245 gates, 1 of 16 flops |
-| Power at the typical corner, virus run | | 36.0 mW | 185.0 mW for the strip |
-| Line and branch coverage, mutants caught (of 30, and of 20 in control) | 90%, 90%, 85%, 70% | 99.1%, 98.6%, 28, 19 | 99.6%, 99.2%, 29, 18 |
+| Cells after synthesis (ceilings 38,000 and 26,000) | | 15,109 | 20,927 |
+| Spare cells, none used | release 1.2's | 84 gates, 4 flops | 245 gates, 16 flops |
+| Line and branch coverage, mutants caught (of 30, and of 20 in control) | 90%, 90%, 85%, 70% | 99.1%, 98.6%, 29, 19 (27 and 18 by the design's own bench) | 99.5%, 94.4%, 29, 20 (28 and 20 by the design's own bench) |
 
-The partition's figures are run 020's, since the partition is unchanged; it
-passed its own sign-off again in run 021. The kit's extra DRC rules ran on
-the edited top's GDS in a run of their own (`make signoff-top-extra`): 862
-rules, no marker, 1,910 s.
+![The routed partition with its clock gates in red boxes and the gated registers in cyan](doc/images/ec_partition_gates.png)
 
-![The edited region: used spares and their new nets in yellow, the registers whose data pins moved in cyan, free spares in green](doc/images/gangkhar_ec_hold_all_region.png)
+### What changed from release 1.3
 
-### What changed from release 1.2
-
-- ADAPT_HOLD_ALL and ID 0xEC04, in the specification's adaptation hold
-  section and the interface's register map, with a software note in the
-  integration notes on freezing the node in one write.
-- The edit (`eco/hold_all`): nets that the release netlist already computes
-  (the write strobe, the access start, address decodes, RAM data valid, write
-  data bit 0) are found by their function and used as they are. The spare
-  flop is chosen from a report of the synchronized core reset's leaves with
-  room under the fanout limit (DR-41). Sign-off judges the edited top against
-  the patched RTL, synthesized whole with the release's script (DR-42), and
-  its frozen check keeps base layers, ports, pins, pin order and outline
-  against release 1.2's final layout (DR-43).
-- A new testbench file with six runs, each compared with the model's release
-  1.3 and each failing on release 1.2's RTL. Two of them write the settings
-  against messages that wait behind a window or other messages, the case that
-  release 1.2 left untested. They found no fault. The edge at which such a
-  message starts is now in the interface.
-- A bench file of exact edges with two runs: the first reference taken after
-  a core reset in traffic, one edge either side of edge 264 (now in the
-  interface), and settings writes behind a partition 3 window at its urgent
-  edge. It answers two mutants that extra draws left alive.
-- The spare-cell view lists each spare as free, used or tie, and the
-  read-back holds that to the layout.
-- The strip's views are written again from the edited top. The partition's
-  are release 1.2's.
+- Release 1.3 folded in: ADAPT_HOLD_ALL in `rtl/` and `model/`, the locked
+  release 1.3 bench in `tb/` (with the hold-all and exact-edges benches as
+  extra benches of the top's configuration). The metal-only ECO stages, their
+  configuration and the release redirection left main.
+- Clock gates: synthesis's inference in the partition (153 gates, 1,094
+  registers), RTL gates on pipeline stages at both levels (5 new in the
+  partition, 52 at the top) and on the top's registers with enables (29). The
+  scan stage puts the inferred gates' test enables on `scan_en`.
+- Clock trees through the gates. At the top each spine node's gates hang on
+  a tap of their own with a tree below every gate, and the clock leaves take
+  `sg13g2_buf_2`, which the measured clock share called for.
+- Every spare flop sits on a clock leaf and a synchronized-reset leaf that
+  each have room for one more load, and every stage from the tree on checks
+  it.
+- Traffic configurations of both levels (`signoff/ec_partition_traffic.toml`,
+  `signoff/gangkhar_ec_traffic.toml`) with the traffic goals, run by `make
+  signoff`. The top's counts each partition at the partition's traffic run.
+  The release configurations carry the virus goals.
+- The own checks hold every gate enable known after reset and shift every
+  chain through the gates. A bench of the gating holds each RTL gate to the
+  edges that the ports call for.
+- The error queue's entries became a packed vector, and `can_line` and
+  `can_data` now hold the last cancelled sample between samples, where the
+  interface gives them no meaning.
+- Run 022 measured release 1.3's power by level, workload, group and unit,
+  with the register load classes, before any change.
 
 ## Earlier releases
-
-Each release builds from its own commit with `make signoff` in a clean
-checkout:
 
 | Release | Commit | Run | Change |
 |---|---|---|---|
@@ -111,50 +100,49 @@ checkout:
 | 1.2 | bd97657 | 020 | settings once per message, spare cells, both levels rebuilt |
 | 1.3 | e59e43b | 021 | hold of every line in one write, as a metal-only ECO on the release 1.2 top |
 
-For example, `git worktree add ../gangkhar-1.1 002a380 && make -C
-../gangkhar-1.1 signoff` rebuilds release 1.1 with its ECO and signs it off.
+Each release builds from its own commit with `make signoff` in a clone of
+its own, in a folder away from this checkout and any other working copy of
+the current work. Sign-off's lock check compares a checkout with the locked
+limits and testbench of the current work, which it finds beside the
+checkout, and an older release's bench differs from them. For example,
+`git clone . /tmp/gangkhar-1.3 && git -C /tmp/gangkhar-1.3 checkout e59e43b
+&& make -C /tmp/gangkhar-1.3 signoff` rebuilds release 1.3, with its ECO on
+the release 1.2 top, and signs it off.
 
 ## What is closed and what is open
 
-Closed in this release are DR-41 to DR-43 of the design review, the hold
-of every line in one write, and release 1.2's untested case of a settings
-write against a message that waits for the correlation RAM.
+Closed in this release are DR-44 to DR-47 of the design review and the power
+targets, at both levels and in both workloads.
 
 Open, and listed here because nothing in sign-off fails on them:
 
-- Three mutants survive at each level (the top's 22, 90 and 109, the
-  partition's 22, 32 and 92). Each mutated line can't be reached from the
-  ports by any traffic or reset, and the specification says why its logic is
-  there. Both levels are above the mutant bars.
-- Two mutants drawn in the settings capture survive, because no input can
-  show them: `ec_det`'s `delta_taken` loaded on every edge (its enable is
-  never high on two edges in a row) and `c_valid` without its reset (the
-  clocks run during reset). No drawn mutant fell on ADAPT_HOLD_ALL or its
-  OR; hand-made changes there each fail a new run (run 021).
-- The two queued-settings runs fail on release 1.2's RTL only at their ID
-  read, since that RTL already takes the settings of a waiting message as
-  the interface now states.
-- Six more mutant draws were run as a probe (`--seed` 2 to 7). Seed 6
-  caught 25 of 30 over all modules, under the bar of 26. Two of the probe
-  survivors could be seen at the ports, and a new bench file of exact edges
-  (`tb/gangkhar_ec_exact_edges_tb.sv`) now catches both, which takes seed 6
-  to 26 of 30. An extra bench does not count at a release, and by the
-  design's own bench alone seed 6 stays at 25 of 30, because the main bench
-  already has its twelve runs. The other twelve survivors change no output
-  for any legal input (run 021 says why for each).
-- The hold's gains and shift of zero on a held message are not seen at the
-  ports and are not tested. Hold writes against bursts of received samples
-  closer than two cycles are not tested either.
-- Spare outputs are constant by design. Sign-off's structure check does not
-  report them, and refuses an entry that matches nothing, so the
-  configurations list none and the specification gives the reason.
-- Two of the partition's four spare flops and five of the strip's sixteen
-  sit on clock leaves that are full at 8 sinks. They are clocked, but a fix
-  that uses them can't add a load to their leaf. Release 1.3 used one of
-  these (`spare_f13`), which needed no new clock load. Its reset leaf is now
-  at 8 loads.
-- The partition's utilization is 52.8%, 0.2 points below the target. A later
-  rebuild that moves routed repair by more than about 1,300 um2 would pass it.
+- The partition's `macro_power_mw` is 0.4 uW higher than in run 022 in the
+  virus (16.0195 against 16.0191 mW) and 0.3 uW in traffic. The banks'
+  internal power is equal to the microwatt; the difference is the switching
+  of two banks' read-data nets, whose wires moved with the new layout. The
+  macro goals in the configurations are set at run 022's figures rounded to
+  0.01 mW.
+- The top's registers with enables take RTL gates, with their hold
+  multiplexers, because synthesis's inference takes no enable behind the
+  top's reset (tools/README.rst). The partition's inferred gates replace
+  their multiplexers.
+- The bank read registers' arrivals spread over 0.121 ns at the slow corner,
+  against 0.079 ns in release 1.3. Their paths have at least 1.90 ns of setup
+  slack, against 1.34 ns before (run 023).
+- The top's core_clk registers arrive over 0.80 ns at the slow corner, the
+  gated ones later than the ungated; the ungated ones spread over 0.24 ns.
+  Sign-off times every path with these arrivals.
+- At the top the nearest reset leaf with room lies up to 1,106 um from a
+  spare flop near the channel ends.
+- The gating bench leaves out the lower bound of the lanes' update gates
+  (whether a flagged sample's step is applied is not seen at the ports) and
+  the end of a window's wait at the age gates, and assumes no core reset in
+  the middle of a register transfer.
+- Mutants that survive: the partition's 22 and 92 and the top's 25, each on
+  logic that no input reaches, as in earlier releases.
+- The virus case ends at edge 6,864, about 27 samples a line, so lanes 1 and
+  2 never see non-zero history in it (run 022). Their logic power is
+  therefore understated in the virus, though not in traffic.
 - The kit's density rules have not run at either level: the blocks carry
   filler cells and no metal fill.
 - The strip's Liberty is pessimistic on its `scan_out` arcs and the register
@@ -164,11 +152,9 @@ Open, and listed here because nothing in sign-off fails on them:
   pessimistically than sign-off, with 18 ns of slack (run 016).
 - The GDS merge gives the partition's inner cells names of their own, because
   sign-off's LVS stopped on cells that shared names with the top's (run 014).
-- The top has 20,766 cells after synthesis, against the plan's estimate of
-  13,000, because of the solver (the specification's lane-count section). No
-  logic was added or cut for size. The patched RTL of release 1.3
-  synthesizes to 20,873 cells; that netlist is the reference that the edited
-  layout is proven against, and is not laid out.
+- Spare outputs are constant by design. Sign-off's structure check does not
+  report them, and refuses an entry that matches nothing, so the
+  configurations list none and the specification gives the reason.
 
 ## Hand-off
 
@@ -182,11 +168,11 @@ committed.
 
 Virus IR maps (worst static drop in 10 um tiles for the partition and 20 um
 tiles for the top, colour scale from zero to the level's worst drop, grey
-where no cell pin lies), drawn by `make ir-maps` from run 021 (the same as run 020's):
-[partition VDD](doc/images/ec_partition_VDD.png) (worst 0.60 mV),
-[partition VSS](doc/images/ec_partition_VSS.png) (1.12 mV),
-[top VDD](doc/images/gangkhar_ec_VDD.png) (4.32 mV) and
-[top VSS](doc/images/gangkhar_ec_VSS.png) (3.11 mV). In the top's maps the
+where no cell pin lies), drawn by `make ir-maps` from run 023:
+[partition VDD](doc/images/ec_partition_VDD.png) (worst 0.63 mV),
+[partition VSS](doc/images/ec_partition_VSS.png) (0.83 mV),
+[top VDD](doc/images/gangkhar_ec_VDD.png) (2.09 mV) and
+[top VSS](doc/images/gangkhar_ec_VSS.png) (1.68 mV). In the top's maps the
 partitions are grey, since their own drop is in their maps.
 
 ## What the project needs
@@ -217,18 +203,18 @@ each step, and their versions, is in [tools/README.rst](tools/README.rst).
 | `make mutants` | the sign-off mutant check |
 | `make sim TEST=traffic` | one run of the main testbench in the simulator |
 | `make early` | sign-off's constraint checks on the placed partition and the synthesized top |
-| `make signoff` | every level to GDS, release 1.3's edit of the top, the full sign-off of the partition and of the edited top, then the own checks |
-| `make eco-trial` | release 1.2's trial metal-only edit of each level and its sign-off (`frozen`, `routing`, `drc`, `lvs`, `equiv`, `slack`) |
-| `make hold-all-src`, `make hold-all-synth` | release 1.3's patched copies of the RTL, bench and model, and the patched RTL synthesized |
-| `make hold-all-report`, `make hold-all-edit` | the nets and reset leaves that the edit uses, and the metal-only edit of the release 1.2 top |
-| `make hold-all-timing`, `make hold-all-paths`, `make hold-all-rerouted` | the edited top's timing in every mode and corner, its new paths, and the rewired nets by layer |
-| `make hold-all-base-check`, `make hold-all-equiv-routed` | release 1.2's views under the edit against run 020's digests, and the edited netlist proven against the patched RTL |
-| `make hold-all-cases`, `make hold-all-probe-cases`, `make hold-all-picture` | release 1.3's case files from the patched model, and the picture of the edited region |
+| `make signoff` | every level to GDS, the full sign-off of the partition and of the top, the traffic power runs of both levels with their goals, then the own checks |
+| `make signoff-traffic` | the traffic power runs alone, the top counting each partition at the partition's own traffic run |
+| `make eco-trial` | a trial metal-only edit of each level with the spare cells, and its sign-off (`frozen`, `routing`, `drc`, `lvs`, `equiv`, `slack`) |
 | `make handoff` | the hand-off views of both levels under `build/handoff`, and the IR maps |
 | `make handoff-check` | every hand-off view read back, and held to sign-off's figures |
 | `make handoff-arcs-fails`, `make handoff-spares-fails` | the Liberty and spare-cell read-backs on changed copies, where they must fail |
 | `make signoff-top-extra` | the kit's extra DRC rules on the top's GDS (over half an hour) |
 | `make partition-spares-picture`, `make top-spares-picture` | the routed levels with their spare cells highlighted |
+| `make partition-gates-picture`, `make top-gates-picture` | the routed levels with their clock gates marked |
+| `make partition-gate-timing`, `make top-gate-timing` | the worst paths into the clock gates' enables, by mode and corner |
+| `make partition-clock-report`, `make top-clock-report` | the clock tree of each routed level: cells, leaves, gated registers, insertion and spread |
+| `make cases-check` | release 1.3's case files written again by their generators and compared |
 | `make checks` | the project's own checks on the latest layouts ([checks/README.rst](checks/README.rst)) |
 | `python3 -m model.convergence` | the model's convergence figure (ERLE) |
 
