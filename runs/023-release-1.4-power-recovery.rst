@@ -7,6 +7,32 @@ bench, and both levels are rebuilt from the RTL with clock gates. The
 function is release 1.3's at every port and register, and the ID stays
 0xEC04. The figures before are run 022's, on release 1.3's own layouts.
 
+Release run
+-----------
+
+Release 1.4 is commit da7be24. A fresh clone of it with an empty build folder
+ran ``make signoff`` in 19 min 10 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS ec_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS gangkhar_ec: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   figures: die_area_um2=1.0341e+06 core_area_um2=1.0159e+06 cell_area_um2=3.2036e+05 power_mw=19.613 cell_power_mw=11.513
+   figures: bench_cancelled_msps=16.67 bench_rx_to_can_cycles=7 power_mw=92.806 cell_power_mw=11.068
+   own checks: 6 passed, 0 failed
+
+The two ``figures`` lines are the traffic runs of the partition and the
+strip, each with its goals passed, and every own check's bad input failed
+as it must. The clone holds no locked files, so its lock check has nothing
+to compare; in the project's tree ``signoff lock`` passes. ``signoff run
+--release`` gave SIGNOFF PASS at both levels on the same build, ``make
+handoff-check`` passed all 46 lines, and ``make handoff-arcs-fails`` and
+``make handoff-spares-fails`` failed as they must. The clone's routed DEFs
+and netlists equal those of the project's tree, byte for byte. ``.ci/run``
+on another clone with an empty HOME gave 16 passed and 0 failed (6.6 min).
+The kit's extra DRC rules on the top's GDS (``make signoff-top-extra``) ran
+862 rules with no marker in 2,136 s.
+
 Clock gates
 -----------
 

@@ -35,7 +35,15 @@ divider. 70% of the partition's registers and 91% of the top's sit behind a
 gate, and every gate's test enable is on `scan_en`. The specification's power
 section lists every gated group and the registers left ungated.
 
-Every figure below comes from run 023 in [runs/](runs/README.rst).
+Release 1.4 is commit da7be24. A fresh clone of it, with an empty build
+folder, gave SIGNOFF PASS for the partition and for the top in `make
+signoff` (19 minutes), with the traffic runs of both levels passing their
+goals and the own checks passing 6 of 6. `signoff run --release` passed at
+both levels on the same build, and `make handoff-check` passed all 46
+read-back lines. The clone's routed DEFs and netlists equal the project
+tree's. The kit's extra DRC rules ran on the top's GDS in a run of their own
+(`make signoff-top-extra`): 862 rules, no marker, 2,136 s. That is run 023
+in [runs/](runs/README.rst), and every figure below comes from it.
 
 | Target | Limit | Partition | Top |
 |---|---|---|---|
@@ -99,6 +107,7 @@ Every figure below comes from run 023 in [runs/](runs/README.rst).
 | 1.1 | 002a380 | 019 | adaptation hold, as an ECO on the release 1.0 top |
 | 1.2 | bd97657 | 020 | settings once per message, spare cells, both levels rebuilt |
 | 1.3 | e59e43b | 021 | hold of every line in one write, as a metal-only ECO on the release 1.2 top |
+| 1.4 | da7be24 | 023 | power recovery by clock gating, both levels rebuilt |
 
 Each release builds from its own commit with `make signoff` in a clone of
 its own, in a folder away from this checkout and any other working copy of
