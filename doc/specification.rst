@@ -2245,10 +2245,10 @@ only the nets that it touched were routed again. Run 019 in the run records
 has the figures. Release 1.2 folded that change into the RTL and rebuilt
 both levels.
 
-Release 1.3 is the first metal-only ECO. It works on release 1.2's routed top
-with the base layers taken as fixed, as after tape-out. ``rtl/``, ``tb/``,
-``model/`` and the flow stay release 1.2's, so ``make`` still builds the
-release 1.2 top, and a check holds the views under the edit (the partition's
+Release 1.3 was the first metal-only ECO. It worked on release 1.2's routed top
+with the base layers taken as fixed, as after tape-out. At its commit
+``rtl/``, ``tb/``, ``model/`` and the flow stayed release 1.2's, so ``make``
+built the release 1.2 top first, and a check held the views under the edit (the partition's
 netlist, DEF and GDS, its abstracts and the top's netlist, DEF and GDS) to the
 digests of run 020. The RTL, bench and model changes are patches in
 ``eco/hold_all``, applied to copies under ``build/eco/hold_all``. The edit
