@@ -17,7 +17,8 @@ eco-trial: eco-trial-partition eco-trial-top
 # $(call eco_config,LEVEL,LAYOUT,BASE) writes the level's sign-off configuration
 # for the edited layout, with the frozen check against the base
 eco_config = mkdir -p $(ECO_DIR)/signoff_cfg && \
-    sed -e 's|^layout = .*|layout = "$(2)"|' signoff/$(1).toml > $(ECO_DIR)/signoff_cfg/$(1)_trial.toml && \
+    sed -e 's|^layout = .*|layout = "$(2)"|' signoff/$(1)_common.toml > $(ECO_DIR)/signoff_cfg/$(1)_trial_common.toml && \
+    sed -e 's|signoff/$(1)_common.toml|$(ECO_DIR)/signoff_cfg/$(1)_trial_common.toml|' signoff/$(1).toml > $(ECO_DIR)/signoff_cfg/$(1)_trial.toml && \
     printf '\n[frozen]\nstart = "%s"\nkeep = ["base_layers", "ports", "pins", "pin_order", "outline"]\n' $(3) \
         >> $(ECO_DIR)/signoff_cfg/$(1)_trial.toml
 

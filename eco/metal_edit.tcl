@@ -78,6 +78,12 @@ if {[cell_places] ne $base_places} {
 unroute_changed_nets $before
 global_route -end_incremental
 detailed_route -output_drc $out_dir/reports/edit_drc.rpt -verbose 1
+
+# The router may cure an antenna violation with a diode in place of fill,
+# which a metal-only edit can't take
+if {[cell_places] ne $base_places} {
+  error "the router added or moved a cell, such as an antenna diode"
+}
 if {[check_antennas -report_file $out_dir/reports/edit_antennas.rpt] != 0} {
   error "antenna violations after the edit, see the report"
 }

@@ -343,6 +343,14 @@ synchronized reset that each have room for one more load. At the top the
 nearest reset leaf with room lies up to 1,106 um from a flop near the
 channel ends.
 
+The trial metal-only edit of release 1.2 (``make eco-trial``, a spare buffer
+in series on one register input) ran on the new layouts after the release
+commit. In the partition it passed ``frozen``, ``routing``, ``drc``, ``lvs``,
+``equiv`` and ``slack``. At the top every one of them passed but ``frozen``:
+the router cured two antenna violations on the net from ``u_part0``'s
+``status_init_done`` with two diodes in place of fill. The edit stage now
+stops when the router adds a cell.
+
 Verification
 ------------
 

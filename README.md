@@ -161,6 +161,11 @@ Open, and listed here because nothing in sign-off fails on them:
   pessimistically than sign-off, with 18 ns of slack (run 016).
 - The GDS merge gives the partition's inner cells names of their own, because
   sign-off's LVS stopped on cells that shared names with the top's (run 014).
+- The trial metal-only edit (`make eco-trial`) passes on the partition, but
+  at the top the router cured two antenna violations on a neighbouring net
+  (from `u_part0`'s `status_init_done`) with diodes in place of fill, which
+  the frozen check refuses. The edit stage now stops when the router adds a
+  cell. A metal-only edit there would need the violations cured in metal.
 - Spare outputs are constant by design. Sign-off's structure check does not
   report them, and refuses an entry that matches nothing, so the
   configurations list none and the specification gives the reason.
