@@ -249,12 +249,14 @@ ci:
 	@cat $(BUILD)/ci/results.txt
 	@! grep -q ' failed ' $(BUILD)/ci/results.txt
 
-# Release 1.3's case files, written again by their generators into the build
-# folder and compared with the committed ones
+# Case files written again by their generators into the build folder and
+# compared with the committed ones: the power workloads and release 1.3's cases
+WORKLOAD_CASES := virus traffic
 HOLD_ALL_CASES := hold_all_traffic hold_all_edges hold_all_lines hold_all_resets queued_delta queued_settings
 .PHONY: cases-check
 cases-check:
 	rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
+	python3 model/gen_cases.py --out $(BUILD)/cases $(WORKLOAD_CASES)
 	python3 -m model.gen_hold_all --out $(BUILD)/cases $(HOLD_ALL_CASES)
 	PYTHONPATH=. python3 model/gen_urgent_window.py --out $(BUILD)/cases
 	for file in $(BUILD)/cases/*.hex; do cmp $$file tests/cases/$$(basename $$file); done

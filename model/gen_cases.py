@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Write the testbench's case files into tests/cases/ from the model."""
 
+import argparse
 import itertools
 import sys
 from dataclasses import dataclass
@@ -33,6 +34,12 @@ FIRST_LATE = 10
 NOISE_FRAMES = 12
 NOISE_GAPS = range(2, 8)
 DEFERRED_GAP = 6
+
+# Power workloads: 98 samples a line until every filter, update and window
+# term holds data, then a steady window of 32 samples a line
+FILL_FRAMES = ecmodel.TAPS + 2
+STEADY_FRAMES = 32
+WORKLOAD_FRAMES = FILL_FRAMES + STEADY_FRAMES
 
 # traffic in flight after the last ref or rx of a frame, as the model's gap rule counts it
 REF_BUSY = ecmodel.PASS_OFFSET + ecmodel.PASS_EDGES + ecmodel.Y_READY
@@ -263,17 +270,17 @@ def virus():
     case = CaseBuilder("virus", lines, RELEASE_1_0)
     case.write(ADDR_CONTROL, 1)
     case.write(ADDR_BOUND_FIXED, 0)
-    case.frames(24)
+    case.frames(WORKLOAD_FRAMES)
     case.read_status()
     case.intent("every line updates every sample",
-                lambda result: all(can.update for can in result.cans) and len(result.cans) == 24 * LINES)
+                lambda result: all(can.update for can in result.cans) and len(result.cans) == WORKLOAD_FRAMES * LINES)
     case.intent("no protocol error", lambda result: status_reads(result) == [0x0001])
     return case
 
 
 def traffic():
     case = CaseBuilder("traffic", echo_lines(), RELEASE_1_0)
-    case.frames(48)
+    case.frames(WORKLOAD_FRAMES)
     case.read_status()
     case.read(ADDR_INIT_DONE, 0x001F)
     case.read(ADDR_ID)
@@ -281,7 +288,7 @@ def traffic():
     for index in (0, 1, 42, 43):
         case.read_ram_word(0, index)
     case.read_ram_word(1, 21)
-    case.intent("one can per line and frame", lambda result: len(result.cans) == 48 * LINES)
+    case.intent("one can per line and frame", lambda result: len(result.cans) == WORKLOAD_FRAMES * LINES)
     case.intent("no protocol error at the full rate", lambda result: status_reads(result) == [0x0001])
     return case
 
@@ -1306,23 +1313,37 @@ def write_convergence(path=CONVERGENCE_FILE):
 def check_traffic_prefix(traffic_result, rows):
     """The traffic case must be the start of the convergence run, line for line."""
     for line in CONVERGENCE_LINES:
-        expected = [row[3] for row in rows if row[0] == line][:48]
         stim = [event.c for event in traffic_result.stim if event.kind == KIND_RX and event.a == line]
-        if [ecmodel.signed(value, 14) for value in stim] != expected:
+        expected = [row[3] for row in rows if row[0] == line][:len(stim)]
+        if len(stim) > CONVERGENCE_SAMPLES or [ecmodel.signed(value, 14) for value in stim] != expected:
             raise CaseFailure(f"traffic line {line} is not the start of the convergence data")
 
 
-def main():
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", type=Path, default=casefile.CASES, help="folder for the case files")
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    args = parser.parse_args(argv)
+
+    makers = {make.__name__: make for make in CASES + HOLD_CASES + SETTINGS_CASES}
+    unknown = [name for name in args.names if name not in makers]
+    if unknown:
+        raise CaseFailure(f"no case named {', '.join(unknown)}")
+
     upd_lat = ecmodel.load_upd_lat()
-    casefile.CASES.mkdir(parents=True, exist_ok=True)
+    args.out.mkdir(parents=True, exist_ok=True)
     print(f"UPD_LAT {upd_lat}")
     results = {}
-    for make in CASES + HOLD_CASES + SETTINGS_CASES:
-        case = make()
-        results[case.name] = build(case, upd_lat)
-    write_convergence()
-    check_traffic_prefix(results["traffic"], convergence_rows())
-    print(f"convergence data in {CONVERGENCE_FILE.relative_to(casefile.CASES.parent.parent)}")
+    for name in args.names or makers:
+        case = makers[name]()
+        results[case.name] = build(case, upd_lat, out_dir=args.out)
+
+    # The convergence data goes with the whole set, and traffic is its start
+    if not args.names:
+        write_convergence(args.out / "convergence" / "echo.txt")
+        print(f"convergence data in {args.out / 'convergence' / 'echo.txt'}")
+    if "traffic" in results:
+        check_traffic_prefix(results["traffic"], convergence_rows())
 
 
 if __name__ == "__main__":
