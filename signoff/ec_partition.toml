@@ -1,5 +1,12 @@
 include = ["signoff/ec_partition.limits.toml", "signoff/ec_partition_common.toml"]
 
+# Power over the virus's steady window: replay edges 25,600 to 33,792, frames
+# 98 to 129, each edge a quarter period early (see the specification's power
+# section). Edge 0 of the replay is at 2,673.75 ns.
+[power]
+from_ns = 194671.875
+to_ns = 256111.875
+
 # Power recovery of release 1.4 on the virus, against release 1.3's
 # partition (run 022): standard cells at least 20% lower, banks no higher
 [[goal]]

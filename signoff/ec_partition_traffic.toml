@@ -2,6 +2,13 @@
 # with the traffic run as the workload, written by make into the build folder.
 include = ["build/signoff_cfg/ec_partition_traffic.limits.toml", "signoff/ec_partition_common.toml"]
 
+# Power over traffic's steady window: replay edges 25,088 to 33,280, frames
+# 98 to 129, each edge a quarter period early (see the specification's power
+# section). Edge 0 of the replay is at 2,673.75 ns.
+[power]
+from_ns = 190831.875
+to_ns = 252271.875
+
 # Power recovery of release 1.4 on traffic, against release 1.3's partition
 # (run 022): standard cells at least 20% lower, banks no higher
 [[goal]]

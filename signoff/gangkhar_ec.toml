@@ -1,5 +1,12 @@
 include = ["signoff/gangkhar_ec.limits.toml", "signoff/gangkhar_ec_common.toml"]
 
+# Power over the virus's steady window: replay edges 25,600 to 33,792, frames
+# 98 to 129, each edge a quarter period early (see the specification's power
+# section). Edge 0 of the replay is at 2,673.75 ns.
+[power]
+from_ns = 194671.875
+to_ns = 256111.875
+
 # The strip is 6.3 mm2. The kit's extra rules run on one core a deck and take
 # about 50 minutes on it, so the whole run checks the main rules alone, as a
 # release of over 10,000 cells does. make signoff-top-extra runs them.

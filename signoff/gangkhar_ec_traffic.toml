@@ -4,6 +4,13 @@
 include = ["build/signoff_cfg/gangkhar_ec_traffic.limits.toml", "build/signoff_cfg/gangkhar_ec_traffic.partition.toml",
            "signoff/gangkhar_ec_common.toml"]
 
+# Power over traffic's steady window: replay edges 25,088 to 33,280, frames
+# 98 to 129, each edge a quarter period early (see the specification's power
+# section). Edge 0 of the replay is at 2,673.75 ns.
+[power]
+from_ns = 190831.875
+to_ns = 252271.875
+
 # The hardened partition, placed four times. Sign-off does not take the
 # partition's power from the report of its traffic run, which checks power
 # alone, so each copy counts with that run's figure through power.macro_mw.
