@@ -30,18 +30,3 @@ gangkhar_ec,setup_slack_ns,0.670767
 gangkhar_ec,synth_cells,20927
 gangkhar_ec,timed_endpoints,23220
 gangkhar_ec,wire_length_um,2.79395e+06
-gangkhar_ec_hold_all,bench_cancelled_msps,16.67
-gangkhar_ec_hold_all,bench_rx_to_can_cycles,7
-gangkhar_ec_hold_all,cell_area_um2,488923
-gangkhar_ec_hold_all,core_area_um2,6.2909e+06
-gangkhar_ec_hold_all,die_area_um2,6.2909e+06
-gangkhar_ec_hold_all,excepted_endpoints,830
-gangkhar_ec_hold_all,exceptions,14
-gangkhar_ec_hold_all,hold_slack_ns,0.121703
-gangkhar_ec_hold_all,max_delays_ns,7.5
-gangkhar_ec_hold_all,period_ns,7.5
-gangkhar_ec_hold_all,power_mw,185.041
-gangkhar_ec_hold_all,setup_slack_ns,0.772578
-gangkhar_ec_hold_all,synth_cells,20873
-gangkhar_ec_hold_all,timed_endpoints,22952
-gangkhar_ec_hold_all,wire_length_um,2.81587e+06
