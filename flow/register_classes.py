@@ -346,7 +346,7 @@ def main():
         unit = unit_cells.unit_of(rules, instance)
         table[unit][kind] += 1
         forms[kind][form] += 1
-        classed.append((source, kind, form, width, period))
+        classed.append((source, kind, form, width, period, unit))
 
     units = [unit for unit in order + [unit_cells.OUTSIDE] if unit in table]
     totals = Counter()
@@ -393,7 +393,7 @@ def main():
     group_class = {}
     group_limit = {}
     group_form = {}
-    for source, kind, form, width, period in classed:
+    for source, kind, form, width, period, unit in classed:
         scope, variable, bit = split_bit(source)
         for instance in instances:
             path = ".".join(part for part in [DUT, instance] + scope if part)
@@ -468,6 +468,17 @@ def main():
         else:
             print("  every register with a load enable changes within its class")
         failed = failed or bool(failures)
+
+        # Bit changes by unit and instance
+        print("  bit changes by unit in each instance (bits that changed at least once)")
+        print(f"  {'unit':32s}{'bits':>6s}" + "".join(f"{instance or level:>22s}" for instance in instances))
+        for unit in units:
+            sources = [source for source, kind, form, width, period, owner in classed if owner == unit]
+            cells = []
+            for instance in instances:
+                counts = [activity.changes[instance, source] for source in sources]
+                cells.append(f"{sum(counts):>13d} ({sum(1 for count in counts if count):4d})")
+            print(f"  {unit:32s}{len(sources):6d}" + "".join(f"{cell:>22s}" for cell in cells))
     if failed:
         sys.exit(1)
 
