@@ -66,9 +66,9 @@ CHECK_BENCH_LOGS ?= $(CHECK_SIGNOFF_gangkhar_ec)/bench $(CHECK_SIGNOFF_gangkhar_
 CHECK_TOP_LEFS = $(CHECK_LEFS) $(KIT)/sg13g2_sram/lef/$(CHECK_TOP_SRAM).lef $(BUILD)/top/abstract/ec_partition.lef
 CHECK_PARTITION_LEFS = $(CHECK_LEFS) $(KIT)/sg13g2_sram/lef/$(CHECK_PARTITION_SRAM).lef
 
-CHECK_ITEMS := checks-flat-timing checks-scan checks-xreset checks-ir checks-figures checks-tm2
+CHECK_ITEMS := checks-flat-timing checks-scan checks-xreset checks-ir checks-figures checks-tm2 checks-macro-power
 CHECK_DEMOS := checks-flat-timing-fails checks-scan-fails checks-scan-gate-fails checks-xreset-fails \
-    checks-xreset-gate-fails checks-ir-fails checks-figures-fails top-tm2-check-fails
+    checks-xreset-gate-fails checks-ir-fails checks-figures-fails top-tm2-check-fails checks-macro-power-fails
 
 .PHONY: checks checks-fails checks-placed $(CHECK_ITEMS) $(CHECK_DEMOS)
 
@@ -358,3 +358,35 @@ checks-tm2:
 	    echo "pending: tm2_spacing   TM2.bR fails or can't run on $(CHECK_TOP_DEF), see $(CHECKS_BUILD)/tm2.log"; \
 	    exit 1; \
 	fi
+
+# Own internal power of every SRAM against release 1.3's, in the virus and in
+# traffic
+CHECK_MACRO_BOUNDS ?= checks/power/macro_bounds.toml
+CHECK_SIGNOFF_ec_partition_traffic ?= $(SIGNOFF_OUT)/ec_partition_traffic
+CHECK_SIGNOFF_gangkhar_ec_traffic ?= $(SIGNOFF_OUT)/gangkhar_ec_traffic
+CHECK_MACRO_RUNS = --run ec_partition virus $(CHECK_SIGNOFF_ec_partition) \
+    --run ec_partition traffic $(CHECK_SIGNOFF_ec_partition_traffic) \
+    --run gangkhar_ec virus $(CHECK_SIGNOFF_gangkhar_ec) \
+    --run gangkhar_ec traffic $(CHECK_SIGNOFF_gangkhar_ec_traffic)
+
+checks-macro-power:
+	@python3 checks/power/macro_power.py --bounds $(CHECK_MACRO_BOUNDS) $(CHECK_MACRO_RUNS)
+
+# The partition's virus file with the internal power of u_coef0 set 1 uW above
+# its bound, where it must fail
+checks-macro-power-fails:
+	@rm -rf $(CHECKS_BUILD)/macro_power_bad && mkdir -p $(CHECKS_BUILD)/macro_power_bad/power
+	@bound=$$(awk '/^\[/ { table = $$0 } table == "[ec_partition.virus]" && $$1 == "\"u_coef0.u_mem\"" { print $$3 }' \
+	    $(CHECK_MACRO_BOUNDS)); \
+	[ -n "$$bound" ] || { echo "no bound of u_coef0.u_mem in $(CHECK_MACRO_BOUNDS)"; exit 1; }; \
+	awk -F'\t' -v OFS='\t' -v bound=$$bound 'NR == 1 { for (i = 1; i <= NF; i++) column[$$i] = i } \
+	    $$1 == "u_coef0.u_mem" { $$column["internal_w"] = sprintf("%.17g", bound + 1e-6); raised = 1 } { print } \
+	    END { exit !raised }' \
+	    $(CHECK_SIGNOFF_ec_partition)/power/instances.tsv > $(CHECKS_BUILD)/macro_power_bad/power/instances.tsv
+	@if python3 checks/power/macro_power.py --bounds $(CHECK_MACRO_BOUNDS) \
+	    --run ec_partition virus $(CHECKS_BUILD)/macro_power_bad > $(CHECKS_BUILD)/macro_power_bad/result.txt; then \
+	    cat $(CHECKS_BUILD)/macro_power_bad/result.txt; echo "the macro power check passed u_coef0 1 uW above its bound"; exit 1; \
+	fi
+	@grep -E '^ABOVE .* u_coef0\.u_mem ' $(CHECKS_BUILD)/macro_power_bad/result.txt || \
+	    { cat $(CHECKS_BUILD)/macro_power_bad/result.txt; echo "the macro power check failed, but not on u_coef0"; exit 1; }
+	@tail -1 $(CHECKS_BUILD)/macro_power_bad/result.txt

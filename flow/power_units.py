@@ -31,16 +31,25 @@ GROUPS = [
 ]
 
 
-def read_power(path):
+def read_power(path, column="total_w"):
+    """Cell and one power column (W) of every instance in sign-off's power/instances.tsv."""
     power = {}
     with open(path) as stream:
         header = stream.readline().rstrip("\n").split("\t")
         name_column = header.index("instance")
         cell_column = header.index("cell")
-        total_column = header.index("total_w")
-        for line in stream:
+        power_column = header.index(column)
+        for number, line in enumerate(stream, 2):
             fields = line.rstrip("\n").split("\t")
-            power[fields[name_column]] = (fields[cell_column], float(fields[total_column]))
+            if len(fields) != len(header):
+                raise ValueError(f"{path}:{number}: {len(fields)} fields where the header has {len(header)}")
+            if fields[name_column] in power:
+                raise ValueError(f"{path}:{number}: {fields[name_column]} is listed twice")
+            try:
+                watts = float(fields[power_column])
+            except ValueError:
+                raise ValueError(f"{path}:{number}: {column} {fields[power_column]!r} is not a figure") from None
+            power[fields[name_column]] = (fields[cell_column], watts)
     return power
 
 
