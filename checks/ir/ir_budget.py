@@ -8,7 +8,7 @@ import os
 import re
 import sys
 
-CLOCK_CELL = re.compile(r"^sg13g2_(buf|inv|clkbuf|clkinv|slgcp|lgcp)_")
+CLOCK_CELL = re.compile(r"^sg13g2_(buf|inv|clkbuf|clkinv|dlygate4sd[123]|slgcp|lgcp)_")
 CLOCK_INPUTS = {"A", "CLK"}
 SRAM_CELL = re.compile(r"^RM_IHPSG13_")
 NO_LOAD_CELL = re.compile(r"^sg13g2_(fill|decap)")
