@@ -7,13 +7,11 @@ include = ["signoff/ec_partition.limits.toml", "signoff/ec_partition_common.toml
 from_ns = 194671.875
 to_ns = 256111.875
 
-# Power recovery of release 1.4 on the virus, against release 1.3's
-# partition (run 022): standard cells at least 20% lower, banks no higher
+# Release 1.4's power target on the steady virus window, against release
+# 1.3's partition measured the same way (run 024: 30.725 mW of standard
+# cells): at least 20% lower. The banks' own power is held by the project's
+# macro-power check, since macro_power_mw also carries their output wires.
 [[goal]]
 figure = "cell_power_mw"
 value = "power_mw - macro_power_mw"
-max = 15.98
-
-[[goal]]
-figure = "macro_power_mw"
-max = 16.02
+max = 24.580

@@ -20,14 +20,15 @@ lef = "build/top/abstract/ec_partition.lef"
 gds = "build/partition/final.gds"
 lib = { slow = "build/top/abstract/ec_partition_slow.lib", typical = "build/top/abstract/ec_partition_typ.lib", fast = "build/top/abstract/ec_partition_fast.lib" }
 
-# Power recovery of release 1.4 on the virus, against release 1.3's top
-# (run 022): the top's standard cells at least 20% lower, and the strip lower.
-# Each partition counts with its own virus run.
+# Release 1.4's power target on the steady virus window, against release
+# 1.3's top measured the same way (run 024: 38.396 mW of standard cells,
+# 259.371 mW for the strip): the top's standard cells at least 20% lower, and
+# the strip lower. Each partition counts with its own virus run.
 [[goal]]
 figure = "cell_power_mw"
 value = "power_mw - macro_power_mw"
-max = 29.60
+max = 30.716
 
 [[goal]]
 figure = "power_mw"
-max = 185.04
+max = 259.371

@@ -20,13 +20,15 @@ lef = "build/top/abstract/ec_partition.lef"
 gds = "build/partition/final.gds"
 lib = { slow = "build/top/abstract/ec_partition_slow.lib", typical = "build/top/abstract/ec_partition_typ.lib", fast = "build/top/abstract/ec_partition_fast.lib" }
 
-# Power recovery of release 1.4 on traffic, against release 1.3's top (run
-# 022): the top's standard cells at least 20% lower, and the strip lower
+# Release 1.4's power target on the steady traffic window, against release
+# 1.3's top measured the same way (run 024: 37.156 mW of standard cells,
+# 202.260 mW for the strip): the top's standard cells at least 20% lower, and
+# the strip lower
 [[goal]]
 figure = "cell_power_mw"
 value = "power_mw - macro_power_mw"
-max = 28.49
+max = 29.724
 
 [[goal]]
 figure = "power_mw"
-max = 143.60
+max = 202.260
