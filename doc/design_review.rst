@@ -66,6 +66,23 @@ the register port's crossing, IR, the cell ceilings and the fold of release
 1.3, and found no fault in them. Its findings are DR-44 to DR-47. Their rows
 were closed by release 1.4's run (run 023).
 
+Release 1.5, which measures power and drop again over steady windows of
+longer virus and traffic cases, had a review of its own with the same rules.
+It read the plan of the change with the specification's power and workload
+sections, the integration notes, runs 022 and 023, the case generators, the
+locked main testbench, the gating and activity benches, the sign-off
+configurations, design files and Makefile, the lane and solver RTL and the
+lock, and lengthened the two cases in a scratch copy of the generator. It
+worked the regenerated files against every other locked case, the longer
+cases against the generator's update-latency sweep, hazard checks and
+intents, the stimulus and expected-data depths, the watchdog, the reset
+runs' traffic prefix, the gating bench's rules, the window keys beside the
+locked power table, the partition's figure from the top's bench run, the
+drop limits and the measurement of release 1.3 with the new cases, and found
+no fault in them. It estimated the partition's standard-cell saving on the
+new workloads at about 25 to 30%, and run 024 measured 19.9% in the virus
+(DR-48). Its findings are DR-48 to DR-51.
+
 .. list-table::
    :header-rows: 1
    :widths: 7 7 28 28 20 10
@@ -616,3 +633,76 @@ were closed by release 1.4's run (run 023).
        chain
      - passed (run 023). The synthesis logs give 153 inferred gates for 1,094
        bits in the partition and none at the top
+
+   * - DR-48
+     - high
+     - On the old cases the partition's ``macro_power_mw`` was 16.0195 mW on
+       release 1.4 against 16.0191 mW on release 1.3, the switching of two
+       banks' read-data nets whose wires moved, and its goal passed only
+       because it was rounded. Set exactly from release 1.3's figures on the
+       new cases, with lanes 1 and 2 reading live data over more moved
+       wires, the goal fails on layouts that this release may not change.
+       The partition's sign-off is then open, the top's ``levels`` check
+       with it, and ``--release`` cannot pass.
+     - The SRAM target is each bank's and RAM's own internal power, from
+       sign-off's per-instance file, held by the project's macro-power check
+       in ``make signoff``. ``macro_power_mw`` leaves the goals, and both
+       layouts' figures with their switching share go in the record. A
+       power goal that misses on the new figures stays listed and open, and
+       the release says so.
+     - the macro-power check, with its bad input (a bank 1 uW above its
+       bound) failing as it must, and the release run's power table
+       (run 024)
+     - open. The fix is in place. On run 024 the banks and the noise RAM
+       draw exactly release 1.3's own power and the correlation RAM 0.196 mW
+       less, and ``macro_power_mw`` is 23.324 mW against 23.338 mW. The
+       partition's virus standard-cell goal misses by 0.038 mW (24.618 mW
+       against at most 24.580 mW), a separate miss listed in
+       ``signoff/pending``, so the partition's sign-off, the top's
+       ``levels`` check and ``--release`` stay open
+   * - DR-49
+     - medium
+     - The generator compared the first 48 traffic samples with the
+       convergence data. Lengthened to 130 frames, it rewrote the four files
+       and stopped with "traffic line 0 is not the start of the convergence
+       data". The specification still said 48 samples, and ``make
+       cases-check`` covered only release 1.3's cases, so nothing compared
+       the committed virus and traffic files with their generator.
+     - The generator's checks take their lengths from the cases, the
+       specification follows, and ``make cases-check`` writes the virus and
+       traffic files again and compares them.
+     - ``make cases-check`` with the virus and traffic files, and the
+       generator's own checks
+     - passed (run 024). ``make cases-check`` wrote 18 case files again,
+       equal to the committed ones, and stopped at ``virus.exp.hex`` with
+       one word of the committed file changed
+   * - DR-50
+     - low
+     - Tap ``k``'s update uses ``x(n-1-k)`` and ``x(n-2-k)``, and the
+       window's leaving terms are ``x(n-96)`` and ``x(n-97)``. A window
+       opened right after the 96th sample spends two samples with zero
+       leaving-term products in the solver and a zero operand in lane 2's
+       last update.
+     - The fill is 98 samples a line (``TAPS + 2``, as the ``impulse`` case
+       counts) plus the pipeline, so the window is frames 98 to 129. Each
+       workload has its own window in its own configurations, since the
+       virus frames start at edge 512 and traffic's at edge 0.
+     - the specification's derivation of each window, and lane and solver
+       power by unit over the windows in the release run (run 024)
+     - passed (run 024). Every windowed run reports ``workload_ns`` =
+       61,440, and each lane takes 6.16 to 6.29 mW in the virus and 4.47 to
+       4.54 mW in traffic in both releases
+   * - DR-51
+     - low
+     - The activity bench's defaults (64 ``can`` samples of settling, 4,096
+       edges) dump samples 2 to 18, while lane 1 holds data only from
+       sample 32 and lane 2 from sample 64, so the load-class check would
+       again prove nothing for lanes 1 and 2.
+     - The load-class check runs on activity dumped over each workload's
+       power window, and ``make register-classes`` fails unless that window
+       equals the configurations' ``from_ns`` and ``to_ns``.
+     - ``make register-classes`` at both levels and in both workloads, on
+       release 1.3 and release 1.4, with the window it used
+     - passed (run 024). No register loaded more often than its class
+       allows, and lanes 1 and 2 changed within about 5% as many bits as
+       lane 0. The window check failed as it must on a window one edge off

@@ -10,13 +10,36 @@ collects what the chip needs to place, connect, time, power and test the
 strip. Port lists, the register map and the exact transfer rules are in the
 interface specification, and the design itself in the specification.
 
+Release 1.5
+===========
+
+Release 1.5 changes no cell, wire or netlist, so the layouts, the views, the
+function, the ports, the register map and the ID (0xEC04) are release 1.4's.
+It corrects what the power and drop figures are measured on. The virus and
+traffic runs were too short for every tap to fill with data, and lanes 1
+and 2 of each partition carried almost none, so release 1.4's figures for the
+supply grid and the power budget were low. Both runs now last 130 samples
+a line, and power is counted over the last 32, when every tap and every term
+of the solver holds data. For the chip:
+
+- The power figures below are from run 024. The strip takes 210.4 mW in the
+  virus and 153.7 mW in traffic, where release 1.4 gave 134.5 and 92.8 mW.
+- The drop figures come from the same runs. At 1.25 times virus power the
+  strip itself takes 0.44% of VDD and 0.40% of VSS (see Supply).
+- The virus IR maps are drawn again from these runs. Every other view is
+  unchanged.
+- The partition's virus standard-cell power is 19.9% below release 1.3's,
+  0.038 mW short of the 20% target, so neither level is signed off. This
+  changes none of the figures that the chip uses.
+
 Release 1.4
 ===========
 
-Release 1.4 rebuilds both levels with clock gates, and the strip takes 27%
-less power in the virus and 35% less in traffic. The function, the ports,
-the register map and the ID (0xEC04) are release 1.3's, and so are the
-outline, the pins and the supply taps. For the chip:
+Release 1.4 rebuilds both levels with clock gates. On the short workloads of
+the time the strip took 27% less power in the virus and 35% less in traffic,
+and over release 1.5's steady windows it takes 18.9% and 24.0% less. The
+function, the ports, the register map and the ID (0xEC04) are release 1.3's,
+and so are the outline, the pins and the supply taps. For the chip:
 
 - The views are new at both levels: GDS, LEF, Liberty, netlists and SPEF.
   The strip's Liberty carries the new clock insertion delay (see Clocks).
@@ -24,7 +47,8 @@ outline, the pins and the supply taps. For the chip:
   be high for the whole of shift, as before, and low in functional mode.
 - Between cancelled samples ``can_line`` and ``can_data`` hold the last
   sample (see Power).
-- The power figures below are release 1.4's, from run 023.
+- Run 023 gave release 1.4's first power figures, which release 1.5
+  replaces.
 
 Release 1.3
 ===========
@@ -152,7 +176,9 @@ Views
 under ``build/handoff/gangkhar_ec`` and ``build/handoff/ec_partition``, and
 ``make handoff-check`` reads each one back. Release 1.2's views come from
 run 020 in the run records. From release 1.3 the strip's views come from its
-edited top (run 021), and the partition's stay release 1.2's.
+edited top (run 021), and the partition's stay release 1.2's. Release 1.4's
+views come from run 023, and release 1.5 changes only the IR maps, which
+come from its release runs (run 024).
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +215,8 @@ edited top (run 021), and the partition's stay release 1.2's.
        1.8 ps); no file sources another
    * - Virus IR maps
      - ``LEVEL_VDD.png``, ``LEVEL_VSS.png``
-     - drawn from sign-off's drop of the same layout
+     - drawn by ``make ir-maps`` from sign-off's drop of the same layout in
+       the virus window
    * - Spare cells
      - ``LEVEL_spares.csv``: level, instance, type, x and y of its origin in
        um, orientation, state (free, used or tie)
@@ -280,11 +307,38 @@ and start with VDD half a pitch from the west end, at a pitch of 633.28 um:
      - 949.92, 2,216.48, 3,483.04, 4,749.60, 6,016.16, 7,282.72 at y = 402.91
 
 The chip's TopMetal2 must reach every tap. At 1.25 times virus power the
-strip itself, partitions included, takes 0.51% of VDD and 0.44% of VSS
-between its taps and its worst cell (run 020). Of the 2% allowed per rail,
-the chip's grid may therefore take the rest, 1.49% on VDD and 1.56% on
-VSS, at every tap. The strip's worst clock buffer or SRAM pin sees 0.45%,
-against 1.5%.
+strip itself, partitions included, takes 0.44% of VDD and 0.40% of VSS
+between its taps and its worst cell (run 024). Of the 2% allowed per rail,
+the chip's grid may therefore take the rest, 1.56% on VDD and 1.60% on
+VSS, at every tap. The strip's worst clock buffer or SRAM pin sees 0.44% of
+VDD and 0.40% of VSS, against 1.5%. That is a partition's clock buffer, with
+the top's drop at that partition's supply pin included.
+
+.. list-table:: Static drop in the virus window, release 1.4 (run 024)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Place
+     - VDD
+     - VSS
+   * - Partition alone, worst cell
+     - 1.00 mV (0.083%)
+     - 1.14 mV (0.095%)
+   * - Top alone, worst point
+     - 3.20 mV (0.267%), ``u_part3``'s supply pin
+     - 2.68 mV (0.223%), ``u_part0``'s supply pin
+   * - Both levels added, x 1.25
+     - 0.44%
+     - 0.40%
+   * - Worst clock buffer or SRAM pin, both levels, x 1.25
+     - 0.44%
+     - 0.40%
+
+The percentages are of the 1.2 V supply at the typical corner. The hand-off
+IR maps show the same worst drops, 1.00 mV (VDD) and 1.14 mV (VSS) in the
+partition and 3.20 mV and 2.68 mV in the top. The top's run counts each
+partition at the power of the partition's own virus run. Release 1.4 gave
+0.28% and 0.26% on the short workloads (run 023).
 
 Clocks
 ======
@@ -532,8 +586,9 @@ Power
 =====
 
 Sign-off's power at the typical corner (1.2 V, 25 C), from a simulation of
-the final netlists with their parasitics (run 023, release 1.4; release
-1.3's in brackets, run 022):
+the final netlists with their parasitics, over 32 samples a line of steady
+operation after a 98-sample fill (run 024, release 1.4, with release 1.3's
+measured the same way in brackets):
 
 .. list-table::
    :header-rows: 1
@@ -544,31 +599,37 @@ the final netlists with their parasitics (run 023, release 1.4; release
      - Top alone
      - Strip
    * - Virus: every line updating every sample
-     - 29.6 mW (36.0)
-     - 16.1 mW (41.1)
-     - 134.5 mW (185.0)
+     - 47.9 mW (54.1)
+     - 18.6 mW (43.1)
+     - 210.4 mW (259.4)
    * - Traffic: the bench's traffic run
-     - 19.6 mW (26.1)
-     - 14.4 mW (39.0)
-     - 92.8 mW (143.6)
+     - 33.9 mW (40.1)
+     - 18.0 mW (41.9)
+     - 153.7 mW (202.3)
 
-The top alone is the strip less its four partitions. The IR limits hold at
-1.25 times the virus figure. Activity comes from a run without cell delays,
-so glitch power is left out of both rows. Leakage at the typical corner is
-4.5 uW in each partition and 7.1 uW in the top's own cells, spares included.
+The top alone is the strip less its four partitions. The supply grid should
+be sized for the virus row, and the IR limits hold at 1.25 times it. The
+traffic row is the figure for the power budget. Activity comes from a run
+without cell delays, so glitch power is left out of both rows. Leakage at the
+typical corner is 4.5 uW in each partition and 7.1 uW in the top's own cells,
+spares included.
 
 Release 1.4 stops the clock of registers that hold their value, with clock
-gates at both levels. The standard-cell power fell by 32% (virus) and 36%
-(traffic) in each partition and by 67% and 69% in the top's own cells. The
-banks take 16.0 mW of a partition's 29.6 mW in the virus, as before.
+gates at both levels. Its standard-cell power is 19.9% (virus) and 24.3%
+(traffic) below release 1.3's in each partition, and 63.3% and 63.8% below
+in the top's own cells. The three lanes of a partition work on every edge of
+a pass and take 18.6 mW in the virus in both releases, which no gate can
+reduce. The banks take 23.3 mW of a partition's 47.9 mW in the virus, with
+exactly release 1.3's own power.
 
 From release 1.4 ``make signoff`` runs both workloads at both levels. The
 release configurations run the virus, and the traffic configurations
 ``signoff/ec_partition_traffic.toml`` and ``signoff/gangkhar_ec_traffic.toml``
 run sign-off's power on the bench's traffic run, each with its own power
-goals. The top's traffic run counts each partition at the power of the
-partition's own traffic run, so its strip figure is the strip's real traffic
-power. ``make signoff-traffic`` runs the two traffic configurations alone.
+goals. Each workload is counted over its own steady window. The top's
+traffic run counts each partition at the power of the partition's own
+traffic run, so its strip figure is the strip's real traffic power.
+``make signoff-traffic`` runs the two traffic configurations alone.
 
 One effect of the gating is seen at the ports. Between cancelled samples
 ``can_line`` and ``can_data`` now hold the last sample, where release 1.3

@@ -775,7 +775,10 @@ echo. The echo return loss enhancement (ERLE) is taken over the last 200 of
 The set-membership bound saves three quarters of the updates and still
 converges further, because updates driven by the far-end signal alone are
 skipped. These figures come from the model only. The ``traffic`` testbench run
-checks the RTL bit-exactly against the first 48 samples of the same data.
+carries the first 130 samples of the same data on lines 0, 9, 18 and 27 and
+checks the RTL bit-exactly against the model. The case generator checks that
+these samples are the start of the convergence data, over the length that
+the case gives.
 
 Fixed latencies
 ===============
@@ -1386,54 +1389,290 @@ Power
 
 Power is sign-off's figure at the typical corner in ``func`` mode, from two
 runs of the testbench on the final netlists: the virus (``+test=virus``) and
-``traffic``. Run 022 measured release 1.3 on its own layouts, and release 1.4
-is judged against those figures.
+``traffic``. Each is counted over a window of steady operation, in which
+every tap, update term and window term of every line holds data. Run 024
+measured release 1.3 and release 1.4 on their own layouts over the same
+windows, and release 1.4's targets are judged on those figures.
+
+Workloads and power windows
+---------------------------
+
+Both cases start from reset with an empty reference history. Tap ``k`` of a
+line holds data only from the line's sample ``k`` on (counting from 0), and
+lane ``l`` holds taps ``32l`` to ``32l+31``. Runs 022 and 023 measured a
+24-frame virus and a 48-frame traffic run, so lanes 1 and 2 multiplied zeros
+in the virus, lane 2 never carried data in traffic, and the solver's window
+and update terms saw the same short history. Both cases now run 130
+frames of one sample a line, 98 of fill and 32 of steady operation.
+
+The fill is set by the last terms to receive data. The filter of the pass
+for sample ``n`` uses ``x(n-k)`` for ``k`` = 0 to 95, and the update applied
+in that pass uses ``x(n-1-k)`` and ``x(n-2-k)``. The first pass with no zero
+operand is therefore sample 97, the 98th (``TAPS + 2``, as the ``impulse``
+case counts). The window's leaving terms at the top, ``x(n-96)`` and
+``x(n-97)``, are also live from sample 97. The solver's work on sample 96,
+whose leaving term ``x(-1)`` is zero, lasts until about edge 192 of frame 97,
+because line 31's received sample comes 376 edges after its frame starts,
+reaches the solver 8 edges later and takes up to 64 edges of update latency.
+Frame 98 is the first frame in which no unit carries a zero from the fill,
+and frames 98 to 129 give 32 steady samples a line. At the window's end the
+received samples of lines 16 to 31 of frame 129 and their solves are still
+in flight, so every unit works at its full rate up to the last edge.
+
+Sign-off counts power from ``[power] from_ns`` to ``to_ns``. Replay edge 0,
+the first edge of the case after power-on, reset and initialization, is at
+2,673.75 ns in the main testbench, on the RTL of both releases. Each window
+boundary sits a quarter period (1.875 ns) before its rising edge, so a window
+holds exactly 8,192 rising edges, and sign-off reports ``workload_ns`` =
+61,440 for every windowed run. A boundary at replay edge ``e`` is at
+``2673.75 + 7.5 * e - 1.875`` ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 22 28 16
+
+   * - Workload
+     - Frames start at
+     - Window, replay edges
+     - Window, ns
+     - Configurations
+   * - Virus
+     - edge 512, after two register writes
+     - 25,600 to 33,792
+     - 194,671.875 to 256,111.875
+     - release
+   * - Traffic
+     - edge 0
+     - 25,088 to 33,280
+     - 190,831.875 to 252,271.875
+     - traffic
+
+Each workload has its own window in its own configurations, because the two
+cases' frames start at different edges (DR-50). The partition's figure comes
+from the same bench run as the top's, so one window serves both levels.
+
+The virus keeps its definition, in which every line updates every sample
+(bound fixed at zero) with full-scale random reference and echo. Traffic
+keeps its echo lines and level, and its lines 0, 9, 18 and 27 carry the start
+of the convergence data (`Convergence`_). ``make cases-check`` writes both
+cases again from the generator and compares them with the committed files,
+as it does for the other cases (DR-49). The main testbench's runs together take
+3.51 s of CPU time on the top's RTL and 3.38 s on the partition's, against
+sign-off's 40 s, and at most 7.8 s on the top's netlists and 31.2 s on the
+partition's (run 024).
+
+The virus as the worst case
+---------------------------
+
+The supply grid is designed and judged on the virus, so it must remain the
+main testbench's worst case. At each level the virus window's standard-cell
+and total power must be at or above those of every other main-bench run that
+carries samples, each measured by sign-off on release 1.4's final netlists.
+Every run carries samples. Each other run is measured over the last 8,192
+edges of its longest stretch of sample flow, where its history is fullest,
+or over the whole stretch where that is shorter (``protocol``, ``deadline``
+and the core resets). ``make power-compare`` makes these runs and their
+table, and ``make power-compare-fails`` shows the comparison failing on a
+virus measured over an idle stretch before its replay. If another run beats
+the virus, the virus's data must be changed and the comparison repeated.
+
+The virus is the worst case at both levels (run 024). The closest run is
+``regport``, whose traffic in its last 8,192 edges gives 24.158 mW of
+standard cells and 46.382 mW in all in the partition, against the virus's
+24.618 and 47.942 mW, and 13.902 and 203.877 mW at the top, against 14.084
+and 210.380 mW. ``correlated`` follows with 21.823 and 43.510 mW in the
+partition.
 
 Where the power goes
 --------------------
 
-.. list-table:: Release 1.3 at the typical corner, in mW (run 022)
+.. list-table:: Power over the steady windows at the typical corner, in mW (run 024)
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 28 12 20 20 20
 
    * - Level and workload
+     - Release
      - Standard cells
      - SRAMs
-     - Level alone
      - Strip
    * - Partition, virus
-     - 19.98
-     - 16.02
-     - 36.00
+     - 1.3
+     - 30.725
+     - 23.338
+     -
+   * -
+     - 1.4
+     - 24.618
+     - 23.324
      -
    * - Partition, traffic
-     - 18.05
-     - 8.10
-     - 26.15
+     - 1.3
+     - 25.308
+     - 14.786
+     -
+   * -
+     - 1.4
+     - 19.170
+     - 14.772
      -
    * - Top, virus
-     - 37.00
-     - 4.05
-     - 41.05
-     - 185.04
+     - 1.3
+     - 38.396
+     - 4.722
+     - 259.371
+   * -
+     - 1.4
+     - 14.084
+     - 4.527
+     - 210.380
    * - Top, traffic
-     - 35.61
-     - 3.41
-     - 39.02
-     - 143.60
+     - 1.3
+     - 37.156
+     - 4.727
+     - 202.260
+   * -
+     - 1.4
+     - 13.443
+     - 4.536
+     - 153.745
 
 Standard-cell power is sign-off's ``power_mw`` less its ``macro_power_mw``.
-The strip is the top's own power plus four partitions, each at its own
-figure for the same workload.
+At the top the SRAM column holds the two RAMs alone. The strip is the top's
+own power plus four partitions, each at its own figure for the same workload.
+In the virus run sign-off takes each partition from the partition's own
+run. The traffic run gives it each partition's figure as a fixed number
+(``power.macro_mw``), so sign-off marks that run's top power and drop as
+estimates.
 
-The banks take 16.0 of a partition's 36.0 mW in the virus. Port A reads on
-every cycle of a pass and port B writes only the taps that update, so that
-share is set by the function, and release 1.4 adds or moves no bank access.
-Most of the standard-cell power goes into registers and the clock-tree cells
-that drive them: 18.7 of the partition's 20.0 mW and 30.4 of the top's
-37.0 mW. In the partition the three lanes take 9.1 mW and the update store,
-pass control, error former and history about 2 mW each. At the top the solver
-takes 19.4 mW and the bus pipelines 10.1 mW.
+The banks take 23.3 of a partition's 47.9 mW in release 1.4's virus. Port A
+reads on every cycle of a pass and port B writes only the taps that update,
+so that share is set by the function, and release 1.4 adds or moves no bank
+access.
+The three lanes take 18.6 mW in both releases, 60% of release 1.3's
+standard-cell power. They work on every edge of a pass, so a clock gate saves
+nothing there. The rest of the partition falls from 12.1 to 6.0 mW. At the
+top the solver falls from 20.5 to 7.8 mW and the bus pipelines from 10.2 to
+2.3 mW.
+
+.. list-table:: Standard-cell power by unit in the virus window, in mW (run 024)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Unit
+     - Release 1.3
+     - Release 1.4
+   * - Partition: lanes 0 to 2
+     - 18.627
+     - 18.652
+   * - Partition: update store
+     - 3.123
+     - 0.385
+   * - Partition: history
+     - 2.307
+     - 1.890
+   * - Partition: pass control
+     - 2.150
+     - 1.252
+   * - Partition: error former
+     - 1.958
+     - 0.281
+   * - Partition: lane sum
+     - 1.056
+     - 0.344
+   * - Partition: clock distribution
+     - 1.200
+     - 1.509
+   * - Partition: other units
+     - 0.305
+     - 0.306
+   * - Partition, all standard cells
+     - 30.725
+     - 24.618
+   * - Top: solver
+     - 20.491
+     - 7.788
+   * - Top: bus pipelines
+     - 10.235
+     - 2.317
+   * - Top: noise estimators
+     - 1.920
+     - 0.457
+   * - Top: register core and file
+     - 1.070
+     - 0.150
+   * - Top: clock distribution
+     - 3.982
+     - 2.972
+   * - Top: other units
+     - 0.698
+     - 0.400
+   * - Top, all standard cells
+     - 38.396
+     - 14.084
+
+Each lane takes 6.16 to 6.29 mW in the virus and 4.47 to 4.54 mW in traffic,
+in both releases. The windows changed the figures as the table below shows.
+Release 1.3's traffic strip is the figure as corrected in run 022, with each
+partition at its own traffic power.
+
+.. list-table:: Before and after the windows, in mW
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Figure
+     - 1.3, old cases (run 022)
+     - 1.4, old cases (run 023)
+     - Change
+     - 1.3, windows (run 024)
+     - 1.4, windows (run 024)
+     - Change
+   * - Partition standard cells, virus
+     - 19.978
+     - 13.559
+     - -32.1%
+     - 30.725
+     - 24.618
+     - -19.9%
+   * - Partition standard cells, traffic
+     - 18.045
+     - 11.513
+     - -36.2%
+     - 25.308
+     - 19.170
+     - -24.3%
+   * - Top standard cells, virus
+     - 37.003
+     - 12.235
+     - -66.9%
+     - 38.396
+     - 14.084
+     - -63.3%
+   * - Top standard cells, traffic
+     - 35.607
+     - 11.068
+     - -68.9%
+     - 37.156
+     - 13.443
+     - -63.8%
+   * - Strip, virus
+     - 185.041
+     - 134.450
+     - -27.3%
+     - 259.371
+     - 210.380
+     - -18.9%
+   * - Strip, traffic
+     - 143.599
+     - 92.806
+     - -35.4%
+     - 202.260
+     - 153.745
+     - -24.0%
+
+The saving in mW hardly moved (6.4 to 6.1 mW in a partition's virus, 24.8 to
+24.3 mW at the top). Release 1.3's partition standard-cell figure grew by
+10.7 mW on the windows, 9.6 mW of it in the lanes, which now multiply live
+data in all three, so the same saving is a smaller share.
 
 A scan flop's clock pin draws the same energy on every edge, whether the
 register loads or not, and most registers hold their value on most edges.
@@ -1443,12 +1682,12 @@ Register load classes
 ---------------------
 
 Each register is classed by how often it takes a new value, as read from its
-load condition in the RTL. The activity of every register over 4,096 edges of
-steady operation, in the virus and in traffic, was held to its class's rate,
-and none loaded more often. The counts are bits of the synthesized release
-1.3 netlists (run 022).
+load condition in the RTL. The counts are bits of the synthesized netlists.
+Release 1.4's equal release 1.3's, except one more message bit at the top
+(``u_solver.u_noise.difference[0]``, which release 1.3's synthesis removed as
+unused), for 2,462 message bits and 3,490 in all.
 
-.. list-table::
+.. list-table:: Register bits by class, release 1.3
    :header-rows: 1
    :widths: 40 30 30
 
@@ -1487,6 +1726,21 @@ In the partition a per-pass or per-message register loads on about one edge
 in 32 and a per-slot entry on one in 256. At the top a per-message stage
 loads on one edge in 8 and a two-edge stage on two in 8. These shares are the
 duty ``d`` of their gates below.
+
+``make register-classes`` holds the activity of every register with a load
+enable to its class's rate, at both levels and in both workloads, over the
+8,192 edges of each power window (DR-51). A register may change at most
+``ceil(edges / period) + 1`` times, and set-and-clear flags and per-slot
+entries are held to their own period. The check takes the activity from a
+replay of the same case as sign-off, and it fails unless the dumped window and every
+configuration's ``from_ns`` and ``to_ns`` agree with replay edge 0 to within
+1 fs. On release 1.3 and on release 1.4, in both workloads, no register
+loaded more often than its class allows (run 024). In the window, lanes 1
+and 2 of every partition change within about 5% as many register bits as lane 0.
+The activity bench's default window, samples 2 to 18, gave them about 2% of
+lane 0's, so the earlier check (run 022) said nothing about those lanes. No
+register write falls in either window, so the register-write class is only
+seen to hold still, and the error queue never loads in either window.
 
 Cost of a clock gate
 --------------------
@@ -1534,11 +1788,12 @@ uses leaves a factor of two in hand. Smaller sets stay ungated.
 Expected saving
 ---------------
 
-Gating the per-pass, per-message, two-edge and register-write classes, with
-the bits already behind the lanes' gates left out, is expected to give the
-following (run 022):
+Before the work, release 1.4's saving was estimated on the cases of that time
+(run 022). Gating the per-pass, per-message, two-edge and register-write
+classes, with the bits already behind the lanes' gates left out, was
+expected to give the following:
 
-.. list-table::
+.. list-table:: Release 1.4's estimate, on the old cases (run 022)
    :header-rows: 1
    :widths: 22 18 30 30
 
@@ -1560,24 +1815,14 @@ following (run 022):
      - 143.6 to about 113 mW
 
 The saving in mW is the same in both workloads, because passes and messages
-come at the schedule's rate whatever the data. The estimate leaves out two
+come at the schedule's rate whatever the data. The estimate left out two
 effects that add to it: registers that used to follow their inputs between
 messages stop toggling once gated, and synthesis removes the hold
-multiplexers of the partition's gated registers. The partition's margin over
-20% is small, so the leaf share that the new tree gives the gated groups
-decides it. Note also that the virus ends at edge 6,864, about 27 samples a
-line, so the taps of lanes 1 and 2 see only zero history and those lanes show
-almost no logic power. A logic saving therefore looks larger in the virus
-than in traffic.
-
-Release 1.4 must bring standard-cell power at least 20% below the release
-1.3 figure above, at each level and in both workloads. The partition's SRAM
-power must not rise, and the strip's power must fall in both workloads.
-These are goals in the project's own sign-off configurations rather than
-locked limits. The virus goals are in ``signoff/ec_partition.toml`` and
-``signoff/gangkhar_ec.toml``, and the traffic goals in
-``signoff/ec_partition_traffic.toml`` and ``signoff/gangkhar_ec_traffic.toml``
-(DR-46). Every other target stays as it was.
+multiplexers of the partition's gated registers. Measured over the steady
+windows, release 1.4 saves 6.1 mW in a partition and 24.3 mW (virus) and
+23.7 mW (traffic) at the top, more than estimated. The estimate's base was
+too low, however, because the old cases left lanes 1 and 2 without data, and
+the partition's virus saving comes to 19.9% (`Targets and results`_).
 
 Clock gates
 -----------
@@ -1912,6 +2157,151 @@ gives them no meaning while ``can_valid`` is low, so nothing at the ports
 changes that a receiver may use. Their gate also opens in reset, so they are
 zero until the first sample and no unknown reaches a port.
 
+Targets and results
+-------------------
+
+Release 1.4's power targets, restated on the steady windows, are these:
+
+* standard-cell power at least 20% below release 1.3's at each level, in the
+  virus and in traffic,
+* the strip's power below release 1.3's in both workloads,
+* the own internal power of every bank and RAM no higher than release 1.3's
+  (`SRAM power`_).
+
+The first two are goals in the project's own sign-off configurations rather
+than locked limits, set from release 1.3's figures over the same windows. The
+virus goals are in ``signoff/ec_partition.toml`` and
+``signoff/gangkhar_ec.toml``, and the traffic goals in
+``signoff/ec_partition_traffic.toml`` and ``signoff/gangkhar_ec_traffic.toml``
+(DR-46). Every other target stays as it was.
+
+.. list-table:: Release 1.4 against release 1.3 over the steady windows, in mW (run 024)
+   :header-rows: 1
+   :widths: 30 14 14 12 14 16
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+     - Change
+     - Goal, at most
+     - Result
+   * - Partition standard cells, virus
+     - 30.725
+     - 24.618
+     - -19.9%
+     - 24.580
+     - misses by 0.038 mW
+   * - Partition standard cells, traffic
+     - 25.308
+     - 19.170
+     - -24.3%
+     - 20.246
+     - met
+   * - Top standard cells, virus
+     - 38.396
+     - 14.084
+     - -63.3%
+     - 30.716
+     - met
+   * - Top standard cells, traffic
+     - 37.156
+     - 13.443
+     - -63.8%
+     - 29.724
+     - met
+   * - Strip, virus
+     - 259.371
+     - 210.380
+     - -18.9%
+     - 259.371
+     - met
+   * - Strip, traffic
+     - 202.260
+     - 153.745
+     - -24.0%
+     - 202.260
+     - met
+
+The partition's virus figure misses its goal. With lanes 1 and 2 carrying
+data, the three lanes take 18.6 mW in both releases, and they work on every
+edge of a pass, so no gate can save anything there. Release 1.5 changes no
+layout. The miss therefore stands in ``signoff/pending`` with its figure, the
+partition's sign-off is open and the top's ``levels`` check with it, and
+``--release`` is not claimed. The fix goes into the next rebuild.
+
+SRAM power
+----------
+
+The SRAM target is each bank's and RAM's own internal power, at or below
+release 1.3's for the same instance, level and workload. The check
+``checks/power/macro_power.py`` reads ``internal_w`` of every SRAM from
+sign-off's per-instance power file and compares it exactly with its bound in
+``checks/power/macro_bounds.toml``, which holds release 1.3's figures over
+the steady windows (run 024). ``make signoff`` runs it with the project's
+other checks, and its bad input, a bank 1 uW above its bound, fails as it
+must.
+
+Sign-off's ``macro_power_mw`` is not the target, because it also carries the
+switching of the SRAMs' output nets, and that share follows the wires of the
+layout. On the old cases release 1.4's partition came out 0.4 uW above
+release 1.3's (16.0195 against 16.0191 mW), and its goal passed only through
+rounding (DR-48). The figure has left the goals and is recorded below.
+
+.. list-table:: Own internal power of the SRAMs over the steady windows, in mW (run 024)
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Instance
+     - Virus, 1.3
+     - Virus, 1.4
+     - Traffic, 1.3
+     - Traffic, 1.4
+   * - ``u_coef0.u_mem``
+     - 8.1103
+     - 8.1103
+     - 3.8396
+     - 3.8396
+   * - ``u_coef1.u_mem``
+     - 8.0211
+     - 8.0211
+     - 3.7419
+     - 3.7419
+   * - ``u_hist0.u_mem``
+     - 3.6101
+     - 3.6101
+     - 3.6071
+     - 3.6071
+   * - ``u_hist1.u_mem``
+     - 3.5423
+     - 3.5423
+     - 3.5433
+     - 3.5433
+   * - Partition banks, sum
+     - 23.2838
+     - 23.2838
+     - 14.7319
+     - 14.7319
+   * - ``u_solver.u_corr_ram.u_mem``
+     - 3.3974
+     - 3.2018
+     - 3.3972
+     - 3.2057
+   * - ``u_solver.u_noise_ram.u_mem``
+     - 1.3199
+     - 1.3199
+     - 1.3249
+     - 1.3249
+
+The banks and the noise RAM draw exactly release 1.3's own power, and the
+correlation RAM draws 0.196 mW less in the virus and 0.192 mW less in
+traffic. The banks pass at a margin of exactly zero, so the check fails on
+any change in the activity at their pins between the two measurements.
+
+The partition's ``macro_power_mw`` is 23.324 mW on release 1.4 against
+23.338 mW on release 1.3 in the virus, and 14.772 against 14.786 mW in
+traffic. The banks' switching share is 39.5 uW against 53.7 uW in the virus,
+the reverse of the old cases' 0.4 uW rise.
+
 Power grid and IR drop
 ======================
 
@@ -1966,8 +2356,49 @@ partition clock buffer would be 1.35%, or 1.69% at 1.25 times virus power. The
 sign-off IR figure of the top is its worst rail, so the drop at the partition
 supply pins is measured by our own script on the top's per-pin voltages.
 
-The virus is one testbench run (``+test=virus``): every line updates every
-sample (bound fixed at zero), with full-scale random reference and echo.
+The drop is taken over the virus window (`Workloads and power windows`_).
+Run 024 gives these figures on release 1.4's layouts. The top's worst drop
+now sits at a partition supply pin, where each partition's 47.9 mW enters.
+
+.. list-table:: Static drop in the virus window, release 1.4 (run 024)
+   :header-rows: 1
+   :widths: 40 22 22 16
+
+   * - Place
+     - VDD
+     - VSS
+     - Limit
+   * - Partition alone, worst cell
+     - 1.00 mV (0.083%)
+     - 1.14 mV (0.095%)
+     - 1.0%
+   * - Top alone, worst cell or pin
+     - 3.20 mV (0.267%), ``u_part3``'s supply pin
+     - 2.68 mV (0.223%), ``u_part0``'s supply pin
+     - 0.6%
+   * - Top at the partition supply pins
+     - 0.27%
+     - 0.22%
+     - 0.45%
+   * - Both levels, every rail, x 1.25
+     - 0.44%
+     - 0.40%
+     - 2.0%
+   * - Partition clock buffers and SRAM pins with the top's drop at the
+       partition pin, x 1.25
+     - 0.44%
+     - 0.40%
+     - 1.5%
+   * - Top clock buffers and SRAM pins, x 1.25
+     - 0.30% (2.85 mV at ``clock_south_west_4``)
+     - 0.23%
+     - 1.5%
+
+The percentages are of the 1.2 V supply. Our IR script walks each clock tree
+through its buffers, delay cells and gates, so every clock pin of both levels
+is judged. On the old cases the sums were 0.28% and 0.26% (run 023), and
+release 1.3's layouts give 0.61% and 0.49% over the same virus window
+(run 024).
 
 Budgets
 =======
@@ -2219,6 +2650,14 @@ Changes after the freeze
        with room for one more load (`Spare cells`_). The function is release
        1.3's, and the ID stays 0xEC04, since it names the register map and
        the function, not the layout.
+   * - 1.5
+     - 024
+     - Power and drop measured again over steady windows of the lengthened
+       virus and traffic cases (`Workloads and power windows`_). No cell,
+       wire or netlist changes, so the layouts, the function and the ID
+       (0xEC04) are release 1.4's. The SRAM target becomes the SRAMs' own
+       power (`SRAM power`_). The partition's virus standard-cell target
+       misses by 0.038 mW and stays open (`Targets and results`_).
 
 A change after release is made as an ECO on the released database when the
 levels around it must keep what they have: the released views that
@@ -2286,8 +2725,15 @@ patches into ``rtl/`` and ``model/`` and its benches into ``tb/``, and the
 testbench was locked as release 1.3's before any power work, so every bench
 run judges release 1.3's function. The metal-only ECO stages and their
 configuration have left the main branch, and release 1.3 stays buildable
-from its own commit. Run 022 holds the release 1.3 power figures that
-release 1.4 is judged against, and run 023 holds release 1.4's.
+from its own commit. Run 022 held the release 1.3 power figures that
+release 1.4 was first judged against, and run 023 held release 1.4's, both
+on the short cases of that time.
+
+Release 1.5 changes no layout, so it is neither an ECO nor a rebuild. It
+lengthens the virus and traffic cases and counts sign-off's power over their
+steady windows. Run 024 measured release 1.3 again from its own commit, with
+the new case files and windows, and release 1.4 on its released layouts,
+and its figures replace those of runs 022 and 023.
 
 Known risks
 ===========

@@ -326,6 +326,26 @@ for the partition.
      - 0
      - 0
      - 506,140 um2
+   * - 024
+     - ec_partition
+     - release 1.5: release 1.4's layouts, power over the steady windows,
+       whole sign-off, OPEN on the virus standard-cell goal
+     - +0.360
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 320,365 um2 (50.8%)
+   * - 024
+     - gangkhar_ec
+     - release 1.5: release 1.4's layouts, power over the steady windows,
+       whole sign-off, OPEN on levels (the partition's goal)
+     - +0.671
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - 506,140 um2
 
 The records: `001-partition-placement.rst`_, `002-top-scan-budgets.rst`_,
 `003-top-synthesis-margin.rst`_, `006-partition-first-route.rst`_,
@@ -337,7 +357,7 @@ The records: `001-partition-placement.rst`_, `002-top-scan-budgets.rst`_,
 `017-noise-write-back.rst`_, `018-release-1.0.rst`_,
 `019-release-1.1-hold-eco.rst`_, `020-release-1.2-spares.rst`_,
 `021-release-1.3-hold-all-eco.rst`_, `022-release-1.3-power-before.rst`_,
-`023-release-1.4-power-recovery.rst`_.
+`023-release-1.4-power-recovery.rst`_, `024-release-1.5-steady-windows.rst`_.
 
 .. _001-partition-placement.rst: 001-partition-placement.rst
 .. _002-top-scan-budgets.rst: 002-top-scan-budgets.rst
@@ -360,3 +380,4 @@ The records: `001-partition-placement.rst`_, `002-top-scan-budgets.rst`_,
 .. _021-release-1.3-hold-all-eco.rst: 021-release-1.3-hold-all-eco.rst
 .. _022-release-1.3-power-before.rst: 022-release-1.3-power-before.rst
 .. _023-release-1.4-power-recovery.rst: 023-release-1.4-power-recovery.rst
+.. _024-release-1.5-steady-windows.rst: 024-release-1.5-steady-windows.rst

@@ -16,41 +16,48 @@ ports and registers in [doc/interface.rst](doc/interface.rst), the review
 findings and their tests in [doc/design_review.rst](doc/design_review.rst),
 and the run records in [runs/README.rst](runs/README.rst).
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 recovers standard-cell power by clock gating and is an all-layer
-revision: release 1.3's RTL and model patches are folded into `rtl/` and
-`model/`, the testbench is release 1.3's, and both levels are rebuilt from
-the RTL. The function is release 1.3's at every port and register, and ID
-stays 0xEC04, since it names the register map and the function rather than
-the layout.
+Release 1.5 keeps release 1.4's layouts, netlists and function, and corrects
+what the power and drop figures are measured on. The `virus` case ran 24
+frames and `traffic` 48, both from reset with an empty reference history.
+Tap k of a line holds data only from the line's k-th sample on, and lane l
+holds taps 32l to 32l+31, so lanes 1 and 2 multiplied zeros in the virus,
+lane 2 never carried data in traffic and lane 1 only in its last 16 samples,
+and the solver's window and update terms saw the same short history. The
+virus power for the supply grid, the traffic power for the budget and
+sign-off's drop were all below steady state. Release 1.4's README said that
+traffic was not affected, which was wrong for lane 2.
 
-Synthesis infers gates from the registers' enables in the partition. At the
-top it takes none, because every top register's reset passes an OR with
-`test_mode`, so the top's registers with enables take RTL gates on the OR of
-every condition under which they change, with their hold multiplexers kept.
-Pipeline stages that load on every edge take RTL gates on their own valid
-bits at both levels, on both edges of the two-edge stages in `det` and the
-divider. 70% of the partition's registers and 91% of the top's sit behind a
-gate, and every gate's test enable is on `scan_en`. The specification's power
-section lists every gated group and the registers left ungated.
+Both cases now run 130 frames: 98 samples a line until every filter, update
+and window term holds data, then 32 samples of steady operation. Sign-off's
+power and drop are taken over that steady window alone, 8,192 edges (frames
+98 to 129), and release 1.3 was measured again from its own commit over the
+same windows. Release 1.4's power targets are restated on these figures.
+The specification's power section derives the windows and gives every
+figure.
 
-Release 1.4 is commit da7be24. A fresh clone of it, with an empty build
-folder, gave SIGNOFF PASS for the partition and for the top in `make
-signoff` (19 minutes), with the traffic runs of both levels passing their
-goals and the own checks passing 6 of 6. `signoff run --release` passed at
-both levels on the same build, and `make handoff-check` passed all 46
-read-back lines. The clone's routed DEFs and netlists equal the project
-tree's. The kit's extra DRC rules ran on the top's GDS in a run of their own
-(`make signoff-top-extra`): 862 rules, no marker, 2,136 s. That is run 023
-in [runs/](runs/README.rst), and every figure below comes from it.
+Release 1.5 is not signed off. The partition's standard-cell power in the
+virus is 24.618 mW, 19.9% below release 1.3's 30.725 mW, where the target
+asks for 20% (at most 24.580 mW). With all three lanes carrying data, the
+lanes take 18.6 mW in both releases, and they work on every edge of a pass,
+so no clock gate saves anything there. This release may change no layout,
+so the miss stands in `signoff/pending`. Sign-off gives SIGNOFF OPEN for the
+partition on that goal alone and for the top on its `levels` check alone,
+and `--release` is not claimed. Every other target is met. The fix goes into
+the next rebuild.
+
+Run 024 in [runs/](runs/README.rst) holds the release run and every figure
+below: the whole sign-off of both levels on release 1.4's layouts with the
+new cases, the traffic runs, the own checks and the comparison of every
+bench run with the virus.
 
 | Target | Limit | Partition | Top |
 |---|---|---|---|
-| Standard-cell power, virus (run 022: 19.98 and 37.00 mW) | at least 20% lower | 13.56 mW, -32.1% | 12.24 mW, -66.9% |
-| Standard-cell power, traffic (run 022: 18.05 and 35.61 mW) | at least 20% lower | 11.51 mW, -36.2% | 11.07 mW, -68.9% |
-| Strip power, virus and traffic (run 022: 185.04 and 143.60 mW) | lower | | 134.45 and 92.81 mW |
-| Macro power, virus and traffic (run 022: 16.019 and 8.099 mW a partition) | not higher | 16.020 and 8.100 mW (see the open items) | top RAMs 3.90 and 3.29 mW (4.05 and 3.41) |
+| Standard-cell power, virus window (release 1.3: 30.725 and 38.396 mW) | at least 20% lower | 24.618 mW, -19.9%, open | 14.084 mW, -63.3% |
+| Standard-cell power, traffic window (release 1.3: 25.308 and 37.156 mW) | at least 20% lower | 19.170 mW, -24.3% | 13.443 mW, -63.8% |
+| Strip power, virus and traffic windows (release 1.3: 259.371 and 202.260 mW) | lower | | 210.380 and 153.745 mW |
+| Own internal power of each bank and RAM, both windows | release 1.3's or lower | equal (23.284 mW virus, 14.732 mW traffic for the four banks) | noise RAM equal, correlation RAM 0.196 and 0.192 mW lower |
 | Setup slack at the slow corner (1.08 V, 125 C), func and capture | +0.25 ns or more at 7.5 ns | +0.360 ns | +0.671 ns |
 | Setup slack, shift (40 ns) | 0 or more | +18.436 ns | +2.590 ns |
 | Hold slack, worst corner and mode | 0 or more | +0.091 ns (fast) | +0.120 ns (fast) |
@@ -59,45 +66,47 @@ in [runs/](runs/README.rst), and every figure below comes from it.
 | Cancelled samples, virus workload | at least 16.66 per us | | 16.67 per us |
 | Partition utilization (cells over the core less the banks) | at most 53% | 50.8% (69.4% counting the banks) | |
 | Partition outline (locked at RTL freeze) | 1,034,000 to 1,034,200 um2 | 1,599.84 x 646.38 um, 1,034,105 um2 | strip 7,599.36 x 827.82 um |
-| Static IR drop at virus power (sign-off) | 1.0% partition, 0.6% top | 0.069% | 0.175% |
-| Static IR drop at 1.25 times virus power, both levels added | 2% per rail | | 0.28% VDD, 0.26% VSS |
-| The same at clock buffers, clock gates and SRAM supply pins | 1.5% | 0.27% | 0.22% |
-| Top's drop at the partition supply pins, virus power | 0.45% | | 0.17% VDD, 0.14% VSS |
+| Static IR drop in the virus window (sign-off) | 1.0% partition, 0.6% top | 0.095% | 0.267% |
+| Static IR drop at 1.25 times virus power, both levels added | 2% per rail | | 0.44% VDD, 0.40% VSS |
+| The same at clock buffers, clock gates and SRAM supply pins | 1.5% | 0.44% (with the top's drop at the partition pin) | 0.30% |
+| Top's drop at the partition supply pins, virus power | 0.45% | | 0.27% VDD, 0.22% VSS |
 | DRC, LVS, router markers, antennas | none | 0, 0, 0, 0 | 0, 0, 0, 0 |
 | Cells after synthesis (ceilings 38,000 and 26,000) | | 15,109 | 20,927 |
 | Spare cells, none used | release 1.2's | 84 gates, 4 flops | 245 gates, 16 flops |
-| Line and branch coverage, mutants caught (of 30, and of 20 in control) | 90%, 90%, 85%, 70% | 99.1%, 98.6%, 29, 19 (27 and 18 by the design's own bench) | 99.5%, 94.4%, 29, 20 (28 and 20 by the design's own bench) |
+| Line and branch coverage, every bench of the configuration | 90%, 90% | 99.1%, 98.6% | 99.5%, 94.4% |
+| Line and branch coverage, the design's own bench alone (what binds at a release) | 90%, 90% | 99.1%, 98.6% | 99.1%, 93.6% |
+| Mutants caught of 30, and of 20 in control, every bench (the design's own bench) | 26 and 14 | 29 (27), 19 (18) | 29 (28), 20 (20) |
+
+The partition's figures are the same with and without its gating bench, to
+the 0.1 point that sign-off gives. At the top the extra benches (the main bench's hold runs,
+settings, hold-all, exact edges and gating) add 0.4 points of lines and 0.8
+of branches. Release 1.4's README gave the first row alone for the top.
 
 ![The routed partition with its clock gates in red boxes and the gated registers in cyan](doc/images/ec_partition_gates.png)
 
-### What changed from release 1.3
+### What changed from release 1.4
 
-- Release 1.3 folded in: ADAPT_HOLD_ALL in `rtl/` and `model/`, the locked
-  release 1.3 bench in `tb/` (with the hold-all and exact-edges benches as
-  extra benches of the top's configuration). The metal-only ECO stages, their
-  configuration and the release redirection left main.
-- Clock gates: synthesis's inference in the partition (153 gates, 1,094
-  registers), RTL gates on pipeline stages at both levels (5 new in the
-  partition, 52 at the top) and on the top's registers with enables (29). The
-  scan stage puts the inferred gates' test enables on `scan_en`.
-- Clock trees through the gates. At the top each spine node's gates hang on
-  a tap of their own with a tree below every gate, and the clock leaves take
-  `sg13g2_buf_2`, which the measured clock share called for.
-- Every spare flop sits on a clock leaf and a synchronized-reset leaf that
-  each have room for one more load, and every stage from the tree on checks
-  it.
-- Traffic configurations of both levels (`signoff/ec_partition_traffic.toml`,
-  `signoff/gangkhar_ec_traffic.toml`) with the traffic goals, run by `make
-  signoff`. The top's counts each partition at the partition's traffic run.
-  The release configurations carry the virus goals.
-- The own checks hold every gate enable known after reset and shift every
-  chain through the gates. A bench of the gating holds each RTL gate to the
-  edges that the ports call for.
-- The error queue's entries became a packed vector, and `can_line` and
-  `can_data` now hold the last cancelled sample between samples, where the
-  interface gives them no meaning.
-- Run 022 measured release 1.3's power by level, workload, group and unit,
-  with the register load classes, before any change.
+- The `virus` and `traffic` cases run 130 frames. Their generator's check of
+  traffic against the convergence data takes its length from the case, and
+  `make cases-check` writes both cases again and compares them.
+- Sign-off's power is taken over each workload's steady window
+  (`power.from_ns`, `power.to_ns`): the virus window in the release
+  configurations, traffic's in the traffic configurations.
+- The power goals are restated against release 1.3 measured over the same
+  windows. `macro_power_mw` left the goals, because it carries the switching
+  of the SRAMs' output wires, and the own check `checks-macro-power` in `make
+  signoff` holds every bank's and RAM's own internal power to release 1.3's.
+- `make power-compare` shows the virus to be the worst case at both levels,
+  against every other main-bench run over the last 8,192 edges of its
+  stretch of samples.
+- `make register-classes` holds every register to its load class on activity
+  dumped over the power windows, where lanes 1 and 2 carry data.
+- The IR sums walk each clock tree through its delay cells, so every clock pin
+  of the top is judged (1,390 clock cells, against 125 before).
+- The drop maps and the hand-off's power figures come from the windows.
+- No cell, wire or netlist changed: the routed DEFs and netlists of the
+  release run equal release 1.4's byte for byte, and the GDS files differ
+  only in their date stamps.
 
 ## Earlier releases
 
@@ -107,7 +116,7 @@ in [runs/](runs/README.rst), and every figure below comes from it.
 | 1.1 | 002a380 | 019 | adaptation hold, as an ECO on the release 1.0 top |
 | 1.2 | bd97657 | 020 | settings once per message, spare cells, both levels rebuilt |
 | 1.3 | e59e43b | 021 | hold of every line in one write, as a metal-only ECO on the release 1.2 top |
-| 1.4 | da7be24 | 023 | power recovery by clock gating, both levels rebuilt |
+| 1.4 | da7be24 | 023 | power recovery by clock gating, both levels rebuilt; its power figures came from the short cases, and run 024 restates them |
 
 Each release builds from its own commit with `make signoff` in a clone of
 its own, in a folder away from this checkout and any other working copy of
@@ -120,17 +129,30 @@ the release 1.2 top, and signs it off.
 
 ## What is closed and what is open
 
-Closed in this release are DR-44 to DR-47 of the design review and the power
-targets, at both levels and in both workloads.
+Closed in this release are DR-49 to DR-51 of the design review. DR-48's fix
+is in place: the SRAMs' own power is held by an own check, and the partition's
+`macro_power_mw` is now lower than release 1.3's (23.324 against 23.338 mW in
+the virus).
+
+Open in sign-off, and listed in `signoff/pending`:
+
+- The partition's standard-cell power in the virus window is 24.618 mW
+  against a goal of at most 24.580 mW (19.9% below release 1.3's 30.725 mW,
+  where the target is 20%). The partition's sign-off is open on it, the top's
+  `levels` check with it, and neither level is released by `--release`. A
+  rebuild must take power from the lanes, which work on every edge of a
+  pass: their registers and logic are 18.6 mW of the partition's 24.6 mW.
 
 Open, and listed here because nothing in sign-off fails on them:
 
-- The partition's `macro_power_mw` is 0.4 uW higher than in run 022 in the
-  virus (16.0195 against 16.0191 mW) and 0.3 uW in traffic. The banks'
-  internal power is equal to the microwatt; the difference is the switching
-  of two banks' read-data nets, whose wires moved with the new layout. The
-  macro goals in the configurations are set at run 022's figures rounded to
-  0.01 mW.
+- The virus beats every other main-bench run, but the `regport` run's last
+  8,192 edges come within 1.9% of it in the partition's standard cells
+  (24.158 against 24.618 mW) and within 1.3% at the top (13.902 against
+  14.084 mW, `make power-compare`).
+- The power windows are found on the RTL (replay edge 0 at 2,673.75 ns), and
+  sign-off's power runs the final netlists. Sign-off's `workload_ns` of
+  61,440 ns and the register-class run's window check tie them together, but
+  no netlist run prints its own edge 0.
 - The top's registers with enables take RTL gates, with their hold
   multiplexers, because synthesis's inference takes no enable behind the
   top's reset (tools/README.rst). The partition's inferred gates replace
@@ -147,11 +169,11 @@ Open, and listed here because nothing in sign-off fails on them:
   (whether a flagged sample's step is applied is not seen at the ports) and
   the end of a window's wait at the age gates, and assumes no core reset in
   the middle of a register transfer.
+- The load-class check sees no register write in either power window, so the
+  register-write class is only seen to hold still, and the error queue never
+  loads there.
 - Mutants that survive: the partition's 22 and 92 and the top's 25, each on
   logic that no input reaches, as in earlier releases.
-- The virus case ends at edge 6,864, about 27 samples a line, so lanes 1 and
-  2 never see non-zero history in it (run 022). Their logic power is
-  therefore understated in the virus, though not in traffic.
 - The kit's density rules have not run at either level: the blocks carry
   filler cells and no metal fill.
 - The strip's Liberty is pessimistic on its `scan_out` arcs and the register
@@ -182,12 +204,14 @@ committed.
 
 Virus IR maps (worst static drop in 10 um tiles for the partition and 20 um
 tiles for the top, colour scale from zero to the level's worst drop, grey
-where no cell pin lies), drawn by `make ir-maps` from run 023:
-[partition VDD](doc/images/ec_partition_VDD.png) (worst 0.63 mV),
-[partition VSS](doc/images/ec_partition_VSS.png) (0.83 mV),
-[top VDD](doc/images/gangkhar_ec_VDD.png) (2.09 mV) and
-[top VSS](doc/images/gangkhar_ec_VSS.png) (1.68 mV). In the top's maps the
-partitions are grey, since their own drop is in their maps.
+where no cell pin lies), drawn by `make ir-maps` over the virus window from
+run 024:
+[partition VDD](doc/images/ec_partition_VDD.png) (worst 1.00 mV),
+[partition VSS](doc/images/ec_partition_VSS.png) (1.14 mV),
+[top VDD](doc/images/gangkhar_ec_VDD.png) (3.20 mV) and
+[top VSS](doc/images/gangkhar_ec_VSS.png) (2.68 mV). In the top's maps the
+partitions are grey, since their own drop is in their maps, and the top's
+worst drop is at the partition supply pins.
 
 ## What the project needs
 
@@ -228,7 +252,9 @@ each step, and their versions, is in [tools/README.rst](tools/README.rst).
 | `make partition-gates-picture`, `make top-gates-picture` | the routed levels with their clock gates marked |
 | `make partition-gate-timing`, `make top-gate-timing` | the worst paths into the clock gates' enables, by mode and corner |
 | `make partition-clock-report`, `make top-clock-report` | the clock tree of each routed level: cells, leaves, gated registers, insertion and spread |
-| `make cases-check` | release 1.3's case files written again by their generators and compared |
+| `make cases-check` | the virus and traffic cases and release 1.3's cases written again by their generators and compared |
+| `make power-compare` | sign-off's power of every main-bench run at both levels against the virus window (13 minutes); `make power-compare-fails` shows it failing on an idle stretch |
+| `make register-classes` | every register held to its load class on activity dumped over the power windows |
 | `make checks` | the project's own checks on the latest layouts ([checks/README.rst](checks/README.rst)) |
 | `python3 -m model.convergence` | the model's convergence figure (ERLE) |
 
