@@ -653,13 +653,13 @@ new workloads at about 25 to 30%, and run 024 measured 19.9% in the virus
      - the macro-power check, with its bad input (a bank 1 uW above its
        bound) failing as it must, and the release run's power table
        (run 024)
-     - open. The fix is in place. On run 024 the banks and the noise RAM
-       draw exactly release 1.3's own power and the correlation RAM 0.196 mW
-       less, and ``macro_power_mw`` is 23.324 mW against 23.338 mW. The
-       partition's virus standard-cell goal misses by 0.038 mW (24.618 mW
-       against at most 24.580 mW), a separate miss listed in
-       ``signoff/pending``, so the partition's sign-off, the top's
-       ``levels`` check and ``--release`` stay open
+     - passed (run 024). The banks and the noise RAM draw exactly release
+       1.3's own power and the correlation RAM 0.196 mW less, and
+       ``macro_power_mw`` is 23.324 mW against 23.338 mW. The partition's
+       virus standard-cell goal misses by 0.038 mW (24.618 mW against at
+       most 24.580 mW). It is listed in ``signoff/pending`` as the fix asks,
+       so the partition's sign-off, the top's ``levels`` check and
+       ``--release`` stay open
    * - DR-49
      - medium
      - The generator compared the first 48 traffic samples with the

@@ -16,19 +16,50 @@ wire or netlist changes.
 Release run
 -----------
 
-In the project's tree, on release 1.4's build, the whole sign-off of both
-levels renewed the power figures of ``runs/signoff.csv`` (``--record``) and
-gave:
+Release 1.5 is commit fb3fb2f. A fresh clone of it with an empty build folder
+ran ``make signoff`` in 22 min 8 s:
 
 .. code-block:: text
 
-   OPEN  goals        2 of 3 items passed, 0 s
-   SIGNOFF OPEN ec_partition (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
-   OPEN  levels       0 of 1 items passed, 0 s
-   SIGNOFF OPEN gangkhar_ec (not signed off): 29 passed; open: levels; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF OPEN ec_partition (not signed off): 28 passed; open: goals; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF OPEN gangkhar_ec (not signed off): 29 passed; open: levels; not applicable: lock, frozen, rebuilt, faults
+   figures: die_area_um2=1.0341e+06 core_area_um2=1.0159e+06 cell_area_um2=3.2036e+05 power_mw=33.942 cell_power_mw=19.17
+   figures: bench_cancelled_msps=16.67 bench_rx_to_can_cycles=7 power_mw=153.74 cell_power_mw=13.443
+   own checks: 7 passed, 0 failed
 
-The traffic runs of both levels passed their goals, and the own checks
-passed 7 of 7, each bad input failing as it must.
+Both open items are the rows of ``signoff/pending``: the partition's virus
+standard-cell goal, and the top's ``levels`` check, which follows the
+partition's verdict. The two ``figures`` lines are the traffic runs, each
+with its goals passed, and every own check's bad input failed as it must.
+``signoff run --release`` fails at both levels on those items and nothing
+else, since a release allows nothing open:
+
+.. code-block:: text
+
+   FAIL  goals        2 of 3 items passed, 0 s
+           fail cell_power_mw: 24.618 (at most 24.58) [open: ...]
+   SIGNOFF FAIL ec_partition (not signed off): 28 passed; failed: goals; not applicable: lock, frozen, rebuilt, levels, faults
+   FAIL  levels       0 of 1 items passed, 0 s
+   SIGNOFF FAIL gangkhar_ec (not signed off): 29 passed; failed: levels; not applicable: lock, frozen, rebuilt, faults
+
+In the same clone ``make handoff`` and ``make handoff-check`` passed all 46
+read-back lines, ``make handoff-arcs-fails`` and ``make
+handoff-spares-fails`` failed as they must, and ``make cases-check`` wrote
+18 case files again, equal to the committed ones. The clone holds no locked
+files, so its lock check has nothing to compare; in the project's tree
+``signoff lock`` passes. The clone's routed DEFs, netlists with and without
+supply pins, synthesized netlists and partition views (LEF and three
+Liberty files) equal those of run 023's clone of release 1.4 byte for byte
+(sha256), and so do the project tree's. The GDS files differ only in the
+date fields of their library and structure records; a scratch comparison
+of every record without those fields found them equal. ``.ci/run`` on
+another clone with an empty HOME gave 16 passed and 0 failed (8.2 min).
+The kit's extra DRC rules on the top's GDS (``make signoff-top-extra``) ran
+862 rules with no marker in 2,559 s.
+
+Before the release run, the project's tree ran the same sign-off on release
+1.4's build with ``--record``, which renewed the power figures of
+``runs/signoff.csv``; the other figures did not move.
 
 Cases and windows
 -----------------
@@ -152,7 +183,9 @@ the partition's, against its 40 s. The partition's runs on the synthesized
 netlists take 31.2 s together, the longest set, and still within 40 s. No
 run was shortened. The figures come from two sign-off runs of ``bench`` and
 ``gatesim`` side by side (``build/signoff/r15_time_*``), so wall times were
-noisy and CPU times are given.
+noisy and CPU times are given. The gating bench, an extra bench of both
+configurations, replays traffic too: its traffic run took 0.66 s of CPU in
+the coverage check of the release run, against 0.29 s in run 023's.
 
 The virus is the worst case
 ---------------------------

@@ -47,10 +47,20 @@ partition on that goal alone and for the top on its `levels` check alone,
 and `--release` is not claimed. Every other target is met. The fix goes into
 the next rebuild.
 
-Run 024 in [runs/](runs/README.rst) holds the release run and every figure
-below: the whole sign-off of both levels on release 1.4's layouts with the
-new cases, the traffic runs, the own checks and the comparison of every
-bench run with the virus.
+Release 1.5 is commit fb3fb2f. A fresh clone of it, with an empty build
+folder, ran `make signoff` in 22 minutes. It gave SIGNOFF OPEN for the
+partition on its virus standard-cell goal alone and for the top on its
+`levels` check alone, the traffic runs of both levels passed their goals,
+and the own checks passed 7 of 7, each bad input failing as it must.
+`signoff run --release` fails at both levels on those two items and nothing
+else, so release 1.5 is not released by sign-off. `make handoff-check`
+passed all 46 read-back lines. The clone's routed DEFs, netlists,
+synthesized netlists and partition views equal release 1.4's byte for byte,
+and its GDS files differ from release 1.4's only in their date stamps.
+`.ci/run` on another clone with an empty HOME gave 16 passed and 0 failed
+(8.2 min). The kit's extra DRC rules ran on the top's GDS in a run of their
+own (`make signoff-top-extra`): 862 rules, no marker, 2,559 s. That is run 024 in [runs/](runs/README.rst), and every figure
+below comes from it.
 
 | Target | Limit | Partition | Top |
 |---|---|---|---|
@@ -117,6 +127,7 @@ of branches. Release 1.4's README gave the first row alone for the top.
 | 1.2 | bd97657 | 020 | settings once per message, spare cells, both levels rebuilt |
 | 1.3 | e59e43b | 021 | hold of every line in one write, as a metal-only ECO on the release 1.2 top |
 | 1.4 | da7be24 | 023 | power recovery by clock gating, both levels rebuilt; its power figures came from the short cases, and run 024 restates them |
+| 1.5 | fb3fb2f | 024 | power and drop over steady windows of longer virus and traffic cases, on release 1.4's layouts; open on the partition's virus standard-cell goal |
 
 Each release builds from its own commit with `make signoff` in a clone of
 its own, in a folder away from this checkout and any other working copy of
@@ -129,10 +140,10 @@ the release 1.2 top, and signs it off.
 
 ## What is closed and what is open
 
-Closed in this release are DR-49 to DR-51 of the design review. DR-48's fix
-is in place: the SRAMs' own power is held by an own check, and the partition's
-`macro_power_mw` is now lower than release 1.3's (23.324 against 23.338 mW in
-the virus).
+Closed in this release are DR-48 to DR-51 of the design review. The SRAMs'
+own power is held by an own check, the partition's `macro_power_mw` is now
+lower than release 1.3's (23.324 against 23.338 mW in the virus), and the
+goal that misses on the new figures is listed, as DR-48 asks.
 
 Open in sign-off, and listed in `signoff/pending`:
 
