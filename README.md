@@ -42,10 +42,9 @@ virus is 24.618 mW, 19.9% below release 1.3's 30.725 mW, where the target
 asks for 20% (at most 24.580 mW). With all three lanes carrying data, the
 lanes take 18.6 mW in both releases, and they work on every edge of a pass,
 so no clock gate saves anything there. This release may change no layout,
-so the miss stands in `signoff/pending`. Sign-off gives SIGNOFF OPEN for the
-partition on that goal alone and for the top on its `levels` check alone,
-and `--release` is not claimed. Every other target is met. The fix goes into
-the next rebuild.
+so the miss stands in `signoff/pending`, and the top's `levels` check is
+open with it. Every other target is met. The fix goes into the next
+rebuild.
 
 Release 1.5 is commit fb3fb2f. A fresh clone of it, with an empty build
 folder, ran `make signoff` in 22 minutes. It gave SIGNOFF OPEN for the
@@ -59,8 +58,8 @@ synthesized netlists and partition views equal release 1.4's byte for byte,
 and its GDS files differ from release 1.4's only in their date stamps.
 `.ci/run` on another clone with an empty HOME gave 16 passed and 0 failed
 (8.2 min). The kit's extra DRC rules ran on the top's GDS in a run of their
-own (`make signoff-top-extra`): 862 rules, no marker, 2,559 s. That is run 024 in [runs/](runs/README.rst), and every figure
-below comes from it.
+own (`make signoff-top-extra`): 862 rules, no marker, 2,559 s. That is run
+024 in [runs/](runs/README.rst), and every figure below comes from it.
 
 | Target | Limit | Partition | Top |
 |---|---|---|---|
