@@ -586,6 +586,38 @@ equal run 022's, except one more message bit at release 1.4's top
 window, so the register-write class is only seen to hold still, and the
 error queue never loads there.
 
+Coverage and mutants
+--------------------
+
+The lengthened cases moved no coverage or mutant figure. Sign-off gives two
+figures for each, one over every bench of the configuration and one over the
+design's own bench alone, which is what binds at a release:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Partition
+     - Top
+   * - Lines and branches, every bench
+     - 99.1%, 98.6%
+     - 99.5%, 94.4%
+   * - Lines and branches, the design's own bench
+     - 99.1%, 98.6%
+     - 99.1%, 93.6%
+   * - Mutants of 30 and of 20 in control, every bench
+     - 29, 19
+     - 29, 20
+   * - The same, the design's own bench
+     - 27, 18
+     - 28, 20
+
+Run 023 gave the top's own-bench coverage (99.1% and 93.6%) and the README
+of release 1.4 the figures over every bench (99.5% and 94.4%); both were
+right for their bench sets. The survivors are the partition's 22 and 92 and
+the top's 25, as before.
+
 Layouts
 -------
 
