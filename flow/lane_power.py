@@ -29,7 +29,7 @@ REGISTERS = [
     ("Filter stages", "Filter 9", ["filter_product"]),
     ("Accumulator", "Accumulator 10", ["sum"]),
     ("Control copies", "Control copies", ["valid", "apply", "first", "second_tap", "second_late",
-                                          "penultimate_tap", "last_tap"]),
+                                          "first_last", "penultimate_tap", "last_tap"]),
 ]
 
 # Stages of logic that reaches no lane register D pin

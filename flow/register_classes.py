@@ -30,7 +30,7 @@ PERIODS = {
 
 # Rules by register name within the level, first match wins: class, how the
 # RTL loads it (enable, free for every edge, gated for the lanes' update
-# clock), the width of one register where a packed array holds several, and
+# clock, own gate for an RTL gate that opens on the load alone), the width of one register where a packed array holds several, and
 # the period where it is longer than the class's (one entry per slot or line).
 RULES = {
     "ec_partition": [
@@ -56,12 +56,12 @@ RULES = {
         (r"u_history\.win_(slot|x0|x1|x128|x129)\b", "M", "enable"),
 
         # Lanes
-        (r"g_lane\[\d\]\.u_lane\.(valid|apply|first)\b", "E", "free", 1),
-        (r"g_lane\[\d\]\.u_lane\.(second_tap|second_late|penultimate_tap|last_tap|coef_wen|coef_read|coef_used)\b", "E", "free"),
+        (r"g_lane\[\d\]\.u_lane\.(first_last|penultimate_tap|last_tap|coef_read|coef_used)\b", "E", "free"),
         (r"g_lane\[\d\]\.u_lane\.delayed\b", "E", "free", 12),
         (r"g_lane\[\d\]\.u_lane\.(filter_low|filter_high|filter_product)\b", "E", "free"),
         (r"g_lane\[\d\]\.u_lane\.sum\b", "E", "enable"),
-        (r"g_lane\[\d\]\.u_lane\.(g0|g1|shift_u0|beyond)\b", "P", "gated"),
+        (r"g_lane\[\d\]\.u_lane\.(g0|g1|shift_u0)\b", "P", "own gate"),
+        (r"g_lane\[\d\]\.u_lane\.beyond\b", "P", "own gate", 12),
         (r"g_lane\[\d\]\.u_lane\.(partial_low|partial_high|shift_u1|step_sum|shift_u2|scaled)\b", "E", "gated"),
 
         # Lane sum
@@ -380,7 +380,7 @@ def main():
         split = ", ".join(f"{count} {form}" for form, count in sorted(forms[kind].items()))
         print(f"  {kind}  {name:36s} {totals[kind]:5d} bits ({split})")
     print("  enable: a load enable in the RTL; free: loads on every edge in the RTL;")
-    print("  gated: already behind a lane's update clock gate")
+    print("  gated: behind a lane's update clock gate; own gate: behind an RTL gate that opens on its load alone")
 
     if not arguments.activity:
         return

@@ -3,7 +3,7 @@
 // over four stages, write w' back and filter with it. Otherwise the
 // coefficient goes to the filter as read and is not written. The update
 // registers run on their own gated clock, enabled while any tap in those
-// stages carries its update bit.
+// stages carries its update bit. The stage tags come from pass control.
 
 module ec_lane (
     input  logic        clk,
@@ -13,6 +13,11 @@ module ec_lane (
     input  logic        tag_valid,
     input  logic [4:0]  tag_tap,
     input  logic        tag_apply,
+    input  logic [10:4] stage_valid,
+    input  logic [10:4] stage_apply,
+    input  logic        stage5_first,
+    input  logic        stage5_second,
+    input  logic        stage9_first,
 
     input  logic [11:0] sample_raw,
     input  logic [11:0] sample,
@@ -35,7 +40,7 @@ module ec_lane (
     localparam int FIRST = 3;
     localparam int LAST  = 10;
 
-    // Local tags, from stage 4 on
+    // Stage tags
     logic apply_input;
     logic first_input;
 
@@ -44,34 +49,22 @@ module ec_lane (
 
     logic [LAST:FIRST+1] valid;
     logic [LAST:FIRST+1] apply;
-    logic [LAST:FIRST+1] first;
-    logic second_tap;
-    logic second_late;
+
+    assign valid = stage_valid;
+    assign apply = stage_apply;
+
+    // Decodes kept in the lane, since they start its tightest paths
+    logic first_last;
     logic penultimate_tap;
     logic last_tap;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int d = FIRST + 1; d <= LAST; d++) begin
-                valid[d] <= 1'b0;
-                apply[d] <= 1'b0;
-                first[d] <= 1'b0;
-            end
-            second_tap      <= 1'b0;
-            second_late     <= 1'b0;
+            first_last      <= 1'b0;
             penultimate_tap <= 1'b0;
             last_tap        <= 1'b0;
         end else begin
-            valid[FIRST+1] <= tag_valid;
-            apply[FIRST+1] <= apply_input;
-            first[FIRST+1] <= first_input;
-            for (int d = FIRST + 2; d <= LAST; d++) begin
-                valid[d] <= valid[d-1];
-                apply[d] <= valid[d-1] && apply[d-1];
-                first[d] <= first[d-1];
-            end
-            second_tap      <= tag_tap == 5'd1;
-            second_late     <= second_tap;
+            first_last      <= stage9_first;
             penultimate_tap <= tag_tap == 5'd30;
             last_tap        <= tag_tap == 5'd31;
         end
@@ -102,23 +95,45 @@ module ec_lane (
         .gclk        (update_clk)
     );
 
-    // Step and end-of-lane samples of the pass
+    // Step and end-of-lane samples of the pass. Each group has a gate of
+    // its own that opens on the one edge of a pass that loads it, because
+    // the update gate is open on every edge of back-to-back updating passes.
     logic signed [15:0] g0;
     logic signed [15:0] g1;
     logic        [4:0]  shift_u0;
-    logic signed [11:0] beyond [2];
+    logic        [1:0][11:0] beyond;
+    logic               step_load;
+    logic               step_clk;
+    logic        [1:0]  neighbour_load;
+    logic        [1:0]  neighbour_clk;
 
-    always_ff @(posedge update_clk) begin
-        if (apply_input && first_input) begin
-            g0       <= step_g0;
-            g1       <= step_g1;
-            shift_u0 <= step_shift;
-        end
-        if (apply[5] && first[5]) begin
-            beyond[0] <= neighbour_sample;
-        end
-        if (apply[5] && second_late) begin
-            beyond[1] <= neighbour_sample;
+    assign step_load         = apply_input && first_input;
+    assign neighbour_load[0] = apply[5] && stage5_first;
+    assign neighbour_load[1] = apply[5] && stage5_second;
+
+    ec_clock_gate u_step_gate (
+        .clk         (clk),
+        .enable      (step_load),
+        .test_enable (scan_en),
+        .gclk        (step_clk)
+    );
+
+    always_ff @(posedge step_clk) begin
+        g0       <= step_g0;
+        g1       <= step_g1;
+        shift_u0 <= step_shift;
+    end
+
+    for (genvar k = 0; k < 2; k++) begin : g_neighbour
+        ec_clock_gate u_neighbour_gate (
+            .clk         (clk),
+            .enable      (neighbour_load[k]),
+            .test_enable (scan_en),
+            .gclk        (neighbour_clk[k])
+        );
+
+        always_ff @(posedge neighbour_clk[k]) begin
+            beyond[k] <= neighbour_sample;
         end
     end
 
@@ -201,13 +216,7 @@ module ec_lane (
         coef_used <= coef_next;
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            coef_wen <= 1'b0;
-        end else begin
-            coef_wen <= valid[7] && apply[7];
-        end
-    end
+    assign coef_wen = apply[8];
 
     assign coef_wdata = coef_used;
 
@@ -230,7 +239,7 @@ module ec_lane (
     // Filter stage 10: accumulate over the lane's 32 taps
     always_ff @(posedge clk) begin
         if (valid[LAST]) begin
-            sum <= (first[LAST] ? 33'sd0 : sum) + 33'(filter_product);
+            sum <= (first_last ? 33'sd0 : sum) + 33'(filter_product);
         end
     end
 

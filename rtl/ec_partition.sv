@@ -204,6 +204,15 @@ module ec_partition #(
         .win_x129     (win_x129)
     );
 
+    // Tap decodes shared by the lanes
+    logic stage5_first;
+    logic stage5_second;
+    logic stage9_first;
+
+    assign stage5_first  = tag_tap[5] == 5'd0;
+    assign stage5_second = tag_tap[5] == 5'd1;
+    assign stage9_first  = tag_tap[9] == 5'd0;
+
     // Lanes
     logic [31:0]        coef_rdata [2];
     logic [15:0]        coef_wdata [LANES];
@@ -227,6 +236,11 @@ module ec_partition #(
             .tag_valid        (tag_valid[3]),
             .tag_tap          (tag_tap[3]),
             .tag_apply        (tag_apply[3]),
+            .stage_valid      (tag_valid[10:4]),
+            .stage_apply      (tag_apply[10:4]),
+            .stage5_first     (stage5_first),
+            .stage5_second    (stage5_second),
+            .stage9_first     (stage9_first),
             .sample_raw       (field[j]),
             .sample           (sample[j]),
             .neighbour_sample (neighbour_sample),
