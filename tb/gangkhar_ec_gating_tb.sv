@@ -8,17 +8,32 @@ module gangkhar_ec_gating_tb;
   localparam int PARTITIONS = 4;
   localparam int HISTORY = 8;
   localparam int SETTLE_EDGES = 16;
-  localparam int PASS_EDGES = 32;
   localparam int PASSES_IN_FLIGHT = 2;
   localparam int LANES = 3;
+  localparam int NEIGHBOURS = 2;
+  localparam int LANE_LOADS = 1 + NEIGHBOURS;
   localparam int LANE_HISTORY = 48;
-  localparam int FIRST_TAP_TO_PAIR = 39;
-  localparam int LAST_TAP_TO_PAIR = 8;
-  localparam int LAST_DRAIN_TO_PAIR = 5;
-  localparam int DRAIN_EDGES = 3;
   localparam int AGE_RUN = 17;
   localparam int INIT_EDGES = 264;
   localparam int REG_RESET_EDGES = 4;
+
+  // Lane pipeline, in tag stages of ec_pass_control.sv as ec_lane.sv and ec_lane_sum.sv use them
+  localparam int PASS_EDGES = 32;
+  localparam int STEP_STAGE = 3;
+  localparam int NEIGHBOUR_STAGE = 5;
+  localparam int UPDATE_FIRST_STAGE = 4;
+  localparam int UPDATE_LAST_STAGE = 7;
+  localparam int FILTER_LAST_STAGE = 10;
+
+  // Edges from a lane event to the opening of the pair gate, which takes the
+  // lane sums one stage after the last filter stage. The update gate opens
+  // with the step load and stays open while the last tap drains the update stages.
+  localparam int PAIR_STAGE = FILTER_LAST_STAGE + 1;
+  localparam int LAST_TAP_TO_PAIR = PAIR_STAGE - STEP_STAGE;
+  localparam int FIRST_TAP_TO_PAIR = LAST_TAP_TO_PAIR + PASS_EDGES - 1;
+  localparam int DRAIN_EDGES = UPDATE_LAST_STAGE - UPDATE_FIRST_STAGE;
+  localparam int LAST_DRAIN_TO_PAIR = LAST_TAP_TO_PAIR - DRAIN_EDGES;
+  localparam int NEIGHBOUR_TO_PAIR = PAIR_STAGE - NEIGHBOUR_STAGE + PASS_EDGES - 1;
 
   // Gates by number
   localparam int REF_IN = 0;
@@ -63,15 +78,17 @@ module gangkhar_ec_gating_tb;
   localparam int TOTAL = 82;
   localparam int SNAPSHOT = 86;
   localparam int LANE_UPDATE = 87;
-  localparam int AGE = 99;
-  localparam int RESTART = 103;
-  localparam int WALK = 104;
-  localparam int SETTINGS = 105;
+  localparam int LANE_STEP = 99;
+  localparam int LANE_NEIGHBOUR = 111;
+  localparam int AGE = 135;
+  localparam int RESTART = 139;
+  localparam int WALK = 140;
+  localparam int SETTINGS = 141;
   localparam int SETTINGS_GATES = 5;
-  localparam int READ = 110;
-  localparam int ACCEPT = 111;
-  localparam int COMPLETE = 112;
-  localparam int GATES = 113;
+  localparam int READ = 146;
+  localparam int ACCEPT = 147;
+  localparam int COMPLETE = 148;
+  localparam int GATES = 149;
   localparam logic [7:0] ADDR_CONTROL = 8'h01;
   localparam logic [7:0] ADDR_RAM_DATA0 = 8'h11;
   localparam logic [7:0] SETTINGS_ADDRESS [SETTINGS_GATES] = '{8'h02, 8'h03, 8'h06, 8'h07, 8'h10};
@@ -165,8 +182,12 @@ module gangkhar_ec_gating_tb;
       gate_name[QUEUE_ENTRY + i] = $sformatf("u_solver.u_queue.g_entry[%0d].u_entry_gate", i);
     gate_name[SNAPSHOT] = "u_regfile.u_snapshot_gate";
     for (int p = 0; p < PARTITIONS; p++) begin
-      for (int j = 0; j < LANES; j++)
+      for (int j = 0; j < LANES; j++) begin
         gate_name[LANE_UPDATE + LANES * p + j] = $sformatf("u_part%0d.g_lane[%0d].u_lane.u_update_gate", p, j);
+        gate_name[lane_load_gate(p, j, 0)] = $sformatf("u_part%0d.g_lane[%0d].u_lane.u_step_gate", p, j);
+        for (int k = 0; k < NEIGHBOURS; k++)
+          gate_name[lane_load_gate(p, j, 1 + k)] = $sformatf("u_part%0d.g_lane[%0d].u_lane.g_neighbour[%0d].u_neighbour_gate", p, j, k);
+      end
       gate_name[AGE + p] = $sformatf("u_solver.u_corr_update.g_hold[%0d].u_age_gate", p);
     end
     gate_name[RESTART] = "u_solver.u_restart_gate";
@@ -342,6 +363,8 @@ module gangkhar_ec_gating_tb;
   int checked_edges = 0;
   logic [LANE_HISTORY-1:0] lane_opened [PARTITIONS][LANES];
   logic [LANE_HISTORY-1:0] lane_allowed [PARTITIONS];
+  logic [LANE_HISTORY-1:0] load_opened [PARTITIONS][LANES][LANE_LOADS];
+  logic [LANE_HISTORY-1:0] load_allowed [PARTITIONS][LANE_LOADS];
   int updating_passes [PARTITIONS];
   int age_run [PARTITIONS];
 
@@ -360,8 +383,13 @@ module gangkhar_ec_gating_tb;
       lane_allowed[p] = '0;
       updating_passes[p] = 0;
       age_run[p] = 0;
-      for (int j = 0; j < LANES; j++)
+      for (int l = 0; l < LANE_LOADS; l++)
+        load_allowed[p][l] = '0;
+      for (int j = 0; j < LANES; j++) begin
         lane_opened[p][j] = '0;
+        for (int l = 0; l < LANE_LOADS; l++)
+          load_opened[p][j][l] = '0;
+      end
     end
     can_history = '0;
   end
@@ -390,8 +418,13 @@ module gangkhar_ec_gating_tb;
       ref_history[p] = {ref_history[p][HISTORY-2:0], ref_taken === 1'b1 && ref_partition == 2'(p)};
       rx_history[p] = {rx_history[p][HISTORY-2:0], rx_taken === 1'b1 && rx_partition == 2'(p)};
       lane_allowed[p] = {lane_allowed[p][LANE_HISTORY-2:0], 1'b0};
-      for (int j = 0; j < LANES; j++)
+      for (int l = 0; l < LANE_LOADS; l++)
+        load_allowed[p][l] = {load_allowed[p][l][LANE_HISTORY-2:0], 1'b0};
+      for (int j = 0; j < LANES; j++) begin
         lane_opened[p][j] = {lane_opened[p][j][LANE_HISTORY-2:0], gate_open[LANE_UPDATE + LANES * p + j] === 1'b1};
+        for (int l = 0; l < LANE_LOADS; l++)
+          load_opened[p][j][l] = {load_opened[p][j][l][LANE_HISTORY-2:0], gate_open[lane_load_gate(p, j, l)] === 1'b1};
+      end
     end
     can_history = {can_history[HISTORY-2:0], can_seen === 1'b1};
 
@@ -518,6 +551,7 @@ module gangkhar_ec_gating_tb;
 
     pass_edges = '0;
     own_taps = '0;
+    updating = 1'b0;
     for (int k = LAST_DRAIN_TO_PAIR; k <= FIRST_TAP_TO_PAIR; k++)
       pass_edges[k] = 1'b1;
     for (int k = LAST_TAP_TO_PAIR; k <= FIRST_TAP_TO_PAIR - DRAIN_EDGES; k++)
@@ -544,7 +578,61 @@ module gangkhar_ec_gating_tb;
         if (lane_opened[p][j][LANE_HISTORY-1] && !lane_allowed[p][LANE_HISTORY-1])
           fail($sformatf("%s opened %0d edges ago outside every pass that applies a step", gate_name[LANE_UPDATE + LANES * p + j],
                          LANE_HISTORY - 1));
+
+    check_lane_loads(p, updating);
   endtask
+
+  // The step gate opens on the one edge of a pass on which tap 0 is at the
+  // step stage, and neighbour gate k on the one on which tap k is at the
+  // neighbour stage, in a pass that applies a step and in no other. Such a
+  // pass is the one that the update gates mark above, so these gates are
+  // exact against the update gates but, like them, only bounded by the
+  // flagged cancelled samples.
+  task automatic check_lane_loads(input int p, input bit updating);
+    int gate;
+    int edges;
+
+    if (opened[PAIR + p][0] && checked_edges > LANE_HISTORY) begin
+      for (int j = 0; j < LANES; j++)
+        for (int l = 0; l < LANE_LOADS; l++) begin
+          gate = lane_load_gate(p, j, l);
+          edges = load_to_pair(l);
+          if (updating && !load_opened[p][j][l][edges])
+            fail($sformatf("%s is closed on the edge with %s of a pass that applies a step", gate_name[gate], load_edge(l)));
+          if (!updating && load_opened[p][j][l][edges])
+            fail($sformatf("%s is open on the edge with %s of a pass that applies no step", gate_name[gate], load_edge(l)));
+        end
+      if (updating)
+        for (int l = 0; l < LANE_LOADS; l++)
+          load_allowed[p][l][load_to_pair(l)] = 1'b1;
+    end
+
+    if (checked_edges > LANE_HISTORY)
+      for (int j = 0; j < LANES; j++)
+        for (int l = 0; l < LANE_LOADS; l++)
+          if (load_opened[p][j][l][LANE_HISTORY-1] && !load_allowed[p][l][LANE_HISTORY-1])
+            fail($sformatf("%s opened %0d edges ago on an edge other than %s of a pass that applies a step",
+                           gate_name[lane_load_gate(p, j, l)], LANE_HISTORY - 1, load_edge(l)));
+  endtask
+
+  // Load gates of a lane: 0 is the step gate, 1 + k neighbour gate k
+  function automatic int lane_load_gate(input int p, input int j, input int l);
+    if (l == 0)
+      return LANE_STEP + LANES * p + j;
+    return LANE_NEIGHBOUR + NEIGHBOURS * (LANES * p + j) + l - 1;
+  endfunction
+
+  function automatic int load_to_pair(input int l);
+    if (l == 0)
+      return FIRST_TAP_TO_PAIR;
+    return NEIGHBOUR_TO_PAIR - (l - 1);
+  endfunction
+
+  function automatic string load_edge(input int l);
+    if (l == 0)
+      return $sformatf("tap 0 at stage %0d", STEP_STAGE);
+    return $sformatf("tap %0d at stage %0d", l - 1, NEIGHBOUR_STAGE);
+  endfunction
 
   // The register port run sends references and received samples that the
   // design drops (out of turn, a second one in a window, a full error queue),
