@@ -1,32 +1,32 @@
 name,figure,value
 ec_partition,bench_cancelled_msps,16.67
 ec_partition,bench_rx_to_can_cycles,7
-ec_partition,cell_area_um2,320365
-ec_partition,cell_power_mw,24.6185
+ec_partition,cell_area_um2,311888
+ec_partition,cell_power_mw,23.2622
 ec_partition,core_area_um2,1.01588e+06
 ec_partition,die_area_um2,1.0341e+06
 ec_partition,excepted_endpoints,0
 ec_partition,exceptions,6
-ec_partition,hold_slack_ns,0.091199
+ec_partition,hold_slack_ns,0.093006
 ec_partition,period_ns,7.5
-ec_partition,power_mw,47.9424
-ec_partition,setup_slack_ns,0.360453
-ec_partition,synth_cells,15109
-ec_partition,timed_endpoints,21333
-ec_partition,wire_length_um,840340
+ec_partition,power_mw,46.5834
+ec_partition,setup_slack_ns,0.438962
+ec_partition,synth_cells,14706
+ec_partition,timed_endpoints,20859
+ec_partition,wire_length_um,812993
 gangkhar_ec,bench_cancelled_msps,16.67
 gangkhar_ec,bench_rx_to_can_cycles,7
-gangkhar_ec,cell_area_um2,506140
-gangkhar_ec,cell_power_mw,14.0838
+gangkhar_ec,cell_area_um2,510950
+gangkhar_ec,cell_power_mw,13.7579
 gangkhar_ec,core_area_um2,6.2909e+06
 gangkhar_ec,die_area_um2,6.2909e+06
 gangkhar_ec,excepted_endpoints,866
 gangkhar_ec,exceptions,14
-gangkhar_ec,hold_slack_ns,0.120294
+gangkhar_ec,hold_slack_ns,0.123391
 gangkhar_ec,max_delays_ns,7.5
 gangkhar_ec,period_ns,7.5
-gangkhar_ec,power_mw,210.38
-gangkhar_ec,setup_slack_ns,0.670767
+gangkhar_ec,power_mw,204.618
+gangkhar_ec,setup_slack_ns,0.52811
 gangkhar_ec,synth_cells,20927
 gangkhar_ec,timed_endpoints,23220
-gangkhar_ec,wire_length_um,2.79395e+06
+gangkhar_ec,wire_length_um,2.84428e+06
