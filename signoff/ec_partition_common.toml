@@ -75,3 +75,12 @@ files = ["rtl/ec_pkg.sv", "rtl/ec_sync.sv", "rtl/ec_reset_sync.sv", "rtl/ec_rese
          "rtl/ec_normalize.sv", "rtl/ec_reg_core.sv", "rtl/ec_reg_port.sv", "rtl/ec_regfile.sv", "rtl/ec_solver.sv",
          "rtl/ec_step.sv", "rtl/ec_top_init.sv", "rtl/gangkhar_ec.sv", "tb/gangkhar_ec_tb.sv", "tb/gangkhar_ec_gating_tb.sv"]
 plusargs = ["+test=traffic", "+test=deadline"]
+
+# The partition alone, with every line on a constant reference. From zero
+# coefficients the three lanes must then write the same word with the same
+# mask on every edge of an updating pass. Its steps include R = 0, which the
+# top never sends, and steps that saturate both ways.
+[[extra_bench]]
+top = "ec_partition_symmetry_tb"
+files = ["tb/ec_partition_symmetry_tb.sv"]
+plusargs = ["+test=symmetry"]
