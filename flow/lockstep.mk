@@ -43,6 +43,9 @@ lockstep:
 	    fi; \
 	done; \
 	echo "lockstep: $$passed of $(words $(LOCKSTEP_RUNS)) runs passed against $(LOCKSTEP_RELEASE)"; \
+	if [ $$status != 0 ]; then \
+	    echo "pending: lockstep   $$(( $(words $(LOCKSTEP_RUNS)) - passed )) main-bench runs differ from release 1.5's partition or fail, see $(LOCKSTEP_DIR)/runs"; \
+	fi; \
 	exit $$status
 
 # The current RTL with the lane's rounding constant at 0 instead of 1, one
