@@ -83,6 +83,11 @@ no fault in them. It estimated the partition's standard-cell saving on the
 new workloads at about 25 to 30%, and run 024 measured 19.9% in the virus
 (DR-48). Its findings are DR-48 to DR-51.
 
+Release 1.6, which rebuilds the partition with lanes that spend less and
+releases both levels again, had a review of its own with the same rules.
+Its findings are DR-52 to DR-58, and release 1.6's run (run 025) closed
+them.
+
 .. list-table::
    :header-rows: 1
    :widths: 7 7 28 28 20 10
@@ -706,3 +711,117 @@ new workloads at about 25 to 30%, and run 024 measured 19.9% in the virus
      - passed (run 024). No register loaded more often than its class
        allows, and lanes 1 and 2 changed within about 5% as many bits as
        lane 0. The window check failed as it must on a window one edge off
+   * - DR-52
+     - high
+     - The plan allowed only flow levers for the lanes, which add almost
+       nothing (every scan flop kind has the same clock-pin energy, and the
+       leaves are at their fanout limit). But ``g0``, ``g1`` and the shift
+       (37 bits) and ``beyond`` (24 bits) load once per pass behind the
+       update gate, which is open on every virus edge: 183 bits, about
+       0.71 mW of clock less about 0.08 mW of gates. The lanes' copies of
+       pass control's tags, about 26 bits a lane, are another 0.3 mW.
+     - The step registers and the neighbour samples get RTL gates of their
+       own on their own load conditions, and pass control's tag registers
+       drive the lanes in place of the copies. Each change carries an
+       estimate from the specification's energies and its measured saving.
+     - The lane diagnosis (``make lane-power``) and the savings by change in
+       the release run's record, with power by unit
+     - passed (run 025). The step and neighbour registers fell from 1.183 to
+       0.338 mW (0.683 mW estimated from the energies), and the control
+       copies from 0.507 to 0.077 mW (0.240 mW estimated). The lanes fell
+       from 18.652 to 17.403 mW and the partition's standard cells from
+       24.618 to 23.262 mW
+   * - DR-53
+     - high
+     - The goal's figure is ``power_mw`` less ``macro_power_mw``, and the
+       latter carries the banks' output-net switching, which the layout
+       alone moved by 14.2 uW between releases 1.3 and 1.4. A release at
+       24.57 mW would pass, and the next rebuild could reopen it.
+     - The goal in the release configuration is 24.080 mW, the 20% target
+       less 0.5 mW, which covers the wire share many times over. The record
+       gives the output-net share before and after.
+     - The goal in the release run, and the output-net share in its record
+     - passed (run 025). 23.262 mW against 24.080 mW. The switching of the
+       banks' output nets took 39.5 uW before and 36.7 uW after in the
+       virus window
+   * - DR-54
+     - medium
+     - Sign-off counts no glitch power, and gate simulation runs without
+       delays. Merging filter stages 8 and 9 removes 44 partial-product bits
+       but feeds two partial-product arrays' glitches straight into the
+       28-bit adder, so the figure would show the whole saving and none of
+       the glitch power, and the drop is judged on the same figure.
+     - No stage merges in this release.
+     - The lockstep bench's comparison on every edge, and the record's
+       register counts by stage
+     - passed (run 025). The lanes keep every stage, and the lockstep bench
+       found both partitions equal at the ports and the bank pins on every
+       edge of all 12 main-bench runs
+   * - DR-55
+     - high
+     - At a release only the design's own bench counts, and it is locked.
+       The partition's own-bench mutants were 27 of 30 and 18 of 20 against
+       bars of 26 and 14. Rewritten lane lines get a new draw, and the shift
+       stage's arm for R = 0 is reachable at the partition's pins but not
+       from the top, so a mutant there survives with no test that the
+       project may add.
+     - Few changed lines. The shift and saturation code is left as written,
+       the draw runs on the candidate RTL in a scratch copy before the change
+       is adopted, and a survivor that only a main-bench change could catch
+       stays listed with the proposed change.
+     - Mutants of the release run, by the design's own bench and by every
+       bench
+     - passed (run 025). The partition's own bench caught 26 of 30 and 18
+       of 20 (every bench 29 and 19), the top's 27 of 30 and 20 of 20 (29
+       and 20). The own bench's survivor in the R = 0 arm is listed. No
+       input at the top's ports reaches that arm, so no change to the main
+       bench can catch it, and a new partition-level bench, which counts
+       for every bench, catches it
+   * - DR-56
+     - medium
+     - The lane depth is wired into ``ec_partition.sv`` (bank read at tag 5,
+       write-back at tag 8, lane sum at tag 11), so even removing the tag
+       copies needs changes outside the lanes. The gating bench typed its
+       edge constants in, so a moved gate fails its first updating pass, and
+       as an extra bench of both configurations it then fails coverage and
+       mutants at both levels. The register-class script stops on any new
+       register name.
+     - The partition, pass control and the lane sum are among the files that
+       may change. The gating bench covers every new gate with constants
+       derived from the lane pipeline and is seen to fail on a wrong enable.
+       The class rules take every new or renamed register.
+     - The gating bench and ``make gating-fails``, and ``make
+       register-classes`` over both windows
+     - passed (run 025). The gating bench holds all 36 new gates to their
+       load edges, with every lane constant computed from the stage
+       numbers, and ``make gating-fails`` stops on a neighbour gate given
+       the tap-0 decode. ``make register-classes`` passes in both windows
+   * - DR-57
+     - medium
+     - The plan allowed a merge only with +0.25 ns at 6.667 ns, but the
+       unmerged worst path (lane 0's accumulator, +0.360 ns at 7.5 ns) is
+       already -0.473 ns at 6.667 ns and the top -0.162 ns, while the
+       partition is synthesized at 7.5 ns, so the rule barred every merge
+       and protected nothing.
+     - The rule is dropped. This release holds the 7.5 ns targets, and
+       retiming the lanes belongs to the speed-grade release.
+     - Setup at the slow corner in func and capture at each level and flat,
+       in the release run
+     - passed (run 025). +0.439 ns in the partition, +0.528 ns at the top
+       and +0.439 ns flat
+   * - DR-58
+     - low
+     - ``checks-macro-power`` holds each bank's own internal power exactly
+       to release 1.3's, and that power follows the data at the bank's pins
+       (``u_hist0`` reads 3.6101 mW in the virus and 3.6071 mW in traffic
+       with the same accesses). A change that writes back one edge earlier
+       puts different data in the fixed window and can raise a bank's figure
+       with no access added.
+     - Every SRAM pin's activity stays as it was on every edge. The lockstep
+       bench compares the enables, addresses, write data and masks of both
+       RTLs on every edge.
+     - The lockstep bench and ``make lockstep-fails``, and
+       ``checks-macro-power`` in the release run
+     - passed (run 025). Every bank pin was equal on every edge, each bank's
+       internal power equals release 1.3's to the microwatt in both windows,
+       and ``make lockstep-fails`` stops on the first changed write data

@@ -10,6 +10,32 @@ collects what the chip needs to place, connect, time, power and test the
 strip. Port lists, the register map and the exact transfer rules are in the
 interface specification, and the design itself in the specification.
 
+Release 1.6
+===========
+
+Release 1.6 rebuilds the partition from its RTL with tap lanes that take
+less power, and rebuilds the top on the new partition views. The top's RTL
+is unchanged. The function, the ports, the register map, the ID (0xEC04),
+the latency of 7 cycles, the outline, the pins and the supply taps are
+release 1.5's. Every SRAM sees the same accesses on the same edges. For the
+chip:
+
+- The views are new at both levels: GDS, LEF, Liberty, netlists, SPEF, SDC,
+  the spare-cell lists and the virus IR maps, all from run 025. The
+  strip's Liberty carries the timing of the rebuilt levels.
+- The strip takes 204.6 mW in the virus and 151.7 mW in traffic, against
+  210.4 and 153.7 mW in release 1.5 (see Power). A partition takes 46.6 mW
+  in the virus (47.9 mW).
+- At 1.25 times virus power the strip takes 0.42% of VDD and 0.36% of VSS
+  from its taps to its worst cell (0.44% and 0.40% in release 1.5), so the
+  chip's grid may take a little more (see Supply).
+- Setup closes with +0.439 ns in the partition, +0.528 ns in the top and
+  +0.439 ns flat at the slow corner in func and capture, and hold with
+  +0.093 ns, +0.123 ns and +0.097 ns at the fast corner. Shift closes.
+- A partition's four scan chains now hold 676 flops each, where release
+  1.5 had 690, 690, 690 and 689 (see Test).
+- Both levels pass sign-off, with every power goal met and nothing pending.
+
 Release 1.5
 ===========
 
@@ -22,15 +48,15 @@ supply grid and the power budget were low. Both runs now last 130 samples
 a line, and power is counted over the last 32, when every tap and every term
 of the solver holds data. For the chip:
 
-- The power figures below are from run 024. The strip takes 210.4 mW in the
+- Its power figures are from run 024. The strip takes 210.4 mW in the
   virus and 153.7 mW in traffic, where release 1.4 gave 134.5 and 92.8 mW.
 - The drop figures come from the same runs. At 1.25 times virus power the
-  strip itself takes 0.44% of VDD and 0.40% of VSS (see Supply).
+  strip itself takes 0.44% of VDD and 0.40% of VSS.
 - The virus IR maps are drawn again from these runs. Every other view is
   unchanged.
 - The partition's virus standard-cell power is 19.9% below release 1.3's,
-  0.038 mW short of the 20% target, so neither level is signed off. This
-  changes none of the figures that the chip uses.
+  0.038 mW short of the 20% target, so neither level of release 1.5 is
+  signed off. This changes none of the figures that the chip uses.
 
 Release 1.4
 ===========
@@ -178,7 +204,8 @@ under ``build/handoff/gangkhar_ec`` and ``build/handoff/ec_partition``, and
 run 020 in the run records. From release 1.3 the strip's views come from its
 edited top (run 021), and the partition's stay release 1.2's. Release 1.4's
 views come from run 023, and release 1.5 changes only the IR maps, which
-come from its release runs (run 024).
+come from its release runs (run 024). Release 1.6's views of both levels
+come from run 025.
 
 .. list-table::
    :header-rows: 1
@@ -307,14 +334,14 @@ and start with VDD half a pitch from the west end, at a pitch of 633.28 um:
      - 949.92, 2,216.48, 3,483.04, 4,749.60, 6,016.16, 7,282.72 at y = 402.91
 
 The chip's TopMetal2 must reach every tap. At 1.25 times virus power the
-strip itself, partitions included, takes 0.44% of VDD and 0.40% of VSS
-between its taps and its worst cell (run 024). Of the 2% allowed per rail,
-the chip's grid may therefore take the rest, 1.56% on VDD and 1.60% on
-VSS, at every tap. The strip's worst clock buffer or SRAM pin sees 0.44% of
-VDD and 0.40% of VSS, against 1.5%. That is a partition's clock buffer, with
+strip itself, partitions included, takes 0.42% of VDD and 0.36% of VSS
+between its taps and its worst cell (run 025). Of the 2% allowed per rail,
+the chip's grid may therefore take the rest, 1.58% on VDD and 1.64% on
+VSS, at every tap. The strip's worst clock buffer or SRAM pin sees 0.42% of
+VDD and 0.36% of VSS, against 1.5%. That is a partition's clock buffer, with
 the top's drop at that partition's supply pin included.
 
-.. list-table:: Static drop in the virus window, release 1.4 (run 024)
+.. list-table:: Static drop in the virus window, release 1.6 (run 025)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -322,23 +349,24 @@ the top's drop at that partition's supply pin included.
      - VDD
      - VSS
    * - Partition alone, worst cell
-     - 1.00 mV (0.083%)
-     - 1.14 mV (0.095%)
+     - 0.89 mV (0.074%)
+     - 0.90 mV (0.075%)
    * - Top alone, worst point
-     - 3.20 mV (0.267%), ``u_part3``'s supply pin
-     - 2.68 mV (0.223%), ``u_part0``'s supply pin
+     - 3.11 mV (0.259%), ``u_part3``'s supply pin
+     - 2.60 mV (0.217%), ``u_part0``'s supply pin
    * - Both levels added, x 1.25
-     - 0.44%
-     - 0.40%
+     - 0.42%
+     - 0.36%
    * - Worst clock buffer or SRAM pin, both levels, x 1.25
-     - 0.44%
-     - 0.40%
+     - 0.42%
+     - 0.36%
 
 The percentages are of the 1.2 V supply at the typical corner. The hand-off
-IR maps show the same worst drops, 1.00 mV (VDD) and 1.14 mV (VSS) in the
-partition and 3.20 mV and 2.68 mV in the top. The top's run counts each
-partition at the power of the partition's own virus run. Release 1.4 gave
-0.28% and 0.26% on the short workloads (run 023).
+IR maps show the same worst drops, 0.89 mV (VDD) and 0.90 mV (VSS) in the
+partition and 3.11 mV and 2.60 mV in the top. The top's run counts each
+partition at the power of the partition's own virus run. Release 1.5 gave
+0.44% and 0.40% over the same window (run 024), and release 1.4 0.28% and
+0.26% on the short workloads (run 023).
 
 Clocks
 ======
@@ -365,11 +393,11 @@ exactly 256 cycles per sample. ``reg_clk`` is asynchronous to ``core_clk`` and
 may have any phase. The block uses the rising edges only.
 
 The insertion delay from each clock port to the clock pins of the registers
-is given below, as late arrivals with the 5% derates, from
-``make handoff-clocks`` (run 023). Registers inside the partitions add the
-partition's own tree (from its clock pin) to the strip's arrival at that pin.
-The banks' clocks are advanced on purpose, as the specification explains, and
-are not counted in the partition rows.
+is given below for release 1.4's layouts, as late arrivals with the 5%
+derates, from ``make handoff-clocks`` (run 023). Registers inside the
+partitions add the partition's own tree (from its clock pin) to the strip's
+arrival at that pin. The banks' clocks are advanced on purpose, as the
+specification explains, and are not counted in the partition rows.
 
 .. list-table::
    :header-rows: 1
@@ -401,18 +429,28 @@ and the balance weighs a gate tap by the registers behind its gates. The
 gated registers arrive later than the ungated ones, which is why the top's
 rows are wider than in release 1.3 (2.229 to 2.565 ns at the slow corner).
 
-At the slow corner the strip's arrival at each partition's clock pin is
-1.632 to 1.678 ns, and the partition's own tree adds 1.077 to 1.291 ns to its
-registers, 0.285 to 0.929 ns to its clock gates and about 0.5 ns to its
-banks. The partition's bank read registers stay ungated, and their paths keep
-1.90 ns of setup slack or more. The registers at the strip's sample ports
-arrive at 2.555 to 3.012 ns, with a mean of 2.777 ns, at the slow corner.
-Those of ``reg_clk`` arrive at 1.313 ns (the nine ungated registers) and
-2.072 to 2.091 ns (the 41 behind the register port's two gates). The chip
-balances its ``core_clk`` against the sample port registers. The register
-port's budgets are 20 ns of a 40 ns period, so the 0.78 ns between its
-registers is well inside them. Every path inside the strip is timed by
-sign-off with the real arrivals.
+Release 1.6 builds the partition's tree again and the strip's tree against
+the new partition. The layout flow's clock reports give, at the slow
+corner, 1.203 to 1.459 ns from the partition's clock pin to its registers
+(1.322 ns on average), with the bank read registers within 0.083 ns of each
+other, and 2.302 to 3.217 ns from ``core_clk`` to the top's own registers.
+The registers at the strip's sample ports arrive at 2.639 to 2.840 ns, with
+a mean of 2.748 ns, at the slow corner (``make checks-figures``), and the
+chip balances its ``core_clk`` against them. Release 1.6's timing views
+carry these trees, and sign-off times every path with them.
+
+On release 1.4's layouts, at the slow corner, the strip's arrival at each
+partition's clock pin is 1.632 to 1.678 ns, and the partition's own tree adds
+1.077 to 1.291 ns to its registers, 0.285 to 0.929 ns to its clock gates and
+about 0.5 ns to its banks. The partition's bank read registers stay ungated,
+and their paths keep 1.90 ns of setup slack or more. The registers at the
+strip's sample ports arrive at 2.555 to 3.012 ns, with a mean of 2.777 ns, at
+the slow corner. Those of ``reg_clk`` arrive at 1.313 ns (the nine ungated
+registers) and 2.072 to 2.091 ns (the 41 behind the register port's two
+gates). The chip balances its ``core_clk`` against the sample port registers.
+The register port's budgets are 20 ns of a 40 ns period, so the 0.78 ns
+between its registers is well inside them. Every path inside the strip is
+timed by sign-off with the real arrivals.
 
 Resets and power-up
 ===================
@@ -557,8 +595,8 @@ Test
      - Flops
    * - ``4p`` to ``4p+3`` (``u_part<p>``)
      - ``core_clk``
-     - 690, 690, 690 and 689 in every partition, the four spare flops
-       included
+     - 676 each in every partition, the four spare flops included
+       (690, 690, 690 and 689 before release 1.6)
    * - 16 to 18
      - ``core_clk``
      - 1,152, 1,152 and 1,150, the 16 spare flops included (from release
@@ -587,7 +625,7 @@ Power
 
 Sign-off's power at the typical corner (1.2 V, 25 C), from a simulation of
 the final netlists with their parasitics, over 32 samples a line of steady
-operation after a 98-sample fill (run 024, release 1.4, with release 1.3's
+operation after a 98-sample fill (run 025, release 1.6, with release 1.3's
 measured the same way in brackets):
 
 .. list-table::
@@ -599,28 +637,29 @@ measured the same way in brackets):
      - Top alone
      - Strip
    * - Virus: every line updating every sample
-     - 47.9 mW (54.1)
-     - 18.6 mW (43.1)
-     - 210.4 mW (259.4)
+     - 46.6 mW (54.1)
+     - 18.3 mW (43.1)
+     - 204.6 mW (259.4)
    * - Traffic: the bench's traffic run
-     - 33.9 mW (40.1)
-     - 18.0 mW (41.9)
-     - 153.7 mW (202.3)
+     - 33.5 mW (40.1)
+     - 17.6 mW (41.9)
+     - 151.7 mW (202.3)
 
 The top alone is the strip less its four partitions. The supply grid should
 be sized for the virus row, and the IR limits hold at 1.25 times it. The
 traffic row is the figure for the power budget. Activity comes from a run
 without cell delays, so glitch power is left out of both rows. Leakage at the
-typical corner is 4.5 uW in each partition and 7.1 uW in the top's own cells,
+typical corner is 4.5 uW in each partition and 7.3 uW in the top's own cells,
 spares included.
 
-Release 1.4 stops the clock of registers that hold their value, with clock
-gates at both levels. Its standard-cell power is 19.9% (virus) and 24.3%
-(traffic) below release 1.3's in each partition, and 63.3% and 63.8% below
-in the top's own cells. The three lanes of a partition work on every edge of
-a pass and take 18.6 mW in the virus in both releases, which no gate can
-reduce. The banks take 23.3 mW of a partition's 47.9 mW in the virus, with
-exactly release 1.3's own power.
+From release 1.4 clock gates at both levels stop the clock of registers
+that hold their value, and release 1.6 gives the lanes' registers that load
+once per pass gates of their own. Release 1.6's standard-cell power is 24.3%
+(virus) and 25.9% (traffic) below release 1.3's in each partition, and 64.2%
+and 64.7% below in the top's own cells. The three lanes of a partition take
+17.4 mW in the virus, where they took 18.6 mW up to release 1.5. The banks
+take 23.3 mW of a partition's 46.6 mW in the virus, with exactly release
+1.3's own power.
 
 From release 1.4 ``make signoff`` runs both workloads at both levels. The
 release configurations run the virus, and the traffic configurations

@@ -265,12 +265,31 @@ slot written at ``S`` or ``S+1``, and such a message would need a second fresh
 step registers load only at pass start all the same, so that the step depends
 only on the state at ``S`` and stays still for the rest of the pass.
 
+A lane keeps no tag pipeline of its own. The valid and update bits of its
+stages 4 to 10 are pass control's tag registers (``tag_valid[10:4]`` and
+``tag_apply[10:4]``). The tap decodes that the lanes need (taps 0 and 1 at
+stage 5, tap 0 at stage 9) are formed once in ``ec_partition`` from
+``tag_tap[5]`` and ``tag_tap[9]`` and shared by the three lanes, and the
+write enable of port B is the stage-8 update bit. Three flags stay registers
+in each lane, because they start its tightest paths: the first-tap flag at
+the accumulator (``first_last``, loaded from the stage-9 decode) and the
+flags of taps 30 and 31 (``penultimate_tap``, ``last_tap``), which select the
+end-of-lane samples.
+
 A tap whose update bit is clear is filtered with the coefficient as read, and
-port B does not write its half (the write mask is clear). Each lane's update
-registers sit behind one clock gate (``ec_clock_gate``). Its enable is the OR
-of the update bits in flight in that lane, so the tail of an updating pass is
-never cut off by a pass behind it that does not update. From release 1.4
-most other registers of both levels are gated too (`Clock gates`_).
+port B does not write its half (the write mask is clear). The update stages
+of a lane sit behind one clock gate (``u_update_gate``, an
+``ec_clock_gate``). Its enable is the OR of the update bits in flight in that
+lane, so the tail of an updating pass is never cut off by a pass behind it
+that does not update. In back-to-back updating passes that gate is open on
+every edge, so the registers that load once per pass have gates of their
+own. ``u_step_gate`` opens on the one edge of an updating pass on which tap 0
+is at stage 3 and loads ``g0``, ``g1`` and ``shift_u0`` (37 bits).
+``g_neighbour[k].u_neighbour_gate`` opens when tap ``k`` of an updating pass
+is at stage 5 and loads the neighbour sample ``beyond[k]`` (12 bits). Note
+that ``beyond`` is a packed array. As an unpacked array under two clocks it
+was inferred as a memory, which sign-off's mutant prover cannot model. Most
+other registers of both levels are gated too (`Clock gates`_).
 
 Sum, error former and update store
 ----------------------------------
@@ -1392,7 +1411,9 @@ runs of the testbench on the final netlists: the virus (``+test=virus``) and
 ``traffic``. Each is counted over a window of steady operation, in which
 every tap, update term and window term of every line holds data. Run 024
 measured release 1.3 and release 1.4 on their own layouts over the same
-windows, and release 1.4's targets are judged on those figures.
+windows, and the power targets are judged against release 1.3's figures.
+Release 1.5 kept release 1.4's layouts. Run 025 measured release 1.6, whose
+partition is rebuilt, over the same windows.
 
 Workloads and power windows
 ---------------------------
@@ -1421,11 +1442,11 @@ in flight, so every unit works at its full rate up to the last edge.
 
 Sign-off counts power from ``[power] from_ns`` to ``to_ns``. Replay edge 0,
 the first edge of the case after power-on, reset and initialization, is at
-2,673.75 ns in the main testbench, on the RTL of both releases. Each window
-boundary sits a quarter period (1.875 ns) before its rising edge, so a window
-holds exactly 8,192 rising edges, and sign-off reports ``workload_ns`` =
-61,440 for every windowed run. A boundary at replay edge ``e`` is at
-``2673.75 + 7.5 * e - 1.875`` ns.
+2,673.75 ns in the main testbench, on the RTL of releases 1.3, 1.4 and 1.6.
+Each window boundary sits a quarter period (1.875 ns) before its rising edge,
+so a window holds exactly 8,192 rising edges, and sign-off reports
+``workload_ns`` = 61,440 for every windowed run. A boundary at replay edge
+``e`` is at ``2673.75 + 7.5 * e - 1.875`` ns.
 
 .. list-table::
    :header-rows: 1
@@ -1467,7 +1488,7 @@ The virus as the worst case
 The supply grid is designed and judged on the virus, so it must remain the
 main testbench's worst case. At each level the virus window's standard-cell
 and total power must be at or above those of every other main-bench run that
-carries samples, each measured by sign-off on release 1.4's final netlists.
+carries samples, each measured by sign-off on the release's final netlists.
 Every run carries samples. Each other run is measured over the last 8,192
 edges of its longest stretch of sample flow, where its history is fullest,
 or over the whole stretch where that is shorter (``protocol``, ``deadline``
@@ -1476,17 +1497,17 @@ table, and ``make power-compare-fails`` shows the comparison failing on a
 virus measured over an idle stretch before its replay. If another run beats
 the virus, the virus's data must be changed and the comparison repeated.
 
-The virus is the worst case at both levels (run 024). The closest run is
-``regport``, whose traffic in its last 8,192 edges gives 24.158 mW of
-standard cells and 46.382 mW in all in the partition, against the virus's
-24.618 and 47.942 mW, and 13.902 and 203.877 mW at the top, against 14.084
-and 210.380 mW. ``correlated`` follows with 21.823 and 43.510 mW in the
-partition.
+The virus is the worst case at both levels on release 1.6 (run 025), as it
+was on release 1.4 (run 024). The closest run is ``regport``, whose traffic
+in its last 8,192 edges gives 22.834 mW of standard cells and 45.056 mW in
+all in the partition, against the virus's 23.262 and 46.583 mW, and 13.563
+and 198.234 mW at the top, against 13.758 and 204.618 mW. ``correlated``
+follows with 20.529 and 42.213 mW in the partition.
 
 Where the power goes
 --------------------
 
-.. list-table:: Power over the steady windows at the typical corner, in mW (run 024)
+.. list-table:: Power over the steady windows at the typical corner, in mW (runs 024 and 025)
    :header-rows: 1
    :widths: 28 12 20 20 20
 
@@ -1505,6 +1526,11 @@ Where the power goes
      - 24.618
      - 23.324
      -
+   * -
+     - 1.6
+     - 23.262
+     - 23.321
+     -
    * - Partition, traffic
      - 1.3
      - 25.308
@@ -1514,6 +1540,11 @@ Where the power goes
      - 1.4
      - 19.170
      - 14.772
+     -
+   * -
+     - 1.6
+     - 18.754
+     - 14.769
      -
    * - Top, virus
      - 1.3
@@ -1525,6 +1556,11 @@ Where the power goes
      - 14.084
      - 4.527
      - 210.380
+   * -
+     - 1.6
+     - 13.758
+     - 4.527
+     - 204.618
    * - Top, traffic
      - 1.3
      - 37.156
@@ -1535,6 +1571,11 @@ Where the power goes
      - 13.443
      - 4.536
      - 153.745
+   * -
+     - 1.6
+     - 13.112
+     - 4.536
+     - 151.743
 
 Standard-cell power is sign-off's ``power_mw`` less its ``macro_power_mw``.
 At the top the SRAM column holds the two RAMs alone. The strip is the top's
@@ -1542,76 +1583,104 @@ own power plus four partitions, each at its own figure for the same workload.
 In the virus run sign-off takes each partition from the partition's own
 run. The traffic run gives it each partition's figure as a fixed number
 (``power.macro_mw``), so sign-off marks that run's top power and drop as
-estimates.
+estimates. Release 1.5's figures are release 1.4's, on the same layouts.
 
-The banks take 23.3 of a partition's 47.9 mW in release 1.4's virus. Port A
+The banks take 23.3 of a partition's 46.6 mW in release 1.6's virus. Port A
 reads on every cycle of a pass and port B writes only the taps that update,
-so that share is set by the function, and release 1.4 adds or moves no bank
+so that share is set by the function, and no release adds or moves a bank
 access.
-The three lanes take 18.6 mW in both releases, 60% of release 1.3's
-standard-cell power. They work on every edge of a pass, so a clock gate saves
-nothing there. The rest of the partition falls from 12.1 to 6.0 mW. At the
-top the solver falls from 20.5 to 7.8 mW and the bus pipelines from 10.2 to
-2.3 mW.
 
-.. list-table:: Standard-cell power by unit in the virus window, in mW (run 024)
+The three lanes took 18.6 mW in releases 1.3 and 1.4, 60% of release 1.3's
+standard-cell power. Most of their registers load on every edge of a pass,
+but the step registers and neighbour samples load once per pass and sat
+behind the update gate, which is open on every virus edge, and each lane
+kept copies of pass control's tags. Release 1.6 gives those registers gates
+of their own and drives the lanes from pass control's tags (`Lanes`_), and
+the lanes take 17.4 mW, so the lanes' clock gates now save power as well
+(`Expected saving`_). The rest of the partition falls from 12.1 mW in
+release 1.3 to 6.0 mW in release 1.4 and 5.9 mW in release 1.6. At the top
+the solver falls from 20.5 to 7.8 mW and the bus pipelines from 10.2 to
+2.3 mW in release 1.4. The top's RTL is unchanged in release 1.6, and its
+standard cells fall by a further 0.326 mW, almost all of it in the clock
+tree, which was built again against the new partition's views.
+
+.. list-table:: Standard-cell power by unit in the virus window, in mW (runs 024 and 025)
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 46 18 18 18
 
    * - Unit
      - Release 1.3
      - Release 1.4
+     - Release 1.6
    * - Partition: lanes 0 to 2
      - 18.627
      - 18.652
+     - 17.403
    * - Partition: update store
      - 3.123
      - 0.385
+     - 0.369
    * - Partition: history
      - 2.307
      - 1.890
+     - 1.977
    * - Partition: pass control
      - 2.150
      - 1.252
+     - 1.281
    * - Partition: error former
      - 1.958
      - 0.281
+     - 0.299
    * - Partition: lane sum
      - 1.056
      - 0.344
+     - 0.332
    * - Partition: clock distribution
      - 1.200
      - 1.509
+     - 1.295
    * - Partition: other units
      - 0.305
+     - 0.306
      - 0.306
    * - Partition, all standard cells
      - 30.725
      - 24.618
+     - 23.262
    * - Top: solver
      - 20.491
      - 7.788
+     - 7.840
    * - Top: bus pipelines
      - 10.235
      - 2.317
+     - 2.233
    * - Top: noise estimators
      - 1.920
      - 0.457
+     - 0.465
    * - Top: register core and file
      - 1.070
      - 0.150
+     - 0.144
    * - Top: clock distribution
      - 3.982
      - 2.972
+     - 2.646
    * - Top: other units
      - 0.698
      - 0.400
+     - 0.430
    * - Top, all standard cells
      - 38.396
      - 14.084
+     - 13.758
 
-Each lane takes 6.16 to 6.29 mW in the virus and 4.47 to 4.54 mW in traffic,
-in both releases. The windows changed the figures as the table below shows.
+Each lane takes 6.16 to 6.29 mW in the virus and 4.47 to 4.54 mW in traffic
+in releases 1.3 and 1.4, and 5.76 to 5.88 mW and 4.32 to 4.43 mW in release
+1.6. The windows changed the figures of releases 1.3 and 1.4 as the table
+below shows.
 Release 1.3's traffic strip is the figure as corrected in run 022, with each
 partition at its own traffic power.
 
@@ -1676,18 +1745,16 @@ data in all three, so the same saving is a smaller share.
 
 A scan flop's clock pin draws the same energy on every edge, whether the
 register loads or not, and most registers hold their value on most edges.
-That is the power that the clock gates of release 1.4 recover.
+That is the power that the clock gates of releases 1.4 and 1.6 recover.
 
 Register load classes
 ---------------------
 
 Each register is classed by how often it takes a new value, as read from its
-load condition in the RTL. The counts are bits of the synthesized netlists.
-Release 1.4's equal release 1.3's, except one more message bit at the top
-(``u_solver.u_noise.difference[0]``, which release 1.3's synthesis removed as
-unused), for 2,462 message bits and 3,490 in all.
+load condition in the RTL. The counts are bits of the synthesized netlists,
+as ``make register-classes`` gives them for release 1.6.
 
-.. list-table:: Register bits by class, release 1.3
+.. list-table:: Register bits by class, release 1.6
    :header-rows: 1
    :widths: 40 30 30
 
@@ -1695,17 +1762,17 @@ unused), for 2,462 message bits and 3,490 in all.
      - Partition bits
      - Top bits
    * - Every edge of a pass
-     - 1,381 (471 behind the lanes' gates)
+     - 1,326 (471 behind the lanes' update gates)
      - 213
    * - Both edges of a two-edge stage
      - 0
      - 564
    * - Once per slot pass
-     - 623 (183 behind the lanes' gates)
+     - 623 (183 behind gates of their own)
      - 0
    * - Once per message
      - 737
-     - 2,461
+     - 2,462
    * - On register writes
      - 4
      - 221
@@ -1713,8 +1780,16 @@ unused), for 2,462 message bits and 3,490 in all.
      - 10
      - 30
    * - All
-     - 2,755
-     - 3,489
+     - 2,700
+     - 3,490
+
+Releases 1.3 to 1.5 had 2,755 partition bits, 1,381 of them in the
+every-edge class. Release 1.6 takes 60 of them out of the lanes (the copies
+of pass control's tags and the registered write enable), and pass control
+keeps five bits of its update tag (``tag_apply[8:4]``) that synthesis used
+to remove as unused. In those releases the 183 once-per-pass bits sat
+behind the lanes' update gates. Release 1.3's top had one message bit fewer
+(``u_solver.u_noise.difference[0]``, which its synthesis removed as unused).
 
 A register that loads on every edge in the RTL but holds data only under its
 valid bits is classed by those bits. There are 48 such bits in the partition
@@ -1734,9 +1809,10 @@ enable to its class's rate, at both levels and in both workloads, over the
 entries are held to their own period. The check takes the activity from a
 replay of the same case as sign-off, and it fails unless the dumped window and every
 configuration's ``from_ns`` and ``to_ns`` agree with replay edge 0 to within
-1 fs. On release 1.3 and on release 1.4, in both workloads, no register
-loaded more often than its class allows (run 024). In the window, lanes 1
-and 2 of every partition change within about 5% as many register bits as lane 0.
+1 fs. On releases 1.3 and 1.4 (run 024) and on release 1.6 (run 025), in
+both workloads, no register loaded more often than its class allows. In the
+window, lanes 1 and 2 of every partition change within about 5% as many
+register bits as lane 0.
 The activity bench's default window, samples 2 to 18, gave them about 2% of
 lane 0's, so the earlier check (run 022) said nothing about those lanes. No
 register write falls in either window, so the register-write class is only
@@ -1822,7 +1898,48 @@ multiplexers of the partition's gated registers. Measured over the steady
 windows, release 1.4 saves 6.1 mW in a partition and 24.3 mW (virus) and
 23.7 mW (traffic) at the top, more than estimated. The estimate's base was
 too low, however, because the old cases left lanes 1 and 2 without data, and
-the partition's virus saving comes to 19.9% (`Targets and results`_).
+release 1.4's partition virus saving came to 19.9%, short of the 20% target.
+
+Release 1.6 took the rest from the lanes. Its two changes were estimated
+from the energies above on release 1.4's layout, with the lane's registers
+split by group over the virus window (``make lane-power``). The step
+registers and neighbour samples, 61 bits a lane, go behind three gates a
+lane that are open on one edge in 32 (``d = 1/32``), which saves
+``61 * (31/32) * 0.030 pJ`` an edge less the three gates, about 0.23 mW a
+lane. Removing the 20 tag copies that each lane's netlist held saves
+``20 * 0.030 pJ`` an edge, 0.08 mW a lane. The measured figures are the
+groups' registers with their share of the clock, before and after, over the
+same window:
+
+.. list-table:: Release 1.6's changes, three lanes, virus window, in mW (run 025)
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - Change
+     - Estimate
+     - Release 1.4
+     - Release 1.6
+     - Saving
+   * - Own gates for ``g0``, ``g1``, ``shift_u0`` and ``beyond`` (183 bits)
+     - 0.683
+     - 1.183
+     - 0.338
+     - 0.845
+   * - Tags from pass control (66 bits before, 9 after)
+     - 0.240
+     - 0.507
+     - 0.077
+     - 0.430
+
+Both savings exceed their estimates. Sign-off charges a scan flop that is
+clocked on every edge and never changes about 5.7 uW, twice the clock-pin
+energy above (0.0214 pJ, or 2.85 uW), so a register that stops being clocked
+saves more than ``e_bit`` says. We have not found why sign-off's figure is
+twice the Liberty's. The
+neighbour samples keep 3.2 uW a bit behind closed gates, because their D
+pins follow the neighbour lane's sample on every edge. The three lanes fall
+from 18.652 to 17.403 mW, and the partition's virus saving comes to 24.3%
+(`Targets and results`_).
 
 Clock gates
 -----------
@@ -1835,7 +1952,8 @@ load enable in the RTL are gated by synthesis, with 4 to 8 registers a gate,
 so that each gate is one leaf of the tree under the fanout limit of 8.
 Pipeline stages that load on every edge in the RTL but hold data only under
 their valid bits take RTL gates, enabled by the stage's own valid bits on
-every edge on which it loads. The gates keep to these rules:
+every edge on which it loads, and so do the lanes' registers that load once
+per pass. The gates keep to these rules:
 
 * Registers share a gate only where they take a new value on exactly the
   same condition, and only then do they lose their hold multiplexer.
@@ -1873,11 +1991,15 @@ with an asynchronous reset clears without a clock, but a simulation that
 starts with the reset already low sees no falling edge and runs the reset
 branch only on a clock edge, so the gate must pass that edge.
 
-In a partition 1,935 of the 2,755 register bits sit behind 161 gates: 153
-from synthesis (1,094 bits), five RTL gates on input and sum stages (187 bits)
-and the three lanes' update gates (654 bits). Each of the five new stages is
-read only under its valid bit on the next edge, so what it holds between
-loads is never used.
+In a partition 1,935 of the 2,700 register bits sit behind 168 gates: 151
+from synthesis (1,094 bits) and 17 in the RTL (841 bits). The RTL gates are
+five on input and sum stages (187 bits), the three lanes' update gates
+(471 bits) and each lane's step gate and two neighbour gates (183 bits in
+all). Each of the five input and sum stages is read only under its valid bit
+on the next edge, so what it holds between loads is never used. The step
+registers and neighbour samples are read for a whole pass, so each of their
+gates opens on the one edge of an updating pass that loads its registers,
+and the registers have no hold multiplexer.
 
 .. list-table:: RTL gates of ec_partition
    :header-rows: 1
@@ -1910,8 +2032,18 @@ loads is never used.
      - ``y_slot``, ``y_seq``, ``y`` (25)
    * - Each lane
      - ``u_update_gate``
-     - OR of the update bits in flight
-     - the lane's update registers (218)
+     - OR of the update bits at stages 3 to 6
+     - update stages 4 to 6: ``partial_low``, ``partial_high``,
+       ``shift_u1``, ``step_sum``, ``shift_u2``, ``scaled`` (157)
+   * - Each lane
+     - ``u_step_gate``
+     - update bit and tap 0 at stage 3
+     - ``g0``, ``g1``, ``shift_u0`` (37)
+   * - Each lane
+     - ``g_neighbour[k].u_neighbour_gate``, k = 0 and 1
+     - ``tag_apply[5]`` and tap ``k`` at stage 5, from the shared decode of
+       ``tag_tap[5]``
+     - ``beyond[k]`` (12 each)
 
 .. list-table:: Registers of ec_partition gated by synthesis
    :header-rows: 1
@@ -1942,7 +2074,7 @@ loads is never used.
      -
    * - Lanes
      - 3 x 33
-     - each lane's sum (99)
+     - each lane's ``sum`` (99), behind 13 gates
      -
    * - Bank initialization
      - 9
@@ -1950,8 +2082,12 @@ loads is never used.
      -
    * - All
      - 1,114
-     - 1,094 behind 153 gates, none with its multiplexer kept
+     - 1,094 behind 151 gates, none with its multiplexer kept
      - 20, in sets under 4 bits
+
+The lanes' sums share one enable, pass control's stage-10 valid bit
+(``tag_valid[10]``), so synthesis fills their gates across the lanes, and
+two of the 13 gates clock bits of two lanes.
 
 At the top 3,188 of the 3,490 register bits sit behind 81 RTL gates, 52 on
 pipeline stages and 29 on registers with a load enable.
@@ -2123,12 +2259,13 @@ Registers left ungated
 
 These registers stay on the ungated tree in the partition:
 
-* The tag pipeline (``tag_tap``, ``tag_slot``, ``tag_seq``, 99 bits). It
-  loads on every edge, and passes run back to back, so its gate would never
-  close.
+* The tag pipeline (``tag_tap``, ``tag_slot``, ``tag_seq``, 99 bits, and
+  most of ``tag_valid`` and ``tag_apply``), which also gives the lanes their
+  stage tags. It loads on every edge, and passes run back to back, so its
+  gate would never close.
 * The history's sample and tail registers and the lanes' delayed,
-  coefficient-used and filter registers, which are busy on every edge of a
-  pass.
+  coefficient-used and filter registers and their three tap flags, which are
+  busy on every edge of a pass.
 * The bank read registers (the history's ``read_word`` and the lanes'
   ``coef_read``). The read leaves them about 1.35 ns of the cycle at the slow
   corner (`Known risks`_), so they stay on the ungated tree, where their skew
@@ -2175,59 +2312,71 @@ virus goals are in ``signoff/ec_partition.toml`` and
 ``signoff/ec_partition_traffic.toml`` and ``signoff/gangkhar_ec_traffic.toml``
 (DR-46). Every other target stays as it was.
 
-.. list-table:: Release 1.4 against release 1.3 over the steady windows, in mW (run 024)
+.. list-table:: Releases 1.4 and 1.6 against release 1.3 over the steady windows, in mW (runs 024 and 025)
    :header-rows: 1
-   :widths: 30 14 14 12 14 16
+   :widths: 24 12 12 12 12 14 14
 
    * - Figure
      - Release 1.3
      - Release 1.4
-     - Change
+     - Release 1.6
+     - Change from 1.3
      - Goal, at most
-     - Result
+     - Result, release 1.6
    * - Partition standard cells, virus
      - 30.725
      - 24.618
-     - -19.9%
-     - 24.580
-     - misses by 0.038 mW
+     - 23.262
+     - -24.3%
+     - 24.080
+     - met
    * - Partition standard cells, traffic
      - 25.308
      - 19.170
-     - -24.3%
+     - 18.754
+     - -25.9%
      - 20.246
      - met
    * - Top standard cells, virus
      - 38.396
      - 14.084
-     - -63.3%
+     - 13.758
+     - -64.2%
      - 30.716
      - met
    * - Top standard cells, traffic
      - 37.156
      - 13.443
-     - -63.8%
+     - 13.112
+     - -64.7%
      - 29.724
      - met
    * - Strip, virus
      - 259.371
      - 210.380
-     - -18.9%
+     - 204.618
+     - -21.1%
      - 259.371
      - met
    * - Strip, traffic
      - 202.260
      - 153.745
-     - -24.0%
+     - 151.743
+     - -25.0%
      - 202.260
      - met
 
-The partition's virus figure misses its goal. With lanes 1 and 2 carrying
-data, the three lanes take 18.6 mW in both releases, and they work on every
-edge of a pass, so no gate can save anything there. Release 1.5 changes no
-layout. The miss therefore stands in ``signoff/pending`` with its figure, the
-partition's sign-off is open and the top's ``levels`` check with it, and
-``--release`` is not claimed. The fix goes into the next rebuild.
+Release 1.4's partition missed its virus goal, then 24.580 mW, by 0.038 mW
+(-19.9%), and release 1.5, which kept its layouts, left the miss in
+``signoff/pending``. The lanes then took 18.6 mW, with the step registers
+and neighbour samples clocked on every virus edge behind the update gate.
+Release 1.6 rebuilt the partition with the lane changes above, and its
+goal is 0.5 mW inside the 20% target, at 24.080 mW. A rebuild moves the
+switching of the banks' output nets, which ``macro_power_mw`` carries and
+the goal's figure leaves out, by tens of microwatts (14.2 uW from release
+1.3 to 1.4), and the margin keeps the goal clear of it (DR-53). Every goal
+is met on release 1.6, ``signoff/pending`` is empty, and both levels pass
+sign-off (run 025).
 
 SRAM power
 ----------
@@ -2247,60 +2396,81 @@ layout. On the old cases release 1.4's partition came out 0.4 uW above
 release 1.3's (16.0195 against 16.0191 mW), and its goal passed only through
 rounding (DR-48). The figure has left the goals and is recorded below.
 
-.. list-table:: Own internal power of the SRAMs over the steady windows, in mW (run 024)
+.. list-table:: Own internal power of the SRAMs over the steady windows, in mW (runs 024 and 025)
    :header-rows: 1
-   :widths: 32 17 17 17 17
+   :widths: 28 12 12 12 12 12 12
 
    * - Instance
      - Virus, 1.3
      - Virus, 1.4
+     - Virus, 1.6
      - Traffic, 1.3
      - Traffic, 1.4
+     - Traffic, 1.6
    * - ``u_coef0.u_mem``
      - 8.1103
      - 8.1103
+     - 8.1103
+     - 3.8396
      - 3.8396
      - 3.8396
    * - ``u_coef1.u_mem``
      - 8.0211
      - 8.0211
+     - 8.0211
+     - 3.7419
      - 3.7419
      - 3.7419
    * - ``u_hist0.u_mem``
      - 3.6101
      - 3.6101
+     - 3.6101
+     - 3.6071
      - 3.6071
      - 3.6071
    * - ``u_hist1.u_mem``
      - 3.5423
      - 3.5423
+     - 3.5423
+     - 3.5433
      - 3.5433
      - 3.5433
    * - Partition banks, sum
      - 23.2838
      - 23.2838
+     - 23.2838
+     - 14.7319
      - 14.7319
      - 14.7319
    * - ``u_solver.u_corr_ram.u_mem``
      - 3.3974
      - 3.2018
+     - 3.2018
      - 3.3972
+     - 3.2057
      - 3.2057
    * - ``u_solver.u_noise_ram.u_mem``
      - 1.3199
      - 1.3199
+     - 1.3199
+     - 1.3249
      - 1.3249
      - 1.3249
 
-The banks and the noise RAM draw exactly release 1.3's own power, and the
-correlation RAM draws 0.196 mW less in the virus and 0.192 mW less in
-traffic. The banks pass at a margin of exactly zero, so the check fails on
-any change in the activity at their pins between the two measurements.
+The banks and the noise RAM draw exactly release 1.3's own power in releases
+1.4 and 1.6, and the correlation RAM draws 0.196 mW less in the virus and
+0.191 mW less in traffic. The banks pass at a margin of exactly zero, so the
+check fails on any change in the activity at their pins between the two
+measurements. Release 1.6 keeps every bank access of release 1.5 edge for
+edge, which the lockstep bench shows (DR-58).
 
-The partition's ``macro_power_mw`` is 23.324 mW on release 1.4 against
-23.338 mW on release 1.3 in the virus, and 14.772 against 14.786 mW in
-traffic. The banks' switching share is 39.5 uW against 53.7 uW in the virus,
-the reverse of the old cases' 0.4 uW rise.
+The partition's ``macro_power_mw`` is 23.321 mW on release 1.6, 23.324 mW on
+release 1.4 and 23.338 mW on release 1.3 in the virus, and 14.769, 14.772
+and 14.786 mW in traffic. The banks' output-net switching is 36.7 uW on
+release 1.6 against 39.5 uW on release 1.4 and 53.7 uW on release 1.3 in the
+virus, and 36.9 uW against 39.5 uW in traffic on releases 1.6 and 1.4. With
+the banks' leakage (0.6 uW) added, these are the 37.4 and 40.1 uW of the
+virus that run 025 gives.
 
 Power grid and IR drop
 ======================
@@ -2357,10 +2527,10 @@ sign-off IR figure of the top is its worst rail, so the drop at the partition
 supply pins is measured by our own script on the top's per-pin voltages.
 
 The drop is taken over the virus window (`Workloads and power windows`_).
-Run 024 gives these figures on release 1.4's layouts. The top's worst drop
-now sits at a partition supply pin, where each partition's 47.9 mW enters.
+Run 025 gives these figures on release 1.6's layouts. The top's worst drop
+sits at a partition supply pin, where each partition's 46.6 mW enters.
 
-.. list-table:: Static drop in the virus window, release 1.4 (run 024)
+.. list-table:: Static drop in the virus window, release 1.6 (run 025)
    :header-rows: 1
    :widths: 40 22 22 16
 
@@ -2369,36 +2539,36 @@ now sits at a partition supply pin, where each partition's 47.9 mW enters.
      - VSS
      - Limit
    * - Partition alone, worst cell
-     - 1.00 mV (0.083%)
-     - 1.14 mV (0.095%)
+     - 0.89 mV (0.074%)
+     - 0.90 mV (0.075%)
      - 1.0%
    * - Top alone, worst cell or pin
-     - 3.20 mV (0.267%), ``u_part3``'s supply pin
-     - 2.68 mV (0.223%), ``u_part0``'s supply pin
+     - 3.11 mV (0.259%), ``u_part3``'s supply pin
+     - 2.60 mV (0.217%), ``u_part0``'s supply pin
      - 0.6%
    * - Top at the partition supply pins
-     - 0.27%
+     - 0.26%
      - 0.22%
      - 0.45%
    * - Both levels, every rail, x 1.25
-     - 0.44%
-     - 0.40%
+     - 0.42%
+     - 0.36%
      - 2.0%
    * - Partition clock buffers and SRAM pins with the top's drop at the
        partition pin, x 1.25
-     - 0.44%
-     - 0.40%
+     - 0.42%
+     - 0.36%
      - 1.5%
    * - Top clock buffers and SRAM pins, x 1.25
-     - 0.30% (2.85 mV at ``clock_south_west_4``)
-     - 0.23%
+     - 0.28% (2.73 mV at ``clock_south_west_4``)
+     - 0.22%
      - 1.5%
 
 The percentages are of the 1.2 V supply. Our IR script walks each clock tree
 through its buffers, delay cells and gates, so every clock pin of both levels
-is judged. On the old cases the sums were 0.28% and 0.26% (run 023), and
-release 1.3's layouts give 0.61% and 0.49% over the same virus window
-(run 024).
+is judged. Over the same virus window release 1.4's layouts give sums of 0.44%
+and 0.40% and release 1.3's 0.61% and 0.49% (run 024). On the old cases
+release 1.4's sums were 0.28% and 0.26% (run 023).
 
 Budgets
 =======
@@ -2611,7 +2781,10 @@ adaptation hold added 230 cells to the routed top as an ECO, and 363 with the
 repair's buffers. Release 1.2's top, with the hold and the settings taken once
 per message, synthesizes to 20,766 cells. Release 1.3 adds no cell, because it
 reconnects spare cells that the release 1.2 top already holds.
-Release 1.4 adds clock gates at both levels (`Clock gates`_).
+Release 1.4 adds clock gates at both levels (`Clock gates`_), and its
+partition synthesizes to 15,109 cells. Release 1.6's lanes drop their tag
+copies and take three more gates each, and the partition synthesizes to
+14,706 cells. The top keeps release 1.4's 20,927 cells of its own.
 
 Changes after the freeze
 ========================
@@ -2657,7 +2830,15 @@ Changes after the freeze
        wire or netlist changes, so the layouts, the function and the ID
        (0xEC04) are release 1.4's. The SRAM target becomes the SRAMs' own
        power (`SRAM power`_). The partition's virus standard-cell target
-       misses by 0.038 mW and stays open (`Targets and results`_).
+       missed by 0.038 mW and stayed open (`Targets and results`_).
+   * - 1.6
+     - 025
+     - The partition rebuilt from the RTL with lanes that take their stage
+       tags from pass control and gate their step registers and neighbour
+       samples on their own load edges (`Lanes`_), and the top rebuilt on
+       the new partition views with its RTL unchanged. The function, the
+       ports, the pass schedule, the latency, every SRAM pin's activity and
+       the ID (0xEC04) are release 1.5's. Every power goal is met.
 
 A change after release is made as an ECO on the released database when the
 levels around it must keep what they have: the released views that
@@ -2734,6 +2915,16 @@ lengthens the virus and traffic cases and counts sign-off's power over their
 steady windows. Run 024 measured release 1.3 again from its own commit, with
 the new case files and windows, and release 1.4 on its released layouts,
 and its figures replace those of runs 022 and 023.
+
+Release 1.6 is a rebuild of both levels, from synthesis on, with the cases
+and windows of release 1.5. Only the partition's RTL changes: the lanes, and
+``ec_partition`` where the shared tap decodes are formed. No stage is merged,
+because sign-off counts no glitch power and the pass schedule and the
+gating bench's edges are tied to the stage count (DR-54). A lockstep bench
+runs release 1.5's partition RTL, with its modules renamed from its commit,
+beside every partition in all 12 main-bench runs and compares every
+partition output and every bank pin on every edge, so the function and the
+banks' own power cannot move unseen (DR-58). Run 025 has the figures.
 
 Known risks
 ===========
