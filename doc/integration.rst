@@ -393,8 +393,8 @@ exactly 256 cycles per sample. ``reg_clk`` is asynchronous to ``core_clk`` and
 may have any phase. The block uses the rising edges only.
 
 The insertion delay from each clock port to the clock pins of the registers
-is given below for release 1.4's layouts, as late arrivals with the 5%
-derates, from ``make handoff-clocks`` (run 023). Registers inside the
+is given below for release 1.6's layouts, as late arrivals with the 5%
+derates, from ``make handoff-clocks`` (run 025). Registers inside the
 partitions add the partition's own tree (from its clock pin) to the strip's
 arrival at that pin. The banks' clocks are advanced on purpose, as the
 specification explains, and are not counted in the partition rows.
@@ -408,49 +408,39 @@ specification explains, and are not counted in the partition rows.
      - typ
      - fast
    * - ``core_clk``, top registers
-     - 2.399 to 3.199
-     - 1.509 to 2.032
-     - 1.017 to 1.377
+     - 2.301 to 3.217
+     - 1.449 to 2.050
+     - 0.975 to 1.392
    * - ``core_clk``, partition registers
-     - 2.709 to 2.969
-     - 1.718 to 1.888
-     - 1.155 to 1.281
+     - 2.532 to 2.865
+     - 1.633 to 1.807
+     - 1.095 to 1.217
    * - ``reg_clk``, all 50 registers
-     - 1.313 to 2.090
-     - 0.831 to 1.333
-     - 0.558 to 0.907
+     - 0.963 to 1.823
+     - 0.639 to 1.166
+     - 0.450 to 0.786
 
-From release 1.4 most registers of both levels take their clock through a
-clock gate, the kit's latch-based integrated gate, and the strip's tree is
-built through the gates. In a partition the tree builder treats each gate as
-a sink and builds a tree of its own below it. At the top the gates of each
-spine node hang on a tap of their own, every gate's output gets its own tree,
-and the balance weighs a gate tap by the registers behind its gates. The
-gated registers arrive later than the ungated ones, which is why the top's
-rows are wider than in release 1.3 (2.229 to 2.565 ns at the slow corner).
+Most registers of both levels take their clock through a clock gate, the
+kit's latch-based integrated gate, and the strip's tree is built through the
+gates. In a partition the tree builder treats each gate as a sink and builds
+a tree of its own below it. At the top the gates of each spine node hang on
+a tap of their own, every gate's output gets its own tree, and the balance
+weighs a gate tap by the registers behind its gates. The gated registers
+arrive later than the ungated ones, which is why the top's rows are wider
+than in release 1.3 (2.229 to 2.565 ns at the slow corner).
 
-Release 1.6 builds the partition's tree again and the strip's tree against
-the new partition. The layout flow's clock reports give, at the slow
-corner, 1.203 to 1.459 ns from the partition's clock pin to its registers
-(1.322 ns on average), with the bank read registers within 0.083 ns of each
-other, and 2.302 to 3.217 ns from ``core_clk`` to the top's own registers.
-The registers at the strip's sample ports arrive at 2.639 to 2.840 ns, with
-a mean of 2.748 ns, at the slow corner (``make checks-figures``), and the
-chip balances its ``core_clk`` against them. Release 1.6's timing views
-carry these trees, and sign-off times every path with them.
-
-On release 1.4's layouts, at the slow corner, the strip's arrival at each
-partition's clock pin is 1.632 to 1.678 ns, and the partition's own tree adds
-1.077 to 1.291 ns to its registers, 0.285 to 0.929 ns to its clock gates and
-about 0.5 ns to its banks. The partition's bank read registers stay ungated,
-and their paths keep 1.90 ns of setup slack or more. The registers at the
-strip's sample ports arrive at 2.555 to 3.012 ns, with a mean of 2.777 ns, at
-the slow corner. Those of ``reg_clk`` arrive at 1.313 ns (the nine ungated
-registers) and 2.072 to 2.091 ns (the 41 behind the register port's two
-gates). The chip balances its ``core_clk`` against the sample port registers.
-The register port's budgets are 20 ns of a 40 ns period, so the 0.78 ns
-between its registers is well inside them. Every path inside the strip is
-timed by sign-off with the real arrivals.
+At the slow corner the strip's arrival at each partition's clock pin is
+1.329 to 1.406 ns, and the partition's own tree adds 1.203 to 1.459 ns to
+its registers, 0.573 to 1.125 ns to its clock gates and 0.630 to 0.834 ns to
+its banks. The partition's bank read registers stay ungated and arrive
+within 0.083 ns of each other. The registers at the strip's sample ports
+arrive at 2.639 to 2.840 ns, with a mean of 2.748 ns (``make
+checks-figures``), and the chip balances its ``core_clk`` against them. Those
+of ``reg_clk`` arrive at 0.963 to 0.989 ns (the nine ungated registers) and
+1.510 to 1.823 ns (the 41 behind the register port's two gates). The
+register port's budgets are 20 ns of a 40 ns period, so the 0.86 ns between
+its registers is well inside them. Every path inside the strip is timed by
+sign-off with the real arrivals.
 
 Resets and power-up
 ===================

@@ -346,6 +346,26 @@ for the partition.
      - 0
      - 0
      - 506,140 um2
+   * - 025
+     - ec_partition
+     - release 1.6: lanes rebuilt for power (step and neighbour gates, tags
+       from pass control), whole and release sign-off, PASS
+     - +0.439
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - 311,888 um2 (49.4%)
+   * - 025
+     - gangkhar_ec
+     - release 1.6: rebuilt on the new partition views, whole and release
+       sign-off, PASS
+     - +0.528
+     - 0
+     - +0.123
+     - 0
+     - 0
+     - 510,950 um2
 
 The records: `001-partition-placement.rst`_, `002-top-scan-budgets.rst`_,
 `003-top-synthesis-margin.rst`_, `006-partition-first-route.rst`_,
@@ -357,7 +377,8 @@ The records: `001-partition-placement.rst`_, `002-top-scan-budgets.rst`_,
 `017-noise-write-back.rst`_, `018-release-1.0.rst`_,
 `019-release-1.1-hold-eco.rst`_, `020-release-1.2-spares.rst`_,
 `021-release-1.3-hold-all-eco.rst`_, `022-release-1.3-power-before.rst`_,
-`023-release-1.4-power-recovery.rst`_, `024-release-1.5-steady-windows.rst`_.
+`023-release-1.4-power-recovery.rst`_, `024-release-1.5-steady-windows.rst`_,
+`025-release-1.6-lane-power.rst`_.
 
 .. _001-partition-placement.rst: 001-partition-placement.rst
 .. _002-top-scan-budgets.rst: 002-top-scan-budgets.rst
@@ -381,3 +402,4 @@ The records: `001-partition-placement.rst`_, `002-top-scan-budgets.rst`_,
 .. _022-release-1.3-power-before.rst: 022-release-1.3-power-before.rst
 .. _023-release-1.4-power-recovery.rst: 023-release-1.4-power-recovery.rst
 .. _024-release-1.5-steady-windows.rst: 024-release-1.5-steady-windows.rst
+.. _025-release-1.6-lane-power.rst: 025-release-1.6-lane-power.rst
