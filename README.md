@@ -42,7 +42,7 @@ which a rebuild moves.
 | Standard-cell power, virus (release 1.3: 30.725 and 38.396 mW) | 20% lower; partition at most 24.080 mW | 23.262 mW, -24.3% | 13.758 mW, -64.2% |
 | Standard-cell power, traffic (release 1.3: 25.308 and 37.156 mW) | 20% lower | 18.754 mW, -25.9% | 13.112 mW, -64.7% |
 | Strip power, virus and traffic (release 1.3: 259.371 and 202.260 mW) | lower | | 204.618 and 151.743 mW |
-| Own power of each bank and RAM, both windows | release 1.3's or lower | equal | noise RAM equal, correlation RAM 0.196 mW lower |
+| Own power of each bank and RAM, both windows | release 1.3's or lower | equal | noise RAM equal, correlation RAM 0.196 and 0.191 mW lower |
 | Setup slack, slow corner (1.08 V, 125 C), func and capture | +0.25 ns or more at 7.5 ns | +0.439 ns | +0.528 ns |
 | Setup slack, shift (40 ns) | 0 or more | +18.410 ns | +2.748 ns |
 | Hold slack, worst corner and mode | 0 or more | +0.093 ns | +0.123 ns |
