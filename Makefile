@@ -17,6 +17,26 @@ json_list = $(shell python3 -c 'import functools, json, sys; print(" ".join(func
 PARTITION_RTL := $(call json_list,designs/ec_partition.json,files)
 TOP_RTL := $(call json_list,designs/gangkhar_ec.json,files)
 
+# Speed grade: the standard grade (133.33 MHz) unless GRADE=fast (150 MHz).
+# The grade's design file gives the core period, which the constraints read
+# from CORE_PERIOD_NS, and a file in the build folder holds it as an input of
+# every stage that reads them. A layout for the fast grade goes into a build
+# folder of its own (GRADE=fast BUILD=...). Sign-off judges the standard
+# grade's layouts at both grades.
+GRADE ?= standard
+ifeq ($(origin CORE_PERIOD_NS),command line)
+$(error the core period comes from the grade's design file: set GRADE, not CORE_PERIOD_NS)
+endif
+GRADE_SUFFIX := $(if $(filter fast,$(GRADE)),_150,$(if $(filter standard,$(GRADE)),,$(error GRADE is standard or fast)))
+PARTITION_DESIGN := designs/ec_partition$(GRADE_SUFFIX).json
+TOP_DESIGN := designs/gangkhar_ec$(GRADE_SUFFIX).json
+export CORE_PERIOD_NS := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(TOP_DESIGN))
+ifneq ($(CORE_PERIOD_NS),$(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(PARTITION_DESIGN)))
+$(error $(TOP_DESIGN) and $(PARTITION_DESIGN) give different core periods)
+endif
+CORE_PERIOD_FILE := $(BUILD)/core_period_ns$(GRADE_SUFFIX)
+$(shell mkdir -p $(BUILD) && { [ "$$(cat $(CORE_PERIOD_FILE) 2>/dev/null)" = "$(CORE_PERIOD_NS)" ] || echo $(CORE_PERIOD_NS) > $(CORE_PERIOD_FILE); })
+
 # A stage runs again only when its inputs change by name or content, never
 # because of a file's date, so a build folder that is restored from elsewhere
 # is taken as it is. $(call once,NAME,INPUTS,OUTPUTS,COMMAND)
@@ -61,10 +81,10 @@ SYNTH_TOP_DIR := $(BUILD)/synth/gangkhar_ec
 synth: synth-partition synth-top
 
 synth-partition:
-	$(call once,synth-partition,designs/ec_partition.json $(PARTITION_RTL) constraints/ec_partition.sdc constraints/ec_partition_flow.sdc $(SYNTH_INPUTS),$(SYNTH_PARTITION_DIR)/netlist.v,$(call synthesize,ec_partition,$(SYNTH_PARTITION_DIR),constraints/ec_partition_flow.sdc,$(PARTITION_RTL)))
+	$(call once,synth-partition,designs/ec_partition.json $(CORE_PERIOD_FILE) $(PARTITION_RTL) constraints/ec_partition.sdc constraints/ec_partition_flow.sdc $(SYNTH_INPUTS),$(SYNTH_PARTITION_DIR)/netlist.v,$(call synthesize,ec_partition,$(SYNTH_PARTITION_DIR),constraints/ec_partition_flow.sdc,$(PARTITION_RTL)))
 
 synth-top:
-	$(call once,synth-top,designs/gangkhar_ec.json $(TOP_RTL) constraints/gangkhar_ec.sdc constraints/gangkhar_ec_flow.sdc $(SYNTH_INPUTS),$(SYNTH_TOP_DIR)/netlist.v,$(call synthesize,gangkhar_ec,$(SYNTH_TOP_DIR),constraints/gangkhar_ec_flow.sdc,$(TOP_RTL)))
+	$(call once,synth-top,designs/gangkhar_ec.json $(CORE_PERIOD_FILE) $(TOP_RTL) constraints/gangkhar_ec.sdc constraints/gangkhar_ec_flow.sdc $(SYNTH_INPUTS),$(SYNTH_TOP_DIR)/netlist.v,$(call synthesize,gangkhar_ec,$(SYNTH_TOP_DIR),constraints/gangkhar_ec_flow.sdc,$(TOP_RTL)))
 
 # Standard cells of each level by unit, from its synthesized netlist. The sum
 # must equal the standard cells of the level's cell report.
@@ -215,22 +235,54 @@ signoff-top-extra: $(TOP_SIGNOFF_STAGES)
 # the workload, and the top counts each partition at the partition's own
 # traffic run. Each run also takes the checks that measure the figures of the
 # locked goals: the die area of the partition, the bench figures of the top.
-TRAFFIC_LIMITS = $(BUILD)/signoff_cfg/$(1)_traffic.limits.toml
+# $(call traffic_partition,GRADE_SUFFIX) and $(call traffic_top,GRADE_SUFFIX)
+# run them at one grade.
+TRAFFIC_LIMITS = $(BUILD)/signoff_cfg/$(1)$(2)_traffic.limits.toml
+
+traffic_partition = mkdir -p $(BUILD)/signoff_cfg && \
+    sed -e 's/^workload = .*/workload = "test=traffic"/' signoff/ec_partition$(1).limits.toml > $(call TRAFFIC_LIMITS,ec_partition,$(1)) && \
+    flock $(SIGNOFF_LOCK) signoff run signoff/ec_partition$(1)_traffic.toml --only placement,power,goals
+
+traffic_top = mkdir -p $(BUILD)/signoff_cfg && \
+    sed -e 's/^workload = .*/workload = "test=traffic"/' signoff/gangkhar_ec$(1).limits.toml > $(call TRAFFIC_LIMITS,gangkhar_ec,$(1)) && \
+    python3 -c 'import json, sys; print("[power]\nmacro_mw.ec_partition = %.4f" % json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+        $(BUILD)/signoff/ec_partition$(1)_traffic/report.json > $(BUILD)/signoff_cfg/gangkhar_ec$(1)_traffic.partition.toml && \
+    flock $(SIGNOFF_LOCK) signoff run signoff/gangkhar_ec$(1)_traffic.toml --only bench,power,goals
 
 .PHONY: signoff-traffic signoff-traffic-partition signoff-traffic-top
 signoff-traffic: signoff-traffic-partition signoff-traffic-top
 
 signoff-traffic-partition: partition-gds
-	@mkdir -p $(BUILD)/signoff_cfg
-	sed -e 's/^workload = .*/workload = "test=traffic"/' signoff/ec_partition.limits.toml > $(call TRAFFIC_LIMITS,ec_partition)
-	flock $(SIGNOFF_LOCK) signoff run signoff/ec_partition_traffic.toml --only placement,power,goals
+	$(call traffic_partition,)
 
 signoff-traffic-top: $(TOP_SIGNOFF_STAGES) $(TOP_FUNCTION_SOURCES)
-	@mkdir -p $(BUILD)/signoff_cfg
-	sed -e 's/^workload = .*/workload = "test=traffic"/' signoff/gangkhar_ec.limits.toml > $(call TRAFFIC_LIMITS,gangkhar_ec)
-	python3 -c 'import json, sys; print("[power]\nmacro_mw.ec_partition = %.4f" % json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
-	    $(BUILD)/signoff/ec_partition_traffic/report.json > $(BUILD)/signoff_cfg/gangkhar_ec_traffic.partition.toml
-	flock $(SIGNOFF_LOCK) signoff run signoff/gangkhar_ec_traffic.toml --only bench,power,goals
+	$(call traffic_top,)
+
+# The fast grade (150 MHz) on the standard grade's layouts: both levels, the
+# traffic runs, the own checks and the register classes' power windows at
+# 6.666 ns. Each step runs whatever the others gave.
+.PHONY: signoff-fast signoff-fast-partition signoff-fast-top signoff-fast-traffic-partition signoff-fast-traffic-top
+signoff-fast:
+	@status=0; \
+	for step in signoff-fast-partition signoff-fast-top signoff-fast-traffic-partition signoff-fast-traffic-top; do \
+	    if ! $(MAKE) --no-print-directory $$step; then echo "$$step failed"; status=1; fi; \
+	done; \
+	for step in checks register-classes; do \
+	    if ! $(MAKE) --no-print-directory GRADE=fast $$step; then echo "$$step failed at the fast grade"; status=1; fi; \
+	done; \
+	exit $$status
+
+signoff-fast-partition: partition-gds
+	flock $(SIGNOFF_LOCK) signoff run signoff/ec_partition_150.toml
+
+signoff-fast-top: top-gds synth-top
+	flock $(SIGNOFF_LOCK) signoff run signoff/gangkhar_ec_150.toml
+
+signoff-fast-traffic-partition: partition-gds
+	$(call traffic_partition,_150)
+
+signoff-fast-traffic-top: top-gds
+	$(call traffic_top,_150)
 
 # Continuous integration: every step runs, and each one's result is kept
 CI_STEPS = lint signoff-design-top signoff-design-partition bench coverage mutants synth-partition synth-top \

@@ -1,7 +1,8 @@
 # Own checks beside sign-off, on the final layouts once sign-off has written
-# them, else on the placed databases
+# them, else on the placed databases. With GRADE=fast they take the fast
+# grade's sign-off folders and period, and write a folder of their own.
 
-CHECKS_BUILD := $(BUILD)/checks
+CHECKS_BUILD := $(BUILD)/checks$(GRADE_SUFFIX)
 SIGNOFF_OUT := $(BUILD)/signoff
 CHECK_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 CHECK_TIMEOUT := timeout 1200
@@ -30,8 +31,8 @@ check_liberty = $(call check_cells,$(1)) $(call check_sram,$(1),$(CHECK_PARTITIO
 # Sign-off leaves each level's layout, netlist and parasitics under its own
 # folder. Until both levels have them, the checks take the placed databases
 # with placement estimates, and say so.
-CHECK_SIGNOFF_ec_partition ?= $(SIGNOFF_OUT)/ec_partition
-CHECK_SIGNOFF_gangkhar_ec ?= $(SIGNOFF_OUT)/gangkhar_ec
+CHECK_SIGNOFF_ec_partition ?= $(SIGNOFF_OUT)/ec_partition$(GRADE_SUFFIX)
+CHECK_SIGNOFF_gangkhar_ec ?= $(SIGNOFF_OUT)/gangkhar_ec$(GRADE_SUFFIX)
 CHECK_FINAL_FILES := $(foreach level,ec_partition gangkhar_ec,\
     $(CHECK_SIGNOFF_$(level))/layout/final.v $(CHECK_SIGNOFF_$(level))/layout/final.def \
     $(foreach corner,$(CHECK_CORNERS),$(CHECK_SIGNOFF_$(level))/parasitics/$(CHECK_CORNER_$(corner)).spef))
@@ -139,9 +140,7 @@ checks-flat-timing: checks-placed
 # The same on the top's constraints with core_clk at 2 ns, where it must fail
 checks-flat-timing-fails: checks-placed
 	@mkdir -p $(CHECKS_BUILD)/timing_bad
-	@sed 's/set core_period 7.5/set core_period 2.0/' constraints/gangkhar_ec.sdc > $(CHECKS_BUILD)/timing_bad/gangkhar_ec.sdc
-	@cp constraints/gangkhar_ec_func.sdc $(CHECKS_BUILD)/timing_bad/
-	@if $(call flat_timing,func,slow,$(CHECKS_BUILD)/timing_bad/gangkhar_ec_func.sdc,$(CHECKS_BUILD)/timing_bad); then \
+	@if CORE_PERIOD_NS=2.0 $(call flat_timing,func,slow,constraints/gangkhar_ec_func.sdc,$(CHECKS_BUILD)/timing_bad); then \
 	    echo "flat timing passed with core_clk at 2 ns"; exit 1; \
 	fi
 	@grep -E '^pending: flat_setup_func_slow' $(CHECKS_BUILD)/timing_bad/func_slow.log

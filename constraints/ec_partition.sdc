@@ -9,10 +9,14 @@ if {![info exists derates]} {
 }
 
 # Clock
+# The speed grade's configuration, or make for the flow, passes the
+# functional core period in CORE_PERIOD_NS. Shift runs at 25 MHz at every
+# grade.
+set func_period $::env(CORE_PERIOD_NS)
 if {$mode eq "shift"} {
     set core_period 40.0
 } else {
-    set core_period 7.5
+    set core_period $func_period
 }
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]

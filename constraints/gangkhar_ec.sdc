@@ -9,10 +9,14 @@ if {![info exists derates]} {
 }
 
 # Clocks
+# The speed grade's configuration, or make for the flow, passes the
+# functional core period in CORE_PERIOD_NS. Shift runs at 25 MHz at every
+# grade.
+set func_period $::env(CORE_PERIOD_NS)
 if {$mode eq "shift"} {
     set core_period 40.0
 } else {
-    set core_period 7.5
+    set core_period $func_period
 }
 set reg_period 40.0
 
@@ -127,23 +131,24 @@ if {$mode eq "flow"} {
 
 # Asynchronous resets
 # Each raw reset clears only the two flops of its ec_reset_sync, so we bound
-# its assertion to one core_clk period and drop the removal check, which a
-# reset that is released through a synchronizer does not need.
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
+# its assertion to one functional core_clk period, in every mode, and drop
+# the removal check, which a reset that is released through a synchronizer
+# does not need.
+set_max_delay $func_period -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
 # Register port crossings
 # The request and acknowledge levels of the four-phase handshake each pass a
 # two-flop ec_sync. The held address, data and read data stay still while
 # the level that announces them is up, and are read only after it has passed
-# the synchronizer. We bound every such path to one core_clk period so that
-# the held words settle before they are used, and drop hold, which has no
-# meaning between unrelated clocks.
+# the synchronizer. We bound every such path to one functional core_clk
+# period, in every mode, so that the held words settle before they are used,
+# and drop hold, which has no meaning between unrelated clocks.
 set reg_to_core [get_cells {u_reg_port.request_level* u_reg_port.hold_write* u_reg_port.hold_address* u_reg_port.hold_wdata*}]
 set core_to_reg [get_cells {u_reg_core.ack_level* u_reg_core.read_hold*}]
-set_max_delay 7.5 -ignore_clock_latency -from $reg_to_core -to [get_clocks core_clk]
+set_max_delay $func_period -ignore_clock_latency -from $reg_to_core -to [get_clocks core_clk]
 set_false_path -hold -from $reg_to_core -to [get_clocks core_clk]
-set_max_delay 7.5 -ignore_clock_latency -from $core_to_reg -to [get_clocks reg_clk]
+set_max_delay $func_period -ignore_clock_latency -from $core_to_reg -to [get_clocks reg_clk]
 set_false_path -hold -from $core_to_reg -to [get_clocks reg_clk]
 
 if {$mode eq "flow"} {

@@ -31,7 +31,7 @@ handoff_sdc = for mode in $(HANDOFF_MODES); do \
 # Partition: GDS, netlists, LEF, Liberty and parasitics per corner, SDC per
 # mode and corner, IR maps
 HANDOFF_PART_INPUTS = $(PART_DIR)/final.odb $(PART_DIR)/final.gds $(PART_DIR)/final.v $(PART_CORNER_SPEF) \
-    constraints/ec_partition.sdc constraints/ec_partition_views.sdc \
+    constraints/ec_partition.sdc constraints/ec_partition_views.sdc $(CORE_PERIOD_FILE) \
     $(foreach mode,$(HANDOFF_MODES),constraints/ec_partition_$(mode).sdc) \
     flow/top/abstract_lef.tcl flow/top/abstract_timing.tcl flow/top/settings.tcl $(HANDOFF_SCRIPTS) \
     $(IR_MAP_DIR)/ec_partition_VDD.png $(IR_MAP_DIR)/ec_partition_VSS.png
@@ -74,7 +74,7 @@ HANDOFF_TOP_EQUIV_DIR ?= $(BUILD)/equiv/gangkhar_ec_routed
 HANDOFF_TOP_INPUTS = $(HANDOFF_TOP_LAYOUT)/final.odb $(HANDOFF_TOP_LAYOUT)/final.gds $(HANDOFF_TOP_LAYOUT)/final.v \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_LAYOUT)/parasitics/final_$(corner).spef \
         $(HANDOFF_PART_DIR)/ec_partition_$(corner).lib) \
-    constraints/gangkhar_ec.sdc constraints/gangkhar_ec_views.sdc \
+    constraints/gangkhar_ec.sdc constraints/gangkhar_ec_views.sdc $(CORE_PERIOD_FILE) \
     $(foreach mode,$(HANDOFF_MODES),constraints/gangkhar_ec_$(mode).sdc) \
     $(HANDOFF_SCRIPTS) flow/handoff/strip_lef.tcl flow/handoff/strip_timing.tcl \
     $(IR_MAP_DIR)/gangkhar_ec_VDD.png $(IR_MAP_DIR)/gangkhar_ec_VSS.png

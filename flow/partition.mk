@@ -3,7 +3,7 @@
 PART_DIR := $(BUILD)/partition
 PART_NETLIST := $(SYNTH_PARTITION_DIR)/netlist.v
 PART_FLOW_SDC := constraints/ec_partition_flow.sdc
-PART_SDC_INPUTS := constraints/ec_partition.sdc constraints/ec_partition_flow.sdc
+PART_SDC_INPUTS := constraints/ec_partition.sdc constraints/ec_partition_flow.sdc $(CORE_PERIOD_FILE)
 PART_MODE_SDC := constraints/ec_partition_func.sdc constraints/ec_partition_capture.sdc
 PART_SPARES := $(PART_DIR)/spares.txt
 PART_COMMON := flow/partition/settings.tcl flow/partition/setup.tcl flow/partition/views.tcl flow/common/routed.tcl tools/tools.mk

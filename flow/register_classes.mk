@@ -3,20 +3,21 @@
 
 include tools/dump.mk
 
-CLASSES_DIR = $(BUILD)/register_classes
+CLASSES_DIR = $(BUILD)/register_classes$(GRADE_SUFFIX)
 CLASSES_SYNTH ?= $(BUILD)/synth
 CLASSES_SCRIPT ?= flow/register_classes.py
 CLASSES_CONFIGS ?= signoff
 CLASSES_WORKLOADS := virus traffic
 
 # Power window of each workload in edges of the first replay, frames 98 to
-# 129. The configurations give it in ns from the bench's edge 0, each edge a
-# quarter period early, and the run is checked against them.
+# 129, at either speed grade (GRADE=fast for 150 MHz). The grade's
+# configurations give it in ns from the bench's edge 0, each edge a quarter
+# period early, and the run is checked against them.
 CLASSES_WINDOW_virus := 25600 33792
 CLASSES_WINDOW_traffic := 25088 33280
-CLASSES_CONFIG_virus := gangkhar_ec ec_partition
-CLASSES_CONFIG_traffic := gangkhar_ec_traffic ec_partition_traffic
-CLASSES_PERIOD_NS := 7.5
+CLASSES_CONFIG_virus := gangkhar_ec$(GRADE_SUFFIX) ec_partition$(GRADE_SUFFIX)
+CLASSES_CONFIG_traffic := gangkhar_ec$(GRADE_SUFFIX)_traffic ec_partition$(GRADE_SUFFIX)_traffic
+CLASSES_PERIOD_NS := $(CORE_PERIOD_NS)
 
 # $(call classes_window_check,LOG,FIRST_EDGE LAST_EDGE,CONFIGS) holds the
 # window that the bench dumped and the configurations' [power] window to the
@@ -48,7 +49,7 @@ define classes_activity
 start=$$(date +%s); \
 $(call SIM_RUN,$(CLASSES_DIR)/files.f,gangkhar_ec_activity_tb,$(SEED),+test=$(1) \
     +from_edge=$(word 1,$(CLASSES_WINDOW_$(1))) +to_edge=$(word 2,$(CLASSES_WINDOW_$(1))) \
-    +dump=$(abspath $(CLASSES_DIR))/$(1).vcd $(SIM_DUMP_ARRAYS)) > $(CLASSES_DIR)/$(1).log 2>&1 || { tail -20 $(CLASSES_DIR)/$(1).log; exit 1; }; \
+    +dump=$(abspath $(CLASSES_DIR))/$(1).vcd $(SIM_DUMP_ARRAYS) +period_ns=$(CLASSES_PERIOD_NS)) > $(CLASSES_DIR)/$(1).log 2>&1 || { tail -20 $(CLASSES_DIR)/$(1).log; exit 1; }; \
 grep -q '^BENCH PASS' $(CLASSES_DIR)/$(1).log || { tail -20 $(CLASSES_DIR)/$(1).log; exit 1; }; \
 echo "$(1): $$(( $$(date +%s) - start )) s, dump $$(du -m $(CLASSES_DIR)/$(1).vcd | cut -f1) MB"
 @$(call classes_window_check,$(CLASSES_DIR)/$(1).log,$(CLASSES_WINDOW_$(1)),$(foreach config,$(CLASSES_CONFIG_$(1)),$(CLASSES_CONFIGS)/$(config).toml))

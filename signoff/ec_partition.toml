@@ -1,5 +1,11 @@
 include = ["signoff/ec_partition.limits.toml", "signoff/ec_partition_common.toml"]
 
+design = "designs/ec_partition.json"
+
+# The standard grade: core_clk at 133.33 MHz
+[vars]
+core_period = "7.5"
+
 # Power over the virus's steady window: replay edges 25,600 to 33,792, frames
 # 98 to 129, each edge a quarter period early (see the specification's power
 # section). Edge 0 of the replay is at 2,673.75 ns.

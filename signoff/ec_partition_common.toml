@@ -1,13 +1,16 @@
-# Design, files, macros, port budgets and modes of the partition, shared by
-# its release configuration and its traffic configuration
-design = "designs/ec_partition.json"
+# Files, macros, port budgets and modes of the partition, shared by the
+# release and traffic configurations of both speed grades. Each of those
+# names its grade's design file and gives the core period, which the modes
+# pass to the constraints.
 
-# The routed layout; -D layout=build/... judges an earlier stage instead
+# The routed layout and the synthesized netlist; -D layout=build/... judges
+# an earlier stage or another build folder instead
 [vars]
 layout = "build/partition/final"
+synth = "build/synth/ec_partition/netlist.v"
 
 [files]
-synth = "build/synth/ec_partition/netlist.v"
+synth = "${synth}"
 def = "${layout}.def"
 gds = "${layout}.gds"
 
@@ -45,14 +48,17 @@ load_ff = 20
 [[mode]]
 name = "func"
 sdc = ["constraints/ec_partition_func.sdc"]
+vars = { CORE_PERIOD_NS = "${core_period}" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ec_partition_shift.sdc"]
+vars = { CORE_PERIOD_NS = "${core_period}" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/ec_partition_capture.sdc"]
+vars = { CORE_PERIOD_NS = "${core_period}" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -2,6 +2,12 @@
 # with the traffic run as the workload, written by make into the build folder.
 include = ["build/signoff_cfg/ec_partition_traffic.limits.toml", "signoff/ec_partition_common.toml"]
 
+design = "designs/ec_partition.json"
+
+# The standard grade: core_clk at 133.33 MHz
+[vars]
+core_period = "7.5"
+
 # Power over traffic's steady window: replay edges 25,088 to 33,280, frames
 # 98 to 129, each edge a quarter period early (see the specification's power
 # section). Edge 0 of the replay is at 2,673.75 ns.

@@ -1,5 +1,11 @@
 include = ["signoff/gangkhar_ec.limits.toml", "signoff/gangkhar_ec_common.toml"]
 
+design = "designs/gangkhar_ec.json"
+
+# The standard grade: core_clk at 133.33 MHz
+[vars]
+core_period = "7.5"
+
 # Power over the virus's steady window: replay edges 25,600 to 33,792, frames
 # 98 to 129, each edge a quarter period early (see the specification's power
 # section). Edge 0 of the replay is at 2,673.75 ns.
@@ -16,9 +22,9 @@ extra_rules = false
 # The hardened partition, placed four times
 [[macro]]
 name = "ec_partition"
-lef = "build/top/abstract/ec_partition.lef"
-gds = "build/partition/final.gds"
-lib = { slow = "build/top/abstract/ec_partition_slow.lib", typical = "build/top/abstract/ec_partition_typ.lib", fast = "build/top/abstract/ec_partition_fast.lib" }
+lef = "${partition_views}/ec_partition.lef"
+gds = "${partition_layout}.gds"
+lib = { slow = "${partition_views}/ec_partition_slow.lib", typical = "${partition_views}/ec_partition_typ.lib", fast = "${partition_views}/ec_partition_fast.lib" }
 
 # Release 1.4's power target on the steady virus window, against release
 # 1.3's top measured the same way (run 024: 38.396 mW of standard cells,

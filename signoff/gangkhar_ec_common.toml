@@ -1,13 +1,18 @@
-# Design, files, macros, port budgets, modes and benches of the top, shared
-# by its release configuration and its traffic configuration
-design = "designs/gangkhar_ec.json"
+# Files, macros, port budgets, modes and benches of the top, shared by the
+# release and traffic configurations of both speed grades. Each of those
+# names its grade's design file and gives the core period, which the modes
+# pass to the constraints.
 
-# The routed layout; -D layout=build/... judges an earlier stage instead
+# The routed layout and the synthesized netlist; -D layout=build/... judges
+# an earlier stage or another build folder instead
 [vars]
 layout = "build/top/final"
+synth = "build/synth/gangkhar_ec/netlist.v"
+partition_views = "build/top/abstract"
+partition_layout = "build/partition/final"
 
 [files]
-synth = "build/synth/gangkhar_ec/netlist.v"
+synth = "${synth}"
 def = "${layout}.def"
 gds = "${layout}.gds"
 
@@ -44,8 +49,8 @@ load_ff = 20
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "capture"]
-input_ns = [0.0, 3.75]
-output_ns = [0.0, 3.75]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
@@ -57,14 +62,17 @@ load_ff = 20
 [[mode]]
 name = "func"
 sdc = ["constraints/gangkhar_ec_func.sdc"]
+vars = { CORE_PERIOD_NS = "${core_period}" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/gangkhar_ec_shift.sdc"]
+vars = { CORE_PERIOD_NS = "${core_period}" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/gangkhar_ec_capture.sdc"]
+vars = { CORE_PERIOD_NS = "${core_period}" }
 
 # In the test modes test_mode holds both synchronized resets inactive, so the
 # raw resets reach only the synchronizer flops, whose outputs are masked

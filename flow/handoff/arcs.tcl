@@ -15,7 +15,7 @@ link_design ec_partition
 read_spef $::env(SPEF)
 
 # Inputs and outputs at the clock edge itself
-set period 7.5
+set period $::env(CORE_PERIOD_NS)
 create_clock -name core_clk -period $period [get_ports core_clk]
 set_propagated_clock [all_clocks]
 set_load 0.020 [all_outputs]
