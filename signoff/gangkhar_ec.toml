@@ -25,6 +25,7 @@ name = "ec_partition"
 lef = "${partition_views}/ec_partition.lef"
 gds = "${partition_layout}.gds"
 lib = { slow = "${partition_views}/ec_partition_slow.lib", typical = "${partition_views}/ec_partition_typ.lib", fast = "${partition_views}/ec_partition_fast.lib" }
+report = "build/signoff/ec_partition/report.json"
 
 # Release 1.4's power target on the steady virus window, against release
 # 1.3's top measured the same way (run 024: 38.396 mW of standard cells,

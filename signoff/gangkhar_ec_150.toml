@@ -24,3 +24,4 @@ name = "ec_partition"
 lef = "${partition_views}/ec_partition.lef"
 gds = "${partition_layout}.gds"
 lib = { slow = "${partition_views}/ec_partition_slow.lib", typical = "${partition_views}/ec_partition_typ.lib", fast = "${partition_views}/ec_partition_fast.lib" }
+report = "build/signoff/ec_partition_150/report.json"
