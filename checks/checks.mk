@@ -68,6 +68,12 @@ CHECK_TOP_LEFS = $(CHECK_LEFS) $(KIT)/sg13g2_sram/lef/$(CHECK_TOP_SRAM).lef $(BU
 CHECK_PARTITION_LEFS = $(CHECK_LEFS) $(KIT)/sg13g2_sram/lef/$(CHECK_PARTITION_SRAM).lef
 
 CHECK_ITEMS := checks-flat-timing checks-scan checks-xreset checks-ir checks-figures checks-tm2 checks-macro-power lockstep
+
+# The SRAMs' own power is held to release 1.3's at 133.33 MHz, a target of
+# the standard grade alone, so the fast grade leaves that check out.
+ifeq ($(GRADE),fast)
+CHECK_ITEMS := $(filter-out checks-macro-power,$(CHECK_ITEMS))
+endif
 CHECK_DEMOS := checks-flat-timing-fails checks-scan-fails checks-scan-gate-fails checks-xreset-fails \
     checks-xreset-gate-fails checks-ir-fails checks-figures-fails top-tm2-check-fails checks-macro-power-fails lockstep-fails \
     gating-fails symmetry-fails
@@ -119,7 +125,7 @@ endif
 
 # Flat timing
 # $(call flat_timing,MODE,CORNER,SDC,OUT_DIR)
-flat_timing = MODE=$(1) CORNER=$(2) REPORT=$(4)/$(1)_$(2).rpt LIBERTY="$(call check_liberty,$(2))" \
+flat_timing = MODE=$(1) CORNER=$(2) GRADE_SUFFIX=$(GRADE_SUFFIX) REPORT=$(4)/$(1)_$(2).rpt LIBERTY="$(call check_liberty,$(2))" \
     TOP_NETLIST=$(CHECK_TOP_NETLIST) PARTITION_NETLIST=$(CHECK_PARTITION_NETLIST) \
     TOP_SPEF=$(call check_spef,gangkhar_ec,$(2)) PARTITION_SPEF=$(call check_spef,ec_partition,$(2)) \
     CLOCK_TREE=$(CHECK_CLOCK_TREE) REQUIRE_ANNOTATED=$(CHECK_REQUIRE_ANNOTATED) PARASITICS="$(CHECK_PARASITICS)" \

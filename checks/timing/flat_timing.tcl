@@ -76,22 +76,24 @@ set clocks [expr {$::env(CLOCK_TREE) ? "propagated clocks" : "ideal clocks"}]
 puts [format "flat %-7s %-4s setup WNS %7.3f TNS %9.3f ns, hold WNS %7.3f TNS %9.3f ns (%s, %s, %d loaded nets unannotated)" \
   $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $::env(PARASITICS) $clocks $unannotated]
 
+# Keys of the fast grade end in its suffix (_150)
+set grade $::env(GRADE_SUFFIX)
 set failed 0
 if {$setup_wns < 0} {
-  puts [format "pending: flat_setup_%s_%s   WNS %.3f ns at %s, TNS %.3f ns across both levels" \
-    $mode $corner $setup_wns $setup_end $setup_tns]
+  puts [format "pending: flat_setup_%s_%s%s   WNS %.3f ns at %s, TNS %.3f ns across both levels" \
+    $mode $corner $grade $setup_wns $setup_end $setup_tns]
   set failed 1
 }
 if {$hold_wns < 0} {
-  puts [format "pending: flat_hold_%s_%s   WNS %.3f ns at %s, TNS %.3f ns across both levels" \
-    $mode $corner $hold_wns $hold_end $hold_tns]
+  puts [format "pending: flat_hold_%s_%s%s   WNS %.3f ns at %s, TNS %.3f ns across both levels" \
+    $mode $corner $grade $hold_wns $hold_end $hold_tns]
   set failed 1
 }
 
 # Extracted parasitics must cover every driver. The placement estimates leave
 # out some repair buffers' nets, which the count above shows.
 if {$::env(REQUIRE_ANNOTATED) && $unannotated > 0} {
-  puts "pending: flat_parasitics_${mode}_$corner   $unannotated loaded nets without parasitics, see $annotation"
+  puts "pending: flat_parasitics_${mode}_$corner$grade   $unannotated loaded nets without parasitics, see $annotation"
   set failed 1
 }
 exit $failed
