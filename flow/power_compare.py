@@ -14,6 +14,10 @@ TOP = "gangkhar_ec"
 VIRUS = "virus"
 IDLE = "virus_idle"
 
+# Speed grades by the suffix of their design files and configurations
+GRADES = {"standard": "", "fast": "_150"}
+suffix = ""
+
 # Idle stretch of the bad-input demonstration: the last replay edges before
 # the virus starts, with the design initialized and no sample at its ports
 IDLE_EDGES = (-64, 0)
@@ -23,12 +27,12 @@ SPAN_COLUMNS = ["run", "end_ns", "edge0_ns", "first_edge", "last_edge", "edges",
 
 
 def period_ns():
-    design = json.load(open(f"designs/{TOP}.json"))
+    design = json.load(open(f"designs/{TOP}{suffix}.json"))
     return float(design["clocks"][0]["period_ns"])
 
 
 def bench_runs(level):
-    design = json.load(open(f"designs/{level}.json"))
+    design = json.load(open(f"designs/{level}{suffix}.json"))
     runs = []
     for plusargs in design["bench"]["plusargs"]:
         match = re.fullmatch(r"\+test=(\w+)", plusargs)
@@ -108,7 +112,7 @@ def read_spans(path):
 def configured_window(level):
     windows = {}
     for name in LEVELS:
-        power = tomllib.load(open(f"signoff/{name}.toml", "rb"))["power"]
+        power = tomllib.load(open(f"signoff/{name}{suffix}.toml", "rb"))["power"]
         windows[name] = (power["from_ns"], power["to_ns"])
     if len(set(windows.values())) != 1:
         sys.exit(f"the virus windows of the levels differ: {windows}")
@@ -167,19 +171,27 @@ def write_config(args):
 
     # A run that the level's own bench list leaves out is named by its plusargs
     workload = f"test={run}" if run in bench_runs(args.level) else f"+test={run}"
-    limits = Path(f"signoff/{args.level}.limits.toml").read_text()
-    limits, count = re.subn(r"^workload = .*$", f'workload = "{workload}"', limits, flags=re.M)
+    limits_path = f"signoff/{args.level}{suffix}.limits.toml"
+    limits, count = re.subn(r"^workload = .*$", f'workload = "{workload}"', Path(limits_path).read_text(), flags=re.M)
     if count != 1:
-        sys.exit(f"signoff/{args.level}.limits.toml: {count} workload lines")
+        sys.exit(f"{limits_path}: {count} workload lines")
     (out / f"{name}.limits.toml").write_text(limits)
+
+    # The grade's design file and core period, as in its release configuration
+    release_path = f"signoff/{args.level}{suffix}.toml"
+    release = tomllib.load(open(release_path, "rb"))
+    if "design" not in release or "core_period" not in release.get("vars", {}):
+        sys.exit(f"{release_path}: no design file or core period")
 
     edges = window_edges(window, spans[run])
     lines = [f"# Power of {args.level} on the run test={run}, replay edges {edges[0]} to {edges[1]}",
              f'include = ["{out}/{name}.limits.toml", "signoff/{args.level}_common.toml"]', "",
+             f'design = "{release["design"]}"', "",
+             "[vars]", f'core_period = "{release["vars"]["core_period"]}"', "",
              "[power]", f"from_ns = {window[0]:.3f}", f"to_ns = {window[1]:.3f}"]
     if args.level == TOP:
         lines.append(f"macro_mw.{PARTITION} = {partition_figure(args.partition_report, run):.6f}")
-        lines += ["", macro_block(f"signoff/{TOP}.toml")]
+        lines += ["", macro_block(f"signoff/{TOP}{suffix}.toml")]
     (out / f"{name}.toml").write_text("\n".join(lines).rstrip("\n") + "\n")
 
 
@@ -299,6 +311,7 @@ def compare(args):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--grade", choices=GRADES, default="standard")
     commands = parser.add_subparsers(dest="command", required=True)
 
     spans = commands.add_parser("spans", help="table of the longest stretch of each run, from the simulator's logs")
@@ -318,6 +331,8 @@ def main():
     table.add_argument("--idle", action="store_true", help=f"take the virus from its {IDLE} runs")
 
     args = parser.parse_args()
+    global suffix
+    suffix = GRADES[args.grade]
     if args.command == "spans":
         write_spans(args)
     elif args.command == "config":
