@@ -284,6 +284,36 @@ signoff-fast-traffic-partition: partition-gds
 signoff-fast-traffic-top: top-gds
 	$(call traffic_top,_150)
 
+# Both levels built for the fast grade from the same RTL and scripts, in a
+# build folder of their own, where synthesis, repair and the clock tree aim at
+# the fast grade's period. The fast grade's sign-off times the layout. Its
+# power is read at the standard grade over that grade's virus window, which
+# shows what the shorter period costs at 133.33 MHz. The partition run also
+# takes placement for the die area goal, the top run the bench for its goals,
+# and the top counts each partition with this layout's own virus figure.
+FAST_BUILD ?= $(BUILD)/fast_layout
+FAST_SIGNOFF = $(BUILD)/signoff/fast_layout
+FAST_PARTITION_VARS = -D layout=$(FAST_BUILD)/partition/final -D synth=$(FAST_BUILD)/synth/ec_partition/netlist.v
+FAST_TOP_VARS = -D layout=$(FAST_BUILD)/top/final -D synth=$(FAST_BUILD)/synth/gangkhar_ec/netlist.v \
+    -D partition_views=$(FAST_BUILD)/top/abstract -D partition_layout=$(FAST_BUILD)/partition/final
+
+.PHONY: layout-fast layout-fast-timing layout-fast-power
+layout-fast:
+	$(MAKE) --no-print-directory GRADE=fast BUILD=$(FAST_BUILD) top-gds
+
+layout-fast-timing: layout-fast
+	flock $(SIGNOFF_LOCK) signoff run signoff/ec_partition_150.toml --only timing $(FAST_PARTITION_VARS) --out $(FAST_SIGNOFF)/ec_partition_150
+	flock $(SIGNOFF_LOCK) signoff run signoff/gangkhar_ec_150.toml --only timing $(FAST_TOP_VARS) --out $(FAST_SIGNOFF)/gangkhar_ec_150
+
+layout-fast-power: layout-fast
+	flock $(SIGNOFF_LOCK) signoff run signoff/ec_partition.toml --only placement,power,goals $(FAST_PARTITION_VARS) \
+	    --out $(FAST_SIGNOFF)/ec_partition
+	@mkdir -p $(BUILD)/signoff_cfg
+	python3 -c 'import json, sys; print("include = \"signoff/gangkhar_ec.toml\"\n\n[power]\nmacro_mw.ec_partition = %.4f" % json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+	    $(FAST_SIGNOFF)/ec_partition/report.json > $(BUILD)/signoff_cfg/gangkhar_ec_fast_layout.toml
+	flock $(SIGNOFF_LOCK) signoff run $(BUILD)/signoff_cfg/gangkhar_ec_fast_layout.toml --only bench,power,goals $(FAST_TOP_VARS) \
+	    --out $(FAST_SIGNOFF)/gangkhar_ec
+
 # Continuous integration: every step runs, and each one's result is kept
 CI_STEPS = lint signoff-design-top signoff-design-partition bench coverage mutants synth-partition synth-top \
            $(PARTITION_PLACE_TARGET) equiv-placed equiv-partition equiv-top $(TOP_FUNCTION_EQUIV) \
