@@ -25,7 +25,11 @@ Per line and per sample we do three things:
    pass, so the update from sample ``n`` enters the pass for sample ``n+1``.
 
 The core clock runs at 133.33 MHz (7.5 ns), exactly 256 times the symbol rate,
-so every line has 256 cycles per sample. The work is split over two levels:
+so every line has 256 cycles per sample. A fast grade runs every line at
+585.9 kBd (1.76 Mb/s) with the core clock at 150 MHz, again 256 times the
+symbol rate. Its period is taken as 6.666 ns, which is what the testbench's
+clock with 1 ps steps gives. Both grades use one layout per level (`Clocks
+and modes`_). The work is split over two levels:
 
 ``ec_partition``
   One partition serves eight lines and is placed four times (``u_part0`` to
@@ -997,16 +1001,18 @@ levels and the reset synchronizers, each through two flops.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 18 18 14 14 22
+   :widths: 12 16 16 14 12 12 18
 
    * - Mode
-     - ``core_clk``
+     - ``core_clk``, standard grade
+     - ``core_clk``, fast grade
      - ``reg_clk``
      - ``test_mode``
      - ``scan_en``
      - Purpose
    * - ``func``
      - 7.5 ns
+     - 6.666 ns
      - 40 ns
      - 0
      - 0
@@ -1014,15 +1020,29 @@ levels and the reset synchronizers, each through two flops.
    * - ``shift``
      - 40 ns
      - 40 ns
+     - 40 ns
      - 1
      - 1
      - scan load and unload
    * - ``capture``
      - 7.5 ns
+     - 6.666 ns
      - 40 ns
      - 1
      - 0
      - at-speed capture
+
+The two grades differ only in the functional core period. Each grade has its
+own sign-off configurations (``ec_partition`` and ``gangkhar_ec`` for the
+standard grade, ``ec_partition_150`` and ``gangkhar_ec_150`` for the fast
+grade), each with its design file, and each passes its period to the
+constraints in ``CORE_PERIOD_NS``. The constraints derive from it every figure
+that follows the period: the clock, the scan ports' budgets outside shift
+(half the period), and the bounds on the register-port crossings and the raw
+resets (one functional period). The port budgets of the top stay in
+nanoseconds, because the precoders and the receive path keep their own
+clock-to-output and wire delays. ``make`` takes the period from the grade's
+design file (``GRADE=fast`` for the fast grade) for synthesis and layout.
 
 Timing is closed in every mode at the slow corner (1.08 V, 125 C) with 225 ps
 setup and 50 ps hold uncertainty and 5% OCV, and hold also at the fast corner.
@@ -1401,6 +1421,25 @@ either split of the period leaves margin on both sides. The flat timing run
 across both levels checks the real sum, including the clock skew between a
 top bus register and a partition port register.
 
+The top's side of a stage is wire and a clock-to-output, so it does not
+shrink with the period, and the budgets stay in nanoseconds at the fast
+grade. At 6.666 ns the partition keeps 6.666 - 4.0 - 0.225 = 2.441 ns for a
+data pin's path, still well over the 1 ns that it needs, and the top's 2.4 ns
+still fits in the 4.0 ns.
+
+The reset input is the exception. ``core_rst_n`` comes from the top's last
+reset stage (``ec_reset_stage``) and reaches 1,064 reset pins in the
+partition through a buffer tree that takes about 2.6 ns at the slow corner.
+On release 1.6's layout at 6.666 ns the partition alone misses recovery by
+0.131 ns with the 4.0 ns budget, while the flat strip, which has the top's
+real path, meets it by 0.784 ns (run 026). The top's side measures 3.09 ns
+from the partition's mean clock arrival, so a budget of 3.5 ns for
+``core_rst_n`` covers the top with 0.41 ns to spare and leaves the partition
+6.666 - 3.5 - 0.225 = 2.941 ns, about 0.37 ns more than its tree takes. The
+same 3.5 ns serves the standard grade. The partition's constraints still give
+``core_rst_n`` 4.0 ns, because a new budget rebuilds the released layout.
+Step 2 of release 1.7, which rebuilds both levels, takes the 3.5 ns figure.
+
 The top's ports have their own budgets, given in the interface specification.
 
 Power
@@ -1448,24 +1487,36 @@ so a window holds exactly 8,192 rising edges, and sign-off reports
 ``workload_ns`` = 61,440 for every windowed run. A boundary at replay edge
 ``e`` is at ``2673.75 + 7.5 * e - 1.875`` ns.
 
+At the fast grade the windows hold the same replay edges. Edge 0 is at
+2,429.757 ns, 364.5 core periods from the start against 356.5 at 7.5 ns,
+because the testbench's initialization poll runs on the 40 ns register
+clock. A boundary at edge ``e`` is then at
+``2429.757 + 6.666 * e - 1.6665`` ns, so ``workload_ns`` is 54,607.872. The
+activity bench finds edge 0 on the RTL at each grade, and ``make
+register-classes`` (``GRADE=fast`` for the fast grade) holds each
+configuration's window to it.
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 20 22 28 16
+   :widths: 12 18 18 20 20 12
 
    * - Workload
      - Frames start at
      - Window, replay edges
-     - Window, ns
+     - Window at 7.5 ns, ns
+     - Window at 6.666 ns, ns
      - Configurations
    * - Virus
      - edge 512, after two register writes
      - 25,600 to 33,792
      - 194,671.875 to 256,111.875
+     - 173,077.6905 to 227,685.5625
      - release
    * - Traffic
      - edge 0
      - 25,088 to 33,280
      - 190,831.875 to 252,271.875
+     - 169,664.6985 to 224,272.5705
      - traffic
 
 Each workload has its own window in its own configurations, because the two
