@@ -10,7 +10,8 @@ from .checks import Checker
 
 def case_paths(names):
     if not names:
-        return sorted(casefile.CASES.glob("*.stim.hex"))
+        folders = [casefile.CASES] + [casefile.CASES / name for name in casefile.PERIOD_FOLDERS.values()]
+        return [path for folder in folders for path in sorted(folder.glob("*.stim.hex"))]
     paths = []
     for name in names:
         path = Path(name)
@@ -21,11 +22,16 @@ def case_paths(names):
 
 
 def replay(stim_path, upd_lat=None, trace=None):
-    """Run one case and return a list of problems (empty when the case matches the model)."""
+    """Run one case at the period it was made for and return a list of problems (empty when the case matches
+    the model)."""
     events = casefile.read_stim(stim_path)
     checker = Checker()
-    result = ecmodel.run(events, upd_lat=upd_lat, checker=checker, trace=trace,
-                         revision=casefile.read_release(stim_path), aligned=casefile.read_aligned(stim_path))
+    ecmodel.use_core_period(casefile.read_period(stim_path))
+    try:
+        result = ecmodel.run(events, upd_lat=upd_lat, checker=checker, trace=trace,
+                             revision=casefile.read_release(stim_path), aligned=casefile.read_aligned(stim_path))
+    finally:
+        ecmodel.use_core_period(ecmodel.STANDARD_PERIOD_PS)
     exp_path = Path(str(stim_path).replace(".stim.hex", ".exp.hex"))
     problems = casefile.compare_cans(casefile.read_exp(exp_path), result.cans)
     for access in result.mismatches():
@@ -63,7 +69,8 @@ def main(argv=None):
     failed = 0
     for path in paths:
         problems, result, checker = replay(path, upd_lat, trace)
-        name = path.name.replace(".stim.hex", "")
+        shown = path.relative_to(casefile.CASES) if path.is_relative_to(casefile.CASES) else path
+        name = str(shown).replace(".stim.hex", "")
         if args.state:
             print_state(result)
         if problems:

@@ -9,6 +9,7 @@ partition's update store and keeps the correlation and noise words.
 """
 
 import heapq
+import math
 import re
 import sys
 from dataclasses import dataclass
@@ -50,12 +51,10 @@ ERROR_AT_SOLVER = 8
 # HOLD_READ, so a hold write performed at an earlier edge holds that sample.
 # The bench raises a register access at its stim edge, and the core performs it
 # HOLD_WRITE_FIRST to HOLD_WRITE_LAST edges later, depending on the phase of
-# reg_clk (measured in simulation). Hold writes may land in traffic. A sample
-# whose hold bit depends on where in that window its write lands is reported
-# as a hazard.
+# reg_clk (see the register handshake below). Hold writes may land in traffic.
+# A sample whose hold bit depends on where in that window its write lands is
+# reported as a hazard.
 HOLD_READ = 5
-HOLD_WRITE_FIRST = 11
-HOLD_WRITE_LAST = 16
 
 # Release 1.2 takes CONTROL, BOUND_FIXED, NOISE_CFG, DELTA_CFG and the line's
 # restart bit once for each error message, at the edge at which the solver
@@ -91,21 +90,37 @@ ERROR_EDGES = 2
 WINDOW_EDGES_HELD = 4
 ERROR_QUEUE = 4
 
-# A case that the settings bench replays has its base on an edge at which
-# core_clk and reg_clk keep one fixed phase, with a rising reg_clk edge
-# ALIGNED_REG_RISE_PS after it. The bench raises reg_req on the first falling
-# reg_clk edge after the falling core_clk edge that follows the stim edge,
-# and the core performs the write on the third core_clk edge after the
-# second rising reg_clk edge after that (measured in simulation). This gives
-# one edge from HOLD_WRITE_FIRST to HOLD_WRITE_LAST for each phase. Such a
-# bench gives every access SETTINGS_SPACING edges (12 reg_clk cycles), so a
-# settings write may land in traffic.
-CORE_PERIOD_PS = 7500
+# Register handshake. The bench raises reg_req on the first falling reg_clk
+# edge after the falling core_clk edge that follows the stim edge. The port
+# samples it on the next rising reg_clk edge and raises its request level on
+# the one after, REQUEST_TO_LEVEL_PS after reg_req. The core takes the level
+# through its two synchronizer flops and performs the access on the edge after
+# them, PERFORM_EDGES core edges after the level rises. Its acknowledge level
+# rises on that edge, well before the next rising reg_clk edge at both
+# grades, and crosses back through two flops into reg_ack on the third
+# rising reg_clk edge. The bench sees reg_ack on the fourth.
+#
+# Every figure below that counts core edges follows from the core period and
+# these, as derive_timing() gives them. A bench of unknown phase waits up to
+# one reg_clk period for its falling edge, which spreads the performed edge
+# over HOLD_WRITE_FIRST to HOLD_WRITE_LAST and the acknowledge up to
+# HOLD_ACK_LAST edges after the stim edge.
+#
+# A case that an aligned bench replays has its base on an edge at which
+# core_clk and reg_clk keep one fixed phase, which recurs every COMMON_CYCLES
+# core edges, with a rising reg_clk edge ALIGNED_REG_RISE_PS after it. Every
+# access then has one performed edge. Such a bench gives every access
+# SETTINGS_SPACING edges (12 reg_clk cycles), so a settings write may land in
+# traffic.
+STANDARD_PERIOD_PS = 7500
 REG_PERIOD_PS = 40000
-ALIGNED_REG_RISE_PS = 17950
-REQUEST_TO_LEVEL_PS = 60000
-PERFORM_EDGES = 3
-SETTINGS_SPACING = 64
+REG_FIRST_RISE_PS = 21700
+REQUEST_TO_LEVEL_PS = REG_PERIOD_PS // 2 + REG_PERIOD_PS
+SYNC_STAGES = 2
+PERFORM_EDGES = SYNC_STAGES + 1
+LEVEL_TO_ACK_SEEN_PS = (SYNC_STAGES + 2) * REG_PERIOD_PS
+SETTINGS_REG_CYCLES = 12
+REGISTER_REG_CYCLES = 30
 
 # A slot's y counts as fresh from Y_READY after its pass start until a
 # received sample uses it. An older y that was never used stays fresh until the
@@ -131,7 +146,6 @@ REGISTER_FIELDS = {
 # Register accesses sit in traffic gaps of at least TRAFFIC_GAP edges, each
 # given REGISTER_SPACING edges (30 reg_clk cycles) before the next event.
 TRAFFIC_GAP = 300
-REGISTER_SPACING = 160
 
 # Register map
 ADDR_ID = 0x00
@@ -271,6 +285,37 @@ def noise_update(mean, restart, magnitude, noise_cfg, control, bound_fixed, held
         multiplier = (noise_cfg >> 8) & 0x3F
         bound_next = min(65535, (mean_next * multiplier) >> 10)
     return mean_next, bound_next
+
+
+def derive_timing(core_period_ps):
+    """The handshake's figures in core edges, and the aligned replay's phase, for one core period."""
+    period = core_period_ps
+    common = REG_PERIOD_PS // math.gcd(period, REG_PERIOD_PS)
+    first = (period // 2 + REQUEST_TO_LEVEL_PS) // period + PERFORM_EDGES
+    last = (period // 2 + REG_PERIOD_PS + REQUEST_TO_LEVEL_PS) // period + PERFORM_EDGES
+    ack_last = (period // 2 + REG_PERIOD_PS + REQUEST_TO_LEVEL_PS + LEVEL_TO_ACK_SEEN_PS) // period
+    return {
+        "CORE_PERIOD_PS": period,
+        "COMMON_CYCLES": common,
+        "ALIGNED_REG_RISE_PS": (REG_FIRST_RISE_PS - period // 2) % REG_PERIOD_PS,
+        "HOLD_WRITE_FIRST": first,
+        "HOLD_WRITE_LAST": last,
+        "HOLD_ACK_LAST": ack_last,
+        "SETTINGS_SPACING": -(-SETTINGS_REG_CYCLES * REG_PERIOD_PS // period),
+        "REGISTER_SPACING": -(-REGISTER_REG_CYCLES * REG_PERIOD_PS // period),
+    }
+
+
+def use_core_period(core_period_ps):
+    """Set the module's period figures for the grade whose cases are made or replayed."""
+    globals().update(derive_timing(core_period_ps))
+
+
+def period_name(core_period_ps):
+    return f"{core_period_ps / 1000:.3f} ns"
+
+
+use_core_period(STANDARD_PERIOD_PS)
 
 
 def aligned_write_edge(edge):

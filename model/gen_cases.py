@@ -219,8 +219,10 @@ def build(builder, upd_lat, out_dir=casefile.CASES, write=True, source=casefile.
 
     end = builder.end_edge()
     if write:
-        casefile.write_stim(out_dir / f"{builder.name}.stim.hex", events, end, builder.revision, builder.aligned, source)
-        casefile.write_exp(out_dir / f"{builder.name}.exp.hex", result.cans, builder.revision, builder.aligned, source)
+        casefile.write_stim(out_dir / f"{builder.name}.stim.hex", events, end, builder.revision, builder.aligned, source,
+                            ecmodel.CORE_PERIOD_PS)
+        casefile.write_exp(out_dir / f"{builder.name}.exp.hex", result.cans, builder.revision, builder.aligned, source,
+                           ecmodel.CORE_PERIOD_PS)
     flags = sum(can.update for can in result.cans)
     print(f"{builder.name:12s} edges {end:6d}  events {len(events):5d}  cans {len(result.cans):5d}  "
           f"updates {flags:5d}  reads {len(reads):3d}  checks {sum(checker.counts.values())}")
@@ -786,6 +788,7 @@ def hold():
 
 
 NOISE_LINES = (0, 13, 22, 31)
+HOLD_ALL_RELEASE_LEAD = 32
 
 
 def hold_all():
@@ -819,10 +822,11 @@ def hold_all():
     for line in NOISE_LINES:
         case.read_ram_word(1, line)
 
-    # Both halves released in traffic, lines 0 to 15 first
+    # Both halves released in traffic, lines 0 to 15 first. ADAPT_HOLD1 is raised 32 edges before the sample of
+    # line 16, so that it lands before that sample's read at either grade, and ADAPT_HOLD0 one spacing earlier.
     case.mark("released")
     base = case.frame()
-    case.write_hold(ALL_LINES, False, base + 64)
+    case.write_hold(ALL_LINES, False, rx_at(base, 16) - HOLD_ALL_RELEASE_LEAD - ecmodel.REGISTER_SPACING)
     case.frames(7)
     case.read_status()
 
@@ -864,8 +868,9 @@ def hold_all():
 
 
 # Hold writes in each phase of one sample's update, as (phase, line, offset of the write from the rx edge).
-# The core performs a write 11 to 16 edges after its edge, so it lands before the read at R+5, in the
-# solver (up to R+UPD_LAT), in the update store (up to the next pass start at R+132) or during that pass.
+# The core performs a write 11 to 16 edges after its edge at 7.5 ns (12 to 18 at 6.666 ns), so it lands before
+# the read at R+5, in the solver (up to R+UPD_LAT), in the update store (up to the next pass start at R+132) or
+# during that pass.
 PARKED_EDGES = 200
 HOLD_PHASES = (("before", 3, -HOLD_LEAD), ("solver", 12, 2), ("store", 17, 60), ("pass", 30, 130))
 PHASE_SET_FRAME = 6
@@ -938,13 +943,24 @@ def hold_phases():
     return case
 
 
-# Hold writes at both ends of their timing window: a write raised at R-12 is performed at R-1 to R+4 and
-# holds (or frees) the sample received at R, one raised at R-6 is performed at R+5 to R+10 and leaves
-# that sample as it was. The received samples of the two lines move by -4 to 3 edges, so that the
-# writes of each kind meet all 16 phases of reg_clk against core_clk.
+# Hold writes at both ends of their timing window. At 7.5 ns a write raised at R-12 is performed at R-1 to R+4
+# and holds (or frees) the sample received at R, and one raised at R-6 is performed at R+5 to R+10 and leaves
+# that sample as it was. The received samples of the two lines move by -4 to 3 edges, so that the writes of
+# each kind meet every phase of reg_clk against core_clk, counted in PHASE_BINS equal parts of its period.
+# At 7.5 ns these are the 16 phases that the two clocks have.
 EDGE_LINES = (5, 26)
-EDGE_OFFSETS = (ecmodel.HOLD_READ - 1 - ecmodel.HOLD_WRITE_LAST, ecmodel.HOLD_READ - ecmodel.HOLD_WRITE_FIRST)
 EDGE_SHIFTS = range(-4, 4)
+PHASE_BINS = 16
+PHASE_TURNS = 64
+
+
+def edge_offsets():
+    """The raise edges, from R, of a hold write that decides the sample at R and of one that just misses it."""
+    return ecmodel.HOLD_READ - 1 - ecmodel.HOLD_WRITE_LAST, ecmodel.HOLD_READ - ecmodel.HOLD_WRITE_FIRST
+
+
+def reg_phase(edge):
+    return edge * ecmodel.CORE_PERIOD_PS % ecmodel.REG_PERIOD_PS * PHASE_BINS // ecmodel.REG_PERIOD_PS
 
 
 def hold_edges():
@@ -952,17 +968,36 @@ def hold_edges():
     case.write(ADDR_CONTROL, 1)
     case.write(ADDR_BOUND_FIXED, 0)
     case.frames(4)
+    offsets = edge_offsets()
     writes = []
-    held = False
+    held = {line: False for line in EDGE_LINES}
+    met = {offset: set() for offset in offsets}
+
+    def write_at(line, offset, shift):
+        base = case.frame(rx_shift={line: shift})
+        received = rx_at(base, line) + shift
+        held[line] = not held[line]
+        case.write_hold([line], held[line], received + offset)
+        writes.append((line, received, offset, held[line]))
+        met[offset].add(reg_phase(received + offset))
+
     for line in EDGE_LINES:
         for index in range(2 * len(EDGE_SHIFTS)):
-            offset = EDGE_OFFSETS[index % 2]
-            shift = EDGE_SHIFTS[index // 2]
-            base = case.frame(rx_shift={line: shift})
-            received = rx_at(base, line) + shift
-            held = not held
-            case.write_hold([line], held, received + offset)
-            writes.append((line, received, offset, held))
+            write_at(line, offsets[index % 2], EDGE_SHIFTS[index // 2])
+
+    # Near 6:1 the shifts above leave phases out, so more writes on the last line follow, each on the first
+    # shift that meets a phase its kind has not met
+    line = EDGE_LINES[-1]
+    for turn in range(PHASE_TURNS):
+        if all(len(found) == PHASE_BINS for found in met.values()):
+            break
+        offset = offsets[turn % 2]
+        base = case.next_base()
+        shifts = [shift for shift in EDGE_SHIFTS if reg_phase(rx_at(base, line) + shift + offset) not in met[offset]]
+        if shifts:
+            write_at(line, offset, shifts[0])
+        else:
+            case.frame()
     case.frames(2)
     case.read(ADDR_ADAPT_HOLD0)
     case.read(ADDR_ADAPT_HOLD1)
@@ -970,20 +1005,21 @@ def hold_edges():
 
     def decisions(result):
         held_at = {(error.line, error.rx_edge): error.held for error in result.errors}
-        return all(held_at[(line, received)] == (held if offset == EDGE_OFFSETS[0] else not held)
+        return all(held_at[(line, received)] == (held if offset == offsets[0] else not held)
                    for line, received, offset, held in writes)
 
     def phases(result):
-        residues = [{(received + offset) % 16 for _, received, offset, _ in writes if offset == kind}
-                    for kind in EDGE_OFFSETS]
-        return all(len(found) == 16 for found in residues)
+        found = [{reg_phase(received + offset) for _, received, offset, _ in writes if offset == kind}
+                 for kind in offsets]
+        return all(len(bins) == PHASE_BINS for bins in found)
 
     def each_decision_shows(result):
         return all(can_words(FlippedHold(result.upd_lat, line, received).run(case.ordered())) != can_words(result)
                    for line, received, _, _ in writes)
 
-    case.intent("a write raised at R-12 decides the sample at R, one raised at R-6 the next one", decisions)
-    case.intent("the writes of each kind meet all 16 phases of the register clock", phases)
+    case.intent(f"a write raised at R{offsets[0]} decides the sample at R, one raised at R{offsets[1]} the next one",
+                decisions)
+    case.intent(f"the writes of each kind meet all {PHASE_BINS} phases of the register clock", phases)
     case.intent("the hold decision of each sample at a write shows in the cans", each_decision_shows)
     case.intent("no protocol error", lambda result: status_reads(result) == [0x0001])
     return case
@@ -1319,11 +1355,28 @@ def check_traffic_prefix(traffic_result, rows):
             raise CaseFailure(f"traffic line {line} is not the start of the convergence data")
 
 
+def period_option(parser):
+    parser.add_argument("--period-ns", type=float, default=ecmodel.STANDARD_PERIOD_PS / 1000,
+                        help="core_clk period that the cases are made for (default: 7.5)")
+
+
+def take_period(args):
+    """Set the model to the period of the command line, and the output folder to that period's by default."""
+    period_ps = round(args.period_ns * 1000)
+    ecmodel.use_core_period(period_ps)
+    if args.out is None:
+        args.out = casefile.folder(period_ps)
+    print(f"core_clk period {ecmodel.period_name(period_ps)}, case folder {args.out}")
+    return period_ps
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--out", type=Path, default=casefile.CASES, help="folder for the case files")
+    parser.add_argument("--out", type=Path, help="folder for the case files (default: the period's folder)")
+    period_option(parser)
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
     args = parser.parse_args(argv)
+    period_ps = take_period(args)
 
     makers = {make.__name__: make for make in CASES + HOLD_CASES + SETTINGS_CASES}
     unknown = [name for name in args.names if name not in makers]
@@ -1338,8 +1391,8 @@ def main(argv=None):
         case = makers[name]()
         results[case.name] = build(case, upd_lat, out_dir=args.out)
 
-    # The convergence data goes with the whole set, and traffic is its start
-    if not args.names:
+    # The convergence data goes with the whole standard set, and traffic is its start
+    if not args.names and period_ps == ecmodel.STANDARD_PERIOD_PS:
         write_convergence(args.out / "convergence" / "echo.txt")
         print(f"convergence data in {args.out / 'convergence' / 'echo.txt'}")
     if "traffic" in results:

@@ -99,7 +99,7 @@ def hold_timing():
         received = gen_cases.rx_at(base, 12)
         return result, next(error.held for error in result.errors if error.line == 12 and error.rx_edge == received)
 
-    first, last = gen_cases.EDGE_OFFSETS
+    first, last = gen_cases.edge_offsets()
     for offset in range(first - 2, last + 3):
         result, held = run_with_write(offset, ecmodel.RELEASE_1_1)
         hazard = any("hold bit" in text for text in result.hazards())
@@ -116,7 +116,7 @@ def hold_timing():
 def settings_timing():
     """A settings write reaches a message only if performed before its start, and a replay whose write edges are
     not pinned down reports the messages that it could split."""
-    phases = {ecmodel.aligned_write_edge(edge) - edge for edge in range(32)}
+    phases = {ecmodel.aligned_write_edge(edge) - edge for edge in range(2 * ecmodel.COMMON_CYCLES)}
     report("an aligned write is performed within the hold writes' window at every phase",
            phases == set(range(ecmodel.HOLD_WRITE_FIRST, ecmodel.HOLD_WRITE_LAST + 1)), str(sorted(phases)))
 
@@ -143,7 +143,7 @@ def settings_timing():
         report(f"aligned DELTA_CFG write performed at S{offset:+d}: message takes {expected}",
                message.settings.delta_cfg == expected and not result.hazards(), "; ".join(result.hazards()[:1]))
 
-    # Without the phase the write is performed 11 to 16 edges after its stim edge
+    # Without the phase the write is performed HOLD_WRITE_FIRST to HOLD_WRITE_LAST edges after its stim edge
     for offset in range(-6, 6):
         result, message, edge = run_with_write(offset, aligned=False)
         straddles = edge + ecmodel.HOLD_WRITE_FIRST < message.start <= edge + ecmodel.HOLD_WRITE_LAST
@@ -188,8 +188,13 @@ def main():
     wrong_inputs()
     broken_history()
     invariants_on_cases()
-    hold_timing()
-    settings_timing()
+    for period_ps in [ecmodel.STANDARD_PERIOD_PS] + list(casefile.PERIOD_FOLDERS):
+        ecmodel.use_core_period(period_ps)
+        print(f"core_clk period {ecmodel.period_name(period_ps)}: writes performed {ecmodel.HOLD_WRITE_FIRST} to "
+              f"{ecmodel.HOLD_WRITE_LAST} edges after their stim edge, acknowledged by edge {ecmodel.HOLD_ACK_LAST}")
+        hold_timing()
+        settings_timing()
+    ecmodel.use_core_period(ecmodel.STANDARD_PERIOD_PS)
     case_files()
     print(f"{len(failures)} failed" if failures else "all passed")
     return 1 if failures else 0
