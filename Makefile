@@ -332,14 +332,22 @@ ci:
 	@! grep -q ' failed ' $(BUILD)/ci/results.txt
 
 # Case files written again by their generators into the build folder and
-# compared with the committed ones: the power workloads and release 1.3's cases
+# compared with the committed ones: at the standard grade the power workloads
+# and release 1.3's cases, at the fast grade every case, each set into its
+# own folder
 WORKLOAD_CASES := virus traffic
 HOLD_ALL_CASES := hold_all_traffic hold_all_edges hold_all_lines hold_all_resets queued_delta queued_settings
+FAST_PERIOD_NS := 6.666
 .PHONY: cases-check
 cases-check:
-	rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
+	rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases/fast
 	python3 model/gen_cases.py --out $(BUILD)/cases $(WORKLOAD_CASES)
 	python3 -m model.gen_hold_all --out $(BUILD)/cases $(HOLD_ALL_CASES)
 	PYTHONPATH=. python3 model/gen_urgent_window.py --out $(BUILD)/cases
-	for file in $(BUILD)/cases/*.hex; do cmp $$file tests/cases/$$(basename $$file); done
-	@echo "$$(ls $(BUILD)/cases/*.hex | wc -l) case files written again, equal to tests/cases"
+	python3 model/gen_cases.py --period-ns $(FAST_PERIOD_NS) --out $(BUILD)/cases/fast
+	python3 -m model.gen_hold_all --period-ns $(FAST_PERIOD_NS) --out $(BUILD)/cases/fast
+	PYTHONPATH=. python3 model/gen_urgent_window.py --period-ns $(FAST_PERIOD_NS) --out $(BUILD)/cases/fast
+	for file in $(BUILD)/cases/*.hex $(BUILD)/cases/fast/*.hex; do cmp $$file tests/cases/$${file#$(BUILD)/cases/}; done
+	@for file in tests/cases/fast/*.hex; do [ -f $(BUILD)/cases/fast/$$(basename $$file) ] || { echo "$$file was not written again"; exit 1; }; done
+	@echo "$$(ls $(BUILD)/cases/*.hex | wc -l) standard case files written again, equal to tests/cases"
+	@echo "$$(ls $(BUILD)/cases/fast/*.hex | wc -l) fast-grade case files written again, equal to tests/cases/fast, which holds $$(ls tests/cases/fast/*.hex | wc -l)"
