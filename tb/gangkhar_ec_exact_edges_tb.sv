@@ -7,13 +7,13 @@ module gangkhar_ec_exact_edges_tb #(
   parameter int FIRST_ACCEPTED = 264
 );
 
-  localparam real CORE_PERIOD_NS = 7.5;
-  localparam real REG_PERIOD_NS = 40.0;
-  localparam real REG_FIRST_EDGE_NS = 21.7;
-  // The cases are generated for a replay base 17.95 ns before a rising reg_clk
-  // edge. The clocks repeat their phase every 16 core cycles (120 ns).
-  localparam real BASE_TO_REG_RISE_NS = 17.95;
-  localparam int COMMON_CYCLES = 16;
+  localparam int REG_PERIOD_PS = 40000;
+  localparam int REG_FIRST_EDGE_PS = 21700;
+  localparam real REG_PERIOD_NS = REG_PERIOD_PS / 1000.0;
+  localparam real REG_FIRST_EDGE_NS = REG_FIRST_EDGE_PS / 1000.0;
+  localparam int STANDARD_PERIOD_PS = 7500;
+  localparam string STANDARD_CASES = "tests/cases";
+  localparam string FAST_CASES = "tests/cases/fast";
   localparam int RX_TO_CAN = 7;
   localparam int RX_DELAY = 128;
   localparam int FRAME = 256;
@@ -39,7 +39,17 @@ module gangkhar_ec_exact_edges_tb #(
   localparam logic [15:0] STATUS_READY = 16'h0001;
   localparam logic [15:0] INIT_ALL_DONE = 16'h001F;
 
-  real period_ns = CORE_PERIOD_NS;
+  // The cases are generated for a replay base on an edge at which the clocks
+  // take one fixed phase, with a rising reg_clk edge base_to_reg_rise_ns after
+  // it. The phase recurs every common_cycles core cycles: 16 (120 ns) at
+  // 7.5 ns, with the reg_clk edge 17.95 ns after the base, and 20000
+  // (133.32 us) at 6.666 ns, with it 18.367 ns after. Case files of another
+  // period than 7.5 ns sit in their own folder and name their period.
+  real period_ns = 7.5;
+  int period_ps;
+  int common_cycles;
+  real base_to_reg_rise_ns;
+  string cases_dir;
   string test_name = "ready_edge";
 
   // Design under test
@@ -95,6 +105,11 @@ module gangkhar_ec_exact_edges_tb #(
   // Clocks
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    common_cycles = REG_PERIOD_PS / greatest_divisor(period_ps, REG_PERIOD_PS);
+    base_to_reg_rise_ns = ((REG_FIRST_EDGE_PS - period_ps / 2) % REG_PERIOD_PS) / 1000.0;
+    cases_dir = period_ps == STANDARD_PERIOD_PS ? STANDARD_CASES : FAST_CASES;
+    void'($value$plusargs("cases=%s", cases_dir));
     forever begin
       #(period_ns / 2.0);
       core_clk = ~core_clk;
@@ -118,6 +133,36 @@ module gangkhar_ec_exact_edges_tb #(
   task automatic fail(input string message);
     $display("BENCH FAIL: %s (at %.3f ns, core edge %0d, test=%s)", message, $realtime, cycle, test_name);
     $fatal(1, "testbench check failed");
+  endtask
+
+  function automatic int greatest_divisor(input int a, input int b);
+    return b == 0 ? a : greatest_divisor(b, a % b);
+  endfunction
+
+  function automatic int case_period_ps(input string path);
+    int file;
+    string text;
+    real found;
+    int result;
+    result = STANDARD_PERIOD_PS;
+    file = $fopen(path, "r");
+    if (file == 0)
+      return -1;
+    while ($fgets(text, file) > 0 && text.substr(0, 1) == "//")
+      if ($sscanf(text, "// core_clk period %f ns", found) == 1)
+        result = $rtoi(found * 1000.0 + 0.5);
+    $fclose(file);
+    return result;
+  endfunction
+
+  task automatic check_case_period(input string path);
+    int made_for;
+    made_for = case_period_ps(path);
+    if (made_for < 0)
+      fail($sformatf("%s cannot be opened", path));
+    if (made_for != period_ps)
+      fail($sformatf("%s was made for a core_clk period of %.3f ns, this run has %.3f ns", path, made_for / 1000.0,
+                     period_ns));
   endtask
 
   // Stimulus words, from a case file or built here
@@ -153,8 +198,10 @@ module gangkhar_ec_exact_edges_tb #(
 
   task automatic load_case(input string name);
     clear_words();
-    $readmemh({"tests/cases/", name, ".stim.hex"}, stim_mem);
-    $readmemh({"tests/cases/", name, ".exp.hex"}, exp_mem);
+    check_case_period({cases_dir, "/", name, ".stim.hex"});
+    check_case_period({cases_dir, "/", name, ".exp.hex"});
+    $readmemh({cases_dir, "/", name, ".stim.hex"}, stim_mem);
+    $readmemh({cases_dir, "/", name, ".exp.hex"}, exp_mem);
     while (stim_count < STIM_DEPTH && stim_mem[stim_count][47:40] != 8'(KIND_END)) begin
       if ($isunknown(stim_mem[stim_count]))
         fail($sformatf("stim word %0d of %s is missing or unknown", stim_count, name));
@@ -341,16 +388,16 @@ module gangkhar_ec_exact_edges_tb #(
     traffic_ptr = 0;
     exp_ptr = 0;
     base = cycle + 2;
-    while ((base - 1) % COMMON_CYCLES != 0)
+    while ((base - 1) % common_cycles != 0)
       base++;
     watchdog_cycle = base + last_edge + 1000;
     can_allowed = 1'b1;
     replay_on = 1'b1;
     wait_cycle(base);
     base_time = $realtime - period_ns / 2.0;
-    if (apart(reg_rise_time + REG_PERIOD_NS - base_time, BASE_TO_REG_RISE_NS))
+    if (apart(reg_rise_time + REG_PERIOD_NS - base_time, base_to_reg_rise_ns))
       fail($sformatf("reg_clk rises %.3f ns after the replay base, the cases need %.3f ns",
-                     reg_rise_time + REG_PERIOD_NS - base_time, BASE_TO_REG_RISE_NS));
+                     reg_rise_time + REG_PERIOD_NS - base_time, base_to_reg_rise_ns));
     $display("case %s: %0d stim words, %0d cans, replay from core edge %0d", name, stim_count, exp_count, base);
     replay_accesses();
     finish_traffic();
@@ -443,8 +490,6 @@ module gangkhar_ec_exact_edges_tb #(
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
-    if (period_ns != CORE_PERIOD_NS)
-      fail($sformatf("core_clk period %.3f ns, the cases need %.3f ns", period_ns, CORE_PERIOD_NS));
     clear_ring();
 
     // Both resets before the first clock edge

@@ -3,13 +3,13 @@
 
 module gangkhar_ec_settings_tb;
 
-  localparam real CORE_PERIOD_NS = 7.5;
-  localparam real REG_PERIOD_NS = 40.0;
-  localparam real REG_FIRST_EDGE_NS = 21.7;
-  // The cases are generated for a replay base 17.95 ns before a rising reg_clk
-  // edge. The clocks repeat their phase every 16 core cycles (120 ns).
-  localparam real BASE_TO_REG_RISE_NS = 17.95;
-  localparam int COMMON_CYCLES = 16;
+  localparam int REG_PERIOD_PS = 40000;
+  localparam int REG_FIRST_EDGE_PS = 21700;
+  localparam real REG_PERIOD_NS = REG_PERIOD_PS / 1000.0;
+  localparam real REG_FIRST_EDGE_NS = REG_FIRST_EDGE_PS / 1000.0;
+  localparam int STANDARD_PERIOD_PS = 7500;
+  localparam string STANDARD_CASES = "tests/cases";
+  localparam string FAST_CASES = "tests/cases/fast";
   localparam int RX_TO_CAN = 7;
   localparam int RING = 64;
   localparam int STIM_DEPTH = 4096;
@@ -24,7 +24,17 @@ module gangkhar_ec_settings_tb;
   localparam logic [7:0] ADDR_INIT_DONE = 8'h0A;
   localparam real TIME_TOLERANCE_NS = 0.001;
 
-  real period_ns = CORE_PERIOD_NS;
+  // The cases are generated for a replay base on an edge at which the clocks
+  // take one fixed phase, with a rising reg_clk edge base_to_reg_rise_ns after
+  // it. The phase recurs every common_cycles core cycles: 16 (120 ns) at
+  // 7.5 ns, with the reg_clk edge 17.95 ns after the base, and 20000
+  // (133.32 us) at 6.666 ns, with it 18.367 ns after. Case files of another
+  // period than 7.5 ns sit in their own folder and name their period.
+  real period_ns = 7.5;
+  int period_ps;
+  int common_cycles;
+  real base_to_reg_rise_ns;
+  string cases_dir;
   string test_name = "delta_edges";
 
   // Design under test
@@ -80,6 +90,11 @@ module gangkhar_ec_settings_tb;
   // Clocks
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    common_cycles = REG_PERIOD_PS / greatest_divisor(period_ps, REG_PERIOD_PS);
+    base_to_reg_rise_ns = ((REG_FIRST_EDGE_PS - period_ps / 2) % REG_PERIOD_PS) / 1000.0;
+    cases_dir = period_ps == STANDARD_PERIOD_PS ? STANDARD_CASES : FAST_CASES;
+    void'($value$plusargs("cases=%s", cases_dir));
     forever begin
       #(period_ns / 2.0);
       core_clk = ~core_clk;
@@ -105,6 +120,36 @@ module gangkhar_ec_settings_tb;
     $fatal(1, "testbench check failed");
   endtask
 
+  function automatic int greatest_divisor(input int a, input int b);
+    return b == 0 ? a : greatest_divisor(b, a % b);
+  endfunction
+
+  function automatic int case_period_ps(input string path);
+    int file;
+    string text;
+    real found;
+    int result;
+    result = STANDARD_PERIOD_PS;
+    file = $fopen(path, "r");
+    if (file == 0)
+      return -1;
+    while ($fgets(text, file) > 0 && text.substr(0, 1) == "//")
+      if ($sscanf(text, "// core_clk period %f ns", found) == 1)
+        result = $rtoi(found * 1000.0 + 0.5);
+    $fclose(file);
+    return result;
+  endfunction
+
+  task automatic check_case_period(input string path);
+    int made_for;
+    made_for = case_period_ps(path);
+    if (made_for < 0)
+      fail($sformatf("%s cannot be opened", path));
+    if (made_for != period_ps)
+      fail($sformatf("%s was made for a core_clk period of %.3f ns, this run has %.3f ns", path, made_for / 1000.0,
+                     period_ns));
+  endtask
+
   // Case
   logic [79:0] stim_mem [STIM_DEPTH];
   logic [23:0] exp_mem [EXP_DEPTH];
@@ -117,8 +162,10 @@ module gangkhar_ec_settings_tb;
       stim_mem[i] = '1;
     for (int i = 0; i < EXP_DEPTH; i++)
       exp_mem[i] = '1;
-    $readmemh({"tests/cases/", test_name, ".stim.hex"}, stim_mem);
-    $readmemh({"tests/cases/", test_name, ".exp.hex"}, exp_mem);
+    check_case_period({cases_dir, "/", test_name, ".stim.hex"});
+    check_case_period({cases_dir, "/", test_name, ".exp.hex"});
+    $readmemh({cases_dir, "/", test_name, ".stim.hex"}, stim_mem);
+    $readmemh({cases_dir, "/", test_name, ".exp.hex"}, exp_mem);
     while (stim_count < STIM_DEPTH && stim_mem[stim_count][47:40] != 8'(KIND_END)) begin
       if ($isunknown(stim_mem[stim_count]))
         fail($sformatf("stim word %0d of %s is missing or unknown", stim_count, test_name));
@@ -273,8 +320,6 @@ module gangkhar_ec_settings_tb;
     real base_time;
     void'($value$plusargs("test=%s", test_name));
     load_case();
-    if (period_ns != CORE_PERIOD_NS)
-      fail($sformatf("core_clk period %.3f ns, the cases need %.3f ns", period_ns, CORE_PERIOD_NS));
     for (int i = 0; i < RING; i++)
       ring_edge[i] = -1;
 
@@ -298,15 +343,15 @@ module gangkhar_ec_settings_tb;
 
     // Replay base on the clocks' common phase, checked against the last rising reg_clk edge
     base = cycle + 2;
-    while ((base - 1) % COMMON_CYCLES != 0)
+    while ((base - 1) % common_cycles != 0)
       base++;
     watchdog_cycle = base + last_edge + 1000;
     replay_on = 1'b1;
     wait_cycle(base);
     base_time = $realtime - period_ns / 2.0;
-    if (apart(reg_rise_time + REG_PERIOD_NS - base_time, BASE_TO_REG_RISE_NS))
+    if (apart(reg_rise_time + REG_PERIOD_NS - base_time, base_to_reg_rise_ns))
       fail($sformatf("reg_clk rises %.3f ns after the replay base, the cases need %.3f ns",
-                     reg_rise_time + REG_PERIOD_NS - base_time, BASE_TO_REG_RISE_NS));
+                     reg_rise_time + REG_PERIOD_NS - base_time, base_to_reg_rise_ns));
     $display("case %s: %0d stim words, %0d cans, replay from core edge %0d", test_name, stim_count, exp_count, base);
     replay_accesses();
 

@@ -6,17 +6,26 @@ module gangkhar_ec_tb;
   // Bench constants
   localparam real REG_PERIOD_NS = 40.0;
   localparam real REG_FIRST_EDGE_NS = 21.7;
+  localparam int REG_PERIOD_PS = 40000;
   localparam int RX_TO_CAN = 7;
   localparam int LATENCY_LIMIT = 10;
   localparam int UPD_LAT_LIMIT = 64;
   // Two synchronizer flops, two distribution stages and one cycle per bank word
   localparam int INIT_CYCLES = 260;
   localparam int ACK_GRACE = 3;
-  // The model takes a hold write as performed 11 to 16 edges after its stim
-  // edge, which this bench's handshake gives with the acknowledge 30 to 35
-  // edges after that edge. A later acknowledge may have landed outside it.
-  localparam int HOLD_ACK_LAST = 35;
   localparam int ACK_TIMEOUT = 400;
+
+  // Register handshake. A transfer raises reg_req on the first falling reg_clk
+  // edge after the falling core_clk edge that follows its stim edge, up to one
+  // reg_clk period later. The port raises its request level one and a half
+  // reg_clk periods after reg_req, the core performs the access on the third
+  // core_clk edge after that, and its acknowledge reaches this bench on the
+  // fourth rising reg_clk edge after the access, through two synchronizer
+  // flops and reg_ack. The model derives its window of performed edges (11 to
+  // 16 at 7.5 ns, 12 to 18 at 6.666 ns) the same way, so an acknowledge later
+  // than hold_ack_last edges (35 and 39) may have landed outside it.
+  localparam int REQUEST_TO_LEVEL_PS = REG_PERIOD_PS / 2 + REG_PERIOD_PS;
+  localparam int LEVEL_TO_ACK_SEEN_PS = 4 * REG_PERIOD_PS;
   localparam int JUNK_CYCLES = 200;
   localparam int STIM_DEPTH = 65536;
   localparam int EXP_DEPTH = 32768;
@@ -60,7 +69,17 @@ module gangkhar_ec_tb;
   localparam int CAN_REQUIRED = 1;
   localparam int CAN_FORBIDDEN = 2;
 
+  // Case files of the standard grade carry no period line and sit in
+  // tests/cases. Those of another core period sit in their own folder and
+  // name their period, and a case made for another period than this run's stops it.
+  localparam int STANDARD_PERIOD_PS = 7500;
+  localparam string STANDARD_CASES = "tests/cases";
+  localparam string FAST_CASES = "tests/cases/fast";
+
   real period_ns = 7.5;
+  int period_ps;
+  int hold_ack_last;
+  string cases_dir;
   string test_name = "traffic";
 
   // Design under test
@@ -119,6 +138,10 @@ module gangkhar_ec_tb;
   // Clocks
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    hold_ack_last = (period_ps / 2 + REG_PERIOD_PS + REQUEST_TO_LEVEL_PS + LEVEL_TO_ACK_SEEN_PS) / period_ps;
+    cases_dir = period_ps == STANDARD_PERIOD_PS ? STANDARD_CASES : FAST_CASES;
+    void'($value$plusargs("cases=%s", cases_dir));
     forever begin
       #(period_ns / 2.0);
       core_clk = ~core_clk;
@@ -583,6 +606,32 @@ module gangkhar_ec_tb;
     return address == ADDR_ADAPT_HOLD0 || address == ADDR_ADAPT_HOLD1;
   endfunction
 
+  function automatic int case_period_ps(input string path);
+    int file;
+    string text;
+    real found;
+    int result;
+    result = STANDARD_PERIOD_PS;
+    file = $fopen(path, "r");
+    if (file == 0)
+      return -1;
+    while ($fgets(text, file) > 0 && text.substr(0, 1) == "//")
+      if ($sscanf(text, "// core_clk period %f ns", found) == 1)
+        result = $rtoi(found * 1000.0 + 0.5);
+    $fclose(file);
+    return result;
+  endfunction
+
+  task automatic check_case_period(input string path);
+    int made_for;
+    made_for = case_period_ps(path);
+    if (made_for < 0)
+      fail($sformatf("%s cannot be opened", path));
+    if (made_for != period_ps)
+      fail($sformatf("%s was made for a core_clk period of %.3f ns, this run has %.3f ns", path, made_for / 1000.0,
+                     period_ns));
+  endtask
+
   task automatic load_case(input string name);
     string stim_file;
     string exp_file;
@@ -592,8 +641,10 @@ module gangkhar_ec_tb;
     int previous_edge;
     bit ended;
 
-    stim_file = {"tests/cases/", name, ".stim.hex"};
-    exp_file = {"tests/cases/", name, ".exp.hex"};
+    stim_file = {cases_dir, "/", name, ".stim.hex"};
+    exp_file = {cases_dir, "/", name, ".exp.hex"};
+    check_case_period(stim_file);
+    check_case_period(exp_file);
     for (int i = 0; i < STIM_DEPTH; i++)
       stim_mem[i] = '1;
     for (int i = 0; i < EXP_DEPTH; i++)
@@ -705,9 +756,9 @@ module gangkhar_ec_tb;
         fail($sformatf("access %0d to %02h at edge %0d acknowledged at edge %0d, after the next event at %0d",
                        access_ptr, access_addr[access_ptr], access_edge[access_ptr], last_ack_cycle - base,
                        access_deadline[access_ptr]));
-      if (hold_access(access_addr[access_ptr]) && last_ack_cycle > base + access_edge[access_ptr] + HOLD_ACK_LAST)
+      if (hold_access(access_addr[access_ptr]) && last_ack_cycle > base + access_edge[access_ptr] + hold_ack_last)
         fail($sformatf("hold access %0d at edge %0d acknowledged %0d edges later, beyond the %0d that the model assumes",
-                       access_ptr, access_edge[access_ptr], last_ack_cycle - base - access_edge[access_ptr], HOLD_ACK_LAST));
+                       access_ptr, access_edge[access_ptr], last_ack_cycle - base - access_edge[access_ptr], hold_ack_last));
       expected = access_addr[access_ptr] == ADDR_ID ? ID_VALUE : access_data[access_ptr];
       if (access_kind[access_ptr] == KIND_READ && (last_rdata & access_mask[access_ptr]) !== (expected & access_mask[access_ptr]))
         fail($sformatf("access %0d at edge %0d: register %02h reads %04h, expected %04h (mask %04h)",
