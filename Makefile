@@ -98,7 +98,7 @@ synth-unit-cells: synth-partition synth-top
 	    cat $$dir/units.txt; \
 	done
 
-# One testbench run in the simulator: make sim TEST=traffic SEED=1
+# One testbench run in the simulator: make sim TEST=traffic SEED=1 [PERIOD_NS=6.666]
 TEST ?= traffic
 SEED ?= 1
 BENCH_FILES := $(call json_list,designs/gangkhar_ec.json,bench files)
@@ -114,7 +114,7 @@ SIM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
 sim:
 	@mkdir -p $(BUILD)/sim
 	@printf '%s\n' $(TOP_RTL) $(BENCH_FILES) $(SIM_MODELS) > $(BUILD)/sim/files.f
-	$(call SIM_RUN,$(BUILD)/sim/files.f,gangkhar_ec_tb,$(SEED),+test=$(TEST)) 2>&1 | tee $(BUILD)/sim/$(TEST).log
+	$(call SIM_RUN,$(BUILD)/sim/files.f,gangkhar_ec_tb,$(SEED),+test=$(TEST) $(PERIOD_PLUSARG)) 2>&1 | tee $(BUILD)/sim/$(TEST).log
 
 # The top and its sign-off
 TOP_SIGNOFF_NAME ?= gangkhar_ec

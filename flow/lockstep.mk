@@ -17,7 +17,7 @@ lockstep_files = printf '%s\n' $(1) $(BENCH_FILES) $(SIM_MODELS) $$(cat $(LOCKST
 
 # $(call lockstep_case,FILE_LIST,RUN,LOG) passes only on BENCH PASS with no
 # difference and at least one partition's count of compared edges
-lockstep_case = $(call SIM_RUN,$(1),ec_partition_lockstep_tb,$(SEED),+test=$(2)) > $(3) 2>&1 && \
+lockstep_case = $(call SIM_RUN,$(1),ec_partition_lockstep_tb,$(SEED),+test=$(2) $(PERIOD_PLUSARG)) > $(3) 2>&1 && \
     grep -q '^BENCH PASS' $(3) && ! grep -q 'BENCH FAIL' $(3) && grep -q '^LOCKSTEP .* core edges compared' $(3)
 
 # $(call lockstep_edges,LOG) lists each partition with its compared edges

@@ -9,7 +9,7 @@ SYMMETRY_FAILS_DIR := $(BUILD)/symmetry_fails
 symmetry:
 	@rm -rf $(SYMMETRY_DIR) && mkdir -p $(SYMMETRY_DIR)
 	@printf '%s\n' $(PARTITION_RTL) $(SIM_MODELS) $(SYMMETRY_BENCH) > $(SYMMETRY_DIR)/files.f
-	@$(call SIM_RUN,$(SYMMETRY_DIR)/files.f,ec_partition_symmetry_tb,$(SEED),+test=symmetry) > $(SYMMETRY_DIR)/symmetry.log 2>&1 || \
+	@$(call SIM_RUN,$(SYMMETRY_DIR)/files.f,ec_partition_symmetry_tb,$(SEED),+test=symmetry $(PERIOD_PLUSARG)) > $(SYMMETRY_DIR)/symmetry.log 2>&1 || \
 	    { tail -5 $(SYMMETRY_DIR)/symmetry.log; exit 1; }
 	@grep '^symmetry:' $(SYMMETRY_DIR)/symmetry.log
 	@tail -1 $(SYMMETRY_DIR)/symmetry.log | grep -x 'BENCH PASS'
