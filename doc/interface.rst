@@ -364,6 +364,37 @@ initialization is done, raises its acknowledge level after the access with the
 read data in a hold register that takes no reset, and drops the acknowledge
 when the request level falls. Both levels cross through ``ec_sync``.
 
+``reg_clk`` runs at 40 ns at both speed grades, so the steps on the register
+side take the same time at both, and the access itself lands on a
+``core_clk`` edge that depends on the phase of the two clocks. With a master
+that raises and drops ``reg_req`` on falling ``reg_clk`` edges and answers
+within one cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 28 18 18
+
+   * - From ``reg_req`` rising to
+     - Cycles
+     - 133.33 MHz (7.5 ns)
+     - 150 MHz (6.666 ns)
+   * - request level at the core's synchronizer
+     - 1.5 ``reg_clk``
+     - 60 ns
+     - 60 ns
+   * - access performed
+     - 1.5 ``reg_clk`` and 2 to 3 ``core_clk``
+     - 75.0 to 82.5 ns
+     - 73.3 to 80.0 ns
+   * - ``reg_ack`` rising
+     - 4.5 ``reg_clk``
+     - 180 ns
+     - 180 ns
+   * - ``reg_ack`` falling, end of the transfer
+     - 7.5 ``reg_clk``
+     - 300 ns (40 ``core_clk``)
+     - 300 ns (45 ``core_clk``)
+
 Register map
 ============
 
@@ -506,7 +537,12 @@ for a sample received at ``R`` at edge ``R+5``, so a write performed at edge
 not. The port registers ``reg_req`` on the first ``reg_clk`` edge after it
 rises and raises the request level on the next. The core takes the level
 through two synchronizer flops and performs the write on the third
-``core_clk`` edge after the level rises. STATUS shows a partition's sticky
+``core_clk`` edge after the level rises (`Handshake`_). A write raised by a
+master that waits for the next falling ``reg_clk`` edge after a ``core_clk``
+edge ``E`` is therefore performed at ``E+11`` to ``E+16`` at 133.33 MHz and
+at ``E+12`` to ``E+18`` at 150 MHz, so one raised at ``R-12`` (``R-14``)
+always applies to the sample received at ``R`` and one raised at ``R-6``
+(``R-7``) never does. STATUS shows a partition's sticky
 bit a fixed number of cycles after the event, the same for every partition.
 
 Where requests meet

@@ -427,7 +427,7 @@ being applied by a running pass. After a hold is set, the line's coefficients
 therefore change at most once more, in its next accepted pass, and never after
 that. With references on schedule that pass has ended within 200 ``core_clk``
 cycles of the write, so software can take the line as parked 200 cycles
-(1.5 us) after ``reg_ack``. With the references of a line stopped, a step that
+after ``reg_ack`` (1.5 us at 133.33 MHz, 1.33 us at 150 MHz). With the references of a line stopped, a step that
 waits in the store is applied by the first pass after they resume. For
 example, with references at ``F`` and ``F+256`` and the sample of ``F``
 received at ``R = F+128``:
@@ -477,8 +477,9 @@ With every line held the solver sends only update messages without a step,
 and the partitions filter with the coefficients that they hold.
 
 In release 1.2 the only way to hold every line was to write ADAPT_HOLD0 and
-ADAPT_HOLD1, two writes one full handshake apart (about 48 ``core_clk``
-cycles with a master that answers within one ``reg_clk`` cycle). No single
+ADAPT_HOLD1, two writes one full handshake apart (about 360 ns with a master
+that answers within one ``reg_clk`` cycle, 48 ``core_clk`` cycles at 133.33 MHz
+and 54 at 150 MHz). No single
 sample divided all 32 lines then, and some of lines 16 to 31 took one step
 more than lines 0 to 15. ADAPT_HOLD0 and ADAPT_HOLD1 keep their contents
 while ADAPT_HOLD_ALL is 1, and writes to them are stored as usual. When
@@ -504,6 +505,96 @@ The register port runs on ``reg_clk`` with a four-phase request/acknowledge
 handshake. The register file is in the ``core_clk`` domain, behind two-flop
 synchronizers (``ec_sync``). The handshake, the register map and the outcome of
 every collision are given in the interface specification.
+
+Register timing in core edges
+-----------------------------
+
+``reg_clk`` stays at 40 ns at both speed grades and is asynchronous to
+``core_clk``, so the edge on which an access lands depends on the phase of
+the two clocks, and every figure that counts ``core_clk`` edges depends on
+the ratio of the periods. The model and the testbenches derive each of them
+from the core period ``T`` and the register period ``P = 40 ns`` as below,
+and hold no table of their own. The derivation gives exactly the figures
+that release 1.6 used at 7.5 ns.
+
+The testbench raises ``reg_req`` on the first falling ``reg_clk`` edge after
+the falling ``core_clk`` edge that follows an access's stim edge ``E``, so it
+waits ``w`` after ``E + T/2``, with ``w`` from 0 to ``P``. The port samples
+``reg_req`` half a period later and raises its request level one period after
+that, ``1.5 P`` after ``reg_req``. The core takes the level through its two
+synchronizer flops and performs the access on the next edge, the third
+``core_clk`` edge after the level. Its acknowledge level rises on that edge,
+before the next rising ``reg_clk`` edge because ``3 T < P``, and comes back
+through two flops into ``reg_ack`` on the third rising ``reg_clk`` edge. The
+testbench sees ``reg_ack`` on the fourth, ``5.5 P`` after ``reg_req``. Over
+``w`` this gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 34 16 16
+
+   * - Figure
+     - Derivation
+     - 133.33 MHz (7.5 ns)
+     - 150 MHz (6.666 ns)
+   * - First edge at which a write is performed, after ``E``
+     - ``floor((T/2 + 1.5 P) / T) + 3``
+     - ``E+11``
+     - ``E+12``
+   * - Last edge at which a write is performed, after ``E``
+     - ``floor((T/2 + 2.5 P) / T) + 3``
+     - ``E+16``
+     - ``E+18``
+   * - Last edge at which the testbench sees ``reg_ack``
+     - ``floor((T/2 + 6.5 P) / T)``
+     - ``E+35``
+     - ``E+39``
+   * - Hold write raised early enough to decide the sample at ``R``, and one
+       raised late enough to miss it (read at ``R+5``)
+     - ``R+4`` less the last edge, ``R+5`` less the first
+     - ``R-12``, ``R-6``
+     - ``R-14``, ``R-7``
+   * - Spacing of a replay's register accesses, 30 ``reg_clk`` cycles
+     - ``ceil(30 P / T)``
+     - 160 edges
+     - 181 edges
+   * - Spacing of an aligned replay's accesses, 12 ``reg_clk`` cycles
+     - ``ceil(12 P / T)``
+     - 64 edges
+     - 73 edges
+   * - Edges after which the two clocks repeat their phase
+     - ``P / gcd(T, P)``
+     - 16 (120 ns)
+     - 20,000 (133.32 us)
+   * - Rising ``reg_clk`` edge after an aligned replay's base
+     - ``(21.7 ns - T/2) mod P``, the bench's first ``reg_clk`` edge being at
+       21.7 ns
+     - 17.95 ns
+     - 18.367 ns
+
+The main testbench's case runs see each access performed 11 to 16 edges and
+acknowledged 30 to 35 edges after its stim edge at 7.5 ns, and 12 to 18 and
+33 to 39 edges at 6.666 ns, so the limits are reached at both periods. The
+model takes a hold or settings write in a replay of unknown phase as
+performed anywhere in its window, and reports a sample that this could
+decide either way. The main testbench stops on a hold write acknowledged
+after the last edge, because it may have landed outside the window.
+
+The settings, hold-all and exact-edges testbenches start each replay on an
+edge at which the clocks have the phase of the last row, so every access has
+one performed edge, which the model computes exactly. At 6.666 ns six core
+cycles are 39.996 ns, so the phase moves by only 4 ps a ``reg_clk`` cycle and
+recurs after 20,000 core cycles, and these benches wait up to that long for
+their base. For the same reason the writes of the ``hold_edges`` case, which
+must meet every phase of ``reg_clk`` in 16 equal parts of its period, need 31
+more frames at 6.666 ns than the 16 phases of 7.5 ns.
+
+The cases of the standard grade are in ``tests/cases``. The model generates
+those of every other period into a folder of their own (``tests/cases/fast``
+for 6.666 ns), and each such file names its period in its header. Each
+testbench reads the folder of its run's period and stops on a case made for
+another period, so a standard case, whose header names none, is taken as
+made for 7.5 ns.
 
 Bus pipelines
 -------------
@@ -906,24 +997,32 @@ Resets and their minimum length
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 18 64
+   :widths: 14 16 12 12 46
 
    * - Reset
      - Minimum low time
+     - 133.33 MHz
+     - 150 MHz
      - Effect
    * - ``core_rst_n`` alone
-     - 4 ``core_clk`` cycles (30 ns)
+     - 4 ``core_clk`` cycles
+     - 30 ns
+     - 26.7 ns
      - Every core-domain register returns to its reset value, initialization
        runs again, and samples in flight are lost. The register port keeps
        its state and follows the handshake rules of the interface
        specification.
    * - ``reg_rst_n`` alone
-     - 4 ``reg_clk`` cycles (160 ns)
+     - 4 ``reg_clk`` cycles
+     - 160 ns
+     - 160 ns
      - The port side of the handshake returns to idle and ``reg_ack`` falls.
        Traffic, the registers and the core side are untouched. The core
        finishes or abandons the access it sees.
    * - both
      - the longer of the two
+     - 160 ns
+     - 160 ns
      - Both effects, as at power-up.
 
 The clocks must run during a reset, because the release goes through the
@@ -948,8 +1047,8 @@ The register reset must give the core side time to see the request level fall
 and to finish or abandon its access before the port side can accept the next
 request, since the address and data hold registers take no reset. The core
 side sees the level within three of its cycles through ``ec_sync``, and 160 ns
-is more than 20 core cycles, so the hold registers never change under an
-access. The core side abandons an access that it has not yet performed as soon
+is more than 21 core cycles at 133.33 MHz and 24 at 150 MHz, so the hold
+registers never change under an access. The core side abandons an access that it has not yet performed as soon
 as it sees the request level low, including a RAM read still waiting for a
 solver slot.
 
