@@ -136,7 +136,13 @@ module gangkhar_ec_exact_edges_tb #(
   endtask
 
   function automatic int greatest_divisor(input int a, input int b);
-    return b == 0 ? a : greatest_divisor(b, a % b);
+    int rest;
+    while (b != 0) begin
+      rest = a % b;
+      a = b;
+      b = rest;
+    end
+    return a;
   endfunction
 
   function automatic int case_period_ps(input string path);
