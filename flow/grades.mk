@@ -8,7 +8,7 @@ PERIOD_PLUSARG = $(if $(PERIOD_NS),+period_ns=$(PERIOD_NS))
 
 GRADE_BENCH_DIR := $(BUILD)/grades
 
-# Bench top, run and period of each demonstration, one bench a line
+# Bench top and run of each demonstration
 GRADE_BENCHES := gangkhar_ec_tb:hold_edges gangkhar_ec_settings_tb:delta_edges \
                  gangkhar_ec_hold_all_tb:hold_all_edges gangkhar_ec_exact_edges_tb:urgent_window
 
@@ -50,6 +50,14 @@ bench-period-fails:
 GRADE_LATE_DIR := $(GRADE_BENCH_DIR)/late
 GRADE_LATE_CORE := $(GRADE_LATE_DIR)/rtl/ec_reg_core.sv
 
+# A second copy in which the port takes the core's acknowledge through one
+# more reg_clk flop. The access lands where the model expects it, but the
+# main bench must stop on a hold write acknowledged past the last edge that
+# the handshake allows.
+GRADE_SLOW_ACK_DIR := $(GRADE_BENCH_DIR)/slow_ack
+GRADE_SLOW_ACK_PORT := $(GRADE_SLOW_ACK_DIR)/rtl/ec_reg_port.sv
+comma := ,
+
 bench-window-fails:
 	@rm -rf $(GRADE_LATE_DIR) && mkdir -p $(GRADE_LATE_DIR)/rtl
 	@cp $(TOP_RTL) $(GRADE_LATE_DIR)/rtl/
@@ -68,3 +76,16 @@ bench-window-fails:
 	    done; \
 	done
 	@echo "every bench fails at both grades on an access performed one core_clk edge late"
+	@rm -rf $(GRADE_SLOW_ACK_DIR) && mkdir -p $(GRADE_SLOW_ACK_DIR)/rtl
+	@cp $(TOP_RTL) $(GRADE_SLOW_ACK_DIR)/rtl/
+	@sed -e 's/^  logic   complete;$$/  logic   complete;\n  logic   ack_level_late;\n\n  always_ff @(posedge clk) ack_level_late <= ack_level;/' \
+	    -e 's/^    \.d     (ack_level),$$/    .d     (ack_level_late),/' rtl/ec_reg_port.sv > $(GRADE_SLOW_ACK_PORT)
+	@[ "$$(diff rtl/ec_reg_port.sv $(GRADE_SLOW_ACK_PORT) | grep -c '^>')" = 4 ] || \
+	    { echo "the acknowledge synchronizer was not found once in rtl/ec_reg_port.sv"; exit 1; }
+	@{ diff rtl/ec_reg_port.sv $(GRADE_SLOW_ACK_PORT) || true; } | grep '^>'
+	@$(call grade_files,$(addprefix $(GRADE_SLOW_ACK_DIR)/,$(TOP_RTL)),gangkhar_ec_tb,$(GRADE_SLOW_ACK_DIR)/files.f)
+	@for period in 7.5 6.666; do \
+	    $(call grade_fails,$(GRADE_SLOW_ACK_DIR)/files.f,gangkhar_ec_tb,hold,+period_ns=$$period,$(GRADE_SLOW_ACK_DIR)/hold.$$period.log,\
+	        acknowledged [0-9]+ edges later$(comma) beyond the (35|39) that the model assumes); \
+	done
+	@echo "the main bench fails at both grades on a hold write acknowledged one reg_clk cycle late"
