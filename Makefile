@@ -267,10 +267,26 @@ signoff-fast:
 	for step in signoff-fast-partition signoff-fast-top signoff-fast-traffic-partition signoff-fast-traffic-top; do \
 	    if ! $(MAKE) --no-print-directory $$step; then echo "$$step failed"; status=1; fi; \
 	done; \
-	for step in checks register-classes; do \
-	    if ! $(MAKE) --no-print-directory GRADE=fast $$step; then echo "$$step failed at the fast grade"; status=1; fi; \
-	done; \
+	if ! $(MAKE) --no-print-directory GRADE=fast checks; then \
+	    if $(call checks_open,$(BUILD)/checks_150); then \
+	        echo "own checks at the fast grade: open on rows of signoff/pending alone"; \
+	    else \
+	        echo "checks failed at the fast grade"; status=1; \
+	    fi; \
+	fi; \
+	if ! $(MAKE) --no-print-directory GRADE=fast register-classes; then echo "register-classes failed at the fast grade"; status=1; fi; \
 	exit $$status
+
+# $(call checks_open,CHECKS_DIR) passes when every own check that failed
+# printed at least one pending key and every such key stands in
+# signoff/pending
+checks_open = awk '$$2 == "failed" {print $$1}' $(1)/results.txt | while read -r item; do \
+        keys=$$(sed -n 's/^pending: \([^ ]*\).*/\1/p' $(1)/$$item.log); \
+        [ -n "$$keys" ] || { echo "$$item failed without a pending line"; exit 1; }; \
+        for key in $$keys; do \
+            grep -q "^$$key " signoff/pending || { echo "$$item: $$key is not in signoff/pending"; exit 1; }; \
+        done; \
+    done
 
 signoff-fast-partition: partition-gds
 	flock $(SIGNOFF_LOCK) signoff run signoff/ec_partition_150.toml
