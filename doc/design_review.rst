@@ -88,6 +88,15 @@ releases both levels again, had a review of its own with the same rules.
 Its findings are DR-52 to DR-58, and release 1.6's run (run 025) closed
 them.
 
+Release 1.7, the fast grade at 150 MHz on the same outline, had a review of
+its own with the same rules. It read the plan of both steps with the
+earlier findings, the standard grade's limits and the fast grade's, run
+025, the specification, integration notes, configurations, design files,
+benches, model, RTL and constraints, the kit's SRAM and standard-cell
+Liberty, and the logs of the locked benches run at 6.666 ns on release
+1.6's RTL. Its findings are DR-59 to DR-63. Step 1 (run 026) closed the
+parts that it covers, and step 2 covers the rest.
+
 .. list-table::
    :header-rows: 1
    :widths: 7 7 28 28 20 10
@@ -825,3 +834,80 @@ them.
      - passed (run 025). Every bank pin was equal on every edge, each bank's
        internal power equals release 1.3's to the microwatt in both windows,
        and ``make lockstep-fails`` stops on the first changed write data
+   * - DR-59
+     - high
+     - Once the lock takes the new benches, step 2 cannot change them, yet
+       a retimed lane or solver stage moves what they fix. The locked cases
+       were made with the update latency of 26 edges, the filter result's
+       ready edge is bounded at S+44, and the exact-edges cases fix the
+       RAMs' access edges. The gating bench types the lane stage map, so an
+       added stage fails its first updating pass, and a failing extra bench
+       errors coverage and mutants at both grades.
+     - Step 2 moves no port edge, RAM access edge or fixed latency. Logic
+       moves between existing stages, and a stage is added only where it
+       moves none of them. The lock takes the main, settings, hold-all and
+       exact-edges benches and the fast cases. The gating, symmetry,
+       lockstep and activity benches stay project files that step 2
+       updates with the RTL.
+     - Step 2: the locked benches unchanged at both periods, the lockstep
+       bench against release 1.6 at both levels, and the gating bench with
+       the stage map
+     - open (step 2). Run 026's plan adds and moves no stage, and the four
+       benches pass at both periods on release 1.6's RTL
+   * - DR-60
+     - medium
+     - The top's worst path ends at an input of ``u_corr_ram``
+       (``hold_valid[0]``, about -0.31 ns at 6.666 ns). The RAM's one clock
+       also launches its read into ``corr_word``, which has about 0.27 ns
+       above the margin, so a later RAM clock takes slack from the read one
+       for one. A register in front of the RAM would move the access edges
+       that the locked cases fix.
+     - At least 0.3 ns of the top's gain comes from logic and placement,
+       with the access schedule unchanged. The diagnosis gives both paths
+       of each top RAM with the RAM clock's arrival.
+     - Step 1: the table of the top's RAM paths. Step 2: the fast grade's
+       timing and the locked benches
+     - step 1 passed (run 026): inputs -0.306 ns and read +0.522 ns, with the
+       RAM clock 0.458 ns before the launching register's. Built for
+       6.666 ns the inputs reach +0.635 ns, 0.84 ns of the gain from logic
+       and placement. Step 2 open
+   * - DR-61
+     - medium
+     - The partition's own bench catches 26 of 30 mutants, exactly the bar,
+       and survivor 30 cannot be reached from the top's ports. Step 2
+       rewrites expressions that the draw follows by their text, so a new
+       survivor fails ``--release`` at both grades.
+     - The draw runs on each candidate RTL in a scratch copy with the main
+       bench at both periods before it is adopted, the shift and saturation
+       code keeps its text, and a survivor that only a change to the locked
+       bench could catch is listed with the proposed change.
+     - Step 2: the scratch draws and the release draw at both grades
+     - open (step 2). At 7.5 ns the changed benches give the same draw as
+       release 1.6's (run 026)
+   * - DR-62
+     - medium
+     - The plan gave all of the 0.818 mW left under the partition's
+       24.080 mW goal to new registers, but the layout built for 6.666 ns
+       is also synthesized and repaired for it, which costs logic power.
+     - Step 1 builds release 1.6's RTL for 6.666 ns in a scratch layout
+       and measures its virus power at 133.33 MHz. Step 2 gives registers
+       only what remains.
+     - Step 1: the scratch layout's slack by class and its power at
+       133.33 MHz
+     - passed (run 026). Built for 6.666 ns the partition's standard cells
+       take 23.475 mW, which leaves 0.605 mW (about 60 bits that load on
+       every edge). The plan for step 2 adds no partition register
+   * - DR-63
+     - low
+     - The shared configuration files and constraints held 7.5 ns figures
+       (the scan ports' 3.75 ns outside shift, the core period, and the
+       bounds on the register-port crossings and raw resets with the reason
+       "one core_clk period"). At 6.666 ns the half period falls below the
+       configuration's 3.75 ns entry, and the reason becomes false.
+     - Each configuration passes its period to its constraints, and every
+       period-dependent budget, bound and reason is derived from it.
+     - Step 1: the fast grade's ``sdc``, ``constrained`` and ``exceptions``
+       checks on release 1.6's layouts, and the standard grade's sign-off
+       unchanged
+     - passed (run 026). The three checks pass at both grades, and the
+       standard grade's layouts rebuild byte for byte

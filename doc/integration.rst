@@ -10,6 +10,21 @@ collects what the chip needs to place, connect, time, power and test the
 strip. Port lists, the register map and the exact transfer rules are in the
 interface specification, and the design itself in the specification.
 
+Fast grade (in progress)
+========================
+
+A fast grade runs ``core_clk`` at 150 MHz (6.666 ns) for lines at
+585.9 kBd, on the same outline, pins, supply taps and port budgets in
+nanoseconds. ``reg_clk`` and scan shift stay at 25 MHz, and capture runs at
+150 MHz. It is not signed off. Release 1.6's layouts miss setup at 6.666 ns
+by 0.395 ns in the partition and 0.306 ns in the top (run 026), and the
+second step of release 1.7 rebuilds both levels for 6.666 ns. Until then
+every view below is release 1.6's at 133.33 MHz. At 150 MHz release 1.6's
+strip takes 230.2 mW in the virus and 170.7 mW in traffic, 12.5% more than
+at 133.33 MHz, and 0.47% of VDD and 0.41% of VSS at 1.25 times the virus.
+A register access takes 12 to 18 ``core_clk`` edges at 150 MHz where it
+takes 11 to 16 at 133.33 MHz, as the interface specification gives.
+
 Release 1.6
 ===========
 

@@ -1530,10 +1530,10 @@ The reset input is the exception. ``core_rst_n`` comes from the top's last
 reset stage (``ec_reset_stage``) and reaches 1,064 reset pins in the
 partition through a buffer tree that takes about 2.6 ns at the slow corner.
 On release 1.6's layout at 6.666 ns the partition alone misses recovery by
-0.131 ns with the 4.0 ns budget, while the flat strip, which has the top's
-real path, meets it by 0.784 ns (run 026). The top's side measures 3.09 ns
+0.133 ns with the 4.0 ns budget, while the flat strip, which has the top's
+real path, meets it by 0.784 ns (run 026). The top's side measures 3.08 ns
 from the partition's mean clock arrival, so a budget of 3.5 ns for
-``core_rst_n`` covers the top with 0.41 ns to spare and leaves the partition
+``core_rst_n`` covers the top with 0.42 ns to spare and leaves the partition
 6.666 - 3.5 - 0.225 = 2.941 ns, about 0.37 ns more than its tree takes. The
 same 3.5 ns serves the standard grade. The partition's constraints still give
 ``core_rst_n`` 4.0 ns, because a new budget rebuilds the released layout.

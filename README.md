@@ -7,7 +7,9 @@ affine-projection update adapts the taps whenever the error leaves that
 line's bound. It is built in IHP SG13G2 at 133.33 MHz as one partition
 (`ec_partition`, eight lines, three tap lanes, four SRAM banks) placed four
 times in a strip, with the shared projection solver, the noise estimators and
-the register port in the top level (`gangkhar_ec`): 18 SRAMs in all.
+the register port in the top level (`gangkhar_ec`): 18 SRAMs in all. A fast
+grade at 150 MHz (6.666 ns), for lines at 585.9 kBd, is in progress on the
+same outline.
 
 ![The routed strip: u_part0 to u_part3 with the solver column in the centre](doc/images/gangkhar_ec_routed.png)
 
@@ -28,6 +30,41 @@ release 1.5. A fresh clone with an empty build folder ran `make signoff` in
 23 minutes: SIGNOFF PASS for both levels, the traffic power runs
 passed their goals, and the own checks passed. `signoff run --release`
 passes at both levels, and `signoff/pending` is empty.
+
+## Fast grade (release 1.7, open)
+
+The fast grade runs the core clock at 150 MHz, taken as 6.666 ns, with the
+same outline, port budgets in nanoseconds, register clock and limits as the
+standard grade. One layout per level is to be signed off at both grades
+(`signoff/ec_partition_150.toml`, `signoff/gangkhar_ec_150.toml`). Step 1,
+recorded in run 026
+([runs/026-release-1.7-step-1-fast-grade.rst](runs/026-release-1.7-step-1-fast-grade.rst)),
+changes no RTL and no released layout. The testbenches and the model now
+work at both periods, the fast grade has its own cases in
+`tests/cases/fast`, and every period-dependent figure of the constraints
+comes from the grade's configuration. `make signoff-fast` judges release
+1.6's layouts at 6.666 ns and is OPEN on the rows in `signoff/pending`, all
+of them setup at the slow corner:
+
+| Figure at 6.666 ns, release 1.6's layouts | Limit | Partition | Top |
+|---|---|---|---|
+| Setup slack, slow corner, func and capture | +0.25 ns or more | -0.395 ns (53 endpoints) | -0.306 ns (3 endpoints) |
+| Reset recovery, slow corner | 0 or more | -0.133 ns (19 endpoints) | +0.347 ns |
+| Flat timing, setup and hold | +0.25 ns, 0 | | -0.395 ns, +0.097 ns |
+| Hold slack, worst corner and mode | 0 or more | +0.093 ns | +0.123 ns |
+| Cancelled samples, virus workload | at least 18.74 per us | | 18.75 per us |
+| Received sample to cancelled sample | at most 10 cycles | | 7 cycles |
+| Standard-cell power, virus, 150 MHz | | 26.172 mW | 15.473 mW |
+| Static IR drop at 1.25 times virus power, both levels added | 2% per rail | | 0.47% VDD, 0.41% VSS |
+
+Built for 6.666 ns by the flow alone (`make layout-fast`), the same RTL
+closes at +0.124 ns in the partition and +0.069 ns at the top, short of the
++0.25 ns margin, and its partition takes 23.475 mW at 133.33 MHz, 0.605 mW
+under the standard grade's goal. Step 2 changes the error former's flag
+compare and the determinant's multipliers, budgets the partition's reset
+input at 3.5 ns, balances the top's clock tree, and rebuilds both levels
+for 6.666 ns, with no port edge, RAM access edge or latency moved. The plan
+is at the end of run 026.
 
 ## Targets and results
 
@@ -72,8 +109,8 @@ standard cells from 24.618 to 23.262 mW. A lockstep bench shows the
 partition equal to release 1.5's at every port and bank pin on every edge of
 every main-bench run.
 
-Nothing is open in sign-off. Open, and listed because no sign-off check
-fails on them:
+Nothing is open in the standard grade's sign-off. The fast grade's is open
+as above. Open, and listed because no sign-off check fails on them:
 
 - Mutants that survive every bench: the partition's 21 (pass control's
   `tag_valid` without its reset) and 93 (the step load condition in pass
@@ -117,6 +154,11 @@ fails on them:
 - Spare outputs are constant by design. Sign-off's structure check does not
   report them and refuses an entry that matches nothing, so the
   configurations list none, and the specification gives the reason.
+- The noise estimator's `difference[0]` reaches no output. Synthesis keeps
+  the register at 7.5 ns and removes it at 6.666 ns.
+- At 6.666 ns the two clocks repeat their phase only every 20,000 core
+  cycles, so the fast grade's aligned register cases start their replay
+  after 133 us.
 
 ## Releases
 
@@ -153,17 +195,22 @@ with its ECO on the release 1.2 top and signs it off.
 
 Which tool runs each step, and their versions, is in
 [tools/README.rst](tools/README.rst). Build products go to `build/`, and a
-stage runs again only when the content of its inputs changes.
+stage runs again only when the content of its inputs changes. `GRADE=fast`
+makes any target work at the fast grade's period, and a layout for it
+belongs in a build folder of its own (`BUILD=...`).
 
 | Command | What it does |
 |---|---|
 | `make ci` | everything that CI runs (the test command) |
 | `make signoff` | every level to GDS, the full sign-off of the partition and of the top, the traffic power runs with their goals, then the own checks |
+| `make signoff-fast` | the fast grade's sign-off of both levels, traffic runs, own checks and power windows, on the same layouts |
+| `make layout-fast`, `make layout-fast-timing`, `make layout-fast-power` | both levels built for 6.666 ns in `build/fast_layout`, their timing at 6.666 ns and their power at 133.33 MHz |
+| `make timing-classes` | slack by path class of each level and the flat strip (`GRADE=fast` for 6.666 ns) |
 | `make lint`, `make synth-partition`, `make synth-top` | RTL lint, and synthesis of each level |
 | `make partition-gds`, `make top-gds` | each level from synthesis to its final layout and GDS |
 | `make equiv`, `make equiv-routed` | equivalence of the synthesized, placed and routed netlists with the RTL |
 | `make bench`, `make coverage`, `make mutants` | sign-off's testbench, coverage and mutant checks |
-| `make sim TEST=traffic` | one run of the main testbench in the simulator |
+| `make sim TEST=traffic` | one run of the main testbench in the simulator (`PERIOD_NS=6.666` for the fast grade) |
 | `make early` | sign-off's constraint checks on the placed partition and the synthesized top |
 | `make checks` | the project's own checks on the latest layouts ([checks/README.rst](checks/README.rst)); `make checks-fails` shows each failing on a bad input |
 | `make lockstep` | release 1.5's partition beside the current one in every main-bench run, compared on every edge |
@@ -175,7 +222,7 @@ stage runs again only when the content of its inputs changes.
 | `make handoff`, `make handoff-check` | the hand-off views of both levels under `build/handoff`, and each read back |
 | `make eco-trial` | a trial metal-only edit of each level with the spare cells, and its sign-off |
 | `make signoff-top-extra` | the kit's extra DRC rules on the top's GDS (over half an hour) |
-| `make cases-check` | the test cases written again by their generators and compared |
+| `make cases-check` | the test cases of both grades written again by their generators and compared |
 | `python3 -m model.convergence` | the model's convergence figure (ERLE) |
 
 `make handoff` writes GDS, netlists with and without supply pins, LEF,
