@@ -22,8 +22,9 @@ second step of release 1.7 rebuilds both levels for 6.666 ns. Until then
 every view below is release 1.6's at 133.33 MHz. At 150 MHz release 1.6's
 strip takes 230.2 mW in the virus and 170.7 mW in traffic, 12.5% more than
 at 133.33 MHz, and 0.47% of VDD and 0.41% of VSS at 1.25 times the virus.
-A register access takes 12 to 18 ``core_clk`` edges at 150 MHz where it
-takes 11 to 16 at 133.33 MHz, as the interface specification gives.
+A register write raised after ``core_clk`` edge ``E`` is performed at
+``E+12`` to ``E+18`` at 150 MHz, against ``E+11`` to ``E+16`` at
+133.33 MHz, as the interface specification gives.
 
 Release 1.6
 ===========
