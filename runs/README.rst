@@ -366,6 +366,43 @@ for the partition.
      - 0
      - 0
      - 510,950 um2
+   * - 026
+     - ec_partition
+     - release 1.6's layout at 6.666 ns (fast grade), sign-off OPEN on setup
+       and reset recovery
+     - -0.395
+     - -7.79
+     - +0.093
+     - 0
+     - 0
+     - 311,888 um2 (49.4%)
+   * - 026
+     - gangkhar_ec
+     - release 1.6's layout at 6.666 ns (fast grade), sign-off OPEN on setup
+     - -0.306
+     - -0.666
+     - +0.123
+     - 0
+     - 0
+     - 510,950 um2
+   * - 026
+     - ec_partition
+     - release 1.6's RTL built for 6.666 ns (scratch), timing and power only
+     - +0.124
+     - 0
+     - +0.086
+     - not read
+     - not run
+     - 319,151 um2 (50.6%)
+   * - 026
+     - gangkhar_ec
+     - release 1.6's RTL built for 6.666 ns (scratch), timing and power only
+     - +0.069
+     - 0
+     - +0.125
+     - not read
+     - not run
+     -
 
 The records: `001-partition-placement.rst`_, `002-top-scan-budgets.rst`_,
 `003-top-synthesis-margin.rst`_, `006-partition-first-route.rst`_,
@@ -378,7 +415,7 @@ The records: `001-partition-placement.rst`_, `002-top-scan-budgets.rst`_,
 `019-release-1.1-hold-eco.rst`_, `020-release-1.2-spares.rst`_,
 `021-release-1.3-hold-all-eco.rst`_, `022-release-1.3-power-before.rst`_,
 `023-release-1.4-power-recovery.rst`_, `024-release-1.5-steady-windows.rst`_,
-`025-release-1.6-lane-power.rst`_.
+`025-release-1.6-lane-power.rst`_, `026-release-1.7-step-1-fast-grade.rst`_.
 
 .. _001-partition-placement.rst: 001-partition-placement.rst
 .. _002-top-scan-budgets.rst: 002-top-scan-budgets.rst
@@ -403,3 +440,4 @@ The records: `001-partition-placement.rst`_, `002-top-scan-budgets.rst`_,
 .. _023-release-1.4-power-recovery.rst: 023-release-1.4-power-recovery.rst
 .. _024-release-1.5-steady-windows.rst: 024-release-1.5-steady-windows.rst
 .. _025-release-1.6-lane-power.rst: 025-release-1.6-lane-power.rst
+.. _026-release-1.7-step-1-fast-grade.rst: 026-release-1.7-step-1-fast-grade.rst

@@ -14,6 +14,20 @@ ec_partition,setup_slack_ns,0.438962
 ec_partition,synth_cells,14706
 ec_partition,timed_endpoints,20859
 ec_partition,wire_length_um,812993
+ec_partition_150,bench_cancelled_msps,18.75
+ec_partition_150,bench_rx_to_can_cycles,7
+ec_partition_150,cell_area_um2,311888
+ec_partition_150,core_area_um2,1.01588e+06
+ec_partition_150,die_area_um2,1.0341e+06
+ec_partition_150,excepted_endpoints,0
+ec_partition_150,exceptions,6
+ec_partition_150,hold_slack_ns,0.093006
+ec_partition_150,period_ns,6.666
+ec_partition_150,power_mw,52.411
+ec_partition_150,setup_slack_ns,-0.395038
+ec_partition_150,synth_cells,14706
+ec_partition_150,timed_endpoints,20859
+ec_partition_150,wire_length_um,812993
 gangkhar_ec,bench_cancelled_msps,16.67
 gangkhar_ec,bench_rx_to_can_cycles,7
 gangkhar_ec,cell_area_um2,510950
@@ -30,3 +44,18 @@ gangkhar_ec,setup_slack_ns,0.52811
 gangkhar_ec,synth_cells,20927
 gangkhar_ec,timed_endpoints,23220
 gangkhar_ec,wire_length_um,2.84428e+06
+gangkhar_ec_150,bench_cancelled_msps,18.75
+gangkhar_ec_150,bench_rx_to_can_cycles,7
+gangkhar_ec_150,cell_area_um2,510950
+gangkhar_ec_150,core_area_um2,6.2909e+06
+gangkhar_ec_150,die_area_um2,6.2909e+06
+gangkhar_ec_150,excepted_endpoints,866
+gangkhar_ec_150,exceptions,14
+gangkhar_ec_150,hold_slack_ns,0.123391
+gangkhar_ec_150,max_delays_ns,6.666
+gangkhar_ec_150,period_ns,6.666
+gangkhar_ec_150,power_mw,230.21
+gangkhar_ec_150,setup_slack_ns,-0.30589
+gangkhar_ec_150,synth_cells,20927
+gangkhar_ec_150,timed_endpoints,23220
+gangkhar_ec_150,wire_length_um,2.84428e+06
