@@ -13,7 +13,44 @@ see what the flow alone gains, and ends with the plan for step 2. Release
 Release state
 -------------
 
-FRESH-CLONE-RESULTS
+A fresh clone of commit dbdf10a, the last commit that changes anything the
+build reads, ran ``make signoff`` with an empty build folder in 26 min 53 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS ec_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS gangkhar_ec: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   figures: die_area_um2=1.0341e+06 core_area_um2=1.0159e+06 cell_area_um2=3.1189e+05 power_mw=33.524 cell_power_mw=18.754
+   figures: bench_cancelled_msps=16.67 bench_rx_to_can_cycles=7 power_mw=151.74 cell_power_mw=13.112
+   own checks: 8 passed, 0 failed
+
+The traffic runs passed their goals, and all 15 bad inputs failed as they
+must, the three new ones among them. ``signoff run --release`` then gave
+SIGNOFF PASS at both levels at the standard grade with the changed benches.
+The clone's synthesized, routed netlists and DEFs equal release 1.6's
+byte for byte (sha256), so every standard-grade figure is run 025's. In the
+same clone ``make cases-check`` wrote 18 standard and 44 fast case files,
+all equal, and ``make handoff`` and ``make handoff-check`` passed (46 of 46
+read back). ``.ci/run`` on another clone with an empty HOME gave 16 passed
+and 0 failed (472 s). In the project's tree ``signoff lock`` passes, and the
+standard partition passes with it, whole and with ``--release`` (30 passed).
+``make signoff-fast`` in the clone:
+
+.. code-block:: text
+
+   SIGNOFF OPEN ec_partition_150 (not signed off): 28 passed; open: slack; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF OPEN gangkhar_ec_150 (not signed off): 28 passed; open: slack, levels; not applicable: lock, frozen, rebuilt, faults
+   figures: die_area_um2=1.0341e+06 core_area_um2=1.0159e+06 cell_area_um2=3.1189e+05 power_mw=37.717
+   figures: bench_cancelled_msps=18.75 bench_rx_to_can_cycles=7 power_mw=170.72
+   own checks: 6 passed, 1 failed
+   own checks at the fast grade: open on rows of signoff/pending alone
+   edges 25600 to 33792 from edge 0 at 2429.757 ns: 173077.691 to 227685.563 ns
+   edges 25088 to 33280 from edge 0 at 2429.757 ns: 169664.699 to 224272.571 ns
+
+It took 23 min 39 s and ended with exit 0: both levels are open on the
+rows of ``signoff/pending`` alone, the one failing own check is flat timing
+at 6.666 ns, whose keys stand there too, and the register classes hold both
+fast windows.
 
 Benches and model at both periods
 ---------------------------------
@@ -230,7 +267,21 @@ configurations. On release 1.6's layouts everything passes but setup at the
 slow corner, the partition's reset recovery and the top's minimum period
 (which is the partition's own), and their listed rows:
 
-FAST-VERDICTS
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.39504 ns (at least 0), g_lane[0].u_lane.sum[0]$_DFFE_PP_/Q to u_lane_sum.pair[0][32]$_DFF_P_/D; 53 of 5791 endpoints miss, by 7.79 ns in all
+   fail recovery/func/slow_1p08V_125C: -0.13288 ns (at least 0), core_rst_n to u_pass_control.window_slot[1]$_DFFE_PN0P_/RESET_B; 19 of 1064 endpoints miss, by 1.615 ns in all
+   fail setup/func/slow_1p08V_125C: -0.30589 ns (at least 0), u_solver.u_corr_update.hold_valid[0]$_DFFE_PP0P_/Q to u_solver.u_corr_ram.u_mem/A_ADDR[3]; 3 of 7569 endpoints miss, by 0.6657 ns in all
+   fail min_period/func/slow_1p08V_125C: -0.00683 ns (at least 0), u_part0/core_clk; 4 of 4 endpoints miss, by 0.02732 ns in all
+   pending: flat_setup_func_slow_150   WNS -0.395 ns at u_part2/u_lane_sum.pair[0][32]$_DFF_P_/D, TNS -31.918 ns across both levels
+
+The first two are the partition's, the next two the top's, and capture
+gives the same. The top's minimum period is the partition's own (6.673 ns),
+which its timing view carries. Every other check passes at 6.666 ns, the
+``sdc``, ``constrained`` and ``exceptions`` checks, the benches, coverage,
+mutants and gate simulation among them. The mutant draw at 6.666 ns equals
+the standard grade's (the partition's own bench 26 of 30 and 18 of 20, the
+top's 27 of 30 and 20 of 20).
 
 ``make timing-classes`` times each level and the flat strip in one session
 per mode and corner, with the committed constraints and sign-off's
@@ -702,5 +753,5 @@ Failed runs
   recursive function, which a loop replaced.
 
 Not run: DRC, LVS, antennas, the IR check, equivalence and the traffic runs
-on the layout built for 6.666 ns, and the mutant draw at 6.666 ns, which
-sign-off's fast configurations run in ``make signoff-fast``.
+on the layout built for 6.666 ns. Releases 1.0 to 1.6 were not rebuilt in
+this run; their commits are unchanged.

@@ -44,7 +44,8 @@ work at both periods, the fast grade has its own cases in
 `tests/cases/fast`, and every period-dependent figure of the constraints
 comes from the grade's configuration. `make signoff-fast` judges release
 1.6's layouts at 6.666 ns and is OPEN on the rows in `signoff/pending`, all
-of them setup at the slow corner:
+of them setup and reset recovery at the slow corner (SIGNOFF OPEN at both
+levels in run 026's fresh clone):
 
 | Figure at 6.666 ns, release 1.6's layouts | Limit | Partition | Top |
 |---|---|---|---|
@@ -68,7 +69,8 @@ is at the end of run 026.
 
 ## Targets and results
 
-Every figure is from run 025. Power is at the typical corner over the
+Every figure is from run 025, and run 026's fresh clone rebuilt the same
+layouts byte for byte and signed them off again. Power is at the typical corner over the
 steady windows of the virus and traffic cases. The power targets compare
 with release 1.3 measured the same way (run 024), and the partition's virus
 goal keeps 0.5 mW below the 20% line for the banks' output-net switching,
