@@ -70,11 +70,11 @@ is at the end of run 026.
 ## Targets and results
 
 Every figure is from run 025, and run 026's fresh clone rebuilt the same
-layouts byte for byte and signed them off again. Power is at the typical corner over the
-steady windows of the virus and traffic cases. The power targets compare
-with release 1.3 measured the same way (run 024), and the partition's virus
-goal keeps 0.5 mW below the 20% line for the banks' output-net switching,
-which a rebuild moves.
+layouts byte for byte and signed them off again. Power is at the typical
+corner over the steady windows of the virus and traffic cases. The power
+targets compare with release 1.3 measured the same way (run 024), and the
+partition's virus goal keeps 0.5 mW below the 20% line for the banks'
+output-net switching, which a rebuild moves.
 
 | Target | Limit | Partition | Top |
 |---|---|---|---|
