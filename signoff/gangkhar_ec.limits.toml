@@ -74,3 +74,7 @@ min = 16.66
 [[goal]]
 figure = "bench_rx_to_can_cycles"
 max = 10
+
+# The strip is filled, and the kit's density rules hold over it, global and windowed
+[decks]
+density = true
