@@ -97,11 +97,14 @@ partition-final: partition-eco
 partition-final-parasitics: partition-final
 	$(call once,partition-final-parasitics,$(PART_DIR)/final.def $(PART_PARASITICS_INPUTS),$(PART_DIR)/parasitics/final_fast.spef,$(call part_parasitics,final))
 
+# The stream, then the fill into final.gds
 partition-gds: partition-final
-	$(call once,partition-gds,$(PART_DIR)/final.def flow/partition/gds.py,$(PART_DIR)/final.gds,\
-	PART_DEF=$(abspath $(PART_DIR)/final.def) PART_GDS=$(abspath $(PART_DIR)/final.gds) \
+	$(call once,partition-gds,$(PART_DIR)/final.def flow/partition/gds.py,$(PART_DIR)/unfilled.gds,\
+	PART_DEF=$(abspath $(PART_DIR)/final.def) PART_GDS=$(abspath $(PART_DIR)/unfilled.gds) \
 	    klayout -b -r flow/partition/gds.py > $(PART_DIR)/gds.log 2>&1 || { tail -20 $(PART_DIR)/gds.log; exit 1; }; \
 	grep '^gds:' $(PART_DIR)/gds.log)
+	$(call once,partition-fill,$(PART_DIR)/unfilled.gds $(PART_DIR)/final.def $(FILL_INPUTS),$(PART_DIR)/final.gds $(PART_DIR)/fill.gds,\
+	$(call fill_level,partition,$(PART_DIR)))
 
 PART_CORNER_SPEF = $(foreach corner,slow typ fast,$(PART_DIR)/parasitics/final_$(corner).spef)
 

@@ -36,6 +36,7 @@ top_timing = for mode in func capture shift; do \
         grep '^$(1)' $(TOP_DIR)/timing_$(1)_$$mode.log; \
     done
 
+# The partition's filled GDS
 TOP_PARTITION_GDS ?= $(BUILD)/partition/final.gds
 TOP_PARTITION_GDS_TARGET ?= partition-gds
 TOP_GDS_FILES = $(TOP_PLATFORM)/gds/sg13g2_stdcell.gds $(TOP_PLATFORM)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds
@@ -105,12 +106,14 @@ top-final-parasitics: top-final
 
 top-gds: top-final
 	$(if $(TOP_PARTITION_GDS_TARGET),@$(MAKE) --no-print-directory $(TOP_PARTITION_GDS_TARGET))
-	$(call once,top-gds,$(TOP_DIR)/final.def $(TOP_LEFS) $(TOP_GDS_FILES) $(TOP_PARTITION_GDS) flow/top/merge_gds.py,$(TOP_DIR)/final.gds,\
+	$(call once,top-gds,$(TOP_DIR)/final.def $(TOP_LEFS) $(TOP_GDS_FILES) $(TOP_PARTITION_GDS) flow/top/merge_gds.py,$(TOP_DIR)/unfilled.gds,\
 	$(KLAYOUT) -zz -r flow/top/merge_gds.py -rd def_file=$(TOP_DIR)/final.def \
 	    -rd lefs="$(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_LEFS)" -rd gds="$(TOP_GDS_FILES)" \
 	    -rd block_gds="$(TOP_PARTITION_GDS)" \
-	    -rd map_file=$(TOP_PLATFORM)/sg13g2.map -rd out=$(TOP_DIR)/final.gds > $(TOP_DIR)/gds.log 2>&1 || \
+	    -rd map_file=$(TOP_PLATFORM)/sg13g2.map -rd out=$(TOP_DIR)/unfilled.gds > $(TOP_DIR)/gds.log 2>&1 || \
 	    { tail -20 $(TOP_DIR)/gds.log; exit 1; })
+	$(call once,top-fill,$(TOP_DIR)/unfilled.gds $(TOP_DIR)/final.def $(FILL_INPUTS),$(TOP_DIR)/final.gds $(TOP_DIR)/fill.gds,\
+	$(call fill_level,top,$(TOP_DIR)))
 
 # Timing of the routed strip, one session for each mode and corner, on the
 # extracted wires
