@@ -67,7 +67,8 @@ CHECK_BENCH_LOGS ?= $(CHECK_SIGNOFF_gangkhar_ec)/bench $(CHECK_SIGNOFF_gangkhar_
 CHECK_TOP_LEFS = $(CHECK_LEFS) $(KIT)/sg13g2_sram/lef/$(CHECK_TOP_SRAM).lef $(BUILD)/top/abstract/ec_partition.lef
 CHECK_PARTITION_LEFS = $(CHECK_LEFS) $(KIT)/sg13g2_sram/lef/$(CHECK_PARTITION_SRAM).lef
 
-CHECK_ITEMS := checks-flat-timing checks-scan checks-xreset checks-ir checks-figures checks-tm2 checks-macro-power lockstep top-lockstep
+CHECK_ITEMS := checks-flat-timing checks-scan checks-xreset checks-ir checks-figures checks-tm2 checks-macro-power lockstep top-lockstep \
+    fill-bands
 
 # The SRAMs' own power is held to release 1.3's at 133.33 MHz, a target of
 # the standard grade alone, so the fast grade leaves that check out.
@@ -77,7 +78,7 @@ endif
 CHECK_DEMOS := checks-flat-timing-fails checks-scan-fails checks-scan-gate-fails checks-xreset-fails \
     checks-xreset-gate-fails checks-ir-fails checks-figures-fails top-tm2-check-fails checks-macro-power-fails lockstep-fails top-lockstep-fails \
     gating-fails symmetry-fails bench-period-fails bench-window-fails timing-classes-fails register-classes-fails \
-    store-edge-fails
+    store-edge-fails fill-bands-fails
 
 .PHONY: checks checks-fails checks-placed $(CHECK_ITEMS) $(CHECK_DEMOS)
 
@@ -397,3 +398,5 @@ checks-macro-power-fails:
 	@grep -E '^ABOVE .* u_coef0\.u_mem ' $(CHECKS_BUILD)/macro_power_bad/result.txt || \
 	    { cat $(CHECKS_BUILD)/macro_power_bad/result.txt; echo "the macro power check failed, but not on u_coef0"; exit 1; }
 	@tail -1 $(CHECKS_BUILD)/macro_power_bad/result.txt
+
+include checks/fill/fill.mk
