@@ -40,7 +40,7 @@ for key, value in least.items():
 layers = {"Activ": 1, "GatPoly": 5, "Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67,
           "TopMetal1": 126, "TopMetal2": 134}
 banded = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
-expected = banded + (["Activ", "GatPoly"] if level == "top" else [])
+expected = banded + (["Activ"] if level == "top" else [])
 fill_datatype = 22
 
 
@@ -115,6 +115,10 @@ for name in list(layers):
         if count:
             print("bands: TopMetal2 holds %d fill shapes, and must hold none" % count)
             failed = True
+        continue
+    if count and level == "partition" and name in ("Activ", "GatPoly"):
+        print("bands: %s holds %d fill shapes, and the partition must hold none" % (name, count))
+        failed = True
         continue
     if count == 0:
         if name in expected:

@@ -1,4 +1,4 @@
-# Metal, Activ and GatPoly fill of one level, added flat into its top cell
+# Metal and Activ fill of one level, added flat into its top cell
 # klayout -b -r fill.py -rd level=partition|top -rd stream=IN.gds -rd def=LEVEL.def
 #   -rd out=FINAL.gds -rd fill_out=FILL.gds [-rd carry=RELEASED_FILL.gds] [-rd threads=N]
 import math
@@ -60,16 +60,11 @@ rules = {
     "AFil.d": 1.0,     # Activ:filler space to NWell
     "AFil.e": 1.0,     # Activ:filler space to TRANS
     "AFil.i": 1.5,     # Activ:filler space to PWell:block
-    "GFil.c": 0.8,     # GatPoly:filler space
-    "GFil.d": 1.1,     # GatPoly:filler space to Activ, GatPoly, Cont, pSD, nSD:block, SalBlock
-    "GFil.e": 1.1,     # GatPoly:filler space to NWell
-    "GFil.f": 1.1,     # GatPoly:filler space to TRANS
 }
 metal_layers = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126}
 feol_layers = {"Activ": 1, "GatPoly": 5}
 fill_datatype = 22
-layer_numbers = {"Activ": 1, "GatPoly": 5, "Cont": 6, "pSD": 14, "nSD": 7, "SalBlock": 28, "NWell": 31,
-                 "TRANS": 26, "PWell": 46}
+layer_numbers = {"Activ": 1, "GatPoly": 5, "Cont": 6, "NWell": 31, "TRANS": 26, "PWell": 46}
 for name, number in metal_layers.items():
     layer_numbers[name] = number
 
@@ -439,7 +434,9 @@ for name, number in metal_layers.items():
     fill[name] = result
     summary[name] = time.time() - start
 
-# Activ and GatPoly fill at the top, or carried over from the released fill
+# Activ fill at the top, or the released Activ and GatPoly fill carried over.
+# GatPoly needs no fill (21.4% and 23.1% against GFil.g's 15%), and every
+# space that could hold GatPoly fill can hold Activ fill, which the strip needs.
 if level == "top":
     if carry_path is not None:
         released = pya.Layout()
@@ -451,43 +448,41 @@ if level == "top":
             fail("%s has other database units" % carry_path)
         for name, number in feol_layers.items():
             index = released.find_layer(number, fill_datatype)
-            fill[name] = pya.Region() if index is None else pya.Region(released_top.begin_shapes_rec(index))
-            summary[name] = 0.0
+            if index is not None and not released_top.shapes(index).is_empty():
+                fill[name] = pya.Region(released_top.shapes(index))
+                summary[name] = 0.0
+        if "Activ" not in fill:
+            fail("%s holds no Activ fill" % carry_path)
     else:
         # The partitions' shapes are left out of the inputs, so their outlines
-        # keep the widest of the Activ and GatPoly spacing rules
+        # keep the widest of the Activ spacing rules
         area = die.sized(-um(band["metal"])) - cell_outlines.sized(um(keepout["cell"]))
-        area -= partitions.sized(um(max(rules["AFil.i"], rules["GFil.e"], rules["GFil.d"])))
+        area -= partitions.sized(um(max(rules["AFil.d"], rules["AFil.i"], rules["AFil.c"])))
         processor = pya.TilingProcessor()
         processor.threads = threads
         processor.dbu = dbu
-        tile_x, tile_y = tile_size(patterns["Activ"] + patterns["GatPoly"])
+        tile_x, tile_y = tile_size(patterns["Activ"])
         processor.tile_size(tile_x * dbu, tile_y * dbu)
         processor.tile_origin(0.0, 0.0)
         processor.tile_border(5.0, 5.0)
         processor.frame = pya.DBox(outline.to_dtype(dbu))
         script = []
-        for name in ("Activ", "GatPoly", "Cont", "pSD", "SalBlock", "NWell", "TRANS"):
+        for name in ("Activ", "GatPoly", "Cont", "NWell", "TRANS"):
             script.append("var %s = %s" % (name.lower(), gds_input(processor, name.lower(), layer_numbers[name], (0,))))
-        script.append("var nsd_block = " + gds_input(processor, "nsd_block", layer_numbers["nSD"], (21,)))
         script.append("var pwell_block = " + gds_input(processor, "pwell_block", layer_numbers["PWell"], (21,)))
         processor.input("area", area)
         check_pattern("Activ", patterns["Activ"], rules["AFil.b"])
-        check_pattern("GatPoly", patterns["GatPoly"], rules["GFil.c"])
-        grids = [candidates(pattern, outline) for pattern in patterns["Activ"] + patterns["GatPoly"][:1]]
-        for count in range(len(patterns["Activ"])):
-            processor.input("activ%d" % count, grids[count])
-        processor.input("gatpoly0", grids[-1])
-        for key in ("AFil.b", "AFil.c", "AFil.c1", "AFil.d", "AFil.e", "AFil.i", "GFil.d", "GFil.e", "GFil.f"):
+        grids = [candidates(pattern, outline) for pattern in patterns["Activ"]]
+        for count, grid in enumerate(grids):
+            processor.input("activ%d" % count, grid)
+        for key in ("AFil.b", "AFil.c", "AFil.c1", "AFil.d", "AFil.e", "AFil.i"):
             processor.var(key.replace(".", "_"), um(rules[key]))
         processor.var("AFil_b_half", um(rules["AFil.b"]) // 2 + 1)
         activ_fill = pya.Region()
-        gatpoly_fill = pya.Region()
         processor.output("activ_fill", activ_fill)
-        processor.output("gatpoly_fill", gatpoly_fill)
         script += ["var activ_keep = activ.sized(AFil_c1) + (cont + gatpoly).sized(AFil_c) + nwell.sized(AFil_d)"
-                  " + trans.sized(AFil_e) + pwell_block.sized(AFil_i)",
-                  "var activ_allowed = (area & _tile.sized(-AFil_b_half)) - activ_keep"]
+                   " + trans.sized(AFil_e) + pwell_block.sized(AFil_i)",
+                   "var activ_allowed = (area & _tile.sized(-AFil_b_half)) - activ_keep"]
         if "Activ" in slabs:
             min_width, min_area = slabs["Activ"]
             processor.var("half_width", um(min_width) // 2)
@@ -498,16 +493,12 @@ if level == "top":
             script.append("var placed = activ0.inside(activ_allowed)")
             for count in range(1, len(patterns["Activ"])):
                 script.append("placed = placed + activ%d.inside(activ_allowed - placed.sized(AFil_b))" % count)
-        script += ["var gatpoly_keep = (activ + gatpoly + cont + psd + nsd_block + salblock + placed).sized(GFil_d)"
-                   " + nwell.sized(GFil_e) + trans.sized(GFil_f)",
-                   "_output(activ_fill, placed, false)",
-                   "_output(gatpoly_fill, gatpoly0.inside((area & _tile.sized(-GFil_d)) - gatpoly_keep), false)"]
+        script.append("_output(activ_fill, placed, false)")
         processor.queue("; ".join(script))
         start = time.time()
-        processor.execute("fill Activ and GatPoly")
+        processor.execute("fill Activ")
         fill["Activ"] = activ_fill
-        fill["GatPoly"] = gatpoly_fill
-        summary["Activ"] = summary["GatPoly"] = time.time() - start
+        summary["Activ"] = time.time() - start
 
 # Density before and after
 all_layers = dict(feol_layers)
