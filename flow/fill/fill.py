@@ -96,6 +96,14 @@ def um(value):
     return int(round(value / dbu))
 
 
+# Every vertex of the kit's layouts is on a 5 nm grid
+grid_step = 0.005
+
+
+def on_grid(value):
+    return um(math.ceil(value / grid_step - 1e-9) * grid_step)
+
+
 outline = top.bbox()
 boundary = layout.find_layer(189, 4)
 if boundary is not None and not top.shapes(boundary).is_empty():
@@ -409,7 +417,7 @@ for name, number in metal_layers.items():
     processor.var("clock_space", um(clock_space))
     processor.var("supply_space", um(supply_space))
     processor.var("fill_space", um(fill_to_fill))
-    processor.var("half_space", um(fill_to_fill) // 2 + 1)
+    processor.var("half_space", on_grid(fill_to_fill / 2))
     result = pya.Region()
     processor.output("result", result)
     script = ["var drawn = " + drawn,
@@ -421,8 +429,11 @@ for name, number in metal_layers.items():
         min_width, min_area = slabs[name]
         processor.var("half_width", um(min_width) // 2)
         processor.var("min_area", um(min_area) * um(1.0))
+        processor.var("min_width", um(min_width))
         script += ["var open = allowed.sized(-half_width).sized(half_width)",
-                   "var placed = (open & pass0).sized(-half_width).sized(half_width).with_area(min_area, nil, false)"]
+                   "var pieces = (open & pass0).sized(-half_width).sized(half_width).with_area(min_area, nil, false)",
+                   "var faults = pieces.width_check(min_width).polygons + pieces.space_check(fill_space).polygons",
+                   "var placed = pieces.not_interacting(faults)"]
     else:
         script.append("var placed = pass0.inside(allowed)")
         for count in range(1, len(pattern_list)):
@@ -477,7 +488,7 @@ if level == "top":
             processor.input("activ%d" % count, grid)
         for key in ("AFil.b", "AFil.c", "AFil.c1", "AFil.d", "AFil.e", "AFil.i"):
             processor.var(key.replace(".", "_"), um(rules[key]))
-        processor.var("AFil_b_half", um(rules["AFil.b"]) // 2 + 1)
+        processor.var("AFil_b_half", on_grid(rules["AFil.b"] / 2))
         activ_fill = pya.Region()
         processor.output("activ_fill", activ_fill)
         script += ["var activ_keep = activ.sized(AFil_c1) + (cont + gatpoly).sized(AFil_c) + nwell.sized(AFil_d)"
@@ -487,8 +498,11 @@ if level == "top":
             min_width, min_area = slabs["Activ"]
             processor.var("half_width", um(min_width) // 2)
             processor.var("min_area", um(min_area) * um(1.0))
+            processor.var("min_width", um(min_width))
             script += ["var open = activ_allowed.sized(-half_width).sized(half_width)",
-                       "var placed = (open & activ0).sized(-half_width).sized(half_width).with_area(min_area, nil, false)"]
+                       "var pieces = (open & activ0).sized(-half_width).sized(half_width).with_area(min_area, nil, false)",
+                       "var faults = pieces.width_check(min_width).polygons + pieces.space_check(AFil_b).polygons",
+                       "var placed = pieces.not_interacting(faults)"]
         else:
             script.append("var placed = activ0.inside(activ_allowed)")
             for count in range(1, len(patterns["Activ"])):
@@ -531,6 +545,9 @@ write_options.gds2_write_timestamps = False
 for name, number in all_layers.items():
     if name not in fill:
         continue
+    off_grid = fill[name].grid_check(um(grid_step), um(grid_step))
+    if not off_grid.is_empty():
+        fail("%d %s fill vertices off the %.3f um grid" % (off_grid.count(), name, grid_step))
     boxes = sorted_shapes(fill[name])
     fill_index = fill_layout.layer(number, fill_datatype)
     final_index = layout.layer(number, fill_datatype)
