@@ -93,8 +93,7 @@ else:
 
 
 def distance(shape, outline):
-    # Distance of a shape's bounding box from the outline's boundary, zero
-    # where the box crosses it
+    # Distance of a box from the outline's boundary, zero where it crosses it
     inside = outline.contains(shape.p1) and outline.contains(shape.p2)
     if inside:
         return min(shape.left - outline.left, outline.right - shape.right,
@@ -140,7 +139,8 @@ for name in list(layers):
         ring = region.sized(int(round(width / dbu))) - region.sized(-int(round(width / dbu)))
         inside_band += fill.overlapping(ring).count()
         near = fill.interacting(region.sized(int(round(10.0 / dbu))) - region.sized(-int(round(10.0 / dbu))))
-        for polygon in near.each():
+        # Fill shapes are boxes or Manhattan slabs, which split into boxes
+        for polygon in near.decompose_trapezoids_to_region().each():
             value = distance(polygon.bbox(), outline) * dbu
             if smallest is None or value < smallest[0]:
                 smallest = (value, label, polygon.bbox())

@@ -239,7 +239,6 @@ if outline_index is not None:
     cell_outlines = pya.Region(iterator)
 
 die = pya.Region(outline)
-threads_note = "%d threads" % threads
 
 
 # Fill candidates: one box in every pitch cell, the grid starting at the origin
@@ -264,6 +263,8 @@ def candidates(pattern, box):
     return region
 
 
+# Tiles span whole pitches of every pass, so their edges fall in the gaps
+# between candidates and the tile margins cost no fill
 def tile_size(pattern_list):
     size = []
     for axis in (2, 3):
@@ -282,6 +283,10 @@ def check_pattern(name, pattern_list, space):
             fail("%s pattern %s keeps less than %.2f um between shapes" % (name, pattern, space))
 
 
+# The processor keeps references to its input regions, not copies
+kept = []
+
+
 def gds_input(processor, name, number, datatypes):
     # The partitions' own shapes stay out of the top's fill inputs, which the
     # band around their outlines keeps clear anyway
@@ -297,7 +302,8 @@ def gds_input(processor, name, number, datatypes):
         processor.input(names[-1], iterator)
     if not names:
         names.append("%s_none" % name)
-        processor.input(names[-1], pya.Region())
+        kept.append(pya.Region())
+        processor.input(names[-1], kept[-1])
     return "(" + " + ".join(names) + ")"
 
 
@@ -310,7 +316,7 @@ class Sum(pya.TileOutputReceiver):
 
 
 def density(regions):
-    # Merged area of each (number, datatypes) group over the whole level, in um2
+    # Share of the level's outline that each group of layers covers, merged
     processor = pya.TilingProcessor()
     processor.threads = threads
     processor.dbu = dbu
@@ -409,7 +415,6 @@ for name, number in metal_layers.items():
     processor.input("supply", supply)
     processor.input("clock", clock)
     processor.input("area", area)
-    # The processor keeps references to its input regions, not copies
     grids = [candidates(pattern, outline) for pattern in pattern_list]
     for count, grid in enumerate(grids):
         processor.input("pass%d" % count, grid)
@@ -566,6 +571,6 @@ for name, number in all_layers.items():
 
 fill_layout.write(fill_path, write_options)
 layout.write(out_path, write_options)
-print("fill: %s and %s written, level %s, %s, density %.0f s, total %.0f s" % (
-    out_path, fill_path, level, threads_note, density_time, time.time() - started))
+print("fill: %s and %s written, level %s, %d threads, density %.0f s, total %.0f s" % (
+    out_path, fill_path, level, threads, density_time, time.time() - started))
 sys.stdout.flush()
