@@ -48,7 +48,8 @@ patterns = dict(settings["pattern"])
 patterns.update(settings.get("pattern_" + level, {}))
 slabs = settings.get("slab", {})
 
-# Kit rules, from the SG13G2 layout rules
+# Kit rules, from the SG13G2 layout rules. The two fill-to-fill spaces are the
+# kit's rule table values (0.6 and 1.0 um), wider than its decks check (0.42 um).
 rules = {
     "MFil.b": 0.6,     # Metal(n):filler space
     "MFil.c": 0.42,    # Metal(n):filler space to Metal(n)
