@@ -163,11 +163,11 @@ def main():
     parser.add_argument("--after", nargs=2, metavar=("PARTITION", "TOP"), required=True,
                         help="sign-off's runs of the copies")
     parser.add_argument("--checks", nargs=2, metavar=("BEFORE", "AFTER"), required=True,
-                        help="own checks on the unfilled and on these copies")
+                        help="own checks on sign-off's release runs and on the copies' runs")
     parser.add_argument("--classes", nargs=2, metavar=("BEFORE", "AFTER"), required=True,
-                        help="timing classes of the unfilled copies and of these")
+                        help="timing classes on the same runs")
     parser.add_argument("--traffic", nargs=4, metavar=("PARTITION", "TOP", "PARTITION_AFTER", "TOP_AFTER"),
-                        required=True, help="sign-off's traffic runs of the release and of the copies")
+                        required=True, help="sign-off's traffic runs of the unfilled copies and of these")
     parser.add_argument("--rules", required=True)
     parser.add_argument("--margin", type=float, default=0.25, help="setup slack every level must keep, ns")
     parser.add_argument("--tolerance", type=float, default=0.005,
@@ -195,7 +195,7 @@ def main():
 
     # Figures of each level
     rows = []
-    for level, ((_, old, _, _), (run, new, statuses, goals)) in runs.items():
+    for level, ((_, old, _, _), (_, new, statuses, goals)) in runs.items():
         for name, value in new.items():
             difference = value - old[name]
             relative = difference / old[name] if old[name] else 0.0
@@ -246,6 +246,8 @@ def main():
     for name, (status, value, limit, where) in drop[1].items():
         old = drop[0][name][1]
         verdict = "ok" if status == "pass" and value <= limit else f"over {limit}%"
+        if args.kind == "unfilled" and value != old:
+            verdict = "apart from the release"
         if verdict != "ok":
             misses.append(f"drop {name}: {value}% at {where}, limit {limit}%")
         rows.append(["drop", f"{name} (limit {limit}%)", f"{old:.2f}", f"{value:.2f}", f"{value - old:+.2f}", "",
