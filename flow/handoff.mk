@@ -13,42 +13,80 @@ HANDOFF_SCRIPTS := flow/handoff/views.tcl flow/handoff/sdc.tcl flow/handoff/netl
 # uncertainty.
 HANDOFF_TOLERANCE ?= 5
 
-# $(call handoff_session,SCRIPT,LOG,ENVIRONMENT) runs one layout session and
-# shows the log's tail if it fails
-handoff_session = { $(3) $(PNR) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }; }
+# $(call handoff_session,SCRIPT,LOG,ENVIRONMENT[,COMMAND]) runs one layout
+# session, or one of COMMAND, and shows the log's tail if it fails
+handoff_session = { $(3) $(or $(4),$(PNR)) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }; }
+
+# Views with fill. The flow's extraction reads the DEF, which holds no fill,
+# so the parasitics of each level come from a copy of its DEF that carries
+# the fill as VSS shapes, and the Liberty, SDC and SPEF are written from them.
+HANDOFF_COPY_TARGET ?= fill-rc-copies
+HANDOFF_COPY_ec_partition ?= $(BUILD)/fill_rc/partition.fill
+HANDOFF_COPY_gangkhar_ec ?= $(BUILD)/fill_rc/top.fill
+HANDOFF_EXTRACTION_DIR = $(BUILD)/handoff/extraction
+HANDOFF_SPEF_ec_partition = $(HANDOFF_EXTRACTION_DIR)/ec_partition/parasitics/final
+HANDOFF_SPEF_gangkhar_ec = $(HANDOFF_EXTRACTION_DIR)/gangkhar_ec/parasitics/final
+
+# The flow's own extraction on each copy. The top's session reads the
+# partition's LEF from the abstract folder beside the DEF.
+.PHONY: handoff-extraction
+handoff-extraction: $(HANDOFF_COPY_TARGET) partition-final top-final
+	$(call once,handoff-extraction,$(HANDOFF_COPY_ec_partition)/final.def $(HANDOFF_COPY_gangkhar_ec)/final.def \
+	    $(PART_PARASITICS_INPUTS) $(TOP_PARASITICS_INPUTS),$(HANDOFF_SPEF_ec_partition)_fast.spef $(HANDOFF_SPEF_gangkhar_ec)_fast.spef,\
+	rm -rf $(HANDOFF_EXTRACTION_DIR) && mkdir -p $(HANDOFF_EXTRACTION_DIR)/ec_partition $(HANDOFF_EXTRACTION_DIR)/gangkhar_ec && \
+	ln -s $(abspath $(HANDOFF_COPY_ec_partition))/final.def $(HANDOFF_EXTRACTION_DIR)/ec_partition/final.def && \
+	ln -s $(abspath $(HANDOFF_COPY_gangkhar_ec))/final.def $(HANDOFF_EXTRACTION_DIR)/gangkhar_ec/final.def && \
+	ln -s $(abspath $(TOP_DIR))/abstract $(HANDOFF_EXTRACTION_DIR)/gangkhar_ec/abstract && \
+	$(call handoff_session,flow/partition/parasitics.tcl,$(HANDOFF_EXTRACTION_DIR)/ec_partition.log,\
+	    PART_BUILD=$(abspath $(HANDOFF_EXTRACTION_DIR))/ec_partition PART_STAGE=final,$(OPENROAD) -no_init -threads $(THREADS) -exit) && \
+	$(call handoff_session,flow/top/parasitics.tcl,$(HANDOFF_EXTRACTION_DIR)/gangkhar_ec.log,\
+	    TOP_BUILD_DIR=$(abspath $(HANDOFF_EXTRACTION_DIR))/gangkhar_ec STAGE=final,$(OPENROAD) -no_init -threads $(THREADS) -exit) && \
+	grep -h '^parasitics:' $(HANDOFF_EXTRACTION_DIR)/*.log)
+
+# Both grades get their own SDC: LEVEL_MODE_CORNER.sdc at the standard
+# grade's period and LEVEL_150_MODE_CORNER.sdc at the fast grade's
+HANDOFF_GRADES := standard fast
+HANDOFF_PERIOD_standard := $(call design_period,designs/gangkhar_ec.json)
+HANDOFF_PERIOD_fast := $(LAYOUT_PERIOD_NS)
+HANDOFF_SUFFIX_standard :=
+HANDOFF_SUFFIX_fast := _150
+HANDOFF_GRADE_DESIGNS := designs/gangkhar_ec.json designs/gangkhar_ec_150.json designs/ec_partition.json designs/ec_partition_150.json
 
 # $(call handoff_sdc,LEVEL,DIR,DATABASE,SPEF_PREFIX,ENVIRONMENT) writes the SDC
-# of every mode at every corner, the port budgets resolved against the routed
-# clock tree of that corner
-handoff_sdc = for mode in $(HANDOFF_MODES); do \
+# of every grade, mode and corner, the port budgets resolved against the
+# routed clock tree of that corner
+handoff_sdc = { $(foreach grade,$(HANDOFF_GRADES),\
+    for mode in $(HANDOFF_MODES); do \
         for corner in $(HANDOFF_CORNERS); do \
-            $(call handoff_session,flow/handoff/sdc.tcl,$(2)/logs/sdc_$${mode}_$$corner.log,\
-                DATABASE=$(abspath $(3)) CORNER=$$corner SPEF=$(abspath $(4))_$$corner.spef \
-                MODE_SDC=$(abspath constraints/$(1)_$$mode.sdc) OUT_SDC=$(abspath $(2))/$(1)_$${mode}_$$corner.sdc $(5)); \
+            $(call handoff_session,flow/handoff/sdc.tcl,$(2)/logs/sdc$(HANDOFF_SUFFIX_$(grade))_$${mode}_$$corner.log,\
+                CORE_PERIOD_NS=$(HANDOFF_PERIOD_$(grade)) DATABASE=$(abspath $(3)) CORNER=$$corner SPEF=$(abspath $(4))_$$corner.spef \
+                MODE_SDC=$(abspath constraints/$(1)_$$mode.sdc) \
+                OUT_SDC=$(abspath $(2))/$(1)$(HANDOFF_SUFFIX_$(grade))_$${mode}_$$corner.sdc $(5)); \
         done; \
-    done
+    done;) }
 
 # Partition: GDS, netlists, LEF, Liberty and parasitics per corner, SDC per
-# mode and corner, IR maps. Its Liberty is written at the layout period, as
-# the copy that the top was built and signed off with.
-HANDOFF_PART_INPUTS = $(PART_DIR)/final.odb $(PART_DIR)/final.gds $(PART_DIR)/final.v $(PART_CORNER_SPEF) \
-    constraints/ec_partition.sdc constraints/ec_partition_views.sdc $(CORE_PERIOD_FILE) $(LAYOUT_PERIOD_FILE) \
+# grade, mode and corner, IR maps. Its Liberty is written at the layout
+# period, as the top's abstract is, and serves both grades (handoff-check).
+HANDOFF_PART_INPUTS = $(PART_DIR)/final.odb $(PART_DIR)/final.gds $(PART_DIR)/final.v \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SPEF_ec_partition)_$(corner).spef) \
+    constraints/ec_partition.sdc constraints/ec_partition_views.sdc $(HANDOFF_GRADE_DESIGNS) $(LAYOUT_PERIOD_FILE) \
     $(foreach mode,$(HANDOFF_MODES),constraints/ec_partition_$(mode).sdc) \
-    flow/top/abstract_lef.tcl flow/top/abstract_timing.tcl flow/top/settings.tcl $(HANDOFF_SCRIPTS) \
+    flow/top/abstract_lef.tcl flow/top/settings.tcl flow/handoff/partition_timing.tcl $(HANDOFF_SCRIPTS) \
     $(IR_MAP_DIR)/ec_partition_VDD.png $(IR_MAP_DIR)/ec_partition_VSS.png
 
 .PHONY: partition-handoff top-handoff handoff-check equiv-routed-top
-partition-handoff: partition-gds partition-final-parasitics ir-maps
-	$(call once,partition-handoff,$(HANDOFF_PART_INPUTS),$(HANDOFF_PART_DIR)/ec_partition.gds $(HANDOFF_PART_DIR)/ec_partition_capture_fast.sdc,\
+partition-handoff: partition-gds handoff-extraction ir-maps
+	$(call once,partition-handoff,$(HANDOFF_PART_INPUTS),$(HANDOFF_PART_DIR)/ec_partition.gds $(HANDOFF_PART_DIR)/ec_partition_150_capture_fast.sdc,\
 	rm -rf $(HANDOFF_PART_DIR) && mkdir -p $(HANDOFF_PART_DIR)/logs && \
 	$(call handoff_session,flow/top/abstract_lef.tcl,$(HANDOFF_PART_DIR)/logs/lef.log,\
 	    ABSTRACT_DIR=$(abspath $(HANDOFF_PART_DIR)) PARTITION_DB=$(abspath $(PART_DIR)/final.odb)) && \
 	for corner in $(HANDOFF_CORNERS); do \
-	    $(call handoff_session,flow/top/abstract_timing.tcl,$(HANDOFF_PART_DIR)/logs/lib_$$corner.log,\
-	        $(LAYOUT_ENV) CORNER=$$corner ABSTRACT_DIR=$(abspath $(HANDOFF_PART_DIR)) PARTITION_DB=$(abspath $(PART_DIR)/final.odb) \
-	        PARTITION_ABSTRACT_SDC=$(abspath constraints/ec_partition_views.sdc)); \
+	    $(call handoff_session,flow/handoff/partition_timing.tcl,$(HANDOFF_PART_DIR)/logs/lib_$$corner.log,\
+	        $(LAYOUT_ENV) CORNER=$$corner DATABASE=$(abspath $(PART_DIR)/final.odb) SPEF=$(abspath $(HANDOFF_SPEF_ec_partition))_$$corner.spef \
+	        VIEWS_SDC=$(abspath constraints/ec_partition_views.sdc) OUT_LIBERTY=$(abspath $(HANDOFF_PART_DIR))/ec_partition_$$corner.lib); \
 	done && \
-	$(call handoff_sdc,ec_partition,$(HANDOFF_PART_DIR),$(PART_DIR)/final.odb,$(PART_DIR)/parasitics/final) && \
+	$(call handoff_sdc,ec_partition,$(HANDOFF_PART_DIR),$(PART_DIR)/final.odb,$(HANDOFF_SPEF_ec_partition)) && \
 	$(call handoff_session,flow/handoff/netlist.tcl,$(HANDOFF_PART_DIR)/logs/netlist.log,\
 	    DATABASE=$(abspath $(PART_DIR)/final.odb) OUT_NETLIST=$(abspath $(HANDOFF_PART_DIR))/ec_partition_supply.v) && \
 	$(call handoff_session,flow/handoff/spares.tcl,$(HANDOFF_PART_DIR)/logs/spares.log,\
@@ -56,7 +94,7 @@ partition-handoff: partition-gds partition-final-parasitics ir-maps
 	cp $(PART_DIR)/final.gds $(HANDOFF_PART_DIR)/ec_partition.gds && \
 	cp $(PART_DIR)/final.v $(HANDOFF_PART_DIR)/ec_partition.v && \
 	for corner in $(HANDOFF_CORNERS); do \
-	    cp $(PART_DIR)/parasitics/final_$$corner.spef $(HANDOFF_PART_DIR)/ec_partition_$$corner.spef; \
+	    cp $(HANDOFF_SPEF_ec_partition)_$$corner.spef $(HANDOFF_PART_DIR)/ec_partition_$$corner.spef; \
 	done && \
 	cp $(IR_MAP_DIR)/ec_partition_VDD.png $(IR_MAP_DIR)/ec_partition_VSS.png $(HANDOFF_PART_DIR)/ && \
 	rm -rf $(HANDOFF_PART_DIR)/logs && ls $(HANDOFF_PART_DIR))
@@ -71,27 +109,28 @@ HANDOFF_TOP_EQUIV_DIR ?= $(BUILD)/equiv/gangkhar_ec_routed
 
 # Strip: the same views, its LEF with the TopMetal2 taps and its Liberty from
 # constraints without drivers or derates. The strip's SDC and Liberty read the
-# partition's handed-off Liberty.
+# partition's handed-off Liberty. The strip's Liberty is written at the layout
+# period and serves both grades (handoff-check).
 HANDOFF_TOP_INPUTS = $(HANDOFF_TOP_LAYOUT)/final.odb $(HANDOFF_TOP_LAYOUT)/final.gds $(HANDOFF_TOP_LAYOUT)/final.v \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_LAYOUT)/parasitics/final_$(corner).spef \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SPEF_gangkhar_ec)_$(corner).spef \
         $(HANDOFF_PART_DIR)/ec_partition_$(corner).lib) \
-    constraints/gangkhar_ec.sdc constraints/gangkhar_ec_views.sdc $(CORE_PERIOD_FILE) \
+    constraints/gangkhar_ec.sdc constraints/gangkhar_ec_views.sdc $(HANDOFF_GRADE_DESIGNS) $(LAYOUT_PERIOD_FILE) \
     $(foreach mode,$(HANDOFF_MODES),constraints/gangkhar_ec_$(mode).sdc) \
     $(HANDOFF_SCRIPTS) flow/handoff/strip_lef.tcl flow/handoff/strip_timing.tcl \
     $(IR_MAP_DIR)/gangkhar_ec_VDD.png $(IR_MAP_DIR)/gangkhar_ec_VSS.png
 
-top-handoff: $(HANDOFF_TOP_STAGES) partition-handoff ir-maps
-	$(call once,top-handoff,$(HANDOFF_TOP_INPUTS),$(HANDOFF_TOP_DIR)/gangkhar_ec.gds $(HANDOFF_TOP_DIR)/gangkhar_ec_capture_fast.sdc,\
+top-handoff: $(HANDOFF_TOP_STAGES) partition-handoff handoff-extraction ir-maps
+	$(call once,top-handoff,$(HANDOFF_TOP_INPUTS),$(HANDOFF_TOP_DIR)/gangkhar_ec.gds $(HANDOFF_TOP_DIR)/gangkhar_ec_150_capture_fast.sdc,\
 	rm -rf $(HANDOFF_TOP_DIR) && mkdir -p $(HANDOFF_TOP_DIR)/logs && \
 	$(call handoff_session,flow/handoff/strip_lef.tcl,$(HANDOFF_TOP_DIR)/logs/lef.log,\
 	    DATABASE=$(abspath $(HANDOFF_TOP_LAYOUT)/final.odb) OUT_LEF=$(abspath $(HANDOFF_TOP_DIR))/gangkhar_ec.lef) && \
 	for corner in $(HANDOFF_CORNERS); do \
 	    $(call handoff_session,flow/handoff/strip_timing.tcl,$(HANDOFF_TOP_DIR)/logs/lib_$$corner.log,\
-	        DATABASE=$(abspath $(HANDOFF_TOP_LAYOUT)/final.odb) CORNER=$$corner SPEF=$(abspath $(HANDOFF_TOP_LAYOUT))/parasitics/final_$$corner.spef \
+	        $(LAYOUT_ENV) DATABASE=$(abspath $(HANDOFF_TOP_LAYOUT)/final.odb) CORNER=$$corner SPEF=$(abspath $(HANDOFF_SPEF_gangkhar_ec))_$$corner.spef \
 	        PARTITION_LIBERTY=$(abspath $(HANDOFF_PART_DIR))/ec_partition_$$corner.lib \
 	        VIEWS_SDC=$(abspath constraints/gangkhar_ec_views.sdc) OUT_LIBERTY=$(abspath $(HANDOFF_TOP_DIR))/gangkhar_ec_$$corner.lib); \
 	done && \
-	$(call handoff_sdc,gangkhar_ec,$(HANDOFF_TOP_DIR),$(HANDOFF_TOP_LAYOUT)/final.odb,$(HANDOFF_TOP_LAYOUT)/parasitics/final,\
+	$(call handoff_sdc,gangkhar_ec,$(HANDOFF_TOP_DIR),$(HANDOFF_TOP_LAYOUT)/final.odb,$(HANDOFF_SPEF_gangkhar_ec),\
 	    PARTITION_LIBERTY=$(abspath $(HANDOFF_PART_DIR))/ec_partition_$$corner.lib) && \
 	$(call handoff_session,flow/handoff/netlist.tcl,$(HANDOFF_TOP_DIR)/logs/netlist.log,\
 	    DATABASE=$(abspath $(HANDOFF_TOP_LAYOUT)/final.odb) OUT_NETLIST=$(abspath $(HANDOFF_TOP_DIR))/gangkhar_ec_supply.v) && \
@@ -100,7 +139,7 @@ top-handoff: $(HANDOFF_TOP_STAGES) partition-handoff ir-maps
 	cp $(HANDOFF_TOP_LAYOUT)/final.gds $(HANDOFF_TOP_DIR)/gangkhar_ec.gds && \
 	cp $(HANDOFF_TOP_LAYOUT)/final.v $(HANDOFF_TOP_DIR)/gangkhar_ec.v && \
 	for corner in $(HANDOFF_CORNERS); do \
-	    cp $(HANDOFF_TOP_LAYOUT)/parasitics/final_$$corner.spef $(HANDOFF_TOP_DIR)/gangkhar_ec_$$corner.spef; \
+	    cp $(HANDOFF_SPEF_gangkhar_ec)_$$corner.spef $(HANDOFF_TOP_DIR)/gangkhar_ec_$$corner.spef; \
 	done && \
 	cp $(IR_MAP_DIR)/gangkhar_ec_VDD.png $(IR_MAP_DIR)/gangkhar_ec_VSS.png $(HANDOFF_TOP_DIR)/ && \
 	rm -rf $(HANDOFF_TOP_DIR)/logs && ls $(HANDOFF_TOP_DIR))
@@ -117,8 +156,6 @@ HANDOFF_LEFS_gangkhar_ec = $(abspath $(HANDOFF_PART_DIR))/ec_partition.lef
 HANDOFF_LIBERTY_gangkhar_ec = $(abspath $(HANDOFF_PART_DIR))/ec_partition_$$corner.lib
 HANDOFF_LAYOUT_ec_partition = $(PART_DIR)/final.def
 HANDOFF_LAYOUT_gangkhar_ec = $(HANDOFF_TOP_LAYOUT)/final.def
-HANDOFF_SIGNOFF_ec_partition = $(BUILD)/signoff/ec_partition
-HANDOFF_SIGNOFF_gangkhar_ec = $(HANDOFF_TOP_SIGNOFF)
 HANDOFF_DIR_ec_partition = $(HANDOFF_PART_DIR)
 HANDOFF_DIR_gangkhar_ec = $(HANDOFF_TOP_DIR)
 HANDOFF_ARCS_ec_partition = flow/handoff/arcs.tcl
@@ -135,20 +172,45 @@ HANDOFF_ARCS_gangkhar_ec = flow/handoff/strip_arcs.tcl
 HANDOFF_PESSIMISM_ec_partition = $(HANDOFF_TOLERANCE)
 HANDOFF_PESSIMISM_gangkhar_ec = 15
 
-# $(call handoff_readback,LEVEL,DIR) times the level's views in every mode and
-# corner and holds each against sign-off's latest run
-handoff_readback = for mode in $(HANDOFF_MODES); do \
+# Timing with fill: sign-off's slack groups on each level's filled copy at
+# both grades, the strip with the partition's handed-off views, in
+# build/signoff/LEVEL.handoff and LEVEL_150.handoff. A run whose slack fails
+# still serves as the reference, and the read-back shows its figures.
+handoff_reference = $(BUILD)/signoff/$(1)$(2).handoff
+HANDOFF_REFERENCE_INPUTS = $(HANDOFF_COPY_ec_partition)/final.def $(HANDOFF_COPY_gangkhar_ec)/final.def \
+    $(HANDOFF_PART_DIR)/ec_partition.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PART_DIR)/ec_partition_$(corner).lib) \
+    $(wildcard signoff/ec_partition*.toml signoff/gangkhar_ec*.toml constraints/*.sdc) $(HANDOFF_GRADE_DESIGNS)
+
+# $(call handoff_signoff,CONFIG,OUT,OPTIONS)
+handoff_signoff = signoff run $(1) --only slack -j $(THREADS) $(3) --out $(2) > $(2).log 2>&1 || true; \
+    [ -s $(2)/report.json ] || { tail -20 $(2).log; exit 1; }; \
+    grep -E '^(PASS|FAIL|figures)' $(2).log | sed 's|^|$(notdir $(2)): |'
+
+.PHONY: handoff-reference
+handoff-reference: partition-handoff handoff-extraction
+	$(call once,handoff-reference,$(HANDOFF_REFERENCE_INPUTS),$(call handoff_reference,gangkhar_ec,_150)/report.json,\
+	{ $(foreach grade,$(HANDOFF_GRADES),\
+	    $(call handoff_signoff,signoff/ec_partition$(HANDOFF_SUFFIX_$(grade)).toml,\
+	        $(call handoff_reference,ec_partition,$(HANDOFF_SUFFIX_$(grade))),-D layout=$(HANDOFF_COPY_ec_partition)/final); \
+	    $(call handoff_signoff,signoff/gangkhar_ec$(HANDOFF_SUFFIX_$(grade)).toml,\
+	        $(call handoff_reference,gangkhar_ec,$(HANDOFF_SUFFIX_$(grade))),\
+	        -D layout=$(HANDOFF_COPY_gangkhar_ec)/final -D partition_views=$(HANDOFF_PART_DIR));) })
+
+# $(call handoff_readback,LEVEL,DIR) times the level's views in every grade,
+# mode and corner and holds each against sign-off's timing with fill
+handoff_readback = { $(foreach grade,$(HANDOFF_GRADES),\
+    for mode in $(HANDOFF_MODES); do \
         for corner in $(HANDOFF_CORNERS); do \
-            log=$(HANDOFF_CHECK_DIR)/timing_$(1)_$${mode}_$$corner.log; \
+            log=$(HANDOFF_CHECK_DIR)/timing_$(1)$(HANDOFF_SUFFIX_$(grade))_$${mode}_$$corner.log; \
             CORNER=$$corner DESIGN=$(1) NETLIST=$(abspath $(2))/$(1).v SPEF=$(abspath $(2))/$(1)_$$corner.spef \
-            SDC=$(abspath $(2))/$(1)_$${mode}_$$corner.sdc \
+            SDC=$(abspath $(2))/$(1)$(HANDOFF_SUFFIX_$(grade))_$${mode}_$$corner.sdc \
             BLOCK_LEFS="$(HANDOFF_LEFS_$(1))" BLOCK_LIBERTY="$(HANDOFF_LIBERTY_$(1))" \
                 $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/handoff/timing.tcl > $$log 2>&1 || true; \
-            $(HANDOFF_CHECK) timing --level $(1) --mode $$mode --corner $$corner --log $$log \
-                --report $(HANDOFF_SIGNOFF_$(1))/report.json --layout $(HANDOFF_LAYOUT_$(1)) \
-                --tolerance $(HANDOFF_TOLERANCE) >> $$results || status=1; \
+            $(HANDOFF_CHECK) timing --level $(1)$(HANDOFF_SUFFIX_$(grade)) --mode $$mode --corner $$corner --log $$log \
+                --report $(call handoff_reference,$(1),$(HANDOFF_SUFFIX_$(grade)))/report.json \
+                --layout $(HANDOFF_COPY_$(1))/final.def --tolerance $(HANDOFF_TOLERANCE) >> $$results || status=1; \
         done; \
-    done
+    done;) }
 
 # $(call handoff_equiv,LEVEL,TARGET,WORK_DIR,NETLIST,PROVEN) proves a level's
 # routed netlist equal to the RTL and holds the handed-off copy to it. A proof
@@ -183,7 +245,22 @@ handoff_abstract = $(HANDOFF_CHECK) lef --lef $(2)/$(1).lef --macro $(1) --layou
     $(HANDOFF_CHECK) supply --level $(1) --log $(HANDOFF_CHECK_DIR)/supply_$(1).log --layout $(HANDOFF_LAYOUT_$(1)) \
         >> $$results || status=1
 
-handoff-check: handoff
+# $(call handoff_liberty,LEVEL,SCRIPT,SPEF_PREFIX,OUT,ENVIRONMENT) writes a
+# level's Liberty again at $$corner, or an empty file if the session fails
+handoff_liberty = $(5) CORNER=$$corner SPEF=$(abspath $(3))_$$corner.spef OUT_LIBERTY=$(abspath $(4)) \
+    VIEWS_SDC=$(abspath constraints/$(1)_views.sdc) $(PNR) $(2) > $(patsubst %.lib,%.log,$(4)) 2>&1 || : > $(4)
+
+# Each level's Liberty, written at the layout period, is read back against
+# one written at the standard grade's. The two differ only where a figure
+# taken from the period rounds the other way in its last digit (ns).
+HANDOFF_GRADE_ROUNDING := 0.0001
+
+# The fill the handed-off GDS must hold: every shape of the level's fill
+# stage, none on TopMetal2
+HANDOFF_FILL_ec_partition ?= $(PART_DIR)/fill.gds
+HANDOFF_FILL_gangkhar_ec ?= $(HANDOFF_TOP_LAYOUT)/fill.gds
+
+handoff-check: handoff handoff-reference
 	@rm -rf $(HANDOFF_CHECK_DIR) && mkdir -p $(HANDOFF_CHECK_DIR)
 	@results=$(HANDOFF_CHECK_DIR)/results.txt; status=0; : > $$results; \
 	$(call handoff_readback,ec_partition,$(HANDOFF_PART_DIR)); \
@@ -201,12 +278,26 @@ handoff-check: handoff
 	for corner in $(HANDOFF_CORNERS); do \
 	    $(call handoff_arcs,ec_partition,$(HANDOFF_PART_DIR)/ec_partition_$$corner.lib,\
 	        $(HANDOFF_CHECK_DIR)/arcs_ec_partition_$$corner.txt) >> $$results || status=1; \
+	    $(call handoff_liberty,ec_partition,flow/handoff/partition_timing.tcl,$(PART_DIR)/parasitics/final,\
+	        $(HANDOFF_CHECK_DIR)/ec_partition_unfilled_$$corner.lib,$(LAYOUT_ENV) DATABASE=$(abspath $(PART_DIR)/final.odb)); \
 	    $(HANDOFF_CHECK) same --view "ec_partition $$corner Liberty of the top" \
-	        $(HANDOFF_PART_DIR)/ec_partition_$$corner.lib $(TOP_DIR)/abstract/ec_partition_$$corner.lib \
+	        $(HANDOFF_CHECK_DIR)/ec_partition_unfilled_$$corner.lib $(TOP_DIR)/abstract/ec_partition_$$corner.lib \
+	        >> $$results || status=1; \
+	    $(call handoff_liberty,ec_partition,flow/handoff/partition_timing.tcl,$(HANDOFF_SPEF_ec_partition),\
+	        $(HANDOFF_CHECK_DIR)/ec_partition_standard_$$corner.lib,CORE_PERIOD_NS=$(HANDOFF_PERIOD_standard) \
+	        DATABASE=$(abspath $(PART_DIR)/final.odb)); \
+	    $(HANDOFF_CHECK) alike --view "ec_partition $$corner Liberty of both grades" --within $(HANDOFF_GRADE_ROUNDING) \
+	        $(HANDOFF_CHECK_DIR)/ec_partition_standard_$$corner.lib $(HANDOFF_PART_DIR)/ec_partition_$$corner.lib \
 	        >> $$results || status=1; \
 	done; \
 	for corner in $(HANDOFF_CORNERS); do \
 	    $(HANDOFF_CHECK) liberty --cell gangkhar_ec --corner $$corner --liberty $(HANDOFF_TOP_DIR)/gangkhar_ec_$$corner.lib \
+	        >> $$results || status=1; \
+	    $(call handoff_liberty,gangkhar_ec,flow/handoff/strip_timing.tcl,$(HANDOFF_SPEF_gangkhar_ec),\
+	        $(HANDOFF_CHECK_DIR)/gangkhar_ec_standard_$$corner.lib,CORE_PERIOD_NS=$(HANDOFF_PERIOD_standard) \
+	        DATABASE=$(abspath $(HANDOFF_TOP_LAYOUT)/final.odb) PARTITION_LIBERTY=$(abspath $(HANDOFF_PART_DIR))/ec_partition_$$corner.lib); \
+	    $(HANDOFF_CHECK) alike --view "gangkhar_ec $$corner Liberty of both grades" --within $(HANDOFF_GRADE_ROUNDING) \
+	        $(HANDOFF_CHECK_DIR)/gangkhar_ec_standard_$$corner.lib $(HANDOFF_TOP_DIR)/gangkhar_ec_$$corner.lib \
 	        >> $$results || status=1; \
 	    $(call handoff_arcs,gangkhar_ec,$(HANDOFF_TOP_DIR)/gangkhar_ec_$$corner.lib,\
 	        $(HANDOFF_CHECK_DIR)/arcs_gangkhar_ec_$$corner.txt) >> $$results || status=1; \
@@ -215,6 +306,11 @@ handoff-check: handoff
 	    --source $(PART_DIR)/final.gds --report $(BUILD)/signoff/ec_partition/report.json >> $$results || status=1; \
 	$(HANDOFF_CHECK) signed --view "gangkhar_ec GDS" --file $(HANDOFF_TOP_DIR)/gangkhar_ec.gds \
 	    --source $(HANDOFF_TOP_LAYOUT)/final.gds --report $(HANDOFF_TOP_SIGNOFF)/report.json >> $$results || status=1; \
+	for level in ec_partition gangkhar_ec; do \
+	    $(HANDOFF_CHECK) fill --view "$$level GDS fill" --gds $(BUILD)/handoff/$$level/$$level.gds --cell $$level \
+	        --fill $$([ $$level = ec_partition ] && echo $(HANDOFF_FILL_ec_partition) || echo $(HANDOFF_FILL_gangkhar_ec)) \
+	        >> $$results || status=1; \
+	done; \
 	for level in ec_partition gangkhar_ec; do \
 	    for net in VDD VSS; do \
 	        $(HANDOFF_CHECK) picture --view "$$level $$net IR map" --file $(BUILD)/handoff/$$level/$${level}_$$net.png \
@@ -304,3 +400,4 @@ handoff-clocks: handoff
 	    done; \
 	done
 	@cat $(BUILD)/handoff/clocks.txt
+

@@ -459,6 +459,113 @@ def same(args):
                   first == second)
 
 
+# Change of a level's routed timing from one extraction to another: its port
+# arcs, as the arcs scripts measure them, and its clock arrivals, as
+# clock_latency.tcl prints them
+
+def clock_arrivals(path):
+    found = {}
+    for match in re.finditer(r"^clock (\S+) \S+ (\S+): (\d+) pins, arrival (\S+) to (\S+) ns", read_text(path), re.M):
+        clock, group, _, earliest, latest = match.groups()
+        found[clock, group] = (float(earliest), float(latest))
+    return found
+
+
+def change(args):
+    before = read_arcs(args.before_arcs, args.clock)
+    after = read_arcs(args.after_arcs, args.clock)
+    if not before or not after:
+        print(f"{args.level} {args.corner}: no arcs in {args.before_arcs if not before else args.after_arcs}")
+        return 1
+    kinds = {"input": ("setup", "hold"), "output": ("latest clock to output", "earliest clock to output")}
+    gaps = {}
+    for key, (direction, figures) in after.items():
+        if key not in before:
+            continue
+        for kind, old, new in zip(kinds[direction], before[key][1], figures):
+            if "none" in (old, new):
+                continue
+            gaps.setdefault(kind, []).append(((float(new) - float(old)) * 1000, key[0]))
+    for kind, values in gaps.items():
+        low, high = min(values), max(values)
+        mean = sum(value for value, _ in values) / len(values)
+        print(f"{args.level} {args.corner} {kind}: {len(values)} arcs, {low[0]:+.1f} to {high[0]:+.1f} ps "
+              f"(mean {mean:+.1f}), largest at {max(values, key=lambda item: abs(item[0]))[1]}")
+    old_clocks = clock_arrivals(args.before_clocks)
+    new_clocks = clock_arrivals(args.after_clocks)
+    if not old_clocks or not new_clocks:
+        print(f"{args.level} {args.corner}: no clock arrivals in {args.before_clocks if not old_clocks else args.after_clocks}")
+        return 1
+    for key, (earliest, latest) in new_clocks.items():
+        if key not in old_clocks:
+            continue
+        old_earliest, old_latest = old_clocks[key]
+        print(f"{args.level} {args.corner} clock {key[0]} {key[1]}: {old_earliest:.3f} to {old_latest:.3f} ns before, "
+              f"{earliest:.3f} to {latest:.3f} ns after ({(earliest - old_earliest) * 1000:+.1f} and "
+              f"{(latest - old_latest) * 1000:+.1f} ps)")
+    return 0
+
+
+def alike(args):
+    """Two text files equal but for numbers that differ by at most --within."""
+    try:
+        first = re.split(r"([-+]?\d+\.?\d*(?:[eE][-+]?\d+)?)", open(args.first).read())
+        second = re.split(r"([-+]?\d+\.?\d*(?:[eE][-+]?\d+)?)", open(args.second).read())
+    except OSError as error:
+        return result(args.view, f"can't be read: {error}", False)
+    if len(first) != len(second) or first[0::2] != second[0::2]:
+        return result(args.view, f"{args.first} and {args.second} differ in more than numbers", False)
+    gaps = [abs(float(a) - float(b)) for a, b in zip(first[1::2], second[1::2]) if a != b]
+    largest = max(gaps, default=0.0)
+    figure = f"{len(gaps)} of {len(first) // 2} numbers differ, the largest by {largest:g}"
+    return result(args.view, figure, largest <= args.within)
+
+
+# Fill datatype on each layer that carries fill, and TopMetal2, which never does
+FILL_DATATYPE = 22
+FILL_LAYERS = {"Activ": 1, "GatPoly": 5, "Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50,
+               "Metal5": 67, "TopMetal1": 126, "TopMetal2": 134}
+
+
+def fill_shapes(path, cell_name):
+    """Fill of each layer in the cell itself, as a region, and its shape count."""
+    import klayout.db as db
+    layout = db.Layout()
+    layout.read(path)
+    cell = layout.cell(cell_name)
+    if cell is None:
+        raise ValueError(f"no cell {cell_name} in {path}")
+    found = {}
+    for name, number in FILL_LAYERS.items():
+        index = layout.find_layer(number, FILL_DATATYPE)
+        shapes = db.Region() if index is None else db.Region(cell.shapes(index))
+        found[name] = (shapes, shapes.count())
+    return found
+
+
+def fill(args):
+    view = args.view
+    try:
+        found = fill_shapes(args.gds, args.cell)
+        made = fill_shapes(args.fill, args.cell)
+    except (OSError, RuntimeError, ValueError) as error:
+        return result(view, f"can't be read back: {error}", False)
+    layers = [name for name, (_, count) in made.items() if count]
+    problems = []
+    for name in layers:
+        differ = (found[name][0] ^ made[name][0]).count()
+        if differ:
+            problems.append(f"{name} {found[name][1]} shapes against {made[name][1]}, {differ} differ")
+    if found["TopMetal2"][1] or made["TopMetal2"][1]:
+        problems.append(f"TopMetal2 {found['TopMetal2'][1]}")
+    figure = "fill shapes " + (", ".join(f"{name} {found[name][1]}" for name in layers) or "none made")
+    if problems:
+        figure += f", against the fill stage: {'; '.join(problems)}"
+    else:
+        figure += ", as the fill stage made them"
+    return result(view, figure, bool(layers) and not problems)
+
+
 # The kit's Liberty limits every net to this fanout
 FANOUT_LIMIT = 8
 
@@ -639,6 +746,30 @@ def main():
     command.add_argument("--spares", required=True)
     command.add_argument("--layout", required=True)
     command.set_defaults(run=spares)
+
+    command = commands.add_parser("fill", help="a GDS holds the fill that its level's fill stage made")
+    command.add_argument("--view", required=True)
+    command.add_argument("--gds", required=True)
+    command.add_argument("--cell", required=True)
+    command.add_argument("--fill", required=True, help="the fill stage's GDS of fill shapes alone")
+    command.set_defaults(run=fill)
+
+    command = commands.add_parser("change", help="a level's port arcs and clock arrivals before and after")
+    command.add_argument("--level", required=True)
+    command.add_argument("--corner", required=True)
+    command.add_argument("--before-arcs", required=True)
+    command.add_argument("--after-arcs", required=True)
+    command.add_argument("--before-clocks", required=True)
+    command.add_argument("--after-clocks", required=True)
+    command.add_argument("--clock", default="core_clk", help="where the routed figures name no clock")
+    command.set_defaults(run=change)
+
+    command = commands.add_parser("alike", help="two files equal but for small differences in their numbers")
+    command.add_argument("--view", required=True)
+    command.add_argument("--within", type=float, required=True)
+    command.add_argument("first")
+    command.add_argument("second")
+    command.set_defaults(run=alike)
 
     command = commands.add_parser("same", help="two files byte for byte")
     command.add_argument("--view", required=True)
