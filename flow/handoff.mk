@@ -401,3 +401,75 @@ handoff-clocks: handoff
 	done
 	@cat $(BUILD)/handoff/clocks.txt
 
+# Change of each level's port arcs and clock arrivals with fill, at every
+# corner: the handed-off netlist timed on the flow's extraction of the
+# release DEF (with the top's partition Liberty) and on that of the filled
+# copy (with the handed-off one)
+HANDOFF_CHANGE_DIR = $(BUILD)/handoff/fill_change
+HANDOFF_UNFILLED_SPEF_ec_partition = $(PART_DIR)/parasitics/final
+HANDOFF_UNFILLED_SPEF_gangkhar_ec = $(HANDOFF_TOP_LAYOUT)/parasitics/final
+HANDOFF_UNFILLED_LIBERTY_gangkhar_ec = $(abspath $(TOP_DIR))/abstract/ec_partition_$$corner.lib
+
+# $(call handoff_timed,LEVEL,KIND,SPEF_PREFIX,PARTITION_LIBERTY) writes the
+# level's arcs and clock arrivals at $$corner to KIND_LEVEL_CORNER.txt and .log
+handoff_timed = CORNER=$$corner DESIGN=$(1) NETLIST=$(abspath $(HANDOFF_DIR_$(1)))/$(1).v SPEF=$(abspath $(3))_$$corner.spef \
+        BLOCK_LEFS="$(HANDOFF_LEFS_$(1))" BLOCK_LIBERTY="$(4)" VIEWS_SDC=$(abspath constraints/$(1)_views.sdc) \
+        OUT_ARCS=$(abspath $(HANDOFF_CHANGE_DIR))/arcs_$(2)_$(1)_$$corner.txt \
+        $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(HANDOFF_ARCS_$(1)) \
+        > $(HANDOFF_CHANGE_DIR)/arcs_$(2)_$(1)_$$corner.log 2>&1 || { tail -5 $(HANDOFF_CHANGE_DIR)/arcs_$(2)_$(1)_$$corner.log; exit 1; }; \
+    CORNER=$$corner DESIGN=$(1) NETLIST=$(abspath $(HANDOFF_DIR_$(1)))/$(1).v SPEF=$(abspath $(3))_$$corner.spef \
+        SDC=$(abspath $(HANDOFF_DIR_$(1)))/$(1)_func_$$corner.sdc BLOCK_LEFS="$(HANDOFF_LEFS_$(1))" BLOCK_LIBERTY="$(4)" \
+        $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/handoff/clock_latency.tcl \
+        > $(HANDOFF_CHANGE_DIR)/clocks_$(2)_$(1)_$$corner.log 2>&1 || { tail -5 $(HANDOFF_CHANGE_DIR)/clocks_$(2)_$(1)_$$corner.log; exit 1; }
+
+.PHONY: handoff-fill-change
+handoff-fill-change: handoff
+	@rm -rf $(HANDOFF_CHANGE_DIR) && mkdir -p $(HANDOFF_CHANGE_DIR)
+	@: > $(HANDOFF_CHANGE_DIR)/change.txt; \
+	for corner in $(HANDOFF_CORNERS); do \
+	    $(call handoff_timed,ec_partition,unfilled,$(HANDOFF_UNFILLED_SPEF_ec_partition),); \
+	    $(call handoff_timed,ec_partition,filled,$(HANDOFF_SPEF_ec_partition),); \
+	    $(call handoff_timed,gangkhar_ec,unfilled,$(HANDOFF_UNFILLED_SPEF_gangkhar_ec),$(HANDOFF_UNFILLED_LIBERTY_gangkhar_ec)); \
+	    $(call handoff_timed,gangkhar_ec,filled,$(HANDOFF_SPEF_gangkhar_ec),$(HANDOFF_LIBERTY_gangkhar_ec)); \
+	    for level in ec_partition gangkhar_ec; do \
+	        $(HANDOFF_CHECK) change --level $$level --corner $$corner \
+	            --before-arcs $(HANDOFF_CHANGE_DIR)/arcs_unfilled_$${level}_$$corner.txt \
+	            --after-arcs $(HANDOFF_CHANGE_DIR)/arcs_filled_$${level}_$$corner.txt \
+	            --before-clocks $(HANDOFF_CHANGE_DIR)/clocks_unfilled_$${level}_$$corner.log \
+	            --after-clocks $(HANDOFF_CHANGE_DIR)/clocks_filled_$${level}_$$corner.log >> $(HANDOFF_CHANGE_DIR)/change.txt; \
+	    done; \
+	done
+	@cat $(HANDOFF_CHANGE_DIR)/change.txt
+
+# Views written without fill, read back against the timing with fill, where
+# they must fail: each level's Liberty at the slow corner from the flow's
+# extraction of the release DEF, held to the arcs of its filled copy
+.PHONY: handoff-unfilled-fails
+handoff-unfilled-fails: handoff
+	@rm -rf $(HANDOFF_FAILS_DIR)/unfilled && mkdir -p $(HANDOFF_FAILS_DIR)/unfilled
+	@corner=slow; dir=$(HANDOFF_FAILS_DIR)/unfilled; \
+	$(call handoff_liberty,ec_partition,flow/handoff/partition_timing.tcl,$(HANDOFF_UNFILLED_SPEF_ec_partition),\
+	    $$dir/ec_partition_$$corner.lib,$(LAYOUT_ENV) DATABASE=$(abspath $(PART_DIR)/final.odb)); \
+	$(call handoff_liberty,gangkhar_ec,flow/handoff/strip_timing.tcl,$(HANDOFF_UNFILLED_SPEF_gangkhar_ec),\
+	    $$dir/gangkhar_ec_$$corner.lib,$(LAYOUT_ENV) DATABASE=$(abspath $(HANDOFF_TOP_LAYOUT)/final.odb) \
+	    PARTITION_LIBERTY=$(HANDOFF_UNFILLED_LIBERTY_gangkhar_ec)); \
+	$(foreach level,ec_partition gangkhar_ec,\
+	    [ -s $$dir/$(level)_$$corner.lib ] || { echo "no unfilled $(level) Liberty"; exit 1; }; \
+	    $(call handoff_arcs,$(level),$(HANDOFF_DIR_$(level))/$(level)_$$corner.lib,$$dir/arcs_$(level)_$$corner.txt) || \
+	        { echo "the $(level) arcs check failed the Liberty as handed off"; exit 1; }; \
+	    if $(HANDOFF_CHECK) arcs --cell $(level) --corner $$corner --liberty $$dir/$(level)_$$corner.lib \
+	        --arcs $$dir/arcs_$(level)_$$corner.txt --tolerance $(HANDOFF_TOLERANCE) --pessimism $(HANDOFF_PESSIMISM_$(level)); then \
+	        echo "the $(level) arcs check passed a Liberty written without fill"; exit 1; \
+	    fi;)
+
+# The fill check on each level's GDS as streamed, before fill, where it must
+# fail on the missing shapes
+.PHONY: handoff-fill-fails
+handoff-fill-fails: partition-gds $(HANDOFF_TOP_STAGES)
+	@for level in ec_partition gangkhar_ec; do \
+	    dir=$$([ $$level = ec_partition ] && echo $(PART_DIR) || echo $(HANDOFF_TOP_LAYOUT)); \
+	    line=$$($(HANDOFF_CHECK) fill --view "$$level GDS before fill" --gds $$dir/unfilled.gds --cell $$level \
+	        --fill $$dir/fill.gds) && { echo "$$line"; echo "the fill check passed the unfilled $$level GDS"; exit 1; }; \
+	    echo "$$line"; \
+	    echo "$$line" | grep -q 'against the fill stage' || { echo "the fill check failed the $$level GDS for another reason"; exit 1; }; \
+	done
