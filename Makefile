@@ -197,7 +197,7 @@ early-top: $(TOP_SYNTH_TARGET)
 # run at a time on the machine. SIGNOFF_CHECKS lists the project's own checks of
 # the final layouts, which run after both and fail the target like a level does.
 SIGNOFF_LOCK ?= /tmp/signoff_full.lock
-SIGNOFF_CHECKS += signoff-traffic-partition signoff-traffic-top checks checks-fails ir-maps
+SIGNOFF_CHECKS += signoff-traffic-partition signoff-traffic-top fill-rc checks checks-fails ir-maps
 
 # Hand-off views of both levels (GDS, LEF, Liberty per corner, netlists,
 # parasitics, SDC per mode and corner) under build/handoff, with the IR maps,
@@ -285,6 +285,7 @@ signoff-fast:
 	    fi; \
 	fi; \
 	if ! $(MAKE) --no-print-directory GRADE=fast register-classes; then echo "register-classes failed at the fast grade"; status=1; fi; \
+	if ! $(MAKE) --no-print-directory GRADE=fast fill-rc; then echo "fill-rc failed at the fast grade"; status=1; fi; \
 	exit $$status
 
 # $(call checks_open,CHECKS_DIR) passes when every own check that failed

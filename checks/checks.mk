@@ -78,7 +78,7 @@ endif
 CHECK_DEMOS := checks-flat-timing-fails checks-scan-fails checks-scan-gate-fails checks-xreset-fails \
     checks-xreset-gate-fails checks-ir-fails checks-figures-fails top-tm2-check-fails checks-macro-power-fails lockstep-fails top-lockstep-fails \
     gating-fails symmetry-fails bench-period-fails bench-window-fails timing-classes-fails register-classes-fails \
-    store-edge-fails fill-bands-fails
+    store-edge-fails fill-bands-fails fill-rc-fails
 
 .PHONY: checks checks-fails checks-placed $(CHECK_ITEMS) $(CHECK_DEMOS)
 

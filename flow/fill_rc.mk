@@ -20,7 +20,9 @@ ifneq ($(filter-out fill unfilled release,$(FILL_RC_KIND)),)
 $(error FILL_RC_KIND is fill, unfilled or release)
 endif
 
-FILL_RC_COPIES := $(BUILD)/fill_rc
+# Each grade writes its copies into a folder of its own, so that both
+# grades can run side by side
+FILL_RC_COPIES := $(BUILD)/fill_rc$(GRADE_SUFFIX)
 fill_rc_copy = $(FILL_RC_COPIES)/$(1).$(FILL_RC_KIND)
 fill_rc_fill = $(if $(filter fill,$(FILL_RC_KIND)),--fill $(FILL_RC_GDS_$(1)))
 fill_rc_suffix = $(GRADE_SUFFIX)$(if $(filter release,$(1)),,.$(1))
