@@ -184,7 +184,7 @@ HANDOFF_REFERENCE_INPUTS = $(HANDOFF_COPY_ec_partition)/final.def $(HANDOFF_COPY
 # $(call handoff_signoff,CONFIG,OUT,OPTIONS)
 handoff_signoff = signoff run $(1) --only slack -j $(THREADS) $(3) --out $(2) > $(2).log 2>&1 || true; \
     [ -s $(2)/report.json ] || { tail -20 $(2).log; exit 1; }; \
-    grep -E '^(PASS|FAIL|figures)' $(2).log | sed 's|^|$(notdir $(2)): |'
+    { grep -E '^(PASS|FAIL|figures)' $(2).log || true; } | sed 's|^|$(notdir $(2)): |'
 
 .PHONY: handoff-reference
 handoff-reference: partition-handoff handoff-extraction
