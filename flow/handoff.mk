@@ -19,7 +19,7 @@ handoff_session = { $(3) $(or $(4),$(PNR)) $(1) > $(2) 2>&1 || { tail -20 $(2); 
 
 # Views with fill. The flow's extraction reads the DEF, which holds no fill,
 # so the parasitics of each level come from a copy of its DEF that carries
-# the fill as VSS shapes, and the Liberty, SDC and SPEF are written from them.
+# the fill as grounded wires, and the Liberty, SDC and SPEF are written from them.
 HANDOFF_COPY_TARGET ?= fill-rc-copies
 HANDOFF_COPY_ec_partition ?= $(BUILD)/fill_rc/partition.fill
 HANDOFF_COPY_gangkhar_ec ?= $(BUILD)/fill_rc/top.fill
