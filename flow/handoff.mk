@@ -17,6 +17,14 @@ HANDOFF_TOLERANCE ?= 5
 # session, or one of COMMAND, and shows the log's tail if it fails
 handoff_session = { $(3) $(or $(4),$(PNR)) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }; }
 
+# The top whose views are handed off: its layout folder, the stages that make
+# it, its sign-off run and the proof of its routed netlist
+HANDOFF_TOP_LAYOUT ?= $(TOP_DIR)
+HANDOFF_TOP_STAGES ?= top-gds top-final-parasitics
+HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/gangkhar_ec
+HANDOFF_TOP_EQUIV ?= equiv-routed-top
+HANDOFF_TOP_EQUIV_DIR ?= $(BUILD)/equiv/gangkhar_ec_routed
+
 # Views with fill. The flow's extraction reads the DEF, which holds no fill,
 # so the parasitics of each level come from a copy of its DEF that carries
 # the fill as grounded wires, and the Liberty, SDC and SPEF are written from them.
@@ -27,10 +35,12 @@ HANDOFF_EXTRACTION_DIR = $(BUILD)/handoff/extraction
 HANDOFF_SPEF_ec_partition = $(HANDOFF_EXTRACTION_DIR)/ec_partition/parasitics/final
 HANDOFF_SPEF_gangkhar_ec = $(HANDOFF_EXTRACTION_DIR)/gangkhar_ec/parasitics/final
 
-# The flow's own extraction on each copy. The top's session reads the
-# partition's LEF from the abstract folder beside the DEF.
+# The flow's own extraction on each copy. The copies are made once both
+# levels' GDS and fill exist, whatever make's order. The top's session reads
+# the partition's LEF from the abstract folder beside the DEF.
 .PHONY: handoff-extraction
-handoff-extraction: $(HANDOFF_COPY_TARGET) partition-final top-final
+handoff-extraction: partition-gds $(HANDOFF_TOP_STAGES)
+	$(if $(HANDOFF_COPY_TARGET),@$(MAKE) --no-print-directory $(HANDOFF_COPY_TARGET))
 	$(call once,handoff-extraction,$(HANDOFF_COPY_ec_partition)/final.def $(HANDOFF_COPY_gangkhar_ec)/final.def \
 	    $(PART_PARASITICS_INPUTS) $(TOP_PARASITICS_INPUTS),$(HANDOFF_SPEF_ec_partition)_fast.spef $(HANDOFF_SPEF_gangkhar_ec)_fast.spef,\
 	rm -rf $(HANDOFF_EXTRACTION_DIR) && mkdir -p $(HANDOFF_EXTRACTION_DIR)/ec_partition $(HANDOFF_EXTRACTION_DIR)/gangkhar_ec && \
@@ -98,14 +108,6 @@ partition-handoff: partition-gds handoff-extraction ir-maps
 	done && \
 	cp $(IR_MAP_DIR)/ec_partition_VDD.png $(IR_MAP_DIR)/ec_partition_VSS.png $(HANDOFF_PART_DIR)/ && \
 	rm -rf $(HANDOFF_PART_DIR)/logs && ls $(HANDOFF_PART_DIR))
-
-# The top whose views are handed off: its layout folder, the stages that make
-# it, its sign-off run and the proof of its routed netlist
-HANDOFF_TOP_LAYOUT ?= $(TOP_DIR)
-HANDOFF_TOP_STAGES ?= top-gds top-final-parasitics
-HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/gangkhar_ec
-HANDOFF_TOP_EQUIV ?= equiv-routed-top
-HANDOFF_TOP_EQUIV_DIR ?= $(BUILD)/equiv/gangkhar_ec_routed
 
 # Strip: the same views, its LEF with the TopMetal2 taps and its Liberty from
 # constraints without drivers or derates. The strip's SDC and Liberty read the
