@@ -42,7 +42,7 @@ ECO_CHECKS := frozen,routing,antenna,drc,lvs,equiv,slack
 ECO_OTHER_SUFFIX := $(if $(GRADE_SUFFIX),,_150)
 
 .PHONY: eco-trial eco-trial-partition eco-trial-top eco-edit-fails eco-base-layers eco-base-layers-partition \
-    eco-base-layers-top eco-base-layers-fails eco-antenna-trial eco-fill-timing-partition eco-fill-timing-top
+    eco-base-layers-top eco-base-layers-fails eco-antenna-trial
 eco-trial: eco-trial-partition eco-trial-top
 
 # $(call eco_config,LEVEL,CONFIG,LAYOUT,BASE,TAG) writes CONFIG's sign-off
@@ -65,12 +65,14 @@ eco_signoff = $(call eco_config,$(1),$(1),$(2),$(3),trial) && $(call eco_config,
 
 # Timing with fill
 # Sign-off extracts from the DEF, which holds no fill, so the edited layout is
-# timed like the release: on a copy of its DEF with its metal fill as wires on
-# VSS, with the slack of both grades.
+# timed like the release: on a copy of its DEF with its metal fill as grounded
+# wires, with the slack of both grades. It runs after the trial's sign-off,
+# whose configurations it reads.
 ECO_FILL_COPY ?= checks/fill_rc/fill_copy.py
 
 # $(call eco_fill_timing,LEVEL,DIR)
-eco_fill_timing = python3 $(ECO_FILL_COPY) --def $(2)/final.def --gds $(2)/final.gds --fill $(2)/fill.gds \
+eco_fill_timing = [ -s $(2)/fill.gds ] || { echo "no edited fill in $(2)/fill.gds"; exit 1; }; \
+    python3 $(ECO_FILL_COPY) --def $(2)/final.def --gds $(2)/final.gds --fill $(2)/fill.gds \
         --out $(2)/fill_rc > $(2)/fill_rc.log 2>&1 || { tail -20 $(2)/fill_rc.log; exit 1; }; \
     status=0; \
     for suffix in "" _150; do \
@@ -102,9 +104,6 @@ eco-base-layers-partition: eco-partition-gds
 
 eco-trial-partition: eco-base-layers-partition
 	@$(call eco_signoff,ec_partition,$(ECO_PART_DIR)/final,$(PART_DIR)/final.def)
-
-eco-fill-timing-partition: eco-partition-gds
-	@[ -f $(ECO_DIR)/signoff_cfg/ec_partition_trial.toml ] || { echo "no trial configuration: make eco-trial-partition"; exit 1; }
 	@$(call eco_fill_timing,ec_partition,$(ECO_PART_DIR))
 
 # Top
@@ -147,9 +146,6 @@ eco-trial-top: eco-base-layers-top
 	@[ -f $(BUILD)/signoff/ec_partition/report.json ] || \
 	    { echo "the top's LVS needs the partition's whole sign-off run: make signoff-partition"; exit 1; }
 	@$(call eco_signoff,gangkhar_ec,$(ECO_TOP_DIR)/final,$(TOP_DIR)/final.def)
-
-eco-fill-timing-top: eco-top-gds
-	@[ -f $(ECO_DIR)/signoff_cfg/gangkhar_ec_trial.toml ] || { echo "no trial configuration: make eco-trial-top"; exit 1; }
 	@$(call eco_fill_timing,gangkhar_ec,$(ECO_TOP_DIR))
 
 eco-base-layers: eco-base-layers-partition eco-base-layers-top
