@@ -100,7 +100,8 @@ eco-partition-gds: eco-partition-edit partition-gds
 	$(call eco_fill,partition,$(ECO_PART_DIR),$(PART_DIR)))
 
 eco-base-layers-partition: eco-partition-gds
-	@$(call eco_base_layers,$(PART_DIR)/final.gds,$(ECO_PART_DIR)/final.gds,$(ECO_PART_DIR)/base_layers.log)
+	$(call once,eco-base-layers-partition,$(PART_DIR)/final.gds $(ECO_PART_DIR)/final.gds eco/base_layers.py,$(ECO_PART_DIR)/base_layers.log,\
+	$(call eco_base_layers,$(PART_DIR)/final.gds,$(ECO_PART_DIR)/final.gds,$(ECO_PART_DIR)/base_layers.log))
 
 eco-trial-partition: eco-base-layers-partition
 	@$(call eco_signoff,ec_partition,$(ECO_PART_DIR)/final,$(PART_DIR)/final.def)
@@ -138,7 +139,8 @@ eco-top-gds: eco-top-edit top-gds
 	$(call eco_top_gds,eco-top,$(ECO_TOP_DIR))
 
 eco-base-layers-top: eco-top-gds
-	@$(call eco_base_layers,$(TOP_DIR)/final.gds,$(ECO_TOP_DIR)/final.gds,$(ECO_TOP_DIR)/base_layers.log)
+	$(call once,eco-base-layers-top,$(TOP_DIR)/final.gds $(ECO_TOP_DIR)/final.gds eco/base_layers.py,$(ECO_TOP_DIR)/base_layers.log,\
+	$(call eco_base_layers,$(TOP_DIR)/final.gds,$(ECO_TOP_DIR)/final.gds,$(ECO_TOP_DIR)/base_layers.log))
 
 # The top's LVS takes the partition's GDS as clean only after a whole
 # sign-off run of the partition
@@ -189,7 +191,8 @@ eco-antenna-trial: eco-antenna-gds
 	@grep -E '^eco: diode spare_' $(ECO_ANTENNA_DIR)/edit.log || { echo "the stage wired no spare diode"; exit 1; }
 	@grep -E '^eco: no antenna violation after route [1-9]$$' $(ECO_ANTENNA_DIR)/edit.log || \
 	    { echo "no clean route after the cure"; exit 1; }
-	@$(call eco_base_layers,$(TOP_DIR)/final.gds,$(ECO_ANTENNA_DIR)/final.gds,$(ECO_ANTENNA_DIR)/base_layers.log)
+	$(call once,eco-antenna-base-layers,$(TOP_DIR)/final.gds $(ECO_ANTENNA_DIR)/final.gds eco/base_layers.py,$(ECO_ANTENNA_DIR)/base_layers.log,\
+	$(call eco_base_layers,$(TOP_DIR)/final.gds,$(ECO_ANTENNA_DIR)/final.gds,$(ECO_ANTENNA_DIR)/base_layers.log))
 	@[ -f $(BUILD)/signoff/ec_partition/report.json ] || \
 	    { echo "the top's LVS needs the partition's whole sign-off run: make signoff-partition"; exit 1; }
 	@$(call eco_config,gangkhar_ec,gangkhar_ec$(GRADE_SUFFIX),$(ECO_ANTENNA_DIR)/final,$(TOP_DIR)/final.def,antenna)
