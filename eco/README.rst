@@ -77,7 +77,8 @@ does not buy again. On release 1.7 these are:
    * - 63/0, 189/4
      - cell texts and the placement boundaries
 
-The filled release adds 1/22 and 5/22 (Activ and GatPoly fill) at the top.
+The filled release adds the Activ fill (1/22) at the top. GatPoly fill
+(5/22) would be compared the same way, but the strip needs none.
 The check reads both GDS files and compares each layer flattened, in tiles
 of 400 um on several threads, so the partitions' cells count at the top
 through the merged hierarchy like the top's own shapes. It fails on any
