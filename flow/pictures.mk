@@ -1,7 +1,7 @@
 # The documents' pictures of both levels at placement and of their clock
 # trees on the routed layouts
 
-.PHONY: place-doc-pictures clock-pictures clock-doc-pictures doc-pictures
+.PHONY: place-doc-pictures clock-pictures clock-doc-pictures fill-doc-picture doc-pictures
 
 place-doc-pictures: partition-picture top-place
 	STAGE=5_place TOP_BUILD_DIR=$(abspath $(TOP_DIR)) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/top/picture.tcl \
@@ -25,4 +25,11 @@ clock-doc-pictures: clock-pictures
 	convert $(PART_DIR)/clock_tree.png -resize 1400x -colors 128 doc/images/ec_partition_clock_tree.png
 	convert $(TOP_DIR)/clock_tree.png -resize 1600x -colors 128 doc/images/gangkhar_ec_clock_tree.png
 
-doc-pictures: place-doc-pictures clock-doc-pictures partition-doc-picture top-doc-picture
+# Metal2 of the filled strip across u_part1's east outline
+fill-doc-picture: top-gds
+	FILL_GDS=$(abspath $(TOP_DIR)/final.gds) FILL_PICTURE=$(abspath $(TOP_DIR)/fill.png) \
+	    $(KLAYOUT) -zz -r flow/fill/picture.py > $(TOP_DIR)/fill_picture.log 2>&1 || { tail -5 $(TOP_DIR)/fill_picture.log; exit 1; }
+	mkdir -p doc/images
+	convert $(TOP_DIR)/fill.png -colors 64 doc/images/gangkhar_ec_fill.png
+
+doc-pictures: place-doc-pictures clock-doc-pictures partition-doc-picture top-doc-picture fill-doc-picture
