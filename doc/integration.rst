@@ -10,6 +10,37 @@ collects what the chip needs to place, connect, time, power and test the
 strip. Port lists, the register map and the exact transfer rules are in the
 interface specification, and the design itself in the specification.
 
+Release 1.8
+===========
+
+Release 1.8 fills both levels. The strip goes into the chip as a hard block
+that carries its own metal and Activ fill and meets the kit's density rules,
+global and in every 800 um window, so the chip's fill must keep out of the
+strip's outline. The RTL, the netlists, the cells, the routed wires, the
+outline, the pins and the supply taps are release 1.7's, and so is the GDS
+once its fill datatype (22) is taken out. For the chip:
+
+- The GDS of both levels is new and filled (see Fill). Every other view is
+  written again from an extraction that sees the fill: SPEF, Liberty and
+  SDC. A view written without fill would be optimistic by 10 to 134 ps on
+  the clock insertion alone (run 028).
+- The SDC now comes for both grades, ``LEVEL_MODE_CORNER.sdc`` at 7.5 ns
+  and ``LEVEL_150_MODE_CORNER.sdc`` at 6.666 ns. Each level's Liberty is
+  written at 6.666 ns and serves both grades, since written at 7.5 ns it
+  differs in at most one table entry, by 0.01 ps.
+- With fill, setup closes at the slow corner with +0.345 ns in the partition,
+  +0.455 ns in the top and +0.345 ns flat at 6.666 ns, and +1.179 ns,
+  +1.289 ns and +1.179 ns at 7.5 ns. Hold closes with +0.077 ns, +0.131 ns
+  and +0.106 ns at the fast corner.
+- The strip takes 208.0 mW in the virus and 154.5 mW in traffic at
+  133.33 MHz with fill (206.2 and 153.0 mW without), and 234.0 and 173.8 mW
+  at 150 MHz. At 1.25 times virus power it takes 0.43% of VDD and 0.37% of
+  VSS at 133.33 MHz and 0.48% and 0.42% at 150 MHz (see Supply).
+- The clock arrives later with fill. At the slow corner the strip's
+  ``core_clk`` reaches the top's registers at 2.486 to 2.890 ns (2.457 to
+  2.803 ns without fill) and the partition pins at 1.229 to 1.316 ns, and
+  ``reg_clk`` reaches its registers at 1.330 to 2.187 ns (see Clocks).
+
 Release 1.7
 ===========
 
@@ -237,7 +268,9 @@ run 020 in the run records. From release 1.3 the strip's views come from its
 edited top (run 021), and the partition's stay release 1.2's. Release 1.4's
 views come from run 023, and release 1.5 changes only the IR maps, which
 come from its release runs (run 024). Release 1.6's views of both levels
-come from run 025.
+come from run 025. Release 1.8's views of both levels come from run 028,
+written from an extraction of each level's DEF with its metal fill added as
+grounded wires, because the database holds no fill.
 
 .. list-table::
    :header-rows: 1
@@ -247,8 +280,10 @@ come from run 025.
      - Files (``LEVEL`` is gangkhar_ec or ec_partition)
      - How it is read back
    * - Layout
-     - ``LEVEL.gds``
-     - the same file as the one that sign-off's DRC and LVS passed
+     - ``LEVEL.gds``, filled
+     - the same file as the one that sign-off's DRC, LVS and (at the top)
+       density passed, its fill equal shape for shape to what the level's
+       fill stage wrote, and nothing on TopMetal2 from the fill
    * - Netlist
      - ``LEVEL.v``, and ``LEVEL_supply.v`` with supply pins
      - ``LEVEL.v`` proven equal to the RTL by the equivalence check (the
@@ -260,18 +295,22 @@ come from run 025.
        taps present on TopMetal2
    * - Timing views
      - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
-     - each port arc held to the level's routed timing at each corner. The
-       partition's agree within 5 ps (largest difference 1.4 ps) and are the
-       ones that the top's sign-off reads. The strip's are never optimistic
-       by more than 2.1 ps, and pessimistic by up to 9.8 ps (below)
+     - each port arc held to the level's routed timing with fill at each
+       corner. The partition's agree within 1.3 ps. The strip's are never
+       optimistic by more than 1.9 ps, and pessimistic by up to 11.3 ps
+       (``scan_out``). Written once at 6.666 ns for both grades, and
+       compared with the same view written at 7.5 ns
    * - Parasitics
      - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
-     - read in every timing session, with no loaded net left out
+     - extracted with the level's metal fill as grounded wires, and read in
+       every timing session, with no loaded net left out
    * - Constraints
-     - ``LEVEL_MODE_CORNER.sdc`` for the modes func, shift and capture
+     - ``LEVEL_MODE_CORNER.sdc`` (7.5 ns) and ``LEVEL_150_MODE_CORNER.sdc``
+       (6.666 ns) for the modes func, shift and capture
      - netlist, parasitics and SDC timed in each mode and corner give
-       sign-off's worst setup and hold within 5 ps (largest difference
-       1.8 ps); no file sources another
+       sign-off's worst setup and hold on the filled copy within 5 ps
+       (largest difference 1.6 ps) at the grade's period; no file sources
+       another
    * - Virus IR maps
      - ``LEVEL_VDD.png``, ``LEVEL_VSS.png``
      - drawn by ``make ir-maps`` from sign-off's drop of the same layout in
@@ -300,6 +339,72 @@ safe side. The hold arcs come from the layout tool's timing, one gate's slew
 above OpenROAD's, and the view's tables for the drive-1 buffers at the
 ``scan_out`` pins keep three load points, so at 20 fF it is later than the
 layout. No arc is optimistic by more than 2.1 ps.
+
+Each step of the top reads one model of the partition. The top's layout and
+sign-off read the partition's timing views without fill, which are
+optimistic on the paths across the partition's pins by up to 206 ps (clock
+to output) and 101 ps (setup) at the slow corner. The flat timing with fill
+covers those paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Step
+     - Partition model
+   * - The top's layout stages and sign-off's timing
+     - ``build/top/abstract``, the views without fill, at 6.666 ns
+   * - The top's sign-off DRC, LVS and density
+     - the partition's filled GDS
+   * - The top's power in sign-off and with fill
+     - the partition's own virus or traffic run, without and with fill
+   * - Flat timing with fill (``make fill-rc``)
+     - the partition's netlist and its SPEF with fill at each instance
+   * - The hand-off's strip Liberty and SDC, and their read-back
+     - the hand-off's partition views, with fill
+
+Fill
+====
+
+Both levels carry metal fill on Metal1 to TopMetal1, and the strip carries
+Activ fill where no cell stands, all on datatype 22 in each level's own top
+cell. The chip's fill must keep out of the strip's outline. Nothing is
+filled on TopMetal2, because the strip's straps alone give 69.5% against the
+70% maximum. The strip passes the kit's density rules, global and in every
+800 um window (run 028):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Layer
+     - Rule
+     - Strip without fill
+     - Strip with fill
+   * - Activ
+     - 35 to 55%
+     - 34.0%
+     - 35.9%
+   * - GatPoly
+     - 15% or more
+     - 23.1%
+     - 23.1% (no fill)
+   * - Metal1 to Metal5
+     - 35 to 60%
+     - 26.5, 14.7, 19.6, 15.0, 17.0%
+     - 44.1, 44.0, 42.5, 47.9, 45.6%
+   * - TopMetal1
+     - 25 to 70%
+     - 12.8%
+     - 40.1%
+   * - TopMetal2
+     - 25 to 70%
+     - 69.5%
+     - 69.5% (no fill)
+
+Inside the strip, fill is kept 0.5 um (Metal1 to
+Metal5) and 2 um (TopMetal1) from every partition outline on both sides, so
+that the fill rules hold where the two levels meet.
 
 Outline and pins
 ================

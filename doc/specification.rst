@@ -2846,6 +2846,278 @@ is judged. Over the same virus window release 1.4's layouts give sums of 0.44%
 and 0.40% and release 1.3's 0.61% and 0.49% (run 024). On the old cases
 release 1.4's sums were 0.28% and 0.26% (run 023).
 
+Fill
+====
+
+Both levels carry metal fill, and the strip carries the Activ fill that it
+needs, so that the strip meets the kit's density rules as a hard block. The
+chip's own fill keeps out of the strip's outline. The fill is added to each
+level's GDS after streaming, flat in the level's top cell on datatype 22, by
+``flow/fill/fill.py`` with the settings in ``flow/fill/settings.toml``. Every
+build makes it again, and the same layout gives the same GDS byte for byte.
+The database holds no fill, so the cells and routed wires are release 1.7's.
+
+We write our own fill on the kit's rule values. The kit's fill scripts fill
+only inside a seal ring, which neither level has, and their TopMetal step
+fills TopMetal1 and TopMetal2 together, so the partition could not take
+TopMetal1 fill without TopMetal2 fill.
+
+Who fills what
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Partition (``ec_partition``)
+     - Top (``gangkhar_ec``)
+   * - Activ
+     - none
+     - outside every cell and partition
+   * - GatPoly
+     - none
+     - none
+   * - Metal1 to TopMetal1
+     - inside its outline
+     - outside the partition outlines
+   * - TopMetal2
+     - none (the top's straps)
+     - none
+
+GatPoly needs no fill, since the cells alone give 21.4% in the partition and
+23.1% over the strip against the 15% of GFil.g, and every place that could
+hold GatPoly fill can hold Activ fill, which the strip is short of. Activ
+fill keeps 1.1 um from all GatPoly (AFil.c), so no fill forms a transistor.
+
+TopMetal2 carries no fill at either level, because the top's straps alone
+give 69.5% against the 70% maximum of TM2.d. A later change to the straps
+must keep TopMetal2 under 70% and over the 25% of TM2.c.
+
+Shape size and pitch
+--------------------
+
+The kit's rules bound each fill shape. A metal fill shape is 1.0 um wide or
+more (MFil.a1) and 5.0 um at most (MFil.a2), 0.42 um from other fill
+(MFil.b) and from drawn metal (MFil.c). TopMetal1 fill is 5 to 10 um wide
+(TM1Fil.a, TM1Fil.a1) and keeps 3.0 um from fill and metal (TM1Fil.b,
+TM1Fil.c). Activ fill is 1.0 to 5.0 um wide (AFil.a1, AFil.a), 1.0 um from
+other fill (AFil.b), 0.42 um from Activ, 1.1 um from Cont and GatPoly, 1.0 um
+from NWell and 1.5 um from PWell blocks (AFil.c1, AFil.c, AFil.d, AFil.i).
+
+A 5 um shape on a 5.6 um pitch covers 80% of the area it fills, and with the
+keep-outs below that brings each metal layer near the middle of its 35 to
+60% window. We keep 0.6 um between fill shapes, more than MFil.b, so that a
+shape can move by a grid step without a fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Pitch (um)
+   * - Metal1
+     - 5.0 x 2.0 um, then 2.2 x 2.0 um, centred in a row
+     - 5.6 and 2.8, by 3.78
+   * - Metal2 to Metal4
+     - slabs of the free area cut into cells of 5 um or less, 1.0 um wide
+       and 2 um2 at least
+     - 5.6
+   * - Metal5
+     - 5.0 and 2.2 um squares, then 4.0 x 1.0 um bars
+     - 5.6, 2.8, 4.6 by 1.6
+   * - TopMetal1
+     - partition: 10 um, then 5 um squares; top: 5 x 10 um between the
+       straps
+     - 13 and 8; 15 by 13
+   * - Activ
+     - slabs cut into cells of 5 um or less, 1.0 um wide at least
+     - 6.0
+
+Metal1 follows the rows (3.78 um), so that a 2 um shape sits between the
+rails over filler cells. Metal2 to Metal4 are cut from the free area,
+because their free space lies in strips between the wires that are narrower
+than a grid box. The top's TopMetal1 straps are 4 um wide on a 15 um pitch,
+which leaves exactly 5 um between their 3 um keep-outs, so the top's
+TopMetal1 fill is 5 um wide and aligned to them.
+
+Bands at the partition outlines
+-------------------------------
+
+Neither level sees the other's wires. The partition's LEF blocks every layer
+over its outline, so the top may route at minimum spacing from it (0.21 um
+on Metal3, 1.64 um on TopMetal1), and the partition may run its own metal up
+to the outline. Each level therefore keeps a fill-free band on its side of
+every partition outline, and the strip keeps the same band inside its own
+outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Band
+     - Spacing across the outline
+   * - Metal1 to Metal5
+     - 0.5 um
+     - partition fill to a top wire 0.5 + 0.21 = 0.71 um (MFil.c 0.42 um),
+       top fill to partition metal at the outline 0.5 um (MFil.c), fill to
+       fill 1.0 um (MFil.b 0.42 um)
+   * - TopMetal1
+     - 2.0 um
+     - partition fill to a top wire 2.0 + 1.64 = 3.64 um (TM1Fil.c 3.0 um),
+       top fill to the partition's grid, which ends 3.15 um inside the
+       outline, 5.15 um, fill to fill 4.0 um (TM1Fil.b 3.0 um)
+
+The smallest bands that hold are 0.30 um (half the 0.6 um kept between fill
+shapes) and 1.50 um (half of TM1Fil.b). Note that top-level TopMetal1 fill
+2.0 um from the outline needs the partition's own TopMetal1 to stay 1.0 um or
+more inside it. ``make fill-bands`` measures every fill shape of both levels'
+GDS against each outline and fails on a shape in a band, on a layer without
+fill, on TopMetal2 fill and on front-end fill in the partition.
+
+.. figure:: images/gangkhar_ec_fill.png
+
+   Metal2 of the filled strip across ``u_part1``'s east outline (red line),
+   60 um wide: the partition's fill to the left, the top's wires (blue) and
+   fill slabs to the right (``make fill-doc-picture``).
+
+Keep-outs
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - Distance (um)
+     - Reason
+   * - signal wires and cell metal
+     - 0.5 on Metal1, 0.6 on Metal2 and Metal3, 1.0 on Metal4 and Metal5,
+       3.0 on TopMetal1
+     - coupling; Metal2 and Metal3 are the layers that set the density
+   * - clock nets (``USE CLOCK`` in the DEF)
+     - 2.0
+     - the clock tree switches on every edge
+   * - supply wires
+     - 0.5, and 3.0 on TopMetal1
+     - MFil.c and TM1Fil.c with margin
+   * - pins of the level and of the partitions
+     - 3.0
+     - access to the partition pins on its edge and to the top's ports
+   * - RAMs, on Metal1 to Metal4, which they draw
+     - 1.0
+     - Metal5 and TopMetal1 over the RAMs are filled
+   * - cell outlines (Activ)
+     - 0.1
+     - no device layer over a cell
+   * - partition outlines (Activ)
+     - 1.5
+     - the partitions' own front-end shapes are not read at the top
+       (AFil.i)
+
+The keep-outs are settings of the fill. Widening them around the clock nets
+or the nets of a timing class lowers Metal2 and Metal3 first.
+
+Densities
+---------
+
+The kit's density deck gives, on release 1.7's unfilled GDS and on release
+1.8's filled GDS of the same layouts (run 028):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Rule
+     - Partition
+     - Strip
+   * - Activ
+     - 35 to 55%
+     - 36.1 (no fill)
+     - 34.0 to 35.9
+   * - GatPoly
+     - 15% or more
+     - 21.4 (no fill)
+     - 23.1 (no fill)
+   * - Metal1
+     - 35 to 60%
+     - 30.4 to 41.0
+     - 26.5 to 44.1
+   * - Metal2
+     - 35 to 60%
+     - 19.5 to 38.2
+     - 14.7 to 44.0
+   * - Metal3
+     - 35 to 60%
+     - 22.7 to 41.2
+     - 19.6 to 42.5
+   * - Metal4
+     - 35 to 60%
+     - 19.6 to 46.2
+     - 15.0 to 47.9
+   * - Metal5
+     - 35 to 60%
+     - 12.9 to 48.5
+     - 17.0 to 45.6
+   * - TopMetal1
+     - 25 to 70%
+     - 5.7 to 36.9
+     - 12.8 to 40.1
+   * - TopMetal2
+     - 25 to 70%
+     - 0 (the top's layer)
+     - 69.5 (no fill)
+
+The strip passes every global and 800 um window rule of the deck. The
+partition is not held to the deck on its own, since its TopMetal2 is the
+top's. The strip was 0.07 mm2 of Activ short of 35%. Its Activ fill adds
+0.123 mm2, 1.75 times that, for 35.9%, 0.9 points above the minimum, and
+that is all the room outside the cells, the partitions and the RAMs'
+keep-outs. A change that takes free area from the top's channels or the RAM
+halos must be checked against AFil.g again.
+
+Timing and power with fill
+--------------------------
+
+Sign-off extracts parasitics from the DEF, and the database holds no fill.
+Its extraction does not read fill placed in the database as fill: with 13,334
+rectangles on Metal2 and Metal3 written as a DEF ``FILLS`` section, the
+partition's SPEF total stayed at 112.038 pF and its slack was unchanged
+(run 028). It does read metal on a ground net. So timing, power and drop with
+fill are measured on a copy of each level's DEF in which every metal fill
+shape is a wire of a ground net of its own (``FILL``). Grounded fill bounds
+floating fill, whose coupling is in series. The fill is not put on VSS,
+because floating shapes there fail the supply grid's connectivity check.
+``make fill-rc`` writes the copies, reads them back and compares their fill
+with the fill GDS, runs sign-off's slack, power, drop and goals on them, and
+holds the figures to the targets below. On copies without fill the same runs
+give sign-off's own figures exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target with fill
+     - Limit
+   * - setup at the slow corner, func and capture, each level and the flat
+       strip
+     - +0.25 ns or more at 6.666 ns
+   * - hold at the fast corner, every mode
+     - 0 or more
+   * - partition standard cells, virus, 133.33 MHz
+     - 24.080 mW or less
+   * - top standard cells and strip, virus, 133.33 MHz
+     - 30.716 mW and 259.371 mW or less
+   * - drop sums at 1.25 times the virus, per rail
+     - 2%
+   * - drop at clock buffers, clock gates and SRAM supply pins
+     - 1.5%
+   * - the top's drop at the partition supply pins
+     - 0.45%
+
+Fill adds 12.5% to the partition's wire capacitance at the slow corner and
+7.3% to the top's own. The partition's worst setup path, in the error former,
+loses 105 ps, and its standard cells take 0.368 mW more in the virus, of
+which 0.138 mW is in the clock tree. The figures of both grades are in run
+028.
+
 Budgets
 =======
 
@@ -3243,6 +3515,14 @@ compares every top output and every pin of the correlation and noise RAMs
 ``core_clk`` edge of all 12 main-bench runs, at the core period of the grade
 being judged, and each must stop on a one-bit change of a copy of the RTL at
 both periods (DR-67).
+
+Release 1.8 changes neither RTL nor layout. It adds fill to each level's GDS
+after streaming, so the cells and routed wires, the netlists and the DEFs are
+release 1.7's byte for byte, and the GDS without the fill datatype is too.
+A metal-only edit after release carries the released Activ fill over
+unchanged and makes the metal fill again, and an own check compares every
+base layer of the edited GDS, fill included, with the released one (DR-72).
+Run 028 has the figures.
 
 Known risks
 ===========
