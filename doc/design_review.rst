@@ -100,6 +100,10 @@ the end of run 026, had a review of its own with the same rules. Its
 findings are DR-64 to DR-68, and release 1.7's run (run 027) closed them
 with the rest of DR-59 to DR-61.
 
+Release 1.8, which fills both levels and holds the strip to the kit's
+density rules, had a review of its own with the same rules. Its findings are
+DR-69 to DR-73, and release 1.8's run (run 028) closed them.
+
 .. list-table::
    :header-rows: 1
    :widths: 7 7 28 28 20 10
@@ -1002,3 +1006,75 @@ with the rest of DR-59 to DR-61.
        router adds no cell, and frozen, routing, antenna, DRC, LVS,
        equivalence and slack pass at both levels and both grades, so no
        own key stands in the pending list
+   * - DR-69
+     - high
+     - The partition's LEF blocks every layer over its outline, so the top's
+       router may run wires at minimum spacing from it (0.21 um on Metal3,
+       1.64 um on TopMetal1). Partition fill close to the outline would break
+       MFil.c (0.42 um) or TM1Fil.c (3.0 um) against them, and fill of both
+       levels meeting at the outline would break the fill-to-fill rules.
+       Neither level's DRC sees the other's wires there.
+     - A fill-free band on both sides of every partition outline, 0.5 um on
+       Metal1 to Metal5 and 2 um on TopMetal1, derived in the specification
+     - ``make fill-bands`` on both levels' GDS, and ``fill-bands-fails`` (a
+       Metal3 shape moved 0.2 um from the outline, and a GDS without fill)
+     - passed (run 028). The smallest distances are 0.50 um on Metal2 to
+       Metal4 and 2.34 um on TopMetal1 at both levels, and both bad inputs
+       fail
+   * - DR-70
+     - high
+     - Fill adds capacitance to every net beside it, and the partition's
+       virus standard cells had 0.464 mW of room under the 24.080 mW goal
+       while sign-off measured the unfilled database.
+     - Power and drop are measured on the same filled copy that is timed, at
+       both grades, after the method is shown to give sign-off's figures on
+       a copy without fill; keep-outs around the clock nets would widen if a
+       figure missed
+     - ``make fill-rc`` at both grades in the release runs, and
+       ``fill-rc-fails``
+     - passed (run 028). The unfilled copies give sign-off's figures
+       exactly. With fill the partition takes 23.984 mW (0.096 mW of room),
+       the drop sums 0.43% and 0.37% at 133.33 MHz and 0.48% and 0.42% at
+       150 MHz, and no figure misses, so no keep-out was widened
+   * - DR-71
+     - high
+     - The hand-off copied the SPEF extracted from the database and wrote
+       the Liberty and the SDC budgets from it, beside a filled GDS. A view
+       written without fill is optimistic on the clock insertion alone by
+       more than the 5 ps allowance.
+     - The hand-off's SPEF, Liberty and SDC come from the extraction of the
+       filled copies, and ``make handoff-check`` reads them back against
+       sign-off's timing of the filled copies
+     - ``make handoff-check``, ``handoff-unfilled-fails`` (views written
+       without fill) and ``handoff-fill-fails`` (each level's GDS before
+       fill)
+     - passed (run 028). Without fill the views are optimistic by 10 to
+       134 ps on the clock insertion, and the unfilled views fail the
+       read-back at both levels
+   * - DR-72
+     - high
+     - Activ fill is a base mask that lives only in the GDS, and the edit
+       stage fills again. Sign-off's frozen check compares databases, so a
+       changed fill between release and edit would give new base masks with
+       every check passing, and the fill beside the edit's new wires would
+       never be timed.
+     - The edit carries the released Activ and GatPoly fill over unchanged
+       and makes only the metal fill again, and the edited, filled copy is
+       timed like the release
+     - ``make eco-trial`` with the base-layer check at both levels and both
+       grades, and ``eco-base-layers-fails`` (one Activ fill square moved)
+     - passed (run 028). The edited levels keep every base layer, the
+       Activ fill included, pass sign-off's checks of an edit at both
+       grades, and with fill keep the release's +0.345 ns and +0.455 ns at
+       6.666 ns. The moved square fails the check on 1/22 alone
+   * - DR-73
+     - low
+     - The kit's fill scripts fill only inside a seal ring, which neither
+       level has, and their TopMetal step fills TopMetal1 and TopMetal2
+       together, so the partition could not take TopMetal1 fill alone and
+       the strip's TopMetal2 (69.5%) would pass its 70% maximum.
+     - Our own fill on the kit's rule values, Metal1 to TopMetal1 and Activ,
+       with the stated keep-outs and no shape on TopMetal2
+     - Sign-off's density and DRC at both levels in the release runs
+     - passed (run 028). The strip passes every global and window rule of
+       the density deck, and both levels pass DRC and LVS on the filled GDS

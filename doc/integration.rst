@@ -474,11 +474,12 @@ and start with VDD half a pitch from the west end, at a pitch of 633.28 um:
      - 949.92, 2,216.48, 3,483.04, 4,749.60, 6,016.16, 7,282.72 at y = 402.91
 
 The chip's TopMetal2 must reach every tap. At 1.25 times virus power the
-strip itself, partitions included, takes 0.42% of VDD and 0.37% of VSS
-between its taps and its worst cell at 133.33 MHz, and 0.47% and 0.41% at
-150 MHz (run 027). Of the 2% allowed per rail, the chip's grid may therefore
-take the rest at every tap, 1.58% on VDD and 1.63% on VSS at the standard
-grade and 1.53% and 1.59% at the fast grade. The strip's worst clock buffer
+strip itself, partitions included and with its fill, takes 0.43% of VDD and
+0.37% of VSS between its taps and its worst cell at 133.33 MHz, and 0.48%
+and 0.42% at 150 MHz (run 028; 0.42%, 0.37%, 0.47% and 0.41% without fill
+in run 027). Of the 2% allowed per rail, the chip's grid may therefore take
+the rest at every tap, 1.57% on VDD and 1.63% on VSS at the standard grade
+and 1.52% and 1.58% at the fast grade. The strip's worst clock buffer
 or SRAM pin sees the same as its worst cell, against 1.5%. That is a
 partition's clock buffer, with the top's drop at that partition's supply pin
 included.
@@ -534,12 +535,13 @@ exactly 256 cycles per sample. ``reg_clk`` is asynchronous to ``core_clk`` and
 may have any phase. The block uses the rising edges only.
 
 The insertion delay from each clock port to the clock pins of the registers
-is given below for the layouts of run 027, which are built for 6.666 ns and
+is given below for the layouts of run 028, which are built for 6.666 ns and
 judged at both grades, as late arrivals with the 5% derates, from the clock
-figures of the hand-off views (``make handoff-clocks``). Registers
-inside the partitions add the partition's own tree (from its clock pin) to
-the strip's arrival at that pin. The banks' clocks are advanced on purpose,
-as the specification explains, and are not counted in the partition rows.
+figures of the hand-off views (``make handoff-clocks``), which are extracted
+with the fill. Registers inside the partitions add the partition's own tree
+(from its clock pin) to the strip's arrival at that pin. The banks' clocks
+are advanced on purpose, as the specification explains, and are not counted
+in the partition rows.
 
 .. list-table::
    :header-rows: 1
@@ -550,37 +552,43 @@ as the specification explains, and are not counted in the partition rows.
      - typ
      - fast
    * - ``core_clk``, top registers
-     - 2.457 to 2.803
-     - 1.545 to 1.797
-     - 1.049 to 1.224
+     - 2.486 to 2.890
+     - 1.563 to 1.853
+     - 1.059 to 1.260
    * - ``core_clk``, partition registers
-     - 2.453 to 2.801
-     - 1.555 to 1.770
-     - 1.049 to 1.187
+     - 2.575 to 2.925
+     - 1.627 to 1.845
+     - 1.095 to 1.244
    * - ``reg_clk``, all 50 registers
-     - 1.230 to 2.053
-     - 0.771 to 1.279
-     - 0.509 to 0.837
+     - 1.330 to 2.187
+     - 0.836 to 1.363
+     - 0.548 to 0.889
+
+Without fill (run 027) the same rows read 2.457 to 2.803 ns, 2.453 to
+2.801 ns and 1.230 to 2.053 ns at the slow corner.
 
 The top's tree balances every clock gate on its own, and sets three groups
 early on purpose: the reset synchronizer and stages by 0.15 ns, and the two
 RAMs against the registers on their paths (the specification's clocks
 section gives the offsets). All top registers, the reset stages included,
-arrive within 0.346 ns of each other at the slow corner, against 0.840 ns
-with release 1.6's tree on release 1.6's RTL built for 6.666 ns.
+arrive within 0.404 ns of each other at the slow corner with fill (0.346 ns
+without), against 0.840 ns with release 1.6's tree on release 1.6's RTL
+built for 6.666 ns.
 The clock arrivals are the same at both grades. Every path inside the strip is timed by sign-off with the real
 arrivals, so the chip needs no allowance for these offsets.
 
-At the slow corner the strip's arrival at each partition's clock pin is
-1.193 to 1.280 ns, and the partition's own tree adds 1.260 to 1.521 ns to
-its registers, 0.520 to 1.126 ns to its clock gates and 0.695 to 0.705 ns to
-its banks. The partition's bank read registers stay ungated and arrive within
+At the slow corner with fill the strip's arrival at each partition's clock
+pin is 1.229 to 1.316 ns, and the partition's own tree adds 1.346 to
+1.609 ns to its registers, 0.582 to 1.210 ns to its clock gates and 0.766 to
+0.778 ns to its banks. The partition's bank read registers stay ungated and arrive within
 0.074 ns of each other. The registers at the strip's sample ports arrive at
-2.614 to 2.740 ns, with a mean of 2.663 ns (the port figures of ``make
-checks-figures``), and the chip balances its ``core_clk`` against them.
-Those of ``reg_clk`` arrive at 1.229 to 1.244 ns (the nine ungated
-registers) and 1.743 to 2.053 ns (the 41 behind the register port's two
-gates). The register port's budgets are 20 ns of a 40 ns period,
+2.614 to 2.740 ns without fill, with a mean of 2.663 ns (the port figures of
+``make checks-figures`` on sign-off's run), and the chip balances its
+``core_clk`` against them. Fill makes the top's registers up to 87 ps later
+at the slow corner, and the hand-off's SDC, written with fill, carries those
+arrivals. Those of ``reg_clk`` arrive at 1.229 to 1.244 ns (the nine
+ungated registers) and 1.743 to 2.053 ns (the 41 behind the register port's
+two gates) without fill. The register port's budgets are 20 ns of a 40 ns period,
 so the 0.82 ns between its registers is well inside them.
 
 Resets and power-up
@@ -783,6 +791,12 @@ release 1.3's measured the same way in brackets):
      - 38.0 mW
      - 20.1 mW
      - 172.2 mW
+
+With fill (run 028, measured on copies of both levels with the fill as
+grounded wires) a partition takes 47.3 mW in the virus and 34.1 mW in
+traffic, and the strip 208.0 mW and 154.5 mW at 133.33 MHz, and 234.0 mW
+and 173.8 mW at 150 MHz, about 0.8% more. The chip should budget these
+figures.
 
 The top alone is the strip less its four partitions. The supply grid should
 be sized for the virus row, and the IR limits hold at 1.25 times it. The

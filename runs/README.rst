@@ -423,6 +423,28 @@ for the partition.
      - 7 gcell edges at global route
      - 0
      - 506,076 um2
+   * - 028
+     - ec_partition
+     - release 1.8, release 1.7's layout with metal fill in its GDS,
+       sign-off PASS at 6.666 ns (shown) and 7.5 ns; with fill +0.345 ns
+       (filled copy)
+     - +0.450
+     - 0
+     - +0.079
+     - (not routed again)
+     - 0
+     - 318,304 um2 (50.5%)
+   * - 028
+     - gangkhar_ec
+     - release 1.8, release 1.7's layout with metal and Activ fill in its
+       GDS, density rules passed, sign-off PASS at 6.666 ns (shown) and
+       7.5 ns; with fill +0.455 ns (filled copy)
+     - +0.491
+     - 0
+     - +0.128
+     - (not routed again)
+     - 0
+     - 506,076 um2
 
 The records: `001-partition-placement.rst`_, `002-top-scan-budgets.rst`_,
 `003-top-synthesis-margin.rst`_, `006-partition-first-route.rst`_,
@@ -436,7 +458,7 @@ The records: `001-partition-placement.rst`_, `002-top-scan-budgets.rst`_,
 `021-release-1.3-hold-all-eco.rst`_, `022-release-1.3-power-before.rst`_,
 `023-release-1.4-power-recovery.rst`_, `024-release-1.5-steady-windows.rst`_,
 `025-release-1.6-lane-power.rst`_, `026-release-1.7-step-1-fast-grade.rst`_,
-`027-release-1.7-fast-grade.rst`_.
+`027-release-1.7-fast-grade.rst`_, `028-release-1.8-fill.rst`_.
 
 .. _001-partition-placement.rst: 001-partition-placement.rst
 .. _002-top-scan-budgets.rst: 002-top-scan-budgets.rst
@@ -463,3 +485,4 @@ The records: `001-partition-placement.rst`_, `002-top-scan-budgets.rst`_,
 .. _025-release-1.6-lane-power.rst: 025-release-1.6-lane-power.rst
 .. _026-release-1.7-step-1-fast-grade.rst: 026-release-1.7-step-1-fast-grade.rst
 .. _027-release-1.7-fast-grade.rst: 027-release-1.7-fast-grade.rst
+.. _028-release-1.8-fill.rst: 028-release-1.8-fill.rst

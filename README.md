@@ -19,6 +19,44 @@ integration notes in [doc/integration.rst](doc/integration.rst), the review
 findings and their tests in [doc/design_review.rst](doc/design_review.rst),
 and the run records in [runs/README.rst](runs/README.rst).
 
+## Release 1.8
+
+Release 1.8 is commit 0527a99, signed off in run 028
+([runs/028-release-1.8-fill.rst](runs/028-release-1.8-fill.rst)). It fills
+both levels and holds the strip to the kit's density rules, so that the
+strip can go into the chip as a hard block that the chip's fill does not
+enter. The RTL, the netlists, the cells and the routed wires are release
+1.7's byte for byte. From release 1.7:
+
+- Each level's GDS carries fill on datatype 22 in its own top cell, made
+  again by every build from the settings in `flow/fill`: metal fill on
+  Metal1 to TopMetal1 in both levels and Activ fill in the top, none on
+  TopMetal2. The strip passes every density rule of the kit, global and in
+  800 um windows, and both levels pass DRC and LVS with the fill.
+- A fill-free band on both sides of every partition outline keeps the fill
+  rules across the place where the levels meet, and `make fill-bands`
+  measures it.
+- Timing, power and drop with fill are measured on a copy of each level's
+  DEF with the fill as grounded wires (`make fill-rc`), because sign-off's
+  extraction does not see fill in the database. Every target holds at both
+  grades.
+- The hand-off's SPEF, Liberty and SDC come from that extraction, and the
+  SDC comes for both grades.
+- A metal-only edit streams and fills again, carries the released Activ
+  fill over, and an own check holds every base layer of the edited GDS to
+  the released one.
+
+A fresh clone of the same build inputs with an empty build folder gave
+SIGNOFF PASS at both levels in `make signoff` (55 minutes) and in `make
+signoff-fast` (52 minutes, beside it), with the density rules at the top,
+the fill checks and the traffic goals passed, the own checks passed at both
+grades and all 20 bad inputs failing as they must. `signoff run --release`
+passes for all four configurations, `signoff/pending` is empty, `make
+handoff-check` reads every view back against the timing with fill, and the
+trial metal-only edits pass at both levels and both grades. The DEFs and
+netlists of both levels equal release 1.7's. Later commits change only
+documents, run records, and the fill picture with its target.
+
 ## Release 1.7
 
 Release 1.7 is commit 5058a0d, signed off in run 027
@@ -52,9 +90,11 @@ documents, pictures and run records.
 
 ## Targets and results
 
-Every figure is from run 027, on the one layout of each level, and each
+Every figure is from run 028, on the one layout of each level, and each
 grade's figure comes from that grade's sign-off run. Where the two grades
-differ, the standard grade's figure is given first. Power is at the typical
+differ, the standard grade's figure is given first. Sign-off times the
+database, which holds no fill, and "with fill" gives the same figure
+measured by `make fill-rc` on the level's copy with its fill. Power is at the typical
 corner over the steady windows of the virus and traffic cases. The power
 targets compare with release 1.3 measured the same way (run 024) at
 133.33 MHz, and the partition's virus goal keeps 0.5 mW below the 20% line
@@ -62,24 +102,26 @@ for the banks' output-net switching, which a rebuild moves.
 
 | Target | Limit | Partition | Top |
 |---|---|---|---|
-| Setup slack, slow corner (1.08 V, 125 C), func and capture | +0.25 ns or more at 6.666 ns | +1.284 ns at 7.5 ns, +0.450 ns at 6.666 ns | +1.325 ns, +0.491 ns |
+| Setup slack, slow corner (1.08 V, 125 C), func and capture | +0.25 ns or more at 6.666 ns | +1.284 ns at 7.5 ns, +0.450 ns at 6.666 ns; with fill +1.179 and +0.345 ns | +1.325 ns, +0.491 ns; with fill +1.289 and +0.455 ns |
 | Setup slack, shift (40 ns) | 0 or more | +18.267 ns | +2.446 ns, +1.612 ns |
-| Hold slack, worst corner and mode | 0 or more | +0.079 ns | +0.128 ns |
-| Flat timing, top with four partition netlists | +0.25 ns setup, 0 hold | | +1.284 and +0.450 ns, +0.104 ns |
+| Hold slack, worst corner and mode | 0 or more | +0.079 ns; with fill +0.077 ns | +0.128 ns; with fill +0.131 ns |
+| Flat timing, top with four partition netlists | +0.25 ns setup, 0 hold | | +1.284 and +0.450 ns, +0.104 ns; with fill +1.179 and +0.345 ns, +0.106 ns |
 | Received sample to cancelled sample, top ports | at most 10 cycles | | 7 cycles |
 | Cancelled samples, virus workload | at least 16.66 and 18.74 per us | | 16.67 and 18.75 per us |
-| Standard-cell power, virus, 133.33 MHz (release 1.3: 30.725 and 38.396 mW) | 20% lower; partition at most 24.080 mW | 23.616 mW, -23.1% | 14.024 mW, -63.5% |
-| Standard-cell power, traffic, 133.33 MHz (release 1.3: 25.308 and 37.156 mW) | 20% lower | 19.024 mW, -24.8% | 13.364 mW, -64.0% |
-| Strip power, virus and traffic, 133.33 MHz (release 1.3: 259.371 and 202.260 mW) | lower | | 206.244 and 153.02 mW |
-| Standard-cell power, virus, 150 MHz | | 26.570 mW | 15.772 mW |
+| Standard-cell power, virus, 133.33 MHz (release 1.3: 30.725 and 38.396 mW) | 20% lower; partition at most 24.080 mW | 23.616 mW, -23.1%; with fill 23.984 mW, -21.9% | 14.024 mW, -63.5%; with fill 14.260 mW, -62.9% |
+| Standard-cell power, traffic, 133.33 MHz (release 1.3: 25.308 and 37.156 mW) | 20% lower | 19.024 mW, -24.8%; with fill 19.328 mW, -23.6% | 13.364 mW, -64.0%; with fill 13.591 mW, -63.4% |
+| Strip power, virus and traffic, 133.33 MHz (release 1.3: 259.371 and 202.260 mW) | lower | | 206.244 and 153.02 mW; with fill 207.967 and 154.473 mW |
+| Standard-cell power, virus, 150 MHz | | 26.570 mW; with fill 26.985 mW | 15.772 mW; with fill 16.038 mW |
 | Own power of each bank and RAM, both windows | release 1.3's or lower | equal | noise RAM equal, correlation RAM 0.196 and 0.191 mW lower |
 | Partition utilization, core less the banks | at most 53% | 50.5% | |
 | Outline (locked at RTL freeze) | 1,034,000 to 1,034,200 um2 | 1,599.84 x 646.38 um | strip 7,599.36 x 827.82 um |
-| Static IR drop, virus window (sign-off) | 1.0% partition, 0.6% top | 0.076%, 0.086% | 0.261%, 0.294% |
-| Static IR drop at 1.25 times virus power, both levels added | 2% per rail | | 0.42% VDD, 0.37% VSS at 133.33 MHz; 0.47% and 0.41% at 150 MHz |
-| The same at clock buffers, clock gates and SRAM supply pins | 1.5% | | 0.42% and 0.37%; 0.47% and 0.41% at 150 MHz |
-| Top's drop at the partition supply pins | 0.45% | | 0.26% VDD, 0.22% VSS; 0.29% and 0.25% at 150 MHz |
-| DRC, LVS, router markers, antennas | none | none | none |
+| Static IR drop, virus window (sign-off) | 1.0% partition, 0.6% top | 0.076%, 0.086%; with fill 0.077%, 0.087% | 0.261%, 0.294%; with fill 0.263%, 0.296% |
+| Static IR drop at 1.25 times virus power, both levels added | 2% per rail | | 0.42% VDD, 0.37% VSS at 133.33 MHz; 0.47% and 0.41% at 150 MHz; with fill 0.43% and 0.37%, 0.48% and 0.42% |
+| The same at clock buffers, clock gates and SRAM supply pins | 1.5% | | 0.42% and 0.37%; 0.47% and 0.41% at 150 MHz; with fill 0.43% and 0.37%, 0.48% and 0.42% |
+| Top's drop at the partition supply pins | 0.45% | | 0.26% VDD, 0.22% VSS; 0.29% and 0.25% at 150 MHz; with fill 0.26% and 0.22%, 0.30% and 0.25% |
+| Density, the kit's global and 800 um window rules | every rule | (not held alone) | pass: Activ 35.9%, Metal1 to Metal5 44.1, 44.0, 42.5, 47.9, 45.6%, TopMetal1 40.1%, TopMetal2 69.5% |
+| DRC and LVS on the filled GDS, router markers, antennas | none | none | none |
+| Fill shapes from each partition outline | 0.5 um, 2 um on TopMetal1 | 0.50 um and 2.34 um | 0.50 um and 2.34 um |
 | Cells after synthesis | 38,000 and 26,000 | 15,084 | 21,352 |
 | Spare cells, none used | | 84 gates, 4 flops | 245 gates, 70 antenna diodes, 16 flops |
 | Line and branch coverage, the design's own bench | 90%, 90% | 99.0%, 98.4% | 99.1%, 93.5% |
@@ -87,11 +129,28 @@ for the banks' output-net switching, which a rebuild moves.
 
 ## What is closed and what is open
 
-Release 1.7 closes DR-59 to DR-61 and DR-64 to DR-68 of the design review,
-and with them the fast grade's sign-off, which run 026 left open on setup
-and reset recovery. Nothing is pending at either grade. Open, and listed
+Release 1.8 closes DR-69 to DR-73 of the design review: the strip is filled
+and passes the kit's density rules, and timing, power and drop hold with
+fill at both grades. Nothing is pending at either grade. Open, and listed
 because no sign-off check fails on them:
 
+- The strip's Activ density is 35.9% against a 35% minimum, 0.9 points
+  above it. The Activ fill adds 0.123 mm2 where 0.07 mm2 was short, and
+  that is all the room outside the cells, the partitions and the RAMs'
+  keep-outs, so a change that takes free area from the top must be checked
+  against AFil.g again.
+- With fill the partition's virus standard cells take 23.984 mW against the
+  24.080 mW goal, 0.096 mW of room. If a later fill or edit takes it, the
+  clock nets' keep-out widens first, since they carry 0.138 mW of the
+  0.368 mW that fill adds.
+- Timing, power and drop with fill are measured with the fill tied to a
+  ground net, which bounds floating fill. Sign-off's placement check fails
+  on those copies, because it takes Metal1 fill over the rows as blockages,
+  and `make fill-rc` reads only the slack, power, drop and goals.
+- The top's layout and sign-off read the partition's timing views without
+  fill, optimistic on the paths across the partition pins by up to 206 ps.
+  The flat timing with fill covers those paths, and the hand-off's views
+  are written with fill.
 - Mutants that survive every bench: the partition's 21 (pass control's
   `tag_valid` without its reset) and the top's 25 (a reset stage without
   its reset). The partition's 30, in the lane's shift arm for R = 0,
@@ -125,14 +184,12 @@ because no sign-off check fails on them:
   messages stand in.
 - At the top the nearest reset leaf with room lies up to 1,060 um from a
   spare flop near the channel ends.
-- The kit's density rules have not run at either level: the blocks carry
-  filler cells and no metal fill. The kit's extra DRC rules ran on the
-  release top's GDS in run 027 (`make signoff-top-extra`): 862 rules, no
-  marker, 2,408 s.
-- The hand-off's SDC and Liberty are written at the standard grade's
-  period. At the fast grade the chip's constraints take `core_clk` at
-  6.666 ns with the same budgets in nanoseconds, and no SDC at that period
-  is handed off.
+- The kit's extra DRC rules ran on the filled release top's GDS in run 028
+  (`make signoff-top-extra`): 921 rules (292 extra, 592 main and the 37
+  of the density deck), no marker, 2,665 s. A stricter copy of the kit's
+  antenna deck, which does not count a driver that only a higher metal
+  joins, ran once by hand on the filled strip's GDS in run 028: no marker in
+  12 min. It is not part of the flow.
 - The strip's Liberty is pessimistic on its `scan_out` arcs and the register
   port's hold arcs, within the 15 ps that the hand-off allows, and the flow
   reads the partition's `scan_out` budget in shift mode more
@@ -158,6 +215,7 @@ because no sign-off check fails on them:
 | 1.5 | fb3fb2f | 024 | power and drop over steady windows of longer virus and traffic cases, on release 1.4's layouts; not signed off (partition virus goal) |
 | 1.6 | 368edf6 | 025 | lane power: own gates for the step and neighbour registers, tags from pass control, both levels rebuilt |
 | 1.7 | 5058a0d | 027 | the fast grade: both levels built once for 6.666 ns and signed off at 133.33 and 150 MHz |
+| 1.8 | 0527a99 | 028 | fill of both levels, the strip held to the kit's density rules, timing and power with fill, views with fill |
 
 Each release builds from its own commit with `make signoff` in a clone of
 its own, away from this checkout. Sign-off's lock check compares a checkout
@@ -176,7 +234,7 @@ fast grade.
 - The synthesis, layout, simulation and equivalence tools listed with their
   versions in [tools/README.rst](tools/README.rst), the IHP SG13G2 kit in
   `PDK_ROOT` and the OpenROAD flow platform for IHP in `FLOW_HOME`.
-- OpenROAD and KLayout for pictures, the GDS merge and the own checks,
+- OpenROAD and KLayout for pictures, the GDS merge, the fill and the own checks,
   Python 3 for the model and the scripts, and git with the release history
   for the lockstep bench.
 
@@ -197,7 +255,7 @@ the same layouts.
 | `make doc-pictures` | the documents' pictures of both levels at placement, routed and of their clock trees |
 | `make timing-classes` | slack by path class of each level and the flat strip (`GRADE=fast` for 6.666 ns) |
 | `make lint`, `make synth-partition`, `make synth-top` | RTL lint, and synthesis of each level |
-| `make partition-gds`, `make top-gds` | each level from synthesis to its final layout and GDS |
+| `make partition-gds`, `make top-gds` | each level from synthesis to its final layout and its filled GDS |
 | `make equiv`, `make equiv-routed` | equivalence of the synthesized, placed and routed netlists with the RTL |
 | `make bench`, `make coverage`, `make mutants` | sign-off's testbench, coverage and mutant checks |
 | `make sim TEST=traffic` | one run of the main testbench in the simulator at the grade's period (`PERIOD_NS=6.666` sets one) |
@@ -210,14 +268,18 @@ the same layouts.
 | `make power-compare` | sign-off's power of every main-bench run at both levels against the virus window |
 | `make register-classes` | every register held to its load class over the power windows |
 | `make lane-power` | each lane's power by register group, load class, clock-tree level and stage |
-| `make handoff`, `make handoff-check` | the hand-off views of both levels under `build/handoff`, and each read back |
-| `make eco-trial` | a trial metal-only edit of each level with the spare cells, and its sign-off at both grades |
+| `make handoff`, `make handoff-check` | the hand-off views of both levels under `build/handoff`, and each read back against the timing with fill |
+| `make fill-bands` | every fill shape of both levels' GDS held to its band at each partition outline |
+| `make fill-rc` | timing, power and drop with fill on filled copies of both levels, held to the targets (`GRADE=fast` for 150 MHz) |
+| `make eco-trial` | a trial metal-only edit of each level with the spare cells, filled again, its base layers held to the release's, its sign-off at both grades and its timing with fill |
+| `make eco-antenna-trial` | a trial edit whose new wire breaks the antenna rule, cured by a spare diode wired in metal |
 | `make eco-edit-fails` | the metal-only edit stage on an edit that adds a buffer, where it must stop |
 | `make signoff-top-extra` | the kit's extra DRC rules on the top's GDS (over half an hour) |
 | `make cases-check` | the test cases of both grades written again by their generators and compared |
 | `python3 -m model.convergence` | the model's convergence figure (ERLE) |
 
-`make handoff` writes GDS, netlists with and without supply pins, LEF,
-Liberty and SPEF at three corners, the SDC of every mode and corner, the
-virus IR maps and the spare-cell list. The integration notes describe them.
+`make handoff` writes the filled GDS, netlists with and without supply
+pins, LEF, Liberty and SPEF at three corners from the extraction with fill,
+the SDC of every mode and corner at both grades, the virus IR maps and the
+spare-cell list. The integration notes describe them.
 None of the views is committed.
