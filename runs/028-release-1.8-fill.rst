@@ -376,7 +376,9 @@ partition's func setup 1 ps under the margin and fails:
      - +1.906
      - 344
 
-The largest losses fall on long wires with slack to spare: the bus stages
+At 7.5 ns every class loses the same number of picoseconds, since the
+period moves only the required time. The largest losses fall on long wires
+with slack to spare: the bus stages
 across the strip, the partition's pass control and update store. The worst
 classes lose about 100 ps, and none comes near the margin.
 
