@@ -130,10 +130,13 @@ if {$mode eq "flow"} {
 }
 
 # Asynchronous resets
-# Each raw reset clears only the two flops of its ec_reset_sync, so we bound
-# its assertion to one functional core_clk period, in every mode, and drop
-# the removal check, which a reset that is released through a synchronizer
-# does not need.
+# The raw reg_rst_n clears only the two flops of its ec_reset_sync. The raw
+# core_rst_n clears the two flops of its ec_reset_sync and also every
+# distribution stage behind it. A release that comes close to a clock edge
+# can only upset the first flop of a synchronizer, because the second flop
+# and every distribution stage still have a 0 at their data inputs then. We
+# bound the assertion to one functional core_clk period, in every mode, and
+# drop the removal check.
 set_max_delay $func_period -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 

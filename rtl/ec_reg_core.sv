@@ -1,16 +1,19 @@
 // Core side of the register handshake. It performs a request once the core is
 // ready, raises its acknowledge level with the read data held, and drops it
-// when the request level falls. A request that falls before its access ends
-// is finished without an acknowledge.
+// when the request level falls. An access that is still waiting when the
+// request level falls is cancelled at once and never acknowledged, and no new
+// access starts while the cancelled one's RAM read is still in flight.
 module ec_reg_core (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        ready,
+  input  logic        access_busy,
   input  logic        request_level,
   output logic        ack_level,
   output logic [15:0] read_hold,
   output logic        access_start,
+  output logic        access_cancel,
   input  logic        access_done,
   input  logic [15:0] access_rdata
 );
@@ -31,7 +34,8 @@ module ec_reg_core (
     .q     (request)
   );
 
-  assign access_start = (state == IDLE) & request & ready;
+  assign access_start = (state == IDLE) & request & ready & ~access_busy;
+  assign access_cancel = (state == BUSY) & ~request;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -48,11 +52,11 @@ module ec_reg_core (
           end
         end
         BUSY: begin
-          if (access_done && request) begin
+          if (access_cancel) begin
+            state <= IDLE;
+          end else if (access_done) begin
             ack_level <= 1'b1;
             state <= ACKNOWLEDGE;
-          end else if (access_done) begin
-            state <= IDLE;
           end
         end
         default: begin

@@ -1,7 +1,9 @@
 // Register file in the core domain. Accesses come from the handshake one at
 // a time and finish in their first cycle, except a read of RAM_DATA0, which
 // waits for an idle solver slot to fetch a whole RAM word into the snapshot
-// register. RAM_DATA1 to RAM_DATA3 then read the rest of that word.
+// register. RAM_DATA1 to RAM_DATA3 then read the rest of that word. A
+// cancelled fetch leaves the solver's queue at once, and a RAM read that the
+// solver has already started still loads the snapshot.
 module ec_regfile
   import ec_pkg::*;
 (
@@ -9,6 +11,7 @@ module ec_regfile
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        access_start,
+  input  logic        access_cancel,
   input  logic        access_write,
   input  logic [7:0]  access_address,
   input  logic [15:0] access_wdata,
@@ -216,7 +219,7 @@ module ec_regfile
     end else begin
       if (fetch_start) begin
         ram_request <= 1'b1;
-      end else if (ram_data_valid) begin
+      end else if (ram_data_valid || access_cancel) begin
         ram_request <= 1'b0;
       end
     end

@@ -29,6 +29,7 @@ module ec_solver
   input  logic                        ram_select,
   input  logic [5:0]                  ram_word,
   output logic                        ram_data_valid,
+  output logic                        ram_read_busy,
   output logic [63:0]                 ram_data,
   output logic                        upd_valid,
   output logic [4:0]                  upd_line,
@@ -244,6 +245,7 @@ module ec_solver
 
   assign read_busy = read_stage1 | read_stage2;
   assign ram_data_valid = read_stage2;
+  assign ram_read_busy = read_busy;
   assign ram_data = read_select2 ? noise_word : corr_word;
 
   // Step size s = e - bound * sign(e), with the bound the flag was decided on

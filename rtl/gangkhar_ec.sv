@@ -406,6 +406,7 @@ module gangkhar_ec
   logic        ram_select;
   logic [5:0]  ram_word;
   logic        ram_data_valid;
+  logic        ram_read_busy;
   logic [63:0] ram_data;
   logic        overrun_event;
 
@@ -432,6 +433,7 @@ module gangkhar_ec
     .ram_select         (ram_select),
     .ram_word           (ram_word),
     .ram_data_valid     (ram_data_valid),
+    .ram_read_busy      (ram_read_busy),
     .ram_data           (ram_data),
     .upd_valid          (upd_valid),
     .upd_line           (upd_line),
@@ -453,6 +455,7 @@ module gangkhar_ec
   logic [15:0] hold_wdata;
   logic [15:0] read_hold;
   logic        access_start;
+  logic        access_cancel;
   logic        access_done;
   logic [15:0] access_rdata;
 
@@ -479,10 +482,12 @@ module gangkhar_ec
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .ready         (ready),
+    .access_busy   (ram_read_busy),
     .request_level (request_level),
     .ack_level     (ack_level),
     .read_hold     (read_hold),
     .access_start  (access_start),
+    .access_cancel (access_cancel),
     .access_done   (access_done),
     .access_rdata  (access_rdata)
   );
@@ -492,6 +497,7 @@ module gangkhar_ec
     .rst_n              (rst_n),
     .scan_en            (scan_en),
     .access_start       (access_start),
+    .access_cancel      (access_cancel),
     .access_write       (hold_write),
     .access_address     (hold_address),
     .access_wdata       (hold_wdata),

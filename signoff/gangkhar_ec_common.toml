@@ -96,7 +96,7 @@ reason = "request and acknowledge levels of the four-phase register handshake, e
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.hold_write", "u_reg_port.hold_address", "u_reg_port.hold_wdata", "u_reg_core.read_hold"]
-reason = "held still while the request or acknowledge level is up, and read only after that level has passed its synchronizer"
+reason = "the port's hold registers are loaded only from an idle core side with both levels low (after a register reset of the minimum length too, since the core side abandons its access within six core_clk cycles), and the read hold only while the acknowledge level is low. Each is held still while the level that announces it is up, and read only after that level has passed its synchronizer"
 
 # The scan muxes of the partitions' chains sit inside their abstracts, where the
 # search cannot see scan_en hold them on their data inputs
