@@ -457,8 +457,23 @@ proc tree_nets {root} {
   return $found
 }
 
+# Register reset pins in a tree below its root, spares aside
+proc reset_pins {root} {
+  set pins 0
+  foreach entry [tree_nets $root] {
+    foreach iterm [[lindex $entry 0] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "RESET_B" && ![string match spare_* [[$iterm getInst] getName]]} {
+        incr pins
+      }
+    }
+  }
+  return $pins
+}
+
 # Root of the top's own synchronized reset (rst_n): the gate behind the last
-# reset stage, the one after the partitions' stages, which ORs in test_mode
+# reset stage, the one after the partitions' stages, which ORs in test_mode.
+# Synthesis may build a second copy of that gate for logic that reads rst_n,
+# so the root is the gate whose tree reaches the register resets.
 proc reset_root {} {
   set stage ""
   set last -1
@@ -476,12 +491,15 @@ proc reset_root {} {
     foreach iterm [[lindex $entry 0] getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && ![is_flop $inst] && ![regexp $::tree_cell_pattern [[$inst getMaster] getName]]} {
-        lappend roots [[lindex [cell_pins $inst] 1] getNet]
+        set net [[lindex [cell_pins $inst] 1] getNet]
+        if {$net ne "NULL" && [reset_pins $net]} {
+          lappend roots $net
+        }
       }
     }
   }
   if {[llength $roots] != 1} {
-    error "[$stage getName] drives [llength $roots] gates, expected the one that forms rst_n"
+    error "[$stage getName] drives [llength $roots] gates whose trees reach register resets, expected the one that forms rst_n"
   }
   return [lindex $roots 0]
 }
