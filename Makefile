@@ -112,7 +112,8 @@ synth-unit-cells: synth-partition synth-top
 TEST ?= traffic
 SEED ?= 1
 BENCH_FILES := $(call json_list,designs/gangkhar_ec.json,bench files)
-EXTRA_BENCH_FILES := tb/gangkhar_ec_settings_tb.sv tb/gangkhar_ec_hold_all_tb.sv tb/gangkhar_ec_exact_edges_tb.sv tb/gangkhar_ec_gating_tb.sv
+EXTRA_BENCH_FILES := tb/gangkhar_ec_settings_tb.sv tb/gangkhar_ec_hold_all_tb.sv tb/gangkhar_ec_exact_edges_tb.sv tb/gangkhar_ec_gating_tb.sv \
+                     tb/gangkhar_ec_regport_reset_tb.sv
 SIM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \

@@ -141,6 +141,14 @@ top = "gangkhar_ec_exact_edges_tb"
 files = ["tb/gangkhar_ec_exact_edges_tb.sv"]
 plusargs = ["+test=ready_edge", "+test=urgent_window"]
 
+# A register reset of each length from 160 to 280 ns while a RAM_DATA0 read
+# waits behind a burst of error messages and urgent windows, then a write,
+# a read of ID or the whole RAM read again as the first access after it
+[[extra_bench]]
+top = "gangkhar_ec_regport_reset_tb"
+files = ["tb/gangkhar_ec_regport_reset_tb.sv"]
+plusargs = ["+test=fetch_write", "+test=fetch_id", "+test=fetch_repeat"]
+
 # Every RTL clock gate opens on exactly the edges its stage loads, counted
 # against the samples, messages and register transfers that pass the ports.
 # The register port run writes every settings register and makes error
