@@ -104,6 +104,9 @@ Release 1.8, which fills both levels and holds the strip to the kit's
 density rules, had a review of its own with the same rules. Its findings are
 DR-69 to DR-73, and release 1.8's run (run 028) closed them.
 
+DR-74 is a fault of release 1.8's RTL, found after that release in a
+simulation of the whole top. Release 1.9 fixes it.
+
 .. list-table::
    :header-rows: 1
    :widths: 7 7 28 28 20 10
@@ -1078,3 +1081,18 @@ DR-69 to DR-73, and release 1.8's run (run 028) closed them.
      - Sign-off's density and DRC at both levels in the release runs
      - passed (run 028). The strip passes every global and window rule of
        the density deck, and both levels pass DRC and LVS on the filled GDS
+   * - DR-74
+     - high
+     - A ``RAM_DATA0`` read waits for the correlation RAM behind bunched but
+       legal received samples, and ``reg_rst_n`` is pulsed for its minimum
+       length meanwhile. The core side stays busy until the fetch ends, and
+       the port side, out of its reset, has taken the next access by then.
+       That access is acknowledged with the RAM word and never performed,
+       so a write of BOUND_FIXED is lost and an ID read returns RAM data.
+     - The core side cancels an access as soon as it sees the request level
+       low. The fetch leaves the solver's queue, and no access starts while
+       a RAM read that had already started is in flight, so the core side is
+       idle within six ``core_clk`` cycles, inside the reset's minimum length
+     - ``gangkhar_ec_regport_reset_tb`` at 7.5 and 6.666 ns, and
+       ``regport-reset-fails`` (the same runs fail on release 1.8's RTL)
+     - open

@@ -722,8 +722,11 @@ transfer that was not performed.
      - the request waits and is performed once after initialization, then
        acknowledged. A write performed before the reset is cleared with the
        register and performed again.
-     - the port side returns to idle, no ``reg_ack`` is given, and the core
-       finishes or abandons the access. The master repeats it.
+     - the port side returns to idle and no ``reg_ack`` is given. The core
+       side performs the access if it has not yet seen the request level
+       fall, and abandons it otherwise. A RAM_DATA0 read abandoned after
+       its RAM read has started still loads RAM_DATA1 to RAM_DATA3. The
+       master repeats the access.
    * - 1, with the core's acknowledge already in the first synchronizer flop
      - the transfer completes its four phases with the data read before the
        reset, and is not repeated. A write's register is at its reset value.

@@ -1048,8 +1048,8 @@ Resets and their minimum length
      - 160 ns
      - 160 ns
      - The port side of the handshake returns to idle and ``reg_ack`` falls.
-       Traffic, the registers and the core side are untouched. The core
-       finishes or abandons the access it sees.
+       Traffic and the registers are untouched. The core side finishes or
+       abandons its access and is idle within six ``core_clk`` cycles.
    * - both
      - the longer of the two
      - 160 ns
@@ -1076,12 +1076,18 @@ seen the core's acknowledge return to 0.
 
 The register reset must give the core side time to see the request level fall
 and to finish or abandon its access before the port side can accept the next
-request, since the address and data hold registers take no reset. The core
-side sees the level within three of its cycles through ``ec_sync``, and 160 ns
-is more than 21 core cycles at 133.33 MHz and 24 at 150 MHz, so the hold
-registers never change under an access. The core side abandons an access that it has not yet performed as soon
-as it sees the request level low, including a RAM read still waiting for a
-solver slot.
+request, since the address and data hold registers take no reset and the port
+side leaves its reset with its copy of the acknowledge at 0. The core side
+sees the level low within three of its cycles through ``ec_sync``. On the next
+edge it drops its acknowledge, or abandons an access that it has not yet
+performed without an acknowledge. A RAM_DATA0 read that still waits for a
+solver slot leaves the solver's queue then. A RAM read that the solver has
+already started ends within two more cycles and still loads RAM_DATA1 to
+RAM_DATA3, and no new access starts before it has ended. The core side is
+therefore idle within six of its cycles of the level falling. 160 ns is more
+than 21 core cycles at 133.33 MHz and 24 at 150 MHz, so the port side takes
+its next request only from an idle core side, and the hold registers never
+change under an access.
 
 Protocol errors
 ===============
