@@ -11,6 +11,12 @@ LOCKSTEP_RUNS := $(patsubst +test=%,%,$(call json_list,designs/gangkhar_ec.json,
 # The bad inputs run at the core period of both grades, whatever GRADE is
 LOCKSTEP_PERIODS := $(call design_period,designs/gangkhar_ec.json) $(call design_period,designs/gangkhar_ec_150.json)
 
+# Release 1.9's register port cancel changes what the top does when reg_rst_n
+# cuts a RAM_DATA0 read that still waits, which the reset_reg run does, so
+# each copy takes that commit's change. Its four files at release 1.6 are the
+# text that the commit changed.
+LOCKSTEP_FIXES := 3c3019a
+
 # Each copy of the release is written from git on every call and never
 # committed. The partition's modules take one suffix and the top's another,
 # which the benches instantiate by name, and every run compiles both copies,
@@ -20,9 +26,9 @@ LOCKSTEP_TOP_SUFFIX := _r16_top
 
 # $(call lockstep_release,WORK_DIR)
 lockstep_release = { python3 flow/lockstep_copy.py --commit $(LOCKSTEP_COMMIT) --suffix $(LOCKSTEP_PARTITION_SUFFIX) \
-        --design designs/ec_partition.json --out $(1)/release_partition && \
+        --design designs/ec_partition.json --out $(1)/release_partition $(addprefix --fix ,$(LOCKSTEP_FIXES)) && \
     python3 flow/lockstep_copy.py --commit $(LOCKSTEP_COMMIT) --suffix $(LOCKSTEP_TOP_SUFFIX) \
-        --design designs/gangkhar_ec.json --out $(1)/release_top; }
+        --design designs/gangkhar_ec.json --out $(1)/release_top $(addprefix --fix ,$(LOCKSTEP_FIXES)); }
 
 # $(call lockstep_files,RTL,BENCH,WORK_DIR) writes WORK_DIR/files.f
 lockstep_files = printf '%s\n' $(1) $(BENCH_FILES) $(SIM_MODELS) \

@@ -22,6 +22,8 @@ def main():
     parser.add_argument("--suffix", required=True)
     parser.add_argument("--design", default="designs/ec_partition.json")
     parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--fix", action="append", default=[],
+                        help="a later commit whose change to the level's files the copy takes")
     args = parser.parse_args()
 
     found = subprocess.run(["git", "cat-file", "-e", f"{args.commit}^{{commit}}"], capture_output=True)
@@ -31,6 +33,26 @@ def main():
     # Sources of the release's level
     paths = json.loads(git_show(args.commit, args.design))["files"]
     sources = {path: git_show(args.commit, path) for path in paths}
+
+    # A fix takes the new text of each file that its commit changed, which
+    # needs the release's text to be the one that the commit started from
+    for fix in args.fix:
+        changed = subprocess.run(["git", "diff", "--name-only", f"{fix}^", fix],
+                                 capture_output=True, text=True)
+        if changed.returncode != 0:
+            sys.exit(f"lockstep: fix {fix} is not in this clone's history: {changed.stderr.strip()}")
+        taken = []
+        for path in changed.stdout.split():
+            if path not in sources:
+                continue
+            if git_show(f"{fix}^", path) != sources[path]:
+                sys.exit(f"lockstep: {path} of {args.commit} is not the text that fix {fix} changed")
+            sources[path] = git_show(fix, path)
+            taken.append(Path(path).name)
+        if taken:
+            print(f"lockstep: fix {fix} taken in {len(taken)} files: " + " ".join(taken))
+        else:
+            print(f"lockstep: fix {fix} changes none of these files")
 
     # Every module and package that they define gets the suffix, and so does
     # every reference to it. Kit cells are defined elsewhere and keep their names.
