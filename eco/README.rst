@@ -33,10 +33,10 @@ Edit stage and trial
        spare diodes (the top). It is part of no release
    * - ``trial_antenna.tcl``
      - a trial edit at the top that joins ``spare_g29_inv0``'s input to
-       ``net3535``, whose driver stands 518 um south in the channel. The
-       router takes the new branch on one Metal4 run that reaches the driver
-       only through Metal5, which breaks the antenna rule, so the stage must
-       cure it with a spare diode
+       ``net3535``, whose driver stands in the south channel, 653 um west and
+       499 um south. The router takes the new branch on a long Metal4 run
+       that reaches the driver only through Metal5, which breaks the antenna
+       rule at the net's gates, so the stage must cure it with a spare diode
    * - ``base_layers.py``
      - the base-layer check: every layer and datatype of the edited GDS
        outside the metal stack, compared flat with the released GDS

@@ -1,11 +1,10 @@
 # Trial edit: a spare inverter's input joined to a far driver
-# spare_g29_inv0 stands in the centre column, 518 um above rebuffer3535 in
-# the south channel. The router takes the new branch down the column on one
-# Metal4 wire that reaches the driver only through Metal5, so the gate sees
-# the whole run when Metal4 is etched and breaks the antenna rule. The pair
-# was taken from a trial that joined 49 spare inverters to far drivers at
-# once, where it gave the largest ratio (432 against 200). The driver needs
-# setup margin for the added wire.
+# spare_g29_inv0 stands in the centre column, 653 um east of and 499 um above
+# rebuffer3535 in the south channel. The router takes the new branch on a
+# long Metal4 run that reaches the driver only through Metal5, so the net's
+# gates see the whole run when Metal4 is etched, and rebuffer3536's input
+# breaks the antenna rule (ratio 386 against 200). The driver needs setup
+# margin for the added wire.
 set spare spare_g29_inv0
 set driver rebuffer3535
 foreach name [list $spare $driver] {
