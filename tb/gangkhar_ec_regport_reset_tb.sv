@@ -267,33 +267,109 @@ module gangkhar_ec_regport_reset_tb;
     return $rtoi($floor((raise_ns + 1.5 * REG_PERIOD_NS) / period_ns + 0.5)) + 3;
   endfunction
 
-  // Correlation RAM use, by edge. An error message holds the RAM at its
-  // start and the next edge, a window for four edges from its start, and a
-  // register read gets only an edge free of both.
+  // The bench sees inside the design only through kit cells, since sign-off's
+  // mutant runs flatten the RTL and keep only their names. A probe bound into
+  // each cell finds its own by the name that it reports: the correlation
+  // RAM, the register file's snapshot gate, whose enable is the fetch's data
+  // valid, and the port's accept gate.
+  localparam int PROBE_CORR_RAM = 1;
+  localparam int PROBE_SNAPSHOT = 2;
+  localparam int PROBE_ACCEPT = 3;
+  localparam int PROBES = 4;
+
+  bind sg13g2_slgcp_1 gangkhar_ec_regport_reset_gate_probe regport_reset_probe (.GATE(GATE));
+  bind RM_IHPSG13_1P_64x64_c2_bm_bist gangkhar_ec_regport_reset_ram_probe regport_reset_probe (.A_MEN(A_MEN), .A_WEN(A_WEN));
+
+  int probes_found [PROBES];
+  logic corr_ram_enable;
+  logic corr_ram_write;
+  logic snapshot_enable;
+  logic accept_enable;
+
+  function automatic int probe_role(input string path);
+    string name;
+    string below_dut;
+    name = "";
+    for (int i = 0; i < path.len(); i++)
+      if (path[i] != "\\" && path[i] != " ")
+        name = {name, string'(path[i])};
+    below_dut = "";
+    for (int i = 0; i + 5 <= name.len() && below_dut == ""; i++)
+      if (name.substr(i, i + 4) == ".dut.")
+        below_dut = name.substr(i + 5, name.len() - 1);
+    case (below_dut)
+      "u_solver.u_corr_ram.u_mem.regport_reset_probe": return PROBE_CORR_RAM;
+      "u_regfile.u_snapshot_gate.u_cell.regport_reset_probe": return PROBE_SNAPSHOT;
+      "u_reg_port.u_accept_gate.u_cell.regport_reset_probe": return PROBE_ACCEPT;
+      default: return 0;
+    endcase
+  endfunction
+
+  // An error message
+  // holds the RAM at its start and the next edge, and a register read gets
+  // only an edge free of messages. A window holds it for four edges but
+  // leaves it idle on the second, between its read and its two writes. A
+  // register read's data is valid two edges after the read.
   localparam int EDGE_RECORD = 8192;
-  logic [1:0] error_starts = '0;
-  logic [3:0] window_starts = '0;
-  bit ram_free [EDGE_RECORD];
+  bit ram_enabled [EDGE_RECORD];
+  bit ram_write [EDGE_RECORD];
+  bit fetch_valid [EDGE_RECORD];
 
   always @(negedge core_clk) begin
-    error_starts = {error_starts[0], dut.u_solver.error_start};
-    window_starts = {window_starts[2:0], dut.u_solver.window_start};
-    if (cycle + 1 < EDGE_RECORD)
-      ram_free[cycle + 1] = error_starts == 2'b00 && window_starts == 4'b0000;
+    if (cycle < EDGE_RECORD) begin
+      ram_enabled[cycle] = corr_ram_enable === 1'b1;
+      ram_write[cycle] = corr_ram_write === 1'b1;
+      fetch_valid[cycle] = snapshot_enable === 1'b1;
+    end
   end
 
-  // Fetch start and the edge at which the core first sees a request level
-  bit watch_fetch = 1'b0;
+  // Whether messages leave the RAM free for the edge that ends a cycle
+  function automatic bit ram_free(input int edge_number);
+    int held;
+    held = edge_number - 1;
+    if (ram_enabled[held] && !fetch_valid[held + 2])
+      return 1'b0;
+    if (ram_enabled[held - 1] && !ram_write[held - 1] && ram_enabled[held + 1] && ram_write[held + 1])
+      return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // A request level rises on the reg_clk edge after a cycle with the accept
+  // gate enabled. The core's synchronizer shows it on the second core_clk
+  // edge after that, and an access starts on the third.
+  bit watch_level = 1'b0;
+  real level_ns = -1.0;
+  int level_edge = -1;
   int fetch_edge = -1;
   bit watch_arrival = 1'b0;
   int arrival_edge = -1;
 
-  always @(negedge core_clk) begin
-    if (watch_fetch && fetch_edge < 0 && dut.u_regfile.ram_request === 1'b1)
-      fetch_edge = cycle;
-    if (watch_arrival && arrival_edge < 0 && dut.u_reg_core.request === 1'b1)
-      arrival_edge = cycle;
+  always @(negedge reg_clk) begin
+    if (watch_level && level_ns < 0.0 && accept_enable === 1'b1)
+      level_ns = $realtime + REG_PERIOD_NS / 2.0;
   end
+
+  always @(negedge core_clk) begin
+    if (level_ns >= 0.0 && level_edge < 0 && $realtime - period_ns / 2.0 > level_ns)
+      level_edge = cycle;
+    if (watch_level && fetch_edge < 0 && level_edge >= 0 && cycle >= level_edge + 2)
+      fetch_edge = level_edge + 2;
+    if (watch_arrival && arrival_edge < 0 && level_edge >= 0 && cycle >= level_edge + 1)
+      arrival_edge = level_edge + 1;
+  end
+
+  function automatic bit fetch_ended(input int from_edge, input int to_edge);
+    for (int edge_number = from_edge; edge_number <= to_edge; edge_number++)
+      if (fetch_valid[edge_number])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic watch_next_level();
+    level_ns = -1.0;
+    level_edge = -1;
+    watch_level = 1'b1;
+  endtask
 
   // Register port master. A transfer raises reg_req on the next falling reg_clk edge.
   bit cut_read = 1'b0;
@@ -448,7 +524,7 @@ module gangkhar_ec_regport_reset_tb;
       raise_ns += REG_PERIOD_NS;
     #(raise_ns - $realtime - 1.0);
     fetch_edge = -1;
-    watch_fetch = 1'b1;
+    watch_next_level();
     @(negedge reg_clk);
     reg_req = 1'b1;
     reg_we = 1'b0;
@@ -462,14 +538,14 @@ module gangkhar_ec_regport_reset_tb;
                        edge_performed(raise_ns)));
       @(negedge core_clk);
     end
-    watch_fetch = 1'b0;
+    watch_level = 1'b0;
     if (fetch_edge != edge_performed(raise_ns))
       fail($sformatf("the RAM_DATA0 read raised at %.3f ns was performed at edge %0d, not %0d", raise_ns, fetch_edge,
                      edge_performed(raise_ns)));
 
     wait_cycle(fetch_edge + RESET_AFTER_FETCH);
     #(0.25 * period_ns);
-    if (dut.u_regfile.ram_request !== 1'b1 || dut.u_reg_core.ack_level !== 1'b0)
+    if (fetch_ended(fetch_edge, cycle))
       fail($sformatf("the RAM_DATA0 fetch started at edge %0d no longer waits when reg_rst_n falls (burst edge %0d)",
                      fetch_edge, cycle - frame_start));
     $display("scenario %0d: fetch at burst edge %0d, reg_rst_n low for %0d ns after burst edge %0d", scenario,
@@ -481,6 +557,7 @@ module gangkhar_ec_regport_reset_tb;
     #(reset_ns);
     reg_rst_n = 1'b1;
     arrival_edge = -1;
+    watch_next_level();
     watch_arrival = 1'b1;
   endtask
 
@@ -495,14 +572,15 @@ module gangkhar_ec_regport_reset_tb;
     if (arrival_edge < 0)
       fail("the first access after reg_rst_n never reached the core");
     busy_until = fetch_edge;
-    while (busy_until < cycle && !ram_free[busy_until + 1])
+    while (busy_until < cycle - 2 && !ram_free(busy_until + 1))
       busy_until++;
     if (busy_until < arrival_edge)
       fail($sformatf("the correlation RAM was free at burst edge %0d, before the next request reached the core at %0d, so the fetch from edge %0d no longer waits",
                      busy_until + 1 - frame_start, arrival_edge - frame_start, fetch_edge - frame_start));
     $display("scenario %0d: next request at the core at burst edge %0d, RAM taken from the fetch through burst edge %0d%s",
-             scenario, arrival_edge - frame_start, busy_until - frame_start, busy_until == cycle ? " at least" : "");
+             scenario, arrival_edge - frame_start, busy_until - frame_start, busy_until == cycle - 2 ? " at least" : "");
     watch_arrival = 1'b0;
+    watch_level = 1'b0;
   endtask
 
   task automatic after_release(input int scenario);
@@ -551,6 +629,10 @@ module gangkhar_ec_regport_reset_tb;
     if (!length_known)
       fail($sformatf("no scenario has a %0d ns reset", only_reset_ns));
     idle_register_inputs();
+    #2;
+    for (int role = 1; role < PROBES; role++)
+      if (probes_found[role] != 1)
+        fail($sformatf("probe %0d found in %0d cells, not one", role, probes_found[role]));
 
     // Both resets from the start
     #(period_ns / 8.0);
@@ -594,5 +676,48 @@ module gangkhar_ec_regport_reset_tb;
     $display("BENCH PASS");
     $finish;
   end
+
+endmodule
+
+// Reports the enable of the snapshot or accept gate cell
+module gangkhar_ec_regport_reset_gate_probe (
+  input logic GATE
+);
+
+  int role = 0;
+
+  initial begin
+    #1;
+    role = gangkhar_ec_regport_reset_tb.probe_role($sformatf("%m"));
+    gangkhar_ec_regport_reset_tb.probes_found[role]++;
+  end
+
+  always @(GATE or role)
+    if (role == gangkhar_ec_regport_reset_tb.PROBE_SNAPSHOT)
+      gangkhar_ec_regport_reset_tb.snapshot_enable = GATE;
+    else if (role == gangkhar_ec_regport_reset_tb.PROBE_ACCEPT)
+      gangkhar_ec_regport_reset_tb.accept_enable = GATE;
+
+endmodule
+
+// Reports the enable and write pins of the correlation RAM
+module gangkhar_ec_regport_reset_ram_probe (
+  input logic A_MEN,
+  input logic A_WEN
+);
+
+  int role = 0;
+
+  initial begin
+    #1;
+    role = gangkhar_ec_regport_reset_tb.probe_role($sformatf("%m"));
+    gangkhar_ec_regport_reset_tb.probes_found[role]++;
+  end
+
+  always @(A_MEN or A_WEN or role)
+    if (role == gangkhar_ec_regport_reset_tb.PROBE_CORR_RAM) begin
+      gangkhar_ec_regport_reset_tb.corr_ram_enable = A_MEN;
+      gangkhar_ec_regport_reset_tb.corr_ram_write = A_WEN;
+    end
 
 endmodule
