@@ -1095,4 +1095,9 @@ simulation of the whole top. Release 1.9 fixes it.
        idle within six ``core_clk`` cycles, inside the reset's minimum length
      - ``gangkhar_ec_regport_reset_tb`` at 7.5 and 6.666 ns, and
        ``regport-reset-fails`` (the same runs fail on release 1.8's RTL)
-     - open
+     - passed (run 029). Every run passes at both periods and for resets
+       of 160 to 280 ns, in the simulator and in Verilator as an extra bench
+       of sign-off's coverage and mutant checks, and fails on release 1.8's
+       RTL with a lost BOUND_FIXED write, an ID read that returns RAM data
+       or a repeated RAM read of the wrong word. Like every extra bench it
+       does not run on the netlists

@@ -10,6 +10,31 @@ collects what the chip needs to place, connect, time, power and test the
 strip. Port lists, the register map and the exact transfer rules are in the
 interface specification, and the design itself in the specification.
 
+Release 1.9
+===========
+
+Release 1.9 mends the register port after a register reset. A RAM_DATA0
+read that still waits for the correlation RAM when ``reg_rst_n`` is pulsed
+is now abandoned at once, so the first access after the release is
+performed with its own address and data, as the interface specification's
+reset table gives. Release 1.8 could acknowledge that access with the
+fetched word and never perform it. The ports, the register map, the ID
+(0xEC04), every port edge outside that case, the partition and its views
+are release 1.8's. The top is rebuilt from synthesis on. For the chip:
+
+- The strip's views are new: GDS, LEF, Liberty, netlists, SPEF, SDC, the
+  spare-cell list and the virus IR maps (run 029). The outline, the pins,
+  the supply taps and the fill rules at the outline are unchanged.
+- With fill, setup closes at the slow corner with +0.426 ns in the top at
+  6.666 ns and +1.260 ns at 7.5 ns, and the partition and the flat strip
+  keep +0.345 ns and +1.179 ns. Hold closes with +0.129 ns in the top.
+- The strip takes 207.7 mW in the virus and 154.2 mW in traffic at
+  133.33 MHz with fill, and 233.7 and 173.5 mW at 150 MHz. The drop at
+  1.25 times virus power is release 1.8's (see Supply).
+- A driver that repeats a RAM read after a register reset writes RAM_ADDR
+  and reads RAM_DATA0 again. A RAM_DATA0 read cut by the reset may have
+  loaded RAM_DATA1 to RAM_DATA3 or not.
+
 Release 1.8
 ===========
 
@@ -269,7 +294,8 @@ edited top (run 021), and the partition's stay release 1.2's. Release 1.4's
 views come from run 023, and release 1.5 changes only the IR maps, which
 come from its release runs (run 024). Release 1.6's views of both levels
 come from run 025. Release 1.8's views of both levels come from run 028,
-written from an extraction of each level's DEF with its metal fill added as
+and release 1.9's from run 029, the partition's unchanged. They are written
+from an extraction of each level's DEF with its metal fill added as
 grounded wires, because the database holds no fill.
 
 .. list-table::
@@ -297,8 +323,8 @@ grounded wires, because the database holds no fill.
      - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - each port arc held to the level's routed timing with fill at each
        corner. The partition's agree within 1.3 ps. The strip's are never
-       optimistic by more than 1.9 ps, and pessimistic by up to 11.3 ps
-       (``scan_out``). Written once at 6.666 ns for both grades, and
+       optimistic by more than 1.6 ps, and pessimistic by up to 12.1 ps
+       (the register port's hold arcs). Written once at 6.666 ns for both grades, and
        compared with the same view written at 7.5 ns
    * - Parasitics
      - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
@@ -371,7 +397,8 @@ Activ fill where no cell stands, all on datatype 22 in each level's own top
 cell. The chip's fill must keep out of the strip's outline. Nothing is
 filled on TopMetal2, because the strip's straps alone give 69.5% against the
 70% maximum. The strip passes the kit's density rules, global and in every
-800 um window (run 028):
+800 um window. The densities without fill are release 1.8's unfilled strip
+(run 028), and those with fill release 1.9's (run 029):
 
 .. list-table::
    :header-rows: 1
@@ -392,11 +419,11 @@ filled on TopMetal2, because the strip's straps alone give 69.5% against the
    * - Metal1 to Metal5
      - 35 to 60%
      - 26.5, 14.7, 19.6, 15.0, 17.0%
-     - 44.1, 44.0, 42.5, 47.9, 45.6%
+     - 44.2, 44.1, 42.5, 48.2, 45.5%
    * - TopMetal1
      - 25 to 70%
      - 12.8%
-     - 40.1%
+     - 40.0%
    * - TopMetal2
      - 25 to 70%
      - 69.5%
@@ -476,15 +503,15 @@ and start with VDD half a pitch from the west end, at a pitch of 633.28 um:
 The chip's TopMetal2 must reach every tap. At 1.25 times virus power the
 strip itself, partitions included and with its fill, takes 0.43% of VDD and
 0.37% of VSS between its taps and its worst cell at 133.33 MHz, and 0.48%
-and 0.42% at 150 MHz (run 028; 0.42%, 0.37%, 0.47% and 0.41% without fill
-in run 027). Of the 2% allowed per rail, the chip's grid may therefore take
+and 0.42% at 150 MHz (run 029; 0.42%, 0.37%, 0.47% and 0.41% without
+fill). Of the 2% allowed per rail, the chip's grid may therefore take
 the rest at every tap, 1.57% on VDD and 1.63% on VSS at the standard grade
 and 1.52% and 1.58% at the fast grade. The strip's worst clock buffer
 or SRAM pin sees the same as its worst cell, against 1.5%. That is a
 partition's clock buffer, with the top's drop at that partition's supply pin
 included.
 
-.. list-table:: Static drop in the virus window at 133.33 MHz, release 1.7 (run 027)
+.. list-table:: Static drop in the virus window at 133.33 MHz, without fill (run 029)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -535,7 +562,7 @@ exactly 256 cycles per sample. ``reg_clk`` is asynchronous to ``core_clk`` and
 may have any phase. The block uses the rising edges only.
 
 The insertion delay from each clock port to the clock pins of the registers
-is given below for the layouts of run 028, which are built for 6.666 ns and
+is given below for the layouts of run 029, which are built for 6.666 ns and
 judged at both grades, as late arrivals with the 5% derates, from the clock
 figures of the hand-off views (``make handoff-clocks``), which are extracted
 with the fill. Registers inside the partitions add the partition's own tree
@@ -552,44 +579,44 @@ in the partition rows.
      - typ
      - fast
    * - ``core_clk``, top registers
-     - 2.486 to 2.890
-     - 1.563 to 1.853
-     - 1.059 to 1.260
+     - 2.502 to 2.890
+     - 1.575 to 1.859
+     - 1.071 to 1.270
    * - ``core_clk``, partition registers
-     - 2.575 to 2.925
-     - 1.627 to 1.845
-     - 1.095 to 1.244
+     - 2.632 to 2.964
+     - 1.681 to 1.865
+     - 1.146 to 1.246
    * - ``reg_clk``, all 50 registers
-     - 1.330 to 2.187
-     - 0.836 to 1.363
-     - 0.548 to 0.889
+     - 1.373 to 2.135
+     - 0.871 to 1.350
+     - 0.583 to 0.901
 
-Without fill (run 027) the same rows read 2.457 to 2.803 ns, 2.453 to
-2.801 ns and 1.230 to 2.053 ns at the slow corner.
+Without fill (``make handoff-fill-change``) the same rows read 2.471 to
+2.799 ns, 2.490 to 2.840 ns and 1.282 to 2.032 ns at the slow corner.
 
 The top's tree balances every clock gate on its own, and sets three groups
 early on purpose: the reset synchronizer and stages by 0.15 ns, and the two
 RAMs against the registers on their paths (the specification's clocks
 section gives the offsets). All top registers, the reset stages included,
-arrive within 0.404 ns of each other at the slow corner with fill (0.346 ns
+arrive within 0.388 ns of each other at the slow corner with fill (0.328 ns
 without), against 0.840 ns with release 1.6's tree on release 1.6's RTL
 built for 6.666 ns.
 The clock arrivals are the same at both grades. Every path inside the strip is timed by sign-off with the real
 arrivals, so the chip needs no allowance for these offsets.
 
 At the slow corner with fill the strip's arrival at each partition's clock
-pin is 1.229 to 1.316 ns, and the partition's own tree adds 1.346 to
+pin is 1.286 to 1.355 ns, and the partition's own tree adds 1.346 to
 1.609 ns to its registers, 0.582 to 1.210 ns to its clock gates and 0.766 to
 0.778 ns to its banks. The partition's bank read registers stay ungated and arrive within
 0.074 ns of each other. The registers at the strip's sample ports arrive at
-2.614 to 2.740 ns without fill, with a mean of 2.663 ns (the port figures of
+2.655 to 2.772 ns without fill, with a mean of 2.727 ns (the port figures of
 ``make checks-figures`` on sign-off's run), and the chip balances its
-``core_clk`` against them. Fill makes the top's registers up to 87 ps later
+``core_clk`` against them. Fill makes the top's registers up to 91 ps later
 at the slow corner, and the hand-off's SDC, written with fill, carries those
-arrivals. Those of ``reg_clk`` arrive at 1.229 to 1.244 ns (the nine
-ungated registers) and 1.743 to 2.053 ns (the 41 behind the register port's
-two gates) without fill. The register port's budgets are 20 ns of a 40 ns period,
-so the 0.82 ns between its registers is well inside them.
+arrivals. Those of ``reg_clk`` arrive at 1.282 to 2.032 ns without fill, the
+nine ungated registers first and the 41 behind the register port's two gates
+after them. The register port's budgets are 20 ns of a 40 ns period, so the
+0.75 ns between its registers is well inside them.
 
 Resets and power-up
 ===================
@@ -764,7 +791,7 @@ Power
 
 Sign-off's power at the typical corner (1.2 V, 25 C), from a simulation of
 the final netlists with their parasitics, over 32 samples a line of steady
-operation after a 98-sample fill (run 027, release 1.7 at 133.33 MHz, with
+operation after a 98-sample fill (run 029, release 1.9 at 133.33 MHz, with
 release 1.3's measured the same way in brackets):
 
 .. list-table::
@@ -777,25 +804,25 @@ release 1.3's measured the same way in brackets):
      - Strip
    * - Virus: every line updating every sample
      - 46.9 mW (54.1)
-     - 18.6 mW (43.1)
-     - 206.2 mW (259.4)
+     - 18.3 mW (43.1)
+     - 206.0 mW (259.4)
    * - Traffic: the bench's traffic run
      - 33.8 mW (40.1)
-     - 17.9 mW (41.9)
-     - 153.0 mW (202.3)
+     - 17.6 mW (41.9)
+     - 152.8 mW (202.3)
    * - Virus at 150 MHz (fast grade)
      - 52.8 mW
-     - 20.9 mW
-     - 232.0 mW
+     - 20.6 mW
+     - 231.7 mW
    * - Traffic at 150 MHz (fast grade)
      - 38.0 mW
-     - 20.1 mW
-     - 172.2 mW
+     - 19.8 mW
+     - 171.9 mW
 
-With fill (run 028, measured on copies of both levels with the fill as
+With fill (run 029, measured on copies of both levels with the fill as
 grounded wires) a partition takes 47.3 mW in the virus and 34.1 mW in
-traffic, and the strip 208.0 mW and 154.5 mW at 133.33 MHz, and 234.0 mW
-and 173.8 mW at 150 MHz, about 0.8% more. The chip should budget these
+traffic, and the strip 207.7 mW and 154.2 mW at 133.33 MHz, and 233.7 mW
+and 173.5 mW at 150 MHz, about 0.8% more. The chip should budget these
 figures.
 
 The top alone is the strip less its four partitions. The supply grid should
@@ -814,7 +841,8 @@ and 64.7% below in the top's own cells. The three lanes of a partition take
 take 23.3 mW of a partition's 46.9 mW in the virus, with exactly release
 1.3's own power. Release 1.7, built for 6.666 ns, takes 23.1% and 24.8%
 less than release 1.3 in each partition's standard cells at 133.33 MHz, and
-63.5% and 64.0% less in the top's own cells.
+63.5% and 64.0% less in the top's own cells. Release 1.9's rebuilt top takes
+64.2% and 64.7% less.
 
 From release 1.4 ``make signoff`` runs both workloads at both levels. The
 release configurations run the virus, and the traffic configurations

@@ -362,7 +362,9 @@ falls once ``reg_req`` has fallen and the synchronized acknowledge is back at
 0. The core side performs a request only when it is out of reset and
 initialization is done, raises its acknowledge level after the access with the
 read data in a hold register that takes no reset, and drops the acknowledge
-when the request level falls. Both levels cross through ``ec_sync``.
+when the request level falls. If the level falls before the access is
+performed, which only a register reset can do, the core side abandons the
+access without an acknowledge. Both levels cross through ``ec_sync``.
 
 ``reg_clk`` runs at 40 ns at both speed grades, so the steps on the register
 side take the same time at both, and the access itself lands on a

@@ -3026,7 +3026,8 @@ Densities
 ---------
 
 The kit's density deck gives, on release 1.7's unfilled GDS and on release
-1.8's filled GDS of the same layouts (run 028):
+1.8's filled GDS of the same layouts (run 028). The strip's filled figures
+are release 1.9's rebuilt top (run 029), and the partition is unchanged:
 
 .. list-table::
    :header-rows: 1
@@ -3046,11 +3047,11 @@ The kit's density deck gives, on release 1.7's unfilled GDS and on release
    * - Metal1
      - 35 to 60%
      - 30.4 to 41.0
-     - 26.5 to 44.1
+     - 26.5 to 44.2
    * - Metal2
      - 35 to 60%
      - 19.5 to 38.2
-     - 14.7 to 44.0
+     - 14.7 to 44.1
    * - Metal3
      - 35 to 60%
      - 22.7 to 41.2
@@ -3058,15 +3059,15 @@ The kit's density deck gives, on release 1.7's unfilled GDS and on release
    * - Metal4
      - 35 to 60%
      - 19.6 to 46.2
-     - 15.0 to 47.9
+     - 15.0 to 48.2
    * - Metal5
      - 35 to 60%
      - 12.9 to 48.5
-     - 17.0 to 45.6
+     - 17.0 to 45.5
    * - TopMetal1
      - 25 to 70%
      - 5.7 to 36.9
-     - 12.8 to 40.1
+     - 12.8 to 40.0
    * - TopMetal2
      - 25 to 70%
      - 0 (the top's layer)
@@ -3119,10 +3120,10 @@ give sign-off's own figures exactly.
      - 0.45%
 
 Fill adds 12.5% to the partition's wire capacitance at the slow corner and
-7.3% to the top's own. The partition's worst setup path, in the error former,
+7.8% to the top's own. The partition's worst setup path, in the error former,
 loses 105 ps, and its standard cells take 0.368 mW more in the virus, of
 which 0.138 mW is in the clock tree. The figures of both grades are in run
-028.
+029.
 
 Budgets
 =======
@@ -3402,6 +3403,19 @@ Changes after the freeze
        balanced gate by gate and spare antenna diodes at the top. The
        function, the ports, every port and SRAM access edge, the latency
        and the ID (0xEC04) are release 1.6's.
+   * - 1.8
+     - 028
+     - Fill in both levels' GDS, the strip held to the kit's density rules,
+       and timing, power and views with fill. RTL and layouts are release
+       1.7's.
+   * - 1.9
+     - 029
+     - The register port's core side cancels an access that it still holds
+       when the request level falls, so a register reset that cuts a
+       waiting RAM_DATA0 read no longer lets the next access be
+       acknowledged unperformed (DR-74). The top is rebuilt from synthesis
+       on. The partition, the ports, every port edge outside that case and
+       the ID (0xEC04) are release 1.8's.
 
 A change after release is made as an ECO on the released database when the
 levels around it must keep what they have: the released views that
@@ -3529,6 +3543,14 @@ A metal-only edit after release carries the released Activ fill over
 unchanged and makes the metal fill again, and an own check compares every
 base layer of the edited GDS, fill included, with the released one (DR-72).
 Run 028 has the figures.
+
+Release 1.9 rebuilds the top from synthesis on with the register port's
+cancel (DR-74) and keeps the partition's layout, netlist and GDS. The
+top's reset_reg run cuts a waiting RAM_DATA0 read, so the top lockstep
+bench's copy of release 1.6 takes the change of the commit that makes the
+cancel, whose four files at release 1.6 are the text that it changed. Every
+other unit is still compared with release 1.6's on every edge. Run 029 has
+the figures.
 
 Known risks
 ===========

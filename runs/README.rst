@@ -445,6 +445,27 @@ for the partition.
      - (not routed again)
      - 0
      - 506,076 um2
+   * - 029
+     - ec_partition
+     - release 1.9, release 1.8's layout, sign-off PASS again at 6.666 ns
+       (shown) and 7.5 ns
+     - +0.450
+     - 0
+     - +0.079
+     - (not routed again)
+     - 0
+     - 318,304 um2 (50.5%)
+   * - 029
+     - gangkhar_ec
+     - release 1.9, rebuilt from synthesis with the register port's cancel,
+       sign-off PASS at 6.666 ns (shown) and 7.5 ns; with fill +0.426 ns
+       (filled copy)
+     - +0.464
+     - 0
+     - +0.130
+     - 180 (two reset leaves across a partition)
+     - 0
+     - 505,815 um2
 
 The records: `001-partition-placement.rst`_, `002-top-scan-budgets.rst`_,
 `003-top-synthesis-margin.rst`_, `006-partition-first-route.rst`_,
@@ -458,7 +479,8 @@ The records: `001-partition-placement.rst`_, `002-top-scan-budgets.rst`_,
 `021-release-1.3-hold-all-eco.rst`_, `022-release-1.3-power-before.rst`_,
 `023-release-1.4-power-recovery.rst`_, `024-release-1.5-steady-windows.rst`_,
 `025-release-1.6-lane-power.rst`_, `026-release-1.7-step-1-fast-grade.rst`_,
-`027-release-1.7-fast-grade.rst`_, `028-release-1.8-fill.rst`_.
+`027-release-1.7-fast-grade.rst`_, `028-release-1.8-fill.rst`_,
+`029-release-1.9-register-reset.rst`_.
 
 .. _001-partition-placement.rst: 001-partition-placement.rst
 .. _002-top-scan-budgets.rst: 002-top-scan-budgets.rst
@@ -486,3 +508,4 @@ The records: `001-partition-placement.rst`_, `002-top-scan-budgets.rst`_,
 .. _026-release-1.7-step-1-fast-grade.rst: 026-release-1.7-step-1-fast-grade.rst
 .. _027-release-1.7-fast-grade.rst: 027-release-1.7-fast-grade.rst
 .. _028-release-1.8-fill.rst: 028-release-1.8-fill.rst
+.. _029-release-1.9-register-reset.rst: 029-release-1.9-register-reset.rst
