@@ -19,6 +19,41 @@ integration notes in [doc/integration.rst](doc/integration.rst), the review
 findings and their tests in [doc/design_review.rst](doc/design_review.rst),
 and the run records in [runs/README.rst](runs/README.rst).
 
+## Release 1.9
+
+Release 1.9 is commit 0bffd6d, signed off in run 029
+([runs/029-release-1.9-register-reset.rst](runs/029-release-1.9-register-reset.rst)).
+It mends the register port after a register reset. In release 1.8 a
+RAM_DATA0 read that still waited for the correlation RAM when `reg_rst_n`
+was pulsed stayed queued, and the first access after the release could be
+acknowledged with the fetched word and never performed, so a configuration
+write was lost without a sign. From release 1.8:
+
+- The core side cancels an access as soon as it sees the request level
+  low. The fetch leaves the solver's queue, and no access starts while a
+  RAM read that the solver had already started is in flight, so the core
+  side is idle within six `core_clk` cycles, inside the register reset's
+  160 ns minimum. Port timing is otherwise unchanged.
+- A new bench (`tb/gangkhar_ec_regport_reset_tb.sv`) cuts a waiting
+  RAM_DATA0 read with resets of 160 to 280 ns behind bunched received
+  samples and checks the first access after the release. It is an extra
+  bench of the top's sign-off at both grades, and it fails on release 1.8's
+  RTL (`make regport-reset-fails`).
+- The top is rebuilt from synthesis on. The partition's layout, netlist and
+  GDS are release 1.8's, and the hand-off views of the top are new.
+- The lockstep benches' copies of release 1.6 take the cancel, so the top
+  is still compared with release 1.6 on every edge of every main-bench run.
+
+A fresh clone of 0bffd6d with an empty build folder gave SIGNOFF PASS at
+both levels in `make signoff` and in `make signoff-fast` (1 h 51 min each,
+side by side with other work), with the density rules at the top, the fill
+checks and the traffic goals passed, the own checks passed at both grades
+and all 21 bad inputs failing as they must. `signoff run --release` passes for all four configurations, and the trial
+metal-only edits pass at both levels and both grades on the new layout. The partition's DEF,
+netlist and GDS equal release 1.8's, `make handoff-check` reads every view of
+the new top back, and `signoff/pending` is empty. Later commits change only
+documents and run records.
+
 ## Release 1.8
 
 Release 1.8 is commit 0527a99, signed off in run 028
@@ -90,7 +125,7 @@ documents, pictures and run records.
 
 ## Targets and results
 
-Every figure is from run 028, on the one layout of each level, and each
+Every figure is from run 029, on the one layout of each level, and each
 grade's figure comes from that grade's sign-off run. Where the two grades
 differ, the standard grade's figure is given first. Sign-off times the
 database, which holds no fill, and "with fill" gives the same figure
@@ -102,16 +137,16 @@ for the banks' output-net switching, which a rebuild moves.
 
 | Target | Limit | Partition | Top |
 |---|---|---|---|
-| Setup slack, slow corner (1.08 V, 125 C), func and capture | +0.25 ns or more at 6.666 ns | +1.284 ns at 7.5 ns, +0.450 ns at 6.666 ns; with fill +1.179 and +0.345 ns | +1.325 ns, +0.491 ns; with fill +1.289 and +0.455 ns |
-| Setup slack, shift (40 ns) | 0 or more | +18.267 ns | +2.446 ns, +1.612 ns |
-| Hold slack, worst corner and mode | 0 or more | +0.079 ns; with fill +0.077 ns | +0.128 ns; with fill +0.131 ns |
+| Setup slack, slow corner (1.08 V, 125 C), func and capture | +0.25 ns or more at 6.666 ns | +1.284 ns at 7.5 ns, +0.450 ns at 6.666 ns; with fill +1.179 and +0.345 ns | +1.298 ns, +0.464 ns; with fill +1.260 and +0.426 ns |
+| Setup slack, shift (40 ns) | 0 or more | +18.267 ns | +2.454 ns, +1.620 ns |
+| Hold slack, worst corner and mode | 0 or more | +0.079 ns; with fill +0.077 ns | +0.130 ns; with fill +0.129 ns |
 | Flat timing, top with four partition netlists | +0.25 ns setup, 0 hold | | +1.284 and +0.450 ns, +0.104 ns; with fill +1.179 and +0.345 ns, +0.106 ns |
 | Received sample to cancelled sample, top ports | at most 10 cycles | | 7 cycles |
 | Cancelled samples, virus workload | at least 16.66 and 18.74 per us | | 16.67 and 18.75 per us |
-| Standard-cell power, virus, 133.33 MHz (release 1.3: 30.725 and 38.396 mW) | 20% lower; partition at most 24.080 mW | 23.616 mW, -23.1%; with fill 23.984 mW, -21.9% | 14.024 mW, -63.5%; with fill 14.260 mW, -62.9% |
-| Standard-cell power, traffic, 133.33 MHz (release 1.3: 25.308 and 37.156 mW) | 20% lower | 19.024 mW, -24.8%; with fill 19.328 mW, -23.6% | 13.364 mW, -64.0%; with fill 13.591 mW, -63.4% |
-| Strip power, virus and traffic, 133.33 MHz (release 1.3: 259.371 and 202.260 mW) | lower | | 206.244 and 153.02 mW; with fill 207.967 and 154.473 mW |
-| Standard-cell power, virus, 150 MHz | | 26.570 mW; with fill 26.985 mW | 15.772 mW; with fill 16.038 mW |
+| Standard-cell power, virus, 133.33 MHz (release 1.3: 30.725 and 38.396 mW) | 20% lower; partition at most 24.080 mW | 23.616 mW, -23.1%; with fill 23.984 mW, -21.9% | 13.747 mW, -64.2%; with fill 13.987 mW, -63.6% |
+| Standard-cell power, traffic, 133.33 MHz (release 1.3: 25.308 and 37.156 mW) | 20% lower | 19.024 mW, -24.8%; with fill 19.328 mW, -23.6% | 13.103 mW, -64.7%; with fill 13.334 mW, -64.1% |
+| Strip power, virus and traffic, 133.33 MHz (release 1.3: 259.371 and 202.260 mW) | lower | | 205.967 and 152.757 mW; with fill 207.694 and 154.216 mW |
+| Standard-cell power, virus, 150 MHz | | 26.570 mW; with fill 26.985 mW | 15.460 mW; with fill 15.730 mW |
 | Own power of each bank and RAM, both windows | release 1.3's or lower | equal | noise RAM equal, correlation RAM 0.196 and 0.191 mW lower |
 | Partition utilization, core less the banks | at most 53% | 50.5% | |
 | Outline (locked at RTL freeze) | 1,034,000 to 1,034,200 um2 | 1,599.84 x 646.38 um | strip 7,599.36 x 827.82 um |
@@ -119,20 +154,33 @@ for the banks' output-net switching, which a rebuild moves.
 | Static IR drop at 1.25 times virus power, both levels added | 2% per rail | | 0.42% VDD, 0.37% VSS at 133.33 MHz; 0.47% and 0.41% at 150 MHz; with fill 0.43% and 0.37%, 0.48% and 0.42% |
 | The same at clock buffers, clock gates and SRAM supply pins | 1.5% | | 0.42% and 0.37%; 0.47% and 0.41% at 150 MHz; with fill 0.43% and 0.37%, 0.48% and 0.42% |
 | Top's drop at the partition supply pins | 0.45% | | 0.26% VDD, 0.22% VSS; 0.29% and 0.25% at 150 MHz; with fill 0.26% and 0.22%, 0.30% and 0.25% |
-| Density, the kit's global and 800 um window rules | every rule | (not held alone) | pass: Activ 35.9%, Metal1 to Metal5 44.1, 44.0, 42.5, 47.9, 45.6%, TopMetal1 40.1%, TopMetal2 69.5% |
+| Density, the kit's global and 800 um window rules | every rule | (not held alone) | pass: Activ 35.9%, Metal1 to Metal5 44.2, 44.1, 42.5, 48.2, 45.5%, TopMetal1 40.0%, TopMetal2 69.5% |
 | DRC and LVS on the filled GDS, router markers, antennas | none | none | none |
 | Fill shapes from each partition outline | 0.5 um, 2 um on TopMetal1 | 0.50 um and 2.34 um | 0.50 um and 2.34 um |
-| Cells after synthesis | 38,000 and 26,000 | 15,084 | 21,352 |
+| Cells after synthesis | 38,000 and 26,000 | 15,084 | 21,461 |
 | Spare cells, none used | | 84 gates, 4 flops | 245 gates, 70 antenna diodes, 16 flops |
 | Line and branch coverage, the design's own bench | 90%, 90% | 99.0%, 98.4% | 99.1%, 93.5% |
 | Mutants caught by the design's own bench, of 30 and of 20 in control | 26 and 14 | 26 and 18 | 27 and 19 |
 
 ## What is closed and what is open
 
-Release 1.8 closes DR-69 to DR-73 of the design review: the strip is filled
-and passes the kit's density rules, and timing, power and drop hold with
-fill at both grades. Nothing is pending at either grade. Open, and listed
-because no sign-off check fails on them:
+Release 1.9 closes DR-74 of the design review: an access cut by a register
+reset is performed or abandoned, never acknowledged for another one's work.
+Release 1.8 closed DR-69 to DR-73: the strip is filled and passes the kit's
+density rules, and timing, power and drop hold with fill at both grades.
+Nothing is pending at either grade. Open, and listed because no sign-off
+check fails on them:
+
+- The register reset bench reaches its case only while messages hold the
+  correlation RAM until the next request reaches the core. At 6.666 ns with
+  a 200 ns reset the RAM frees five edges after that, so a change of the
+  solver's schedule can take the case away. The bench then fails on its own
+  check rather than passing. It watches the design through probes in the
+  correlation RAM and two gate cells, and counts a window's idle second
+  edge as held, as the interface specification gives.
+- A RAM_DATA0 read cut by `reg_rst_n` after the solver has started its RAM
+  read still loads RAM_DATA1 to RAM_DATA3, and one cut before leaves them as
+  they were.
 
 - The strip's Activ density is 35.9% against a 35% minimum, 0.9 points
   above it. The Activ fill adds 0.123 mm2 where 0.07 mm2 was short, and
@@ -182,7 +230,7 @@ because no sign-off check fails on them:
 - The determinant's split multipliers have no formal proof against release
   1.6's: the solvers gave up, and the lockstep bench and 20 million random
   messages stand in.
-- At the top the nearest reset leaf with room lies up to 1,060 um from a
+- At the top the nearest reset leaf with room lies up to 1,198 um from a
   spare flop near the channel ends.
 - The kit's extra DRC rules ran on the filled release top's GDS in run 028
   (`make signoff-top-extra`): 921 rules (292 extra, 592 main and the 37
@@ -216,6 +264,7 @@ because no sign-off check fails on them:
 | 1.6 | 368edf6 | 025 | lane power: own gates for the step and neighbour registers, tags from pass control, both levels rebuilt |
 | 1.7 | 5058a0d | 027 | the fast grade: both levels built once for 6.666 ns and signed off at 133.33 and 150 MHz |
 | 1.8 | 0527a99 | 028 | fill of both levels, the strip held to the kit's density rules, timing and power with fill, views with fill |
+| 1.9 | 0bffd6d | 029 | the register port's cancel of an access cut by a register reset, the top rebuilt |
 
 Each release builds from its own commit with `make signoff` in a clone of
 its own, away from this checkout. Sign-off's lock check compares a checkout
@@ -264,6 +313,7 @@ the same layouts.
 | `make lockstep`, `make top-lockstep` | release 1.6's partition, and its whole top, beside the current ones in every main-bench run at the grade's period, compared on every edge |
 | `make symmetry`, `make gating` | the partition alone on constant references, its three lanes compared word for word, and the gating bench's runs, at the grade's period |
 | `make store-edge` | the partition alone with a second update message for a slot on the edge at which its pass reads the slot's entry |
+| `make regport-reset` | the register reset bench at the grade's period: a RAM_DATA0 read cut by `reg_rst_n` while it waits, then the first access after the release (`make regport-reset-fails` runs it on release 1.8's RTL, where it must fail) |
 | `make signoff-traffic` | the traffic power runs alone |
 | `make power-compare` | sign-off's power of every main-bench run at both levels against the virus window |
 | `make register-classes` | every register held to its load class over the power windows |
