@@ -268,6 +268,14 @@ which at other values of ``LANES`` are ``x(n-32*LANES)`` and
 centre channel and all south pins at its south end. Every input is registered at the pin and every
 output comes straight from a register. The budgets are in the specification.
 
+An update message sampled at edge ``U`` is in the store from ``U+1``. A pass
+that starts at ``U+2`` or later applies it, and a received sample sampled at
+``U+1`` or later is compared with its bound. After a reset the first reference
+that the partition takes is one sampled at the edge at which
+``status_init_done`` rises, and one sampled an edge earlier is ignored. The
+top's figure for the first reference (edge 264) comes from the top's own ready
+register and does not carry over to the partition's pins.
+
 Sample transfers
 ================
 
@@ -563,18 +571,20 @@ for four edges from its start ``E`` (reads at ``E`` and ``E+1``, writes at
 at ``P+6`` and can start from ``P+7``. At each edge at which the RAM is free,
 one message starts, the first of these that applies:
 
-1. a window that has been ready for 16 edges without starting;
+1. a window that has waited 16 edges from ``P+7`` without starting, so from
+   ``P+23``;
 2. the oldest error message that has arrived;
 3. a ready window, unless a sample was received at an edge ``R`` with
    ``R+3`` to ``R+5`` covering this edge.
 
 Among windows of one kind the lowest partition goes first. The queue holds
-four error messages besides the one that starts. In effect a message starts
-at ``R+6`` unless one ahead of it still holds or waits for the RAM, and it
-then starts two edges after that one, or four edges after a window that has
-waited 16 edges. A window that has waited less never delays an error message.
-For example, a sample received three edges after three others, which arrived
-on consecutive edges, starts its message at ``R+9``.
+four error messages besides the one that starts, so an error message is
+dropped only when four others still wait after that edge's start. In effect a
+message starts at ``R+6`` unless one ahead of it still holds or waits for the
+RAM, and it then starts two edges after that one, or four edges after a window
+that has waited 16 edges. A window that has waited less never delays an error
+message. For example, a sample received three edges after three others, which
+arrived on consecutive edges, starts its message at ``R+9``.
 
 Solver and register port on a RAM
 ---------------------------------
@@ -629,12 +639,15 @@ Sample ports
        and the step waits in the store
    * - Step still in the store when a later pass of its slot starts
      - dropped, ``late_step`` set
-   * - Error message while the solver queue holds 4
+   * - Error message that arrives while four others still wait after that
+       edge's start
      - dropped, no update message for that sample, ``overrun`` set
 
 The last two rows are the late-update case. For example, a received sample
 that comes so late that ``R + UPD_LAT >= S_next`` is still cancelled, but its
-step misses the next pass and is dropped by the pass after it.
+step misses the next pass. The next sample's update message then overwrites
+it, so ``late_step`` is set only when no newer message for the slot reaches
+the store before the pass after.
 
 Every window message must be served before the same partition sends its next
 one, 32 cycles later, because the window sums never recover from a lost one.
@@ -702,8 +715,10 @@ request raised then is captured by the port side and performed once, right
 after initialization ends, and is then acknowledged. A STATUS read issued at
 any time after a core reset is therefore acknowledged only when the block is
 ready, and reads ready as 1. An access raised in the first ``reg_clk`` cycle
-after ``reg_rst_n`` is released alone is taken at once, provided the core's
-acknowledge of any interrupted access has returned to 0.
+after ``reg_rst_n`` is released alone is taken once the release has passed the
+port's two-flop reset synchronizer. Each of its steps then comes one or two
+``reg_clk`` cycles later than the Handshake table gives, depending on where
+the release falls against ``reg_clk``.
 
 Reset during a transfer
 -----------------------

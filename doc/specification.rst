@@ -171,7 +171,9 @@ Arming and sequence bits
 
 After initialization no slot is armed, and a slot is armed by its first
 accepted reference. A received sample for a slot that is not armed is
-discarded without an error, so the host can start its lines in any order.
+discarded without an error, so the host can start its lines in any order. A
+received sample that reaches the partition on the edge of its slot's first
+accepted reference is discarded in the same way, without ``rx_error``.
 
 Every slot keeps a sequence bit that toggles on each accepted reference and is
 0 after initialization, so the first accepted reference of a slot carries 1.
@@ -340,21 +342,21 @@ for bit in `Solver arithmetic`_.
 The RAM is single-port, so the solver takes its requests in a fixed order:
 error messages first, then window messages (one holding register per
 partition), then reads from the register port. The one exception is a window
-message that has waited 16 cycles, which takes the RAM ahead of any error for
-its four cycles, so that it is served before its partition's next window 32
-cycles later. Error messages then wait in the queue. With received samples 8
-cycles apart this never happens, and with legal bursts a few cycles apart an
-error can wait up to about 12 cycles. A holding register takes the
-window fields only with ``win_valid``, since the fields carry no meaning while
-``win_valid`` is low. The partition holds them between messages, so loading
-them on every cycle would give the same result, but the top does not rely on
-it. Error messages wait in a
-4-entry queue. One that arrives with the queue full is dropped and sets the
-sticky ``overrun`` in STATUS, and its line then gets no update message for
-that sample. The solver's pipeline may take at most 55 cycles from the
-register that takes the error message to its output register, because the
-bus and pin stages on either side add up to nine more and ``UPD_LAT`` must
-stay within 64.
+message that has waited 16 cycles from the first edge at which it could start
+(from ``P+23`` for a pass that starts at ``P``), which takes the RAM ahead of
+any error for its four cycles, so that it is served before its partition's
+next window 32 cycles later. Error messages then wait in the queue. With
+received samples 8 cycles apart this never happens, and with legal bursts a
+few cycles apart an error can wait up to about 12 cycles. A holding register
+takes the window fields only with ``win_valid``, since the fields carry no
+meaning while ``win_valid`` is low. The partition holds them between messages,
+so loading them on every cycle would give the same result, but the top does
+not rely on it. Error messages wait in a 4-entry queue. One that arrives while
+four others still wait after that edge's start is dropped and sets the sticky
+``overrun`` in STATUS, and its line then gets no update message for that
+sample. The solver's pipeline may take at most 55 cycles from the register
+that takes the error message to its output register, because the bus and pin
+stages on either side add up to nine more and ``UPD_LAT`` must stay within 64.
 
 Noise estimators
 ----------------
@@ -849,8 +851,8 @@ because ``|s| <= |e| <= 2^15``. Three facts follow for every flagged step:
   and ``L - K`` is less than ``log2(det/max|N|) + 1``. The clamp at 31 never
   acts. From ``R = 28`` on ``delta = 0`` anyway, because ``|P| < 2^27``.
 
-The lane's shift stage still has an arm for ``R = 0``, which doubles the
-product instead of shifting it, so that the lane forms the update for every
+The lane's shift stage still has an arm for ``R = 0``, which gives
+``delta = P`` as the formula does, so that the lane forms the update for every
 5-bit ``R``. The solver never sends an enabled step with ``R = 0``, because
 every window message is served and the window sums stay a Gram matrix. The
 arm can't be reached from the ports, and we keep it so that the lane does not
@@ -959,23 +961,23 @@ at ``E``. The RTL meets these values exactly, and the model uses them.
      - ``can_valid`` is high in the cycle after edge ``R+6``, so it is sampled
        at ``R+7``.
    * - ``UPD_LAT``
-     - at most 64
+     - 26
      - The update message for the sample received at ``R`` is written into
        the update store at ``R+UPD_LAT``. A pass that reads the store at
        ``R+UPD_LAT+1`` or later sees it, one that reads at ``R+UPD_LAT`` or
        earlier does not.
 
-``UPD_LAT`` is whatever the top's pipeline needs, with no padding registers.
-Its value is the constant ``UPD_LAT`` in the RTL package ``ec_pkg``, and the
-model and testbench read it from there. It holds exactly while the solver
-takes every error message as it arrives, which the nominal schedule (8 cycles)
-always gives. A burst of close messages, or a window message that has waited
-16 cycles (`Solver`_), makes an error message wait in the queue, and its step
-then lands later.
+``UPD_LAT`` is what the top's pipeline needs, with no padding registers, and
+must stay within 64. The RTL package ``ec_pkg`` holds it as the constant
+``UPD_LAT``, and the model and testbench read it from there. It holds exactly
+while the solver takes every error message as it arrives, which the nominal
+schedule (8 cycles) always gives. A burst of close messages, or a window
+message that has waited 16 cycles (`Solver`_), makes an error message wait in
+the queue, and its step then lands later.
 
 A step lands in time when ``R + UPD_LAT < S_next``. At the nominal schedule
 ``R = F+128`` and ``S_next >= F+260``, so a received sample may come up to
-``131 - UPD_LAT`` edges after its nominal edge (at least 67) and still have its
+``131 - UPD_LAT`` edges after its nominal edge, 105 edges, and still have its
 step applied.
 
 The received-to-cancelled latency is built from fixed stages:
@@ -1109,7 +1111,8 @@ Protocol errors
    * - Step whose sequence bit is not the previous sample's
      - dropped at pass start
      - ``late_step`` of the partition
-   * - Error message with the solver queue full
+   * - Error message that arrives while four others still wait after that
+       edge's start
      - dropped, no update message
      - ``overrun``
    * - Received sample for a slot that is not armed
