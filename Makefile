@@ -113,7 +113,7 @@ TEST ?= traffic
 SEED ?= 1
 BENCH_FILES := $(call json_list,designs/gangkhar_ec.json,bench files)
 EXTRA_BENCH_FILES := tb/gangkhar_ec_settings_tb.sv tb/gangkhar_ec_hold_all_tb.sv tb/gangkhar_ec_exact_edges_tb.sv tb/gangkhar_ec_gating_tb.sv \
-                     tb/gangkhar_ec_regport_reset_tb.sv
+                     tb/gangkhar_ec_regport_reset_tb.sv tb/gangkhar_ec_queue_reset_tb.sv
 SIM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
@@ -315,7 +315,7 @@ signoff-fast-traffic-top: top-gds
 # Continuous integration: every step runs, and each one's result is kept
 CI_STEPS = lint signoff-design-top signoff-design-partition bench coverage mutants synth-partition synth-top \
            $(PARTITION_PLACE_TARGET) equiv-placed equiv-partition equiv-top $(TOP_FUNCTION_EQUIV) \
-           early-partition early-top $(FLOORPLAN_CHECK_TARGET)
+           early-partition early-top $(FLOORPLAN_CHECK_TARGET) queue-reset-fails
 
 .PHONY: ci
 ci:
@@ -330,9 +330,9 @@ ci:
 	@! grep -q ' failed ' $(BUILD)/ci/results.txt
 
 # Case files written again by their generators into the build folder and
-# compared with the committed ones: at the standard grade the power workloads
-# and release 1.3's cases, at the fast grade every case, each set into its
-# own folder
+# compared with the committed ones: at the standard grade the power workloads,
+# release 1.3's cases and the queue reset case, at the fast grade every case,
+# each set into its own folder
 WORKLOAD_CASES := virus traffic
 HOLD_ALL_CASES := hold_all_traffic hold_all_edges hold_all_lines hold_all_resets queued_delta queued_settings
 FAST_PERIOD_NS := 6.666
@@ -342,9 +342,11 @@ cases-check:
 	python3 model/gen_cases.py --out $(BUILD)/cases $(WORKLOAD_CASES)
 	python3 -m model.gen_hold_all --out $(BUILD)/cases $(HOLD_ALL_CASES)
 	PYTHONPATH=. python3 model/gen_urgent_window.py --out $(BUILD)/cases
+	python3 -m model.gen_queue_reset --out $(BUILD)/cases
 	python3 model/gen_cases.py --period-ns $(FAST_PERIOD_NS) --out $(BUILD)/cases/fast
 	python3 -m model.gen_hold_all --period-ns $(FAST_PERIOD_NS) --out $(BUILD)/cases/fast
 	PYTHONPATH=. python3 model/gen_urgent_window.py --period-ns $(FAST_PERIOD_NS) --out $(BUILD)/cases/fast
+	python3 -m model.gen_queue_reset --period-ns $(FAST_PERIOD_NS) --out $(BUILD)/cases/fast
 	for file in $(BUILD)/cases/*.hex $(BUILD)/cases/fast/*.hex; do cmp $$file tests/cases/$${file#$(BUILD)/cases/}; done
 	@for file in tests/cases/fast/*.hex; do [ -f $(BUILD)/cases/fast/$$(basename $$file) ] || { echo "$$file was not written again"; exit 1; }; done
 	@echo "$$(ls $(BUILD)/cases/*.hex | wc -l) standard case files written again, equal to tests/cases"

@@ -68,7 +68,7 @@ CHECK_TOP_LEFS = $(CHECK_LEFS) $(KIT)/sg13g2_sram/lef/$(CHECK_TOP_SRAM).lef $(BU
 CHECK_PARTITION_LEFS = $(CHECK_LEFS) $(KIT)/sg13g2_sram/lef/$(CHECK_PARTITION_SRAM).lef
 
 CHECK_ITEMS := checks-flat-timing checks-scan checks-xreset checks-ir checks-figures checks-tm2 checks-macro-power lockstep top-lockstep \
-    fill-bands regport-reset
+    fill-bands regport-reset queue-reset
 
 # The SRAMs' own power is held to release 1.3's at 133.33 MHz, a target of
 # the standard grade alone, so the fast grade leaves that check out.
@@ -78,7 +78,7 @@ endif
 CHECK_DEMOS := checks-flat-timing-fails checks-scan-fails checks-scan-gate-fails checks-xreset-fails \
     checks-xreset-gate-fails checks-ir-fails checks-figures-fails top-tm2-check-fails checks-macro-power-fails lockstep-fails top-lockstep-fails \
     gating-fails symmetry-fails bench-period-fails bench-window-fails timing-classes-fails register-classes-fails \
-    store-edge-fails fill-bands-fails fill-rc-fails regport-reset-fails
+    store-edge-fails fill-bands-fails fill-rc-fails regport-reset-fails queue-reset-fails
 
 .PHONY: checks checks-fails checks-placed $(CHECK_ITEMS) $(CHECK_DEMOS)
 

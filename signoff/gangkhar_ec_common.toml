@@ -149,6 +149,14 @@ top = "gangkhar_ec_regport_reset_tb"
 files = ["tb/gangkhar_ec_regport_reset_tb.sv"]
 plusargs = ["+test=fetch_write", "+test=fetch_id", "+test=fetch_repeat"]
 
+# A case whose error messages leave the solver's queue pointers away from
+# entry 0, replayed after power-up and again after a core reset alone or
+# both resets, each replay held to the model's cancelled samples
+[[extra_bench]]
+top = "gangkhar_ec_queue_reset_tb"
+files = ["tb/gangkhar_ec_queue_reset_tb.sv"]
+plusargs = ["+test=core_reset", "+test=both_resets"]
+
 # Every RTL clock gate opens on exactly the edges its stage loads, counted
 # against the samples, messages and register transfers that pass the ports.
 # The register port run writes every settings register and makes error
