@@ -1,5 +1,6 @@
 # The solver's error queue across a core reset: on the RTL at the grade's
-# period, and on copies whose queue keeps its read pointer through reset
+# period, on copies whose queue keeps its read pointer through reset, and on
+# a copy of the case in which the pointers end at entry 0
 
 QUEUE_RESET_BENCH := tb/gangkhar_ec_queue_reset_tb.sv
 QUEUE_RESET_TOP := gangkhar_ec_queue_reset_tb
@@ -33,6 +34,14 @@ QUEUE_RESET_STATEMENT := read_pointer <= 2'd0;
 queue_reset_replay = $(if $(filter unknown,$(1)),power-up,$(if $(filter core_reset,$(2)),core_rst_n,both resets))
 queue_reset_expected = replay after $(call queue_reset_replay,$(1),$(2)): can [0-9]+: line
 
+# Then the RTL as it is, on the case with the received sample of line 5 in
+# its first pair (edge 929) moved back to its nominal edge (936). Four
+# messages wait, the cans stay the same, and every run must stop on the
+# bench's check that the last two messages open queue entry 1.
+QUEUE_RESET_FIRST_WAIT := 000003A10205
+QUEUE_RESET_FIRST_NOMINAL := 000003A80205
+QUEUE_RESET_FOUR_EXPECTED := replay after power-up: the last two error messages open queue entries 0 and 0, the case needs 1 twice
+
 queue-reset-fails:
 	@rm -rf $(QUEUE_RESET_FAILS_DIR)
 	@for start in unknown zero; do \
@@ -55,3 +64,19 @@ queue-reset-fails:
 	            $(QUEUE_RESET_FAILS_DIR)/$(start)/$(run).$$period.log,$(call queue_reset_expected,$(start),$(run)));)) \
 	done
 	@echo "every run of the queue reset bench fails at 7.5 and 6.666 ns on a queue whose read pointer is not reset"
+	@mkdir -p $(QUEUE_RESET_FAILS_DIR)/four/cases/fast
+	@for folder in tests/cases tests/cases/fast; do \
+	    out=$(QUEUE_RESET_FAILS_DIR)/four/cases$${folder#tests/cases}; \
+	    cp $$folder/queue_reset.exp.hex $$out/ && \
+	    sed 's/^$(QUEUE_RESET_FIRST_WAIT)/$(QUEUE_RESET_FIRST_NOMINAL)/' $$folder/queue_reset.stim.hex > $$out/queue_reset.stim.hex || exit 1; \
+	    [ "$$(diff $$folder/queue_reset.stim.hex $$out/queue_reset.stim.hex | grep -c '^>')" = 1 ] || \
+	        { echo "the first waiting sample was not found once in $$folder/queue_reset.stim.hex"; exit 1; }; \
+	done
+	@printf '%s\n' $(TOP_RTL) $(SIM_MODELS) $(QUEUE_RESET_BENCH) > $(QUEUE_RESET_FAILS_DIR)/four/files.f
+	@for period in 7.5 6.666; do \
+	    cases=$(QUEUE_RESET_FAILS_DIR)/four/cases; [ $$period = 7.5 ] || cases=$$cases/fast; \
+	    $(foreach run,$(QUEUE_RESET_RUNS),\
+	        $(call grade_fails,$(QUEUE_RESET_FAILS_DIR)/four/files.f,$(QUEUE_RESET_TOP),$(run),+period_ns=$$period +cases=$$cases,\
+	            $(QUEUE_RESET_FAILS_DIR)/four/$(run).$$period.log,$(QUEUE_RESET_FOUR_EXPECTED));) \
+	done
+	@echo "every run of the queue reset bench fails its entry check at 7.5 and 6.666 ns on a case in which four messages wait"
