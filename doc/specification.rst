@@ -1021,7 +1021,8 @@ After the core reset is released, every partition writes zero to all 256 words
 of its four banks (256 cycles) and clears its registers: windows, arming,
 sequence bits, pointers, ``X129``, ``y``, the update store and the sticky
 bits. At the same time the top writes zero to all 64 words of ``u_corr_ram``
-and ``u_noise_ram`` and clears the restart bits and its queue. STATUS.ready
+and ``u_noise_ram``, clears the restart bits and empties its error queue,
+whose read and write pointers both return to entry 0. STATUS.ready
 is set when every partition and the top are done. Until then ``ref_valid`` and
 ``rx_valid`` are ignored and the register port does not acknowledge.
 

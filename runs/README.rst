@@ -466,6 +466,16 @@ for the partition.
      - 180 (two reset leaves across a partition)
      - 0
      - 505,815 um2
+   * - 030
+     - gangkhar_ec
+     - release 1.9's layouts with the queue reset bench added, sign-off
+       PASS at 6.666 ns (shown) and 7.5 ns
+     - +0.464
+     - 0
+     - +0.130
+     - (not routed again)
+     - 0
+     - 505,815 um2
 
 The records: `001-partition-placement.rst`_, `002-top-scan-budgets.rst`_,
 `003-top-synthesis-margin.rst`_, `006-partition-first-route.rst`_,
@@ -480,7 +490,7 @@ The records: `001-partition-placement.rst`_, `002-top-scan-budgets.rst`_,
 `023-release-1.4-power-recovery.rst`_, `024-release-1.5-steady-windows.rst`_,
 `025-release-1.6-lane-power.rst`_, `026-release-1.7-step-1-fast-grade.rst`_,
 `027-release-1.7-fast-grade.rst`_, `028-release-1.8-fill.rst`_,
-`029-release-1.9-register-reset.rst`_.
+`029-release-1.9-register-reset.rst`_, `030-queue-reset-bench.rst`_.
 
 .. _001-partition-placement.rst: 001-partition-placement.rst
 .. _002-top-scan-budgets.rst: 002-top-scan-budgets.rst
@@ -509,3 +519,4 @@ The records: `001-partition-placement.rst`_, `002-top-scan-budgets.rst`_,
 .. _027-release-1.7-fast-grade.rst: 027-release-1.7-fast-grade.rst
 .. _028-release-1.8-fill.rst: 028-release-1.8-fill.rst
 .. _029-release-1.9-register-reset.rst: 029-release-1.9-register-reset.rst
+.. _030-queue-reset-bench.rst: 030-queue-reset-bench.rst

@@ -19,6 +19,33 @@ integration notes in [doc/integration.rst](doc/integration.rst), the review
 findings and their tests in [doc/design_review.rst](doc/design_review.rst),
 and the run records in [runs/README.rst](runs/README.rst).
 
+## After release 1.9
+
+Main after release 1.9 adds one test and changes no RTL, constraint or
+layout script. With the reset of the solver's error-queue read pointer
+removed, every test of release 1.9 passed. No bench run made an error
+message wait in the queue before a core reset, so every reset found the
+pointer at entry 0 anyway, and sign-off's simulator starts every register
+from zeros.
+
+- A new case (`model/gen_queue_reset.py`) makes five error messages wait in
+  the queue, and a new bench (`tb/gangkhar_ec_queue_reset_tb.sv`) replays
+  it after power-up and again after `core_rst_n` alone or both resets,
+  holding every cancelled sample of both replays to the model. It is an
+  extra bench of the top's sign-off at both grades and an own check (`make
+  queue-reset`).
+- With the read pointer's reset removed, every run stops on the 70th
+  cancelled sample of the replay after the reset (line 5, `ff7f` against
+  `ffa7`), at both grades; with the pointer unknown from power-up it stops
+  on the same sample of the first replay. On a copy of the case in which
+  only four messages wait, the bench stops on its own check that the last
+  messages open entry 1. `make queue-reset-fails` shows all three, and
+  `make ci` runs it.
+
+Run 030 ([runs/030-queue-reset-bench.rst](runs/030-queue-reset-bench.rst))
+signs main off at both levels and both grades with the new bench, on
+layouts, netlists and GDS that equal release 1.9's byte for byte.
+
 ## Release 1.9
 
 Release 1.9 is commit 0bffd6d, signed off in run 029
@@ -51,8 +78,8 @@ checks and the traffic goals passed, the own checks passed at both grades
 and all 21 bad inputs failing as they must. `signoff run --release` passes for all four configurations, and the trial
 metal-only edits pass at both levels and both grades on the new layout. The partition's DEF,
 netlist and GDS equal release 1.8's, `make handoff-check` reads every view of
-the new top back, and `signoff/pending` is empty. Later commits change only
-documents and run records.
+the new top back, and `signoff/pending` is empty. Later commits add the
+queue reset bench (above) and change documents and run records.
 
 ## Release 1.8
 
@@ -164,7 +191,8 @@ for the banks' output-net switching, which a rebuild moves.
 
 ## What is closed and what is open
 
-Release 1.9 closes DR-74 of the design review: an access cut by a register
+Main after release 1.9 adds the test that the core reset returns the error
+queue's read pointer to entry 0. Release 1.9 closes DR-74 of the design review: an access cut by a register
 reset is performed or abandoned, never acknowledged for another one's work.
 Release 1.8 closed DR-69 to DR-73: the strip is filled and passes the kit's
 density rules, and timing, power and drop hold with fill at both grades.
@@ -181,6 +209,13 @@ check fails on them:
 - A RAM_DATA0 read cut by `reg_rst_n` after the solver has started its RAM
   read still loads RAM_DATA1 to RAM_DATA3, and one cut before leaves them as
   they were.
+- The queue reset bench reaches its case only while the messages that wait
+  in the queue during the case leave its pointers at entry 1. A change of
+  the solver's schedule that moves them makes the bench fail on its own
+  entry check rather than pass. The bench sees the write pointer alone,
+  through the entry gates, and takes the read pointer to stand with it once
+  the queue is empty. Like every extra bench it does not run on the
+  netlists.
 
 - The strip's Activ density is 35.9% against a 35% minimum, 0.9 points
   above it. The Activ fill adds 0.123 mm2 where 0.07 mm2 was short, and
@@ -314,6 +349,7 @@ the same layouts.
 | `make symmetry`, `make gating` | the partition alone on constant references, its three lanes compared word for word, and the gating bench's runs, at the grade's period |
 | `make store-edge` | the partition alone with a second update message for a slot on the edge at which its pass reads the slot's entry |
 | `make regport-reset` | the register reset bench at the grade's period: a RAM_DATA0 read cut by `reg_rst_n` while it waits, then the first access after the release (`make regport-reset-fails` runs it on release 1.8's RTL, where it must fail) |
+| `make queue-reset` | the queue reset bench at the grade's period: a case that leaves the solver's queue pointers at entry 1, replayed after power-up and after a core reset (`make queue-reset-fails` runs it on copies whose queue keeps its read pointer through reset, where it must fail) |
 | `make signoff-traffic` | the traffic power runs alone |
 | `make power-compare` | sign-off's power of every main-bench run at both levels against the virus window |
 | `make register-classes` | every register held to its load class over the power windows |
