@@ -113,6 +113,10 @@ design's own bench), with survivors 25 and 110 as the README lists them.
 ``make queue-reset`` passed at both grades and ``make cases-check`` wrote
 20 standard and 46 fast case files, all equal to the committed ones.
 
+``.ci/run`` on a fresh clone of commit 6b318ce with an empty build folder
+and an empty HOME gave 17 passed and 0 failed in 864 s: the mutant check
+took 596 s, and ``queue-reset-fails``, new in the list, 37 s.
+
 Open
 ----
 
